@@ -30,4 +30,4 @@ branch_tb_planted:
 include $(dir $(lastword $(MAKEFILE_LIST)))top/top.mk
 CI_TESTS += top_tb icarus_x
 TOP_TESTS += top_tb
-FULL_SIM_TARGETS += top_full netlist_smoke
+FULL_SIM_TARGETS += top_full top_trips netlist_smoke

@@ -37,14 +37,36 @@ Fixture::Fixture(int argc, char** argv, const Settings& chosen)
       receiver(bench),
       board(bench, baseband, receiver),
       host(bench, osc),
+      guard(bench, receiver, host),
+      bias(bench, chosen.bias_format, chosen.bias_sequence),
       traffic(chosen.seed, chosen.traffic)
 {
+    guard.on_blocked = [this](uint64_t time) { bias.killed(time); };
+    guard.on_released = [this](uint64_t issue) { bias.armed(issue); };
+    guard.on_rise = [this](uint64_t time, uint8_t) { bias.rose(time); };
+
     // Skew the data lanes over 800 ps and make one lane a whole bit late
     for (int lane = 0; lane < txc::kDataLanes; ++lane)
         baseband.set_skew(lane, ((lane % 5) - 2) * 200);
     if (settings.late_lane >= 0)
         baseband.set_skew(settings.late_lane, int(std::lround(kBitPs)) + 100);
     baseband.set_wander(settings.wander_ps, settings.wander_period_ps);
+}
+
+// The specification's limit from a trip source to the pins
+constexpr uint64_t kKillLimit = 2 * kUs;
+
+void Fixture::expect_trip(uint64_t from, uint64_t to, bool exact)
+{
+    board.expect_trip(from, to);
+    guard.expect_kill(from, std::max(to, from + kKillLimit), exact, "trip");
+}
+
+void Fixture::expect_reset(uint64_t from, uint64_t to, bool exact)
+{
+    board.expect_reset(from, to);
+    guard.expect_kill(from, std::max(to, from + kKillLimit), exact, "clk_bb reset");
+    guard.lead_cleared();
 }
 
 SpiHost::Result Fixture::access(bool read, uint16_t address, uint32_t data)
@@ -275,7 +297,7 @@ void Fixture::retrain(int groups)
     baseband.clear_queue();
     baseband.train(before + groups);
     board.link_down(host.planned().issue, dropped);
-    board.expect_trip(host.planned().issue, host.planned().end + 2 * kUs);
+    expect_trip(host.planned().issue, host.planned().end + 2 * kUs);
     bench.wait_for([this] { return !host.busy(); }, 100 * kUs);
     tally.check(host.last().status == kDone, "retrain request gave status 0x%02x", host.last().status);
 }
@@ -306,6 +328,8 @@ void Fixture::pulse_reset(Domain domain, uint64_t from, uint64_t to)
 
 int Fixture::finish()
 {
+    guard.finish();
+    bias.finish();
     board.report();
     std::printf("%s: %.3f us simulated, %lu evaluations\n", name.c_str(), bench.now() / 1e6,
                 (unsigned long)bench.evaluations());

@@ -5,6 +5,8 @@
 #include <string>
 
 #include "bench.hpp"
+#include "bias.hpp"
+#include "guard.hpp"
 #include "host.hpp"
 #include "receiver.hpp"
 #include "reference.hpp"
@@ -59,7 +61,10 @@ constexpr uint32_t kBbReset = 1u << 7;
 constexpr uint32_t kConvReset = 1u << 8;
 constexpr uint32_t kHost = 1u << 9;
 constexpr uint32_t kHkReset = 1u << 10;
-constexpr uint32_t kAll = 0x7FF;
+constexpr uint32_t kOverdrive = 1u << 11;
+constexpr uint32_t kRange = 1u << 12;
+// The clear takes the 13-bit layout, and a slice with 11 bits ignores the rest
+constexpr uint32_t kAll = 0x1FFF;
 }  // namespace cause
 
 // An hk access takes at most 15 clk_hk cycles from issue to result, and what
@@ -81,6 +86,8 @@ struct Settings {
     double osc_ppm = -60;
     int late_lane = 9;
     bool unity_params = false;    // w[0] = 1.0 only, written through the host port
+    BiasFormat bias_format;
+    BiasSequence bias_sequence;
 };
 
 class Fixture {
@@ -95,7 +102,14 @@ public:
     Receiver receiver;
     Scoreboard board;
     SpiHost host;
+    KillGuard guard;
+    BiasDac bias;
     txc::TrafficGen traffic;
+
+    // Trips and clk_bb resets the test causes, for the scoreboard and the
+    // guard. With exact set the event starts at from itself.
+    void expect_trip(uint64_t from, uint64_t to, bool exact = false);
+    void expect_reset(uint64_t from, uint64_t to, bool exact = false);
 
     // Register access with the status checked
     SpiHost::Result access(bool read, uint16_t address, uint32_t data = 0);
@@ -112,6 +126,8 @@ public:
     void start_traffic();
     bool wait_running(uint64_t timeout = 200 * kUs, bool then_traffic = true);
     void use_traffic(bool on) { use_traffic_ = on; }
+    // Start the traffic with a new symbol once the queue has run out
+    void restart_traffic() { in_traffic_ = false; }
     void run_groups(uint64_t groups);
     void retrain(int groups);
     void relink(int training);

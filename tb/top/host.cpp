@@ -70,6 +70,8 @@ void SpiHost::start(bool read, uint16_t address, uint32_t data, std::function<vo
     result->issue = rise[read ? 15 : 47];
     result->end = deselect;
     planned_ = *result;
+    for (auto& listener : frame_started)
+        listener(Frame{read, address, data, planned_});
 
     bench_.at(select, [this, mosi] {
         bench_.pins().host_cs_n = 0;
@@ -86,7 +88,7 @@ void SpiHost::start(bool read, uint16_t address, uint32_t data, std::function<vo
     }
 
     // Decode at the end of the frame
-    bench_.at(deselect, [this, read, result, sampled, done] {
+    bench_.at(deselect, [this, read, address, data, result, sampled, done] {
         bench_.pins().host_cs_n = 1;
         const std::vector<int>& bits = *sampled;
         int data_first = read ? 24 : 64;
@@ -101,6 +103,8 @@ void SpiHost::start(bool read, uint16_t address, uint32_t data, std::function<vo
         result_ = *result;
         ready_ = bench_.now() + kDeselect;
         busy_ = false;
+        for (auto& listener : frame_ended)
+            listener(Frame{read, address, data, result_});
         if (done)
             done(result_);
     });

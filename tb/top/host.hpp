@@ -3,6 +3,7 @@
 
 #include <cstdint>
 #include <functional>
+#include <vector>
 
 #include "bench.hpp"
 #include "stimulus.hpp"
@@ -28,7 +29,19 @@ public:
         uint64_t end = 0;          // host_cs_n rises
     };
 
+    // A frame as the host sent it, with its times and, once it has ended, its answer
+    struct Frame {
+        bool read;
+        uint16_t address;
+        uint32_t data;
+        Result result;
+    };
+
     SpiHost(Bench& bench, const ClockSource& oscillator);
+
+    // Called as each frame starts (planned times only) and as it ends
+    std::vector<std::function<void(const Frame&)>> frame_started;
+    std::vector<std::function<void(const Frame&)>> frame_ended;
 
     // Place every rising SCLK edge this long after a clk_hk edge. A small
     // value is the worst case, because the port then sees the edge late.

@@ -36,10 +36,12 @@ module txcomp_loopback (
     assign conv_data  = bb_data;
     assign conv_frame = bb_frame;
 
+    // The observation pins carry gate-bias DAC frames for the decoder test,
+    // obs_clk standing in for the inverted frame select
     assign pa_en       = '0;
-    assign bias_sclk   = 1'b0;
-    assign bias_sdi    = 1'b0;
-    assign bias_sync_n = 1'b1;
+    assign bias_sclk   = obs_data[0];
+    assign bias_sdi    = obs_data[1];
+    assign bias_sync_n = !obs_clk;
     assign host_irq_n  = 1'b1;
 
     // SPI slave with the frame and port timing of the interface guide

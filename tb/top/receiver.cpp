@@ -67,6 +67,8 @@ void Receiver::sample(uint64_t edge_time, bool rising)
     Bit bit{edge_time, rising, uint16_t(pins.conv_data), pins.conv_frame, uint8_t(pins.pa_en)};
     if (bit.data)
         data_high_ = edge_time;
+    for (auto& listener : on_bit)
+        listener(edge_time, bit.data);
     bits_.push_back(bit);
     uint64_t index = first_bit_ + bits_.size() - 1;
 
@@ -177,8 +179,8 @@ void Receiver::decode(uint64_t first)
             std::printf("    bit %3d at %.3f ns %s frame %d\n", k, b.time / 1000.0, b.rising ? "rise" : "fall", b.frame);
         }
     }
-    if (on_group)
-        on_group(group);
+    for (auto& listener : on_group)
+        listener(group);
 }
 
 }  // namespace tb

@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <deque>
 #include <functional>
+#include <vector>
 
 #include "bench.hpp"
 #include "txc/txc.hpp"
@@ -32,7 +33,9 @@ public:
 
     explicit Receiver(Bench& bench);
 
-    std::function<void(const Group&)> on_group;
+    std::vector<std::function<void(const Group&)>> on_group;
+    // Every sampled converter bit: the conv_clk edge that launched it and conv_data
+    std::vector<std::function<void(uint64_t, uint16_t)>> on_bit;
     std::function<void(const Edge&)> on_enable_edge;
     std::function<void()> on_lock_lost;
 

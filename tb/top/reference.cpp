@@ -122,7 +122,7 @@ Scoreboard::Scoreboard(Bench& bench, Baseband& baseband, Receiver& receiver)
     candidates_.back().story = "start";
     trace_from_ = uint64_t(plusarg_int("trace_from_ns", 0)) * kNs;
     baseband_.on_sent = [this](const Baseband::Sent& sent) { this->sent(sent); };
-    receiver_.on_group = [this](const Receiver::Group& group) { received(group); };
+    receiver_.on_group.push_back([this](const Receiver::Group& group) { received(group); });
     receiver_.on_enable_edge = [this](const Receiver::Edge& edge) { enable_edge(edge); };
     receiver_.on_lock_lost = [this] {
         if (!disturbed(bench_.now(), true))

@@ -13,7 +13,8 @@ rm -f "$out"/*.log "$out"/*.dat "$out"/*.result
 # Every named test unless some are given; the release runs stay out
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-    mapfile -t tests < <("$binary" +test=list | awk 'NR > 1 { print $1 }' | grep -v -x -e full_length -e netlist_smoke)
+    mapfile -t tests < <("$binary" +test=list | awk 'NR > 1 { print $1 }' |
+        grep -v -x -e full_length -e netlist_smoke -e trip_bb_reset_sweep)
 fi
 if [ ${#tests[@]} -eq 0 ]; then
     echo "run: $binary lists no tests"

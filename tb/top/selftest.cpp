@@ -2,9 +2,11 @@
 #include <cmath>
 #include <cstdio>
 #include <deque>
+#include <vector>
 
 #include "Vtop.h"
 #include "bench.hpp"
+#include "bias.hpp"
 #include "host.hpp"
 #include "receiver.hpp"
 #include "reference.hpp"
@@ -70,7 +72,7 @@ void link_loopback(Bench& bench, Baseband& baseband, Receiver& receiver)
     std::deque<Baseband::Sent> sent;
     long matched = 0;
     baseband.on_sent = [&](const Baseband::Sent& group) { sent.push_back(group); };
-    receiver.on_group = [&](const Receiver::Group& group) {
+    receiver.on_group.push_back([&](const Receiver::Group& group) {
         while (!sent.empty() && sent.front().time + 3 < group.time)
             sent.pop_front();
         if (sent.empty() || std::llabs(int64_t(sent.front().time) - int64_t(group.time)) > 3) {
@@ -90,7 +92,7 @@ void link_loopback(Bench& bench, Baseband& baseband, Receiver& receiver)
                     group.on_rising ? "rising" : "falling");
         ++matched;
         sent.pop_front();
-    };
+    });
 
     txc::TrafficGen traffic(5);
     baseband.set_wander(250, 37e6);
@@ -100,7 +102,7 @@ void link_loopback(Bench& bench, Baseband& baseband, Receiver& receiver)
     bench.run_until(150 * kUs);
     baseband.set_source(nullptr);
     baseband.on_sent = nullptr;
-    receiver.on_group = nullptr;
+    receiver.on_group.clear();
     baseband.stop();
     tally.check(matched > 4000, "only %ld groups came back through the loopback", matched);
     tally.note("%ld groups came back bit for bit through the loopback", matched);
@@ -129,6 +131,45 @@ void host_loopback(Bench& bench, SpiHost& host)
     (void)bench;
 }
 
+// Gate-bias DAC frames through the loopback, SDI changing on the rising
+// edge of SCLK and taken on the falling one
+void bias_decoder(Bench& bench, ClockSource& obs)
+{
+    obs.stop();
+    bench.run_for(100 * kNs);
+    BiasFormat format;
+    BiasDac dac(bench, format, BiasSequence());
+
+    const uint64_t period = 80 * kNs;
+    uint64_t t = bench.now() + 100 * kNs;
+    std::vector<uint64_t> ends;
+    for (int channel = 0; channel < txc::kBranches; ++channel) {
+        uint32_t word = uint32_t(channel) << 12 | uint32_t(0x123 + 0x111 * channel);
+        bench.at(t, [&bench] { bench.pins().obs_clk = 1; });
+        for (int k = 0; k < format.bits; ++k) {
+            int level = (word >> (format.bits - 1 - k)) & 1;
+            uint64_t rise = t + 40 * kNs + uint64_t(k) * period;
+            bench.at(rise, [&bench, level] { bench.pins().obs_data = uint8_t(1 | level << 1); });
+            bench.at(rise + period / 2, [&bench, level] { bench.pins().obs_data = uint8_t(level << 1); });
+        }
+        t += 40 * kNs + uint64_t(format.bits) * period + 40 * kNs;
+        bench.at(t, [&bench] { bench.pins().obs_clk = 0; });
+        ends.push_back(t);
+        t += 200 * kNs;
+    }
+    bench.run_until(t + 1 * kUs);
+
+    tally.check(dac.frames().size() == ends.size(), "%zu bias frames decoded of %zu sent", dac.frames().size(),
+                ends.size());
+    for (size_t n = 0; n < dac.frames().size() && n < ends.size(); ++n) {
+        const BiasDac::Frame& frame = dac.frames()[n];
+        tally.check(frame.channel == int(n) && frame.code == uint32_t(0x123 + 0x111 * n) && frame.end == ends[n],
+                    "bias frame %zu decoded as channel %d code 0x%03x at %.3f ns", n, frame.channel, frame.code,
+                    frame.end / 1000.0);
+    }
+    tally.note("%zu gate-bias DAC frames decoded with their channel, code and time", dac.frames().size());
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -149,6 +190,8 @@ int main(int argc, char** argv)
     link_loopback(bench, baseband, receiver);
     std::printf("selftest: host port against a slave model\n");
     host_loopback(bench, host);
+    std::printf("selftest: gate-bias DAC decoder\n");
+    bias_decoder(bench, obs);
 
     bench.finish("");
     std::printf("%ld passed, %ld failed\n", tally.passed(), tally.failed());

@@ -9,8 +9,16 @@
 namespace tb {
 
 ClockSource::ClockSource(Bench& bench, std::function<void(int)> drive, double period_ps, double ppm)
-    : bench_(bench), drive_(std::move(drive)), period_(period_ps * (1.0 - ppm * 1e-6))
+    : bench_(bench), drive_(std::move(drive)), nominal_period_(period_ps * (1.0 - ppm * 1e-6)),
+      period_(nominal_period_)
 {
+}
+
+void ClockSource::set_rate(double factor)
+{
+    double period = nominal_period_ / factor;
+    origin_ += double(count_) * (period_ - period) / 2;
+    period_ = period;
 }
 
 uint64_t ClockSource::edge_time(uint64_t count) const
@@ -82,22 +90,36 @@ void Baseband::set_wander(double amplitude_ps, double period_ps)
     wander_period_ = period_ps;
 }
 
+void Baseband::set_rate(double factor)
+{
+    rate_origin_ = nominal_time(bit_);
+    rate_bit_ = bit_;
+    bit_ps_ = kBitPs / factor;
+}
+
+double Baseband::nominal_time(uint64_t bit) const
+{
+    return rate_origin_ + (double(bit) - double(rate_bit_)) * bit_ps_;
+}
+
 // Centre of bit n, which is also a bb_clk edge
 double Baseband::edge_time(uint64_t bit) const
 {
-    double nominal = double(bit) * kBitPs;
-    return origin_ + nominal + wander_amplitude_ * std::sin(2 * M_PI * nominal / wander_period_);
+    double nominal = nominal_time(bit);
+    return nominal + wander_amplitude_ * std::sin(2 * M_PI * (nominal - origin_) / wander_period_);
 }
 
 void Baseband::start(uint64_t time)
 {
     ++epoch_;
     origin_ = double(time) + kBitPs;
+    rate_origin_ = origin_;
+    rate_bit_ = 0;
     bit_ = 0;
     running_ = true;
     stopping_ = false;
     uint64_t epoch = epoch_;
-    double first = edge_time(0) - kBitPs / 2 + skew_values_.front();
+    double first = edge_time(0) - bit_ps_ / 2 + skew_values_.front();
     bench_.at(uint64_t(std::llround(first)), [this, epoch] { step(epoch); });
 }
 
@@ -128,10 +150,10 @@ void Baseband::next_group()
     Sent sent{};
     sent.index = next_index_++;
     double centre = edge_time(bit_);
-    sent.time = uint64_t(std::llround(centre - kBitPs / 2));
-    sent.nominal = origin_ + double(bit_) * kBitPs - kBitPs / 2;
+    sent.time = uint64_t(std::llround(centre - bit_ps_ / 2));
+    sent.nominal = nominal_time(bit_) - bit_ps_ / 2;
     for (int c = 0; c < 4; ++c)
-        sent.cycle_time[c] = uint64_t(std::llround(edge_time(bit_ + 4 * c) - kBitPs / 2));
+        sent.cycle_time[c] = uint64_t(std::llround(edge_time(bit_ + 4 * c) - bit_ps_ / 2));
 
     // Take the next item, or train when nothing is planned
     if (!queue_.empty()) {
@@ -160,6 +182,8 @@ void Baseband::next_group()
         sent.group = txc::cycle_words_to_group(words, frame);
     }
     sent.control = sent.training ? txc::kTrainingWord : txc::control_word(sent.group.payload);
+    if (!sent.training && (sent.group.payload & 0xFF))
+        ++woken_sent_;
     for (auto it = corruptions_.begin(); it != corruptions_.end();) {
         if (it->index == sent.index) {
             sent.control ^= it->mask;
@@ -205,7 +229,7 @@ void Baseband::step(uint64_t epoch)
 
     // Each lane changes a half bit before the edge its bit is centred on
     unsigned position = 15 - unsigned(bit_ % 16);
-    double change = edge_time(bit_) - kBitPs / 2;
+    double change = edge_time(bit_) - bit_ps_ / 2;
     std::array<int, txc::kLanes> values;
     for (int lane = 0; lane < txc::kLanes; ++lane)
         values[lane] = (lane_word_[lane] >> position) & 1;
@@ -237,7 +261,7 @@ void Baseband::step(uint64_t epoch)
     bench_.at(edge, [this, level] { bench_.pins().bb_clk = level; });
 
     ++bit_;
-    double next = edge_time(bit_) - kBitPs / 2 + skew_values_.front();
+    double next = edge_time(bit_) - bit_ps_ / 2 + skew_values_.front();
     bench_.at(uint64_t(std::llround(next)), [this, epoch] { step(epoch); });
 }
 

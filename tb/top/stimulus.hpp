@@ -22,6 +22,8 @@ public:
     void resume(uint64_t time) { start(time); }
     bool running() const { return running_; }
     double period() const { return period_; }
+    // Run faster by a factor from the next edge on, keeping the phase
+    void set_rate(double factor);
 
     // First rising edge at or after a time, while the clock runs
     uint64_t next_rise(uint64_t time) const;
@@ -32,6 +34,7 @@ private:
 
     Bench& bench_;
     std::function<void(int)> drive_;
+    double nominal_period_;
     double period_;
     double origin_ = 0;
     uint64_t count_ = 0;
@@ -59,6 +62,8 @@ public:
     int skew(int lane) const { return skew_[lane]; }
     void set_wander(double amplitude_ps, double period_ps);
     double wander_amplitude() const { return wander_amplitude_; }
+    // Bit rate as a factor of 491.52 Mb/s, from the next bit on
+    void set_rate(double factor);
 
     void start(uint64_t time);
     void stop();
@@ -74,6 +79,7 @@ public:
 
     std::function<void(const Sent&)> on_sent;
     uint64_t sent() const { return next_index_; }
+    uint64_t woken_sent() const { return woken_sent_; }
 
 private:
     struct Item {
@@ -86,6 +92,7 @@ private:
     };
 
     void step(uint64_t epoch);
+    double nominal_time(uint64_t bit) const;
     double edge_time(uint64_t bit) const;
     void next_group();
 
@@ -95,6 +102,9 @@ private:
     double wander_amplitude_ = 0;
     double wander_period_ = 1;
     double origin_ = 0;
+    double bit_ps_ = kBitPs;
+    double rate_origin_ = 0;
+    uint64_t rate_bit_ = 0;
     uint64_t bit_ = 0;
     uint64_t epoch_ = 0;
     bool running_ = false;
@@ -105,6 +115,7 @@ private:
     std::vector<Corruption> corruptions_;
     std::array<uint16_t, txc::kLanes> lane_word_{};
     uint64_t next_index_ = 0;
+    uint64_t woken_sent_ = 0;
 };
 
 }  // namespace tb

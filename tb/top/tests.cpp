@@ -71,7 +71,7 @@ uint64_t framing_loss(Fixture& top)
     top.baseband.corrupt(index, 0x0800);
     top.baseband.corrupt(index + 1, 0x8000);
     uint64_t at = top.bench.now() + uint64_t((index + 2 - top.baseband.sent()) * kGroupPs);
-    top.board.expect_trip(at - kGroup, at + kTripReach);
+    top.expect_trip(at - kGroup, at + kTripReach);
     return at;
 }
 
@@ -251,7 +251,7 @@ void rearm_refused(Fixture& top)
 
     // Refused while a source is live
     top.host.start(false, reg::kDomainReset, 1 << kDomainBb);
-    top.board.expect_reset(top.host.planned().issue, top.host.planned().end);
+    top.expect_reset(top.host.planned().issue, top.host.planned().end);
     top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
     tally.check(top.host.last().status == kDone, "clk_bb reset write gave 0x%02x", top.host.last().status);
     uint32_t live = top.read(reg::kLive, "live sources with clk_bb in reset");
@@ -280,7 +280,7 @@ void rearm_refused(Fixture& top)
     // A host trip and a re-arm
     top.wait_burst();
     top.host.start(false, reg::kHostTrip, 1);
-    top.board.expect_trip(top.host.planned().issue, top.host.planned().issue + kHkReach);
+    top.expect_trip(top.host.planned().issue, top.host.planned().issue + kHkReach);
     top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
     check_kill(top, top.host.last().issue, "host trip");
     cause = top.read(reg::kCause, "cause after a host trip");
@@ -365,9 +365,9 @@ void reset_case(Fixture& top, Domain domain, int before, uint64_t release)
     tally.note("%s held in reset from %.3f to %.3f us", domain_name(domain), from / 1e6, to / 1e6);
     // A clk_hk reset is the power-on reset and takes clk_bb with it
     if (domain == kDomainBb || domain == kDomainHk)
-        top.board.expect_reset(from, from + 100 * kNs);
+        top.expect_reset(from, from + 100 * kNs, true);
     if (domain == kDomainConv || domain == kDomainHk) {
-        top.board.expect_trip(from, from + kTripReach);
+        top.expect_trip(from, from + kTripReach, true);
         top.board.disturbed_from(from, true);
     }
     top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
@@ -492,7 +492,7 @@ void clock_stop(Fixture& top)
     top.wait_burst();
     uint64_t stop = top.bench.now();
     top.baseband.stop();
-    top.board.expect_reset(stop, stop + 2 * kUs);
+    top.expect_reset(stop, stop + 2 * kUs);
     top.board.disturbed_from(stop, false);
     check_kill(top, stop, "bb_clk stopped");
     uint32_t cause = top.read(reg::kCause, "cause after bb_clk stopped");
@@ -512,7 +512,7 @@ void clock_stop(Fixture& top)
         top.wait_burst();
         stop = top.bench.now();
         top.obs.stop();
-        top.board.expect_trip(stop, stop + 2 * kUs);
+        top.expect_trip(stop, stop + 2 * kUs);
         top.board.disturbed_from(stop, true);
         check_kill(top, stop, "obs_clk stopped");
         cause = top.read(reg::kCause, "cause after obs_clk stopped");
@@ -544,7 +544,7 @@ void no_clock(Fixture& top)
 
     // A write to clk_conv without a clock is done when the clock returns
     top.host.start(false, reg::kHostTrip, 1);
-    top.board.expect_trip(top.host.planned().issue, top.host.planned().issue + kHkReach);
+    top.expect_trip(top.host.planned().issue, top.host.planned().issue + kHkReach);
     top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
     top.board.disturbed_from(top.bench.now(), true);
     Probe& conv_level = top.bench.probe("txcomp_top.clk_conv");
@@ -650,6 +650,22 @@ void full_length(Fixture& top)
                 top.board.epochs().size());
 }
 
+// The gate-bias codes at each arm and trip, which fail while the DAC port is idle
+void bias_sequence(Fixture& top)
+{
+    bring_up(top);
+    top.run_groups(300);
+    top.wait_burst();
+    top.host.start(false, reg::kHostTrip, 1);
+    top.expect_trip(top.host.planned().issue, top.host.planned().issue + kHkReach);
+    top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
+    check_kill(top, top.host.last().issue, "host trip");
+    top.bench.run_for(top.settings.bias_sequence.off_within);
+    top.arm("after the host trip");
+    top.wait_burst();
+    top.run_groups(300);
+}
+
 void set_gaps_short(Settings& s)
 {
     s.traffic.one_symbol_gaps = true;
@@ -672,6 +688,7 @@ void set_lead_max(Settings& s)
 }
 void set_max_lead(Settings& s) { s.lead = 123; }
 void set_unity(Settings& s) { s.unity_params = true; }
+void set_bias(Settings& s) { s.bias_sequence.enabled = true; }
 void set_full(Settings& s)
 {
     s.lead = 100;
@@ -685,36 +702,43 @@ void set_full(Settings& s)
 
 const std::vector<TestCase>& test_cases()
 {
-    static const std::vector<TestCase> cases = {
-        {"random_masks", "lane taps and offsets, random masks on every branch", "", nullptr, random_masks},
-        {"gaps_short_hold", "one-symbol gaps with a hold shorter than the gap", "", set_gaps_short, gaps},
-        {"gaps_long_hold", "one-symbol gaps with a hold longer than the gap", "", set_gaps_long, gaps},
-        {"lead_min", "lead 0", "", set_lead_min, lead_case},
-        {"lead_max", "lead 123", "", set_lead_max, lead_case},
-        {"link_error", "one bad word, two bad words, relock mid-symbol, host retrain", "", nullptr, link_error},
-        {"relock_mid_symbol", "training, then the baseband resumes in the middle of a symbol", "", nullptr,
-         relock_mid_symbol},
-        {"framing_rearm", "framing-loss trip in a burst and re-arm in mid-symbol", "", set_max_lead, framing_rearm},
-        {"rearm_refused", "re-arm refused with a live source and in the cool-down, host trip", "", nullptr,
-         rearm_refused},
-        {"reset_bb", "clk_bb reset alone after odd and even accesses", "", nullptr, reset_bb},
-        {"reset_conv", "clk_conv reset alone after odd and even accesses", "", nullptr, reset_conv},
-        {"reset_obs", "clk_obs reset alone after odd and even accesses", "", nullptr, reset_obs},
-        {"reset_lms", "clk_lms reset alone after odd and even accesses", "", nullptr, reset_lms},
-        {"reset_hk", "clk_hk reset alone after odd and even accesses", "", nullptr, reset_hk},
-        {"reset_obs_lms", "clk_obs and clk_lms reset together", "", nullptr, reset_obs_lms},
-        {"conv_phase_00", "converter clock start phase 0, divider edge 0", PHASE(0, 0), nullptr, conv_phase},
-        {"conv_phase_01", "converter clock start phase 0, divider edge 1", PHASE(0, 1), nullptr, conv_phase},
-        {"conv_phase_10", "converter clock start phase 1, divider edge 0", PHASE(1, 0), nullptr, conv_phase},
-        {"conv_phase_11", "converter clock start phase 1, divider edge 1", PHASE(1, 1), nullptr, conv_phase},
-        {"conv_phase_20", "converter clock start phase 2, divider edge 0", PHASE(2, 0), nullptr, conv_phase},
-        {"conv_phase_21", "converter clock start phase 2, divider edge 1", PHASE(2, 1), nullptr, conv_phase},
-        {"clock_stop", "bb_clk and obs_clk stopped in a burst, relock", "+prim_seed=11", nullptr, clock_stop},
-        {"no_clock", "register accesses to domains without a clock", "", nullptr, no_clock},
-        {"param_bank", "host parameter load, commit, refusals and swap", "", nullptr, param_bank},
-        {"netlist_smoke", "unit gain through the synthesized netlist", "", set_unity, netlist_smoke},
-        {"full_length", "20 ms of continuous random traffic (release)", "", set_full, full_length},
-    };
+    static const std::vector<TestCase> cases = [] {
+        std::vector<TestCase> list = {
+            {"random_masks", "lane taps and offsets, random masks on every branch", "", nullptr, random_masks},
+            {"gaps_short_hold", "one-symbol gaps with a hold shorter than the gap", "", set_gaps_short, gaps},
+            {"gaps_long_hold", "one-symbol gaps with a hold longer than the gap", "", set_gaps_long, gaps},
+            {"lead_min", "lead 0", "", set_lead_min, lead_case},
+            {"lead_max", "lead 123", "", set_lead_max, lead_case},
+            {"link_error", "one bad word, two bad words, relock mid-symbol, host retrain", "", nullptr, link_error},
+            {"relock_mid_symbol", "training, then the baseband resumes in the middle of a symbol", "", nullptr,
+             relock_mid_symbol},
+            {"framing_rearm", "framing-loss trip in a burst and re-arm in mid-symbol", "", set_max_lead,
+             framing_rearm},
+            {"rearm_refused", "re-arm refused with a live source and in the cool-down, host trip", "", nullptr,
+             rearm_refused},
+            {"reset_bb", "clk_bb reset alone after odd and even accesses", "", nullptr, reset_bb},
+            {"reset_conv", "clk_conv reset alone after odd and even accesses", "", nullptr, reset_conv},
+            {"reset_obs", "clk_obs reset alone after odd and even accesses", "", nullptr, reset_obs},
+            {"reset_lms", "clk_lms reset alone after odd and even accesses", "", nullptr, reset_lms},
+            {"reset_hk", "clk_hk reset alone after odd and even accesses", "", nullptr, reset_hk},
+            {"reset_obs_lms", "clk_obs and clk_lms reset together", "", nullptr, reset_obs_lms},
+            {"conv_phase_00", "converter clock start phase 0, divider edge 0", PHASE(0, 0), nullptr, conv_phase},
+            {"conv_phase_01", "converter clock start phase 0, divider edge 1", PHASE(0, 1), nullptr, conv_phase},
+            {"conv_phase_10", "converter clock start phase 1, divider edge 0", PHASE(1, 0), nullptr, conv_phase},
+            {"conv_phase_11", "converter clock start phase 1, divider edge 1", PHASE(1, 1), nullptr, conv_phase},
+            {"conv_phase_20", "converter clock start phase 2, divider edge 0", PHASE(2, 0), nullptr, conv_phase},
+            {"conv_phase_21", "converter clock start phase 2, divider edge 1", PHASE(2, 1), nullptr, conv_phase},
+            {"clock_stop", "bb_clk and obs_clk stopped in a burst, relock", "+prim_seed=11", nullptr, clock_stop},
+            {"no_clock", "register accesses to domains without a clock", "", nullptr, no_clock},
+            {"param_bank", "host parameter load, commit, refusals and swap", "", nullptr, param_bank},
+            {"bias_sequence", "gate-bias on codes before the enables and off codes after a trip", "", set_bias,
+             bias_sequence},
+            {"netlist_smoke", "unit gain through the synthesized netlist", "", set_unity, netlist_smoke},
+            {"full_length", "20 ms of continuous random traffic (release)", "", set_full, full_length},
+        };
+        add_trip_cases(list);
+        return list;
+    }();
     return cases;
 }
 

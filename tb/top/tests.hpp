@@ -17,4 +17,7 @@ struct TestCase {
 
 const std::vector<TestCase>& test_cases();
 
+// Table-driven trip source cases
+void add_trip_cases(std::vector<TestCase>& cases);
+
 }  // namespace tb

@@ -5,7 +5,7 @@ TOP_TB_BUILD := $(BUILD)/tb_top
 TOP_TB_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_TB_PRIMS := $(sort $(wildcard tb/prims/*.sv))
 TOP_TB_HARNESS := $(addprefix $(TOP_TB)/,bench.cpp stimulus.cpp host.cpp receiver.cpp reference.cpp)
-TOP_TB_TESTS := $(addprefix $(TOP_TB)/,fixture.cpp tests.cpp main.cpp)
+TOP_TB_TESTS := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp tests.cpp trips.cpp main.cpp)
 TOP_TB_HEADERS := $(wildcard $(TOP_TB)/*.hpp)
 TOP_TB_MODEL := $(BUILD)/model/libtxc.a
 TOP_TB_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
@@ -14,12 +14,12 @@ TOP_TB_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 TOP_TB_VERILATOR = verilator --cc --exe --build -j 0 --timing --vpi --timescale 1ns/1ps \
 	-Wno-lint -Wno-style -Wno-TIMESCALEMOD --prefix Vtop -Itb/prims -O3 \
 	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/$(TOP_TB)" \
-	-LDFLAGS "$(CURDIR)/$(TOP_TB_MODEL)"
+	-LDFLAGS "$(abspath $(TOP_TB_MODEL))"
 
-.PHONY: top_tb top_full icarus_x netlist_smoke
+.PHONY: top_tb top_full top_trips icarus_x netlist_smoke
 
 $(TOP_TB_MODEL): $(wildcard model/src/*.cpp model/pa/*.cpp model/lms/*.cpp model/include/txc/*.hpp)
-	$(MAKE) --no-print-directory -C model
+	$(MAKE) --no-print-directory -C model BUILD=$(abspath $(BUILD))/model
 
 # RTL with line coverage for CI, and without it for the long run
 $(TOP_TB_BUILD)/cov/Vtop: $(TOP_TB_RTL) $(TOP_TB_PRIMS) $(TOP_TB_HARNESS) $(TOP_TB_TESTS) $(TOP_TB_HEADERS) \
@@ -37,11 +37,11 @@ $(TOP_TB_BUILD)/fast/Vtop: $(TOP_TB_RTL) $(TOP_TB_PRIMS) $(TOP_TB_HARNESS) $(TOP
 		|| { tail -n 40 $(TOP_TB_BUILD)/fast.log; exit 1; }
 
 # Harness self-test on a loopback in place of the design
-$(TOP_TB_BUILD)/selftest/selftest: $(TOP_TB)/loopback.sv $(TOP_TB)/selftest.cpp $(TOP_TB_HARNESS) $(TOP_TB_HEADERS) \
-		$(TOP_TB_MODEL)
+$(TOP_TB_BUILD)/selftest/selftest: $(TOP_TB)/loopback.sv $(TOP_TB)/selftest.cpp $(TOP_TB)/bias.cpp $(TOP_TB_HARNESS) \
+		$(TOP_TB_HEADERS) $(TOP_TB_MODEL)
 	@mkdir -p $(dir $@)
 	$(TOP_TB_VERILATOR) --top-module txcomp_loopback -Mdir $(dir $@) -o selftest $(TOP_TB)/loopback.sv \
-		$(abspath $(TOP_TB_HARNESS) $(TOP_TB)/selftest.cpp) > $(TOP_TB_BUILD)/selftest.log 2>&1 \
+		$(abspath $(TOP_TB_HARNESS) $(TOP_TB)/bias.cpp $(TOP_TB)/selftest.cpp) > $(TOP_TB_BUILD)/selftest.log 2>&1 \
 		|| { tail -n 40 $(TOP_TB_BUILD)/selftest.log; exit 1; }
 
 top_tb: $(TOP_TB_BUILD)/cov/Vtop $(TOP_TB_BUILD)/selftest/selftest
@@ -50,6 +50,10 @@ top_tb: $(TOP_TB_BUILD)/cov/Vtop $(TOP_TB_BUILD)/selftest/selftest
 
 top_full: $(TOP_TB_BUILD)/fast/Vtop
 	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/fast/Vtop $(TOP_TB_BUILD)/full full_length
+
+# The clk_bb reset at twelve moments before an enable rise, for the release
+top_trips: $(TOP_TB_BUILD)/fast/Vtop
+	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/fast/Vtop $(TOP_TB_BUILD)/trips trip_bb_reset_sweep
 
 # Four-state start-up in Icarus
 $(TOP_TB_BUILD)/icarus/icarus_x.vvp: $(TOP_TB)/icarus_x.sv $(TOP_TB_RTL) $(TOP_TB_PRIMS)
