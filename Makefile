@@ -87,7 +87,7 @@ pnr-seeds: synth
 ooc:
 	@test -n "$(UNIT)" && test -n "$(FREQ)" || { echo "usage: make ooc UNIT=<module> FREQ=<MHz>"; exit 1; }
 	status=0; \
-	flow/stage.sh $(BUILD)/ooc/$(UNIT)/ooc.stamp "$(UNIT) $(FREQ) $(SEED) $(SYNTH_FLAGS)" $(RTL) flow/synth.sh flow/ooc.sh \
+	flow/stage.sh $(BUILD)/ooc/$(UNIT)/ooc.stamp "$(UNIT) $(FREQ) $(SEED) $(SYNTH_FLAGS)" $(RTL) flow/synth.sh flow/ooc.sh flow/ooc_io_stub.v \
 		-- flow/ooc.sh $(UNIT) $(FREQ) $(BUILD)/ooc/$(UNIT) $(SEED) $(SYNTH_FLAGS) || status=$$?; \
 	python3 scripts/pnr_report.py --report $(BUILD)/ooc/$(UNIT)/report.json \
 		--log $(BUILD)/ooc/$(UNIT)/pnr.log --freq $(FREQ) || status=1; \

@@ -9,7 +9,9 @@ shift $(( $# < 4 ? $# : 4 ))
 mkdir -p "$out"
 
 # synthesize the unit as top
-flow/synth.sh "$unit" "$out/$unit.json" "$@"
+# The input DELAYF and IDDRX2F need a pin, which an out-of-context run has
+# not, so they become a wire and four fabric flops on the slow clock.
+IO_STUBS=flow/ooc_io_stub.v flow/synth.sh "$unit" "$out/$unit.json" "$@"
 
 # place and route without IO buffers or global clocks
 # Note that an LPF FREQUENCY PORT needs every port located even here, so

@@ -31,3 +31,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))top/top.mk
 CI_TESTS += top_tb icarus_x
 TOP_TESTS += top_tb
 FULL_SIM_TARGETS += top_full top_trips netlist_smoke
+
+# observation receiver
+include tb/obs/obs.mk
+CI_TESTS += obs_smoke
+UNIT_TESTS += obs_smoke
