@@ -46,6 +46,9 @@ else
     done
 fi
 
+# generated tables
+step tables python3 scripts/gen_interpolator.py --check
+
 # synthesis and pack
 step synth make --no-print-directory synth
 step pack make --no-print-directory pack
