@@ -53,6 +53,18 @@ int64_t clamp(int64_t v, int64_t low, int64_t high)
     return std::min(std::max(v, low), high);
 }
 
+// Sums and products of the solve wrap modulo 2^64, as the 64-bit
+// accumulators do
+int64_t wrap_add(int64_t a, int64_t b)
+{
+    return int64_t(uint64_t(a) + uint64_t(b));
+}
+
+int64_t wrap_multiply(int64_t a, int64_t b)
+{
+    return int64_t(uint64_t(a) * uint64_t(b));
+}
+
 }  // namespace
 
 const char* fit_status_name(FitStatus status)
@@ -64,6 +76,8 @@ const char* fit_status_name(FitStatus status)
     case FitStatus::FewSamples: return "few samples";
     case FitStatus::OutOfRange: return "out of range";
     case FitStatus::PoorFit: return "poor fit";
+    case FitStatus::WriteRefused: return "write refused";
+    case FitStatus::Dropped: return "dropped";
     }
     return "?";
 }
@@ -122,34 +136,65 @@ int64_t LmsEngine::cycles() const
     // accumulated sample slot whether it is used or not
     int64_t accumulate = length * 10 / 16 + (length >> config_.decimation) * 136 / 16;
 
-    // Fold 75 words, normalise and add the ridge
-    int64_t fold = 2 * 75 + 75 + 10;
+    // Fold, solve and bank write as measured on the RTL, 26 cycles a sweep row
+    int64_t back = 1616 + int64_t(config_.sweeps) * (kWeights - 1) * 26;
 
-    // Elimination of w[0]: nine serial divisions of 33 steps, then 45
-    // matrix products of 32 x 33 bits and 18 target products of 32 x 62
-    // bits, four and eight multipliers each
-    int64_t eliminate = 9 * 33 + (45 * 4 + 18 * 8 + 15) / 16 + 8;
+    return replay + correlation + refinement + accumulate + back;
+}
 
-    // Nine serial reciprocals of 18 steps
-    int64_t reciprocals = 9 * 18;
+int LmsEngine::locate(const NormalSums& sums, int position) const
+{
+    if (!sums.located)
+        return position;
 
-    // One row is 18 products of 34 x 26 bits on four multipliers each and
-    // the reciprocal products, then 8 cycles of pipeline because the next
-    // row needs this row's weight
-    int64_t row = (18 * 4 + 4 + 15) / 16 + 8;
-    int64_t sweeps = int64_t(config_.sweeps) * (kWeights - 1) * row;
+    // Carry whole samples of window jitter into the branch position
+    int difference = position - sums.position;
+    int size = std::abs(difference);
+    int jump = ((size + 64) >> 7) << 7;
+    int base = sums.position + (difference < 0 ? -jump : jump);
 
-    // Back-substitution of w[0]: 18 products and two divisions of 32 steps
-    int64_t back = (18 * 4 + 15) / 16 + 2 * 32 + 8;
+    int move = position - base + ((1 << config_.position_shift) >> 1);
+    return base + int(shift_right_floor(move, unsigned(config_.position_shift)));
+}
 
-    return replay + correlation + refinement + accumulate + fold + eliminate + reciprocals + sweeps +
-           back + 128;
+void LmsEngine::clear(int branch)
+{
+    sums_[branch & 7] = NormalSums();
+    if (in_flight_ && (pending_.branch & 7) == (branch & 7))
+        dropped_ = true;
+}
+
+FitResult LmsEngine::drop(const Capture& capture)
+{
+    FitResult result;
+    result.status = FitStatus::Dropped;
+    result.branch = capture.branch & 7;
+    result.commits = capture.commits;
+    result.params = capture.params;
+    return result;
+}
+
+void LmsEngine::take(const Capture& capture)
+{
+    pending_ = capture;
+    in_flight_ = true;
+    dropped_ = false;
+}
+
+FitResult LmsEngine::finish()
+{
+    in_flight_ = false;
+    if (dropped_)
+        return drop(pending_);
+    return fit(pending_);
 }
 
 FitResult LmsEngine::fit(const Capture& capture)
 {
     FitResult result;
     result.params = capture.params;
+    result.branch = capture.branch & 7;
+    result.commits = capture.commits;
 
     // Every word must come from the bank the snapshot was taken under
     for (const ReferenceWord& word : capture.reference)
@@ -169,12 +214,9 @@ FitResult LmsEngine::fit(const Capture& capture)
     // delay is fixed and one capture alone scatters by up to 0.1 sample
     NormalSums& sums = sums_[capture.branch & 7];
     Alignment alignment = result.alignment;
-    if (sums.located) {
-        int move = alignment.position - sums.position + ((1 << config_.position_shift) >> 1);
-        alignment.position = sums.position + int(shift_right_floor(move, unsigned(config_.position_shift)));
-        alignment.lag = alignment.position >> Alignment::kPhaseBits;
-        alignment.phase = alignment.position & (Alignment::kPhases - 1);
-    }
+    alignment.position = locate(sums, alignment.position);
+    alignment.lag = alignment.position >> Alignment::kPhaseBits;
+    alignment.phase = alignment.position & (Alignment::kPhases - 1);
     result.position = alignment.position;
 
     // Accumulate this capture's normal equations
@@ -236,7 +278,9 @@ FitResult LmsEngine::fit(const Capture& capture)
     sums.position = alignment.position;
     sums.located = true;
     unsigned forget = unsigned(config_.forget_shift);
-    auto fold = [forget](int64_t& sum, int64_t add) { sum = sum - shift_right_floor(sum, forget) + add; };
+    auto fold = [forget](int64_t& sum, int64_t add) {
+        sum = wrap_add(wrap_add(sum, -shift_right_floor(sum, forget)), add);
+    };
     for (int j = 0; j < kWeights; ++j) {
         for (int k = j; k < kWeights; ++k) {
             fold(sums.matrix[j][k], added.matrix[j][k]);
@@ -247,20 +291,30 @@ FitResult LmsEngine::fit(const Capture& capture)
     }
     ++sums.captures;
 
-    solve(sums, result.params);
-    for (int k = 0; k < kWeights; ++k) {
-        int32_t limit = k == 0 ? config_.limit_w0 : config_.limit_wk;
-        if (std::abs(result.params.wi[k]) > limit || std::abs(result.params.wq[k]) > limit) {
-            result.status = FitStatus::OutOfRange;
-            return result;
-        }
+    // A capture without power leaves R[0][0] at zero, and nothing to solve
+    if (!solve(sums, result.params)) {
+        result.status = FitStatus::FewSamples;
+        return result;
     }
-    result.status = FitStatus::Ok;
+    result.status = in_range(result.params) ? FitStatus::Ok : FitStatus::OutOfRange;
     return result;
 }
 
-void LmsEngine::solve(const NormalSums& sums, BranchParams& params) const
+bool LmsEngine::in_range(const BranchParams& params) const
 {
+    for (int k = 0; k < kWeights; ++k) {
+        int32_t limit = k == 0 ? config_.limit_w0 : config_.limit_wk;
+        if (std::abs(params.wi[k]) > limit || std::abs(params.wq[k]) > limit)
+            return false;
+    }
+    return true;
+}
+
+bool LmsEngine::solve(const NormalSums& sums, BranchParams& params, SolveTrace* trace) const
+{
+    if (sums.matrix[0][0] <= 0)
+        return false;
+
     // Normalise so that R[0][0], the largest entry, has 33 bits
     int exponent = bit_length(uint64_t(sums.matrix[0][0])) - 33;
     int64_t matrix[kWeights][kWeights], target_i[kWeights], target_q[kWeights];
@@ -279,8 +333,8 @@ void LmsEngine::solve(const NormalSums& sums, BranchParams& params) const
         start_i[k] = int64_t(params.wi[k]) << fraction;
         start_q[k] = int64_t(params.wq[k]) << fraction;
         matrix[k][k] += ridge;
-        target_i[k] += ridge * start_i[k];
-        target_q[k] += ridge * start_q[k];
+        target_i[k] = wrap_add(target_i[k], ridge * start_i[k]);
+        target_q[k] = wrap_add(target_q[k], ridge * start_q[k]);
     }
 
     // Eliminate w[0], which removes each basis' mean from the others. The
@@ -325,8 +379,8 @@ void LmsEngine::solve(const NormalSums& sums, BranchParams& params) const
             int64_t residual_i = reduced_i[j];
             int64_t residual_q = reduced_q[j];
             for (int k = 1; k < kWeights; ++k) {
-                residual_i -= reduced[j][k] * weight_i[k];
-                residual_q -= reduced[j][k] * weight_q[k];
+                residual_i = wrap_add(residual_i, -wrap_multiply(reduced[j][k], weight_i[k]));
+                residual_q = wrap_add(residual_q, -wrap_multiply(reduced[j][k], weight_q[k]));
             }
             int64_t g_i = saturate(shift_right_floor(residual_i, unsigned(shift[j])), 36);
             int64_t g_q = saturate(shift_right_floor(residual_q, unsigned(shift[j])), 36);
@@ -340,8 +394,8 @@ void LmsEngine::solve(const NormalSums& sums, BranchParams& params) const
     // Back-substitute w[0]
     int64_t rest_i = target_i[0], rest_q = target_q[0];
     for (int k = 1; k < kWeights; ++k) {
-        rest_i -= matrix[0][k] * weight_i[k];
-        rest_q -= matrix[0][k] * weight_q[k];
+        rest_i = wrap_add(rest_i, -wrap_multiply(matrix[0][k], weight_i[k]));
+        rest_q = wrap_add(rest_q, -wrap_multiply(matrix[0][k], weight_q[k]));
     }
     weight_i[0] = clamp(divide_round(rest_i, pivot), low, high);
     weight_q[0] = clamp(divide_round(rest_q, pivot), low, high);
@@ -350,16 +404,51 @@ void LmsEngine::solve(const NormalSums& sums, BranchParams& params) const
         params.wi[k] = int32_t(saturate(round_shift(weight_i[k], fraction), 18));
         params.wq[k] = int32_t(saturate(round_shift(weight_q[k], fraction), 18));
     }
+
+    if (trace) {
+        trace->exponent = exponent;
+        trace->ridge = ridge;
+        trace->pivot = pivot;
+        for (int j = 0; j < kWeights; ++j) {
+            trace->ratio[j] = ratio[j];
+            for (int k = 0; k < kWeights; ++k)
+                trace->reduced[j][k] = reduced[j][k];
+            trace->reduced_i[j] = reduced_i[j];
+            trace->reduced_q[j] = reduced_q[j];
+            trace->shift[j] = shift[j];
+            trace->inverse[j] = inverse[j];
+            trace->weight_i[j] = weight_i[j];
+            trace->weight_q[j] = weight_q[j];
+        }
+    }
+    return true;
+}
+
+FitStatus LmsEngine::write(ParamBanks& banks, const FitResult& fit, uint8_t host_commits)
+{
+    if (fit.status != FitStatus::Ok)
+        return fit.status;
+
+    // Refuse a set taken before the host's last commit on the branch
+    if (host_commits != fit.commits)
+        return FitStatus::WriteRefused;
+
+    uint32_t words[ParamBanks::kWords];
+    ParamBanks::params_to_words(fit.params, words);
+    for (int addr = 0; addr < ParamBanks::kWords; ++addr)
+        if (!banks.write(Writer::Lms, addr, words[addr])) {
+            banks.release(Writer::Lms);
+            return FitStatus::WriteRefused;
+        }
+    return banks.commit(Writer::Lms) ? FitStatus::Ok : FitStatus::WriteRefused;
 }
 
 bool LmsEngine::write(ParamBanks& banks, const BranchParams& params)
 {
-    uint32_t words[ParamBanks::kWords];
-    ParamBanks::params_to_words(params, words);
-    for (int addr = 0; addr < ParamBanks::kWords; ++addr)
-        if (!banks.write(Writer::Lms, addr, words[addr]))
-            return false;
-    return banks.commit(Writer::Lms);
+    FitResult fit;
+    fit.status = FitStatus::Ok;
+    fit.params = params;
+    return write(banks, fit, 0) == FitStatus::Ok;
 }
 
 }  // namespace txc

@@ -21,14 +21,14 @@ struct LmsConfig {
     int sweeps = 32;                      // Gauss-Seidel sweeps a fit
     int relaxation_shift = 0;             // step factor 2 - 2^-relaxation_shift
     int min_samples = 128;
-    int32_t limit_w0 = 131071;  // largest |part| of w[0]
-    int32_t limit_wk = 131071;  // largest |part| of w[1] to w[9]
+    int32_t limit_w0 = 98304;   // largest |part| of w[0], 1.5
+    int32_t limit_wk = 98304;   // largest |part| of w[1] to w[9]
     int residual_shift = 2;     // capture error must be under target energy / 2^residual_shift
     int position_shift = 2;     // a new position moves the branch position by 2^-position_shift
 };
 
-enum class FitStatus { Ok, BankMixed, NoLag, FewSamples, OutOfRange, PoorFit };
-constexpr int kFitStatuses = 6;
+enum class FitStatus { Ok, BankMixed, NoLag, FewSamples, OutOfRange, PoorFit, WriteRefused, Dropped };
+constexpr int kFitStatuses = 8;
 
 const char* fit_status_name(FitStatus status);
 
@@ -45,12 +45,27 @@ struct NormalSums {
 
 struct FitResult {
     FitStatus status = FitStatus::NoLag;
+    int branch = 0;
+    uint8_t commits = 0;  // host commits of the branch when the capture was taken
     Alignment alignment;  // of this capture alone
     int position = 0;     // branch position the fit interpolated at
     int used = 0;             // samples accumulated from this capture
     int64_t error = 0;        // |c ya - d|^2 with the weights in use
     int64_t target_energy = 0;  // |d|^2
     BranchParams params;      // captured set with the new weights
+};
+
+// Intermediate values of one solve, for the RTL harness
+struct SolveTrace {
+    int exponent = 0;
+    int64_t ridge = 0;
+    int64_t pivot = 0;
+    int64_t ratio[kWeights] = {};
+    int64_t reduced[kWeights][kWeights] = {};
+    int64_t reduced_i[kWeights] = {}, reduced_q[kWeights] = {};
+    int shift[kWeights] = {};
+    int64_t inverse[kWeights] = {};
+    int64_t weight_i[kWeights] = {}, weight_q[kWeights] = {};  // before rounding
 };
 
 // Replay of the branch model over a capture
@@ -73,10 +88,23 @@ public:
     // Adds the capture to its branch's sums and solves them
     FitResult fit(const Capture& capture);
 
-    void clear(int branch) { sums_[branch & 7] = NormalSums(); }
+    // A fit as the engine runs it: take the buffer, then finish. A clear of
+    // the branch in between drops the fit, whatever step it has reached.
+    void take(const Capture& capture);
+    bool fitting() const { return in_flight_; }
+    FitResult finish();
+
+    // Sums, count and position to zero. A fit of the branch in flight ends
+    // as dropped, and the caller drops a waiting buffer of the branch.
+    void clear(int branch);
+    static FitResult drop(const Capture& capture);
     const NormalSums& sums(int branch) const { return sums_[branch & 7]; }
 
-    // Writes the weights to the writable bank and commits it
+    // Writes the poles, q, ps and new weights to the writable bank and
+    // commits it. Refused when the host has committed the branch since the
+    // capture, or when the bank is not free for the engine.
+    static FitStatus write(ParamBanks& banks, const FitResult& fit, uint8_t host_commits);
+    // The same without the commit count check, for callers that keep no count
     static bool write(ParamBanks& banks, const BranchParams& params);
 
     // clk_lms cycles for one fit, used to time the commit
@@ -89,12 +117,23 @@ public:
     // Basis k of a replayed sample: 2^17, s[1] to s[8], s[10]
     static int64_t basis(const std::array<uint32_t, kStates>& s, int k);
 
-    // Solves the sums, starting from and pulled towards the weights in params
-    void solve(const NormalSums& sums, BranchParams& params) const;
+    // Solves the sums, starting from and pulled towards the weights in
+    // params. False, with params untouched, when R[0][0] is zero.
+    bool solve(const NormalSums& sums, BranchParams& params, SolveTrace* trace = nullptr) const;
+
+    // Every weight part within its limit register
+    bool in_range(const BranchParams& params) const;
+
+    // Branch position after a capture at position, with whole-sample jumps
+    // carried first
+    int locate(const NormalSums& sums, int position) const;
 
 private:
     LmsConfig config_;
     NormalSums sums_[kBranches];
+    Capture pending_;
+    bool in_flight_ = false;
+    bool dropped_ = false;
 };
 
 }  // namespace txc

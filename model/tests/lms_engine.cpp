@@ -325,13 +325,13 @@ TEST(lms_sums_forget_and_position_averages)
 
 TEST(lms_cycles_per_fit)
 {
-    // 4,096 replay, 16,128 and 5,292 alignment, 11,264 accumulation, 235
-    // fold, 326 elimination, 162 reciprocals, 3,744 sweeps, 77 back and 128 write
+    // 4,096 replay, 16,128 and 5,292 alignment, 11,264 accumulation, then
+    // 9,104 for the fold, solve and write at 32 sweeps
     LmsConfig config;
-    CHECK_EQ(LmsEngine(config).cycles(), 41452);
+    CHECK_EQ(LmsEngine(config).cycles(), 45884);
     config.sweeps = 16;
     config.decimation = 1;
-    CHECK_EQ(LmsEngine(config).cycles(), 41452 - 16 * 9 * 13 + 1024 * 136 / 16);
+    CHECK_EQ(LmsEngine(config).cycles(), 45884 - 16 * 9 * 26 + 1024 * 136 / 16);
 }
 
 TEST(lms_range_check_and_bank_write)
@@ -379,4 +379,204 @@ TEST(lms_range_check_and_bank_write)
     banks.hold_swap(false);
     CHECK(banks.symbol_start());
     CHECK(banks.to_params() == fit.params);
+}
+
+namespace {
+
+// Capture of branch 0 on a flat amplifier that passes the error check
+Capture flat_capture(const ObservationConfig& observation, int offset, uint64_t seed)
+{
+    CaptureSetup setup;
+    setup.offset = offset;
+    return run(thermal_params(), AmplifierConfig(), observation, setup, seed).capture;
+}
+
+LmsConfig flat_config()
+{
+    LmsConfig config;
+    config.target_gain = uint32_t(std::lround(0.85 * 0.072 * 1048576.0));
+    return config;
+}
+
+ObservationConfig flat_observation()
+{
+    ObservationConfig observation;
+    observation.gain = 0.072;
+    observation.delay = 24;
+    observation.fraction = 0.35;
+    return observation;
+}
+
+// Bank words as the writable bank holds them
+std::vector<uint32_t> bank_words(const ParamBanks& banks, int bank)
+{
+    std::vector<uint32_t> words;
+    for (int addr = 0; addr < ParamBanks::kWords; ++addr)
+        words.push_back(banks.read(bank, addr));
+    return words;
+}
+
+}  // namespace
+
+TEST(lms_write_refused_after_host_commit)
+{
+    // Fit a capture taken under host commit count 3
+    LmsEngine engine(flat_config());
+    Capture capture = flat_capture(flat_observation(), 300, 41);
+    capture.commits = 3;
+    FitResult fit = engine.fit(capture);
+    CHECK(fit.status == FitStatus::Ok);
+    CHECK_EQ(fit.commits, 3);
+
+    // The host loads new poles and commits, so its count moves to 4
+    ParamBanks banks;
+    banks.load(0, thermal_params());
+    BranchParams host_set = thermal_params();
+    host_set.a[2] = 4321;
+    uint32_t words[ParamBanks::kWords];
+    ParamBanks::params_to_words(host_set, words);
+    for (int addr = 0; addr < ParamBanks::kWords; ++addr)
+        CHECK(banks.write(Writer::Host, addr, words[addr]));
+    CHECK(banks.commit(Writer::Host));
+    CHECK(banks.symbol_start());
+    std::vector<uint32_t> before = bank_words(banks, 0);
+
+    // The old set must not go in over the host's
+    std::cout << " [write with count 4: " << fit_status_name(LmsEngine::write(banks, fit, 4)) << "]";
+    CHECK(LmsEngine::write(banks, fit, 4) == FitStatus::WriteRefused);
+    CHECK(banks.state(0) == BankState::Writable);
+    CHECK(bank_words(banks, 0) == before);
+    CHECK(banks.owner() == Writer::None);
+
+    // With the count unchanged the set goes in and swaps at a symbol start
+    ParamBanks same;
+    same.load(0, thermal_params());
+    CHECK(LmsEngine::write(same, fit, 3) == FitStatus::Ok);
+    CHECK(same.symbol_start());
+    CHECK(same.to_params() == fit.params);
+}
+
+TEST(lms_clear_drops_fit_in_flight)
+{
+    LmsEngine engine(flat_config());
+    Capture capture = flat_capture(flat_observation(), 300, 42);
+
+    // A clear of the branch while its fit runs drops the fit
+    engine.take(capture);
+    CHECK(engine.fitting());
+    engine.clear(0);
+    FitResult fit = engine.finish();
+    std::cout << " [clear in flight: " << fit_status_name(fit.status) << "]";
+    CHECK(fit.status == FitStatus::Dropped);
+    CHECK_EQ(int(fit.status), 7);
+    CHECK_EQ(engine.sums(0).captures, 0);
+    CHECK(!engine.sums(0).located);
+    ParamBanks banks;
+    banks.load(0, thermal_params());
+    CHECK(LmsEngine::write(banks, fit, 0) == FitStatus::Dropped);
+    CHECK(banks.state(1) == BankState::Writable);
+    CHECK(banks.owner() == Writer::None);
+
+    // A waiting buffer of the branch is dropped without a fit
+    FitResult waiting = LmsEngine::drop(capture);
+    CHECK(waiting.status == FitStatus::Dropped);
+    CHECK_EQ(waiting.branch, 0);
+
+    // A clear of another branch leaves the fit alone
+    engine.take(capture);
+    engine.clear(5);
+    fit = engine.finish();
+    CHECK(fit.status == FitStatus::Ok);
+    CHECK_EQ(engine.sums(0).captures, 1);
+
+    // A clear after the fit only empties the sums
+    engine.clear(0);
+    CHECK_EQ(engine.sums(0).captures, 0);
+    CHECK(LmsEngine::write(banks, fit, 0) == FitStatus::Ok);
+}
+
+TEST(lms_position_carries_whole_sample_jump)
+{
+    // Rounding of the jump, half away from zero
+    LmsConfig config = flat_config();
+    LmsEngine engine(config);
+    NormalSums sums;
+    sums.located = true;
+    sums.position = 1000;
+    CHECK_EQ(engine.locate(sums, 1000 + 191), 1128 + ((63 + 2) >> 2));
+    CHECK_EQ(engine.locate(sums, 1000 + 63), 1000 + ((63 + 2) >> 2));
+    CHECK_EQ(engine.locate(sums, 1000 - 64), 872 + ((64 + 2) >> 2));
+    CHECK_EQ(engine.locate(sums, 1000 - 63), 1000 + int(shift_right_floor(-63 + 2, 2)));
+    CHECK_EQ(engine.locate(sums, 1000 + 300), 1256 + ((44 + 2) >> 2));
+    sums.located = false;
+    CHECK_EQ(engine.locate(sums, 1300), 1300);
+
+    // The next window opens one sample late, so the capture moves by a whole
+    // sample and must still fit
+    Capture first = flat_capture(flat_observation(), 300, 43);
+    Capture late = flat_capture(flat_observation(), 2300, 44);
+    late.observation.erase(late.observation.begin());
+    late.observation.push_back(Sample());
+    FitResult fit_first = engine.fit(first);
+    FitResult fit_late = engine.fit(late);
+    int branch_position = fit_first.position;
+    int capture_position = fit_late.alignment.position;
+    std::cout << " [positions " << branch_position << ", " << capture_position << " -> "
+              << fit_late.position << ", " << fit_status_name(fit_late.status) << "]";
+    CHECK(fit_first.status == FitStatus::Ok);
+    CHECK(fit_late.status == FitStatus::Ok);
+    CHECK(std::abs(capture_position - (branch_position - 128)) < 16);
+    int expected = branch_position - 128 +
+                   int(shift_right_floor(capture_position - branch_position + 128 + 2, 2));
+    CHECK_EQ(fit_late.position, expected);
+}
+
+TEST(lms_empty_sums_end_without_fit)
+{
+    // A solve of empty sums leaves the weights alone
+    LmsEngine engine(flat_config());
+    NormalSums empty;
+    BranchParams params = thermal_params();
+    CHECK(!engine.solve(empty, params));
+    CHECK(params == thermal_params());
+
+    // A capture that uses no sample passes the count and error checks with
+    // min_samples 0, and must end without a fit
+    LmsConfig config = flat_config();
+    config.min_samples = 0;
+    config.power_threshold = 0xFFFFFFFFu;
+    LmsEngine quiet(config);
+    FitResult fit = quiet.fit(flat_capture(flat_observation(), 300, 45));
+    std::cout << " [no power: " << fit_status_name(fit.status) << ", " << fit.used << " used]";
+    CHECK_EQ(fit.used, 0);
+    CHECK(fit.status == FitStatus::FewSamples);
+    ParamBanks banks;
+    CHECK(LmsEngine::write(banks, fit, 0) == FitStatus::FewSamples);
+    CHECK(banks.state(1) == BankState::Writable);
+}
+
+TEST(lms_weight_limits_below_full_scale)
+{
+    // Reset limits leave the clamp values outside
+    LmsConfig config;
+    CHECK_EQ(config.limit_w0, 98304);
+    CHECK_EQ(config.limit_wk, 98304);
+
+    // A target far above the field clamps the weights, and the fit must not pass
+    BranchParams far;
+    for (int k = 0; k < kWeights; ++k) {
+        far.wi[k] = 900000;
+        far.wq[k] = 900000;
+    }
+    NormalSums sums = synthetic_sums(far, 24);
+    LmsEngine engine(config);
+    BranchParams solved;
+    CHECK(engine.solve(sums, solved));
+    int clamped = 0;
+    for (int k = 0; k < kWeights; ++k)
+        clamped += solved.wi[k] == 131071 || solved.wq[k] == 131071;
+    std::cout << " [" << clamped << " weights at full scale, w[0] " << solved.wi[0] << "]";
+    CHECK(clamped > 0);
+    CHECK(!engine.in_range(solved));
+    CHECK(engine.in_range(thermal_params()));
 }

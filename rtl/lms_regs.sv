@@ -1,0 +1,273 @@
+// LMS engine register file
+
+module lms_regs (
+    input  logic               clk,
+    input  logic               rst,
+
+    input  logic               reg_read,
+    input  logic               reg_write,
+    input  logic [11:0]        reg_address,
+    input  logic [31:0]        reg_write_data,
+    output logic [31:0]        reg_read_data,
+    output logic [1:0]         reg_response,
+
+    output logic [17:0]        target_gain,
+    output logic [31:0]        power_threshold,
+    output logic [1:0]         decimation,
+    output logic [3:0]         forget_shift,
+    output logic [5:0]         ridge_shift,
+    output logic [7:0]         sweeps,
+    output logic [1:0]         relaxation_shift,
+    output logic [2:0]         position_shift,
+    output logic [11:0]        min_samples,
+    output logic [3:0]         residual_shift,
+    output logic [16:0]        limit_w0,
+    output logic [16:0]        limit_wk,
+    output logic [7:0]         clear,
+
+    input  logic               fitting,
+    input  logic               writing,
+    input  logic [2:0]         fit_branch,
+
+    input  logic               result_write,
+    input  logic [2:0]         result_branch,
+    input  logic [2:0]         result_status,
+    input  logic signed [13:0] result_position,
+    input  logic signed [13:0] result_capture_position,
+    input  logic [12:0]        result_used,
+    input  logic [63:0]        result_error,
+    input  logic [63:0]        result_target_energy,
+    input  logic [31:0]        result_cycles
+);
+
+    localparam logic [31:0] IDENTITY = 32'h6C6D_0002;
+    localparam logic [1:0]  OK       = 2'd0;
+    localparam logic [1:0]  REFUSED  = 2'd1;
+    localparam logic [1:0]  NO_REG   = 2'd2;
+
+    // Decode the access
+    logic in_results, listed, read_only;
+
+    assign in_results = reg_address >= 12'h100 && reg_address <= 12'h17F;
+
+    always_comb begin
+        listed    = in_results || reg_address <= 12'h010;
+        read_only = in_results || reg_address == 12'h000 || reg_address >= 12'h00E;
+    end
+
+    // Hold the settings
+    logic [2:0]  last_branch, last_status;
+    logic [31:0] last_cycles;
+    logic [15:0] fits;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            target_gain      <= '0;
+            power_threshold  <= 32'h0040_0000;
+            decimation       <= 2'd2;
+            forget_shift     <= 4'd4;
+            ridge_shift      <= 6'd12;
+            sweeps           <= 8'd32;
+            relaxation_shift <= 2'd0;
+            position_shift   <= 3'd2;
+            min_samples      <= 12'd128;
+            residual_shift   <= 4'd2;
+            limit_w0         <= 17'd98304;
+            limit_wk         <= 17'd98304;
+            clear            <= '0;
+        end else begin
+            clear <= '0;
+            if (reg_write && listed && !read_only) begin
+                case (reg_address)
+                    12'h001: target_gain      <= reg_write_data[17:0];
+                    12'h002: power_threshold  <= reg_write_data;
+                    12'h003: decimation       <= reg_write_data[1:0];
+                    12'h004: forget_shift     <= reg_write_data[3:0];
+                    12'h005: ridge_shift      <= reg_write_data[5:0];
+                    12'h006: sweeps           <= reg_write_data[7:0];
+                    12'h007: relaxation_shift <= reg_write_data[1:0];
+                    12'h008: position_shift   <= reg_write_data[2:0];
+                    12'h009: min_samples      <= reg_write_data[11:0];
+                    12'h00A: residual_shift   <= reg_write_data[3:0];
+                    12'h00B: limit_w0         <= reg_write_data[16:0];
+                    12'h00C: limit_wk         <= reg_write_data[16:0];
+                    12'h00D: clear            <= reg_write_data[7:0];
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // Keep the last fit and the fit count
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            last_branch <= '0;
+            last_status <= '0;
+            last_cycles <= '0;
+            fits        <= '0;
+        end else if (result_write) begin
+            last_branch <= result_branch;
+            last_status <= result_status;
+            last_cycles <= result_cycles;
+            if (fits != 16'hFFFF)
+                fits <= fits + 16'd1;
+        end
+    end
+
+    // Store the results of each branch, 16 words a branch
+    // Counts are read, incremented and written back through the one read
+    // port, which a host read takes first. A branch reads as zero until its
+    // first fit after a reset.
+    (* ram_style = "block" *)
+    logic [31:0] results [0:127];
+    logic [7:0]  valid;
+    logic [6:0]  store_address, fetch_address, read_address;
+    logic [31:0] store_data, ram_data;
+    logic        store, fetch;
+
+    assign read_address = reg_read ? reg_address[6:0] : fetch_address;
+
+    always_ff @(posedge clk) begin
+        ram_data <= results[read_address];
+        if (store)
+            results[store_address] <= store_data;
+    end
+
+    // Write one result word a cycle, then the count of the status
+    typedef enum logic [1:0] {IDLE, WORDS, COUNT, BUMP} phase_t;
+
+    phase_t             phase;
+    logic [3:0]         word;
+    logic [2:0]         branch, status;
+    logic signed [13:0] position, capture_position;
+    logic [12:0]        used;
+    logic [63:0]        error, target_energy;
+    logic [31:0]        cycles;
+    logic               first, fetched;
+    logic [31:0]        count_word;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            phase         <= IDLE;
+            valid         <= '0;
+            store         <= 1'b0;
+            fetch         <= 1'b0;
+            fetched       <= 1'b0;
+            word          <= '0;
+            branch        <= '0;
+            status        <= '0;
+            first         <= 1'b0;
+            fetch_address <= '0;
+            store_address <= '0;
+            store_data    <= '0;
+        end else begin
+            store   <= 1'b0;
+            fetched <= fetch && !reg_read;
+            fetch   <= 1'b0;
+            case (phase)
+                IDLE: begin
+                    word <= '0;
+                    if (result_write) begin
+                        branch           <= result_branch;
+                        status           <= result_status;
+                        position         <= result_position;
+                        capture_position <= result_capture_position;
+                        used             <= result_used;
+                        error            <= result_error;
+                        target_energy    <= result_target_energy;
+                        cycles           <= result_cycles;
+                        first            <= !valid[result_branch];
+                        phase            <= WORDS;
+                    end
+                end
+
+                // Words 0 to 7, and zero counts on the first fit
+                WORDS: begin
+                    store         <= 1'b1;
+                    store_address <= {branch, word};
+                    case (word)
+                        4'd0: store_data <= {29'd0, status};
+                        4'd1: store_data <= {2'd0, capture_position, 2'd0, position};
+                        4'd2: store_data <= {19'd0, used};
+                        4'd3: store_data <= error[31:0];
+                        4'd4: store_data <= error[63:32];
+                        4'd5: store_data <= target_energy[31:0];
+                        4'd6: store_data <= target_energy[63:32];
+                        4'd7: store_data <= cycles;
+                        default: store_data <= '0;
+                    endcase
+                    word <= word + 4'd1;
+                    if (word == 4'd15 || (word == 4'd7 && !first)) begin
+                        valid[branch] <= 1'b1;
+                        phase         <= COUNT;
+                    end
+                end
+
+                COUNT: begin
+                    fetch_address <= {branch, 1'b1, status};
+                    fetch         <= 1'b1;
+                    if (fetched) begin
+                        fetch      <= 1'b0;
+                        count_word <= ram_data;
+                        phase      <= BUMP;
+                    end
+                end
+
+                BUMP: begin
+                    store         <= 1'b1;
+                    store_address <= {branch, 1'b1, status};
+                    store_data    <= count_word[15:0] == 16'hFFFF ? count_word : count_word + 32'd1;
+                    phase         <= IDLE;
+                end
+
+                default: phase <= IDLE;
+            endcase
+        end
+    end
+
+    // Answer in the cycle after the strobe
+    logic [31:0] answer, answer_word;
+    logic        answer_results, answer_valid;
+
+    always_comb begin
+        answer = '0;
+        case (reg_address)
+            12'h000: answer = IDENTITY;
+            12'h001: answer = {14'd0, target_gain};
+            12'h002: answer = power_threshold;
+            12'h003: answer = {30'd0, decimation};
+            12'h004: answer = {28'd0, forget_shift};
+            12'h005: answer = {26'd0, ridge_shift};
+            12'h006: answer = {24'd0, sweeps};
+            12'h007: answer = {30'd0, relaxation_shift};
+            12'h008: answer = {29'd0, position_shift};
+            12'h009: answer = {20'd0, min_samples};
+            12'h00A: answer = {28'd0, residual_shift};
+            12'h00B: answer = {15'd0, limit_w0};
+            12'h00C: answer = {15'd0, limit_wk};
+            12'h00E: answer = {17'd0, last_status, 1'b0, last_branch, 3'd0, writing, fit_branch, fitting};
+            12'h00F: answer = last_cycles;
+            12'h010: answer = {16'd0, fits};
+            default: ;
+        endcase
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            reg_response   <= OK;
+            answer_results <= 1'b0;
+            answer_valid   <= 1'b0;
+            answer_word    <= '0;
+        end else begin
+            answer_results <= reg_read && in_results;
+            answer_valid   <= valid[reg_address[6:4]];
+            answer_word    <= reg_read && !in_results ? answer : '0;
+            if (reg_read || reg_write)
+                reg_response <= !listed ? NO_REG : reg_write && read_only ? REFUSED : OK;
+        end
+    end
+
+    // Take results from the RAM output
+    assign reg_read_data = answer_results ? (answer_valid ? ram_data : 32'd0) : answer_word;
+
+endmodule

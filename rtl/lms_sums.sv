@@ -1,0 +1,139 @@
+// Normal-equation sums of the eight branches
+
+module lms_sums (
+    input  logic               clk,
+    input  logic               rst,
+
+    input  logic [7:0]         clear,
+    input  logic               fold_start,
+    input  logic               fold_abort,
+    input  logic [2:0]         fold_branch,
+    input  logic [3:0]         forget_shift,
+    output logic               fold_busy,
+    output logic               fold_done,
+
+    output logic [6:0]         acc_address,
+    input  logic [63:0]        acc_data,
+
+    input  logic [2:0]         solve_branch,
+    input  logic [9:0]         solve_read_address,
+    output logic [63:0]        solve_read_data,
+    input  logic               solve_write,
+    input  logic [9:0]         solve_write_address,
+    input  logic [63:0]        solve_write_data
+);
+
+    localparam int WORDS = 75;
+    localparam int SUM_WORDS = 8 * WORDS;
+
+    // Look up the branch base, which keeps a multiplier out of the address
+    function automatic logic [9:0] base_of(input logic [2:0] branch);
+        case (branch)
+            3'd0:    return 10'd0;
+            3'd1:    return 10'd75;
+            3'd2:    return 10'd150;
+            3'd3:    return 10'd225;
+            3'd4:    return 10'd300;
+            3'd5:    return 10'd375;
+            3'd6:    return 10'd450;
+            default: return 10'd525;
+        endcase
+    endfunction
+
+    // Mark cleared branches
+    // A cleared branch reads as zero until its next fold has rewritten all
+    // of its words, so a clear takes effect at once without a RAM sweep.
+    logic [7:0] cleared;
+    logic       fold_finish, stop;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) cleared <= 8'hFF;
+        else     cleared <= (fold_finish ? cleared & ~(8'd1 << fold_branch) : cleared) | clear;
+    end
+
+    // Stop the fold on a clear of its own branch
+    assign stop = fold_abort || clear[fold_branch];
+
+    // Step the fold, one word a cycle
+    logic [6:0] word;
+    logic       read_valid, add_valid;
+    logic [6:0] read_word, add_word;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fold_busy  <= 1'b0;
+            word       <= '0;
+            read_valid <= 1'b0;
+            add_valid  <= 1'b0;
+            read_word  <= '0;
+            add_word   <= '0;
+        end else begin
+            read_valid <= fold_busy && !stop;
+            read_word  <= word;
+            add_valid  <= read_valid && !stop;
+            add_word   <= read_word;
+            if (fold_start) begin
+                fold_busy <= 1'b1;
+                word      <= '0;
+            end else if (stop) begin
+                fold_busy <= 1'b0;
+            end else if (fold_busy) begin
+                word <= word + 7'd1;
+                if (word == 7'(WORDS - 1))
+                    fold_busy <= 1'b0;
+            end
+        end
+    end
+
+    assign acc_address = word;
+    assign fold_finish = add_valid && add_word == 7'(WORDS - 1) && !stop;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) fold_done <= 1'b0;
+        else     fold_done <= fold_finish;
+    end
+
+    // Share the RAM between the fold and the solve
+    (* ram_style = "block" *)
+    logic [63:0] words [0:1023];
+    logic [9:0]  read_address, write_address;
+    logic        write_enable;
+    logic [63:0] write_data, ram_data;
+    logic        masked;
+
+    assign read_address = fold_busy ? base_of(fold_branch) + 10'(word) : solve_read_address;
+
+    always_ff @(posedge clk) begin
+        ram_data <= words[read_address];
+        masked   <= fold_busy ? cleared[fold_branch]
+                              : solve_read_address < 10'(SUM_WORDS) && cleared[solve_branch];
+        if (write_enable)
+            words[write_address] <= write_data;
+    end
+
+    // Forget part of the old sum, then add the capture, a cycle after the read
+    logic signed [63:0] old_sum, held_sum, held_acc;
+
+    assign old_sum = masked ? 64'sd0 : $signed(ram_data);
+
+    always_ff @(posedge clk) begin
+        held_sum <= old_sum;
+        held_acc <= $signed(acc_data);
+    end
+
+    always_ff @(posedge clk) begin
+        write_enable  <= 1'b0;
+        if (add_valid && !stop) begin
+            write_enable  <= 1'b1;
+            write_address <= base_of(fold_branch) + 10'(add_word);
+            write_data    <= held_sum - (held_sum >>> forget_shift) + held_acc;
+        end else if (solve_write && !fold_busy && !add_valid) begin
+            write_enable  <= 1'b1;
+            write_address <= solve_write_address;
+            write_data    <= solve_write_data;
+        end
+    end
+
+    assign solve_read_data = old_sum;
+
+endmodule
