@@ -23,6 +23,8 @@ SYNTH_FLAGS :=
 
 # place-and-route options
 LPF_FLAGS := $(foreach file,$(LPF),--lpf $(file))
+# flow/pnr.sh reads PNR_REGIONS itself (flow/regions.py turns the branch regions on)
+PNR_REGIONS ?=
 
 # testbench and model hooks
 ifneq ($(wildcard tb/ci_tests.mk),)
@@ -56,8 +58,8 @@ pack: synth
 # NOSYNTH is set by pnr-seeds, which synthesizes once before the parallel runs
 pnr: $(if $(NOSYNTH),,synth)
 	status=0; \
-	flow/stage.sh $(BUILD)/pnr/seed$(SEED)/pnr.stamp "$(SEED) $(LPF_FLAGS)" $(NETLIST) $(LPF) flow/pnr.sh \
-		scripts/timing_post_route.py \
+	flow/stage.sh $(BUILD)/pnr/seed$(SEED)/pnr.stamp "$(SEED) $(LPF_FLAGS) regions=$(PNR_REGIONS)" \
+		$(NETLIST) $(LPF) flow/pnr.sh flow/regions.py scripts/timing_post_route.py \
 		-- flow/pnr.sh $(NETLIST) $(BUILD)/pnr/seed$(SEED) $(SEED) $(LPF_FLAGS) || status=$$?; \
 	python3 scripts/pnr_report.py --report $(BUILD)/pnr/seed$(SEED)/report.json \
 		--log $(BUILD)/pnr/seed$(SEED)/pnr.log --clocks $(CLOCKS) \

@@ -7,7 +7,7 @@ module branch_banks (
     input  logic        strobe,
     input  logic        symbol_start,
     input  logic        swap_hold,
-    input  logic [5:1]  step,
+    input  logic [5:2]  step,
 
     input  logic        param_write,
     input  logic [5:0]  param_address,
@@ -137,17 +137,38 @@ module branch_banks (
     end
 
     // Hold the active words from the second offset of each sample
+    // Each group of words has its own copy of the load and of the bank,
+    // because one copy of each drove about 170 flops and its route across a
+    // spread-out branch set the clock rate of the image.
+    logic [3:0] word_load;
+    logic [3:0] word_bank;
+
+    (* keep *)
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) word_load <= '0;
+        else        word_load <= {4{strobe}};
+    end
+
+    (* keep *)
     always_ff @(posedge clk_bb) begin
-        if (step[1]) begin
-            settle_pole       <= {settle_shift[bank_line[1]], settle_mantissa[bank_line[1]]};
-            offtime_pole      <= {offtime_shift[bank_line[1]], offtime_mantissa[bank_line[1]]};
-            start_weight_i    <= start_i[bank_line[1]];
-            start_weight_q    <= start_q[bank_line[1]];
-            settle_weight_i   <= settle_i[bank_line[1]];
-            settle_weight_q   <= settle_q[bank_line[1]];
-            quiescent_shifted <= shifted_quiescent[bank_line[1]];
-            power_shift       <= shift_of_power[bank_line[1]];
+        word_bank <= {4{swap ? !bank_active : bank_active}};
+    end
+
+    always_ff @(posedge clk_bb) begin
+        if (word_load[0]) begin
+            settle_pole  <= {settle_shift[word_bank[0]], settle_mantissa[word_bank[0]]};
+            offtime_pole <= {offtime_shift[word_bank[0]], offtime_mantissa[word_bank[0]]};
+            power_shift  <= shift_of_power[word_bank[0]];
         end
+        if (word_load[1]) begin
+            start_weight_i <= start_i[word_bank[1]];
+            start_weight_q <= start_q[word_bank[1]];
+        end
+        if (word_load[2]) begin
+            settle_weight_i <= settle_i[word_bank[2]];
+            settle_weight_q <= settle_q[word_bank[2]];
+        end
+        if (word_load[3]) quiescent_shifted <= shifted_quiescent[word_bank[3]];
     end
 
     // Register accepted writes for the block RAM copies

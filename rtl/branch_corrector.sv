@@ -65,46 +65,72 @@ module branch_corrector (
         .clk(clk_bb), .a($signed({1'b0, basis_b})), .b(weight_pair_b[35:18]), .product(product_bq)
     );
 
+    // Register the weight products next to their multipliers, because the
+    // route from the DSP output into the adders limited the clock rate
+    logic signed [35:0] held_ai, held_aq, held_bi, held_bq;
+
+    always_ff @(posedge clk_bb) begin
+        held_ai <= product_ai;
+        held_aq <= product_aq;
+        held_bi <= product_bi;
+        held_bq <= product_bq;
+    end
+
     // Sum the pre-gain. The settle products come from the power multiplier,
     // and lane B accumulates on top of them.
     logic signed [38:0] start_sum_i, start_sum_q;
     logic signed [38:0] sum_ai, sum_aq, sum_bi, sum_bq;
-    logic [21:0]        gain_sum_i, gain_sum_q;
-    logic signed [17:0] gain_i, gain_q;
+    logic [21:0]        gain_next, gain_after;
     logic               gain_clip;
     logic               gain_clip_held;
-    logic               accumulate;
 
-    assign accumulate = step[8] || step[9] || step[10];
+    // Give each sum its own load and accumulate enables, because the shared
+    // enable drove 156 flops and its route set the clock rate of the image
+    logic [3:0] sum_load;
+    logic [3:0] sum_add;
+
+    (* keep *)
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            sum_load <= '0;
+            sum_add  <= '0;
+        end else begin
+            sum_load <= {4{step[7]}};
+            sum_add  <= {4{step[8] || step[9] || step[10]}};
+        end
+    end
 
     always_ff @(posedge clk_bb) begin
         if (step[4]) start_sum_i <= sum_start(start_weight_i) + 39'(power_product);
         if (step[5]) start_sum_q <= sum_start(start_weight_q) + 39'(power_product);
 
-        if (step[7])         sum_ai <= 39'(product_ai);
-        else if (accumulate) sum_ai <= sum_ai + 39'(product_ai);
+        if (sum_load[0])     sum_ai <= 39'(held_ai);
+        else if (sum_add[0]) sum_ai <= sum_ai + 39'(held_ai);
 
-        if (step[7])         sum_aq <= 39'(product_aq);
-        else if (accumulate) sum_aq <= sum_aq + 39'(product_aq);
+        if (sum_load[1])     sum_aq <= 39'(held_aq);
+        else if (sum_add[1]) sum_aq <= sum_aq + 39'(held_aq);
 
-        if (step[7])         sum_bi <= start_sum_i + 39'(product_bi);
-        else if (accumulate) sum_bi <= sum_bi + 39'(product_bi);
+        if (sum_load[2])     sum_bi <= start_sum_i + 39'(held_bi);
+        else if (sum_add[2]) sum_bi <= sum_bi + 39'(held_bi);
 
-        if (step[7])         sum_bq <= start_sum_q + 39'(product_bq);
-        else if (accumulate) sum_bq <= sum_bq + 39'(product_bq);
+        if (sum_load[3])     sum_bq <= start_sum_q + 39'(held_bq);
+        else if (sum_add[3]) sum_bq <= sum_bq + 39'(held_bq);
 
-        if (step[11]) begin
-            gain_sum_i <= 22'((sum_ai + sum_bi) >>> 17);
-            gain_sum_q <= 22'((sum_aq + sum_bq) >>> 17);
-        end
-
-        if (step[12]) begin
-            gain_i    <= saturate_gain(gain_sum_i);
-            gain_q    <= saturate_gain(gain_sum_q);
-            gain_clip <= clipped(gain_sum_i[21:17]) || clipped(gain_sum_q[21:17]);
-        end
-
+        if (step[13]) gain_clip      <= clipped(gain_next[21:17]) || clipped(gain_after[21:17]);
         if (step[16]) gain_clip_held <= gain_clip;
+    end
+
+    // Swap the two gain sums every cycle, so the one the multiplier needs
+    // next (I, Q, I, Q) is always in gain_next and no offset steers the
+    // multiplier input. The gain is saturated on its way in.
+    always_ff @(posedge clk_bb) begin
+        if (step[12]) begin
+            gain_next  <= 22'((sum_ai + sum_bi) >>> 17);
+            gain_after <= 22'((sum_aq + sum_bq) >>> 17);
+        end else begin
+            gain_next  <= gain_after;
+            gain_after <= gain_next;
+        end
     end
 
     // Complex multiply, one product a cycle
@@ -112,7 +138,7 @@ module branch_corrector (
     logic signed [17:0] gain_b;
     logic signed [35:0] gain_product;
 
-    assign gain_a = (step[13] || step[15]) ? gain_i : gain_q;
+    assign gain_a = saturate_gain(gain_next);
     assign gain_b = (step[14] || step[15]) ? 18'(sample_q) : 18'(sample_i);
 
     branch_multiplier multiplier_gain (

@@ -4,7 +4,9 @@ module branch_model (
     input  logic               clk_bb,
     input  logic               rst_bb,
 
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [8:0]         step,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic signed [15:0] sample_i,
     input  logic signed [15:0] sample_q,
     input  logic               on_early,
@@ -20,10 +22,16 @@ module branch_model (
     input  logic [21:0]        pole_a,
     input  logic [21:0]        pole_b,
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [6:0]         snapshot_line,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [3:0]         snapshot_address,
+
     output logic signed [35:0] power_product,
     output logic [16:0]        basis_a,
     output logic [16:0]        basis_b,
-    output logic [10*17-1:0]   basis
+    output logic [10*17-1:0]   basis,
+    output logic [39:0]        snapshot_state
 );
 
     localparam logic [16:0] FULL_SCALE = 17'h1ffff;
@@ -75,15 +83,20 @@ module branch_model (
         end
     end
 
-    // Settle lane: S10, then S9
+    // Settle lane: S10, then S9. S9 resets to full scale, which stands for
+    // an amplifier that has been off for long.
+    logic [39:0] settle_snapshot, snapshot_a, snapshot_b;
+
     /* verilator lint_off PINCONNECTEMPTY */
-    branch_lane #(.STATES(2)) settle_lane (
+    branch_lane #(.STATES(2), .RESET_FULL(2'b10)) settle_lane (
         .clk_bb(clk_bb), .rst_bb(rst_bb),
-        .slot_early(step[2:1]), .target(step[2] ? 17'd0 : FULL_SCALE),
+        .slot_early(step[1:0]), .target(step[2] ? 17'd0 : FULL_SCALE),
         .mantissa(step[2] ? settle_pole[16:0] : offtime_pole[16:0]),
         .shift(step[2] ? settle_pole[21:17] : offtime_pole[21:17]),
         .force_zero((step[4] && !on_early) || (step[5] && on_late)),
         .force_load(step[4] && wake_early),
+        .snapshot_slot(snapshot_line[1:0]), .snapshot_index(!snapshot_address[0]),
+        .snapshot_word(settle_snapshot),
         .bases(settle_bases), .basis()
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -94,27 +107,35 @@ module branch_model (
 
     branch_lane #(.STATES(4)) lane_a (
         .clk_bb(clk_bb), .rst_bb(rst_bb),
-        .slot_early(step[7:4]), .target(heating),
+        .slot_early(step[6:3]), .target(heating),
         .mantissa(pole_a[16:0]), .shift(pole_a[21:17]),
         .force_zero(1'b0), .force_load(1'b0),
+        .snapshot_slot(snapshot_line[6:3]), .snapshot_index(snapshot_address[1:0]),
+        .snapshot_word(snapshot_a),
         .bases(bases_a), .basis(basis_a)
     );
 
     branch_lane #(.STATES(4)) lane_b (
         .clk_bb(clk_bb), .rst_bb(rst_bb),
-        .slot_early(step[7:4]), .target(heating),
+        .slot_early(step[6:3]), .target(heating),
         .mantissa(pole_b[16:0]), .shift(pole_b[21:17]),
         .force_zero(1'b0), .force_load(1'b0),
+        .snapshot_slot(snapshot_line[6:3]), .snapshot_index(snapshot_address[1:0]),
+        .snapshot_word(snapshot_b),
         .bases(bases_b), .basis(basis_b)
     );
+
+    // Pick the lane of a snapshot address: 0 to 3 lane A, 4 to 7 lane B,
+    // 8 S9 and 9 S10 of the settle lane
+    assign snapshot_state = snapshot_address[3] ? settle_snapshot : snapshot_address[2] ? snapshot_b : snapshot_a;
 
     // Gather the basis of one sample
     logic [33:0] settle_capture;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
-            settle_capture <= '0;
-            basis          <= '0;
+            settle_capture <= {FULL_SCALE, 17'd0};
+            basis          <= {17'd0, FULL_SCALE, 136'd0};
         end else begin
             if (step[5]) settle_capture <= settle_bases;
             if (step[8]) basis <= {settle_capture[16:0], settle_capture[33:17], bases_b, bases_a};

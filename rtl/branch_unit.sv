@@ -27,7 +27,11 @@ module branch_unit (
     input  logic               swap_hold,
     output logic               bank_active,
     output logic               bank_ready,
-    output logic [10*17-1:0]   basis
+    output logic [10*17-1:0]   basis,
+
+    input  logic               snapshot_take,
+    input  logic [3:0]         snapshot_address,
+    output logic [39:0]        snapshot_data
 );
 
     localparam int LATENCY = 20;
@@ -45,15 +49,21 @@ module branch_unit (
 
     // Hold each sample for four offsets at a time
     logic        on_previous;
+    logic        on_before;
     logic [34:0] record [5];
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
-        if (rst_bb)       on_previous <= 1'b0;
-        else if (step[0]) on_previous <= on;
+        if (rst_bb) begin
+            on_previous <= 1'b0;
+            on_before   <= 1'b0;
+        end else if (step[0]) begin
+            on_previous <= on;
+            on_before   <= on_previous;
+        end
     end
 
     always_ff @(posedge clk_bb) begin
-        if (step[0])  record[0] <= {permit, on && !on_previous, on, x_q, x_i};
+        if (strobe)   record[0] <= {permit, on && !on_previous, on, x_q, x_i};
         if (step[4])  record[1] <= record[0];
         if (step[8])  record[2] <= record[1];
         if (step[12]) record[3] <= record[2];
@@ -76,7 +86,7 @@ module branch_unit (
 
     branch_banks banks (
         .clk_bb(clk_bb), .rst_bb(rst_bb),
-        .strobe(step[0]), .symbol_start(symbol_start), .swap_hold(swap_hold), .step(step[5:1]),
+        .strobe(step[0]), .symbol_start(symbol_start), .swap_hold(swap_hold), .step(step[5:2]),
         .param_write(param_write), .param_address(param_address), .param_data(param_data),
         .param_commit(param_commit), .param_refused(param_refused),
         .param_read_address(param_read_address), .param_read_data(param_read_data),
@@ -92,17 +102,41 @@ module branch_unit (
     logic signed [35:0] power_product;
     logic [16:0]        basis_a;
     logic [16:0]        basis_b;
+    logic [6:0]         snapshot_line;
+    logic [39:0]        snapshot_state;
 
+    // Give the model's data path the strobe before its reset gate, which sat
+    // on the route into the power multiplier. A sample loaded during a reset
+    // is never used, because the offsets after it stay cleared.
     branch_model model (
-        .clk_bb(clk_bb), .rst_bb(rst_bb), .step(step[8:0]),
+        .clk_bb(clk_bb), .rst_bb(rst_bb), .step({step[8:1], strobe}),
+        .snapshot_line(snapshot_line), .snapshot_address(snapshot_address),
         .sample_i(x_i), .sample_q(record[0][31:16]),
         .on_early(record[0][32]), .wake_early(record[0][33]), .on_late(record[1][32]),
         .quiescent_shifted(quiescent_shifted), .power_shift(power_shift),
         .settle_pole(settle_pole), .offtime_pole(offtime_pole),
         .settle_weight_i(settle_weight_i), .settle_weight_q(settle_weight_q),
         .pole_a(pole_a), .pole_b(pole_b),
-        .power_product(power_product), .basis_a(basis_a), .basis_b(basis_b), .basis(basis)
+        .power_product(power_product), .basis_a(basis_a), .basis_b(basis_b), .basis(basis),
+        .snapshot_state(snapshot_state)
     );
+
+    // Snapshot of the states before a sample's update
+    // The take comes one cycle after the strobe, and each lane keeps its
+    // states in the cycle it selects them: S10 and S9 two and three cycles
+    // after the strobe, S1 to S8 from five to eight.
+    logic snapshot_on;
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) snapshot_line <= '0;
+        else        snapshot_line <= {snapshot_line[5:0], snapshot_take};
+    end
+
+    always_ff @(posedge clk_bb) begin
+        if (snapshot_take) snapshot_on <= on_before;
+        if (snapshot_address == 4'd10) snapshot_data <= {39'd0, snapshot_on};
+        else                           snapshot_data <= snapshot_state;
+    end
 
     // Corrector
     branch_corrector corrector (

@@ -24,12 +24,16 @@ module tx_regroup #(
         else        en_delay <= {en_delay[LATENCY-2:0], en};
     end
 
-    // Hold the group and walk through its four cycles
+    // Walk through the four cycles of a group
+    // The branch outputs hold their sample until the next out_strobe, which
+    // comes four or more cycles later, so the words are taken straight from
+    // them. The word select rests at zero between groups, so the strobe does
+    // not steer it.
     logic [255:0] group;
     logic [1:0]   cycle;
+    logic [1:0]   word_select;
     logic [2:0]   remaining;
     logic         strobe;
-    logic [63:0]  slot_word;
 
     assign strobe = &out_strobe;
 
@@ -42,24 +46,23 @@ module tx_regroup #(
         end
     end
 
-    logic [255:0] held;
-
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
-            held      <= '0;
-            cycle     <= '0;
-            remaining <= '0;
+            cycle       <= '0;
+            word_select <= '0;
+            remaining   <= '0;
         end else if (strobe) begin
-            held      <= group;
-            cycle     <= 2'd1;
-            remaining <= 3'd3;
+            cycle       <= 2'd1;
+            word_select <= 2'd1;
+            remaining   <= 3'd3;
         end else begin
             cycle <= cycle + 2'd1;
-            if (remaining != '0) remaining <= remaining - 3'd1;
+            if (remaining != '0) begin
+                word_select <= word_select + 2'd1;
+                remaining   <= remaining - 3'd1;
+            end
         end
     end
-
-    assign slot_word = strobe ? group[63:0] : held[64*cycle +: 64];
 
     // Register the word with the enables of its own cycle
     always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -70,7 +73,7 @@ module tx_regroup #(
         end else begin
             tx_valid <= strobe || remaining != '0;
             tx_cycle <= strobe ? 2'd0 : cycle;
-            tx_word  <= {en_delay[LATENCY-1], strobe || remaining != '0 ? slot_word : 64'd0};
+            tx_word  <= {en_delay[LATENCY-1], strobe || remaining != '0 ? group[64*word_select +: 64] : 64'd0};
         end
     end
 

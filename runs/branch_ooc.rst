@@ -327,3 +327,262 @@ Not checked
   for MULT18X18D or DP16KD.
 - Placement beside the other seven units and the rest of the image.
 - The full scope of the unit testbench on the eight-pole RTL.
+
+Pipelined lanes and corrector
+-----------------------------
+
+In the whole device the branch did not keep its margin. Run J of the
+whole-design record failed ``clk_bb`` at 105.7 to 118.9 MHz, and its worst
+paths were inside the branch units: the slot select of a state lane and the
+multiplier outputs into the weight sums, each with 3.6 to 4.6 ns of route
+because the placer had spread every branch over 50 to 101 columns. The
+committed unit was timed again with ``make ooc`` as it stands, which maps
+with the default wide LUTs, and it failed 163.84 MHz on two seeds of four.
+
+The pipeline keeps ``LATENCY`` at 20 and the basis port at 9 cycles after the
+strobe. These changes take the long nets off the clock period:
+
+- Each lane loads the state for its select stage one cycle early into a
+  register, from the adder when the select follows its own write, as it
+  does with strobes four cycles apart. The error subtraction and the
+  corrector multipliers then start from a flop, and the lane's own slot
+  registers move one cycle earlier.
+- The lane keeps its states as the adder leaves them and clamps them where
+  they are read, so the add stage ends at the adder and the clamp moves
+  into the select stage, which has time to spare.
+- The lane shift is written as two steps (whole groups of eight, then the
+  rest), because as one shift it mapped to five or six LUT levels.
+- The four weight products are registered in the fabric after the
+  MULT18X18D output register, so the adders start from a flop beside them.
+  The cycle comes from the gain saturation, which now happens on the way
+  into the gain multiplier. The two gain sums swap every cycle, so the
+  multiplier input needs no offset select.
+- Each weight sum has its own load and accumulate enables, and each group of
+  fabric parameter words its own load and bank select. One copy of each
+  drove 156 and about 170 flops.
+- The model's data path takes the strobe before its reset gate.
+- The regrouping in ``tx_regroup`` takes its words straight from the branch
+  outputs, which hold their sample until the next ``out_strobe``, so its 256
+  group registers and their strobe enable are gone. Its outputs keep their
+  timing to the cycle.
+
+The snapshot port was added at the same time. Its words sit in distributed
+RAM (30 TRELLIS_DPR16X4), because as registers they took 400 flip-flops and a
+40-bit eleven-way multiplexer. ``S9`` now resets to full scale.
+
+.. code-block:: text
+
+   committed, seed 1
+   Info:   clk-to-q  0.40  0.40 Source model.lane_b.slot_TRELLIS_FF_Q_1.Q
+   Info:    routing  1.88  2.27 Net step[5] (62,41) -> (44,53)
+   ERROR: Max frequency for clock 'clk_bb': 162.76 MHz (FAIL at 163.84 MHz)
+
+   final, seed 4
+   Info:   clk-to-q  0.40  0.40 Source banks.power_shift_TRELLIS_FF_Q_1.Q
+   Info: 1.50 ns logic, 4.10 ns routing
+   Info: Max frequency for clock 'clk_bb': 178.67 MHz (PASS at 163.84 MHz)
+
+Every row comes from ``make ooc UNIT=branch_unit FREQ=163.84 SEED=n`` on
+seeds 1 to 4 side by side, with the Makefile's mapping unless the row says
+otherwise. Each row adds its change to the one above, except that the
+``-nowidelut`` row maps the netlist above it and the conditional form of the
+shift replaces the case statement. Logic cells are nextpnr's TRELLIS_COMB
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Fmax, seeds 1 to 4 (MHz)
+     - LUT4
+     - FF
+     - Logic cells
+   * - Committed (before)
+     - 162.8, 179.9, 162.7, 175.7
+     - 2766
+     - 2736
+     - 3642
+   * - Early state load, product registers, snapshot in registers
+     - 183.1, 187.2, 177.5, 188.5
+     - 3034
+     - 3420
+     - 3926
+   * - The same with ``-nowidelut``
+     - 178.5, 179.6, 178.0, 180.0
+     - 2522
+     - 3420
+     -
+   * - Gain sums swap
+     - 180.0, 179.9, 180.3, 184.0
+     - 3399
+     - 3420
+     - 4291
+   * - Snapshot in distributed RAM
+     - 169.6, 163.5, 173.0, 184.6
+     - 2333
+     - 3020
+     - 3405
+   * - Shift in two steps, as a case statement
+     - 181.0, 184.0, 183.4, 182.9
+     - 2994
+     - 3020
+     - 4026
+   * - Shift in two steps, as a conditional
+     - 182.0, 173.2, 179.1, 175.5
+     - 3116
+     - 3020
+     - 4188
+   * - Parameter word copies
+     - 183.6, 182.9, 169.8, 178.6
+     - 3155
+     - 3021
+     - 4227
+   * - Sum enable copies
+     - 180.4, 171.3, 177.9, 171.9
+     - 3123
+     - 3022
+     - 4195
+   * - Ungated strobe, clamp on read (after)
+     - 178.9, 184.8, 182.7, 178.7
+     - 3157
+     - 3052
+     - 4221
+
+Every netlist keeps 5 DP16KD and 9 MULT18X18D and has 375 to 385 CCU2C. The
+spread between seeds (up to 11 MHz) is as large as most differences between
+rows, so the order of the later rows is not decided by these runs. The two
+forms of the shift are the same logic, and the case statement was replaced
+because Icarus warns on constant part selects inside ``always_comb``. The
+worst paths of the final netlist are the heating shift and clip behind the
+power sums (three seeds) and the lane shift from the multiplier output (one
+seed, 5.4 ns). The lane shift closes the four-cycle state loop and cannot
+take a register.
+
+In the whole design
+-------------------
+
+These runs place and route the whole image as in the whole-design record,
+with ``make synth`` and ``make pnr SEED=n NOSYNTH=1`` on a copy of the
+committed tree with the branch files of the row. The top ties the new
+snapshot port off, so synthesis removes the snapshot words. Regions are the
+branch regions of the floorplan, given by ``flow/regions.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch RTL
+     - Regions
+     - ``clk_bb``, seeds 1 and 2 (MHz)
+     - Worst ``clk_bb`` path
+   * - Committed (run J)
+     - None
+     - 111.19, 105.72
+     - Lane slot select, multiplier into the weight sums
+   * - Committed
+     - By cell name
+     - 113.87, 106.91
+     - Lane slot select (seed 1), arm level into the sequencer (seed 2)
+   * - Committed
+     - Nearest multiplier or block RAM
+     - 116.75, 117.77
+     - Lane slot select in branch 6, shared sum enable in branch 0 (7.9 ns
+       of route)
+   * - Early state load and product registers
+     - None
+     - 104.84, 119.03
+     - Arm level into the sequencer (5.1 ns of route), bank select of the
+       parameter words in branch 5 (7.7 ns)
+   * - The same
+     - By cell name
+     - Not finished
+     - Legalisation did not end after 15 minutes on either seed
+   * - Shift in two steps
+     - None
+     - 122.49, 120.66
+     - Reset gate of the strobe into a power multiplier input (4.2 ns),
+       lane shift (3.1 ns out of the DSP)
+   * - Shift in two steps
+     - Nearest
+     - 125.06, 116.35
+     - Seed 1 passes every clock, hold and crossing check (40 of 40), with
+       the arm level into the sequencer as its worst path. Seed 2: lane adder
+       through the clamp into the state select
+   * - Parameter word copies
+     - Nearest
+     - 114.48, 106.61
+     - bb register read-back (4.6 ns, outside the branch), lane adder through
+       the clamp into the state select (seed 2)
+   * - Sum enable copies
+     - None
+     - 115.85, 131.23
+     - Settle lane shift (4.3 ns out of the DSP). Seed 2 passes every clock,
+       hold and crossing check (40 of 40)
+   * - Sum enable copies
+     - Nearest
+     - 115.71, 105.17
+     - Lane adder (seed 1), lane shift (4.6 ns out of the DSP, seed 2)
+   * - Final, seeds 1 to 4
+     - None
+     - 121.01, 111.19, 127.19, 113.26
+     - Clamp of the selected state into the error (seed 1), lane shift
+       (4.3 ns out of the DSP, seed 2), strobe feed into branch 4 (5.4 ns,
+       seed 4). Seed 3 passes every check (40 of 40)
+   * - Final, seeds 1 to 4
+     - Nearest
+     - 116.13, 118.09, 109.52, 109.87
+     - Lane shift (1.6 and 3.3 ns out of the DSP, then 5 LUT levels), lane
+       state clamp (seed 3), power shift into the heating clip (seed 4)
+
+On the committed branch the regions raised both seeds (from 111.2 and 105.7
+to 116.8 and 117.8 MHz). On the final branch they lowered ``clk_bb`` on three
+seeds of four, so ``flow/pnr.sh`` leaves them off unless ``PNR_REGIONS``
+names the script. Three of the twenty pipelined runs that finished met
+``clk_bb``, one with regions and two without. Two seeds cannot separate
+changes of a few MHz, because the same netlist moved by up to 16 MHz between
+seeds.
+
+What limits the pipelined branch in the whole device is the four-cycle state
+loop of the thermal and settle lanes. The multiplier output has to reach the
+shift logic in the same cycle, and in the full device that route takes 1.6
+to 4.6 ns, against about 1.2 ns out of context, because the shift and adder
+logic of a lane is placed up to 11 rows from its multiplier row. The loop has
+no spare register: it holds the selected state, the multiplier's input and
+output registers and the shifted step. A further cycle would have to come
+from the sample spacing, which the specification fixes at four cycles.
+
+.. code-block:: text
+
+   final, regions, seed 2
+   Info:   clk-to-q  0.58  0.58 Source branch[6].unit.model.lane_a.multiplier.multiplier.P18
+   Info:    routing  3.27  3.85 Net branch[6].unit.model.lane_a.product[18] (92,34) -> (92,27)
+   Info: 1.48 ns logic, 6.99 ns routing
+   ERROR: Max frequency for clock '$glbnet$clk_bb': 118.09 MHz (FAIL at 122.94 MHz)
+
+Checks
+------
+
+The final RTL passes the unit testbench at CI scope (14,685,537 checks, line
+coverage 96.0 percent) and at full scope on seeds 1 and 2 (925.5 and 925.8
+million checks, 0 failed). The testbench now also checks the snapshot words
+against the model's states before each step, the bank of each sample, and
+the reset values. Each new check was seen to fail on a planted fault:
+``on[n-1]`` taken after its update, the select without the adder bypass, the
+``S9`` reset value cleared, the snapshot slots one cycle early and every
+snapshot word written to the first slot. The top-level testbench passes all
+24 cases with the final unit, the regrouping change and the model's new
+reset (``make top_tb``, 26 passed, latency 1,433.326 ns as before), and the
+Icarus four-state run passes (414 checks). Every whole-design run that
+finished passed the hold check (worst slack 0.059 ns at the assumed skew).
+
+Not checked
+~~~~~~~~~~~
+
+- ``clk_bb`` in the whole device is not met on both seeds of any netlist.
+- Seeds 3 and 4 of the whole design on every netlist but the final one, and
+  seeds 3 and 4 of the full-scope unit testbench.
+- The snapshot with a real capture. The image ties ``snapshot_take`` low
+  until the capture is built, so synthesis removes the snapshot words from
+  the whole-design runs. They add 30 TRELLIS_DPR16X4 and their read
+  multiplexer to each branch region once they are kept.
+- The block RAM outputs, as before (5.46 ns on one seed of an intermediate
+  netlist).

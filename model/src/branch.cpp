@@ -53,8 +53,10 @@ BranchModel::BranchModel()
 
 void BranchModel::reset()
 {
+    // S9 starts at full scale, as after a long time off
     for (uint64_t& s : state_)
         s = 0;
+    state_[kOffState] = kStateMax;
     last_on_ = false;
 }
 

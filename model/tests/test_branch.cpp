@@ -224,12 +224,14 @@ TEST(settle_state_at_wake)
     CHECK_EQ(model.state(9), 0);
     CHECK_EQ(model.state(8), pole_step(0, kBasisMax, params.a[8], params.sh[8]));
 
-    // Reset clears the states and the previous enable
+    // Reset sets S9 to full scale and clears S10 and the previous enable
     model.set_state(8, uint64_t(500) << 23);
     model.set_state(9, uint64_t(500) << 23);
     model.reset();
-    CHECK_EQ(model.state(8), 0);
+    CHECK_EQ(model.state(8), kStateMax);
     CHECK_EQ(model.state(9), 0);
+    for (int k = 0; k < kThermalPoles; ++k)
+        CHECK_EQ(model.state(k), 0);
     CHECK(!model.last_on());
 }
 
@@ -308,8 +310,9 @@ TEST(default_time_constants)
                 measured[k] = n;
     }
 
-    // Off-time: off from reset, time to reach 1 - 1/e
+    // Off-time: off from zero, time to reach 1 - 1/e
     model.reset();
+    model.set_state(8, 0);
     long n = 0;
     for (n = 1; n < 100000; ++n) {
         model.step(Sample{0, 0}, false, false);

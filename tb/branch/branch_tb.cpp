@@ -49,6 +49,11 @@ constexpr int kLatencyAllowance = 28;
 // change there must be made here too.
 constexpr int kBasisDelay = 9;
 
+// A snapshot can be read from this many cycles after its take, with the
+// address given one cycle before the data, until the next take.
+constexpr int kSnapshotDelay = 9;
+constexpr int kSnapshotWords = 11;
+
 constexpr int kWeightMax = (1 << 17) - 1;
 constexpr int kWeightMin = -(1 << 17);
 constexpr int kFieldMax = (1 << 17) - 1;
@@ -68,6 +73,8 @@ struct Drive {
     bool commit = false;
     int read_address = -1;
     bool reset = false;
+    bool take = false;
+    int snapshot_address = -1;
 };
 
 // Outputs seen after a rising edge
@@ -80,6 +87,13 @@ struct Seen {
     bool active;
     bool ready;
     uint32_t basis[kStates];
+    uint64_t snapshot;
+};
+
+// States and on[n-1] of a sample before its update
+struct SnapshotExpect {
+    uint64_t state[kStates];
+    bool on_before;
 };
 
 struct OutputExpect {
@@ -228,6 +242,15 @@ public:
         dut_.param_commit = drive.commit;
         dut_.param_read_address = uint32_t(drive.read_address & 127);
         dut_.swap_hold = hold_;
+
+        // Take a snapshot in the cycle after an accepted strobe
+        bool take = strobe_last_ && !drive.reset && (drive.take || (noise_.next() & 7) == 0);
+        int snapshot_address = drive.snapshot_address;
+        if (snapshot_address < 0)
+            snapshot_address = int(noise_.next() % kSnapshotWords);
+        dut_.snapshot_take = take;
+        dut_.snapshot_address = uint32_t(snapshot_address);
+        strobe_last_ = false;
         dut_.eval();
 
         // Assert the reset between edges, as an asynchronous one
@@ -253,6 +276,12 @@ public:
         if (seen_.out_strobe)
             received_.push_back({now_, seen_.y, seen_.saturated});
         check_outputs();
+        check_snapshot(snapshot_address);
+        if (take) {
+            snapshot_ = candidate_;
+            snapshot_cycle_ = now_ - 1;
+            snapshot_valid_ = true;
+        }
     }
 
 private:
@@ -277,6 +306,24 @@ private:
         basis_.clear();
         current_basis_ = BasisExpect{};
         current_basis_.sample = -1;
+        for (int k = 0; k < kStates; ++k)
+            current_basis_.basis[k] = uint32_t(model_.state(k) >> 23);
+        snapshot_valid_ = false;
+        strobe_last_ = false;
+    }
+
+    // Snapshot word of the latest take, once it is due
+    void check_snapshot(int address)
+    {
+        long since = now_ - 1 - snapshot_cycle_;
+        if (!snapshot_valid_ || since < kSnapshotDelay - 1)
+            return;
+        uint64_t expect = address < kStates ? snapshot_.state[address] : uint64_t(snapshot_.on_before);
+        check(seen_.snapshot == expect, "snapshot", [&] {
+            return "address " + std::to_string(address) + ", " + std::to_string(since) +
+                   " cycles after the take: " + std::to_string(seen_.snapshot) + ", model " +
+                   std::to_string(expect);
+        });
     }
 
     // Requests of one cycle all see the bank state at the start of the cycle
@@ -305,6 +352,13 @@ private:
                 banks_.symbol_start();
             }
             model_.set_params(banks_.to_params());
+            for (int k = 0; k < kStates; ++k)
+                candidate_.state[k] = model_.state(k);
+            candidate_.on_before = model_.last_on();
+            strobe_last_ = true;
+            sample_bank_ = banks_.active();
+            sample_bank_valid_ = true;
+
             OutputExpect expect;
             expect.due = now_ + kLatency;
             expect.sample = samples_;
@@ -339,6 +393,7 @@ private:
         seen_.read_data = dut_.param_read_data;
         seen_.active = dut_.bank_active;
         seen_.ready = dut_.bank_ready;
+        seen_.snapshot = dut_.snapshot_data;
         for (int k = 0; k < kStates; ++k) {
             int low = 17 * k;
             uint64_t pair = dut_.basis[low / 32] | (uint64_t(dut_.basis[low / 32 + 1]) << 32);
@@ -386,6 +441,13 @@ private:
             return text;
         });
 
+        // Bank of the latest sample, from the cycle after its strobe
+        if (sample_bank_valid_)
+            check(seen_.active == sample_bank_, "sample bank", [&] {
+                return "bank_active " + std::to_string(seen_.active) + ", latest sample used bank " +
+                       std::to_string(sample_bank_);
+            });
+
         // Bank state, refusal and read-back
         check(seen_.active == expect_.active && seen_.ready == expect_.ready, "bank", [&] {
             return "bank_active " + std::to_string(seen_.active) + " bank_ready " + std::to_string(seen_.ready) +
@@ -415,6 +477,13 @@ private:
     Seen seen_{};
     bool in_reset_ = false;
     bool hold_ = false;
+    bool strobe_last_ = false;
+    SnapshotExpect candidate_{};
+    SnapshotExpect snapshot_{};
+    long snapshot_cycle_ = 0;
+    bool snapshot_valid_ = false;
+    int sample_bank_ = 0;
+    bool sample_bank_valid_ = false;
     long now_ = 0;
     long samples_ = 0;
     long last_strobe_ = -1000;
@@ -868,9 +937,13 @@ Bench::Received next_output(Bench& bench, Session& session)
     return out;
 }
 
-bool all_zero(const uint32_t* basis)
+// S9 at full scale and every other basis zero, as after a clk_bb reset
+bool reset_basis(const uint32_t* basis)
 {
-    return std::all_of(basis, basis + kStates, [](uint32_t s) { return s == 0; });
+    for (int k = 0; k < kStates; ++k)
+        if (basis[k] != (k == txc::kOffState ? uint32_t(txc::kBasisMax) : 0u))
+            return false;
+    return true;
 }
 
 void test_reset_state(Bench& bench, Random& random)
@@ -883,7 +956,7 @@ void test_reset_state(Bench& bench, Random& random)
     bench.rule(kLatency > 0 && kLatency <= kLatencyAllowance,
                "LATENCY " + std::to_string(kLatency) + " is outside 1 to " + std::to_string(kLatencyAllowance));
     bench.rule(!bench.seen().active && !bench.seen().ready, "bank states unchanged by a reset");
-    bench.rule(all_zero(bench.seen().basis), "basis zero after reset");
+    bench.rule(reset_basis(bench.seen().basis), "basis after reset: s[9] full scale, every other zero");
 
     // Time one strobe through the pipeline
     SampleIn in;
@@ -895,6 +968,24 @@ void test_reset_state(Bench& bench, Random& random)
     Bench::Received out = next_output(bench, session);
     bench.rule(out.cycle - sent == kLatency, "out_strobe " + std::to_string(out.cycle - sent) +
                                                  " cycles after the strobe, LATENCY is " + std::to_string(kLatency));
+    session.flush();
+
+    // Snapshot of the first sample after a reset, read 24 cycles after the take
+    session.reset(2);
+    bench.cycle(session.strobe(in));
+    Drive take;
+    take.take = true;
+    bench.cycle(take);
+    session.idle(23);
+    for (int address = 0; address < kSnapshotWords; ++address) {
+        Drive read;
+        read.snapshot_address = address;
+        bench.cycle(read);
+        uint64_t expect = address == txc::kOffState ? txc::kStateMax : 0;
+        bench.rule(bench.seen().snapshot == expect, "snapshot word " + std::to_string(address) +
+                                                        " of the first sample after a reset is " +
+                                                        std::to_string(bench.seen().snapshot));
+    }
     session.flush();
 }
 
@@ -1185,8 +1276,8 @@ void test_reset_in_traffic(Bench& bench, Random& random, int rounds)
             drive.commit = true;
             bench.cycle(drive);
         }
-        bench.rule(bench.seen().active == active && bench.seen().ready == ready && all_zero(bench.seen().basis),
-                   "bank states kept and basis zero in reset");
+        bench.rule(bench.seen().active == active && bench.seen().ready == ready && reset_basis(bench.seen().basis),
+                   "bank states kept and basis at its reset values in reset");
 
         // Access every port in the first cycle after the reset
         long gap = bench.now() - bench.last_strobe();

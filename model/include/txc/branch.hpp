@@ -47,6 +47,7 @@ public:
     };
 
     BranchModel();
+    // A clk_bb reset: S9 at full scale (long off), every other state zero
     void reset();
     // Fields are cut to their register widths.
     void set_params(const BranchParams& params);
