@@ -69,7 +69,10 @@ The instance name of the converter transmitter must sort before that of the
 observation gearing, because nextpnr hands out the two edge clocks of bank 3
 in the order of the gearing cell names. ``eclk_conv`` then takes ECLK0 and
 ``eclk_obs`` ECLK1, and the two right-side CLKDIVF get different inputs.
-Otherwise packing fails.
+Otherwise packing fails. nextpnr creates the I/O cell of a lane with a delay
+cell before the others, so the order holds only while the observation lanes
+have a DELAYF or DELAYG in their path as the converter outputs do. Without
+one, packing fails with "failed to route bank 2 ECLK0 to X126/Y46/CLKDIV0".
 
 PLL settings
 ~~~~~~~~~~~~
@@ -122,7 +125,8 @@ Both VCO frequencies lie inside the 400 to 800 MHz range of the device
 from a secondary source that quotes it). The lower-right PLL takes its
 feedback from CLKOS3, which is never stepped, so a phase step on CLKOP moves
 ``eclk_conv`` and ``clk_conv`` without disturbing the loop, ``clk_obs`` or
-``clk_lms``. PLL RST and STDBY, ECLKSYNCB STOP and CLKDIVF RST are tied low.
+``clk_lms``. PLL RST and STDBY are tied low. ECLKSYNCB STOP and CLKDIVF RST
+are driven by the gearing start (see `Gearing start`_).
 
 Converter clock alignment
 -------------------------
@@ -157,8 +161,11 @@ or when no edge is found within 48 steps (one ``clk_conv`` period) of the
 reference. It starts again on a ``REALIGN`` write, on a new crossing fault,
 while the PLL reports no lock, and while the marker is absent. The marker
 counts as present once the sampled marker changes at its normal spacing of
-about 8 cycles, and as absent after 16 cycles without a change, so a stopped
-or restarted baseband stream makes the converter side search again.
+about 8 cycles, and as absent after 16 cycles without a change. The marker
+stands still while the baseband link is down (``LINK_STATUS`` [1] low), so
+every relock makes the converter side search again. The branch units keep
+stepping through an outage, so the sample stream itself never stops, but a
+relock can slip ``clk_bb`` against the pins or move the group boundary.
 
 After alignment the sampling edge lies ``PHASE_OFFSET`` steps after the
 marker edge (24 steps, half a cycle, at reset), far from the sampling window.
@@ -172,6 +179,18 @@ offset, 10 cycles (81.38 ns) with the reset values. The half cycle comes from
 the output gearing and is assumed. Drift after the start only changes the
 fill, which must stay between 3 and 7 words. Outside that window the crossing
 stops, raises its fault and trips the protection.
+
+A ``clk_bb`` reset also stops the crossing. ``rst_bb`` is brought into
+``clk_conv`` by a synchronizer of its own, which asserts at once and holds
+until ``clk_conv`` has seen it, and the read ends at the next group boundary.
+The last word is read at most 6 ``clk_conv`` cycles after the reset, and the
+enables are low at the pins 2 cycles later, within 65 ns of the reset. The
+words read up to there
+were written before the reset, because nothing is written while ``rst_bb``
+is high and the read trails the write by seven words. The crossing then
+raises its fault. Before this, the write side wrote a zero word at address 0
+in reset while the read side went on through the old entries, so the enables
+fell and rose again for about 24 ns before the kill.
 
 Resets
 ------
@@ -194,17 +213,23 @@ in reset.
      - Host port, register master, hk slice, trip latch (set, cause bit
        10), clock monitors, and through the others all domains
    * - ``rst_bb``
-     - Upper-left PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [0]
-     - Receiver and its IDDRX2F, lookahead, sequencer, branch model states,
-       bb slice, crossing write side, but not the parameter bank states.
-       Trip source 7.
+     - Upper-left PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [0], bb
+       gearing start not finished
+     - Receiver, lookahead, sequencer, branch model states, bb slice,
+       crossing write side and, at once, the crossing read, but not the
+       parameter bank states. Trip source 7.
    * - ``rst_conv``
-     - Lower-right PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [1]
-     - Alignment, crossing read side, transmitter and its ODDRX2F, output
-       clear, conv slice. Trip source 8.
+     - Lower-right PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [1], conv
+       gearing start not finished
+     - Alignment, crossing read side, transmitter, output clear, conv slice.
+       Trip source 8.
    * - ``rst_obs``
-     - Lower-right PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [2]
-     - Observation IDDRX2F, obs slice
+     - Lower-right PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [2], obs
+       gearing start not finished
+     - obs slice
+   * - ``rst_gearing_bb``, ``rst_gearing_conv``, ``rst_gearing_obs``
+     - The gearing start of the bank, from ``clk_hk``
+     - CLKDIVF and every IDDRX2F or ODDRX2F on that edge clock
    * - ``rst_lms``
      - Lower-right PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [3]
      - lms slice
@@ -226,16 +251,42 @@ registers of the slices, the dividers of the clock monitor (so it keeps
 watching a clock whose domain is held in reset), the crossing memory, the
 parameter memories and the parameter bank states.
 
-The output gearing is reset by ``rst_conv`` and the input gearing by
-``rst_bb`` or ``rst_obs``, both released by their fabric clock. The start-up
-sequence of the ECP5 high-speed I/O guide, which stops the edge clock while
-the divider and gearing leave reset, is not used. The input lanes do not
-depend on it, because frame lock and the per-lane training find the word
-boundaries. For the 18 output gearing cells it is assumed, not confirmed, that
-they leave reset on the same edge-clock cycle. A cell that started one
-edge-clock cycle apart would shift its lane by two bits against
-``conv_clk``, which the converter would then have to deskew with the
-training word.
+Gearing start
+~~~~~~~~~~~~~
+
+Every x2 gearing cell must start on the same edge-clock cycle as its divider
+and as the other cells of its edge clock. A cell that leaves reset one
+edge-clock cycle apart shifts its lane by two bits, which on the output side
+moves a converter lane against ``conv_clk`` and on the input side moves a
+lane's word, and with the frame lane the latency, between starts. Each edge
+clock therefore has a start sequencer (``gearing_start`` in ``clocks``),
+clocked by ``clk_hk`` because the divided clock stops while it runs:
+
+#. While its PLL is not locked, hold CLKDIVF RST and every gearing RST of
+   that edge clock high.
+#. Four ``clk_hk`` cycles after the lock is seen, set ECLKSYNCB STOP.
+#. Four cycles later, release CLKDIVF RST and the gearing RST while the edge
+   clock is stopped.
+#. Four cycles later, clear STOP, so that the divider and every cell see the
+   same first edge.
+#. Four cycles later, let the domain reset go.
+
+The order follows the start-up of the ECP5 x2 gearing in the LiteDRAM ECP5
+DDR3 PHY ("ECP5DDRPHYInit"). The vendor guide itself was not read, and the
+step of four ``clk_hk`` cycles (160 ns) is a margin chosen here, not a device
+figure. The sequence runs after configuration and after every lock of the
+PLL. A domain reset alone does not repeat it, so the gearing keeps running
+through a ``clk_conv`` reset, with the frame lane, the data and the enables
+held at zero. The divided clock stops only while its domain is held in reset.
+
+The primitive models start every gearing cell in one of two phases, drawn
+per instance, when its reset ends while the edge clock runs, and in phase 0
+when the edge clock is stopped. ``tb/prims/test/tb_start.sv`` locks the PLL
+40 times at shifted clock phases and checks that the 18 output cells and
+four receivers on one edge clock stay in step and give the same
+load-to-pin latency every time. With the old arrangement (``+legacy``, the
+gearing reset released with the divided clock running) every start splits
+the lanes and 19 of 40 starts change the latency, and the test fails.
 
 Clock crossings
 ---------------
@@ -347,6 +398,24 @@ the only one that sees the other clock.
      - ``host_sclk``, ``host_cs_n``, ``host_mosi``
      - ``host.sync_sclk``, ``host.sync_cs_n``, ``host.sync_mosi``
      - SPI, see the interface guide, section Port timing
+   * - 19
+     - bb, conv
+     - ``rst_bb`` (crossing stop)
+     - ``crossing.stop_sync``, asynchronous set, synchronized release, then
+       two flops
+     - Reset
+   * - 20
+     - none, hk
+     - ``bb_pll_lock``, ``obs_pll_lock`` into the gearing starts
+     - ``start_bb.lock_sync``, ``start_conv.lock_sync``,
+       ``start_obs.lock_sync``
+     - Level
+   * - 21
+     - hk, edge clocks
+     - ECLKSYNCB STOP, CLKDIVF RST and gearing RST
+     - None. STOP is glitch-free in the ECLKSYNCB, and the resets are
+       released while the edge clock is stopped.
+     - Start sequence
 
 Slice 0 is the hk slice itself, so its pair in rows 14 to 17 stays inside
 ``clk_hk``. Two more signals leave the fabric towards hard blocks in another

@@ -76,11 +76,11 @@ Figure sources
    * - Input gearing latency
      - 2 ``clk_bb`` cycles
      - Assumed
-   * - Fabric route from a flop to its pad
-     - 0.5 to 4 ns
-     - Assumed until a routed run reports it
-   * - Clock insertion of ``eclk_conv`` against ``clk_conv`` at the output
-       cells
+   * - Output register of an I/O cell, clock to output
+     - 0.5 ns
+     - nextpnr's fixed IOLOGIC figure, because the Trellis tables have none
+   * - Clock insertion of ``eclk_conv`` at the output gearing against
+       ``clk_conv`` at the PA enable I/O registers
      - within 1 ns
      - Assumed
    * - Baseband transmitter jitter and duty-cycle error, board ISI and
@@ -185,7 +185,11 @@ on ``eclk_conv``. ``conv_clk`` is made by an ODDRX2F that sends ``1010``, so
 its edges line up with the data transitions, and the converter must sample
 half a bit after each edge. The data lanes and ``conv_clk`` use true LVDS
 drivers. The frame lane uses LVDS25E, two complementary 2.5 V outputs with
-the board's resistor network.
+the board's resistor network, whose output buffer is slower. To line the
+lanes up again, every output passes a fixed delay cell (DELAYG) in its I/O
+cell after the gearing: 36 taps on the data lanes and ``conv_clk``, 0 taps on
+the frame lane. At the assumed 25 ps a tap, that delays the true LVDS lanes
+by 0.90 ns, the middle of the frame lane's extra 0.78 to 1.01 ns.
 
 .. list-table::
    :header-rows: 1
@@ -215,30 +219,32 @@ the board's resistor network.
      - 1.714
      - 1.514
      - 1.484
-   * - Offset of the window from the clock edge
+   * - Offset of the window from the clock edge, after the output delay
      - 0
      - up to 0.2
-     - 0.78 to 1.01 later
+     - -0.12 to 0.11
    * - Margin at a fixed sampling point half a bit after the edge,
        smaller side
      - 0.857
      - 0.657
-     - -0.15
+     - 0.622
 
 The frame lane leaves 0.78 to 0.81 ns later than the LVDS lanes because its
-output buffer is slower, and up to 0.2 ns more with the network edges. At a
-fixed sampling point half a bit after the clock edge it is sampled 0.15 ns
-before its bit is valid, which is a negative margin before the setup time of
-the converter. The converter receiver must therefore deskew the frame lane by
-about 0.9 ns, or each lane by a delay of its own, using the training word that
-``CONV_CONTROL`` [4] puts on all lanes. With a per-lane deskew the frame lane
-keeps its 1.484 ns window. The LVDS25E toggle rate at 491.52 Mb/s is assumed,
-not read in a source.
+output buffer is slower, and up to 0.2 ns more with the network edges. The
+0.90 ns of output delay on the other lanes and on the clock brings it within
+0.12 ns of them, so at a fixed sampling point half a bit after the clock edge
+its margin is 0.622 ns. Before the delay it was sampled 0.15 ns before its
+bit was valid. The data lanes and ``conv_clk`` get the same delay, so their
+own margins do not change. If the tap is 20 to 30 ps rather than 25 ps, the
+delay is 0.72 to 1.08 ns and the frame lane keeps 0.44 ns. The LVDS25E toggle
+rate at 491.52 Mb/s is assumed, not read in a source. The receiver of the
+converter board can rely on these figures (see the interface guide, section
+Converter receiver).
 
 The board may add lane-to-lane skew on top of these windows. Without per-lane
 deskew at the converter, every nanosecond of board skew comes off the margin
-in the last row. The assumed start-up of the output gearing (see the clock
-and reset plan, section Resets) is the other condition on this link.
+in the last row. The output gearing starts on one edge-clock cycle in every
+cell (see the clock and reset plan, section Gearing start).
 
 Observation link input
 ----------------------
@@ -296,30 +302,33 @@ input delays of SCLK and MOSI are alike, so the MOSI figures do not change.
 PA enables
 ----------
 
-Each enable leaves from a fabric register in ``clk_conv`` on the edge at
-which the output gearing loads the word of the same cycle (see the interface
-guide, section PA enables at the pins). The first bit of that word leaves on
-the next edge-clock edge, half a cycle later. The lead at the pins is
+Each enable leaves from the output register of its own I/O cell, clocked by
+``clk_conv`` on the edge at which the output gearing loads the word of the
+same cycle (see the interface guide, section PA enables at the pins). The
+first bit of that word leaves on the next edge-clock edge, half a cycle
+later, and then passes the 36-tap output delay. The lead at the pins is
 therefore ``lead`` x 8.138 ns plus an offset
 
 .. code-block:: text
 
-   offset = 4.069 + (0.975 + 0.958) + insertion - (0.5 + route + pad)
+   offset = 4.069 + 0.975 + 0.900 + 0.958 + insertion - (0.5 + pad)
 
-in ns, with the gearing and LVDS output delays, the insertion of
-``eclk_conv`` against ``clk_conv`` (within 1 ns, assumed), the clock-to-out of
-the enable flop (0.5 ns, assumed), its route to the pad (0.5 to 4 ns,
-assumed) and the LVCMOS33 output (1.819 to 2.193 ns). The offset lies between
--1.69 ns and 4.19 ns. It is the same after each start, because it depends
-only on placement and routing.
+in ns, with the gearing, output delay and LVDS output delays, the insertion
+of ``eclk_conv`` at the gearing against ``clk_conv`` at the enable registers
+(within 1 ns, assumed), the clock-to-out of the I/O register (0.5 ns) and the
+LVCMOS33 output (1.819 to 2.193 ns). No fabric route lies in the enable path.
+The offset lies between 3.21 ns and 5.58 ns. It is the same after each
+start, because it depends only on placement and routing.
 
 For branches 0 and 1, whose samples are in cycle 0 of the group, the largest
-``lead`` of 123 cycles gives 1000.97 ns plus the offset. The lead of 1 us
-therefore holds at the pins only when the offset is above -0.97 ns, which
-needs the enable route to its pad to be at most about 3.3 ns. In the worst
-assumed case the margin is -0.72 ns. Branches 2 to 7 gain one cycle or more
-from their slot and keep a positive margin. Placing the enable registers in
-the output register of their I/O cell would remove the route term.
+``lead`` of 123 cycles gives 1000.97 ns plus the offset, so the lead of 1 us
+holds at the pins with 4.18 ns to spare in the worst assumed case. Before the
+enables moved into the I/O registers, a fabric route of up to 4 ns from the
+enable flop to its pad left a margin of -0.72 ns. In runs L and M of the
+whole-design place-and-route record (seed 1) all eight enable registers were
+packed into the output registers of their I/O cells, so the route term is
+gone, and the 36-tap delay was set in the I/O cells of the 17 true LVDS
+outputs.
 
 Protection
 ----------
@@ -409,9 +418,10 @@ These terms are common to most sources:
      - 186 ns
      - yes
    * - ``clk_bb`` reset (7)
-     - ``rst_bb``
-     - None
-     - 170 ns
+     - ``rst_bb``, and the crossing stop in ``clk_conv``
+     - None. The crossing stops at the next group boundary, 8
+       ``clk_conv`` cycles (65 ns) at most.
+     - 65 ns, 170 ns by the kill
      - yes
    * - ``clk_conv`` reset (8)
      - ``rst_conv``, which asserts the output clear directly

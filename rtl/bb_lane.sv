@@ -4,6 +4,7 @@ module bb_lane (
     input  logic       eclk_bb,
     input  logic       clk_bb,
     input  logic       rst_bb,
+    input  logic       rst_gearing,
     input  logic       pad,
 
     input  logic [6:0] tap,
@@ -57,7 +58,7 @@ module bb_lane (
     bb_lane_io pad_cell (
         .eclk_bb        (eclk_bb),
         .clk_bb         (clk_bb),
-        .rst_bb         (rst_bb),
+        .rst_gearing    (rst_gearing),
         .pad            (pad),
         .delay_loadn    (delay_loadn),
         .delay_move     (delay_move),

@@ -3,7 +3,7 @@
 module bb_lane_io (
     input  logic       eclk_bb,
     input  logic       clk_bb,
-    input  logic       rst_bb,
+    input  logic       rst_gearing,
     input  logic       pad,
     input  logic       delay_loadn,
     input  logic       delay_move,
@@ -30,7 +30,7 @@ module bb_lane_io (
         .D      (delayed),
         .SCLK   (clk_bb),
         .ECLK   (eclk_bb),
-        .RST    (rst_bb),
+        .RST    (rst_gearing),
         .ALIGNWD(1'b0),
         .Q0     (bits[3]),
         .Q1     (bits[2]),

@@ -4,6 +4,7 @@ module bb_link_rx (
     input  logic            eclk_bb,
     input  logic            clk_bb,
     input  logic            rst_bb,
+    input  logic            rst_gearing,
     input  logic [15:0]     bb_data,
     input  logic            bb_frame,
 
@@ -54,6 +55,7 @@ module bb_link_rx (
             .eclk_bb    (eclk_bb),
             .clk_bb     (clk_bb),
             .rst_bb     (rst_bb),
+            .rst_gearing(rst_gearing),
             .pad        (lane_pad[n]),
             .tap        (lane_tap[7*n +: 7]),
             .frame_phase(raw_phase),
@@ -178,6 +180,44 @@ module bb_link_rx (
         else        frame_history <= {frame_history[7:0], lane_aligned[FRAME]};
     end
 
+    // Tell a training group from the start of an empty symbol
+    // Both carry 0xF400 on the frame lane, but only training has it on the
+    // data lanes too. A group counts as training when any data lane carries
+    // its first three nibbles (F, 4, 0) in the first three cycles, so lanes
+    // that a tap step or a stale lane offset has moved do not end training.
+    // The data lanes count only once every lane has been locked for two whole
+    // groups, so that their delays have settled.
+    logic [1:0][15:0] lane_training_run;
+    logic [15:0]      lane_training_now;
+    logic             lanes_in_training, frame_training, group_training;
+    logic [1:0]       locked_groups;
+    logic             lanes_settled;
+
+    always_comb begin
+        for (int l = 0; l < 16; l++)
+            lane_training_now[l] = aligned_word[4*l +: 4] == TRAINING_WORD[4*(3 - aligned_phase) +: 4];
+    end
+
+    assign frame_training = control == TRAINING_WORD;
+    assign group_training = frame_training && lanes_in_training;
+    assign lanes_settled  = locked_groups == 2'd3;
+
+    // Decide on the first three cycles, so the decision is a flop when the
+    // group is decoded
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            lane_training_run <= '0;
+            lanes_in_training <= 1'b0;
+            locked_groups     <= '0;
+        end else begin
+            lane_training_run <= {lane_training_run[0], lane_training_now};
+            if (aligned_phase == 2'd2)
+                lanes_in_training <= |(lane_training_run[1] & lane_training_run[0] & lane_training_now);
+            if (!(&lane_locked[15:0]))          locked_groups <= '0;
+            else if (decode && !lanes_settled) locked_groups <= locked_groups + 2'd1;
+        end
+    end
+
     // Check the control word
     logic       fixed_ok, good;
     logic [8:0] payload;
@@ -195,7 +235,7 @@ module bb_link_rx (
     logic       group_valid, group_start;
     logic [7:0] group_mask;
 
-    assign leave_training = decode && good && control != TRAINING_WORD && &lane_locked[15:0];
+    assign leave_training = decode && good && !group_training && lanes_settled;
     assign group_valid    = decode && !lose_framing && (state == LINKED || leave_training);
     assign group_start    = decode && good && payload[8];
     assign group_mask     = decode && good ? payload[7:0] : mask_in_force;
@@ -220,9 +260,9 @@ module bb_link_rx (
                 training      <= 1'b0;
             end else if (decode) begin
                 mask_in_force <= group_mask;
-                mask_known    <= (mask_known || good) && control != TRAINING_WORD;
+                mask_known    <= (mask_known || good) && !group_training;
                 bad_before    <= !good;
-                training      <= control == TRAINING_WORD;
+                training      <= frame_training;
             end
 
             if (lose_framing)

@@ -29,7 +29,9 @@ module bb_regs (
     output logic [6:0]      param_read_address,
     input  logic [8*18-1:0] param_read_data,
     input  logic [7:0]      bank_active,
-    input  logic [7:0]      bank_ready
+    input  logic [7:0]      bank_ready,
+    input  logic [7:0]      param_blocked,
+    output logic            param_port_free
 );
 
     localparam logic [31:0] IDENTITY = 32'h6262_0001;
@@ -37,6 +39,7 @@ module bb_regs (
     localparam logic [1:0]  REFUSED  = 2'd1;
     localparam logic [1:0]  NO_REG   = 2'd2;
     localparam int          LEAD_MAX = 123;
+    localparam int          DELIVERY = 4;
 
     // Link status fields
     logic [3:0]       status_flags;
@@ -50,6 +53,25 @@ module bb_regs (
     assign status_lane_offset    = link_status[84:21];
     assign status_bad_words      = link_status[100:85];
     assign status_framing_losses = link_status[116:101];
+
+    // Count relocks of the link since the reset or the last clear
+    logic        link_lock_before, link_locked_once;
+    logic [15:0] retrains;
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            link_lock_before <= 1'b0;
+            link_locked_once <= 1'b0;
+            retrains         <= '0;
+        end else begin
+            link_lock_before <= status_flags[1];
+            if (status_flags[1]) link_locked_once <= 1'b1;
+            if (clear_counts)
+                retrains <= '0;
+            else if (status_flags[1] && !link_lock_before && link_locked_once && retrains != 16'hFFFF)
+                retrains <= retrains + 16'd1;
+        end
+    end
 
     // Register the request next to the register file
     // The request flops have no reset, like the slice's answer flops, so an
@@ -98,6 +120,10 @@ module bb_regs (
     assign access             = decode_read || decode_write;
     assign param_read_address = decode_address[6:0];
 
+    // The branch RAM takes the read address on the edge that ends the decode
+    // cycle of a PARAM read. Every other cycle the port is free for the capture.
+    assign param_port_free = !(decode_read && in_parameter);
+
     // Select the indexed fields into flops
     // The lane status sits in the receiver at the device edge, so the lane
     // and branch selects get a cycle of their own before the read mux.
@@ -107,7 +133,7 @@ module bb_regs (
     logic        select_lane_tap, select_lane_offset, select_parameter, select_bank;
     logic        select_active_word, select_frame_lane, select_above_lead;
     logic [6:0]  select_tap;
-    logic        select_locked, select_bank_ready, select_bank_active;
+    logic        select_locked, select_bank_ready, select_bank_active, select_blocked;
     logic [3:0]  select_offset;
 
     always_ff @(posedge clk_bb) begin
@@ -128,6 +154,7 @@ module bb_regs (
         select_offset      <= status_lane_offset[4*lane[3:0] +: 4];
         select_bank_ready  <= bank_ready[branch];
         select_bank_active <= bank_active[branch];
+        select_blocked     <= param_blocked[branch];
     end
 
     // Form the local read value
@@ -140,6 +167,7 @@ module bb_regs (
             12'h001: local_data = {11'd0, status_lane_locked, status_flags};
             12'h003: local_data = {16'd0, status_bad_words};
             12'h004: local_data = {16'd0, status_framing_losses};
+            12'h005: local_data = {16'd0, retrains};
             12'h080: local_data = {25'd0, lead};
             12'h081: local_data = {16'd0, hold};
             12'h082: local_data = {8'd0, permit, en, 7'd0, armed};
@@ -164,7 +192,7 @@ module bb_regs (
     always_comb begin
         response = NO_REG;
         case (select_address)
-            12'h000, 12'h001, 12'h003, 12'h004, 12'h082:
+            12'h000, 12'h001, 12'h003, 12'h004, 12'h005, 12'h082:
                 response = select_write ? REFUSED : OK;
             12'h002:
                 response = OK;
@@ -178,9 +206,11 @@ module bb_regs (
                 if (select_lane_offset)
                     response = select_write ? REFUSED : OK;
                 if (select_parameter)
-                    response = select_write && (select_active_word || select_bank_ready) ? REFUSED : OK;
+                    response = select_write && (select_active_word || select_bank_ready || select_blocked)
+                             ? REFUSED : OK;
                 if (select_bank)
-                    response = select_write && select_data[0] && select_bank_ready ? REFUSED : OK;
+                    response = select_write && select_data[0] && (select_bank_ready || select_blocked)
+                             ? REFUSED : OK;
             end
         endcase
     end
@@ -217,13 +247,15 @@ module bb_regs (
         reg_read_data    <= answer_parameter ? {14'd0, parameter_word} : answer_data;
     end
 
-    // Register the accepted write before it fans out to the lanes and branches
+    // Register the accepted write before it fans out to the lanes
+    // A register that a clk_bb reset clears reads its reset value after the
+    // reset, even when the write was answered before it, as if it had landed
+    // just before the reset.
     logic        commit;
     logic [11:0] commit_address;
-    logic [17:0] commit_data;
-    logic        commit_lane_tap, commit_parameter, commit_bank;
+    logic [15:0] commit_data;
+    logic        commit_lane_tap;
     logic [4:0]  commit_lane;
-    logic [2:0]  commit_branch;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) commit <= 1'b0;
@@ -237,12 +269,9 @@ module bb_regs (
         select_lane      <= lane;
         select_branch    <= branch;
         commit_address   <= select_address;
-        commit_data      <= select_data[17:0];
+        commit_data      <= select_data[15:0];
         commit_lane_tap  <= select_lane_tap;
-        commit_parameter <= select_parameter;
-        commit_bank      <= select_bank;
         commit_lane      <= select_lane;
-        commit_branch    <= select_branch;
     end
 
     // Hold the writable registers
@@ -265,9 +294,46 @@ module bb_regs (
         end
     end
 
-    // Pass parameter writes and commits to the branch
+    // Hold an accepted parameter write or commit until it has reached the bank
+    // The bank words and states are kept through a clk_bb reset, but the
+    // flops on the way to them are cleared by it. The request is therefore
+    // kept in flops without a reset and sent again after a reset that
+    // overtook it, so a write answered 0x80 always lands. Sending it twice
+    // is harmless, because no swap can come between the two.
+    /* verilator lint_off PROCASSINIT */
+    logic        held_valid = 1'b0;
+    logic        held_new   = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic        held_commit;
+    logic [2:0]  held_branch;
+    logic [5:0]  held_address;
+    logic [17:0] held_data;
+    logic        held_accept, sent, delivered;
+    logic [1:0]  sent_age;
+
+    assign held_accept = write_accepted && (select_parameter || (select_bank && select_data[0]));
+    assign delivered   = sent && sent_age == 2'(DELIVERY - 1) && !held_new;
+
+    always_ff @(posedge clk_bb) begin
+        held_new <= held_accept;
+        if (held_accept) begin
+            held_valid   <= 1'b1;
+            held_commit  <= select_bank;
+            held_branch  <= select_branch;
+            held_address <= select_address[5:0];
+            held_data    <= select_data;
+        end else if (delivered) begin
+            held_valid <= 1'b0;
+        end
+    end
+
+    // Send it, and count the cycles it needs to pass the feed registers
+    // The send decision uses flops only, because the accept comes at the end
+    // of the response decode.
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
+            sent          <= 1'b0;
+            sent_age      <= '0;
             param_write   <= '0;
             param_address <= '0;
             param_data    <= '0;
@@ -275,13 +341,21 @@ module bb_regs (
         end else begin
             param_write  <= '0;
             param_commit <= '0;
-            if (commit && commit_parameter) begin
-                param_write[commit_branch] <= 1'b1;
-                param_address              <= commit_address[5:0];
-                param_data                 <= commit_data[17:0];
+            if (held_new || (held_valid && !sent)) begin
+                sent     <= 1'b1;
+                sent_age <= '0;
+                if (held_commit) begin
+                    param_commit[held_branch] <= 1'b1;
+                end else begin
+                    param_write[held_branch] <= 1'b1;
+                    param_address            <= held_address;
+                    param_data               <= held_data;
+                end
+            end else if (delivered) begin
+                sent <= 1'b0;
+            end else if (sent) begin
+                sent_age <= sent_age + 2'd1;
             end
-            if (commit && commit_bank && commit_data[0])
-                param_commit[commit_branch] <= 1'b1;
         end
     end
 

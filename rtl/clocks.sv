@@ -27,7 +27,10 @@ module clocks (
     output logic       rst_conv,
     output logic       rst_obs,
     output logic       rst_lms,
-    output logic       rst_hk
+    output logic       rst_hk,
+    output logic       rst_gearing_bb,
+    output logic       rst_gearing_conv,
+    output logic       rst_gearing_obs
 );
 
     // Upper-left PLL, VCO 491.52 MHz
@@ -65,9 +68,21 @@ module clocks (
         .CLKINTFB    ()
     );
 
-    ECLKSYNCB eclk_sync_bb (.ECLKI(bb_clkop), .STOP(1'b0), .ECLKO(eclk_bb));
+    // Start the bb edge clock, divider and input gearing together
+    logic bb_eclk_stop, bb_gearing_ready;
 
-    CLKDIVF #(.DIV("2.0")) divide_bb (.CLKI(eclk_bb), .RST(1'b0), .ALIGNWD(bb_alignwd), .CDIVX(clk_bb));
+    gearing_start start_bb (
+        .clk_hk      (clk_hk),
+        .rst_hk      (rst_hk),
+        .pll_lock    (bb_pll_lock),
+        .eclk_stop   (bb_eclk_stop),
+        .gearing_rst (rst_gearing_bb),
+        .ready       (bb_gearing_ready)
+    );
+
+    ECLKSYNCB eclk_sync_bb (.ECLKI(bb_clkop), .STOP(bb_eclk_stop), .ECLKO(eclk_bb));
+
+    CLKDIVF #(.DIV("2.0")) divide_bb (.CLKI(eclk_bb), .RST(rst_gearing_bb), .ALIGNWD(bb_alignwd), .CDIVX(clk_bb));
 
     // Lower-right PLL, VCO 737.28 MHz
     // Feedback comes from CLKOS3, which is never stepped, so a phase step on
@@ -116,19 +131,40 @@ module clocks (
         .CLKINTFB    ()
     );
 
-    ECLKSYNCB eclk_sync_conv (.ECLKI(obs_clkop), .STOP(1'b0), .ECLKO(eclk_conv));
+    // Start each right-side edge clock, divider and gearing together
+    logic conv_eclk_stop, conv_gearing_ready, obs_eclk_stop, obs_gearing_ready;
 
-    CLKDIVF #(.DIV("2.0")) divide_conv (.CLKI(eclk_conv), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_conv));
+    gearing_start start_conv (
+        .clk_hk      (clk_hk),
+        .rst_hk      (rst_hk),
+        .pll_lock    (obs_pll_lock),
+        .eclk_stop   (conv_eclk_stop),
+        .gearing_rst (rst_gearing_conv),
+        .ready       (conv_gearing_ready)
+    );
 
-    ECLKSYNCB eclk_sync_obs (.ECLKI(obs_clkos), .STOP(1'b0), .ECLKO(eclk_obs));
+    gearing_start start_obs (
+        .clk_hk      (clk_hk),
+        .rst_hk      (rst_hk),
+        .pll_lock    (obs_pll_lock),
+        .eclk_stop   (obs_eclk_stop),
+        .gearing_rst (rst_gearing_obs),
+        .ready       (obs_gearing_ready)
+    );
 
-    CLKDIVF #(.DIV("2.0")) divide_obs (.CLKI(eclk_obs), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_obs));
+    ECLKSYNCB eclk_sync_conv (.ECLKI(obs_clkop), .STOP(conv_eclk_stop), .ECLKO(eclk_conv));
+
+    CLKDIVF #(.DIV("2.0")) divide_conv (.CLKI(eclk_conv), .RST(rst_gearing_conv), .ALIGNWD(1'b0), .CDIVX(clk_conv));
+
+    ECLKSYNCB eclk_sync_obs (.ECLKI(obs_clkos), .STOP(obs_eclk_stop), .ECLKO(eclk_obs));
+
+    CLKDIVF #(.DIV("2.0")) divide_obs (.CLKI(eclk_obs), .RST(rst_gearing_obs), .ALIGNWD(1'b0), .CDIVX(clk_obs));
 
     assign clk_hk = osc_25m;
 
     // Reset every domain from its lock, the hk reset and its host bit
-    // CLKDIVF RST stays low, because the domain reset is released by the
-    // divided clock itself and would never end if it stopped that clock.
+    // A divided domain also waits for its gearing start, which runs in clk_hk
+    // because the divided clock is stopped while it runs.
     reset_sync reset_hk (.clk(clk_hk), .rst_async_in(1'b0), .rst(rst_hk));
 
     // Carry the bb reset on a global network
@@ -138,7 +174,7 @@ module clocks (
 
     reset_sync reset_bb (
         .clk         (clk_bb),
-        .rst_async_in(!bb_pll_lock || rst_hk || domain_reset[0]),
+        .rst_async_in(!bb_pll_lock || rst_hk || domain_reset[0] || !bb_gearing_ready),
         .rst         (rst_bb_local)
     );
 
@@ -146,13 +182,13 @@ module clocks (
 
     reset_sync reset_conv (
         .clk         (clk_conv),
-        .rst_async_in(!obs_pll_lock || rst_hk || domain_reset[1]),
+        .rst_async_in(!obs_pll_lock || rst_hk || domain_reset[1] || !conv_gearing_ready),
         .rst         (rst_conv)
     );
 
     reset_sync reset_obs (
         .clk         (clk_obs),
-        .rst_async_in(!obs_pll_lock || rst_hk || domain_reset[2]),
+        .rst_async_in(!obs_pll_lock || rst_hk || domain_reset[2] || !obs_gearing_ready),
         .rst         (rst_obs)
     );
 
@@ -163,3 +199,54 @@ module clocks (
     );
 
 endmodule
+
+// Edge clock and gearing start
+
+/* verilator lint_off DECLFILENAME */
+module gearing_start #(
+    parameter int STEP_CYCLES = 4
+) (
+    input  logic clk_hk,
+    input  logic rst_hk,
+    input  logic pll_lock,
+    output logic eclk_stop,
+    output logic gearing_rst,
+    output logic ready
+);
+
+    // Bring the PLL lock in
+    logic lock_seen;
+
+    sync_bit lock_sync (.clk(clk_hk), .rst(rst_hk), .d(pll_lock), .q(lock_seen));
+
+    // Stop the edge clock, release the divider and gearing resets while it is
+    // stopped, then let it run, so that every cell starts on its first edge.
+    // The order follows the start-up of the ECP5 x2 gearing in the LiteDRAM
+    // ECP5 DDR3 PHY. The vendor guide itself was not read, and a step of
+    // STEP_CYCLES clk_hk cycles is a margin chosen here.
+    localparam int STEPS = 4;
+
+    logic [$clog2(STEPS * STEP_CYCLES + 1)-1:0] count;
+
+    always_ff @(posedge clk_hk or posedge rst_hk) begin
+        if (rst_hk) begin
+            count       <= '0;
+            eclk_stop   <= 1'b0;
+            gearing_rst <= 1'b1;
+            ready       <= 1'b0;
+        end else if (!lock_seen) begin
+            count       <= '0;
+            eclk_stop   <= 1'b0;
+            gearing_rst <= 1'b1;
+            ready       <= 1'b0;
+        end else if (!ready) begin
+            count <= count + 1'b1;
+            if (count == ($bits(count))'(1 * STEP_CYCLES)) eclk_stop   <= 1'b1;
+            if (count == ($bits(count))'(2 * STEP_CYCLES)) gearing_rst <= 1'b0;
+            if (count == ($bits(count))'(3 * STEP_CYCLES)) eclk_stop   <= 1'b0;
+            if (count == ($bits(count))'(4 * STEP_CYCLES)) ready       <= 1'b1;
+        end
+    end
+
+endmodule
+/* verilator lint_on DECLFILENAME */

@@ -10,6 +10,7 @@ module conv_clock_align #(
     input  logic       rst_bb,
     input  logic       group_valid,
     input  logic [1:0] group_phase,
+    input  logic       link_up,
     output logic [3:0] write_address,
 
     input  logic       clk_conv,
@@ -38,15 +39,16 @@ module conv_clock_align #(
 
     assign write_address = group_valid ? {group_count[3:2], group_phase} : group_count;
 
-    // The marker stands still while the stream is invalid, so every link
-    // restart on the clk_bb side makes the clk_conv side search again.
+    // The marker stands still while the link is down, so every relock on the
+    // clk_bb side makes the clk_conv side search again. Group times run on
+    // through an outage, and a relock can move clk_bb against the pins.
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
             group_count <= '0;
             marker      <= 1'b0;
         end else begin
             group_count <= write_address + 4'd1;
-            if (group_valid) marker <= write_address[3];
+            if (group_valid && link_up) marker <= write_address[3];
         end
     end
 

@@ -30,11 +30,14 @@ module conv_crossing #(
     end
 
     // Store one word per clk_bb cycle
+    // Nothing is written while rst_bb is high. The write address sits at 0
+    // in reset, and a zero word there, between entries that clk_conv has
+    // still to read, made the enables fall and rise again.
     (* ram_style = "distributed" *)
     logic [71:0] memory [0:15];
 
     always_ff @(posedge clk_bb)
-        memory[write_address] <= write_word;
+        if (!rst_bb) memory[write_address] <= write_word;
 
     // Publish the write pointer in Gray code
     logic [3:0] write_gray;
@@ -61,6 +64,27 @@ module conv_crossing #(
 
     assign write_synced = {gray_settled[3], ^gray_settled[3:2], ^gray_settled[3:1], ^gray_settled};
 
+    // Bring the clk_bb reset in
+    // The pointer window alone misses a reset whose cleared write pointer
+    // lands inside it, and the read would then run on into old entries. The
+    // synchronizer stretches a short reset until clk_conv has seen it.
+    logic       read_stop;
+    logic [1:0] stop_stage;
+    logic       stop_level;
+
+    reset_sync stop_sync (
+        .clk         (clk_conv),
+        .rst_async_in(rst_bb || rst_conv),
+        .rst         (read_stop)
+    );
+
+    always_ff @(posedge clk_conv or posedge rst_conv) begin
+        if (rst_conv) stop_stage <= 2'b11;
+        else          stop_stage <= {stop_stage[0], read_stop};
+    end
+
+    assign stop_level = stop_stage[1];
+
     // Check the pointer distance against its window
     logic [3:0] read_address;
     logic       out_of_window;
@@ -73,9 +97,15 @@ module conv_crossing #(
     assign out_of_window = fill < 4'(FILL_NOMINAL - FILL_SPAN) || fill > 4'(FILL_NOMINAL + FILL_SPAN);
 
     // Start START cycles after a falling marker edge, at address 0
-    logic marker_previous, marker_fall, starting;
+    // A clk_bb reset ends the run at the next group boundary. The words up
+    // to there were written before the reset, because the read trails the
+    // write by seven entries and the stop is seen two cycles after the reset.
+    logic marker_previous, marker_fall, starting, stop_now;
 
     assign marker_fall = marker_previous && !marker_sample;
+    assign stop_now    = !aligned
+                      || (running && out_of_window && !stop_level)
+                      || (stop_level && (!running || read_address[1:0] == 2'd3));
 
     always_ff @(posedge clk_conv or posedge rst_conv) begin
         if (rst_conv) begin
@@ -88,7 +118,7 @@ module conv_crossing #(
             marker_previous <= marker_sample;
             read_address    <= read_address + 4'd1;
 
-            if (!aligned || (running && out_of_window)) begin
+            if (stop_now) begin
                 starting <= 1'b0;
                 running  <= 1'b0;
                 if (running) fault <= 1'b1;

@@ -1,6 +1,8 @@
 // Converter link transmitter
 
-module conv_link_tx (
+module conv_link_tx #(
+    parameter int OUTPUT_DELAY = 36
+) (
     input  logic        clk_conv,
     input  logic        eclk_conv,
     input  logic        rst_conv,
@@ -64,21 +66,26 @@ module conv_link_tx (
     assign training_nibble = TRAINING_WORD[4*(3 - read_cycle) +: 4];
 
     // Output registers, the enables one stage longer
+    // The last enable stage is the output register of each pin's I/O cell, so
+    // no fabric route lies between it and the pad to eat into the lead.
     logic [63:0] lane_word;
     logic [3:0]  frame_out;
     logic [7:0]  en_stage;
+    (* syn_useioff *) logic [7:0] en_pin;
 
     always_ff @(posedge clk_conv or posedge output_clear) begin
         if (output_clear) begin
             lane_word <= '0;
             en_stage  <= '0;
-            pa_en     <= '0;
+            en_pin    <= '0;
         end else begin
             lane_word <= group_training ? {16{training_nibble}} : read_word[63:0];
             en_stage  <= group_training ? 8'd0 : read_word[71:64];
-            pa_en     <= en_stage;
+            en_pin    <= en_stage;
         end
     end
+
+    assign pa_en = en_pin;
 
     // The frame lane keeps running through a kill so the converter stays framed
     always_ff @(posedge clk_conv or posedge rst_conv) begin
@@ -87,6 +94,12 @@ module conv_link_tx (
     end
 
     // Serialize each nibble most significant bit first
+    // The true LVDS lanes and the clock leave through a fixed output delay of
+    // OUTPUT_DELAY taps, about the extra delay of the LVDS25E frame lane, so
+    // that all 18 outputs reach the pins together.
+    logic [15:0] data_serial;
+    logic        clock_serial;
+
     for (genvar lane = 0; lane < 16; lane++) begin : data_lane
         ODDRX2F gearing (
             .SCLK(clk_conv),
@@ -96,9 +109,18 @@ module conv_link_tx (
             .D1  (lane_word[4*lane + 2]),
             .D2  (lane_word[4*lane + 1]),
             .D3  (lane_word[4*lane]),
-            .Q   (conv_data[lane])
+            .Q   (data_serial[lane])
+        );
+
+        DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(OUTPUT_DELAY)) delay (
+            .A(data_serial[lane]),
+            .Z(conv_data[lane])
         );
     end
+
+    // The frame lane passes a delay cell at tap 0, so every output has the
+    // same cell in its path and only the taps differ
+    logic frame_serial;
 
     ODDRX2F frame_gearing (
         .SCLK(clk_conv),
@@ -108,7 +130,12 @@ module conv_link_tx (
         .D1  (frame_out[2]),
         .D2  (frame_out[1]),
         .D3  (frame_out[0]),
-        .Q   (conv_frame)
+        .Q   (frame_serial)
+    );
+
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) frame_delay (
+        .A(frame_serial),
+        .Z(conv_frame)
     );
 
     ODDRX2F clock_gearing (
@@ -119,7 +146,12 @@ module conv_link_tx (
         .D1  (1'b0),
         .D2  (1'b1),
         .D3  (1'b0),
-        .Q   (conv_clk)
+        .Q   (clock_serial)
+    );
+
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(OUTPUT_DELAY)) clock_delay (
+        .A(clock_serial),
+        .Z(conv_clk)
     );
 
 endmodule

@@ -95,29 +95,41 @@ module lookahead (
         end
     end
 
-    // Present the eight branches with the fourth cycle
+    // Present the eight branches with the fourth cycle of every group time
+    // A group time that carries no group still gets its strobe, with zero
+    // samples and no symbol start, so the branch models step through link
+    // outages. The strobes keep at least four cycles apart when the group
+    // boundary moves at a frame lock, which skips at most one group time.
     logic [255:0] group;
+    logic         group_whole, group_due;
+    logic [1:0]   since_strobe;
 
-    assign group = {delayed_word, part[2], part[1], part[0]};
+    assign group       = {delayed_word, part[2], part[1], part[0]};
+    assign group_whole = run[2] && delayed_valid && delayed_phase == 2'd3;
+    assign group_due   = delayed_phase == 2'd3 && (group_whole || since_strobe == 2'd3);
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
-            la_strobe <= 1'b0;
-            la_x_i    <= '0;
-            la_x_q    <= '0;
-            la_start  <= 1'b0;
-            la_mask   <= '0;
+            since_strobe <= 2'd3;
+            la_strobe    <= 1'b0;
+            la_x_i       <= '0;
+            la_x_q       <= '0;
+            la_start     <= 1'b0;
+            la_mask      <= '0;
         end else begin
-            la_strobe <= run[2] && delayed_valid && delayed_phase == 2'd3;
-            if (run[2] && delayed_valid && delayed_phase == 2'd3) begin
+            la_strobe <= group_due;
+            if (group_due)                since_strobe <= 2'd0;
+            else if (since_strobe != 2'd3) since_strobe <= since_strobe + 2'd1;
+
+            if (group_due) begin
                 for (int c = 0; c < 4; c++) begin
-                    la_x_i[32*c      +: 16] <= group[64*c      +: 16];
-                    la_x_q[32*c      +: 16] <= group[64*c + 16 +: 16];
-                    la_x_i[32*c + 16 +: 16] <= group[64*c + 32 +: 16];
-                    la_x_q[32*c + 16 +: 16] <= group[64*c + 48 +: 16];
+                    la_x_i[32*c      +: 16] <= group_whole ? group[64*c      +: 16] : 16'd0;
+                    la_x_q[32*c      +: 16] <= group_whole ? group[64*c + 16 +: 16] : 16'd0;
+                    la_x_i[32*c + 16 +: 16] <= group_whole ? group[64*c + 32 +: 16] : 16'd0;
+                    la_x_q[32*c + 16 +: 16] <= group_whole ? group[64*c + 48 +: 16] : 16'd0;
                 end
-                la_start <= delayed_start;
-                la_mask  <= delayed_mask;
+                la_start <= group_whole && delayed_start;
+                la_mask  <= group_whole ? delayed_mask : 8'd0;
             end
         end
     end

@@ -184,8 +184,9 @@ module pa_sequencer #(
         end else begin
             en     <= armed ? ahead | behind : 8'd0;
             permit <= output_woken;
+            // A group time with no group reaches the models as off
             if (output_phase == 2'd0) begin
-                seq_on     <= armed ? ahead | behind : 8'd0;
+                seq_on     <= armed && output_valid ? ahead | behind : 8'd0;
                 seq_permit <= output_woken;
             end
         end

@@ -19,6 +19,23 @@ uint16_t control_word(uint16_t payload9)
     return static_cast<uint16_t>(0xF000 | ((p >> 6) & 7) << 8 | ((p >> 3) & 7) << 4 | (p & 7));
 }
 
+bool is_training_group(const Group& group, uint16_t control)
+{
+    if (control != kTrainingWord)
+        return false;
+    uint64_t words[4];
+    uint8_t frame[4];
+    group_to_cycle_words(group, words, frame);
+    for (int lane = 0; lane < kDataLanes; ++lane) {
+        bool training = true;
+        for (int c = 0; c < kCyclesPerGroup - 1; ++c)
+            training = training && lane_nibble(words[c], frame[c], lane) == ((kTrainingWord >> (12 - 4 * c)) & 0xF);
+        if (training)
+            return true;
+    }
+    return false;
+}
+
 bool control_word_fixed_ok(uint16_t cw)
 {
     return (cw & 0xF888) == 0xF000;

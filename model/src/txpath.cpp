@@ -71,8 +71,13 @@ TxPath::GroupOut TxPath::advance(bool valid, const Group& in, bool start, uint8_
     out.valid = leaving_valid;
     out.in = leaving;
     out.out.payload = converter_payload_;
-    if (!leaving_valid)
+
+    // Step the models through a group time with no group, off and with zero input
+    if (!leaving_valid) {
+        for (int b = 0; b < kBranches; ++b)
+            models_[b].step(Sample{}, false, false);
         return out;
+    }
 
     // Swap banks, then run each branch
     for (int b = 0; b < kBranches; ++b) {

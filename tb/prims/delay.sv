@@ -44,7 +44,31 @@ module DELAYF #(
   end
 
   // Transport delay keeps every pulse
-  always @(A) delayed <= #(code * tap_ns) A;
+  // Each change is queued with its due time and applied by a process of its
+  // own, because a delayed assignment holds its process in Verilator and
+  // drops the changes that come during the delay.
+  localparam int QUEUE = 64;
+
+  real  change_time [QUEUE];
+  logic change_value [QUEUE];
+  int   changes = 0;
+
+  always @(A) begin
+    change_time[changes % QUEUE] = $realtime + code * tap_ns;
+    change_value[changes % QUEUE] = A;
+    changes++;
+  end
+
+  initial begin
+    int applied;
+    applied = 0;
+    forever begin
+      wait (changes > applied);
+      if (change_time[applied % QUEUE] > $realtime) #(change_time[applied % QUEUE] - $realtime);
+      delayed = change_value[applied % QUEUE];
+      applied++;
+    end
+  end
 
   assign Z = delayed;
   assign CFLAG = (DIRECTION === 1'b0) ? (code == LAST_TAP) : (code == 0);

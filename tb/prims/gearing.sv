@@ -14,18 +14,41 @@ module IDDRX2F #(
   output Q1,
   output Q0
 );
-  logic [7:0] history;
+  `include "prim_choice.svh"
+
+  logic [9:0] history;
   real newest_time;
   logic [3:0] word;
   logic align_previous;
   int slip;
+  string path;
+  int start_index;
+  int unsigned draws;
+  real eclk_time;
 
   initial begin
+    path = prim_instance_path();
+    eclk_time = -1.0;
     history = '0;
     newest_time = -1.0;
     word = '0;
     align_previous = 0;
     slip = 0;
+    draws = 0;
+    start_index = prim_choose("gearing_phase", path, 2, draws);
+    draws++;
+  end
+
+  // Pick the start phase when the reset ends, which is fixed only while ECLK is stopped
+  always @(posedge ECLK or negedge ECLK) eclk_time = $realtime;
+
+  always @(negedge RST) begin
+    if (eclk_time >= 0.0 && $realtime - eclk_time < 3.0) begin
+      start_index = prim_choose("gearing_phase", path, 2, draws);
+      draws++;
+    end else begin
+      start_index = 0;
+    end
   end
 
   // Sample D on both ECLK edges, newest bit in history[0]
@@ -33,7 +56,7 @@ module IDDRX2F #(
     if (RST === 1'b1) begin
       history <= '0;
     end else begin
-      history <= {history[6:0], D};
+      history <= {history[8:0], D};
       newest_time <= $realtime;
     end
   end
@@ -49,7 +72,7 @@ module IDDRX2F #(
       if (ALIGNWD === 1'b1 && align_previous !== 1'b1) slip = (slip + 1) % 4;
       align_previous = ALIGNWD;
       skip = (newest_time == $realtime) ? 1 : 0;
-      for (int j = 0; j < 4; j++) word[j] <= history[skip + slip + 3 - j];
+      for (int j = 0; j < 4; j++) word[j] <= history[skip + slip + 2 * start_index + 3 - j];
     end
   end
 
@@ -68,6 +91,8 @@ module ODDRX2F #(
   input  D0,
   output Q
 );
+  `include "prim_choice.svh"
+
   logic [3:0] loaded;
   real loaded_time;
   int unsigned load_count;
@@ -75,8 +100,20 @@ module ODDRX2F #(
   logic [3:0] shifting;
   int slot;
   logic out;
+  logic [2:0] line;
+  logic next_bit;
+  string path;
+  int start_index;
+  int unsigned draws;
+  real eclk_time;
 
   initial begin
+    path = prim_instance_path();
+    eclk_time = -1.0;
+    line = '0;
+    draws = 0;
+    start_index = prim_choose("gearing_phase", path, 2, draws);
+    draws++;
     loaded = '0;
     loaded_time = 0.0;
     load_count = 0;
@@ -93,23 +130,41 @@ module ODDRX2F #(
     load_count <= load_count + 1;
   end
 
+  // Pick the start phase when the reset ends, which is fixed only while ECLK
+  // is stopped. Phase 1 sends every word one ECLK cycle later.
+  always @(posedge ECLK or negedge ECLK) eclk_time = $realtime;
+
+  always @(negedge RST) begin
+    if (eclk_time >= 0.0 && $realtime - eclk_time < 3.0) begin
+      start_index = prim_choose("gearing_phase", path, 2, draws);
+      draws++;
+    end else begin
+      start_index = 0;
+    end
+  end
+
   // Send D0 on the first ECLK rising edge after the load, then one bit per ECLK edge
   always @(posedge ECLK or negedge ECLK or posedge RST) begin
     if (RST === 1'b1) begin
       out <= 0;
+      line <= '0;
       slot = 4;
       taken_count = load_count;
-    end else if (ECLK === 1'b1 && taken_count != load_count && loaded_time < $realtime) begin
-      shifting = loaded;
-      taken_count = load_count;
-      slot = 0;
-      out <= shifting[0];
-    end else if (slot < 3) begin
-      slot++;
-      out <= shifting[slot];
     end else begin
-      slot = 4;
-      out <= 0;
+      if (ECLK === 1'b1 && taken_count != load_count && loaded_time < $realtime) begin
+        shifting = loaded;
+        taken_count = load_count;
+        slot = 0;
+        next_bit = shifting[0];
+      end else if (slot < 3) begin
+        slot++;
+        next_bit = shifting[slot];
+      end else begin
+        slot = 4;
+        next_bit = 0;
+      end
+      line <= {line[1:0], next_bit};
+      out <= start_index == 0 ? next_bit : line[1];
     end
   end
 

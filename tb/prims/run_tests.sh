@@ -8,6 +8,8 @@ build="$root/build/prims"
 mkdir -p "$build"
 
 models="$here/ehxplll.sv $here/clkdivf.sv $here/clock_gates.sv $here/gearing.sv $here/delay.sv"
+# The start test drives the gearing start sequencer of the design
+start_rtl="$root/rtl/clocks.sv $root/rtl/sync_bit.sv $root/rtl/reset_sync.sv"
 passed=0
 failed=0
 
@@ -30,14 +32,16 @@ record() {
 build_one() {
   local sim=$1 bench=$2
   local out="$build/$sim/$bench"
+  local extra=""
+  [ "$bench" = tb_start ] && extra=$start_rtl
   rm -rf "$out"
   mkdir -p "$out"
   if [ "$sim" = icarus ]; then
     iverilog -g2012 -I"$here" -I"$here/test" -s "$bench" -o "$out/sim.vvp" \
-      $models "$here/test/$bench.sv" >"$out/build.log" 2>&1
+      $models "$here/test/$bench.sv" $extra >"$out/build.log" 2>&1
   else
     verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -I"$here" -I"$here/test" \
-      --top-module "$bench" -Mdir "$out/obj" -o "$bench" $models "$here/test/$bench.sv" \
+      --top-module "$bench" -Mdir "$out/obj" -o "$bench" $models "$here/test/$bench.sv" $extra \
       >"$out/build.log" 2>&1
   fi
 }
@@ -68,7 +72,7 @@ else
 fi
 
 for sim in icarus verilator; do
-  for bench in tb_pll tb_phase tb_gearing tb_delay; do
+  for bench in tb_pll tb_phase tb_gearing tb_delay tb_start; do
     echo "$sim $bench"
     if ! build_one "$sim" "$bench"; then
       record fail "$sim $bench does not build, see $build/$sim/$bench/build.log"
@@ -77,6 +81,8 @@ for sim in icarus verilator; do
     log="$build/$sim/$bench/run.log"
     if [ "$bench" = tb_phase ]; then
       run_one "$sim" "$bench" "$log" $forced_phases
+    elif [ "$bench" = tb_start ]; then
+      run_one "$sim" "$bench" "$log" +prim_seed=3
     else
       run_one "$sim" "$bench" "$log"
     fi
@@ -95,6 +101,16 @@ for sim in icarus verilator; do
     record ok "$sim tb_pll with a wrong CLKOP ratio fails as it should"
   else
     record fail "$sim tb_pll with a wrong CLKOP ratio was not caught"
+  fi
+
+  # Gearing released with its edge clock running must come out of step
+  echo "$sim tb_start +legacy"
+  log="$build/$sim/tb_start/legacy.log"
+  run_one "$sim" tb_start "$log" +prim_seed=3 +legacy
+  if grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$' "$log" && grep -q 'FAIL  18 output lanes' "$log"; then
+    record ok "$sim tb_start with the old start fails as it should"
+  else
+    record fail "$sim tb_start with the old start was not caught"
   fi
 
   # Seeded start edges

@@ -24,6 +24,10 @@ bool operator==(const Group& a, const Group& b);
 inline bool operator!=(const Group& a, const Group& b) { return !(a == b); }
 
 uint16_t control_word(uint16_t payload9);
+// A training group has the training word on the frame lane and its first
+// three nibbles on at least one data lane. Any other group whose control word
+// is 0xF400 is the start of an empty symbol.
+bool is_training_group(const Group& group, uint16_t control);
 bool control_word_fixed_ok(uint16_t cw);
 uint16_t payload_of(uint16_t cw);
 

@@ -46,7 +46,8 @@ public:
     GroupOut push(const Group& in);
     // Same, with the control word as received (for corrupted words)
     GroupOut push_control(const Group& in, uint16_t cw);
-    // A group time with no group passed on (link down)
+    // A group time with no group passed on (link down). The branch models
+    // still step on it, off and with a zero sample.
     GroupOut push_idle();
 
 private:

@@ -23,6 +23,7 @@ A design clock built from these models starts in one of several phases, exactly 
 |---|---|
 | `+pll_phase_<path>=k` | PLL locks on CLKI edge k of CLKI_DIV, on every lock |
 | `+clkdiv_phase_<path>=k` | CLKDIVF output first rises on CLKI rising edge 1 + k after every reset (k is 0 or 1) |
+| `+gearing_phase_<path>=k` | IDDRX2F or ODDRX2F starts in phase k (0 or 1) after a reset that ends while ECLK runs, and at power-up |
 | `+prim_seed=s` | every instance without its own plusarg draws its index from s, its path and the number of the lock or reset |
 | `+pll_lock_ns=n`, `+pll_lock_ns_<path>=n` | PLL lock time in ns (default 5000) |
 | `+delay_tap_ps=n` | DELAYF and DELAYG tap delay in ps (default 25) |
@@ -66,6 +67,8 @@ IDDRX2F samples D on both ECLK edges. On each SCLK rising edge it presents the f
 
 ODDRX2F loads D0 to D3 on the SCLK rising edge and sends D0 from the next ECLK rising edge, then D1, D2 and D3 on the following ECLK edges. A bit is sent on every ECLK edge, and the output is low when no word is waiting. RST holds Q low in both models.
 
+Each gearing cell starts in one of two phases, as the device does when its reset ends on an arbitrary edge-clock cycle. In phase 1 an ODDRX2F sends every word one ECLK cycle (two bits) later, and an IDDRX2F presents the word two bits earlier in the stream. The phase is drawn at power-up and whenever RST falls while ECLK has had an edge in the last 3 ns. When RST falls while ECLK is stopped (the ECLKSYNCB held by STOP), the cell starts in phase 0, so every cell of a stopped edge clock starts in step.
+
 Sample times are compared, not the order of events inside one time step, so the word boundary is the same in both simulators.
 
 ## Input delays
@@ -74,7 +77,7 @@ DELAYF delays A by code × 25 ps as a transport delay. The code starts at DEL_VA
 
 ## Tests
 
-`run_tests.sh` checks the cell declarations and runs every testbench in `test/` in both simulators. It also checks that a wrong expected CLKOP ratio makes the PLL test fail, and that a seed gives the same start edges in both simulators. It prints "N passed, N failed" last and exits non-zero on any failure. Build output goes to `build/prims`.
+`run_tests.sh` checks the cell declarations and runs every testbench in `test/` in both simulators. It also checks that a wrong expected CLKOP ratio makes the PLL test fail, that the old gearing start makes `tb_start` fail, and that a seed gives the same start edges in both simulators. `tb_start` also reads `rtl/clocks.sv`, `rtl/sync_bit.sv` and `rtl/reset_sync.sv`. It prints "N passed, N failed" last and exits non-zero on any failure. Build output goes to `build/prims`.
 
 | Testbench | Checks |
 |---|---|
@@ -82,5 +85,6 @@ DELAYF delays A by code × 25 ps as a transport delay. The code starts at DEL_VA
 | `tb_phase` | three forced PLL start edges and six forced divider phases 1.356 ns apart, PHASESTEP ignored without DPHASE_SOURCE, seeded choices |
 | `tb_gearing` | CLKDIVF period, start, slip and DIV 3.5, ODDRX2F to IDDRX2F loopback at 491.52 Mb/s, bit order, receive slips, ECLKSYNCB STOP, gearing reset |
 | `tb_delay` | DELAYF and DELAYG delays, moves, reload, CFLAG at both ends |
+| `tb_start` | 40 PLL locks at shifted clock phases through the design's `gearing_start`: 18 ODDRX2F and four IDDRX2F in step and the same load-to-pin latency after every lock; with `+legacy` (gearing reset released with the clock running) it must fail |
 
 The models have no jitter, no duty-cycle error and no setup or hold checks on the data paths. The PLL loop settles at every reference edge, so it shows no acquisition transient beyond the lock time.
