@@ -17,16 +17,26 @@ module trip_latch #(
     input  logic        rst_bb,
     input  logic        rst_conv,
     input  logic        host_trip,
+    input  logic        overdrive,
+    input  logic        range_fault,
 
     input  logic        arm,
-    input  logic [10:0] cause_clear,
+    input  logic [12:0] cause_clear,
     input  logic [15:0] cool_down_ms,
 
-    output logic [10:0] cause,
-    output logic [10:0] live,
+    input  logic        bias_enable,
+    input  logic        bias_ready,
+    input  logic        bias_sending_off,
+    output logic        bias_on_start,
+    output logic        bias_off_start,
+
+    output logic [12:0] cause,
+    output logic [12:0] live,
     output logic        kill,
     output logic        armed,
+    output logic        arming,
     output logic        arm_allowed,
+    output logic [3:0]  arm_blockers,
     output logic [15:0] cool_down_remaining
 );
 
@@ -38,6 +48,7 @@ module trip_latch #(
     // active until it has been seen inactive after an hk reset.
     logic framing_synced, bb_unlock_synced, obs_unlock_synced;
     logic crossing_synced, rst_bb_synced, rst_conv_synced;
+    logic overdrive_synced, range_synced;
 
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sync_framing (
         .clk(clk_hk), .rst(rst_hk), .d(framing_lost), .q(framing_synced));
@@ -51,20 +62,41 @@ module trip_latch #(
         .clk(clk_hk), .rst(rst_hk), .d(rst_bb), .q(rst_bb_synced));
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sync_rst_conv (
         .clk(clk_hk), .rst(rst_hk), .d(rst_conv), .q(rst_conv_synced));
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sync_overdrive (
+        .clk(clk_hk), .rst(rst_hk), .d(overdrive), .q(overdrive_synced));
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sync_range (
+        .clk(clk_hk), .rst(rst_hk), .d(range_fault), .q(range_synced));
 
-    assign live = {1'b0, host_trip, rst_conv_synced, rst_bb_synced, crossing_synced,
-                   obs_unlock_synced, bb_unlock_synced, obs_frequency_bad, obs_stopped,
-                   bb_frequency_bad, framing_synced};
+    assign live = {range_synced, overdrive_synced, 1'b0, host_trip, rst_conv_synced,
+                   rst_bb_synced, crossing_synced, obs_unlock_synced, bb_unlock_synced,
+                   obs_frequency_bad, obs_stopped, bb_frequency_bad, framing_synced};
 
-    // Set on any source, clear only on an accepted arm
+    // Set on any source, clear only once an accepted arm has the bias up
+    // An arm with the bias sequence off clears the latch on the same edge, as
+    // it did before the bias port existed.
+    logic arm_start;
+
+    assign arm_start      = arm && arm_allowed && kill && !arming;
+    assign bias_on_start  = arm_start && bias_enable;
+    assign bias_off_start = |live && (arming || !kill) && bias_enable;
+
     always_ff @(posedge clk_hk or posedge rst_hk) begin
         if (rst_hk) begin
-            kill  <= 1'b1;
-            cause <= 11'(1) << HK_RESET;
+            kill   <= 1'b1;
+            arming <= 1'b0;
+            cause  <= 13'(1) << HK_RESET;
         end else begin
             cause <= (cause & ~(cause_clear & ~live)) | live;
-            if (|live)                   kill <= 1'b1;
-            else if (arm && arm_allowed) kill <= 1'b0;
+            if (|live) begin
+                kill   <= 1'b1;
+                arming <= 1'b0;
+            end else if (arming && bias_ready) begin
+                kill   <= 1'b0;
+                arming <= 1'b0;
+            end else if (arm_start) begin
+                kill   <= bias_on_start;
+                arming <= bias_on_start;
+            end
         end
     end
 
@@ -103,6 +135,7 @@ module trip_latch #(
         end
     end
 
-    assign arm_allowed = live == '0 && cause == '0 && cool_down_remaining == '0;
+    assign arm_blockers = {bias_sending_off, cool_down_remaining != '0, cause != '0, live != '0};
+    assign arm_allowed  = arm_blockers == '0;
 
 endmodule

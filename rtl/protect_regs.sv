@@ -1,0 +1,245 @@
+// Protection register file
+
+module protect_regs (
+    input  logic            clk_bb,
+    input  logic            rst_bb,
+
+    input  logic            reg_read,
+    input  logic            reg_write,
+    input  logic [11:0]     reg_address,
+    input  logic [31:0]     reg_write_data,
+    output logic [31:0]     reg_read_data,
+    output logic [1:0]      reg_response,
+
+    input  logic            armed,
+    input  logic [7:0]      out_strobe,
+    input  logic [7:0]      saturated,
+    input  logic [8*16-1:0] y_i,
+    input  logic [8*16-1:0] y_q,
+
+    input  logic [7:0]      param_write,
+    input  logic [5:0]      param_address,
+    input  logic [17:0]     param_data,
+    input  logic [7:0]      bank_active,
+    input  logic [7:0]      bank_ready,
+
+    output logic            overdrive,
+    output logic            range_fault
+);
+
+    localparam logic [31:0] IDENTITY = 32'h7072_0001;
+    localparam logic [1:0]  OK       = 2'd0;
+    localparam logic [1:0]  REFUSED  = 2'd1;
+    localparam logic [1:0]  NO_REG   = 2'd2;
+
+    localparam logic [15:0] WINDOW_RESET    = 16'd4096;
+    localparam logic [15:0] THRESHOLD_RESET = 16'd64;
+    localparam logic [16:0] LIMIT_RESET     = 17'd131071;
+    localparam logic [4:0]  SHIFT_RESET     = 5'd12;
+
+    logic [15:0] overdrive_window, overdrive_threshold;
+    logic [16:0] limit_start, limit_thermal;
+    logic [4:0]  monitor_shift;
+    logic [7:0]  overdrive_seen;
+
+    // Decode the strobe
+    logic       write_accepted;
+    logic       overdrive_restart, monitor_restart;
+    logic [7:0] seen_clear, total_clear;
+
+    // Overdrive of each branch
+    logic [7:0]       tripped;
+    logic [7:0][15:0] last_window;
+    logic [7:0][31:0] total;
+
+    for (genvar b = 0; b < 8; b++) begin : branch
+        protect_overdrive check (
+            .clk_bb     (clk_bb),
+            .rst_bb     (rst_bb),
+            .strobe     (out_strobe[b]),
+            .saturated  (saturated[b]),
+            .armed      (armed),
+            .window     (overdrive_window),
+            .threshold  (overdrive_threshold),
+            .restart    (overdrive_restart),
+            .total_clear(total_clear[b]),
+            .tripped    (tripped[b]),
+            .last_window(last_window[b]),
+            .total      (total[b])
+        );
+    end
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) overdrive <= 1'b0;
+        else        overdrive <= |tripped;
+    end
+
+    // Weight range
+    logic [7:0][19:0] flags_a, flags_b;
+    logic [7:0]       active_bad, other_bad;
+
+    protect_range range (
+        .clk_bb       (clk_bb),
+        .rst_bb       (rst_bb),
+        .param_write  (param_write),
+        .param_address(param_address),
+        .param_data   (param_data),
+        .bank_active  (bank_active),
+        .bank_ready   (bank_ready),
+        .limit_start  (limit_start),
+        .limit_thermal(limit_thermal),
+        .flags_a      (flags_a),
+        .flags_b      (flags_b),
+        .active_bad   (active_bad),
+        .other_bad    (other_bad),
+        .fault        (range_fault)
+    );
+
+    // Power and peak
+    logic [7:0][31:0] power, peak;
+    logic [31:0]      windows;
+
+    protect_monitor monitor (
+        .clk_bb      (clk_bb),
+        .rst_bb      (rst_bb),
+        .strobe      (out_strobe[0]),
+        .y_i         (y_i),
+        .y_q         (y_q),
+        .window_shift(monitor_shift),
+        .restart     (monitor_restart),
+        .power       (power),
+        .peak        (peak),
+        .windows     (windows)
+    );
+
+    // Form the read value
+    // Each kind of branch register is taken from the addressed branch in the
+    // strobe cycle, and the kind is chosen in the next one.
+    logic [2:0]       branch_index;
+    logic [5:0][31:0] branch_kind, branch_kind_held;
+    logic [31:0]      local_data;
+
+    assign branch_index = reg_address[6:4];
+
+    always_comb begin
+        branch_kind[0] = power[branch_index];
+        branch_kind[1] = peak[branch_index];
+        branch_kind[2] = total[branch_index];
+        branch_kind[3] = {16'd0, last_window[branch_index]};
+        branch_kind[4] = {12'd0, bank_active[branch_index] ? flags_b[branch_index] : flags_a[branch_index]};
+        branch_kind[5] = {12'd0, bank_active[branch_index] ? flags_a[branch_index] : flags_b[branch_index]};
+    end
+
+    always_comb begin
+        casez (reg_address)
+            12'h000: local_data = IDENTITY;
+            12'h001: local_data = {5'd0, armed, range_fault, overdrive, other_bad, active_bad, tripped};
+            12'h002: local_data = {24'd0, overdrive_seen};
+            12'h010: local_data = {16'd0, overdrive_window};
+            12'h011: local_data = {16'd0, overdrive_threshold};
+            12'h018: local_data = {15'd0, limit_start};
+            12'h019: local_data = {15'd0, limit_thermal};
+            12'h020: local_data = {27'd0, monitor_shift};
+            12'h021: local_data = windows;
+            default: local_data = '0;
+        endcase
+    end
+
+    // Decide the response
+    logic [1:0] response;
+    logic       branch_register;
+
+    assign branch_register = reg_address[11:7] == 5'b00010 && reg_address[3:0] <= 4'h5;
+
+    always_comb begin
+        casez (reg_address)
+            12'h000, 12'h001, 12'h021:
+                response = reg_write ? REFUSED : OK;
+            12'h002, 12'h003:
+                response = OK;
+            12'h010:
+                response = reg_write && (reg_write_data == 32'd0 || reg_write_data > 32'hFFFF) ? REFUSED : OK;
+            12'h011:
+                response = reg_write && reg_write_data > 32'hFFFF ? REFUSED : OK;
+            12'h018, 12'h019:
+                response = reg_write && reg_write_data > 32'h1FFFF ? REFUSED : OK;
+            12'h020:
+                response = reg_write && (reg_write_data < 32'd4 || reg_write_data > 32'd20) ? REFUSED : OK;
+            default:
+                response = !branch_register ? NO_REG : reg_write ? REFUSED : OK;
+        endcase
+    end
+
+    assign write_accepted = reg_write && response == OK;
+
+    // Answer two cycles after the strobe
+    // The slice must be built with ANSWER_DELAY = 2, because one multiplexer
+    // over all 60 registers misses 163.84 MHz.
+    logic        answer_pending, read_held, branch_held;
+    logic [2:0]  kind_held;
+    logic [1:0]  response_held;
+    logic [31:0] local_held;
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            answer_pending <= 1'b0;
+            read_held      <= 1'b0;
+            branch_held    <= 1'b0;
+            kind_held      <= '0;
+            response_held  <= OK;
+            reg_response   <= OK;
+            reg_read_data  <= '0;
+        end else begin
+            answer_pending <= reg_read || reg_write;
+            if (reg_read || reg_write) begin
+                read_held     <= reg_read;
+                branch_held   <= branch_register;
+                kind_held     <= reg_address[2:0];
+                response_held <= response;
+            end
+            if (answer_pending) begin
+                reg_response  <= response_held;
+                reg_read_data <= !read_held  ? 32'd0 :
+                                 branch_held ? branch_kind_held[kind_held] : local_held;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_bb) begin
+        local_held       <= local_data;
+        branch_kind_held <= branch_kind;
+    end
+
+    // Pass the one-cycle commands on
+    assign seen_clear        = reg_write && reg_address == 12'h002 ? reg_write_data[7:0] : 8'd0;
+    assign total_clear       = reg_write && reg_address == 12'h003 ? reg_write_data[7:0] : 8'd0;
+    assign overdrive_restart = write_accepted && (reg_address == 12'h010 || reg_address == 12'h011);
+    assign monitor_restart   = write_accepted && reg_address == 12'h020;
+
+    // Hold the writable registers
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            overdrive_window    <= WINDOW_RESET;
+            overdrive_threshold <= THRESHOLD_RESET;
+            limit_start         <= LIMIT_RESET;
+            limit_thermal       <= LIMIT_RESET;
+            monitor_shift       <= SHIFT_RESET;
+        end else if (write_accepted) begin
+            case (reg_address)
+                12'h010: overdrive_window    <= reg_write_data[15:0];
+                12'h011: overdrive_threshold <= reg_write_data[15:0];
+                12'h018: limit_start         <= reg_write_data[16:0];
+                12'h019: limit_thermal       <= reg_write_data[16:0];
+                12'h020: monitor_shift       <= reg_write_data[4:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // Remember which branches reached the threshold
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) overdrive_seen <= '0;
+        else        overdrive_seen <= (overdrive_seen & ~seen_clear) | tripped;
+    end
+
+endmodule
