@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <vector>
 
+#include "txc/banks.hpp"
 #include "txc/branch.hpp"
 #include "txc/types.hpp"
 
@@ -14,6 +15,7 @@ struct CaptureSetup {
     int wake_number = 1;  // 1 is the first wake after arming
     int offset = 0;       // samples from the wake to the first reference sample
     int pre_delay = 8;    // samples from the reference window to the observation window
+    int sequence = 0;     // captures the schedule started before this one
 };
 
 struct ReferenceWord {
@@ -26,16 +28,27 @@ struct ReferenceWord {
 
 struct Capture {
     static constexpr int kLength = 4096;
+    static constexpr int kMetaWords = 80;
 
     int branch = 0;
     BranchParams params;
+    uint32_t words[ParamBanks::kWords] = {};  // the whole active bank
     uint64_t state[kStates] = {};
     bool last_on = false;
     int pre_delay = 0;
     int64_t first_sample = 0;
+    uint8_t commits = 0;  // host commits of the branch at the first reference sample
+    int wake_number = 0;
+    int offset = 0;
+    int sequence = 0;
     std::vector<ReferenceWord> reference;
     std::vector<Sample> observation;
 };
+
+// Buffer words as the capture RAMs hold them
+uint64_t reference_word(const ReferenceWord& word);
+uint32_t observation_word(Sample y);
+uint64_t meta_word(const Capture& capture, int address);
 
 class CaptureUnit {
 public:
@@ -45,11 +58,15 @@ public:
     void reset();
 
     void arm(const CaptureSetup& setup);
+    // Drops an armed or filling capture
+    void cancel();
     Phase phase() const { return phase_; }
 
-    // Reference side, once per sample of the branch and before its model step
+    // Reference side, once per sample of the branch and before its model
+    // step. words is the active bank when the caller keeps one; without it
+    // the copy holds the listed words of the model's set only.
     void reference(const BranchModel& model, int active_bank, Sample x, bool on, bool woken,
-                   bool start);
+                   bool start, uint8_t commits = 0, const uint32_t* words = nullptr);
     // Observation side, once per sample after reference()
     void observe(Sample y);
 

@@ -11,18 +11,19 @@ const
   BANK_STATE_KEPT: true;
   GRANT_AFTER_ALL_UP: true;
 
-  -- buffer rule: take an acknowledge before a later request from the
-  -- same partner
-  ACK_FIRST: true;
+  -- buffer rule: after its own reset the capture starts a fill only once
+  -- both partners have seen that reset
+  FILL_AFTER_ALL_UP: true;
 
-  -- sides
+  -- sides; CAP is the clk_bb capture, OBS the clk_obs writer
   CAP: 0;
   LMS: 1;
   HOST: 2;
   BB: 3;
+  OBS: 4;
 
 type
-  side_t: 0..3;
+  side_t: 0..4;
   writer_t: 1..2;
   buffer_t: 0..1;
   bank_t: 0..1;
@@ -32,7 +33,7 @@ type
   claim_t: enum { NOBODY, BY_LMS, BY_HOST };
   writer_state_t: enum { W_IDLE, W_OPENING, W_WRITING, W_READYING };
   capture_state_t: enum { C_IDLE, C_FILLING, C_FILLED };
-  kind_t: enum { OFFER, RELEASE, OPEN, DONE };
+  kind_t: enum { OFFER, WINDOW, OPEN, DONE };
 
   -- one toggle pair, one request at a time
   channel_t: record
@@ -54,10 +55,18 @@ var
 
   -- part 1
   buffer: array [buffer_t] of buffer_state_t;
+  window_open: array [buffer_t] of boolean;
+  referencing: boolean;
+  fill_buffer: buffer_t;
+  writing: boolean;
+  write_buffer: buffer_t;
   fitting: boolean;
   fit_buffer: buffer_t;
+  to_obs: channel_t;
   to_lms: channel_t;
-  to_capture: channel_t;
+  -- capture reset not yet seen by the observation side and by the engine
+  cap_unseen_obs: boolean;
+  cap_unseen_lms: boolean;
 
   -- part 2
   bank: array [bank_t] of bank_state_t;
@@ -129,11 +138,18 @@ begin
 
   for b: buffer_t do
     buffer[b] := FREE;
+    window_open[b] := false;
   end;
+  referencing := false;
+  undefine fill_buffer;
+  writing := false;
+  undefine write_buffer;
   fitting := false;
   undefine fit_buffer;
+  idle(to_obs);
   idle(to_lms);
-  idle(to_capture);
+  cap_unseen_obs := false;
+  cap_unseen_lms := false;
 
   bank[0] := ACTIVE;
   bank[1] := WRITABLE;
@@ -162,75 +178,141 @@ end;
 
 ------------------------------------------------------------------------
 -- part 1: capture buffers
+--
+-- The clk_bb capture writes the reference half and owns the buffer states.
+-- It opens the observation window with a request to the clk_obs writer,
+-- which acknowledges once its last word is written. A full buffer is
+-- offered to the engine, whose acknowledge is the release.
+
+function cap_up(): boolean;
+begin
+  return !rst[CAP] & (!FILL_AFTER_ALL_UP | (!cap_unseen_obs & !cap_unseen_lms));
+end;
+
+-- the ports after a reset of the capture, which the liveness check needs
+function cap_settled(): boolean;
+begin
+  return !rst[CAP] & !cap_unseen_obs & !cap_unseen_lms;
+end;
+
+function side_up(s: side_t): boolean;
+begin
+  return !rst[s] & !unseen[s];
+end;
+
+-- the capture sends while it has not seen a reset of the partner
+function cap_may_send(p: side_t): boolean;
+begin
+  return cap_up() & (side_up(p) | unseen[p]);
+end;
+
+function usable(b: buffer_t): boolean;
+begin
+  return buffer[b] = FREE & !window_open[b];
+end;
 
 ruleset b: buffer_t do
 
   rule "trigger"
-    PART = 1 & up(CAP) & buffer[b] = FREE
+    PART = 1 & cap_may_send(OBS) & usable(b) & to_obs.state = IDLE
     & !exists i: buffer_t do buffer[i] = FILLING end
   ==>
   begin
+    assert !(writing & write_buffer = b) "fill of a buffer the observation side still writes";
+    assert !(fitting & fit_buffer = b) "fill of a buffer the engine reads";
     buffer[b] := FILLING;
+    window_open[b] := true;
+    referencing := true;
+    fill_buffer := b;
+    send(to_obs, WINDOW, b);
   end;
 
-  rule "filled"
+  -- timeout, trip or stop: the reference half stops, the window stays open
+  rule "cancel"
     PART = 1 & !rst[CAP] & buffer[b] = FILLING
   ==>
   begin
-    buffer[b] := FULL;
+    buffer[b] := FREE;
+    referencing := false;
+    undefine fill_buffer;
   end;
 
   rule "offer"
-    PART = 1 & may_send(CAP, LMS) & buffer[b] = FULL & to_lms.state = IDLE
+    PART = 1 & cap_may_send(LMS) & buffer[b] = FULL & to_lms.state = IDLE
   ==>
   begin
+    buffer[b] := FITTING;
     send(to_lms, OFFER, b);
   end;
 
 end;
 
-rule "lms takes offer"
-  PART = 1 & up(LMS) & to_lms.state = SENT & !fitting
+rule "reference half written"
+  PART = 1 & !rst[CAP] & referencing
 ==>
 begin
-  assert buffer[to_lms.index] = FULL | unseen[CAP] "offer of a buffer that is not full";
+  referencing := false;
+  if !window_open[fill_buffer] then
+    buffer[fill_buffer] := FULL;
+  end;
+end;
+
+rule "observation side takes window"
+  PART = 1 & side_up(OBS) & to_obs.state = SENT & !writing
+==>
+begin
+  assert buffer[to_obs.index] = FILLING | buffer[to_obs.index] = FREE | cap_unseen_obs
+    "window on a buffer that is not being filled";
+  writing := true;
+  write_buffer := to_obs.index;
+end;
+
+rule "observation side writes last word"
+  PART = 1 & !rst[OBS] & writing & to_obs.state = SENT
+==>
+begin
+  assert !(fitting & fit_buffer = write_buffer) "observation write to a buffer the engine reads";
+  writing := false;
+  undefine write_buffer;
+  to_obs.state := TAKEN;
+end;
+
+rule "capture sees window done"
+  PART = 1 & !rst[CAP] & to_obs.state = TAKEN & !to_obs.orphan
+==>
+begin
+  window_open[to_obs.index] := false;
+  if buffer[to_obs.index] = FILLING & !referencing then
+    buffer[to_obs.index] := FULL;
+  end;
+  idle(to_obs);
+end;
+
+rule "engine takes offer"
+  PART = 1 & side_up(LMS) & to_lms.state = SENT & !fitting
+==>
+begin
+  assert buffer[to_lms.index] = FITTING | cap_unseen_lms "offer of a buffer that is not full";
   fitting := true;
   fit_buffer := to_lms.index;
+end;
+
+rule "engine releases"
+  PART = 1 & !rst[LMS] & fitting & to_lms.state = SENT
+==>
+begin
+  fitting := false;
+  undefine fit_buffer;
   to_lms.state := TAKEN;
 end;
 
-rule "capture sees offer taken"
+rule "capture sees release"
   PART = 1 & !rst[CAP] & to_lms.state = TAKEN & !to_lms.orphan
 ==>
 begin
-  buffer[to_lms.index] := FITTING;
+  assert buffer[to_lms.index] = FITTING "release of a buffer that is not fitting";
+  buffer[to_lms.index] := FREE;
   idle(to_lms);
-end;
-
-rule "fit done"
-  PART = 1 & may_send(LMS, CAP) & fitting & to_capture.state = IDLE
-==>
-begin
-  send(to_capture, RELEASE, fit_buffer);
-  fitting := false;
-  undefine fit_buffer;
-end;
-
-rule "capture takes release"
-  PART = 1 & up(CAP) & to_capture.state = SENT
-  & (!ACK_FIRST | to_lms.state != TAKEN)
-==>
-begin
-  assert buffer[to_capture.index] = FITTING "release of a buffer that is not fitting";
-  buffer[to_capture.index] := FREE;
-  to_capture.state := TAKEN;
-end;
-
-rule "lms sees release taken"
-  PART = 1 & !rst[LMS] & to_capture.state = TAKEN & !to_capture.orphan
-==>
-begin
-  idle(to_capture);
 end;
 
 ------------------------------------------------------------------------
@@ -388,7 +470,7 @@ end;
 ruleset s: side_t do
 
   rule "reset"
-    !calm & !rst[s] & (PART = 1 ? s <= LMS : s >= LMS)
+    !calm & !rst[s] & (PART = 1 ? (s = CAP | s = LMS | s = OBS) : (s >= LMS & s <= BB))
   ==>
   begin
     rst[s] := true;
@@ -396,6 +478,9 @@ ruleset s: side_t do
       for w: writer_t do
         bb_unseen[w] := true;
       end;
+    elsif s = CAP then
+      cap_unseen_obs := true;
+      cap_unseen_lms := true;
     else
       unseen[s] := true;
     end;
@@ -405,6 +490,14 @@ ruleset s: side_t do
     if s = CAP then
       for b: buffer_t do
         buffer[b] := FREE;
+        window_open[b] := false;
+      end;
+      referencing := false;
+      undefine fill_buffer;
+      if to_obs.state = TAKEN then
+        idle(to_obs);
+      elsif to_obs.state = SENT then
+        to_obs.orphan := true;
       end;
       if to_lms.state = TAKEN then
         idle(to_lms);
@@ -413,15 +506,16 @@ ruleset s: side_t do
       end;
     end;
 
+    -- observation side: the window in progress stops
+    if s = OBS then
+      writing := false;
+      undefine write_buffer;
+    end;
+
     -- lms side: a fit is abandoned
     if s = LMS & PART = 1 then
       fitting := false;
       undefine fit_buffer;
-      if to_capture.state = TAKEN then
-        idle(to_capture);
-      elsif to_capture.state = SENT then
-        to_capture.orphan := true;
-      end;
     end;
 
     -- writers: a write in progress is abandoned
@@ -458,38 +552,55 @@ ruleset s: side_t do
 end;
 
 -- the partner sees a reset through the in-reset level
-rule "lms sees capture reset"
-  PART = 1 & unseen[CAP]
+rule "observation side sees capture reset"
+  PART = 1 & cap_unseen_obs
 ==>
 begin
-  if to_capture.state = SENT then
-    idle(to_capture);
+  if to_obs.orphan then
+    idle(to_obs);
   end;
+  writing := false;
+  undefine write_buffer;
+  cap_unseen_obs := false;
+end;
+
+rule "engine sees capture reset"
+  PART = 1 & cap_unseen_lms
+==>
+begin
   if to_lms.orphan then
     idle(to_lms);
   end;
   fitting := false;
   undefine fit_buffer;
-  unseen[CAP] := false;
+  cap_unseen_lms := false;
 end;
 
-rule "capture sees lms reset"
-  PART = 1 & unseen[LMS]
+-- a window not yet acknowledged ends in error and its capture is dropped
+rule "capture sees observation reset"
+  PART = 1 & unseen[OBS] & (to_obs.state != TAKEN | to_obs.orphan)
 ==>
 begin
-  if to_lms.state = TAKEN then
-    buffer[to_lms.index] := FITTING;
-  end;
-  if to_lms.state != IDLE then
-    idle(to_lms);
-  end;
-  if to_capture.orphan then
-    idle(to_capture);
-  end;
-  for b: buffer_t do
-    if buffer[b] = FITTING then
-      buffer[b] := FREE;
+  if to_obs.state = SENT & !to_obs.orphan then
+    window_open[to_obs.index] := false;
+    if buffer[to_obs.index] = FILLING then
+      buffer[to_obs.index] := FREE;
+      referencing := false;
+      undefine fill_buffer;
     end;
+    idle(to_obs);
+  end;
+  unseen[OBS] := false;
+end;
+
+-- an offer not yet released ends in error and its buffer is dropped
+rule "capture sees engine reset"
+  PART = 1 & unseen[LMS] & (to_lms.state != TAKEN | to_lms.orphan)
+==>
+begin
+  if to_lms.state = SENT & !to_lms.orphan then
+    buffer[to_lms.index] := FREE;
+    idle(to_lms);
   end;
   unseen[LMS] := false;
 end;
@@ -529,12 +640,11 @@ end;
 
 invariant "one owner per buffer"
   PART != 1 | forall b: buffer_t do
-    !(fitting & fit_buffer = b & buffer[b] = FILLING)
+    !(fitting & fit_buffer = b & ((writing & write_buffer = b) | (referencing & fill_buffer = b)))
   end;
 
 invariant "lms reads only a handed buffer"
-  PART != 1 | !fitting | unseen[CAP]
-  | buffer[fit_buffer] = FULL | buffer[fit_buffer] = FITTING;
+  PART != 1 | !fitting | cap_unseen_lms | buffer[fit_buffer] = FITTING;
 
 invariant "one active bank"
   PART != 2 | (bank[0] = ACTIVE) != (bank[1] = ACTIVE);
@@ -543,9 +653,9 @@ invariant "active bank complete"
   PART != 2 | forall k: bank_t do bank[k] != ACTIVE | complete[k] end;
 
 liveness "buffers return to free"
-  PART != 1 | (up(CAP) & up(LMS) & !fitting & to_lms.state = IDLE
-               & to_capture.state = IDLE
-               & forall b: buffer_t do buffer[b] = FREE end);
+  PART != 1 | (cap_settled() & side_up(LMS) & side_up(OBS) & !fitting & !writing
+               & to_lms.state = IDLE & to_obs.state = IDLE
+               & forall b: buffer_t do buffer[b] = FREE & !window_open[b] end);
 
 liveness "a new set can be made active"
   PART != 2 | (bank_up(LMS) & bank_up(HOST) & up(LMS) & up(HOST) & claim = NOBODY

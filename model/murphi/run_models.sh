@@ -16,7 +16,7 @@ toggle_handshake|toggle_plan_chase_bad|POLICY=0 CHECK_TRANSFERS=false|toggles ch
 toggle_handshake|toggle_amended_bad|POLICY=1|completion without a transfer
 ownership|ownership_buffers|PART=1|pass
 ownership|ownership_banks|PART=2|pass
-ownership|ownership_ack_order_bad|PART=1 ACK_FIRST=false|release of a buffer that is not fitting
+ownership|ownership_fill_bad|PART=1 FILL_AFTER_ALL_UP=false|fill of a buffer the engine reads
 ownership|ownership_swap_in_capture_bad|PART=2 DEFER_SWAP=false|capture spans a parameter swap
 ownership|ownership_no_saved_set_bad|PART=2 SAVE_SET=false|replay with a parameter set other than the captured one
 ownership|ownership_bank_reset_bad|PART=2 BANK_STATE_KEPT=false|invariant "active bank complete" failed

@@ -8,13 +8,16 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <fstream>
 #include <mutex>
+#include <sstream>
 #include <string>
 #include <thread>
 #include <vector>
 
 #include "lms/capture.hpp"
 #include "lms/engine.hpp"
+#include "lms/schedule.hpp"
 #include "pa/amplifier.hpp"
 #include "pa/observation.hpp"
 #include "txc/banks.hpp"
@@ -28,19 +31,11 @@ using namespace txc;
 namespace {
 
 constexpr double kPi = 3.14159265358979323846;
-constexpr double kRms = 6000.0;
-constexpr double kTargetGain = 0.85;
-constexpr double kObservationGain = 0.072;
-constexpr int kLead = 64;
-constexpr int kPreDelay = 8;
 constexpr int kFirstWake = 200;
 constexpr int kLastWake = 400;
 constexpr int kSettle = 31;  // 1 us in samples, rounded up
 constexpr int kBlock = 16;
 constexpr int kBoundPasses = 3;
-constexpr double kPeakToAverage = 8.0;  // dB, after crest-factor reduction
-constexpr double kDrive[kBranches] = {1.0, 0.9, 1.1, 0.85, 1.05, 0.95, 1.1, 0.9};
-std::vector<double> offsets_us = {1, 3, 10, 30, 100, 300, 1000};
 
 std::mutex print_mutex;
 
@@ -55,6 +50,179 @@ void say(const char* format, ...)
     std::fflush(stdout);
 }
 
+// Study inputs, read from the case files
+struct Cases {
+    double rms = 6000.0;
+    double target_gain = 0.85;
+    double observation_gain = 0.072;
+    double peak_to_average = 8.0;  // dB, after crest-factor reduction
+    int lead = 64;
+    int hold = 0;
+    int min_symbol = 2192;
+    int max_symbol = 2208;
+    double wake_probability = 0.5;
+    int select_latency = 2;  // samples from a select change to its acknowledge
+    double drive[kBranches] = {1.0, 0.9, 1.1, 0.85, 1.05, 0.95, 1.1, 0.9};
+    ScheduleConfig schedule;
+    AmplifierConfig amplifier[kBranches];
+    ObservationConfig observation[kBranches];
+    BranchParams initial[kBranches];
+};
+
+[[noreturn]] void give_up(const std::string& message)
+{
+    std::fprintf(stderr, "closed_loop: %s\n", message.c_str());
+    std::exit(2);
+}
+
+// Reads the non-comment lines of a case file
+std::vector<std::string> case_lines(const std::string& path)
+{
+    std::ifstream in(path);
+    if (!in)
+        give_up("cannot read " + path);
+    std::vector<std::string> lines;
+    std::string line;
+    while (std::getline(in, line)) {
+        size_t first = line.find_first_not_of(" \t\r");
+        if (first != std::string::npos && line[first] != '#')
+            lines.push_back(line);
+    }
+    return lines;
+}
+
+void read_traffic(const std::string& path, Cases& cases)
+{
+    for (const std::string& line : case_lines(path)) {
+        std::istringstream fields(line);
+        std::string key;
+        fields >> key;
+        bool ok = true;
+        if (key == "rms") ok = bool(fields >> cases.rms);
+        else if (key == "target_gain") ok = bool(fields >> cases.target_gain);
+        else if (key == "observation_gain") ok = bool(fields >> cases.observation_gain);
+        else if (key == "peak_to_average_db") ok = bool(fields >> cases.peak_to_average);
+        else if (key == "lead") ok = bool(fields >> cases.lead);
+        else if (key == "hold") ok = bool(fields >> cases.hold);
+        else if (key == "symbol_samples") ok = bool(fields >> cases.min_symbol >> cases.max_symbol);
+        else if (key == "wake_probability") ok = bool(fields >> cases.wake_probability);
+        else if (key == "select_latency") ok = bool(fields >> cases.select_latency);
+        else if (key == "drive") {
+            for (int b = 0; b < kBranches && ok; ++b)
+                ok = bool(fields >> cases.drive[b]);
+        } else {
+            give_up(path + ": unknown setting \"" + key + "\"");
+        }
+        std::string rest;
+        if (!ok || (fields >> rest))
+            give_up(path + ": bad line \"" + line + "\"");
+    }
+}
+
+void read_schedule(const std::string& path, Cases& cases)
+{
+    ScheduleConfig& config = cases.schedule;
+    for (const std::string& line : case_lines(path)) {
+        std::istringstream fields(line);
+        std::string key;
+        fields >> key;
+        bool ok = true;
+        if (key == "branches") {
+            unsigned mask = 0;
+            ok = bool(fields >> std::hex >> mask >> std::dec);
+            config.branches = uint8_t(mask);
+        } else if (key == "wake_number") ok = bool(fields >> config.wake_number);
+        else if (key == "pre_delay") ok = bool(fields >> config.pre_delay);
+        else if (key == "settle") ok = bool(fields >> config.settle);
+        else if (key == "timeout") ok = bool(fields >> config.timeout);
+        else if (key == "offsets") {
+            config.offset_count = 0;
+            int value;
+            while (fields >> value) {
+                if (config.offset_count == kScheduleOffsets)
+                    give_up(path + ": more than 8 offsets");
+                config.offsets[config.offset_count++] = value;
+            }
+            fields.clear();
+        } else {
+            give_up(path + ": unknown setting \"" + key + "\"");
+        }
+        std::string rest;
+        if (!ok || (fields >> rest))
+            give_up(path + ": bad line \"" + line + "\"");
+    }
+    if (!schedule_config_valid(config))
+        give_up(path + ": schedule out of range");
+}
+
+void read_amplifiers(const std::string& path, Cases& cases)
+{
+    bool seen_amplifier[kBranches] = {}, seen_observation[kBranches] = {};
+    for (const std::string& line : case_lines(path)) {
+        std::istringstream fields(line);
+        std::string kind;
+        int b = -1;
+        fields >> kind >> b;
+        if (b < 0 || b >= kBranches)
+            give_up(path + ": bad branch in \"" + line + "\"");
+        bool ok = true;
+        if (kind == "amplifier") {
+            AmplifierConfig& a = cases.amplifier[b];
+            double settle_us = 0.0, off_us = 0.0;
+            ok = bool(fields >> a.gain_db >> a.phase_deg >> a.settle_gain_db >> a.settle_phase_deg >>
+                      settle_us >> off_us >> a.quiescent_share >> a.am_pm_deg);
+            a.settle_time_constant = settle_us * 1e-6;
+            a.off_time_constant = off_us * 1e-6;
+            a.thermal.clear();
+            ThermalComponent component;
+            double us = 0.0;
+            while (ok && (fields >> us >> component.gain_db >> component.phase_deg)) {
+                component.time_constant = us * 1e-6;
+                a.thermal.push_back(component);
+            }
+            fields.clear();
+            ok = ok && !a.thermal.empty();
+            a.reference_input_power = 2.0 * cases.rms * cases.rms;
+            a.reference_power = a.reference_input_power * cases.target_gain * cases.target_gain;
+            seen_amplifier[b] = true;
+        } else if (kind == "observation") {
+            ObservationConfig& o = cases.observation[b];
+            double angle = 0.0;
+            unsigned long long seed = 0;
+            ok = bool(fields >> o.delay >> o.fraction >> angle >> o.noise_rms >> seed);
+            o.gain = std::polar(cases.observation_gain, angle * kPi / 180.0);
+            o.seed = seed;
+            seen_observation[b] = true;
+        } else {
+            give_up(path + ": unknown line \"" + line + "\"");
+        }
+        std::string rest;
+        if (!ok || (fields >> rest))
+            give_up(path + ": bad line \"" + line + "\"");
+    }
+    for (int b = 0; b < kBranches; ++b)
+        if (!seen_amplifier[b] || !seen_observation[b])
+            give_up(path + ": branch " + std::to_string(b) + " is missing");
+}
+
+Cases read_cases(const std::string& dir)
+{
+    Cases cases;
+    read_traffic(dir + "/closed_loop_traffic.txt", cases);
+    read_schedule(dir + "/closed_loop_schedule.txt", cases);
+    read_amplifiers(dir + "/closed_loop_amplifier.txt", cases);
+
+    std::string path = dir + "/closed_loop_params.txt";
+    std::ifstream in(path);
+    std::vector<BranchParams> params;
+    std::string error;
+    if (!in || !read_params(in, params, error) || params.size() != size_t(kBranches))
+        give_up(path + ": " + (error.empty() ? "expected eight branches" : error));
+    for (int b = 0; b < kBranches; ++b)
+        cases.initial[b] = params[size_t(b)];
+    return cases;
+}
+
 struct Traffic {
     std::vector<Sample> x[kBranches];
     std::vector<uint8_t> en, permit, start;
@@ -67,6 +235,7 @@ struct Planned {
     CaptureSetup setup;
     int64_t first = -1;
     int64_t filled = -1;
+    int64_t ended = -1;  // filled, cancelled or skipped
     int64_t commit = -1;
 };
 
@@ -149,19 +318,19 @@ std::vector<double> shaping_filter()
     return h;
 }
 
-Traffic make_traffic(uint64_t seed)
+Traffic make_traffic(uint64_t seed, const Cases& cases)
 {
     TrafficGen::Config config;
-    config.min_symbol_groups = 2192;
-    config.max_symbol_groups = 2208;
-    config.wake_probability = 0.5;
-    config.amplitude_rms = kRms;
+    config.min_symbol_groups = cases.min_symbol;
+    config.max_symbol_groups = cases.max_symbol;
+    config.wake_probability = cases.wake_probability;
+    config.amplitude_rms = cases.rms;
     config.zero_empty = true;
     TrafficGen traffic(seed, config);
 
     Sequencer sequencer;
-    sequencer.set_lead(kLead);
-    sequencer.set_hold(0);
+    sequencer.set_lead(cases.lead);
+    sequencer.set_hold(cases.hold);
     sequencer.set_armed(true);
 
     // Run until every branch has finished its last measured wake
@@ -204,7 +373,7 @@ Traffic make_traffic(uint64_t seed)
     // reduction and leaves the corrector output 2.9 dB of headroom for the
     // pre-gain at the highest drive.
     std::vector<double> h = shaping_filter();
-    double peak = std::pow(10.0, kPeakToAverage / 20.0) * kRms * std::sqrt(2.0);
+    double peak = std::pow(10.0, cases.peak_to_average / 20.0) * cases.rms * std::sqrt(2.0);
     int half = int(h.size()) / 2;
     size_t length = out.en.size();
     for (int b = 0; b < kBranches; ++b) {
@@ -218,7 +387,7 @@ Traffic make_traffic(uint64_t seed)
                 sum_i += h[size_t(m)] * raw[b][size_t(index)].i;
                 sum_q += h[size_t(m)] * raw[b][size_t(index)].q;
             }
-            double scale = ((masks[n] >> b) & 1) ? kDrive[b] : 0.0;
+            double scale = ((masks[n] >> b) & 1) ? cases.drive[b] : 0.0;
             double magnitude = std::hypot(sum_i, sum_q);
             if (magnitude > peak)
                 scale *= peak / magnitude;
@@ -230,34 +399,32 @@ Traffic make_traffic(uint64_t seed)
     return out;
 }
 
-int offset_samples(int index)
-{
-    return int(std::ceil(offsets_us[size_t(index) % offsets_us.size()] * 30.72));
-}
-
-// Captures and commits in time order, one capture at a time and one fit
-// while the next capture fills
-std::vector<Planned> plan_captures(const Traffic& traffic, const LmsEngine& engine)
+// Captures as the hardware schedule takes them, with one fit while the
+// next capture fills
+std::vector<Planned> plan_captures(const Traffic& traffic, const LmsEngine& engine, const Cases& cases)
 {
     std::vector<Planned> plan;
+    CaptureSchedule schedule;
+    if (!schedule.start(cases.schedule))
+        give_up("the schedule does not start");
     int64_t fit_samples = (engine.cycles() + 1) / 2;
-    int next_branch = 0;
-    int offset_index[kBranches] = {};
     CaptureUnit units[kBranches];
     BranchModel idle;
-    bool armed = false;
+    int free_buffers = 2;
     std::vector<size_t> waiting;  // filled, not yet fitted
     int64_t engine_free = 0;
-    int buffers = 0;
     bool fitting = false;
     size_t fitting_index = 0;
+    int64_t select_change = -cases.select_latency;
+    bool window_done = false;
+    size_t current = 0;
 
     for (int64_t n = 0; n < int64_t(traffic.size()); ++n) {
-        // Finish a fit, then start the next one
+        // Finish a fit, which frees its buffer, then start the next one
         if (fitting && n >= engine_free) {
             plan[fitting_index].commit = n;
             fitting = false;
-            --buffers;
+            ++free_buffers;
         }
         if (!fitting && !waiting.empty()) {
             fitting_index = waiting.front();
@@ -266,37 +433,48 @@ std::vector<Planned> plan_captures(const Traffic& traffic, const LmsEngine& engi
             fitting = true;
         }
 
-        // Arm the next branch in turn while a buffer is free
-        if (!armed && buffers < 2) {
+        CaptureSchedule::Inputs in;
+        in.on = traffic.en[size_t(n)];
+        in.select_seen = n >= select_change + cases.select_latency;
+        in.buffer_free = free_buffers > 0;
+        in.observation_done = window_done;
+        CaptureSchedule::Outputs out = schedule.step(in);
+        if (out.select_change)
+            select_change = n;
+        if (out.wait_started) {
             Planned entry;
-            entry.branch = next_branch;
+            entry.branch = out.setup.branch;
             entry.arm = n;
-            entry.setup.branch = next_branch;
-            entry.setup.wake_number = 1;
-            entry.setup.offset = offset_samples(offset_index[next_branch]++);
-            entry.setup.pre_delay = kPreDelay;
+            entry.setup = out.setup;
             plan.push_back(entry);
-            units[next_branch].arm(entry.setup);
-            next_branch = (next_branch + 1) % kBranches;
-            armed = true;
-            ++buffers;
+            current = plan.size() - 1;
+            units[entry.branch].arm(entry.setup);
+        }
+        if (out.trigger) {
+            plan[current].first = n;
+            --free_buffers;
+            window_done = false;
+        }
+        if (out.skipped || out.cancelled) {
+            units[plan[current].branch].cancel();
+            plan[current].ended = n;
+            if (out.cancelled)
+                ++free_buffers;
+        }
+        if (out.filled) {
+            plan[current].filled = n;
+            plan[current].ended = n;
+            waiting.push_back(current);
         }
 
         // Every unit follows its own branch so that it knows the enable state
-        Planned& current = plan.back();
-        CaptureUnit& unit = units[current.branch];
-        CaptureUnit::Phase before = unit.phase();
         for (int b = 0; b < kBranches; ++b) {
             units[b].reference(idle, 0, Sample(), (traffic.en[size_t(n)] >> b) & 1, false, false);
             units[b].observe(Sample());
         }
-        if (before != CaptureUnit::Phase::Filling && unit.filling())
-            current.first = n;
-        if (unit.full()) {
-            unit.take();
-            current.filled = n;
-            waiting.push_back(plan.size() - 1);
-            armed = false;
+        if (!plan.empty() && units[plan[current].branch].full()) {
+            units[plan[current].branch].take();
+            window_done = true;
         }
     }
     return plan;
@@ -316,58 +494,153 @@ double time_constant(uint32_t a, uint32_t sh)
     return std::ldexp(1.0, int(17 + sh)) / a / kSampleRate;
 }
 
-BranchSetup make_setup(int b)
+BranchSetup make_setup(int b, const Cases& cases)
 {
     BranchSetup setup;
     setup.branch = b;
-    setup.initial = default_params(b);
-    std::vector<double> poles;
-    for (int k = 0; k < kThermalPoles; ++k)
-        poles.push_back(time_constant(setup.initial.a[k], setup.initial.sh[k]));
-
-    double reference_input_power = 2.0 * kRms * kRms;
-    setup.amplifier = synthetic_amplifier(b, reference_input_power, kTargetGain, poles);
-
-    setup.observation.delay = 18 + 2 * b;
-    setup.observation.fraction = 0.13 + 0.11 * b;
-    setup.observation.gain = std::polar(kObservationGain, (25.0 + 37.0 * b) * kPi / 180.0);
-    setup.observation.noise_rms = 3.0;
-    setup.observation.seed = 1000 + uint64_t(b);
+    setup.initial = cases.initial[b];
+    setup.amplifier = cases.amplifier[b];
+    setup.observation = cases.observation[b];
 
     // The engine aims y at Gt x, so the PA output aims at Gt / g x
-    uint32_t gt = uint32_t(std::lround(kTargetGain * kObservationGain * 1048576.0));
+    uint32_t gt = uint32_t(std::lround(cases.target_gain * cases.observation_gain * 1048576.0));
     setup.target = (gt / 1048576.0) / setup.observation.gain;
-
-    // Heating input in the amplifier's own proportion of quiescent to
-    // output power, with the shift that puts u nearest 2^16 at this drive
-    double share = setup.amplifier.quiescent_share;
-    double mean_power = reference_input_power * kDrive[b] * kDrive[b];
-    double best = 1e9;
-    for (uint32_t ps = 0; ps < 32; ++ps) {
-        double q = std::nearbyint(share / (1.0 - share) * std::ldexp(reference_input_power, -int(ps)));
-        double u = q + std::ldexp(mean_power, -int(ps));
-        if (q > 131071.0 || std::fabs(std::log2(u / 65536.0)) >= best)
-            continue;
-        best = std::fabs(std::log2(u / 65536.0));
-        setup.initial.ps = ps;
-        setup.initial.q = uint32_t(q);
-        setup.mean_u = u;
-    }
-
-    // Cold start: only w[0], at the nominal pre-gain
-    Complex nominal = std::polar(std::pow(10.0, setup.amplifier.gain_db / 20.0),
-                                 setup.amplifier.phase_deg * kPi / 180.0);
-    Complex c0 = setup.target / nominal;
-    for (int k = 0; k < kWeights; ++k)
-        setup.initial.wi[k] = setup.initial.wq[k] = 0;
-    setup.initial.wi[0] = int32_t(std::lround(c0.real() * 65536.0));
-    setup.initial.wq[0] = int32_t(std::lround(c0.imag() * 65536.0));
+    double mean_power = setup.amplifier.reference_input_power * cases.drive[b] * cases.drive[b];
+    setup.mean_u = setup.initial.q + std::ldexp(mean_power, -int(setup.initial.ps));
     return setup;
 }
 
-uint32_t target_gain_field()
+uint32_t target_gain_field(const Cases& cases)
 {
-    return uint32_t(std::lround(kTargetGain * kObservationGain * 1048576.0));
+    return uint32_t(std::lround(cases.target_gain * cases.observation_gain * 1048576.0));
+}
+
+// Built-in definitions from which --write-cases makes the case files
+Cases builtin_cases()
+{
+    Cases cases;
+    ScheduleConfig& schedule = cases.schedule;
+    // Offset 0 starts a capture on the wake sample itself, so the fit sees
+    // the fast states move from their off values. It takes two entries of
+    // the table, and 1 ms is left out.
+    static const double kOffsetsUs[] = {0, 0, 1, 3, 10, 30, 100, 300};
+    schedule.offset_count = 8;
+    for (int k = 0; k < schedule.offset_count; ++k)
+        schedule.offsets[k] = int(std::ceil(kOffsetsUs[k] * 30.72));
+
+    double reference_input_power = 2.0 * cases.rms * cases.rms;
+    for (int b = 0; b < kBranches; ++b) {
+        BranchParams& initial = cases.initial[b];
+        initial = default_params(b);
+        std::vector<double> poles;
+        for (int k = 0; k < kThermalPoles; ++k)
+            poles.push_back(time_constant(initial.a[k], initial.sh[k]));
+        AmplifierConfig& amplifier = cases.amplifier[b];
+        amplifier = synthetic_amplifier(b, reference_input_power, cases.target_gain, poles);
+
+        ObservationConfig& observation = cases.observation[b];
+        observation.delay = 18 + 2 * b;
+        observation.fraction = 0.13 + 0.11 * b;
+        observation.gain = std::polar(cases.observation_gain, (25.0 + 37.0 * b) * kPi / 180.0);
+        observation.noise_rms = 3.0;
+        observation.seed = 1000 + uint64_t(b);
+
+        // Heating input in the amplifier's own proportion of quiescent to
+        // output power, with the shift that puts u nearest 2^16 at this drive
+        double share = amplifier.quiescent_share;
+        double mean_power = reference_input_power * cases.drive[b] * cases.drive[b];
+        double best = 1e9;
+        for (uint32_t ps = 0; ps < 32; ++ps) {
+            double q = std::nearbyint(share / (1.0 - share) * std::ldexp(reference_input_power, -int(ps)));
+            double u = q + std::ldexp(mean_power, -int(ps));
+            if (q > 131071.0 || std::fabs(std::log2(u / 65536.0)) >= best)
+                continue;
+            best = std::fabs(std::log2(u / 65536.0));
+            initial.ps = ps;
+            initial.q = uint32_t(q);
+        }
+
+        // Cold start: only w[0], at the nominal pre-gain
+        uint32_t gt = target_gain_field(cases);
+        Complex target = (gt / 1048576.0) / observation.gain;
+        Complex nominal = std::polar(std::pow(10.0, amplifier.gain_db / 20.0),
+                                     amplifier.phase_deg * kPi / 180.0);
+        Complex c0 = target / nominal;
+        for (int k = 0; k < kWeights; ++k)
+            initial.wi[k] = initial.wq[k] = 0;
+        initial.wi[0] = int32_t(std::lround(c0.real() * 65536.0));
+        initial.wq[0] = int32_t(std::lround(c0.imag() * 65536.0));
+    }
+    return cases;
+}
+
+void write_cases(const std::string& dir)
+{
+    Cases cases = builtin_cases();
+    const char* tool = "closed_loop --write-cases";
+
+    std::string path = dir + "/closed_loop_traffic.txt";
+    FILE* out = std::fopen(path.c_str(), "w");
+    if (!out)
+        give_up("cannot write " + path);
+    std::fprintf(out, "# Traffic and sequencer settings of the closed-loop study, written by %s\n", tool);
+    std::fprintf(out, "rms %.17g\ntarget_gain %.17g\nobservation_gain %.17g\n", cases.rms,
+                 cases.target_gain, cases.observation_gain);
+    std::fprintf(out, "peak_to_average_db %.17g\nlead %d\nhold %d\n", cases.peak_to_average, cases.lead,
+                 cases.hold);
+    std::fprintf(out, "symbol_samples %d %d\nwake_probability %.17g\nselect_latency %d\ndrive",
+                 cases.min_symbol, cases.max_symbol, cases.wake_probability, cases.select_latency);
+    for (int b = 0; b < kBranches; ++b)
+        std::fprintf(out, " %.17g", cases.drive[b]);
+    std::fprintf(out, "\n");
+    std::fclose(out);
+
+    path = dir + "/closed_loop_schedule.txt";
+    out = std::fopen(path.c_str(), "w");
+    if (!out)
+        give_up("cannot write " + path);
+    const ScheduleConfig& schedule = cases.schedule;
+    std::fprintf(out, "# Capture schedule registers of the closed-loop study, written by %s\n", tool);
+    std::fprintf(out, "branches %02x\nwake_number %d\npre_delay %d\nsettle %d\ntimeout %d\noffsets",
+                 schedule.branches, schedule.wake_number, schedule.pre_delay, schedule.settle,
+                 schedule.timeout);
+    for (int k = 0; k < schedule.offset_count; ++k)
+        std::fprintf(out, " %d", schedule.offsets[k]);
+    std::fprintf(out, "\n");
+    std::fclose(out);
+
+    path = dir + "/closed_loop_amplifier.txt";
+    out = std::fopen(path.c_str(), "w");
+    if (!out)
+        give_up("cannot write " + path);
+    std::fprintf(out, "# Synthetic amplifiers and observation paths of the closed-loop study, written by %s\n", tool);
+    std::fprintf(out, "# amplifier b gain_db phase_deg settle_db settle_deg settle_us off_us quiescent am_pm_deg, then us dB deg of each thermal component\n");
+    std::fprintf(out, "# observation b delay fraction angle_deg noise_rms seed\n");
+    for (int b = 0; b < kBranches; ++b) {
+        const AmplifierConfig& a = cases.amplifier[b];
+        std::fprintf(out, "amplifier %d %.17g %.17g %.17g %.17g %.17g %.17g %.17g %.17g", b, a.gain_db,
+                     a.phase_deg, a.settle_gain_db, a.settle_phase_deg, a.settle_time_constant * 1e6,
+                     a.off_time_constant * 1e6, a.quiescent_share, a.am_pm_deg);
+        for (const ThermalComponent& component : a.thermal)
+            std::fprintf(out, " %.17g %.17g %.17g", component.time_constant * 1e6, component.gain_db,
+                         component.phase_deg);
+        std::fprintf(out, "\n");
+    }
+    for (int b = 0; b < kBranches; ++b) {
+        const ObservationConfig& o = cases.observation[b];
+        std::fprintf(out, "observation %d %d %.17g %.17g %.17g %llu\n", b, o.delay, o.fraction,
+                     std::arg(o.gain) * 180.0 / kPi, o.noise_rms, (unsigned long long)o.seed);
+    }
+    std::fclose(out);
+
+    path = dir + "/closed_loop_params.txt";
+    std::ofstream params_out(path);
+    if (!params_out)
+        give_up("cannot write " + path);
+    params_out << "# Cold-start parameter set of the closed-loop study, written by " << tool << "\n";
+    write_params(params_out, std::vector<BranchParams>(cases.initial, cases.initial + kBranches));
+    if (!params_out)
+        give_up("cannot write " + path);
 }
 
 struct AdaptiveResult {
@@ -553,9 +826,10 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
 
     std::vector<const Planned*> mine;
     for (const Planned& entry : plan)
-        if (entry.branch == b && entry.commit >= 0)
+        if (entry.branch == b)
             mine.push_back(&entry);
-    size_t next_arm = 0, next_commit = 0;
+    size_t next_arm = 0, next_end = 0, next_commit = 0;
+    const Planned* armed = nullptr;
     FitResult pending;
     int reported = 0;
 
@@ -570,8 +844,8 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
             model.set_params(banks.to_params());
 
         if (next_arm < mine.size() && mine[next_arm]->arm == int64_t(n)) {
-            unit.arm(mine[next_arm]->setup);
-            ++next_arm;
+            armed = mine[next_arm++];
+            unit.arm(armed->setup);
         }
         unit.reference(model, banks.active(), x, on, permit, start);
 
@@ -579,13 +853,25 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
         result.saturated += out.saturated;
         Complex z = amplifier.step(Complex(out.y.i, out.y.q), on);
         unit.observe(observation.step(z));
-        banks.hold_swap(unit.filling());
+
+        // Hold swaps as the schedule does, from the first reference sample
+        // to the sample at which it sees the window filled
+        bool hold = false;
+        while (next_end < mine.size() && mine[next_end]->ended >= 0 && mine[next_end]->ended < int64_t(n))
+            ++next_end;
+        if (next_end < mine.size()) {
+            const Planned* entry = mine[next_end];
+            hold = entry->first >= 0 && entry->first <= int64_t(n) &&
+                   (entry->ended < 0 || int64_t(n) < entry->ended);
+            if (entry->ended == int64_t(n) && entry->filled < 0)
+                unit.cancel();
+        }
+        banks.hold_swap(hold);
 
         // Fit as soon as the capture is full, commit when the engine would finish
         if (unit.full()) {
             Capture capture = unit.take();
-            const Planned* entry = mine[next_arm - 1];
-            if (capture.first_sample != entry->first)
+            if (!armed || capture.first_sample != armed->first)
                 ++result.plan_mismatch;
             pending = engine.fit(capture);
             if (exact_solve && pending.status == FitStatus::Ok) {
@@ -601,6 +887,9 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
                 result.last_error_db = error_db;
             }
         }
+        while (next_commit < mine.size() && mine[next_commit]->commit < 0 &&
+               (mine[next_commit]->filled < 0 && mine[next_commit]->ended >= 0))
+            ++next_commit;
         if (next_commit < mine.size() && mine[next_commit]->commit == int64_t(n)) {
             ++next_commit;
             if (pending.status == FitStatus::Ok) {
@@ -622,9 +911,9 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
 }
 
 void run_branch(const Traffic& traffic, const std::vector<Planned>& plan, const LmsConfig& config,
-                int b, bool with_bound, BranchResult& result)
+                const Cases& cases, int b, bool with_bound, BranchResult& result)
 {
-    result.setup = make_setup(b);
+    result.setup = make_setup(b, cases);
     const BranchSetup& setup = result.setup;
     run_engine(traffic, plan, config, setup, result.engine);
 
@@ -659,7 +948,8 @@ int main(int argc, char** argv)
     const char* curve_file = nullptr;
     bool with_bound = true;
     LmsConfig config;
-    config.target_gain = target_gain_field();
+    std::string cases_dir = "tests/cases";
+    const char* offsets = nullptr;
     for (int n = 1; n < argc; ++n) {
         if (!std::strcmp(argv[n], "--seed"))
             seed = uint64_t(option_value(argc, argv, n));
@@ -681,39 +971,63 @@ int main(int argc, char** argv)
             config.relaxation_shift = option_value(argc, argv, n);
         else if (!std::strcmp(argv[n], "--position-shift"))
             config.position_shift = option_value(argc, argv, n);
-        else if (!std::strcmp(argv[n], "--offsets") && n + 1 < argc) {
-            offsets_us.clear();
-            for (char* field = std::strtok(argv[++n], ","); field; field = std::strtok(nullptr, ","))
-                offsets_us.push_back(std::atof(field));
+        else if (!std::strcmp(argv[n], "--offsets") && n + 1 < argc)
+            offsets = argv[++n];
+        else if (!std::strcmp(argv[n], "--cases") && n + 1 < argc)
+            cases_dir = argv[++n];
+        else if (!std::strcmp(argv[n], "--write-cases") && n + 1 < argc) {
+            write_cases(argv[++n]);
+            say("case files written to %s\n", argv[n]);
+            return 0;
         } else {
             std::fprintf(stderr,
                          "usage: closed_loop [--seed N] [--curves FILE] [--no-bound] [--sweeps S]\n"
                          "                   [--ridge Z] [--forget F] [--decimation D] [--relax R]\n"
-                         "                   [--position-shift P] [--exact-solve] [--offsets US,US,...]\n");
+                         "                   [--position-shift P] [--exact-solve] [--offsets N,N,...]\n"
+                         "                   [--cases DIR] [--write-cases DIR]\n");
             return 2;
         }
     }
 
-    say("traffic: seed %llu, symbols of 2192 to 2208 samples, wake probability 0.5\n",
-        (unsigned long long)seed);
-    Traffic traffic = make_traffic(seed);
+    Cases cases = read_cases(cases_dir);
+    if (offsets) {
+        std::string list = offsets;
+        std::istringstream fields(list);
+        std::string field;
+        cases.schedule.offset_count = 0;
+        while (std::getline(fields, field, ',') && cases.schedule.offset_count < kScheduleOffsets)
+            cases.schedule.offsets[cases.schedule.offset_count++] = std::atoi(field.c_str());
+        if (!schedule_config_valid(cases.schedule))
+            give_up("--offsets: out of range");
+    }
+    config.target_gain = target_gain_field(cases);
+    say("cases: %s, schedule branches %02x, wake %d, pre-delay %d, settle %d, %d offsets\n",
+        cases_dir.c_str(), cases.schedule.branches, cases.schedule.wake_number,
+        cases.schedule.pre_delay, cases.schedule.settle, cases.schedule.offset_count);
+
+    say("traffic: seed %llu, symbols of %d to %d samples, wake probability %.2f\n",
+        (unsigned long long)seed, cases.min_symbol, cases.max_symbol, cases.wake_probability);
+    Traffic traffic = make_traffic(seed, cases);
     say("traffic: %zu samples (%.1f ms)\n", traffic.size(), traffic.size() / 30720.0);
 
     LmsEngine engine(config);
-    std::vector<Planned> plan = plan_captures(traffic, engine);
-    int committed = 0;
-    for (const Planned& entry : plan)
+    std::vector<Planned> plan = plan_captures(traffic, engine, cases);
+    int committed = 0, triggered = 0, filled = 0;
+    for (const Planned& entry : plan) {
         committed += entry.commit >= 0;
-    say("captures: %zu planned, %d fitted, %lld clk_lms cycles a fit\n", plan.size(), committed,
-        (long long)engine.cycles());
+        triggered += entry.first >= 0;
+        filled += entry.filled >= 0;
+    }
+    say("captures: %zu armed, %d started, %d filled, %d fitted, %lld clk_lms cycles a fit\n",
+        plan.size(), triggered, filled, committed, (long long)engine.cycles());
     say("engine: decimation %d, forget %d, ridge %d, sweeps %d, relaxation %d\n", config.decimation,
         config.forget_shift, config.ridge_shift, config.sweeps, config.relaxation_shift);
 
     std::vector<BranchResult> results(kBranches);
     std::vector<std::thread> threads;
     for (int b = 0; b < kBranches; ++b)
-        threads.emplace_back(run_branch, std::cref(traffic), std::cref(plan), std::cref(config), b,
-                             with_bound, std::ref(results[size_t(b)]));
+        threads.emplace_back(run_branch, std::cref(traffic), std::cref(plan), std::cref(config),
+                             std::cref(cases), b, with_bound, std::ref(results[size_t(b)]));
     for (std::thread& thread : threads)
         thread.join();
 
