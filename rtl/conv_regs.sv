@@ -27,7 +27,7 @@ module conv_regs #(
     input  logic [3:0]  fill_lowest,
     input  logic [3:0]  fill_highest,
 
-    output logic [2:0]  obs_branch,
+    input  logic [2:0]  obs_branch,
     output logic        obs_training,
     output logic        link_training
 );
@@ -108,7 +108,6 @@ module conv_regs #(
     always_ff @(posedge clk_conv or posedge rst_conv) begin
         if (rst_conv) begin
             phase_offset  <= OFFSET_RESET;
-            obs_branch    <= '0;
             obs_training  <= 1'b0;
             link_training <= 1'b0;
             realign       <= 1'b0;
@@ -117,7 +116,7 @@ module conv_regs #(
             if (write_accepted && reg_address == 12'h002)
                 phase_offset <= reg_write_data[5:0];
             if (write_accepted && reg_address == 12'h004)
-                {link_training, obs_training, obs_branch} <= reg_write_data[4:0];
+                {link_training, obs_training} <= reg_write_data[4:3];
         end
     end
 

@@ -37,6 +37,8 @@ module txcomp_top #(
     localparam int CONV = 2;
     localparam int OBS  = 3;
     localparam int LMS  = 4;
+    localparam int CAP  = 5;
+    localparam int PROT = 6;
 
     // Clocks and resets
     logic eclk_bb, clk_bb, eclk_conv, clk_conv, eclk_obs, clk_obs, clk_lms, clk_hk;
@@ -46,6 +48,7 @@ module txcomp_top #(
     logic [1:0] conv_phasesel;
     logic conv_phasedir, conv_phasestep, conv_phaseloadreg;
     logic [3:0] domain_reset;
+    logic rst_gearing_bb, rst_gearing_conv, rst_gearing_obs;
 
     clocks clock_tree (
         .bb_clk           (bb_clk),
@@ -71,7 +74,10 @@ module txcomp_top #(
         .rst_conv         (rst_conv),
         .rst_obs          (rst_obs),
         .rst_lms          (rst_lms),
-        .rst_hk           (rst_hk)
+        .rst_hk           (rst_hk),
+        .rst_gearing_bb   (rst_gearing_bb),
+        .rst_gearing_conv (rst_gearing_conv),
+        .rst_gearing_obs  (rst_gearing_obs)
     );
 
     // Host port and register master
@@ -97,14 +103,14 @@ module txcomp_top #(
         .access_read_data (access_read_data)
     );
 
-    logic [4:0]        request_toggle, request_in_reset, request_echo, request_write;
-    logic [4:0][11:0]  request_address;
-    logic [4:0][31:0]  request_write_data;
-    logic [4:0]        acknowledge_toggle, acknowledge_in_reset, acknowledge_echo;
-    logic [4:0][31:0]  acknowledge_read_data;
-    logic [4:0][1:0]   acknowledge_response;
+    logic [6:0]        request_toggle, request_in_reset, request_echo, request_write;
+    logic [6:0][11:0]  request_address;
+    logic [6:0][31:0]  request_write_data;
+    logic [6:0]        acknowledge_toggle, acknowledge_in_reset, acknowledge_echo;
+    logic [6:0][31:0]  acknowledge_read_data;
+    logic [6:0][1:0]   acknowledge_response;
 
-    reg_master #(.SLICES(5)) master (
+    reg_master #(.SLICES(7)) master (
         .clk                  (clk_hk),
         .rst                  (rst_hk),
         .access_start         (access_start),
@@ -129,19 +135,20 @@ module txcomp_top #(
     );
 
     // One register slice per domain
-    logic [4:0]        slice_clk, slice_rst;
-    logic [4:0]        reg_read, reg_write;
-    logic [4:0][11:0]  reg_address;
-    logic [4:0][31:0]  reg_write_data, reg_read_data;
-    logic [4:0][1:0]   reg_response;
+    logic [6:0]        slice_clk, slice_rst;
+    logic [6:0]        reg_read, reg_write;
+    logic [6:0][11:0]  reg_address;
+    logic [6:0][31:0]  reg_write_data, reg_read_data;
+    logic [6:0][1:0]   reg_response;
 
-    assign slice_clk = {clk_lms, clk_obs, clk_conv, clk_bb, clk_hk};
-    assign slice_rst = {rst_lms, rst_obs, rst_conv, rst_bb, rst_hk};
+    assign slice_clk = {clk_bb, clk_bb, clk_lms, clk_obs, clk_conv, clk_bb, clk_hk};
+    assign slice_rst = {rst_bb, rst_bb, rst_lms, rst_obs, rst_conv, rst_bb, rst_hk};
 
     // The bb register file answers six cycles after the strobe, because
-    // the branch read-back is pipelined across the device
-    for (genvar s = 0; s < 5; s++) begin : slice
-        reg_slice #(.ANSWER_DELAY(s == BB ? 6 : 1)) bridge (
+    // the branch read-back is pipelined across the device, and the
+    // protection file two, because of its wide read multiplexer
+    for (genvar s = 0; s < 7; s++) begin : slice
+        reg_slice #(.ANSWER_DELAY(s == BB ? 6 : s == PROT ? 2 : 1)) bridge (
             .clk                  (slice_clk[s]),
             .rst                  (slice_rst[s]),
             .request_toggle       (request_toggle[s]),
@@ -178,6 +185,7 @@ module txcomp_top #(
         .eclk_bb       (eclk_bb),
         .clk_bb        (clk_bb),
         .rst_bb        (rst_bb),
+        .rst_gearing   (rst_gearing_bb),
         .bb_data       (bb_data),
         .bb_frame      (bb_frame),
         .lane_tap      (lane_tap),
@@ -236,10 +244,12 @@ module txcomp_top #(
     );
 
     // Baseband registers
-    logic [7:0]      param_write, param_commit, bank_active, bank_ready;
-    logic [5:0]      param_address;
-    logic [17:0]     param_data;
-    logic [6:0]      param_read_address;
+    logic [7:0]      host_param_write, host_param_commit, bank_active, bank_ready;
+    logic [5:0]      host_param_address;
+    logic [17:0]     host_param_data;
+    logic [6:0]      host_read_address, param_read_address;
+    logic [7:0]      param_blocked;
+    logic            param_port_free;
     logic [8*18-1:0] param_read_data;
 
     bb_regs bb_registers (
@@ -260,15 +270,59 @@ module txcomp_top #(
         .permit            (permit),
         .lead              (lead),
         .hold              (hold),
-        .param_write       (param_write),
-        .param_address     (param_address),
-        .param_data        (param_data),
-        .param_commit      (param_commit),
-        .param_read_address(param_read_address),
+        .param_write       (host_param_write),
+        .param_address     (host_param_address),
+        .param_data        (host_param_data),
+        .param_commit      (host_param_commit),
+        .param_read_address(host_read_address),
         .param_read_data   (param_read_data),
         .bank_active       (bank_active),
-        .bank_ready        (bank_ready)
+        .bank_ready        (bank_ready),
+        .param_blocked     (param_blocked),
+        .param_port_free   (param_port_free)
     );
+
+    // Bank claim between the host and the LMS engine
+    logic [7:0]      param_write, param_commit;
+    logic [5:0]      param_address;
+    logic [17:0]     param_data;
+    logic [7:0]      lms_param_write, lms_param_commit, lms_refused;
+    logic [5:0]      lms_param_address;
+    logic [17:0]     lms_param_data;
+    logic            lms_writer_up;
+    logic [8*8-1:0]  host_commit_count;
+
+    bank_claim claim (
+        .clk_bb            (clk_bb),
+        .rst_bb            (rst_bb),
+        .host_param_write  (host_param_write),
+        .host_param_commit (host_param_commit),
+        .host_param_address(host_param_address),
+        .host_param_data   (host_param_data),
+        .lms_param_write   (lms_param_write),
+        .lms_param_commit  (lms_param_commit),
+        .lms_param_address (lms_param_address),
+        .lms_param_data    (lms_param_data),
+        .lms_writer_up     (lms_writer_up),
+        .bank_ready        (bank_ready),
+        .bank_active       (bank_active),
+        .param_write       (param_write),
+        .param_commit      (param_commit),
+        .param_address     (param_address),
+        .param_data        (param_data),
+        .host_blocked      (param_blocked),
+        .lms_refused       (lms_refused),
+        .host_commit_count (host_commit_count)
+    );
+
+    // Parameter read port
+    // The capture copies the active bank in the cycles that the bb register
+    // file leaves the read address free.
+    logic       copy_request, copy_grant;
+    logic [6:0] copy_address;
+
+    assign copy_grant         = copy_request && param_port_free;
+    assign param_read_address = param_port_free ? copy_address : host_read_address;
 
     // Branch feed
     // Every branch gets its own registered copy of the sample, its controls
@@ -283,6 +337,10 @@ module txcomp_top #(
     logic [8*18-1:0] branch_read_data;
     logic [8*6-1:0]  feed_param_address;
     logic [8*18-1:0] feed_param_data;
+    logic [7:0]      snapshot_take, swap_hold;
+    logic [3:0]      snapshot_address;
+    logic [8*4-1:0]  feed_snapshot_address;
+    logic [8*40-1:0] snapshot_data;
 
     for (genvar b = 0; b < 8; b++) begin : feed
         (* keep *)
@@ -307,13 +365,13 @@ module txcomp_top #(
             feed_start[b]        <= la_start;
             feed_param_address[6*b +: 6] <= param_address;
             feed_param_data[18*b +: 18]  <= param_data;
+            feed_snapshot_address[4*b +: 4] <= snapshot_address;
             param_read_data[18*b +: 18]  <= branch_read_data[18*b +: 18];
         end
     end
 
     // Branch units
-    // The capture that holds a swap is not built yet, so swap_hold is low.
-    logic [7:0]      out_strobe;
+    logic [7:0]      out_strobe, saturated;
     logic [8*16-1:0] y_i, y_q;
 
     for (genvar b = 0; b < 8; b++) begin : branch
@@ -329,7 +387,7 @@ module txcomp_top #(
             .out_strobe        (out_strobe[b]),
             .y_i               (y_i[16*b +: 16]),
             .y_q               (y_q[16*b +: 16]),
-            .saturated         (),
+            .saturated         (saturated[b]),
             .param_write       (feed_param_write[b]),
             .param_address     (feed_param_address[6*b +: 6]),
             .param_data        (feed_param_data[18*b +: 18]),
@@ -337,11 +395,48 @@ module txcomp_top #(
             .param_refused     (),
             .param_read_address(param_read_address),
             .param_read_data   (branch_read_data[18*b +: 18]),
-            .swap_hold         (1'b0),
+            .swap_hold         (swap_hold[b]),
             .bank_active       (bank_active[b]),
             .bank_ready        (bank_ready[b]),
-            .basis             ()
+            .basis             (),
+            .snapshot_take     (snapshot_take[b]),
+            .snapshot_address  (feed_snapshot_address[4*b +: 4]),
+            .snapshot_data     (snapshot_data[40*b +: 40])
         );
+    end
+
+    // Overdrive, weight range and output monitors
+    logic overdrive, range_fault;
+
+    protect_regs protect_registers (
+        .clk_bb        (clk_bb),
+        .rst_bb        (rst_bb),
+        .reg_read      (reg_read[PROT]),
+        .reg_write     (reg_write[PROT]),
+        .reg_address   (reg_address[PROT]),
+        .reg_write_data(reg_write_data[PROT]),
+        .reg_read_data (reg_read_data[PROT]),
+        .reg_response  (reg_response[PROT]),
+        .armed         (armed_bb),
+        .out_strobe    (out_strobe),
+        .saturated     (saturated),
+        .y_i           (y_i),
+        .y_q           (y_q),
+        .param_write   (param_write),
+        .param_address (param_address),
+        .param_data    (param_data),
+        .bank_active   (bank_active),
+        .bank_ready    (bank_ready),
+        .overdrive     (overdrive),
+        .range_fault   (range_fault)
+    );
+
+    // Link lock for the event log, registered so that no decode glitch crosses
+    logic link_locked_bb;
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) link_locked_bb <= 1'b0;
+        else        link_locked_bb <= link_status[1];
     end
 
     // Cycle words for the crossing
@@ -376,6 +471,7 @@ module txcomp_top #(
         .rst_bb          (rst_bb),
         .group_valid     (tx_valid),
         .group_phase     (tx_cycle),
+        .link_up         (link_status[1]),
         .write_address   (write_address),
         .clk_conv        (clk_conv),
         .rst_conv        (rst_conv),
@@ -415,7 +511,7 @@ module txcomp_top #(
 
     // Converter link and registers
     // nextpnr hands out the two edge clocks of a bank in the order of the
-    // gearing cell names. This instance name must sort before obs_lane, so
+    // gearing cell names. This instance name must sort before obs_receiver, so
     // that eclk_conv takes ECLK0 and eclk_obs ECLK1 of bank 3 and the two
     // right-side CLKDIVF get different inputs. Otherwise pack fails.
     logic       kill;
@@ -426,7 +522,7 @@ module txcomp_top #(
         .clk_conv     (clk_conv),
         .eclk_conv    (eclk_conv),
         .rst_conv     (rst_conv),
-        .rst_gearing  (rst_conv),
+        .rst_gearing  (rst_gearing_conv),
         .kill         (kill),
         .read_word    (read_word),
         .read_cycle   (read_cycle),
@@ -468,9 +564,15 @@ module txcomp_top #(
     // Clock monitors and trip latch
     logic        obs_stopped, obs_frequency_bad, bb_frequency_bad;
     logic [15:0] obs_count, bb_count;
-    logic [10:0] trip_cause, trip_live, cause_clear;
-    logic        arm, arm_allowed, host_trip;
+    logic [12:0] trip_cause, trip_live, cause_clear;
+    logic        arm, arm_allowed, arm_refused, arming, host_trip;
+    logic [3:0]  arm_blockers;
     logic [15:0] cool_down_ms, cool_down_remaining;
+    logic        bias_enable, bias_ready, bias_sending_on, bias_settling, bias_sending_off;
+    logic        bias_on_start, bias_off_start, bias_send_off, bias_off_done;
+    logic [2:0]  bias_channel;
+    logic [15:0] bias_frames_sent, bias_settle_us;
+    logic [8*16-1:0] bias_on_codes, bias_off_codes;
 
     clock_monitor monitor (
         .clk_hk           (clk_hk),
@@ -497,15 +599,92 @@ module txcomp_top #(
         .rst_bb             (rst_bb),
         .rst_conv           (rst_conv),
         .host_trip          (host_trip),
+        .overdrive          (overdrive),
+        .range_fault        (range_fault),
         .arm                (arm),
         .cause_clear        (cause_clear),
         .cool_down_ms       (cool_down_ms),
+        .bias_enable        (bias_enable),
+        .bias_ready         (bias_ready),
+        .bias_sending_off   (bias_sending_off),
+        .bias_on_start      (bias_on_start),
+        .bias_off_start     (bias_off_start),
         .cause              (trip_cause),
         .live               (trip_live),
         .kill               (kill),
         .armed              (armed_hk),
+        .arming             (arming),
         .arm_allowed        (arm_allowed),
+        .arm_blockers       (arm_blockers),
         .cool_down_remaining(cool_down_remaining)
+    );
+
+    // Gate-bias converter port
+    bias_dac bias (
+        .clk_hk     (clk_hk),
+        .rst_hk     (rst_hk),
+        .on_start   (bias_on_start),
+        .off_start  (bias_off_start || bias_send_off),
+        .on_codes   (bias_on_codes),
+        .off_codes  (bias_off_codes),
+        .settle_us  (bias_settle_us),
+        .ready      (bias_ready),
+        .sending_on (bias_sending_on),
+        .settling   (bias_settling),
+        .sending_off(bias_sending_off),
+        .off_done   (bias_off_done),
+        .channel    (bias_channel),
+        .frames_sent(bias_frames_sent),
+        .bias_sclk  (bias_sclk),
+        .bias_sdi   (bias_sdi),
+        .bias_sync_n(bias_sync_n)
+    );
+
+    // Event log and interrupt
+    // The fit and capture events come from the LMS engine and the capture.
+    logic [63:0] event_head;
+    logic [10:0] event_fill, irq_level;
+    logic [15:0] event_lost;
+    logic [31:0] event_time;
+    logic        event_pop, event_clear, event_lost_clear;
+    logic [6:0]  irq_cause, irq_mask;
+    logic [6:1]  irq_clear;
+    logic        fit_toggle, capture_toggle;
+    logic [2:0]  fit_last_branch, fit_last_status, capture_last_branch;
+
+
+    event_log events (
+        .clk_hk                (clk_hk),
+        .rst_hk                (rst_hk),
+        .bank_active_bb        (bank_active),
+        .link_locked_bb        (link_locked_bb),
+        .fit_toggle_lms        (fit_toggle),
+        .fit_last_branch_lms   (fit_last_branch),
+        .fit_last_status_lms   (fit_last_status),
+        .capture_toggle_bb     (capture_toggle),
+        .capture_last_branch_bb(capture_last_branch),
+        .rst_bb                (rst_bb),
+        .rst_conv              (rst_conv),
+        .rst_obs               (rst_obs),
+        .rst_lms               (rst_lms),
+        .trip_cause            (trip_cause),
+        .arm_accepted          (arm),
+        .arm_refused           (arm_refused),
+        .arm_blockers          (arm_blockers),
+        .armed                 (armed_hk),
+        .bias_off_done         (bias_off_done),
+        .pop                   (event_pop),
+        .clear                 (event_clear),
+        .lost_clear            (event_lost_clear),
+        .head                  (event_head),
+        .fill                  (event_fill),
+        .lost                  (event_lost),
+        .time_low              (event_time),
+        .irq_clear             (irq_clear),
+        .irq_mask              (irq_mask),
+        .irq_level             (irq_level),
+        .irq_cause             (irq_cause),
+        .host_irq_n            (host_irq_n)
     );
 
     hk_regs #(.BUILD_ID(BUILD_ID), .COOL_DOWN_RESET(COOL_DOWN_RESET)) hk_registers (
@@ -520,62 +699,171 @@ module txcomp_top #(
         .trip_cause         (trip_cause),
         .trip_live          (trip_live),
         .armed              (armed_hk),
+        .arming             (arming),
         .arm_allowed        (arm_allowed),
+        .arm_blockers       (arm_blockers),
         .cool_down_remaining(cool_down_remaining),
         .cause_clear        (cause_clear),
         .arm                (arm),
+        .arm_refused        (arm_refused),
         .host_trip          (host_trip),
         .cool_down_ms       (cool_down_ms),
         .domain_reset       (domain_reset),
         .bb_count           (bb_count),
-        .obs_count          (obs_count)
+        .obs_count          (obs_count),
+        .bias_enable        (bias_enable),
+        .bias_send_off      (bias_send_off),
+        .bias_settle_us     (bias_settle_us),
+        .bias_on_codes      (bias_on_codes),
+        .bias_off_codes     (bias_off_codes),
+        .bias_ready         (bias_ready),
+        .bias_sending_on    (bias_sending_on),
+        .bias_settling      (bias_settling),
+        .bias_sending_off   (bias_sending_off),
+        .bias_channel       (bias_channel),
+        .bias_frames_sent   (bias_frames_sent),
+        .event_head         (event_head),
+        .event_fill         (event_fill),
+        .event_lost         (event_lost),
+        .event_time         (event_time),
+        .event_pop          (event_pop),
+        .event_clear        (event_clear),
+        .event_lost_clear   (event_lost_clear),
+        .irq_cause          (irq_cause),
+        .irq_clear          (irq_clear),
+        .irq_mask           (irq_mask),
+        .irq_level          (irq_level)
     );
 
-    // Observation and LMS slices hold only their identity for now
-    id_regs #(.IDENTITY(32'h6F62_0001)) obs_registers (
-        .clk          (clk_obs),
-        .rst          (rst_obs),
-        .reg_read     (reg_read[OBS]),
-        .reg_write    (reg_write[OBS]),
-        .reg_address  (reg_address[OBS]),
-        .reg_read_data(reg_read_data[OBS]),
-        .reg_response (reg_response[OBS])
+    // Observation link receiver
+    // Its gearing cells (obs_receiver.lane[l].receiver.pad_cell.gearing) sort
+    // after conv_transmitter, so eclk_obs keeps ECLK1 of bank 3.
+    logic        obs_valid, obs_locked;
+    logic [23:0] obs_sample;
+
+    obs_link_rx obs_receiver (
+        .eclk_obs      (eclk_obs),
+        .clk_obs       (clk_obs),
+        .rst_obs       (rst_obs),
+        .rst_gearing   (rst_gearing_obs),
+        .obs_data      (obs_data),
+        .reg_read      (reg_read[OBS]),
+        .reg_write     (reg_write[OBS]),
+        .reg_address   (reg_address[OBS]),
+        .reg_write_data(reg_write_data[OBS]),
+        .reg_read_data (reg_read_data[OBS]),
+        .reg_response  (reg_response[OBS]),
+        .obs_valid     (obs_valid),
+        .obs_sample    (obs_sample),
+        .obs_locked    (obs_locked)
     );
 
-    id_regs #(.IDENTITY(32'h6C6D_0001)) lms_registers (
-        .clk          (clk_lms),
-        .rst          (rst_lms),
-        .reg_read     (reg_read[LMS]),
-        .reg_write    (reg_write[LMS]),
-        .reg_address  (reg_address[LMS]),
-        .reg_read_data(reg_read_data[LMS]),
-        .reg_response (reg_response[LMS])
+    // Observation capture
+    // The snapshot address passes the branch feed registers and the snapshot
+    // data comes one cycle after it, so the capture sees it two cycles late.
+    logic [2:0] obs_select;
+    logic       obs_select_toggle, obs_select_acknowledge, obs_select_seen;
+    logic        fit_ready, fit_buffer, fit_release;
+    logic [11:0] fit_address;
+    logic [35:0] fit_reference;
+    logic [23:0] fit_observation;
+    logic [6:0]  fit_meta_address;
+    logic [39:0] fit_meta;
+    logic [2:0]  fit_branch;
+
+    capture #(.COPY_LATENCY(2), .SNAPSHOT_LATENCY(2)) observation_capture (
+        .clk_bb             (clk_bb),
+        .rst_bb             (rst_bb),
+        .reg_read           (reg_read[CAP]),
+        .reg_write          (reg_write[CAP]),
+        .reg_address        (reg_address[CAP]),
+        .reg_write_data     (reg_write_data[CAP]),
+        .reg_read_data      (reg_read_data[CAP]),
+        .reg_response       (reg_response[CAP]),
+        .la_strobe          (la_strobe),
+        .la_x_i             (la_x_i),
+        .la_x_q             (la_x_q),
+        .la_start           (la_start),
+        .seq_on             (seq_on),
+        .seq_permit         (seq_permit),
+        .bank_active        (bank_active),
+        .armed              (armed_bb),
+        .host_commit_count  (host_commit_count),
+        .swap_hold          (swap_hold),
+        .snapshot_take      (snapshot_take),
+        .snapshot_address   (snapshot_address),
+        .snapshot_data      (snapshot_data),
+        .copy_request       (copy_request),
+        .copy_address       (copy_address),
+        .copy_grant         (copy_grant),
+        .param_read_data    (param_read_data),
+        .obs_select         (obs_select),
+        .obs_select_toggle  (obs_select_toggle),
+        .obs_select_seen    (obs_select_seen),
+        .capture_toggle     (capture_toggle),
+        .capture_last_branch(capture_last_branch),
+        .clk_obs            (clk_obs),
+        .rst_obs            (rst_obs),
+        .obs_valid          (obs_valid),
+        .obs_sample         (obs_sample),
+        .obs_locked         (obs_locked),
+        .clk_lms            (clk_lms),
+        .rst_lms            (rst_lms),
+        .fit_ready          (fit_ready),
+        .fit_buffer         (fit_buffer),
+        .fit_release        (fit_release),
+        .fit_address        (fit_address),
+        .fit_reference      (fit_reference),
+        .fit_observation    (fit_observation),
+        .fit_meta_address   (fit_meta_address),
+        .fit_meta           (fit_meta),
+        .fit_branch         (fit_branch)
     );
 
-    // Observation lanes
-    // The receiver is not built yet. One gearing cell per lane keeps the pins
-    // and the obs edge clock in the netlist. Its outputs are unused, so keep
-    // is needed to stop synthesis from removing it, and with it the bank 3
-    // placement of the obs edge clock.
-    for (genvar l = 0; l < 2; l++) begin : obs_lane
-        (* keep *)
-        IDDRX2F gearing (
-            .D      (obs_data[l]),
-            .SCLK   (clk_obs),
-            .ECLK   (eclk_obs),
-            .RST    (rst_obs),
-            .ALIGNWD(1'b0),
-            .Q0     (),
-            .Q1     (),
-            .Q2     (),
-            .Q3     ()
-        );
-    end
+    obs_select_sync select_crossing (
+        .clk_conv              (clk_conv),
+        .rst_conv              (rst_conv),
+        .obs_select            (obs_select),
+        .obs_select_toggle     (obs_select_toggle),
+        .obs_select_conv       (obs_branch),
+        .obs_select_acknowledge(obs_select_acknowledge)
+    );
 
-    // Tie the ports of later work to their idle levels
-    assign bias_sclk   = 1'b0;
-    assign bias_sdi    = 1'b0;
-    assign bias_sync_n = 1'b1;
-    assign host_irq_n  = 1'b1;
+    sync_bit #(.STAGES(2)) sync_select (
+        .clk(clk_bb), .rst(rst_bb), .d(obs_select_acknowledge), .q(obs_select_seen)
+    );
+
+    // LMS adaptation engine
+    lms_engine engine (
+        .clk_lms          (clk_lms),
+        .rst_lms          (rst_lms),
+        .reg_read         (reg_read[LMS]),
+        .reg_write        (reg_write[LMS]),
+        .reg_address      (reg_address[LMS]),
+        .reg_write_data   (reg_write_data[LMS]),
+        .reg_read_data    (reg_read_data[LMS]),
+        .reg_response     (reg_response[LMS]),
+        .fit_ready        (fit_ready),
+        .fit_buffer       (fit_buffer),
+        .fit_release      (fit_release),
+        .fit_address      (fit_address),
+        .fit_reference    (fit_reference),
+        .fit_observation  (fit_observation),
+        .fit_meta_address (fit_meta_address),
+        .fit_meta         (fit_meta),
+        .fit_branch       (fit_branch),
+        .clk_bb           (clk_bb),
+        .rst_bb           (rst_bb),
+        .lms_param_write  (lms_param_write),
+        .lms_param_address(lms_param_address),
+        .lms_param_data   (lms_param_data),
+        .lms_param_commit (lms_param_commit),
+        .lms_refused      (lms_refused),
+        .host_commit_count(host_commit_count),
+        .lms_writer_up    (lms_writer_up),
+        .fit_toggle       (fit_toggle),
+        .fit_last_branch  (fit_last_branch),
+        .fit_last_status  (fit_last_status)
+    );
 
 endmodule
