@@ -237,9 +237,11 @@ def draw(args):
     # pool of logic faults
     logic_pool = []
     for path in rtl:
-        # only the branch unit has a unit testbench, every other file is
-        # exercised by the top-level testbench
-        check = "unit" if os.path.basename(path).startswith("branch_") else "top"
+        # the branch unit, the observation receiver, the capture and the LMS
+        # engine have unit testbenches, every other file is exercised by the
+        # top-level testbench
+        unit_prefixes = ("branch_", "obs_", "capture", "lms_")
+        check = "unit" if os.path.basename(path).startswith(unit_prefixes) else "top"
         for number, text, name, mutated in candidates(path, RTL_OPERATORS):
             logic_pool.append((path, number, text, name, mutated, check, ""))
 
