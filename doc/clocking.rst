@@ -32,8 +32,10 @@ Clocks
      - 122.88 MHz
      - CLKDIVF by 2 of ``eclk_bb``, ALIGNWD from the link receiver, global
        network
-     - Link receiver, lookahead, sequencer, branch units, crossing write side,
-       bb register slice
+     - Link receiver, lookahead, sequencer, branch units, bank claim, bank
+       writer bb side, capture reference side and buffer states, overdrive
+       and range checks, output monitors, crossing write side, bb, cap and
+       prot register slices
    * - ``eclk_conv``
      - 245.76 MHz
      - ``obs_clk`` on the LRC_GPLL0 pair (U16, T17) into the lower-right PLL,
@@ -51,15 +53,18 @@ Clocks
    * - ``clk_obs``
      - 92.16 MHz
      - CLKDIVF by 2 of ``eclk_obs``, global network
-     - Observation gearing, obs register slice (capture later)
+     - Observation receiver (delay lines, gearing, eye scan, word
+       alignment), capture observation writer, obs register slice
    * - ``clk_lms``
      - 61.44 MHz
      - Lower-right PLL, CLKOS2, global network
-     - lms register slice (alignment and LMS engine later)
+     - LMS engine, capture read side, bank writer lms side, lms register
+       slice
    * - ``clk_hk``
      - 25 MHz
      - ``osc_25m`` on PCLKT0_0 (B11), global network
-     - Host SPI, register master, hk slice, trip latch, clock monitors
+     - Host SPI, register master, hk slice, trip latch, gate-bias port,
+       clock monitors, event log and interrupt
    * - ``obs_clk``
      - 184.32 MHz
      - The input pin itself
@@ -215,9 +220,11 @@ in reset.
    * - ``rst_bb``
      - Upper-left PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [0], bb
        gearing start not finished
-     - Receiver, lookahead, sequencer, branch model states, bb slice,
-       crossing write side and, at once, the crossing read, but not the
-       parameter bank states. Trip source 7.
+     - Receiver, lookahead, sequencer, branch model states, bank claim,
+       bank writer bb side, capture reference side, buffer states and
+       schedule, overdrive and range checks, monitors, bb, cap and prot
+       slices, crossing write side and, at once, the crossing read, but not
+       the parameter bank states or the range flags. Trip source 7.
    * - ``rst_conv``
      - Lower-right PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [1], conv
        gearing start not finished
@@ -226,13 +233,15 @@ in reset.
    * - ``rst_obs``
      - Lower-right PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [2], obs
        gearing start not finished
-     - obs slice
+     - Observation receiver (back to its eye scan at tap 0), capture
+       observation writer, obs slice
    * - ``rst_gearing_bb``, ``rst_gearing_conv``, ``rst_gearing_obs``
      - The gearing start of the bank, from ``clk_hk``
      - CLKDIVF and every IDDRX2F or ODDRX2F on that edge clock
    * - ``rst_lms``
      - Lower-right PLL not locked, ``rst_hk``, ``DOMAIN_RESET`` [3]
-     - lms slice
+     - LMS engine and its sums, capture read side, bank writer lms side, lms
+       slice
    * - Output clear
      - Trip latch kill or ``rst_conv``, released two ``clk_conv`` edges
        later
@@ -249,7 +258,11 @@ These flops have no reset on purpose: the synchronizers and state of the
 toggle pairs, the request bundles of the register master, the answer
 registers of the slices, the dividers of the clock monitor (so it keeps
 watching a clock whose domain is held in reset), the crossing memory, the
-parameter memories and the parameter bank states.
+parameter memories and the parameter bank states, the held write of the bb
+register file (so a write answered 0x80 is sent again after a ``clk_bb``
+reset), the snapshot words of the branch units, the range flags of the
+protection, the capture buffers, the bank writer memory and the event log
+memory.
 
 Gearing start
 ~~~~~~~~~~~~~
@@ -416,6 +429,99 @@ the only one that sees the other clock.
      - None. STOP is glitch-free in the ECLKSYNCB, and the resets are
        released while the edge clock is stopped.
      - Start sequence
+   * - 22
+     - bb, obs and obs, bb
+     - Capture window request and acknowledge toggles, in-reset levels,
+       echoes
+     - ``toggle_req`` in ``observation_capture.reference_side.window_pair``,
+       ``toggle_ack`` in ``observation_capture.observation_side.window_pair``
+     - Level
+   * - 23
+     - bb, obs
+     - Window bundle (buffer, pre-delay)
+     - None. Guarded by the window request toggle.
+     - Bundle
+   * - 24
+     - bb, lms and lms, bb
+     - Buffer offer toggle and its acknowledge (``fit_release``), in-reset
+       levels, echoes
+     - ``toggle_req`` in ``observation_capture.reference_side.offer_pair``,
+       ``toggle_ack`` in ``observation_capture.read_side.offer_pair``
+     - Level
+   * - 25
+     - bb, lms
+     - Offer bundle (buffer, branch)
+     - None. Guarded by the offer toggle.
+     - Bundle
+   * - 26
+     - bb and obs, lms
+     - Capture buffers in block RAM, written in ``clk_bb`` and ``clk_obs``,
+       read in ``clk_lms`` (``observation_capture.buffers``)
+     - None. A buffer is read only while the engine owns it, after both
+       writers have finished.
+     - Buffer
+   * - 27
+     - obs, bb
+     - ``obs_locked``
+     - ``observation_capture.reference_side.sync_locked``
+     - Level
+   * - 28
+     - bb, conv
+     - Observation select toggle
+     - ``select_crossing.sync_toggle``
+     - Level
+   * - 29
+     - bb, conv
+     - Observation select (3 bits)
+     - None. Held in ``clk_bb`` from before its toggle changes until the
+       acknowledge, and read in ``select_crossing``.
+     - Bundle
+   * - 30
+     - conv, bb
+     - Observation select acknowledge toggle
+     - ``sync_select``
+     - Level
+   * - 31
+     - lms, bb and bb, lms
+     - Bank write request and acknowledge toggles, in-reset levels, echoes
+     - ``engine.writer.request``, ``engine.writer.acknowledge``,
+       ``engine.writer.sync_partner_level`` and
+       ``engine.writer.sync_partner_echo``
+     - Level
+   * - 32
+     - lms, bb
+     - Bank write bundle (branch, commit count) and the 64-word memory
+       ``engine.writer.words``
+     - None. Written before the request toggle changes and not written
+       again while the request is pending.
+     - Bundle
+   * - 33
+     - bb, hk
+     - ``bank_active``, link lock, capture toggle
+     - ``events.bank_sync[b].sync_bank``, ``events.sync_link``,
+       ``events.sync_capture``
+     - Level
+   * - 34
+     - bb, hk
+     - Branch of the last capture
+     - None. Held from the capture toggle.
+     - Bundle
+   * - 35
+     - lms, hk
+     - Fit toggle, and the branch and status of the last fit held from it
+     - ``events.sync_fit``, the held values read without a synchronizer
+     - Level, Bundle
+   * - 36
+     - bb, conv, obs, lms, hk
+     - ``rst_bb``, ``rst_conv``, ``rst_obs``, ``rst_lms`` into the event log
+     - ``events.reset_catch[d]``, a flag set asynchronously, then
+       ``sync_reset``
+     - Reset
+   * - 37
+     - bb, hk
+     - Overdrive and range sources
+     - ``protection.sync_overdrive``, ``protection.sync_range``
+     - Level
 
 Slice 0 is the hk slice itself, so its pair in rows 14 to 17 stays inside
 ``clk_hk``. Two more signals leave the fabric towards hard blocks in another
@@ -462,6 +568,11 @@ The rules bound each kind of crossing as follows:
        held from a cycle before the toggle changes until the acknowledge,
        and answers are read at least three ``clk_hk`` cycles after the
        acknowledge toggle changed.
+   * - Buffer
+     - The routed delay from the write clock to the read register must be
+       less than one ``clk_lms`` period. A buffer reaches the engine only
+       through the offer toggle after its last word was written, many
+       ``clk_lms`` cycles later.
 
 The divided ``obs_clk`` changes level every 43.4 ns against the 40 ns period
 of ``clk_hk``, so each level is normally sampled once or twice. A routed
@@ -474,4 +585,8 @@ The routed delays are checked after routing by
 ``make pnr``. It finds each crossing by the synchronizer and bundle register
 names used in the table above and writes ``post_route.json`` in the run
 folder. Its figures are the ones that count, and none are copied here because
-no place-and-route run was made for this document.
+no place-and-route run was made for this document. The check knows the
+synchronizers of rows 22 to 37 by their ``stage`` flops, but not yet the
+bundles and memories of rows 23, 25, 26, 29, 32, 34 and 35. It will report
+them as crossings without a synchronizer until it lists them, and it must
+also accept the gearing resets of row 21 as a start-sequence crossing.

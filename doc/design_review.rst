@@ -3,11 +3,17 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: rates, buffer depths, clock crossings,
-resources and pins. A second review of the plan added cases 9 to 14, and the closed-loop study
-added case 15 and reopened case 2. Each row
-gives the failing case, its severity, the fix now in the specification and the
-test or run that covers it. A row whose test does not exist yet says so, and
-the same row is listed under known issues in the README.
+resources and pins. A second review of the plan added cases 9 to 14, and the
+closed-loop study added case 15 and reopened case 2. A review of the
+capture-to-commit design, made before its RTL, added findings C1 to C5 and
+the lesser doubts L1 to L8. A review of the link, output and register work
+that had landed added D1 to D8. Each row gives the failing case, its
+severity, the fix now in the specification and the test or run that covers
+it. A row whose test does not exist yet says so, and the same row is listed
+under known issues in the README. Tests are named by their bench: the
+top-level bench in ``tb/top``, the branch bench in ``tb/branch``, the capture
+bench in ``tb/capture``, the front and engine benches in ``tb/lms``, and the
+model tests in ``model/tests``.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +144,9 @@ the same row is listed under known issues in the README.
        the amplifier keeps cooling, so after re-arm the prediction is wrong by
        up to 1 dB for tens of milliseconds.
      - High
-     - A ``clk_bb`` reset clears the states, and re-arm is refused until the
-       amplifiers have been off for the cool-down time (200 ms at reset).
+     - A ``clk_bb`` reset sets the off-time state to full scale and clears
+       the others (see C4), and re-arm is refused until the amplifiers have
+       been off for the cool-down time.
      - Top-level test ``rearm_refused``
    * - 13
      - A write's status bit is launched on the same SCLK edge on which the
@@ -153,8 +160,14 @@ the same row is listed under known issues in the README.
        since rewritten, because the flag names a bank, not its contents.
      - High
      - The capture keeps a copy of the parameter set it was taken under, and
-       a swap on that branch waits until the capture has filled.
-     - Murphi model ``ownership``; open: capture and LMS are not built
+       a swap on that branch waits until the capture has filled. The copy
+       stays in the buffer until the engine releases it, so a bank
+       overwritten while the capture waits for the engine does not change
+       the replay.
+     - Capture bench test ``swap_hold`` (a set committed during the fill and
+       swapped in while the full buffer waits), model test
+       ``capture_keeps_copy_after_rewrite``, Murphi model
+       ``ownership_banks``
    * - 15
      - The heating input used about a tenth of the basis range at the usual
        drive, so the best weights for the thermal terms needed up to 165,000,
@@ -163,3 +176,222 @@ the same row is listed under known issues in the README.
      - A per-branch power shift ``ps`` joins ``q`` in the bank, so the
        heating input can be scaled to about half of its range.
      - Closed-loop study weight range check
+   * - C1
+     - A capture on branch 2 is taken under bank A (poles P1) and its fit
+       runs for about 0.7 ms. Meanwhile the host writes new poles into bank
+       B, commits it and clears the branch. At the end of the fit bank A is
+       writable and unowned, so the engine writes P1 and new weights into it,
+       and A swaps in with status ``ok``. The host's set is gone, and the
+       clear cancelled neither the fit nor the waiting buffer of the branch.
+     - High
+     - ``bank_claim`` counts the host commits of each branch, and the capture
+       stores the count in meta word 76. The engine writes nothing when the
+       count has moved (``write refused``). A clear drops the fit in flight
+       and the waiting buffers of the branch (``dropped``).
+     - Model tests ``lms_write_refused_after_host_commit`` and
+       ``lms_clear_drops_fit_in_flight``. Engine bench tests
+       ``refused_host_commit_c1``, ``clear_c1_*`` (new poles and a clear
+       during the fit with a second buffer waiting) and ``clear_c1_late``.
+       No top-level test yet.
+   * - C2
+     - The observation window opens from an event that crosses from
+       ``clk_bb`` to ``clk_obs``. The two clocks are mesochronous, so when
+       their phase drifts across a strobe boundary the window opens one
+       sample early or late and ``Pc`` moves by 128. With ``sp`` = 2 the
+       capture is interpolated 0.75 sample off, ends as ``poor fit``, never
+       updates ``Pb``, and every later capture of the branch fails the same
+       way.
+     - High
+     - The engine carries whole-sample jumps into ``Pb`` before it averages
+       (specification, section Alignment), and the lag window keeps one
+       sample of margin on either side.
+     - Model test ``lms_position_carries_whole_sample_jump``. Front bench
+       tests ``ok_window_late`` and ``ok_window_early``. The capture bench
+       checks that every capture of a run opens its window within one
+       sample of the first. No top-level run with the bb and obs phase
+       drifted across a strobe boundary yet, because the top-level bench
+       leaves the observation link idle.
+   * - C3
+     - The host clears branch ``b`` between the fold and the normalise step
+       of its fit. The solve reads ``S[0][0]`` = 0, the divisions return all
+       ones, back-substitution clamps ``w[0]`` to 131,071 per part, which
+       passed the old limit, and 2 + 2j (+9 dB at 45 degrees) is committed
+       with status ``ok``.
+     - High
+     - A clear drops the fit in progress in any step before the bank write.
+       A solve with ``S[0][0]`` = 0 ends without a fit and writes nothing.
+       The weight limits reset to 98,304, below the clamp.
+     - Model tests ``lms_clear_drops_fit_in_flight``,
+       ``lms_empty_sums_end_without_fit`` and
+       ``lms_weight_limits_below_full_scale``. Engine bench tests
+       ``clear_c3_at_*`` (20 points of one fit, 60 in the full scope) and
+       front bench tests ``clear_own_at_*``. No top-level test yet.
+   * - C4
+     - A framing loss of 2 ms on a branch that was on: the models did not
+       step during the outage, so the first wakes after re-arm are predicted
+       about 1 dB off and get no settle correction. After a ``clk_bb`` reset
+       with a late link, the first wake steps the model with ``S9`` = 0
+       against 200 ms off.
+     - High
+     - The sample strobe comes on every group time while ``clk_bb`` runs,
+       with zero samples and ``on`` = 0 when there is no group, so the
+       models cool with the amplifiers. A ``clk_bb`` reset sets ``S9`` to
+       full scale.
+     - Model test ``settle_state_at_wake`` and branch bench test
+       ``reset_state`` (reset values). Top-level tests ``link_error``,
+       ``relock_mid_symbol`` and ``clock_stop`` compare every converter
+       sample after a relock with the model, which steps on the empty group
+       times. No top-level case with an outage of several milliseconds or a
+       ``clk_bb`` reset with a late link yet.
+   * - C5
+     - The host holds ``clk_lms`` in reset, then a ``clk_bb`` reset follows.
+       The lms-to-bb port never comes up, so every parameter write returns
+       0x82 until ``clk_lms`` is released. The Murphi ownership model
+       checked a different grant rule.
+     - Medium
+     - The engine's bank writer counts as up once ``clk_lms`` has echoed
+       the ``clk_bb`` level or its own level is seen high. The Murphi model
+       checks this rule.
+     - Engine bench tests ``reset_c5_host_write`` and ``after_reset_c5``.
+       Murphi model ``ownership_banks``.
+   * - L1
+     - The fit estimate assumed one replayed sample per ``clk_lms`` cycle,
+       and the bank write through a toggle pair was not counted.
+     - Low
+     - Settled. The replay takes 17 cycles a sample, and the measured fit and
+       bank write are in the specification, section Timing.
+     - Measured in the front and engine benches. ``FIT_CYCLES`` reports the
+       count of every fit. No check holds it.
+   * - L2
+     - The Murphi ownership model merged the ``clk_bb`` and ``clk_obs``
+       writers of a buffer into one side with one reset.
+     - Low
+     - Settled. The model holds three sides, each with its own reset, and
+       a new fill waits until the observation writer has dropped its window.
+     - Murphi models ``ownership_buffers`` (holds) and
+       ``ownership_fill_bad`` (fails without the rule)
+   * - L3
+     - A ``clk_conv`` reset alone returns the converter's observation
+       select to branch 0, and no settle time before a trigger was given.
+     - Low
+     - Settled. ``obs_select_sync`` takes the current select again after
+       the reset. The reset trips the protection, the schedule sends the
+       select again after the re-arm and waits ``CAPTURE_SETTLE`` samples
+       before it counts wakes.
+     - Model test ``schedule_trip`` and capture bench test
+       ``cancel_stop_trip``. No test of ``obs_select_sync`` itself yet.
+   * - L4
+     - Wake number 0 never triggers, a branch with no wakes holds the
+       capture path for ever, and an untrained observation link can hold a
+       branch's swaps.
+     - Low
+     - Settled. Wake number 0 is refused. An entry ends after the trigger
+       timeout, and a capture is cancelled after 8,192 samples without
+       filling or when the link loses its lock. The schedule waits for a
+       locked link before it starts an entry, and a swap is held only from
+       the first reference sample to the fill or cancel.
+     - Capture bench tests ``registers``, ``timeout``, ``fill_timeout`` and
+       ``observation_lost``. Model tests ``schedule_refuses_bad_settings``,
+       ``schedule_timeout_moves_on`` and ``schedule_window_failures``.
+   * - L5
+     - A host write and the engine's first word in the same ``clk_bb``
+       cycle had no stated winner.
+     - Low
+     - Settled. The host wins, and so does a host write within the claim
+       wait of 6 cycles.
+     - Engine bench test ``refused_host_owns`` covers a bank that the host
+       already owns. No test drives the two in the same cycle yet.
+   * - L6
+     - The lag window of 1 to 62 left no margin for the one-sample window
+       jitter of C2.
+     - Low
+     - Settled. The pre-delay rule keeps one sample of margin on either side
+       (specification, section Alignment).
+     - Front bench tests ``ok_window_late``, ``ok_window_early`` and
+       ``no_lag_*``
+   * - L7
+     - The capture's 36 EBR hold only if the ``t[n]`` store is counted in the
+       engine's 12.
+     - Low
+     - Settled. The ``t[n]`` store is in the engine front and counted there
+       (specification, section Resources).
+     - ``make ooc UNIT=lms_front FREQ=81.92`` maps the front to 6 DP16KD
+   * - L8
+     - The target ``d = Gt t`` is real, so each fit sets the branch's
+       transmit phase to cancel the observation path's phase, and its
+       repeatability across selects and retrains was assumed.
+     - Low
+     - Settled as a stated requirement on the converter board
+       (specification, section Accumulation). The image does not check it.
+     - No test. The closed-loop study uses one fixed path phase per branch.
+   * - D1
+     - A ``clk_bb`` reset cleared the crossing write side while ``clk_conv``
+       still read old entries, so ``pa_en`` fell, rose again for about
+       24 ns and fell before the kill landed.
+     - High
+     - Nothing is written into the crossing while ``rst_bb`` is high, and
+       the read stops at the next converter group boundary, within 65 ns.
+     - Top-level tests ``reset_bb``, ``clock_stop``, ``trip_bb_reset`` and
+       ``trip_bb_reset_sweep``
+   * - D2
+     - A ``clk_bb`` reset a few cycles after a ``PARAM`` write or ``BANK``
+       commit answered 0x80 dropped the write, because the bb register file
+       carries it out over five cycles.
+     - Medium
+     - The write is held in flops without a reset and sent to the bank again
+       when the reset ends, before any strobe can swap a bank.
+     - No committed test yet
+   * - D3
+     - The PA enables left from fabric flops. With the largest lead and a
+       route of up to 4 ns to the pad, branches 0 and 1 fell 0.72 ns short
+       of 1 us at the pins.
+     - Medium
+     - The enable registers are placed in the output registers of their I/O
+       cells (timing budget, section PA enables).
+     - Runs L and O of the whole-design place-and-route record (all eight
+       enables in their I/O cells). No automatic check.
+   * - D4
+     - The LVDS25E frame lane leaves about 0.8 ns after the true LVDS lanes,
+       so sampled half a bit after the clock edge its margin was -0.15 ns.
+     - Medium
+     - A 36-tap output delay on the 16 data lanes and ``conv_clk``, tap 0 on
+       the frame lane, which leaves 0.622 ns on the assumed figures (timing
+       budget, section Converter link output).
+     - Run L of the whole-design place-and-route record (delay values in the
+       bitstream). The margin rests on assumed figures and was not measured.
+   * - D5
+     - The output gearing assumed that all 18 ODDRX2F start on the same
+       edge-clock cycle. A cell that starts one cycle apart moves its lane
+       by two bits, and the latency can change between starts.
+     - Medium
+     - A start sequence per edge clock releases the divider and gearing
+       resets while the edge clock is stopped (clock and reset plan,
+       section Gearing start).
+     - ``tb/prims/test/tb_start.sv`` (40 locks, which fail with
+       ``+legacy``)
+   * - D6
+     - While linked, a training word passed as an empty symbol start, and an
+       empty symbol right after training lost its start flag, because its
+       first control word equals the training word.
+     - Medium
+     - A training group is told from an empty start by the training nibbles
+       on a data lane. The link locks on the first group that is not a
+       training group and passes it with its start flag. Training while
+       linked is defined as empty symbol starts.
+     - Top-level tests begin their traffic with empty symbols after
+       training, and ``link_error`` and ``relock_mid_symbol`` retrain in
+       traffic. No test checks the start flag of an empty symbol that
+       follows training yet.
+   * - D7
+     - A write that timed out on a stopped clock could land when the clock
+       returned without a reset of its domain.
+     - Medium
+     - No change in the RTL. Every slice clock stops only together with a
+       reset of its domain, which withdraws the access, so a write answered
+       0x81 never lands (specification, section Resets).
+     - Top-level test ``no_clock``
+   * - D8
+     - The utilization row of the README named no commit or run.
+     - Low
+     - Every figure in the README names the commit or run that made it.
+     - No test

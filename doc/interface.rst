@@ -1,14 +1,15 @@
 Interface guide
 ===============
 
-You reach the image through its LVDS links, the PA enable pins and the host
-SPI port. The links carry samples only. Everything else (lane taps, sequencer
-settings, parameter banks, clock alignment, protection) is done through
-registers that the host reaches over SPI, and each register lives in the
-clock domain of the logic it controls. The link formats and the arithmetic
-are in the specification, the balls and banks in the pin plan, the clocks and
-resets in the clock and reset plan, and the timing at the pins in the timing
-budget.
+You reach the image through its LVDS links, the PA enable pins, the gate-bias
+port and the host SPI port. The links carry samples only. Everything else
+(lane taps, sequencer settings, parameter banks, clock alignment, observation
+receiver, capture schedule, LMS engine, protection, event log) is done
+through registers that the host reaches over SPI, and each register lives in
+the clock domain of the logic it controls. The link formats and the
+arithmetic are in the specification, the balls and banks in the pin plan, the
+clocks and resets in the clock and reset plan, and the timing at the pins in
+the timing budget.
 
 Ports
 -----
@@ -63,8 +64,8 @@ Ports
      - in
      - 2
      - LVDS, 100 ohm on-chip termination
-     - Observation lanes, 368.64 Mb/s each. Only the input gearing is
-       built, so the samples are not used yet.
+     - Observation lanes, 368.64 Mb/s each, each through a DELAYF and an
+       IDDRX2F
    * - ``osc_25m``
      - in
      - 1
@@ -79,8 +80,7 @@ Ports
      - out
      - 1 each
      - LVCMOS33
-     - Gate-bias DAC port. Not built yet, so the pins are held at 0, 0
-       and 1.
+     - Gate-bias converter port, SPI at 12.5 MHz. Idle levels 1, 0 and 1.
    * - ``host_sclk``, ``host_cs_n``, ``host_mosi``
      - in
      - 1 each
@@ -95,8 +95,7 @@ Ports
      - out
      - 1
      - LVCMOS33
-     - Interrupt, active low. The event log is not built yet, so the pin is
-       held high.
+     - Interrupt, active low
 
 PA enables at the pins
 ----------------------
@@ -108,22 +107,53 @@ retrain and relock. The enable of branch ``b`` follows the sequencer rules of
 the specification, section Sequencer, with ``lead`` and ``hold`` taken from the
 ``LEAD`` and ``HOLD`` registers.
 
-The enable pin changes on the ``clk_conv`` edge at which the output gearing
-loads the cycle word of the same cycle, and the first bit of that word leaves
-half a ``clk_conv`` cycle (4.07 ns) later. A sample of branch ``b`` is sent in
-cycle ``b >> 1`` of its group. At the pins, the enable of branch ``b``
-therefore rises ``lead`` cycles plus 4.07 ns before the first bit of the
-group that carries its first woken sample, and ``lead + (b >> 1)`` cycles plus
-4.07 ns before the first bit of that sample. One cycle is 8.138 ns, so the
-largest ``lead`` of 123 cycles gives 1.001 us. The difference between the
-LVCMOS33 and LVDS output paths comes on top and is derived in the timing
-budget.
+Each enable leaves from the output register of its own I/O cell, clocked by
+``clk_conv`` on the edge at which the output gearing loads the cycle word of
+the same cycle, so no fabric route lies between the register and the pad.
+The first bit of that word leaves half a ``clk_conv`` cycle (4.07 ns) later,
+and the converter data lanes and ``conv_clk`` then pass a fixed output delay
+of 36 taps. A sample of branch ``b`` is sent in cycle ``b >> 1`` of its
+group. At the pins, the enable of branch ``b`` therefore rises ``lead``
+cycles plus an offset before the first bit of the group that carries its
+first woken sample, and ``lead + (b >> 1)`` cycles plus that offset before
+the first bit of that sample. One cycle is 8.138 ns, so the largest ``lead``
+of 123 cycles gives 1.001 us. The offset is derived in the timing budget,
+section PA enables, and is positive in every assumed case.
 
 When the protection trips, the enable and data output registers are cleared
 at once, without waiting for ``clk_conv``. The enables then stay low and the
 data lanes carry zero until the host arms again (see `Protection registers`_).
 The frame lane and ``conv_clk`` keep running so that the converter stays
 framed.
+
+Converter receiver
+------------------
+
+The 16 data lanes, the frame lane and ``conv_clk`` leave the image together.
+The data lanes and ``conv_clk`` use true LVDS drivers behind an output delay
+of 36 taps, and the frame lane uses an LVDS25E pair with a delay cell at tap
+0, because the emulated driver is slower by about as much. Your receiver can
+assume these figures at the pins of the image, before board skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Bit period
+     - 2.034 ns (491.52 Mb/s)
+   * - Clock
+     - ``conv_clk`` at 245.76 MHz, an edge at every bit transition
+   * - Sampling point the budget is made for
+     - Half a bit (1.017 ns) after each ``conv_clk`` edge
+
+The valid window of each lane around that sampling point, and the margin it
+leaves on either side, are derived in the timing budget guide, section
+Converter link output. They rest on its assumed figures (the LVDS25E output
+delay, the DELAYF tap and the skew between the bank edge clocks). Your
+receiver must meet its own setup and hold time and the board skew between
+lanes from those margins. If it cannot, it must deskew each lane with the training
+word that ``CONV_CONTROL`` [4] puts on every lane.
 
 Host port
 ---------
@@ -214,10 +244,8 @@ ignored after the access is issued.
 
 Bit 7 of the status is always set, so a MISO line stuck low never reads as
 done. Read data is zero unless the status is 0x80. A write that returns 0x81
-because of a reset has not taken effect. A write that returns 0x81 because
-its domain has no clock can still take effect later (see `Resets and stopped
-clocks`_), so read the register back before you retry a write that has side
-effects.
+has not taken effect and will not take effect later (see `Resets and stopped
+clocks`_).
 
 A frame that ends (``host_cs_n`` high) before cycle 64 is abandoned. A write
 whose cycle 48 was not sampled is never issued. An access that was issued
@@ -252,7 +280,13 @@ Address map
    * - 4
      - lms
      - ``clk_lms``, 61.44 MHz
-   * - 5 to 7
+   * - 5
+     - cap
+     - ``clk_bb``, 122.88 MHz
+   * - 6
+     - prot
+     - ``clk_bb``, 122.88 MHz
+   * - 7
      - None. Every access returns 0x83 without reaching a slice.
      -
 
@@ -336,7 +370,7 @@ least 80 ns for the routed delay of the answer.
 
    * - Slice
      - ``clk_hk`` cycles from issue to result
-   * - bb, conv (8.14 ns)
+   * - bb, conv, cap, prot (8.14 ns)
      - 7 to 8
    * - obs (10.85 ns)
      - 7 to 8
@@ -380,9 +414,8 @@ The master ends an access on the first cycle that sees the acknowledge, or
 else on the first cycle that sees the level of the slice, which gives 0x81.
 When both arrive together, the acknowledge wins. A slice commits an access
 (strobe and acknowledge on one edge) only while its port is still up, and
-drops it otherwise. A write reported 0x81 because of a reset has therefore
-not been performed, and a reset does not create, repeat or lose a
-transfer. Only a stopped clock leaves the outcome of a timed-out write open.
+drops it otherwise. A write reported 0x81 has therefore not been performed,
+and a reset does not create, repeat or lose a transfer.
 
 Resets and stopped clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,10 +435,13 @@ Resets and stopped clocks
      - The master waits for the pair to come back up and then makes the
        access, which normally completes. 0x81 if the timeout runs out first.
    * - Slice clock stopped
-     - 0x81 after the timeout. The access may have been performed just
-       before the clock stopped. Otherwise it stays pending in the slice and
-       is performed when the clock starts again, unless the domain is held
-       in reset by then, which withdraws it.
+     - 0x81 after the timeout. A slice clock stops only with a loss of lock
+       of its PLL or during a gearing start, and both hold the domain in
+       reset, which withdraws the access. The write is not performed.
+   * - ``clk_bb`` reset after a write to the bb slice was answered 0x80
+     - The write is performed. A ``PARAM`` word or ``BANK`` commit reaches
+       the bank after the reset ends. A register on the reset reads its
+       reset value.
    * - Access to a slice whose earlier access is still pending
      - The new access waits for the earlier one to finish. If it has not
        finished by the timeout, 0x81, and the new access is not performed.
@@ -490,9 +526,11 @@ W1 means that a write acts only on the bits written as 1.
 Housekeeping registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The hk slice runs in ``clk_hk`` and holds the protection, the clock monitors
-and the domain resets. Its domain is reset only at power-up, so its reset
-values are the power-up values.
+The hk slice runs in ``clk_hk`` and holds the protection, the gate-bias port,
+the clock monitors, the event log, the interrupt and the domain resets. Its
+domain is reset only at power-up, so its reset values are the power-up
+values. The bias sequence, the event log and the interrupt are described in
+the specification, sections Gate bias, Event log and Interrupt.
 
 .. list-table:: hk slice, ``address[14:12]`` = 0, domain ``clk_hk``
    :header-rows: 1
@@ -515,17 +553,19 @@ values are the power-up values.
      - R
    * - 0x010
      - ``TRIP_CAUSE``
-     - [10:0] latched trip causes, see `Trip sources`_
+     - [12:0] latched trip causes, see `Trip sources`_
      - 0x400
      - R, W1 to clear
    * - 0x011
      - ``TRIP_LIVE``
-     - [10:0] present level of each trip source, same layout
-     - 0x1FF
+     - [12:0] present level of each trip source, same layout
+     - 0x19FF
      - R
    * - 0x012
      - ``ARM``
-     - [0] armed, [1] arm allowed. Write [0] = 1 to arm.
+     - [0] armed, [1] arm allowed, [2] arming (on codes or settle), [7:4]
+       what refuses an arm now: [4] a live source, [5] a cause bit, [6] the
+       cool-down, [7] the off codes. Write [0] = 1 to arm.
      - 0
      - R, W1
    * - 0x013
@@ -561,10 +601,103 @@ values are the power-up values.
        nominal
      - 0
      - R
+   * - 0x030
+     - ``BIAS_ENABLE``
+     - [0] send the bias codes at arm and trip. Refused while armed or
+       arming, while the off codes are sent, or when the value is above 1.
+     - 1
+     - RW
+   * - 0x031
+     - ``BIAS_SETTLE``
+     - [15:0] wait after the last on code, in us
+     - 1000
+     - RW
+   * - 0x032
+     - ``BIAS_SEND_OFF``
+     - Write [0] = 1 to send the off codes. Refused while armed or arming,
+       while the off codes are sent, or with ``BIAS_ENABLE`` at 0.
+     - 0
+     - W1
+   * - 0x033
+     - ``BIAS_STATUS``
+     - [0] on codes sent and settled, [1] sending on codes, [2] settling, [3]
+       sending off codes, [6:4] channel of the last frame started, [31:16]
+       frames sent, stopping at 0xFFFF
+     - 0
+     - R
+   * - 0x040 + ``b``
+     - ``BIAS_ON``
+     - [15:0] on code of branch ``b``
+     - 0
+     - RW
+   * - 0x048 + ``b``
+     - ``BIAS_OFF``
+     - [15:0] off code of branch ``b``
+     - 0
+     - RW
+   * - 0x050
+     - ``EVENT_FILL``
+     - [10:0] entries that can be read
+     - 0
+     - R
+   * - 0x051
+     - ``EVENT_LOW``
+     - [31:0] bits 31 to 0 of the oldest entry, 0 when the log is empty. The
+       read also takes bits 63 to 32 into ``EVENT_HIGH``.
+     - 0
+     - R
+   * - 0x052
+     - ``EVENT_HIGH``
+     - [31:0] bits 63 to 32 of the entry last read through ``EVENT_LOW``
+     - 0
+     - R
+   * - 0x053
+     - ``EVENT_POP``
+     - Write [0] = 1 to remove the oldest entry. Refused when the log is
+       empty.
+     - 0
+     - W1
+   * - 0x054
+     - ``EVENT_LOST``
+     - [15:0] entries lost, stopping at 65,535
+     - 0
+     - R
+   * - 0x055
+     - ``EVENT_CLEAR``
+     - [0] empty the log, [1] set ``EVENT_LOST`` to 0
+     - 0
+     - W1
+   * - 0x056
+     - ``EVENT_TIME``
+     - [31:0] present time in ``clk_hk`` cycles, low 32 bits of the entry
+       time
+     - 0
+     - R
+   * - 0x060
+     - ``IRQ_CAUSE``
+     - [0] ``EVENT_FILL`` at or above ``IRQ_LEVEL``, [1] entry lost, [2]
+       trip cause set, [3] armed, [4] fit ended, [5] capture filled, [6]
+       link lost
+     - 0
+     - R, W1 to clear [6:1]
+   * - 0x061
+     - ``IRQ_MASK``
+     - [6:0] causes that drive ``host_irq_n``. A value above 0x7F is
+       refused.
+     - 0
+     - RW
+   * - 0x062
+     - ``IRQ_LEVEL``
+     - [10:0] fill level for ``IRQ_CAUSE`` bit 0, 0 turns the bit off. A
+       value above 1,024 is refused.
+     - 1
+     - RW
 
-``TRIP_LIVE`` reads 0x1FF for the first two ``clk_hk`` cycles after power-up,
-because the synchronizers of the trip sources start at their active level. Bits
-1 and 3 stay set until the first 25 us window has been counted.
+``BIAS_ON``, ``BIAS_OFF`` and ``BIAS_SETTLE`` refuse a value above 0xFFFF.
+``TRIP_LIVE`` reads 0x19FF for the first two ``clk_hk`` cycles after
+power-up, because the synchronizers of the trip sources start at their
+active level. Bits 1 and 3 stay set until the first 25 us window has been
+counted.
 
 Protection registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -572,10 +705,14 @@ Protection registers
 The latch is tripped after power-up, with cause bit 10 set and the cool-down
 running. To arm, wait until ``TRIP_LIVE`` reads zero and ``COOL_DOWN_LEFT``
 reaches zero (or write a shorter ``COOL_DOWN``), clear the causes by writing
-0x7FF to ``TRIP_CAUSE``, and write 1 to ``ARM``. Bit 1 of ``ARM`` tells you in
-advance whether the arm will be accepted. An arm is refused (0x82) while a
-source is live, a cause bit is set or the cool-down runs. Writing 0 to
-``ARM`` has no effect.
+0x1FFF to ``TRIP_CAUSE``, write 1 to ``ARM``, and then wait until ``ARM`` bit 0
+reads 1. The arm is accepted (0x80) as soon as it is written, and ``armed``
+follows once the on codes are sent and have settled (see the specification,
+section Gate bias). A trip in that time ends the on codes, and you must arm
+again. Bit 1 of ``ARM`` tells you in advance whether the arm will be
+accepted, and bits 7:4 what would refuse it. An arm is refused (0x82) while a
+source is live, a cause bit is set, the cool-down runs or the off codes are
+being sent. Writing 0 to ``ARM`` has no effect.
 
 A source that becomes active sets the latch and its cause bit in the same
 ``clk_hk`` cycle. While the latch is set, the converter data and PA enable
@@ -642,6 +779,14 @@ source to the pins is derived in the timing budget.
    * - 10
      - hk reset
      - Set at power-up, never live
+   * - 11
+     - Output overdrive
+     - A branch has reached ``OVERDRIVE_THRESHOLD`` saturated samples in one
+       window while armed, until the sequencer is disarmed
+   * - 12
+     - Pre-gain range
+     - The active bank of a branch holds a weight word outside
+       ``RANGE_W0`` or ``RANGE_WK`` (``RANGE_ACTIVE`` not zero)
 
 Baseband registers
 ~~~~~~~~~~~~~~~~~~
@@ -673,7 +818,8 @@ parameter words themselves are in block RAM and keep their content through a
      - R
    * - 0x002
      - ``LINK_CONTROL``
-     - [0] retrain, [1] clear ``BAD_WORDS`` and ``FRAMING_LOSSES``
+     - [0] retrain, [1] clear ``BAD_WORDS``, ``FRAMING_LOSSES`` and
+       ``RETRAINS``
      - 0
      - W1
    * - 0x003
@@ -684,6 +830,12 @@ parameter words themselves are in block RAM and keep their content through a
    * - 0x004
      - ``FRAMING_LOSSES``
      - [15:0] framing losses, stopping at 65,535
+     - 0
+     - R
+   * - 0x005
+     - ``RETRAINS``
+     - [15:0] times the link has locked again since the first lock after
+       the ``clk_bb`` reset, stopping at 65,535
      - 0
      - R
    * - 0x010 + ``l``, 0x020
@@ -723,7 +875,8 @@ parameter words themselves are in block RAM and keep their content through a
    * - 0x500 + ``b``
      - ``BANK``
      - [0] active bank of branch ``b`` (0 for A, 1 for B), [1] ready. Write
-       [0] = 1 to commit.
+       [0] = 1 to commit. Refused while the bank is ready or the LMS engine
+       holds it.
      - A active
      - R, W1
 
@@ -731,7 +884,9 @@ Framing lost rises on the second bad control word in a row and stays high
 until link lock returns. The odd frame offset bit is set when the frame lane
 keeps an odd bit position, which no ALIGNWD slip can correct, and clears on a
 retrain or a frame lock. A lane offset lies between -6 and 6 and is positive
-when the lane arrives late.
+when the lane arrives late. ``RETRAINS`` counts every relock, whether it
+follows a framing loss, a host retrain or training from the baseband, but
+not the first lock after a ``clk_bb`` reset.
 
 A retrain drops link lock on the next ``clk_bb`` cycle and starts the frame
 search again. The group in progress is not passed on. Ask the baseband for
@@ -762,7 +917,8 @@ once it has been committed. ``PARAM`` reaches word ``w`` of branch ``b`` at
    * - 0 to 63
      - The bank that is not active
      - Read, and write while that bank is writable. A write is refused once
-       the bank has been committed.
+       the bank has been committed, and while the LMS engine holds the bank
+       (see the specification, section Claim).
    * - 64 to 127
      - The active bank, word ``w`` - 64
      - Read only. A write is refused.
@@ -791,9 +947,10 @@ specification, sections Thermal-memory model and Corrector.
 
 Writing 1 to bit 0 of ``BANK`` commits the written bank, which becomes active
 at the next symbol start of that branch, and the other bank becomes writable.
-The first sample of the new symbol uses the new bank. A commit is refused
-while the bank is already ready, and a commit with nothing written makes the
-old content ready. The writable bank keeps its old content, so write all
+The first sample of the new symbol uses the new bank, unless a capture of the
+branch holds the swap. A commit is refused while the bank is already ready or
+the LMS engine holds it, and a commit with nothing written makes the old
+content ready. The writable bank keeps its old content, so write all
 the words you need.
 
 At configuration all words of both banks are zero, bank A is active and bank
@@ -841,8 +998,9 @@ and the crossing are described in the clock and reset plan.
      - R
    * - 0x004
      - ``CONV_CONTROL``
-     - [2:0] observation branch select, [3] observation training request,
-       [4] link training
+     - [2:0] observation branch select in use, set by the capture schedule
+       (read only, a write leaves it unchanged), [3] observation training
+       request, [4] link training
      - 0
      - RW
    * - 0x005
@@ -867,49 +1025,472 @@ The payload in ``CONV_CONTROL`` is taken at cycle 0 of each group, so a change
 never splits a control word. In link training every lane, the frame lane
 included, carries the training word 0xF400 and the enables are held low.
 
-Observation and LMS registers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Observation registers
+~~~~~~~~~~~~~~~~~~~~~
 
-The capture and the LMS engine are not built yet. Their slices hold only
-their identity.
+The obs slice holds the controls and status of the observation receiver. The
+training sequence is described in the specification, section Observation
+link.
 
-.. list-table:: obs and lms slices
+.. list-table:: obs slice, ``address[14:12]`` = 3, domain ``clk_obs``
    :header-rows: 1
-   :widths: 12 12 12 20 22 22
+   :widths: 13 17 46 9 15
 
-   * - Slice
-     - Domain
-     - Address
+   * - Address
      - Name
      - Fields
+     - Reset
      - Access
-   * - 3
-     - ``clk_obs``
-     - 0x000
+   * - 0x000
      - ``ID``
-     - [31:0] 0x6F620001
+     - [31:0] 0x6F620002
+     - constant
      - R
-   * - 4
-     - ``clk_lms``
-     - 0x000
+   * - 0x001
+     - ``OBS_STATUS``
+     - [2:0] state (0 scan, 1 centring, 2 word alignment, 3 training,
+       4 locked), [3] locked, [5:4] passing taps found by the last scan on
+       lanes 0 and 1, [11:8] lateness of lane 0 in bits, [23:16] offset of
+       lane 1 from lane 0 in whole bits, two's complement
+     - 0
+     - R
+   * - 0x002
+     - ``OBS_CONTROL``
+     - [0] retrain, [1] clear ``TRAINING_ERRORS``, ``LOCK_LOSSES`` and
+       ``SCANS``
+     - 0
+     - W1
+   * - 0x003
+     - ``TAP_OVERRIDE``
+     - [0] take the taps from ``LANE_TAP`` and leave out the scan
+     - 0
+     - RW
+   * - 0x004
+     - ``HALF_BIT``
+     - [6:0] half a bit period in taps, used when a scan finds one edge.
+       A value above 127 is refused.
+     - 54
+     - RW
+   * - 0x005
+     - ``TRAINING_ERRORS``
+     - [15:0] training errors, stopping at 65,535
+     - 0
+     - R
+   * - 0x006
+     - ``LOCK_LOSSES``
+     - [15:0] moves of the word boundary found, stopping at 65,535
+     - 0
+     - R
+   * - 0x007
+     - ``SCANS``
+     - [15:0] scans completed, [31:16] scans in which a lane had no passing
+       tap, each stopping at 65,535
+     - 0
+     - R
+   * - 0x010 + ``l``
+     - ``LANE_TAP``
+     - [6:0] DELAYF tap of lane ``l`` (0 or 1) while ``TAP_OVERRIDE`` is set
+     - 0
+     - RW
+   * - 0x020 + ``l``
+     - ``LANE_EYE``
+     - [6:0] tap in use, [14:8] tap chosen by the last scan, [23:16]
+       passing taps in the last scan, [25:24] edges found (3 for three or
+       more)
+     - 0
+     - R
+   * - 0x030 + ``l``
+     - ``LANE_EDGES``
+     - [7:0] first and [15:8] last edge found by the last scan, in half
+       taps
+     - 0
+     - R
+
+``HALF_BIT`` is 54 at reset, half of 2.713 ns at the assumed tap of 25 ps.
+When a scan finds two edges on a lane, ``LANE_EDGES`` [15:8] minus [7:0] is
+one bit period in half taps. A quarter of it is the half bit in taps, and
+you can write that to ``HALF_BIT`` before the next retrain. A ``HALF_BIT``
+write is used by the scan in progress if it lands before its last tap.
+
+While ``TAP_OVERRIDE`` is set, a written ``LANE_TAP`` becomes the target of
+its lane at once, and the lane steps towards it one tap every four cycles.
+Clearing ``TAP_OVERRIDE`` makes the taps of the last scan the targets again,
+or tap 0 if no scan has finished since the reset. Each step moves the
+sampling point, so set the taps and the override before you retrain.
+
+LMS registers
+~~~~~~~~~~~~~
+
+The lms slice holds the engine settings, the clear and the results of the
+last fit of each branch. The symbols in the Fields column are those of the
+specification, section Observation capture and LMS engine, and the status
+codes are listed there under Fit status.
+
+.. list-table:: lms slice, ``address[14:12]`` = 4, domain ``clk_lms``
+   :header-rows: 1
+   :widths: 14 18 42 12 14
+
+   * - Address
+     - Name
+     - Fields
+     - Reset
+     - Access
+   * - 0x000
      - ``ID``
-     - [31:0] 0x6C6D0001
+     - [31:0] 0x6C6D0002
+     - constant
      - R
+   * - 0x001
+     - ``TARGET_GAIN``
+     - [17:0] ``Gt``, 20 fraction bits
+     - 0
+     - RW
+   * - 0x002
+     - ``POWER_THRESHOLD``
+     - [31:0] least ``|t|^2`` of a used sample
+     - 0x00400000
+     - RW
+   * - 0x003
+     - ``DECIMATION``
+     - [1:0] ``dec``
+     - 2
+     - RW
+   * - 0x004
+     - ``FORGET_SHIFT``
+     - [3:0] ``f``
+     - 4
+     - RW
+   * - 0x005
+     - ``RIDGE_SHIFT``
+     - [5:0] ``z``
+     - 12
+     - RW
+   * - 0x006
+     - ``SWEEPS``
+     - [7:0] sweeps a fit
+     - 32
+     - RW
+   * - 0x007
+     - ``RELAXATION_SHIFT``
+     - [1:0] ``sr``
+     - 0
+     - RW
+   * - 0x008
+     - ``POSITION_SHIFT``
+     - [2:0] ``sp``
+     - 2
+     - RW
+   * - 0x009
+     - ``MIN_SAMPLES``
+     - [11:0] least used samples a capture
+     - 128
+     - RW
+   * - 0x00A
+     - ``RESIDUAL_SHIFT``
+     - [3:0] ``rs``
+     - 2
+     - RW
+   * - 0x00B
+     - ``LIMIT_W0``
+     - [16:0] largest part of ``w[0]``
+     - 98,304
+     - RW
+   * - 0x00C
+     - ``LIMIT_WK``
+     - [16:0] largest part of ``w[1]`` to ``w[9]``
+     - 98,304
+     - RW
+   * - 0x00D
+     - ``CLEAR``
+     - [7:0] clear branch ``b``
+     - 0
+     - W1
+   * - 0x00E
+     - ``ENGINE_STATUS``
+     - [0] fitting, [3:1] branch of the fit in flight, [4] bank write in
+       progress, [10:8] branch and [14:12] status of the last fit
+     - 0
+     - R
+   * - 0x00F
+     - ``FIT_CYCLES``
+     - [31:0] ``clk_lms`` cycles of the last fit, from taking the buffer
+       to the report
+     - 0
+     - R
+   * - 0x010
+     - ``FITS``
+     - [15:0] fits ended since the reset, stopping at 65,535
+     - 0
+     - R
+   * - 0x100 + 0x10 ``b``
+     - ``FIT_STATUS``
+     - [2:0] status of the last fit of branch ``b``
+     - 0
+     - R
+   * - 0x101 + 0x10 ``b``
+     - ``FIT_POSITION``
+     - [13:0] position ``P`` and [29:16] capture position ``Pc``, 1/128
+       sample, two's complement
+     - 0
+     - R
+   * - 0x102 + 0x10 ``b``
+     - ``FIT_USED``
+     - [12:0] samples used
+     - 0
+     - R
+   * - 0x103, 0x104 + 0x10 ``b``
+     - ``FIT_ERROR``
+     - ``E``, low and high word
+     - 0
+     - R
+   * - 0x105, 0x106 + 0x10 ``b``
+     - ``FIT_TARGET``
+     - ``D``, low and high word
+     - 0
+     - R
+   * - 0x107 + 0x10 ``b``
+     - ``FIT_BRANCH_CYCLES``
+     - [31:0] cycles of the last fit of branch ``b``
+     - 0
+     - R
+   * - 0x108 + 0x10 ``b`` + ``s``
+     - ``FIT_COUNT``
+     - [15:0] fits of branch ``b`` that ended with status ``s``, stopping at
+       65,535
+     - 0
+     - R
+
+Settings are taken when the engine takes a buffer, so a write during a fit
+applies from the next fit. Every field of a fit is written when the fit
+ends, also for a fit that ended early. ``CLEAR`` does not reset the results
+or the counts. The committed weights are read in the bb slice, ``PARAM``
+words 40 to 59 of the branch while ``BANK`` shows the bank ready, and words
+104 to 123 once it is active.
+
+Capture registers
+~~~~~~~~~~~~~~~~~
+
+The cap slice runs in ``clk_bb`` and holds the capture schedule (see the
+specification, section Schedule). Schedule registers can be written only
+while the schedule is stopped, and a write while it runs is refused (0x82). A
+start clears the four counts and the sequence number.
+
+.. list-table:: cap slice, ``address[14:12]`` = 5, domain ``clk_bb``
+   :header-rows: 1
+   :widths: 9 16 47 10 18
+
+   * - Address
+     - Name
+     - Fields
+     - Reset
+     - Access
+   * - 0x000
+     - ``ID``
+     - [31:0] 0x63610001
+     - constant
+     - R
+   * - 0x001
+     - ``CAPTURE_CONTROL``
+     - [0] start the schedule, [1] stop it. A start while running, or a
+       write with both bits set, is refused.
+     - 0
+     - W1
+   * - 0x002
+     - ``CAPTURE_STATUS``
+     - [0] running, [3:1] step (0 stopped, 1 select, 2 settle, 3 wake, 4
+       offset, 5 fill), [6:4] branch of the entry, [8] select acknowledged,
+       [9] observation link locked, [13:12] and [15:14] state of buffers 0
+       and 1 (0 free, 1 filling, 2 full, 3 with the engine), [18:16] last
+       filled branch, [22:20] branch and [26:24] status of the last entry
+       that ended without filling (0 none, 1 trigger timeout, 2 stop, 3 trip,
+       4 fill timeout, 5 observation lost, 6 observation port down)
+     - 0
+     - R
+   * - 0x003
+     - ``CAPTURE_COUNTS``
+     - [15:0] captures started, [31:16] captures filled
+     - 0
+     - R
+   * - 0x004
+     - ``CAPTURE_ENDS``
+     - [15:0] captures cancelled after they started, [31:16] entries that
+       ended without a trigger
+     - 0
+     - R
+   * - 0x008
+     - ``CAPTURE_BRANCHES``
+     - [7:0] branches taken in turn. Zero is refused.
+     - 0xFF
+     - RW
+   * - 0x009
+     - ``CAPTURE_WAKE``
+     - [15:0] wake number, 1 to 65,535. Zero is refused.
+     - 1
+     - RW
+   * - 0x00A
+     - ``CAPTURE_PRE_DELAY``
+     - [7:0] samples from the reference to the observation window
+     - 8
+     - RW
+   * - 0x00B
+     - ``CAPTURE_SETTLE``
+     - [15:0] samples after the select is acknowledged, before wakes count
+     - 128
+     - RW
+   * - 0x00C
+     - ``CAPTURE_TIMEOUT``
+     - [15:0] trigger timeout in units of 1,024 samples, 0 waits for ever
+     - 256
+     - RW
+   * - 0x00D
+     - ``CAPTURE_OFFSETS``
+     - [3:0] entries of the offset table in use, 1 to 8
+     - 1
+     - RW
+   * - 0x010 + ``k``
+     - ``CAPTURE_OFFSET``
+     - [15:0] offset ``k`` (0 to 7) in samples
+     - 0
+     - RW
+
+The settle reset value of 128 samples (4.2 us) is an assumed figure for the
+converter board's observation switch and path. Set it from the board's data.
+A value above a register's field is refused, and the whole 32-bit value is
+compared.
+
+Output protection registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prot slice runs in ``clk_bb`` and holds the overdrive and range checks
+and the output monitors (see the specification, sections Output overdrive,
+Pre-gain range and Output monitors). Its register file answers two
+``clk_bb`` cycles after the strobe.
+
+.. list-table:: prot slice, ``address[14:12]`` = 6, domain ``clk_bb``
+   :header-rows: 1
+   :widths: 14 20 42 10 14
+
+   * - Address
+     - Name
+     - Fields
+     - Reset
+     - Access
+   * - 0x000
+     - ``ID``
+     - [31:0] 0x70720001
+     - constant
+     - R
+   * - 0x001
+     - ``PROTECT_STATUS``
+     - [7:0] overdrive fired per branch, [15:8] active bank out of range,
+       [23:16] other bank out of range, [24] overdrive source, [25] range
+       source, [26] armed as seen in ``clk_bb``
+     - 0
+     - R
+   * - 0x002
+     - ``OVERDRIVE_SEEN``
+     - [7:0] branch has fired since the last clear
+     - 0
+     - R, W1 to clear
+   * - 0x003
+     - ``SATURATED_CLEAR``
+     - Write [b] = 1 to set ``SATURATED`` of branch ``b`` to 0
+     - 0
+     - W1
+   * - 0x010
+     - ``OVERDRIVE_WINDOW``
+     - [15:0] window in samples. 0 or a value above 0xFFFF is refused.
+     - 4096
+     - RW
+   * - 0x011
+     - ``OVERDRIVE_THRESHOLD``
+     - [15:0] saturated samples in one window that trip, 0 turns the source
+       off. A value above 0xFFFF is refused.
+     - 64
+     - RW
+   * - 0x018
+     - ``RANGE_W0``
+     - [16:0] largest part of ``w[0]``. A value above 0x1FFFF is refused.
+     - 131,071
+     - RW
+   * - 0x019
+     - ``RANGE_WK``
+     - [16:0] largest part of ``w[1]`` to ``w[9]``, refused as above
+     - 131,071
+     - RW
+   * - 0x020
+     - ``MONITOR_WINDOW``
+     - [4:0] ``n``, window of 2^n samples. A value below 4 or above 20 is
+       refused.
+     - 12
+     - RW
+   * - 0x021
+     - ``MONITOR_COUNT``
+     - [31:0] windows finished since the reset or the last write of
+       ``MONITOR_WINDOW``
+     - 0
+     - R
+   * - 0x100 + 0x10 ``b``
+     - ``POWER``
+     - [31:0] mean ``|y|^2`` of branch ``b`` in the last window
+     - 0
+     - R
+   * - 0x101 + 0x10 ``b``
+     - ``PEAK``
+     - [31:0] largest ``|y|^2`` of branch ``b`` in the last window
+     - 0
+     - R
+   * - 0x102 + 0x10 ``b``
+     - ``SATURATED``
+     - [31:0] saturated samples of branch ``b`` since the reset or clear,
+       stopping at 0xFFFFFFFF
+     - 0
+     - R
+   * - 0x103 + 0x10 ``b``
+     - ``SATURATED_WINDOW``
+     - [15:0] saturated samples of branch ``b`` in the last finished
+       overdrive window
+     - 0
+     - R
+   * - 0x104 + 0x10 ``b``
+     - ``RANGE_ACTIVE``
+     - [19:0] flags of the active bank of branch ``b``, bit ``k`` for word
+       40 + ``k``
+     - not reset
+     - R
+   * - 0x105 + 0x10 ``b``
+     - ``RANGE_OTHER``
+     - [19:0] flags of the other bank, same layout
+     - not reset
+     - R
+
+The bad-word counts, framing losses and retrains of the link stay in the bb
+slice, the clock counts in the hk slice, and the capture and fit counts in
+their own slices.
 
 Requests that meet
 ------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
    * - Requests
      - Outcome
-   * - Host write and LMS write to the same parameter bank
-     - The LMS engine is not built, so the host is the only writer today.
-       When it is added, the first writer to write the writable bank owns it
-       until it commits, and writes from the other writer are refused
-       (0x82) until the bank has been swapped in and the new writable bank
-       is free again.
+   * - Host write or commit and the engine's first word to the same bank in
+       the same ``clk_bb`` cycle
+     - The host wins and owns the bank. The engine's write is refused and
+       its fit ends with status ``write refused``.
+   * - Host write or commit to a bank within 6 ``clk_bb`` cycles after the
+       engine's first word
+     - The host wins as above, because the bb register file may have
+       accepted it before ``host_blocked`` rose.
+   * - Host write or commit to a bank the engine owns
+     - Refused (0x82) until the engine has committed and the bank has
+       swapped in.
+   * - Host commit of a branch while a fit of that branch is in flight
+     - The write of the fit is refused (status ``write refused``), because
+       the commit count no longer matches the capture.
    * - Commit against the symbol start of the branch in the same ``clk_bb``
        cycle
      - The commit makes the bank ready in that cycle and the swap waits for
@@ -918,10 +1499,58 @@ Requests that meet
    * - Write or commit to a ready bank
      - Refused (0x82). The bank stays ready and swaps at the next symbol
        start.
-   * - Capture arm against a trip
-     - The capture is not built. When it is added, the trip wins: while the
-       latch is set no capture triggers, and an arm written then stays
-       pending until the next trigger after re-arm.
+   * - Clear of a branch while its fit is in flight
+     - The fit ends with status ``dropped`` and writes nothing, unless its
+       bank write has started. The sums are zero after the clear.
+   * - Clear of a branch against a capture of that branch
+     - The capture does not see the clear. A buffer of that branch that is
+       full or with the engine is released without a fit and reported with
+       status ``dropped``. A capture that is still filling is offered when it
+       fills and fitted into the cleared sums, and its write is refused if
+       the host has committed the branch since its first reference sample.
+   * - Clear and a register read of that branch's results
+     - The read returns the results, which a clear does not change.
+   * - ``clk_bb`` reset while ``clk_lms`` is held in reset
+     - The host can write the banks as soon as the ``clk_bb`` in-reset level
+       has been through its handshake.
+   * - Capture start against a trip
+     - The trip wins. The start is accepted, and the schedule waits at its
+       first step until the sequencer is armed again. A capture that was
+       filling when the trip came is cancelled (status trip), and the select
+       is sent again after the re-arm.
+   * - Schedule register write while the schedule runs
+     - Refused (0x82). Stop the schedule, write the registers and start it
+       again. A stop takes effect in the cycle after the write and cancels a
+       filling capture (status stop), whose buffer returns to free once its
+       observation window has ended.
+   * - Observation select change against a ``clk_conv`` reset
+     - The converter side shows branch 0 while in reset and takes the
+       current select in its first cycle after it. A select that changes in
+       that cycle can be taken wrongly for two ``clk_conv`` cycles and is then
+       taken again from its toggle. The reset trips the protection, so the
+       schedule sends the select again after the re-arm and waits ``settle``
+       samples before it counts wakes.
+   * - Observation retrain (``OBS_CONTROL`` [0]) while a capture window
+       fills
+     - ``obs_locked`` falls and ``obs_valid`` stops in the second
+       ``clk_obs`` cycle after the write strobe, and neither returns before
+       the link has trained again and left training. The capture is
+       cancelled (status observation lost).
+   * - Observation training request set while a capture window fills
+     - The first seven training samples are stored as samples. The eighth
+       drops ``obs_locked``, and the capture is cancelled (status
+       observation lost).
+   * - Observation retrain during a scan
+     - The scan starts again at tap 0.
+   * - ``OBS_CONTROL`` clear against a counted event in the same cycle
+     - The clear wins and the event is not counted.
+   * - Observation ``LANE_TAP`` write while ``TAP_OVERRIDE`` is set and the
+       link is locked
+     - The lane steps to the new tap under traffic. The lock is kept,
+       because a moved sampling point is found only at the next training.
+   * - ``TAP_OVERRIDE`` set during a scan
+     - The scan stops, the lanes step to their ``LANE_TAP`` and word
+       alignment follows.
    * - Arm against a trip source in the same ``clk_hk`` cycle
      - The source wins. The arm is refused (0x82) and the latch stays set.
    * - Re-arm while a trip source is still active, a cause bit is set, or
@@ -929,21 +1558,49 @@ Requests that meet
      - Refused (0x82). The latch stays set and the cause bits are kept.
    * - Cause clear against a live source
      - The bit stays set and the write is answered 0x80.
+   * - Trip during the on codes
+     - The frame in progress is finished, and the eight off codes follow
+       from channel 0. The on codes not yet sent are never sent, and
+       ``armed`` stays low. Arm again once the off codes are sent and the
+       causes are cleared.
+   * - Arm during the off codes
+     - Refused (0x82), with ``ARM`` bit 7 set. The log records the refusal
+       with argument 8.
+   * - Arm while arming or armed
+     - Answered 0x80 with no effect. The on codes are not sent again.
+   * - Log read against a new entry
+     - The oldest entry does not change when an entry is added, so a read of
+       ``EVENT_LOW`` and ``EVENT_HIGH`` is never split. On an empty log an
+       entry written in the cycle of the ``EVENT_LOW`` read, or in the cycle
+       before, is not returned. The read gives 0 and the entry is there for
+       the next read.
+   * - New entry against a full log
+     - With 1,024 entries stored, every new entry is dropped and counted in
+       ``EVENT_LOST``, and ``IRQ_CAUSE`` bit 1 is set. An entry in the cycle
+       of a pop is also dropped, because the space is checked before the
+       pop.
+   * - ``EVENT_CLEAR`` against a new entry
+     - The entry written in the cycle of the clear is removed with the
+       others.
+   * - ``RANGE_W0`` or ``RANGE_WK`` write against a loaded bank
+     - The stored flags keep the result of the limits at the time of each
+       word's write. Load the bank again to check it against new limits.
+   * - ``OVERDRIVE_WINDOW`` or ``OVERDRIVE_THRESHOLD`` write during a window
+     - The window and its count restart from the next sample.
    * - Register access against a reset of its domain
      - An access made while the domain is in reset returns 0x81 as soon as
        the master sees the in-reset level of the slice, and has no effect. An
        access that the slice committed before its reset returns its
        status. A write is either fully done (0x80) or not done at all. A
-       domain without a clock answers 0x81 after the 1 us timeout, and that
-       is the one case in which a write reported 0x81 can still take effect,
-       when the clock returns without a reset of the domain.
+       domain without a clock answers 0x81 after the 1 us timeout, and the
+       write is withdrawn by the reset that comes with the stopped clock.
    * - Access in the first cycle after a reset ends
      - Accepted once the port is up again, which takes the level handshake
        and a few cycles of each clock after the release. Until then the
        master waits, and it returns 0x81 if the timeout runs out first.
    * - ``LEAD`` or ``HOLD`` write while armed
      - Refused (0x82).
-   * - ``LANE_TAP`` write while the delay line is still stepping
+   * - Baseband ``LANE_TAP`` write while the delay line is still stepping
      - The step in progress is finished, and the delay line then turns
        towards the new value.
    * - ``REALIGN`` while the crossing runs

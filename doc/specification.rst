@@ -8,9 +8,9 @@ complex pre-gain per branch and leave on a second LVDS link a fixed time
 later. Each branch runs a thermal-memory model that predicts its amplifier's
 gain and phase from the symbol masks and the envelope power, and its corrector
 applies the prediction from the first sample of every woken symbol. A shared
-observation path captures one branch at a time, an LMS engine refits that
-branch's weights, and a sequencer drives the PA enables and the trips. A host
-SPI port reaches every register.
+observation path captures one branch at a time on a schedule of its own, an
+LMS engine refits that branch's weights, and a sequencer drives the PA enables
+and the trips. A host SPI port reaches every register.
 
 This page is the reference that the RTL, the bit-exact model in ``model/`` and
 every testbench are written against. Port and register details are in the
@@ -31,7 +31,8 @@ Clock domains
      - ``bb_clk`` (245.76 MHz) into the upper-left PLL, ``eclk_bb`` through
        ECLKSYNCB, CLKDIVF by 2
      - Link receiver, lookahead, sequencer, branch models and correctors,
-       crossing write side
+       bank claim, capture reference side, overdrive and range checks,
+       output monitors, crossing write side
    * - ``eclk_bb``
      - 245.76 MHz
      - Same PLL
@@ -49,15 +50,16 @@ Clock domains
    * - ``clk_obs``
      - 92.16 MHz
      - Same PLL, CLKOS 184.32 MHz, CLKDIVF by 2
-     - Observation receiver, capture write
+     - Observation receiver, capture observation write
    * - ``clk_lms``
      - 61.44 MHz
      - Same PLL, CLKOS2
-     - Alignment, LMS engine, capture read
+     - LMS engine, capture read
    * - ``clk_hk``
      - 25 MHz
      - ``osc_25m``
-     - Host SPI, register master, trip latch, monitors, event log
+     - Host SPI, register master, trip latch, gate-bias port, monitors,
+       event log
 
 Every crossing between these domains is built as an asynchronous one, although
 ``clk_conv``, ``clk_obs`` and ``clk_lms`` come from one PLL. Each domain has an
@@ -155,10 +157,18 @@ Training
 ~~~~~~~~
 
 The training word is the control word with ``P`` = ``0x100``, which is
-``0xF400``. During training every one of the 17 lanes carries it in every
-group. Traffic never sets ``P[8]`` in two consecutive groups, because a symbol
-is at least 32 groups long, so training cannot be mistaken for traffic. The
-baseband sends at least 256 training groups at start-up and after every
+``0xF400``. It is also the first control word of every empty symbol, so the
+frame lane alone cannot tell the two apart. During training every one of the
+17 lanes carries the training word in every group, and that is what tells
+them apart. A group is a training group when its control word is ``0xF400``
+and at least one of the 16 data lanes carries the first three nibbles of the
+training word (``F``, ``4``, ``0``) in its first three cycles. Any other group
+whose control word is ``0xF400`` starts an empty symbol. The baseband must
+therefore not send those three nibbles on any data lane in the first group of
+an empty symbol. Zero samples meet this rule. With random samples the chance
+is 16 in 4,096 per group, and such an empty symbol would lose its start flag.
+
+The baseband sends at least 256 training groups at start-up and after every
 retrain that the host requests from it.
 
 The receiver locks in three steps:
@@ -174,12 +184,22 @@ The receiver locks in three steps:
    on the frame lane, and its offset from the frame lane, in whole bits, must
    be equal in eight consecutive groups. Each lane is then delayed so that
    all 17 lanes line up. The offset must lie within plus or minus 6 bits.
-3. Link lock: every lane has locked and the frame lane leaves training. Only
-   then are groups passed on.
+3. Link lock: every data lane has been locked for two whole groups, and a
+   group arrives that is not a training group. That group is the first one
+   passed on, with its symbol-start flag, so an empty symbol that follows
+   training directly keeps its start.
 
-A lane that never locks keeps the link down. The per-lane DELAYF taps are set
-by the host and centre each lane in its bit window, and the bit offsets are
-reported.
+A lane that never locks keeps the link down. A single lane that still
+carries the training word keeps the receiver in training, so a lane whose tap
+is being moved, or whose offset has gone stale, does not end it. The per-lane
+DELAYF taps are set by the host and centre each lane in its bit window, and
+the bit offsets are reported.
+
+While the link is up, a training group is passed on as the start of an empty
+symbol, and so is every training group after it. The receiver does not drop
+the link on training by itself, so the amplifiers stay off and no trip
+follows. Request a retrain (``LINK_CONTROL`` [0]) whenever you ask the
+baseband for training, so that the lanes lock again on it.
 
 Converter link
 --------------
@@ -197,7 +217,8 @@ training word on ``conv_data[15:0]`` and ``conv_frame``. Its payload is:
    * - ``P[7]``
      - Observation training request
    * - ``P[6:4]``
-     - Observation branch select
+     - Observation branch select, set by the capture schedule (see
+       `Schedule`_)
    * - ``P[3:0]``
      - Zero
 
@@ -210,10 +231,70 @@ Observation link
 The observation link carries one 24-bit sample (12-bit I in bits 23:12,
 12-bit Q in bits 11:0) every three ``clk_obs`` cycles on two lanes at
 368.64 Mb/s, which is 30.72 Msps. Lane 0 carries the even bits and lane 1
-the odd bits, most significant first. While the training request is set, the
-converter board sends the sample ``0xF0A50F`` continuously, and the receiver
-word-aligns to it. The capture and LMS engine below are specified and
-modelled, and their RTL is not yet built.
+the odd bits, most significant first, so bits 23 and 22 of a sample leave
+together.
+
+While the training request (``P[7]`` of the converter control word) is set,
+the converter board sends the sample ``0xF0A50F`` continuously. Lane 0 then
+repeats ``110000110011`` and lane 1 ``110011000011``, first bit on the left.
+Every rotation of either pattern differs from the pattern itself in at least
+four bits, so a single match fixes the sample boundary of a lane.
+
+Each lane passes a DELAYF and an IDDRX2F on ``eclk_obs``, which deliver four
+bits per ``clk_obs`` cycle. A free-running counter divides ``clk_obs`` into
+frames of three cycles. The position of the last bit of the lane pattern in
+the frame is the lateness of the lane, 0 to 11 bits. The receiver trains in
+four steps:
+
+1. Eye scan. Both delay lines are reloaded to tap 0 and stepped together
+   through taps 0 to 127. At each tap the receiver waits 16 cycles and then
+   watches 32 samples. A tap passes on a lane when its pattern is found in
+   all 32 samples at one lateness. The scan takes about 170 us.
+2. Centring. An edge lies midway between two passing taps that have failing
+   taps between them or differ in lateness. With two edges or more, the lane
+   takes the middle of the widest gap between neighbouring edges. With one
+   edge, it takes the tap ``HALF_BIT`` taps below the edge, or above it when
+   the edge is closer than ``HALF_BIT`` to tap 0. The lower side is preferred
+   because a shorter delay drifts less. With no edge it takes the middle of
+   the passing taps. If a lane has no passing tap, the scan starts again.
+3. Word alignment. Each lane steps to its tap and must then find its pattern
+   at one lateness in eight consecutive samples. Lane 0 sets the sample
+   boundary, and lane 1 is paired with the lane 0 sample that ends 6 bits
+   before to 5 bits after its own. If the lanes have not aligned within
+   1,024 samples, the scan starts again, or only the alignment while
+   ``TAP_OVERRIDE`` is set.
+4. Training and lock. From the next frame the receiver assembles a sample in
+   every frame and compares it with the training sample. Four samples in a
+   row that differ from it end the training. ``obs_locked`` then rises, and
+   from the next frame ``obs_valid`` is high in one cycle of every three with
+   the sample on ``obs_sample``.
+
+To train the link, set the observation training request in
+``CONV_CONTROL``, write 1 to ``OBS_CONTROL`` and wait until ``OBS_STATUS``
+[2:0] reads 3. Then clear the training request. ``OBS_STATUS`` [3] rises
+after four samples of traffic. With ``TAP_OVERRIDE`` set, each lane steps
+towards its ``LANE_TAP`` (one tap every four cycles) and a retrain goes
+straight to word alignment.
+
+The latency from the pins to ``obs_valid`` is constant while the link is
+locked. It can change by up to one sample after a retrain or a ``clk_obs``
+reset, because the frame counter runs freely and the sample boundary can
+fall on either side of it.
+
+While locked, eight training samples in a row mean that the converter
+trains again. ``obs_locked`` falls and the receiver waits for the end of
+training as in step 4, with the taps and the word boundary it has. The first
+seven of those training samples are still passed on as valid samples.
+
+A sample that differs from the training sample while the link trains, and
+is followed by a training sample, counts as a training error. Note that four
+errored training samples in a row cannot be told from traffic and end the
+training. If either lane finds its pattern at a different lateness in eight
+consecutive samples, while the link trains or is locked, the word boundary
+has moved. The receiver then counts a lock loss, drops ``obs_locked`` and
+aligns again with the taps it has. In traffic the receiver cannot see a moved
+boundary, so it finds one only at the next training. A stopped ``obs_clk``
+is caught by the clock monitor (see `Protection`_).
 
 Lookahead and sample groups
 ---------------------------
@@ -228,6 +309,18 @@ on one cycle in four, marked by the sample strobe. Each branch unit gets, with
 its sample, the symbol-start flag, its enable state ``on`` and its permit
 flag. Every branch unit takes the strobe as a port, so it must accept any
 strobe spacing of four cycles or more.
+
+The strobe comes on every group time while ``clk_bb`` runs, whether or not
+the receiver passed a group on. A group time without a group reaches the
+branch units with zero samples, no symbol start, ``on`` = 0 and ``permit`` =
+0, so the models step through framing losses, link outages and training, and
+their states cool as the amplifiers do. Two strobes are never less than four
+cycles apart. When a frame lock moves the group boundary, the strobe that
+would come early is left out, so at most one group time is skipped at that
+lock and the gap between two strobes is at most 7 cycles. After a ``clk_bb``
+reset the first strobe comes 32 group times after the release, when the
+lookahead has filled. From the reset state of the model a step with ``on`` =
+0 leaves every state where it is (see `Thermal-memory model`_).
 
 Sequencer
 ---------
@@ -269,8 +362,9 @@ the first cycle ``t`` of that group.
 ``lead`` and ``hold`` can be written only while the sequencer is disarmed,
 and a ``clk_bb`` reset clears both. A symbol whose start the sequencer never
 saw, such as one in progress when the link locked, is ineligible. Group times
-in which the receiver passes nothing on count as empty, and the branch models
-do not step on them.
+in which the receiver passes nothing on count as empty. The branch models
+step on them with ``x`` = 0 and ``on`` = 0, whatever the enable does at that
+time (see `Lookahead and sample groups`_).
 
 The settle state is loaded on the first sample that has ``on`` set, and the
 corrector uses it from the next sample. With a lead of four cycles or more
@@ -310,9 +404,12 @@ A step towards target ``T`` is:
    d = (m << 6) >>> sh[k]         arithmetic shift, rounds towards minus infinity
    S = clamp(S + d, 0, 2^40 - 1)
 
-``on[n-1]`` and every state are cleared by a ``clk_bb`` reset. The pole
-coefficient is below one for every legal field value, so the clamp never acts
-on a legal state, but it is part of the model.
+A ``clk_bb`` reset sets ``S9`` to full scale (``2^40 - 1``, an amplifier that
+has been off for long) and clears ``S1`` to ``S8``, ``S10`` and ``on[n-1]``.
+The first wake after a reset then loads ``S10`` with the full off-time basis
+``2^17 - 1``, as it would after a long outage. The pole coefficient is below
+one for every legal field value, so the clamp never acts on a legal state,
+but it is part of the model.
 
 A pole coefficient ``alpha`` gives a time constant of ``1 / alpha`` samples.
 1 us is 30.72 samples (``sh = 4``, ``a = 68,267``) and 50 ms is 1,536,000
@@ -422,17 +519,92 @@ Words that are not listed are stored and read back but unused. One bank is
 active and the other is writable or ready. The model reads only the active
 bank. A writer fills the writable bank and commits it, which makes it ready.
 At the branch's next symbol start the ready bank becomes active and the other
-one writable, so the first sample of the new symbol uses the new bank. The
-writable bank keeps its old content, so a writer must write every word it
-needs. The bank states are kept in the ``clk_bb`` domain. Only one writer
-(host or LMS engine) may own the writable bank at a time, and a write from the
-other is refused. After a capture has been taken on a branch, a swap on that
-branch waits until the capture has filled, and the capture keeps a copy of the
-parameter set it was taken under, so the fit replays the samples with the
-weights that were applied to them.
+one writable, so the first sample of the new symbol uses the new bank, unless
+a capture of that branch holds the swap (see `Ownership`_). The writable bank
+keeps its old content, so a writer must write every word it needs. The bank
+states are kept in the ``clk_bb`` domain.
 
 At configuration bank A is active and bank B writable. A ``clk_bb`` reset
 keeps the bank states and the block RAM content (see `Resets`_).
+
+Claim
+~~~~~
+
+Two writers share the writable bank of each branch: the host through the bb
+slice and the LMS engine through its bank writer. ``bank_claim``, between the
+bb register file and the branch feed, decides between them. The first writer
+of a writable bank owns it until it commits, and a write or commit from the
+other writer is refused. The host owns a bank from its first accepted write.
+The engine owns a bank only after a claim wait of 6 ``clk_bb`` cycles after
+its first word.
+
+``host_blocked`` (the ``param_blocked`` input of the bb register file) rises
+one cycle after the engine's first word. A host write that the register file
+accepted just before is seen by the claim up to five cycles later, after the
+two register stages that follow the select stage of the register file and one
+at the input of the claim. Such a host write still lands, the host then owns
+the bank and the engine's write is refused. The wait therefore needs 5 cycles
+as long as the register file samples ``param_blocked`` at its select stage,
+as it samples ``bank_ready``, and the sixth cycle is margin. When a host
+request and the engine's first word reach the claim in the same cycle, the
+host wins.
+
+The claim also counts the accepted host commits of each branch, in 8 bits
+that wrap. The capture stores the count with each capture, and the engine
+uses it to refuse a stale write (see `Write`_).
+
+After a ``clk_bb`` reset the claims are dropped, and ``host_blocked`` stays
+high until the engine's bank writer counts as up. It counts as up once
+``clk_lms`` has echoed the ``clk_bb`` in-reset level, or once the in-reset
+level of ``clk_lms`` itself is seen high, because a writer held in reset has
+dropped its write and cannot start another until it has seen the ``clk_bb``
+level. The host is therefore never locked out of the banks while ``clk_lms``
+is held in reset. The engine's words come from the ``clk_bb`` side of the
+writer, which the ``clk_bb`` reset clears, so no word of a write started
+before the reset can arrive after it.
+
+Register file ports
+~~~~~~~~~~~~~~~~~~~
+
+The bb register file has two ports for the claim and for the capture's
+parameter copy. Cycles are counted from the ``clk_bb`` cycle in which the
+slice's ``reg_read`` or ``reg_write`` strobe is high (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Direction
+     - Timing
+   * - ``param_blocked[7:0]``
+     - in
+     - Sampled in cycle 2 of a ``PARAM`` write or ``BANK`` commit of branch
+       ``b``. While bit ``b`` is high there, the access is refused (0x82), as
+       while the bank is ready.
+   * - ``param_port_free``
+     - out
+     - Low in exactly one cycle of each ``PARAM`` read, cycle 2, in which
+       ``param_read_address`` holds the word and the branch RAMs take it on
+       the edge that ends the cycle. High in every other cycle, also during a
+       ``clk_bb`` reset. The read data of the answer come from that edge
+       alone, so a read address driven by the capture in any other cycle does
+       not disturb the answer.
+   * - ``param_write``, ``param_commit``
+     - out
+     - A write or commit decided in cycle 3 leaves in cycle 5. If a
+       ``clk_bb`` reset comes before it has had four cycles to reach the
+       bank, it leaves again in the first cycle after the reset.
+
+The top level drives the branch read address with ``copy_address`` while
+``param_port_free`` is high and grants the capture with ``copy_grant =
+copy_request && param_port_free``. The claim passes every host write and
+commit that the register file sends, also one that is sent again after a
+reset, because the register file has already applied ``param_blocked`` when
+it accepted it. The two register stages of the claim, the feed register and
+the bank RAM take four cycles together, which is the most that the hold in the
+register file (``DELIVERY``) covers. A further stage on this path needs a
+longer hold.
 
 Observation capture and LMS engine
 ----------------------------------
@@ -447,58 +619,224 @@ start.
 Capture
 ~~~~~~~
 
-You program the branch, a wake number (1 is the first wake after arming) and
-an offset in samples. A wake is a sample with ``on`` set whose predecessor had
-it clear. The reference window starts ``offset`` samples after the chosen wake
-(0 is the wake sample itself) and holds 4,096 samples. The observation window
-opens a programmed pre-delay later and also holds 4,096 samples. The pre-delay
-must be chosen so that the loop delay minus the pre-delay lies between 1 and
-62 samples.
+A capture takes 4,096 reference samples of one branch, starting ``offset``
+samples after a chosen wake of that branch (0 is the wake sample itself). A
+wake is a sample with ``on`` set whose predecessor had it clear, counted from
+the moment the schedule starts to wait for it. The observation window opens
+``pre_delay`` samples after the reference window, plus the crossing from
+``clk_bb`` to ``clk_obs``, and also holds 4,096 samples. The crossing adds 1
+to 2 samples, and which of the two it adds can change from one capture to the
+next (see `Alignment`_). Choose ``pre_delay`` so that the loop delay minus
+``pre_delay`` lies between 3 and 62 samples.
+
+Each buffer holds the words below. The reference words are written in
+``clk_bb``, the observation words in ``clk_obs``, and both are read in
+``clk_lms`` two cycles after their address.
 
 .. list-table::
    :header-rows: 1
 
-   * - Field
-     - Width
+   * - Words
      - Content
-   * - Reference word
-     - 36
-     - ``x`` I and Q (16 each), ``on``, woken (``permit``), symbol start,
-       active bank
-   * - Observation word
-     - 24
-     - Observed I and Q, 12 bits each
-   * - Snapshot
-     - 10 x 40 + 1
-     - ``S1`` to ``S10`` and ``on[n-1]`` before the model steps the first
-       reference sample
-   * - Parameter copy
-     - 64 x 18
-     - The active bank at the first reference sample
-   * - Branch
-     - 3
-     - The branch the capture was taken on
+   * - Reference 0 to 4,095
+     - [15:0] ``x`` I, [31:16] ``x`` Q, [32] ``on``, [33] woken (``permit``),
+       [34] symbol start, [35] active bank of the sample (0 A, 1 B)
+   * - Observation 0 to 4,095
+     - [23:12] observed I, [11:0] observed Q
+   * - Meta 0 to 63
+     - [17:0] parameter word ``w`` of the active bank at the first reference
+       sample
+   * - Meta 64 to 73
+     - [39:0] ``S1`` to ``S10`` before the model steps the first reference
+       sample
+   * - Meta 74
+     - [0] ``on[n-1]`` of the first reference sample
+   * - Meta 75
+     - [2:0] branch
+   * - Meta 76
+     - [7:0] host commit count of the branch at the first reference sample
+   * - Meta 77
+     - [15:0] wake number
+   * - Meta 78
+     - [15:0] offset
+   * - Meta 79
+     - [15:0] capture sequence number, which counts every capture that the
+       schedule started, from 0 after the start
 
-The snapshot and the parameter copy are taken after any bank swap at that
-sample, so they are the values the model uses for it.
+Meta words are 40 bits wide and zero extended. Meta words 80 to 127 are not
+written. The snapshot is taken in the cycle after the branch strobe of the
+first reference sample, and the parameter copy is read through the branch's
+parameter read port, word by word, as the port grants it. Both are taken
+after any bank swap at that sample, so they are the values the model uses for
+it. The active-bank flag of each reference word is read two cycles after the
+sample's strobe.
+
+Branch unit ports
+~~~~~~~~~~~~~~~~~
+
+The capture reads three things from each branch unit: the bank of every
+sample, and the model states and ``on[n-1]`` before the first reference
+sample. Cycles are counted from the cycle in which the branch unit's
+``strobe`` input is high (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Direction
+     - Timing
+   * - ``bank_active``
+     - out
+     - Shows the bank that the sample uses from cycle 1 up to and including
+       the cycle of the next strobe. A swap at a symbol start is therefore
+       visible from cycle 1 of the sample that starts the symbol.
+   * - ``snapshot_take``
+     - in
+     - High for one cycle, in cycle 1 of the sample whose states are
+       wanted. At any other time it stores the states of the wrong sample.
+   * - ``snapshot_address``
+     - in
+     - 0 to 9 select ``S1`` to ``S10``, 10 selects ``on[n-1]``. 11 to 15 are
+       not used.
+   * - ``snapshot_data``
+     - out
+     - The 40-bit word at the address of the previous cycle, ``on[n-1]`` in
+       bit 0. The words are complete from cycle 9 after the take and stay
+       until the cycle after the next take. The capture reads them from 24
+       cycles after the take.
+
+The words are the states as the model reads them for this sample, before its
+update. A ``clk_bb`` reset does not clear the words, and a take whose words
+are not complete when the reset comes is lost. ``snapshot_address`` passes
+one multiplexer level in every branch before the data register, so it comes
+from a register next to each branch, like the parameter port feed, and the
+capture sees the data two cycles after its address.
 
 Ownership
 ~~~~~~~~~
 
-The capture owns its snapshot and parameter copy until the engine has taken
-the buffer. From the first reference sample to the last observation sample a
-bank swap on that branch is held. A ready bank then swaps at the first symbol
-start after the capture has filled. The engine rejects a capture whose
-reference words do not all carry the same active bank.
+There are two capture buffers, so one capture can fill while the previous one
+is fitted. The buffer states (free, filling, full, with the engine) are kept
+in ``clk_bb``. A capture fills a free buffer. Its reference half is written in
+``clk_bb`` and its observation half by the ``clk_obs`` writer, which the
+capture starts with a toggle request at the first reference sample and which
+acknowledges once its last word is written. The buffer becomes full when both
+halves and the meta words are written. Full buffers are offered to the engine
+in the order they filled, one at a time. The offer is a toggle pair whose
+acknowledge is the engine's release (``fit_release``), so a buffer stays with
+the engine from the offer until the release, and it is free again once
+``clk_bb`` has seen the release.
+
+From the sample after the first reference sample until the capture has
+filled, or has been cancelled, a bank swap on that branch is held. A ready
+bank then swaps at the next symbol start. The engine rejects a capture whose
+reference words do not all carry the same active bank. The parameter copy
+stays in the buffer until the release, so a host write to that bank while the
+capture waits for the engine does not change the set that the fit replays.
+
+Resets change the owners as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the buffers
+   * - ``clk_bb``
+     - Every buffer returns to free and the schedule stops. The observation
+       writer drops its window, ``fit_ready`` falls, and the engine must then
+       drop its fit. No new capture starts until both partners have seen the
+       reset.
+   * - ``clk_obs``
+     - A window not yet acknowledged ends in error, and its capture is
+       cancelled with status observation lost. The buffer returns to free.
+   * - ``clk_lms``
+     - The buffer offered to the engine returns to free and is not offered
+       again.
+
+A new capture needs a free buffer whose observation window has ended, so a
+cancelled capture keeps its buffer until the observation writer has stopped.
+
+Schedule
+~~~~~~~~
+
+There is no processor, so the capture runs its own schedule. You write the
+schedule registers and start it, and from then on captures and fits run on
+the enabled branches in turn, with no further register writes, until you stop
+it. Each branch keeps its own place in a table of up to eight offsets, so
+successive captures of a branch cover the thermal tail at the programmed
+offsets after later wakes.
+
+For each entry the schedule takes these steps at the sample strobes:
+
+#. Wait until the sequencer is armed, the observation link is locked, a
+   buffer is free and the observation and engine ports are up.
+#. Move the observation select to the branch, if it is not already there,
+   and wait until the converter side has acknowledged it.
+#. Wait ``settle`` samples, so that the converter's observation switch and
+   path have settled.
+#. Count wakes of the branch up to ``wake_number``, then count ``offset``
+   samples. The sample reached is the first reference sample.
+#. Fill the buffer.
+
+The entry then ends, and the next enabled branch takes the next step 1. An
+entry also ends without a capture when no trigger has come ``timeout`` x
+1,024 samples after step 4 began (status trigger timeout). A started capture
+is cancelled when:
+
+* the sequencer is disarmed by a trip (status trip),
+* the observation window ends without its 4,096 samples, because the
+  observation link lost its lock or ``clk_obs`` was reset (status observation
+  lost),
+* the capture has not filled 8,192 samples after its first reference sample
+  (status fill timeout),
+* you stop the schedule (status stop).
+
+A trip while the schedule waits sends it back to step 1, and the select is
+sent again after the next arm, because a ``clk_conv`` reset (which trips the
+protection) returns the converter side to branch 0 until it takes the select
+again. The schedule counts samples by strobes, so its settle, timeout and
+offset counts stand still while the lookahead sends no strobes. The model of
+the schedule is ``CaptureSchedule`` in ``model/lms/schedule.hpp``, which steps
+once per sample strobe, and the closed-loop study runs the hardware schedule
+through it.
+
+Engine front
+~~~~~~~~~~~~
+
+The front half of the engine (``lms_front``) reads one capture through the
+capture's ``clk_lms`` read ports, replays the branch model, aligns the
+observation and forms the sums of that capture. The fold into the branch
+sums, the solve and the bank write follow in ``lms_engine``. Every capture
+read (``fit_address`` or ``fit_meta_address``) returns its word two cycles
+later, and the front issues at most one read a cycle.
+
+The replay steps one sample in 17 cycles. The ten state steps share one
+multiplier, one a cycle, and the power and corrector products use two more,
+so every replayed sample yields ``t[n]``, ``c[n]`` and the bases. The
+alignment replay stops after sample 4,028, the last one that the whole-lag
+correlation uses, and keeps ``t[n]`` of every fourth sample. The reference
+words after it are read only for the bank check. The correlation takes one
+term a cycle on four multipliers. The refinement reads the 12 taps of a term
+in 12 cycles on two multipliers while the product with ``t[n]`` uses the
+other two. In the accumulation the replay runs on while the products of the
+last used sample are formed. A used sample holds the product side for 110
+cycles (12 tap reads and 88 cycles of products and read-modify-write of the
+75 sum words), and a candidate below the power threshold holds it for 3.
+
+After ``done`` the 75 sum words of the capture are read through
+``acc_address`` (0 to 54 ``A[j][k]`` with ``j <= k`` row by row, 55 to 64
+``b_i[0..9]``, 65 to 74 ``b_q[0..9]``). Each word appears on ``acc_data`` in
+the cycle after its address, and the words hold until the next ``start``.
 
 Alignment
 ~~~~~~~~~
 
 The engine first replays the branch model from the snapshot with the
-parameter copy, over the 4,096 reference words with ``on`` and woken as
-``on`` and ``permit``. The replay is bit-exact with the branch model and
-yields the corrector output ``t[n]`` (16 bits per part), the pre-gain ``c[n]``
-(18 bits per part) and the bases ``s[k]`` of every sample.
+parameter copy, over the reference words with ``on`` and woken as ``on`` and
+``permit``. The replay is bit-exact with the branch model and yields the
+corrector output ``t[n]`` (16 bits per part), the pre-gain ``c[n]`` (18 bits
+per part) and the bases ``s[k]`` of every sample.
 
 Whole lag. For ``l`` = 0 to 63 the engine forms
 ``R[l] = sum y[n + l] conj(t[n])`` over ``n`` = 0, 4, 8, up to 4,028 (1,008
@@ -524,16 +862,29 @@ capture position ``Pc``.
 Branch position. One capture alone scatters by up to 0.1 sample when much of
 it is off, and that scatter decorrelates the observation from the target and
 biases the fitted gain low by up to 0.1 dB. The path delay does not change, so
-the engine keeps a position ``Pb`` per branch and interpolates at
+the engine keeps a position ``Pb`` per branch. The observation window can
+open a whole sample early or late, because ``clk_bb`` and ``clk_obs`` are
+mesochronous, so the engine first carries whole-sample jumps into ``Pb`` and
+then averages:
 
 .. code-block:: text
 
-   P = located ? Pb + ((Pc - Pb + floor(2^sp / 2)) >>> sp) : Pc
+   J   = round((Pc - Pb) / 128) * 128          round half away from zero
+   Pb' = Pb + J
+   P   = located ? Pb' + ((Pc - Pb' + floor(2^sp / 2)) >>> sp) : Pc
 
-where ``sp`` is the position shift (2 at reset, 0 uses ``Pc`` alone). ``Pb``
-takes the value ``P`` and the branch becomes located only when the capture is
-added to the sums (see `Checks`_). The whole lag is ``P >> 7`` and the phase
+where ``sp`` is the position shift (0 uses ``Pc`` alone). ``Pb`` takes the
+value ``P`` and the branch becomes located only when the capture is added to
+the sums (see `Checks`_). The whole lag is ``P >> 7`` and the phase
 ``P & 127``.
+
+Lag window. A valid whole-lag peak lies between 1 and 62. The lag that a
+capture sees is the loop delay minus ``pre_delay``, less the 1 or 2 samples
+of the crossing, so the rule of section `Capture`_ keeps the peak inside the
+search whichever of the two a capture gets. After the carry and the average,
+``P`` lies within half a sample of ``Pc``, so the accumulation handles a whole
+lag from -1 to 63. The used samples below keep every interpolator tap inside the capture,
+and so do the refinement taps for every peak from 1 to 62.
 
 Interpolation. The aligned observation is
 
@@ -545,8 +896,12 @@ per part, in units of 1/4 observation LSB. ``h`` is a table of 128 phases of
 12 signed 16-bit taps with 14 fraction bits: a Blackman-windowed sinc whose
 taps are rounded and whose largest tap takes the rounding remainder, so every
 phase sums to exactly 2^14. Phase 0 is a single tap of 2^14 at ``m`` = 5. The
-table is listed in the model source. The 12 taps keep the response within
-0.01 dB of a pure delay up to 0.3 of the sample rate.
+table is listed in the model source as ``kInterpolator``, and
+``scripts/gen_interpolator.py`` generates the RTL table from it (``--check``
+compares the two). The 12 taps keep the response within 0.01 dB of a pure
+delay up to 0.3 of the sample rate. The largest sum of absolute taps of a
+phase is 29,332, so ``ya`` stays below 2^14 in size and the error term ``e``
+of the accumulation fits 18 bits.
 
 In the testbench the capture position lies within 4/128 sample of the
 observation path's nominal delay.
@@ -576,11 +931,18 @@ formed. A sample is used when ``n`` is a multiple of ``2^dec``, lies between
    E       = E + e_i^2 + e_q^2                                  64 bits
    D       = D + d_i^2 + d_q^2                                  64 bits
 
-``>>>`` is an arithmetic shift (floor). ``Gt`` is the branch's target gain, 18
-bits unsigned with 20 fraction bits, and ``c`` is the replayed pre-gain of the
-sample, so ``E`` is the error of the weights in use on this capture. With
-these scales the normal equations are ``sum(k) A[j][k] w[k] = 2^16 b[j]``.
+``>>>`` is an arithmetic shift (floor). ``Gt`` is the target gain, one value
+for all branches, 18 bits unsigned with 20 fraction bits, and ``c`` is the
+replayed pre-gain of the sample, so ``E`` is the error of the weights in use
+on this capture. With these scales the normal equations are ``sum(k) A[j][k]
+w[k] = 2^16 b[j]``.
 ``A``, ``b``, ``E`` and ``D`` start from zero for every capture.
+
+The target ``d`` is ``t`` scaled by a real gain, so every fit also sets the
+branch's transmit phase so that it cancels the phase of the observation path.
+The converter board must therefore keep that phase the same for every branch
+select and after every retrain of the observation link. The image does not
+check it.
 
 Checks
 ~~~~~~
@@ -599,30 +961,76 @@ not added to the sums, and its status is reported with both banks left alone:
      - ``no lag``
    * - At least ``min_samples`` samples were used
      - ``few samples``
-   * - ``E`` is at most ``D >> rs`` (-6 dB at reset)
+   * - ``E`` is at most ``D >> rs``
      - ``poor fit``
 
-Note that the last check also applies to the first capture on a branch, so the
-host must load cold-start weights whose error is under -6 dB (a phase error
-of up to 29 degrees alone).
+Note that the last check also applies to the first capture on a branch. At
+the reset value of ``rs`` the bound is -6 dB, so the host must load
+cold-start weights whose error is under -6 dB (a phase error of up to 29
+degrees alone). The bank check is made after the alignment replay, from every
+reference word, and gives the same status as checking first.
+
+Fit status
+~~~~~~~~~~
+
+Every fit ends with one of these codes, in the order of ``FitStatus`` in
+``model/lms/engine.hpp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Status
+     - Ended by
+   * - 0
+     - ``ok``
+     - The new set was written and committed
+   * - 1
+     - ``bank mixed``
+     - The bank check
+   * - 2
+     - ``no lag``
+     - The whole-lag peak
+   * - 3
+     - ``few samples``
+     - The used-sample count, or branch sums that are zero at the solve
+   * - 4
+     - ``out of range``
+     - The weight limits after the solve
+   * - 5
+     - ``poor fit``
+     - The error check
+   * - 6
+     - ``write refused``
+     - The claim, the commit count or a ``clk_bb`` reset (see `Write`_)
+   * - 7
+     - ``dropped``
+     - A clear or an abort (see `Clear and dropped fits`_)
 
 Sums
 ~~~~
 
 Each branch keeps its own sums, 55 matrix words ``S`` and 10 complex vector
-words ``Sb``, 64 bits signed, with the branch position and a count. A capture
-that passed the checks is added with forgetting:
+words ``Sb``, 64 bits signed. The eight branches take 600 words, which sit in
+four EBR of 1,024 by 18 bits together with the work area of the solve (words
+600 to 664). Word ``w`` of branch ``b`` is at ``75 b + w``, in the order of
+``acc_address`` (see `Engine front`_). A capture that passed the checks is
+added with forgetting, one word a cycle:
 
 .. code-block:: text
 
    S = S - (S >>> f) + A
 
-for every word, where ``f`` is the forget shift (4 at reset). ``f`` = 0 keeps
-nothing of the earlier captures. A matrix entry per sample is below 2^35, so
-with 4,096 samples and any ``f`` up to 15 the sums stay below 2^62. A
-``clk_lms`` reset and the host's clear bit for a branch set its sums, count
-and position to zero. The host must clear a branch after it changes the
-branch's poles, ``q`` or ``ps``.
+for every word, where ``f`` is the forget shift. ``f`` = 0 keeps nothing of the
+earlier captures. A matrix entry per sample is below 2^35, so with 4,096
+samples and any ``f`` up to 15 the sums stay below 2^62. Every sum is computed
+modulo 2^64 in the RTL and in the model.
+
+A ``clk_lms`` reset and the host's clear of a branch set its sums, count and
+position to zero at once. The RTL keeps one cleared flag per branch, and a
+cleared branch reads as zero until its next fold has written all 75 words, so
+no sweep of the RAM is needed. The host must clear a branch after it changes
+the branch's poles, ``q`` or ``ps``.
 
 Solve
 ~~~~~
@@ -631,12 +1039,13 @@ The engine then solves the sums, starting from and pulled towards the weights
 of the parameter copy ``w0[k]``. Internal weights ``W`` carry 8 bits below the
 18-bit weight.
 
-1. Normalise. ``x = bitlength(S[0][0]) - 33``. Every matrix word becomes
-   ``R = S >> x`` (or ``S << -x``), so ``R[0][0]`` has 33 bits and every other
-   entry is at most ``R[0][0]``. Every vector word becomes
-   ``B = Sb * 2^(24 - x)``, held to 63 bits signed, or ``Sb >>> (x - 24)``
-   when ``x`` is above 24.
-2. Ridge. ``rho = R[0][0] >> z``, with ``z`` the ridge shift (12 at reset).
+1. Normalise. If ``S[0][0]`` is zero the solve ends without a fit (status
+   ``few samples``) and nothing is written. Otherwise ``x =
+   bitlength(S[0][0]) - 33``. Every matrix word becomes ``R = S >> x`` (or
+   ``S << -x``), so ``R[0][0]`` has 33 bits and every other entry is at most
+   ``R[0][0]``. Every vector word becomes ``B = Sb * 2^(24 - x)``, held to 63
+   bits signed, or ``Sb >>> (x - 24)`` when ``x`` is above 24.
+2. Ridge. ``rho = R[0][0] >> z``, with ``z`` the ridge shift.
    ``R[k][k] = R[k][k] + rho`` and ``B[k] = B[k] + rho W0[k]`` with
    ``W0 = w0 * 2^8``.
 3. Eliminate ``w[0]``. With ``p = R[0][0]``, ``g[k] = min(floor(2^32 R[0][k] /
@@ -644,10 +1053,12 @@ of the parameter copy ``w0[k]``. Internal weights ``W`` carry 8 bits below the
    9``, ``Q[j][k] = Q[k][j] = R[j][k] - ((g[j] R[0][k] + 2^31) >> 32)``, and
    ``C[j] = B[j] - ((g[j] B[0] + 2^31) >>> 32)`` per part. This removes each
    basis' mean from the others. The full system has a condition number near
-   10^5 after diagonal scaling, and the reduced one near 10^2.
+   10^5 after diagonal scaling, and the reduced one near 10^2. The divider
+   takes ``R[0][k]`` as unsigned, which holds because every basis is
+   non-negative, so no matrix sum can be negative.
 4. Reciprocals. For ``j`` = 1 to 9, ``h[j] = max(0, bitlength(Q[j][j]) -
    18)`` and ``r[j] = min(floor(2^35 / (Q[j][j] >> h[j])), 2^18 - 1)`` (18 bits
-   unsigned), or ``r[j] = 0`` if ``Q[j][j]`` is not positive.
+   unsigned), or ``h[j] = r[j] = 0`` if ``Q[j][j]`` is not positive.
 5. Sweeps. ``W = W0``. Each sweep updates ``j`` = 1 to 9 in order, per part:
 
    .. code-block:: text
@@ -657,94 +1068,107 @@ of the parameter copy ``w0[k]``. Internal weights ``W`` carry 8 bits below the
       u    = (g r[j] + 2^34) >>> 35
       W[j] = clamp(W[j] + 2u - (u >>> sr), -2^25, 2^25 - 2^8)
 
-   ``sr`` is the relaxation shift, so the step factor is ``2 - 2^-sr`` (1 at
-   the reset value 0). The clamp keeps every weight inside its 18-bit field,
-   so the sweeps solve the problem with that box as a constraint and large
-   alternating weights cannot appear on an ill-conditioned branch.
+   ``sr`` is the relaxation shift, so the step factor is ``2 - 2^-sr``. The
+   clamp keeps every weight inside its 18-bit field, so the sweeps solve the
+   problem with that box as a constraint and large alternating weights cannot
+   appear on an ill-conditioned branch.
 6. Back-substitute. ``W[0] = clamp(round((B[0] - sum(k = 1..9) R[0][k] W[k])
    / p))`` per part, rounding half away from zero, with the same clamp.
 7. Round. ``w[k] = sat18((W[k] + 2^7) >>> 8)``.
 
-The number of sweeps is a register (32 at reset). A fit whose weight exceeds
-its limit register (``w[0]``, or any of ``w[1]`` to ``w[9]``) ends with status
-``out of range``, and the sums keep the capture. Otherwise the status is
-``ok``.
+A fit whose weight part exceeds its limit register (``LIMIT_W0`` for
+``w[0]``, ``LIMIT_WK`` for ``w[1]`` to ``w[9]``) ends with status ``out of
+range``, and the sums keep the capture. Otherwise the new set is written. Both
+limits reset to 98,304 (1.5). A weight held by the clamp of steps 5 and 6
+rounds to 131,071 or -131,072, so a fit that leans on the clamp never passes
+at the reset limits. The reset value is 1.6 times the largest weight part of
+the closed-loop bound fit (61,193) and 3.5 dB of correction on one basis,
+which is more than any component size the specification allows.
 
-Registers
-~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Field
-     - Width
-     - Reset
-     - Meaning
-   * - ``Gt``
-     - 18
-     - 0
-     - Target gain, 20 fraction bits
-   * - ``threshold``
-     - 32
-     - 2^22
-     - Least ``|t|^2`` of a used sample
-   * - ``dec``
-     - 2
-     - 2
-     - Every ``2^dec``-th sample is accumulated
-   * - ``f``
-     - 4
-     - 4
-     - Forget shift
-   * - ``z``
-     - 6
-     - 12
-     - Ridge shift
-   * - ``sweeps``
-     - 8
-     - 32
-     - Sweeps a fit
-   * - ``sr``
-     - 2
-     - 0
-     - Relaxation shift
-   * - ``sp``
-     - 3
-     - 2
-     - Position shift
-   * - ``min_samples``
-     - 12
-     - 128
-     - Least used samples a capture
-   * - ``rs``
-     - 4
-     - 2
-     - Error check shift
-   * - ``limit_w0``, ``limit_wk``
-     - 17 each
-     - 131,071
-     - Largest part of ``w[0]`` and of ``w[1]`` to ``w[9]``
-   * - ``clear``
-     - 8
-     - 0
-     - Write 1 to clear a branch's sums and position
+The RTL works through the steps with one 36 by 36 bit multiplier (four
+MULT18X18D), one two-stage shifter, one 64-bit accumulator and one restoring
+divider. Wider products are split in halves. The step of each sweep row is
+taken while the residual of the next row is formed. That row reads
+``Q[j][k]`` from ``k = j`` round to ``k = j - 1``, so the weight that the step
+writes is read last, after the write. The sum is exact modulo 2^64, so its
+order does not change the result.
 
 Write
 ~~~~~
 
-The engine writes all 64 words of the writable bank, the poles, ``q`` and
-``ps`` from the parameter copy and the new weights, and commits it. The write
-is refused while the other bank is ready or the host owns the writable bank,
-and the fit is then dropped, although its capture stays in the sums. The ready
-bank becomes active at the branch's next symbol start unless a capture on that
-branch is filling.
+The engine writes all 64 words of the writable bank and commits it. The
+poles, ``q`` and ``ps`` come from the parameter copy, with the bits above
+each field cleared. Words 40 to 59 take the new weights, and the words that
+carry no field are written as zero.
+
+The write is refused, and the fit ends with status ``write refused``, in
+these cases:
+
+* The host has committed a bank of the branch since the capture was taken.
+  The engine compares the commit count of the claim with the one in meta
+  word 76 before its first word, and writes nothing when they differ.
+* The other bank is ready, or the host owns the writable bank.
+* The host writes or commits the branch within the claim wait (see
+  `Claim`_).
+* A ``clk_bb`` reset ends the transfer. The bank is then left writable with
+  the words written so far, and nobody owns it.
+
+A refused fit keeps its capture in the sums.
+
+The words cross from ``clk_lms`` to ``clk_bb`` in a 64-word RAM with a clock
+on each side and a toggle pair (``toggle_req`` and ``toggle_ack``) that
+carries the branch and the capture's commit count. The ``clk_bb`` side writes
+word 0, waits 12 cycles for the claim, then writes words 1 to 63 one every
+other cycle and commits. Once ``clk_bb`` has taken the request, a ``clk_lms``
+reset does not stop the write, because the words are complete and a write
+left without its commit would keep the bank claimed.
+
+Clear and dropped fits
+~~~~~~~~~~~~~~~~~~~~~~
+
+A clear of branch ``b`` sets its sums, position and count to zero at once. It
+also drops the work of that branch:
+
+* A fit of ``b`` in flight ends with status ``dropped`` in any step before
+  the bank write, and nothing is written. A clear during the bank write does
+  not stop it, and that write is decided by the commit count.
+* A full buffer of ``b`` that waits for the engine is released without a fit
+  and reported as a fit with status ``dropped``. The capture shows only one
+  buffer at a time, so the engine marks every branch cleared while it is
+  busy and drops the next buffer shown if its branch is marked. The marks
+  are dropped when the engine finds no buffer waiting.
+
+A capture of ``b`` that fills after the engine has gone idle is fitted
+normally. Note that a capture already filling when you clear a branch can
+still be fitted, into the cleared sums.
+
+After a ``fit_release`` the engine waits 15 ``clk_lms`` cycles before it looks
+at ``fit_ready`` again, so the capture must show its next buffer, or drop
+``fit_ready``, within that time.
+
+The front also follows these rules:
+
+* The settings are taken at ``start`` and hold for the whole fit.
+* ``abort`` ends the fit with status ``dropped``, and ``done`` pulses three
+  cycles after it. An ``abort`` while ``busy`` is low is ignored.
+* A ``clear`` of any branch makes that branch unlocated and sets its position
+  to zero, also when it arrives in the cycle that would have written the
+  position. The branch position is written only for status ``ok``.
+* ``peak`` is valid for every status except ``bank mixed`` and ``dropped``.
+  ``coarse``, ``capture_position``, ``position``, ``used``, ``error``,
+  ``target_energy`` and the sum words are valid for ``ok``, ``few samples``
+  and ``poor fit``.
 
 Timing
 ~~~~~~
 
-With 16 multipliers at 61.44 MHz and the reset values, a fit takes 41,452
-``clk_lms`` cycles (0.675 ms). A product wider than 18 by 18 bits counts once
-for every 18 by 18 tile it needs.
+The figures below are ``clk_lms`` cycles at the reset values of the settings,
+measured in simulation on the working tree of 2026-12-21. The front steps
+were measured in a Verilator simulation of ``lms_front`` against the
+bit-exact model, on a synthetic capture through a static amplifier (4,075
+samples replayed in the accumulation, 634 of them used). The steps after the
+front were measured in an RTL simulation of ``lms_engine`` with a stand-in
+front (first fit on branch 2).
 
 .. list-table::
    :header-rows: 1
@@ -752,42 +1176,102 @@ for every 18 by 18 tile it needs.
    * - Step
      - Cycles
      - Count
-   * - Replay for the alignment
-     - 4,096
-     - Ten state products every sample and the corrector on every fourth
+   * - Load
+     - 78
+     - 76 meta words, the capture sums cleared meanwhile
+   * - Alignment replay
+     - 68,498
+     - 4,029 samples of 17 cycles
+   * - Bank check of the last words
+     - 71
+     - 67 words
    * - Whole-lag correlation
-     - 16,128
-     - 64 lags of 1,008 complex products
+     - 64,585
+     - 64 lags of 1,008 terms, then the last magnitude
+   * - Coarse fraction
+     - 11
+     - Division with 9 quotient bits
    * - Refinement
-     - 5,292
-     - Three positions of 1,008 terms, 28 products each
+     - 36,257
+     - 3 positions of 1,005 terms of 12 cycles, then the last magnitude
+   * - Branch position and snapshot reload
+     - 24
+     - 11 meta words
    * - Accumulation
-     - 11,264
-     - Ten state products every sample, 136 products every accumulated slot
-       whether it is used or not
-   * - Fold, normalise and ridge
-     - 235
-     - 75 words read and written, 75 shifted, 10 diagonals
+     - 95,867
+     - 4,075 samples replayed, 634 used
+   * - Checks and ``done``
+     - 4
+     - ``rs`` + 2
+   * - Parameter copy and fold
+     - 80
+     - 75 words each, one a cycle, side by side
+   * - Normalise, ridge, pivot and ``B[0]``
+     - 34
+     - Two of them to start the solve
    * - Elimination
-     - 326
-     - Nine 33-step divisions, 45 products of 32 by 33 bits and 18 of 32 by 62
-       bits, 8 cycles of pipeline
+     - 999
+     - Nine 33-step divisions, 45 ``Q`` words of 9 cycles, 18 ``C`` words
+       of 12 cycles
    * - Reciprocals
-     - 162
+     - 270
      - Nine 18-step divisions
    * - Sweeps
-     - 3,744
-     - 13 cycles a row (18 products of 34 by 26 bits, the reciprocal
-       products and 8 cycles of pipeline, because a row needs the one before)
-   * - Back-substitution
-     - 77
-     - 18 products and two 32-step divisions
-   * - Write
-     - 128
-     - 64 words
+     - 7,502
+     - 234 cycles a sweep and 14 for the steps of the last row. A row is
+       read once for both parts in 26 cycles while the two steps of the row
+       before are taken.
+   * - Back-substitution and range check
+     - 116
+     - Two 26-step divisions, 20 weight parts checked
+   * - New weights, bank write and report
+     - 103
+     - 20 weights into the write buffer, 81 cycles through ``clk_bb``
+       (1.3 us) and one to report
+   * - Total
+     - 274,499
+     - 4.47 ms at 61.44 MHz, of which 9,104 after the front
 
-Two capture buffers let one capture fill while the previous one is fitted.
-The sums of the eight branches are 600 words of 64 bits.
+The accumulation depends on the capture. With ``N`` samples replayed, ``U``
+used and ``R`` candidates below the threshold, it takes at least
+``max(17 N, 110 U)`` and at most ``17 N + 110 U + 3 R`` cycles. The same
+capture takes the front 336,006 cycles with ``dec`` = 1 and 474,041 with
+``dec`` = 0, against 265,395 at the reset value. A fit that ends with ``bank
+mixed`` takes the front 68,648 cycles and one with ``no lag`` 133,233. With
+``s`` sweeps the sweeps take 234 ``s`` + 14 cycles, and none at all with ``s``
+= 0. A division whose result saturates is skipped, which shortens the solve by
+up to 34 cycles for each such division. ``FIT_CYCLES`` reports the count of
+every fit.
+
+Resources
+~~~~~~~~~
+
+The front has seven MULT18X18D, three in the replay and four shared by the
+correlation, the refinement and the accumulation, and the solve has four.
+The parameter copy of the replay is held in distributed RAM. The front holds
+three block RAMs of two EBR each, and the sums take four more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Words
+     - EBR
+   * - Corrector output ``t[n]`` of every fourth sample
+     - 1,008 of 32 bits
+     - 2
+   * - Interpolator taps
+     - 1,536 of 16 bits
+     - 2
+   * - Sum words of the capture
+     - 75 of 64 bits
+     - 2
+   * - Branch sums and solve work area
+     - 665 of 64 bits
+     - 4
+
+All of them count against the engine's 12 EBR, so the 36 EBR of the capture
+do not include the ``t[n]`` store.
 
 Synthetic amplifier
 ~~~~~~~~~~~~~~~~~~~
@@ -831,11 +1315,13 @@ Fixed latency
 The latency from baseband pin to converter pin is one constant for every
 branch, every start, reset, retrain and PLL relock. It is measured from the
 start of the first bit of a group at ``bb_data`` to the start of the same
-group's first bit at ``conv_data``. It is 1,433.3 ns (176.1 ``clk_bb``
-cycles) at the reset value of the stored converter-clock offset (24 steps),
-and every further step of offset adds 169.5 ps. Against the limit of 1.5 us
-(184.32 cycles) this leaves 8.2 cycles, of which 7 are kept for the
-speed-grade 7 restructure.
+group's first bit at ``conv_data``. In the full-length top-level run of
+commit e688be0 it was 1,433.3 ns (176.1 ``clk_bb`` cycles) at the reset value
+of the stored converter-clock offset (24 steps), and every further step of
+offset adds 169.5 ps. The 36-tap output delay of the data lanes came later
+and adds 0.90 ns at the assumed tap, which no run has measured yet. Against
+the limit of 1.5 us (184.32 cycles) this leaves 8.1 cycles, of which 7 are
+kept for the speed-grade 7 restructure.
 
 .. list-table::
    :header-rows: 1
@@ -915,13 +1401,234 @@ model time constant).
      - ``rst_bb`` or ``rst_conv``
    * - Host trip
      - Register write
-   * - Output overdrive, pre-gain out of range
-     - Corrector saturation and weight range check (not yet built)
+   * - Output overdrive
+     - Corrector saturation flags of each branch, counted over a window
+   * - Pre-gain out of range
+     - Range flags of the weight words of every active bank
 
 The time from each source to the kill, with the cycle counts of the RTL and
 the assumed device figures marked, is derived in the timing budget guide.
 Every total is under the 2 us limit. The asynchronous clear of the output
 registers acts without ``clk_conv``, so the kill works with that clock stopped.
+
+Gate bias
+~~~~~~~~~
+
+The gate bias of the eight amplifiers is set by an external octal SPI
+converter on ``bias_sclk``, ``bias_sdi`` and ``bias_sync_n``. The port runs in
+``clk_hk`` and sends one 24-bit frame per channel, most significant bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - [23:20]
+     - Command, 0x3 (write and update the channel)
+   * - [19]
+     - 0
+   * - [18:16]
+     - Channel, equal to the branch number
+   * - [15:0]
+     - Code, from ``BIAS_ON`` or ``BIAS_OFF`` of that branch
+
+``bias_sync_n`` is low for the 48 ``clk_hk`` cycles of a frame (1.92 us) and
+high for at least 4 cycles (160 ns) between frames, so a frame takes 2.08 us
+and a sequence of eight takes 16.64 us. ``bias_sclk`` runs at 12.5 MHz
+(``clk_hk`` / 2) and idles high. ``bias_sdi`` changes on the rising edges of
+``bias_sclk``, and the converter must sample it on the falling edges. Every
+sequence sends channels 0 to 7 in order, and a frame takes its code from the
+register at the start of that frame. The pin timing is derived in the timing
+budget guide, section Gate-bias port.
+
+When an arm is accepted, the port sends the eight on codes and then waits
+``BIAS_SETTLE`` microseconds from the rise of ``bias_sync_n`` after the last
+frame. Only then does the latch release the kill and set ``armed``, so no
+enable can rise before every on code is sent and has settled. From the
+accepted arm write to ``armed`` there are 415 + 25 ``BIAS_SETTLE`` ``clk_hk``
+cycles, which is 16.6 us plus the settle time. The sequencer rules for the arm
+apply from the cycle at which ``armed`` is seen in ``clk_bb``.
+
+After every trip while arming or armed, the port sends the eight off codes. A
+trip during an on frame lets that frame finish first, because a frame cut
+short leaves the converter in a state of its own. A trip at any other time
+starts the off codes at once, after the 160 ns gap if a frame has just ended.
+An arm is refused while the off codes are being sent. The off codes are
+complete at most 9 frames (18.7 us) after the trip.
+
+The port sends nothing after power-up, so the converter keeps its own
+power-on output until the first arm, and the board must make that output an
+off level. To set the off codes explicitly, for example after power-up, write
+``BIAS_SEND_OFF`` while the latch is tripped. With ``BIAS_ENABLE`` at 0 the
+port sends nothing and an accepted arm sets ``armed`` on the same ``clk_hk``
+edge. Use this only on a board without a bias converter.
+
+Output overdrive
+~~~~~~~~~~~~~~~~
+
+Each branch counts its saturated samples (see `Corrector`_) in consecutive
+windows of ``OVERDRIVE_WINDOW`` samples. The windows start at a ``clk_bb``
+reset or at a write of ``OVERDRIVE_WINDOW`` or ``OVERDRIVE_THRESHOLD``. The
+source trips on the sample that brings the count of its window to
+``OVERDRIVE_THRESHOLD``, and a threshold of 0 turns the source off. Because the
+windows are fixed, a burst that straddles two windows can hold up to twice the
+threshold less 2 saturated samples without a trip.
+
+The source is live only while the sequencer is armed. Once it has fired, it
+stays live until the sequencer, as seen in ``clk_bb``, is disarmed, which
+happens only after the trip latch has taken it. Cause bit 11 therefore stays
+set after the trip, while ``TRIP_LIVE`` bit 11 falls a few cycles after it.
+``OVERDRIVE_SEEN`` keeps the branches that fired.
+
+Pre-gain range
+~~~~~~~~~~~~~~
+
+Every weight word written to a bank (words 40 to 59), by the host or by the
+engine, is checked against the limits in force when it is written. The parts
+of ``w[0]`` (words 40 and 50) are compared with ``RANGE_W0`` and the parts of
+``w[1]`` to ``w[9]`` with ``RANGE_WK``. A word ``v`` is out of range when
+``|v|`` is above its limit, so -131,072 is always out of range. The check
+keeps one flag per weight word, bank and branch, and a new write of the word
+replaces its flag. A write that the branch refuses, because the bank is ready,
+leaves the flags alone.
+
+The source is live whenever the active bank of any branch has a flag set,
+whether the sequencer is armed or not, so an arm is refused while such a bank
+is active. The source rises 2 ``clk_bb`` cycles after the bank with a flag
+becomes active. To clear it, load the writable bank with words inside the
+limits, commit it and let it swap in.
+
+The flags are not on the ``clk_bb`` reset, because the banks keep their words
+through it, and they are all clear at configuration. Note that a change of
+``RANGE_W0`` or ``RANGE_WK`` applies only to words written after it, so write
+the limits before you load the banks.
+
+Monitors, event log and interrupt
+---------------------------------
+
+Output monitors
+~~~~~~~~~~~~~~~
+
+For each branch the monitor computes ``|y|^2 = yi^2 + yq^2`` (32 bits
+unsigned, at most 2^31) of every corrector output, permitted or not, and keeps
+the mean (the sum shifted down by ``n``, rounded down) and the largest value
+over windows of 2^n samples, where ``n`` is ``MONITOR_WINDOW``. The windows
+run back to back from a ``clk_bb`` reset or a write of ``MONITOR_WINDOW``, and
+all branches share them. The results of a window appear one branch per cycle,
+from branch 0 in the 12th ``clk_bb`` cycle after the output strobe of the
+last sample of the window to branch 7 in the 19th, and ``MONITOR_COUNT`` steps
+with branch 7. To read a consistent set, read ``MONITOR_COUNT`` before and
+after the results and repeat if it changed. A write of ``MONITOR_WINDOW``
+keeps the last results and clears ``MONITOR_COUNT``. The four squares of each
+pair of branches share one multiplier, so the monitors use 4 MULT18X18D.
+
+Event log
+~~~~~~~~~
+
+The event log keeps 1,024 entries of 64 bits in four EBR. An entry is written
+for each of these events:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 48
+
+   * - Source
+     - Event
+     - Code
+     - Argument
+   * - 1
+     - Trip causes set
+     - 0
+     - [12:0] cause bits that became set
+   * - 1
+     - Arm accepted
+     - 1
+     - 0
+   * - 1
+     - Arm refused
+     - 2
+     - [3:0] ``ARM`` [7:4] at the write
+   * - 1
+     - Armed (bias settled, kill released)
+     - 3
+     - 0
+   * - 1
+     - Off codes sent
+     - 4
+     - 0
+   * - 2
+     - Bank swap
+     - Branch
+     - [0] new active bank
+   * - 3
+     - Fit ended
+     - Fit status
+     - [2:0] branch
+   * - 4
+     - Capture filled
+     - 0
+     - [2:0] branch
+   * - 5
+     - Link lock
+     - 1 locked, 0 lost
+     - 0
+   * - 6
+     - Domain reset
+     - 0 ``clk_bb``, 1 ``clk_conv``, 2 ``clk_obs``, 3 ``clk_lms``
+     - [0] 1 asserted, 0 released
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Content
+   * - [63:60]
+     - Source
+   * - [59:56]
+     - Code
+   * - [55:40]
+     - Argument
+   * - [39:0]
+     - Time of the write in ``clk_hk`` cycles since power-up (40 ns, wraps
+       after 12.2 hours)
+
+Source 0 is never written, so an entry that reads all zero means that the log
+is empty. The first entry after power-up is a trip entry with cause bit 10
+set.
+
+Sources in other clock domains reach the log as levels or toggles through
+two-stage synchronizers. A domain reset sets a flag asynchronously, so a
+reset of any length gives its two entries. Each event has one waiting slot,
+and the log writes one slot per ``clk_hk`` cycle in the order of the table.
+An entry therefore carries the time at which it was written, which is at most
+19 cycles (760 ns) after its event when every source fires at once, and
+entries of events that came within a few cycles of each other follow the
+table order.
+
+For the levels (bank, link, reset) the log compares the level with the one it
+last wrote, so two changes between entries leave none. For the other events a
+second event of the same kind that comes while the first still waits is lost
+and counted. New trip causes are added to a waiting trip entry.
+
+When the log holds 1,024 entries, every new entry is dropped and counted in
+``EVENT_LOST``, which stops at 65,535. The oldest entries are kept, because
+they hold the trip that started a fault. The interrupt causes are set by the
+events themselves, so they still work while the log is full.
+
+To read the log, read ``EVENT_LOW``, then ``EVENT_HIGH``, then write 1 to
+``EVENT_POP``. The read of ``EVENT_LOW`` takes the upper half of the same
+entry into ``EVENT_HIGH``, so the two halves always belong together. An entry
+can be read from the second ``clk_hk`` cycle after the one in which it was
+written, and ``EVENT_FILL`` counts it from then on.
+
+Interrupt
+~~~~~~~~~
+
+``host_irq_n`` is low while any bit of ``IRQ_CAUSE`` is set whose bit in
+``IRQ_MASK`` is set. It is driven by a ``clk_hk`` flop one cycle after the
+cause. Bit 0 follows the fill level of the log, and the other bits stay set
+until you write them with 1. An event in the cycle of the clear sets its bit
+again.
 
 Resets
 ------
@@ -935,21 +1642,37 @@ A reset of one clock domain alone does this to the others:
      - Effect
    * - ``clk_bb``
      - Trips the protection, clears the receiver lock, lookahead, sequencer
-       and model states, restarts the crossing, and starts the re-arm
-       cool-down
+       and model states, and starts the re-arm cool-down. The converter
+       crossing stops at the next converter group boundary, and the enables
+       are low at the pins within 8 ``clk_conv`` cycles (65 ns) of the
+       reset, before the kill arrives. Until then the crossing sends words
+       that were written before the reset, and after it zeros with the
+       enables low. Every capture buffer returns to free, the schedule stops,
+       and an engine bank write in progress ends with ``write refused``.
    * - ``clk_conv``
-     - Outputs held at zero and enables low, trips the protection, phase
-       alignment and crossing start run again after the reset
-   * - ``clk_obs``, ``clk_lms``
-     - Abandons a capture or fit in progress, leaves both parameter banks as
-       they were
+     - Data, enables and the frame lane held at zero, trips the protection.
+       ``conv_clk`` keeps running, because the output gearing is started
+       only with its PLL. Phase alignment and crossing start run again after
+       the reset. The converter side of the observation select shows branch
+       0 and takes the current select again in its first cycle after the
+       reset.
+   * - ``clk_obs``
+     - Returns the observation receiver to its eye scan at tap 0, clears its
+       counters and drops ``obs_locked``. A capture whose observation window
+       is open is cancelled (see `Ownership`_).
+   * - ``clk_lms``
+     - Abandons a fit in progress, sets the sums of every branch to zero and
+       frees the buffer offered to the engine. Both parameter banks are left
+       as they were, except that a bank write that ``clk_bb`` has already
+       taken goes on to its commit.
    * - ``clk_hk``
      - Is the power-on reset of the image. It resets every other domain
        with it and sets the trip latch, so every enable stays low until the
-       host arms.
+       host arms. It also empties the event log, clears the interrupt causes
+       and leaves the bias port idle without sending a frame.
 
 No port accepts a transfer while the logic behind it is in reset. A register
-access to a domain in reset or without a clock returns status 0x81 after the
+access to a domain in reset returns status 0x81, at the latest after the
 1 us timeout.
 
 Every handshake between domains is a toggle pair, and each pair of domains
@@ -969,20 +1692,43 @@ partner's level is low. A side starts or serves a transfer only while its port
 is up. A requester that sees the acknowledge completes the transfer, and one
 that sees the partner's level first ends it with an error, after which the
 transfer never takes place. A register access that overlaps a reset of its
-slice's domain therefore returns status 0x81 and has no effect. A slice whose
-clock has stopped never raises its level, so the 1 us access timeout also
-returns 0x81. The outcome of a write that timed out is unknown, and the master
-makes no further access to that slice until its toggles are equal again or
-its level is seen.
+slice's domain therefore returns status 0x81 and has no effect.
+
+A register write that a slice answers with 0x80 always takes effect. The bb
+register file takes five ``clk_bb`` cycles to carry out a write. A ``PARAM``
+word or ``BANK`` commit that a ``clk_bb`` reset overtakes on its way to the
+bank is kept in flops without a reset and sent to the bank again when the
+reset ends, before any strobe can swap a bank. Sending it twice has the same
+effect as once. A register that the reset clears reads its reset value
+afterwards, as if the write had landed just before the reset.
+
+A slice whose clock has stopped never raises its level, so the 1 us access
+timeout also returns 0x81. In this image a slice clock stops only together
+with a reset of its domain, which withdraws the access, so a write answered
+0x81 never takes effect later. Every slice clock other than ``clk_hk`` is a
+PLL output or a divided PLL output. A PLL output keeps running when its
+reference stops, and the loss of lock resets at once every domain that the
+PLL feeds. A divided clock is stopped only by its gearing start, which holds
+its domain in reset until the clock runs again. ``clk_hk`` clocks the
+register master as well, so an hk access never times out on a stopped
+``clk_hk``. The arm, the trip latch, the trip causes and the cool-down are in
+``clk_hk``, and the sequencer, capture and protection settings in ``clk_bb``
+are cleared by the reset that comes with any loss of ``clk_bb``. If a slice
+clock stopped without its lock falling, which no part of this design does, a
+pending write would be carried out when the clock returned. The master makes
+no further access to that slice until its toggles are equal again or its
+level is seen.
 
 The parameter bank states are kept in ``clk_bb`` and are not on the
 ``clk_bb`` reset, because resetting them could make a partly written bank
 active. A ``clk_bb`` reset clears only the claim on the writable bank, and no
-writer is granted that bank again until the ports to both writers are up. A
-writer that sees the ``clk_bb`` level drops its claim and must write the whole
-set again. The capture buffers all return to free on a capture-side reset, and
-an ``clk_lms`` reset drops the buffer being fitted.
+writer is granted that bank again until the ports to both writers are up, a
+writer held in its own reset counting as up (see `Claim`_). A writer that sees
+the ``clk_bb`` level drops its claim and must write the whole set again.
 
 These rules were checked with the Murphi models in ``model/murphi``, which
 also show the simpler rule of copying the partner's toggle while in reset
-failing with a reset on either side alone.
+failing with a reset on either side alone. The ownership model holds the two
+capture buffers with the ``clk_bb`` capture, the ``clk_obs`` writer and the
+engine as three sides, each with its own reset, and the two banks of one
+branch with the grant rule above.

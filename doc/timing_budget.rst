@@ -1,12 +1,12 @@
 Timing budget
 =============
 
-The image has three source-synchronous LVDS links, a 3.3 V SPI port and eight
-3.3 V PA enables. The links carry a forwarded clock with the data, so their
-budgets are eye budgets of one lane against its clock, and the baseband input
-centres each lane with its own delay line. The SPI port is sampled by
-``clk_hk`` and the enables are plain registered outputs, so their budgets are
-counted in clock cycles. The protection has its own budget, the 2 us limit of
+The image has three source-synchronous LVDS links, a 3.3 V host SPI port, a
+3.3 V gate-bias port and eight 3.3 V PA enables. The links carry a forwarded
+clock with the data, so their budgets are eye budgets of one lane against its
+clock, and both input links centre each lane with a delay line of its own.
+The two SPI ports run from ``clk_hk`` and the enables are plain registered
+outputs, so their budgets are counted in clock cycles. The protection has its own budget, the 2 us limit of
 the specification from each trip source to the pins.
 
 Every figure below is either read in a source named in `Figure sources`_ or
@@ -58,6 +58,9 @@ Figure sources
    * - PLL output jitter, peak to peak
      - 0.15 ns
      - Assumed
+   * - Duty-cycle error of ``eclk_obs``
+     - 0.1 ns
+     - Assumed
    * - PLL lock-detect delay after its reference stops
      - 1 us
      - Assumed, as in the specification
@@ -87,9 +90,12 @@ Figure sources
        crosstalk, drift after training
      - 0.30, 0.15 and 0.20 ns
      - Assumed
-   * - Converter board transmitter jitter and board ISI on the observation
-       link
-     - 0.30 and 0.15 ns
+   * - Converter board transmitter jitter, board ISI and drift after
+       training on the observation link
+     - 0.30, 0.15 and 0.20 ns
+     - Assumed
+   * - Route from a ``clk_hk`` flop to a top-side pad
+     - 0.5 to 4 ns
      - Assumed
 
 The device figures at 400 MHz are applied at 245.76 MHz and 184.32 MHz, which
@@ -251,8 +257,13 @@ Observation link input
 
 The two observation lanes run at 368.64 Mb/s, a bit period of 2.713 ns.
 ``obs_clk`` (184.32 MHz) feeds the lower-right PLL, and CLKOS drives
-``eclk_obs`` with no phase offset. Only the IDDRX2F cells are built. They
-have no DELAYF, and CLKOS is not stepped, so nothing moves the sampling point.
+``eclk_obs`` with no phase offset. As on the baseband link, the edge-clock
+insertion is not compensated, so the phase between ``eclk_obs`` and the data
+at the IDDRX2F is unknown but fixed. Each lane passes a DELAYF that the
+receiver sets from an eye scan while the converter board sends its training
+sample (see the specification, section Observation link). The IDDRX2F
+samples on both edges of ``eclk_obs``. The budget is therefore the eye of
+one lane at the tap that the scan chose:
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +275,14 @@ have no DELAYF, and CLKOS is not stepped, so nothing moves the sampling point.
    * - Bit period at 368.64 Mb/s
      - 2.713
      -
-   * - Data valid window that the IDDRX2F needs
+   * - Data valid window that the IDDRX2F needs (aligned figure)
      - -0.688
      - read
    * - PLL output jitter
      - -0.150
+     - assumed
+   * - Duty-cycle error of ``eclk_obs``, because both edges sample
+     - -0.100
      - assumed
    * - Converter board transmitter jitter
      - -0.300
@@ -276,17 +290,72 @@ have no DELAYF, and CLKOS is not stepped, so nothing moves the sampling point.
    * - Board ISI and crosstalk
      - -0.150
      - assumed
-   * - Left for the static phase between clock and data at the IDDRX2F
-     - 1.425
+   * - Drift of lane against clock after training
+     - -0.200
+     - assumed
+   * - Left for both sides of the sampling point
+     - 1.125
+     -
+   * - Centring error at the chosen tap, on one side
+     - -0.031
+     - assumed tap
+   * - Margin on the worse side
+     - 0.531
      -
 
-The link works only if the fixed phase between ``eclk_obs`` and the data at
-the IDDRX2F lies within 0.71 ns of the middle of the bit. That phase depends
-on the uncompensated edge-clock insertion and on the board, and nothing in the
-present design sets it, so the margin is unknown. The receiver will need
-either a DELAYF on each lane, as on the baseband link, or a training search
-with the PLL dynamic phase on CLKOS while the converter board sends its
-training sample.
+The margin is 1.125 / 2 - 0.031 = 0.531 ns on the worse side if all assumed
+figures hold. The centring error is taken on one side only, because an
+offset of the sampling point takes its full size from one side of the eye.
+When the delay line holds two edges, the chosen tap lies within one tap
+(0.025 ns) of the middle between them. With one edge the tap lies
+``HALF_BIT`` taps from it, and 54 taps of 25 ps give 1.350 ns against a half
+bit of 1.356 ns, which adds 0.006 ns to the one tap of the edge estimate.
+The table takes this larger figure.
+
+The one-edge case rests on the tap delay. Every picosecond by which a tap
+differs from 25.1 ps moves the sampling point by 54 ps, so the margin stays
+positive for taps of 15.2 to 35.0 ps. The range condition below needs
+21.2 ps or more, which leaves 21.2 to 35.0 ps. You can remove this
+dependence from a scan that found two edges on a lane: a quarter of the
+difference of the two ``LANE_EDGES`` fields is the half bit in taps, and
+you can write it to ``HALF_BIT`` and retrain.
+
+In the receiver smoke test the chosen taps lay within 0.9 tap of the bit
+centre on both lanes, in 15 skew pairs of 0 to 8.7 ns at 150 and 300 ps of
+jitter (the Verilator build of ``tb/obs/obs_smoke.sv`` run with
+``+lane0_skew_ps``, ``+lane1_skew_ps`` and ``+jitter_ps``, commit 112ff2b).
+The primitive models have no setup or hold time, so these runs check the
+centring rule and not the margin itself.
+
+Skew, training and deskew range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Range
+   * - Whole-bit skew of lane 1 against lane 0
+     - -6 to 5 bits (-16.3 to 13.6 ns), found in training and removed in
+       the fabric
+   * - Fractional skew of either lane against ``obs_clk``
+     - Any, if the DELAYF range covers one bit period
+   * - DELAYF range needed
+     - 2.713 ns, against 128 x 25 ps = 3.2 ns (assumed), which leaves
+       0.49 ns. A tap below 21.2 ps would leave the delay line shorter than
+       a bit.
+   * - Sample boundary
+     - Any of the 12 bit positions of a lane, found from the training
+       sample
+   * - Training length
+     - One scan takes about 170 us (167.5 to 169.5 us in the smoke test,
+       from the reset or the retrain to the training state). The training
+       request must stay set from the retrain until ``OBS_STATUS`` reads
+       training.
+
+The receiver has no eye monitor in traffic, so the drift term is covered
+only until the next training.
 
 Host SPI port
 -------------
@@ -298,6 +367,40 @@ and with an assumed 3 ns of routing each way, MISO changes at most 129.2 ns
 after the SCLK edge at the pins. The MISO setup margin at the next rising edge
 is then 30.8 ns instead of 35 ns, before board delay and host setup time. The
 input delays of SCLK and MOSI are alike, so the MOSI figures do not change.
+
+Gate-bias port
+--------------
+
+``bias_sclk``, ``bias_sdi`` and ``bias_sync_n`` leave from ``clk_hk`` flops
+through LVCMOS33 outputs. ``bias_sdi`` changes on the rising edge of
+``bias_sclk``, and the converter samples it on the falling edge one
+``clk_hk`` period (40 ns) later. The same holds for the first falling edge
+after ``bias_sync_n`` falls and for the rise of ``bias_sync_n`` after the last
+falling edge. Every setup and hold time at the converter is therefore 40 ns
+less the skew between the three pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Term
+     - ns
+     - Source
+   * - Half a ``bias_sclk`` period at 12.5 MHz
+     - 40.0
+     -
+   * - Spread of the three routes from flop to pad
+     - -3.5
+     - assumed
+   * - Spread of the LVCMOS33 output buffers
+     - -0.374
+     - read
+   * - Setup and hold at the converter pins, before board skew
+     - 36.1
+     -
+
+The converter's own setup and hold times were not read in a source, so the
+margin against them is not known.
 
 PA enables
 ----------
@@ -324,7 +427,7 @@ For branches 0 and 1, whose samples are in cycle 0 of the group, the largest
 ``lead`` of 123 cycles gives 1000.97 ns plus the offset, so the lead of 1 us
 holds at the pins with 4.18 ns to spare in the worst assumed case. Before the
 enables moved into the I/O registers, a fabric route of up to 4 ns from the
-enable flop to its pad left a margin of -0.72 ns. In runs L and M of the
+enable flop to its pad left a margin of -0.72 ns. In runs L and O of the
 whole-design place-and-route record (seed 1) all eight enable registers were
 packed into the output registers of their I/O cells, so the route term is
 gone, and the 36-tap delay was set in the I/O cells of the 17 true LVDS
@@ -433,11 +536,31 @@ These terms are common to most sources:
      - The latch sets on the next ``clk_hk`` edge
      - 50 ns after the strobe
      - yes
-   * - Output overdrive, pre-gain out of range
-     - Corrector saturation and weight range check
-     - Not built. The RTL has no such source yet.
-     -
-     - not met, not built
+   * - Output overdrive (11)
+     - Saturation flag of the sample that reaches ``OVERDRIVE_THRESHOLD``
+     - 2 ``clk_bb`` cycles (16.3 ns), the window count and the OR of the
+       branches
+     - 186 ns
+     - yes
+   * - Pre-gain range (12)
+     - ``bank_active`` of a branch whose new bank holds a flag
+     - 2 ``clk_bb`` cycles (16.3 ns), the bank selection and the OR of the
+       branches
+     - 186 ns
+     - yes
+
+The overdrive line counts from the output of the sample that reaches the
+threshold. Reaching it takes at least ``OVERDRIVE_THRESHOLD`` samples of
+32.55 ns each, and those samples have already left the corrector. The range
+line counts from the cycle in which ``bank_active`` changes, which is at most
+2 ``clk_bb`` cycles after the strobe of the first sample that uses the bank.
+That sample reaches the converter pins about 36 ``clk_bb`` cycles (290 ns)
+after its strobe, by the latency table of the specification, and the enables
+are low by 203 ns, so no enable is high while a sample of a bank out of range
+is at the pins. The data output registers are cleared with the enables.
+
+The bias port is not in the 2 us budget, because the enables are low before
+any off frame is sent.
 
 The obs clock line counts from the stop of ``obs_clk``: the last edge of the
 divided clock comes up to 43.4 ns before it, the quiet counter starts when

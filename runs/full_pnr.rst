@@ -5,10 +5,10 @@ These runs place and route the whole image (eight branches, receiver,
 lookahead, sequencer, crossing, converter transmitter, register bus and trip
 latch, with every pin of the pin plan) on the LFE5U-85F, speed grade 8,
 CABGA381, with nextpnr-ecp5 0.11.1 and ``--placer static``, seed 1. Capture,
-alignment and the LMS engine are not in the design yet. Each run was made on
-the netlist of the RTL as it stood, from ``make pnr SEED=1`` or the same
-nextpnr command by hand (runs A to C), and each fix below went into the next
-run.
+alignment and the LMS engine are not in the design of these runs. Each run was
+made on the netlist of the RTL as it stood, from ``make pnr SEED=1`` or the
+same nextpnr command by hand (runs A to C), and each fix below went into the
+next run.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,37 @@ run.
        route across 20 rows of the spread-out branch), and multiplier
        outputs into the adder tree (4.6 ns of route)
 
+   * - L
+     - Enables in the I/O output registers, 36-tap output delays, gearing
+       start, crossing stop at a ``clk_bb`` reset, idle group strobes, bb
+       register file ports for the claim and the copy
+     - router2
+     - 91.56
+     - 157.65
+     - ``bb_registers.select_address`` to ``param_data``, 10.92 ns in 23
+       steps, through the held parameter write
+   * - M
+     - The send of the held parameter write depends on flops only
+     - router2
+     - 93.29
+     - 150.85
+     - ``receiver.raw_phase`` through the count of lanes in training,
+       10.72 ns in 25 steps
+   * - N
+     - Lane count registered before the frame decode
+     - router2
+     - 101.92
+     - 151.98
+     - ``receiver.lane[1].receiver.aligned`` through the 16-lane adder
+       chain, 9.81 ns in 33 steps
+   * - O
+     - Any lane in training instead of a count
+     - router2
+     - 117.08
+     - 156.89
+     - ``branch[1].unit.model.lane_b.slot`` to its multiplier, 8.54 ns, as
+       in run J
+
 Router1, the default, made no progress on the 135,309 arcs of run A, so the
 flow uses router2, which routes the design in about five minutes. A whole run
 takes 15 to 20 minutes.
@@ -124,6 +155,41 @@ acknowledge, against 33 ns for four bb cycles.
    Info:    routing  10.86  11.25 Net rst_bb (94,31) -> (17,30)
    Info:      setup  0.29  11.54 Source bb_registers.in_lane_offset_..._TRELLIS_FF_Q.LSR
 
+Runs L to O were made on the RTL of commit e688be0 with the link and output
+fixes that went into commit 92e440f, so their branch units are those of run
+J. Each observation lane had a DELAYG at tap 0, which the observation
+receiver's DELAYF has since replaced. The first attempt did not pack. With a
+delay cell in every converter lane, nextpnr made those I/O cells before the
+observation lanes, gave ``eclk_obs`` ECLK0 of bank 3, and stopped:
+
+.. code-block:: text
+
+   ERROR: failed to route bank 2 ECLK0 to X126/Y46/CLKDIV0.CLKI
+
+A delay cell in the observation lanes restores the order, because nextpnr
+then makes both kinds of I/O cell in the same pass. Run L routed, and its log
+and bitstream show the enables in their I/O cells and the output delays:
+
+.. code-block:: text
+
+   Info: IOLOGIC component pa_en_TRELLIS_FF_Q connected to PIO Bel X76/Y0/PIOB
+   ... one line for each of the eight enables
+   17 x  word: IOLOGICA.DELAY.DEL_VALUE 0100100, IOLOGICA.DELAY.OUTDEL ENABLED
+    1 x  IOLOGICC.DELAY.OUTDEL ENABLED (frame lane, tap 0)
+    8 x  OUTREG.OUTREGMODE FF in the top-bank PIC tiles of pa_en
+
+In run L the held parameter write of the bb register file let the response
+decode steer the send register. The send now waits for a registered copy of
+the accept, and out of context the register file then reached 187.48 MHz
+against 163.84 MHz (worst path ``select_address`` to ``held_data``,
+5.33 ns). Runs M and N found the next path in the receiver, where a count of
+the data lanes that carry the training word told a training group from an
+empty symbol start. The receiver now only asks whether any lane carries the
+training nibbles, registered one cycle before the decode. In run O every
+other clock met, and the worst ``clk_bb`` path is back inside the branch
+units. The design used 28,962 LUT4 and 25,341 flops, and the eight enable
+registers and the 17 output delays were in their I/O cells, as in run L.
+
 The placement of run I, seed 1, is drawn by ``scripts/placement_png.py``
 (``make png``) into ``runs/placement.png``: the eight branches fill the
 middle rows, the receiver and the bb register file sit at the left, the
@@ -146,8 +212,15 @@ each branch over about 25 rows, so the routes inside a branch are longer than
 out of context, where the branch met 169 to 174 MHz. The branch needs more
 margin of its own: a copy of the slot select per lane stage, and the
 multiplier output registers used so that the first adder stage starts from a
-flop. Every run since H passes hold, with a worst slack of 0.059 ns at the
-assumed 0.3 ns skew, and no crossing into an unsynchronized register.
+flop. Runs H to J pass hold, with a worst slack of 0.059 ns at the assumed 0.3 ns
+skew, and no crossing into an unsynchronized register. Run O passes hold
+with the same worst slack (44,250 ``clk_bb`` endpoints), but the crossing
+check fails in each of runs L to O. It reports 37 registers reached from
+``clk_hk`` without a synchronizer: the 17 baseband IDDRX2F, the 18 converter
+ODDRX2F and the 2 observation cells, whose reset now comes from the
+``clk_hk`` gearing start (``clock_tree.start_*.gearing_rst``). That reset is
+released while the edge clock is stopped, so it needs no synchronizer, but
+the check does not yet accept it as a start-sequence crossing.
 
 .. code-block:: text
 
@@ -160,4 +233,6 @@ What was not checked
 --------------------
 
 The edge-clock side of the I/O gearing is not timed by nextpnr or by the
-post-route check. Only seed 1 was run for each change.
+post-route check. Only seed 1 was run for each change, so the release rule of
+two seeds is not shown for runs L to O. ``clk_bb`` is not met in any run
+after I, and the crossing check fails in runs L to O as described above.
