@@ -37,6 +37,27 @@ module protect_regs (
     localparam logic [16:0] LIMIT_RESET     = 17'd131071;
     localparam logic [4:0]  SHIFT_RESET     = 5'd12;
 
+    // Register the bus, because the decode fans out to the monitors of every
+    // branch. The slice therefore sees the answer a cycle later.
+    logic        bus_read, bus_write;
+    logic [11:0] bus_address;
+    logic [31:0] bus_write_data;
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            bus_read  <= 1'b0;
+            bus_write <= 1'b0;
+        end else begin
+            bus_read  <= reg_read;
+            bus_write <= reg_write;
+        end
+    end
+
+    always_ff @(posedge clk_bb) begin
+        bus_address    <= reg_address;
+        bus_write_data <= reg_write_data;
+    end
+
     logic [15:0] overdrive_window, overdrive_threshold;
     logic [16:0] limit_start, limit_thermal;
     logic [4:0]  monitor_shift;
@@ -119,7 +140,7 @@ module protect_regs (
     logic [5:0][31:0] branch_kind, branch_kind_held;
     logic [31:0]      local_data;
 
-    assign branch_index = reg_address[6:4];
+    assign branch_index = bus_address[6:4];
 
     always_comb begin
         branch_kind[0] = power[branch_index];
@@ -131,7 +152,7 @@ module protect_regs (
     end
 
     always_comb begin
-        casez (reg_address)
+        casez (bus_address)
             12'h000: local_data = IDENTITY;
             12'h001: local_data = {5'd0, armed, range_fault, overdrive, other_bad, active_bad, tripped};
             12'h002: local_data = {24'd0, overdrive_seen};
@@ -149,28 +170,28 @@ module protect_regs (
     logic [1:0] response;
     logic       branch_register;
 
-    assign branch_register = reg_address[11:7] == 5'b00010 && reg_address[3:0] <= 4'h5;
+    assign branch_register = bus_address[11:7] == 5'b00010 && bus_address[3:0] <= 4'h5;
 
     always_comb begin
-        casez (reg_address)
+        casez (bus_address)
             12'h000, 12'h001, 12'h021:
-                response = reg_write ? REFUSED : OK;
+                response = bus_write ? REFUSED : OK;
             12'h002, 12'h003:
                 response = OK;
             12'h010:
-                response = reg_write && (reg_write_data == 32'd0 || reg_write_data > 32'hFFFF) ? REFUSED : OK;
+                response = bus_write && (bus_write_data == 32'd0 || bus_write_data > 32'hFFFF) ? REFUSED : OK;
             12'h011:
-                response = reg_write && reg_write_data > 32'hFFFF ? REFUSED : OK;
+                response = bus_write && bus_write_data > 32'hFFFF ? REFUSED : OK;
             12'h018, 12'h019:
-                response = reg_write && reg_write_data > 32'h1FFFF ? REFUSED : OK;
+                response = bus_write && bus_write_data > 32'h1FFFF ? REFUSED : OK;
             12'h020:
-                response = reg_write && (reg_write_data < 32'd4 || reg_write_data > 32'd20) ? REFUSED : OK;
+                response = bus_write && (bus_write_data < 32'd4 || bus_write_data > 32'd20) ? REFUSED : OK;
             default:
-                response = !branch_register ? NO_REG : reg_write ? REFUSED : OK;
+                response = !branch_register ? NO_REG : bus_write ? REFUSED : OK;
         endcase
     end
 
-    assign write_accepted = reg_write && response == OK;
+    assign write_accepted = bus_write && response == OK;
 
     // Answer two cycles after the strobe
     // The slice must be built with ANSWER_DELAY = 2, because one multiplexer
@@ -190,11 +211,11 @@ module protect_regs (
             reg_response   <= OK;
             reg_read_data  <= '0;
         end else begin
-            answer_pending <= reg_read || reg_write;
-            if (reg_read || reg_write) begin
-                read_held     <= reg_read;
+            answer_pending <= bus_read || bus_write;
+            if (bus_read || bus_write) begin
+                read_held     <= bus_read;
                 branch_held   <= branch_register;
-                kind_held     <= reg_address[2:0];
+                kind_held     <= bus_address[2:0];
                 response_held <= response;
             end
             if (answer_pending) begin
@@ -211,10 +232,17 @@ module protect_regs (
     end
 
     // Pass the one-cycle commands on
-    assign seen_clear        = reg_write && reg_address == 12'h002 ? reg_write_data[7:0] : 8'd0;
-    assign total_clear       = reg_write && reg_address == 12'h003 ? reg_write_data[7:0] : 8'd0;
-    assign overdrive_restart = write_accepted && (reg_address == 12'h010 || reg_address == 12'h011);
-    assign monitor_restart   = write_accepted && reg_address == 12'h020;
+    assign seen_clear        = bus_write && bus_address == 12'h002 ? bus_write_data[7:0] : 8'd0;
+    assign total_clear       = bus_write && bus_address == 12'h003 ? bus_write_data[7:0] : 8'd0;
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            overdrive_restart <= 1'b0;
+            monitor_restart   <= 1'b0;
+        end else begin
+            overdrive_restart <= write_accepted && (bus_address == 12'h010 || bus_address == 12'h011);
+            monitor_restart   <= write_accepted && bus_address == 12'h020;
+        end
+    end
 
     // Hold the writable registers
     always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -225,12 +253,12 @@ module protect_regs (
             limit_thermal       <= LIMIT_RESET;
             monitor_shift       <= SHIFT_RESET;
         end else if (write_accepted) begin
-            case (reg_address)
-                12'h010: overdrive_window    <= reg_write_data[15:0];
-                12'h011: overdrive_threshold <= reg_write_data[15:0];
-                12'h018: limit_start         <= reg_write_data[16:0];
-                12'h019: limit_thermal       <= reg_write_data[16:0];
-                12'h020: monitor_shift       <= reg_write_data[4:0];
+            case (bus_address)
+                12'h010: overdrive_window    <= bus_write_data[15:0];
+                12'h011: overdrive_threshold <= bus_write_data[15:0];
+                12'h018: limit_start         <= bus_write_data[16:0];
+                12'h019: limit_thermal       <= bus_write_data[16:0];
+                12'h020: monitor_shift       <= bus_write_data[4:0];
                 default: ;
             endcase
         end

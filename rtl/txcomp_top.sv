@@ -146,9 +146,9 @@ module txcomp_top #(
 
     // The bb register file answers six cycles after the strobe, because
     // the branch read-back is pipelined across the device, and the
-    // protection file two, because of its wide read multiplexer
+    // protection file three, because it registers the bus and its read multiplexer
     for (genvar s = 0; s < 7; s++) begin : slice
-        reg_slice #(.ANSWER_DELAY(s == BB ? 6 : s == PROT ? 2 : 1)) bridge (
+        reg_slice #(.ANSWER_DELAY(s == BB ? 6 : s == PROT ? 3 : 1)) bridge (
             .clk                  (slice_clk[s]),
             .rst                  (slice_rst[s]),
             .request_toggle       (request_toggle[s]),
