@@ -51,10 +51,13 @@ module lms_front (
     localparam int LENGTH      = 4096;
     localparam int TERMS       = 1008;
     localparam int FINE_TERMS  = 1005;
+    localparam int FINE_READS  = 4 * (FINE_TERMS - 1) + 12;
     localparam int LAST_STORED = 4 * (TERMS - 1);
+    localparam int LANES       = 4;
     localparam int SUMS_START  = 10;
     localparam int SUMS_WORDS  = 75;
-    localparam int SUMS_END    = SUMS_START + SUMS_WORDS + 2;
+    localparam int SWEEP       = (SUMS_WORDS + 3) / 4;
+    localparam int SUMS_END    = SUMS_START + SWEEP + 2;
 
     typedef enum logic [3:0] {
         IDLE, LOAD, ALIGN_REPLAY, BANK_TAIL, CORRELATE, PEAK_WAIT, PEAK, COARSE, REFINE,
@@ -62,7 +65,7 @@ module lms_front (
     } phase_t;
 
     typedef enum logic [2:0] {
-        SAMPLE_IDLE, SAMPLE_POWER, SAMPLE_TAPS, SAMPLE_ALIGNED, SAMPLE_SUMS
+        SAMPLE_IDLE, SAMPLE_POWER, SAMPLE_TAPS, SAMPLE_ALIGNED, SAMPLE_READY
     } sample_t;
 
     localparam logic [1:0] READ_NONE = 2'd0;
@@ -131,13 +134,15 @@ module lms_front (
     logic [1:0] read_kind [1:3];
     logic       read_first [1:3];
     logic       read_last [1:3];
-    logic       read_term_first [1:3];
-    logic       read_term_last [1:3];
+    logic [9:0] read_term [1:3];
+    logic [1:0] read_phase [1:3];
+    logic [1:0] read_third [1:3];
+    logic [9:0] product_term, back_term;
+    logic [1:0] product_phase, back_phase;
+    logic [1:0] product_third, back_third;
     logic [1:0] product_kind, back_kind;
     logic       product_first, back_first;
     logic       product_last, back_last;
-    logic       product_term_first, back_term_first;
-    logic       product_term_last, back_term_last;
     logic       meta_valid [1:3];
     logic [6:0] meta_tag [1:3];
 
@@ -145,7 +150,12 @@ module lms_front (
     logic               replay_param_write;
     logic               replay_state_write;
     logic               replay_step;
+    logic               replay_accept;
+    logic               replay_need;
     logic               replay_ready;
+    logic               replay_taken;
+    logic               replay_empty;
+    logic [12:0]        replay_tag;
     logic [9*17-1:0]    replay_basis;
     logic signed [17:0] replay_gain_i, replay_gain_q;
     logic signed [15:0] replay_sent_i, replay_sent_q;
@@ -154,33 +164,43 @@ module lms_front (
     assign replay_state_write = meta_valid[3] && meta_tag[3] >= 7'd64 && meta_tag[3] <= 7'd74;
 
     logic [33:0] word;
+    logic               borrow;
+    logic [6*18-1:0]    borrow_a, borrow_b;
+    logic [6*36-1:0]    borrow_product;
+    logic [12:0] step_count;
 
     lms_replay replay (
         .clk_lms(clk_lms), .rst_lms(rst_lms), .flush(drop),
         .param_write(replay_param_write), .param_address(meta_tag[3][5:0]), .param_data(fit_meta[17:0]),
         .state_write(replay_state_write), .state_address(4'(meta_tag[3] - 7'd64)), .state_data(fit_meta),
-        .step(replay_step), .sample_i(word[15:0]), .sample_q(word[31:16]),
-        .on(word[32]), .permit(word[33]),
-        .ready(replay_ready), .basis(replay_basis),
+        .step(replay_step), .tag(step_count), .need(replay_need),
+        .sample_i(word[15:0]), .sample_q(word[31:16]), .on(word[32]), .permit(word[33]),
+        .accept(replay_accept),
+        .ready(replay_ready), .taken(replay_taken), .ready_tag(replay_tag), .basis(replay_basis),
         .gain_i(replay_gain_i), .gain_q(replay_gain_q),
-        .sent_i(replay_sent_i), .sent_q(replay_sent_q)
+        .sent_i(replay_sent_i), .sent_q(replay_sent_q), .empty(replay_empty),
+        .borrow(borrow), .borrow_a(borrow_a), .borrow_b(borrow_b), .borrow_product(borrow_product)
     );
 
     // Counters of the sequence
     logic [12:0]        next_read;
     logic [12:0]        sample;
-    logic [12:0]        step_count;
     logic [12:0]        last_sample;
     logic [2:0]         first_sample;
-    logic               word_valid, word_pending, stepped_on;
-    logic               replay_idle, replay_free;
-    logic               finished, finished_now, hand_on, take, replay_done;
+    logic               take, stepped_all, candidate;
+    logic               sums_busy, hand_over;
+    logic [2:0]         queue_count, queue_credit;
+    logic               word_issue;
     logic [12:0]        taken_sample;
     logic               bank_seen, bank_first, mixed;
-    logic [5:0]         lag_count;
+    logic [3:0]         pass_count;
+    logic [5:0]         pass_base;
     logic [9:0]         term_count;
     logic [3:0]         tap_count;
     logic [1:0]         fine_count;
+    logic               fine_loaded;
+    logic [11:0]        read_count;
+    logic [1:0]         third;
     logic [6:0]         sums_count;
     logic [5:0]         magnitude_count;
     logic signed [13:0] fine_position;
@@ -193,22 +213,32 @@ module lms_front (
     logic               vertex_start, vertex_done;
     logic signed [7:0]  vertex_offset;
     logic [31:0]        best;
-    logic               candidate;
     logic [12:0]        tap_base;
     logic [63:0]        allowed;
     logic [3:0]         allowed_shift;
 
-    assign replay_free     = replay_idle || replay_ready;
-    assign finished_now    = replay_ready || finished;
-    assign hand_on         = phase == ACCUMULATE && !drop && finished_now
-                             && (!(candidate && stepped_on) || sample_phase == SAMPLE_IDLE);
-    assign take            = hand_on && candidate && stepped_on;
-    assign replay_step     = word_valid && replay_free && !drop
-                             && (phase == ALIGN_REPLAY || (phase == ACCUMULATE && (!finished_now || hand_on)));
+    assign sample          = replay_tag;
+    assign candidate       = (step_count & ((13'd1 << decimation_setting) - 13'd1)) == 13'd0
+                             && step_count >= 13'(first_sample) && step_count <= last_sample;
+    assign replay_need     = phase == ALIGN_REPLAY ? step_count[1:0] == 2'd0 : candidate && word[32];
+    assign replay_step     = queue_count != 3'd0 && !drop && (phase == ALIGN_REPLAY || phase == ACCUMULATE);
+    assign take            = phase == ACCUMULATE && !drop && replay_ready && sample_phase == SAMPLE_IDLE;
+    // Hand a sample to the sums as soon as the last sweep cycle of the one
+    // before is issued. Its products and writes finish on their own stage
+    // registers, so the two samples can overlap by three cycles.
+    assign hand_over       = phase == ACCUMULATE && !drop
+                             && ((sample_phase == SAMPLE_ALIGNED && taps_back) || sample_phase == SAMPLE_READY)
+                             && (!sums_busy || sums_count >= 7'(SUMS_START + SWEEP - 1));
+    assign replay_taken    = take || (phase == ALIGN_REPLAY && replay_ready);
+    assign stepped_all     = step_count > last_sample;
+    assign word_issue      = queue_credit < 3'd4
+                             && ((phase == ALIGN_REPLAY && next_read <= 13'(LAST_STORED))
+                                 || (phase == ACCUMULATE && next_read <= last_sample && sample_phase != SAMPLE_TAPS));
     assign lag             = 7'(fine_position >>> 7);
     assign lag_phase       = fine_position[6:0];
     assign lag_of_position = 7'(position >>> 7);
     assign tap_base        = taken_sample + 13'($signed(lag)) - 13'd5;
+    assign pass_base       = {pass_count[3:2], 2'b00, pass_count[1:0]};
 
     // Main sequence
     always_ff @(posedge clk_lms or posedge rst_lms) begin
@@ -216,6 +246,7 @@ module lms_front (
             phase            <= IDLE;
             sample_phase     <= SAMPLE_IDLE;
             busy             <= 1'b0;
+            sums_busy        <= 1'b0;
             done             <= 1'b0;
             status           <= '0;
             branch           <= '0;
@@ -227,14 +258,10 @@ module lms_front (
                 read_kind[s]       <= READ_NONE;
                 read_first[s]      <= 1'b0;
                 read_last[s]       <= 1'b0;
-                read_term_first[s] <= 1'b0;
-                read_term_last[s]  <= 1'b0;
                 meta_valid[s]      <= 1'b0;
                 meta_tag[s]        <= '0;
             end
-            word_valid      <= 1'b0;
-            word_pending    <= 1'b0;
-            replay_idle     <= 1'b1;
+            queue_credit    <= '0;
             vertex_start    <= 1'b0;
             update_position <= 1'b0;
             bank_seen       <= 1'b0;
@@ -248,23 +275,22 @@ module lms_front (
             read_kind[1]       <= READ_NONE;
             read_first[1]      <= 1'b0;
             read_last[1]       <= 1'b0;
-            read_term_first[1] <= 1'b0;
-            read_term_last[1]  <= 1'b0;
             meta_valid[1]      <= 1'b0;
             for (int s = 2; s <= 3; s++) begin
+                read_term[s]       <= read_term[s-1];
                 read_kind[s]       <= read_kind[s-1];
                 read_first[s]      <= read_first[s-1];
                 read_last[s]       <= read_last[s-1];
-                read_term_first[s] <= read_term_first[s-1];
-                read_term_last[s]  <= read_term_last[s-1];
+                read_phase[s]      <= read_phase[s-1];
+                read_third[s]      <= read_third[s-1];
                 meta_valid[s]      <= meta_valid[s-1];
                 meta_tag[s]        <= meta_tag[s-1];
             end
 
             cleared <= busy ? cleared | clear : '0;
 
-            if (replay_step)       replay_idle <= 1'b0;
-            else if (replay_ready) replay_idle <= 1'b1;
+            if (replay_accept) step_count <= step_count + 13'd1;
+            queue_credit <= queue_credit + 3'(word_issue) - 3'(replay_accept);
 
             // Take the branch and the reference words as they return
             if (meta_valid[3] && meta_tag[3] == 7'd75) begin
@@ -277,23 +303,17 @@ module lms_front (
                     if (!bank_seen)                          bank_first <= fit_reference[35];
                     else if (fit_reference[35] != bank_first) mixed      <= 1'b1;
                 end
-                if (read_first[3]) begin
-                    word         <= fit_reference[33:0];
-                    word_valid   <= 1'b1;
-                    word_pending <= 1'b0;
-                end
             end
 
             if (drop) begin
                 phase        <= FINISH;
+                sums_busy    <= 1'b0;
                 status       <= STATUS_DROPPED;
                 for (int s = 1; s <= 3; s++) begin
                     read_kind[s]  <= READ_NONE;
                     meta_valid[s] <= 1'b0;
                 end
-                word_valid   <= 1'b0;
-                word_pending <= 1'b0;
-                replay_idle  <= 1'b1;
+                queue_credit <= '0;
             end else begin
                 case (phase)
                     IDLE: begin
@@ -327,17 +347,11 @@ module lms_front (
 
                     // Replay the branch for the correlation
                     ALIGN_REPLAY: begin
-                        if (!word_valid && !word_pending && next_read <= 13'(LAST_STORED)) begin
+                        if (word_issue) begin
                             fit_address   <= next_read[11:0];
                             read_kind[1]  <= READ_WORD;
                             read_first[1] <= 1'b1;
                             next_read     <= next_read + 13'd1;
-                            word_pending  <= 1'b1;
-                        end
-                        if (replay_step) begin
-                            word_valid  <= 1'b0;
-                            sample      <= step_count;
-                            step_count  <= step_count + 13'd1;
                         end
                         if (replay_ready && sample == 13'(LAST_STORED)) phase <= BANK_TAIL;
                     end
@@ -355,7 +369,7 @@ module lms_front (
                                 phase  <= FINISH;
                             end else begin
                                 phase      <= CORRELATE;
-                                lag_count  <= '0;
+                                pass_count <= '0;
                                 term_count <= '0;
                             end
                         end
@@ -363,14 +377,13 @@ module lms_front (
 
                     // Correlate every whole lag
                     CORRELATE: begin
-                        fit_address   <= 12'({term_count, 2'b00}) + 12'(lag_count);
+                        fit_address   <= 12'({term_count, 2'b00}) + 12'(pass_base);
                         read_kind[1]  <= READ_LAG;
-                        read_first[1] <= term_count == 10'd0;
-                        read_last[1]  <= term_count == 10'(TERMS - 1);
-                        if (term_count == 10'(TERMS - 1)) begin
+                        read_term[1]  <= term_count;
+                        if (term_count == 10'(TERMS + LANES - 2)) begin
                             term_count <= '0;
-                            lag_count  <= lag_count + 6'd1;
-                            if (lag_count == 6'd63) phase <= PEAK_WAIT;
+                            pass_count <= pass_count + 4'd1;
+                            if (pass_count == 4'd15) phase <= PEAK_WAIT;
                         end else begin
                             term_count <= term_count + 10'd1;
                         end
@@ -396,25 +409,32 @@ module lms_front (
                             fine_position <= 14'({peak, 7'd0}) + 14'(vertex_offset) - 14'sd16;
                             phase         <= REFINE;
                             fine_count    <= '0;
-                            term_count    <= '0;
+                            fine_loaded   <= 1'b0;
+                            read_count    <= '0;
+                            third         <= '0;
                             tap_count     <= '0;
                         end
                     end
 
                     // Interpolate at three positions and correlate each
+                    // Load the 12 taps of the position, then read each sample once
                     REFINE: begin
-                        fit_address        <= 12'(13'd3 + 13'({term_count, 2'b00}) + 13'($signed(lag)) + 13'(tap_count));
-                        read_kind[1]       <= READ_TAP;
-                        read_first[1]      <= tap_count == 4'd0;
-                        read_last[1]       <= tap_count == 4'd11;
-                        read_term_first[1] <= term_count == 10'd0;
-                        read_term_last[1]  <= term_count == 10'(FINE_TERMS - 1);
-                        tap_count          <= tap_count + 4'd1;
-                        if (tap_count == 4'd11) begin
-                            tap_count  <= '0;
-                            term_count <= term_count + 10'd1;
-                            if (term_count == 10'(FINE_TERMS - 1)) begin
-                                term_count    <= '0;
+                        if (!fine_loaded) begin
+                            tap_count <= tap_count + 4'd1;
+                            if (tap_count == 4'd11) fine_loaded <= 1'b1;
+                        end else begin
+                            fit_address   <= 12'(13'd3 + 13'($signed(lag)) + 13'(read_count));
+                            read_kind[1]  <= READ_TAP;
+                            read_term[1]  <= read_count[11:2];
+                            read_phase[1] <= read_count[1:0];
+                            read_third[1] <= third;
+                            read_count    <= read_count + 12'd1;
+                            if (read_count[1:0] == 2'd3) third <= third == 2'd2 ? 2'd0 : third + 2'd1;
+                            if (read_count == 12'(FINE_READS - 1)) begin
+                                read_count    <= '0;
+                                third         <= '0;
+                                tap_count     <= '0;
+                                fine_loaded   <= 1'b0;
                                 fine_count    <= fine_count + 2'd1;
                                 fine_position <= fine_position + 14'sd16;
                                 if (fine_count == 2'd2) phase <= FINE_WAIT;
@@ -449,8 +469,7 @@ module lms_front (
                         if (meta_valid[3] && meta_tag[3] == 7'd74) begin
                             phase         <= ACCUMULATE;
                             sample_phase  <= SAMPLE_IDLE;
-                            finished      <= 1'b0;
-                            replay_done   <= 1'b0;
+                            sums_busy     <= 1'b0;
                             next_read     <= '0;
                             step_count    <= '0;
                             fine_position <= position;
@@ -461,25 +480,11 @@ module lms_front (
 
                     // Replay again and hand every candidate sample to the sums
                     ACCUMULATE: begin
-                        if (!word_valid && !word_pending && next_read <= last_sample && sample_phase != SAMPLE_TAPS) begin
+                        if (word_issue) begin
                             fit_address   <= next_read[11:0];
                             read_kind[1]  <= READ_WORD;
                             read_first[1] <= 1'b1;
                             next_read     <= next_read + 13'd1;
-                            word_pending  <= 1'b1;
-                        end
-                        if (replay_step) begin
-                            word_valid <= 1'b0;
-                            stepped_on <= word[32];
-                            sample     <= step_count;
-                            step_count <= step_count + 13'd1;
-                            candidate  <= (step_count & ((13'd1 << decimation_setting) - 13'd1)) == 13'd0
-                                          && step_count >= 13'(first_sample) && step_count <= last_sample;
-                        end
-                        if (replay_ready) finished <= 1'b1;
-                        if (hand_on) begin
-                            finished <= 1'b0;
-                            if (sample == last_sample) replay_done <= 1'b1;
                         end
 
                         case (sample_phase)
@@ -499,20 +504,26 @@ module lms_front (
                                 if (tap_count == 4'd11) sample_phase <= SAMPLE_ALIGNED;
                             end
                             SAMPLE_ALIGNED: begin
-                                if (taps_back) begin
-                                    sample_phase <= SAMPLE_SUMS;
-                                    sums_count   <= '0;
-                                end
+                                if (taps_back && hand_over) sample_phase <= SAMPLE_IDLE;
+                                else if (taps_back)         sample_phase <= SAMPLE_READY;
                             end
-                            SAMPLE_SUMS: begin
-                                sums_count <= sums_count + 7'd1;
-                                if (sums_count == 7'(SUMS_END)) sample_phase <= SAMPLE_IDLE;
+                            SAMPLE_READY: begin
+                                if (hand_over) sample_phase <= SAMPLE_IDLE;
                             end
                             default: begin
-                                if (take)             sample_phase <= SAMPLE_POWER;
-                                else if (replay_done) phase        <= VERDICT;
+                                if (take) sample_phase <= SAMPLE_POWER;
+                                else if (stepped_all && replay_empty && !sums_busy) phase <= VERDICT;
                             end
                         endcase
+
+                        // Form the sums of one sample while the next is interpolated
+                        if (hand_over) begin
+                            sums_busy  <= 1'b1;
+                            sums_count <= '0;
+                        end else if (sums_busy) begin
+                            sums_count <= sums_count + 7'd1;
+                            if (sums_count == 7'(SUMS_END)) sums_busy <= 1'b0;
+                        end
                     end
 
                     // Check the sample count and the error of the weights in use
@@ -540,6 +551,34 @@ module lms_front (
         end
     end
 
+    // Queue the reference words of the replay
+    logic [33:0] queue [4];
+    logic [1:0]  queue_head, queue_tail;
+    logic        queue_push;
+
+    assign queue_push = read_kind[3] == READ_WORD && read_first[3];
+    assign word       = queue[queue_head];
+
+    always_ff @(posedge clk_lms or posedge rst_lms) begin
+        if (rst_lms) begin
+            queue_count <= '0;
+            queue_head  <= '0;
+            queue_tail  <= '0;
+        end else if (drop) begin
+            queue_count <= '0;
+            queue_head  <= '0;
+            queue_tail  <= '0;
+        end else begin
+            queue_count <= queue_count + 3'(queue_push) - 3'(replay_accept);
+            if (queue_push)    queue_tail <= queue_tail + 2'd1;
+            if (replay_accept) queue_head <= queue_head + 2'd1;
+        end
+    end
+
+    always_ff @(posedge clk_lms) begin
+        if (queue_push) queue[queue_tail] <= fit_reference[33:0];
+    end
+
     // Carry whole-sample jumps into the branch position, then average. Every
     // step is registered, because RELOAD lasts longer than the chain.
     logic signed [15:0] base, difference, carried, move;
@@ -564,8 +603,8 @@ module lms_front (
     logic [31:0] store_data, store_delayed, store_aligned;
     logic        store_write;
 
-    assign store_write        = phase == ALIGN_REPLAY && replay_ready && sample[1:0] == 2'd0;
-    assign store_read_address = phase == CORRELATE ? term_count : term_count + 10'd2;
+    assign store_write        = phase == ALIGN_REPLAY && replay_ready;
+    assign store_read_address = phase == CORRELATE ? term_count : read_count[11:2];
 
     always_ff @(posedge clk_lms) begin
         if (store_write) sent_store[sample[11:2]] <= {replay_sent_q, replay_sent_i};
@@ -577,6 +616,17 @@ module lms_front (
     // Interpolator taps, aligned with the capture data
     logic [10:0] tap_address;
     logic [15:0] tap_data, tap_delayed, tap_aligned;
+
+    // Taps of the refinement position and the sums of its open terms
+    logic signed [15:0] fine_tap [12];
+    logic               tap_load_valid;
+    logic [3:0]         tap_load_index;
+    logic signed [31:0] fine_sum_i [3];
+    logic signed [31:0] fine_sum_q [3];
+    logic signed [19:0] fine_top_i, fine_top_q;
+    logic [1:0]         fine_slot [3];
+    logic               fine_use [3];
+    logic               fine_back;
 
     assign tap_address = (11'(lag_phase) << 3) + (11'(lag_phase) << 2) + 11'(tap_count);
 
@@ -590,9 +640,9 @@ module lms_front (
     end
 
     // Multiplier operands
-    logic signed [17:0] operand_a [4];
-    logic signed [17:0] operand_b [4];
-    logic signed [35:0] product [4];
+    logic signed [17:0] operand_a [12];
+    logic signed [17:0] operand_b [12];
+    logic signed [35:0] product [12];
     logic signed [11:0] observed_i, observed_q;
     logic signed [15:0] stored_i, stored_q;
     logic signed [15:0] held_sent_i, held_sent_q;
@@ -605,9 +655,13 @@ module lms_front (
     logic [16:0]        phi [10];
     logic [16:0]        weighted_phi [4];
     logic [16:0]        weighted_phi_back [4];
-    logic [3:0]         row, column;
-    logic [1:0]         entry_kind;
-    logic [6:0]         entry;
+    logic [4:0]         sweep;
+    logic               lane_valid [4];
+    logic [1:0]         lane_kind [4];
+    logic [3:0]         lane_row [4];
+    logic [3:0]         lane_column [4];
+    logic [16:0]        lane_phi [4];
+    logic [17:0]        lane_factor [4];
     logic               fine_a, fine_b;
     logic               power_issue, sums_issue;
 
@@ -616,21 +670,53 @@ module lms_front (
     assign stored_i    = store_aligned[15:0];
     assign stored_q    = store_aligned[31:16];
     assign power_issue = take;
-    assign sums_issue  = phase == ACCUMULATE && sample_phase == SAMPLE_SUMS;
+    assign sums_issue  = phase == ACCUMULATE && sums_busy;
 
-    // Take the replayed values of a candidate, so the replay can go on
-    logic signed [17:0] taken_gain_i, taken_gain_q;
-    logic signed [15:0] taken_sent_i, taken_sent_q;
+    // Delay the sent samples by a read for each further lane
+    logic signed [15:0] lane_sent_i [LANES];
+    logic signed [15:0] lane_sent_q [LANES];
+    logic signed [15:0] lane_delay_i [1:LANES-1];
+    logic signed [15:0] lane_delay_q [1:LANES-1];
+
+    always_ff @(posedge clk_lms) begin
+        for (int j = 1; j < LANES; j++) begin
+            lane_delay_i[j] <= lane_sent_i[j - 1];
+            lane_delay_q[j] <= lane_sent_q[j - 1];
+        end
+    end
+
+    always_comb begin
+        lane_sent_i[0] = stored_i;
+        lane_sent_q[0] = stored_q;
+        for (int j = 1; j < LANES; j++) begin
+            lane_sent_i[j] = lane_delay_i[j];
+            lane_sent_q[j] = lane_delay_q[j];
+        end
+    end
+
+    // Take the replayed values of a candidate, so the replay can go on, and
+    // pass them to the sums with the interpolated observation
+    logic signed [17:0] taken_gain_i, taken_gain_q, next_gain_i, next_gain_q;
+    logic signed [15:0] taken_sent_i, taken_sent_q, next_sent_i, next_sent_q;
+    logic signed [15:0] next_aligned_i, next_aligned_q;
+    logic [16:0]        next_phi [1:9];
 
     always_ff @(posedge clk_lms) begin
         if (take) begin
             taken_sample <= sample;
-            taken_gain_i <= replay_gain_i;
-            taken_gain_q <= replay_gain_q;
-            taken_sent_i <= replay_sent_i;
-            taken_sent_q <= replay_sent_q;
-            phi[0] <= '0;
-            for (int k = 1; k < 10; k++) phi[k] <= replay_basis[17*(k-1) +: 17];
+            next_gain_i  <= replay_gain_i;
+            next_gain_q  <= replay_gain_q;
+            next_sent_i  <= replay_sent_i;
+            next_sent_q  <= replay_sent_q;
+            for (int k = 1; k < 10; k++) next_phi[k] <= replay_basis[17*(k-1) +: 17];
+        end
+        if (hand_over) begin
+            taken_gain_i <= next_gain_i;
+            taken_gain_q <= next_gain_q;
+            taken_sent_i <= next_sent_i;
+            taken_sent_q <= next_sent_q;
+            phi[0]       <= '0;
+            for (int k = 1; k < 10; k++) phi[k] <= next_phi[k];
         end
     end
 
@@ -647,21 +733,37 @@ module lms_front (
     end
 
     always_comb begin
-        for (int m = 0; m < 4; m++) begin
+        for (int m = 0; m < 12; m++) begin
             operand_a[m] = '0;
             operand_b[m] = '0;
         end
 
-        // Whole-lag terms and interpolator taps from the capture data
+        // Whole-lag terms of four lags, three products each
         if (read_kind[3] == READ_LAG) begin
-            operand_a[0] = 18'(observed_i); operand_b[0] = 18'(stored_i);
-            operand_a[1] = 18'(observed_q); operand_b[1] = 18'(stored_q);
-            operand_a[2] = 18'(observed_q); operand_b[2] = 18'(stored_i);
-            operand_a[3] = 18'(observed_i); operand_b[3] = 18'(stored_q);
+            for (int j = 0; j < LANES; j++) begin
+                operand_a[3*j]     = 18'(lane_sent_i[j]);
+                operand_b[3*j]     = 18'(observed_i) + 18'(observed_q);
+                operand_a[3*j + 1] = -18'(lane_sent_q[j]) - 18'(lane_sent_i[j]);
+                operand_b[3*j + 1] = 18'(observed_i);
+                operand_a[3*j + 2] = 18'(lane_sent_i[j]) - 18'(lane_sent_q[j]);
+                operand_b[3*j + 2] = 18'(observed_q);
+            end
         end
-        if (read_kind[3] == READ_TAP) begin
-            operand_a[0] = 18'($signed(tap_aligned)); operand_b[0] = 18'(observed_i);
-            operand_a[1] = 18'($signed(tap_aligned)); operand_b[1] = 18'(observed_q);
+
+        // Interpolator taps from the capture data
+        if (read_kind[3] == READ_TAP && phase == ACCUMULATE) begin
+            operand_a[4] = 18'($signed(tap_aligned)); operand_b[4] = 18'(observed_i);
+            operand_a[5] = 18'($signed(tap_aligned)); operand_b[5] = 18'(observed_q);
+        end
+
+        // Taps of three refinement terms on the borrowed multipliers
+        if (read_kind[3] == READ_TAP && phase != ACCUMULATE) begin
+            for (int k = 0; k < 3; k++) begin
+                operand_a[6 + 2*k] = 18'($signed(fine_tap[4*k + int'(read_phase[3])]));
+                operand_b[6 + 2*k] = 18'(observed_i);
+                operand_a[7 + 2*k] = 18'($signed(fine_tap[4*k + int'(read_phase[3])]));
+                operand_b[7 + 2*k] = 18'(observed_q);
+            end
         end
 
         // Interpolated terms of the refinement, two cycles on the upper pair
@@ -676,8 +778,8 @@ module lms_front (
 
         // Power of a candidate sample
         if (power_issue) begin
-            operand_a[0] = 18'(replay_sent_i); operand_b[0] = 18'(replay_sent_i);
-            operand_a[1] = 18'(replay_sent_q); operand_b[1] = 18'(replay_sent_q);
+            operand_a[4] = 18'(replay_sent_i); operand_b[4] = 18'(replay_sent_i);
+            operand_a[5] = 18'(replay_sent_q); operand_b[5] = 18'(replay_sent_q);
         end
 
         // Products of a used sample
@@ -714,33 +816,45 @@ module lms_front (
                     end
                 end
                 default: begin
-                    operand_a[0] = $signed({1'b0, phi[row]});
-                    if (entry_kind == 2'd0)      operand_b[0] = $signed({1'b0, weighted[column][16:0]});
-                    else if (entry_kind == 2'd1) operand_b[0] = vector_i;
-                    else                         operand_b[0] = vector_q;
+                    for (int m = 0; m < 4; m++) begin
+                        operand_a[m] = $signed({1'b0, lane_phi[m]});
+                        operand_b[m] = lane_kind[m] == 2'd0 ? $signed({1'b0, lane_factor[m][16:0]}) : lane_factor[m];
+                    end
                 end
             endcase
         end
     end
 
-    for (genvar m = 0; m < 4; m++) begin : multipliers
+    for (genvar m = 0; m < 6; m++) begin : multipliers
         lms_front_multiplier multiplier (
             .clk_lms(clk_lms), .a(operand_a[m]), .b(operand_b[m]), .product(product[m])
         );
+    end
+
+    // Borrow the six replay multipliers for the correlation
+    assign borrow = read_kind[3] == READ_LAG || (read_kind[3] == READ_TAP && phase != ACCUMULATE);
+
+    for (genvar m = 0; m < 6; m++) begin : borrowed
+        assign borrow_a[18*m +: 18] = operand_a[m + 6];
+        assign borrow_b[18*m +: 18] = operand_b[m + 6];
+        assign product[m + 6]       = $signed(borrow_product[36*m +: 36]);
     end
 
     // Delay the tags to the products
     logic [6:0] sums_count_a, sums_count_b;
     logic       sums_a, sums_b;
     logic       power_a;
-    logic [3:0] row_a, row_b, column_a, column_b;
-    logic [1:0] entry_kind_a, entry_kind_b;
-    logic [6:0] entry_a, entry_b;
+    logic [4:0] sweep_a, sweep_b;
+    logic       lane_valid_a [4], lane_valid_b [4];
+    logic [1:0] lane_kind_a [4], lane_kind_b [4];
+    logic [3:0] lane_row_a [4], lane_row_b [4];
+    logic [16:0] lane_phi_a [4], lane_phi_b [4];
+    logic [17:0] lane_factor_a [4], lane_factor_b [4];
     logic       fine_a1, fine_a2, fine_b1, fine_b2;
     logic       fine_first_a, fine_first_b, fine_first_a1, fine_first_a2, fine_first_b1, fine_first_b2;
     logic       fine_last_a, fine_last_b, fine_last_b1, fine_last_b2;
-    logic       taps_done, taps_first, taps_last;
-    logic       lag_done, fine_done;
+    logic       taps_done, fine_term_done;
+    logic       fine_done;
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) begin
@@ -758,7 +872,6 @@ module lms_front (
             fine_a2    <= 1'b0;
             fine_b1    <= 1'b0;
             fine_b2    <= 1'b0;
-            lag_done   <= 1'b0;
             fine_done  <= 1'b0;
         end else begin
             product_kind <= drop ? READ_NONE : read_kind[3];
@@ -769,13 +882,12 @@ module lms_front (
             power_back   <= power_a && !drop;
             taps_done    <= back_kind == READ_TAP && back_last && !drop;
             taps_back    <= taps_done && phase == ACCUMULATE && !drop;
-            fine_a       <= taps_done && phase != ACCUMULATE && !drop;
+            fine_a       <= fine_term_done && !drop;
             fine_b       <= fine_a && !drop;
             fine_a1      <= fine_a && !drop;
             fine_a2      <= fine_a1 && !drop;
             fine_b1      <= fine_b && !drop;
             fine_b2      <= fine_b1 && !drop;
-            lag_done     <= back_kind == READ_LAG && back_last && !drop;
             fine_done    <= fine_b2 && fine_last_b2 && !drop;
         end
     end
@@ -783,16 +895,16 @@ module lms_front (
     always_ff @(posedge clk_lms) begin
         product_first      <= read_first[3];
         product_last       <= read_last[3];
-        product_term_first <= read_term_first[3];
-        product_term_last  <= read_term_last[3];
+        product_term       <= read_term[3];
+        back_term          <= product_term;
+        product_phase      <= read_phase[3];
+        product_third      <= read_third[3];
+        back_phase         <= product_phase;
+        back_third         <= product_third;
         back_first         <= product_first;
         back_last          <= product_last;
-        back_term_first    <= product_term_first;
-        back_term_last     <= product_term_last;
-        taps_first    <= back_term_first;
-        taps_last     <= back_term_last;
-        fine_first_a  <= taps_first;
-        fine_last_a   <= taps_last;
+        fine_first_a  <= back_term == 10'd2;
+        fine_last_a   <= back_term == 10'(FINE_TERMS + 1);
         fine_first_b  <= fine_first_a;
         fine_last_b   <= fine_last_a;
         fine_first_a1 <= fine_first_a;
@@ -803,14 +915,20 @@ module lms_front (
         fine_last_b2  <= fine_last_b1;
         sums_count_a  <= sums_count;
         sums_count_b  <= sums_count_a;
-        row_a         <= row;
-        row_b         <= row_a;
-        column_a      <= column;
-        column_b      <= column_a;
-        entry_kind_a  <= entry_kind;
-        entry_kind_b  <= entry_kind_a;
-        entry_a       <= entry;
-        entry_b       <= entry_a;
+        sweep_a       <= sweep;
+        sweep_b       <= sweep_a;
+        for (int m = 0; m < 4; m++) begin
+            lane_valid_a[m]  <= lane_valid[m];
+            lane_valid_b[m]  <= lane_valid_a[m];
+            lane_kind_a[m]   <= lane_kind[m];
+            lane_kind_b[m]   <= lane_kind_a[m];
+            lane_row_a[m]    <= lane_row[m];
+            lane_row_b[m]    <= lane_row_a[m];
+            lane_phi_a[m]    <= lane_phi[m];
+            lane_phi_b[m]    <= lane_phi_a[m];
+            lane_factor_a[m] <= lane_factor[m];
+            lane_factor_b[m] <= lane_factor_a[m];
+        end
     end
 
     // Interpolate the observation
@@ -821,19 +939,63 @@ module lms_front (
     assign tap_top_q = tap_sum_q[31:12];
 
     always_ff @(posedge clk_lms) begin
-        if (read_kind[3] == READ_TAP && read_last[3]) begin
+        if (read_kind[3] == READ_TAP && phase != ACCUMULATE && read_phase[3] == 2'd3) begin
             held_sent_i <= stored_i;
             held_sent_q <= stored_q;
         end
-        if (back_kind == READ_TAP) begin
-            tap_sum_i <= (back_first ? 32'sd2048 : tap_sum_i) + 32'(product[0]);
-            tap_sum_q <= (back_first ? 32'sd2048 : tap_sum_q) + 32'(product[1]);
+        if (back_kind == READ_TAP && phase == ACCUMULATE) begin
+            tap_sum_i <= (back_first ? 32'sd2048 : tap_sum_i) + 32'(product[4]);
+            tap_sum_q <= (back_first ? 32'sd2048 : tap_sum_q) + 32'(product[5]);
         end
         if (taps_done) begin
-            if (&tap_top_i[19:15] || ~|tap_top_i[19:15]) aligned_i <= tap_top_i[15:0];
-            else                                         aligned_i <= tap_top_i[19] ? -16'sh8000 : 16'sh7fff;
-            if (&tap_top_q[19:15] || ~|tap_top_q[19:15]) aligned_q <= tap_top_q[15:0];
-            else                                         aligned_q <= tap_top_q[19] ? -16'sh8000 : 16'sh7fff;
+            if (&tap_top_i[19:15] || ~|tap_top_i[19:15]) next_aligned_i <= tap_top_i[15:0];
+            else                                         next_aligned_i <= tap_top_i[19] ? -16'sh8000 : 16'sh7fff;
+            if (&tap_top_q[19:15] || ~|tap_top_q[19:15]) next_aligned_q <= tap_top_q[15:0];
+            else                                         next_aligned_q <= tap_top_q[19] ? -16'sh8000 : 16'sh7fff;
+        end
+        if (hand_over) begin
+            aligned_i <= next_aligned_i;
+            aligned_q <= next_aligned_q;
+        end
+        if (fine_term_done) begin
+            if (&fine_top_i[19:15] || ~|fine_top_i[19:15]) aligned_i <= fine_top_i[15:0];
+            else                                           aligned_i <= fine_top_i[19] ? -16'sh8000 : 16'sh7fff;
+            if (&fine_top_q[19:15] || ~|fine_top_q[19:15]) aligned_q <= fine_top_q[15:0];
+            else                                           aligned_q <= fine_top_q[19] ? -16'sh8000 : 16'sh7fff;
+        end
+    end
+
+    // Load the taps of the refinement position
+    always_ff @(posedge clk_lms) begin
+        tap_load_valid <= phase == REFINE && !fine_loaded;
+        tap_load_index <= tap_count;
+        if (tap_load_valid) fine_tap[tap_load_index] <= tap_data;
+    end
+
+    // Sum the taps of three refinement terms at once. Sample s of a pass is
+    // tap 4 k + s mod 4 of term s / 4 - k, whose sum sits in slot term mod 3.
+    assign fine_back = back_kind == READ_TAP && phase != ACCUMULATE;
+
+    always_comb begin
+        fine_slot[0] = back_third;
+        fine_slot[1] = back_third == 2'd0 ? 2'd2 : back_third - 2'd1;
+        fine_slot[2] = back_third == 2'd2 ? 2'd0 : back_third + 2'd1;
+        for (int k = 0; k < 3; k++)
+            fine_use[k] = fine_back && back_term >= 10'(k) && back_term <= 10'(FINE_TERMS - 1 + k);
+    end
+
+    assign fine_top_i     = 20'((fine_sum_i[fine_slot[2]] + 32'(product[10])) >>> 12);
+    assign fine_top_q     = 20'((fine_sum_q[fine_slot[2]] + 32'(product[11])) >>> 12);
+    assign fine_term_done = fine_use[2] && back_phase == 2'd3;
+
+    always_ff @(posedge clk_lms) begin
+        for (int k = 0; k < 3; k++) begin
+            if (fine_use[k]) begin
+                fine_sum_i[fine_slot[k]] <= (k == 0 && back_phase == 2'd0 ? 32'sd2048 : fine_sum_i[fine_slot[k]])
+                                            + 32'(product[6 + 2*k]);
+                fine_sum_q[fine_slot[k]] <= (k == 0 && back_phase == 2'd0 ? 32'sd2048 : fine_sum_q[fine_slot[k]])
+                                            + 32'(product[7 + 2*k]);
+            end
         end
     end
 
@@ -841,26 +1003,120 @@ module lms_front (
     logic signed [47:0] sum_i, sum_q;
 
     always_ff @(posedge clk_lms) begin
-        if (back_kind == READ_LAG) begin
-            sum_i <= (back_first ? 48'sd0 : sum_i) + 48'(product[0]) + 48'(product[1]);
-            sum_q <= (back_first ? 48'sd0 : sum_q) + 48'(product[2]) - 48'(product[3]);
-        end
         if (fine_a2) sum_i <= (fine_first_a2 ? 48'sd0 : sum_i) + 48'(product[2]) + 48'(product[3]);
         if (fine_b2) sum_q <= (fine_first_b2 ? 48'sd0 : sum_q) + 48'(product[2]) - 48'(product[3]);
     end
 
+    logic        magnitude_done, root_done, root_start;
+    logic [31:0] magnitude, root;
+    logic signed [47:0] root_sum_i, root_sum_q;
+
+    // Sum the whole-lag terms of each lane. Lane j takes lag pass_base + 4 j
+    // from terms j to 1007 + j of the pass.
+    logic signed [47:0] lane_sum_i [LANES];
+    logic signed [47:0] lane_sum_q [LANES];
+    logic signed [47:0] held_sum_i [LANES];
+    logic signed [47:0] held_sum_q [LANES];
+    logic               lanes_done;
+    logic [3:0]         done_pass;
+
+    assign done_pass = pass_count - 4'd1;
+
+    always_ff @(posedge clk_lms) begin
+        for (int j = 0; j < LANES; j++) begin
+            if (back_kind == READ_LAG && back_term >= 10'(j) && back_term <= 10'(TERMS - 1 + j)) begin
+                lane_sum_i[j] <= (back_term == 10'(j) ? 48'sd0 : lane_sum_i[j])
+                                 + 48'(product[3*j]) - 48'(product[3*j + 2]);
+                lane_sum_q[j] <= (back_term == 10'(j) ? 48'sd0 : lane_sum_q[j])
+                                 + 48'(product[3*j]) + 48'(product[3*j + 1]);
+            end
+        end
+        for (int j = 0; j < LANES; j++) begin
+            if (lanes_done) begin
+                held_sum_i[j] <= lane_sum_i[j];
+                held_sum_q[j] <= lane_sum_q[j];
+            end
+        end
+    end
+
+    // Take the magnitudes of the four lanes of a pass one after another
+    logic [2:0]  root_lane;
+    logic [1:0]  root_select;
+    logic        root_busy;
+    logic [5:0]  root_base, root_lag;
+    logic [6:0]  stored_count, scan_count;
+    logic        correlating, scan_read, scan_valid;
+    logic [31:0] scan_word, scan_data;
+    logic [31:0] lag_magnitude [64];
+
+    assign correlating = phase == CORRELATE || phase == PEAK_WAIT;
+
+    always_ff @(posedge clk_lms or posedge rst_lms) begin
+        if (rst_lms) begin
+            lanes_done   <= 1'b0;
+            root_lane    <= 3'(LANES);
+            root_busy    <= 1'b0;
+            root_start   <= 1'b0;
+            stored_count <= '0;
+            scan_count   <= '0;
+            scan_read    <= 1'b0;
+            scan_valid   <= 1'b0;
+        end else begin
+            lanes_done <= back_kind == READ_LAG && back_term == 10'(TERMS + LANES - 2) && !drop;
+            root_start <= 1'b0;
+            scan_read  <= 1'b0;
+            scan_valid <= scan_read && !drop;
+            if (drop || phase == BANK_TAIL) begin
+                root_lane    <= 3'(LANES);
+                root_busy    <= 1'b0;
+                stored_count <= '0;
+                scan_count   <= '0;
+            end else begin
+                if (lanes_done) begin
+                    root_lane <= '0;
+                    root_base <= {done_pass[3:2], 2'b00, done_pass[1:0]};
+                end else if (root_lane != 3'(LANES) && !root_busy) begin
+                    root_start  <= 1'b1;
+                    root_busy   <= 1'b1;
+                    root_select <= root_lane[1:0];
+                    root_lag    <= root_base + {2'b00, root_lane[1:0], 2'b00};
+                    root_lane   <= root_lane + 3'd1;
+                end
+                if (root_done && correlating) begin
+                    root_busy    <= 1'b0;
+                    stored_count <= stored_count + 7'd1;
+                end
+
+                // Read the magnitudes out in lag order once all are in
+                if (phase == PEAK_WAIT && stored_count == 7'd64 && scan_count != 7'd64) begin
+                    scan_count <= scan_count + 7'd1;
+                    scan_read  <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk_lms) begin
+        if (root_done && correlating) lag_magnitude[root_lag] <= root;
+        scan_word <= lag_magnitude[scan_count[5:0]];
+        scan_data <= scan_word;
+    end
+
+    assign root_sum_i     = phase == REFINE || phase == FINE_WAIT ? sum_i : held_sum_i[root_select];
+    assign root_sum_q     = phase == REFINE || phase == FINE_WAIT ? sum_q : held_sum_q[root_select];
+    assign magnitude_done = scan_valid || (root_done && (phase == REFINE || phase == FINE_WAIT));
+    assign magnitude      = scan_valid ? scan_data : root;
+
     // Magnitudes, in the order of the lags and positions
-    logic        magnitude_done;
-    logic [31:0] magnitude;
     logic [31:0] previous, lower, upper;
     logic        want_after;
     logic [31:0] fine_magnitude [3];
 
     lms_front_magnitude magnitude_unit (
         .clk_lms(clk_lms), .rst_lms(rst_lms), .flush(drop),
-        .start(lag_done || fine_done), .fine(phase == REFINE || phase == FINE_WAIT),
-        .sum_i(sum_i), .sum_q(sum_q),
-        .done(magnitude_done), .magnitude(magnitude)
+        .start(root_start || fine_done), .fine(phase == REFINE || phase == FINE_WAIT),
+        .sum_i(root_sum_i), .sum_q(root_sum_q),
+        .done(root_done), .magnitude(root)
     );
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
@@ -902,33 +1158,47 @@ module lms_front (
         .done(vertex_done), .offset(vertex_offset)
     );
 
-    // Walk the 75 sum words in the order of the readout
-    always_ff @(posedge clk_lms) begin
-        if (!sums_issue || sums_count < 7'(SUMS_START)) begin
-            row        <= '0;
-            column     <= '0;
-            entry_kind <= 2'd0;
-            entry      <= '0;
-        end else begin
-            entry <= entry + 7'd1;
-            if (entry_kind == 2'd0) begin
-                if (column == 4'd9) begin
-                    if (row == 4'd9) begin
-                        entry_kind <= 2'd1;
-                        row        <= '0;
-                    end else begin
-                        row    <= row + 4'd1;
-                        column <= row + 4'd1;
-                    end
-                end else begin
-                    column <= column + 4'd1;
-                end
-            end else if (row == 4'd9) begin
-                entry_kind <= 2'd2;
-                row        <= '0;
-            end else begin
-                row <= row + 4'd1;
+    // Weight pair and kind of sum word w, in the order of the readout
+    function automatic logic [10:0] sums_entry(input int w);
+        int n;
+        n = 0;
+        sums_entry = '0;
+        for (int j = 0; j < 10; j++) begin
+            for (int k = j; k < 10; k++) begin
+                if (n == w) sums_entry = {1'b1, 2'd0, 4'(j), 4'(k)};
+                n++;
             end
+        end
+        for (int kind = 1; kind <= 2; kind++) begin
+            for (int j = 0; j < 10; j++) begin
+                if (n == w) sums_entry = {1'b1, 2'(kind), 4'(j), 4'd0};
+                n++;
+            end
+        end
+    endfunction
+
+    // Give multiplier m sum word 4 c + m in sweep cycle c
+    logic [32*4*11-1:0] entry_table;
+    logic [10:0]        lane_entry [4];
+
+    for (genvar w = 0; w < 32 * 4; w++) begin : sum_words
+        localparam logic [10:0] ENTRY = sums_entry(w);
+        assign entry_table[11*w +: 11] = ENTRY;
+    end
+
+    assign sweep = 5'(sums_count - 7'(SUMS_START));
+
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            lane_entry[m]  = entry_table[11*(4*int'(sweep) + m) +: 11];
+            lane_valid[m]  = lane_entry[m][10] && sums_issue && sums_count >= 7'(SUMS_START);
+            lane_kind[m]   = lane_entry[m][9:8];
+            lane_row[m]    = lane_entry[m][7:4];
+            lane_column[m] = lane_entry[m][3:0];
+            lane_phi[m]    = phi[lane_row[m]];
+            if (lane_kind[m] == 2'd0)      lane_factor[m] = weighted[lane_column[m]];
+            else if (lane_kind[m] == 2'd1) lane_factor[m] = vector_i;
+            else                           lane_factor[m] = vector_q;
         end
     end
 
@@ -941,7 +1211,7 @@ module lms_front (
     logic [35:0]        weighted_wide [4];
     logic [16:0]        weighted_phi_a [4];
 
-    assign sent_power     = 32'(product[0]) + 32'(product[1]);
+    assign sent_power     = 32'(product[4]) + 32'(product[5]);
     assign power_scaled   = 27'((37'(product[0]) + 37'(product[1])) >> 10);
     assign gain_by_sent_i = 37'(product[2]) + (gain_setting[17] ? 37'(taken_sent_i) <<< 17 : 37'sd0);
     assign gain_by_sent_q = 37'(product[3]) + (gain_setting[17] ? 37'(taken_sent_q) <<< 17 : 37'sd0);
@@ -1017,18 +1287,20 @@ module lms_front (
         end
     end
 
-    // Sum words, cleared while the parameters load, read back after the fit
-    logic [63:0] sums [128];
-    logic [6:0]  sums_read_address;
-    logic [6:0]  sums_write_address;
-    logic [63:0] sums_write_data;
-    logic        sums_write;
-    logic [63:0] sums_read_data;
-    logic [63:0] term, term_held;
+    // Sum words in four banks of distributed RAM, word w in bank w mod 4.
+    // Every sum fits 48 bits, because a term has at most 35 bits and a
+    // capture at most 4,096 samples.
+    logic [47:0] term [4];
+    logic [47:0] term_held [4];
+    logic [47:0] bank_read [4];
+    logic        lane_valid_c [4];
+    logic [4:0]  sweep_c;
+    logic [4:0]  bank_read_index;
+    logic [1:0]  acc_bank;
     logic        stream_back, stream_write;
-    logic [6:0]  entry_c;
 
-    assign stream_back = sums_b && sums_count_b >= 7'(SUMS_START) && sums_count_b < 7'(SUMS_START + SUMS_WORDS);
+    assign stream_back     = sums_b && sums_count_b >= 7'(SUMS_START) && sums_count_b < 7'(SUMS_START + SWEEP);
+    assign bank_read_index = busy ? sweep_b : acc_address[6:2];
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) stream_write <= 1'b0;
@@ -1036,30 +1308,43 @@ module lms_front (
     end
 
     always_ff @(posedge clk_lms) begin
-        term_held <= term;
-        entry_c   <= entry_b;
-    end
-
-    always_comb begin
-        if (entry_kind_b == 2'd0) begin
-            if (row_b == 4'd0) term = 64'(weighted[column_b]) << 17;
-            else term = 64'(product[0][34:0]) + (weighted[column_b][17] ? 64'(phi[row_b]) << 17 : 64'd0);
-        end else begin
-            if (row_b == 4'd0) term = 64'($signed(entry_kind_b == 2'd1 ? vector_i : vector_q)) <<< 17;
-            else term = 64'(product[0]);
+        sweep_c  <= sweep_b;
+        acc_bank <= acc_address[1:0];
+        for (int m = 0; m < 4; m++) begin
+            term_held[m]    <= term[m];
+            lane_valid_c[m] <= lane_valid_b[m];
         end
     end
 
-    assign sums_read_address  = busy ? entry_b : acc_address;
-    assign sums_write         = (phase == LOAD && meta_valid[1]) || stream_write;
-    assign sums_write_address = phase == LOAD ? meta_tag[1] : entry_c;
-    assign sums_write_data    = phase == LOAD ? 64'd0 : sums_read_data + term_held;
-
-    always_ff @(posedge clk_lms) begin
-        if (sums_write) sums[sums_write_address] <= sums_write_data;
-        sums_read_data <= sums[sums_read_address];
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            if (lane_kind_b[m] == 2'd0) begin
+                if (lane_row_b[m] == 4'd0) term[m] = 48'(lane_factor_b[m]) << 17;
+                else term[m] = 48'(product[m][34:0]) + (lane_factor_b[m][17] ? 48'(lane_phi_b[m]) << 17 : 48'd0);
+            end else begin
+                if (lane_row_b[m] == 4'd0) term[m] = 48'($signed(lane_factor_b[m])) <<< 17;
+                else term[m] = 48'(product[m]);
+            end
+        end
     end
 
-    assign acc_data = sums_read_data;
+    for (genvar m = 0; m < 4; m++) begin : banks
+        (* ram_style = "distributed" *) logic [47:0] words [32];
+        logic        write;
+        logic [4:0]  write_index;
+        logic [47:0] write_data;
+
+        assign write       = (phase == LOAD && meta_valid[1] && meta_tag[1][1:0] == 2'(m))
+                             || (stream_write && lane_valid_c[m]);
+        assign write_index = phase == LOAD ? meta_tag[1][6:2] : sweep_c;
+        assign write_data  = phase == LOAD ? 48'd0 : bank_read[m] + term_held[m];
+
+        always_ff @(posedge clk_lms) begin
+            if (write) words[write_index] <= write_data;
+            bank_read[m] <= words[bank_read_index];
+        end
+    end
+
+    assign acc_data = 64'($signed(bank_read[acc_bank]));
 
 endmodule

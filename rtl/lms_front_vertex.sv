@@ -15,18 +15,19 @@ module lms_front_vertex (
     output logic signed [7:0] offset
 );
 
-    // Form the rounded quotient (2 |v| + d) / (2 d)
+    // Form the rounded quotient (2 |v| + d) / (2 d). The numerator and the
+    // denominator are registered and the size is taken a cycle later, so
+    // that no cycle holds more than one carry chain before the division.
     logic signed [40:0] numerator;
     logic signed [34:0] denominator;
     logic [40:0]        size;
     logic [7:0]         half;
     logic signed [40:0] spread;
+    logic               held_fine;
+    logic [1:0]         setup;
 
-    assign half        = fine ? 8'd8 : 8'd64;
-    assign spread      = 41'($signed({1'b0, upper})) - 41'($signed({1'b0, lower}));
-    assign numerator   = fine ? spread <<< 3 : spread <<< 6;
-    assign denominator = 35'($signed({1'b0, centre, 1'b0})) - 35'($signed({1'b0, lower})) - 35'($signed({1'b0, upper}));
-    assign size        = numerator[40] ? 41'(-numerator) : 41'(numerator);
+    assign half   = held_fine ? 8'd8 : 8'd64;
+    assign spread = 41'($signed({1'b0, upper})) - 41'($signed({1'b0, lower}));
 
     // Divide by restoring, nine quotient bits, because the result is clamped at 64
     logic [3:0]  count;
@@ -41,13 +42,20 @@ module lms_front_vertex (
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) begin
+            setup    <= '0;
             dividing <= 1'b0;
             done     <= 1'b0;
         end else begin
             done <= 1'b0;
             if (flush) begin
+                setup    <= '0;
                 dividing <= 1'b0;
             end else if (start) begin
+                setup <= 2'd1;
+            end else if (setup == 2'd1) begin
+                setup <= 2'd2;
+            end else if (setup == 2'd2) begin
+                setup    <= '0;
                 dividing <= 1'b1;
                 count    <= 4'd8;
             end else if (dividing) begin
@@ -62,6 +70,13 @@ module lms_front_vertex (
 
     always_ff @(posedge clk_lms) begin
         if (start) begin
+            held_fine   <= fine;
+            numerator   <= fine ? spread <<< 3 : spread <<< 6;
+            denominator <= 35'($signed({1'b0, centre, 1'b0})) - 35'($signed({1'b0, lower}))
+                           - 35'($signed({1'b0, upper}));
+        end
+        if (setup == 2'd1) size <= numerator[40] ? 41'(-numerator) : 41'(numerator);
+        if (setup == 2'd2) begin
             remainder <= 50'(2 * 50'(size)) + 50'($unsigned(denominator));
             divisor   <= 50'($unsigned(denominator)) << 9;
             quotient  <= '0;

@@ -13,22 +13,34 @@ module lms_replay (
     input  logic [39:0]        state_data,
 
     input  logic               step,
+    input  logic [12:0]        tag,
+    input  logic               need,
     input  logic signed [15:0] sample_i,
     input  logic signed [15:0] sample_q,
     input  logic               on,
     input  logic               permit,
+    output logic               accept,
 
     output logic               ready,
+    input  logic               taken,
+    output logic [12:0]        ready_tag,
     output logic [9*17-1:0]    basis,
     output logic signed [17:0] gain_i,
     output logic signed [17:0] gain_q,
     output logic signed [15:0] sent_i,
-    output logic signed [15:0] sent_q
+    output logic signed [15:0] sent_q,
+    output logic               empty,
+
+    input  logic               borrow,
+    input  logic [6*18-1:0]    borrow_a,
+    input  logic [6*18-1:0]    borrow_b,
+    output logic [6*36-1:0]    borrow_product
 );
 
     localparam logic [16:0] FULL_SCALE = 17'h1ffff;
-    localparam int OFF_STATE = 8;
-    localparam int SETTLE_STATE = 9;
+    localparam logic [1:0]  MODE_STEP  = 2'd0;
+    localparam logic [1:0]  MODE_ZERO  = 2'd1;
+    localparam logic [1:0]  MODE_LOAD  = 2'd2;
 
     // Parameter copy, in distributed RAM
     logic [16:0]        mantissa [16];
@@ -49,45 +61,223 @@ module lms_replay (
         if (param_write && param_address == 6'd33) power_shift <= param_data[4:0];
     end
 
-    // Sample slot counter, 1 to 16 while a sample is stepped. The power
-    // products are issued in the step cycle, straight from the sample inputs.
+    // Beats of a four-cycle period. A sample moves one stage at the end of
+    // beat 3, or later from beat 4 while the corrector cannot take it. An
+    // empty replay waits in beat 4, so that a fit takes the same number of
+    // cycles whenever it starts.
+    logic [2:0] beat;
+    logic       hold, advance;
+    logic       corrector_free;
+
+    logic               power_valid, heating_valid, states_valid;
+    logic [12:0]        power_tag, heating_tag, states_tag;
+    logic               power_need, heating_need, states_need;
+    logic signed [15:0] power_x_i, power_x_q, heating_x_i, heating_x_q, states_x_i, states_x_q;
+    logic               power_on, heating_on, states_on;
+    logic               power_permit, heating_permit, states_permit;
+    logic               states_wake, last_on;
+
+    assign hold    = states_valid && states_need && !corrector_free;
+    assign advance = (beat == 3'd3 || beat == 3'd4) && !hold
+                     && (step || power_valid || heating_valid || states_valid);
+    assign accept  = advance && step && !flush;
+
+    always_ff @(posedge clk_lms or posedge rst_lms) begin
+        if (rst_lms) begin
+            beat          <= 3'd4;
+            power_valid   <= 1'b0;
+            heating_valid <= 1'b0;
+            states_valid  <= 1'b0;
+        end else if (flush) begin
+            beat          <= 3'd4;
+            power_valid   <= 1'b0;
+            heating_valid <= 1'b0;
+            states_valid  <= 1'b0;
+        end else begin
+            if (advance)           beat <= '0;
+            else if (beat == 3'd3) beat <= 3'd4;
+            else if (beat != 3'd4) beat <= beat + 3'd1;
+            if (advance) begin
+                power_valid   <= step;
+                heating_valid <= power_valid;
+                states_valid  <= heating_valid;
+            end
+        end
+    end
+
+    // Move the samples down the stages
+    always_ff @(posedge clk_lms) begin
+        if (advance) begin
+            power_tag      <= tag;
+            power_need     <= need;
+            power_x_i      <= sample_i;
+            power_x_q      <= sample_q;
+            power_on       <= on;
+            power_permit   <= permit;
+            heating_tag    <= power_tag;
+            heating_need   <= power_need;
+            heating_x_i    <= power_x_i;
+            heating_x_q    <= power_x_q;
+            heating_on     <= power_on;
+            heating_permit <= power_permit;
+            states_tag     <= heating_tag;
+            states_need    <= heating_need;
+            states_x_i     <= heating_x_i;
+            states_x_q     <= heating_x_q;
+            states_on      <= heating_on;
+            states_permit  <= heating_permit;
+            states_wake    <= heating_on && !last_on;
+        end
+        if (state_write && state_address == 4'd10)  last_on <= state_data[0];
+        else if (advance && heating_valid)          last_on <= heating_on;
+    end
+
+    // Square the sample on beats 0 and 1
+    logic signed [17:0] power_operand;
+    logic signed [35:0] power_product;
+    logic [30:0]        square_i;
+    logic [31:0]        power, power_now, heating_power;
+    logic [32:0]        heating_wide;
+    logic [16:0]        heating, states_heating;
+
+    assign power_operand = beat == 3'd0 ? 18'(power_x_i) : 18'(power_x_q);
+
+    lms_front_multiplier multiplier_power (
+        .clk_lms(clk_lms), .a(borrow ? borrow_a[3*18 +: 18] : power_operand),
+        .b(borrow ? borrow_b[3*18 +: 18] : power_operand), .product(power_product)
+    );
+
+    assign borrow_product[3*36 +: 36] = power_product;
+
+    assign power_now    = 32'(square_i) + 32'(power_product[30:0]);
+    assign heating_wide = 33'(quiescent) + 33'(heating_power >> power_shift);
+
+    always_ff @(posedge clk_lms) begin
+        if (beat == 3'd2) square_i <= power_product[30:0];
+        if (beat == 3'd3) power    <= power_now;
+        if (advance)      heating_power <= beat == 3'd3 ? power_now : power;
+        if (beat == 3'd0) begin
+            if (!heating_on)               heating <= '0;
+            else if (|heating_wide[32:17]) heating <= FULL_SCALE;
+            else                           heating <= heating_wide[16:0];
+        end
+        if (advance) states_heating <= heating;
+    end
+
+    // Step the states on three lanes: S1 to S4, S5 to S8, then S9 and S10
+    logic [39:0] state [10];
+    logic [16:0] states_basis [10];
+    logic [39:0] lane_state [3];
+    logic [39:0] lane_load [3];
+    logic [3:0]  lane_index [3];
+    logic [16:0] lane_target [3];
+    logic [1:0]  lane_mode [3];
+    logic        lane_issue [3];
+    logic        lane_write [3];
+    logic [3:0]  lane_write_index [3];
+    logic [39:0] lane_next [3];
+    logic signed [35:0] lane_product [3];
+
+    always_comb begin
+        for (int l = 0; l < 3; l++) begin
+            lane_index[l]  = l < 2 ? 4'(4 * l) + 4'(beat[1:0]) : 4'd8 + 4'(beat[0]);
+            lane_issue[l]  = states_valid && beat <= 3'd3 && (l < 2 || beat <= 3'd1);
+            lane_state[l]  = state[lane_index[l]];
+            lane_load[l]   = state[8];
+            lane_target[l] = states_heating;
+            lane_mode[l]   = MODE_STEP;
+        end
+        if (beat == 3'd0) begin
+            lane_target[2] = FULL_SCALE;
+            if (states_on) lane_mode[2] = MODE_ZERO;
+        end else begin
+            lane_target[2] = '0;
+            if (states_wake)     lane_mode[2] = MODE_LOAD;
+            else if (!states_on) lane_mode[2] = MODE_ZERO;
+        end
+    end
+
+    for (genvar l = 0; l < 3; l++) begin : lanes
+        lms_front_pole lane (
+            .clk_lms(clk_lms), .rst_lms(rst_lms), .flush(flush),
+            .issue(lane_issue[l]), .index(lane_index[l]), .state(lane_state[l]), .load(lane_load[l]),
+            .target(lane_target[l]), .mode(lane_mode[l]),
+            .mantissa(mantissa[lane_index[l]]), .shift(shift[lane_index[l]]),
+            .borrow(borrow), .borrow_a(borrow_a[l*18 +: 18]), .borrow_b(borrow_b[l*18 +: 18]),
+            .product(lane_product[l]),
+            .write(lane_write[l]), .write_index(lane_write_index[l]), .next_state(lane_next[l])
+        );
+
+        assign borrow_product[l*36 +: 36] = lane_product[l];
+    end
+
+    // Keep the bases before the update, as each state is issued
+    always_ff @(posedge clk_lms) begin
+        for (int l = 0; l < 3; l++)
+            if (lane_issue[l]) states_basis[lane_index[l]] <= lane_state[l][39:23];
+    end
+
+    always_ff @(posedge clk_lms) begin
+        for (int k = 0; k < 10; k++) begin
+            if (state_write && state_address == 4'(k))                        state[k] <= state_data;
+            else if (lane_write[k / 4] && lane_write_index[k / 4] == 4'(k)) state[k] <= lane_next[k / 4];
+        end
+    end
+
+    // Bases of the weights w[1] to w[9], so S9 is left out. The states of
+    // beat 3 are taken straight from the lanes when the sample moves on.
+    logic [16:0] moving_basis [9];
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) moving_basis[k] = states_basis[k];
+        moving_basis[8] = states_basis[9];
+        if (beat == 3'd3) begin
+            moving_basis[3] = lane_state[0][39:23];
+            moving_basis[7] = lane_state[1][39:23];
+        end
+    end
+
+    // Corrector, one needed sample at a time on two multipliers
     logic [4:0]         slot;
-    logic signed [15:0] x_i, x_q;
-    logic               x_on, x_permit, wake, last_on;
-    logic [16:0]        held_basis [9];
-    logic [39:0]        off_before;
-    logic [39:0]        state [10];
+    logic               finish;
+    logic [12:0]        job_tag;
+    logic signed [15:0] job_x_i, job_x_q;
+    logic               job_permit;
+    logic [16:0]        job_basis [9];
+    logic signed [17:0] job_gain_i, job_gain_q;
+    logic signed [15:0] job_sent_i, job_sent_q;
+    logic signed [15:0] done_sent_i, done_sent_q;
+    logic               start_job;
+
+    assign finish         = (slot == 5'd16 || slot == 5'd17) && (!ready || taken);
+    assign corrector_free = slot == 5'd0 || finish;
+    assign start_job      = advance && states_valid && states_need;
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) begin
             slot  <= '0;
             ready <= 1'b0;
+        end else if (flush) begin
+            slot  <= '0;
+            ready <= 1'b0;
         end else begin
-            ready <= slot == 5'd16 && !flush;
-            if (flush)                     slot <= 5'd0;
-            else if (step && slot == 5'd0) slot <= 5'd1;
-            else if (slot == 5'd16)        slot <= 5'd0;
-            else if (slot != 5'd0)         slot <= slot + 5'd1;
+            if (start_job)         slot <= 5'd1;
+            else if (finish)       slot <= 5'd0;
+            else if (slot == 5'd16) slot <= 5'd17;
+            else if (slot != 5'd0 && slot != 5'd17) slot <= slot + 5'd1;
+            if (finish)     ready <= 1'b1;
+            else if (taken) ready <= 1'b0;
         end
     end
 
-    // Latch the sample and the bases before any state moves
     always_ff @(posedge clk_lms) begin
-        if (step && slot == 5'd0) begin
-            x_i        <= sample_i;
-            x_q        <= sample_q;
-            x_on       <= on;
-            x_permit   <= permit;
-            wake       <= on && !last_on;
-            off_before <= state[OFF_STATE];
-            for (int k = 0; k < 8; k++) held_basis[k] <= state[k][39:23];
-            held_basis[8] <= state[SETTLE_STATE][39:23];
+        if (start_job) begin
+            job_tag    <= states_tag;
+            job_x_i    <= states_x_i;
+            job_x_q    <= states_x_q;
+            job_permit <= states_permit;
+            for (int k = 0; k < 9; k++) job_basis[k] <= moving_basis[k];
         end
-    end
-
-    // Bases of the weights w[1] to w[9], so S9 is left out
-    for (genvar k = 0; k < 9; k++) begin : basis_out
-        assign basis[17*k +: 17] = held_basis[k];
     end
 
     // Pick the operands of the corrector multipliers
@@ -97,71 +287,50 @@ module lms_replay (
     logic signed [17:0] corrector_basis;
 
     assign weight_index    = 4'(slot);
-    assign corrector_basis = $signed({1'b0, held_basis[weight_index - 4'd1]});
+    assign corrector_basis = $signed({1'b0, job_basis[weight_index - 4'd1]});
 
     always_comb begin
-        operand_i_a = 18'(sample_i);
-        operand_i_b = 18'(sample_i);
-        operand_q_a = 18'(sample_q);
-        operand_q_b = 18'(sample_q);
-        if (slot >= 5'd1 && slot <= 5'd9) begin
-            operand_i_a = weight_i[weight_index];
-            operand_i_b = corrector_basis;
-            operand_q_a = weight_q[weight_index];
-            operand_q_b = corrector_basis;
-        end else if (slot == 5'd13) begin
-            operand_i_a = gain_i;
-            operand_i_b = 18'(x_i);
-            operand_q_a = gain_i;
-            operand_q_b = 18'(x_q);
+        operand_i_a = weight_i[weight_index];
+        operand_i_b = corrector_basis;
+        operand_q_a = weight_q[weight_index];
+        operand_q_b = corrector_basis;
+        if (slot == 5'd13) begin
+            operand_i_a = job_gain_i;
+            operand_i_b = 18'(job_x_i);
+            operand_q_a = job_gain_i;
+            operand_q_b = 18'(job_x_q);
         end else if (slot == 5'd14) begin
-            operand_i_a = gain_q;
-            operand_i_b = 18'(x_q);
-            operand_q_a = gain_q;
-            operand_q_b = 18'(x_i);
+            operand_i_a = job_gain_q;
+            operand_i_b = 18'(job_x_q);
+            operand_q_a = job_gain_q;
+            operand_q_b = 18'(job_x_i);
         end
     end
 
     lms_front_multiplier multiplier_i (
-        .clk_lms(clk_lms), .a(operand_i_a), .b(operand_i_b), .product(product_i)
+        .clk_lms(clk_lms), .a(borrow ? borrow_a[4*18 +: 18] : operand_i_a),
+        .b(borrow ? borrow_b[4*18 +: 18] : operand_i_b), .product(product_i)
     );
 
     lms_front_multiplier multiplier_q (
-        .clk_lms(clk_lms), .a(operand_q_a), .b(operand_q_b), .product(product_q)
+        .clk_lms(clk_lms), .a(borrow ? borrow_a[5*18 +: 18] : operand_q_a),
+        .b(borrow ? borrow_b[5*18 +: 18] : operand_q_b), .product(product_q)
     );
 
-    // Power and heating
-    logic [31:0] power;
-    logic [32:0] heating_wide;
-    logic [16:0] heating;
-
-    assign heating_wide = 33'(quiescent) + 33'(power >> power_shift);
-
-    always_ff @(posedge clk_lms) begin
-        if (slot == 5'd2) power <= 32'(product_i[30:0]) + 32'(product_q[30:0]);
-        if (slot == 5'd3) begin
-            if (!x_on)                   heating <= '0;
-            else if (|heating_wide[32:17]) heating <= FULL_SCALE;
-            else                         heating <= heating_wide[16:0];
-        end
-    end
+    assign borrow_product[4*36 +: 36] = product_i;
+    assign borrow_product[5*36 +: 36] = product_q;
 
     // Sum the pre-gain, with the rounding half added at the start
     logic signed [38:0] sum_i, sum_q;
     logic signed [21:0] high_i, high_q;
-    logic signed [17:0] offset_i, offset_q;
 
     assign high_i = sum_i[38:17];
     assign high_q = sum_q[38:17];
 
     always_ff @(posedge clk_lms) begin
-        if (slot == 5'd0) begin
-            offset_i <= weight_i[weight_index];
-            offset_q <= weight_q[weight_index];
-        end
         if (slot == 5'd3) begin
-            sum_i <= (39'(offset_i) <<< 17) + 39'sd65536 + 39'(product_i);
-            sum_q <= (39'(offset_q) <<< 17) + 39'sd65536 + 39'(product_q);
+            sum_i <= (39'(weight_i[0]) <<< 17) + 39'sd65536 + 39'(product_i);
+            sum_q <= (39'(weight_q[0]) <<< 17) + 39'sd65536 + 39'(product_q);
         end else if (slot >= 5'd4 && slot <= 5'd11) begin
             sum_i <= sum_i + 39'(product_i);
             sum_q <= sum_q + 39'(product_q);
@@ -169,10 +338,10 @@ module lms_replay (
 
         // Saturate to 18 bits where the upper bits are not all sign
         if (slot == 5'd12) begin
-            if (&high_i[21:17] || ~|high_i[21:17]) gain_i <= high_i[17:0];
-            else                                   gain_i <= high_i[21] ? -18'sd131072 : 18'sd131071;
-            if (&high_q[21:17] || ~|high_q[21:17]) gain_q <= high_q[17:0];
-            else                                   gain_q <= high_q[21] ? -18'sd131072 : 18'sd131071;
+            if (&high_i[21:17] || ~|high_i[21:17]) job_gain_i <= high_i[17:0];
+            else                                   job_gain_i <= high_i[21] ? -18'sd131072 : 18'sd131071;
+            if (&high_q[21:17] || ~|high_q[21:17]) job_gain_q <= high_q[17:0];
+            else                                   job_gain_q <= high_q[21] ? -18'sd131072 : 18'sd131071;
         end
     end
 
@@ -183,110 +352,39 @@ module lms_replay (
     assign top_i = 21'((first_i - 37'(product_i)) >>> 16);
     assign top_q = 21'((first_q + 37'(product_q)) >>> 16);
 
+    always_comb begin
+        if (!job_permit)                          job_sent_i = '0;
+        else if (&top_i[20:15] || ~|top_i[20:15]) job_sent_i = top_i[15:0];
+        else                                      job_sent_i = top_i[20] ? -16'sh8000 : 16'sh7fff;
+        if (!job_permit)                          job_sent_q = '0;
+        else if (&top_q[20:15] || ~|top_q[20:15]) job_sent_q = top_q[15:0];
+        else                                      job_sent_q = top_q[20] ? -16'sh8000 : 16'sh7fff;
+    end
+
     always_ff @(posedge clk_lms) begin
         if (slot == 5'd15) begin
             first_i <= 37'(product_i) + 37'sd32768;
             first_q <= 37'(product_q) + 37'sd32768;
         end
         if (slot == 5'd16) begin
-            if (!x_permit)                            sent_i <= '0;
-            else if (&top_i[20:15] || ~|top_i[20:15]) sent_i <= top_i[15:0];
-            else                                      sent_i <= top_i[20] ? -16'sh8000 : 16'sh7fff;
-            if (!x_permit)                            sent_q <= '0;
-            else if (&top_q[20:15] || ~|top_q[20:15]) sent_q <= top_q[15:0];
-            else                                      sent_q <= top_q[20] ? -16'sh8000 : 16'sh7fff;
+            done_sent_i <= job_sent_i;
+            done_sent_q <= job_sent_q;
         end
     end
 
-    // Step the states, one a cycle from slot 4
-    logic [3:0]         index_a, index_b, index_c;
-    logic [39:0]        state_a, state_b, state_c;
-    logic [39:0]        selected;
-    logic [1:0]         mode_a, mode_b, mode_c;
-    logic [4:0]         shift_a, shift_b;
-    logic               valid_a, valid_b, valid_c;
-    logic [3:0]         issue_index;
-    logic [16:0]        target;
-    logic [1:0]         mode;
-    logic signed [17:0] error;
-    logic signed [35:0] pole_product;
-    logic signed [40:0] delta;
-
-    localparam logic [1:0] MODE_STEP = 2'd0;
-    localparam logic [1:0] MODE_ZERO = 2'd1;
-    localparam logic [1:0] MODE_LOAD = 2'd2;
-
-    assign issue_index = 4'(slot - 5'd4);
-
-    always_comb begin
-        target = heating;
-        mode   = MODE_STEP;
-        if (issue_index == 4'(OFF_STATE)) begin
-            target = FULL_SCALE;
-            if (x_on) mode = MODE_ZERO;
-        end else if (issue_index == 4'(SETTLE_STATE)) begin
-            target = '0;
-            if (wake)       mode = MODE_LOAD;
-            else if (!x_on) mode = MODE_ZERO;
-        end
-    end
-
-    assign selected = state[issue_index];
-    assign error    = $signed({1'b0, target}) - $signed({1'b0, selected[39:23]});
-
-    lms_front_multiplier multiplier_pole (
-        .clk_lms(clk_lms), .a(error), .b($signed({1'b0, mantissa[issue_index]})), .product(pole_product)
-    );
-
-    always_ff @(posedge clk_lms or posedge rst_lms) begin
-        if (rst_lms) begin
-            valid_a <= 1'b0;
-            valid_b <= 1'b0;
-            valid_c <= 1'b0;
-        end else begin
-            valid_a <= slot >= 5'd4 && slot <= 5'd13 && !flush;
-            valid_b <= valid_a && !flush;
-            valid_c <= valid_b && !flush;
-        end
-    end
-
+    // Hand the result on, held until it is taken
     always_ff @(posedge clk_lms) begin
-        state_a <= selected;
-        state_b <= state_a;
-        state_c <= state_b;
-        index_a <= issue_index;
-        mode_a  <= mode;
-        shift_a <= shift[issue_index];
-        index_b <= index_a;
-        mode_b  <= mode_a;
-        shift_b <= shift_a;
-        index_c <= index_b;
-        mode_c  <= mode_b;
-        delta   <= 41'($signed({pole_product, 6'b0}) >>> shift_b);
-    end
-
-    // Add the step and clamp to the state range
-    logic signed [41:0] next_sum;
-
-    logic [39:0] next_state;
-
-    assign next_sum = $signed({2'b00, state_c}) + 42'(delta);
-
-    always_comb begin
-        if (mode_c == MODE_LOAD)      next_state = off_before;
-        else if (mode_c == MODE_ZERO) next_state = '0;
-        else if (next_sum[41])        next_state = '0;
-        else if (next_sum[40])        next_state = '1;
-        else                          next_state = next_sum[39:0];
-    end
-
-    always_ff @(posedge clk_lms) begin
-        if (state_write && state_address == 4'd10) last_on <= state_data[0];
-        else if (step && slot == 5'd0)             last_on <= on;
-        for (int k = 0; k < 10; k++) begin
-            if (state_write && state_address == 4'(k)) state[k] <= state_data;
-            else if (valid_c && index_c == 4'(k))      state[k] <= next_state;
+        if (finish) begin
+            ready_tag <= job_tag;
+            gain_i    <= job_gain_i;
+            gain_q    <= job_gain_q;
+            sent_i    <= slot == 5'd16 ? job_sent_i : done_sent_i;
+            sent_q    <= slot == 5'd16 ? job_sent_q : done_sent_q;
+            for (int k = 0; k < 9; k++) basis[17*k +: 17] <= job_basis[k];
         end
     end
+
+    assign empty = !power_valid && !heating_valid && !states_valid && slot == 5'd0 && !ready
+                   && !lane_write[0] && !lane_write[1] && !lane_write[2];
 
 endmodule
