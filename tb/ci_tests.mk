@@ -25,12 +25,12 @@ branch_tb_planted:
 	$(BRANCH_TB_RUN) planted
 
 # top level
-# The netlist smoke run takes longer than CI allows, so it runs with the
-# full-length runs.
+# The netlist smoke run and the capture case take longer than CI allows,
+# so they run with the full-length runs.
 include $(dir $(lastword $(MAKEFILE_LIST)))top/top.mk
 CI_TESTS += top_tb icarus_x
 TOP_TESTS += top_tb
-FULL_SIM_TARGETS += top_full top_trips netlist_smoke
+FULL_SIM_TARGETS += top_full top_trips top_capture netlist_smoke
 
 # observation receiver
 include tb/obs/obs.mk

@@ -46,6 +46,12 @@ void BiasDac::watch()
     // Frame on bias_sync_n low
     if (sync != sync_) {
         if (!sync) {
+            if (clock != int(format_.clock_idles_high)) {
+                ++odd_frames_;
+                if (sequence_.enabled)
+                    tally.fail("bias_sclk is %d when bias_sync_n falls at %.3f ns, it idles %s", clock,
+                               bench_.now() / 1000.0, format_.clock_idles_high ? "high" : "low");
+            }
             in_frame_ = true;
             hold_reported_ = false;
             start_ = bench_.now();
@@ -59,8 +65,7 @@ void BiasDac::watch()
     data_ = data;
 }
 
-// Until the sequencing check is on, the frame layout is a placeholder, so
-// a frame that does not fit it is counted rather than failed
+// A frame off the layout is counted, and fails while the sequencing check is on
 void BiasDac::end_frame()
 {
     in_frame_ = false;
@@ -70,6 +75,18 @@ void BiasDac::end_frame()
                        format_.bits);
         if (sequence_.enabled)
             tally.fail("bias DAC frame of %d bits does not fit the layout", count_);
+        return;
+    }
+    uint64_t field = (uint64_t(1) << format_.command_bits) - 1;
+    uint32_t command = uint32_t((word_ >> format_.command_lsb) & field);
+    uint64_t used = field << format_.command_lsb |
+                    ((uint64_t(1) << format_.address_bits) - 1) << format_.address_lsb |
+                    ((uint64_t(1) << format_.code_bits) - 1) << format_.code_lsb;
+    if (command != format_.command || (word_ & ~used) != 0) {
+        ++odd_frames_;
+        if (sequence_.enabled)
+            tally.fail("bias DAC frame 0x%06llx from %.3f ns has command 0x%x or a bit outside its fields",
+                       (unsigned long long)word_, start_ / 1000.0, command);
         return;
     }
     Frame frame;
@@ -89,17 +106,23 @@ bool BiasDac::is_on(int channel, uint32_t code) const
     return expected < 0 ? code != sequence_.off_code : code == uint32_t(expected);
 }
 
-// Every channel must get its off code soon after a kill
-void BiasDac::killed(uint64_t time)
+// Every channel must get its off code after the cause of a kill and soon
+// after the kill itself, which the guard may only place at its deadline
+void BiasDac::killed(uint64_t cause, uint64_t time)
 {
     if (!sequence_.enabled)
         return;
     rise_pending_ = true;
-    bench_.at(time + sequence_.off_within, [this, time] {
+    for (const auto& window : quiet_)
+        if (time >= window.first && time <= window.second) {
+            tally.note("kill at %.3f us by the power-on reset, which sends no off codes", time / 1e6);
+            return;
+        }
+    bench_.at(time + sequence_.off_within, [this, cause, time] {
         for (int channel = 0; channel < txc::kBranches; ++channel) {
             bool sent = false;
             for (const Frame& frame : frames_)
-                if (frame.channel == channel && frame.end >= time && frame.code == sequence_.off_code)
+                if (frame.channel == channel && frame.end >= cause && frame.code == sequence_.off_code)
                     sent = true;
             ++sequence_checks_;
             tally.check(sent, "bias channel %d got no off code within %.1f us of the kill at %.3f us", channel,

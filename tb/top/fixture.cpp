@@ -24,14 +24,19 @@ uint16_t domain_identity_address(Domain domain)
 
 uint32_t domain_identity(Domain domain)
 {
-    static const uint32_t values[] = {0x62620001, 0x63760001, 0x6F620001, 0x6C6D0001, 0x686B0001};
+    static const uint32_t values[] = {0x62620001, 0x63760001, 0x6F620002, 0x6C6D0002, 0x686B0001};
     return values[domain];
 }
 
 Fixture::Fixture(int argc, char** argv, const Settings& chosen)
     : settings(chosen),
       bench(argc, argv),
-      obs(bench, [this](int level) { bench.pins().obs_clk = level; }, kObsClockPs),
+      obs(bench,
+          [this](int level) {
+              bench.pins().obs_clk = level;
+              obs_board.edge(level);
+          },
+          kObsClockPs),
       osc(bench, [this](int level) { bench.pins().osc_25m = level; }, kOscPs, chosen.osc_ppm),
       baseband(bench),
       receiver(bench),
@@ -39,11 +44,13 @@ Fixture::Fixture(int argc, char** argv, const Settings& chosen)
       host(bench, osc),
       guard(bench, receiver, host),
       bias(bench, chosen.bias_format, chosen.bias_sequence),
+      obs_board(bench, receiver),
       traffic(chosen.seed, chosen.traffic)
 {
-    guard.on_blocked = [this](uint64_t time) { bias.killed(time); };
+    guard.on_blocked = [this](uint64_t cause, uint64_t time) { bias.killed(cause, time); };
     guard.on_released = [this](uint64_t issue) { bias.armed(issue); };
     guard.on_rise = [this](uint64_t time, uint8_t) { bias.rose(time); };
+    receiver.set_enable_advance(uint64_t(kOutputDelayTaps * plusarg_int("delay_tap_ps", 25)));
 
     // Skew the data lanes over 800 ps and make one lane a whole bit late
     for (int lane = 0; lane < txc::kDataLanes; ++lane)
@@ -62,11 +69,22 @@ void Fixture::expect_trip(uint64_t from, uint64_t to, bool exact)
     guard.expect_kill(from, std::max(to, from + kKillLimit), exact, "trip");
 }
 
+// The converter crossing still sends the words written before a clk_bb
+// reset up to its next group boundary, so the enables may move for 8
+// clk_conv cycles after the reset and must be low from then on
+constexpr uint64_t kBbResetDrain = uint64_t(8 * kCyclePs);
+
 void Fixture::expect_reset(uint64_t from, uint64_t to, bool exact)
 {
     board.expect_reset(from, to);
-    guard.expect_kill(from, std::max(to, from + kKillLimit), exact, "clk_bb reset");
+    uint64_t low = exact ? from + kBbResetDrain : from;
+    guard.expect_kill(low, std::max(to, from + kKillLimit), exact, "clk_bb reset");
     guard.lead_cleared();
+    if (exact)
+        bench.at(std::max(low, bench.now()), [this, from] {
+            tally.check(bench.pins().pa_en == 0, "pa_en is 0x%02x %.1f ns after a clk_bb reset", bench.pins().pa_en,
+                        (bench.now() - from) / 1000.0);
+        });
 }
 
 SpiHost::Result Fixture::access(bool read, uint16_t address, uint32_t data)
@@ -116,6 +134,39 @@ void Fixture::power_up()
     write(reg::kCoolDown, 0, "cool-down off");
     set_lead_hold(settings.lead, settings.hold);
     load_params();
+    set_up_bias();
+}
+
+void Fixture::set_up_bias()
+{
+    // A short settle time keeps every arm to about 19 us
+    write(reg::kBiasSettle, uint32_t(settings.bias_sequence.settle / kUs), "bias settle time");
+    for (int b = 0; b < txc::kBranches; ++b)
+        write(uint16_t(reg::kBiasOn + b), uint32_t(settings.bias_sequence.on_code[size_t(b)]), "bias on code");
+}
+
+// The oscillator may run 100 ppm slow over the bias sequence
+void Fixture::expect_arm(uint64_t issue)
+{
+    uint64_t delay = arm_delay();
+    board.expect_arm(issue + delay, issue + delay + delay / 10000 + kHkReach);
+}
+
+uint64_t Fixture::arm_delay() const
+{
+    return (kArmCycles + kSettleCyclesPerUs * (settings.bias_sequence.settle / kUs)) * 40 * kNs;
+}
+
+bool Fixture::wait_armed(const char* why)
+{
+    bool armed = false;
+    for (int attempt = 0; attempt < 10 && !armed; ++attempt) {
+        armed = read(reg::kArm, "arm status") & 1;
+        if (!armed)
+            bench.run_for(2 * kUs);
+    }
+    tally.check(armed, "ARM bit 0 not set after the arm (%s)", why);
+    return armed;
 }
 
 void Fixture::set_lead_hold(int lead, int hold)
@@ -201,10 +252,14 @@ void Fixture::arm(const char* why)
     write(reg::kCause, cause::kAll, "clear trip causes");
 
     host.start(false, reg::kArm, 1);
-    board.expect_arm(host.planned().issue, host.planned().issue + kHkReach);
+    uint64_t issue = host.planned().issue;
+    expect_arm(issue);
     bench.wait_for([this] { return !host.busy(); }, 100 * kUs);
     tally.check(host.last().status == kDone, "arm (%s) gave status 0x%02x", why, host.last().status);
-    tally.note("armed (%s)", why);
+
+    bench.run_until(std::max(bench.now(), issue + arm_delay() + kHkReach));
+    if (wait_armed(why))
+        tally.note("armed (%s), %.1f us after the issue", why, (bench.now() - issue) / 1e6);
 }
 
 // Empty symbols until the crossing runs, then the traffic generator. An

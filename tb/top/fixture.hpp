@@ -8,6 +8,7 @@
 #include "bias.hpp"
 #include "guard.hpp"
 #include "host.hpp"
+#include "obs_board.hpp"
 #include "receiver.hpp"
 #include "reference.hpp"
 #include "stimulus.hpp"
@@ -25,6 +26,11 @@ constexpr uint16_t kHostTrip = kHk | 0x013;
 constexpr uint16_t kCoolDown = kHk | 0x014;
 constexpr uint16_t kCoolDownLeft = kHk | 0x015;
 constexpr uint16_t kDomainReset = kHk | 0x016;
+constexpr uint16_t kBiasEnable = kHk | 0x030;
+constexpr uint16_t kBiasSettle = kHk | 0x031;
+constexpr uint16_t kBiasStatus = kHk | 0x033;
+constexpr uint16_t kBiasOn = kHk | 0x040;
+constexpr uint16_t kBiasOff = kHk | 0x048;
 constexpr uint16_t kBbIdentity = kBb | 0x000;
 constexpr uint16_t kLinkStatus = kBb | 0x001;
 constexpr uint16_t kLinkControl = kBb | 0x002;
@@ -45,7 +51,32 @@ constexpr uint16_t kConvControl = kConv | 0x004;
 constexpr uint16_t kRealign = kConv | 0x005;
 constexpr uint16_t kConvCounts = kConv | 0x006;
 constexpr uint16_t kObsIdentity = kObs | 0x000;
+constexpr uint16_t kObsStatus = kObs | 0x001;
+constexpr uint16_t kObsControl = kObs | 0x002;
+constexpr uint16_t kHalfBit = kObs | 0x004;
 constexpr uint16_t kLmsIdentity = kLms | 0x000;
+constexpr uint16_t kSweeps = kLms | 0x006;
+constexpr uint16_t kEngineStatus = kLms | 0x00E;
+constexpr uint16_t kFits = kLms | 0x010;
+constexpr uint16_t kFitStatus = kLms | 0x100;
+constexpr uint16_t kCapIdentity = kCap | 0x000;
+constexpr uint16_t kCaptureControl = kCap | 0x001;
+constexpr uint16_t kCaptureStatus = kCap | 0x002;
+constexpr uint16_t kCaptureCounts = kCap | 0x003;
+constexpr uint16_t kCaptureEnds = kCap | 0x004;
+constexpr uint16_t kCaptureBranches = kCap | 0x008;
+constexpr uint16_t kCaptureWake = kCap | 0x009;
+constexpr uint16_t kCapturePreDelay = kCap | 0x00A;
+constexpr uint16_t kCaptureSettle = kCap | 0x00B;
+constexpr uint16_t kCaptureTimeout = kCap | 0x00C;
+constexpr uint16_t kCaptureOffsets = kCap | 0x00D;
+constexpr uint16_t kCaptureOffset = kCap | 0x010;
+constexpr uint16_t kProtIdentity = kProt | 0x000;
+constexpr uint16_t kProtectStatus = kProt | 0x001;
+constexpr uint16_t kOverdriveWindow = kProt | 0x010;
+constexpr uint16_t kOverdriveThreshold = kProt | 0x011;
+constexpr uint16_t kRangeW0 = kProt | 0x018;
+constexpr uint16_t kRangeWk = kProt | 0x019;
 }  // namespace reg
 
 // Trip cause bits
@@ -73,6 +104,15 @@ constexpr uint64_t kHkReach = 16 * 40 * kNs + 100 * kNs;
 
 // A bb access takes at most 9 clk_hk cycles from issue to result
 constexpr uint64_t kBbReach = 9 * 40 * kNs;
+
+// The converter data lanes and conv_clk leave through a delay of this many
+// taps, and the enables do not
+constexpr int kOutputDelayTaps = 36;
+
+// An accepted arm sends the eight on codes and waits the bias settle time,
+// 415 clk_hk cycles and 25 for every us of BIAS_SETTLE
+constexpr uint64_t kArmCycles = 415;
+constexpr uint64_t kSettleCyclesPerUs = 25;
 
 enum Domain { kDomainBb = 0, kDomainConv = 1, kDomainObs = 2, kDomainLms = 3, kDomainHk = 4 };
 
@@ -104,6 +144,7 @@ public:
     SpiHost host;
     KillGuard guard;
     BiasDac bias;
+    ObsBoard obs_board;
     txc::TrafficGen traffic;
 
     // Trips and clk_bb resets the test causes, for the scoreboard and the
@@ -123,6 +164,14 @@ public:
     void backdoor_write(int branch, int word, uint32_t value);
     void backdoor_commit(int branch);
     void arm(const char* why);
+    // Bias codes and settle time, which a clk_hk reset returns to their reset values
+    void set_up_bias();
+    // From the issue of an accepted arm to armed in clk_hk
+    uint64_t arm_delay() const;
+    // Window in which an arm issued then reaches the sequencer
+    void expect_arm(uint64_t issue);
+    // Wait until ARM bit 0 reads 1
+    bool wait_armed(const char* why);
     void start_traffic();
     bool wait_running(uint64_t timeout = 200 * kUs, bool then_traffic = true);
     void use_traffic(bool on) { use_traffic_ = on; }

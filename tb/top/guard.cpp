@@ -17,12 +17,15 @@ constexpr uint64_t kDataGrace = uint64_t(2 * kCyclePs);
 // Enable history kept for the lead check, more than the largest lead
 constexpr uint64_t kHistory = 3 * kUs;
 
+// Event times are rounded to whole picoseconds
+constexpr uint64_t kEdgeTolerance = 2;
+
 constexpr uint16_t kArmAddress = kHk | 0x012;
 constexpr uint16_t kLeadAddress = kBb | 0x080;
 
 }  // namespace
 
-KillGuard::KillGuard(Bench& bench, Receiver& receiver, SpiHost& host) : bench_(bench)
+KillGuard::KillGuard(Bench& bench, Receiver& receiver, SpiHost& host) : bench_(bench), receiver_(receiver)
 {
     bench_.on_eval([this] { watch(); });
     receiver.on_bit.push_back([this](uint64_t launch, uint16_t data) { bit(launch, data); });
@@ -36,7 +39,7 @@ void KillGuard::expect_kill(uint64_t cause, uint64_t deadline, bool exact, const
     open_.push_back(Expectation{cause, std::max(cause, deadline), exact, false, what});
 }
 
-void KillGuard::block(uint64_t time, const std::string& why)
+void KillGuard::block(uint64_t time, uint64_t cause, const std::string& why)
 {
     if (blocked_)
         return;
@@ -47,7 +50,7 @@ void KillGuard::block(uint64_t time, const std::string& why)
     open_.erase(std::remove_if(open_.begin(), open_.end(), [time](const Expectation& e) { return e.cause <= time; }),
                 open_.end());
     if (on_blocked)
-        on_blocked(time);
+        on_blocked(cause, time);
 }
 
 void KillGuard::watch()
@@ -55,21 +58,21 @@ void KillGuard::watch()
     Vtop& pins = bench_.pins();
     uint64_t now = bench_.now();
 
-    // Note every converter clock edge, and whether a fall shares its moment
+    // Note every converter clock edge, and whether it belongs to a fall
     if (pins.conv_clk != conv_clock_) {
         conv_clock_ = pins.conv_clk;
         conv_edge_ = now;
-        if (fall_pending_ && fall_time_ == now)
+        if (fall_pending_ && clocked(fall_time_, now))
             fall_clocked_ = true;
     }
 
     // Take a fall off the converter clock as the kill of an open trip
-    if (fall_pending_ && now > fall_time_) {
+    if (fall_pending_ && now > fall_time_ + receiver_.enable_advance() + kEdgeTolerance) {
         fall_pending_ = false;
         if (!fall_clocked_)
             for (const Expectation& e : open_)
                 if (fall_time_ >= e.cause) {
-                    block(fall_time_, e.what);
+                    block(fall_time_, e.cause, e.what);
                     break;
                 }
     }
@@ -79,7 +82,7 @@ void KillGuard::watch()
         if (blocked_)
             break;
         if (e.exact && now >= e.cause && enables_ == 0) {
-            block(std::max(e.cause, enables_since_), e.what);
+            block(std::max(e.cause, enables_since_), e.cause, e.what);
             break;
         }
         if (!e.deadline_checked && now >= e.deadline) {
@@ -87,7 +90,7 @@ void KillGuard::watch()
             if (!tally.check(enables_ == 0, "%s: pa_en is 0x%02x %.1f ns after the cause, at its deadline",
                              e.what.c_str(), enables_, (e.deadline - e.cause) / 1000.0))
                 continue;
-            block(std::max(e.deadline, enables_since_), e.what);
+            block(std::max(e.deadline, enables_since_), e.cause, e.what);
             break;
         }
     }
@@ -113,16 +116,23 @@ void KillGuard::watch()
     if (value == 0) {
         fall_pending_ = true;
         fall_time_ = now;
-        fall_clocked_ = conv_edge_ == now;
+        fall_clocked_ = clocked(now, conv_edge_);
         for (const Expectation& e : open_) {
             if (blocked_)
                 break;
             if ((e.exact && now >= e.cause) || (e.deadline_checked && now >= e.deadline))
-                block(now, e.what);
+                block(now, e.cause, e.what);
         }
     }
     enables_ = value;
     enables_since_ = now;
+}
+
+// A clocked enable edge comes the output delay ahead of its conv_clk edge
+bool KillGuard::clocked(uint64_t fall, uint64_t edge) const
+{
+    int64_t offset = int64_t(edge) - int64_t(fall + receiver_.enable_advance());
+    return offset >= -int64_t(kEdgeTolerance) && offset <= int64_t(kEdgeTolerance);
 }
 
 // A rise while blocked is allowed only after the issue of an arm that the
@@ -235,7 +245,7 @@ void KillGuard::group(const Receiver::Group& group)
 
     // Converter link training holds the enables low, and when it ends in a
     // burst they come back with the data, so that burst has no lead to check
-    uint64_t from = group.cycle_time[0] - uint64_t(lead_ * kCyclePs + kClockPs) + 5;
+    uint64_t from = group.cycle_time[0] - uint64_t(lead_ * kCyclePs + kClockPs) - receiver_.enable_advance() + 5;
     if (last_training_ != 0 && last_training_ + uint64_t(kGroupPs) >= from)
         return;
     for (int b = 0; b < txc::kBranches; ++b) {

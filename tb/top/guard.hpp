@@ -33,7 +33,8 @@ public:
     uint64_t lead_checks() const { return lead_checks_; }
 
     // Observers of the guard's own events, for the gate-bias check
-    std::function<void(uint64_t)> on_blocked;
+    // Earliest cause and the moment the enables were taken as killed
+    std::function<void(uint64_t, uint64_t)> on_blocked;
     std::function<void(uint64_t)> on_released;
     std::function<void(uint64_t, uint8_t)> on_rise;
 
@@ -53,7 +54,7 @@ private:
     };
 
     void watch();
-    void block(uint64_t time, const std::string& why);
+    void block(uint64_t time, uint64_t cause, const std::string& why);
     void rise(uint64_t time, uint8_t bits);
     void frame_started(const SpiHost::Frame& frame);
     void frame_ended(const SpiHost::Frame& frame);
@@ -61,7 +62,10 @@ private:
     void group(const Receiver::Group& group);
     bool high_throughout(int branch, uint64_t from, uint64_t to) const;
 
+    bool clocked(uint64_t fall, uint64_t edge) const;
+
     Bench& bench_;
+    const Receiver& receiver_;
 
     uint8_t enables_ = 0;
     uint64_t enables_since_ = 0;

@@ -11,7 +11,15 @@
 namespace tb {
 
 // Register slices by address[14:12]
-enum Slice : uint16_t { kHk = 0x0000, kBb = 0x1000, kConv = 0x2000, kObs = 0x3000, kLms = 0x4000 };
+enum Slice : uint16_t {
+    kHk = 0x0000,
+    kBb = 0x1000,
+    kConv = 0x2000,
+    kObs = 0x3000,
+    kLms = 0x4000,
+    kCap = 0x5000,
+    kProt = 0x6000
+};
 
 constexpr uint8_t kDone = 0x80;
 constexpr uint8_t kTimeout = 0x81;

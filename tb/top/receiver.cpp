@@ -10,6 +10,9 @@ namespace tb {
 namespace {
 constexpr int kLockGroups = 4;
 constexpr int kLossMisses = 2;
+
+// Event times are rounded to whole picoseconds
+constexpr int64_t kEdgeTolerance = 2;
 }  // namespace
 
 Receiver::Receiver(Bench& bench) : bench_(bench)
@@ -42,12 +45,16 @@ void Receiver::watch()
         enables_ = uint8_t(pins.pa_en);
     }
 
-    // Sample each bit in the middle of its window, a quarter clock after the edge
+    // Sample each bit in the middle of its window, a quarter clock after the
+    // edge. The frame lane has no output delay, so it leads the data lanes by
+    // the enable advance and is sampled that much earlier.
     if (pins.conv_clk != clock_) {
         clock_ = pins.conv_clk;
         uint64_t edge_time = bench_.now();
         bool rising = clock_ != 0;
-        bench_.at(edge_time + uint64_t(kBitPs / 2), [this, edge_time, rising] { sample(edge_time, rising); });
+        uint64_t centre = edge_time + uint64_t(kBitPs / 2);
+        bench_.at(centre - enable_advance_, [this] { frame_level_ = bench_.pins().conv_frame; });
+        bench_.at(centre, [this, edge_time, rising] { sample(edge_time, rising); });
     }
 }
 
@@ -64,7 +71,7 @@ void Receiver::sample(uint64_t edge_time, bool rising)
         first_bit_ += bits_.size();
         bits_.clear();
     }
-    Bit bit{edge_time, rising, uint16_t(pins.conv_data), pins.conv_frame, uint8_t(pins.pa_en)};
+    Bit bit{edge_time, rising, uint16_t(pins.conv_data), frame_level_, uint8_t(pins.pa_en)};
     if (bit.data)
         data_high_ = edge_time;
     for (auto& listener : on_bit)
@@ -76,7 +83,8 @@ void Receiver::sample(uint64_t edge_time, bool rising)
     while (!edges_.empty() && edges_.front().time <= edge_time) {
         Edge edge = edges_.front();
         edges_.pop_front();
-        if (edge.time == edge_time && locked_)
+        int64_t offset = int64_t(edge_time) - int64_t(edge.time + enable_advance_);
+        if (offset >= -kEdgeTolerance && offset <= kEdgeTolerance && locked_)
             edge.position = int(((int64_t(index) - int64_t(group_start_)) % 4 + 4) % 4);
         if (on_enable_edge)
             on_enable_edge(edge);

@@ -39,6 +39,11 @@ public:
     std::function<void(const Edge&)> on_enable_edge;
     std::function<void()> on_lock_lost;
 
+    // Time by which every pa_en edge leads the conv_clk edge it belongs to,
+    // the output delay of the converter data and clock lanes
+    void set_enable_advance(uint64_t ps) { enable_advance_ = ps; }
+    uint64_t enable_advance() const { return enable_advance_; }
+
     bool locked() const { return locked_; }
     long groups() const { return groups_; }
     uint64_t last_data_high() const;
@@ -74,6 +79,8 @@ private:
     int misses_ = 0;
     long groups_ = 0;
     bool debug_ = false;
+    uint64_t enable_advance_ = 0;
+    int frame_level_ = 0;
 };
 
 }  // namespace tb

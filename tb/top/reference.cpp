@@ -98,8 +98,13 @@ ModelPath::Out ModelPath::advance(bool valid, const txc::Group& in, bool start, 
     delay_valid_.push_back(valid);
 
     out.valid = leaving_valid;
-    if (!leaving_valid)
+
+    // Step every model through a group time with no group, off and with zero input
+    if (!leaving_valid) {
+        for (int b = 0; b < txc::kBranches; ++b)
+            models_[b].step(txc::Sample{}, false, false);
         return out;
+    }
 
     for (int b = 0; b < txc::kBranches; ++b) {
         if (cycles[0].start)
@@ -227,10 +232,12 @@ void Scoreboard::link_down(uint64_t from, uint64_t to)
     add_window(from, to, kDown);
 }
 
+// A group that started before the reset can still be cut by it
 void Scoreboard::expect_reset(uint64_t from, uint64_t to)
 {
     add_window(from, to, kReset);
-    disturb(from, to + uint64_t(2 * txc::kLatencyCycles * kCyclePs));
+    uint64_t start = from > uint64_t(kGroupPs) ? from - uint64_t(kGroupPs) : 0;
+    disturb(start, to + uint64_t(2 * txc::kLatencyCycles * kCyclePs));
 }
 
 void Scoreboard::apply(Candidate& candidate, Kind kind, uint64_t slot)
@@ -345,9 +352,9 @@ void Scoreboard::push(const Baseband::Sent& sent)
 
     // Push the group into every reference
     for (Candidate& candidate : candidates_) {
-        // The receiver takes any group with the training word as training
+        // Training groups carry the training word on the frame lane and on the data lanes
         ModelPath::Out out;
-        bool training = sent.control == txc::kTrainingWord;
+        bool training = txc::is_training_group(sent.group, sent.control);
         if (!candidate.up) {
             if (training) {
                 ++candidate.training;
@@ -796,10 +803,11 @@ void Scoreboard::record_latency(uint64_t slot, const Receiver::Group& group)
 }
 
 // The enable of the first woken group of a burst rises exactly the lead
-// before the group's first bit, and half a cycle more at the pins
+// before the group's first bit, and half a cycle and the output delay of the
+// converter lanes more at the pins
 void Scoreboard::check_lead(const Expect& expect, int lead, const Receiver::Group& group)
 {
-    double expected = lead * kCyclePs + kClockPs;
+    double expected = lead * kCyclePs + kClockPs + double(receiver_.enable_advance());
     for (int b = 0; b < txc::kBranches; ++b) {
         bool woken = (expect.permit >> b) & 1;
         bool first = woken && !((last_permit_ >> b) & 1);

@@ -14,7 +14,7 @@ rm -f "$out"/*.log "$out"/*.dat "$out"/*.result
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
     mapfile -t tests < <("$binary" +test=list | awk 'NR > 1 { print $1 }' |
-        grep -v -x -e full_length -e netlist_smoke -e trip_bb_reset_sweep)
+        grep -v -x -e full_length -e netlist_smoke -e trip_bb_reset_sweep -e capture_fit)
 fi
 if [ ${#tests[@]} -eq 0 ]; then
     echo "run: $binary lists no tests"

@@ -131,43 +131,62 @@ void host_loopback(Bench& bench, SpiHost& host)
     (void)bench;
 }
 
-// Gate-bias DAC frames through the loopback, SDI changing on the rising
-// edge of SCLK and taken on the falling one
+// Gate-bias DAC frames through the loopback, SCLK idle high, SDI changing
+// on the rising edge of SCLK and taken on the falling one. Two frames off the
+// layout, a wrong command and a short frame, must be counted and not decoded.
 void bias_decoder(Bench& bench, ClockSource& obs)
 {
     obs.stop();
+    bench.pins().obs_data = 1;
     bench.run_for(100 * kNs);
     BiasFormat format;
-    BiasDac dac(bench, format, BiasSequence());
+    BiasSequence sequence;
+    sequence.enabled = false;
+    BiasDac dac(bench, format, sequence);
 
     const uint64_t period = 80 * kNs;
     uint64_t t = bench.now() + 100 * kNs;
     std::vector<uint64_t> ends;
-    for (int channel = 0; channel < txc::kBranches; ++channel) {
-        uint32_t word = uint32_t(channel) << 12 | uint32_t(0x123 + 0x111 * channel);
-        bench.at(t, [&bench] { bench.pins().obs_clk = 1; });
-        for (int k = 0; k < format.bits; ++k) {
-            int level = (word >> (format.bits - 1 - k)) & 1;
-            uint64_t rise = t + 40 * kNs + uint64_t(k) * period;
-            bench.at(rise, [&bench, level] { bench.pins().obs_data = uint8_t(1 | level << 1); });
-            bench.at(rise + period / 2, [&bench, level] { bench.pins().obs_data = uint8_t(level << 1); });
+    for (int frame = 0; frame < txc::kBranches + 2; ++frame) {
+        int channel = frame % txc::kBranches;
+        uint32_t command = frame == txc::kBranches ? 0x2 : format.command;
+        int bits = frame == txc::kBranches + 1 ? format.bits - 8 : format.bits;
+        uint32_t word = command << format.command_lsb | uint32_t(channel) << format.address_lsb |
+                        uint32_t(0x123 + 0x111 * channel) << format.code_lsb;
+        auto level = [word, bits](int k) { return k < bits ? int((word >> (bits - 1 - k)) & 1) : 0; };
+
+        // Select with SCLK high and the first bit on SDI
+        int first = level(0);
+        bench.at(t, [&bench, first] {
+            bench.pins().obs_clk = 1;
+            bench.pins().obs_data = uint8_t(1 | first << 1);
+        });
+        for (int k = 0; k < bits; ++k) {
+            uint64_t fall = t + 40 * kNs + uint64_t(k) * period;
+            int now = level(k);
+            int next = level(k + 1);
+            bench.at(fall, [&bench, now] { bench.pins().obs_data = uint8_t(now << 1); });
+            bench.at(fall + period / 2, [&bench, next] { bench.pins().obs_data = uint8_t(1 | next << 1); });
         }
-        t += 40 * kNs + uint64_t(format.bits) * period + 40 * kNs;
+        t += 40 * kNs + uint64_t(bits) * period + 40 * kNs;
         bench.at(t, [&bench] { bench.pins().obs_clk = 0; });
-        ends.push_back(t);
+        if (frame < txc::kBranches)
+            ends.push_back(t);
         t += 200 * kNs;
     }
     bench.run_until(t + 1 * kUs);
 
     tally.check(dac.frames().size() == ends.size(), "%zu bias frames decoded of %zu sent", dac.frames().size(),
                 ends.size());
+    tally.check(dac.odd_frames() == 2, "%ld bias frames off the layout, 2 sent", dac.odd_frames());
     for (size_t n = 0; n < dac.frames().size() && n < ends.size(); ++n) {
         const BiasDac::Frame& frame = dac.frames()[n];
         tally.check(frame.channel == int(n) && frame.code == uint32_t(0x123 + 0x111 * n) && frame.end == ends[n],
-                    "bias frame %zu decoded as channel %d code 0x%03x at %.3f ns", n, frame.channel, frame.code,
+                    "bias frame %zu decoded as channel %d code 0x%04x at %.3f ns", n, frame.channel, frame.code,
                     frame.end / 1000.0);
     }
-    tally.note("%zu gate-bias DAC frames decoded with their channel, code and time", dac.frames().size());
+    tally.note("%zu gate-bias DAC frames decoded with their channel, code and time, %ld off the layout counted",
+               dac.frames().size(), dac.odd_frames());
 }
 
 }  // namespace

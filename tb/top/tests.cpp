@@ -4,6 +4,7 @@
 #include <chrono>
 #include <cmath>
 #include <cstdio>
+#include <set>
 
 #include "Vtop.h"
 
@@ -122,17 +123,18 @@ void random_masks(Fixture& top)
     top.expect_read(reg::kLive, 0, "no live trip source");
     top.expect_read(reg::kCause, 0, "no trip cause");
     top.expect_read(reg::kArm, 3, "armed and arm allowed");
-    // Observation select and requests in the converter control word
+    // Requests in the converter control word. The observation select in
+    // [2:0] belongs to the capture, so the written branch must not show.
     const uint32_t settings[][3] = {{0xD, 0, 1}, {0x1D, 1, 1}, {0x0, 0, 0}};
     for (const auto& control : settings) {
         top.host.start(false, reg::kConvControl, control[0]);
-        top.board.set_converter_control(control[1], control[2], int(control[0] & 7), top.host.planned().issue,
+        top.board.set_converter_control(control[1], control[2], 0, top.host.planned().issue,
                                         top.host.planned().issue + 500 * kNs);
         top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
         tally.check(top.host.last().status == kDone, "converter control write gave 0x%02x", top.host.last().status);
+        top.expect_read(reg::kConvControl, control[0] & 0x18, "converter control with the capture's select");
         top.run_groups(150);
     }
-    top.expect_read(reg::kConvControl, 0, "converter control back to zero");
 
     uint32_t bb_count = top.read(kHk | 0x020, "bb clock count");
     uint32_t obs_count = top.read(kHk | 0x021, "obs clock count");
@@ -157,7 +159,11 @@ void link_error(Fixture& top)
     bring_up(top);
     top.run_groups(300);
 
-    // One bad word keeps the lock and the arm
+    // One bad word keeps the lock and the arm. It is placed inside a symbol
+    // of its own, because a bad start word would also take the symbol start.
+    top.baseband.clear_queue();
+    top.baseband.send(symbol(0x3C, 64));
+    top.restart_traffic();
     uint64_t index = top.baseband.sent() + 4;
     top.baseband.corrupt(index, 0x0080);
     top.run_groups(100);
@@ -223,7 +229,7 @@ void framing_rearm(Fixture& top)
     top.write(reg::kCause, cause::kAll, "clear trip causes");
 
     SpiHost::Result plan = top.host.plan(false, top.bench.now() + 2 * kUs);
-    uint64_t first = plan.issue - 1600 * kNs - uint64_t((txc::kLookahead + 14) * kCyclePs);
+    uint64_t first = plan.issue + top.arm_delay() - 1600 * kNs - uint64_t((txc::kLookahead + 14) * kCyclePs);
     std::vector<txc::Group> groups;
     int pad = int((first - top.bench.now()) / kGroupPs);
     append(groups, symbol(0x00, std::max(pad, 32)));
@@ -234,11 +240,12 @@ void framing_rearm(Fixture& top)
     top.baseband.send(groups);
     top.host.start_no_earlier(plan.start);
     top.host.start(false, reg::kArm, 1);
-    top.board.expect_arm(top.host.planned().issue, top.host.planned().issue + kHkReach);
+    top.expect_arm(top.host.planned().issue);
     top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
     tally.check(top.host.last().status == kDone, "re-arm in mid-symbol gave status 0x%02x", top.host.last().status);
 
     top.bench.run_until(queue_end(top) + 3 * kUs);
+    top.wait_armed("re-arm in mid-symbol");
     top.use_traffic(true);
     top.run_groups(500);
 }
@@ -260,7 +267,7 @@ void rearm_refused(Fixture& top)
     top.write(reg::kArm, 1, "arm with a live source", kRefused);
     uint32_t cause = top.read(reg::kCause, "causes after a refused arm");
     tally.check(cause & cause::kBbReset, "clk_bb reset cause dropped (0x%03x)", cause);
-    top.expect_read(reg::kArm, 0, "disarmed, arm not allowed");
+    top.expect_read(reg::kArm, 0x30, "disarmed, refused by a live source and a cause bit", 0x37);
 
     // Refused during the cool-down
     top.hold_reset(kDomainBb, false);
@@ -270,6 +277,8 @@ void rearm_refused(Fixture& top)
     top.expect_read(reg::kCoolDownLeft, 1, "cool-down running");
     top.write(reg::kCause, cause::kAll, "clear causes");
     top.write(reg::kArm, 1, "arm during the cool-down", kRefused);
+    // A cause can latch again while the crossing restarts, so only the cool-down is checked
+    top.expect_read(reg::kArm, 0x40, "disarmed, refused by the cool-down", 0x47);
     top.write(reg::kCoolDown, 0, "cut the cool-down");
     top.expect_read(reg::kCoolDownLeft, 0, "cool-down ended");
     top.set_lead_hold(top.settings.lead, top.settings.hold);
@@ -289,74 +298,82 @@ void rearm_refused(Fixture& top)
     top.run_groups(400);
 }
 
-// Registers used for the access pattern of each domain. In clk_bb it is an
-// unused word of the writable parameter bank, which keeps its content
-// through a reset and has no effect on the traffic.
+// Registers used for the access pattern of each slice. In the bb slice it
+// is an unused word of the writable parameter bank, which keeps its content
+// through a reset and has no effect on the traffic. The cap and prot slices
+// share the clk_bb reset.
 constexpr int kPatternBranch = 0;
 constexpr int kPatternWord = 61;
 
 struct DomainRegisters {
-    uint16_t writable;    // 0 when the slice has none
+    uint16_t identity;
+    uint32_t identity_value;
+    uint16_t writable;
     uint32_t reset_value;
     bool kept;            // the register keeps its value through the reset
     uint32_t values[2];
 };
 
-DomainRegisters registers_of(Domain domain)
+DomainRegisters registers_of(Domain domain, uint16_t slice)
 {
     switch (domain) {
     case kDomainBb:
-        return {uint16_t(reg::kParam + 0x80 * kPatternBranch + kPatternWord), 0, true, {0x11, 0x22}};
+        if (slice == kCap)
+            return {reg::kCapIdentity, 0x63610001, reg::kCaptureSettle, 128, false, {100, 200}};
+        if (slice == kProt)
+            return {reg::kProtIdentity, 0x70720001, reg::kOverdriveWindow, 4096, false, {1000, 2000}};
+        return {reg::kBbIdentity, domain_identity(domain),
+                uint16_t(reg::kParam + 0x80 * kPatternBranch + kPatternWord), 0, true, {0x11, 0x22}};
     case kDomainConv:
-        return {reg::kPhaseOffset, 24, false, {20, 28}};
-    case kDomainHk:
-        return {reg::kCoolDown, 200, false, {3, 5}};
+        return {reg::kConvIdentity, domain_identity(domain), reg::kPhaseOffset, 24, false, {20, 28}};
+    case kDomainObs:
+        return {reg::kObsIdentity, domain_identity(domain), reg::kHalfBit, 54, false, {40, 60}};
+    case kDomainLms:
+        return {reg::kLmsIdentity, domain_identity(domain), reg::kSweeps, 32, false, {16, 24}};
     default:
-        return {0, 0, false, {0, 0}};
+        return {reg::kHkIdentity, domain_identity(domain), reg::kCoolDown, 200, false, {3, 5}};
     }
 }
 
 // A write of the pattern register, also applied to the reference banks
-void pattern_write(Fixture& top, Domain domain, uint32_t value, uint8_t status)
+void pattern_write(Fixture& top, const DomainRegisters& regs, uint32_t value, uint8_t status)
 {
-    if (domain == kDomainBb && status == kDone)
+    if (regs.kept && status == kDone)
         top.board.host_write(Scoreboard::kParamWord, kPatternBranch, kPatternWord, value, status,
                              top.host.last().issue + kBbReach);
 }
 
-// One access of the pattern, checked on its own
-void pattern_access(Fixture& top, Domain domain, int n, uint32_t& current)
+// One access of the pattern, checked on its own: identity reads between a
+// write of the pattern register and a refused write to the identity
+void pattern_access(Fixture& top, const DomainRegisters& regs, int n, uint32_t& current)
 {
-    DomainRegisters regs = registers_of(domain);
-    uint16_t identity = domain_identity_address(domain);
     if (n % 2 == 0) {
-        top.expect_read(identity, domain_identity(domain), "identity in the pattern");
-    } else if (regs.writable) {
-        current = regs.values[(n / 2) % 2];
+        top.expect_read(regs.identity, regs.identity_value, "identity in the pattern");
+    } else if (n % 4 == 1) {
+        current = regs.values[0];
         top.write(regs.writable, current, "pattern write");
-        pattern_write(top, domain, current, kDone);
+        pattern_write(top, regs, current, kDone);
     } else {
-        top.write(identity, 1, "write to a read-only identity", kRefused);
+        top.write(regs.identity, 1, "write to a read-only identity", kRefused);
     }
 }
 
 // A reset that starts under one access and ends as the next one arrives
-void reset_case(Fixture& top, Domain domain, int before, uint64_t release)
+void reset_case(Fixture& top, Domain domain, int before, uint64_t release, uint16_t slice)
 {
-    DomainRegisters regs = registers_of(domain);
-    uint16_t identity = domain_identity_address(domain);
-    tally.note("%s reset after %d accesses, released %lu ns after the next access is issued", domain_name(domain),
-               before, (unsigned long)(release / kNs));
+    DomainRegisters regs = registers_of(domain, slice);
+    uint16_t identity = regs.identity;
+    tally.note("%s reset after %d accesses to slice %d, released %lu ns after the next access is issued",
+               domain_name(domain), before, regs.identity >> 12, (unsigned long)(release / kNs));
     uint32_t current = regs.reset_value;
     if (regs.kept)
         current = top.read(regs.writable, "pattern register before");
     for (int n = 0; n < before; ++n)
-        pattern_access(top, domain, n, current);
+        pattern_access(top, regs, n, current);
 
-    // The overlapped access writes when the slice has a register for it
-    bool overlap_write = regs.writable != 0;
+    // The overlapped access writes the pattern register
     uint32_t written = regs.values[0] + 7;
-    top.host.start(!overlap_write, overlap_write ? regs.writable : identity, written);
+    top.host.start(false, regs.writable, written);
     SpiHost::Result first = top.host.planned();
     SpiHost::Result second = top.host.plan(true, first.end);
     uint64_t from = first.issue + 60 * kNs;
@@ -366,53 +383,53 @@ void reset_case(Fixture& top, Domain domain, int before, uint64_t release)
     // A clk_hk reset is the power-on reset and takes clk_bb with it
     if (domain == kDomainBb || domain == kDomainHk)
         top.expect_reset(from, from + 100 * kNs, true);
+    // A converter group that started before the reset can be cut by it
     if (domain == kDomainConv || domain == kDomainHk) {
         top.expect_trip(from, from + kTripReach, true);
-        top.board.disturbed_from(from, true);
+        top.board.disturbed_from(from - kGroup, true);
     }
+    if (domain == kDomainHk)
+        top.bias.power_on_reset(from, to + 2 * kUs);
     top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
     uint8_t overlapped = top.host.last().status;
     if (domain != kDomainHk)
         tally.check(overlapped == kDone || overlapped == kTimeout,
                     "access overlapping the %s reset gave 0x%02x", domain_name(domain), overlapped);
     tally.note("access overlapping the reset: status 0x%02x", overlapped);
-    if (overlap_write) {
-        pattern_write(top, domain, written, overlapped);
-        if (regs.kept && overlapped == kDone)
-            current = written;
-    }
+    pattern_write(top, regs, written, overlapped);
+    if (regs.kept && overlapped == kDone)
+        current = written;
     uint32_t settled = regs.kept ? current : regs.reset_value;
 
     // The access in the first cycles after the reset ends
-    SpiHost::Result after = top.access(true, regs.writable ? regs.writable : identity);
-    uint32_t expected = regs.writable ? settled : domain_identity(domain);
+    SpiHost::Result after = top.access(true, regs.writable);
     tally.note("access as the reset ends: status 0x%02x, data 0x%08x", after.status, after.data);
     tally.check(after.status == kDone || after.status == kTimeout, "access after the %s reset gave 0x%02x",
                 domain_name(domain), after.status);
     if (after.status == kDone)
-        tally.check(after.data == expected,
+        tally.check(after.data == settled,
                     "register 0x%04x reads 0x%08x after the %s reset, expected 0x%08x (access created or lost)",
-                    regs.writable ? regs.writable : identity, after.data, domain_name(domain), expected);
+                    regs.writable, after.data, domain_name(domain), settled);
 
     // The slice works normally and nothing late arrives
     top.bench.run_for(5 * kUs);
-    if (regs.writable) {
-        top.expect_read(regs.writable, settled, "no late or lost write");
-        top.write(regs.writable, regs.values[1], "write after the reset");
-        pattern_write(top, domain, regs.values[1], kDone);
-        top.expect_read(regs.writable, regs.values[1], "read back after the reset");
-        if (!regs.kept)
-            top.write(regs.writable, regs.reset_value, "restore");
-    }
-    top.expect_read(identity, domain_identity(domain), "identity after the reset");
+    top.expect_read(regs.writable, settled, "no late or lost write");
+    top.write(regs.writable, regs.values[1], "write after the reset");
+    pattern_write(top, regs, regs.values[1], kDone);
+    top.expect_read(regs.writable, regs.values[1], "read back after the reset");
+    if (!regs.kept)
+        top.write(regs.writable, regs.reset_value, "restore");
+    top.expect_read(identity, regs.identity_value, "identity after the reset");
 }
 
 // Bring the datapath back after a reset of its domains
 void recover(Fixture& top, Domain domain)
 {
     // A clk_hk reset is the image's power-on reset and resets every domain
-    if (domain == kDomainHk)
+    if (domain == kDomainHk) {
         top.write(reg::kCoolDown, 0, "cool-down off after the hk reset");
+        top.set_up_bias();
+    }
     if (domain == kDomainBb || domain == kDomainHk) {
         top.relink(300);
         top.set_lead_hold(top.settings.lead, top.settings.hold);
@@ -424,17 +441,20 @@ void recover(Fixture& top, Domain domain)
     top.run_groups(300);
 }
 
-void reset_domain(Fixture& top, Domain domain)
+void reset_domain(Fixture& top, Domain domain, uint16_t first, uint16_t second)
 {
     bring_up(top);
     top.run_groups(200);
-    reset_case(top, domain, 3, 140 * kNs);
+    reset_case(top, domain, 3, 140 * kNs, first);
     recover(top, domain);
-    reset_case(top, domain, 4, 220 * kNs);
+    reset_case(top, domain, 4, 220 * kNs, second);
     recover(top, domain);
 }
 
+void reset_domain(Fixture& top, Domain domain) { reset_domain(top, domain, 0, 0); }
+
 void reset_bb(Fixture& top) { reset_domain(top, kDomainBb); }
+void reset_bb_slices(Fixture& top) { reset_domain(top, kDomainBb, kProt, kCap); }
 void reset_conv(Fixture& top) { reset_domain(top, kDomainConv); }
 void reset_obs(Fixture& top) { reset_domain(top, kDomainObs); }
 void reset_lms(Fixture& top) { reset_domain(top, kDomainLms); }
@@ -523,6 +543,58 @@ void clock_stop(Fixture& top)
         top.arm("after obs_clk returned");
         top.run_groups(500);
     }
+}
+
+// PLL locks one after another, each on start edges drawn from +prim_seed.
+// Every lock must give the same latency, and the gearing must start every
+// lane in step, or the converter groups would not match the reference.
+void pll_locks(Fixture& top)
+{
+    bring_up(top);
+    top.run_groups(300);
+    Probe& obs_edge = top.bench.probe("txcomp_top.clock_tree.pll_obs.start_index");
+    std::set<uint64_t> edges{obs_edge.get()};
+    const int rounds = 6;
+    for (int round = 0; round < rounds; ++round) {
+        top.wait_burst();
+        uint64_t stop = top.bench.now();
+
+        // Take the lock of the bb PLL or of the obs PLL with a gap of 16 periods
+        if (round % 3 == 2) {
+            top.baseband.stop();
+            top.expect_reset(stop, stop + 2 * kUs);
+            top.board.disturbed_from(stop, false);
+            top.bench.run_until(stop + uint64_t(16 * kClockPs));
+            top.relink(400);
+            top.baseband.start(top.bench.now() + 1 * kNs);
+            top.bench.run_for(5 * kUs);
+            top.set_lead_hold(top.settings.lead, top.settings.hold);
+            top.wait_running();
+        } else {
+            top.obs.stop();
+            top.expect_trip(stop, stop + 2 * kUs);
+            top.board.disturbed_from(stop, true);
+            top.bench.run_until(stop + uint64_t(16 * kObsClockPs));
+            top.obs.resume(top.bench.now() + 1 * kNs);
+            top.wait_running(300 * kUs);
+        }
+        top.arm("after the PLL lock");
+        top.run_groups(300);
+        edges.insert(obs_edge.get());
+        tally.note("PLL lock %d (%s): obs PLL on CLKI edge %lu, %zu latency epochs so far", round + 1,
+                   round % 3 == 2 ? "bb" : "obs", (unsigned long)obs_edge.get(), top.board.epochs().size());
+    }
+
+    // Every lock must have been measured, and at its own start edge
+    const auto& epochs = top.board.epochs();
+    tally.check(epochs.size() >= size_t(rounds + 1), "%zu latency epochs for %d PLL locks", epochs.size(),
+                rounds + 1);
+    tally.check(edges.size() > 1, "the obs PLL locked on one start edge only over %d locks", rounds + 1);
+    double limit = kStepPs + 2 * top.baseband.wander_amplitude() + 10;
+    for (size_t e = 1; e < epochs.size(); ++e)
+        tally.check(std::fabs(epochs[e].nominal_low - epochs[0].nominal_low) <= limit,
+                    "latency epoch %zu at %.3f ns, the first at %.3f ns (limit %.3f ns)", e,
+                    epochs[e].nominal_low / 1000.0, epochs[0].nominal_low / 1000.0, limit / 1000.0);
 }
 
 void no_clock(Fixture& top)
@@ -616,8 +688,14 @@ void param_bank(Fixture& top)
 
     // Addresses without a register
     top.read(kBb | 0x7FF, "no such bb register", kNoRegister);
-    top.read(0x5000, "slice 5", kNoRegister);
+    top.expect_read(reg::kCapIdentity, 0x63610001, "cap identity");
+    top.expect_read(reg::kProtIdentity, 0x70720001, "prot identity");
+    top.read(kCap | 0xFFF, "no such cap register", kNoRegister);
+    top.read(kProt | 0xFFF, "no such prot register", kNoRegister);
+    top.read(kObs | 0xFFF, "no such obs register", kNoRegister);
+    top.read(kLms | 0xFFF, "no such lms register", kNoRegister);
     top.write(0x7123, 1, "slice 7", kNoRegister);
+    top.read(0x7000, "slice 7", kNoRegister);
     top.read(kHk | 0x0FF, "no such hk register", kNoRegister);
     top.run_groups(300);
 }
@@ -717,6 +795,8 @@ const std::vector<TestCase>& test_cases()
             {"rearm_refused", "re-arm refused with a live source and in the cool-down, host trip", "", nullptr,
              rearm_refused},
             {"reset_bb", "clk_bb reset alone after odd and even accesses", "", nullptr, reset_bb},
+            {"reset_bb_slices", "clk_bb reset under accesses to the prot and cap slices", "", nullptr,
+             reset_bb_slices},
             {"reset_conv", "clk_conv reset alone after odd and even accesses", "", nullptr, reset_conv},
             {"reset_obs", "clk_obs reset alone after odd and even accesses", "", nullptr, reset_obs},
             {"reset_lms", "clk_lms reset alone after odd and even accesses", "", nullptr, reset_lms},
@@ -729,6 +809,8 @@ const std::vector<TestCase>& test_cases()
             {"conv_phase_20", "converter clock start phase 2, divider edge 0", PHASE(2, 0), nullptr, conv_phase},
             {"conv_phase_21", "converter clock start phase 2, divider edge 1", PHASE(2, 1), nullptr, conv_phase},
             {"clock_stop", "bb_clk and obs_clk stopped in a burst, relock", "+prim_seed=11", nullptr, clock_stop},
+            {"pll_locks", "six PLL locks on seeded start edges, same latency each time", "+prim_seed=23", nullptr,
+             pll_locks},
             {"no_clock", "register accesses to domains without a clock", "", nullptr, no_clock},
             {"param_bank", "host parameter load, commit, refusals and swap", "", nullptr, param_bank},
             {"bias_sequence", "gate-bias on codes before the enables and off codes after a trip", "", set_bias,
@@ -737,6 +819,7 @@ const std::vector<TestCase>& test_cases()
             {"full_length", "20 ms of continuous random traffic (release)", "", set_full, full_length},
         };
         add_trip_cases(list);
+        add_capture_cases(list);
         return list;
     }();
     return cases;

@@ -20,4 +20,7 @@ const std::vector<TestCase>& test_cases();
 // Table-driven trip source cases
 void add_trip_cases(std::vector<TestCase>& cases);
 
+// Capture and fit through the observation link
+void add_capture_cases(std::vector<TestCase>& cases);
+
 }  // namespace tb

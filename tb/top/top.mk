@@ -5,7 +5,8 @@ TOP_TB_BUILD := $(BUILD)/tb_top
 TOP_TB_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_TB_PRIMS := $(sort $(wildcard tb/prims/*.sv))
 TOP_TB_HARNESS := $(addprefix $(TOP_TB)/,bench.cpp stimulus.cpp host.cpp receiver.cpp reference.cpp)
-TOP_TB_TESTS := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp tests.cpp trips.cpp main.cpp)
+TOP_TB_TESTS := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp obs_board.cpp tests.cpp trips.cpp capture.cpp \
+	main.cpp)
 TOP_TB_HEADERS := $(wildcard $(TOP_TB)/*.hpp)
 TOP_TB_MODEL := $(BUILD)/model/libtxc.a
 TOP_TB_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
@@ -13,10 +14,10 @@ TOP_TB_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 # Verilator with timing, the primitive models and the bit-exact model
 TOP_TB_VERILATOR = verilator --cc --exe --build -j 0 --timing --vpi --timescale 1ns/1ps \
 	-Wno-lint -Wno-style -Wno-TIMESCALEMOD --prefix Vtop -Itb/prims -O3 \
-	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/$(TOP_TB)" \
+	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/model -I$(CURDIR)/$(TOP_TB)" \
 	-LDFLAGS "$(abspath $(TOP_TB_MODEL))"
 
-.PHONY: top_tb top_full top_trips icarus_x netlist_smoke
+.PHONY: top_tb top_full top_trips top_capture icarus_x netlist_smoke
 
 $(TOP_TB_MODEL): $(wildcard model/src/*.cpp model/pa/*.cpp model/lms/*.cpp model/include/txc/*.hpp)
 	$(MAKE) --no-print-directory -C model BUILD=$(abspath $(BUILD))/model
@@ -54,6 +55,10 @@ top_full: $(TOP_TB_BUILD)/fast/Vtop
 # The clk_bb reset at twelve moments before an enable rise, for the release
 top_trips: $(TOP_TB_BUILD)/fast/Vtop
 	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/fast/Vtop $(TOP_TB_BUILD)/trips trip_bb_reset_sweep
+
+# Observation link training, one capture and its fit, about 2 ms simulated
+top_capture: $(TOP_TB_BUILD)/fast/Vtop
+	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/fast/Vtop $(TOP_TB_BUILD)/capture capture_fit
 
 # Four-state start-up in Icarus
 $(TOP_TB_BUILD)/icarus/icarus_x.vvp: $(TOP_TB)/icarus_x.sv $(TOP_TB_RTL) $(TOP_TB_PRIMS)

@@ -9,6 +9,9 @@ public_flat_rw -module "txcomp_top" -var "param_commit"
 public_flat_rd -module "txcomp_top" -var "clk_bb"
 public_flat_rd -module "txcomp_top" -var "armed_bb"
 
+// Start edge of each PLL lock
+public_flat_rd -module "EHXPLLL" -var "start_index"
+
 // Reset synchronizer stages, for resets that start at a chosen moment
 public_flat_rw -module "reset_sync" -var "stage"
 

@@ -97,7 +97,7 @@ uint64_t conv_reset_cause(Fixture& top, int)
     uint64_t from = top.bench.now() + 50 * kNs;
     top.pulse_reset(kDomainConv, from, from + 200 * kNs);
     top.expect_trip(from, from + kTripReach, true);
-    top.board.disturbed_from(from, true);
+    top.board.disturbed_from(from - kGroup, true);
     return from;
 }
 
@@ -116,7 +116,7 @@ uint64_t bb_reset_cause(Fixture& top, int variant)
         top.baseband.send(symbol(400, 0xFF));
         top.restart_traffic();
         uint64_t start = group_start(top, first + 64);
-        double lead = top.settings.lead * kCyclePs + kClockPs;
+        double lead = top.settings.lead * kCyclePs + kClockPs + double(top.receiver.enable_advance());
         uint64_t rise = start + uint64_t(top.board.expected_latency() - lead);
         from = rise - uint64_t(variant * kCyclePs);
     }
@@ -215,21 +215,32 @@ uint64_t both_frequency_cause(Fixture& top, int)
     return cause;
 }
 
-// Full-scale samples saturate the corrector output on every branch
+// Full-scale samples saturate the corrector output on every branch. The
+// source trips on the sample that brings the count of a window to its
+// threshold, so the cause is that sample at the lookahead output.
+constexpr uint32_t kOverdriveWindow = 256;
+constexpr uint32_t kOverdriveThreshold = 8;
+
 uint64_t overdrive_cause(Fixture& top, int)
 {
+    top.write(reg::kOverdriveWindow, kOverdriveWindow, "overdrive window");
+    top.write(reg::kOverdriveThreshold, kOverdriveThreshold, "overdrive threshold");
     burst(top, 400);
     top.baseband.clear_queue();
     uint64_t index = top.baseband.sent();
     top.baseband.send(symbol(600, 0xFF, true));
-    uint64_t cause = group_start(top, index) + kToLookahead;
+    uint64_t cause = group_start(top, index) + kToLookahead + (kOverdriveThreshold - 1) * kGroup;
     top.expect_trip(cause, cause + 2 * kUs);
     return cause;
 }
 
-// A w[0] of +2.0 on branch 0, active from the next symbol start
+// A limit of 1.5 on w[0] and a w[0] of +2.0 on branch 0, active from the
+// next symbol start. The limit applies to words written after it.
+constexpr uint32_t kRangeW0 = 98304;
+
 uint64_t range_cause(Fixture& top, int)
 {
+    top.write(reg::kRangeW0, kRangeW0, "w[0] limit");
     burst(top, 1500);
     uint64_t index = top.baseband.sent() + top.baseband.queued();
     top.baseband.send(symbol(200, 0xFF));
@@ -290,10 +301,26 @@ void frequency_recovery(Fixture& top)
     top.wait_running(300 * kUs);
 }
 
+void overdrive_recovery(Fixture& top)
+{
+    top.write(reg::kOverdriveWindow, 4096, "overdrive window back to its reset value");
+    top.write(reg::kOverdriveThreshold, 64, "overdrive threshold back to its reset value");
+}
+
+// The earlier set was written inside the limit, so its bank clears the
+// source once it is active again. The commit lands somewhere in the bb
+// access time, so it is made inside a long symbol, where no symbol start
+// can make the moment matter.
 void range_recovery(Fixture& top)
 {
+    uint64_t first = top.baseband.sent();
+    top.baseband.clear_queue();
+    top.baseband.send(symbol(800, 0xFF));
+    top.restart_traffic();
+    group_start(top, first + 8);
     top.write(reg::kBank, 1, "commit the earlier set again");
     top.board.host_write(Scoreboard::kCommit, 0, 0, 1, top.host.last().status, top.host.last().issue + kBbReach);
+    top.write(reg::kRangeW0, 131071, "w[0] limit back to its reset value");
 }
 
 struct TripSource {
@@ -309,7 +336,9 @@ struct TripSource {
 
 // The frequency monitors alone are second sources, and the timing budget
 // gives them 50.2 us. The realign after a frequency step raises the
-// crossing fault, so that bit is allowed on those rows.
+// crossing fault, so that bit is allowed on those rows. The gearing start
+// holds clk_bb while the bb PLL locks again, and the bb frequency monitor,
+// which counts clk_bb, then sees a short window.
 const TripSource sources[] = {
     {"trip_link", "framing loss", cause::kFraming, cause::kCrossing, 2.0, framing_cause, relink_recovery, 0},
     {"trip_link", "crossing fault", cause::kCrossing, 0, 2.0, crossing_cause, crossing_recovery, 0},
@@ -326,15 +355,16 @@ const TripSource sources[] = {
      frequency_recovery, 0},
     {"trip_clocks", "bb and obs frequency", cause::kBbFrequency | cause::kObsFrequency, cause::kCrossing, 50.2,
      both_frequency_cause, frequency_recovery, 0},
-    {"trip_bb_reset", "bb PLL lock", cause::kBbLock, cause::kFraming | cause::kBbReset | cause::kCrossing, 2.0,
-     bb_lock_cause, bb_lock_recovery, 0},
+    {"trip_bb_reset", "bb PLL lock", cause::kBbLock,
+     cause::kFraming | cause::kBbReset | cause::kCrossing | cause::kBbFrequency, 2.0, bb_lock_cause,
+     bb_lock_recovery, 0},
     {"trip_bb_reset", "clk_bb reset in a burst", cause::kBbReset, cause::kCrossing, 2.0, bb_reset_cause,
      bb_reset_recovery, 0},
     {"trip_bb_reset", "clk_bb reset, rise +2", cause::kBbReset, cause::kCrossing, 2.0, bb_reset_cause,
      bb_reset_recovery, 2},
     {"trip_bb_reset", "clk_bb reset, rise +6", cause::kBbReset, cause::kCrossing, 2.0, bb_reset_cause,
      bb_reset_recovery, 6},
-    {"trip_protect", "output overdrive", cause::kOverdrive, 0, 2.0, overdrive_cause, no_recovery, 0},
+    {"trip_protect", "output overdrive", cause::kOverdrive, 0, 2.0, overdrive_cause, overdrive_recovery, 0},
     {"trip_protect", "pre-gain range", cause::kRange, cause::kOverdrive, 2.0, range_cause, range_recovery, 0},
     {"trip_bb_reset_sweep", "clk_bb reset, rise +1", cause::kBbReset, cause::kCrossing, 2.0, bb_reset_cause,
      bb_reset_recovery, 1},
