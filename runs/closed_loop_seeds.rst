@@ -160,6 +160,30 @@ Some lines of the run D report of seed 5::
    branch 2 engine: ok 18 no lag 1, written 17, saturated samples 0, capture error -17.3 dB first, -38.6 dB last
    engine misses the bar of 0.15 dB and 1.5 deg
 
+Run F, fit time of the RTL
+--------------------------
+
+The RTL engine was then measured: the front half takes 68,944 ``clk_lms``
+cycles a fit at the reset settings and the back half 9,104, so
+``LmsEngine::cycles`` now gives 78,047 cycles (1.27 ms) in place of the
+estimate. With the committed case files and ``--no-bound``, commit
+e21e026 plus that model change, five of eight seeds miss::
+
+   seed  engine dB (branch)  engine deg (branch)  static dB  static deg  result
+      1      0.197 (2)         3.11 (2)      0.822        6.12  misses
+      2      0.264 (7)         2.83 (7)      0.776        6.17  misses
+      3      0.159 (6)         1.60 (6)      0.770        6.17  misses
+      4      0.142 (5)         1.41 (2)      0.766        6.10  meets
+      5      0.180 (1)         1.83 (1)      0.810        6.15  misses
+      6      0.168 (5)         2.01 (5)      0.762        6.22  misses
+      7      0.146 (7)         1.43 (1)      0.788        6.16  meets
+      8      0.141 (6)         1.29 (6)      0.772        6.22  meets
+
+The longer fit gives each branch fewer fits before wake 200, and the misses
+grow with the fit time (run E at 45,884 cycles missed one seed). The
+front's replay, refinement and accumulation are still above the estimate's
+per-step figures, so the engine's fit time remains the first thing to cut.
+
 Not met and not checked
 -----------------------
 

@@ -125,21 +125,20 @@ Replay LmsEngine::replay(const Capture& capture)
 
 int64_t LmsEngine::cycles() const
 {
-    // Replay for the alignment: ten state products every sample and the
-    // corrector on every fourth, 16 products a cycle
-    int64_t length = Capture::kLength;
-    int64_t replay = length;
-    int64_t correlation = Alignment::kLags * Alignment::kTerms * 4 / 16;
-    int64_t refinement = 3 * Alignment::kTerms * 28 / 16;
+    // Front half as measured on the RTL at the reset settings: load, replay
+    // at four cycles a sample, bank check, correlation, coarse fraction,
+    // refinement, locate and checks
+    int64_t front = 45052;
 
-    // Accumulation: state steps every sample, 136 products on every
-    // accumulated sample slot whether it is used or not
-    int64_t accumulate = length * 10 / 16 + (length >> config_.decimation) * 136 / 16;
+    // Accumulation, fitted to the measured 23,892, 42,603 and 79,029 cycles
+    // at dec 2, 1 and 0 (within 1.3 percent)
+    int64_t slots = int64_t(Capture::kLength) >> config_.decimation;
+    int64_t accumulate = 5183 + slots * 1827 / 100;
 
     // Fold, solve and bank write as measured on the RTL, 26 cycles a sweep row
     int64_t back = 1616 + int64_t(config_.sweeps) * (kWeights - 1) * 26;
 
-    return replay + correlation + refinement + accumulate + back;
+    return front + accumulate + back;
 }
 
 int LmsEngine::locate(const NormalSums& sums, int position) const

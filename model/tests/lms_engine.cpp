@@ -325,13 +325,13 @@ TEST(lms_sums_forget_and_position_averages)
 
 TEST(lms_cycles_per_fit)
 {
-    // 4,096 replay, 16,128 and 5,292 alignment, 11,264 accumulation, then
-    // 9,104 for the fold, solve and write at 32 sweeps
+    // 45,052 for the front before the accumulation, 23,891 accumulation at
+    // dec 2, then 9,104 for the fold, solve and write at 32 sweeps
     LmsConfig config;
-    CHECK_EQ(LmsEngine(config).cycles(), 45884);
+    CHECK_EQ(LmsEngine(config).cycles(), 78047);
     config.sweeps = 16;
     config.decimation = 1;
-    CHECK_EQ(LmsEngine(config).cycles(), 45884 - 16 * 9 * 26 + 1024 * 136 / 16);
+    CHECK_EQ(LmsEngine(config).cycles(), 45052 + 5183 + 2048 * 1827 / 100 + 1616 + 16 * 9 * 26);
 }
 
 TEST(lms_range_check_and_bank_write)
