@@ -36,3 +36,6 @@ FULL_SIM_TARGETS += top_full top_trips top_capture netlist_smoke
 include tb/obs/obs.mk
 CI_TESTS += obs_smoke
 UNIT_TESTS += obs_smoke
+
+# observation receiver, capture and LMS engine unit testbenches
+include tb/lms_tests.mk

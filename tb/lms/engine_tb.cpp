@@ -1,0 +1,959 @@
+// LMS engine testbench
+#include <algorithm>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include <verilated.h>
+
+#include "Vengine_bench.h"
+#include "capture_source.hpp"
+
+using namespace txc;
+using bench::BufferImage;
+using bench::SourceConfig;
+
+namespace {
+
+// Clock periods in ps. clk_lms runs a little slow against half of clk_bb, so
+// the two edges slide past each other.
+constexpr long kLmsPeriod = 16277;
+constexpr long kBbPeriod = 8138;
+
+constexpr uint32_t kPoison = 0x2AAAA;
+constexpr int kStatusOk = 0;
+constexpr int kStatusOutOfRange = 4;
+constexpr int kStatusRefused = 6;
+constexpr int kStatusDropped = 7;
+
+// lms slice registers
+constexpr int kTargetGain = 0x001;
+constexpr int kPowerThreshold = 0x002;
+constexpr int kDecimation = 0x003;
+constexpr int kForgetShift = 0x004;
+constexpr int kRidgeShift = 0x005;
+constexpr int kSweeps = 0x006;
+constexpr int kRelaxationShift = 0x007;
+constexpr int kPositionShift = 0x008;
+constexpr int kMinSamples = 0x009;
+constexpr int kResidualShift = 0x00A;
+constexpr int kLimitW0 = 0x00B;
+constexpr int kLimitWk = 0x00C;
+constexpr int kClear = 0x00D;
+constexpr int kEngineStatus = 0x00E;
+constexpr int kFits = 0x010;
+
+int result_register(int branch, int word)
+{
+    return 0x100 + 0x10 * branch + word;
+}
+
+struct FitEvent {
+    long cycle;  // clk_lms cycle of the toggle
+    int branch, status;
+    long release = -1;  // clk_lms cycle of the last buffer release before it
+};
+
+struct BankModel {
+    uint32_t words[2][ParamBanks::kWords] = {};
+    int active = 0;
+    bool ready = false;
+    int commits = 0;
+    int lms_writes = 0;
+    int lms_commits = 0;
+    int stray_writes = 0;  // writes while the bank was ready
+};
+
+struct HostOp {
+    int branch;
+    bool commit;
+    int address;
+    uint32_t data;
+};
+
+class EngineBench {
+public:
+    explicit EngineBench(VerilatedContext* context) : top_(new Vengine_bench(context))
+    {
+        top_->rst_lms = 1;
+        top_->rst_bb = 1;
+        top_->eval();
+        for (int b = 0; b < kBranches; ++b) {
+            uint32_t words[ParamBanks::kWords];
+            ParamBanks::params_to_words(bench::thermal_params(b), words);
+            for (int w = 0; w < ParamBanks::kWords; ++w) {
+                banks_[b].words[0][w] = words[w];
+                banks_[b].words[1][w] = kPoison;
+            }
+        }
+        run_lms(4);
+        top_->rst_bb = 0;
+        top_->rst_lms = 0;
+        run_lms(4);
+    }
+
+    // Advances to the next clock edge of either domain
+    void step()
+    {
+        bool lms = next_lms_ <= next_bb_;
+        now_ = lms ? next_lms_ : next_bb_;
+        if (lms) {
+            lms_high_ = !lms_high_;
+            top_->clk_lms = lms_high_;
+            next_lms_ += kLmsPeriod / 2 + (lms_high_ ? 0 : kLmsPeriod % 2);
+        } else {
+            bb_high_ = !bb_high_;
+            top_->clk_bb = bb_high_;
+            next_bb_ += kBbPeriod / 2;
+        }
+        top_->eval();
+        if (lms && lms_high_)
+            lms_edge();
+        if (!lms && bb_high_)
+            bb_edge();
+    }
+
+    void run_lms(long cycles)
+    {
+        long target = lms_cycle_ + cycles;
+        while (lms_cycle_ < target)
+            step();
+    }
+
+    bool run_until(const std::function<bool()>& done, long limit_cycles)
+    {
+        long limit = lms_cycle_ + limit_cycles;
+        while (!done()) {
+            if (lms_cycle_ >= limit)
+                return false;
+            step();
+        }
+        return true;
+    }
+
+    // Register access in clk_lms, answered in the cycle after the strobe
+    uint32_t access(bool write, int address, uint32_t data, int* response = nullptr)
+    {
+        register_op_ = {write, address, data};
+        register_state_ = 1;
+        run_until([&] { return register_state_ == 3; }, 20);
+        register_state_ = 0;
+        if (response)
+            *response = register_response_;
+        return register_data_;
+    }
+    int write_register(int address, uint32_t data)
+    {
+        int response = -1;
+        access(true, address, data, &response);
+        return response;
+    }
+    uint32_t read_register(int address)
+    {
+        return access(false, address, 0);
+    }
+
+    // Host parameter port in clk_bb, one request a cycle
+    void host(const HostOp& op) { host_ops_.push_back(op); }
+    bool host_idle() const { return host_ops_.empty(); }
+
+    void symbol_start(int branch)
+    {
+        BankModel& bank = banks_[branch];
+        if (bank.ready) {
+            bank.active ^= 1;
+            bank.ready = false;
+        }
+    }
+
+    void poison_writable(int branch)
+    {
+        BankModel& bank = banks_[branch];
+        if (bank.ready)
+            return;
+        for (int w = 0; w < ParamBanks::kWords; ++w)
+            bank.words[bank.active ^ 1][w] = kPoison;
+    }
+
+    void present(const Capture& capture)
+    {
+        buffers_.push_back({bench::buffer_image(capture), capture.branch & 7});
+    }
+    size_t buffers_waiting() const { return buffers_.size(); }
+
+    // A clk_lms reset drops the buffer that the engine has taken, as the
+    // capture does
+    void reset_lms(bool high)
+    {
+        if (high && !top_->rst_lms && !buffers_.empty() && gap_ == 0) {
+            buffers_.pop_front();
+            gap_ = 2;
+        }
+        top_->rst_lms = high;
+    }
+    void reset_bb(bool high) { top_->rst_bb = high; }
+
+    std::vector<FitEvent>& fits() { return fits_; }
+    BankModel& bank(int branch) { return banks_[branch]; }
+    int commit_count(int branch) const { return int((top_->host_commit_count >> (8 * branch)) & 0xFF); }
+    bool host_blocked(int branch) const { return (top_->host_blocked >> branch) & 1; }
+    bool writer_up() const { return top_->lms_writer_up; }
+    long lms_cycle() const { return lms_cycle_; }
+    long early_releases() const { return early_releases_; }
+    long reset_toggles() const { return reset_toggles_; }
+    bool fit_toggle() const { return top_->fit_toggle; }
+    int host_refusals() const { return host_refusals_; }
+
+private:
+    struct Buffer {
+        BufferImage image;
+        int branch;
+    };
+    struct RegisterOp {
+        bool write;
+        int address;
+        uint32_t data;
+    };
+
+    void lms_edge()
+    {
+        ++lms_cycle_;
+
+        // Capture memory, two cycles from address to word
+        const BufferImage* image = buffers_.empty() || gap_ ? nullptr : &buffers_.front().image;
+        if (image) {
+            top_->fit_reference = image->reference[size_t(pipe_[1].word)];
+            top_->fit_observation = image->observation[size_t(pipe_[1].word)];
+            top_->fit_meta = pipe_[1].meta < int(image->meta.size()) ? image->meta[size_t(pipe_[1].meta)] : 0;
+        } else {
+            top_->fit_reference = 0;
+            top_->fit_observation = 0;
+            top_->fit_meta = 0;
+        }
+        pipe_[1] = pipe_[0];
+        pipe_[0] = {top_->fit_address & 0xFFF, top_->fit_meta_address & 0x7F};
+
+        // Release frees the shown buffer, and the next one shows after a gap
+        if (top_->fit_release) {
+            if (buffers_.empty() || gap_)
+                ++early_releases_;
+            else
+                buffers_.pop_front();
+            last_release_ = lms_cycle_;
+            buffer_index_ ^= 1;
+            gap_ = 2;
+        } else if (gap_ > 0) {
+            --gap_;
+        }
+        bool show = !buffers_.empty() && gap_ == 0;
+        top_->fit_ready = show;
+        top_->fit_buffer = buffer_index_;
+        top_->fit_branch = show ? buffers_.front().branch : 0;
+
+        if (top_->fit_toggle != last_toggle_) {
+            last_toggle_ = top_->fit_toggle;
+            if (top_->rst_lms || lms_reset_seen_)
+                ++reset_toggles_;
+            else
+                fits_.push_back({lms_cycle_, top_->fit_last_branch, top_->fit_last_status, last_release_});
+        }
+        lms_reset_seen_ = top_->rst_lms;
+
+        // Register strobe for one cycle, answer in the next
+        top_->reg_read = 0;
+        top_->reg_write = 0;
+        if (register_state_ == 2) {
+            register_data_ = top_->reg_read_data;
+            register_response_ = top_->reg_response;
+            register_state_ = 3;
+        }
+        if (register_state_ == 1) {
+            top_->reg_write = register_op_.write;
+            top_->reg_read = !register_op_.write;
+            top_->reg_address = uint16_t(register_op_.address);
+            top_->reg_write_data = register_op_.data;
+            register_state_ = 2;
+        }
+    }
+
+    void bb_edge()
+    {
+        // Bank writes and commits leave the claim here
+        for (int b = 0; b < kBranches; ++b) {
+            BankModel& bank = banks_[b];
+            if ((top_->param_write >> b) & 1) {
+                if (bank.ready)
+                    ++bank.stray_writes;
+                else
+                    bank.words[bank.active ^ 1][top_->param_address] = top_->param_data;
+            }
+            if ((top_->param_commit >> b) & 1) {
+                ++bank.commits;
+                bank.ready = true;
+            }
+            if ((top_->lms_param_write >> b) & 1)
+                ++bank.lms_writes;
+            if ((top_->lms_param_commit >> b) & 1)
+                ++bank.lms_commits;
+        }
+
+        // One host request a cycle
+        top_->host_param_write = 0;
+        top_->host_param_commit = 0;
+        if (host_sent_) {
+            host_sent_ = false;
+        } else if (!host_ops_.empty()) {
+            const HostOp& op = host_ops_.front();
+            if ((top_->host_blocked >> op.branch) & 1) {
+                ++host_refusals_;
+            } else if (op.commit) {
+                top_->host_param_commit = uint8_t(1 << op.branch);
+            } else {
+                top_->host_param_write = uint8_t(1 << op.branch);
+                top_->host_param_address = uint8_t(op.address);
+                top_->host_param_data = op.data;
+            }
+            host_ops_.pop_front();
+            host_sent_ = true;
+        }
+
+        uint8_t ready = 0, active = 0;
+        for (int b = 0; b < kBranches; ++b) {
+            ready |= uint8_t(banks_[b].ready) << b;
+            active |= uint8_t(banks_[b].active) << b;
+        }
+        top_->bank_ready = ready;
+        top_->bank_active = active;
+    }
+
+    struct Read {
+        int word = 0, meta = 0;
+    };
+
+    std::unique_ptr<Vengine_bench> top_;
+    long now_ = 0, next_lms_ = kLmsPeriod / 2, next_bb_ = 3000;
+    bool lms_high_ = false, bb_high_ = false;
+    long lms_cycle_ = 0;
+    std::deque<Buffer> buffers_;
+    int gap_ = 0;
+    int buffer_index_ = 0;
+    Read pipe_[2];
+    bool last_toggle_ = false;
+    std::vector<FitEvent> fits_;
+    BankModel banks_[kBranches];
+    std::deque<HostOp> host_ops_;
+    bool host_sent_ = false;
+    int host_refusals_ = 0;
+    RegisterOp register_op_{};
+    int register_state_ = 0;
+    uint32_t register_data_ = 0;
+    int register_response_ = 0;
+    long early_releases_ = 0;
+    long last_release_ = -1;
+    bool lms_reset_seen_ = false;
+    long reset_toggles_ = 0;
+};
+
+struct Tally {
+    long checks = 0;
+    long failed = 0;
+    int printed = 0;
+};
+
+// What happens around one fit
+struct Plan {
+    std::function<void(long)> during;  // called every 64 clk_lms cycles with the cycles since presented
+    bool refused = false;              // the bank is not free for the engine
+    bool dropped = false;              // cleared during the fit
+    bool either = false;               // a late clear may come after the write started
+    bool host_acts = false;            // the host writes the branch during the fit, or a reset ends a write
+    std::vector<Capture> behind;       // buffers that fill while this one is fitted
+};
+
+// Host, settings and model side of one run of fits
+class Runner {
+public:
+    Runner(VerilatedContext* context, const LmsConfig& config)
+        : context_(context), config_(config)
+    {
+        restart(config);
+    }
+
+    // A fresh bench and model, with the settings written through the registers
+    void restart(const LmsConfig& config)
+    {
+        config_ = config;
+        bench_ = std::make_unique<EngineBench>(context_);
+        model_ = std::make_unique<LmsEngine>(config);
+        write_settings();
+    }
+
+    // New settings for the next fits. The model engine takes its settings
+    // only when built, so its sums move over to a new one.
+    void set(const LmsConfig& config)
+    {
+        auto next = std::make_unique<LmsEngine>(config);
+        for (int b = 0; b < kBranches; ++b)
+            const_cast<NormalSums&>(next->sums(b)) = model_->sums(b);
+        model_ = std::move(next);
+        config_ = config;
+        write_settings();
+    }
+    const LmsConfig& config() const { return config_; }
+
+    // After a clk_lms reset the sums are empty and the settings back at reset
+    void lms_was_reset()
+    {
+        model_ = std::make_unique<LmsEngine>(config_);
+        write_settings();
+    }
+
+    void write_settings()
+    {
+        const struct {
+            int address;
+            uint32_t value;
+        } settings[] = {
+            {kTargetGain, config_.target_gain},
+            {kPowerThreshold, config_.power_threshold},
+            {kDecimation, uint32_t(config_.decimation)},
+            {kForgetShift, uint32_t(config_.forget_shift)},
+            {kRidgeShift, uint32_t(config_.ridge_shift)},
+            {kSweeps, uint32_t(config_.sweeps)},
+            {kRelaxationShift, uint32_t(config_.relaxation_shift)},
+            {kPositionShift, uint32_t(config_.position_shift)},
+            {kMinSamples, uint32_t(config_.min_samples)},
+            {kResidualShift, uint32_t(config_.residual_shift)},
+            {kLimitW0, uint32_t(config_.limit_w0)},
+            {kLimitWk, uint32_t(config_.limit_wk)},
+        };
+        for (const auto& setting : settings) {
+            int response = bench_->write_register(setting.address, setting.value);
+            uint32_t back = bench_->read_register(setting.address);
+            if (response != 0 || back != setting.value) {
+                ++tally_.checks;
+                ++tally_.failed;
+                std::printf("FAIL settings: register 0x%03x written 0x%x, response %d, read 0x%x\n",
+                            setting.address, setting.value, response, back);
+            }
+        }
+    }
+
+    // Capture of the branch under its present host commit count
+    Capture capture(SourceConfig source)
+    {
+        source.commits = uint8_t(bench_->commit_count(source.branch));
+        source.active_bank = bench_->bank(source.branch).active;
+        return bench::make_capture(source);
+    }
+
+
+    // Presents one capture, waits for its fit and compares the outcome
+    FitEvent fit(const std::string& name, const Capture& capture, const Plan& plan = Plan())
+    {
+        Tally before = tally_;
+        current_ = name;
+        int branch = capture.branch & 7;
+        bench_->poison_writable(branch);
+        BankModel start = bench_->bank(branch);
+        LmsEngine saved = *model_;
+        size_t seen = bench_->fits().size();
+        bench_->present(capture);
+        for (const Capture& next : plan.behind)
+            bench_->present(next);
+
+        long presented = bench_->lms_cycle();
+        long called = -1;
+        long clears = clears_;
+        bool ended = bench_->run_until(
+            [&] {
+                long since = bench_->lms_cycle() - presented;
+                if (plan.during && since != called) {
+                    called = since;
+                    plan.during(since);
+                }
+                return bench_->fits().size() > seen;
+            },
+            2000000);
+        last_index_ = seen;
+        check(ended, "fit toggle", "within 2,000,000 cycles", "none");
+        if (!ended) {
+            report(name, before, "no fit");
+            return {-1, -1, -1, -1};
+        }
+
+        // Let the bank write settle in clk_bb before looking at the bank
+        FitEvent event = bench_->fits()[seen];
+        event.cycle -= presented;
+        event.release -= presented;
+        bench_->run_lms(64);
+
+        // Model side
+        FitResult result;
+        int wanted;
+        *model_ = saved;
+        bool dropped = plan.dropped && clears_ != clears;
+        if (dropped) {
+            model_->take(capture);
+            model_->clear(branch);
+            result = model_->finish();
+            wanted = int(result.status);
+        } else {
+            result = model_->fit(capture);
+            wanted = int(result.status);
+            if (result.status == FitStatus::Ok && (plan.refused || capture.commits != bench_->commit_count(branch)))
+                wanted = kStatusRefused;
+        }
+        if (dropped && plan.either && event.status != kStatusDropped) {
+            *model_ = saved;
+            result = model_->fit(capture);
+            model_->clear(branch);
+            wanted = int(result.status);
+        }
+
+        compare("fit branch", event.branch, branch);
+        compare("fit status", event.status, wanted);
+        compare("FIT_STATUS", bench_->read_register(result_register(branch, 0)) & 7, wanted);
+
+        if (wanted != kStatusDropped && wanted != 1 && wanted != 2) {
+            uint32_t position = bench_->read_register(result_register(branch, 1));
+            compare("FIT_POSITION P", int(position << 18) >> 18, result.position);
+            compare("FIT_POSITION Pc", int(position << 2) >> 18, result.alignment.position);
+            compare("FIT_USED", bench_->read_register(result_register(branch, 2)), result.used);
+            uint64_t error = bench_->read_register(result_register(branch, 3)) |
+                             uint64_t(bench_->read_register(result_register(branch, 4))) << 32;
+            uint64_t target = bench_->read_register(result_register(branch, 5)) |
+                              uint64_t(bench_->read_register(result_register(branch, 6))) << 32;
+            compare("FIT_ERROR", int64_t(error), result.error);
+            compare("FIT_TARGET", int64_t(target), result.target_energy);
+        }
+
+        // The committed set, or no write by the engine
+        const BankModel& bank = bench_->bank(branch);
+        int lms_commits = bank.lms_commits - start.lms_commits;
+        int lms_writes = bank.lms_writes - start.lms_writes;
+        compare("stray writes to a ready bank", bank.stray_writes, start.stray_writes);
+        compare("releases without a buffer shown", bench_->early_releases(), 0);
+        if (wanted == kStatusOk) {
+            compare("engine commits", lms_commits, 1);
+            compare("engine words", lms_writes, ParamBanks::kWords);
+            compare("bank ready after the commit", bank.ready, 1);
+            uint32_t words[ParamBanks::kWords];
+            ParamBanks::params_to_words(result.params, words);
+            for (int w = 0; w < ParamBanks::kWords; ++w)
+                compare("bank word " + std::to_string(w), bank.words[bank.active ^ 1][w], words[w]);
+            bench_->symbol_start(branch);
+        } else {
+            compare("engine commits", lms_commits, 0);
+            bool count_moved = capture.commits != bench_->commit_count(branch);
+            if (wanted != kStatusRefused || count_moved)
+                compare("engine words", lms_writes, 0);
+            if (!plan.host_acts)
+                for (int w = 0; w < ParamBanks::kWords; ++w)
+                    compare("untouched word " + std::to_string(w), bank.words[bank.active ^ 1][w],
+                            start.words[start.active ^ 1][w]);
+        }
+
+        char detail[160];
+        std::snprintf(detail, sizeof detail, "status %d (%s), used %d, P %d, %ld cycles", event.status,
+                      fit_status_name(FitStatus(wanted)), result.used, result.position, event.cycle);
+        report(name, before, detail);
+        return event;
+    }
+
+    // A waiting buffer dropped without a fit
+    void expect_dropped_report(const std::string& name, int branch)
+    {
+        Tally before = tally_;
+        current_ = name;
+        size_t seen = last_index_ + 1;
+        bool ended = bench_->run_until([&] { return bench_->fits().size() > seen; }, 200000);
+        check(ended, "fit toggle", "a report", "none");
+        if (ended) {
+            compare("fit branch", bench_->fits()[seen].branch, branch);
+            compare("fit status", bench_->fits()[seen].status, kStatusDropped);
+            compare("buffers left", long(bench_->buffers_waiting()), 0);
+        }
+        report(name, before, "");
+    }
+
+    void clear(int branch)
+    {
+        compare("CLEAR response", bench_->write_register(kClear, 1u << branch), 0);
+        model_->clear(branch);
+        ++clears_;
+    }
+
+    void compare(const std::string& what, int64_t seen, int64_t wanted)
+    {
+        check(seen == wanted, what, std::to_string(wanted), std::to_string(seen));
+    }
+
+    void check(bool good, const std::string& what, const std::string& wanted, const std::string& seen)
+    {
+        ++tally_.checks;
+        if (good)
+            return;
+        ++tally_.failed;
+        if (tally_.printed++ < 60)
+            std::printf("FAIL %s: %s expected %s, seen %s\n", current_.c_str(), what.c_str(), wanted.c_str(),
+                        seen.c_str());
+    }
+
+    void report(const std::string& name, const Tally& before, const std::string& detail)
+    {
+        long failed = tally_.failed - before.failed;
+        long checks = tally_.checks - before.checks;
+        std::printf("test %s: %s (%ld checks, %ld failed) %s\n", name.c_str(), failed ? "FAIL" : "ok", checks,
+                    failed, detail.c_str());
+        std::fflush(stdout);
+        ++(failed ? cases_failed_ : cases_passed_);
+    }
+
+    void start_case(const std::string& name)
+    {
+        current_ = name;
+        case_before_ = tally_;
+    }
+    void end_case(const std::string& detail) { report(current_, case_before_, detail); }
+
+    EngineBench& bench() { return *bench_; }
+    LmsEngine& model() { return *model_; }
+    const Tally& tally() const { return tally_; }
+    int cases_passed() const { return cases_passed_; }
+    int cases_failed() const { return cases_failed_; }
+
+private:
+    VerilatedContext* context_;
+    LmsConfig config_;
+    std::unique_ptr<EngineBench> bench_;
+    std::unique_ptr<LmsEngine> model_;
+    Tally tally_, case_before_;
+    std::string current_;
+    int cases_passed_ = 0, cases_failed_ = 0;
+    size_t last_index_ = 0;
+    long clears_ = 0;
+};
+
+LmsConfig nominal_config()
+{
+    LmsConfig config;
+    config.target_gain = bench::nominal_target_gain();
+    return config;
+}
+
+}  // namespace
+
+int main(int argc, char** argv)
+{
+    std::string scope = "ci";
+    std::string only;
+    uint64_t seed = 1;
+    for (int k = 1; k < argc; ++k) {
+        std::string arg = argv[k];
+        if (arg == "--scope" && k + 1 < argc)
+            scope = argv[++k];
+        else if (arg == "--seed" && k + 1 < argc)
+            seed = std::strtoull(argv[++k], nullptr, 10);
+        else if (arg == "--test" && k + 1 < argc)
+            only = argv[++k];
+    }
+    bool full = scope == "full";
+    auto wanted = [&](const char* name) { return only.empty() || ("," + only + ",").find("," + std::string(name) + ",") != std::string::npos; };
+
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+    std::printf("lms_engine: scope %s, seed %llu\n", scope.c_str(), static_cast<unsigned long long>(seed));
+    std::fflush(stdout);
+
+    Runner runner(context.get(), nominal_config());
+    EngineBench* bench = &runner.bench();
+    auto source = [&](int branch, uint64_t offset) { return bench::good_source(branch, seed * 1000 + offset); };
+
+    // Reset values of the slice
+    if (wanted("registers")) {
+        runner.start_case("reset_values");
+        bench->reset_lms(true);
+        bench->run_lms(3);
+        bench->reset_lms(false);
+        bench->run_lms(3);
+        runner.compare("ID", bench->read_register(0x000), 0x6C6D0002);
+        const int addresses[] = {kTargetGain, kPowerThreshold, kDecimation, kForgetShift, kRidgeShift, kSweeps,
+                                 kRelaxationShift, kPositionShift, kMinSamples, kResidualShift, kLimitW0, kLimitWk,
+                                 kEngineStatus, kFits};
+        const uint32_t values[] = {0, 1u << 22, 2, 4, 12, 32, 0, 2, 128, 2, 98304, 98304, 0, 0};
+        for (int k = 0; k < 14; ++k)
+            runner.compare("reset value of register " + std::to_string(addresses[k]),
+                           bench->read_register(addresses[k]), values[k]);
+        int response = -1;
+        bench->access(false, 0x011, 0, &response);
+        runner.compare("missing word response", response, 2);
+        runner.compare("ID write response", bench->write_register(0x000, 1), 1);
+        runner.end_case("");
+        runner.lms_was_reset();
+    }
+
+    // Fits that commit, then one of every status that does not
+    std::vector<Capture> kept;
+    if (wanted("statuses")) {
+        Capture first = runner.capture(source(2, 1));
+        kept.push_back(first);
+        runner.fit("ok_first", first);
+        runner.fit("ok_second", runner.capture(source(2, 2)));
+        runner.fit("ok_branch_5", runner.capture(source(5, 3)));
+        SourceConfig dirty = source(5, 15);
+        dirty.dirty_copy = true;
+        runner.fit("ok_dirty_copy", runner.capture(dirty));
+
+        Capture mixed = runner.capture(source(2, 4));
+        mixed.reference[3000].bank ^= 1;
+        runner.fit("bank_mixed", mixed);
+
+        SourceConfig flat = source(2, 5);
+        flat.observation = bench::nominal_observation(flat.setup.pre_delay, 0.0);
+        runner.fit("no_lag", runner.capture(flat));
+
+        Capture short_capture = runner.capture(source(2, 6));
+        for (size_t n = 200; n < short_capture.reference.size(); ++n)
+            short_capture.reference[n].on = false;
+        runner.fit("few_samples", short_capture);
+
+        Capture rotated = runner.capture(source(2, 7));
+        for (Sample& y : rotated.observation)
+            y = Sample{int16_t(-y.q), y.i};
+        runner.fit("poor_fit", rotated);
+
+        LmsConfig tight = runner.config();
+        tight.limit_w0 = 1000;
+        runner.set(tight);
+        runner.fit("out_of_range_w0", runner.capture(source(2, 8)));
+        tight.limit_w0 = 98304;
+        tight.limit_wk = 10;
+        runner.set(tight);
+        runner.fit("out_of_range_wk", runner.capture(source(2, 14)));
+        runner.set(nominal_config());
+        runner.fit("ok_after_out_of_range", runner.capture(source(2, 9)));
+    }
+
+    // Write refused: the other bank ready, the host owning the writable
+    // bank, and the host commit of finding C1 while the fit runs
+    if (wanted("refused")) {
+        uint32_t words[ParamBanks::kWords];
+        ParamBanks::params_to_words(bench::thermal_params(3), words);
+        for (int w = 0; w < ParamBanks::kWords; ++w)
+            bench->host({3, false, w, words[w]});
+        bench->host({3, true, 0, 0});
+        bench->run_lms(200);
+        Plan plan;
+        plan.refused = true;
+        runner.fit("refused_bank_ready", runner.capture(source(3, 10)), plan);
+        bench->symbol_start(3);
+
+        bench->host({3, false, 40, 65536});
+        bench->run_lms(50);
+        runner.fit("refused_host_owns", runner.capture(source(3, 11)), plan);
+        for (int w = 0; w < ParamBanks::kWords; ++w)
+            bench->host({3, false, w, words[w]});
+        bench->host({3, true, 0, 0});
+        bench->run_lms(300);
+        bench->symbol_start(3);
+
+        // Finding C1: a host commit after the capture was taken
+        Capture old = runner.capture(source(3, 12));
+        Plan commit_plan;
+        commit_plan.host_acts = true;
+        commit_plan.during = [&](long since) {
+            if (since != 2000)
+                return;
+            for (int w = 0; w < ParamBanks::kWords; ++w)
+                bench->host({3, false, w, words[w]});
+            bench->host({3, true, 0, 0});
+        };
+        int before = bench->commit_count(3);
+        runner.fit("refused_host_commit_c1", old, commit_plan);
+        runner.compare("host commit count moved", bench->commit_count(3), (before + 1) & 0xFF);
+        bench->symbol_start(3);
+        runner.fit("ok_after_host_commit", runner.capture(source(3, 13)));
+    }
+
+    // Finding C1 with a clear: the host commits new poles and clears while
+    // the fit runs and a second buffer of the branch waits
+    if (wanted("clear_c1")) {
+        uint32_t words[ParamBanks::kWords];
+        BranchParams changed = bench::thermal_params(4);
+        changed.a[2] = 4321;
+        ParamBanks::params_to_words(changed, words);
+        Capture first = runner.capture(source(4, 20));
+        Capture second = runner.capture(source(4, 21));
+        runner.fit("locate_branch_4", runner.capture(source(4, 22)));
+        Plan plan;
+        plan.dropped = true;
+        plan.host_acts = true;
+        plan.behind.push_back(second);
+        plan.during = [&](long since) {
+            if (since == 2000) {
+                for (int w = 0; w < ParamBanks::kWords; ++w)
+                    bench->host({4, false, w, words[w]});
+                bench->host({4, true, 0, 0});
+            }
+            if (since == 3000) {
+                bench->symbol_start(4);
+                runner.clear(4);
+            }
+        };
+        runner.fit("clear_c1_fit_dropped", first, plan);
+        runner.expect_dropped_report("clear_c1_waiting_dropped", 4);
+        runner.compare("host set active", bench->bank(4).words[bench->bank(4).active][2], words[2]);
+        runner.fit("after_clear_c1", runner.capture(source(4, 23)));
+    }
+
+    // Finding C3: a clear in every step of a fit. The undisturbed fit gives
+    // the length and the release of the buffer, which comes once the front
+    // is done and the parameter copy taken. The fold, solve and write follow
+    // the release. A clear in the last 110 cycles may come after the write
+    // started, which then completes.
+    if (wanted("clear_c3")) {
+        Capture probe = runner.capture(source(6, 30));
+        runner.clear(6);
+        FitEvent undisturbed = runner.fit("c3_undisturbed", probe);
+        long length = undisturbed.cycle > 0 ? undisturbed.cycle : 300000;
+        long release = undisturbed.release > 0 ? undisturbed.release : length - 12000;
+        long back_part = length - release;
+        std::printf("clear_c3: fit of %ld cycles, buffer released at cycle %ld\n", length, release);
+        std::vector<long> before_end = {length - 500, length - release / 3, length - release * 2 / 3,
+                                        back_part + 40};
+        for (double part : {0.005, 0.01, 0.02, 0.05, 0.1, 0.2, 0.4, 0.6, 0.8, 0.95})
+            before_end.push_back(back_part - long(part * double(back_part)));
+        for (long back : {200L, 130L, 100L, 60L, 20L, 4L})
+            before_end.push_back(back);
+        if (full)
+            for (long back = back_part - 7; back > 0; back -= back_part / 40)
+                before_end.push_back(back);
+        for (long back : before_end) {
+            long at = length - back;
+            runner.clear(6);
+            Plan plan;
+            plan.dropped = true;
+            plan.either = back <= 110;
+            plan.during = [&, at](long since) {
+                if (since == at)
+                    runner.clear(6);
+            };
+            runner.fit("clear_c3_at_" + std::to_string(at) + "_of_" + std::to_string(length), probe, plan);
+        }
+
+        // Finding C1 late in a fit: a host commit early on, and the clear in
+        // the back-substitution, after the sums have been solved
+        uint32_t words[ParamBanks::kWords];
+        BranchParams changed = bench::thermal_params(6);
+        changed.a[4] = 77777;
+        ParamBanks::params_to_words(changed, words);
+        Plan late;
+        late.dropped = true;
+        late.host_acts = true;
+        late.during = [&](long since) {
+            if (since == 2000) {
+                for (int w = 0; w < ParamBanks::kWords; ++w)
+                    bench->host({6, false, w, words[w]});
+                bench->host({6, true, 0, 0});
+            }
+            if (since == 3000)
+                bench->symbol_start(6);
+            if (since == length - 200)
+                runner.clear(6);
+        };
+        runner.fit("clear_c1_late", probe, late);
+        runner.compare("host set active", bench->bank(6).words[bench->bank(6).active][4], words[4]);
+        runner.fit("after_clear_c3", runner.capture(source(6, 200)));
+    }
+
+    // Longer runs: fits on every branch with noise, gain and phase errors,
+    // some of them rejected
+    if (full && wanted("random")) {
+        for (int k = 0; k < 24; ++k) {
+            int branch = int((seed * 7 + uint64_t(k) * 3) % 8);
+            SourceConfig random_source = source(branch, 300 + uint64_t(k));
+            random_source.amplifier.gain_db = 0.08 * ((k % 7) - 3);
+            random_source.amplifier.phase_deg = 3.0 * ((k % 5) - 2);
+            random_source.observation.noise_rms = 3.0;
+            random_source.setup.offset = 100 + 211 * k;
+            runner.fit("random_" + std::to_string(k), runner.capture(random_source));
+        }
+    }
+
+    // A clk_bb reset during the bank write, and a clk_lms reset during a fit
+    if (wanted("resets")) {
+        Capture probe = runner.capture(source(1, 400));
+        FitEvent undisturbed = runner.fit("resets_undisturbed", probe);
+        long length = undisturbed.cycle > 0 ? undisturbed.cycle : 300000;
+
+        Plan write_reset;
+        write_reset.refused = true;
+        write_reset.host_acts = true;
+        write_reset.during = [&](long since) {
+            if (since == length - 60)
+                bench->reset_bb(true);
+            if (since == length - 55)
+                bench->reset_bb(false);
+        };
+        runner.fit("bb_reset_in_write", probe, write_reset);
+        runner.compare("bank ready after the bb reset", bench->bank(1).ready, 0);
+        runner.fit("after_bb_reset", runner.capture(source(1, 402)));
+
+        // An odd number of fits leaves fit_toggle high before the reset
+        if (!bench->fit_toggle())
+            runner.fit("to_odd_toggle", runner.capture(source(3, 403)));
+        runner.start_case("lms_reset_in_fit");
+        size_t fits = bench->fits().size();
+        BankModel before = bench->bank(1);
+        bench->present(runner.capture(source(1, 404)));
+        bench->run_lms(length / 2);
+        bench->reset_lms(true);
+        bench->run_lms(10);
+        bench->reset_lms(false);
+        bench->run_lms(300000);
+        runner.compare("fits reported", long(bench->fits().size()), long(fits));
+        runner.compare("fit_toggle changes at the reset", bench->reset_toggles(), 0);
+        runner.compare("engine words", bench->bank(1).lms_writes - before.lms_writes, 0);
+        runner.compare("engine commits", bench->bank(1).lms_commits - before.lms_commits, 0);
+        runner.end_case("");
+        runner.lms_was_reset();
+        runner.fit("after_lms_reset", runner.capture(source(1, 405)));
+    }
+
+    // Finding C5: clk_lms held in reset across a bb reset, then a host write
+    if (wanted("reset_c5")) {
+        runner.start_case("reset_c5_host_write");
+        bench->reset_lms(true);
+        bench->run_lms(20);
+        bench->reset_bb(true);
+        bench->run_lms(5);
+        bench->reset_bb(false);
+        bool free = bench->run_until([&] { return !bench->host_blocked(7); }, 64);
+        runner.check(free, "host_blocked of branch 7", "low within 64 clk_lms cycles of the bb reset", "high");
+        int commits = bench->bank(7).commits;
+        bench->poison_writable(7);
+        bench->host({7, false, 5, 0x1234});
+        bench->host({7, true, 0, 0});
+        bench->run_lms(20);
+        runner.compare("host refusals", bench->host_refusals(), 0);
+        BankModel& bank = bench->bank(7);
+        runner.compare("host commit landed", bank.commits - commits, 1);
+        runner.compare("host word landed", bank.words[bank.active ^ 1][5], 0x1234);
+        bench->symbol_start(7);
+        bench->reset_lms(false);
+        bench->run_lms(100);
+        runner.end_case("");
+        runner.lms_was_reset();
+        runner.fit("after_reset_c5", runner.capture(source(7, 70)));
+    }
+
+    std::printf("%ld checks, %ld failed\n", runner.tally().checks, runner.tally().failed);
+    std::printf("%d passed, %d failed\n", runner.cases_passed(), runner.cases_failed());
+    return runner.cases_failed() == 0 && runner.cases_passed() > 0 ? 0 : 1;
+}
