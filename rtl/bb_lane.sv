@@ -55,9 +55,9 @@ module bb_lane (
 
     logic [3:0] bits;
 
-    bb_lane_io pad_cell (
-        .eclk_bb        (eclk_bb),
-        .clk_bb         (clk_bb),
+    lane_io pad_cell (
+        .eclk           (eclk_bb),
+        .sclk           (clk_bb),
         .rst_gearing    (rst_gearing),
         .pad            (pad),
         .delay_loadn    (delay_loadn),

@@ -64,9 +64,9 @@ module obs_lane #(
 
     logic [3:0] bits;
 
-    obs_lane_io pad_cell (
-        .eclk_obs       (eclk_obs),
-        .clk_obs        (clk_obs),
+    lane_io pad_cell (
+        .eclk           (eclk_obs),
+        .sclk           (clk_obs),
         .rst_gearing    (rst_gearing),
         .pad            (pad),
         .delay_loadn    (delay_loadn),

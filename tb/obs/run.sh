@@ -9,7 +9,7 @@ mkdir -p "$build"
 cd "$root"
 
 sources="tb/obs/obs_smoke.sv tb/obs/obs_link_driver.sv rtl/obs_link_rx.sv rtl/obs_lane.sv
- rtl/obs_lane_io.sv rtl/obs_lane_scan.sv rtl/obs_regs.sv rtl/reset_sync.sv
+ rtl/lane_io.sv rtl/obs_lane_scan.sv rtl/obs_regs.sv rtl/reset_sync.sv
  tb/prims/ehxplll.sv tb/prims/clkdivf.sv tb/prims/clock_gates.sv tb/prims/gearing.sv tb/prims/delay.sv"
 plusargs="+pll_lock_ns=2000"
 passed=0

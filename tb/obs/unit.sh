@@ -14,7 +14,7 @@ case $scope in
     *) echo "usage: tb/obs/unit.sh ci|full|planted" >&2; exit 2 ;;
 esac
 
-rtl="rtl/obs_link_rx.sv rtl/obs_lane.sv rtl/obs_lane_io.sv rtl/obs_lane_scan.sv rtl/obs_regs.sv rtl/reset_sync.sv"
+rtl="rtl/obs_link_rx.sv rtl/obs_lane.sv rtl/lane_io.sv rtl/obs_lane_scan.sv rtl/obs_regs.sv rtl/reset_sync.sv"
 models="tb/prims/ehxplll.sv tb/prims/clkdivf.sv tb/prims/clock_gates.sv tb/prims/gearing.sv tb/prims/delay.sv"
 bench="tb/obs/obs_rx_tb.sv tb/obs/obs_link_driver.sv"
 plusargs="+pll_lock_ns=2000"

@@ -1,8 +1,8 @@
-// Observation lane input cell
+// Link lane input cell
 
-module obs_lane_io (
-    input  logic       eclk_obs,
-    input  logic       clk_obs,
+module lane_io (
+    input  logic       eclk,
+    input  logic       sclk,
     input  logic       rst_gearing,
     input  logic       pad,
     input  logic       delay_loadn,
@@ -13,7 +13,7 @@ module obs_lane_io (
 
     logic delayed;
 
-    // Start the delay line at tap 0, which LOADN restores
+    // Keep the default user-defined mode at tap 0, which LOADN restores
     /* verilator lint_off PINCONNECTEMPTY */
     DELAYF delay (
         .A        (pad),
@@ -28,8 +28,8 @@ module obs_lane_io (
     // Q0 holds the earliest bit of the four
     IDDRX2F gearing (
         .D      (delayed),
-        .SCLK   (clk_obs),
-        .ECLK   (eclk_obs),
+        .SCLK   (sclk),
+        .ECLK   (eclk),
         .RST    (rst_gearing),
         .ALIGNWD(1'b0),
         .Q0     (bits[3]),
