@@ -10,10 +10,12 @@ the lesser doubts L1 to L8. A review of the link, output and register work
 that had landed added D1 to D8. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. A row whose test does not exist yet says so, and the same row is listed
-under known issues in the README. Tests are named by their bench: the
-top-level bench in ``tb/top``, the branch bench in ``tb/branch``, the capture
-bench in ``tb/capture``, the front and engine benches in ``tb/lms``, and the
-model tests in ``model/tests``.
+under known issues in the README. Tests are named by their testbench: the
+top-level testbench in ``tb/top``, the branch testbench in ``tb/branch``,
+``obs_rx_tb`` in ``tb/obs``, ``capture_tb`` in ``tb/capture``, ``front_tb``
+and ``engine_tb`` in ``tb/lms``, and the model tests in ``model/tests``. A
+case that is listed as a miss fails on the committed RTL and stays in its
+testbench's list of known misses.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +36,11 @@ model tests in ``model/tests``.
        ``clk_bb`` marker edge is found and then moved to a stored offset. The
        crossing starts its read a fixed count after the marker. The feedback
        output is never stepped.
-     - Top-level tests ``conv_phase_00`` to ``conv_phase_21`` (one start in
-       each phase, same latency within 2 ps)
+     - Top-level cases ``conv_phase_00`` to ``conv_phase_21`` (one start in
+       each phase) and ``pll_locks`` (six PLL locks on seeded start edges).
+       Every start must keep the latency within one phase step and twice
+       the wander (680 ps) of the first. Over every case of commit e4a97ad
+       the latency was 1,434.0 to 1,434.6 ns.
    * - 2
      - Four thermal poles over 1 us to 50 ms leave up to 29 percent of a
        component that falls between two poles (0.29 dB for a 1 dB component).
@@ -54,7 +59,7 @@ model tests in ``model/tests``.
      - The trip clears ``armed`` in the sequencer, so enables, permits and
        ``on`` follow it. After an arm an enable rises only for a symbol that
        starts at least ``lead`` cycles later.
-     - Model unit test of the re-arm rules and top-level test
+     - Model unit test of the re-arm rules and top-level case
        ``framing_rearm``
    * - 4
      - After an odd number of register accesses, a reset of the slice clears
@@ -68,9 +73,13 @@ model tests in ``model/tests``.
        is now a four-phase handshake with an echo, and a side copies the
        toggle only after the partner has seen its level. Bank states are kept
        in ``clk_bb`` and are not on its reset.
-     - Murphi model ``toggle_handshake`` (failing and passing rules) and
-       top-level tests ``reset_bb``, ``reset_conv``, ``reset_obs``,
-       ``reset_lms`` and ``reset_hk``
+     - Murphi model ``toggle_handshake`` (failing and passing rules),
+       top-level cases ``reset_bb``, ``reset_bb_slices``, ``reset_conv``,
+       ``reset_obs``, ``reset_lms`` and ``reset_hk``, ``engine_tb`` cases
+       ``lms_reset_in_fit`` and ``after_lms_reset``, and ``capture_tb`` case
+       ``lms_reset_in_read``. ``lms_reset_in_fit`` is a listed miss, because
+       a ``clk_lms`` reset while ``fit_toggle`` is high makes a false fit
+       event (branch 0, status ``ok``) in the event log.
    * - 5
      - At 6.25 MHz a falling SCLK edge is seen 40 to 80 ns late, so a MISO
        bit launched from it misses the host's sample, and the status byte came
@@ -79,7 +88,7 @@ model tests in ``model/tests``.
      - MISO bits are launched from the detected rising edge. Reads have eight
        turnaround clocks before the data, and a trailing status byte reports
        the access.
-     - Every top-level test drives the host port at 6.25 MHz with the worst
+     - Every top-level case drives the host port at 6.25 MHz with the worst
        sampling phase and checks data and status
    * - 6
      - A PLL keeps oscillating when its reference stops, so a monitor of a
@@ -89,8 +98,9 @@ model tests in ``model/tests``.
        second source. The observation clock is watched by a divided copy of
        the input clock itself. Each source has its own line in the 2 us
        budget.
-     - Top-level test ``clock_stop``: enables low and outputs zero within
-       2 us
+     - Top-level case ``clock_stop`` (enables low and outputs zero within
+       2 us) and the trip cases ``trip_clocks`` and ``trip_bb_reset``, which
+       time each source to the kill at the pins
    * - 7
      - Halving the branch clock for speed grade 7 leaves 12 multiplier cycles
        for about 20 products (50 percent growth), and a PLL-made 61.44 MHz
@@ -108,7 +118,7 @@ model tests in ``model/tests``.
      - The enable is held for ``hold`` cycles after the last woken sample and
        drops when the hold ends, unless the next woken sample is then within
        ``lead``.
-     - Model unit test and top-level tests ``gaps_short_hold`` and
+     - Model unit test and top-level cases ``gaps_short_hold`` and
        ``gaps_long_hold``
    * - 9
      - Re-arm in the middle of woken symbol N with N+1 also woken. The enable
@@ -117,7 +127,7 @@ model tests in ``model/tests``.
      - High
      - Each sample carries a permit flag, set only for eligible woken
        symbols, and the corrector zeroes every sample without it.
-     - Model unit test and top-level test ``framing_rearm``
+     - Model unit test and top-level case ``framing_rearm``
    * - 10
      - Loss of ``obs_clk`` resets ``clk_obs`` and ``clk_lms`` together. With a
        request pending, each side copies the other's toggle and the toggles
@@ -129,7 +139,7 @@ model tests in ``model/tests``.
        both resets, because a side drives zero while it sees the partner's
        level and acts only once its port is up.
      - Murphi model ``toggle_handshake`` with two-sided resets and
-       top-level test ``reset_obs_lms``
+       top-level case ``reset_obs_lms``
    * - 11
      - Only the frame lane carries a known pattern, so a data lane that
        arrives one bit late is word-aligned wrongly with no error seen.
@@ -137,7 +147,7 @@ model tests in ``model/tests``.
      - A training word is sent on all 17 lanes at start-up and at every
        retrain. Each lane finds its offset from it, and the link locks only
        when every lane has.
-     - Model unit test of the training word, and every top-level test
+     - Model unit test of the training word, and every top-level case
        drives one lane a whole bit late
    * - 12
      - A baseband reset or clock loss clears or freezes the model states while
@@ -147,14 +157,14 @@ model tests in ``model/tests``.
      - A ``clk_bb`` reset sets the off-time state to full scale and clears
        the others (see C4), and re-arm is refused until the amplifiers have
        been off for the cool-down time.
-     - Top-level test ``rearm_refused``
+     - Top-level case ``rearm_refused``
    * - 13
      - A write's status bit is launched on the same SCLK edge on which the
        write can first be issued, so the status byte cannot report it.
      - Medium
      - In a write frame the eight turnaround clocks follow the data, so the
        write has 1.28 us to finish before the status byte.
-     - Top-level test ``no_clock``
+     - Top-level case ``no_clock``
    * - 14
      - A fit replays a capture with the contents of a bank that the host has
        since rewritten, because the flag names a bank, not its contents.
@@ -164,8 +174,8 @@ model tests in ``model/tests``.
        stays in the buffer until the engine releases it, so a bank
        overwritten while the capture waits for the engine does not change
        the replay.
-     - Capture bench test ``swap_hold`` (a set committed during the fill and
-       swapped in while the full buffer waits), model test
+     - ``capture_tb`` case ``swap_hold`` (a set committed during the fill
+       and swapped in while the full buffer waits), model test
        ``capture_keeps_copy_after_rewrite``, Murphi model
        ``ownership_banks``
    * - 15
@@ -178,7 +188,7 @@ model tests in ``model/tests``.
      - Closed-loop study weight range check
    * - C1
      - A capture on branch 2 is taken under bank A (poles P1) and its fit
-       runs for about 0.7 ms. Meanwhile the host writes new poles into bank
+       runs for about 1.3 ms. Meanwhile the host writes new poles into bank
        B, commits it and clears the branch. At the end of the fit bank A is
        writable and unowned, so the engine writes P1 and new weights into it,
        and A swaps in with status ``ok``. The host's set is gone, and the
@@ -189,10 +199,11 @@ model tests in ``model/tests``.
        count has moved (``write refused``). A clear drops the fit in flight
        and the waiting buffers of the branch (``dropped``).
      - Model tests ``lms_write_refused_after_host_commit`` and
-       ``lms_clear_drops_fit_in_flight``. Engine bench tests
-       ``refused_host_commit_c1``, ``clear_c1_*`` (new poles and a clear
-       during the fit with a second buffer waiting) and ``clear_c1_late``.
-       No top-level test yet.
+       ``lms_clear_drops_fit_in_flight``. ``engine_tb`` cases
+       ``refused_host_commit_c1``, ``clear_c1_fit_dropped`` and
+       ``clear_c1_waiting_dropped`` (new poles and a clear during the fit
+       with a second buffer waiting), ``after_clear_c1`` and
+       ``clear_c1_late``. The top-level case does not exist yet.
    * - C2
      - The observation window opens from an event that crosses from
        ``clk_bb`` to ``clk_obs``. The two clocks are mesochronous, so when
@@ -205,12 +216,13 @@ model tests in ``model/tests``.
      - The engine carries whole-sample jumps into ``Pb`` before it averages
        (specification, section Alignment), and the lag window keeps one
        sample of margin on either side.
-     - Model test ``lms_position_carries_whole_sample_jump``. Front bench
-       tests ``ok_window_late`` and ``ok_window_early``. The capture bench
-       checks that every capture of a run opens its window within one
-       sample of the first. No top-level run with the bb and obs phase
-       drifted across a strobe boundary yet, because the top-level bench
-       leaves the observation link idle.
+     - Model test ``lms_position_carries_whole_sample_jump``. ``front_tb``
+       cases ``ok_window_late`` and ``ok_window_early``. ``capture_tb``
+       checks in every case that each capture of a run opens its window
+       within one sample of the first. The top-level case ``capture_fit``
+       takes one capture and its fit through the pins, but the top-level
+       case with the bb and obs phase drifted across a strobe boundary does
+       not exist yet.
    * - C3
      - The host clears branch ``b`` between the fold and the normalise step
        of its fit. The solve reads ``S[0][0]`` = 0, the divisions return all
@@ -223,9 +235,10 @@ model tests in ``model/tests``.
        The weight limits reset to 98,304, below the clamp.
      - Model tests ``lms_clear_drops_fit_in_flight``,
        ``lms_empty_sums_end_without_fit`` and
-       ``lms_weight_limits_below_full_scale``. Engine bench tests
+       ``lms_weight_limits_below_full_scale``. ``engine_tb`` cases
        ``clear_c3_at_*`` (20 points of one fit, 60 in the full scope) and
-       front bench tests ``clear_own_at_*``. No top-level test yet.
+       ``after_clear_c3``, and ``front_tb`` cases ``clear_own_at_*``. The
+       top-level case does not exist yet.
    * - C4
      - A framing loss of 2 ms on a branch that was on: the models did not
        step during the outage, so the first wakes after re-arm are predicted
@@ -237,8 +250,8 @@ model tests in ``model/tests``.
        with zero samples and ``on`` = 0 when there is no group, so the
        models cool with the amplifiers. A ``clk_bb`` reset sets ``S9`` to
        full scale.
-     - Model test ``settle_state_at_wake`` and branch bench test
-       ``reset_state`` (reset values). Top-level tests ``link_error``,
+     - Model test ``settle_state_at_wake`` and branch testbench case
+       ``reset_state`` (reset values). Top-level cases ``link_error``,
        ``relock_mid_symbol`` and ``clock_stop`` compare every converter
        sample after a relock with the model, which steps on the empty group
        times. No top-level case with an outage of several milliseconds or a
@@ -252,16 +265,21 @@ model tests in ``model/tests``.
      - The engine's bank writer counts as up once ``clk_lms`` has echoed
        the ``clk_bb`` level or its own level is seen high. The Murphi model
        checks this rule.
-     - Engine bench tests ``reset_c5_host_write`` and ``after_reset_c5``.
-       Murphi model ``ownership_banks``.
+     - ``engine_tb`` cases ``reset_c5_host_write`` and ``after_reset_c5``.
+       Murphi model ``ownership_banks``. The top-level case does not exist
+       yet.
    * - L1
      - The fit estimate assumed one replayed sample per ``clk_lms`` cycle,
        and the bank write through a toggle pair was not counted.
      - Low
-     - Settled. The replay takes 17 cycles a sample, and the measured fit and
-       bank write are in the specification, section Timing.
-     - Measured in the front and engine benches. ``FIT_CYCLES`` reports the
-       count of every fit. No check holds it.
+     - Measured. The front takes 68,944 cycles at the reset settings against
+       the estimate of 36,780, and a whole fit with its bank write 78,048
+       cycles (1.27 ms, specification, section Timing). The model takes
+       this fit time, and at it the closed-loop study misses the accuracy
+       bar on five of eight seeds (closed-loop study over eight seeds,
+       run F).
+     - Measured in ``front_tb`` and ``engine_tb``. ``FIT_CYCLES`` reports
+       the count of every fit. No check holds it.
    * - L2
      - The Murphi ownership model merged the ``clk_bb`` and ``clk_obs``
        writers of a buffer into one side with one reset.
@@ -269,7 +287,11 @@ model tests in ``model/tests``.
      - Settled. The model holds three sides, each with its own reset, and
        a new fill waits until the observation writer has dropped its window.
      - Murphi models ``ownership_buffers`` (holds) and
-       ``ownership_fill_bad`` (fails without the rule)
+       ``ownership_fill_bad`` (fails without the rule). ``capture_tb`` cases
+       ``obs_reset_in_window`` and ``restart_in_window``.
+       ``restart_in_window`` is a listed miss, because after a restart
+       during a stopped window the RTL waits for the window to end, where
+       the model schedule goes on and skips its entries.
    * - L3
      - A ``clk_conv`` reset alone returns the converter's observation
        select to branch 0, and no settle time before a trigger was given.
@@ -278,8 +300,10 @@ model tests in ``model/tests``.
        the reset. The reset trips the protection, the schedule sends the
        select again after the re-arm and waits ``CAPTURE_SETTLE`` samples
        before it counts wakes.
-     - Model test ``schedule_trip`` and capture bench test
-       ``cancel_stop_trip``. No test of ``obs_select_sync`` itself yet.
+     - Model test ``schedule_trip`` and ``capture_tb`` case
+       ``cancel_stop_trip``. The top-level case ``capture_fit`` checks the
+       select at the converter pins, but no case resets ``clk_conv`` under a
+       select yet.
    * - L4
      - Wake number 0 never triggers, a branch with no wakes holds the
        capture path for ever, and an untrained observation link can hold a
@@ -290,8 +314,10 @@ model tests in ``model/tests``.
        filling or when the link loses its lock. The schedule waits for a
        locked link before it starts an entry, and a swap is held only from
        the first reference sample to the fill or cancel.
-     - Capture bench tests ``registers``, ``timeout``, ``fill_timeout`` and
-       ``observation_lost``. Model tests ``schedule_refuses_bad_settings``,
+     - ``capture_tb`` cases ``registers``, ``timeout``, ``fill_timeout`` and
+       ``observation_lost``, and ``obs_rx_tb``, which checks that
+       ``obs_locked`` falls at a retrain and at training while locked.
+       Model tests ``schedule_refuses_bad_settings``,
        ``schedule_timeout_moves_on`` and ``schedule_window_failures``.
    * - L5
      - A host write and the engine's first word in the same ``clk_bb``
@@ -299,7 +325,7 @@ model tests in ``model/tests``.
      - Low
      - Settled. The host wins, and so does a host write within the claim
        wait of 6 cycles.
-     - Engine bench test ``refused_host_owns`` covers a bank that the host
+     - ``engine_tb`` case ``refused_host_owns`` covers a bank that the host
        already owns. No test drives the two in the same cycle yet.
    * - L6
      - The lag window of 1 to 62 left no margin for the one-sample window
@@ -307,15 +333,16 @@ model tests in ``model/tests``.
      - Low
      - Settled. The pre-delay rule keeps one sample of margin on either side
        (specification, section Alignment).
-     - Front bench tests ``ok_window_late``, ``ok_window_early`` and
-       ``no_lag_*``
+     - ``front_tb`` cases ``ok_window_late``, ``ok_window_early``,
+       ``no_lag_at_0``, ``no_lag_at_63`` and ``no_lag_zero_peak``
    * - L7
      - The capture's 36 EBR hold only if the ``t[n]`` store is counted in the
        engine's 12.
      - Low
      - Settled. The ``t[n]`` store is in the engine front and counted there
        (specification, section Resources).
-     - ``make ooc UNIT=lms_front FREQ=81.92`` maps the front to 6 DP16KD
+     - Synthesis of ``lms_front`` alone (the first stage of ``make ooc
+       UNIT=lms_front``) on commit b23ece2 maps the front to 5 DP16KD
    * - L8
      - The target ``d = Gt t`` is real, so each fit sets the branch's
        transmit phase to cancel the observation path's phase, and its
@@ -331,8 +358,10 @@ model tests in ``model/tests``.
      - High
      - Nothing is written into the crossing while ``rst_bb`` is high, and
        the read stops at the next converter group boundary, within 65 ns.
-     - Top-level tests ``reset_bb``, ``clock_stop``, ``trip_bb_reset`` and
-       ``trip_bb_reset_sweep``
+     - Top-level cases ``reset_bb``, ``clock_stop``, ``trip_bb_reset`` and
+       ``trip_bb_reset_sweep``. ``trip_bb_reset_sweep`` is a listed miss,
+       because at a reset 4 cycles before an enable rise the enables fall
+       66.6 ns after the reset, beyond the 65 ns of the specification.
    * - D2
      - A ``clk_bb`` reset a few cycles after a ``PARAM`` write or ``BANK``
        commit answered 0x80 dropped the write, because the bb register file
@@ -368,7 +397,8 @@ model tests in ``model/tests``.
        resets while the edge clock is stopped (clock and reset plan,
        section Gearing start).
      - ``tb/prims/test/tb_start.sv`` (40 locks, which fail with
-       ``+legacy``)
+       ``+legacy``) and top-level case ``pll_locks`` (six PLL locks on
+       seeded start edges)
    * - D6
      - While linked, a training word passed as an empty symbol start, and an
        empty symbol right after training lost its start flag, because its
@@ -378,7 +408,7 @@ model tests in ``model/tests``.
        on a data lane. The link locks on the first group that is not a
        training group and passes it with its start flag. Training while
        linked is defined as empty symbol starts.
-     - Top-level tests begin their traffic with empty symbols after
+     - Top-level cases begin their traffic with empty symbols after
        training, and ``link_error`` and ``relock_mid_symbol`` retrain in
        traffic. No test checks the start flag of an empty symbol that
        follows training yet.
@@ -389,9 +419,10 @@ model tests in ``model/tests``.
      - No change in the RTL. Every slice clock stops only together with a
        reset of its domain, which withdraws the access, so a write answered
        0x81 never lands (specification, section Resets).
-     - Top-level test ``no_clock``
+     - Top-level case ``no_clock``
    * - D8
      - The utilization row of the README named no commit or run.
      - Low
      - Every figure in the README names the commit or run that made it.
-     - No test
+     - The README's status table names a commit for every figure. No
+       automatic check.

@@ -358,12 +358,13 @@ The master handles one access at a time, in frame order. It loads the
 request into the request registers of that slice, changes the request
 toggle one cycle later and waits for the acknowledge toggle. The slice takes
 the request, strobes its local bus and changes its acknowledge toggle on the
-same edge, and stores the answer of the register file one cycle later. The
-request registers are held from before the request toggle changes until the
-acknowledge, so they cross as a bundle that the toggle guards. The answer
-settles one slice cycle after the acknowledge toggle, and the master reads it
-at least three ``clk_hk`` cycles after that toggle changed, which leaves at
-least 80 ns for the routed delay of the answer.
+same edge, and stores the answer of the register file when it is due (see
+`Register slice bus`_). The request registers are held from before the
+request toggle changes until the acknowledge, so they cross as a bundle that
+the toggle guards. The answer settles one slice cycle after the acknowledge
+toggle (six in the bb slice and three in the prot slice), and the master
+reads it at least three ``clk_hk`` cycles (120 ns) after that toggle changed.
+This leaves at least 71 ns (bb slice) for the routed delay of the answer.
 
 .. list-table::
    :header-rows: 1
@@ -497,12 +498,15 @@ do.
      - 0 done, 1 refused, 2 no such register, sampled in the cycle after
        either strobe
 
-The register file answers in the cycle after the strobe. A refused write and
-a write to a missing word leave all registers unchanged. The master maps the
-response to the status byte, and reads the reserved response 3 as no such
-register. The strobes come from logic after the flops of the slice, so the
-register file must sample them only on its clock edge. There is at most one
-strobe per access, and none while the domain is in reset.
+The register file answers in the cycle after the strobe, except the bb
+register file (six cycles after the strobe) and the prot register file
+(three cycles), whose slices take the answer that much later. A refused
+write and a write to a missing word leave all registers unchanged. The
+master maps the response to the status byte, and reads the reserved
+response 3 as no such register. The strobes come from logic after the flops
+of the slice, so the register file must sample them only on its clock edge.
+There is at most one strobe per access, and none while the domain is in
+reset.
 
 Registers
 ---------
@@ -1363,8 +1367,8 @@ Output protection registers
 
 The prot slice runs in ``clk_bb`` and holds the overdrive and range checks
 and the output monitors (see the specification, sections Output overdrive,
-Pre-gain range and Output monitors). Its register file answers two
-``clk_bb`` cycles after the strobe.
+Pre-gain range and Output monitors). Its register file registers the bus
+before the decode and answers three ``clk_bb`` cycles after the strobe.
 
 .. list-table:: prot slice, ``address[14:12]`` = 6, domain ``clk_bb``
    :header-rows: 1

@@ -661,7 +661,7 @@ Each buffer holds the words below. The reference words are written in
      - [15:0] offset
    * - Meta 79
      - [15:0] capture sequence number, which counts every capture that the
-       schedule started, from 0 after the start
+       schedule started, from 0 at each schedule start
 
 Meta words are 40 bits wide and zero extended. Meta words 80 to 127 are not
 written. The snapshot is taken in the cycle after the branch strobe of the
@@ -811,18 +811,47 @@ sums, the solve and the bank write follow in ``lms_engine``. Every capture
 read (``fit_address`` or ``fit_meta_address``) returns its word two cycles
 later, and the front issues at most one read a cycle.
 
-The replay steps one sample in 17 cycles. The ten state steps share one
-multiplier, one a cycle, and the power and corrector products use two more,
-so every replayed sample yields ``t[n]``, ``c[n]`` and the bases. The
-alignment replay stops after sample 4,028, the last one that the whole-lag
-correlation uses, and keeps ``t[n]`` of every fourth sample. The reference
-words after it are read only for the bank check. The correlation takes one
-term a cycle on four multipliers. The refinement reads the 12 taps of a term
-in 12 cycles on two multipliers while the product with ``t[n]`` uses the
-other two. In the accumulation the replay runs on while the products of the
-last used sample are formed. A used sample holds the product side for 110
-cycles (12 tap reads and 88 cycles of products and read-modify-write of the
-75 sum words), and a candidate below the power threshold holds it for 3.
+The front has twelve MULT18X18D. Six belong to the replay, and the
+correlation and the refinement borrow them while the replay is idle, so
+every step forms several products a cycle.
+
+The replay takes a new sample every four cycles. Its ten states are stepped
+on three multipliers (``S1`` to ``S4``, ``S5`` to ``S8``, then ``S9`` and
+``S10``), one state a cycle on each, and a state is written back four cycles
+after it is issued, in time for the next sample. The power of the sample is
+formed on a fourth multiplier one sample period ahead. A sample whose
+corrector output is needed goes to the corrector, which forms ``c[n]`` and
+``t[n]`` on the other two multipliers in 16 cycles. The states and bases are
+stepped on every sample, but ``t[n]`` and ``c[n]`` are formed only where they
+are used: every fourth sample of the alignment replay and every candidate
+that is on in the accumulation. The alignment replay stops after sample
+4,028, the last one that the whole-lag correlation uses. The reference words
+after it are read only for the bank check. A queue of four reference words
+keeps the replay fed. An idle replay waits for its first sample, so a fit of
+a given capture always takes the same number of cycles.
+
+The whole-lag correlation runs four lags at once (``g``, ``g + 4``, ``g + 8``
+and ``g + 12``), so each pass reads 1,011 observation words and 16 passes
+cover the 64 lags. The four lags share the observation word, and the stored
+``t[n]`` reaches each further lag one read later. A complex term takes three
+products (``t_i (y_i + y_q)``, ``y_i (-t_q - t_i)`` and ``y_q (t_i - t_q)``),
+which give the same integer sums as four. The magnitudes of a pass are taken
+one after another while the next pass runs, and the 64 results are read out
+in lag order for the peak search.
+
+The refinement loads the 12 taps of a position and then reads each sample of
+the window once. Sample ``s`` of a pass is tap ``4 k + s mod 4`` of term
+``s / 4 - k`` for ``k`` from 0 to 2, so three terms are open at a time on six
+multipliers. A term is complete every four reads, and its product with
+``t[n]`` is formed on two more.
+
+The accumulation replays the capture again. A candidate that is on is taken
+from the replay, its power is checked, and its 12 taps are read and
+interpolated. The sums of the previous sample are formed meanwhile, and the
+next sample can follow after 29 cycles. Ten of them form the per-sample
+terms, and in the other 19 four multipliers each add one product to one of
+four banks of sum words (word ``w`` in bank ``w mod 4``). The last three
+cycles of this pipeline overlap the next sample.
 
 After ``done`` the 75 sum words of the capture are read through
 ``acc_address`` (0 to 54 ``A[j][k]`` with ``j <= k`` row by row, 55 to 64
@@ -1163,12 +1192,12 @@ Timing
 ~~~~~~
 
 The figures below are ``clk_lms`` cycles at the reset values of the settings,
-measured in simulation on the working tree of 2026-12-21. The front steps
-were measured in a Verilator simulation of ``lms_front`` against the
-bit-exact model, on a synthetic capture through a static amplifier (4,075
-samples replayed in the accumulation, 634 of them used). The steps after the
-front were measured in an RTL simulation of ``lms_engine`` with a stand-in
-front (first fit on branch 2).
+measured in simulation on commit e21e026. The front steps were measured in a
+Verilator simulation of ``lms_front`` against the bit-exact model, on a
+synthetic capture through a static amplifier (4,075 samples replayed in the
+accumulation, 634 of them used). The steps after the front were measured in
+an RTL simulation of ``lms_engine`` with a stand-in front (first fit on
+branch 2). The back half has not changed since that measurement.
 
 .. list-table::
    :header-rows: 1
@@ -1180,25 +1209,26 @@ front (first fit on branch 2).
      - 78
      - 76 meta words, the capture sums cleared meanwhile
    * - Alignment replay
-     - 68,498
-     - 4,029 samples of 17 cycles
+     - 16,146
+     - 4,029 samples of 4 cycles
    * - Bank check of the last words
      - 71
      - 67 words
-   * - Whole-lag correlation
-     - 64,585
-     - 64 lags of 1,008 terms, then the last magnitude
+   * - Whole-lag correlation and peak
+     - 16,518
+     - 16 passes of 1,011 reads, the last four magnitudes, then 64 read in
+       lag order
    * - Coarse fraction
-     - 11
+     - 13
      - Division with 9 quotient bits
    * - Refinement
-     - 36,257
-     - 3 positions of 1,005 terms of 12 cycles, then the last magnitude
+     - 12,196
+     - 3 positions of 12 taps and 4,028 reads, then the last magnitude
    * - Branch position and snapshot reload
-     - 24
+     - 26
      - 11 meta words
    * - Accumulation
-     - 95,867
+     - 23,892
      - 4,075 samples replayed, 634 used
    * - Checks and ``done``
      - 4
@@ -1229,15 +1259,26 @@ front (first fit on branch 2).
      - 20 weights into the write buffer, 81 cycles through ``clk_bb``
        (1.3 us) and one to report
    * - Total
-     - 274,499
-     - 4.47 ms at 61.44 MHz, of which 9,104 after the front
+     - 78,048
+     - 1.27 ms at 61.44 MHz, 68,944 in the front and 9,104 after it
 
-The accumulation depends on the capture. With ``N`` samples replayed, ``U``
-used and ``R`` candidates below the threshold, it takes at least
-``max(17 N, 110 U)`` and at most ``17 N + 110 U + 3 R`` cycles. The same
-capture takes the front 336,006 cycles with ``dec`` = 1 and 474,041 with
-``dec`` = 0, against 265,395 at the reset value. A fit that ends with ``bank
-mixed`` takes the front 68,648 cycles and one with ``no lag`` 133,233. With
+``LmsEngine::cycles`` in ``model/lms/engine.cpp`` gives 78,047 cycles for
+the reset settings, and the closed-loop study uses that fit time. Its
+accumulation term is fitted to the measured counts at ``dec`` = 2, 1 and 0.
+In the engine testbench (``make lms_tb`` on commit b23ece2, seed 1) every
+fit that ended with ``ok`` took 77,631 to 78,410 cycles, on captures with
+604 to 661 used samples.
+
+The replay cannot take a sample faster than one in four cycles, because a
+state needs four cycles from its issue to its write-back. The refinement
+reads one sample a cycle through the single capture port, so a position
+takes at least 4,028 cycles.
+
+The accumulation depends on the capture. With ``N`` samples replayed and
+``U`` used, it takes at least ``max(4 N, 29 U)`` cycles. The same capture
+takes the front 87,655 cycles with ``dec`` = 1 and 124,081 with ``dec`` = 0,
+against 68,944 at the reset value. A fit that ends with ``bank mixed`` takes
+the front 16,296 cycles and one with ``no lag`` 32,814. With
 ``s`` sweeps the sweeps take 234 ``s`` + 14 cycles, and none at all with ``s``
 = 0. A division whose result saturates is skipped, which shortens the solve by
 up to 34 cycles for each such division. ``FIT_CYCLES`` reports the count of
@@ -1246,32 +1287,42 @@ every fit.
 Resources
 ~~~~~~~~~
 
-The front has seven MULT18X18D, three in the replay and four shared by the
-correlation, the refinement and the accumulation, and the solve has four.
-The parameter copy of the replay is held in distributed RAM. The front holds
-three block RAMs of two EBR each, and the sums take four more:
+The multipliers of the front are described in `Engine front`_, and the
+solve has four MULT18X18D. The parameter copy of the replay, its queue of reference words and the
+sum words of the capture are held in distributed RAM. The front holds five
+EBR, and the branch sums take four more:
 
 .. list-table::
    :header-rows: 1
 
    * - Store
      - Words
-     - EBR
+     - Kind
    * - Corrector output ``t[n]`` of every fourth sample
      - 1,008 of 32 bits
-     - 2
+     - 2 EBR
    * - Interpolator taps
      - 1,536 of 16 bits
-     - 2
+     - 2 EBR
+   * - Whole-lag magnitudes
+     - 64 of 32 bits
+     - 1 EBR
    * - Sum words of the capture
-     - 75 of 64 bits
-     - 2
+     - 4 banks of 19 words of 48 bits
+     - Distributed RAM
+   * - Parameter copy and reference word queue
+     - 64 of 18 bits, 4 of 34 bits
+     - Distributed RAM
    * - Branch sums and solve work area
      - 665 of 64 bits
-     - 4
+     - 4 EBR
 
-All of them count against the engine's 12 EBR, so the 36 EBR of the capture
-do not include the ``t[n]`` store.
+All nine EBR count against the engine's 12, so the 36 EBR of the capture do
+not include the ``t[n]`` store. A sum word of one capture is at most 47 bits
+in size, because a term has at most 35 bits and a capture at most 4,096
+samples. The banks therefore hold 48 bits, and ``acc_data`` carries the sign
+extension. Synthesis of ``lms_front`` alone on commit b23ece2 maps it to
+5 DP16KD, 12 MULT18X18D and 158 TRELLIS_DPR16X4.
 
 Synthetic amplifier
 ~~~~~~~~~~~~~~~~~~~
@@ -1314,14 +1365,19 @@ Fixed latency
 
 The latency from baseband pin to converter pin is one constant for every
 branch, every start, reset, retrain and PLL relock. It is measured from the
-start of the first bit of a group at ``bb_data`` to the start of the same
-group's first bit at ``conv_data``. In the full-length top-level run of
-commit e688be0 it was 1,433.3 ns (176.1 ``clk_bb`` cycles) at the reset value
-of the stored converter-clock offset (24 steps), and every further step of
-offset adds 169.5 ps. The 36-tap output delay of the data lanes came later
-and adds 0.90 ns at the assumed tap, which no run has measured yet. Against
-the limit of 1.5 us (184.32 cycles) this leaves 8.1 cycles, of which 7 are
-kept for the speed-grade 7 restructure.
+start of the first bit of a group on ``bb_frame`` to the ``conv_clk`` edge
+that launches the first bit of the same group. ``conv_clk`` and the 16 data
+lanes leave through an output delay of 36 taps (0.9 ns at the assumed 25 ps a
+tap), while the frame lane leaves at tap 0, so ``conv_frame`` changes 0.9 ns
+ahead of that edge. At tap 0 the constant is 1,433.3 ns (176.1 ``clk_bb``
+cycles) at the reset value of the stored converter-clock offset (24 steps),
+as the full-length run of commit e688be0 measured it before the output delay
+was added. Every further step of offset adds 169.5 ps.
+
+The top-level testbench on commit e4a97ad measured 1,434.0 to 1,434.6 ns to
+the ``conv_clk`` edge over every case, start and PLL lock, which is 176.2 to
+176.3 cycles. Against the limit of 1.5 us (184.32 cycles) this leaves
+8.0 cycles, of which 7 are kept for the speed-grade 7 restructure.
 
 .. list-table::
    :header-rows: 1
@@ -1340,8 +1396,14 @@ kept for the speed-grade 7 restructure.
      - 6
    * - Output stage and gearing
      - 5.5 ``clk_conv`` cycles
-   * - Gearing, pins and clock offset
+   * - Gearing, pins, clock offset and output delay
      - the rest, measured
+   * - Measured total at the reset offset
+     - 176.3 at most
+   * - Kept for the speed-grade 7 restructure
+     - 7
+   * - Left against 1.5 us (184.32 cycles)
+     - 1.0
 
 The crossing start delay is the one setting that moves the whole latency by a
 cycle. It is set so that the measured latency stays under 1.44 us (177

@@ -193,9 +193,9 @@ module protect_regs (
 
     assign write_accepted = bus_write && response == OK;
 
-    // Answer two cycles after the strobe
-    // The slice must be built with ANSWER_DELAY = 2, because one multiplexer
-    // over all 60 registers misses 163.84 MHz.
+    // Answer two cycles after the registered strobe
+    // With the bus register the slice must be built with ANSWER_DELAY = 3,
+    // because one multiplexer over all 60 registers misses 163.84 MHz.
     logic        answer_pending, read_held, branch_held;
     logic [2:0]  kind_held;
     logic [1:0]  response_held;
