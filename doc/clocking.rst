@@ -306,7 +306,18 @@ Clock crossings
 
 Every signal that passes between clocks is in the table below. The
 synchronizers are two flops unless stated otherwise, and the first flop is
-the only one that sees the other clock.
+the only one that sees the other clock. It must be fed from one register of
+one other clock, at most through a single LUT (``sync_armed`` takes
+``armed``, which is ``!kill``). A bundle needs no synchronizer of its own,
+because its toggle is synchronized and the bundle is read only after the
+toggle has been seen. Where the reader can take a bundle in the cycles
+before it sees a reset of the writing side, the bundle register is kept out
+of that reset (rows 23, 25, 32, 38 and 39). The select of row 29 and the
+held values of rows 34 and 35 are reset together with their toggles. Their
+reader takes a value only on a toggle change, at least two of its edges
+later, so it never samples one while it moves. Note that a reset with the
+toggle high still shows the reader a change, so the event log then records
+a fit or capture of branch 0 that did not happen.
 
 .. list-table::
    :header-rows: 1
@@ -426,8 +437,11 @@ the only one that sees the other clock.
    * - 21
      - hk, edge clocks
      - ECLKSYNCB STOP, CLKDIVF RST and gearing RST
-     - None. STOP is glitch-free in the ECLKSYNCB, and the resets are
-       released while the edge clock is stopped.
+       (``clock_tree.start_bb``, ``start_conv``, ``start_obs``)
+     - None. STOP is glitch-free in the ECLKSYNCB. The resets are released
+       four ``clk_hk`` cycles after STOP is set and four before it is
+       cleared, while neither the edge clock nor the divided clock has an
+       edge.
      - Start sequence
    * - 22
      - bb, obs and obs, bb
@@ -438,8 +452,10 @@ the only one that sees the other clock.
      - Level
    * - 23
      - bb, obs
-     - Window bundle (buffer, pre-delay)
-     - None. Guarded by the window request toggle.
+     - Window bundle (``window_buffer``, ``window_pre_delay``)
+     - None. Written on the edge that changes the request toggle and held
+       until the acknowledge. The writer takes it into ``buffer`` and
+       ``skip`` only while the request is pending and no window is open.
      - Bundle
    * - 24
      - bb, lms and lms, bb
@@ -450,15 +466,19 @@ the only one that sees the other clock.
      - Level
    * - 25
      - bb, lms
-     - Offer bundle (buffer, branch)
-     - None. Guarded by the offer toggle.
+     - Offer bundle (``offer_buffer``, ``offer_branch``)
+     - None. Written on the edge that changes the offer toggle and held
+       until the next offer. The engine reads it directly as ``fit_buffer``
+       and ``fit_branch`` (settings, branch, buffer read address) and takes
+       it only while ``fit_ready``.
      - Bundle
    * - 26
      - bb and obs, lms
      - Capture buffers in block RAM, written in ``clk_bb`` and ``clk_obs``,
        read in ``clk_lms`` (``observation_capture.buffers``)
      - None. A buffer is read only while the engine owns it, after both
-       writers have finished.
+       writers have finished. The top read address bit is the offer bundle
+       of row 25.
      - Buffer
    * - 27
      - obs, bb
@@ -473,8 +493,12 @@ the only one that sees the other clock.
    * - 29
      - bb, conv
      - Observation select (3 bits)
-     - None. Held in ``clk_bb`` from before its toggle changes until the
-       acknowledge, and read in ``select_crossing``.
+     - None. Held in ``clk_bb`` from a cycle before its toggle changes
+       until the acknowledge, and taken into
+       ``select_crossing.obs_select_conv`` when the synchronized toggle
+       changes. After a ``clk_conv`` reset it is taken once without a
+       toggle. A select that changes in that cycle can be taken wrongly,
+       and its toggle takes it again two cycles later.
      - Bundle
    * - 30
      - conv, bb
@@ -490,10 +514,13 @@ the only one that sees the other clock.
      - Level
    * - 32
      - lms, bb
-     - Bank write bundle (branch, commit count) and the 64-word memory
-       ``engine.writer.words``
-     - None. Written before the request toggle changes and not written
-       again while the request is pending.
+     - Bank write bundle (``request_branch``, ``request_commits``) and
+       the 64-word memory ``engine.writer.words``
+     - None. Written a cycle before the request toggle changes and not
+       written again while the request is pending. The ``clk_bb`` writer
+       reads the bundle only while the request is pending and the memory
+       into ``engine.writer.read_word`` between the request and its
+       acknowledge.
      - Bundle
    * - 33
      - bb, hk
@@ -503,25 +530,45 @@ the only one that sees the other clock.
      - Level
    * - 34
      - bb, hk
-     - Branch of the last capture
-     - None. Held from the capture toggle.
+     - Branch of the last capture (``capture_last_branch``)
+     - None. Changes on the edge that changes the capture toggle and is
+       taken into ``events.capture_branch_held`` once the synchronized
+       toggle shows the change. The next change comes a whole capture
+       later.
      - Bundle
    * - 35
      - lms, hk
      - Fit toggle, and the branch and status of the last fit held from it
-     - ``events.sync_fit``, the held values read without a synchronizer
+     - ``events.sync_fit``. The held values change with the toggle and are
+       taken into ``events.fit_branch_held`` and ``fit_status_held`` once
+       the synchronized toggle shows the change, within three ``clk_hk``
+       cycles (120 ns). Two fit reports are at least 16 ``clk_lms`` cycles
+       (260 ns) apart.
      - Level, Bundle
    * - 36
      - bb, conv, obs, lms, hk
      - ``rst_bb``, ``rst_conv``, ``rst_obs``, ``rst_lms`` into the event log
-     - ``events.reset_catch[d]``, a flag set asynchronously, then
-       ``sync_reset``
+     - ``events.reset_catch[d].flag``, set asynchronously by the domain
+       reset, read only by ``sync_reset``
      - Reset
    * - 37
      - bb, hk
      - Overdrive and range sources
      - ``protection.sync_overdrive``, ``protection.sync_range``
      - Level
+   * - 38
+     - obs, bb
+     - Window answer (``window_failed``)
+     - None. Set with ``finish``, a cycle before the acknowledge toggle
+       changes, held until the next window ends, and taken into
+       ``window_lost`` with the done of the request.
+     - Bundle
+   * - 39
+     - bb, lms
+     - Bank write answer (``bb_refused``)
+     - None. Settled before ``finish`` changes the acknowledge toggle and
+       taken into ``engine.writer.refused`` with the done of the request.
+     - Bundle
 
 Slice 0 is the hk slice itself, so its pair in rows 14 to 17 stays inside
 ``clk_hk``. Two more signals leave the fabric towards hard blocks in another
@@ -549,6 +596,13 @@ The rules bound each kind of crossing as follows:
      - Assertion is asynchronous and its routed delay enters the trip budget
        only through the kill path. Release is synchronized, and the paths
        after the second flop are timed by nextpnr in the destination clock.
+       When a domain reset ends near a ``clk_hk`` edge, its flag in the
+       event log can fall a cycle late. Only ``sync_reset`` reads the flag,
+       so the end of the reset is logged a cycle later at most.
+   * - Start sequence
+     - The release must reach every gearing cell while the edge clock is
+       stopped, which lasts four ``clk_hk`` cycles (160 ns). The check
+       requires less than one ``clk_hk`` period (40 ns).
    * - Marker
      - After alignment the sampling edge is at least 2 ns from the marker
        edge (``PHASE_OFFSET`` 12 to 36). The spread of the marker delay over
@@ -564,13 +618,16 @@ The rules bound each kind of crossing as follows:
        stricter bound of one ``clk_conv`` period from the write clock to
        ``read_word``.
    * - Bundle
-     - The bundle must settle within one destination period. Requests are
-       held from a cycle before the toggle changes until the acknowledge,
-       and answers are read at least three ``clk_hk`` cycles after the
-       acknowledge toggle changed.
+     - The bundle must settle within one destination period, including any
+       logic of the destination domain it passes before a register. A
+       bundle written on the same edge as its toggle still has that long,
+       because the toggle needs two destination edges in its synchronizer
+       and the bundle is read on the edge after. Requests are held until
+       the acknowledge, and answers are read at least three destination
+       cycles after the acknowledge toggle changed.
    * - Buffer
-     - The routed delay from the write clock to the read register must be
-       less than one ``clk_lms`` period. A buffer reaches the engine only
+     - The crossing lies inside the block RAM, between its write and read
+       ports, so no routed delay bounds it. A buffer reaches the engine only
        through the offer toggle after its last word was written, many
        ``clk_lms`` cycles later.
 
@@ -582,11 +639,27 @@ quiet ``clk_hk`` cycles take that.
 
 The routed delays are checked after routing by
 ``scripts/timing_post_route.py``, which nextpnr runs as its post-route step in
-``make pnr``. It finds each crossing by the synchronizer and bundle register
-names used in the table above and writes ``post_route.json`` in the run
-folder. Its figures are the ones that count, and none are copied here because
-no place-and-route run was made for this document. The check knows the
-synchronizers of rows 22 to 37 by their ``stage`` flops, but not yet the
-bundles and memories of rows 23, 25, 26, 29, 32, 34 and 35. It will report
-them as crossings without a synchronizer until it lists them, and it must
-also accept the gearing resets of row 21 as a start-sequence crossing.
+``make pnr``, and ``scripts/pnr_report.py`` fails the run on any crossing the
+check cannot place. The check follows every routed path from a register of
+one clock to a register of another and keeps the launching registers of each
+path. It places a crossing as follows:
+
+* A synchronizer flop (``stage[0]``, ``gray_capture``, ``alignment.capture``)
+  must be fed from exactly one register of one other clock, at most through
+  one LUT.
+* A request, answer or FIFO word register is known by its name or by the
+  ``always_ff`` block that its source line points to (rows 13, 16 and 17).
+* A bundle that is read by logic (rows 23, 25, 29, 32, 34, 35, 38 and 39) is
+  accepted only when every launching register is a listed bundle register
+  and the destination lies in the listed block.
+* A gearing reset of row 21 must come from ``gearing_rst`` of a start
+  sequencer, and a reset flag of row 36 from a ``reset_sync``.
+
+A launching register whose name synthesis has lost is known by its block,
+and only when that block assigns bundle registers alone. The bundle
+registers of rows 23, 25, 32, 38 and 39 therefore sit in ``always_ff`` blocks
+of their own. The check does not follow the block RAM contents of row 26,
+nor ``rst_bb`` into the event log (row 36), which reaches it over the global
+network through a DCCA, so these two rest on the RTL alone. The check writes
+``post_route.json`` and ``crossings.txt`` in the run folder. Its figures are
+the ones that count, and none are copied here.

@@ -446,19 +446,25 @@ module capture_bb #(
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
-            window_busy      <= 1'b0;
-            window_owner     <= 1'b0;
-            window_buffer    <= 1'b0;
-            window_pre_delay <= '0;
+            window_busy  <= 1'b0;
+            window_owner <= 1'b0;
         end else begin
             if (window_start && window_ready) begin
-                window_busy      <= 1'b1;
-                window_owner     <= free_buffer;
-                window_buffer    <= free_buffer;
-                window_pre_delay <= pre_delay;
+                window_busy  <= 1'b1;
+                window_owner <= free_buffer;
             end else if (window_done) begin
                 window_busy <= 1'b0;
             end
+        end
+    end
+
+    // Keep the window bundle out of the clk_bb reset
+    // clk_obs may be taking it when the reset comes, so it changes only
+    // with the request toggle.
+    always_ff @(posedge clk_bb) begin
+        if (window_start && window_ready) begin
+            window_buffer    <= free_buffer;
+            window_pre_delay <= pre_delay;
         end
     end
 
@@ -635,8 +641,6 @@ module capture_bb #(
             buffer_state[1]  <= FREE;
             first_full       <= 1'b0;
             offer_busy       <= 1'b0;
-            offer_buffer     <= 1'b0;
-            offer_branch     <= '0;
             buffer_branch[0] <= '0;
             buffer_branch[1] <= '0;
         end else begin
@@ -652,13 +656,21 @@ module capture_bb #(
             if (stop && state == FILL) buffer_state[fill_buffer] <= FREE;
             if (offer_start) begin
                 offer_busy                <= 1'b1;
-                offer_buffer              <= offer_next;
-                offer_branch              <= buffer_branch[offer_next];
                 buffer_state[offer_next]  <= FITTING;
             end else if (offer_done) begin
                 offer_busy                 <= 1'b0;
                 buffer_state[offer_buffer] <= FREE;
             end
+        end
+    end
+
+    // Keep the offer bundle out of the clk_bb reset
+    // The engine reads it directly while it owns the buffer, so it changes
+    // only with the offer toggle.
+    always_ff @(posedge clk_bb) begin
+        if (offer_start) begin
+            offer_buffer <= offer_next;
+            offer_branch <= buffer_branch[offer_next];
         end
     end
 

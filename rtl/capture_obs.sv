@@ -49,7 +49,6 @@ module capture_obs (
         if (rst_obs) begin
             active            <= 1'b0;
             finish            <= 1'b0;
-            window_failed     <= 1'b0;
             observation_write <= 1'b0;
             buffer            <= 1'b0;
             skip              <= '0;
@@ -65,9 +64,8 @@ module capture_obs (
                 skip   <= window_pre_delay;
                 index  <= '0;
             end else if (active && !obs_locked) begin
-                active        <= 1'b0;
-                finish        <= 1'b1;
-                window_failed <= 1'b1;
+                active <= 1'b0;
+                finish <= 1'b1;
             end else if (active && obs_valid) begin
                 if (skip != '0) begin
                     skip <= skip - 8'd1;
@@ -75,13 +73,26 @@ module capture_obs (
                     observation_write <= 1'b1;
                     index             <= index + 12'd1;
                     if (index == 12'(LENGTH - 1)) begin
-                        active        <= 1'b0;
-                        finish        <= 1'b1;
-                        window_failed <= 1'b0;
+                        active <= 1'b0;
+                        finish <= 1'b1;
                     end
                 end
             end
         end
+    end
+
+    // Keep the failed flag out of the clk_obs reset
+    // clk_bb reads it with the acknowledge, and a reset just before that read
+    // would change it under the reader.
+    logic window_lost, window_full;
+
+    assign window_lost = pending && active && !obs_locked;
+    assign window_full = pending && active && obs_locked && obs_valid && skip == '0
+                         && index == 12'(LENGTH - 1);
+
+    always_ff @(posedge clk_obs) begin
+        if (window_lost)      window_failed <= 1'b1;
+        else if (window_full) window_failed <= 1'b0;
     end
 
     always_ff @(posedge clk_obs) begin

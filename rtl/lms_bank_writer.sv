@@ -47,13 +47,9 @@ module lms_bank_writer #(
             sent            <= 1'b0;
             done            <= 1'b0;
             refused         <= 1'b0;
-            request_branch  <= '0;
-            request_commits <= '0;
         end else begin
             done <= 1'b0;
             if (start && !busy) begin
-                request_branch  <= branch;
-                request_commits <= commits;
                 refused         <= 1'b0;
                 busy            <= 1'b1;
                 sent            <= 1'b0;
@@ -71,6 +67,15 @@ module lms_bank_writer #(
                 done    <= 1'b1;
                 refused <= request_error || bb_refused;
             end
+        end
+    end
+
+    // Keep the request bundle out of the clk_lms reset
+    // clk_bb may be taking it in the cycles before it sees the reset.
+    always_ff @(posedge clk_lms) begin
+        if (start && !busy) begin
+            request_branch  <= branch;
+            request_commits <= commits;
         end
     end
 
@@ -140,7 +145,6 @@ module lms_bank_writer #(
         if (rst_bb) begin
             phase             <= IDLE;
             bb_branch         <= '0;
-            bb_refused        <= 1'b0;
             word              <= '0;
             count             <= '0;
             gap               <= 1'b0;
@@ -155,8 +159,6 @@ module lms_bank_writer #(
             lms_param_commit <= '0;
             finish           <= 1'b0;
             count            <= count + 5'd1;
-            if (phase != IDLE && phase != FINISH && lms_refused[bb_branch])
-                bb_refused <= 1'b1;
 
             case (phase)
                 // Refuse a set taken before the host's last commit
@@ -164,11 +166,9 @@ module lms_bank_writer #(
                     read_address <= '0;
                     count        <= '0;
                     if (pending) begin
-                        bb_branch  <= request_branch;
-                        bb_refused <= 1'b0;
+                        bb_branch <= request_branch;
                         if (host_commit_count[8*request_branch +: 8] != request_commits) begin
-                            bb_refused <= 1'b1;
-                            phase      <= FINISH;
+                            phase <= FINISH;
                         end else begin
                             phase <= FIRST;
                         end
@@ -235,6 +235,16 @@ module lms_bank_writer #(
                 default: phase <= IDLE;
             endcase
         end
+    end
+
+    // Keep the refusal out of the clk_bb reset
+    // clk_lms reads it with the acknowledge, and a reset just before that
+    // read would change it under the reader.
+    always_ff @(posedge clk_bb) begin
+        if (phase == IDLE && pending)
+            bb_refused <= host_commit_count[8*request_branch +: 8] != request_commits;
+        else if (phase != IDLE && phase != FINISH && lms_refused[bb_branch])
+            bb_refused <= 1'b1;
     end
 
 endmodule

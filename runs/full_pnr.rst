@@ -229,6 +229,84 @@ the check does not yet accept it as a start-sequence crossing.
    Info:    routing  4.57  5.15 Net branch[1].unit.corrector.product_ai[1] (70,58) -> (68,59)
    ERROR: Max frequency for clock '$glbnet$clk_bb': 105.72 MHz (FAIL at 122.94 MHz)
 
+Runs P and Q, every unit in the design
+--------------------------------------
+
+Run P placed and routed the first netlist with every unit in it
+(commit 55a3b03: observation receiver, capture, LMS engine, bank claim,
+protection file, event log, gate-bias port), four seeds side by side with
+``make pnr SEED=n NOSYNTH=1``. Run Q did the same for commit e21e026, which
+adds the registered protection bus and the 3.85 times faster engine front.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, seed
+     - LUT4 (synthesis)
+     - ``clk_bb``
+     - ``clk_conv``
+     - ``clk_obs``
+     - ``clk_lms``
+     - Outcome
+   * - P, 4
+     - 58,267 (69.7 %)
+     - 76.63
+     - 158.53
+     - 107.47
+     - 72.28
+     - Routed. Hold met (worst slack 0.059 ns at the assumed 0.3 ns skew)
+   * - P, 1 to 3
+     - 58,267
+     - 75.1, 79.6, 75.3
+     - 110.4, 149.2, 106.8
+     - 102.9, 87.2, 100.3
+     - 65.0, 67.8, 62.6
+     - Placed (estimates shown). The router did not converge: its overused
+       wires fell and then rose again to 8,500 to 13,000, and the runs were
+       stopped 70 minutes after their start
+   * - Q, 1 to 4
+     - 63,664 (76.1 %)
+     - 90.1, 84.4, 81.6, 87.0
+     - 104.7, 111.3, 159.7, 115.1
+     - 100.8, 100.9, 121.3, 109.8
+     - 69.7, 65.1, 71.7, 64.2
+     - Placed (estimates shown). The router diverged (overused wires 15,000
+       to 20,700 and rising) and the runs were stopped an hour after their
+       start
+
+The worst ``clk_bb`` path of run P, seed 4, ran from the protection slice's
+request toggle through the write decode of the protection file into the
+clear enables of the monitors: 13.05 ns, of which 11.03 ns was route. The
+protection file now registers its bus before the decode (commit cd5e486),
+which run Q carries. The placement picture of run P, seed 4
+(``runs/placement.png``) shows the cause of the congestion: the LMS engine
+takes 24,614 cells and fills the lower right of the device, against the
+converter pins, the protection file takes 9,452 cells at the upper right,
+and the eight branches are pressed into the left half. With 70 to 76
+percent of the LUTs in use the router cannot settle.
+
+.. code-block:: text
+
+   run P, seed 4
+   Info:      setup  0.00 13.05 Source protect_registers.branch_kind_..._TRELLIS_FF_Q.CE
+   Info: 2.02 ns logic, 11.03 ns routing
+   ERROR: Max frequency for clock '$glbnet$clk_bb': 76.63 MHz (FAIL at 122.94 MHz)
+   PASS  hold clk_bb  worst slack 0.059 ns over 61230 endpoints
+
+The crossing check of run P, seed 4, reported 235 registers reached without a
+recognised synchronizer. The check now names the handshake bundles of the
+new units (crossing rows 23, 25, 29, 32, 34, 35, 38 and 39 of the clocking
+plan), the gearing start resets and the event log's reset catch, and
+separates four real faults: bundle registers that a reset of their own side
+cleared while the other side could still read them. Those registers are now
+kept out of the reset. On the run P netlist the new check reports 14
+unsynchronized endpoints (the four faults), and on a packed netlist of the
+fixed RTL none. A routed run of the fixed RTL was not made.
+
+The next fixes are area, so that the design routes: the LMS engine (about
+23,000 LUT4 against an estimate of 6,000) and the protection monitors, then
+placement regions that keep the engine away from the converter side.
+
 What was not checked
 --------------------
 

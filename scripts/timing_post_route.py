@@ -47,17 +47,59 @@ BUNDLES = [
 # A flop whose outputs feed only logic can come back from ABC9 or from a
 # memory read port under a made-up name. Its src attribute still gives the
 # always_ff line, and the listed registers of that block are accepted.
-SOURCE_KINDS = {
-    "reg_slice.sv": ({"reg_address", "reg_write_data", "write"}, "bundle"),
-    "reg_master.sv": ({"access_read_data", "access_status"}, "bundle"),
-    "conv_crossing.sv": ({"read_word"}, "bundle"),
-    "sync_bit.sv": ({"stage"}, "sync"),
-    "reset_sync.sv": ({"stage"}, "reset"),
-}
+SOURCE_KINDS = [
+    ("reg_slice.sv", {"reg_address", "reg_write_data", "write"}, "bundle"),
+    ("reg_master.sv", {"access_read_data", "access_status"}, "bundle"),
+    ("conv_crossing.sv", {"read_word"}, "bundle"),
+    ("sync_bit.sv", {"stage"}, "sync"),
+    ("reset_sync.sv", {"stage"}, "reset"),
+]
+
+# Bundles read where they land
+# These are held by a toggle pair but read by logic of the destination
+# domain rather than by one named register, so every launching register and
+# the destination must both be listed. A source is named by its register in
+# the RTL (file and register) or, for a distributed RAM, by its cell name.
+PAIRS = [
+    {"row": 23, "source": ("capture_bb.sv", {"window_buffer", "window_owner", "window_pre_delay"}),
+     "target": ("capture_obs.sv", {"buffer", "skip"})},
+    {"row": 38, "source": ("capture_obs.sv", {"window_failed"}),
+     "target": ("capture_bb.sv", {"window_lost"})},
+    {"row": 25, "source": ("capture_bb.sv", {"offer_buffer", "offer_branch"}),
+     "target": ("lms_engine.sv", None), "cells": re.compile(r"^observation_capture\.buffers\.")},
+    {"row": 29, "source": ("capture_bb.sv", {"obs_select"}),
+     "target": ("obs_select_sync.sv", {"obs_select_conv"})},
+    {"row": 32, "source": ("lms_bank_writer.sv", {"request_branch", "request_commits"}),
+     "target": ("lms_bank_writer.sv", {"phase", "bb_branch", "bb_refused"})},
+    {"row": 32, "ram": re.compile(r"(^|\.)writer\.words\.[\d.]+\$DPRAM_COMB\d$"),
+     "target": ("lms_bank_writer.sv", {"read_word"}),
+     "names": re.compile(r"(^|\.)writer\.read_word\[\d+\]$")},
+    {"row": 39, "source": ("lms_bank_writer.sv", {"bb_refused"}),
+     "target": ("lms_bank_writer.sv", {"refused"})},
+    {"row": 34, "source": ("capture_bb.sv", {"capture_last_branch"}),
+     "target": ("event_log.sv", {"capture_branch_held"})},
+    {"row": 35, "source": ("lms_engine.sv", {"fit_last_branch", "fit_last_status"}),
+     "target": ("event_log.sv", {"fit_branch_held", "fit_status_held"})},
+]
+
+# Start sequence and reset catch
+# The gearing reset is released while ECLKSYNCB STOP holds the edge clock, so
+# its release only has to arrive within the stopped time, which is bounded
+# here by one clk_hk period. The event log catches each domain reset in a
+# flag set through LSR, which must come straight from a reset synchronizer.
+GEARING_RESET = re.compile(r"(^|\.)start_(bb|conv|obs)\.gearing_rst(_TRELLIS_FF_Q)?$")
+GEARING_CELLS = {"IOLOGIC", "SIOLOGIC"}
+START_LIMIT_NS = 40.0
+RESET_CATCH = ("event_log.sv", {"flag"})
+
+# Launching registers kept per net and clock before a crossing counts as undecided
+SOURCE_LIMIT = 64
 
 MADE_UP_NAME = re.compile(r"\$|_(TRELLIS_FF|TRELLIS_DPR16X4|TRELLIS_RAMW|LUT4|CCU2C|PFUMX|L6MUX21|"
                           r"MULT18X18D|DP16KD)_")
 ASSIGNMENT = re.compile(r"(?:^|[;:)]|\bbegin\b|\belse\b)\s*(\w+)\s*(?:\[[^\]]*\]\s*)*<=")
+
+FLOP_NAME = re.compile(r"^(.*)_TRELLIS_FF_Q(_\d+)?$")
 
 DATA_PINS = {"DI", "M"}
 
@@ -277,23 +319,33 @@ class SourceBlocks:
     def __init__(self):
         self.files = {}
 
+    def locate(self, source):
+        # Take the first RTL entry, because techmap files can come first
+        for entry in (source or "").split("|"):
+            match = re.match(r"([^:]+):(\d+)\.", entry)
+            if not match:
+                continue
+            path, line = match.group(1), int(match.group(2))
+            name = os.path.basename(path)
+            if name not in self.files:
+                self.files[name] = self.scan(path, name)
+            if self.files[name] is not None:
+                return name, line
+        return None, None
+
     def registers(self, source):
-        match = re.match(r"([^:|]+):(\d+)\.", source or "")
-        if not match:
-            return set()
-        path, line = match.group(1), int(match.group(2))
-        name = os.path.basename(path)
-        if name not in self.files:
-            self.files[name] = self.scan(path, name)
-        return self.files[name].get(line, set())
+        name, line = self.locate(source)
+        if name is None:
+            return None, set()
+        return name, self.files[name].get(line, set())
 
     @staticmethod
     def scan(path, name):
         for candidate in (os.path.normpath(path), os.path.join("rtl", name)):
-            if os.path.exists(candidate):
+            if os.path.exists(candidate) and candidate.endswith(".sv"):
                 break
         else:
-            return {}
+            return None
         blocks = {}
         start = None
         for number, text in enumerate(open(candidate), 1):
@@ -305,39 +357,124 @@ class SourceBlocks:
         return blocks
 
 
-def classify(names, source, pin, blocks):
-    """Return (kind, rule) for a crossing into one register pin."""
+def leaf_names(names):
     real = [name for name in names if not MADE_UP_NAME.search(name)]
+    return {re.sub(r"(\[\d+\])+$", "", name).split(".")[-1] for name in real}
+
+
+def block_match(names, source, blocks, file_name, allowed, strict=False):
+    """True when a register comes from the named file and, if a register set
+    is given, is one of them. A surviving name decides which register of the
+    block it is. Without one, a destination is accepted when its block
+    assigns a listed register, and a source (strict) only when its block
+    assigns listed registers alone."""
+    found, assigned = blocks.registers(source)
+    if found != file_name or not assigned:
+        return False
+    if allowed is None:
+        return True
+    known = leaf_names(names) & assigned
+    if known:
+        return known <= allowed
+    return assigned <= allowed if strict else bool(assigned & allowed)
+
+
+class Register:
+    """Names and source line of one timed cell, for the crossing rules."""
+
+    def __init__(self, info, cell_name, aliases):
+        self.cell_name = cell_name
+        self.names = register_names(info, cell_name, aliases)
+
+        # Recover the register from a flop named after its own output net
+        match = FLOP_NAME.match(cell_name)
+        if match and not MADE_UP_NAME.search(match.group(1)):
+            self.names.append(match.group(1))
+        self.source = cell_attribute(info["cell"], "src")
+        self.type = info["cell"].type
+
+
+def classify(target, pin, launchers, depth, high, clocks, blocks):
+    """Return (kind, rule) for a crossing into one register pin.
+
+    launchers holds the registers of the other clock that reach the pin, or
+    None when there were too many to keep, and clocks counts the other
+    clocks that reach it."""
+    real = [name for name in target.names if not MADE_UP_NAME.search(name)]
+
+    # synchronizers, fed from one register of one clock
+    # One LUT is allowed, because an inverter or buffer with a single
+    # changing input cannot glitch.
+    direct = launchers is not None and len(launchers) == 1 and depth <= 1 and clocks == 1
     for pattern, kind in SYNCHRONIZERS:
         if pin in DATA_PINS and any(pattern.search(name) for name in real):
-            return kind, "name"
+            return (kind, "name") if direct else ("unsynchronized", "logic before")
     if pin == "LSR" and any(RESET_SYNCHRONIZER.search(name) for name in real):
         return "reset", "name"
     if pin != "LSR" and any(pattern.search(name) for name in real for pattern in BUNDLES):
         return "bundle", "name"
 
-    # Fall back on the always_ff block, unless a surviving name shows the
-    # flop to be one of the block's other registers.
-    file_name = os.path.basename(re.split(r"[:|]", source or "")[0])
-    allowed, kind = SOURCE_KINDS.get(file_name, (set(), None))
-    assigned = blocks.registers(source)
-    leaves = {re.sub(r"(\[\d+\])+$", "", name).split(".")[-1] for name in real}
-    if assigned & allowed and not leaves & (assigned - allowed):
+    # named by the always_ff block of the destination
+    file_name, assigned = blocks.registers(target.source)
+    leaves = leaf_names(target.names)
+    for kind_file, allowed, kind in SOURCE_KINDS:
+        if file_name != kind_file or not (assigned & allowed) or leaves & (assigned - allowed):
+            continue
         if kind == "bundle" and pin != "LSR":
             return "bundle", "source line"
         if kind in ("sync", "reset") and pin == "LSR":
             return "reset", "source line"
         if kind == "sync" and pin in DATA_PINS:
-            return "sync", "source line"
+            return ("sync", "source line") if direct else ("unsynchronized", "logic before")
+
+    if launchers is None:
+        return "unsynchronized", "many sources"
+
+    # gearing resets of the start sequence
+    if pin == "LSR" and target.type in GEARING_CELLS and launchers and \
+            all(any(GEARING_RESET.search(name) for name in source.names) for source in launchers):
+        return ("start", "start") if high < START_LIMIT_NS else ("unsynchronized", "start late")
+
+    # reset flags of the event log
+    if pin == "LSR" and block_match(target.names, target.source, blocks, *RESET_CATCH) and launchers and \
+            all(block_match(source.names, source.source, blocks, "reset_sync.sv", {"stage"}, True)
+                for source in launchers):
+        return "reset", "catch"
+
+    # bundles read by logic, named at both ends
+    if pin != "LSR" and launchers:
+        for rule in PAIRS:
+            if not pair_target(rule, target, blocks):
+                continue
+            if all(pair_source(rule, source, blocks) for source in launchers):
+                return "bundle", f"row {rule['row']}"
     return "unsynchronized", "name" if real else "no name"
 
 
-def shifted(arrival, low, high):
-    return {domain: [value[0] + low, value[1] + high, value[2], value[3]]
+def pair_target(rule, target, blocks):
+    cells = rule.get("cells")
+    if cells is not None and cells.search(target.cell_name):
+        return True
+    names = rule.get("names")
+    if names is not None and any(names.search(name) for name in target.names
+                                 if not MADE_UP_NAME.search(name)):
+        return True
+    return block_match(target.names, target.source, blocks, *rule["target"])
+
+
+def pair_source(rule, source, blocks):
+    if "ram" in rule:
+        return source.type == "TRELLIS_COMB" and rule["ram"].search(source.cell_name) is not None
+    return block_match(source.names, source.source, blocks, *rule["source"], strict=True)
+
+
+def shifted(arrival, low, high, step=0):
+    return {domain: [value[0] + low, value[1] + high, value[2], value[3], value[4], value[5] + step]
             for domain, value in arrival.items()}
 
 
 def merge(target, arrival):
+    # Keep the launching registers of each clock, up to SOURCE_LIMIT
     for domain, value in arrival.items():
         held = target.get(domain)
         if held is None:
@@ -347,6 +484,12 @@ def merge(target, arrival):
             held[0], held[2] = value[0], value[2]
         if value[1] > held[1]:
             held[1], held[3] = value[1], value[3]
+        if held[4] is not None and value[4] is not None and not value[4] <= held[4]:
+            union = held[4] | value[4]
+            held[4] = union if len(union) <= SOURCE_LIMIT else None
+        elif value[4] is None:
+            held[4] = None
+        held[5] = max(held[5], value[5])
 
 
 class RouteDelays:
@@ -450,7 +593,7 @@ def analyse(context, model, skew):
             domain = info["domains"].get(clock)
             if domain is None:
                 continue
-            arrival.setdefault(ports[pin], {})[domain] = [low, high, name, name]
+            arrival.setdefault(ports[pin], {})[domain] = [low, high, name, name, frozenset((name,)), 0]
         for start, end, low, high in info["arcs"]:
             if ports.get(start) is None or ports.get(end) is None:
                 continue
@@ -490,7 +633,7 @@ def analyse(context, model, skew):
 
             for end_net, low, high in arcs_from.get((cell_name, pin), []):
                 if at_pin:
-                    merge(arrival.setdefault(end_net, {}), shifted(at_pin, low, high))
+                    merge(arrival.setdefault(end_net, {}), shifted(at_pin, low, high, 1))
                 pending[end_net] -= 1
                 if pending[end_net] == 0:
                     ready.append(end_net)
@@ -503,9 +646,9 @@ def analyse(context, model, skew):
                 domain = info["domains"].get(clock)
                 if domain is None:
                     continue
-                names = register_names(info, cell_name, aliases)
-                register = names[0]
-                for source, (low, high, low_source, high_source) in at_pin.items():
+                target = Register(info, cell_name, aliases)
+                register = target.names[0]
+                for source, (low, high, low_source, high_source, launchers, depth) in at_pin.items():
                     if source == domain:
                         endpoints[domain] = endpoints.get(domain, 0) + 1
                         slack = low - hold - skew
@@ -517,12 +660,16 @@ def analyse(context, model, skew):
                         key = (cell_name, pin, source)
                         if key in crossings and high <= crossings[key]["max_delay_ns"]:
                             continue
-                        kind, rule = classify(names, cell_attribute(info["cell"], "src"), pin, blocks)
+                        if launchers is not None:
+                            launchers = [Register(cells[name], name, aliases) for name in sorted(launchers)]
+                        clocks = sum(1 for other in at_pin if other != domain)
+                        kind, rule = classify(target, pin, launchers, depth, high, clocks, blocks)
                         crossings[key] = {"from_domain": source, "to_domain": domain,
                                           "from_cell": high_source, "to_register": register,
                                           "to_cell": cell_name, "to_pin": pin,
                                           "max_delay_ns": round(high, 3), "min_delay_ns": round(low, 3),
-                                          "kind": kind, "rule": rule}
+                                          "kind": kind, "rule": rule, "depth": depth,
+                                          "launchers": len(launchers) if launchers is not None else None}
 
     loops = len(net_objects) - done
     report(f"propagated {done} nets in {time.time() - started:.1f} s, {routes.fallbacks} route fallbacks")
