@@ -39,3 +39,12 @@ UNIT_TESTS += obs_smoke
 
 # observation receiver, capture and LMS engine unit testbenches
 include tb/lms_tests.mk
+
+# protection smoke tests and the bb register file under resets
+.PHONY: protect_smoke bb_regs_tb
+CI_TESTS += protect_smoke bb_regs_tb
+protect_smoke:
+	tb/protect/run.sh $(BUILD)/protect_smoke
+
+bb_regs_tb:
+	tb/bb_regs/run.sh $(BUILD)/bb_regs_tb
