@@ -110,9 +110,11 @@ check-unit:
 	@test -n "$(UNIT_TESTS)" || { echo "check-unit: tb/ci_tests.mk sets no UNIT_TESTS"; exit 1; }
 	$(MAKE) --no-print-directory $(UNIT_TESTS)
 
+# A planted fault needs only one failing case, so the top-level run stops at
+# the first one.
 check-top:
 	@test -n "$(TOP_TESTS)" || { echo "check-top: tb/ci_tests.mk sets no TOP_TESTS"; exit 1; }
-	$(MAKE) --no-print-directory $(TOP_TESTS)
+	FAIL_FAST=1 $(MAKE) --no-print-directory $(TOP_TESTS)
 
 check-pins:
 	@test -f scripts/check_pins.py || { echo "check-pins: scripts/check_pins.py is absent"; exit 1; }

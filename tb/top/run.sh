@@ -8,7 +8,7 @@ shift 2
 here=$(cd "$(dirname "$0")" && pwd)
 jobs=${JOBS:-$(nproc)}
 mkdir -p "$out"
-rm -f "$out"/*.log "$out"/*.dat "$out"/*.result
+rm -f "$out"/*.log "$out"/*.dat "$out"/*.result "$out/stop"
 
 # Every named test unless some are given; the release runs stay out
 tests=("$@")
@@ -24,9 +24,17 @@ fi
 echo "run: ${#tests[@]} tests, $jobs at a time, logs in $out"
 
 # Run one test and print its verdict as soon as it ends
+# With FAIL_FAST set, as the planted-fault checks set it, the first failure
+# that is not a listed miss stops the tests still running, because a fault
+# can make every case run to its longest time-out.
 run_one() {
     local binary=$1 out=$2 test=$3
     local start end verdict
+    if [ -n "${FAIL_FAST:-}" ] && [ -e "$out/stop" ]; then
+        echo "FAIL" > "$out/$test.result"
+        printf 'FAIL  %-20s %-32s\n' "$test" "not run, an earlier test failed"
+        return
+    fi
     start=$(date +%s)
     "$binary" +test="$test" +coverage="$out/$test.dat" ${TEST_ARGS:-} > "$out/$test.log" 2>&1
     local status=$?
@@ -38,10 +46,16 @@ run_one() {
     else
         echo "FAIL" > "$out/$test.result"
         printf 'FAIL  %-20s %-32s %4d s (exit %d)\n' "$test" "$verdict" $((end - start)) $status
+        if [ -n "${FAIL_FAST:-}" ] && [ ! -e "$out/stop" ] &&
+            ! awk -F '\t' -v name="$test" '$1 == name { found = 1 } END { exit !found }' "$KNOWN_MISSES"; then
+            touch "$out/stop"
+            pkill -f "^$binary [+]test=" || true
+        fi
     fi
 }
 export -f run_one
-export TEST_ARGS
+export TEST_ARGS FAIL_FAST
+export KNOWN_MISSES="$here/known_misses.txt"
 
 started=$(date +%s)
 printf '%s\n' "${tests[@]}" | xargs -P "$jobs" -I {} bash -c 'run_one "$@"' _ "$binary" "$out" {}
