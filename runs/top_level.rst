@@ -66,3 +66,54 @@ of e688be0, whose full-length case was not affected.
 The same tracing saw ``pa_en`` rise again for about 24 ns at a ``clk_bb``
 reset before the kill landed. No check fails on it, because the old enables
 equal the reference, and it is listed as a known issue.
+
+Trip sources at the pins, every unit in the design
+---------------------------------------------------
+
+The ``trip_`` cases take each trip source in a burst on every branch, time
+it at the pins, check that the wakes stay off while the latch is set and
+re-arm. A pin-level guard runs in every case without the reference: once a
+kill has taken the enables low, no ``pa_en`` may rise and ``conv_data`` must
+stay zero until an arm has been accepted, and every sample with data needs
+its enable high from the lead before it. On the committed RTL of 04e6edb the
+guard failed in ``reset_bb``, ``clock_stop``, ``trip_bb_reset`` and the sweep
+(``pa_en 0xbd rose 8.1 ns after the kill (clk_bb reset) with no arm
+accepted``); the crossing now stops its read at the next group after a
+``clk_bb`` reset, and those cases pass. The figures below are from ``make
+top_tb`` on the RTL of commit 89380ca (lines beginning ``trip table:`` in the
+case logs). A cause written by the host is timed from its issuing SCLK edge.
+
+.. code-block:: text
+
+   source                 bits   enables low ns   outputs 0 ns  limit ns cause   result
+   framing loss           0x0001          193.2          204.0      2000 0x0041  pass
+   crossing fault         0x0040          310.5          313.4      2000 0x0040  pass
+   clk_conv reset         0x0100            0.0            6.1      2000 0x0100  pass
+   host trip              0x0200          399.8          404.3      2000 0x0200  pass
+   obs clock stopped      0x0004           27.7           32.1      2000 0x012c  pass
+   obs PLL lock           0x0020           27.1           31.7      2000 0x0120  pass
+   bb clock frequency     0x0002          720.9          723.8      2000 0x0042  pass
+   obs clock frequency    0x0008          747.4          750.2      2000 0x0048  pass
+   bb and obs frequency   0x000a        33490.3        33499.6     50200 0x004a  pass
+   bb PLL lock            0x0010           94.2           97.2      2000 0x00d2  pass
+   clk_bb reset in a burst 0x0080           44.3           47.3      2000 0x00c0  pass
+   output overdrive       0x0800          267.5          276.8      2000 0x0800  pass
+   pre-gain range         0x1000          129.9          138.9      2000 0x1000  pass
+
+With one clock 3 percent fast the crossing trips first, and the frequency
+bit follows. With both clocks fast only the frequency monitors can see it,
+within their 50.2 us budget as second sources. The obs clock stop is seen
+first through the obs PLL model, which drops its lock after 4.5 missing
+periods, so the clock-stop monitor was not timed on its own. A bb PLL lock
+loss also sets the bb-frequency cause, because the gearing start holds
+``clk_bb``. In ``trip_bb_reset_sweep`` (outside CI) a ``clk_bb`` reset four
+cycles before an enable rise leaves the enables high until 66.6 ns after the
+reset, beyond the 65 ns that the specification derives, so that case is a
+listed miss.
+
+On the same RTL ``make top_tb`` passes 31 cases with no listed miss in CI
+(33 passed, 0 failed with the latency and coverage checks), at 75.2 percent
+line coverage of ``rtl/``. The 20 ms ``full_length`` run on commit e21e026
+compared 621,072 groups with 0 failures and one latency of 1,434.226 ns on
+every branch, and ``netlist_smoke`` passed on the synthesized netlist of the
+same commit.
