@@ -77,9 +77,9 @@ testbench's list of known misses.
        top-level cases ``reset_bb``, ``reset_bb_slices``, ``reset_conv``,
        ``reset_obs``, ``reset_lms`` and ``reset_hk``, ``engine_tb`` cases
        ``lms_reset_in_fit`` and ``after_lms_reset``, and ``capture_tb`` case
-       ``lms_reset_in_read``. ``lms_reset_in_fit`` is a listed miss, because
-       a ``clk_lms`` reset while ``fit_toggle`` is high makes a false fit
-       event (branch 0, status ``ok``) in the event log.
+       ``lms_reset_in_read``. ``lms_reset_in_fit`` first failed, because a
+       ``clk_lms`` reset cleared ``fit_toggle`` and made a false fit event
+       in the event log; the fit report now stays out of the reset.
    * - 5
      - At 6.25 MHz a falling SCLK edge is seen 40 to 80 ns late, so a MISO
        bit launched from it misses the host's sample, and the status byte came

@@ -245,9 +245,6 @@ module lms_engine (
             used             <= '0;
             error            <= '0;
             target_energy    <= '0;
-            fit_toggle       <= 1'b0;
-            fit_last_branch  <= '0;
-            fit_last_status  <= '0;
         end else begin
             fit_release  <= 1'b0;
             front_start  <= 1'b0;
@@ -414,11 +411,8 @@ module lms_engine (
                 end
 
                 REPORT: begin
-                    result_write    <= 1'b1;
-                    fit_toggle      <= !fit_toggle;
-                    fit_last_branch <= branch;
-                    fit_last_status <= status;
-                    phase           <= IDLE;
+                    result_write <= 1'b1;
+                    phase        <= IDLE;
                 end
 
                 default: phase <= IDLE;
@@ -430,5 +424,26 @@ module lms_engine (
     logic unused;
     assign unused = ^{fit_buffer, front_busy, front_branch, front_peak, front_coarse, front_result,
                       fold_busy, solve_busy};
+
+    // Report every fit to the event log
+    // The report stays out of the clk_lms reset, because a toggle that the
+    // reset cleared would read as one more fit.
+    /* verilator lint_off PROCASSINIT */
+    logic       report_toggle = 1'b0;
+    logic [2:0] report_branch = '0;
+    logic [2:0] report_status = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk_lms) begin
+        if (phase == REPORT) begin
+            report_toggle <= !report_toggle;
+            report_branch <= branch;
+            report_status <= status;
+        end
+    end
+
+    assign fit_toggle      = report_toggle;
+    assign fit_last_branch = report_branch;
+    assign fit_last_status = report_status;
 
 endmodule
