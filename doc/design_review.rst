@@ -408,10 +408,12 @@ testbench's list of known misses.
        on a data lane. The link locks on the first group that is not a
        training group and passes it with its start flag. Training while
        linked is defined as empty symbol starts.
-     - Top-level cases begin their traffic with empty symbols after
-       training, and ``link_error`` and ``relock_mid_symbol`` retrain in
-       traffic. No test checks the start flag of an empty symbol that
-       follows training yet.
+     - Model test ``training_group_told_from_empty_start`` (fails with the
+       old rule that took every 0xF400 group as training). Top-level cases
+       begin their traffic with empty symbols after training, and
+       ``link_error`` and ``relock_mid_symbol`` retrain in traffic, all
+       checked against the model's rule. No top-level case checks the start
+       flag of an empty symbol right after training on its own.
    * - D7
      - A write that timed out on a stopped clock could land when the clock
        returned without a reset of its domain.

@@ -145,6 +145,30 @@ TEST(training_word)
     }
 }
 
+TEST(training_group_told_from_empty_start)
+{
+    // Both carry the training word on the frame lane
+    uint64_t words[4] = {0xFFFFFFFFFFFFFFFFull, 0x4444444444444444ull, 0, 0};
+    uint8_t frame[4] = {0xF, 0x4, 0x0, 0x0};
+    Group training = cycle_words_to_group(words, frame);
+    CHECK_EQ(control_word(training.payload), kTrainingWord);
+    CHECK(is_training_group(training, kTrainingWord));
+
+    // An empty symbol start has zero samples on every data lane
+    Group empty;
+    empty.payload = kStartFlag;
+    CHECK_EQ(control_word(empty.payload), kTrainingWord);
+    CHECK(!is_training_group(empty, kTrainingWord));
+
+    // One data lane with the training nibbles is enough
+    uint64_t one_lane[4] = {0xF, 0x4, 0, 0};
+    Group partial = cycle_words_to_group(one_lane, frame);
+    CHECK(is_training_group(partial, kTrainingWord));
+
+    // Any other control word is never training
+    CHECK(!is_training_group(training, control_word(0)));
+}
+
 TEST(lane_mapping)
 {
     Group group;
