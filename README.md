@@ -49,10 +49,10 @@ names its record under `runs/`.
 | Branch unit against the bit-exact model | every sample | 14.7 M checks, 0 failed, 96.0 % line coverage | `make branch_tb`, commit a203ba4 |
 | Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 12 cases (645 checks), 11 pass and 1 listed miss; LMS front 37 cases (1,163 checks) and engine 50 cases (3,271 checks), all pass; every planted fault caught (9, 19 and 24) | `make obs_rx_tb capture_tb lms_tb`, commits e1221f6 and ecc05e8 |
 | Closed-loop accuracy from 1 us after each wake, wakes 200 to 400 (model) | 0.15 dB, 1.5 degrees | Not met at the RTL's fit time: 3 of 8 seeds meet, worst 0.264 dB and 3.11 degrees (78,047 cycles a fit). At the earlier 45,884-cycle estimate 7 of 8 seeds met. Static table 0.76 to 0.82 dB, 6.1 to 6.2 degrees | `runs/closed_loop_seeds.rst`, run F, commit 314dfaa |
-| Closed loop in RTL through the pins, 400 wakes on all branches | equals the model, meets the bar | Not built. One capture and one fit through the pins only (`make top_capture`) | `tb/top/capture.cpp` |
+| Closed loop in RTL through the pins, 400 wakes on all branches | equals the model, meets the bar | Not built. One capture and one fit through the pins only (`make top_capture`, passes) | `tb/top/capture.cpp`, commit e4a97ad |
 | Units out of context, a third above their clock | branch, capture writer 163.84; obs side 122.88; engine 81.92 MHz | Branch 178.7 to 184.8; capture writer 166.8, whole capture 159.1 (`clk_bb`, missed); observation receiver 135.5 to 147.7 (input cells stubbed); protection file 171.2 to 171.9; bank claim 215.8 to 225.7; LMS front 94.1 and 96.7; LMS engine 85.7 (before the faster front) | `runs/unit_ooc.rst` (commits per unit), `runs/branch_ooc.rst`, `runs/obs_ooc.rst` |
 | Whole design, every clock | `clk_bb` and `clk_conv` 122.88 MHz, committed seed and one other | Not met. Run P (commit 55a3b03, seed 4, the only seed that routed): `clk_bb` 76.63, `clk_conv` 158.53, `clk_obs` 107.47, `clk_lms` 72.28 MHz. Seeds 1 to 3 of P and all four seeds of run Q (commit e21e026) were placed but did not finish routing (congestion at 70 to 76 % of the LUTs) | `runs/full_pnr.rst`, runs P and Q |
-| Hold | met | Run P, seed 4: worst slack 0.059 ns in every domain with an assumed 0.3 ns global skew (own check on routed delays); the crossing check then failed on four bundle-reset faults, since fixed in the RTL (checked on a packed netlist only) | `runs/full_pnr.rst` |
+| Hold | met | Run P, seed 4: worst slack 0.059 ns in every domain with an assumed 0.3 ns global skew (own check on routed delays); the crossing check then failed on four bundle-reset faults, since fixed in the RTL (checked on a packed netlist only) | `runs/full_pnr.rst`, run P, commit 55a3b03 |
 | Utilization | fits | 63,664 LUT4 (76.1 %), 45,869 FF, 88 DP16KD, 92 MULT18X18D, 56 I/O | `make synth`, commit e21e026 |
 | Pin plan | every port with pin and standard | 330 checks pass | `scripts/check_pins.py`, commit 92e440f |
 | Handshakes and ownership under one- and two-sided resets | no transfer created or lost | 13 Murphi runs pass, the plan's rules and the bad variants shown failing | `make model`, commit 3bddf76 |
@@ -62,7 +62,7 @@ names its record under `runs/`.
 | Pin-to-pin latency | fixed, at most 1.5 us, 7 cycles kept for grade 7 | 1,434.0 to 1,434.6 ns over every case, start and PLL lock (spread 0.58 ns) | `make top_tb`, commit e4a97ad |
 | No unknown control output after reset (Icarus) | none | 414 passed, 0 failed | `make icarus_x`, commit e4a97ad |
 | Netlist smoke run | passes | Passes on the synthesized netlist (latency 1,434.057 ns) | `make netlist_smoke`, commit e21e026 |
-| Planted faults caught by the checks | every row | 6 rows in `tests/mutations.tsv` | `make ci` |
+| Planted faults caught by the checks | every row | 6 rows in `tests/mutations.tsv`, all caught | `make ci`, commit ecc05e8 |
 
 The test command is `make ci`. On a clean clone with an empty HOME,
 `bash .ci/run` ended with 16 passed, 0 failed in 24.5 minutes (commit
