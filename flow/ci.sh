@@ -25,6 +25,20 @@ missing() {
     return 1
 }
 
+# Start synthesis in the background, because it takes longer than any
+# testbench and needs one core. Its log is printed at its step.
+mkdir -p build
+synth_log=build/ci_synth.log
+make --no-print-directory synth > "$synth_log" 2>&1 &
+synth_pid=$!
+
+synth_result() {
+    local status=0
+    wait "$synth_pid" || status=$?
+    cat "$synth_log"
+    return "$status"
+}
+
 # lint
 step lint make --no-print-directory lint
 
@@ -50,7 +64,7 @@ fi
 step tables python3 scripts/gen_interpolator.py --check
 
 # synthesis and pack
-step synth make --no-print-directory synth
+step synth synth_result
 step pack make --no-print-directory pack
 
 # pin plan

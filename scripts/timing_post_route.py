@@ -1,4 +1,5 @@
 # Post-route hold and clock-crossing check
+import heapq
 import json
 import os
 import re
@@ -19,6 +20,9 @@ IOLOGIC_CLOCK_TO_OUT = 0.5
 IOLOGIC_HOLD = 0.0
 IOLOGIC_SKIP = {"CLK", "ECLK", "IOLDO", "IOLDOI", "IOLDOD", "IOLTO", "PADDI",
                 "DQSR90", "DQSW", "DQSW270"}
+
+# Latest arrivals kept per domain, to show where the setup paths end
+LATEST_LIMIT = 4000
 
 RAMW_ARCS = [("A0", "WADO3"), ("A1", "WDO1"), ("B0", "WADO1"), ("B1", "WDO3"),
              ("C0", "WADO2"), ("C1", "WDO0"), ("D0", "WADO0"), ("D1", "WDO2")]
@@ -605,6 +609,7 @@ def analyse(context, model, skew):
     blocks = SourceBlocks()
     endpoints = {}
     worst = {}
+    latest = {}
     crossings = {}
     ready = [name for name, count in pending.items() if count == 0]
     done = 0
@@ -652,6 +657,12 @@ def analyse(context, model, skew):
                     if source == domain:
                         endpoints[domain] = endpoints.get(domain, 0) + 1
                         slack = low - hold - skew
+                        entry = (high, high_source, register, pin, cell_name)
+                        kept = latest.setdefault(domain, [])
+                        if len(kept) < LATEST_LIMIT:
+                            heapq.heappush(kept, entry)
+                        elif high > kept[0][0]:
+                            heapq.heapreplace(kept, entry)
                         if domain not in worst or slack < worst[domain]["slack_ns"]:
                             worst[domain] = {"slack_ns": round(slack, 3), "arrival_ns": round(low, 3),
                                              "hold_ns": hold, "from": low_source, "to": register,
@@ -686,7 +697,12 @@ def analyse(context, model, skew):
         domains[domain] = {"clocked_cells": registers[domain],
                            "hold_endpoints": endpoints.get(domain, 0),
                            "worst_hold_slack_ns": path["slack_ns"] if path else None,
-                           "worst_path": path}
+                           "worst_path": path,
+                           "latest_arrivals": [{"arrival_ns": round(high, 3), "from": source, "to": register,
+                                                "pin": pin, "from_source": source_line(cells, source),
+                                                "to_source": source_line(cells, target_cell)}
+                                               for high, source, register, pin, target_cell
+                                               in sorted(latest.get(domain, []), reverse=True)]}
     return {"domains": domains,
             "crossings": sorted(crossings.values(),
                                 key=lambda row: (row["from_domain"], row["to_domain"], row["to_register"])),
@@ -704,6 +720,15 @@ def register_names(info, cell_name, aliases):
     names.append(cell_name)
     real = sorted((name for name in names if not MADE_UP_NAME.search(name)), key=len)
     return real + [name for name in names if name not in real]
+
+
+def source_line(cells, name):
+    """RTL file and line of a timed cell, from its src attribute."""
+    info = cells.get(name)
+    if info is None:
+        return None
+    source = cell_attribute(info["cell"], "src")
+    return str(source).split("|")[0] if source else None
 
 
 def cell_attribute(cell, key):
