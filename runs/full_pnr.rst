@@ -307,6 +307,46 @@ The next fixes are area, so that the design routes: the LMS engine (about
 23,000 LUT4 against an estimate of 6,000) and the protection monitors, then
 placement regions that keep the engine away from the converter side.
 
+Late path groups of run P
+-------------------------
+
+nextpnr names only the worst path of each clock, so one fix a run was all
+that a report could show. ``scripts/timing_post_route.py`` now keeps the
+4,000 latest same-clock arrivals of every domain, each with the RTL line of
+its launching and capturing cell, and ``scripts/setup_groups.py`` groups those
+that arrive after the period by line pair. The arrival is taken from the
+routed delays and the Trellis speed-8 tables and leaves out the setup time, so
+it sits slightly below nextpnr's path delay (the worst entry equals nextpnr's
+13.05 ns). The routed design of run P, seed 4, was read back into nextpnr
+with ``--no-pack --no-place --no-route`` and checked again::
+
+   clk_bb: period 8.14 ns, 2546 endpoints arrive after 8.14 ns
+     640   11.74 ns  rtl/reg_slice.sv:48 -> rtl/protect_overdrive.sv:43
+     576   13.05 ns  rtl/reg_slice.sv:48 -> rtl/protect_monitor.sv:211
+     350    9.78 ns  rtl/toggle_ack.sv:58 -> rtl/protect_overdrive.sv:76
+     304   11.42 ns  rtl/branch_multiplier.sv:21 -> rtl/branch_lane.sv:125
+     226   11.46 ns  rtl/reg_slice.sv:48 -> rtl/capture_regs.sv:113
+      71    9.54 ns  rtl/reg_slice.sv:48 -> rtl/protect_regs.sv:220
+      44    9.35 ns  rtl/branch_lane.sv:82 -> rtl/branch_multiplier.sv:21
+      32    9.32 ns  rtl/sync_bit.sv:18 -> rtl/capture_bb.sv:282
+      30   10.40 ns  rtl/bb_regs.sv:139 -> rtl/bb_regs.sv:317
+      23   12.13 ns  rtl/capture_bb.sv:120 -> rtl/capture_bb.sv:535
+      22    8.91 ns  rtl/txcomp_top.sv:347 -> rtl/branch_banks.sv:114
+      14   12.60 ns  rtl/capture_bb.sv:120 -> rtl/capture_bb.sv:398
+   clk_conv: period 8.14 ns, 0 endpoints arrive after 8.14 ns
+   clk_lms: period 16.28 ns, 0 endpoints arrive after 16.28 ns
+   clk_obs: period 10.85 ns, 0 endpoints arrive after 10.85 ns
+
+Three kinds of path make up the list. The register slices of the protection
+file and the capture decode their bus where it lands, and the bus comes from
+the host side of the device (the protection file has registered its bus
+since commit cd5e486, the capture had not). The capture's schedule decides
+its step from a flop in the same cycle as the strobe and fans that decision
+out to the fill, meta and snapshot logic and to all eight branches. The
+branch units' own paths (a multiplier output into the state lane's shifter,
+the power sum into the heating shift) are 5.5 ns out of context but reach 9
+to 11.4 ns here, because the placer spreads each branch over the device.
+
 What was not checked
 --------------------
 
