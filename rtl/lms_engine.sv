@@ -53,7 +53,7 @@ module lms_engine (
     logic [11:0] min_samples;
     logic [16:0] limit_w0, limit_wk;
 
-    logic               fitting, writing, result_write;
+    logic               fitting, writing, result_write, empty;
     logic [2:0]         branch, status;
     logic signed [13:0] position, capture_position;
     logic [12:0]        used;
@@ -69,7 +69,7 @@ module lms_engine (
         .relaxation_shift(relaxation_shift), .position_shift(position_shift),
         .min_samples(min_samples), .residual_shift(residual_shift), .limit_w0(limit_w0),
         .limit_wk(limit_wk), .clear(clear), .fitting(fitting), .writing(writing),
-        .fit_branch(branch), .result_write(result_write), .result_branch(branch),
+        .fit_branch(branch), .result_write(result_write), .result_empty(empty), .result_branch(branch),
         .result_status(status), .result_position(position),
         .result_capture_position(capture_position), .result_used(used), .result_error(error),
         .result_target_energy(target_energy), .result_cycles(cycles));
@@ -240,6 +240,7 @@ module lms_engine (
             write_start      <= 1'b0;
             result_index     <= '0;
             result_write     <= 1'b0;
+            empty            <= 1'b0;
             position         <= '0;
             capture_position <= '0;
             used             <= '0;
@@ -292,20 +293,19 @@ module lms_engine (
                     end
                 end
 
+                // Report zero results, and keep the last front results
+                // while the register file stores them
                 DROP: begin
-                    status           <= DROPPED;
-                    position         <= '0;
-                    capture_position <= '0;
-                    used             <= '0;
-                    error            <= '0;
-                    target_energy    <= '0;
-                    phase            <= REPORT;
+                    status <= DROPPED;
+                    empty  <= 1'b1;
+                    phase  <= REPORT;
                 end
 
                 FRONT: begin
                     if (clear[branch] && !dropped)
                         front_abort <= 1'b1;
                     if (front_done) begin
+                        empty            <= 1'b0;
                         position         <= front_position;
                         capture_position <= front_capture_position;
                         used             <= front_used;

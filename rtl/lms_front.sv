@@ -68,6 +68,11 @@ module lms_front (
         SAMPLE_IDLE, SAMPLE_POWER, SAMPLE_TAPS, SAMPLE_ALIGNED, SAMPLE_READY
     } sample_t;
 
+    localparam logic [1:0] KIND_MATRIX   = 2'd0;
+    localparam logic [1:0] KIND_VECTOR_I = 2'd1;
+    localparam logic [1:0] KIND_VECTOR_Q = 2'd2;
+    localparam logic [1:0] KIND_POWER    = 2'd3;
+
     localparam logic [1:0] READ_NONE = 2'd0;
     localparam logic [1:0] READ_WORD = 2'd1;
     localparam logic [1:0] READ_LAG  = 2'd2;
@@ -107,27 +112,25 @@ module lms_front (
                              && (abort || (branch_known && (cleared[branch] || clear[branch])));
     end
 
-    // Branch positions
-    logic signed [13:0] branch_position [8];
+    // Branch positions. The position of an unlocated branch is never read,
+    // so a clear or a reset only marks the branch unlocated.
+    (* ram_style = "distributed" *) logic signed [13:0] branch_position [8];
     logic [7:0]         located;
     logic               update_position;
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) begin
             located <= '0;
-            for (int b = 0; b < 8; b++) branch_position[b] <= '0;
         end else begin
-            if (update_position && !cleared[branch]) begin
-                located[branch]         <= 1'b1;
-                branch_position[branch] <= position;
-            end
+            if (update_position && !cleared[branch]) located[branch] <= 1'b1;
             for (int b = 0; b < 8; b++) begin
-                if (clear[b]) begin
-                    located[b]         <= 1'b0;
-                    branch_position[b] <= '0;
-                end
+                if (clear[b]) located[b] <= 1'b0;
             end
         end
+    end
+
+    always_ff @(posedge clk_lms) begin
+        if (update_position && !cleared[branch]) branch_position[branch] <= position;
     end
 
     // Read tags, one stage for each cycle of the capture read latency
@@ -136,12 +139,9 @@ module lms_front (
     logic       read_last [1:3];
     logic [9:0] read_term [1:3];
     logic [1:0] read_phase [1:3];
-    logic [1:0] read_third [1:3];
     logic [9:0] product_term, back_term;
     logic [1:0] product_phase, back_phase;
-    logic [1:0] product_third, back_third;
     logic [1:0] product_kind, back_kind;
-    logic       product_first, back_first;
     logic       product_last, back_last;
     logic       meta_valid [1:3];
     logic [6:0] meta_tag [1:3];
@@ -200,7 +200,6 @@ module lms_front (
     logic [1:0]         fine_count;
     logic               fine_loaded;
     logic [11:0]        read_count;
-    logic [1:0]         third;
     logic [6:0]         sums_count;
     logic [5:0]         magnitude_count;
     logic signed [13:0] fine_position;
@@ -214,7 +213,7 @@ module lms_front (
     logic signed [7:0]  vertex_offset;
     logic [31:0]        best;
     logic [12:0]        tap_base;
-    logic [63:0]        allowed;
+    logic [47:0]        allowed, error_sum, target_sum;
     logic [3:0]         allowed_shift;
 
     assign sample          = replay_tag;
@@ -282,7 +281,6 @@ module lms_front (
                 read_first[s]      <= read_first[s-1];
                 read_last[s]       <= read_last[s-1];
                 read_phase[s]      <= read_phase[s-1];
-                read_third[s]      <= read_third[s-1];
                 meta_valid[s]      <= meta_valid[s-1];
                 meta_tag[s]        <= meta_tag[s-1];
             end
@@ -411,7 +409,6 @@ module lms_front (
                             fine_count    <= '0;
                             fine_loaded   <= 1'b0;
                             read_count    <= '0;
-                            third         <= '0;
                             tap_count     <= '0;
                         end
                     end
@@ -427,12 +424,9 @@ module lms_front (
                             read_kind[1]  <= READ_TAP;
                             read_term[1]  <= read_count[11:2];
                             read_phase[1] <= read_count[1:0];
-                            read_third[1] <= third;
                             read_count    <= read_count + 12'd1;
-                            if (read_count[1:0] == 2'd3) third <= third == 2'd2 ? 2'd0 : third + 2'd1;
                             if (read_count == 12'(FINE_READS - 1)) begin
                                 read_count    <= '0;
-                                third         <= '0;
                                 tap_count     <= '0;
                                 fine_loaded   <= 1'b0;
                                 fine_count    <= fine_count + 2'd1;
@@ -532,7 +526,7 @@ module lms_front (
                             phase <= FINISH;
                             if (used < 13'(min_setting)) begin
                                 status <= STATUS_FEW_SAMPLES;
-                            end else if (error > allowed) begin
+                            end else if (error_sum > allowed) begin
                                 status <= STATUS_POOR_FIT;
                             end else begin
                                 status          <= STATUS_OK;
@@ -601,6 +595,7 @@ module lms_front (
     logic [31:0] sent_store [1024];
     logic [9:0]  store_read_address;
     logic [31:0] store_data, store_delayed, store_aligned;
+    logic signed [17:0] store_sum, store_difference;
     logic        store_write;
 
     assign store_write        = phase == ALIGN_REPLAY && replay_ready;
@@ -611,6 +606,10 @@ module lms_front (
         store_data    <= sent_store[store_read_address];
         store_delayed <= store_data;
         store_aligned <= store_delayed;
+
+        // Form the whole-lag operands -t_q - t_i and t_i - t_q once
+        store_sum        <= -18'($signed(store_delayed[31:16])) - 18'($signed(store_delayed[15:0]));
+        store_difference <= 18'($signed(store_delayed[15:0])) - 18'($signed(store_delayed[31:16]));
     end
 
     // Interpolator taps, aligned with the capture data
@@ -621,12 +620,10 @@ module lms_front (
     logic signed [15:0] fine_tap [12];
     logic               tap_load_valid;
     logic [3:0]         tap_load_index;
-    logic signed [31:0] fine_sum_i [3];
-    logic signed [31:0] fine_sum_q [3];
+    logic signed [27:0] fine_sum_i [3];
+    logic signed [27:0] fine_sum_q [3];
     logic signed [19:0] fine_top_i, fine_top_q;
-    logic [1:0]         fine_slot [3];
-    logic               fine_use [3];
-    logic               fine_back;
+    logic               fine_back, fine_term_valid;
 
     assign tap_address = (11'(lag_phase) << 3) + (11'(lag_phase) << 2) + 11'(tap_count);
 
@@ -653,15 +650,14 @@ module lms_front (
     logic [17:0]        power_term;
     logic [17:0]        weighted [10];
     logic [16:0]        phi [10];
-    logic [16:0]        weighted_phi [4];
-    logic [16:0]        weighted_phi_back [4];
     logic [4:0]         sweep;
     logic               lane_valid [4];
     logic [1:0]         lane_kind [4];
-    logic [3:0]         lane_row [4];
+    logic [1:0]         lane_row [4];
     logic [3:0]         lane_column [4];
     logic [16:0]        lane_phi [4];
     logic [17:0]        lane_factor [4];
+    logic signed [18:0] lane_addend [4];
     logic               fine_a, fine_b;
     logic               power_issue, sums_issue;
 
@@ -672,25 +668,30 @@ module lms_front (
     assign power_issue = take;
     assign sums_issue  = phase == ACCUMULATE && sums_busy;
 
-    // Delay the sent samples by a read for each further lane
+    // Delay the whole-lag operands by a read for each further lane
     logic signed [15:0] lane_sent_i [LANES];
-    logic signed [15:0] lane_sent_q [LANES];
+    logic signed [17:0] lane_negative_sum [LANES];
+    logic signed [17:0] lane_difference [LANES];
     logic signed [15:0] lane_delay_i [1:LANES-1];
-    logic signed [15:0] lane_delay_q [1:LANES-1];
+    logic signed [17:0] lane_delay_sum [1:LANES-1];
+    logic signed [17:0] lane_delay_difference [1:LANES-1];
 
     always_ff @(posedge clk_lms) begin
         for (int j = 1; j < LANES; j++) begin
-            lane_delay_i[j] <= lane_sent_i[j - 1];
-            lane_delay_q[j] <= lane_sent_q[j - 1];
+            lane_delay_i[j]          <= lane_sent_i[j - 1];
+            lane_delay_sum[j]        <= lane_negative_sum[j - 1];
+            lane_delay_difference[j] <= lane_difference[j - 1];
         end
     end
 
     always_comb begin
-        lane_sent_i[0] = stored_i;
-        lane_sent_q[0] = stored_q;
+        lane_sent_i[0]       = stored_i;
+        lane_negative_sum[0] = store_sum;
+        lane_difference[0]   = store_difference;
         for (int j = 1; j < LANES; j++) begin
-            lane_sent_i[j] = lane_delay_i[j];
-            lane_sent_q[j] = lane_delay_q[j];
+            lane_sent_i[j]       = lane_delay_i[j];
+            lane_negative_sum[j] = lane_delay_sum[j];
+            lane_difference[j]   = lane_delay_difference[j];
         end
     end
 
@@ -720,18 +721,6 @@ module lms_front (
         end
     end
 
-    // Bases of the three groups of weighted power terms
-    always_comb begin
-        for (int m = 0; m < 4; m++) weighted_phi[m] = '0;
-        if (sums_count == 7'd5) begin
-            for (int m = 0; m < 4; m++) weighted_phi[m] = phi[m + 1];
-        end else if (sums_count == 7'd6) begin
-            for (int m = 0; m < 4; m++) weighted_phi[m] = phi[m + 5];
-        end else begin
-            weighted_phi[0] = phi[9];
-        end
-    end
-
     always_comb begin
         for (int m = 0; m < 12; m++) begin
             operand_a[m] = '0;
@@ -743,9 +732,9 @@ module lms_front (
             for (int j = 0; j < LANES; j++) begin
                 operand_a[3*j]     = 18'(lane_sent_i[j]);
                 operand_b[3*j]     = 18'(observed_i) + 18'(observed_q);
-                operand_a[3*j + 1] = -18'(lane_sent_q[j]) - 18'(lane_sent_i[j]);
+                operand_a[3*j + 1] = lane_negative_sum[j];
                 operand_b[3*j + 1] = 18'(observed_i);
-                operand_a[3*j + 2] = 18'(lane_sent_i[j]) - 18'(lane_sent_q[j]);
+                operand_a[3*j + 2] = lane_difference[j];
                 operand_b[3*j + 2] = 18'(observed_q);
             end
         end
@@ -809,16 +798,11 @@ module lms_front (
                     operand_a[2] = 18'(target_i); operand_b[2] = 18'(target_i);
                     operand_a[3] = 18'(target_q); operand_b[3] = 18'(target_q);
                 end
-                7'd5, 7'd6, 7'd7: begin
-                    for (int m = 0; m < 4; m++) begin
-                        operand_a[m] = $signed({1'b0, weighted_phi[m]});
-                        operand_b[m] = $signed({1'b0, power_term[16:0]});
-                    end
-                end
                 default: begin
                     for (int m = 0; m < 4; m++) begin
                         operand_a[m] = $signed({1'b0, lane_phi[m]});
-                        operand_b[m] = lane_kind[m] == 2'd0 ? $signed({1'b0, lane_factor[m][16:0]}) : lane_factor[m];
+                        operand_b[m] = lane_kind[m] == KIND_MATRIX || lane_kind[m] == KIND_POWER
+                                       ? $signed({1'b0, lane_factor[m][16:0]}) : lane_factor[m];
                     end
                 end
             endcase
@@ -846,12 +830,8 @@ module lms_front (
     logic       power_a;
     logic [4:0] sweep_a, sweep_b;
     logic       lane_valid_a [4], lane_valid_b [4];
-    logic [1:0] lane_kind_a [4], lane_kind_b [4];
-    logic [3:0] lane_row_a [4], lane_row_b [4];
-    logic [16:0] lane_phi_a [4], lane_phi_b [4];
-    logic [17:0] lane_factor_a [4], lane_factor_b [4];
+    logic signed [18:0] lane_addend_a [4], lane_addend_b [4];
     logic       fine_a1, fine_a2, fine_b1, fine_b2;
-    logic       fine_first_a, fine_first_b, fine_first_a1, fine_first_a2, fine_first_b1, fine_first_b2;
     logic       fine_last_a, fine_last_b, fine_last_b1, fine_last_b2;
     logic       taps_done, fine_term_done;
     logic       fine_done;
@@ -893,24 +873,14 @@ module lms_front (
     end
 
     always_ff @(posedge clk_lms) begin
-        product_first      <= read_first[3];
         product_last       <= read_last[3];
         product_term       <= read_term[3];
         back_term          <= product_term;
         product_phase      <= read_phase[3];
-        product_third      <= read_third[3];
         back_phase         <= product_phase;
-        back_third         <= product_third;
-        back_first         <= product_first;
         back_last          <= product_last;
-        fine_first_a  <= back_term == 10'd2;
         fine_last_a   <= back_term == 10'(FINE_TERMS + 1);
-        fine_first_b  <= fine_first_a;
         fine_last_b   <= fine_last_a;
-        fine_first_a1 <= fine_first_a;
-        fine_first_a2 <= fine_first_a1;
-        fine_first_b1 <= fine_first_b;
-        fine_first_b2 <= fine_first_b1;
         fine_last_b1  <= fine_last_b;
         fine_last_b2  <= fine_last_b1;
         sums_count_a  <= sums_count;
@@ -920,32 +890,30 @@ module lms_front (
         for (int m = 0; m < 4; m++) begin
             lane_valid_a[m]  <= lane_valid[m];
             lane_valid_b[m]  <= lane_valid_a[m];
-            lane_kind_a[m]   <= lane_kind[m];
-            lane_kind_b[m]   <= lane_kind_a[m];
-            lane_row_a[m]    <= lane_row[m];
-            lane_row_b[m]    <= lane_row_a[m];
-            lane_phi_a[m]    <= lane_phi[m];
-            lane_phi_b[m]    <= lane_phi_a[m];
-            lane_factor_a[m] <= lane_factor[m];
-            lane_factor_b[m] <= lane_factor_a[m];
+            lane_addend_a[m] <= lane_addend[m];
+            lane_addend_b[m] <= lane_addend_a[m];
         end
     end
 
     // Interpolate the observation
-    logic signed [31:0] tap_sum_i, tap_sum_q;
+    logic signed [27:0] tap_sum_i, tap_sum_q;
     logic signed [19:0] tap_top_i, tap_top_q;
 
-    assign tap_top_i = tap_sum_i[31:12];
-    assign tap_top_q = tap_sum_q[31:12];
+    assign tap_top_i = 20'(tap_sum_i >>> 12);
+    assign tap_top_q = 20'(tap_sum_q >>> 12);
 
     always_ff @(posedge clk_lms) begin
         if (read_kind[3] == READ_TAP && phase != ACCUMULATE && read_phase[3] == 2'd3) begin
             held_sent_i <= stored_i;
             held_sent_q <= stored_q;
         end
+        // Preset the rounding half while no taps arrive
         if (back_kind == READ_TAP && phase == ACCUMULATE) begin
-            tap_sum_i <= (back_first ? 32'sd2048 : tap_sum_i) + 32'(product[4]);
-            tap_sum_q <= (back_first ? 32'sd2048 : tap_sum_q) + 32'(product[5]);
+            tap_sum_i <= tap_sum_i + 28'(product[4]);
+            tap_sum_q <= tap_sum_q + 28'(product[5]);
+        end else begin
+            tap_sum_i <= 28'sd2048;
+            tap_sum_q <= 28'sd2048;
         end
         if (taps_done) begin
             if (&tap_top_i[19:15] || ~|tap_top_i[19:15]) next_aligned_i <= tap_top_i[15:0];
@@ -973,66 +941,94 @@ module lms_front (
     end
 
     // Sum the taps of three refinement terms at once. Sample s of a pass is
-    // tap 4 k + s mod 4 of term s / 4 - k, whose sum sits in slot term mod 3.
-    assign fine_back = back_kind == READ_TAP && phase != ACCUMULATE;
+    // tap 4 k + s mod 4 of term s / 4 - k, and sum k holds term s / 4 - k, so
+    // the sums move up by one at every fourth sample. The interpolated
+    // observation stays below 2^14, so 28 bits hold every sum.
+    assign fine_back      = back_kind == READ_TAP && phase != ACCUMULATE;
+    assign fine_term_valid = back_term >= 10'd2 && back_term <= 10'(FINE_TERMS + 1);
+    assign fine_top_i     = 20'((fine_sum_i[2] + 28'(product[10])) >>> 12);
+    assign fine_top_q     = 20'((fine_sum_q[2] + 28'(product[11])) >>> 12);
+    assign fine_term_done = fine_back && fine_term_valid && back_phase == 2'd3;
+
+    logic signed [27:0] fine_base_i [3];
+    logic signed [27:0] fine_base_q [3];
 
     always_comb begin
-        fine_slot[0] = back_third;
-        fine_slot[1] = back_third == 2'd0 ? 2'd2 : back_third - 2'd1;
-        fine_slot[2] = back_third == 2'd2 ? 2'd0 : back_third + 2'd1;
-        for (int k = 0; k < 3; k++)
-            fine_use[k] = fine_back && back_term >= 10'(k) && back_term <= 10'(FINE_TERMS - 1 + k);
+        for (int k = 0; k < 3; k++) begin
+            fine_base_i[k] = fine_sum_i[k];
+            fine_base_q[k] = fine_sum_q[k];
+        end
+        if (back_phase == 2'd0) begin
+            fine_base_i[0] = 28'sd2048;
+            fine_base_q[0] = 28'sd2048;
+            for (int k = 1; k < 3; k++) begin
+                fine_base_i[k] = fine_sum_i[k - 1];
+                fine_base_q[k] = fine_sum_q[k - 1];
+            end
+        end
     end
 
-    assign fine_top_i     = 20'((fine_sum_i[fine_slot[2]] + 32'(product[10])) >>> 12);
-    assign fine_top_q     = 20'((fine_sum_q[fine_slot[2]] + 32'(product[11])) >>> 12);
-    assign fine_term_done = fine_use[2] && back_phase == 2'd3;
-
     always_ff @(posedge clk_lms) begin
-        for (int k = 0; k < 3; k++) begin
-            if (fine_use[k]) begin
-                fine_sum_i[fine_slot[k]] <= (k == 0 && back_phase == 2'd0 ? 32'sd2048 : fine_sum_i[fine_slot[k]])
-                                            + 32'(product[6 + 2*k]);
-                fine_sum_q[fine_slot[k]] <= (k == 0 && back_phase == 2'd0 ? 32'sd2048 : fine_sum_q[fine_slot[k]])
-                                            + 32'(product[7 + 2*k]);
+        if (fine_back) begin
+            for (int k = 0; k < 3; k++) begin
+                fine_sum_i[k] <= fine_base_i[k] + 28'(product[6 + 2*k]);
+                fine_sum_q[k] <= fine_base_q[k] + 28'(product[7 + 2*k]);
             end
         end
     end
 
     // Sum the correlation terms
-    logic signed [47:0] sum_i, sum_q;
+    logic signed [41:0] sum_i, sum_q;
 
+    // Clear them once the magnitude has taken them
     always_ff @(posedge clk_lms) begin
-        if (fine_a2) sum_i <= (fine_first_a2 ? 48'sd0 : sum_i) + 48'(product[2]) + 48'(product[3]);
-        if (fine_b2) sum_q <= (fine_first_b2 ? 48'sd0 : sum_q) + 48'(product[2]) - 48'(product[3]);
+        if (fine_done || phase == COARSE) begin
+            sum_i <= '0;
+            sum_q <= '0;
+        end else begin
+            if (fine_a2) sum_i <= sum_i + 42'(product[2]) + 42'(product[3]);
+            if (fine_b2) sum_q <= sum_q + 42'(product[2]) - 42'(product[3]);
+        end
     end
 
     logic        magnitude_done, root_done, root_start;
     logic [31:0] magnitude, root;
-    logic signed [47:0] root_sum_i, root_sum_q;
+    logic signed [40:0] root_sum_i, root_sum_q;
 
     // Sum the whole-lag terms of each lane. Lane j takes lag pass_base + 4 j
-    // from terms j to 1007 + j of the pass.
-    logic signed [47:0] lane_sum_i [LANES];
-    logic signed [47:0] lane_sum_q [LANES];
-    logic signed [47:0] held_sum_i [LANES];
-    logic signed [47:0] held_sum_q [LANES];
+    // from terms j to 1007 + j of the pass. A lane is copied and cleared in
+    // the cycle after its last term, which every lane has free before its
+    // next pass.
+    logic signed [40:0] lane_sum_i [LANES];
+    logic signed [40:0] lane_sum_q [LANES];
+    logic signed [40:0] held_sum_i [LANES];
+    logic signed [40:0] held_sum_q [LANES];
+    logic signed [28:0] lag_term_i [LANES];
+    logic signed [28:0] lag_term_q [LANES];
+    logic [LANES-1:0]   lag_term_valid, lag_term_last, lane_end;
     logic               lanes_done;
     logic [3:0]         done_pass;
 
     assign done_pass = pass_count - 4'd1;
 
+    // Add the two products of a part in a register stage first, because a
+    // three-input sum costs more fabric than two carry chains. A part has
+    // at most 2^27 in size, so 29 bits hold it.
     always_ff @(posedge clk_lms) begin
         for (int j = 0; j < LANES; j++) begin
-            if (back_kind == READ_LAG && back_term >= 10'(j) && back_term <= 10'(TERMS - 1 + j)) begin
-                lane_sum_i[j] <= (back_term == 10'(j) ? 48'sd0 : lane_sum_i[j])
-                                 + 48'(product[3*j]) - 48'(product[3*j + 2]);
-                lane_sum_q[j] <= (back_term == 10'(j) ? 48'sd0 : lane_sum_q[j])
-                                 + 48'(product[3*j]) + 48'(product[3*j + 1]);
+            lag_term_valid[j] <= back_kind == READ_LAG && back_term >= 10'(j) && back_term <= 10'(TERMS - 1 + j);
+            lag_term_last[j]  <= back_kind == READ_LAG && back_term == 10'(TERMS - 1 + j);
+            lag_term_i[j]     <= 29'(product[3*j]) - 29'(product[3*j + 2]);
+            lag_term_q[j]     <= 29'(product[3*j]) + 29'(product[3*j + 1]);
+            lane_end[j]       <= lag_term_last[j];
+            if (phase == BANK_TAIL || lane_end[j]) begin
+                lane_sum_i[j] <= '0;
+                lane_sum_q[j] <= '0;
+            end else if (lag_term_valid[j]) begin
+                lane_sum_i[j] <= lane_sum_i[j] + 41'(lag_term_i[j]);
+                lane_sum_q[j] <= lane_sum_q[j] + 41'(lag_term_q[j]);
             end
-        end
-        for (int j = 0; j < LANES; j++) begin
-            if (lanes_done) begin
+            if (lane_end[j]) begin
                 held_sum_i[j] <= lane_sum_i[j];
                 held_sum_q[j] <= lane_sum_q[j];
             end
@@ -1102,20 +1098,19 @@ module lms_front (
         scan_data <= scan_word;
     end
 
-    assign root_sum_i     = phase == REFINE || phase == FINE_WAIT ? sum_i : held_sum_i[root_select];
-    assign root_sum_q     = phase == REFINE || phase == FINE_WAIT ? sum_q : held_sum_q[root_select];
+    // A refinement sum takes four more fraction bits than a whole-lag sum
+    assign root_sum_i     = phase == REFINE || phase == FINE_WAIT ? 41'(sum_i >>> 4) : held_sum_i[root_select];
+    assign root_sum_q     = phase == REFINE || phase == FINE_WAIT ? 41'(sum_q >>> 4) : held_sum_q[root_select];
     assign magnitude_done = scan_valid || (root_done && (phase == REFINE || phase == FINE_WAIT));
     assign magnitude      = scan_valid ? scan_data : root;
 
     // Magnitudes, in the order of the lags and positions
     logic [31:0] previous, lower, upper;
     logic        want_after;
-    logic [31:0] fine_magnitude [3];
 
     lms_front_magnitude magnitude_unit (
         .clk_lms(clk_lms), .rst_lms(rst_lms), .flush(drop),
-        .start(root_start || fine_done), .fine(phase == REFINE || phase == FINE_WAIT),
-        .sum_i(root_sum_i), .sum_q(root_sum_q),
+        .start(root_start || fine_done), .sum_i(root_sum_i), .sum_q(root_sum_q),
         .done(root_done), .magnitude(root)
     );
 
@@ -1131,7 +1126,8 @@ module lms_front (
         end
     end
 
-    // Track the first largest whole-lag magnitude and its neighbours
+    // Track the first largest whole-lag magnitude and its neighbours. The
+    // three refinement magnitudes take the same registers after COARSE.
     always_ff @(posedge clk_lms) begin
         if (magnitude_done && (phase == CORRELATE || phase == PEAK_WAIT)) begin
             previous <= magnitude;
@@ -1145,92 +1141,279 @@ module lms_front (
                 want_after <= 1'b0;
             end
         end
-        if (magnitude_done && (phase == REFINE || phase == FINE_WAIT))
-            fine_magnitude[magnitude_count[1:0]] <= magnitude;
+        if (magnitude_done && (phase == REFINE || phase == FINE_WAIT)) begin
+            case (magnitude_count[1:0])
+                2'd0:    lower <= magnitude;
+                2'd1:    best  <= magnitude;
+                default: upper <= magnitude;
+            endcase
+        end
     end
 
     lms_front_vertex vertex_unit (
         .clk_lms(clk_lms), .rst_lms(rst_lms), .flush(drop),
         .start(vertex_start), .fine(phase != COARSE),
-        .lower(phase == COARSE ? lower : fine_magnitude[0]),
-        .centre(phase == COARSE ? best : fine_magnitude[1]),
-        .upper(phase == COARSE ? upper : fine_magnitude[2]),
+        .lower(lower), .centre(best), .upper(upper),
         .done(vertex_done), .offset(vertex_offset)
     );
 
-    // Weight pair and kind of sum word w, in the order of the readout
-    function automatic logic [10:0] sums_entry(input int w);
+    // Give every row of the sums to one lane, so that a lane reads few
+    // bases and weights. Row j holds 12 - j words, and the lanes take rows
+    // 0, 8 and 9, rows 1 and 4, rows 2 and 3, and rows 5 to 7, which is 19,
+    // 19, 19 and 18 words.
+    function automatic int lane_of_row(input int j);
+        case (j)
+            0, 8, 9: lane_of_row = 0;
+            1, 4:    lane_of_row = 1;
+            2, 3:    lane_of_row = 2;
+            default: lane_of_row = 3;
+        endcase
+    endfunction
+
+    // Basis that lane m weights the power term by in cycle c (5 to 7), taken
+    // from its own rows above row 0, or 0 for none
+    function automatic int power_row(input int c, input int m);
         int n;
         n = 0;
-        sums_entry = '0;
-        for (int j = 0; j < 10; j++) begin
-            for (int k = j; k < 10; k++) begin
-                if (n == w) sums_entry = {1'b1, 2'd0, 4'(j), 4'(k)};
-                n++;
-            end
-        end
-        for (int kind = 1; kind <= 2; kind++) begin
-            for (int j = 0; j < 10; j++) begin
-                if (n == w) sums_entry = {1'b1, 2'(kind), 4'(j), 4'd0};
+        power_row = 0;
+        for (int j = 1; j < 10; j++) begin
+            if (lane_of_row(j) == m) begin
+                if (n == c - 5) power_row = j;
                 n++;
             end
         end
     endfunction
 
-    // Give multiplier m sum word 4 c + m in sweep cycle c
-    logic [32*4*11-1:0] entry_table;
-    logic [10:0]        lane_entry [4];
+    // Word i of lane m, with its kind, row and column. A lane forms its rows
+    // in order, each as A[j][j] to A[j][9], then b_i[j] and b_q[j].
+    function automatic logic [10:0] lane_word(input int m, input int i);
+        int n;
+        n = 0;
+        lane_word = '0;
+        for (int j = 0; j < 10; j++) begin
+            if (lane_of_row(j) == m) begin
+                for (int k = j; k < 12; k++) begin
+                    if (n == i) begin
+                        if (k < 10)       lane_word = {1'b1, KIND_MATRIX, 4'(j), 4'(k)};
+                        else if (k == 10) lane_word = {1'b1, KIND_VECTOR_I, 4'(j), 4'd0};
+                        else              lane_word = {1'b1, KIND_VECTOR_Q, 4'(j), 4'd0};
+                    end
+                    n++;
+                end
+            end
+        end
+    endfunction
 
-    for (genvar w = 0; w < 32 * 4; w++) begin : sum_words
-        localparam logic [10:0] ENTRY = sums_entry(w);
-        assign entry_table[11*w +: 11] = ENTRY;
+    function automatic int first_row(input int m);
+        first_row = 9;
+        for (int j = 9; j >= 0; j--) begin
+            if (lane_of_row(j) == m) first_row = j;
+        end
+    endfunction
+
+    // Lane m in sums cycle c. Cycles 5 to 7 weight the power term by the
+    // bases 1 to 9, and from cycle 10 lane m forms its word c - 10.
+    function automatic logic [10:0] sums_entry(input int c, input int m);
+        sums_entry = '0;
+        if (c >= 5 && c <= 7) sums_entry = {1'b0, KIND_POWER, 4'(power_row(c, m)), 4'd0};
+        if (c >= SUMS_START) sums_entry = lane_word(m, c - SUMS_START);
+    endfunction
+
+    // Bank and word of sum word w in the order of the readout
+    function automatic logic [6:0] word_place(input int w);
+        int j, k, n;
+        word_place = '0;
+        n = 0;
+        for (int row = 0; row < 10; row++) begin
+            for (int column = row; column < 10; column++) begin
+                if (n == w) begin
+                    j = row;
+                    k = column;
+                end
+                n++;
+            end
+        end
+        for (int vector = 1; vector <= 2; vector++) begin
+            for (int row = 0; row < 10; row++) begin
+                if (n == w) begin
+                    j = row;
+                    k = 9 + vector;
+                end
+                n++;
+            end
+        end
+        if (w < SUMS_WORDS) begin
+            n = 0;
+            for (int row = 0; row < j; row++) begin
+                if (lane_of_row(row) == lane_of_row(j)) n += 12 - row;
+            end
+            word_place = {2'(lane_of_row(j)), 5'(n + k - j)};
+        end
+    endfunction
+
+    // Basis r of lane m (1 to 3), or 0 for none
+    function automatic int row_of(input int m, input int r);
+        int n;
+        n = 0;
+        row_of = 0;
+        for (int j = 1; j < 10; j++) begin
+            if (lane_of_row(j) == m) begin
+                n++;
+                if (n == r) row_of = j;
+            end
+        end
+    endfunction
+
+    // Factor f of lane m: weight 0 to 9, 10 and 11 the vector parts, 12 the
+    // power term and 13 none
+    function automatic int factor_of(input int m, input int f);
+        factor_of = f + first_row(m) > 12 ? 13 : f + first_row(m);
+    endfunction
+
+    // Entry of lane m in cycle c with its basis and factor numbered within
+    // the lane, so that each lane selects from a short list
+    function automatic logic [8:0] local_entry(input int c, input int m);
+        logic [10:0] entry;
+        logic [1:0]  basis;
+        logic [3:0]  factor;
+        entry = sums_entry(c, m);
+        basis = 0;
+        for (int r = 1; r < 4; r++) begin
+            if (row_of(m, r) != 0 && row_of(m, r) == int'(entry[7:4])) basis = 2'(r);
+        end
+        case (entry[9:8])
+            KIND_MATRIX:   factor = 4'(int'(entry[3:0]) - first_row(m));
+            KIND_VECTOR_I: factor = 4'(10 - first_row(m));
+            KIND_VECTOR_Q: factor = 4'(11 - first_row(m));
+            default:       factor = 4'(12 - first_row(m));
+        endcase
+        local_entry = {entry[10:8], basis, factor};
+    endfunction
+
+    logic [32*4*9-1:0]  entry_table;
+    logic [8:0]         lane_entry [4];
+    logic [4:0]         sums_count_next;
+    logic [128*7-1:0]   place_table;
+    logic [4*4*17-1:0]  phi_choices;
+    logic [4*16*18-1:0] factor_choices;
+
+    for (genvar w = 0; w < 128; w++) begin : sum_places
+        localparam logic [6:0] PLACE = word_place(w);
+        assign place_table[7*w +: 7] = PLACE;
+    end
+
+    for (genvar c = 0; c < 32; c++) begin : sum_cycles
+        for (genvar m = 0; m < 4; m++) begin : sum_lanes
+            localparam logic [8:0] ENTRY = local_entry(c, m);
+            assign entry_table[9*(4*c + m) +: 9] = ENTRY;
+        end
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : lane_choices
+        for (genvar r = 0; r < 4; r++) begin : bases
+            localparam int ROW = row_of(m, r);
+            if (ROW == 0) begin : none
+                assign phi_choices[17*(4*m + r) +: 17] = '0;
+            end else begin : basis
+                assign phi_choices[17*(4*m + r) +: 17] = phi[ROW];
+            end
+        end
+        for (genvar f = 0; f < 16; f++) begin : factors
+            localparam int CODE = factor_of(m, f);
+            if (CODE < 10) begin : weight
+                assign factor_choices[18*(16*m + f) +: 18] = weighted[CODE];
+            end else if (CODE == 10) begin : real_part
+                assign factor_choices[18*(16*m + f) +: 18] = vector_i;
+            end else if (CODE == 11) begin : imaginary_part
+                assign factor_choices[18*(16*m + f) +: 18] = vector_q;
+            end else begin : power
+                assign factor_choices[18*(16*m + f) +: 18] = power_term;
+            end
+        end
     end
 
     assign sweep = 5'(sums_count - 7'(SUMS_START));
 
+    // Look the entries up a cycle ahead, from the count that the sums take next
+    assign sums_count_next = hand_over ? 5'd0
+                             : phase == ACCUMULATE && !drop && sums_busy ? sums_count[4:0] + 5'd1 : sums_count[4:0];
+
+    always_ff @(posedge clk_lms) begin
+        for (int m = 0; m < 4; m++) lane_entry[m] <= entry_table[9*(4*int'(sums_count_next) + m) +: 9];
+    end
+
     always_comb begin
         for (int m = 0; m < 4; m++) begin
-            lane_entry[m]  = entry_table[11*(4*int'(sweep) + m) +: 11];
-            lane_valid[m]  = lane_entry[m][10] && sums_issue && sums_count >= 7'(SUMS_START);
-            lane_kind[m]   = lane_entry[m][9:8];
-            lane_row[m]    = lane_entry[m][7:4];
+            lane_valid[m]  = lane_entry[m][8] && sums_issue;
+            lane_kind[m]   = lane_entry[m][7:6];
+            lane_row[m]    = lane_entry[m][5:4];
             lane_column[m] = lane_entry[m][3:0];
-            lane_phi[m]    = phi[lane_row[m]];
-            if (lane_kind[m] == 2'd0)      lane_factor[m] = weighted[lane_column[m]];
-            else if (lane_kind[m] == 2'd1) lane_factor[m] = vector_i;
-            else                           lane_factor[m] = vector_q;
+            lane_phi[m]    = phi_choices[17*(4*m + int'(lane_row[m])) +: 17];
+            lane_factor[m] = factor_choices[18*(16*m + int'(lane_column[m])) +: 18];
+
+            // Part of the term that the 18-bit multiplier cannot take, in
+            // units of 2^17. Row 0 multiplies by a zero basis, so its product
+            // is zero and the factor is added whole.
+            if (lane_row[m] == 2'd0)
+                lane_addend[m] = lane_kind[m] == KIND_MATRIX ? $signed({1'b0, lane_factor[m]})
+                                                             : 19'($signed(lane_factor[m]));
+            else if ((lane_kind[m] == KIND_MATRIX || lane_kind[m] == KIND_POWER) && lane_factor[m][17])
+                lane_addend[m] = $signed({2'b00, lane_phi[m]});
+            else
+                lane_addend[m] = '0;
         end
     end
 
     // Per-sample terms from the products
     logic [26:0]        power_scaled;
-    logic signed [36:0] gain_by_sent_i, gain_by_sent_q;
+    logic signed [21:0] gain_by_sent_i, gain_by_sent_q;
     logic signed [15:0] target_next_i, target_next_q;
+    logic signed [37:0] pair_i, pair_q;
+    logic               pair_i_difference, pair_q_difference;
     logic signed [37:0] corrected_i, corrected_q;
     logic signed [37:0] vector_wide_i, vector_wide_q;
-    logic [35:0]        weighted_wide [4];
-    logic [16:0]        weighted_phi_a [4];
+    logic [17:0]        weighted_next [4];
+    logic [47:0]        term [4];
 
     assign sent_power     = 32'(product[4]) + 32'(product[5]);
-    assign power_scaled   = 27'((37'(product[0]) + 37'(product[1])) >> 10);
-    assign gain_by_sent_i = 37'(product[2]) + (gain_setting[17] ? 37'(taken_sent_i) <<< 17 : 37'sd0);
-    assign gain_by_sent_q = 37'(product[3]) + (gain_setting[17] ? 37'(taken_sent_q) <<< 17 : 37'sd0);
-    assign target_next_i  = 16'((gain_by_sent_i + 37'sd131072) >>> 18);
-    assign target_next_q  = 16'((gain_by_sent_q + 37'sd131072) >>> 18);
-    assign corrected_i    = (38'(product[0]) - 38'(product[1]) + 38'sd32768) >>> 16;
-    assign corrected_q    = (38'(product[2]) + 38'(product[3]) + 38'sd32768) >>> 16;
-    assign vector_wide_i  = (38'(product[0]) + 38'(product[1]) + 38'sd512) >>> 10;
-    assign vector_wide_q  = (38'(product[2]) - 38'(product[3]) + 38'sd512) >>> 10;
 
+    // Form the two product pairs on one adder each. The I pair is a
+    // difference for the corrected sample, the Q pair for the vector term.
     always_ff @(posedge clk_lms) begin
-        for (int m = 0; m < 4; m++) begin
-            weighted_phi_a[m]    <= weighted_phi[m];
-            weighted_phi_back[m] <= weighted_phi_a[m];
-        end
+        pair_i_difference <= sums_count_a == 7'd1;
+        pair_q_difference <= sums_count_a == 7'd3;
     end
 
+    assign pair_i = 38'(product[0]) + (38'(product[1]) ^ {38{pair_i_difference}}) + 38'(pair_i_difference);
+    assign pair_q = 38'(product[2]) + (38'(product[3]) ^ {38{pair_q_difference}}) + 38'(pair_q_difference);
+
+    // The target takes the gain's bit 17 times the sample above bit 17 of
+    // the product. Its rounding half goes in as a low 1 on both operands,
+    // which keeps the sum to two inputs.
+    assign gain_by_sent_i = $signed({21'($signed(product[2][35:17])), 1'b1})
+                            + $signed({gain_setting[17] ? 21'(taken_sent_i) : 21'sd0, 1'b1});
+    assign gain_by_sent_q = $signed({21'($signed(product[3][35:17])), 1'b1})
+                            + $signed({gain_setting[17] ? 21'(taken_sent_q) : 21'sd0, 1'b1});
+    assign target_next_i  = 16'(gain_by_sent_i >>> 2);
+    assign target_next_q  = 16'(gain_by_sent_q >>> 2);
+
+    assign power_scaled   = 27'(pair_i >>> 10);
+    assign corrected_i    = (pair_i + 38'sd32768) >>> 16;
+    assign corrected_q    = (pair_q + 38'sd32768) >>> 16;
+    assign vector_wide_i  = (pair_i + 38'sd512) >>> 10;
+    assign vector_wide_q  = (pair_q + 38'sd512) >>> 10;
+
+    // Form the top of every lane term on one adder. In cycles 5 to 7 the
+    // rounding bit of (phi m + 2^16) >> 17 goes in low on both operands.
+    logic [31:0] term_top [4];
+    logic        term_round [4];
+
     for (genvar m = 0; m < 4; m++) begin : weighted_terms
-        assign weighted_wide[m] = 36'(product[m][34:0]) + (power_term[17] ? 36'(weighted_phi_back[m]) << 17 : 36'd0);
+        assign term_round[m]    = sums_count_b >= 7'd5 && sums_count_b <= 7'd7 && product[m][16];
+        assign term_top[m]      = {31'($signed(product[m][35:17])), term_round[m]}
+                                  + {31'(lane_addend_b[m]), term_round[m]};
+        assign term[m]          = {term_top[m][31:1], product[m][16:0]};
+        assign weighted_next[m] = 18'(term_top[m][31:1]);
     end
 
     always_ff @(posedge clk_lms) begin
@@ -1252,26 +1435,36 @@ module lms_front (
                     if (&vector_wide_q[37:17] || ~|vector_wide_q[37:17]) vector_q <= vector_wide_q[17:0];
                     else                                                 vector_q <= vector_wide_q[37] ? -18'sd131072 : 18'sd131071;
                 end
-                7'd5: for (int m = 0; m < 4; m++) weighted[m + 1] <= 18'((weighted_wide[m] + 36'd65536) >> 17);
-                7'd6: for (int m = 0; m < 4; m++) weighted[m + 5] <= 18'((weighted_wide[m] + 36'd65536) >> 17);
-                7'd7: weighted[9] <= 18'((weighted_wide[0] + 36'd65536) >> 17);
+                7'd5, 7'd6, 7'd7: begin
+                    for (int c = 5; c <= 7; c++) begin
+                        for (int m = 0; m < 4; m++) begin
+                            if (sums_count_b == 7'(c) && power_row(c, m) != 0)
+                                weighted[power_row(c, m)] <= weighted_next[m];
+                        end
+                    end
+                end
                 default: ;
             endcase
         end
     end
 
-    // Count used samples and sum the error and target energy
+    // Count used samples and sum the error and target energy. A term is
+    // below 2^35 and a capture has at most 4,096 used samples, so 48 bits hold
+    // both sums.
+    assign error         = 64'(error_sum);
+    assign target_energy = 64'(target_sum);
+
     always_ff @(posedge clk_lms) begin
         if (phase == LOCATE) begin
-            used          <= '0;
-            error         <= '0;
-            target_energy <= '0;
+            used       <= '0;
+            error_sum  <= '0;
+            target_sum <= '0;
         end else begin
             if (phase == ACCUMULATE && sample_phase == SAMPLE_POWER && power_back && sent_power >= threshold_setting)
                 used <= used + 13'd1;
             if (sums_b && sums_count_b == 7'd4) begin
-                error         <= error + 64'(product[0]) + 64'(product[1]);
-                target_energy <= target_energy + 64'(product[2]) + 64'(product[3]);
+                error_sum  <= error_sum + 48'(pair_i);
+                target_sum <= target_sum + 48'(pair_q);
             end
         end
     end
@@ -1279,7 +1472,7 @@ module lms_front (
     // Shift the target energy by the error check shift, a bit a cycle
     always_ff @(posedge clk_lms) begin
         if (phase != VERDICT) begin
-            allowed       <= target_energy;
+            allowed       <= target_sum;
             allowed_shift <= residual_setting;
         end else if (allowed_shift != 4'd0) begin
             allowed       <= allowed >> 1;
@@ -1287,20 +1480,22 @@ module lms_front (
         end
     end
 
-    // Sum words in four banks of distributed RAM, word w in bank w mod 4.
-    // Every sum fits 48 bits, because a term has at most 35 bits and a
-    // capture at most 4,096 samples.
-    logic [47:0] term [4];
+    // Sum words in four banks of distributed RAM, one for each lane, with
+    // the readout address mapped to its bank and word. Every sum fits 48
+    // bits, because a term has at most 35 bits and a capture at most 4,096
+    // samples.
     logic [47:0] term_held [4];
-    logic [47:0] bank_read [4];
+    logic [47:0] bank_word [4];
+    logic [47:0] acc_word;
     logic        lane_valid_c [4];
     logic [4:0]  sweep_c;
     logic [4:0]  bank_read_index;
-    logic [1:0]  acc_bank;
+    logic [6:0]  acc_place;
     logic        stream_back, stream_write;
 
     assign stream_back     = sums_b && sums_count_b >= 7'(SUMS_START) && sums_count_b < 7'(SUMS_START + SWEEP);
-    assign bank_read_index = busy ? sweep_b : acc_address[6:2];
+    assign acc_place       = place_table[7*int'(acc_address) +: 7];
+    assign bank_read_index = busy ? sweep_c : acc_place[4:0];
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) stream_write <= 1'b0;
@@ -1309,24 +1504,13 @@ module lms_front (
 
     always_ff @(posedge clk_lms) begin
         sweep_c  <= sweep_b;
-        acc_bank <= acc_address[1:0];
+        acc_word <= bank_word[acc_place[6:5]];
         for (int m = 0; m < 4; m++) begin
             term_held[m]    <= term[m];
             lane_valid_c[m] <= lane_valid_b[m];
         end
     end
 
-    always_comb begin
-        for (int m = 0; m < 4; m++) begin
-            if (lane_kind_b[m] == 2'd0) begin
-                if (lane_row_b[m] == 4'd0) term[m] = 48'(lane_factor_b[m]) << 17;
-                else term[m] = 48'(product[m][34:0]) + (lane_factor_b[m][17] ? 48'(lane_phi_b[m]) << 17 : 48'd0);
-            end else begin
-                if (lane_row_b[m] == 4'd0) term[m] = 48'($signed(lane_factor_b[m])) <<< 17;
-                else term[m] = 48'(product[m]);
-            end
-        end
-    end
 
     for (genvar m = 0; m < 4; m++) begin : banks
         (* ram_style = "distributed" *) logic [47:0] words [32];
@@ -1334,17 +1518,19 @@ module lms_front (
         logic [4:0]  write_index;
         logic [47:0] write_data;
 
-        assign write       = (phase == LOAD && meta_valid[1] && meta_tag[1][1:0] == 2'(m))
-                             || (stream_write && lane_valid_c[m]);
-        assign write_index = phase == LOAD ? meta_tag[1][6:2] : sweep_c;
-        assign write_data  = phase == LOAD ? 48'd0 : bank_read[m] + term_held[m];
+        // Add each term to the word read in the same cycle, and clear the
+        // words during LOAD
+        assign write        = (phase == LOAD && meta_valid[1] && meta_tag[1][1:0] == 2'(m))
+                              || (stream_write && lane_valid_c[m]);
+        assign write_index  = phase == LOAD ? meta_tag[1][6:2] : sweep_c;
+        assign bank_word[m] = words[bank_read_index];
+        assign write_data   = phase == LOAD ? 48'd0 : bank_word[m] + term_held[m];
 
         always_ff @(posedge clk_lms) begin
             if (write) words[write_index] <= write_data;
-            bank_read[m] <= words[bank_read_index];
         end
     end
 
-    assign acc_data = 64'($signed(bank_read[acc_bank]));
+    assign acc_data = 64'($signed(acc_word));
 
 endmodule

@@ -6,37 +6,50 @@ module lms_front_magnitude (
     input  logic               flush,
 
     input  logic               start,
-    input  logic               fine,
-    input  logic signed [47:0] sum_i,
-    input  logic signed [47:0] sum_q,
+    input  logic signed [40:0] sum_i,
+    input  logic signed [40:0] sum_q,
 
     output logic               done,
     output logic [31:0]        magnitude
 );
 
     // Drop the fraction bits with floor
-    logic signed [47:0] part_i, part_q;
-    logic [31:0]        size_i, size_q;
+    logic signed [30:0] part_i, part_q;
+    logic [30:0]        size_i, size_q;
 
-    assign part_i = fine ? sum_i >>> 14 : sum_i >>> 10;
-    assign part_q = fine ? sum_q >>> 14 : sum_q >>> 10;
-    assign size_i = part_i[47] ? 32'(-part_i) : 32'(part_i);
-    assign size_q = part_q[47] ? 32'(-part_q) : 32'(part_q);
+    assign part_i = 31'(sum_i >>> 10);
+    assign part_q = 31'(sum_q >>> 10);
+    assign size_i = part_i[30] ? 31'(-part_i) : 31'(part_i);
+    assign size_q = part_q[30] ? 31'(-part_q) : 31'(part_q);
 
-    // Square both parts by shift and add, then take the root a bit a step
-    logic [6:0]  count;
+    // Square both parts in one shift-and-add register. The low half holds
+    // the bits of the I size still to be used, the Q bits shift on their own.
+    logic [5:0]  count;
     logic        squaring, rooting;
-    logic [63:0] multiplicand_i, multiplicand_q;
-    logic [31:0] multiplier_i, multiplier_q;
-    logic [63:0] square_i, square_q;
-    logic [63:0] remainder, root, bit_value;
-    logic [63:0] trial;
-    logic [64:0] rest;
+    logic [30:0] multiplicand_i, multiplicand_q, bits_q;
+    logic [63:0] square;
+    logic [32:0] partial;
 
-    // The root never has a bit at or below the trial bit, so OR is the sum.
-    // The compare comes from the borrow of the subtraction.
-    assign trial = root | bit_value;
-    assign rest  = {1'b0, remainder} - {1'b0, trial};
+    assign partial = 33'(square[63:32]) + (square[0] ? 33'(multiplicand_i) : 33'd0)
+                     + (bits_q[0] ? 33'(multiplicand_q) : 33'd0);
+
+    // Take the root two radicand bits a step, picked by the count so that the
+    // square register only shifts while squaring. The compare comes from the
+    // borrow of the subtraction.
+    logic [33:0] remainder;
+    logic [31:0] root;
+    logic [1:0]  radicand_bits;
+    logic [35:0] widened, trial;
+
+    // A kept difference is at most twice the root, so its top two bits are zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [36:0] rest;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign radicand_bits = square[7'd63 - {count[4:0], 1'b0} -: 2];
+    assign widened       = {remainder, radicand_bits};
+    assign trial         = {2'b00, root, 2'b01};
+    assign rest          = {1'b0, widened} - {1'b0, trial};
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) begin
@@ -52,15 +65,15 @@ module lms_front_magnitude (
                 squaring <= 1'b1;
                 count    <= '0;
             end else if (squaring) begin
-                count <= count + 7'd1;
-                if (count == 7'd31) begin
+                count <= count + 6'd1;
+                if (count == 6'd31) begin
                     squaring <= 1'b0;
                     rooting  <= 1'b1;
                     count    <= '0;
                 end
             end else if (rooting) begin
-                count <= count + 7'd1;
-                if (count == 7'd31) begin
+                count <= count + 6'd1;
+                if (count == 6'd31) begin
                     rooting <= 1'b0;
                     done    <= 1'b1;
                 end
@@ -70,36 +83,26 @@ module lms_front_magnitude (
 
     always_ff @(posedge clk_lms) begin
         if (start) begin
-            multiplicand_i <= 64'(size_i);
-            multiplicand_q <= 64'(size_q);
-            multiplier_i   <= size_i;
-            multiplier_q   <= size_q;
-            square_i       <= '0;
-            square_q       <= '0;
+            multiplicand_i <= size_i;
+            multiplicand_q <= size_q;
+            bits_q         <= size_q;
+            square         <= {33'd0, size_i};
+            remainder      <= '0;
+            root           <= '0;
         end else if (squaring) begin
-            if (multiplier_i[0]) square_i <= square_i + multiplicand_i;
-            if (multiplier_q[0]) square_q <= square_q + multiplicand_q;
-            multiplicand_i <= multiplicand_i << 1;
-            multiplicand_q <= multiplicand_q << 1;
-            multiplier_i   <= multiplier_i >> 1;
-            multiplier_q   <= multiplier_q >> 1;
-            if (count == 7'd31) begin
-                remainder <= (multiplier_i[0] ? square_i + multiplicand_i : square_i)
-                           + (multiplier_q[0] ? square_q + multiplicand_q : square_q);
-                root      <= '0;
-                bit_value <= 64'd1 << 62;
-            end
+            square <= {partial, square[31:1]};
+            bits_q <= bits_q >> 1;
         end else if (rooting) begin
-            if (!rest[64]) begin
-                remainder <= rest[63:0];
-                root      <= (root >> 1) + bit_value;
+            if (!rest[36]) begin
+                remainder <= rest[33:0];
+                root      <= {root[30:0], 1'b1};
             end else begin
-                root <= root >> 1;
+                remainder <= widened[33:0];
+                root      <= {root[30:0], 1'b0};
             end
-            bit_value <= bit_value >> 2;
         end
     end
 
-    assign magnitude = root[31:0];
+    assign magnitude = root;
 
 endmodule

@@ -8,7 +8,6 @@ module lms_front_pole (
     input  logic        issue,
     input  logic [3:0]  index,
     input  logic [39:0] state,
-    input  logic [39:0] load,
     input  logic [16:0] target,
     input  logic [1:0]  mode,
     input  logic [16:0] mantissa,
@@ -28,8 +27,7 @@ module lms_front_pole (
     localparam logic [1:0] MODE_LOAD = 2'd2;
 
     logic signed [17:0] error;
-    logic [39:0]        state_a, state_b, state_c;
-    logic [39:0]        load_a, load_b, load_c;
+    logic [39:0]        state_a, state_b, state_c, state_d;
     logic [3:0]         index_a, index_b;
     logic [1:0]         mode_a, mode_b, mode_c;
     logic [4:0]         shift_a, shift_b;
@@ -57,29 +55,28 @@ module lms_front_pole (
 
     always_ff @(posedge clk_lms) begin
         state_a     <= state;
-        load_a      <= load;
         index_a     <= index;
         mode_a      <= mode;
         shift_a     <= shift;
         state_b     <= state_a;
-        load_b      <= load_a;
         index_b     <= index_a;
         mode_b      <= mode_a;
         shift_b     <= shift_a;
         state_c     <= state_b;
-        load_c      <= load_b;
+        state_d     <= state_c;
         write_index <= index_b;
         mode_c      <= mode_b;
         delta       <= 41'($signed({product, 6'b0}) >>> shift_b);
     end
 
-    // Add the step and clamp to the state range
+    // Add the step and clamp to the state range. A loaded state takes the
+    // state issued in the cycle before it, before its update (S9 for S10).
     logic signed [41:0] next_sum;
 
     assign next_sum = $signed({2'b00, state_c}) + 42'(delta);
 
     always_comb begin
-        if (mode_c == MODE_LOAD)      next_state = load_c;
+        if (mode_c == MODE_LOAD)      next_state = state_d;
         else if (mode_c == MODE_ZERO) next_state = '0;
         else if (next_sum[41])        next_state = '0;
         else if (next_sum[40])        next_state = '1;

@@ -15,41 +15,39 @@ module lms_front_vertex (
     output logic signed [7:0] offset
 );
 
-    // Form the rounded quotient (2 |v| + d) / (2 d). The numerator and the
-    // denominator are registered and the size is taken a cycle later, so
-    // that no cycle holds more than one carry chain before the division.
-    logic signed [40:0] numerator;
+    // Form the rounded quotient (2 |v| + d) / (2 d). The size 2 |v| and the
+    // upper part of the denominator are taken a cycle after the start, while
+    // the inputs still hold, so every step has one two-input carry chain.
+    logic signed [32:0] spread;
     logic signed [34:0] denominator;
-    logic [40:0]        size;
-    logic [7:0]         half;
-    logic signed [40:0] spread;
+    logic [39:0]        size;
+    logic [7:0]         limit;
     logic               held_fine;
-    logic [1:0]         setup;
+    logic [1:0]         setup, finishing;
 
-    assign half   = held_fine ? 8'd8 : 8'd64;
-    assign spread = 41'($signed({1'b0, upper})) - 41'($signed({1'b0, lower}));
-
-    // Divide by restoring, nine quotient bits, because the result is clamped at 64
-    logic [3:0]  count;
+    // Divide by restoring with seven quotient bits, because the result is
+    // clamped at 64 and a larger quotient then comes out as 127
+    logic [2:0]  count;
     logic        dividing, negative, flat;
-    logic [49:0] remainder, divisor;
-    logic [50:0] trial;
-    logic [8:0]  quotient;
-    logic [7:0]  limit;
+    logic [39:0] remainder, divisor;
+    logic [40:0] trial;
+    logic [6:0]  quotient;
 
     // Take the compare from the borrow of the subtraction, so a step has one carry chain
     assign trial = {1'b0, remainder} - {1'b0, divisor};
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) begin
-            setup    <= '0;
-            dividing <= 1'b0;
-            done     <= 1'b0;
+            setup     <= '0;
+            dividing  <= 1'b0;
+            finishing <= '0;
+            done      <= 1'b0;
         end else begin
-            done <= 1'b0;
+            done <= finishing == 2'd2 && !flush;
             if (flush) begin
-                setup    <= '0;
-                dividing <= 1'b0;
+                setup     <= '0;
+                dividing  <= 1'b0;
+                finishing <= '0;
             end else if (start) begin
                 setup <= 2'd1;
             end else if (setup == 2'd1) begin
@@ -57,13 +55,15 @@ module lms_front_vertex (
             end else if (setup == 2'd2) begin
                 setup    <= '0;
                 dividing <= 1'b1;
-                count    <= 4'd8;
+                count    <= 3'd6;
             end else if (dividing) begin
-                count <= count - 4'd1;
-                if (count == 4'd0) begin
-                    dividing <= 1'b0;
-                    done     <= 1'b1;
+                count <= count - 3'd1;
+                if (count == 3'd0) begin
+                    dividing  <= 1'b0;
+                    finishing <= 2'd1;
                 end
+            end else begin
+                finishing <= finishing == 2'd1 ? 2'd2 : 2'd0;
             end
         end
     end
@@ -71,30 +71,37 @@ module lms_front_vertex (
     always_ff @(posedge clk_lms) begin
         if (start) begin
             held_fine   <= fine;
-            numerator   <= fine ? spread <<< 3 : spread <<< 6;
-            denominator <= 35'($signed({1'b0, centre, 1'b0})) - 35'($signed({1'b0, lower}))
-                           - 35'($signed({1'b0, upper}));
+            spread      <= 33'($signed({1'b0, upper})) - 33'($signed({1'b0, lower}));
+            denominator <= 35'($signed({1'b0, centre, 1'b0})) - 35'($signed({1'b0, lower}));
         end
-        if (setup == 2'd1) size <= numerator[40] ? 41'(-numerator) : 41'(numerator);
+        if (setup == 2'd1) begin
+            size        <= (spread[32] ? 40'(-spread) : 40'(spread)) << (held_fine ? 4 : 7);
+            denominator <= denominator - 35'($signed({1'b0, upper}));
+        end
         if (setup == 2'd2) begin
-            remainder <= 50'(2 * 50'(size)) + 50'($unsigned(denominator));
-            divisor   <= 50'($unsigned(denominator)) << 9;
+            remainder <= size + 40'($unsigned(denominator));
+            divisor   <= 40'($unsigned(denominator)) << 7;
             quotient  <= '0;
-            negative  <= numerator[40];
+            negative  <= spread[32];
             flat      <= denominator <= 35'sd0;
-            limit     <= half;
+            limit     <= held_fine ? 8'd8 : 8'd64;
         end else if (dividing) begin
-            if (!trial[50]) begin
-                remainder       <= trial[49:0];
+            if (!trial[40]) begin
+                remainder       <= trial[39:0];
                 quotient[count] <= 1'b1;
             end
             divisor <= divisor >> 1;
         end
     end
 
+    // Clamp and sign the offset, then wait a cycle so that done comes 12
+    // cycles after the start
     logic [7:0] clamped;
 
-    assign clamped = quotient > 9'(limit) ? limit : quotient[7:0];
-    assign offset  = flat ? 8'sd0 : negative ? -8'(clamped) : 8'(clamped);
+    assign clamped = 8'(quotient) > limit ? limit : 8'(quotient);
+
+    always_ff @(posedge clk_lms) begin
+        if (finishing == 2'd1) offset <= flat ? 8'sd0 : negative ? -8'(clamped) : 8'(clamped);
+    end
 
 endmodule

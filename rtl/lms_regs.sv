@@ -30,6 +30,7 @@ module lms_regs (
     input  logic [2:0]         fit_branch,
 
     input  logic               result_write,
+    input  logic               result_empty,
     input  logic [2:0]         result_branch,
     input  logic [2:0]         result_status,
     input  logic signed [13:0] result_position,
@@ -117,13 +118,15 @@ module lms_regs (
     // Store the results of each branch, 16 words a branch
     // Counts are read, incremented and written back through the one read
     // port, which a host read takes first. A branch reads as zero until its
-    // first fit after a reset.
+    // first fit after a reset. The position, used, error and target words
+    // are read from the engine as they are stored, because the engine
+    // changes them only when its front ends, thousands of cycles later.
     (* ram_style = "block" *)
     logic [31:0] results [0:127];
     logic [7:0]  valid;
     logic [6:0]  store_address, fetch_address, read_address;
     logic [31:0] store_data, ram_data;
-    logic        store, fetch;
+    logic        store, store_count, fetch;
 
     assign read_address = reg_read ? reg_address[6:0] : fetch_address;
 
@@ -139,45 +142,40 @@ module lms_regs (
     phase_t             phase;
     logic [3:0]         word;
     logic [2:0]         branch, status;
-    logic signed [13:0] position, capture_position;
-    logic [12:0]        used;
-    logic [63:0]        error, target_energy;
     logic [31:0]        cycles;
-    logic               first, fetched;
-    logic [31:0]        count_word;
+    logic               empty, first, fetched;
+    logic [15:0]        count;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             phase         <= IDLE;
             valid         <= '0;
             store         <= 1'b0;
+            store_count   <= 1'b0;
             fetch         <= 1'b0;
             fetched       <= 1'b0;
             word          <= '0;
             branch        <= '0;
             status        <= '0;
+            empty         <= 1'b0;
             first         <= 1'b0;
             fetch_address <= '0;
             store_address <= '0;
-            store_data    <= '0;
         end else begin
-            store   <= 1'b0;
+            store       <= 1'b0;
+            store_count <= 1'b0;
             fetched <= fetch && !reg_read;
             fetch   <= 1'b0;
             case (phase)
                 IDLE: begin
                     word <= '0;
                     if (result_write) begin
-                        branch           <= result_branch;
-                        status           <= result_status;
-                        position         <= result_position;
-                        capture_position <= result_capture_position;
-                        used             <= result_used;
-                        error            <= result_error;
-                        target_energy    <= result_target_energy;
-                        cycles           <= result_cycles;
-                        first            <= !valid[result_branch];
-                        phase            <= WORDS;
+                        branch <= result_branch;
+                        status <= result_status;
+                        empty  <= result_empty;
+                        cycles <= result_cycles;
+                        first  <= !valid[result_branch];
+                        phase  <= WORDS;
                     end
                 end
 
@@ -185,18 +183,7 @@ module lms_regs (
                 WORDS: begin
                     store         <= 1'b1;
                     store_address <= {branch, word};
-                    case (word)
-                        4'd0: store_data <= {29'd0, status};
-                        4'd1: store_data <= {2'd0, capture_position, 2'd0, position};
-                        4'd2: store_data <= {19'd0, used};
-                        4'd3: store_data <= error[31:0];
-                        4'd4: store_data <= error[63:32];
-                        4'd5: store_data <= target_energy[31:0];
-                        4'd6: store_data <= target_energy[63:32];
-                        4'd7: store_data <= cycles;
-                        default: store_data <= '0;
-                    endcase
-                    word <= word + 4'd1;
+                    word          <= word + 4'd1;
                     if (word == 4'd15 || (word == 4'd7 && !first)) begin
                         valid[branch] <= 1'b1;
                         phase         <= COUNT;
@@ -207,16 +194,18 @@ module lms_regs (
                     fetch_address <= {branch, 1'b1, status};
                     fetch         <= 1'b1;
                     if (fetched) begin
-                        fetch      <= 1'b0;
-                        count_word <= ram_data;
-                        phase      <= BUMP;
+                        fetch <= 1'b0;
+                        count <= ram_data[15:0];
+                        phase <= BUMP;
                     end
                 end
 
+                // A count word never goes above 0xFFFF, so its upper half
+                // stays zero
                 BUMP: begin
                     store         <= 1'b1;
+                    store_count   <= 1'b1;
                     store_address <= {branch, 1'b1, status};
-                    store_data    <= count_word[15:0] == 16'hFFFF ? count_word : count_word + 32'd1;
                     phase         <= IDLE;
                 end
 
@@ -225,29 +214,50 @@ module lms_regs (
         end
     end
 
+    // Pick the word being stored
+    always_comb begin
+        store_data = '0;
+        if (store_count)
+            store_data = {16'd0, count == 16'hFFFF ? count : count + 16'd1};
+        else if (store_address[3:0] == 4'd0)
+            store_data = {29'd0, status};
+        else if (store_address[3:0] == 4'd7)
+            store_data = cycles;
+        else if (!empty)
+            case (store_address[3:0])
+                4'd1:    store_data = {2'd0, result_capture_position, 2'd0, result_position};
+                4'd2:    store_data = {19'd0, result_used};
+                4'd3:    store_data = result_error[31:0];
+                4'd4:    store_data = result_error[63:32];
+                4'd5:    store_data = result_target_energy[31:0];
+                4'd6:    store_data = result_target_energy[63:32];
+                default: ;
+            endcase
+    end
+
     // Answer in the cycle after the strobe
     logic [31:0] answer, answer_word;
     logic        answer_results, answer_valid;
 
     always_comb begin
         answer = '0;
-        case (reg_address)
-            12'h000: answer = IDENTITY;
-            12'h001: answer = {14'd0, target_gain};
-            12'h002: answer = power_threshold;
-            12'h003: answer = {30'd0, decimation};
-            12'h004: answer = {28'd0, forget_shift};
-            12'h005: answer = {26'd0, ridge_shift};
-            12'h006: answer = {24'd0, sweeps};
-            12'h007: answer = {30'd0, relaxation_shift};
-            12'h008: answer = {29'd0, position_shift};
-            12'h009: answer = {20'd0, min_samples};
-            12'h00A: answer = {28'd0, residual_shift};
-            12'h00B: answer = {15'd0, limit_w0};
-            12'h00C: answer = {15'd0, limit_wk};
-            12'h00E: answer = {17'd0, last_status, 1'b0, last_branch, 3'd0, writing, fit_branch, fitting};
-            12'h00F: answer = last_cycles;
-            12'h010: answer = {16'd0, fits};
+        case (reg_address[4:0])
+            5'h00: answer = IDENTITY;
+            5'h01: answer = {14'd0, target_gain};
+            5'h02: answer = power_threshold;
+            5'h03: answer = {30'd0, decimation};
+            5'h04: answer = {28'd0, forget_shift};
+            5'h05: answer = {26'd0, ridge_shift};
+            5'h06: answer = {24'd0, sweeps};
+            5'h07: answer = {30'd0, relaxation_shift};
+            5'h08: answer = {29'd0, position_shift};
+            5'h09: answer = {20'd0, min_samples};
+            5'h0A: answer = {28'd0, residual_shift};
+            5'h0B: answer = {15'd0, limit_w0};
+            5'h0C: answer = {15'd0, limit_wk};
+            5'h0E: answer = {17'd0, last_status, 1'b0, last_branch, 3'd0, writing, fit_branch, fitting};
+            5'h0F: answer = last_cycles;
+            5'h10: answer = {16'd0, fits};
             default: ;
         endcase
     end
@@ -261,7 +271,7 @@ module lms_regs (
         end else begin
             answer_results <= reg_read && in_results;
             answer_valid   <= valid[reg_address[6:4]];
-            answer_word    <= reg_read && !in_results ? answer : '0;
+            answer_word    <= reg_read && reg_address[11:5] == 7'd0 ? answer : '0;
             if (reg_read || reg_write)
                 reg_response <= !listed ? NO_REG : reg_write && read_only ? REFUSED : OK;
         end

@@ -165,10 +165,8 @@ module lms_replay (
     end
 
     // Step the states on three lanes: S1 to S4, S5 to S8, then S9 and S10
-    logic [39:0] state [10];
     logic [16:0] states_basis [10];
     logic [39:0] lane_state [3];
-    logic [39:0] lane_load [3];
     logic [3:0]  lane_index [3];
     logic [16:0] lane_target [3];
     logic [1:0]  lane_mode [3];
@@ -182,8 +180,6 @@ module lms_replay (
         for (int l = 0; l < 3; l++) begin
             lane_index[l]  = l < 2 ? 4'(4 * l) + 4'(beat[1:0]) : 4'd8 + 4'(beat[0]);
             lane_issue[l]  = states_valid && beat <= 3'd3 && (l < 2 || beat <= 3'd1);
-            lane_state[l]  = state[lane_index[l]];
-            lane_load[l]   = state[8];
             lane_target[l] = states_heating;
             lane_mode[l]   = MODE_STEP;
         end
@@ -197,10 +193,29 @@ module lms_replay (
         end
     end
 
+    // Each lane keeps its states in its own distributed RAM. The snapshot
+    // load and the write-back never meet, because the replay is empty while
+    // the snapshot is read.
     for (genvar l = 0; l < 3; l++) begin : lanes
+        (* ram_style = "distributed" *) logic [39:0] states [4];
+        logic        write;
+        logic [1:0]  write_address;
+        logic [39:0] write_data;
+        logic        snapshot_here;
+
+        assign snapshot_here = l < 2 ? state_address[3:2] == 2'(l) : state_address[3:1] == 3'b100;
+        assign write         = state_write ? snapshot_here : lane_write[l];
+        assign write_address = state_write ? state_address[1:0] : lane_write_index[l][1:0];
+        assign write_data    = state_write ? state_data : lane_next[l];
+        assign lane_state[l] = states[lane_index[l][1:0]];
+
+        always_ff @(posedge clk_lms) begin
+            if (write) states[write_address] <= write_data;
+        end
+
         lms_front_pole lane (
             .clk_lms(clk_lms), .rst_lms(rst_lms), .flush(flush),
-            .issue(lane_issue[l]), .index(lane_index[l]), .state(lane_state[l]), .load(lane_load[l]),
+            .issue(lane_issue[l]), .index(lane_index[l]), .state(lane_state[l]),
             .target(lane_target[l]), .mode(lane_mode[l]),
             .mantissa(mantissa[lane_index[l]]), .shift(shift[lane_index[l]]),
             .borrow(borrow), .borrow_a(borrow_a[l*18 +: 18]), .borrow_b(borrow_b[l*18 +: 18]),
@@ -215,13 +230,6 @@ module lms_replay (
     always_ff @(posedge clk_lms) begin
         for (int l = 0; l < 3; l++)
             if (lane_issue[l]) states_basis[lane_index[l]] <= lane_state[l][39:23];
-    end
-
-    always_ff @(posedge clk_lms) begin
-        for (int k = 0; k < 10; k++) begin
-            if (state_write && state_address == 4'(k))                        state[k] <= state_data;
-            else if (lane_write[k / 4] && lane_write_index[k / 4] == 4'(k)) state[k] <= lane_next[k / 4];
-        end
     end
 
     // Bases of the weights w[1] to w[9], so S9 is left out. The states of
@@ -327,13 +335,15 @@ module lms_replay (
     assign high_i = sum_i[38:17];
     assign high_q = sum_q[38:17];
 
+    logic signed [38:0] base_i, base_q;
+
+    assign base_i = slot == 5'd3 ? {22'(weight_i[0]), 1'b1, 16'd0} : sum_i;
+    assign base_q = slot == 5'd3 ? {22'(weight_q[0]), 1'b1, 16'd0} : sum_q;
+
     always_ff @(posedge clk_lms) begin
-        if (slot == 5'd3) begin
-            sum_i <= (39'(weight_i[0]) <<< 17) + 39'sd65536 + 39'(product_i);
-            sum_q <= (39'(weight_q[0]) <<< 17) + 39'sd65536 + 39'(product_q);
-        end else if (slot >= 5'd4 && slot <= 5'd11) begin
-            sum_i <= sum_i + 39'(product_i);
-            sum_q <= sum_q + 39'(product_q);
+        if (slot >= 5'd3 && slot <= 5'd11) begin
+            sum_i <= base_i + 39'(product_i);
+            sum_q <= base_q + 39'(product_q);
         end
 
         // Saturate to 18 bits where the upper bits are not all sign

@@ -89,10 +89,10 @@ module lms_solve (
         return value[35:0];
     endfunction
 
-    function automatic logic signed [27:0] clamp_weight(input logic signed [63:0] value);
-        if (value > 64'(W_HIGH))
+    function automatic logic signed [27:0] clamp_weight(input logic signed [28:0] value);
+        if (value > 29'(W_HIGH))
             return W_HIGH;
-        if (value < 64'(W_LOW))
+        if (value < 29'(W_LOW))
             return W_LOW;
         return value[27:0];
     endfunction
@@ -126,24 +126,28 @@ module lms_solve (
     logic [31:0]        ratio [0:15];
     logic [33:0]        first_row [0:15];
     logic [5:0]         shift [0:15];
-    logic [17:0]        inverse [0:15];
     logic signed [27:0] weight [0:31];
 
     logic               weight_write;
     logic [4:0]         weight_write_index, weight_read_index;
     logic signed [27:0] weight_write_value, weight_read;
 
+    // Row 0 of the pivot row table holds the ridge
+    logic [3:0]         row_index;
+    logic [33:0]        row_read;
+
+    assign row_index = step == REDUCE && tick == 6'd0 ? k : step == BACK ? 4'(tick - 6'd1) : 4'd0;
+    assign row_read  = first_row[row_index];
+
     // Datapath registers
     logic signed [63:0] word, shifted, acc;
     logic signed [35:0] multiply_a, multiply_b;
-    logic signed [71:0] product_early, product;
-    logic signed [63:0] rounded;
-    logic               round_long;
+    logic signed [71:0] product;
     logic signed [7:0]  exponent;
-    logic [33:0]        pivot, ridge;
-    logic signed [63:0] residual_i, residual_q;
-    logic signed [20:0] step_q, step_value;
-    logic               negative;
+    logic [33:0]        pivot;
+    logic signed [63:0] residual_head, residual_tail;
+    logic signed [20:0] step_i, step_q;
+    logic               negative, saturated;
 
     // Step of a finished row, which runs beside the next row's stream
     logic               updating;
@@ -152,43 +156,54 @@ module lms_solve (
     logic [3:0]         stream_k0;
     logic [5:0]         update_shift, reciprocal_shift;
 
+    // The ratio table holds g[j] through the elimination and r[j] after it
+    logic [3:0]         table_index;
+    logic [31:0]        table_read;
+
+    assign table_index = step == SWEEP || step == DRAIN ? update_row : j;
+    assign table_read  = ratio[table_index];
+
     // Register the RAM word
     always_ff @(posedge clk) begin
         word <= $signed(read_data);
     end
 
-    // Find the top bit of a positive word in two stages, 16 bits at a time,
-    // so the position is valid two cycles after the word
-    logic [15:0] top_chunk;
-    logic [1:0]  top_index;
+    // Find the top bit that differs from the sign, a cycle after the word
+    // For a positive word this is its top bit. The shift unit reads it for
+    // the saturation of a left shift, and the steps for x and h[j].
+    logic [63:0] sign_diff;
+    logic [3:0]  chunk_any;
+    logic [3:0]  chunk_top [0:3];
     logic [5:0]  word_top;
+    logic        word_has_top;
+
+    assign sign_diff = {1'b0, word[62:0] ^ {63{word[63]}}};
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            chunk_any[c] = sign_diff[16*c +: 16] != 16'd0;
+            chunk_top[c] = 4'd0;
+            for (int i = 0; i < 16; i++)
+                if (sign_diff[16*c + i]) chunk_top[c] = 4'(i);
+        end
+    end
 
     always_ff @(posedge clk) begin
-        if (word[63:48] != 16'd0) begin
-            top_index <= 2'd3;
-            top_chunk <= word[63:48];
-        end else if (word[47:32] != 16'd0) begin
-            top_index <= 2'd2;
-            top_chunk <= word[47:32];
-        end else if (word[31:16] != 16'd0) begin
-            top_index <= 2'd1;
-            top_chunk <= word[31:16];
-        end else begin
-            top_index <= 2'd0;
-            top_chunk <= word[15:0];
-        end
-        word_top[5:4] <= top_index;
-        word_top[3:0] <= 4'd0;
-        for (int i = 0; i < 16; i++)
-            if (top_chunk[i]) word_top[3:0] <= 4'(i);
+        word_has_top <= chunk_any != 4'd0;
+        if (chunk_any[3])      word_top <= {2'd3, chunk_top[3]};
+        else if (chunk_any[2]) word_top <= {2'd2, chunk_top[2]};
+        else if (chunk_any[1]) word_top <= {2'd1, chunk_top[1]};
+        else                   word_top <= {2'd0, chunk_top[0]};
     end
 
     // Shift unit, shared by every step, two cycles from input to result
     // The scale is -x for a matrix word and 24 - x for a vector word. A
     // left shift saturates to 63 bits and every right shift rounds towards
     // minus infinity.
+    // The ridge R[0][0] >> z is taken from S[0][0] in one shift by x + z,
+    // which gives the same floor, so the word is the only scaled input.
     logic signed [63:0] shift_in;
-    logic               shift_scale, shift_vector;
+    logic               shift_scale, shift_vector, shift_ridge;
     logic [5:0]         shift_right;
     logic signed [7:0]  amount;
 
@@ -196,17 +211,21 @@ module lms_solve (
         shift_in     = word;
         shift_scale  = 1'b1;
         shift_vector = 1'b0;
+        shift_ridge  = 1'b0;
         shift_right  = reciprocal_shift;
         case (step)
-            PIVOT: if (tick == 6'd10) begin
-                shift_in    = acc;
-                shift_scale = 1'b0;
-                shift_right = ridge_shift;
+            PIVOT: shift_ridge = tick == 6'd10;
+            TARGET: shift_vector = 1'b1;
+
+            // Take B[0] >>> 32 for the elimination, then scale Sb[j]
+            REDUCE_TARGET: begin
+                shift_vector = tick != 6'd3;
+                shift_scale  = tick != 6'd3;
+                shift_right  = 6'd32;
             end
-            TARGET, REDUCE_TARGET: shift_vector = 1'b1;
             RECIPROCAL: shift_scale = 1'b0;
             SWEEP, DRAIN: begin
-                shift_in    = update_tick == 4'd0 ? residual_i : residual_q;
+                shift_in    = residual_head;
                 shift_scale = 1'b0;
                 shift_right = update_shift;
             end
@@ -214,91 +233,152 @@ module lms_solve (
         endcase
     end
 
-    assign amount = shift_vector ? 8'sd24 - exponent : -exponent;
+    assign amount = shift_ridge  ? -(exponent + 8'(ridge_shift))
+                  : shift_vector ? 8'sd24 - exponent : -exponent;
 
-    // Mark the bits that a left shift by each scale pushes out of 63 bits
-    logic [63:0] mask_matrix, mask_vector;
+    // Shift by whole 16 bits in the first cycle and by 0 to 15 bits on four
+    // multipliers in the second
+    // A left shift saturates when the top bit that differs from the sign
+    // would reach bit 62. A right shift past bit 62 of S[0][0] leaves zero.
+    logic               shift_left, left_held, low_held, saturate;
+    logic [5:0]         shift_count, amount_held;
+    logic [16:0]        fine_factor, factor_held;
+    logic signed [63:0] coarse;
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 64; i++) begin
-            mask_matrix[i] <= exponent <= 8'(i - 62);
-            mask_vector[i] <= exponent <= 8'(i - 38);
-        end
+    assign shift_left  = shift_scale && !amount[7];
+    assign shift_count = !shift_scale ? shift_right
+                       : shift_left ? amount[5:0]
+                       : amount < -8'sd63 ? 6'd63 : 6'(-amount);
+
+    // Decode 2^f (left) or 2^(16 - f) (right) for the second cycle
+    always_comb begin
+        fine_factor = '0;
+        for (int f = 0; f < 16; f++)
+            if (shift_count[3:0] == 4'(f)) begin
+                if (shift_left) fine_factor[f] = 1'b1;
+                else            fine_factor[16 - f] = 1'b1;
+            end
     end
 
-    // Shift in one cycle and saturate in the next, two cycles in all
-    logic signed [63:0] shifted_raw;
-    logic               saturate, saturate_low;
-
     always_ff @(posedge clk) begin
-        if (!shift_scale)
-            shifted_raw <= shift_in >>> shift_right;
-        else if (amount < 0)
-            shifted_raw <= shift_in >>> 6'(-amount);
-        else
-            shifted_raw <= shift_in <<< 6'(amount);
-        saturate     <= shift_scale && amount >= 0
-                        && ((shift_in ^ {64{shift_in[63]}}) & (shift_vector ? mask_vector : mask_matrix)) != 64'd0;
-        saturate_low <= shift_in < 0;
-        if (saturate) shifted <= saturate_low ? SCALE_LOW : SCALE_HIGH;
-        else          shifted <= shifted_raw;
+        case ({shift_left, shift_count[5:4]})
+            3'b000:  coarse <= shift_in;
+            3'b001:  coarse <= shift_in >>> 16;
+            3'b010:  coarse <= shift_in >>> 32;
+            3'b011:  coarse <= shift_in >>> 48;
+            3'b100:  coarse <= shift_in;
+            3'b101:  coarse <= shift_in <<< 16;
+            3'b110:  coarse <= shift_in <<< 32;
+            default: coarse <= shift_in <<< 48;
+        endcase
+        factor_held <= fine_factor;
+        left_held   <= shift_left;
+        amount_held <= amount[5:0];
+        low_held    <= shift_in < 0;
     end
 
-    // Multiply over three cycles, then round by 2^32 or 2^35
+    // Multiply each 18-bit piece by the power of two
+    // The shifted pieces never overlap, so they are joined without adders.
+    logic [34:0]        piece_0, piece_1, piece_2;
+    logic signed [26:0] piece_3;
+    logic [80:0]        joined;
+
+    assign piece_0 = 35'(coarse[17:0]) * 35'(factor_held);
+    assign piece_1 = 35'(coarse[35:18]) * 35'(factor_held);
+    assign piece_2 = 35'(coarse[53:36]) * 35'(factor_held);
+    assign piece_3 = 27'($signed(coarse[63:54])) * 27'($signed({1'b0, factor_held}));
+    assign joined  = 81'(piece_0) | (81'(piece_1) << 18) | (81'(piece_2) << 36) | {piece_3, 54'd0};
+
+    assign saturate = left_held && word_has_top && 7'(word_top) + 7'(amount_held) >= 7'd62;
+
     always_ff @(posedge clk) begin
-        product_early <= multiply_a * multiply_b;
-        product       <= product_early;
-        if (round_long) rounded <= 64'((product + 72'sd17179869184) >>> 35);
-        else            rounded <= 64'((product + 72'sd2147483648) >>> 32);
+        if (saturate)       shifted <= low_held ? SCALE_LOW : SCALE_HIGH;
+        else if (left_held) shifted <= $signed(joined[63:0]);
+        else                shifted <= $signed(joined[79:16]);
     end
+
+    // Multiply over two cycles
+    // The rounding by 2^32 of the elimination is added by the accumulator as
+    // its carry, and the sweep step rounds by 2^35 in its own 21 bits.
+    logic signed [20:0] product_step;
+
+    always_ff @(posedge clk) begin
+        product <= multiply_a * multiply_b;
+    end
+
+    assign product_step = product[55:35] + 21'(product[34]);
 
     // Share one divider
-    logic        divide_start, divide_busy, divide_done;
-    logic [35:0] divide_divisor, divide_remainder_start, divide_remainder;
+    // The divider takes its operands in the cycle of the start.
+    logic        divide_start, divide_busy, divide_done, divide_fits;
+    logic [35:0] divide_divisor, divide_remainder_start;
     logic [32:0] divide_low, divide_quotient;
     logic [5:0]  divide_steps;
+
+    always_comb begin
+        divide_start           = 1'b0;
+        divide_divisor         = 36'(pivot);
+        divide_remainder_start = 36'(shifted[33:1]);
+        divide_low             = {shifted[0], 32'd0};
+        divide_steps           = 6'd33;
+        case (step)
+            RATIO: divide_start = tick == 6'd5 && {1'b0, shifted[33:1]} < pivot;
+            RECIPROCAL: begin
+                divide_start           = tick == 6'd8 && shifted > 64'sd131072;
+                divide_divisor         = 36'(shifted);
+                divide_remainder_start = 36'd131072;
+                divide_low             = '0;
+                divide_steps           = 6'd18;
+            end
+            BACK: begin
+                divide_start           = tick == 6'd14 && acc[63:26] < 38'(pivot);
+                divide_remainder_start = 36'(acc[63:26]);
+                divide_low             = {acc[25:0], 7'd0};
+                divide_steps           = 6'd26;
+            end
+            default: ;
+        endcase
+    end
 
     lms_solve_divide divide (
         .clk(clk), .rst(rst),
         .start(divide_start), .divisor(divide_divisor), .remainder_start(divide_remainder_start),
         .dividend_low(divide_low), .steps(divide_steps),
         .busy(divide_busy), .done(divide_done), .quotient(divide_quotient),
-        .remainder(divide_remainder));
+        .remainder_fits(divide_fits));
 
     // Round the quotient half away from zero a cycle after the divider ends
+    // After the 26 steps of W[0] the next dividend bit is zero, so the
+    // divider's trial compares twice the remainder with p.
     logic [26:0] quotient_rounded;
 
     always_ff @(posedge clk) begin
-        quotient_rounded <= 27'(divide_quotient[25:0]) + ({divide_remainder, 1'b0} >= 37'(pivot) ? 27'd1 : 27'd0);
+        quotient_rounded <= 27'(divide_quotient[25:0]) + 27'(divide_fits);
     end
 
     // Accumulator, acc = (load ? 0 : acc) + or - one operand
-    typedef enum logic [3:0] {
-        FROM_SHIFTED, FROM_WORD, FROM_PRODUCT, FROM_ROUNDED, FROM_RIDGE, FROM_HELD,
-        FROM_DOUBLE_STEP, FROM_RELAXED_STEP, FROM_ACC, FROM_SATURATION, FROM_QUOTIENT
+    // FROM_ROUNDED adds (product + 2^31) >>> 32 as product >>> 32 with
+    // product bit 31 on the carry. The sign of acc is changed by inverting
+    // acc itself and adding the carry, with no operand.
+    typedef enum logic [2:0] {
+        FROM_SHIFTED, FROM_WORD, FROM_PRODUCT, FROM_ROUNDED, FROM_NOTHING
     } source_t;
 
-    logic               alu, alu_load, alu_negate;
+    logic               alu, alu_load, alu_negate, alu_invert, alu_carry;
     source_t            alu_source;
     logic signed [63:0] operand, operand_in, alu_result;
 
     always_comb begin
         case (alu_source)
-            FROM_SHIFTED:      operand = shifted;
-            FROM_WORD:         operand = word;
-            FROM_PRODUCT:      operand = product[63:0];
-            FROM_ROUNDED:      operand = rounded;
-            FROM_RIDGE:        operand = 64'(ridge);
-            FROM_HELD:         operand = 64'(update_tick >= 4'd9 ? held_q : held_i);
-            FROM_DOUBLE_STEP:  operand = 64'(step_value) <<< 1;
-            FROM_RELAXED_STEP: operand = 64'(step_value >>> relaxation_shift);
-            FROM_ACC:          operand = acc;
-            FROM_SATURATION:   operand = 64'sd1 <<< 26;
-            FROM_QUOTIENT:     operand = 64'(quotient_rounded);
-            default:           operand = '0;
+            FROM_SHIFTED: operand = shifted;
+            FROM_WORD:    operand = word;
+            FROM_PRODUCT: operand = product[63:0];
+            FROM_ROUNDED: operand = 64'(product[71:32]);
+            default:      operand = '0;
         endcase
+        alu_carry  = alu_invert || (alu_negate ^ (alu_source == FROM_ROUNDED && product[31]));
         operand_in = alu_negate ? ~operand : operand;
-        alu_result = (alu_load ? 64'sd0 : acc) + operand_in + (alu_negate ? 64'sd1 : 64'sd0);
+        alu_result = (alu_load ? 64'sd0 : alu_invert ? ~acc : acc) + operand_in + 64'(alu_carry);
     end
 
     always_ff @(posedge clk) begin
@@ -310,6 +390,7 @@ module lms_solve (
         alu        = 1'b0;
         alu_load   = 1'b0;
         alu_negate = 1'b0;
+        alu_invert = 1'b0;
         alu_source = FROM_SHIFTED;
         case (step)
             PIVOT: begin
@@ -323,37 +404,24 @@ module lms_solve (
             REDUCE: begin
                 if (tick == 6'd5) begin alu = 1'b1; alu_load = 1'b1; end
                 if (tick == 6'd6) begin alu = 1'b1; alu_negate = 1'b1; alu_source = FROM_ROUNDED; end
-                if (tick == 6'd7 && j == k) begin alu = 1'b1; alu_source = FROM_RIDGE; end
+                if (tick == 6'd7 && j == k) begin alu = 1'b1; alu_source = FROM_PRODUCT; end
             end
             REDUCE_TARGET: begin
-                if (tick == 6'd6) begin
-                    alu = 1'b1; alu_load = 1'b1; alu_negate = 1'b1; alu_source = FROM_PRODUCT;
+                if (tick == 6'd5) begin
+                    alu = 1'b1; alu_load = 1'b1; alu_negate = 1'b1; alu_source = FROM_ROUNDED;
                 end
-                if (tick == 6'd8)  begin alu = 1'b1; alu_negate = 1'b1; alu_source = FROM_ROUNDED; end
-                if (tick == 6'd9)  begin alu = 1'b1; alu_source = FROM_PRODUCT; end
+                if (tick == 6'd6)  begin alu = 1'b1; alu_source = FROM_PRODUCT; end
+                if (tick == 6'd7)  begin alu = 1'b1; alu_negate = 1'b1; alu_source = FROM_PRODUCT; end
                 if (tick == 6'd10) alu = 1'b1;
-            end
-            SWEEP, DRAIN: if (updating) begin
-                if (update_tick == 4'd6 || update_tick == 4'd9) begin
-                    alu = 1'b1; alu_load = 1'b1; alu_source = FROM_HELD;
-                end
-                if (update_tick == 4'd7 || update_tick == 4'd10) begin
-                    alu = 1'b1; alu_source = FROM_DOUBLE_STEP;
-                end
-                if (update_tick == 4'd8 || update_tick == 4'd11) begin
-                    alu = 1'b1; alu_negate = 1'b1; alu_source = FROM_RELAXED_STEP;
-                end
             end
             BACK: begin
                 if (tick == 6'd3) begin alu = 1'b1; alu_load = 1'b1; alu_source = FROM_WORD; end
                 if (tick >= 6'd4 && tick <= 6'd12) begin
                     alu = 1'b1; alu_negate = 1'b1; alu_source = FROM_PRODUCT;
                 end
-                if ((tick == 6'd13 && acc < 0) || (tick == 6'd17 && negative)) begin
-                    alu = 1'b1; alu_load = 1'b1; alu_negate = 1'b1; alu_source = FROM_ACC;
+                if (tick == 6'd13 && acc < 0) begin
+                    alu = 1'b1; alu_invert = 1'b1; alu_source = FROM_NOTHING;
                 end
-                if (tick == 6'd20) begin alu = 1'b1; alu_load = 1'b1; alu_source = FROM_QUOTIENT; end
-                if (tick == 6'd16) begin alu = 1'b1; alu_load = 1'b1; alu_source = FROM_SATURATION; end
             end
             default: ;
         endcase
@@ -361,9 +429,9 @@ module lms_solve (
 
     // Sweep stream: both parts of a row from one read of each Q word
     logic [4:0] stream;
-    logic [3:0] stream_k [0:5];
-    logic [5:0] stream_valid;
-    logic [5:0] stream_part;
+    logic [3:0] stream_k [0:2];
+    logic [4:0] stream_valid;
+    logic [2:0] stream_part;
 
     // Pick the weight part under the range check, held and rounded in two
     // cycles ahead of the compare
@@ -385,7 +453,7 @@ module lms_solve (
             TARGET:        weight_read_index = {part, 4'd0};
             SWEEP, DRAIN:  weight_read_index = updating && update_tick <= 4'd1 ? {update_tick[0], update_row}
                                                                       : {stream_part[2], stream_k[2]};
-            BACK:          weight_read_index = {part, 4'(tick)};
+            BACK:          weight_read_index = {part, 4'(tick - 6'd1)};
             FINISH:        weight_read_index = check_index < 5'd10 ? check_index : check_index + 5'd6;
             default:       weight_read_index = {part, j};
         endcase
@@ -411,24 +479,22 @@ module lms_solve (
             part         <= 1'b0;
             sweep        <= '0;
             write        <= 1'b0;
-            divide_start <= 1'b0;
             stream       <= '0;
             stream_valid <= '0;
             stream_part  <= '0;
             negative     <= 1'b0;
-            round_long   <= 1'b0;
+            saturated    <= 1'b0;
             updating     <= 1'b0;
             update_tick  <= '0;
             update_row   <= '0;
         end else begin
             done         <= 1'b0;
             write        <= 1'b0;
-            divide_start <= 1'b0;
             tick         <= tick + 6'd1;
 
-            stream_valid <= {stream_valid[4:0], 1'b0};
-            stream_part  <= {stream_part[4:0], 1'b0};
-            for (int s = 5; s > 0; s--)
+            stream_valid <= {stream_valid[3:0], 1'b0};
+            stream_part  <= {stream_part[1:0], 1'b0};
+            for (int s = 2; s > 0; s--)
                 stream_k[s] <= stream_k[s - 1];
 
             case (step)
@@ -455,7 +521,6 @@ module lms_solve (
                             end
                         end
                         6'd5: exponent <= 8'(word_top) - 8'sd32;
-                        6'd12: ridge <= shifted[33:0];
                         6'd13: begin
                             pivot <= acc[33:0];
                             k     <= 4'd1;
@@ -470,17 +535,7 @@ module lms_solve (
                 RATIO: begin
                     case (tick)
                         6'd0: read_address <= base + 10'(sum_index(4'd0, k));
-                        6'd5: begin
-                            if ({1'b0, shifted[33:1]} >= pivot) begin
-                                tick <= 6'd7;
-                            end else begin
-                                divide_divisor         <= 36'(pivot);
-                                divide_remainder_start <= 36'(shifted[33:1]);
-                                divide_low             <= {shifted[0], 32'd0};
-                                divide_steps           <= 6'd33;
-                                divide_start           <= 1'b1;
-                            end
-                        end
+                        6'd5: if (!divide_start) tick <= 6'd7;
                         6'd6: begin
                             tick <= 6'd6;
                             if (divide_done) tick <= 6'd7;
@@ -502,13 +557,12 @@ module lms_solve (
                     case (tick)
                         6'd0: read_address <= base + (part ? 10'd65 : 10'd55);
                         6'd4: begin
-                            multiply_a <= 36'(ridge);
+                            multiply_a <= 36'(row_read);
                             multiply_b <= 36'(weight_read);
                         end
                         6'd8: begin
                             write         <= 1'b1;
                             write_address <= 10'(B_BASE) + 10'(part);
-                            write_data    <= acc;
                             tick          <= '0;
                             part          <= !part;
                             if (part) begin
@@ -526,14 +580,18 @@ module lms_solve (
                     case (tick)
                         6'd0: begin
                             read_address <= base + 10'(sum_index(j, k));
-                            multiply_a   <= 36'(ratio[j]);
-                            multiply_b   <= 36'(first_row[k]);
-                            round_long   <= 1'b0;
+                            multiply_a   <= 36'(row_read);
+                            multiply_b   <= 36'(table_read);
+                        end
+
+                        // Bring rho through the multiplier for the diagonal
+                        6'd5: begin
+                            multiply_a <= 36'(row_read);
+                            multiply_b <= 36'sd1;
                         end
                         6'd8: begin
                             write         <= 1'b1;
                             write_address <= q_address(j, k);
-                            write_data    <= acc;
                             tick          <= '0;
                             if (k == 4'd9) begin
                                 part <= 1'b0;
@@ -552,21 +610,20 @@ module lms_solve (
                         6'd0: read_address <= 10'(B_BASE) + 10'(part);
                         6'd2: read_address <= base + (part ? 10'd65 : 10'd55) + 10'(j);
                         6'd3: begin
-                            multiply_a <= 36'(ratio[j]);
-                            multiply_b <= 36'($signed(word[63:32]));
+                            multiply_a <= 36'({1'b0, word[31:0]});
+                            multiply_b <= 36'(table_read);
                         end
                         6'd4: begin
-                            multiply_a <= 36'(ratio[j]);
-                            multiply_b <= 36'({1'b0, word[31:0]});
+                            multiply_a <= 36'(row_read);
+                            multiply_b <= 36'(weight_read);
                         end
                         6'd5: begin
-                            multiply_a <= 36'(ridge);
-                            multiply_b <= 36'(weight_read);
+                            multiply_a <= saturate36(shifted);
+                            multiply_b <= 36'(table_read);
                         end
                         6'd11: begin
                             write         <= 1'b1;
                             write_address <= 10'(part ? C_Q_BASE : C_I_BASE) + 10'(j) - 10'd1;
-                            write_data    <= acc;
                             tick          <= '0;
                             part          <= !part;
                             if (part) begin
@@ -589,17 +646,7 @@ module lms_solve (
                     case (tick)
                         6'd0: read_address <= q_address(j, j);
                         6'd3: if (word <= 0) tick <= 6'd10;
-                        6'd8: begin
-                            if (shifted <= 64'sd131072) begin
-                                tick <= 6'd10;
-                            end else begin
-                                divide_divisor         <= 36'(shifted);
-                                divide_remainder_start <= 36'd131072;
-                                divide_low             <= '0;
-                                divide_steps           <= 6'd18;
-                                divide_start           <= 1'b1;
-                            end
-                        end
+                        6'd8: if (!divide_start) tick <= 6'd10;
                         6'd9: begin
                             tick <= 6'd9;
                             if (divide_done) tick <= 6'd10;
@@ -609,7 +656,6 @@ module lms_solve (
                             if (j == 4'd9) begin
                                 j     <= 4'd1;
                                 sweep <= '0;
-                                round_long <= 1'b1;
                                 if (sweeps == 8'd0) step <= BACK;
                                 else                step <= SWEEP;
                             end else begin
@@ -643,17 +689,22 @@ module lms_solve (
                             stream_k0 <= stream_k0 == 4'd9 ? 4'd1 : stream_k0 + 4'd1;
                         end
                     end
-                    if (tick == 6'd3) residual_i <= word;
-                    if (tick == 6'd4) residual_q <= word;
+                    // Keep both residual parts in a ring of two registers
+                    // The parts swap places every cycle, so each product
+                    // meets its own part and one subtractor serves both.
+                    if (tick == 6'd3 || tick == 6'd4) begin
+                        residual_head <= residual_tail;
+                        residual_tail <= word;
+                    end
 
-                    // Operands three cycles after the read, products three later
+                    // Operands three cycles after the read, products two later
                     if (stream_valid[2]) begin
                         multiply_a <= 36'(word);
                         multiply_b <= 36'(weight_read);
                     end
-                    if (stream_valid[5]) begin
-                        if (stream_part[5]) residual_q <= residual_q - product[63:0];
-                        else                residual_i <= residual_i - product[63:0];
+                    if (stream_valid[4]) begin
+                        residual_head <= residual_tail;
+                        residual_tail <= residual_head - product[63:0];
                     end
 
                     // Hand the row to its step and start the next one
@@ -686,15 +737,8 @@ module lms_solve (
                         6'd0: read_address <= 10'(B_BASE) + 10'(part);
                         6'd13: negative <= acc < 0;
                         6'd14: begin
-                            if (acc[63:26] >= 38'(pivot)) begin
-                                tick <= 6'd16;
-                            end else begin
-                                divide_divisor         <= 36'(pivot);
-                                divide_remainder_start <= 36'(acc[63:26]);
-                                divide_low             <= {acc[25:0], 7'd0};
-                                divide_steps           <= 6'd26;
-                                divide_start           <= 1'b1;
-                            end
+                            saturated <= !divide_start;
+                            if (!divide_start) tick <= 6'd16;
                         end
                         6'd15: begin
                             tick <= 6'd15;
@@ -709,8 +753,8 @@ module lms_solve (
                         end
                         default: ;
                     endcase
-                    if (tick >= 6'd1 && tick <= 6'd9) begin
-                        multiply_a <= 36'(first_row[4'(tick)]);
+                    if (tick >= 6'd2 && tick <= 6'd10) begin
+                        multiply_a <= 36'(row_read);
                         multiply_b <= 36'(weight_read);
                     end
                 end
@@ -745,11 +789,16 @@ module lms_solve (
             end
             if (updating && (update_tick == 4'd2 || update_tick == 4'd3)) begin
                 multiply_a <= saturate36(shifted);
-                multiply_b <= 36'({1'b0, inverse[update_row]});
+                multiply_b <= 36'(table_read);
             end
             if (updating && update_tick == 4'd0) held_i <= weight_read;
+            if (updating && update_tick == 4'd0) begin
+                residual_head <= residual_tail;
+                residual_tail <= residual_head;
+            end
             if (updating && update_tick == 4'd1) held_q <= weight_read;
-            if (updating && update_tick == 4'd7) step_q <= 21'(rounded);
+            if (updating && update_tick == 4'd4) step_i <= product_step;
+            if (updating && update_tick == 4'd5) step_q <= product_step;
 
             if (stop) begin
                 busy     <= 1'b0;
@@ -759,11 +808,23 @@ module lms_solve (
         end
     end
 
+    // Take the sweep step, W + 2u - (u >>> sr), or W[0] with its sign
+    logic signed [20:0] update_step;
+    logic signed [27:0] update_held;
+    logic signed [28:0] update_value, back_value, weight_sum;
+
+    assign update_step  = update_tick[3:2] == 2'b11 ? step_q : step_i;
+    assign update_held  = update_tick[3:2] == 2'b11 ? held_q : held_i;
+    assign update_value = 29'(update_held) + (29'(update_step) <<< 1) - 29'(update_step >>> relaxation_shift);
+    assign back_value   = saturated ? (negative ? -29'sd67108864 : 29'sd67108864)
+                                    : (negative ? -29'(quotient_rounded) : 29'(quotient_rounded));
+    assign weight_sum   = step == BACK ? back_value : update_value;
+
     // Write the weight table: loads, sweep steps and W[0]
     always_comb begin
         weight_write       = 1'b0;
         weight_write_index = {part, j};
-        weight_write_value = clamp_weight(acc);
+        weight_write_value = clamp_weight(weight_sum);
         case (step)
             IDLE: begin
                 weight_write       = weight_load;
@@ -789,14 +850,14 @@ module lms_solve (
     logic [17:0] inverse_value;
 
     always_comb begin
-        ratio_write   = step == RATIO && ((tick == 6'd5 && {1'b0, shifted[33:1]} >= pivot)
+        ratio_write   = step == RATIO && ((tick == 6'd5 && !divide_start)
                                           || (tick == 6'd6 && divide_done));
         ratio_value   = tick == 6'd5 || divide_quotient[32] ? 32'hFFFF_FFFF : divide_quotient[31:0];
-        row_write     = step == RATIO && tick == 6'd5;
+        row_write     = (step == RATIO && tick == 6'd5) || (step == PIVOT && tick == 6'd12);
         shift_write   = step == RECIPROCAL && ((tick == 6'd3 && word <= 0) || tick == 6'd5);
         shift_value   = tick == 6'd3 || word_top < 6'd18 ? 6'd0 : word_top - 6'd17;
         inverse_write = step == RECIPROCAL && ((tick == 6'd3 && word <= 0)
-                                               || (tick == 6'd8 && shifted <= 64'sd131072)
+                                               || (tick == 6'd8 && !divide_start)
                                                || (tick == 6'd9 && divide_done));
         inverse_value = tick == 6'd3 ? 18'd0 : tick == 6'd8 ? 18'h3FFFF : divide_quotient[17:0];
     end
@@ -806,22 +867,18 @@ module lms_solve (
     end
 
     always_ff @(posedge clk) begin
-        if (ratio_write)   ratio[k]     <= ratio_value;
-        if (row_write)     first_row[k] <= shifted[33:0];
+        if (ratio_write || inverse_write)
+            ratio[step == RECIPROCAL ? j : k] <= step == RECIPROCAL ? 32'(inverse_value) : ratio_value;
+        if (row_write)     first_row[step == PIVOT ? 4'd0 : k] <= shifted[33:0];
         if (shift_write)   shift[j]     <= shift_value;
-        if (inverse_write) inverse[j]   <= inverse_value;
-    end
-
-    // Hold the step of the part being written
-    always_ff @(posedge clk) begin
-        if (updating && update_tick == 4'd6)      step_value <= 21'(rounded);
-        else if (updating && update_tick == 4'd9) step_value <= step_q;
     end
 
     assign result_weight = round_weight(held_weight);
+    assign write_data    = acc;
 
-    // Leave the divider's busy flag, which the fixed step timing does not need
+    // Leave the divider's busy flag, which the fixed step timing does not
+    // need, and the sign copy above bit 79 of the joined shift
     logic unused;
-    assign unused = divide_busy;
+    assign unused = ^{divide_busy, joined[80]};
 
 endmodule

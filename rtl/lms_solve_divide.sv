@@ -13,44 +13,47 @@ module lms_solve_divide (
     output logic        busy,
     output logic        done,
     output logic [32:0] quotient,
-    output logic [35:0] remainder
+    output logic        remainder_fits
 );
 
-    // Shift in one dividend bit a cycle
+    // Take the operands with start and shift from the cycle after next
+    // The idle cycle keeps the latency of a divider with registered inputs.
     // remainder_start must be below the divisor, so that the quotient fits
-    // in the given number of steps.
-    logic [32:0] low;
+    // in the given number of steps. The dividend bits leave the top of
+    // quotient as the quotient bits enter at the bottom.
+    logic [35:0] held_divisor, remainder;
     logic [5:0]  left;
+    logic        armed;
     logic [36:0] trial;
 
-    assign trial = {remainder[35:0], low[32]} - {1'b0, divisor};
+    assign trial          = {remainder, quotient[32]} - {1'b0, held_divisor};
+    assign remainder_fits = !trial[36];
+
+    always_ff @(posedge clk) begin
+        if (start) held_divisor <= divisor;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             busy      <= 1'b0;
             done      <= 1'b0;
+            armed     <= 1'b0;
             left      <= '0;
-            low       <= '0;
             quotient  <= '0;
             remainder <= '0;
         end else begin
-            done <= 1'b0;
+            done  <= 1'b0;
+            armed <= start;
             if (start) begin
-                busy      <= 1'b1;
                 left      <= steps;
-                low       <= dividend_low;
-                quotient  <= '0;
+                quotient  <= dividend_low;
                 remainder <= remainder_start;
+            end else if (armed) begin
+                busy <= 1'b1;
             end else if (busy) begin
-                low <= {low[31:0], 1'b0};
-                if (!trial[36]) begin
-                    remainder <= trial[35:0];
-                    quotient  <= {quotient[31:0], 1'b1};
-                end else begin
-                    remainder <= {remainder[34:0], low[32]};
-                    quotient  <= {quotient[31:0], 1'b0};
-                end
-                left <= left - 6'd1;
+                quotient  <= {quotient[31:0], remainder_fits};
+                remainder <= remainder_fits ? trial[35:0] : {remainder[34:0], quotient[32]};
+                left      <= left - 6'd1;
                 if (left == 6'd1) begin
                     busy <= 1'b0;
                     done <= 1'b1;

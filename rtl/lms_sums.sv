@@ -94,7 +94,9 @@ module lms_sums (
     end
 
     // Share the RAM between the fold and the solve
-    (* ram_style = "block" *)
+    // Neither reads a word in the cycle it is written, so the read-during-
+    // write bypass is left out.
+    (* ram_style = "block", no_rw_check *)
     logic [63:0] words [0:1023];
     logic [9:0]  read_address, write_address;
     logic        write_enable;
@@ -111,22 +113,48 @@ module lms_sums (
             words[write_address] <= write_data;
     end
 
-    // Forget part of the old sum, then add the capture, a cycle after the read
-    logic signed [63:0] old_sum, held_sum, held_acc;
+    // Add the capture a cycle after the read, then take off S >>> f
+    logic signed [63:0] old_sum, held_sum, added_sum;
 
     assign old_sum = masked ? 64'sd0 : $signed(ram_data);
 
     always_ff @(posedge clk) begin
-        held_sum <= old_sum;
-        held_acc <= $signed(acc_data);
+        held_sum  <= old_sum;
+        added_sum <= old_sum + $signed(acc_data);
     end
 
+    // Shift right by f on four multipliers, by 2^(16 - f) and a 16-bit drop
+    // The shifted pieces never overlap, so they are joined without adders.
+    logic [16:0]        forget_factor;
+    logic [34:0]        piece_0, piece_1, piece_2;
+    logic signed [26:0] piece_3;
+    logic [80:0]        joined;
+    logic signed [63:0] forgotten;
+
+    always_comb begin
+        forget_factor = '0;
+        for (int f = 0; f < 16; f++)
+            if (forget_shift == 4'(f)) forget_factor[16 - f] = 1'b1;
+    end
+
+    assign piece_0   = 35'(held_sum[17:0]) * 35'(forget_factor);
+    assign piece_1   = 35'(held_sum[35:18]) * 35'(forget_factor);
+    assign piece_2   = 35'(held_sum[53:36]) * 35'(forget_factor);
+    assign piece_3   = 27'($signed(held_sum[63:54])) * 27'($signed({1'b0, forget_factor}));
+    assign joined    = 81'(piece_0) | (81'(piece_1) << 18) | (81'(piece_2) << 36) | {piece_3, 54'd0};
+    assign forgotten = $signed(joined[79:16]);
+
+    // Leave the bits below the drop and the sign copy above bit 79
+    logic unused;
+    assign unused = ^{joined[80], joined[15:0]};
+
+    // Write the folded word or the solve's word
     always_ff @(posedge clk) begin
-        write_enable  <= 1'b0;
+        write_enable <= 1'b0;
         if (add_valid && !stop) begin
             write_enable  <= 1'b1;
             write_address <= base_of(fold_branch) + 10'(add_word);
-            write_data    <= held_sum - (held_sum >>> forget_shift) + held_acc;
+            write_data    <= added_sum - forgotten;
         end else if (solve_write && !fold_busy && !add_valid) begin
             write_enable  <= 1'b1;
             write_address <= solve_write_address;
