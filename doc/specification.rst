@@ -811,8 +811,9 @@ sums, the solve and the bank write follow in ``lms_engine``. Every capture
 read (``fit_address`` or ``fit_meta_address``) returns its word two cycles
 later, and the front issues at most one read a cycle.
 
-The front has twelve MULT18X18D. Six belong to the replay, and the
-correlation and the refinement borrow them while the replay is idle, so
+The front has twelve MULT18X18D, and the operand and product registers of
+every one of them are placed in its DSP block. Six belong to the replay, and
+the correlation and the refinement borrow them while the replay is idle, so
 every step forms several products a cycle.
 
 The replay takes a new sample every four cycles. Its ten states are stepped
@@ -850,8 +851,12 @@ from the replay, its power is checked, and its 12 taps are read and
 interpolated. The sums of the previous sample are formed meanwhile, and the
 next sample can follow after 29 cycles. Ten of them form the per-sample
 terms, and in the other 19 four multipliers each add one product to one of
-four banks of sum words (word ``w`` in bank ``w mod 4``). The last three
-cycles of this pipeline overlap the next sample.
+four banks of sum words. Multiplier ``m`` forms whole rows ``j`` of the matrix
+together with ``b_i[j]`` and ``b_q[j]``, so that it selects among few bases and
+weights. Row ``j`` holds ``12 - j`` words, and the four multipliers take rows
+0, 8 and 9, rows 1 and 4, rows 2 and 3, and rows 5 to 7, which is 19, 19, 19
+and 18 words. A fixed table maps every ``acc_address`` to its bank and word.
+The last three cycles of this pipeline overlap the next sample.
 
 After ``done`` the 75 sum words of the capture are read through
 ``acc_address`` (0 to 54 ``A[j][k]`` with ``j <= k`` row by row, 55 to 64
@@ -1053,7 +1058,10 @@ added with forgetting, one word a cycle:
 for every word, where ``f`` is the forget shift. ``f`` = 0 keeps nothing of the
 earlier captures. A matrix entry per sample is below 2^35, so with 4,096
 samples and any ``f`` up to 15 the sums stay below 2^62. Every sum is computed
-modulo 2^64 in the RTL and in the model.
+modulo 2^64 in the RTL and in the model. The RTL takes ``S >>> f`` on four
+MULT18X18D. Each 18-bit piece of ``S`` is multiplied by ``2^(16 - f)``, the
+pieces are joined without an adder, because they cannot overlap, and the
+lowest 16 bits are dropped.
 
 A ``clk_lms`` reset and the host's clear of a branch set its sums, count and
 position to zero at once. The RTL keeps one cleared flag per branch, and a
@@ -1115,8 +1123,14 @@ the closed-loop bound fit (61,193) and 3.5 dB of correction on one basis,
 which is more than any component size the specification allows.
 
 The RTL works through the steps with one 36 by 36 bit multiplier (four
-MULT18X18D), one two-stage shifter, one 64-bit accumulator and one restoring
-divider. Wider products are split in halves. The step of each sweep row is
+MULT18X18D), one two-stage shifter, one 64-bit accumulator, one 29-bit weight
+adder and one restoring divider. The shifter moves a word by whole 16 bits in
+its first cycle and by 0 to 15 bits in its second, where four more MULT18X18D
+multiply the pieces of the word by a power of two. Wider products are split
+in halves. The accumulator forms the normalised, ridged and reduced words and
+the rest of ``W[0]``, and the weight adder forms ``W[j] + 2u - (u >>> sr)``
+and the signed ``W[0]`` ahead of the clamp. The two parts of a sweep residual
+share one subtractor. The step of each sweep row is
 taken while the residual of the next row is formed. That row reads
 ``Q[j][k]`` from ``k = j`` round to ``k = j - 1``, so the weight that the step
 writes is read last, after the write. The sum is exact modulo 2^64, so its
@@ -1180,9 +1194,10 @@ The front also follows these rules:
 * The settings are taken at ``start`` and hold for the whole fit.
 * ``abort`` ends the fit with status ``dropped``, and ``done`` pulses three
   cycles after it. An ``abort`` while ``busy`` is low is ignored.
-* A ``clear`` of any branch makes that branch unlocated and sets its position
-  to zero, also when it arrives in the cycle that would have written the
-  position. The branch position is written only for status ``ok``.
+* A ``clear`` of any branch makes that branch unlocated, also when it
+  arrives in the cycle that would have written the position, so the next fit
+  of the branch takes ``Pc`` alone. The branch position is written only for
+  status ``ok``.
 * ``peak`` is valid for every status except ``bank mixed`` and ``dropped``.
   ``coarse``, ``capture_position``, ``position``, ``used``, ``error``,
   ``target_energy`` and the sum words are valid for ``ok``, ``few samples``
@@ -1197,7 +1212,8 @@ Verilator simulation of ``lms_front`` against the bit-exact model, on a
 synthetic capture through a static amplifier (4,075 samples replayed in the
 accumulation, 634 of them used). The steps after the front were measured in
 an RTL simulation of ``lms_engine`` with a stand-in front (first fit on
-branch 2). The back half has not changed since that measurement.
+branch 2). Both halves were reworked for area after that measurement, with
+the same cycle count in every step (``runs/engine_area.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1287,10 +1303,13 @@ every fit.
 Resources
 ~~~~~~~~~
 
-The multipliers of the front are described in `Engine front`_, and the
-solve has four MULT18X18D. The parameter copy of the replay, its queue of reference words and the
-sum words of the capture are held in distributed RAM. The front holds five
-EBR, and the branch sums take four more:
+The multipliers of the front are described in `Engine front`_. The solve
+has eight MULT18X18D (the 36 by 36 multiplier and the second stage of its
+shifter) and the branch sums have four (the forgetting shift), so the engine
+uses 24. The parameter copy and the model states of the replay, its queue of
+reference words, the branch positions and the sum words of the capture are
+held in distributed RAM. The front holds five EBR, and the branch sums take
+four more:
 
 .. list-table::
    :header-rows: 1
@@ -1313,6 +1332,12 @@ EBR, and the branch sums take four more:
    * - Parameter copy and reference word queue
      - 64 of 18 bits, 4 of 34 bits
      - Distributed RAM
+   * - Replay model states ``S1`` to ``S10``
+     - 3 lanes of 4 words of 40 bits
+     - Distributed RAM
+   * - Branch positions
+     - 8 of 14 bits
+     - Distributed RAM
    * - Branch sums and solve work area
      - 665 of 64 bits
      - 4 EBR
@@ -1321,8 +1346,8 @@ All nine EBR count against the engine's 12, so the 36 EBR of the capture do
 not include the ``t[n]`` store. A sum word of one capture is at most 47 bits
 in size, because a term has at most 35 bits and a capture at most 4,096
 samples. The banks therefore hold 48 bits, and ``acc_data`` carries the sign
-extension. Synthesis of ``lms_front`` alone on commit b23ece2 maps it to
-5 DP16KD, 12 MULT18X18D and 158 TRELLIS_DPR16X4.
+extension. The area of each engine unit, synthesized alone, is in
+``runs/engine_area.rst``.
 
 Synthetic amplifier
 ~~~~~~~~~~~~~~~~~~~
