@@ -13,8 +13,8 @@ module protect_range (
     input  logic [16:0]       limit_start,
     input  logic [16:0]       limit_thermal,
 
-    output logic [7:0][19:0]  flags_a,
-    output logic [7:0][19:0]  flags_b,
+    input  logic [3:0]        view_address,
+    output logic [19:0]       view_flags,
     output logic [7:0]        active_bad,
     output logic [7:0]        other_bad,
     output logic              fault
@@ -34,14 +34,22 @@ module protect_range (
     // The branch units see the write one cycle after the merged port, and
     // their bank state of that cycle decides where it lands, so the copy
     // here reads the same state in the same cycle. The word is compared with
-    // both limits on the way in.
-    logic [7:0] write_seen;
+    // both limits on the way in. The claim passes one writer at a time, so
+    // at most one branch writes in a cycle.
+    logic       write_seen;
+    logic [2:0] branch_seen;
     logic [5:0] address_seen;
     logic       above_start, below_start, above_thermal, below_thermal;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
-        if (rst_bb) write_seen <= '0;
-        else        write_seen <= param_write;
+        if (rst_bb) write_seen <= 1'b0;
+        else        write_seen <= |param_write;
+    end
+
+    always_ff @(posedge clk_bb) begin
+        branch_seen <= '0;
+        for (int b = 1; b < 8; b++)
+            if (param_write[b]) branch_seen <= 3'(b);
     end
 
     always_ff @(posedge clk_bb) begin
@@ -62,50 +70,66 @@ module protect_range (
     assign outside     = start_word ? above_start || below_start : above_thermal || below_thermal;
 
     // Take the decision in the cycle of the branch write and apply it one
-    // cycle later, because the result fans out to 320 flags. The bank cannot
-    // swap before then, since a commit makes it ready one cycle after the
-    // last write at the earliest.
-    logic [7:0] flag_write, flag_bank_a;
+    // cycle later, because the flag update reads the stored flags first. The
+    // bank cannot swap before then, since a commit makes it ready one cycle
+    // after the last write at the earliest.
+    logic       flag_write;
+    logic [3:0] flag_word;
     logic [4:0] flag_index;
     logic       flag_value;
 
     // A write taken just before a clk_bb reset still lands in the branch, so
     // its flag is kept off the reset as well.
-    initial flag_write = '0;
+    initial flag_write = 1'b0;
 
     always_ff @(posedge clk_bb) begin
-        flag_write  <= write_seen & ~bank_ready & {8{weight_word}};
-        flag_bank_a <= bank_active;
-        flag_index  <= word_index;
-        flag_value  <= outside;
+        flag_write <= write_seen && !bank_ready[branch_seen] && weight_word;
+        flag_word  <= {!bank_active[branch_seen], branch_seen};
+        flag_index <= word_index;
+        flag_value <= outside;
     end
 
     // Keep one flag per weight word, bank and branch
+    // Word {bank, branch} holds the 20 flags of a bank, with bank 1 for B.
     // The flags are not on the clk_bb reset, because the banks keep their
-    // words through it.
+    // words through it. A second copy answers the register reads, so that a
+    // read never meets a flag update on the read port.
+    (* ram_style = "distributed" *) logic [19:0] flags      [0:15];
+    (* ram_style = "distributed" *) logic [19:0] flags_view [0:15];
+
+    logic [19:0] flags_old, flags_new;
+    logic [15:0] word_bad;
+
     initial begin
-        flags_a = '0;
-        flags_b = '0;
+        for (int w = 0; w < 16; w++) begin
+            flags[w]      = '0;
+            flags_view[w] = '0;
+        end
+        word_bad = '0;
     end
 
-    for (genvar b = 0; b < 8; b++) begin : branch
-        always_ff @(posedge clk_bb) begin
-            if (flag_write[b]) begin
-                if (flag_bank_a[b]) flags_a[b][flag_index] <= flag_value;
-                else                flags_b[b][flag_index] <= flag_value;
-            end
+    assign flags_old = flags[flag_word];
+
+    always_comb begin
+        flags_new             = flags_old;
+        flags_new[flag_index] = flag_value;
+    end
+
+    always_ff @(posedge clk_bb) begin
+        if (flag_write) begin
+            flags[flag_word]      <= flags_new;
+            flags_view[flag_word] <= flags_new;
+            word_bad[flag_word]   <= |flags_new;
         end
     end
+
+    assign view_flags = flags_view[view_address];
 
     // Find the branches whose active bank holds a flag
     logic [7:0] bad_a, bad_b;
 
-    always_comb begin
-        for (int b = 0; b < 8; b++) begin
-            bad_a[b] = |flags_a[b];
-            bad_b[b] = |flags_b[b];
-        end
-    end
+    assign bad_a = word_bad[7:0];
+    assign bad_b = word_bad[15:8];
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin

@@ -39,23 +39,35 @@ module protect_regs (
 
     // Register the bus, because the decode fans out to the monitors of every
     // branch. The slice therefore sees the answer a cycle later.
-    logic        bus_read, bus_write;
+    logic        bus_read, bus_write, bus_seen_clear, bus_total_clear;
     logic [11:0] bus_address;
-    logic [31:0] bus_write_data;
+    logic [16:0] bus_write_data;
+    logic        data_zero, data_above_16, data_above_17, data_below_4, data_above_20;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
-            bus_read  <= 1'b0;
-            bus_write <= 1'b0;
+            bus_read        <= 1'b0;
+            bus_write       <= 1'b0;
+            bus_seen_clear  <= 1'b0;
+            bus_total_clear <= 1'b0;
         end else begin
-            bus_read  <= reg_read;
-            bus_write <= reg_write;
+            bus_read        <= reg_read;
+            bus_write       <= reg_write;
+            bus_seen_clear  <= reg_write && reg_address == 12'h002;
+            bus_total_clear <= reg_write && reg_address == 12'h003;
         end
     end
 
+    // Compare the write value on the way in, so that the refusals of the
+    // decode cycle are single flops
     always_ff @(posedge clk_bb) begin
         bus_address    <= reg_address;
-        bus_write_data <= reg_write_data;
+        bus_write_data <= reg_write_data[16:0];
+        data_zero      <= reg_write_data == 32'd0;
+        data_above_16  <= reg_write_data > 32'hFFFF;
+        data_above_17  <= reg_write_data > 32'h1FFFF;
+        data_below_4   <= reg_write_data < 32'd4;
+        data_above_20  <= reg_write_data > 32'd20;
     end
 
     logic [15:0] overdrive_window, overdrive_threshold;
@@ -69,26 +81,30 @@ module protect_regs (
     logic [7:0] seen_clear, total_clear;
 
     // Overdrive of each branch
+    logic [2:0]       branch_index;
     logic [7:0]       tripped;
     logic [7:0][15:0] last_window;
-    logic [7:0][31:0] total;
+    logic [31:0]      total_read;
 
-    for (genvar b = 0; b < 8; b++) begin : branch
-        protect_overdrive check (
-            .clk_bb     (clk_bb),
-            .rst_bb     (rst_bb),
-            .strobe     (out_strobe[b]),
-            .saturated  (saturated[b]),
-            .armed      (armed),
-            .window     (overdrive_window),
-            .threshold  (overdrive_threshold),
-            .restart    (overdrive_restart),
-            .total_clear(total_clear[b]),
-            .tripped    (tripped[b]),
-            .last_window(last_window[b]),
-            .total      (total[b])
-        );
-    end
+    assign branch_index = bus_address[6:4];
+
+    // Look up the saturation total from the slice's own address, which is
+    // held a cycle ahead of the bus register
+    protect_overdrive check (
+        .clk_bb     (clk_bb),
+        .rst_bb     (rst_bb),
+        .strobe     (out_strobe),
+        .saturated  (saturated),
+        .armed      (armed),
+        .window     (overdrive_window),
+        .threshold  (overdrive_threshold),
+        .restart    (overdrive_restart),
+        .total_clear(total_clear),
+        .tripped    (tripped),
+        .last_window(last_window),
+        .read_branch(reg_address[6:4]),
+        .read_total (total_read)
+    );
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) overdrive <= 1'b0;
@@ -96,8 +112,11 @@ module protect_regs (
     end
 
     // Weight range
-    logic [7:0][19:0] flags_a, flags_b;
-    logic [7:0]       active_bad, other_bad;
+    logic [3:0]  flags_address;
+    logic [19:0] flags_read;
+    logic [7:0]  active_bad, other_bad;
+
+    assign flags_address = {bank_active[branch_index] ^ bus_address[0], branch_index};
 
     protect_range range (
         .clk_bb       (clk_bb),
@@ -109,16 +128,17 @@ module protect_regs (
         .bank_ready   (bank_ready),
         .limit_start  (limit_start),
         .limit_thermal(limit_thermal),
-        .flags_a      (flags_a),
-        .flags_b      (flags_b),
+        .view_address (flags_address),
+        .view_flags   (flags_read),
         .active_bad   (active_bad),
         .other_bad    (other_bad),
         .fault        (range_fault)
     );
 
     // Power and peak
-    logic [7:0][31:0] power, peak;
-    logic [31:0]      windows;
+    logic        power_shown;
+    logic [31:0] power_read, peak_read;
+    logic [31:0] windows;
 
     protect_monitor monitor (
         .clk_bb      (clk_bb),
@@ -128,28 +148,25 @@ module protect_regs (
         .y_q         (y_q),
         .window_shift(monitor_shift),
         .restart     (monitor_restart),
-        .power       (power),
-        .peak        (peak),
+        .read_branch (branch_index),
+        .read_shown  (power_shown),
+        .read_power  (power_read),
+        .read_peak   (peak_read),
         .windows     (windows)
     );
 
     // Form the read value
     // Each kind of branch register is taken from the addressed branch in the
-    // strobe cycle, and the kind is chosen in the next one.
-    logic [2:0]       branch_index;
-    logic [5:0][31:0] branch_kind, branch_kind_held;
+    // strobe cycle, and the kind is chosen in the next one. Both range kinds
+    // come through one read port, addressed by the bank they name.
+    logic [4:0][31:0] branch_kind, branch_kind_held;
     logic [31:0]      local_data;
 
-    assign branch_index = bus_address[6:4];
-
-    always_comb begin
-        branch_kind[0] = power[branch_index];
-        branch_kind[1] = peak[branch_index];
-        branch_kind[2] = total[branch_index];
-        branch_kind[3] = {16'd0, last_window[branch_index]};
-        branch_kind[4] = {12'd0, bank_active[branch_index] ? flags_b[branch_index] : flags_a[branch_index]};
-        branch_kind[5] = {12'd0, bank_active[branch_index] ? flags_a[branch_index] : flags_b[branch_index]};
-    end
+    assign branch_kind[0] = power_read;
+    assign branch_kind[1] = peak_read;
+    assign branch_kind[2] = total_read;
+    assign branch_kind[3] = {16'd0, last_window[branch_index]};
+    assign branch_kind[4] = {12'd0, flags_read};
 
     always_comb begin
         casez (bus_address)
@@ -179,13 +196,13 @@ module protect_regs (
             12'h002, 12'h003:
                 response = OK;
             12'h010:
-                response = bus_write && (bus_write_data == 32'd0 || bus_write_data > 32'hFFFF) ? REFUSED : OK;
+                response = bus_write && (data_zero || data_above_16) ? REFUSED : OK;
             12'h011:
-                response = bus_write && bus_write_data > 32'hFFFF ? REFUSED : OK;
+                response = bus_write && data_above_16 ? REFUSED : OK;
             12'h018, 12'h019:
-                response = bus_write && bus_write_data > 32'h1FFFF ? REFUSED : OK;
+                response = bus_write && data_above_17 ? REFUSED : OK;
             12'h020:
-                response = bus_write && (bus_write_data < 32'd4 || bus_write_data > 32'd20) ? REFUSED : OK;
+                response = bus_write && (data_below_4 || data_above_20) ? REFUSED : OK;
             default:
                 response = !branch_register ? NO_REG : bus_write ? REFUSED : OK;
         endcase
@@ -221,19 +238,24 @@ module protect_regs (
             if (answer_pending) begin
                 reg_response  <= response_held;
                 reg_read_data <= !read_held  ? 32'd0 :
-                                 branch_held ? branch_kind_held[kind_held] : local_held;
+                                 branch_held ? branch_kind_held[kind_held[2] ? 3'd4 : kind_held] : local_held;
             end
         end
     end
 
+    // Read the monitor results as zero until a window has published them,
+    // through the flops' own clear
     always_ff @(posedge clk_bb) begin
         local_held       <= local_data;
         branch_kind_held <= branch_kind;
+        if (!power_shown) branch_kind_held[1:0] <= '0;
     end
 
     // Pass the one-cycle commands on
-    assign seen_clear        = bus_write && bus_address == 12'h002 ? bus_write_data[7:0] : 8'd0;
-    assign total_clear       = bus_write && bus_address == 12'h003 ? bus_write_data[7:0] : 8'd0;
+    // Decode the two clears on the way in, because the total clear reaches
+    // the lookups of the saturation counts in the same cycle
+    assign seen_clear  = bus_seen_clear  ? bus_write_data[7:0] : 8'd0;
+    assign total_clear = bus_total_clear ? bus_write_data[7:0] : 8'd0;
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
             overdrive_restart <= 1'b0;

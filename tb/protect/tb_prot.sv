@@ -161,7 +161,7 @@ module tb_prot;
 
     always @(posedge clk_bb) begin
         #0.5;
-        if (first_result_cycle < 0 && dut.monitor.power[0] != 0) first_result_cycle = cycle;
+        if (first_result_cycle < 0 && dut.monitor.shown[0]) first_result_cycle = cycle;
         if (first_count_cycle < 0 && dut.windows != 0) first_count_cycle = cycle;
     end
 
