@@ -1606,8 +1606,17 @@ from branch 0 in the 12th ``clk_bb`` cycle after the output strobe of the
 last sample of the window to branch 7 in the 19th, and ``MONITOR_COUNT`` steps
 with branch 7. To read a consistent set, read ``MONITOR_COUNT`` before and
 after the results and repeat if it changed. A write of ``MONITOR_WINDOW``
-keeps the last results and clears ``MONITOR_COUNT``. The four squares of each
-pair of branches share one multiplier, so the monitors use 4 MULT18X18D.
+keeps the last results and clears ``MONITOR_COUNT``.
+
+The monitor works in two lanes of two MULT18X18D each. Lane low squares the
+I and Q parts of branches 0 to 3, one branch a cycle in cycles 4 to 7 after
+the output strobe, and lane high squares branches 4 to 7 in cycles 8 to 11.
+Each lane keeps the sums and peaks of its four branches in distributed RAM
+and updates one branch a cycle. The results of a window are written to a
+second word of each branch and become visible when the branch's select
+flips, at the cycles given above. A write of ``MONITOR_WINDOW`` stops the
+flips that are still to come, so the visible results stay those of the last
+published window.
 
 Event log
 ~~~~~~~~~
@@ -1716,6 +1725,52 @@ Interrupt
 cause. Bit 0 follows the fill level of the log, and the other bits stay set
 until you write them with 1. An event in the cycle of the clear sets its bit
 again.
+
+Resources of the prot slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prot slice keeps its per-branch state in distributed RAM and uses
+4 MULT18X18D and no EBR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Words
+     - TRELLIS_DPR16X4
+   * - Window sums, one RAM per lane
+     - 2 x 4 of 52 bits
+     - 26
+   * - Window peaks, one RAM per lane
+     - 2 x 4 of 32 bits
+     - 16
+   * - Visible and next results (``POWER``, ``PEAK``)
+     - 16 of 64 bits
+     - 16
+   * - ``SATURATED`` totals, update copy and read copy
+     - 2 x 8 of 32 bits
+     - 16
+   * - Range flags, update copy and read copy
+     - 2 x 16 of 20 bits
+     - 10
+
+A window holds at most 2^20 samples of at most 2^31, so a sum stays below
+2^51 and 52 bits hold it. The ``SATURATED`` totals are brought up to date one
+branch a cycle, so every branch is visited once in 8 ``clk_bb`` cycles.
+Samples come at least four cycles apart, so at most two saturated samples of
+a branch wait between two visits, and a 2-bit count per branch holds them. A
+register read adds the waiting count, so ``SATURATED`` reads the same value
+in every cycle as a counter per branch would. The second copy of the totals
+and of the range flags answers register reads, so a read never meets an
+update on the read port.
+
+The range flags are updated by reading the 20 flags of the written bank,
+replacing one and writing them back. This relies on the claim passing one
+writer per cycle, so ``param_write`` carries at most one branch. The window
+counts, the totals and ``MONITOR_COUNT`` clear on the ``clk_bb`` reset
+synchronously. The reset synchronizer holds ``rst_bb`` for two ``clk_bb``
+edges after its input is released, so the clear always acts before the
+domain leaves reset.
 
 Resets
 ------

@@ -66,15 +66,210 @@ the static placer had not finished after two hours.
      - eff88ec
    * - ``protect_regs``
      - ``clk_bb``, 163.84
-     - 171.91 and 171.20 (seeds 1 and 2)
-     - 4,436 LUT4, 967 CCU2C, 4,306 FF, 4 MULT18X18D
-     - 8b815aa
+     - 174.70, 178.32, 175.01, 173.91 (seeds 1 to 4)
+     - 1,628 LUT4, 414 CCU2C, 1,855 FF, 84 TRELLIS_DPR16X4, 4 MULT18X18D
+     - a169efd
 
-``protect_regs`` reached that figure after seven runs, each of which removed
-the worst path it reported (the read multiplexer, the publish shifter, the
-range compare into 320 flags, the window compare into the clear of 672
-flops). It has since gained a register stage on its bus (commit cd5e486),
-which was not timed alone again. The engine with the faster front of
-e21e026 was not timed as a whole out of context, and the capture after the
-crossing fix of 89380ca was not timed again. The whole-design runs are in
-``runs/full_pnr.rst``.
+Before that rework, ``protect_regs`` reached 171.91 and 171.20 MHz (4,436
+LUT4, 967 CCU2C, 4,306 FF, commit 8b815aa) after seven runs, each of which
+removed the worst path it reported (the read multiplexer, the publish
+shifter, the range compare into 320 flags, the window compare into the clear
+of 672 flops). The engine halves after their area rework are in
+``runs/engine_area.rst``. The whole-design runs are in ``runs/full_pnr.rst``.
+
+Protection slice rework
+-----------------------
+
+``protect_regs`` was timed alone again on cdb76f0, after the bus register
+stage of cd5e486, and missed its target on seed 1:
+
+.. code-block:: text
+
+   ERROR: Max frequency for clock 'clk_bb': 161.00 MHz (FAIL at 163.84 MHz)
+   clk_bb -> clk_bb: 6.21 ns, 15 steps, branch_kind_... -> response_...
+
+The worst path ran from the registered write value through its 32-bit range
+compares into the response and the register enables. The compares are now
+taken from ``reg_write_data`` into single flops beside the bus register, and
+the two W1 clears are decoded the same way.
+
+The slice was then reduced. The eight sum, peak and final registers of the
+monitor became two time-multiplexed lanes with their state in distributed
+RAM, and a second result word per branch replaced the copy of every sum at
+the window end. The eight overdrive window counters became one, because the
+branch strobes coincide. The ``SATURATED`` totals and the range flags moved
+to distributed RAM, and the counters clear through the flops' own reset
+input. The fixes of the earlier seven runs stay in place: the split read
+multiplexer, the stepped publish shifter, the range decision one cycle ahead
+of the flags, and a registered window compare.
+
+Twelve runs took the reworked unit to its target. Each change removed the
+worst path of the run before it, except in run 11, which changed comments
+only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Fmax (MHz), seed 1 (later seeds)
+     - Worst path reported
+   * - 1
+     - Two lanes with their state in RAM, updated in one cycle
+     - 120.37
+     - ``after`` to the lane RAM (RAM read, 52-bit add, RAM write)
+   * - 2
+     - Lane words read a cycle ahead
+     - 154.46
+     - Peak compare into the final select
+   * - 3
+     - Clears applied on the read, counters cleared through the flop reset
+     - 157.55
+     - Peak compare into the final select
+   * - 4
+     - Peak written a cycle after the sum
+     - 156.54
+     - Range compares of the write value into the register enables
+   * - 5
+     - Write value compared beside the bus register
+     - 171.03 (178.41)
+     - Overdrive window end into the counts
+   * - 6
+     - ``SATURATED`` totals in RAM, folded one branch a cycle
+     - 121.76 (126.04)
+     - Visit multiplexers into the fold adder
+   * - 7
+     - Totals, waiting hits and clears looked up a cycle ahead
+     - 143.04 (167.42)
+     - Clear decode into the lookup
+   * - 8
+     - Clear applied after the lookup register
+     - 171.03 (161.39)
+     - Clear decode into the waiting hits
+   * - 9
+     - Clears decoded at the bus register
+     - 176.30 (179.66, 175.13)
+     - Fold adder into the total RAM
+   * - 10
+     - Peak compare written as a subtraction
+     - 178.32 (181.72, 173.82)
+     - Overdrive window end into the counts
+   * - 11
+     - Comments only, which moved the placement
+     - 156.30
+     - Overdrive window end through its fanout into the count clears
+   * - 12
+     - Overdrive window compare taken a cycle ahead
+     - 174.70 (178.32, 175.01, 173.91)
+     - Fold adder into the total RAM
+
+The subtraction of run 10 lets synthesis take the compare from the carry
+chain as one select bit. Written as a compare, it was folded into every bit
+of the peak select, and the monitor alone mapped to 1,223 LUT4 instead of
+639.
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'clk_bb': 174.70 MHz (PASS at 163.84 MHz)
+   Info:     Total LUT4s:      2960/83640     3%
+   Info:      Total DFFs:      1855/83640     2%
+
+Synthesis alone with the command of the area study (``read_slang``,
+``synth_ecp5``, ``stat``), on cdb76f0 and on commit a169efd:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - MULT18X18D
+     - PFUMX
+     - L6MUX21
+   * - ``protect_regs`` before
+     - 4,130
+     - 982
+     - 4,354
+     - 0
+     - 4
+     - 377
+     - 5
+   * - ``protect_regs`` after
+     - 1,628
+     - 414
+     - 1,855
+     - 84
+     - 4
+     - 183
+     - 30
+   * - ``protect_monitor`` before
+     - 1,532
+     - 500
+     - 2,872
+     - 0
+     - 4
+     - 231
+     - 20
+   * - ``protect_monitor`` after
+     - 639
+     - 154
+     - 1,019
+     - 58
+     - 4
+     - 49
+     - 0
+   * - ``protect_range`` before
+     - 552
+     - 51
+     - 447
+     - 0
+     - 0
+     - 43
+     - 7
+   * - ``protect_range`` after
+     - 213
+     - 52
+     - 128
+     - 10
+     - 0
+     - 52
+     - 28
+   * - ``protect_overdrive``, one branch before
+     - 108
+     - 64
+     - 114
+     - 0
+     - 0
+     - 4
+     - 0
+   * - ``protect_overdrive``, all eight branches after
+     - 336
+     - 186
+     - 385
+     - 16
+     - 0
+     - 28
+     - 6
+
+nextpnr counts the whole unit at 2,960 LUT4 (1,628 logic, 828 carry, 336 RAM
+and 168 RAM write), against 6,094 before, which is 51 % fewer. The flops
+fall from 4,354 to 1,855 (57 %). Counted as LUT4 plus two per CCU2C, without
+the RAM, the reduction is 60 %.
+
+Note that the LUT4 count of this unit moved by up to a quarter between RTL
+versions that differed by one select or one register stage, because the
+mapping of the final select and of the compares changed with them. The
+figures above are those of the committed RTL. Run 11 shows that the
+placement alone can cost 20 MHz, so a path that meets by less than about
+10 % should not be taken as closed. ``hk_regs``, ``event_log`` and
+``bias_dac`` are unchanged (666, 331 and 354 LUT4).
+
+What was run: the unit testbenches (``make protect_smoke``), ``make lint``,
+``make icarus_x``, the top-level cases of ``tb/top/run.sh`` and the four
+seeds above. Not
+run: ``make ci``, the whole-design synthesis and place and route, and the
+release runs. The saturation of ``SATURATED`` at 0xFFFFFFFF needs 2^32
+saturated samples and was not simulated.
+
