@@ -744,9 +744,11 @@ Resets change the owners as follows:
      - Effect on the buffers
    * - ``clk_bb``
      - Every buffer returns to free and the schedule stops. The observation
-       writer drops its window, ``fit_ready`` falls, and the engine must then
-       drop its fit. No new capture starts until both partners have seen the
-       reset.
+       writer drops its window and ``fit_ready`` falls. A fit that still
+       holds its buffer (before the end of its parameter copy) ends with
+       status ``dropped`` and writes nothing. A fit that has released its
+       buffer goes on. No new capture starts until both partners have seen
+       the reset.
    * - ``clk_obs``
      - A window not yet acknowledged ends in error, and its capture is
        cancelled with status observation lost. The buffer returns to free.

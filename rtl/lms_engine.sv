@@ -264,6 +264,12 @@ module lms_engine (
             if (fitting && phase != WRITE && phase != REPORT && clear[branch])
                 dropped <= 1'b1;
 
+            // Drop the fit whose buffer a clk_bb reset freed. The offer
+            // stays pending until the release at the end of the copy, so a
+            // low fit_ready before then means the capture side was reset.
+            if ((phase == FRONT || phase == COPY) && !fit_ready)
+                dropped <= 1'b1;
+
             // Mark cleared branches while a fit runs, because the capture
             // shows only one buffer and a full one may wait behind it
             if (phase != IDLE)
@@ -302,7 +308,7 @@ module lms_engine (
                 end
 
                 FRONT: begin
-                    if (clear[branch] && !dropped)
+                    if ((clear[branch] || !fit_ready) && !dropped)
                         front_abort <= 1'b1;
                     if (front_done) begin
                         empty            <= 1'b0;
