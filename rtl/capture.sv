@@ -2,7 +2,8 @@
 
 module capture #(
     parameter int COPY_LATENCY     = 2,
-    parameter int SNAPSHOT_LATENCY = 1
+    parameter int SNAPSHOT_LATENCY = 1,
+    parameter int ANSWER_DELAY     = 1
 ) (
     input  logic            clk_bb,
     input  logic            rst_bb,
@@ -74,7 +75,9 @@ module capture #(
     logic [39:0] meta_data;
     logic [23:0] observation_data;
 
-    capture_bb #(.COPY_LATENCY(COPY_LATENCY), .SNAPSHOT_LATENCY(SNAPSHOT_LATENCY)) reference_side (
+    capture_bb #(
+        .COPY_LATENCY(COPY_LATENCY), .SNAPSHOT_LATENCY(SNAPSHOT_LATENCY), .ANSWER_DELAY(ANSWER_DELAY)
+    ) reference_side (
         .clk_bb(clk_bb), .rst_bb(rst_bb),
         .reg_read(reg_read), .reg_write(reg_write), .reg_address(reg_address),
         .reg_write_data(reg_write_data), .reg_read_data(reg_read_data), .reg_response(reg_response),

@@ -2,7 +2,8 @@
 
 module capture_bb #(
     parameter int COPY_LATENCY     = 2,
-    parameter int SNAPSHOT_LATENCY = 1
+    parameter int SNAPSHOT_LATENCY = 1,
+    parameter int ANSWER_DELAY     = 1
 ) (
     input  logic            clk_bb,
     input  logic            rst_bb,
@@ -71,6 +72,10 @@ module capture_bb #(
     localparam int LENGTH       = 4096;
     localparam int FILL_TIMEOUT = 8192;
 
+    // The branch outputs pass one more register here
+    localparam int COPY_DELAY     = COPY_LATENCY + 1;
+    localparam int SNAPSHOT_DELAY = SNAPSHOT_LATENCY + 1;
+
     typedef enum logic [2:0] {STOPPED, SELECT, SETTLE, WAIT, OFFSET, FILL} state_t;
     localparam logic [1:0] FREE    = 2'd0;
     localparam logic [1:0] FILLING = 2'd1;
@@ -93,7 +98,7 @@ module capture_bb #(
     logic [31:0]     status;
     logic [15:0]     started, filled, cancelled, skipped;
 
-    capture_regs registers (
+    capture_regs #(.ANSWER_DELAY(ANSWER_DELAY)) registers (
         .clk_bb(clk_bb), .rst_bb(rst_bb),
         .reg_read(reg_read), .reg_write(reg_write), .reg_address(reg_address),
         .reg_write_data(reg_write_data), .reg_read_data(reg_read_data), .reg_response(reg_response),
@@ -131,6 +136,17 @@ module capture_bb #(
         else if (strobe) on_previous <= on;
     end
 
+    // Register the branch outputs next to the capture
+    logic [7:0]      bank_seen;
+    logic [8*40-1:0] snapshot_seen;
+    logic [8*18-1:0] param_seen;
+
+    always_ff @(posedge clk_bb) begin
+        bank_seen     <= bank_active;
+        snapshot_seen <= snapshot_data;
+        param_seen    <= param_read_data;
+    end
+
     // Bring in the observation link lock
     logic locked;
 
@@ -161,12 +177,16 @@ module capture_bb #(
     logic [15:0] entry_offset;
     logic [2:0]  first_branch, next_branch;
 
-    // Look the offset up in two steps; the branch changes only at a strobe
+    // Look the offset up in two steps
+    // The branch and cursor change only at a strobe, and the zero flag is
+    // ready three cycles later, in time for the decision of the next one.
     logic [2:0] entry_cursor;
+    logic       offset_zero;
 
     always_ff @(posedge clk_bb) begin
         entry_cursor <= cursor[branch];
         entry_offset <= offsets[16*entry_cursor +: 16];
+        offset_zero  <= offsets[16*entry_cursor +: 16] == '0;
     end
 
     always_comb begin
@@ -197,7 +217,7 @@ module capture_bb #(
     // Conditions seen at each strobe
     // The counters change only at strobes, which come four or more cycles
     // apart, so their comparisons are registered in between.
-    logic select_seen, ports_up, wake_due, offset_zero, remaining_zero;
+    logic select_seen, ports_up, wake_due, remaining_zero;
     logic timer_due, fill_full, fill_expired, meta_done, window_over, window_lost;
     logic [15:0] remaining, wakes;
     logic [9:0]  timer_low;
@@ -210,70 +230,144 @@ module capture_bb #(
 
     always_ff @(posedge clk_bb) begin
         wake_due       <= wakes == wake_number - 16'd1;
-        offset_zero    <= entry_offset == '0;
         remaining_zero <= remaining == '0;
         timer_due      <= timeout != '0 && timer_low == 10'd1023 && timer_high == timeout - 16'd1;
         fill_full      <= fill_count >= 14'(LENGTH - 1);
         fill_expired   <= fill_count >= 14'(FILL_TIMEOUT - 1);
     end
 
-    // Step the schedule at each strobe
-    logic trigger, finish, cancel, skip;
-    logic [2:0] reason;
-    state_t next_state;
+    // Decide the step in the cycle before its strobe
+    // The strobes come four or more cycles apart, so between a decision and
+    // its strobe the state changes only by a start or stop, which the
+    // decision takes as done. The select acknowledge is looked at again in
+    // the strobe cycle, because the converter side may answer just then.
+    state_t     plan_state;
+    logic       plan_valid;
 
     always_comb begin
-        next_state = state;
-        trigger    = 1'b0;
-        finish     = 1'b0;
-        cancel     = 1'b0;
-        skip       = 1'b0;
-        reason     = '0;
-        case (state)
-            SELECT:
-                if (armed && locked && |free && ports_up && select_seen &&
-                    select_valid && obs_select == branch)
-                    next_state = SETTLE;
-            SETTLE, WAIT, OFFSET:
-                if (!armed || !locked) begin
-                    next_state = SELECT;
-                end else if (state == SETTLE && !remaining_zero) begin
-                    next_state = SETTLE;
-                end else if (state == OFFSET || (wake && wake_due)) begin
-                    if (state == OFFSET && !remaining_zero) begin
-                        next_state = OFFSET;
-                    end else if (state != OFFSET && !offset_zero) begin
-                        next_state = OFFSET;
-                    end else if (!window_ready) begin
-                        skip   = 1'b1;
-                        reason = REASON_PORT_DOWN;
+        plan_state = state;
+        plan_valid = select_valid;
+        if (stop) begin
+            plan_state = STOPPED;
+        end else if (start && state == STOPPED) begin
+            plan_state = SELECT;
+            plan_valid = 1'b0;
+        end
+    end
+
+    // Mark the branch whose next wake completes the count
+    // The decision is worked out for both values of the wake flag, and the
+    // flag of the sample only picks one, because it arrives with the strobe.
+    logic [7:0] wake_mask;
+    logic       wake_hit;
+
+    always_ff @(posedge clk_bb) begin
+        for (int b = 0; b < 8; b++) wake_mask[b] <= branch == 3'(b) && !on_previous[b] && wake_due;
+    end
+
+    assign wake_hit = |(seq_on & wake_mask);
+
+    state_t     step_state [2];
+    logic [1:0] step_trigger, step_finish, step_cancel, step_skip, step_go, step_move;
+    logic [1:0] step_load, step_end;
+    logic [2:0] step_reason [2];
+
+    always_comb begin
+        for (int hit = 0; hit < 2; hit++) begin
+            step_state[hit]   = plan_state;
+            step_trigger[hit] = 1'b0;
+            step_finish[hit]  = 1'b0;
+            step_cancel[hit]  = 1'b0;
+            step_skip[hit]    = 1'b0;
+            step_go[hit]      = 1'b0;
+            step_move[hit]    = 1'b0;
+            step_reason[hit]  = '0;
+            case (plan_state)
+                SELECT:
+                    if (armed && locked && |free && ports_up) begin
+                        step_go[hit]   = plan_valid && obs_select == branch;
+                        step_move[hit] = !step_go[hit];
+                    end
+                SETTLE, WAIT, OFFSET:
+                    if (!armed || !locked) begin
+                        step_state[hit] = SELECT;
+                    end else if (plan_state == SETTLE && !remaining_zero) begin
+                        step_state[hit] = SETTLE;
+                    end else if (plan_state == OFFSET || hit == 1) begin
+                        if (plan_state == OFFSET && !remaining_zero) begin
+                            step_state[hit] = OFFSET;
+                        end else if (plan_state != OFFSET && !offset_zero) begin
+                            step_state[hit] = OFFSET;
+                        end else if (!window_ready) begin
+                            step_skip[hit]   = 1'b1;
+                            step_reason[hit] = REASON_PORT_DOWN;
+                        end else begin
+                            step_trigger[hit] = 1'b1;
+                            step_state[hit]   = FILL;
+                        end
                     end else begin
-                        trigger    = 1'b1;
-                        next_state = FILL;
+                        step_state[hit] = WAIT;
+                        if (timer_due) begin
+                            step_skip[hit]   = 1'b1;
+                            step_reason[hit] = REASON_TIMEOUT;
+                        end
                     end
-                end else begin
-                    next_state = WAIT;
-                    if (timer_due) begin
-                        skip   = 1'b1;
-                        reason = REASON_TIMEOUT;
+                FILL:
+                    if (!armed) begin
+                        step_cancel[hit] = 1'b1;
+                        step_reason[hit] = REASON_TRIP;
+                    end else if (window_over && window_lost) begin
+                        step_cancel[hit] = 1'b1;
+                        step_reason[hit] = REASON_LOST;
+                    end else if (window_over && meta_done && fill_full) begin
+                        step_finish[hit] = 1'b1;
+                    end else if (fill_expired) begin
+                        step_cancel[hit] = 1'b1;
+                        step_reason[hit] = REASON_FILL;
                     end
-                end
-            FILL:
-                if (!armed) begin
-                    cancel = 1'b1;
-                    reason = REASON_TRIP;
-                end else if (window_over && window_lost) begin
-                    cancel = 1'b1;
-                    reason = REASON_LOST;
-                end else if (window_over && meta_done && fill_full) begin
-                    finish = 1'b1;
-                end else if (fill_expired) begin
-                    cancel = 1'b1;
-                    reason = REASON_FILL;
-                end
-            default: ;
-        endcase
-        if (finish || cancel || skip) next_state = SELECT;
+                default: ;
+            endcase
+            step_end[hit]  = step_finish[hit] || step_cancel[hit] || step_skip[hit];
+            if (step_end[hit]) step_state[hit] = SELECT;
+            step_load[hit] = step_state[hit] == OFFSET &&
+                             (plan_state == WAIT || (plan_state == SETTLE && remaining_zero));
+        end
+    end
+
+    // Hold the decision for the strobe
+    state_t     next_state;
+    logic       trigger, finish, cancel, skip, go, move, disarmed, load_offset;
+    logic       stepping, ending;
+    logic [2:0] reason;
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            next_state  <= STOPPED;
+            trigger     <= 1'b0;
+            finish      <= 1'b0;
+            cancel      <= 1'b0;
+            skip        <= 1'b0;
+            go          <= 1'b0;
+            move        <= 1'b0;
+            disarmed    <= 1'b0;
+            load_offset <= 1'b0;
+            stepping    <= 1'b0;
+            ending      <= 1'b0;
+            reason      <= '0;
+        end else begin
+            next_state  <= step_state[wake_hit];
+            trigger     <= step_trigger[wake_hit];
+            finish      <= step_finish[wake_hit];
+            cancel      <= step_cancel[wake_hit];
+            skip        <= step_skip[wake_hit];
+            go          <= step_go[wake_hit];
+            move        <= step_move[wake_hit];
+            disarmed    <= !armed;
+            load_offset <= step_load[wake_hit];
+            stepping    <= plan_state != STOPPED;
+            ending      <= step_end[wake_hit];
+            reason      <= step_reason[wake_hit];
+        end
     end
 
     // Schedule state
@@ -325,22 +419,21 @@ module capture_bb #(
                 skipped      <= '0;
                 last_reason  <= '0;
                 for (int b = 0; b < 8; b++) cursor[b] <= '0;
-            end else if (strobe && state != STOPPED) begin
-                state <= next_state;
+            end else if (strobe && stepping) begin
+                if (go && select_seen) state <= SETTLE;
+                else                   state <= next_state;
 
                 // Move the select when it is not yet on the branch
-                if (state == SELECT && armed && locked && |free && ports_up && select_seen &&
-                    !(select_valid && obs_select == branch)) begin
+                if (move && select_seen) begin
                     obs_select   <= branch;
                     select_valid <= 1'b1;
                     select_flip  <= 1'b1;
                 end
-                if (!armed) select_valid <= 1'b0;
+                if (disarmed) select_valid <= 1'b0;
 
                 // Count the settle, the wakes, the timeout and the offset
                 if (state == SELECT) remaining <= settle;
-                else if (state == WAIT && next_state == OFFSET) remaining <= entry_offset - 16'd1;
-                else if (state == SETTLE && remaining_zero && next_state == OFFSET) remaining <= entry_offset - 16'd1;
+                else if (load_offset) remaining <= entry_offset - 16'd1;
                 else if (!remaining_zero) remaining <= remaining - 16'd1;
 
                 if (state == SETTLE && !remaining_zero) begin
@@ -374,7 +467,7 @@ module capture_bb #(
                     last_reason        <= reason;
                     last_cancel_branch <= branch;
                 end
-                if (finish || cancel || skip) begin
+                if (ending) begin
                     cursor[branch] <= cursor[branch] + 3'd1 == offset_count[2:0] || offset_count == 4'd1
                                       ? 3'd0 : cursor[branch] + 3'd1;
                     branch <= next_branch;
@@ -393,7 +486,12 @@ module capture_bb #(
     logic [15:0] sequence_number, capture_wake, capture_offset;
     logic [2:0]  capture_branch;
 
-    assign filling = state == FILL;
+    // Mirror the fill step in a flop of its own for the swap hold
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb)                                   filling <= 1'b0;
+        else if (stop || (start && state == STOPPED)) filling <= 1'b0;
+        else if (strobe && stepping)                  filling <= next_state == FILL;
+    end
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -428,16 +526,24 @@ module capture_bb #(
     end
 
     // Note the end of the observation window of this capture
+    // The decision also sees an end that arrives in the cycle before the
+    // strobe, as it would in the strobe cycle itself.
+    logic window_arrival, window_over_held, window_lost_held;
+
+    assign window_arrival = window_done && window_pending && filling;
+    assign window_over    = window_over_held || window_arrival;
+    assign window_lost    = window_arrival ? window_error || window_failed : window_lost_held;
+
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
-            window_over <= 1'b0;
-            window_lost <= 1'b0;
+            window_over_held <= 1'b0;
+            window_lost_held <= 1'b0;
         end else if (strobe && trigger) begin
-            window_over <= 1'b0;
-            window_lost <= 1'b0;
-        end else if (window_done && window_pending && filling) begin
-            window_over <= 1'b1;
-            window_lost <= window_error || window_failed;
+            window_over_held <= 1'b0;
+            window_lost_held <= 1'b0;
+        end else if (window_arrival) begin
+            window_over_held <= 1'b1;
+            window_lost_held <= window_error || window_failed;
         end
     end
 
@@ -469,60 +575,60 @@ module capture_bb #(
     end
 
     // Hold the branch's swap from the sample after the first reference sample
+    // The outputs to the branches come from registered terms only, so the
+    // placer can put each of these flops next to its branch unit.
+    (* keep *)
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) swap_hold <= '0;
         else        swap_hold <= filling ? 8'(1) << branch : 8'd0;
     end
 
     // Take the snapshot in the cycle after the first strobe
+    (* keep *)
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) snapshot_take <= '0;
         else        snapshot_take <= strobe && trigger ? 8'(1) << branch : 8'd0;
     end
 
     // Write each reference word once its bank is known
-    logic        stage_valid [3];
-    logic [34:0] stage_word [2];
-    logic [11:0] stage_index [3];
-    logic [34:0] stage_last;
+    // The bank flag of the sample is the one shown two cycles after the
+    // strobe. It passes the input register, so the word waits one cycle more.
+    logic        stage_valid [4];
+    logic [34:0] stage_word [4];
+    logic [11:0] stage_index [4];
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
-            stage_valid[0] <= 1'b0;
-            stage_valid[1] <= 1'b0;
-            stage_valid[2] <= 1'b0;
+            for (int k = 0; k < 4; k++) stage_valid[k] <= 1'b0;
         end else begin
             stage_valid[0] <= strobe && (trigger || (referencing && next_state == FILL)) && !stop;
-            stage_valid[1] <= stage_valid[0];
-            stage_valid[2] <= stage_valid[1];
+            for (int k = 1; k < 4; k++) stage_valid[k] <= stage_valid[k-1];
         end
     end
 
     always_ff @(posedge clk_bb) begin
         stage_word[0]  <= {sample_start, permit[branch], on[branch], x_q, x_i};
         stage_index[0] <= trigger ? 12'd0 : reference_count;
-        stage_word[1]  <= stage_word[0];
-        stage_index[1] <= stage_index[0];
-        stage_last     <= stage_word[1];
-        stage_index[2] <= stage_index[1];
+        for (int k = 1; k < 4; k++) begin
+            stage_word[k]  <= stage_word[k-1];
+            stage_index[k] <= stage_index[k-1];
+        end
     end
 
-    // The bank flag is read two cycles after the strobe, when it shows the
-    // bank of this sample
     logic stage_bank;
 
     always_ff @(posedge clk_bb) begin
-        stage_bank <= bank_active[branch];
+        stage_bank <= bank_seen[branch];
     end
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) reference_write <= 1'b0;
-        else        reference_write <= stage_valid[2];
+        else        reference_write <= stage_valid[3];
     end
 
     always_ff @(posedge clk_bb) begin
-        reference_address <= {fill_buffer, stage_index[2]};
-        reference_data    <= {stage_bank, stage_last};
+        reference_address <= {fill_buffer, stage_index[3]};
+        reference_data    <= {stage_bank, stage_word[3]};
     end
 
     // Copy the parameter set, then the snapshot, then the fixed words
@@ -531,12 +637,14 @@ module capture_bb #(
     meta_t       meta_state;
     logic [5:0]  copy_word;
     logic [4:0]  meta_count;
-    logic [COPY_LATENCY:0] copy_line;
-    logic [5:0]  copy_index [1:COPY_LATENCY];
+    logic [COPY_DELAY:0] copy_line;
+    logic [5:0]  copy_index [0:COPY_LATENCY];
 
     assign copy_line[0] = copy_request && copy_grant;
 
-    assign meta_done = meta_state == META_DONE;
+    // Count the last fixed word as done, so the decision before the strobe
+    // sees what the strobe cycle would
+    assign meta_done = meta_state == META_DONE || (meta_state == META_FIXED && meta_count == 5'd4);
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -565,6 +673,8 @@ module capture_bb #(
                                 meta_state   <= META_DRAIN;
                             end
                         end
+                    // The last word may still be in the input register, and it is
+                    // written before the first snapshot word
                     META_DRAIN:
                         if (copy_line[COPY_LATENCY:1] == '0) begin
                             meta_state <= META_SNAP;
@@ -575,7 +685,7 @@ module capture_bb #(
                     META_SNAP: begin
                         snapshot_address <= meta_count > 5'd10 ? 4'd10 : meta_count[3:0];
                         meta_count       <= meta_count + 5'd1;
-                        if (meta_count == 5'(11 + SNAPSHOT_LATENCY)) begin
+                        if (meta_count == 5'(11 + SNAPSHOT_DELAY)) begin
                             meta_state <= META_FIXED;
                             meta_count <= '0;
                         end
@@ -593,30 +703,30 @@ module capture_bb #(
     assign copy_address = {1'b1, copy_word};
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
-        if (rst_bb) copy_line[COPY_LATENCY:1] <= '0;
-        else        copy_line[COPY_LATENCY:1] <= copy_line[COPY_LATENCY-1:0];
+        if (rst_bb) copy_line[COPY_DELAY:1] <= '0;
+        else        copy_line[COPY_DELAY:1] <= copy_line[COPY_DELAY-1:0];
     end
 
     always_ff @(posedge clk_bb) begin
-        copy_index[1] <= copy_word;
-        for (int i = 2; i <= COPY_LATENCY; i++) copy_index[i] <= copy_index[i-1];
+        copy_index[0] <= copy_word;
+        for (int i = 1; i <= COPY_LATENCY; i++) copy_index[i] <= copy_index[i-1];
     end
 
     // Write the meta words
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) meta_write <= 1'b0;
-        else        meta_write <= copy_line[COPY_LATENCY] ||
-                                  (meta_state == META_SNAP && meta_count > 5'(SNAPSHOT_LATENCY)) ||
+        else        meta_write <= copy_line[COPY_DELAY] ||
+                                  (meta_state == META_SNAP && meta_count > 5'(SNAPSHOT_DELAY)) ||
                                   meta_state == META_FIXED;
     end
 
     always_ff @(posedge clk_bb) begin
-        if (copy_line[COPY_LATENCY]) begin
+        if (copy_line[COPY_DELAY]) begin
             meta_address <= {fill_buffer, 1'b0, copy_index[COPY_LATENCY]};
-            meta_data    <= {22'd0, param_read_data[18*capture_branch +: 18]};
+            meta_data    <= {22'd0, param_seen[18*capture_branch +: 18]};
         end else if (meta_state == META_SNAP) begin
-            meta_address <= {fill_buffer, 7'd64 + 7'(meta_count) - 7'(SNAPSHOT_LATENCY + 1)};
-            meta_data    <= snapshot_data[40*capture_branch +: 40];
+            meta_address <= {fill_buffer, 7'd64 + 7'(meta_count) - 7'(SNAPSHOT_DELAY + 1)};
+            meta_data    <= snapshot_seen[40*capture_branch +: 40];
         end else begin
             meta_address <= {fill_buffer, 7'd75 + 7'(meta_count)};
             case (meta_count)

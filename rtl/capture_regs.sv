@@ -1,6 +1,8 @@
 // Capture register file
 
-module capture_regs (
+module capture_regs #(
+    parameter int ANSWER_DELAY = 1
+) (
     input  logic         clk_bb,
     input  logic         rst_bb,
 
@@ -34,18 +36,51 @@ module capture_regs (
     localparam logic [1:0]  REFUSED  = 2'd1;
     localparam logic [1:0]  NO_REG   = 2'd2;
 
+    // Register the bus when the slice takes the answer a cycle later
+    // The slice is placed near the host side and the decode drives every
+    // schedule register, so the bus is not decoded in the cycle it arrives.
+    logic        bus_read, bus_write;
+    logic [11:0] bus_address;
+    logic [31:0] bus_write_data;
+
+    if (ANSWER_DELAY < 1 || ANSWER_DELAY > 2) begin : bad_delay
+        $error("capture_regs: ANSWER_DELAY must be 1 or 2");
+    end
+
+    if (ANSWER_DELAY == 2) begin : bus_stage
+        always_ff @(posedge clk_bb or posedge rst_bb) begin
+            if (rst_bb) begin
+                bus_read  <= 1'b0;
+                bus_write <= 1'b0;
+            end else begin
+                bus_read  <= reg_read;
+                bus_write <= reg_write;
+            end
+        end
+
+        always_ff @(posedge clk_bb) begin
+            bus_address    <= reg_address;
+            bus_write_data <= reg_write_data;
+        end
+    end else begin : bus_direct
+        assign bus_read       = reg_read;
+        assign bus_write      = reg_write;
+        assign bus_address    = reg_address;
+        assign bus_write_data = reg_write_data;
+    end
+
     // Decode
     logic        is_offset;
     logic [2:0]  offset_index;
     logic        above_byte, above_half, wake_bad, count_bad, control_bad;
 
-    assign is_offset    = reg_address[11:3] == 9'h002;
-    assign offset_index = reg_address[2:0];
-    assign above_byte   = reg_write_data > 32'hFF;
-    assign above_half   = reg_write_data > 32'hFFFF;
-    assign wake_bad     = above_half || reg_write_data == '0;
-    assign count_bad    = reg_write_data > 32'd8 || reg_write_data == '0;
-    assign control_bad  = reg_write_data[0] && (running || reg_write_data[1]);
+    assign is_offset    = bus_address[11:3] == 9'h002;
+    assign offset_index = bus_address[2:0];
+    assign above_byte   = bus_write_data > 32'hFF;
+    assign above_half   = bus_write_data > 32'hFFFF;
+    assign wake_bad     = above_half || bus_write_data == '0;
+    assign count_bad    = bus_write_data > 32'd8 || bus_write_data == '0;
+    assign control_bad  = bus_write_data[0] && (running || bus_write_data[1]);
 
     logic [1:0]  response;
     logic [31:0] read_value;
@@ -55,50 +90,50 @@ module capture_regs (
         read_value = '0;
         if (is_offset) begin
             read_value = {16'd0, offsets[16*offset_index +: 16]};
-            if (reg_write && (running || above_half)) response = REFUSED;
+            if (bus_write && (running || above_half)) response = REFUSED;
         end else begin
-            case (reg_address)
+            case (bus_address)
                 12'h000: begin
                     read_value = IDENTITY;
-                    if (reg_write) response = REFUSED;
+                    if (bus_write) response = REFUSED;
                 end
-                12'h001: if (reg_write && control_bad) response = REFUSED;
+                12'h001: if (bus_write && control_bad) response = REFUSED;
                 12'h002: begin
                     read_value = status;
-                    if (reg_write) response = REFUSED;
+                    if (bus_write) response = REFUSED;
                 end
                 12'h003: begin
                     read_value = {filled, started};
-                    if (reg_write) response = REFUSED;
+                    if (bus_write) response = REFUSED;
                 end
                 12'h004: begin
                     read_value = {skipped, cancelled};
-                    if (reg_write) response = REFUSED;
+                    if (bus_write) response = REFUSED;
                 end
                 12'h008: begin
                     read_value = {24'd0, branches};
-                    if (reg_write && (running || above_byte || reg_write_data == '0))
+                    if (bus_write && (running || above_byte || bus_write_data == '0))
                         response = REFUSED;
                 end
                 12'h009: begin
                     read_value = {16'd0, wake_number};
-                    if (reg_write && (running || wake_bad)) response = REFUSED;
+                    if (bus_write && (running || wake_bad)) response = REFUSED;
                 end
                 12'h00A: begin
                     read_value = {24'd0, pre_delay};
-                    if (reg_write && (running || above_byte)) response = REFUSED;
+                    if (bus_write && (running || above_byte)) response = REFUSED;
                 end
                 12'h00B: begin
                     read_value = {16'd0, settle};
-                    if (reg_write && (running || above_half)) response = REFUSED;
+                    if (bus_write && (running || above_half)) response = REFUSED;
                 end
                 12'h00C: begin
                     read_value = {16'd0, timeout};
-                    if (reg_write && (running || above_half)) response = REFUSED;
+                    if (bus_write && (running || above_half)) response = REFUSED;
                 end
                 12'h00D: begin
                     read_value = {28'd0, offset_count};
-                    if (reg_write && (running || count_bad)) response = REFUSED;
+                    if (bus_write && (running || count_bad)) response = REFUSED;
                 end
                 default: response = NO_REG;
             endcase
@@ -106,9 +141,25 @@ module capture_regs (
     end
 
     // Write and answer
-    logic accept;
+    // An accepted write is stored a cycle after its decode, to keep the
+    // compares out of the register enables. Every register stored that way
+    // is refused while the schedule runs, and the next access comes two or
+    // more cycles later, so the extra cycle cannot be seen.
+    logic        accept, store;
+    logic [11:0] store_address;
+    logic [15:0] store_data;
 
-    assign accept = reg_write && response == OK;
+    assign accept = bus_write && response == OK;
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) store <= 1'b0;
+        else        store <= accept && bus_address != 12'h001;
+    end
+
+    always_ff @(posedge clk_bb) begin
+        store_address <= bus_address;
+        store_data    <= bus_write_data[15:0];
+    end
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -124,21 +175,21 @@ module capture_regs (
             offset_count  <= 4'd1;
             offsets       <= '0;
         end else begin
-            start <= accept && reg_address == 12'h001 && reg_write_data[0];
-            stop  <= accept && reg_address == 12'h001 && reg_write_data[1];
-            if (reg_read || reg_write) begin
+            start <= accept && bus_address == 12'h001 && bus_write_data[0];
+            stop  <= accept && bus_address == 12'h001 && bus_write_data[1];
+            if (bus_read || bus_write) begin
                 reg_response  <= response;
-                reg_read_data <= reg_read && response == OK ? read_value : 32'd0;
+                reg_read_data <= bus_read && response == OK ? read_value : 32'd0;
             end
-            if (accept) begin
-                if (is_offset) offsets[16*offset_index +: 16] <= reg_write_data[15:0];
-                case (reg_address)
-                    12'h008: branches     <= reg_write_data[7:0];
-                    12'h009: wake_number  <= reg_write_data[15:0];
-                    12'h00A: pre_delay    <= reg_write_data[7:0];
-                    12'h00B: settle       <= reg_write_data[15:0];
-                    12'h00C: timeout      <= reg_write_data[15:0];
-                    12'h00D: offset_count <= reg_write_data[3:0];
+            if (store) begin
+                if (store_address[11:3] == 9'h002) offsets[16*store_address[2:0] +: 16] <= store_data;
+                case (store_address)
+                    12'h008: branches     <= store_data[7:0];
+                    12'h009: wake_number  <= store_data;
+                    12'h00A: pre_delay    <= store_data[7:0];
+                    12'h00B: settle       <= store_data;
+                    12'h00C: timeout      <= store_data;
+                    12'h00D: offset_count <= store_data[3:0];
                     default: ;
                 endcase
             end
