@@ -803,6 +803,16 @@ the schedule is ``CaptureSchedule`` in ``model/lms/schedule.hpp``, which steps
 once per sample strobe, and the closed-loop study runs the hardware schedule
 through it.
 
+The ``clk_bb`` schedule decides each step in the cycle before the strobe that
+applies it. It takes the arm level, the observation link lock, the buffer
+states and the port levels of that cycle, so a change that reaches the
+capture in the strobe cycle itself takes effect at the next strobe. The
+select acknowledge is the exception, and it is taken in the strobe cycle.
+The end of the observation window and the end of the meta words count from
+the cycle in which they arrive, as before. The decision relies on sample
+strobes at least four ``clk_bb`` cycles apart, which the lookahead
+guarantees.
+
 Engine front
 ~~~~~~~~~~~~
 

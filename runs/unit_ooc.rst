@@ -7,8 +7,8 @@ target a third above its clock. The observation receiver ran with its input
 cells mapped to fabric stand-ins (``flow/ooc_io_stub.v``, see
 ``runs/obs_ooc.rst``). The capture's units were run with the same yosys and
 nextpnr commands on the capture files alone, because another unit did not
-elaborate at the time, and the whole capture with the HeAP placer, because
-the static placer had not finished after two hours.
+elaborate at the time. The capture rows below are those of commit 399ec4c,
+whose run is described under Capture clk_bb paths.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +25,9 @@ the static placer had not finished after two hours.
      - a203ba4
    * - ``capture_bb``
      - ``clk_bb``, 163.84
-     - 166.83
-     - 2,391 LUT, 927 FF
-     - 3bddf76
+     - 167.31, 174.73 (seeds 1 and 2)
+     - 1,952 LUT4, 1,509 FF
+     - 399ec4c
    * - ``capture_obs``
      - ``clk_obs``, 122.88
      - 295.5
@@ -35,10 +35,10 @@ the static placer had not finished after two hours.
      - 3bddf76
    * - ``capture`` (whole)
      - ``clk_bb``, 163.84
-     - 159.1 (missed, schedule state machine); ``clk_obs`` 203.7,
-       ``clk_lms`` 124.0
-     - 2,545 LUT, 1,119 FF, 30 DP16KD
-     - 3bddf76
+     - 183.15; ``clk_obs`` 213.90, ``clk_lms`` 140.83 (81.92 its own
+       target); 171.64 and 178.09 with the registered bus (HeAP placer)
+     - 2,037 LUT4, 1,701 FF, 30 DP16KD
+     - 399ec4c
    * - ``obs_link_rx``
      - ``clk_obs``, 122.88
      - 147.69, 138.97, 139.96, 135.52 (seeds 1 to 4)
@@ -76,6 +76,76 @@ removed the worst path it reported (the read multiplexer, the publish
 shifter, the range compare into 320 flags, the window compare into the clear
 of 672 flops). The engine halves after their area rework are in
 ``runs/engine_area.rst``. The whole-design runs are in ``runs/full_pnr.rst``.
+
+Capture clk_bb paths
+--------------------
+
+The capture was timed before and after commit 399ec4c with ``make ooc
+UNIT=<unit> FREQ=163.84`` (static placer, seed 1) and, for the whole
+capture, also with the same nextpnr command and ``--placer heap``. The static
+placer finished the whole capture in about 15 minutes on both versions with
+the default parameters. On the registered-bus variant it did not converge
+(21,426 iterations with a rising penalty, against about 450 on the other two)
+and was stopped after 30 minutes. The
+variant with the registered register bus (``ANSWER_DELAY`` 2, the one the
+image uses) was synthesized with ``read_slang -G ANSWER_DELAY=2`` and placed
+with the same commands. Because ``--freq`` sets every clock of a unit,
+``clk_lms`` is reported against 163.84 MHz and fails there, while its own
+target is 81.92 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``clk_bb`` MHz)
+     - cdb76f0
+     - 399ec4c
+   * - ``capture_bb``, static
+     - 158.40
+     - 167.31 (seed 2: 174.73)
+   * - ``capture``, static
+     - 154.82
+     - 183.15
+   * - ``capture``, HeAP
+     - 152.86
+     - 177.75
+   * - ``capture`` with ``ANSWER_DELAY`` 2, HeAP
+     - not run
+     - 171.64 (seed 2: 178.09)
+   * - ``capture`` with ``ANSWER_DELAY`` 2, static
+     - not run
+     - not finished (stopped after 30 minutes)
+
+.. code-block:: text
+
+   cdb76f0, capture_bb, static
+   Info: 1.60 ns logic, 4.71 ns routing
+   ERROR: Max frequency for clock 'clk_bb': 158.40 MHz (FAIL at 163.84 MHz)
+   commit 399ec4c, capture, static
+   clk_bb -> clk_bb: 5.46 ns, 39 steps, reference_side.registers.wake_number_TRELLIS_FF_Q_2 -> reference_side.wake_due_TRELLIS_FF_Q
+   PASS  clk_bb     target  163.84 MHz  constraint  163.84  achieved  183.15 MHz  (net clk_bb)
+
+Before the change the worst paths ran from the registered wake
+(``capture_bb.sv`` line 120) and from the synchronized lock and port levels
+through the schedule decision into the enables of the schedule counters
+(6.31 ns and 6.46 ns), and from the schedule state through ``running`` and
+the register decode into the register enables (6.54 ns). The schedule decided
+each step in the strobe cycle from the wake of the sample and some twenty
+conditions, and that decision enabled the counters, the fill and meta logic
+and the snapshot take.
+
+The step is now decided in the cycle before the strobe, for both values of
+the wake flag, and held in flops. The flag of the sample only picks one of
+the two. The cap register file registers its bus (as the prot file does) and
+stores an accepted write one cycle after its decode, so the compares on the
+write data no longer reach the register enables. The bank flags, snapshot
+words and parameter words of the eight branches are registered next to the
+capture before their multiplexers, and the snapshot take and swap hold flops
+are fed from registered terms only, so that the placer can put them next to
+their branches.
+
+After the change the worst ``clk_bb`` paths are the wake-count compare
+(5.46 ns, whole capture, static), the schedule enables (5.63 ns, HeAP) and
+the meta word multiplexer (5.83 ns to 5.98 ns). The whole-design run is in ``runs/full_pnr.rst``.
 
 Protection slice rework
 -----------------------
