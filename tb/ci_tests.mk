@@ -31,6 +31,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))top/top.mk
 CI_TESTS += top_tb icarus_x
 TOP_TESTS += top_tb
 FULL_SIM_TARGETS += top_full top_trips top_capture netlist_smoke
+FULL_SIM_TARGETS += top_closed_loop_short top_closed_loop
+FULL_SIM_TARGETS += top_capture_cases
 
 # observation receiver
 include tb/obs/obs.mk

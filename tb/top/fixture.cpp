@@ -127,7 +127,7 @@ void Fixture::power_up()
                settings.lead, settings.hold);
     obs.start(1 * kNs);
     osc.start(3 * kNs);
-    baseband.start(2 * kNs);
+    baseband.start(settings.baseband_start);
     bench.run_until(4 * kUs);
 
     expect_read(reg::kHkIdentity, 0x686B0001, "hk identity");
@@ -276,7 +276,10 @@ void Fixture::start_traffic()
             if (!in_traffic_)
                 traffic = txc::TrafficGen(settings.seed + uint64_t(++restarts_), settings.traffic);
             in_traffic_ = true;
-            return traffic.next();
+            txc::Group group = traffic.next();
+            if (shape_traffic)
+                shape_traffic(group);
+            return group;
         }
         in_traffic_ = false;
         txc::Group group;

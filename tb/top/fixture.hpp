@@ -2,6 +2,7 @@
 #pragma once
 
 #include <cstdint>
+#include <functional>
 #include <string>
 
 #include "bench.hpp"
@@ -126,6 +127,7 @@ struct Settings {
     double osc_ppm = -60;
     int late_lane = 9;
     bool unity_params = false;    // w[0] = 1.0 only, written through the host port
+    uint64_t baseband_start = 2 * kNs;    // first bb_clk edge, which sets the bb/obs phase
     BiasFormat bias_format;
     BiasSequence bias_sequence;
 };
@@ -177,6 +179,8 @@ public:
     void use_traffic(bool on) { use_traffic_ = on; }
     // Start the traffic with a new symbol once the queue has run out
     void restart_traffic() { in_traffic_ = false; }
+    // Change of each generated group before it is sent, such as its mask
+    std::function<void(txc::Group&)> shape_traffic;
     void run_groups(uint64_t groups);
     void retrain(int groups);
     void relink(int training);

@@ -42,6 +42,16 @@ void ObsBoard::attach(double input_rms, double target_gain)
     attached_ = true;
 }
 
+void ObsBoard::attach(const std::vector<txc::AmplifierConfig>& amplifiers,
+                      const std::vector<txc::ObservationConfig>& observations)
+{
+    for (int b = 0; b < txc::kBranches; ++b) {
+        amplifiers_.emplace_back(new txc::Amplifier(amplifiers[size_t(b)]));
+        paths_.emplace_back(new txc::ObservationPath(observations[size_t(b)]));
+    }
+    attached_ = true;
+}
+
 txc::Complex ObsBoard::cold_start(int branch, uint32_t target_gain_field) const
 {
     const txc::AmplifierConfig& amplifier = amplifiers_[size_t(branch)]->config();
@@ -70,6 +80,8 @@ void ObsBoard::group(const Receiver::Group& group)
     }
     queue_.push_back(word);
     primed_ = true;
+    if (on_word)
+        on_word(group, word, branch_);
 }
 
 // Two bits a clock period, lane 1 with the odd bits, most significant first.

@@ -3,6 +3,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <memory>
 #include <vector>
 
@@ -25,6 +26,8 @@ public:
 
     // Start driving obs_data with the amplifiers of the closed-loop study
     void attach(double input_rms, double target_gain);
+    void attach(const std::vector<txc::AmplifierConfig>& amplifiers,
+                const std::vector<txc::ObservationConfig>& observations);
     bool attached() const { return attached_; }
 
     // Called with every obs_clk edge
@@ -39,6 +42,10 @@ public:
     uint64_t samples_sent() const { return samples_sent_; }
     uint64_t underruns() const { return underruns_; }
     uint64_t nonzero_sent() const { return nonzero_sent_; }
+
+    // Every converter group with the word it queues for obs_data and the
+    // branch observed
+    std::function<void(const Receiver::Group&, uint32_t, int)> on_word;
 
 private:
     void group(const Receiver::Group& group);

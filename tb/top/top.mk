@@ -17,7 +17,7 @@ TOP_TB_VERILATOR = verilator --cc --exe --build -j 0 --timing --vpi --timescale 
 	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/model -I$(CURDIR)/$(TOP_TB)" \
 	-LDFLAGS "$(abspath $(TOP_TB_MODEL))"
 
-.PHONY: top_tb top_full top_trips top_capture icarus_x netlist_smoke
+.PHONY: top_tb top_full top_trips top_capture icarus_x netlist_smoke top_capture_cases top_closed_loop top_closed_loop_short
 
 $(TOP_TB_MODEL): $(wildcard model/src/*.cpp model/pa/*.cpp model/lms/*.cpp model/include/txc/*.hpp)
 	$(MAKE) --no-print-directory -C model BUILD=$(abspath $(BUILD))/model
@@ -59,6 +59,52 @@ top_trips: $(TOP_TB_BUILD)/fast/Vtop
 # Observation link training, one capture and its fit, about 2 ms simulated
 top_capture: $(TOP_TB_BUILD)/fast/Vtop
 	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/fast/Vtop $(TOP_TB_BUILD)/capture capture_fit
+
+# Directed capture and fit cases in a binary of their own, so that top_tb
+# does not list them. capture.vlt makes the engine phase readable for the
+# clear of finding C3.
+TOP_TB_CASES := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp obs_board.cpp capture.cpp capture_cases.cpp \
+	capture_main.cpp)
+
+$(TOP_TB_BUILD)/cases/Vtop: $(TOP_TB_RTL) $(TOP_TB_PRIMS) $(TOP_TB_HARNESS) $(TOP_TB_CASES) $(TOP_TB_HEADERS) \
+		$(TOP_TB)/top.vlt $(TOP_TB)/capture.vlt $(TOP_TB_MODEL)
+	@mkdir -p $(dir $@)
+	$(TOP_TB_VERILATOR) --top-module txcomp_top -Mdir $(dir $@) -o Vtop $(TOP_TB)/top.vlt $(TOP_TB)/capture.vlt \
+		$(TOP_TB_RTL) $(TOP_TB_PRIMS) $(abspath $(TOP_TB_HARNESS) $(TOP_TB_CASES)) > $(TOP_TB_BUILD)/cases.log 2>&1 \
+		|| { tail -n 40 $(TOP_TB_BUILD)/cases.log; exit 1; }
+
+# Every directed case side by side, 2.3 to 5.6 ms simulated each. The drift
+# case runs in a folder of its own, because its latency without the wander
+# is taken against the wander at the converter clock alignment, about 4 ns
+# off the other runs, and run.sh compares the latency of every run in its
+# folder. Its log is printed when the others have ended.
+top_capture_cases: $(TOP_TB_BUILD)/cases/Vtop
+	@$(TOP_TB)/run.sh $(TOP_TB_BUILD)/cases/Vtop $(TOP_TB_BUILD)/capture_drift cap_phase_drift \
+		> $(TOP_TB_BUILD)/capture_drift.out 2>&1 & drift=$$!; \
+	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/cases/Vtop $(TOP_TB_BUILD)/capture_cases \
+		$$($(TOP_TB_BUILD)/cases/Vtop +test=list | awk 'NR > 1 { print $$1 }' | grep -v -x cap_phase_drift); \
+	cases=$$?; wait $$drift; drifted=$$?; cat $(TOP_TB_BUILD)/capture_drift.out; \
+	test $$cases -eq 0 && test $$drifted -eq 0
+
+# Closed loop through the pins, in a binary of its own so that the test list
+# of top_tb does not name it. closed_loop.vlt makes the engine's capture read
+# port readable, for the word-by-word check of every capture.
+TOP_TB_LOOP := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp obs_board.cpp closed_loop.cpp closed_loop_main.cpp)
+
+$(TOP_TB_BUILD)/loop/Vtop: $(TOP_TB_RTL) $(TOP_TB_PRIMS) $(TOP_TB_HARNESS) $(TOP_TB_LOOP) $(TOP_TB_HEADERS) \
+		$(TOP_TB)/top.vlt $(TOP_TB)/closed_loop.vlt $(TOP_TB_MODEL)
+	@mkdir -p $(dir $@)
+	$(TOP_TB_VERILATOR) --top-module txcomp_top -Mdir $(dir $@) -o Vtop $(TOP_TB)/top.vlt $(TOP_TB)/closed_loop.vlt \
+		$(TOP_TB_RTL) $(TOP_TB_PRIMS) $(abspath $(TOP_TB_HARNESS) $(TOP_TB_LOOP)) > $(TOP_TB_BUILD)/loop.log 2>&1 \
+		|| { tail -n 40 $(TOP_TB_BUILD)/loop.log; exit 1; }
+
+# Three fits, a few ms simulated in several minutes
+top_closed_loop_short: $(TOP_TB_BUILD)/loop/Vtop
+	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/loop/Vtop $(TOP_TB_BUILD)/closed_loop_short closed_loop_short
+
+# 400 wakes on every branch, about 120 ms simulated in one to two hours
+top_closed_loop: $(TOP_TB_BUILD)/loop/Vtop
+	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/loop/Vtop $(TOP_TB_BUILD)/closed_loop closed_loop
 
 # Four-state start-up in Icarus
 $(TOP_TB_BUILD)/icarus/icarus_x.vvp: $(TOP_TB)/icarus_x.sv $(TOP_TB_RTL) $(TOP_TB_PRIMS)
