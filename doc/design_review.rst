@@ -177,7 +177,11 @@ testbench's list of known misses.
      - ``capture_tb`` case ``swap_hold`` (a set committed during the fill
        and swapped in while the full buffer waits), model test
        ``capture_keeps_copy_after_rewrite``, Murphi model
-       ``ownership_banks``
+       ``ownership_banks``. Top-level case ``cap_bank_overwrite``: the host
+       commits a new set and writes zero weights into the bank that two
+       waiting captures copied; both fits end with ``write refused`` where a
+       replay of the zero weights would give ``no lag``, and the host's
+       words stand
    * - 15
      - The heating input used about a tenth of the basis range at the usual
        drive, so the best weights for the thermal terms needed up to 165,000,
@@ -203,7 +207,10 @@ testbench's list of known misses.
        ``refused_host_commit_c1``, ``clear_c1_fit_dropped`` and
        ``clear_c1_waiting_dropped`` (new poles and a clear during the fit
        with a second buffer waiting), ``after_clear_c1`` and
-       ``clear_c1_late``. The top-level case does not exist yet.
+       ``clear_c1_late``. Top-level case ``cap_review_c1``: new poles
+       committed by the host while a fit runs and a second capture waits end
+       that fit with ``write refused``, a clear during the next fit drops it
+       and the capture behind it, and the host's set stays active.
    * - C2
      - The observation window opens from an event that crosses from
        ``clk_bb`` to ``clk_obs``. The two clocks are mesochronous, so when
@@ -219,10 +226,13 @@ testbench's list of known misses.
      - Model test ``lms_position_carries_whole_sample_jump``. ``front_tb``
        cases ``ok_window_late`` and ``ok_window_early``. ``capture_tb``
        checks in every case that each capture of a run opens its window
-       within one sample of the first. The top-level case ``capture_fit``
-       takes one capture and its fit through the pins, but the top-level
-       case with the bb and obs phase drifted across a strobe boundary does
-       not exist yet.
+       within one sample of the first. Top-level case ``cap_phase_drift``: a
+       ``bb_clk`` wander of 24 ns over 9.6 ms moves the window of the third
+       capture by a whole sample (``Pc`` 3,222 against ``Pb`` 3,352), and
+       every fit follows the branch-position rule and none ends as ``poor
+       fit``. The case needs a baseband start chosen to put a window boundary
+       inside the drift, because a larger drift leaves the converter
+       crossing's window.
    * - C3
      - The host clears branch ``b`` between the fold and the normalise step
        of its fit. The solve reads ``S[0][0]`` = 0, the divisions return all
@@ -237,8 +247,11 @@ testbench's list of known misses.
        ``lms_empty_sums_end_without_fit`` and
        ``lms_weight_limits_below_full_scale``. ``engine_tb`` cases
        ``clear_c3_at_*`` (20 points of one fit, 60 in the full scope) and
-       ``after_clear_c3``, and ``front_tb`` cases ``clear_own_at_*``. The
-       top-level case does not exist yet.
+       ``after_clear_c3``, and ``front_tb`` cases ``clear_own_at_*``.
+       Top-level case ``cap_review_c3``: a host clear timed from the phases
+       of an earlier fit of the same traffic reaches the engine in its copy
+       and fold step, and the fit ends with ``dropped`` with no bank
+       written.
    * - C4
      - A framing loss of 2 ms on a branch that was on: the models did not
        step during the outage, so the first wakes after re-arm are predicted
@@ -254,8 +267,12 @@ testbench's list of known misses.
        ``reset_state`` (reset values). Top-level cases ``link_error``,
        ``relock_mid_symbol`` and ``clock_stop`` compare every converter
        sample after a relock with the model, which steps on the empty group
-       times. No top-level case with an outage of several milliseconds or a
-       ``clk_bb`` reset with a late link yet.
+       times. Top-level cases ``cap_review_c4_framing`` (a framing loss with
+       2 ms of training before the re-arm) and ``cap_review_c4_bb_reset`` (a
+       ``clk_bb`` reset and 2 ms without a link) compare every converter
+       sample of the first bursts with the model. The late-link case cannot
+       arise, because the crossing source stays live while the link is down
+       and an arm is then refused (0x82), which the second case checks.
    * - C5
      - The host holds ``clk_lms`` in reset, then a ``clk_bb`` reset follows.
        The lms-to-bb port never comes up, so every parameter write returns
@@ -266,8 +283,11 @@ testbench's list of known misses.
        the ``clk_bb`` level or its own level is seen high. The Murphi model
        checks this rule.
      - ``engine_tb`` cases ``reset_c5_host_write`` and ``after_reset_c5``.
-       Murphi model ``ownership_banks``. The top-level case does not exist
-       yet.
+       Murphi model ``ownership_banks``. Top-level case ``cap_review_c5``:
+       ``clk_lms`` held in reset through ``DOMAIN_RESET`` across a ``clk_bb``
+       reset; the write issued as the reset ends and every later write and
+       commit are accepted, and the committed set reaches the converter
+       output.
    * - L1
      - The fit estimate assumed one replayed sample per ``clk_lms`` cycle,
        and the bank write through a toggle pair was not counted.
@@ -301,9 +321,10 @@ testbench's list of known misses.
        select again after the re-arm and waits ``CAPTURE_SETTLE`` samples
        before it counts wakes.
      - Model test ``schedule_trip`` and ``capture_tb`` case
-       ``cancel_stop_trip``. The top-level case ``capture_fit`` checks the
-       select at the converter pins, but no case resets ``clk_conv`` under a
-       select yet.
+       ``cancel_stop_trip``. Top-level cases ``cap_reset_conv_capture`` and
+       ``cap_reset_conv_fit`` reset ``clk_conv`` with the select on branch 2;
+       the capture ends with ``trip``, and after the re-arm the next capture
+       of branch 2 fills and is fitted.
    * - L4
      - Wake number 0 never triggers, a branch with no wakes holds the
        capture path for ever, and an untrained observation link can hold a
@@ -319,6 +340,10 @@ testbench's list of known misses.
        ``obs_locked`` falls at a retrain and at training while locked.
        Model tests ``schedule_refuses_bad_settings``,
        ``schedule_timeout_moves_on`` and ``schedule_window_failures``.
+       Top-level cases ``cap_wake_limits`` (wake 0 and values above their
+       fields refused, wake 65,535 ended by the trigger timeout) and
+       ``cap_no_wakes`` (a branch that never wakes times out on every turn
+       and the next branch fills).
    * - L5
      - A host write and the engine's first word in the same ``clk_bb``
        cycle had no stated winner.
