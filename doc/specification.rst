@@ -1473,6 +1473,9 @@ fires, the latch sets, clears the ``clk_conv`` PA enable and data output
 registers asynchronously, and holds ``armed`` low. Nothing restarts until the
 host has cleared the cause and written the arm register. A re-arm while a
 source is still active is refused with status 0x82 and the latch stays set.
+While the baseband link is down the converter crossing does not run, so its
+fault source (``TRIP_LIVE`` bit 6) stays active and an arm is refused until
+the link is up and the crossing has started.
 
 After a trip caused by ``clk_bb`` reset or loss of the baseband clock the
 model states are lost, so re-arm is refused until the amplifiers have been
