@@ -183,13 +183,13 @@ int vertex(int64_t before, int64_t centre, int64_t after, int scale)
 
 // Correlation of the interpolated observation at one position
 uint32_t interpolated_magnitude(const std::vector<Sample>& sent, const std::vector<Sample>& observed,
-                                int position)
+                                int position, int last)
 {
     Alignment at;
     at.lag = position >> Alignment::kPhaseBits;
     at.phase = position & (Alignment::kPhases - 1);
     int64_t sum_i = 0, sum_q = 0;
-    for (int n = 8; n <= 4024; n += Alignment::kStride) {
+    for (int n = 8; n <= last; n += Alignment::kStride) {
         const Sample& t = sent[std::size_t(n)];
         Sample y = aligned_sample(observed, at, n);
         sum_i += int64_t(y.i) * t.i + int64_t(y.q) * t.q;
@@ -199,6 +199,23 @@ uint32_t interpolated_magnitude(const std::vector<Sample>& sent, const std::vect
 }
 
 }  // namespace
+
+int refine(const std::vector<Sample>& sent, const std::vector<Sample>& observed, int centre,
+           uint32_t* magnitudes, int length)
+{
+    // Three interpolated positions an eighth of a sample apart
+    const int spacing = Alignment::kPhases / 8;
+    const int last = length - 72;
+    int64_t before = interpolated_magnitude(sent, observed, centre - spacing, last);
+    int64_t middle = interpolated_magnitude(sent, observed, centre, last);
+    int64_t after = interpolated_magnitude(sent, observed, centre + spacing, last);
+    if (magnitudes) {
+        magnitudes[0] = uint32_t(before);
+        magnitudes[1] = uint32_t(middle);
+        magnitudes[2] = uint32_t(after);
+    }
+    return centre + vertex(before, middle, after, spacing);
+}
 
 Alignment align(const std::vector<Sample>& sent, const std::vector<Sample>& observed)
 {
@@ -230,14 +247,9 @@ Alignment align(const std::vector<Sample>& sent, const std::vector<Sample>& obse
                         result.magnitude[peak + 1], Alignment::kPhases);
     result.coarse = peak * Alignment::kPhases + coarse;
 
-    // Refine from three interpolated positions an eighth of a sample apart.
-    // The whole-lag parabola alone is biased by up to 0.035 sample on an
-    // 18 MHz carrier, which leaves the fit a -25 dB error floor.
-    const int spacing = Alignment::kPhases / 8;
-    int64_t before = interpolated_magnitude(sent, observed, result.coarse - spacing);
-    int64_t centre = interpolated_magnitude(sent, observed, result.coarse);
-    int64_t after = interpolated_magnitude(sent, observed, result.coarse + spacing);
-    int position = result.coarse + vertex(before, centre, after, spacing);
+    // Refine, because the whole-lag parabola alone is biased by up to 0.035
+    // sample on an 18 MHz carrier, which leaves the fit a -25 dB error floor
+    int position = refine(sent, observed, result.coarse);
 
     result.position = position;
     result.lag = position >> Alignment::kPhaseBits;

@@ -34,6 +34,12 @@ uint64_t isqrt(uint64_t v);
 // Complex correlation of the observation with the rebuilt corrector output
 Alignment align(const std::vector<Sample>& sent, const std::vector<Sample>& observed);
 
+// Position from the correlations at centre and 16/128 sample either side,
+// within 8/128 of centre. The sums run over n = 8, 12, up to length - 72, and
+// magnitudes gets the three magnitudes in position order.
+int refine(const std::vector<Sample>& sent, const std::vector<Sample>& observed, int centre,
+           uint32_t* magnitudes = nullptr, int length = 4096);
+
 // Observation at n + lag + phase / 128, in units of 1/4 observation LSB.
 // Needs n + lag - 5 >= 0 and n + lag + 6 < observed.size().
 Sample aligned_sample(const std::vector<Sample>& observed, const Alignment& alignment, int n);

@@ -123,22 +123,37 @@ Replay LmsEngine::replay(const Capture& capture)
     return result;
 }
 
-int64_t LmsEngine::cycles() const
+int64_t LmsEngine::cycles(bool tracked, bool retried) const
 {
     // Front half as measured on the RTL at the reset settings: load, replay
     // at four cycles a sample, bank check, correlation, coarse fraction,
-    // refinement, locate and checks
-    int64_t front = 45052;
+    // refinement, locate and checks. A tracked fit leaves out the alignment
+    // replay, the whole-lag correlation and the coarse fraction.
+    tracked = tracked && config_.track_located;
+    int64_t front = tracked ? 45052 - 16146 - 16518 - 13 : 45052;
+
+    // A shorter tracked fit reads fewer samples at each refinement position
+    int64_t length = tracked ? tracked_length() : Capture::kLength;
+    front -= 3 * (Capture::kLength - length);
 
     // Accumulation, fitted to the measured 23,892, 42,603 and 79,029 cycles
     // at dec 2, 1 and 0 (within 1.3 percent)
-    int64_t slots = int64_t(Capture::kLength) >> config_.decimation;
+    int64_t slots = length >> config_.decimation;
     int64_t accumulate = 5183 + slots * 1827 / 100;
 
     // Fold, solve and bank write as measured on the RTL, 26 cycles a sweep row
     int64_t back = 1616 + int64_t(config_.sweeps) * (kWeights - 1) * 26;
 
+    // A retry replays and refines again
+    if (tracked && retried)
+        front += accumulate + 12196 - 3 * (Capture::kLength - length);
+
     return front + accumulate + back;
+}
+
+int LmsEngine::tracked_length() const
+{
+    return std::min(std::max(config_.tracked_length, 512), Capture::kLength);
 }
 
 int LmsEngine::locate(const NormalSums& sums, int position) const
@@ -188,40 +203,11 @@ FitResult LmsEngine::finish()
     return fit(pending_);
 }
 
-FitResult LmsEngine::fit(const Capture& capture)
+void LmsEngine::accumulate(const Capture& capture, const Replay& replayed, const Alignment& alignment,
+                           int length, NormalSums& added, FitResult& result) const
 {
-    FitResult result;
-    result.params = capture.params;
-    result.branch = capture.branch & 7;
-    result.commits = capture.commits;
-
-    // Every word must come from the bank the snapshot was taken under
-    for (const ReferenceWord& word : capture.reference)
-        if (word.bank != capture.reference[0].bank) {
-            result.status = FitStatus::BankMixed;
-            return result;
-        }
-
-    Replay replayed = replay(capture);
-    result.alignment = align(replayed.sent, capture.observation);
-    if (!result.alignment.valid) {
-        result.status = FitStatus::NoLag;
-        return result;
-    }
-
-    // Average the position over the branch's captures, because the path
-    // delay is fixed and one capture alone scatters by up to 0.1 sample
-    NormalSums& sums = sums_[capture.branch & 7];
-    Alignment alignment = result.alignment;
-    alignment.position = locate(sums, alignment.position);
-    alignment.lag = alignment.position >> Alignment::kPhaseBits;
-    alignment.phase = alignment.position & (Alignment::kPhases - 1);
-    result.position = alignment.position;
-
-    // Accumulate this capture's normal equations
-    NormalSums added;
     int first = alignment.lag < 5 ? 5 - alignment.lag : 0;
-    int last = Capture::kLength - 7 - alignment.lag;
+    int last = length - 7 - alignment.lag;
     int stride = 1 << config_.decimation;
     for (int n = 0; n <= last; n += stride) {
         if (n < first)
@@ -263,12 +249,99 @@ FitResult LmsEngine::fit(const Capture& capture)
         result.error += e_i * e_i + e_q * e_q;
         result.target_energy += d_i * d_i + d_q * d_q;
     }
+}
+
+// Accumulates at position, then refines around it
+void LmsEngine::track(const Capture& capture, const Replay& replayed, int position, NormalSums& added,
+                      FitResult& result, uint32_t* magnitudes) const
+{
+    int length = tracked_length();
+    Alignment at;
+    at.position = position;
+    at.lag = position >> Alignment::kPhaseBits;
+    at.phase = position & (Alignment::kPhases - 1);
+    result.used = 0;
+    result.error = 0;
+    result.target_energy = 0;
+    accumulate(capture, replayed, at, length, added, result);
+
+    result.tracked = true;
+    result.position = position;
+    result.alignment = Alignment();
+    result.alignment.position = refine(replayed.sent, capture.observation, position, magnitudes, length);
+    result.alignment.coarse = position;
+    result.alignment.peak = at.lag;
+    result.alignment.lag = result.alignment.position >> Alignment::kPhaseBits;
+    result.alignment.phase = result.alignment.position & (Alignment::kPhases - 1);
+    result.alignment.valid = magnitudes[1] != 0;
+}
+
+FitResult LmsEngine::fit(const Capture& capture)
+{
+    FitResult result;
+    result.params = capture.params;
+    result.branch = capture.branch & 7;
+    result.commits = capture.commits;
+
+    // Every word that the fit replays must come from the bank the snapshot
+    // was taken under
+    NormalSums& sums = sums_[capture.branch & 7];
+    bool tracked = config_.track_located && sums.located;
+    size_t length = tracked ? size_t(tracked_length()) : capture.reference.size();
+    for (size_t n = 0; n < length; ++n)
+        if (capture.reference[n].bank != capture.reference[0].bank) {
+            result.status = FitStatus::BankMixed;
+            return result;
+        }
+
+    Replay replayed = replay(capture);
+    Alignment alignment;
+    NormalSums added;
+    if (tracked) {
+        uint32_t magnitudes[3] = {};
+        track(capture, replayed, sums.position, added, result, magnitudes);
+
+        // A window that opened one sample early or late fails the error
+        // check, so track again one sample towards the larger side magnitude
+        bool poor = result.used >= config_.min_samples &&
+                    result.error > (result.target_energy >> config_.residual_shift);
+        if (result.alignment.valid && poor) {
+            int jump = magnitudes[0] > magnitudes[2] ? -Alignment::kPhases : Alignment::kPhases;
+            added = NormalSums();
+            track(capture, replayed, sums.position + jump, added, result, magnitudes);
+            result.retried = true;
+        }
+        if (!result.alignment.valid) {
+            result.status = FitStatus::NoLag;
+            return result;
+        }
+        alignment.position = locate(sums, result.alignment.position);
+    } else {
+        result.alignment = align(replayed.sent, capture.observation);
+        if (!result.alignment.valid) {
+            result.status = FitStatus::NoLag;
+            return result;
+        }
+
+        // Average the position over the branch's captures, because the path
+        // delay is fixed and one capture alone scatters by up to 0.1 sample
+        alignment = result.alignment;
+        alignment.position = locate(sums, alignment.position);
+        alignment.lag = alignment.position >> Alignment::kPhaseBits;
+        alignment.phase = alignment.position & (Alignment::kPhases - 1);
+        result.position = alignment.position;
+        accumulate(capture, replayed, alignment, Capture::kLength, added, result);
+    }
 
     if (result.used < config_.min_samples) {
         result.status = FitStatus::FewSamples;
         return result;
     }
     if (result.error > (result.target_energy >> config_.residual_shift)) {
+        // A whole-sample jump of the window shows up here when the branch is
+        // tracked, so the next capture searches every lag again
+        if (tracked)
+            sums.located = false;
         result.status = FitStatus::PoorFit;
         return result;
     }

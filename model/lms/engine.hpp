@@ -25,6 +25,8 @@ struct LmsConfig {
     int32_t limit_wk = 98304;   // largest |part| of w[1] to w[9]
     int residual_shift = 2;     // capture error must be under target energy / 2^residual_shift
     int position_shift = 2;     // a new position moves the branch position by 2^-position_shift
+    bool track_located = false; // a located branch is accumulated at its position in one replay
+    int tracked_length = 4096;  // reference samples that a tracked fit replays, held to 512 to 4096
 };
 
 enum class FitStatus { Ok, BankMixed, NoLag, FewSamples, OutOfRange, PoorFit, WriteRefused, Dropped };
@@ -52,6 +54,8 @@ struct FitResult {
     int used = 0;             // samples accumulated from this capture
     int64_t error = 0;        // |c ya - d|^2 with the weights in use
     int64_t target_energy = 0;  // |d|^2
+    bool tracked = false;     // accumulated at the branch position
+    bool retried = false;     // tracked again one sample on, after a poor fit
     BranchParams params;      // captured set with the new weights
 };
 
@@ -107,8 +111,10 @@ public:
     // The same without the commit count check, for callers that keep no count
     static bool write(ParamBanks& banks, const BranchParams& params);
 
-    // clk_lms cycles for one fit, used to time the commit
-    int64_t cycles() const;
+    // clk_lms cycles for one fit, used to time the commit. A tracked fit is
+    // one of a located branch with track_located set, and a retried one is
+    // accumulated and refined a second time.
+    int64_t cycles(bool tracked = false, bool retried = false) const;
 
     // floor(2^35 / mantissa) for an 18-bit mantissa with its top bit set,
     // held to 18 bits
@@ -128,7 +134,15 @@ public:
     // carried first
     int locate(const NormalSums& sums, int position) const;
 
+    // Reference samples of a tracked fit
+    int tracked_length() const;
+
 private:
+    void accumulate(const Capture& capture, const Replay& replayed, const Alignment& alignment,
+                    int length, NormalSums& added, FitResult& result) const;
+    void track(const Capture& capture, const Replay& replayed, int position, NormalSums& added,
+               FitResult& result, uint32_t* magnitudes) const;
+
     LmsConfig config_;
     NormalSums sums_[kBranches];
     Capture pending_;

@@ -237,6 +237,8 @@ struct Planned {
     int64_t filled = -1;
     int64_t ended = -1;  // filled, cancelled or skipped
     int64_t commit = -1;
+    bool timed = false;    // the fit started before the traffic ended
+    uint8_t kind = 0;      // timed as a full (0), tracked (1) or retried (2) fit
 };
 
 struct Meter {
@@ -248,6 +250,14 @@ struct Meter {
     int count = 0;
     double low_db = 1e9, high_db = -1e9, low_deg = 1e9, high_deg = -1e9;
     std::vector<float> wake_db, wake_deg;  // worst block of every wake
+    std::vector<int64_t> wake_rise, wake_off;   // enable rise and the off time before it
+    std::vector<int> wake_db_at, wake_deg_at;   // samples from the rise to the worst block
+    int64_t fall = 0;
+    // Gain error of every measured block by its time after the rise: 1 to
+    // 2 us, 2 to 4 us and so on, the last bin open
+    static constexpr int kBins = 10;
+    double bin_sum[kBins] = {}, bin_worst[kBins] = {};
+    int bin_count[kBins] = {};
 
     // True when sample n falls in a measured block of wakes 200 to 400
     bool measured(int64_t n, bool on, bool permit) const
@@ -264,7 +274,13 @@ struct Meter {
             rise = n;
             wake_db.push_back(0.0f);
             wake_deg.push_back(0.0f);
+            wake_rise.push_back(n);
+            wake_off.push_back(n - fall);
+            wake_db_at.push_back(0);
+            wake_deg_at.push_back(0);
         }
+        if (!on && last_on)
+            fall = n;
         last_on = on;
         if (!on || !permit || n < rise + kSettle) {
             count = 0;
@@ -284,11 +300,22 @@ struct Meter {
 
         double db = 20.0 * std::log10(std::abs(g));
         double deg = std::arg(g) * 180.0 / kPi;
-        if (std::fabs(db) > std::fabs(wake_db.back()))
+        if (std::fabs(db) > std::fabs(wake_db.back())) {
             wake_db.back() = float(db);
-        if (std::fabs(deg) > std::fabs(wake_deg.back()))
+            wake_db_at.back() = int(n - rise);
+        }
+        if (std::fabs(deg) > std::fabs(wake_deg.back())) {
             wake_deg.back() = float(deg);
+            wake_deg_at.back() = int(n - rise);
+        }
         if (wakes >= kFirstWake && wakes <= kLastWake) {
+            int bin = 0;
+            while (bin < kBins - 1 && n - rise >= (int64_t(kSettle) << (bin + 1)))
+                ++bin;
+            bin_sum[bin] += db;
+            bin_count[bin] += 1;
+            if (std::fabs(db) > std::fabs(bin_worst[bin]))
+                bin_worst[bin] = db;
             low_db = std::min(low_db, db);
             high_db = std::max(high_db, db);
             low_deg = std::min(low_deg, deg);
@@ -401,13 +428,28 @@ Traffic make_traffic(uint64_t seed, const Cases& cases)
 
 // Captures as the hardware schedule takes them, with one fit while the
 // next capture fills
-std::vector<Planned> plan_captures(const Traffic& traffic, const LmsEngine& engine, const Cases& cases)
+using FitKinds = std::vector<uint8_t>[kBranches];  // kind of every fit of each branch
+
+std::vector<Planned> plan_captures(const Traffic& traffic, const LmsEngine& engine, int64_t fit_cycles,
+                                   const Cases& cases, const FitKinds& known)
 {
     std::vector<Planned> plan;
     CaptureSchedule schedule;
     if (!schedule.start(cases.schedule))
         give_up("the schedule does not start");
-    int64_t fit_samples = (engine.cycles() + 1) / 2;
+
+    // Time each fit by its kind as the last pass found it. A fit beyond that
+    // is taken as tracked from the second fit of the branch on.
+    int fits_started[kBranches] = {};
+    auto fit_samples = [&](int branch, uint8_t& kind) {
+        size_t k = size_t(fits_started[branch]);
+        if (k < known[branch].size())
+            kind = known[branch][k];
+        else
+            kind = engine.config().track_located && k > 0;
+        int64_t cycles = fit_cycles ? fit_cycles : engine.cycles(kind > 0, kind > 1);
+        return (cycles + 1) / 2;
+    };
     CaptureUnit units[kBranches];
     BranchModel idle;
     int free_buffers = 2;
@@ -429,7 +471,10 @@ std::vector<Planned> plan_captures(const Traffic& traffic, const LmsEngine& engi
         if (!fitting && !waiting.empty()) {
             fitting_index = waiting.front();
             waiting.erase(waiting.begin());
-            engine_free = n + fit_samples;
+            Planned& entry = plan[fitting_index];
+            engine_free = n + fit_samples(entry.branch, entry.kind);
+            entry.timed = true;
+            ++fits_started[entry.branch];
             fitting = true;
         }
 
@@ -643,11 +688,28 @@ void write_cases(const std::string& dir)
         give_up("cannot write " + path);
 }
 
+struct FitRecord {
+    int64_t first = 0;   // first reference sample
+    int offset = 0;
+    int64_t filled = 0;
+    int64_t commit = -1;
+    FitStatus status = FitStatus::NoLag;
+    int used = 0;
+    double error_db = 0.0;
+    bool written = false;
+    int position = 0;          // the fit interpolated at
+    int capture_position = 0;  // of this capture alone
+};
+
 struct AdaptiveResult {
     Meter meter;
+    std::vector<FitRecord> fit_log;
     int fits = 0, fits_measured = 0, accepted = 0, refused = 0;
     int status_count[kFitStatuses] = {};
     int plan_mismatch = 0;
+    int timing_mismatch = 0;  // fits timed as another kind than they turned out
+    int retried = 0;
+    std::vector<uint8_t> fit_kinds;
     int saturated = 0;
     double first_error_db = 0.0, last_error_db = 0.0;
     BranchParams final_params;
@@ -785,6 +847,10 @@ BoundResult run_bound(const Traffic& traffic, const BranchSetup& setup, Complex 
 // fixed-point Gauss-Seidel
 bool exact_solve = false;
 
+// Chance per capture that the observation window moves to the other of its
+// two opening samples, as the clk_bb to clk_obs crossing can
+double window_jitter = 0.0;
+
 void solve_sums(const NormalSums& sums, int ridge_shift, BranchParams& params)
 {
     std::vector<std::vector<long double>> matrix(kWeights, std::vector<long double>(kWeights));
@@ -830,6 +896,8 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
             mine.push_back(&entry);
     size_t next_arm = 0, next_end = 0, next_commit = 0;
     const Planned* armed = nullptr;
+    Random jitter(setup.observation.seed * 7919 + 1);
+    bool late = false;
     FitResult pending;
     int reported = 0;
 
@@ -871,15 +939,39 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
         // Fit as soon as the capture is full, commit when the engine would finish
         if (unit.full()) {
             Capture capture = unit.take();
+
+            // Open the window one sample late. The last word is then left at
+            // zero, and only the outermost tap of the last used sample reads it.
+            if (window_jitter > 0.0 && jitter.uniform() < window_jitter)
+                late = !late;
+            if (late) {
+                capture.observation.erase(capture.observation.begin());
+                capture.observation.push_back(Sample());
+            }
             if (!armed || capture.first_sample != armed->first)
                 ++result.plan_mismatch;
             pending = engine.fit(capture);
+            uint8_t kind = uint8_t(pending.tracked + pending.retried);
+            if (armed && armed->timed && armed->kind != kind)
+                ++result.timing_mismatch;
+            result.fit_kinds.push_back(kind);
+            result.retried += pending.retried;
             if (exact_solve && pending.status == FitStatus::Ok) {
                 pending.params = capture.params;
                 solve_sums(engine.sums(b), config.ridge_shift, pending.params);
             }
             ++result.fits;
             ++result.status_count[int(pending.status)];
+            FitRecord record;
+            record.first = capture.first_sample;
+            record.offset = capture.offset;
+            record.filled = int64_t(n);
+            record.status = pending.status;
+            record.used = pending.used;
+            record.error_db = decibels(pending.error, pending.target_energy);
+            record.position = pending.position;
+            record.capture_position = pending.alignment.position;
+            result.fit_log.push_back(record);
             if (pending.used >= config.min_samples) {
                 double error_db = decibels(pending.error, pending.target_energy);
                 if (result.fits_measured++ == 0)
@@ -892,11 +984,16 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
             ++next_commit;
         if (next_commit < mine.size() && mine[next_commit]->commit == int64_t(n)) {
             ++next_commit;
+            if (!result.fit_log.empty())
+                result.fit_log.back().commit = int64_t(n);
             if (pending.status == FitStatus::Ok) {
-                if (LmsEngine::write(banks, pending.params))
+                if (LmsEngine::write(banks, pending.params)) {
                     ++result.accepted;
-                else
+                    if (!result.fit_log.empty())
+                        result.fit_log.back().written = true;
+                } else {
                     ++result.refused;
+                }
             }
         }
 
@@ -910,12 +1007,17 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
     result.final_params = banks.to_params();
 }
 
-void run_branch(const Traffic& traffic, const std::vector<Planned>& plan, const LmsConfig& config,
-                const Cases& cases, int b, bool with_bound, BranchResult& result)
+void run_branch_engine(const Traffic& traffic, const std::vector<Planned>& plan, const LmsConfig& config,
+                       const Cases& cases, int b, BranchResult& result)
 {
     result.setup = make_setup(b, cases);
+    result.engine = AdaptiveResult();
+    run_engine(traffic, plan, config, result.setup, result.engine);
+}
+
+void run_branch_baseline(const Traffic& traffic, int b, bool with_bound, BranchResult& result)
+{
     const BranchSetup& setup = result.setup;
-    run_engine(traffic, plan, config, setup, result.engine);
 
     // Baseline: find the best constant, then run with it
     Complex nominal(setup.initial.wi[0] / 65536.0, setup.initial.wq[0] / 65536.0);
@@ -946,6 +1048,8 @@ int main(int argc, char** argv)
 {
     uint64_t seed = 1;
     const char* curve_file = nullptr;
+    const char* log_file = nullptr;
+    int64_t fit_cycles = 0;
     bool with_bound = true;
     LmsConfig config;
     std::string cases_dir = "tests/cases";
@@ -955,10 +1059,16 @@ int main(int argc, char** argv)
             seed = uint64_t(option_value(argc, argv, n));
         else if (!std::strcmp(argv[n], "--curves") && n + 1 < argc)
             curve_file = argv[++n];
+        else if (!std::strcmp(argv[n], "--log") && n + 1 < argc)
+            log_file = argv[++n];
+        else if (!std::strcmp(argv[n], "--fit-cycles"))
+            fit_cycles = option_value(argc, argv, n);
         else if (!std::strcmp(argv[n], "--no-bound"))
             with_bound = false;
         else if (!std::strcmp(argv[n], "--exact-solve"))
             exact_solve = true;
+        else if (!std::strcmp(argv[n], "--window-jitter") && n + 1 < argc)
+            window_jitter = std::atof(argv[++n]);
         else if (!std::strcmp(argv[n], "--sweeps"))
             config.sweeps = option_value(argc, argv, n);
         else if (!std::strcmp(argv[n], "--ridge"))
@@ -969,6 +1079,13 @@ int main(int argc, char** argv)
             config.decimation = option_value(argc, argv, n);
         else if (!std::strcmp(argv[n], "--relax"))
             config.relaxation_shift = option_value(argc, argv, n);
+        else if (!std::strcmp(argv[n], "--track")) {
+            int length = option_value(argc, argv, n);
+            if (length != 0 && (length < 512 || length > Capture::kLength))
+                give_up("--track: 0, or 512 to 4096 samples");
+            config.track_located = length != 0;
+            config.tracked_length = length ? length : Capture::kLength;
+        }
         else if (!std::strcmp(argv[n], "--position-shift"))
             config.position_shift = option_value(argc, argv, n);
         else if (!std::strcmp(argv[n], "--offsets") && n + 1 < argc)
@@ -981,10 +1098,11 @@ int main(int argc, char** argv)
             return 0;
         } else {
             std::fprintf(stderr,
-                         "usage: closed_loop [--seed N] [--curves FILE] [--no-bound] [--sweeps S]\n"
+                         "usage: closed_loop [--seed N] [--curves FILE] [--log FILE] [--no-bound] [--track L]\n"
+                         "                   [--fit-cycles C] [--sweeps S]\n"
                          "                   [--ridge Z] [--forget F] [--decimation D] [--relax R]\n"
-                         "                   [--position-shift P] [--exact-solve] [--offsets N,N,...]\n"
-                         "                   [--cases DIR] [--write-cases DIR]\n");
+                         "                   [--position-shift P] [--exact-solve] [--window-jitter P]\n"
+                         "                   [--offsets N,N,...] [--cases DIR] [--write-cases DIR]\n");
             return 2;
         }
     }
@@ -1010,8 +1128,31 @@ int main(int argc, char** argv)
     Traffic traffic = make_traffic(seed, cases);
     say("traffic: %zu samples (%.1f ms)\n", traffic.size(), traffic.size() / 30720.0);
 
+    // Plan and fit again until every fit was timed as the kind it turned out
+    // to be, because tracked and retried fits differ in length and only the
+    // fits tell which
     LmsEngine engine(config);
-    std::vector<Planned> plan = plan_captures(traffic, engine, cases);
+    FitKinds known;
+    std::vector<Planned> plan;
+    std::vector<BranchResult> results(kBranches);
+    const int passes = config.track_located && !fit_cycles ? 6 : 1;
+    for (int pass = 1;; ++pass) {
+        plan = plan_captures(traffic, engine, fit_cycles, cases, known);
+        std::vector<std::thread> threads;
+        for (int b = 0; b < kBranches; ++b)
+            threads.emplace_back(run_branch_engine, std::cref(traffic), std::cref(plan), std::cref(config),
+                                 std::cref(cases), b, std::ref(results[size_t(b)]));
+        for (std::thread& thread : threads)
+            thread.join();
+        int wrong = 0;
+        for (int b = 0; b < kBranches; ++b) {
+            wrong += results[size_t(b)].engine.timing_mismatch;
+            known[b] = results[size_t(b)].engine.fit_kinds;
+        }
+        if (wrong == 0 || pass == passes)
+            break;
+        say("plan: pass %d timed %d fits as the wrong kind, planning again\n", pass, wrong);
+    }
     int committed = 0, triggered = 0, filled = 0;
     for (const Planned& entry : plan) {
         committed += entry.commit >= 0;
@@ -1019,15 +1160,17 @@ int main(int argc, char** argv)
         filled += entry.filled >= 0;
     }
     say("captures: %zu armed, %d started, %d filled, %d fitted, %lld clk_lms cycles a fit\n",
-        plan.size(), triggered, filled, committed, (long long)engine.cycles());
+        plan.size(), triggered, filled, committed,
+        (long long)(fit_cycles ? fit_cycles : engine.cycles()));
+    if (config.track_located && !fit_cycles)
+        say("engine: tracked fits %lld clk_lms cycles\n", (long long)engine.cycles(true));
     say("engine: decimation %d, forget %d, ridge %d, sweeps %d, relaxation %d\n", config.decimation,
         config.forget_shift, config.ridge_shift, config.sweeps, config.relaxation_shift);
 
-    std::vector<BranchResult> results(kBranches);
     std::vector<std::thread> threads;
     for (int b = 0; b < kBranches; ++b)
-        threads.emplace_back(run_branch, std::cref(traffic), std::cref(plan), std::cref(config),
-                             std::cref(cases), b, with_bound, std::ref(results[size_t(b)]));
+        threads.emplace_back(run_branch_baseline, std::cref(traffic), b, with_bound,
+                             std::ref(results[size_t(b)]));
     for (std::thread& thread : threads)
         thread.join();
 
@@ -1039,7 +1182,7 @@ int main(int argc, char** argv)
     auto met = [](const Meter& m) { return m.worst_db() <= 0.15 && m.worst_deg() <= 1.5; };
     for (int b = 0; b < kBranches; ++b) {
         const BranchResult& r = results[size_t(b)];
-        pass = pass && met(r.engine.meter) && r.engine.plan_mismatch == 0;
+        pass = pass && met(r.engine.meter) && r.engine.plan_mismatch == 0 && r.engine.timing_mismatch == 0;
         std::printf("%6d  %10.3f  %10.2f  %9.3f  %9.2f  %9.3f  %10.2f  %4d\n", b,
                     r.engine.meter.worst_db(), r.engine.meter.worst_deg(), r.bound.meter.worst_db(),
                     r.bound.meter.worst_deg(), r.baseline.worst_db(), r.baseline.worst_deg(),
@@ -1059,6 +1202,10 @@ int main(int argc, char** argv)
             std::printf(", bank busy %d", r.engine.refused);
         if (r.engine.plan_mismatch)
             std::printf(", trigger mismatch %d", r.engine.plan_mismatch);
+        if (r.engine.retried)
+            std::printf(", retried %d", r.engine.retried);
+        if (r.engine.timing_mismatch)
+            std::printf(", fit time mismatch %d", r.engine.timing_mismatch);
         std::printf(", capture error %.1f dB first, %.1f dB last\n", r.engine.first_error_db,
                     r.engine.last_error_db);
         std::printf("branch %d weights:", b);
@@ -1086,6 +1233,35 @@ int main(int argc, char** argv)
                              r.engine.meter.wake_db[w], r.engine.meter.wake_deg[w], bound_db,
                              bound_deg, r.baseline.wake_db[w], r.baseline.wake_deg[w]);
             }
+        }
+        std::fclose(out);
+    }
+
+    // Every wake and every fit of the engine, for finding the cause of a miss
+    if (log_file) {
+        FILE* out = std::fopen(log_file, "w");
+        if (!out) {
+            std::fprintf(stderr, "closed_loop: cannot write %s\n", log_file);
+            return 2;
+        }
+        std::fprintf(out, "# wake branch number rise off_samples db db_at deg deg_at\n");
+        std::fprintf(out, "# fit branch first offset filled commit status used error_db written position capture_position\n");
+        std::fprintf(out, "# bins branch, then mean and worst dB of each bin from 1 us, doubling\n");
+        for (int b = 0; b < kBranches; ++b) {
+            const Meter& m = results[size_t(b)].engine.meter;
+            std::fprintf(out, "bins %d", b);
+            for (int k = 0; k < Meter::kBins; ++k)
+                std::fprintf(out, " %.3f %.3f", m.bin_count[k] ? m.bin_sum[k] / m.bin_count[k] : 0.0,
+                             m.bin_worst[k]);
+            std::fprintf(out, "\n");
+            for (size_t w = 0; w < m.wake_db.size(); ++w)
+                std::fprintf(out, "wake %d %zu %lld %lld %.4f %d %.3f %d\n", b, w + 1,
+                             (long long)m.wake_rise[w], (long long)m.wake_off[w], m.wake_db[w],
+                             m.wake_db_at[w], m.wake_deg[w], m.wake_deg_at[w]);
+            for (const FitRecord& f : results[size_t(b)].engine.fit_log)
+                std::fprintf(out, "fit %d %lld %d %lld %lld %d %d %.1f %d %d %d\n", b, (long long)f.first,
+                             f.offset, (long long)f.filled, (long long)f.commit, int(f.status), f.used,
+                             f.error_db, int(f.written), f.position, f.capture_position);
         }
         std::fclose(out);
     }

@@ -580,3 +580,113 @@ TEST(lms_weight_limits_below_full_scale)
     CHECK(!engine.in_range(solved));
     CHECK(engine.in_range(thermal_params()));
 }
+
+TEST(lms_tracked_fit_time)
+{
+    // Load, bank check, refinement, locate and checks leave 12,375 of the
+    // front; each sample less in a tracked fit saves three refinement reads
+    LmsConfig config;
+    CHECK(!config.track_located);
+    CHECK_EQ(LmsEngine(config).cycles(true), 78047);
+    config.track_located = true;
+    CHECK_EQ(LmsEngine(config).cycles(), 78047);
+    CHECK_EQ(LmsEngine(config).cycles(true), 12375 + 23891 + 9104);
+    config.tracked_length = 2048;
+    CHECK_EQ(LmsEngine(config).cycles(true), 12375 - 3 * 2048 + 5183 + 512 * 1827 / 100 + 9104);
+}
+
+TEST(lms_tracked_fit_follows_branch_position)
+{
+    // The first fit of a branch searches every lag, whatever the setting
+    LmsConfig config = flat_config();
+    LmsEngine full(config);
+    config.track_located = true;
+    LmsEngine tracked(config);
+    Capture first = flat_capture(flat_observation(), 300, 46);
+    Capture second = flat_capture(flat_observation(), 2300, 47);
+    FitResult full_first = full.fit(first);
+    FitResult tracked_first = tracked.fit(first);
+    CHECK(tracked_first.status == FitStatus::Ok);
+    CHECK_EQ(tracked_first.position, full_first.position);
+    CHECK(tracked_first.params == full_first.params);
+
+    // The second one accumulates at the branch position and refines around it
+    int branch_position = tracked.sums(0).position;
+    FitResult full_second = full.fit(second);
+    FitResult tracked_second = tracked.fit(second);
+    std::cout << " [branch " << branch_position << ", capture " << tracked_second.alignment.position
+              << " tracked, " << full_second.alignment.position << " searched, "
+              << tracked_second.used << " used]";
+    CHECK(tracked_second.status == FitStatus::Ok);
+    CHECK_EQ(tracked_second.position, branch_position);
+    CHECK(std::abs(tracked_second.alignment.position - full_second.alignment.position) <= 4);
+    int expected = branch_position +
+                   int(shift_right_floor(tracked_second.alignment.position - branch_position + 2, 2));
+    CHECK_EQ(tracked.sums(0).position, expected);
+    CHECK_EQ(tracked.sums(0).captures, 2);
+}
+
+TEST(lms_tracked_fit_retries_after_jump)
+{
+    // A window that opens one sample late fails the error check at the
+    // branch position, and the fit tracks again one sample earlier
+    LmsConfig config = flat_config();
+    config.track_located = true;
+    LmsEngine engine(config);
+    FitResult located = engine.fit(flat_capture(flat_observation(), 300, 48));
+    CHECK(located.status == FitStatus::Ok);
+    int branch_position = engine.sums(0).position;
+    Capture late = flat_capture(flat_observation(), 2300, 49);
+    late.observation.erase(late.observation.begin());
+    late.observation.push_back(Sample());
+    FitResult jumped = engine.fit(late);
+    std::cout << " [late window: " << fit_status_name(jumped.status) << (jumped.retried ? ", retried" : "")
+              << " at " << jumped.position << ", branch " << engine.sums(0).position << "]";
+    CHECK(jumped.status == FitStatus::Ok);
+    CHECK(jumped.tracked && jumped.retried);
+    CHECK_EQ(jumped.position, branch_position - 128);
+    CHECK(engine.sums(0).located);
+    CHECK(std::abs(engine.sums(0).position - (branch_position - 128)) <= 2);
+    CHECK_EQ(engine.sums(0).captures, 2);
+    CHECK_EQ(engine.cycles(true, true) - engine.cycles(true), 23891 + 12196);
+
+    // A capture that fits at neither position is not added, and the branch
+    // searches every lag again
+    Capture wrong = flat_capture(flat_observation(), 2300, 52);
+    for (size_t n = 0; n < wrong.observation.size(); ++n)
+        wrong.observation[n] = Sample{int16_t(-wrong.observation[n].q), wrong.observation[n].i};
+    FitResult rotated = engine.fit(wrong);
+    std::cout << " [rotated: " << fit_status_name(rotated.status) << "]";
+    CHECK(rotated.status == FitStatus::PoorFit);
+    CHECK(rotated.retried);
+    CHECK(!engine.sums(0).located);
+    CHECK_EQ(engine.sums(0).captures, 2);
+    FitResult next = engine.fit(late);
+    CHECK(!next.tracked);
+    CHECK(next.status == FitStatus::Ok);
+}
+
+TEST(lms_tracked_fit_checks_replayed_words_only)
+{
+    // A bank flag that changes after the replayed part mixes a full fit only
+    LmsConfig config = flat_config();
+    config.track_located = true;
+    config.tracked_length = 2048;
+    LmsEngine engine(config);
+    CHECK(engine.fit(flat_capture(flat_observation(), 300, 50)).status == FitStatus::Ok);
+    Capture capture = flat_capture(flat_observation(), 2300, 51);
+    for (size_t n = 3000; n < capture.reference.size(); ++n)
+        capture.reference[n].bank = 1;
+    FitResult tracked = engine.fit(capture);
+    LmsEngine full(flat_config());
+    FitResult searched = full.fit(capture);
+    std::cout << " [tracked " << fit_status_name(tracked.status) << ", " << tracked.used
+              << " used; searched " << fit_status_name(searched.status) << "]";
+    CHECK(tracked.status == FitStatus::Ok);
+    CHECK(searched.status == FitStatus::BankMixed);
+    CHECK(tracked.used > 0 && tracked.used <= (2048 - 7 - (tracked.position >> 7)) / 4 + 1);
+
+    // A flag that changes inside it mixes the tracked fit too
+    capture.reference[1000].bank = 1;
+    CHECK(engine.fit(capture).status == FitStatus::BankMixed);
+}
