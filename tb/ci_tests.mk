@@ -32,7 +32,7 @@ CI_TESTS += top_tb icarus_x
 TOP_TESTS += top_tb
 FULL_SIM_TARGETS += top_full top_trips top_capture netlist_smoke
 FULL_SIM_TARGETS += top_closed_loop_short top_closed_loop
-FULL_SIM_TARGETS += top_capture_cases
+FULL_SIM_TARGETS += top_capture_cases top_coverage
 
 # observation receiver
 include tb/obs/obs.mk

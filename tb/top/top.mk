@@ -17,7 +17,8 @@ TOP_TB_VERILATOR = verilator --cc --exe --build -j 0 --timing --vpi --timescale 
 	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/model -I$(CURDIR)/$(TOP_TB)" \
 	-LDFLAGS "$(abspath $(TOP_TB_MODEL))"
 
-.PHONY: top_tb top_full top_trips top_capture icarus_x netlist_smoke top_capture_cases top_closed_loop top_closed_loop_short
+.PHONY: top_tb top_full top_trips top_capture icarus_x netlist_smoke top_capture_cases top_closed_loop top_closed_loop_short \
+	top_coverage
 
 $(TOP_TB_MODEL): $(wildcard model/src/*.cpp model/pa/*.cpp model/lms/*.cpp model/include/txc/*.hpp)
 	$(MAKE) --no-print-directory -C model BUILD=$(abspath $(BUILD))/model
@@ -66,12 +67,22 @@ top_capture: $(TOP_TB_BUILD)/fast/Vtop
 TOP_TB_CASES := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp obs_board.cpp capture.cpp capture_cases.cpp \
 	capture_main.cpp)
 
+# Build the cases or the closed loop, with line coverage in the cov variant:
+# $(1) build folder, $(2) binary sources, $(3) extra vlt file, $(4) extra flags
+define TOP_TB_BINARY
+	@mkdir -p $(dir $@)
+	$(TOP_TB_VERILATOR) $(4) --top-module txcomp_top -Mdir $(dir $@) -o Vtop $(TOP_TB)/top.vlt $(3) \
+		$(TOP_TB_RTL) $(TOP_TB_PRIMS) $(abspath $(TOP_TB_HARNESS) $(2)) > $(TOP_TB_BUILD)/$(1).log 2>&1 \
+		|| { tail -n 40 $(TOP_TB_BUILD)/$(1).log; exit 1; }
+endef
+
 $(TOP_TB_BUILD)/cases/Vtop: $(TOP_TB_RTL) $(TOP_TB_PRIMS) $(TOP_TB_HARNESS) $(TOP_TB_CASES) $(TOP_TB_HEADERS) \
 		$(TOP_TB)/top.vlt $(TOP_TB)/capture.vlt $(TOP_TB_MODEL)
-	@mkdir -p $(dir $@)
-	$(TOP_TB_VERILATOR) --top-module txcomp_top -Mdir $(dir $@) -o Vtop $(TOP_TB)/top.vlt $(TOP_TB)/capture.vlt \
-		$(TOP_TB_RTL) $(TOP_TB_PRIMS) $(abspath $(TOP_TB_HARNESS) $(TOP_TB_CASES)) > $(TOP_TB_BUILD)/cases.log 2>&1 \
-		|| { tail -n 40 $(TOP_TB_BUILD)/cases.log; exit 1; }
+	$(call TOP_TB_BINARY,cases,$(TOP_TB_CASES),$(TOP_TB)/capture.vlt,)
+
+$(TOP_TB_BUILD)/cases_cov/Vtop: $(TOP_TB_RTL) $(TOP_TB_PRIMS) $(TOP_TB_HARNESS) $(TOP_TB_CASES) $(TOP_TB_HEADERS) \
+		$(TOP_TB)/top.vlt $(TOP_TB)/capture.vlt $(TOP_TB_MODEL)
+	$(call TOP_TB_BINARY,cases_cov,$(TOP_TB_CASES),$(TOP_TB)/capture.vlt,--coverage-line)
 
 # Every directed case side by side, 2.3 to 5.6 ms simulated each. The drift
 # case runs in a folder of its own, because its latency without the wander
@@ -93,10 +104,11 @@ TOP_TB_LOOP := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp obs_board.c
 
 $(TOP_TB_BUILD)/loop/Vtop: $(TOP_TB_RTL) $(TOP_TB_PRIMS) $(TOP_TB_HARNESS) $(TOP_TB_LOOP) $(TOP_TB_HEADERS) \
 		$(TOP_TB)/top.vlt $(TOP_TB)/closed_loop.vlt $(TOP_TB_MODEL)
-	@mkdir -p $(dir $@)
-	$(TOP_TB_VERILATOR) --top-module txcomp_top -Mdir $(dir $@) -o Vtop $(TOP_TB)/top.vlt $(TOP_TB)/closed_loop.vlt \
-		$(TOP_TB_RTL) $(TOP_TB_PRIMS) $(abspath $(TOP_TB_HARNESS) $(TOP_TB_LOOP)) > $(TOP_TB_BUILD)/loop.log 2>&1 \
-		|| { tail -n 40 $(TOP_TB_BUILD)/loop.log; exit 1; }
+	$(call TOP_TB_BINARY,loop,$(TOP_TB_LOOP),$(TOP_TB)/closed_loop.vlt,)
+
+$(TOP_TB_BUILD)/loop_cov/Vtop: $(TOP_TB_RTL) $(TOP_TB_PRIMS) $(TOP_TB_HARNESS) $(TOP_TB_LOOP) $(TOP_TB_HEADERS) \
+		$(TOP_TB)/top.vlt $(TOP_TB)/closed_loop.vlt $(TOP_TB_MODEL)
+	$(call TOP_TB_BINARY,loop_cov,$(TOP_TB_LOOP),$(TOP_TB)/closed_loop.vlt,--coverage-line)
 
 # Three fits, a few ms simulated in several minutes
 top_closed_loop_short: $(TOP_TB_BUILD)/loop/Vtop
@@ -105,6 +117,21 @@ top_closed_loop_short: $(TOP_TB_BUILD)/loop/Vtop
 # 400 wakes on every branch, about 120 ms simulated in one to two hours
 top_closed_loop: $(TOP_TB_BUILD)/loop/Vtop
 	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/loop/Vtop $(TOP_TB_BUILD)/closed_loop closed_loop
+
+# Release line coverage over the CI cases, the capture and fit cases and the
+# short closed loop, each run with line coverage and merged into one figure
+TOP_TB_COVERAGE := $(TOP_TB_BUILD)/coverage
+
+top_coverage: $(TOP_TB_BUILD)/cov/Vtop $(TOP_TB_BUILD)/cases_cov/Vtop $(TOP_TB_BUILD)/loop_cov/Vtop
+	rm -rf $(TOP_TB_COVERAGE)
+	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/cov/Vtop $(TOP_TB_COVERAGE)/main
+	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/cases_cov/Vtop $(TOP_TB_COVERAGE)/drift cap_phase_drift
+	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/cases_cov/Vtop $(TOP_TB_COVERAGE)/cases \
+		$$($(TOP_TB_BUILD)/cases_cov/Vtop +test=list | awk 'NR > 1 { print $$1 }' | grep -v -x cap_phase_drift)
+	$(TOP_TB)/run.sh $(TOP_TB_BUILD)/loop_cov/Vtop $(TOP_TB_COVERAGE)/loop closed_loop_short
+	verilator_coverage --write-info $(TOP_TB_COVERAGE)/all.info $(TOP_TB_COVERAGE)/*/*.dat \
+		> $(TOP_TB_COVERAGE)/merge.log 2>&1 || { cat $(TOP_TB_COVERAGE)/merge.log; exit 1; }
+	python3 $(TOP_TB)/coverage.py $(TOP_TB_COVERAGE)/all.info | tee $(TOP_TB_COVERAGE)/coverage.txt
 
 # Four-state start-up in Icarus
 $(TOP_TB_BUILD)/icarus/icarus_x.vvp: $(TOP_TB)/icarus_x.sv $(TOP_TB_RTL) $(TOP_TB_PRIMS)
