@@ -5,8 +5,9 @@ CXX := g++
 CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
 CPPFLAGS := -Iinclude -I. -MMD -MP
 
-# Library sources, picked up from every source folder
-LIB_SRC := $(wildcard src/*.cpp pa/*.cpp lms/*.cpp)
+# Library sources, picked up from every source folder, and the study inputs
+# and meters that the closed-loop testbench shares
+LIB_SRC := $(wildcard src/*.cpp pa/*.cpp lms/*.cpp) study/study.cpp
 LIB_OBJ := $(LIB_SRC:%.cpp=$(BUILD)/obj/%.o)
 LIB := $(BUILD)/libtxc.a
 
@@ -14,7 +15,7 @@ TEST_SRC := $(wildcard tests/*.cpp)
 TEST_OBJ := $(TEST_SRC:%.cpp=$(BUILD)/obj/%.o)
 TEST_BIN := $(BUILD)/txc_tests
 
-STUDY_SRC := $(wildcard study/*.cpp)
+STUDY_SRC := $(filter-out $(LIB_SRC),$(wildcard study/*.cpp))
 STUDY_BIN := $(STUDY_SRC:study/%.cpp=$(BUILD)/study/%)
 
 DRIVER := $(BUILD)/txc

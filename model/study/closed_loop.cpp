@@ -24,6 +24,7 @@
 #include "txc/branch.hpp"
 #include "txc/io.hpp"
 #include "txc/sequencer.hpp"
+#include "txc/study.hpp"
 #include "txc/traffic.hpp"
 
 using namespace txc;
@@ -31,10 +32,6 @@ using namespace txc;
 namespace {
 
 constexpr double kPi = 3.14159265358979323846;
-constexpr int kFirstWake = 200;
-constexpr int kLastWake = 400;
-constexpr int kSettle = 31;  // 1 us in samples, rounded up
-constexpr int kBlock = 16;
 constexpr int kBoundPasses = 3;
 
 std::mutex print_mutex;
@@ -50,184 +47,28 @@ void say(const char* format, ...)
     std::fflush(stdout);
 }
 
-// Study inputs, read from the case files
-struct Cases {
-    double rms = 6000.0;
-    double target_gain = 0.85;
-    double observation_gain = 0.072;
-    double peak_to_average = 8.0;  // dB, after crest-factor reduction
-    int lead = 64;
-    int hold = 0;
-    int min_symbol = 2192;
-    int max_symbol = 2208;
-    double wake_probability = 0.5;
-    int select_latency = 2;  // samples from a select change to its acknowledge
-    double drive[kBranches] = {1.0, 0.9, 1.1, 0.85, 1.05, 0.95, 1.1, 0.9};
-    ScheduleConfig schedule;
-    AmplifierConfig amplifier[kBranches];
-    ObservationConfig observation[kBranches];
-    BranchParams initial[kBranches];
-};
-
 [[noreturn]] void give_up(const std::string& message)
 {
     std::fprintf(stderr, "closed_loop: %s\n", message.c_str());
     std::exit(2);
 }
 
-// Reads the non-comment lines of a case file
-std::vector<std::string> case_lines(const std::string& path)
+FILE* open_output(const std::string& path)
 {
-    std::ifstream in(path);
-    if (!in)
-        give_up("cannot read " + path);
-    std::vector<std::string> lines;
-    std::string line;
-    while (std::getline(in, line)) {
-        size_t first = line.find_first_not_of(" \t\r");
-        if (first != std::string::npos && line[first] != '#')
-            lines.push_back(line);
-    }
-    return lines;
+    FILE* out = std::fopen(path.c_str(), "w");
+    if (!out)
+        give_up("cannot write " + path);
+    return out;
 }
 
-void read_traffic(const std::string& path, Cases& cases)
+StudyCases read_cases(const std::string& dir)
 {
-    for (const std::string& line : case_lines(path)) {
-        std::istringstream fields(line);
-        std::string key;
-        fields >> key;
-        bool ok = true;
-        if (key == "rms") ok = bool(fields >> cases.rms);
-        else if (key == "target_gain") ok = bool(fields >> cases.target_gain);
-        else if (key == "observation_gain") ok = bool(fields >> cases.observation_gain);
-        else if (key == "peak_to_average_db") ok = bool(fields >> cases.peak_to_average);
-        else if (key == "lead") ok = bool(fields >> cases.lead);
-        else if (key == "hold") ok = bool(fields >> cases.hold);
-        else if (key == "symbol_samples") ok = bool(fields >> cases.min_symbol >> cases.max_symbol);
-        else if (key == "wake_probability") ok = bool(fields >> cases.wake_probability);
-        else if (key == "select_latency") ok = bool(fields >> cases.select_latency);
-        else if (key == "drive") {
-            for (int b = 0; b < kBranches && ok; ++b)
-                ok = bool(fields >> cases.drive[b]);
-        } else {
-            give_up(path + ": unknown setting \"" + key + "\"");
-        }
-        std::string rest;
-        if (!ok || (fields >> rest))
-            give_up(path + ": bad line \"" + line + "\"");
-    }
-}
-
-void read_schedule(const std::string& path, Cases& cases)
-{
-    ScheduleConfig& config = cases.schedule;
-    for (const std::string& line : case_lines(path)) {
-        std::istringstream fields(line);
-        std::string key;
-        fields >> key;
-        bool ok = true;
-        if (key == "branches") {
-            unsigned mask = 0;
-            ok = bool(fields >> std::hex >> mask >> std::dec);
-            config.branches = uint8_t(mask);
-        } else if (key == "wake_number") ok = bool(fields >> config.wake_number);
-        else if (key == "pre_delay") ok = bool(fields >> config.pre_delay);
-        else if (key == "settle") ok = bool(fields >> config.settle);
-        else if (key == "timeout") ok = bool(fields >> config.timeout);
-        else if (key == "offsets") {
-            config.offset_count = 0;
-            int value;
-            while (fields >> value) {
-                if (config.offset_count == kScheduleOffsets)
-                    give_up(path + ": more than 8 offsets");
-                config.offsets[config.offset_count++] = value;
-            }
-            fields.clear();
-        } else {
-            give_up(path + ": unknown setting \"" + key + "\"");
-        }
-        std::string rest;
-        if (!ok || (fields >> rest))
-            give_up(path + ": bad line \"" + line + "\"");
-    }
-    if (!schedule_config_valid(config))
-        give_up(path + ": schedule out of range");
-}
-
-void read_amplifiers(const std::string& path, Cases& cases)
-{
-    bool seen_amplifier[kBranches] = {}, seen_observation[kBranches] = {};
-    for (const std::string& line : case_lines(path)) {
-        std::istringstream fields(line);
-        std::string kind;
-        int b = -1;
-        fields >> kind >> b;
-        if (b < 0 || b >= kBranches)
-            give_up(path + ": bad branch in \"" + line + "\"");
-        bool ok = true;
-        if (kind == "amplifier") {
-            AmplifierConfig& a = cases.amplifier[b];
-            double settle_us = 0.0, off_us = 0.0;
-            ok = bool(fields >> a.gain_db >> a.phase_deg >> a.settle_gain_db >> a.settle_phase_deg >>
-                      settle_us >> off_us >> a.quiescent_share >> a.am_pm_deg);
-            a.settle_time_constant = settle_us * 1e-6;
-            a.off_time_constant = off_us * 1e-6;
-            a.thermal.clear();
-            ThermalComponent component;
-            double us = 0.0;
-            while (ok && (fields >> us >> component.gain_db >> component.phase_deg)) {
-                component.time_constant = us * 1e-6;
-                a.thermal.push_back(component);
-            }
-            fields.clear();
-            ok = ok && !a.thermal.empty();
-            a.reference_input_power = 2.0 * cases.rms * cases.rms;
-            a.reference_power = a.reference_input_power * cases.target_gain * cases.target_gain;
-            seen_amplifier[b] = true;
-        } else if (kind == "observation") {
-            ObservationConfig& o = cases.observation[b];
-            double angle = 0.0;
-            unsigned long long seed = 0;
-            ok = bool(fields >> o.delay >> o.fraction >> angle >> o.noise_rms >> seed);
-            o.gain = std::polar(cases.observation_gain, angle * kPi / 180.0);
-            o.seed = seed;
-            seen_observation[b] = true;
-        } else {
-            give_up(path + ": unknown line \"" + line + "\"");
-        }
-        std::string rest;
-        if (!ok || (fields >> rest))
-            give_up(path + ": bad line \"" + line + "\"");
-    }
-    for (int b = 0; b < kBranches; ++b)
-        if (!seen_amplifier[b] || !seen_observation[b])
-            give_up(path + ": branch " + std::to_string(b) + " is missing");
-}
-
-Cases read_cases(const std::string& dir)
-{
-    Cases cases;
-    read_traffic(dir + "/closed_loop_traffic.txt", cases);
-    read_schedule(dir + "/closed_loop_schedule.txt", cases);
-    read_amplifiers(dir + "/closed_loop_amplifier.txt", cases);
-
-    std::string path = dir + "/closed_loop_params.txt";
-    std::ifstream in(path);
-    std::vector<BranchParams> params;
+    StudyCases cases;
     std::string error;
-    if (!in || !read_params(in, params, error) || params.size() != size_t(kBranches))
-        give_up(path + ": " + (error.empty() ? "expected eight branches" : error));
-    for (int b = 0; b < kBranches; ++b)
-        cases.initial[b] = params[size_t(b)];
+    if (!read_study_cases(dir, cases, error))
+        give_up(error);
     return cases;
 }
-
-struct Traffic {
-    std::vector<Sample> x[kBranches];
-    std::vector<uint8_t> en, permit, start;
-    size_t size() const { return en.size(); }
-};
 
 struct Planned {
     int branch;
@@ -241,136 +82,22 @@ struct Planned {
     uint8_t kind = 0;      // timed as a full (0), tracked (1) or retried (2) fit
 };
 
-struct Meter {
-    int wakes = 0;
-    bool last_on = false;
-    int64_t rise = 0;
-    Complex sum_zx = 0.0;
-    double sum_xx = 0.0;
-    int count = 0;
-    double low_db = 1e9, high_db = -1e9, low_deg = 1e9, high_deg = -1e9;
-    std::vector<float> wake_db, wake_deg;  // worst block of every wake
-    std::vector<int64_t> wake_rise, wake_off;   // enable rise and the off time before it
-    std::vector<int> wake_db_at, wake_deg_at;   // samples from the rise to the worst block
-    int64_t fall = 0;
-    // Gain error of every measured block by its time after the rise: 1 to
-    // 2 us, 2 to 4 us and so on, the last bin open
-    static constexpr int kBins = 10;
-    double bin_sum[kBins] = {}, bin_worst[kBins] = {};
-    int bin_count[kBins] = {};
-
-    // True when sample n falls in a measured block of wakes 200 to 400
-    bool measured(int64_t n, bool on, bool permit) const
-    {
-        int wake = wakes + (on && !last_on);
-        int64_t start = on && !last_on ? n : rise;
-        return on && permit && n >= start + kSettle && wake >= kFirstWake && wake <= kLastWake;
-    }
-
-    void step(int64_t n, bool on, bool permit, Complex x, Complex z, Complex target)
-    {
-        if (on && !last_on) {
-            ++wakes;
-            rise = n;
-            wake_db.push_back(0.0f);
-            wake_deg.push_back(0.0f);
-            wake_rise.push_back(n);
-            wake_off.push_back(n - fall);
-            wake_db_at.push_back(0);
-            wake_deg_at.push_back(0);
-        }
-        if (!on && last_on)
-            fall = n;
-        last_on = on;
-        if (!on || !permit || n < rise + kSettle) {
-            count = 0;
-            sum_zx = 0.0;
-            sum_xx = 0.0;
-            return;
-        }
-
-        sum_zx += z * std::conj(x);
-        sum_xx += std::norm(x);
-        if (++count < kBlock)
-            return;
-        Complex g = sum_zx / (sum_xx * target);
-        count = 0;
-        sum_zx = 0.0;
-        sum_xx = 0.0;
-
-        double db = 20.0 * std::log10(std::abs(g));
-        double deg = std::arg(g) * 180.0 / kPi;
-        if (std::fabs(db) > std::fabs(wake_db.back())) {
-            wake_db.back() = float(db);
-            wake_db_at.back() = int(n - rise);
-        }
-        if (std::fabs(deg) > std::fabs(wake_deg.back())) {
-            wake_deg.back() = float(deg);
-            wake_deg_at.back() = int(n - rise);
-        }
-        if (wakes >= kFirstWake && wakes <= kLastWake) {
-            int bin = 0;
-            while (bin < kBins - 1 && n - rise >= (int64_t(kSettle) << (bin + 1)))
-                ++bin;
-            bin_sum[bin] += db;
-            bin_count[bin] += 1;
-            if (std::fabs(db) > std::fabs(bin_worst[bin]))
-                bin_worst[bin] = db;
-            low_db = std::min(low_db, db);
-            high_db = std::max(high_db, db);
-            low_deg = std::min(low_deg, deg);
-            high_deg = std::max(high_deg, deg);
-        }
-    }
-
-    double worst_db() const { return std::max(std::fabs(low_db), std::fabs(high_db)); }
-    double worst_deg() const { return std::max(std::fabs(low_deg), std::fabs(high_deg)); }
-};
-
-// Band-limit to about 18 MHz, like a 20 MHz carrier
-std::vector<double> shaping_filter()
+LoopTraffic make_traffic(uint64_t seed, const StudyCases& cases)
 {
-    const int taps = 31;
-    std::vector<double> h(taps);
-    double energy = 0.0;
-    for (int m = 0; m < taps; ++m) {
-        double x = m - (taps - 1) / 2.0;
-        double sinc = x == 0.0 ? 0.6 : std::sin(0.6 * kPi * x) / (kPi * x);
-        double window = 0.5 - 0.5 * std::cos(2.0 * kPi * (m + 1) / (taps + 1));
-        h[size_t(m)] = sinc * window;
-        energy += h[size_t(m)] * h[size_t(m)];
-    }
-    for (double& v : h)
-        v /= std::sqrt(energy);
-    return h;
-}
-
-Traffic make_traffic(uint64_t seed, const Cases& cases)
-{
-    TrafficGen::Config config;
-    config.min_symbol_groups = cases.min_symbol;
-    config.max_symbol_groups = cases.max_symbol;
-    config.wake_probability = cases.wake_probability;
-    config.amplitude_rms = cases.rms;
-    config.zero_empty = true;
-    TrafficGen traffic(seed, config);
-
+    StudyTraffic traffic(seed, cases);
     Sequencer sequencer;
     sequencer.set_lead(cases.lead);
     sequencer.set_hold(cases.hold);
     sequencer.set_armed(true);
 
     // Run until every branch has finished its last measured wake
-    Traffic out;
-    std::vector<Sample> raw[kBranches];
-    std::vector<uint8_t> masks;
+    LoopTraffic out;
     int wakes[kBranches] = {};
     uint8_t last_en = 0;
     for (int64_t g = 0;; ++g) {
         Group group = traffic.next();
         for (int b = 0; b < kBranches; ++b)
-            raw[b].push_back(group.s[b]);
-        masks.push_back(uint8_t(group.payload & 0xFF));
+            out.x[b].push_back(group.s[b]);
 
         bool start = group.payload & kStartFlag;
         Sequencer::CycleOut cycle[kCyclesPerGroup];
@@ -391,38 +118,13 @@ Traffic make_traffic(uint64_t seed, const Cases& cases)
         }
         if (out.en.size() % 307200 == 0)
             say("traffic: %.0f ms, fewest wakes on a branch %d\n", out.en.size() / 30720.0, least);
-        if (least > kLastWake + 1)
+        if (least > kStudyLastWake + 1)
             break;
     }
 
-    // Shape each branch, scale its drive, limit its peaks and keep empty
-    // symbols at zero. The limit stands for the baseband's crest-factor
-    // reduction and leaves the corrector output 2.9 dB of headroom for the
-    // pre-gain at the highest drive.
-    std::vector<double> h = shaping_filter();
-    double peak = std::pow(10.0, cases.peak_to_average / 20.0) * cases.rms * std::sqrt(2.0);
-    int half = int(h.size()) / 2;
-    size_t length = out.en.size();
-    for (int b = 0; b < kBranches; ++b) {
-        out.x[b].resize(length);
-        for (size_t n = 0; n < length; ++n) {
-            double sum_i = 0.0, sum_q = 0.0;
-            for (int m = 0; m < int(h.size()); ++m) {
-                long index = long(n) + half - m;
-                if (index < 0 || index >= long(raw[b].size()))
-                    continue;
-                sum_i += h[size_t(m)] * raw[b][size_t(index)].i;
-                sum_q += h[size_t(m)] * raw[b][size_t(index)].q;
-            }
-            double scale = ((masks[n] >> b) & 1) ? cases.drive[b] : 0.0;
-            double magnitude = std::hypot(sum_i, sum_q);
-            if (magnitude > peak)
-                scale *= peak / magnitude;
-            double i = std::nearbyint(sum_i * scale);
-            double q = std::nearbyint(sum_q * scale);
-            out.x[b][n] = Sample{int16_t(i), int16_t(q)};
-        }
-    }
+    // Drop the samples still in the lookahead
+    for (int b = 0; b < kBranches; ++b)
+        out.x[b].resize(out.size());
     return out;
 }
 
@@ -430,8 +132,8 @@ Traffic make_traffic(uint64_t seed, const Cases& cases)
 // next capture fills
 using FitKinds = std::vector<uint8_t>[kBranches];  // kind of every fit of each branch
 
-std::vector<Planned> plan_captures(const Traffic& traffic, const LmsEngine& engine, int64_t fit_cycles,
-                                   const Cases& cases, const FitKinds& known)
+std::vector<Planned> plan_captures(const LoopTraffic& traffic, const LmsEngine& engine, int64_t fit_cycles,
+                                   const StudyCases& cases, const FitKinds& known)
 {
     std::vector<Planned> plan;
     CaptureSchedule schedule;
@@ -525,45 +227,15 @@ std::vector<Planned> plan_captures(const Traffic& traffic, const LmsEngine& engi
     return plan;
 }
 
-struct BranchSetup {
-    int branch;
-    AmplifierConfig amplifier;
-    ObservationConfig observation;
-    Complex target;  // intended PA output over x
-    BranchParams initial;
-    double mean_u;
-};
-
 double time_constant(uint32_t a, uint32_t sh)
 {
     return std::ldexp(1.0, int(17 + sh)) / a / kSampleRate;
 }
 
-BranchSetup make_setup(int b, const Cases& cases)
-{
-    BranchSetup setup;
-    setup.branch = b;
-    setup.initial = cases.initial[b];
-    setup.amplifier = cases.amplifier[b];
-    setup.observation = cases.observation[b];
-
-    // The engine aims y at Gt x, so the PA output aims at Gt / g x
-    uint32_t gt = uint32_t(std::lround(cases.target_gain * cases.observation_gain * 1048576.0));
-    setup.target = (gt / 1048576.0) / setup.observation.gain;
-    double mean_power = setup.amplifier.reference_input_power * cases.drive[b] * cases.drive[b];
-    setup.mean_u = setup.initial.q + std::ldexp(mean_power, -int(setup.initial.ps));
-    return setup;
-}
-
-uint32_t target_gain_field(const Cases& cases)
-{
-    return uint32_t(std::lround(cases.target_gain * cases.observation_gain * 1048576.0));
-}
-
 // Built-in definitions from which --write-cases makes the case files
-Cases builtin_cases()
+StudyCases builtin_cases()
 {
-    Cases cases;
+    StudyCases cases;
     ScheduleConfig& schedule = cases.schedule;
     // Offset 0 starts a capture on the wake sample itself, so the fit sees
     // the fast states move from their off values. It takes two entries of
@@ -621,13 +293,11 @@ Cases builtin_cases()
 
 void write_cases(const std::string& dir)
 {
-    Cases cases = builtin_cases();
+    StudyCases cases = builtin_cases();
     const char* tool = "closed_loop --write-cases";
 
     std::string path = dir + "/closed_loop_traffic.txt";
-    FILE* out = std::fopen(path.c_str(), "w");
-    if (!out)
-        give_up("cannot write " + path);
+    FILE* out = open_output(path);
     std::fprintf(out, "# Traffic and sequencer settings of the closed-loop study, written by %s\n", tool);
     std::fprintf(out, "rms %.17g\ntarget_gain %.17g\nobservation_gain %.17g\n", cases.rms,
                  cases.target_gain, cases.observation_gain);
@@ -641,9 +311,7 @@ void write_cases(const std::string& dir)
     std::fclose(out);
 
     path = dir + "/closed_loop_schedule.txt";
-    out = std::fopen(path.c_str(), "w");
-    if (!out)
-        give_up("cannot write " + path);
+    out = open_output(path);
     const ScheduleConfig& schedule = cases.schedule;
     std::fprintf(out, "# Capture schedule registers of the closed-loop study, written by %s\n", tool);
     std::fprintf(out, "branches %02x\nwake_number %d\npre_delay %d\nsettle %d\ntimeout %d\noffsets",
@@ -655,9 +323,7 @@ void write_cases(const std::string& dir)
     std::fclose(out);
 
     path = dir + "/closed_loop_amplifier.txt";
-    out = std::fopen(path.c_str(), "w");
-    if (!out)
-        give_up("cannot write " + path);
+    out = open_output(path);
     std::fprintf(out, "# Synthetic amplifiers and observation paths of the closed-loop study, written by %s\n", tool);
     std::fprintf(out, "# amplifier b gain_db phase_deg settle_db settle_deg settle_us off_us quiescent am_pm_deg, then us dB deg of each thermal component\n");
     std::fprintf(out, "# observation b delay fraction angle_deg noise_rms seed\n");
@@ -702,7 +368,7 @@ struct FitRecord {
 };
 
 struct AdaptiveResult {
-    Meter meter;
+    WakeMeter meter;
     std::vector<FitRecord> fit_log;
     int fits = 0, fits_measured = 0, accepted = 0, refused = 0;
     int status_count[kFitStatuses] = {};
@@ -716,7 +382,7 @@ struct AdaptiveResult {
 };
 
 struct BoundResult {
-    Meter meter;
+    WakeMeter meter;
     double largest = 0.0;  // largest weight part, 2^-16 units
 };
 
@@ -724,30 +390,8 @@ struct BranchResult {
     BranchSetup setup;
     AdaptiveResult engine;
     BoundResult bound;
-    Meter baseline;
+    WakeMeter baseline;
 };
-
-// Static table: a fixed pre-gain through the same corrector
-Meter run_static(const Traffic& traffic, const BranchSetup& setup, Complex constant)
-{
-    int b = setup.branch;
-    BranchParams params = setup.initial;
-    params.wi[0] = int32_t(std::lround(constant.real() * 65536.0));
-    params.wq[0] = int32_t(std::lround(constant.imag() * 65536.0));
-    BranchModel model;
-    model.set_params(params);
-    Amplifier amplifier(setup.amplifier);
-    Meter meter;
-    for (size_t n = 0; n < traffic.size(); ++n) {
-        bool on = (traffic.en[n] >> b) & 1;
-        bool permit = (traffic.permit[n] >> b) & 1;
-        const Sample& x = traffic.x[b][n];
-        BranchModel::Out out = model.step(x, on, permit);
-        Complex z = amplifier.step(Complex(out.y.i, out.y.q), on);
-        meter.step(int64_t(n), on, permit, Complex(x.i, x.q), z, setup.target);
-    }
-    return meter;
-}
 
 // Solves a real symmetric system for a complex right-hand side, scaled to a
 // unit diagonal and eliminated with partial pivoting in long double
@@ -790,7 +434,7 @@ std::vector<Complex> solve_dense(std::vector<std::vector<long double>> m,
 // Best fixed weights: least squares of the pre-gain against the target over
 // the measured samples of wakes 200 to 400, with the amplifier's true gain
 // and floating-point weights. Each pass refits with the heating of the last.
-BoundResult run_bound(const Traffic& traffic, const BranchSetup& setup, Complex constant)
+BoundResult run_bound(const LoopTraffic& traffic, const BranchSetup& setup, Complex constant)
 {
     int b = setup.branch;
     std::vector<Complex> w(kWeights, 0.0);
@@ -800,7 +444,7 @@ BoundResult run_bound(const Traffic& traffic, const BranchSetup& setup, Complex 
         BranchModel model;
         model.set_params(setup.initial);
         Amplifier amplifier(setup.amplifier);
-        Meter meter;
+        WakeMeter meter;
         std::vector<std::vector<long double>> matrix(kWeights, std::vector<long double>(kWeights));
         std::vector<std::complex<long double>> vector(kWeights);
         for (size_t n = 0; n < traffic.size(); ++n) {
@@ -874,7 +518,7 @@ double decibels(int64_t energy, int64_t reference)
     return 10.0 * std::log10(std::max<double>(double(energy), 1.0) / std::max<double>(double(reference), 1.0));
 }
 
-void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const LmsConfig& config,
+void run_engine(const LoopTraffic& traffic, const std::vector<Planned>& plan, const LmsConfig& config,
                 const BranchSetup& setup, AdaptiveResult& result)
 {
     int b = setup.branch;
@@ -998,7 +642,7 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
         }
 
         result.meter.step(int64_t(n), on, permit, Complex(x.i, x.q), z, setup.target);
-        if (result.meter.wakes >= reported + 100 && reported < kLastWake) {
+        if (result.meter.wakes >= reported + 100 && reported < kStudyLastWake) {
             reported += 100;
             say("branch %d engine: wake %d, %d fits, capture error %.1f dB\n", b, reported,
                 result.fits, result.last_error_db);
@@ -1007,28 +651,21 @@ void run_engine(const Traffic& traffic, const std::vector<Planned>& plan, const 
     result.final_params = banks.to_params();
 }
 
-void run_branch_engine(const Traffic& traffic, const std::vector<Planned>& plan, const LmsConfig& config,
-                       const Cases& cases, int b, BranchResult& result)
+void run_branch_engine(const LoopTraffic& traffic, const std::vector<Planned>& plan, const LmsConfig& config,
+                       const StudyCases& cases, int b, BranchResult& result)
 {
     result.setup = make_setup(b, cases);
     result.engine = AdaptiveResult();
     run_engine(traffic, plan, config, result.setup, result.engine);
 }
 
-void run_branch_baseline(const Traffic& traffic, int b, bool with_bound, BranchResult& result)
+void run_branch_baseline(const LoopTraffic& traffic, int b, bool with_bound, BranchResult& result)
 {
-    const BranchSetup& setup = result.setup;
-
-    // Baseline: find the best constant, then run with it
-    Complex nominal(setup.initial.wi[0] / 65536.0, setup.initial.wq[0] / 65536.0);
-    Meter first = run_static(traffic, setup, nominal);
-    double middle_db = 0.5 * (first.low_db + first.high_db);
-    double middle_deg = 0.5 * (first.low_deg + first.high_deg);
-    Complex constant = nominal * std::polar(std::pow(10.0, -middle_db / 20.0), -middle_deg * kPi / 180.0);
-    result.baseline = run_static(traffic, setup, constant);
+    StaticBaseline baseline = static_baseline(traffic, result.setup, kStudyFirstWake, kStudyLastWake);
+    result.baseline = baseline.meter;
     if (with_bound) {
         say("branch %d: fitting the best fixed weights\n", b);
-        result.bound = run_bound(traffic, setup, constant);
+        result.bound = run_bound(traffic, result.setup, baseline.constant);
     }
     say("branch %d: done\n", b);
 }
@@ -1107,7 +744,7 @@ int main(int argc, char** argv)
         }
     }
 
-    Cases cases = read_cases(cases_dir);
+    StudyCases cases = read_cases(cases_dir);
     if (offsets) {
         std::string list = offsets;
         std::istringstream fields(list);
@@ -1125,7 +762,7 @@ int main(int argc, char** argv)
 
     say("traffic: seed %llu, symbols of %d to %d samples, wake probability %.2f\n",
         (unsigned long long)seed, cases.min_symbol, cases.max_symbol, cases.wake_probability);
-    Traffic traffic = make_traffic(seed, cases);
+    LoopTraffic traffic = make_traffic(seed, cases);
     say("traffic: %zu samples (%.1f ms)\n", traffic.size(), traffic.size() / 30720.0);
 
     // Plan and fit again until every fit was timed as the kind it turned out
@@ -1175,11 +812,11 @@ int main(int argc, char** argv)
         thread.join();
 
     // Results table
-    std::printf("\nWorst error from 1 us after each wake edge, wakes %d to %d\n\n", kFirstWake,
-                kLastWake);
+    std::printf("\nWorst error from 1 us after each wake edge, wakes %d to %d\n\n", kStudyFirstWake,
+                kStudyLastWake);
     std::printf("branch   engine dB  engine deg   bound dB  bound deg  static dB  static deg  fits\n");
     bool pass = true;
-    auto met = [](const Meter& m) { return m.worst_db() <= 0.15 && m.worst_deg() <= 1.5; };
+    auto met = [](const WakeMeter& m) { return m.worst_db() <= 0.15 && m.worst_deg() <= 1.5; };
     for (int b = 0; b < kBranches; ++b) {
         const BranchResult& r = results[size_t(b)];
         pass = pass && met(r.engine.meter) && r.engine.plan_mismatch == 0 && r.engine.timing_mismatch == 0;
@@ -1215,11 +852,7 @@ int main(int argc, char** argv)
     }
 
     if (curve_file) {
-        FILE* out = std::fopen(curve_file, "w");
-        if (!out) {
-            std::fprintf(stderr, "closed_loop: cannot write %s\n", curve_file);
-            return 2;
-        }
+        FILE* out = open_output(curve_file);
         std::fprintf(out, "# branch wake engine_db engine_deg bound_db bound_deg static_db static_deg\n");
         for (int b = 0; b < kBranches; ++b) {
             const BranchResult& r = results[size_t(b)];
@@ -1239,18 +872,14 @@ int main(int argc, char** argv)
 
     // Every wake and every fit of the engine, for finding the cause of a miss
     if (log_file) {
-        FILE* out = std::fopen(log_file, "w");
-        if (!out) {
-            std::fprintf(stderr, "closed_loop: cannot write %s\n", log_file);
-            return 2;
-        }
+        FILE* out = open_output(log_file);
         std::fprintf(out, "# wake branch number rise off_samples db db_at deg deg_at\n");
         std::fprintf(out, "# fit branch first offset filled commit status used error_db written position capture_position\n");
         std::fprintf(out, "# bins branch, then mean and worst dB of each bin from 1 us, doubling\n");
         for (int b = 0; b < kBranches; ++b) {
-            const Meter& m = results[size_t(b)].engine.meter;
+            const WakeMeter& m = results[size_t(b)].engine.meter;
             std::fprintf(out, "bins %d", b);
-            for (int k = 0; k < Meter::kBins; ++k)
+            for (int k = 0; k < WakeMeter::kBins; ++k)
                 std::fprintf(out, " %.3f %.3f", m.bin_count[k] ? m.bin_sum[k] / m.bin_count[k] : 0.0,
                              m.bin_worst[k]);
             std::fprintf(out, "\n");

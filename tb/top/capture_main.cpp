@@ -1,72 +1,12 @@
 // Directed capture and fit cases entry
-#include <cstdio>
-#include <cstring>
-#include <string>
 #include <vector>
 
 #include "capture.hpp"
-#include "fixture.hpp"
-
-namespace {
-
-std::string argument(int argc, char** argv, const char* key)
-{
-    size_t length = std::strlen(key);
-    for (int n = 1; n < argc; ++n)
-        if (std::strncmp(argv[n], key, length) == 0)
-            return argv[n] + length;
-    return "";
-}
-
-}  // namespace
+#include "entry.hpp"
 
 int main(int argc, char** argv)
 {
     std::vector<tb::TestCase> cases;
     tb::capture::add_directed_cases(cases);
-
-    std::string test = argument(argc, argv, "+test=");
-    if (test.empty() || test == "list") {
-        std::printf("tests (select with +test=NAME):\n");
-        for (const tb::TestCase& entry : cases)
-            std::printf("  %-24s %s\n", entry.name, entry.summary);
-        return test.empty() ? 2 : 0;
-    }
-    const tb::TestCase* chosen = nullptr;
-    for (const tb::TestCase& entry : cases)
-        if (test == entry.name)
-            chosen = &entry;
-    if (!chosen) {
-        std::printf("unknown test %s\n0 passed, 1 failed\n", test.c_str());
-        return 1;
-    }
-
-    // Shorten the PLL lock time unless the command line sets it
-    std::vector<char*> args(argv, argv + argc);
-    static char lock_time[] = "+pll_lock_ns=2000";
-    if (argument(argc, argv, "+pll_lock_ns=").empty())
-        args.push_back(lock_time);
-
-    tb::Settings settings;
-    std::string seed = argument(argc, argv, "+seed=");
-    if (!seed.empty())
-        settings.seed = std::stoull(seed);
-    if (chosen->setup)
-        chosen->setup(settings);
-    std::string wander = argument(argc, argv, "+wander_ps=");
-    if (!wander.empty())
-        settings.wander_ps = std::stod(wander);
-    std::string start = argument(argc, argv, "+baseband_start_ps=");
-    if (!start.empty())
-        settings.baseband_start = std::stoull(start);
-    std::string period = argument(argc, argv, "+wander_period_us=");
-    if (!period.empty())
-        settings.wander_period_ps = std::stod(period) * 1e6;
-
-    tb::Fixture fixture(int(args.size()), args.data(), settings);
-    fixture.name = test;
-    chosen->body(fixture);
-    int status = fixture.finish();
-    fixture.bench.finish(argument(argc, argv, "+coverage="));
-    return status;
+    return tb::run_entry(argc, argv, cases);
 }

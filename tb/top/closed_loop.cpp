@@ -7,11 +7,9 @@
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
-#include <fstream>
 #include <map>
 #include <functional>
 #include <memory>
-#include <sstream>
 #include <string>
 #include <vector>
 
@@ -22,333 +20,11 @@
 #include "pa/amplifier.hpp"
 #include "pa/observation.hpp"
 #include "txc/io.hpp"
+#include "txc/study.hpp"
 
 namespace tb {
 
 namespace {
-
-constexpr double kPi = 3.14159265358979323846;
-
-// Study case settings
-struct LoopCases {
-    double rms = 6000.0;
-    double target_gain = 0.85;
-    double observation_gain = 0.072;
-    double peak_to_average = 8.0;
-    int lead = 64;
-    int hold = 0;
-    int min_symbol = 2192;
-    int max_symbol = 2208;
-    double wake_probability = 0.5;
-    double drive[txc::kBranches] = {};
-    txc::ScheduleConfig schedule;
-    std::vector<txc::AmplifierConfig> amplifier = std::vector<txc::AmplifierConfig>(txc::kBranches);
-    std::vector<txc::ObservationConfig> observation = std::vector<txc::ObservationConfig>(txc::kBranches);
-    txc::BranchParams initial[txc::kBranches];
-    bool ok = false;
-    std::string error;
-};
-
-std::vector<std::string> case_lines(const std::string& path, std::string& error)
-{
-    std::vector<std::string> lines;
-    std::ifstream in(path);
-    if (!in) {
-        error = "cannot read " + path;
-        return lines;
-    }
-    std::string line;
-    while (std::getline(in, line)) {
-        size_t first = line.find_first_not_of(" \t\r");
-        if (first != std::string::npos && line[first] != '#')
-            lines.push_back(line);
-    }
-    return lines;
-}
-
-bool read_traffic(const std::string& path, LoopCases& cases)
-{
-    for (const std::string& line : case_lines(path, cases.error)) {
-        std::istringstream fields(line);
-        std::string key;
-        fields >> key;
-        bool ok = true;
-        if (key == "rms") ok = bool(fields >> cases.rms);
-        else if (key == "target_gain") ok = bool(fields >> cases.target_gain);
-        else if (key == "observation_gain") ok = bool(fields >> cases.observation_gain);
-        else if (key == "peak_to_average_db") ok = bool(fields >> cases.peak_to_average);
-        else if (key == "lead") ok = bool(fields >> cases.lead);
-        else if (key == "hold") ok = bool(fields >> cases.hold);
-        else if (key == "symbol_samples") ok = bool(fields >> cases.min_symbol >> cases.max_symbol);
-        else if (key == "wake_probability") ok = bool(fields >> cases.wake_probability);
-        else if (key == "select_latency") { int unused; ok = bool(fields >> unused); }
-        else if (key == "drive") {
-            for (int b = 0; b < txc::kBranches && ok; ++b)
-                ok = bool(fields >> cases.drive[b]);
-        } else {
-            ok = false;
-        }
-        std::string rest;
-        if (!ok || (fields >> rest)) {
-            cases.error = path + ": bad line \"" + line + "\"";
-            return false;
-        }
-    }
-    return cases.error.empty();
-}
-
-bool read_schedule(const std::string& path, LoopCases& cases)
-{
-    txc::ScheduleConfig& config = cases.schedule;
-    for (const std::string& line : case_lines(path, cases.error)) {
-        std::istringstream fields(line);
-        std::string key;
-        fields >> key;
-        bool ok = true;
-        if (key == "branches") {
-            unsigned mask = 0;
-            ok = bool(fields >> std::hex >> mask >> std::dec);
-            config.branches = uint8_t(mask);
-        } else if (key == "wake_number") ok = bool(fields >> config.wake_number);
-        else if (key == "pre_delay") ok = bool(fields >> config.pre_delay);
-        else if (key == "settle") ok = bool(fields >> config.settle);
-        else if (key == "timeout") ok = bool(fields >> config.timeout);
-        else if (key == "offsets") {
-            config.offset_count = 0;
-            int value;
-            while (ok && fields >> value) {
-                ok = config.offset_count < txc::kScheduleOffsets;
-                if (ok)
-                    config.offsets[config.offset_count++] = value;
-            }
-            fields.clear();
-        } else {
-            ok = false;
-        }
-        std::string rest;
-        if (!ok || (fields >> rest)) {
-            cases.error = path + ": bad line \"" + line + "\"";
-            return false;
-        }
-    }
-    if (cases.error.empty() && !txc::schedule_config_valid(config))
-        cases.error = path + ": schedule out of range";
-    return cases.error.empty();
-}
-
-bool read_amplifiers(const std::string& path, LoopCases& cases)
-{
-    bool seen[2][txc::kBranches] = {};
-    for (const std::string& line : case_lines(path, cases.error)) {
-        std::istringstream fields(line);
-        std::string kind;
-        int b = -1;
-        fields >> kind >> b;
-        bool ok = b >= 0 && b < txc::kBranches;
-        if (ok && kind == "amplifier") {
-            txc::AmplifierConfig& a = cases.amplifier[size_t(b)];
-            double settle_us = 0.0, off_us = 0.0;
-            ok = bool(fields >> a.gain_db >> a.phase_deg >> a.settle_gain_db >> a.settle_phase_deg >> settle_us >>
-                      off_us >> a.quiescent_share >> a.am_pm_deg);
-            a.settle_time_constant = settle_us * 1e-6;
-            a.off_time_constant = off_us * 1e-6;
-            a.thermal.clear();
-            txc::ThermalComponent component;
-            double us = 0.0;
-            while (ok && (fields >> us >> component.gain_db >> component.phase_deg)) {
-                component.time_constant = us * 1e-6;
-                a.thermal.push_back(component);
-            }
-            fields.clear();
-            ok = ok && !a.thermal.empty();
-            a.reference_input_power = 2.0 * cases.rms * cases.rms;
-            a.reference_power = a.reference_input_power * cases.target_gain * cases.target_gain;
-            seen[0][b] = true;
-        } else if (ok && kind == "observation") {
-            txc::ObservationConfig& o = cases.observation[size_t(b)];
-            double angle = 0.0;
-            unsigned long long seed = 0;
-            ok = bool(fields >> o.delay >> o.fraction >> angle >> o.noise_rms >> seed);
-            o.gain = std::polar(cases.observation_gain, angle * kPi / 180.0);
-            o.seed = seed;
-            seen[1][b] = true;
-        } else {
-            ok = false;
-        }
-        std::string rest;
-        if (!ok || (fields >> rest)) {
-            cases.error = path + ": bad line \"" + line + "\"";
-            return false;
-        }
-    }
-    for (int b = 0; b < txc::kBranches && cases.error.empty(); ++b)
-        if (!seen[0][b] || !seen[1][b])
-            cases.error = path + ": branch " + std::to_string(b) + " is missing";
-    return cases.error.empty();
-}
-
-// Read the traffic file first, because the amplifier lines use its rms and target gain
-LoopCases read_cases(const std::string& dir)
-{
-    LoopCases cases;
-    if (!read_traffic(dir + "/closed_loop_traffic.txt", cases) ||
-        !read_schedule(dir + "/closed_loop_schedule.txt", cases) ||
-        !read_amplifiers(dir + "/closed_loop_amplifier.txt", cases))
-        return cases;
-    std::string path = dir + "/closed_loop_params.txt";
-    std::ifstream in(path);
-    std::vector<txc::BranchParams> params;
-    if (!in || !txc::read_params(in, params, cases.error) || params.size() != size_t(txc::kBranches)) {
-        cases.error = path + ": " + (cases.error.empty() ? "expected eight branches" : cases.error);
-        return cases;
-    }
-    for (int b = 0; b < txc::kBranches; ++b)
-        cases.initial[b] = params[size_t(b)];
-    cases.ok = true;
-    return cases;
-}
-
-uint32_t target_gain_field(const LoopCases& cases)
-{
-    return uint32_t(std::lround(cases.target_gain * cases.observation_gain * 1048576.0));
-}
-
-// Shape the traffic as the study does
-std::vector<double> shaping_filter()
-{
-    const int taps = 31;
-    std::vector<double> h(taps);
-    double energy = 0.0;
-    for (int m = 0; m < taps; ++m) {
-        double x = m - (taps - 1) / 2.0;
-        double sinc = x == 0.0 ? 0.6 : std::sin(0.6 * kPi * x) / (kPi * x);
-        double window = 0.5 - 0.5 * std::cos(2.0 * kPi * (m + 1) / (taps + 1));
-        h[size_t(m)] = sinc * window;
-        energy += h[size_t(m)] * h[size_t(m)];
-    }
-    for (double& v : h)
-        v /= std::sqrt(energy);
-    return h;
-}
-
-class StudyTraffic {
-public:
-    StudyTraffic(uint64_t seed, const LoopCases& cases)
-        : generator_(seed, config(cases)), filter_(shaping_filter()), cases_(cases)
-    {
-        peak_ = std::pow(10.0, cases.peak_to_average / 20.0) * cases.rms * std::sqrt(2.0);
-        half_ = int(filter_.size()) / 2;
-    }
-
-    txc::Group next()
-    {
-        // Keep the raw groups from n - half to n + half
-        while (int64_t(raw_.size()) + base_ <= index_ + half_)
-            raw_.push_back(generator_.next());
-
-        const txc::Group& centre = raw_[size_t(index_ - base_)];
-        txc::Group out;
-        out.payload = centre.payload;
-        for (int b = 0; b < txc::kBranches; ++b) {
-            double sum_i = 0.0, sum_q = 0.0;
-            for (int m = 0; m < int(filter_.size()); ++m) {
-                int64_t index = index_ + half_ - m;
-                if (index < 0)
-                    continue;
-                const txc::Sample& s = raw_[size_t(index - base_)].s[b];
-                sum_i += filter_[size_t(m)] * s.i;
-                sum_q += filter_[size_t(m)] * s.q;
-            }
-            double scale = ((centre.payload >> b) & 1) ? cases_.drive[b] : 0.0;
-            double magnitude = std::hypot(sum_i, sum_q);
-            if (magnitude > peak_)
-                scale *= peak_ / magnitude;
-            out.s[b] = txc::Sample{int16_t(std::nearbyint(sum_i * scale)), int16_t(std::nearbyint(sum_q * scale))};
-        }
-
-        ++index_;
-        while (base_ < index_ - half_) {
-            raw_.pop_front();
-            ++base_;
-        }
-        return out;
-    }
-
-private:
-    static txc::TrafficGen::Config config(const LoopCases& cases)
-    {
-        txc::TrafficGen::Config config;
-        config.min_symbol_groups = cases.min_symbol;
-        config.max_symbol_groups = cases.max_symbol;
-        config.wake_probability = cases.wake_probability;
-        config.amplitude_rms = cases.rms;
-        config.zero_empty = true;
-        return config;
-    }
-
-    txc::TrafficGen generator_;
-    std::vector<double> filter_;
-    const LoopCases& cases_;
-    std::deque<txc::Group> raw_;
-    int64_t base_ = 0;
-    int64_t index_ = 0;
-    int half_ = 15;
-    double peak_ = 0.0;
-};
-
-// Measure gain and phase as the study does
-constexpr int kSettle = 31;
-constexpr int kBlock = 16;
-
-struct Meter {
-    int first_wake = 200;
-    int last_wake = 400;
-    int wakes = 0;
-    bool last_on = false;
-    int64_t rise = 0;
-    txc::Complex sum_zx = 0.0;
-    double sum_xx = 0.0;
-    int count = 0;
-    int64_t blocks = 0;
-    double low_db = 1e9, high_db = -1e9, low_deg = 1e9, high_deg = -1e9;
-
-    void step(int64_t n, bool on, bool permit, txc::Complex x, txc::Complex z, txc::Complex target)
-    {
-        if (on && !last_on) {
-            ++wakes;
-            rise = n;
-        }
-        last_on = on;
-        if (!on || !permit || n < rise + kSettle) {
-            count = 0;
-            sum_zx = 0.0;
-            sum_xx = 0.0;
-            return;
-        }
-
-        sum_zx += z * std::conj(x);
-        sum_xx += std::norm(x);
-        if (++count < kBlock)
-            return;
-        txc::Complex g = sum_zx / (sum_xx * target);
-        count = 0;
-        sum_zx = 0.0;
-        sum_xx = 0.0;
-
-        double db = 20.0 * std::log10(std::abs(g));
-        double deg = std::arg(g) * 180.0 / kPi;
-        if (wakes >= first_wake && wakes <= last_wake) {
-            ++blocks;
-            low_db = std::min(low_db, db);
-            high_db = std::max(high_db, db);
-            low_deg = std::min(low_deg, deg);
-            high_deg = std::max(high_deg, deg);
-        }
-    }
-
-    double worst_db() const { return std::max(std::fabs(low_db), std::fabs(high_db)); }
-    double worst_deg() const { return std::max(std::fabs(low_deg), std::fabs(high_deg)); }
-};
 
 // One sample time at the lookahead output
 struct Record {
@@ -358,12 +34,6 @@ struct Record {
     uint8_t en[4] = {};
     uint8_t permit = 0;
     bool start = false;
-};
-
-struct Traced {
-    txc::Sample x[txc::kBranches];
-    uint8_t en = 0;
-    uint8_t permit = 0;
 };
 
 // Converter group waiting for its slot
@@ -423,7 +93,7 @@ constexpr size_t kMirrorDelay = 8;
 
 class ClosedLoop {
 public:
-    ClosedLoop(Fixture& top, const LoopCases& cases, bool long_run);
+    ClosedLoop(Fixture& top, const txc::StudyCases& cases, bool long_run);
 
     void set_up();
     void run();
@@ -444,6 +114,7 @@ private:
     void select_seen(const Receiver::Group& group);
     void observed(const Receiver::Group& group, uint32_t word, int branch);
     void compare(const Arrival& arrival);
+    bool clock_rose(const char* clock, int& last);
     void watch_claim();
     void commit_seen(int branch);
 
@@ -463,7 +134,7 @@ private:
     void read_back();
 
     Fixture& top_;
-    const LoopCases& cases_;
+    const txc::StudyCases& cases_;
     bool long_run_;
     txc::LmsConfig config_;
     int first_wake_, last_wake_;
@@ -488,17 +159,17 @@ private:
     std::deque<Action> actions_;
 
     // Traffic and meters
-    std::unique_ptr<StudyTraffic> traffic_;
+    std::unique_ptr<txc::StudyTraffic> traffic_;
     bool in_traffic_ = false;
     int idle_left_ = 0;
     bool traffic_started_ = false;
     uint64_t traffic_slot_ = 0;
-    std::vector<Traced> traced_;
-    Meter model_meter_[txc::kBranches];
-    Meter pin_meter_[txc::kBranches];
+    txc::LoopTraffic traced_;
+    txc::WakeMeter model_meter_[txc::kBranches];
+    txc::WakeMeter pin_meter_[txc::kBranches];
     std::unique_ptr<txc::Amplifier> model_amplifier_[txc::kBranches];
     std::unique_ptr<txc::Amplifier> pin_amplifier_[txc::kBranches];
-    txc::Complex target_[txc::kBranches];
+    txc::BranchSetup setup_[txc::kBranches];
     std::deque<Arrival> arrivals_;
     uint64_t pins_compared_ = 0;
     long pin_mismatches_ = 0;
@@ -551,7 +222,7 @@ private:
     uint64_t underruns_ = 0;
 };
 
-ClosedLoop::ClosedLoop(Fixture& top, const LoopCases& cases, bool long_run)
+ClosedLoop::ClosedLoop(Fixture& top, const txc::StudyCases& cases, bool long_run)
     : top_(top), cases_(cases), long_run_(long_run)
 {
     config_.target_gain = target_gain_field(cases);
@@ -562,12 +233,17 @@ ClosedLoop::ClosedLoop(Fixture& top, const LoopCases& cases, bool long_run)
     for (int b = 0; b < txc::kBranches; ++b) {
         model_meter_[b].first_wake = pin_meter_[b].first_wake = first_wake_;
         model_meter_[b].last_wake = pin_meter_[b].last_wake = last_wake_;
-        model_amplifier_[b].reset(new txc::Amplifier(cases.amplifier[size_t(b)]));
-        pin_amplifier_[b].reset(new txc::Amplifier(cases.amplifier[size_t(b)]));
-        target_[b] = (config_.target_gain / 1048576.0) / cases.observation[size_t(b)].gain;
+        setup_[b] = txc::make_setup(b, cases);
+        model_amplifier_[b].reset(new txc::Amplifier(setup_[b].amplifier));
+        pin_amplifier_[b].reset(new txc::Amplifier(setup_[b].amplifier));
     }
     engine_ = std::make_shared<txc::LmsEngine>(config_);
-    traced_.reserve(long_run ? 4000000 : 400000);
+    size_t expected = long_run ? 4000000 : 400000;
+    for (int b = 0; b < txc::kBranches; ++b)
+        traced_.x[b].reserve(expected);
+    traced_.en.reserve(expected);
+    traced_.permit.reserve(expected);
+    traced_.start.reserve(expected);
 
     // Keep the scoreboard's baseband hook
     std::function<void(const Baseband::Sent&)> scoreboard = top.baseband.on_sent;
@@ -719,11 +395,11 @@ void ClosedLoop::process(const Baseband::Sent& sent)
 
     // Keep the traffic for the static table
     if (traffic_started_ && slot >= traffic_slot_) {
-        Traced traced;
-        traced.en = entry.en[0];
-        traced.permit = entry.permit;
-        std::copy(entry.x, entry.x + txc::kBranches, traced.x);
-        traced_.push_back(traced);
+        for (int b = 0; b < txc::kBranches; ++b)
+            traced_.x[b].push_back(entry.x[b]);
+        traced_.en.push_back(entry.en[0]);
+        traced_.permit.push_back(entry.permit);
+        traced_.start.push_back(entry.start);
     }
 
     capture_step(slot, entry, pre_state, pre_last_on);
@@ -846,10 +522,10 @@ void ClosedLoop::compare(const Arrival& arrival)
         txc::Complex x(entry->x[b].i, entry->x[b].q);
         bool pin_on = (arrival.en[b / 2] >> b) & 1;
         txc::Complex z = pin_amplifier_[b]->step(txc::Complex(arrival.group.s[b].i, arrival.group.s[b].q), pin_on);
-        pin_meter_[b].step(n, pin_on, permit, x, z, target_[b]);
+        pin_meter_[b].step(n, pin_on, permit, x, z, setup_[b].target);
         bool on = (entry->en[0] >> b) & 1;
         z = model_amplifier_[b]->step(txc::Complex(entry->y[b].i, entry->y[b].q), on);
-        model_meter_[b].step(n, on, permit, x, z, target_[b]);
+        model_meter_[b].step(n, on, permit, x, z, setup_[b].target);
     }
 }
 
@@ -953,17 +629,20 @@ void ClosedLoop::observed(const Receiver::Group& group, uint32_t word, int branc
     }
 }
 
+bool ClosedLoop::clock_rose(const char* clock, int& last)
+{
+    int now = int(top_.bench.probe(clock).get());
+    bool rise = now && !last;
+    last = now;
+    return rise;
+}
+
 // Watch engine writes at the claim output
 void ClosedLoop::watch_claim()
 {
-    if (!watching_)
+    if (!watching_ || !clock_rose("txcomp_top.clk_bb", last_clock_))
         return;
     Bench& bench = top_.bench;
-    int clock = int(bench.probe("txcomp_top.clk_bb").get());
-    bool rise = clock && !last_clock_;
-    last_clock_ = clock;
-    if (!rise)
-        return;
     uint64_t write = bench.probe("txcomp_top.param_write").get() & 0xFF;
     uint64_t commit = bench.probe("txcomp_top.param_commit").get() & 0xFF;
     if (write) {
@@ -985,14 +664,9 @@ void ClosedLoop::watch_claim()
 // port may show a buffer that is still filling.
 void ClosedLoop::watch_engine()
 {
-    if (!watching_)
+    if (!watching_ || !clock_rose("txcomp_top.clk_lms", lms_clock_))
         return;
     Bench& bench = top_.bench;
-    int clock = int(bench.probe("txcomp_top.clk_lms").get());
-    bool rise = clock && !lms_clock_;
-    lms_clock_ = clock;
-    if (!rise)
-        return;
     bool ready = bench.probe("txcomp_top.fit_ready").get() & 1;
     int address = int(bench.probe("txcomp_top.fit_address").get() & 0xFFF);
     int meta_address = int(bench.probe("txcomp_top.fit_meta_address").get() & 0x7F);
@@ -1236,7 +910,8 @@ void ClosedLoop::start_schedule()
 
 void ClosedLoop::set_up()
 {
-    top_.obs_board.attach(cases_.amplifier, cases_.observation);
+    top_.obs_board.attach(std::vector<txc::AmplifierConfig>(cases_.amplifier, cases_.amplifier + txc::kBranches),
+                          std::vector<txc::ObservationConfig>(cases_.observation, cases_.observation + txc::kBranches));
     top_.power_up();
     top_.arm("power-up");
     top_.start_traffic();
@@ -1251,7 +926,7 @@ void ClosedLoop::set_up()
     underruns_ = top_.obs_board.underruns();
 
     // Start the study traffic, then the schedule
-    traffic_.reset(new StudyTraffic(top_.settings.seed, cases_));
+    traffic_.reset(new txc::StudyTraffic(top_.settings.seed, cases_));
     top_.baseband.set_source([this] {
         txc::Group group = traffic_->next();
         if (!traffic_started_) {
@@ -1544,30 +1219,6 @@ void ClosedLoop::run()
     tally.check((ends & 0xFFFF) == 0 && (ends >> 16) == 0, "captures ended without filling: 0x%08x", ends);
 }
 
-// Run the static table as the study does
-Meter run_static(const std::vector<Traced>& traced, int b, const txc::BranchParams& initial,
-                 const txc::AmplifierConfig& config, txc::Complex constant, txc::Complex target, int first, int last)
-{
-    txc::BranchParams params = initial;
-    params.wi[0] = int32_t(std::lround(constant.real() * 65536.0));
-    params.wq[0] = int32_t(std::lround(constant.imag() * 65536.0));
-    txc::BranchModel model;
-    model.set_params(params);
-    txc::Amplifier amplifier(config);
-    Meter meter;
-    meter.first_wake = first;
-    meter.last_wake = last;
-    for (size_t n = 0; n < traced.size(); ++n) {
-        bool on = (traced[n].en >> b) & 1;
-        bool permit = (traced[n].permit >> b) & 1;
-        const txc::Sample& x = traced[n].x[b];
-        txc::BranchModel::Out out = model.step(x, on, permit);
-        txc::Complex z = amplifier.step(txc::Complex(out.y.i, out.y.q), on);
-        meter.step(int64_t(n), on, permit, txc::Complex(x.i, x.q), z, target);
-    }
-    return meter;
-}
-
 void ClosedLoop::report()
 {
     std::printf("\nWorst error from 1 us after each wake edge, wakes %d to %d, traffic seed %lu\n\n", first_wake_,
@@ -1576,21 +1227,13 @@ void ClosedLoop::report()
     bool met = true;
     bool measured = true;
     for (int b = 0; b < txc::kBranches; ++b) {
-        const Meter& pins = pin_meter_[b];
-        const Meter& model = model_meter_[b];
+        const txc::WakeMeter& pins = pin_meter_[b];
+        const txc::WakeMeter& model = model_meter_[b];
         double static_db = NAN, static_deg = NAN;
-        if (!traced_.empty()) {
-            txc::Complex nominal(cases_.initial[b].wi[0] / 65536.0, cases_.initial[b].wq[0] / 65536.0);
-            Meter first = run_static(traced_, b, cases_.initial[b], cases_.amplifier[size_t(b)], nominal,
-                                     target_[b], first_wake_, last_wake_);
-            double middle_db = 0.5 * (first.low_db + first.high_db);
-            double middle_deg = 0.5 * (first.low_deg + first.high_deg);
-            txc::Complex constant =
-                nominal * std::polar(std::pow(10.0, -middle_db / 20.0), -middle_deg * kPi / 180.0);
-            Meter baseline = run_static(traced_, b, cases_.initial[b], cases_.amplifier[size_t(b)], constant,
-                                        target_[b], first_wake_, last_wake_);
-            static_db = baseline.worst_db();
-            static_deg = baseline.worst_deg();
+        if (traced_.size() > 0) {
+            txc::StaticBaseline baseline = txc::static_baseline(traced_, setup_[b], first_wake_, last_wake_);
+            static_db = baseline.meter.worst_db();
+            static_deg = baseline.meter.worst_deg();
         }
         std::printf("%6d  %7.3f  %8.2f  %8.3f  %9.2f  %9.3f  %10.2f  %5d  %4ld  %6ld\n", b,
                     pins.blocks ? pins.worst_db() : NAN, pins.blocks ? pins.worst_deg() : NAN,
@@ -1624,31 +1267,41 @@ void ClosedLoop::report()
     tally.check(commits_ >= (long_run_ ? 8 : 2), "only %ld banks were committed by the engine", commits_);
 }
 
+struct LoopInputs {
+    txc::StudyCases cases;
+    bool ok = false;
+    std::string error;
+};
+
 // Read before the fixture exists, because the lead and hold come from the
 // cases, so the directory cannot be a plusarg
-const LoopCases& loop_cases()
+const LoopInputs& loop_inputs()
 {
-    static LoopCases cases = read_cases("tests/cases");
-    return cases;
+    static const LoopInputs inputs = [] {
+        LoopInputs read;
+        read.ok = txc::read_study_cases("tests/cases", read.cases, read.error);
+        return read;
+    }();
+    return inputs;
 }
 
 void set_loop(Settings& settings)
 {
-    const LoopCases& cases = loop_cases();
-    if (cases.ok) {
-        settings.lead = cases.lead;
-        settings.hold = cases.hold;
+    const LoopInputs& inputs = loop_inputs();
+    if (inputs.ok) {
+        settings.lead = inputs.cases.lead;
+        settings.hold = inputs.cases.hold;
     }
 }
 
 void closed_loop(Fixture& top, bool long_run)
 {
-    const LoopCases& cases = loop_cases();
-    if (!tally.check(cases.ok, "closed-loop cases: %s", cases.error.c_str()))
+    const LoopInputs& inputs = loop_inputs();
+    if (!tally.check(inputs.ok, "closed-loop cases: %s", inputs.error.c_str()))
         return;
     if (!tally.check(top.bench.internals(), "the closed loop needs the RTL build"))
         return;
-    ClosedLoop loop(top, cases, long_run);
+    ClosedLoop loop(top, inputs.cases, long_run);
     loop.set_up();
     loop.run();
     loop.report();

@@ -6,7 +6,7 @@ TOP_TB_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_TB_PRIMS := $(sort $(wildcard tb/prims/*.sv))
 TOP_TB_HARNESS := $(addprefix $(TOP_TB)/,bench.cpp stimulus.cpp host.cpp receiver.cpp reference.cpp)
 TOP_TB_TESTS := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp obs_board.cpp tests.cpp trips.cpp capture.cpp \
-	main.cpp)
+	entry.cpp main.cpp)
 TOP_TB_HEADERS := $(wildcard $(TOP_TB)/*.hpp)
 TOP_TB_MODEL := $(BUILD)/model/libtxc.a
 TOP_TB_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
@@ -20,7 +20,7 @@ TOP_TB_VERILATOR = verilator --cc --exe --build -j 0 --timing --vpi --timescale 
 .PHONY: top_tb top_full top_trips top_capture icarus_x netlist_smoke top_capture_cases top_closed_loop top_closed_loop_short \
 	top_coverage
 
-$(TOP_TB_MODEL): $(wildcard model/src/*.cpp model/pa/*.cpp model/lms/*.cpp model/include/txc/*.hpp)
+$(TOP_TB_MODEL): $(wildcard model/src/*.cpp model/pa/*.cpp model/lms/*.cpp model/include/txc/*.hpp) model/study/study.cpp
 	$(MAKE) --no-print-directory -C model BUILD=$(abspath $(BUILD))/model
 
 # RTL with line coverage for CI, and without it for the long run
@@ -65,7 +65,7 @@ top_capture: $(TOP_TB_BUILD)/fast/Vtop
 # does not list them. capture.vlt makes the engine phase readable for the
 # clear of finding C3.
 TOP_TB_CASES := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp obs_board.cpp capture.cpp capture_cases.cpp \
-	capture_main.cpp)
+	entry.cpp capture_main.cpp)
 
 # Build the cases or the closed loop, with line coverage in the cov variant:
 # $(1) build folder, $(2) binary sources, $(3) extra vlt file, $(4) extra flags
@@ -100,7 +100,8 @@ top_capture_cases: $(TOP_TB_BUILD)/cases/Vtop
 # Closed loop through the pins, in a binary of its own so that the test list
 # of top_tb does not name it. closed_loop.vlt makes the engine's capture read
 # port readable, for the word-by-word check of every capture.
-TOP_TB_LOOP := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp obs_board.cpp closed_loop.cpp closed_loop_main.cpp)
+TOP_TB_LOOP := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp obs_board.cpp closed_loop.cpp entry.cpp \
+	closed_loop_main.cpp)
 
 $(TOP_TB_BUILD)/loop/Vtop: $(TOP_TB_RTL) $(TOP_TB_PRIMS) $(TOP_TB_HARNESS) $(TOP_TB_LOOP) $(TOP_TB_HEADERS) \
 		$(TOP_TB)/top.vlt $(TOP_TB)/closed_loop.vlt $(TOP_TB_MODEL)
