@@ -560,8 +560,9 @@ a fit or capture of branch 0 that did not happen.
      - obs, bb
      - Window answer (``window_failed``)
      - None. Set with ``finish``, a cycle before the acknowledge toggle
-       changes, held until the next window ends, and taken into
-       ``window_lost`` with the done of the request.
+       changes, held until the next window ends, and read by the schedule
+       decision only in the cycle of the done of the request (then held in
+       ``window_lost_held``).
      - Bundle
    * - 39
      - bb, lms

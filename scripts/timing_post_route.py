@@ -68,7 +68,9 @@ PAIRS = [
     {"row": 23, "source": ("capture_bb.sv", {"window_buffer", "window_owner", "window_pre_delay"}),
      "target": ("capture_obs.sv", {"buffer", "skip"})},
     {"row": 38, "source": ("capture_obs.sv", {"window_failed"}),
-     "target": ("capture_bb.sv", {"window_lost"})},
+     "target": ("capture_bb.sv", {"window_lost", "window_lost_held", "next_state", "trigger", "finish",
+                                  "cancel", "skip", "go", "move", "disarmed", "load_offset", "stepping",
+                                  "ending", "reason"})},
     {"row": 25, "source": ("capture_bb.sv", {"offer_buffer", "offer_branch"}),
      "target": ("lms_engine.sv", None), "cells": re.compile(r"^observation_capture\.buffers\.")},
     {"row": 29, "source": ("capture_bb.sv", {"obs_select"}),
@@ -82,7 +84,7 @@ PAIRS = [
      "target": ("lms_bank_writer.sv", {"refused"})},
     {"row": 34, "source": ("capture_bb.sv", {"capture_last_branch"}),
      "target": ("event_log.sv", {"capture_branch_held"})},
-    {"row": 35, "source": ("lms_engine.sv", {"fit_last_branch", "fit_last_status"}),
+    {"row": 35, "source": ("lms_engine.sv", {"report_branch", "report_status"}),
      "target": ("event_log.sv", {"fit_branch_held", "fit_status_held"})},
 ]
 
@@ -293,7 +295,17 @@ class CellModel:
                 low, high = mult_arcs[(start[0], "P")]
                 arcs.extend((start, end, low, high) for end in outputs)
             return
-        clocks.append("CLK0")
+        # The packer shares the four clocks of a DSP block between its
+        # multipliers, so each register names its clock pin in a parameter.
+        # The table's CLK0 figures apply to whichever pin is named.
+        input_clock = str(params.get("REG_INPUTA_CLK", "NONE"))
+        if input_clock == "NONE":
+            input_clock = str(params.get("REG_INPUTB_CLK", "NONE"))
+        output_clock = str(params.get("REG_OUTPUT_CLK", "NONE"))
+        launch_clock = output_clock if output else input_clock
+        capture_clock = input_clock if input_a and input_b else output_clock
+        for clock in sorted({launch_clock, capture_clock}):
+            clocks.append(clock)
         for pin in connected:
             if pin.startswith("CLK"):
                 continue
@@ -302,9 +314,9 @@ class CellModel:
                 continue
             if name == "P":
                 low, high = mult_arcs[("CLK0", "P")]
-                launches.append((pin, "CLK0", low, high))
+                launches.append((pin, launch_clock, low, high))
             else:
-                captures.append((pin, "CLK0", mult_holds.get(("CLK0", name), 0.0)))
+                captures.append((pin, capture_clock, mult_holds.get(("CLK0", name), 0.0)))
 
 
 def parameter_value(text):
