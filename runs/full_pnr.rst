@@ -190,12 +190,9 @@ other clock met, and the worst ``clk_bb`` path is back inside the branch
 units. The design used 28,962 LUT4 and 25,341 flops, and the eight enable
 registers and the 17 output delays were in their I/O cells, as in run L.
 
-The placement of run I, seed 1, is drawn by ``scripts/placement_png.py``
-(``make png``) into ``runs/placement.png``: the eight branches fill the
-middle rows, the receiver and the bb register file sit at the left, the
-crossing and the transmitter at the right.
-
-.. image:: placement.png
+In run I, seed 1, the eight branches filled the middle rows, the receiver
+and the bb register file sat at the left, the crossing and the transmitter at
+the right. ``runs/placement.png`` now shows a later run (see run T).
 
 Hold
 ----
@@ -278,8 +275,8 @@ The worst ``clk_bb`` path of run P, seed 4, ran from the protection slice's
 request toggle through the write decode of the protection file into the
 clear enables of the monitors: 13.05 ns, of which 11.03 ns was route. The
 protection file now registers its bus before the decode (commit cd5e486),
-which run Q carries. The placement picture of run P, seed 4
-(``runs/placement.png``) shows the cause of the congestion: the LMS engine
+which run Q carries. The placement of run P, seed 4, showed the cause of
+the congestion: the LMS engine
 takes 24,614 cells and fills the lower right of the device, against the
 converter pins, the protection file takes 9,452 cells at the upper right,
 and the eight branches are pressed into the left half. With 70 to 76
@@ -431,6 +428,14 @@ parameters and names both registers. A routed run with the corrected check
 follows below. Read back into nextpnr offline, the routed design gives the
 same latest arrivals but loses the bundle names that the check needs, so
 the offline crossing figures are not used.
+
+``scripts/placement_png.py`` (``make png SEED=4``) draws the placement of
+seed 4 into ``runs/placement.png``. The engine (24,093 cells) fills the right
+half of the device, the eight branches (6,128 to 6,162 cells each) the left
+and the middle, the protection file the upper middle and the event log the
+upper right.
+
+.. image:: placement.png
 
 What was not checked
 --------------------
