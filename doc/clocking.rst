@@ -331,7 +331,8 @@ a fit or capture of branch 0 that did not happen.
    * - 1
      - hk, bb
      - ``armed`` (trip latch to sequencer)
-     - ``sync_armed``
+     - ``sync_armed``, with its last stage repeated for each ``clk_bb``
+       consumer, so every consumer sees the arm in the same cycle
      - Level
    * - 2
      - hk, conv

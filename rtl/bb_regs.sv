@@ -92,37 +92,73 @@ module bb_regs (
     end
 
     // Decode the address one cycle later, into flops
+    // Every register gets a flag of its own here, so that the read value and
+    // the response of the select stage are AND-OR terms of flops.
     logic        access;
     logic        in_lane_tap, in_lane_offset, in_parameter, in_bank;
+    logic        in_identity, in_link, in_control, in_bad_words, in_framing_losses;
+    logic        in_retrains, in_lead, in_hold, in_sequencer;
+    logic        above_lead;
     logic [4:0]  lane;
     logic [2:0]  branch;
     logic        active_word;
     logic        decode_read, decode_write;
     logic [11:0] decode_address;
-    logic [31:0] decode_data;
+    logic [17:0] decode_data;
+    logic [3:0][6:0] tap_group;
+    logic [6:0]  tap_frame;
 
     always_ff @(posedge clk_bb) begin
-        decode_read    <= request_read;
-        decode_write   <= request_write;
-        decode_address <= request_address;
-        decode_data    <= request_data;
-        in_lane_tap    <= request_address >= 12'h010 && request_address <= 12'h020;
-        in_lane_offset <= request_address >= 12'h030 && request_address <= 12'h040;
-        in_parameter   <= request_address >= 12'h100 && request_address <= 12'h4FF;
-        in_bank        <= request_address >= 12'h500 && request_address <= 12'h507;
-        lane           <= request_address == 12'h020 || request_address == 12'h040 ? 5'd16
-                                                                                : {1'b0, request_address[3:0]};
-        branch         <= request_address >= 12'h500 ? request_address[2:0]
-                                                     : 3'(request_address[10:7] - 4'd2);
-        active_word    <= request_address[6];
+        decode_read       <= request_read;
+        decode_write      <= request_write;
+        decode_address    <= request_address;
+        decode_data       <= request_data[17:0];
+        in_lane_tap       <= request_address >= 12'h010 && request_address <= 12'h020;
+        in_lane_offset    <= request_address >= 12'h030 && request_address <= 12'h040;
+        in_parameter      <= request_address >= 12'h100 && request_address <= 12'h4FF;
+        in_bank           <= request_address >= 12'h500 && request_address <= 12'h507;
+        in_identity       <= request_address == 12'h000;
+        in_link           <= request_address == 12'h001;
+        in_control        <= request_address == 12'h002;
+        in_bad_words      <= request_address == 12'h003;
+        in_framing_losses <= request_address == 12'h004;
+        in_retrains       <= request_address == 12'h005;
+        in_lead           <= request_address == 12'h080;
+        in_hold           <= request_address == 12'h081;
+        in_sequencer      <= request_address == 12'h082;
+        above_lead        <= request_data > 32'(LEAD_MAX);
+        lane              <= request_address == 12'h020 || request_address == 12'h040 ? 5'd16
+                                                                                   : {1'b0, request_address[3:0]};
+        branch            <= request_address >= 12'h500 ? request_address[2:0]
+                                                        : 3'(request_address[10:7] - 4'd2);
+        active_word       <= request_address[6];
+    end
+
+    // Pick four lane taps by the low address bits
+    // The taps sit with the lanes at the device edge, so their 17-way select
+    // is split over the decode and select stages. They change only on a
+    // committed write, which ends long before the next access.
+    always_ff @(posedge clk_bb) begin
+        for (int g = 0; g < 4; g++)
+            tap_group[g] <= lane_tap[7*(4*g + int'(request_address[1:0])) +: 7];
+        tap_frame <= lane_tap[7*16 +: 7];
     end
 
     assign access             = decode_read || decode_write;
     assign param_read_address = decode_address[6:0];
 
+    // Free the read port while no PARAM read is in its decode cycle
     // The branch RAM takes the read address on the edge that ends the decode
-    // cycle of a PARAM read. Every other cycle the port is free for the capture.
-    assign param_port_free = !(decode_read && in_parameter);
+    // cycle of a PARAM read. The flag is a flop, because it reaches the read
+    // port of every branch.
+    /* verilator lint_off PROCASSINIT */
+    logic port_free = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk_bb)
+        port_free <= !(request_read && request_address >= 12'h100 && request_address <= 12'h4FF);
+
+    assign param_port_free = port_free;
 
     // Select the indexed fields into flops
     // The lane status sits in the receiver at the device edge, so the lane
@@ -130,8 +166,7 @@ module bb_regs (
     logic        select_read, select_write, select_access;
     logic [11:0] select_address;
     logic [17:0] select_data;
-    logic        select_lane_tap, select_lane_offset, select_parameter, select_bank;
-    logic        select_active_word, select_frame_lane, select_above_lead;
+    logic        select_lane_tap, select_parameter, select_bank;
     logic [6:0]  select_tap;
     logic        select_locked, select_bank_ready, select_bank_active, select_blocked;
     logic [3:0]  select_offset;
@@ -141,15 +176,11 @@ module bb_regs (
         select_write       <= decode_write;
         select_access      <= access;
         select_address     <= decode_address;
-        select_data        <= decode_data[17:0];
+        select_data        <= decode_data;
         select_lane_tap    <= in_lane_tap;
-        select_lane_offset <= in_lane_offset;
         select_parameter   <= in_parameter;
         select_bank        <= in_bank;
-        select_active_word <= active_word;
-        select_frame_lane  <= lane == 5'd16;
-        select_above_lead  <= decode_data > 32'(LEAD_MAX);
-        select_tap         <= lane_tap[7*lane +: 7];
+        select_tap         <= lane[4] ? tap_frame : tap_group[lane[3:2]];
         select_locked      <= status_lane_locked[lane];
         select_offset      <= status_lane_offset[4*lane[3:0] +: 4];
         select_bank_ready  <= bank_ready[branch];
@@ -157,65 +188,62 @@ module bb_regs (
         select_blocked     <= param_blocked[branch];
     end
 
-    // Form the local read value
+    // Classify the access by what can refuse it
+    logic show_identity, show_link, show_bad_words, show_framing_losses, show_retrains;
+    logic show_lead, show_hold, show_sequencer, show_tap, show_locked, show_offset, show_bank;
+    logic known, refuse_always, refuse_armed, refuse_claimed, param_candidate;
+
+    always_ff @(posedge clk_bb) begin
+        show_identity       <= decode_read && in_identity;
+        show_link           <= decode_read && in_link;
+        show_bad_words      <= decode_read && in_bad_words;
+        show_framing_losses <= decode_read && in_framing_losses;
+        show_retrains       <= decode_read && in_retrains;
+        show_lead           <= decode_read && in_lead;
+        show_hold           <= decode_read && in_hold;
+        show_sequencer      <= decode_read && in_sequencer;
+        show_tap            <= decode_read && in_lane_tap;
+        show_locked         <= decode_read && in_lane_offset;
+        show_offset         <= decode_read && in_lane_offset && lane != 5'd16;
+        show_bank           <= decode_read && in_bank;
+
+        known           <= in_identity || in_link || in_control || in_bad_words || in_framing_losses
+                        || in_retrains || in_lead || in_hold || in_sequencer
+                        || in_lane_tap || in_lane_offset || in_parameter || in_bank;
+        refuse_always   <= decode_write && (in_identity || in_link || in_bad_words || in_framing_losses
+                                            || in_retrains || in_sequencer || in_lane_offset
+                                            || (in_parameter && active_word) || (in_lead && above_lead));
+        refuse_armed    <= decode_write && (in_lead || in_hold);
+        refuse_claimed  <= decode_write && (in_parameter || (in_bank && decode_data[0]));
+        param_candidate <= decode_write && ((in_parameter && !active_word) || (in_bank && decode_data[0]));
+    end
+
+    // Form the read value
     logic [31:0] local_data;
 
-    always_comb begin
-        local_data = '0;
-        case (select_address)
-            12'h000: local_data = IDENTITY;
-            12'h001: local_data = {11'd0, status_lane_locked, status_flags};
-            12'h003: local_data = {16'd0, status_bad_words};
-            12'h004: local_data = {16'd0, status_framing_losses};
-            12'h005: local_data = {16'd0, retrains};
-            12'h080: local_data = {25'd0, lead};
-            12'h081: local_data = {16'd0, hold};
-            12'h082: local_data = {8'd0, permit, en, 7'd0, armed};
-            default: begin
-                if (select_lane_tap)
-                    local_data = {25'd0, select_tap};
-                if (select_lane_offset) begin
-                    local_data[16] = select_locked;
-                    if (!select_frame_lane)
-                        local_data[7:0] = 8'(signed'(select_offset));
-                end
-                if (select_bank)
-                    local_data = {30'd0, select_bank_ready, select_bank_active};
-            end
-        endcase
-    end
+    assign local_data = ({32{show_identity}}       & IDENTITY)
+                      | ({32{show_link}}           & {11'd0, status_lane_locked, status_flags})
+                      | ({32{show_bad_words}}      & {16'd0, status_bad_words})
+                      | ({32{show_framing_losses}} & {16'd0, status_framing_losses})
+                      | ({32{show_retrains}}       & {16'd0, retrains})
+                      | ({32{show_lead}}           & {25'd0, lead})
+                      | ({32{show_hold}}           & {16'd0, hold})
+                      | ({32{show_sequencer}}      & {8'd0, permit, en, 7'd0, armed})
+                      | ({32{show_tap}}            & {25'd0, select_tap})
+                      | ({32{show_locked}}         & {15'd0, select_locked, 16'd0})
+                      | ({32{show_offset}}         & {24'd0, 8'(signed'(select_offset))})
+                      | ({32{show_bank}}           & {30'd0, select_bank_ready, select_bank_active});
 
     // Decide the response
+    logic       refused;
     logic [1:0] response;
-    logic       write_accepted;
+    logic       write_accepted, held_accept;
 
-    always_comb begin
-        response = NO_REG;
-        case (select_address)
-            12'h000, 12'h001, 12'h003, 12'h004, 12'h005, 12'h082:
-                response = select_write ? REFUSED : OK;
-            12'h002:
-                response = OK;
-            12'h080:
-                response = select_write && (armed || select_above_lead) ? REFUSED : OK;
-            12'h081:
-                response = select_write && armed ? REFUSED : OK;
-            default: begin
-                if (select_lane_tap)
-                    response = OK;
-                if (select_lane_offset)
-                    response = select_write ? REFUSED : OK;
-                if (select_parameter)
-                    response = select_write && (select_active_word || select_bank_ready || select_blocked)
-                             ? REFUSED : OK;
-                if (select_bank)
-                    response = select_write && select_data[0] && (select_bank_ready || select_blocked)
-                             ? REFUSED : OK;
-            end
-        endcase
-    end
-
-    assign write_accepted = select_write && response == OK;
+    assign refused        = refuse_always || (refuse_armed && armed)
+                         || (refuse_claimed && (select_bank_ready || select_blocked));
+    assign response       = !known ? NO_REG : refused ? REFUSED : OK;
+    assign write_accepted = select_write && known && !refused;
+    assign held_accept    = param_candidate && !select_bank_ready && !select_blocked;
 
     // Answer six cycles after the strobe, parameter words from the branch
     // RAM after its read cycle and the register next to each branch. The
@@ -235,7 +263,7 @@ module bb_regs (
             read_branch <= branch;
         if (select_access) begin
             read_response  <= response;
-            read_data      <= select_read ? local_data : 32'd0;
+            read_data      <= local_data;
             parameter_read <= select_read && select_parameter;
         end
         answer_branch    <= read_branch;
@@ -308,10 +336,9 @@ module bb_regs (
     logic [2:0]  held_branch;
     logic [5:0]  held_address;
     logic [17:0] held_data;
-    logic        held_accept, sent, delivered;
+    logic        sent, delivered;
     logic [1:0]  sent_age;
 
-    assign held_accept = write_accepted && (select_parameter || (select_bank && select_data[0]));
     assign delivered   = sent && sent_age == 2'(DELIVERY - 1) && !held_new;
 
     always_ff @(posedge clk_bb) begin

@@ -132,10 +132,13 @@ module branch_unit (
         else        snapshot_line <= {snapshot_line[5:0], snapshot_take};
     end
 
+    // Address 10 is told apart by bits 3 and 1 alone, because 11 to 15 are
+    // not used. Each data bit then depends on six inputs, which can map to
+    // one LUT level and a PFUMX after the lane RAM.
     always_ff @(posedge clk_bb) begin
         if (snapshot_take) snapshot_on <= on_before;
-        if (snapshot_address == 4'd10) snapshot_data <= {39'd0, snapshot_on};
-        else                           snapshot_data <= snapshot_state;
+        if (snapshot_address[3] && snapshot_address[1]) snapshot_data <= {39'd0, snapshot_on};
+        else                                            snapshot_data <= snapshot_state;
     end
 
     // Corrector

@@ -12,6 +12,7 @@ module pa_sequencer #(
     input  logic [7:0]  rx_mask,
 
     input  logic        armed,
+    input  logic        armed_window,
     input  logic [6:0]  lead,
     input  logic [15:0] hold,
 
@@ -90,12 +91,17 @@ module pa_sequencer #(
     assign output_mask  = output_control[7:0];
 
     // Count cycles since the arm took effect
+    // The lead test compares the registered count with lead, and the arm
+    // level only selects between that and the test of a zero count. This
+    // keeps the arm, which comes from far away, off the carry chains.
     logic       armed_before;
     logic [6:0] armed_run;
     logic [6:0] armed_run_next;
+    logic       run_reaches_lead;
 
-    assign armed_run_next = !armed || !armed_before ? 7'd0 :
-                            armed_run == 7'd127     ? 7'd127 : armed_run + 7'd1;
+    assign armed_run_next   = !armed || !armed_before ? 7'd0 :
+                              armed_run == 7'd127     ? 7'd127 : armed_run + 7'd1;
+    assign run_reaches_lead = armed_before ? {1'b0, armed_run} + 8'd1 >= {1'b0, lead} : lead == 7'd0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -118,6 +124,12 @@ module pa_sequencer #(
                                !tap_valid ? 1'b0 : tap_eligible;
     assign tap_woken = tap_valid && tap_eligible_next ? tap_mask : 8'd0;
 
+    // The window counters take the arm from their own copy, which clears
+    // them first, so their wake test leaves the arm out
+    logic [7:0] window_woken;
+
+    assign window_woken = tap_valid && (tap_first || tap_eligible) ? tap_mask : 8'd0;
+
     // Decide it again at the output. A symbol is eligible when the arm took
     // effect at least lead cycles before its first cycle and has held since,
     // which is the same test the tap made lead cycles earlier.
@@ -125,7 +137,7 @@ module pa_sequencer #(
     logic [7:0] output_woken;
 
     assign output_eligible_next = !armed        ? 1'b0 :
-                                  output_first  ? armed_run_next >= lead :
+                                  output_first  ? run_reaches_lead :
                                   !output_valid ? 1'b0 : output_eligible;
     assign output_woken = output_valid && output_eligible_next ? output_mask : 8'd0;
 
@@ -157,14 +169,14 @@ module pa_sequencer #(
             since_behind <= '1;
         end else begin
             for (int b = 0; b < 8; b++) begin
-                if (!armed)
+                if (!armed_window)
                     since_ahead[b] <= '1;
-                else if (tap_woken[b])
+                else if (window_woken[b])
                     since_ahead[b] <= '0;
                 else if (since_ahead[b] != 7'h7F)
                     since_ahead[b] <= since_ahead[b] + 7'd1;
 
-                if (!armed)
+                if (!armed_window)
                     since_behind[b] <= '1;
                 else if (permit[b])
                     since_behind[b] <= 16'd1;

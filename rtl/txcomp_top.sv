@@ -222,26 +222,34 @@ module txcomp_top #(
     );
 
     logic       armed_hk, armed_bb;
+    logic       armed_window_bb, armed_regs_bb, armed_protect_bb, armed_capture_bb;
     logic [6:0] lead;
     logic [15:0] hold;
     logic [7:0] en, permit, seq_on, seq_permit;
 
-    sync_bit #(.STAGES(2)) sync_armed (.clk(clk_bb), .rst(rst_bb), .d(armed_hk), .q(armed_bb));
+    // Give every consumer of the arm level its own last synchronizer stage
+    // The sequencer, the two register files and the capture are far apart,
+    // and one flop driving all of them left no time for their logic.
+    sync_bit #(.STAGES(2), .COPIES(5)) sync_armed (
+        .clk(clk_bb), .rst(rst_bb), .d(armed_hk),
+        .q({armed_capture_bb, armed_protect_bb, armed_regs_bb, armed_window_bb, armed_bb})
+    );
 
     pa_sequencer sequencer (
-        .clk_bb    (clk_bb),
-        .rst_bb    (rst_bb),
-        .rx_valid  (rx_valid),
-        .rx_phase  (rx_phase),
-        .rx_start  (rx_start),
-        .rx_mask   (rx_mask),
-        .armed     (armed_bb),
-        .lead      (lead),
-        .hold      (hold),
-        .en        (en),
-        .permit    (permit),
-        .seq_on    (seq_on),
-        .seq_permit(seq_permit)
+        .clk_bb      (clk_bb),
+        .rst_bb      (rst_bb),
+        .rx_valid    (rx_valid),
+        .rx_phase    (rx_phase),
+        .rx_start    (rx_start),
+        .rx_mask     (rx_mask),
+        .armed       (armed_bb),
+        .armed_window(armed_window_bb),
+        .lead        (lead),
+        .hold        (hold),
+        .en          (en),
+        .permit      (permit),
+        .seq_on      (seq_on),
+        .seq_permit  (seq_permit)
     );
 
     // Baseband registers
@@ -266,7 +274,7 @@ module txcomp_top #(
         .lane_tap          (lane_tap),
         .retrain           (retrain),
         .clear_counts      (clear_counts),
-        .armed             (armed_bb),
+        .armed             (armed_regs_bb),
         .en                (en),
         .permit            (permit),
         .lead              (lead),
@@ -418,7 +426,7 @@ module txcomp_top #(
         .reg_write_data(reg_write_data[PROT]),
         .reg_read_data (reg_read_data[PROT]),
         .reg_response  (reg_response[PROT]),
-        .armed         (armed_bb),
+        .armed         (armed_protect_bb),
         .out_strobe    (out_strobe),
         .saturated     (saturated),
         .y_i           (y_i),
@@ -788,7 +796,7 @@ module txcomp_top #(
         .seq_on             (seq_on),
         .seq_permit         (seq_permit),
         .bank_active        (bank_active),
-        .armed              (armed_bb),
+        .armed              (armed_capture_bb),
         .host_commit_count  (host_commit_count),
         .swap_hold          (swap_hold),
         .snapshot_take      (snapshot_take),
