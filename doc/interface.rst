@@ -362,8 +362,8 @@ same edge, and stores the answer of the register file when it is due (see
 `Register slice bus`_). The request registers are held from before the
 request toggle changes until the acknowledge, so they cross as a bundle that
 the toggle guards. The answer settles one slice cycle after the acknowledge
-toggle (six in the bb slice, three in the prot slice and two in the cap
-slice), and the master
+toggle (six in the bb slice and three in the prot and cap slices), and
+the master
 reads it at least three ``clk_hk`` cycles (120 ns) after that toggle changed.
 This leaves at least 71 ns (bb slice) for the routed delay of the answer.
 
@@ -500,9 +500,8 @@ do.
        either strobe
 
 The register file answers in the cycle after the strobe, except the bb
-register file (six cycles after the strobe), the prot register file (three
-cycles) and the cap register file (two cycles), whose slices take the answer
-that much later. A refused
+register file (six cycles after the strobe) and the prot and cap register
+files (three cycles), whose slices take the answer that much later. A refused
 write and a write to a missing word leave all registers unchanged. The
 master maps the response to the status byte, and reads the reserved
 response 3 as no such register. The strobes come from logic after the flops
@@ -1280,10 +1279,9 @@ The cap slice runs in ``clk_bb`` and holds the capture schedule (see the
 specification, section Schedule). Schedule registers can be written only
 while the schedule is stopped, and a write while it runs is refused (0x82). A
 start clears the four counts and the sequence number. The register file
-registers the bus before the decode and answers two ``clk_bb`` cycles after
-the strobe. An accepted write to a schedule register takes effect one cycle
-after its answer is formed, which no access can see, because these registers
-cannot be written while the schedule runs.
+registers the bus and its read decode and answers three ``clk_bb`` cycles
+after the strobe. An accepted write to a schedule register takes effect on
+the edge that forms its answer.
 
 .. list-table:: cap slice, ``address[14:12]`` = 5, domain ``clk_bb``
    :header-rows: 1
@@ -1374,7 +1372,9 @@ Output protection registers
 The prot slice runs in ``clk_bb`` and holds the overdrive and range checks
 and the output monitors (see the specification, sections Output overdrive,
 Pre-gain range and Output monitors). Its register file registers the bus
-before the decode and answers three ``clk_bb`` cycles after the strobe.
+before the decode and answers three ``clk_bb`` cycles after the strobe. An
+accepted write to a writable register takes effect on the edge that forms
+its answer, and its windows restart in the next cycle.
 
 .. list-table:: prot slice, ``address[14:12]`` = 6, domain ``clk_bb``
    :header-rows: 1

@@ -72,9 +72,9 @@ module capture_bb #(
     localparam int LENGTH       = 4096;
     localparam int FILL_TIMEOUT = 8192;
 
-    // The branch outputs pass one more register here
-    localparam int COPY_DELAY     = COPY_LATENCY + 1;
-    localparam int SNAPSHOT_DELAY = SNAPSHOT_LATENCY + 1;
+    // The branch outputs pass the input register and the branch select here
+    localparam int COPY_DELAY     = COPY_LATENCY + 2;
+    localparam int SNAPSHOT_DELAY = SNAPSHOT_LATENCY + 2;
 
     typedef enum logic [2:0] {STOPPED, SELECT, SETTLE, WAIT, OFFSET, FILL} state_t;
     localparam logic [1:0] FREE    = 2'd0;
@@ -178,15 +178,18 @@ module capture_bb #(
     logic [2:0]  first_branch, next_branch;
 
     // Look the offset up in two steps
-    // The branch and cursor change only at a strobe, and the zero flag is
-    // ready three cycles later, in time for the decision of the next one.
-    logic [2:0] entry_cursor;
+    // The branch and cursor change only at a strobe, and the zero flag and
+    // the advanced cursor are ready three cycles later, in time for the
+    // decision and the step of the next one.
+    logic [2:0] entry_cursor, cursor_advance;
     logic       offset_zero;
 
     always_ff @(posedge clk_bb) begin
-        entry_cursor <= cursor[branch];
-        entry_offset <= offsets[16*entry_cursor +: 16];
-        offset_zero  <= offsets[16*entry_cursor +: 16] == '0;
+        entry_cursor   <= cursor[branch];
+        entry_offset   <= offsets[16*entry_cursor +: 16];
+        offset_zero    <= offsets[16*entry_cursor +: 16] == '0;
+        cursor_advance <= entry_cursor + 3'd1 == offset_count[2:0] || offset_count == 4'd1
+                          ? 3'd0 : entry_cursor + 3'd1;
     end
 
     always_comb begin
@@ -468,8 +471,7 @@ module capture_bb #(
                     last_cancel_branch <= branch;
                 end
                 if (ending) begin
-                    cursor[branch] <= cursor[branch] + 3'd1 == offset_count[2:0] || offset_count == 4'd1
-                                      ? 3'd0 : cursor[branch] + 3'd1;
+                    cursor[branch] <= cursor_advance;
                     branch <= next_branch;
                 end
             end
@@ -479,7 +481,7 @@ module capture_bb #(
     assign running = state != STOPPED;
 
     // Capture in progress
-    logic        filling, referencing, window_pending;
+    logic        filling, fill_step, referencing, window_pending;
     logic        fill_buffer;
     logic [11:0] reference_count;
     logic [7:0]  commits;
@@ -487,10 +489,20 @@ module capture_bb #(
     logic [2:0]  capture_branch;
 
     // Mirror the fill step in a flop of its own for the swap hold
+    // A second copy serves the window and meta logic here, because the swap
+    // hold pulls the first one towards the branch units.
+    (* keep *)
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb)                                   filling <= 1'b0;
         else if (stop || (start && state == STOPPED)) filling <= 1'b0;
         else if (strobe && stepping)                  filling <= next_state == FILL;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb)                                   fill_step <= 1'b0;
+        else if (stop || (start && state == STOPPED)) fill_step <= 1'b0;
+        else if (strobe && stepping)                  fill_step <= next_state == FILL;
     end
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -530,7 +542,7 @@ module capture_bb #(
     // strobe, as it would in the strobe cycle itself.
     logic window_arrival, window_over_held, window_lost_held;
 
-    assign window_arrival = window_done && window_pending && filling;
+    assign window_arrival = window_done && window_pending && fill_step;
     assign window_over    = window_over_held || window_arrival;
     assign window_lost    = window_arrival ? window_error || window_failed : window_lost_held;
 
@@ -638,6 +650,7 @@ module capture_bb #(
     logic [5:0]  copy_word;
     logic [4:0]  meta_count;
     logic [COPY_DELAY:0] copy_line;
+    logic [5:0]  copy_granted;
     logic [5:0]  copy_index [0:COPY_LATENCY];
 
     assign copy_line[0] = copy_request && copy_grant;
@@ -654,7 +667,7 @@ module capture_bb #(
             meta_count       <= '0;
             snapshot_address <= '0;
         end else begin
-            if (!filling && meta_state != META_IDLE && !(strobe && trigger)) begin
+            if (!fill_step && meta_state != META_IDLE && !(strobe && trigger)) begin
                 meta_state   <= META_IDLE;
                 copy_request <= 1'b0;
             end else begin
@@ -673,10 +686,11 @@ module capture_bb #(
                                 meta_state   <= META_DRAIN;
                             end
                         end
-                    // The last word may still be in the input register, and it is
-                    // written before the first snapshot word
+                    // The last words may still be in the input and select
+                    // registers, and they are written before the first
+                    // snapshot word
                     META_DRAIN:
-                        if (copy_line[COPY_LATENCY:1] == '0) begin
+                        if (copy_line[COPY_DELAY-1:1] == '0) begin
                             meta_state <= META_SNAP;
                             meta_count <= '0;
                         end
@@ -708,8 +722,31 @@ module capture_bb #(
     end
 
     always_ff @(posedge clk_bb) begin
-        copy_index[0] <= copy_word;
+        copy_granted  <= copy_word;
+        copy_index[0] <= copy_granted;
         for (int i = 1; i <= COPY_LATENCY; i++) copy_index[i] <= copy_index[i-1];
+    end
+
+    // Pick the words of the captured branch
+    // Each select has its own copy of the branch number, so that the copies
+    // can be placed apart next to their multiplexers.
+    logic [2:0]  param_branch, snapshot_branch;
+    logic [17:0] param_selected;
+    logic [39:0] snapshot_selected;
+
+    (* keep *)
+    always_ff @(posedge clk_bb) begin
+        if (strobe && trigger) param_branch <= branch;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_bb) begin
+        if (strobe && trigger) snapshot_branch <= branch;
+    end
+
+    always_ff @(posedge clk_bb) begin
+        param_selected    <= param_seen[18*param_branch +: 18];
+        snapshot_selected <= snapshot_seen[40*snapshot_branch +: 40];
     end
 
     // Write the meta words
@@ -723,10 +760,10 @@ module capture_bb #(
     always_ff @(posedge clk_bb) begin
         if (copy_line[COPY_DELAY]) begin
             meta_address <= {fill_buffer, 1'b0, copy_index[COPY_LATENCY]};
-            meta_data    <= {22'd0, param_seen[18*capture_branch +: 18]};
+            meta_data    <= {22'd0, param_selected};
         end else if (meta_state == META_SNAP) begin
             meta_address <= {fill_buffer, 7'd64 + 7'(meta_count) - 7'(SNAPSHOT_DELAY + 1)};
-            meta_data    <= snapshot_seen[40*capture_branch +: 40];
+            meta_data    <= snapshot_selected;
         end else begin
             meta_address <= {fill_buffer, 7'd75 + 7'(meta_count)};
             case (meta_count)

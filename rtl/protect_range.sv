@@ -73,10 +73,10 @@ module protect_range (
     // cycle later, because the flag update reads the stored flags first. The
     // bank cannot swap before then, since a commit makes it ready one cycle
     // after the last write at the earliest.
-    logic       flag_write;
-    logic [3:0] flag_word;
-    logic [4:0] flag_index;
-    logic       flag_value;
+    logic        flag_write;
+    logic [3:0]  flag_word;
+    logic [19:0] flag_mask;
+    logic        flag_value;
 
     // A write taken just before a clk_bb reset still lands in the branch, so
     // its flag is kept off the reset as well.
@@ -85,7 +85,7 @@ module protect_range (
     always_ff @(posedge clk_bb) begin
         flag_write <= write_seen && !bank_ready[branch_seen] && weight_word;
         flag_word  <= {!bank_active[branch_seen], branch_seen};
-        flag_index <= word_index;
+        flag_mask  <= 20'(1) << word_index;
         flag_value <= outside;
     end
 
@@ -98,29 +98,44 @@ module protect_range (
     (* ram_style = "distributed" *) logic [19:0] flags_view [0:15];
 
     logic [19:0] flags_old, flags_new;
-    logic [15:0] word_bad;
 
     initial begin
         for (int w = 0; w < 16; w++) begin
             flags[w]      = '0;
             flags_view[w] = '0;
         end
-        word_bad = '0;
     end
 
     assign flags_old = flags[flag_word];
-
-    always_comb begin
-        flags_new             = flags_old;
-        flags_new[flag_index] = flag_value;
-    end
+    assign flags_new = (flags_old & ~flag_mask) | (flag_value ? flag_mask : 20'd0);
 
     always_ff @(posedge clk_bb) begin
         if (flag_write) begin
             flags[flag_word]      <= flags_new;
             flags_view[flag_word] <= flags_new;
-            word_bad[flag_word]   <= |flags_new;
         end
+    end
+
+    // Summarize each word one cycle after its update
+    // The wide OR is kept off the RAM read this way. The earliest swap that
+    // makes the word active lands on the same edge as the summary, because
+    // the commit reaches the branch a cycle after the last write, so the
+    // active flags below still see the new summary.
+    logic        summary_write;
+    logic [3:0]  summary_word;
+    logic [19:0] summary_flags;
+    logic [15:0] word_bad;
+
+    initial begin
+        summary_write = 1'b0;
+        word_bad      = '0;
+    end
+
+    always_ff @(posedge clk_bb) begin
+        summary_write <= flag_write;
+        summary_word  <= flag_word;
+        summary_flags <= flags_new;
+        if (summary_write) word_bad[summary_word] <= |summary_flags;
     end
 
     assign view_flags = flags_view[view_address];

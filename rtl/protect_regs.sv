@@ -76,7 +76,6 @@ module protect_regs (
     logic [7:0]  overdrive_seen;
 
     // Decode the strobe
-    logic       write_accepted;
     logic       overdrive_restart, monitor_restart;
     logic [7:0] seen_clear, total_clear;
 
@@ -208,8 +207,6 @@ module protect_regs (
         endcase
     end
 
-    assign write_accepted = bus_write && response == OK;
-
     // Answer two cycles after the registered strobe
     // With the bus register the slice must be built with ANSWER_DELAY = 3,
     // because one multiplexer over all 60 registers misses 163.84 MHz.
@@ -251,18 +248,47 @@ module protect_regs (
         if (!power_shown) branch_kind_held[1:0] <= '0;
     end
 
-    // Pass the one-cycle commands on
+    // Pass the one-cycle clears on
     // Decode the two clears on the way in, because the total clear reaches
     // the lookups of the saturation counts in the same cycle
     assign seen_clear  = bus_seen_clear  ? bus_write_data[7:0] : 8'd0;
     assign total_clear = bus_total_clear ? bus_write_data[7:0] : 8'd0;
+
+    // Decode each accepted write into an enable of its own
+    // The writable registers and their restarts take the write one cycle
+    // after the decode, so that every register enable is a single flop.
+    // The next access comes many cycles later, so the delay cannot be read.
+    logic        store_window, store_threshold, store_start, store_thermal, store_shift;
+    logic [16:0] store_data;
+
+    always_ff @(posedge clk_bb or posedge rst_bb) begin
+        if (rst_bb) begin
+            store_window    <= 1'b0;
+            store_threshold <= 1'b0;
+            store_start     <= 1'b0;
+            store_thermal   <= 1'b0;
+            store_shift     <= 1'b0;
+        end else begin
+            store_window    <= bus_write && bus_address == 12'h010 && !data_zero && !data_above_16;
+            store_threshold <= bus_write && bus_address == 12'h011 && !data_above_16;
+            store_start     <= bus_write && bus_address == 12'h018 && !data_above_17;
+            store_thermal   <= bus_write && bus_address == 12'h019 && !data_above_17;
+            store_shift     <= bus_write && bus_address == 12'h020 && !data_below_4 && !data_above_20;
+        end
+    end
+
+    always_ff @(posedge clk_bb) begin
+        store_data <= bus_write_data;
+    end
+
+    // Restart the windows with the new value
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
             overdrive_restart <= 1'b0;
             monitor_restart   <= 1'b0;
         end else begin
-            overdrive_restart <= write_accepted && (bus_address == 12'h010 || bus_address == 12'h011);
-            monitor_restart   <= write_accepted && bus_address == 12'h020;
+            overdrive_restart <= store_window || store_threshold;
+            monitor_restart   <= store_shift;
         end
     end
 
@@ -274,15 +300,12 @@ module protect_regs (
             limit_start         <= LIMIT_RESET;
             limit_thermal       <= LIMIT_RESET;
             monitor_shift       <= SHIFT_RESET;
-        end else if (write_accepted) begin
-            case (bus_address)
-                12'h010: overdrive_window    <= bus_write_data[15:0];
-                12'h011: overdrive_threshold <= bus_write_data[15:0];
-                12'h018: limit_start         <= bus_write_data[16:0];
-                12'h019: limit_thermal       <= bus_write_data[16:0];
-                12'h020: monitor_shift       <= bus_write_data[4:0];
-                default: ;
-            endcase
+        end else begin
+            if (store_window)    overdrive_window    <= store_data[15:0];
+            if (store_threshold) overdrive_threshold <= store_data[15:0];
+            if (store_start)     limit_start         <= store_data;
+            if (store_thermal)   limit_thermal       <= store_data;
+            if (store_shift)     monitor_shift       <= store_data[4:0];
         end
     end
 

@@ -145,11 +145,11 @@ module txcomp_top #(
     assign slice_rst = {rst_bb, rst_bb, rst_lms, rst_obs, rst_conv, rst_bb, rst_hk};
 
     // The bb register file answers six cycles after the strobe, because
-    // the branch read-back is pipelined across the device, the protection
-    // file three, because it registers the bus and its read multiplexer, and
-    // the capture file two, because it registers the bus
+    // the branch read-back is pipelined across the device, and the
+    // protection and capture files three, because they register the bus and
+    // the decode of their read multiplexers
     for (genvar s = 0; s < 7; s++) begin : slice
-        reg_slice #(.ANSWER_DELAY(s == BB ? 6 : s == PROT ? 3 : s == CAP ? 2 : 1)) bridge (
+        reg_slice #(.ANSWER_DELAY(s == BB ? 6 : s == PROT || s == CAP ? 3 : 1)) bridge (
             .clk                  (slice_clk[s]),
             .rst                  (slice_rst[s]),
             .request_toggle       (request_toggle[s]),
@@ -780,7 +780,7 @@ module txcomp_top #(
     logic [39:0] fit_meta;
     logic [2:0]  fit_branch;
 
-    capture #(.COPY_LATENCY(2), .SNAPSHOT_LATENCY(2), .ANSWER_DELAY(2)) observation_capture (
+    capture #(.COPY_LATENCY(2), .SNAPSHOT_LATENCY(2), .ANSWER_DELAY(3)) observation_capture (
         .clk_bb             (clk_bb),
         .rst_bb             (rst_bb),
         .reg_read           (reg_read[CAP]),
