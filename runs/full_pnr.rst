@@ -429,6 +429,17 @@ follows below. Read back into nextpnr offline, the routed design gives the
 same latest arrivals but loses the bundle names that the check needs, so
 the offline crossing figures are not used.
 
+The same netlist was placed with the branch regions of ``flow/regions.py``
+(``PNR_REGIONS=flow/regions.py``) on seeds 4 and 1, because the largest late
+group lies inside the branch units. It was worse. Seed 4 spent more than 25
+minutes in strict legalisation (the placer's overlap ended at 20 percent of
+the logic cells, against 10 percent without regions) and was stopped. Seed 1
+legalised, its placer estimate of ``clk_bb`` was 73.24 MHz (87.06 without
+regions), and its router's overused wires fell to 10,500 by iteration 16 and
+then rose to 17,000 by iteration 23, where it was stopped. At 63 percent of the
+LUTs the eight rectangles leave too little room around each branch, so the
+flow keeps the regions off.
+
 ``scripts/placement_png.py`` (``make png SEED=4``) draws the placement of
 seed 4 into ``runs/placement.png``. The engine (24,093 cells) fills the right
 half of the device, the eight branches (6,128 to 6,162 cells each) the left
