@@ -1227,6 +1227,12 @@ codes are listed there under Fit status.
      - [15:0] fits ended since the reset, stopping at 65,535
      - 0
      - R
+   * - 0x011
+     - ``TRACK_LENGTH``
+     - [12:0] reference samples that a tracked fit replays, 512 to 4,096,
+       or 0 for full fits only
+     - 2,048
+     - RW
    * - 0x100 + 0x10 ``b``
      - ``FIT_STATUS``
      - [2:0] status of the last fit of branch ``b``

@@ -952,6 +952,177 @@ of the accumulation fits 18 bits.
 In the testbench the capture position lies within 4/128 sample of the
 observation path's nominal delay.
 
+Tracked fits
+~~~~~~~~~~~~
+
+
+Once a branch is located, its whole lag moves by at most one sample from one
+capture to the next, so the engine does not need to search every lag again.
+When ``TRACK_LENGTH`` is not zero, a fit of a located branch is a tracked fit.
+It replays only the first ``L = TRACK_LENGTH`` reference samples, once:
+
+#. Load the meta words and check the bank of reference words 0 to ``L - 1``.
+#. Replay from the snapshot and accumulate at the branch position ``Pb``
+   (whole lag ``Pb >> 7``, phase ``Pb & 127``). A sample is used when it lies
+   between ``max(0, 5 - lag)`` and ``L - 7 - lag`` and meets the other rules
+   of `Accumulation`_. The replay also writes ``t[n]`` of every fourth
+   sample into the ``t[n]`` store, as the alignment replay does.
+#. Refine at ``Pb`` and 16/128 sample either side, with the sums over ``n``
+   = 8, 12, up to ``L - 72``. The vertex gives the capture position ``Pc``,
+   which lies within 8/128 of ``Pb``, so ``J`` is zero and ``P = Pb + ((Pc -
+   Pb + floor(2^sp / 2)) >>> sp)``.
+#. Make the checks of `Checks`_ in their order. A zero magnitude at ``Pb``
+   ends the fit with ``no lag``.
+
+The alignment replay, the whole-lag correlation and the coarse fraction are
+left out. ``FIT_POSITION`` reports ``P`` and ``Pc`` as for any fit. The front's
+``peak`` is the whole lag of the position that the fit tracked at (6 bits),
+and ``coarse`` is that position.
+
+``lms_front`` decides between a full and a tracked fit when meta word 75 (the
+branch) arrives at the end of the load. A tracked pass reloads the snapshot
+and clears the capture sums (19 cycles), accumulates, checks the bank of the
+words that the accumulation did not read up to word ``L - 1``, refines, and
+waits four cycles for ``P`` before the checks. A retry runs the same steps
+again from the reload. The replay writes the ``t[n]`` store for every fourth
+sample, as the alignment replay does. A fourth sample without ``permit`` has
+``t[n]`` = 0, so a zero is written without running the corrector, and a
+permitted one that the accumulation does not use still goes through the
+corrector for the store. Words
+from ``L`` on are neither replayed nor checked, because the fit does not use
+them.
+
+The observation window can open one sample early or late (see
+`Alignment`_), and a capture interpolated one sample off has an error near
+the target energy, far above the bound of the error check. A tracked fit
+that fails the error check is therefore tracked once more at ``Pb + 128`` or
+``Pb - 128``, towards the larger of the two side magnitudes of its
+refinement (``Pb + 128`` when they are equal). Steps 2 to 4 are repeated at
+that position with the capture sums cleared, and ``J`` is then 128 or -128.
+A retried fit that fails the error check again ends with ``poor fit`` and
+makes the branch unlocated, so the next capture of the branch searches every
+lag. Without that rule a branch whose position is wrong would fail on every
+later capture.
+
+The first fit of a branch, and the first one after a clear, a ``clk_lms``
+reset or a retried ``poor fit``, is a full fit as before. With
+``TRACK_LENGTH`` at 0 every fit is a full fit, and the engine behaves exactly
+as without this section.
+
+``TRACK_LENGTH`` (lms slice, 0x011) holds ``L``, 512 to 4,096, or 0 for full
+fits only, and resets to 2,048. A value from 1 to 511 acts as 512, and one
+above 4,096 as 4,096, and the register reads back the value written.
+``lms_front`` takes the field as a settings input
+``track_length[12:0]`` at ``start``, like the others.
+
+Timing of a tracked fit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``LmsEngine::cycles`` derives a tracked fit from the measured steps of the
+full fit in section `Timing`_. The accumulation keeps the formula fitted to
+the full fits, ``5,183 L / 4,096 + 18.27 (L >> dec)``, with its fixed part
+scaled by the replayed length, and each position of the refinement reads
+``L - 68`` samples. At the reset values of the other settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles at ``L`` = 2,048
+   * - Load, bank check, branch position and checks
+     - 179
+   * - Accumulation
+     - 11,945
+   * - Refinement
+     - 6,052
+   * - Fold, solve, bank write and report
+     - 9,104
+   * - Total
+     - 27,280 (0.44 ms, against 78,048 or 1.27 ms for a full fit)
+
+A retry adds a second accumulation and refinement, 17,997 cycles at ``L`` =
+2,048, for 45,277 in all. With ``L`` = 4,096 a tracked fit takes 45,370
+cycles and a retried one 81,457.
+
+The engine testbench measured ``FIT_CYCLES`` on the RTL of every fit that
+ended with ``ok`` (``make lms_tb_full``, seeds 1 to 4, before the model took
+the scaled fixed part):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fit
+     - Fits
+     - RTL cycles
+     - ``LmsEngine::cycles``
+   * - Full
+     - 271
+     - 77,471 to 79,137
+     - 78,047
+   * - Tracked, ``L`` = 4,096
+     - 12
+     - 44,885 to 45,605
+     - 45,370
+   * - Retried, ``L`` = 4,096
+     - 4
+     - 80,379 to 81,111
+     - 81,457
+   * - Tracked, ``L`` = 2,048
+     - 50
+     - 26,935 to 27,274
+     - 27,280
+   * - Retried, ``L`` = 2,048
+     - 11
+     - 44,301 to 45,123
+     - 45,277
+   * - Tracked, ``L`` = 512
+     - 16
+     - 13,633 to 14,260
+     - 13,712
+
+The accumulation also depends on the number of used samples, so at other
+lengths the model can be a few percent off (5 percent short at ``L`` =
+1,000). The closed-loop study of run H took 29,872 cycles a tracked fit, the
+count before the scaled fixed part, so its fits were about 10 percent longer
+than the RTL's.
+
+Closed-loop accuracy
+~~~~~~~~~~~~~~~~~~~~
+
+
+The closed-loop study meets the bar of 0.15 dB and 1.5 degrees over wakes 200
+to 400 on all eight branches with ``TRACK_LENGTH`` = 2,048 and the other
+settings at their reset values. It was run on 24 seeds (run H of the record
+of the eight-seed study):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds
+     - Seeds that miss, full fits only (78,047 cycles)
+     - Tracked, ``L`` = 4,096 (45,370)
+     - Tracked, ``L`` = 2,048 (29,872)
+   * - 1 to 8
+     - 5, worst 0.264 dB, 3.11 degrees
+     - 1, worst 0.159 dB, 1.27 degrees
+     - none, worst 0.140 dB, 1.37 degrees
+   * - 9 to 16
+     - 7, worst 0.238 dB, 2.22 degrees
+     - 3, worst 0.192 dB, 2.00 degrees
+     - none, worst 0.137 dB, 1.33 degrees
+   * - 17 to 24
+     - 6, worst 0.180 dB, 1.93 degrees
+     - 3, worst 0.188 dB, 1.50 degrees
+     - none, worst 0.114 dB, 1.12 degrees
+
+The static table gives 0.76 to 0.84 dB and 5.97 to 6.36 degrees on the same
+traffic. The study's observation window opens on the same sample every time.
+When it moves to its other sample on one capture in fifty, seeds 1 to 8
+still meet the bar (worst 0.147 dB). On one capture in ten, seeds 3, 5 and 8
+miss (worst 0.208 dB), because every move costs a retry of 20,589 cycles. To repeat a row, run ``model/study/seeds.sh`` with ``SEEDS`` set to
+the seed list and ``--no-bound --track 2048`` (or ``--track 4096``, or
+``--track 0`` for full fits only).
+
 Accumulation
 ~~~~~~~~~~~~
 
@@ -1013,8 +1184,9 @@ not added to the sums, and its status is reported with both banks left alone:
 Note that the last check also applies to the first capture on a branch. At
 the reset value of ``rs`` the bound is -6 dB, so the host must load
 cold-start weights whose error is under -6 dB (a phase error of up to 29
-degrees alone). The bank check is made after the alignment replay, from every
-reference word, and gives the same status as checking first.
+degrees alone). The bank check is made from every reference word that the fit
+replays, after the alignment replay in a full fit and after the first
+accumulation in a tracked one, and gives the same status as checking first.
 
 Fit status
 ~~~~~~~~~~

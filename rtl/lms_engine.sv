@@ -52,8 +52,9 @@ module lms_engine (
     logic [2:0]  position_shift;
     logic [11:0] min_samples;
     logic [16:0] limit_w0, limit_wk;
+    logic [12:0] track_length;
 
-    logic               fitting, writing, result_write, empty;
+    logic               fitting, writing, result_write, result_busy, empty;
     logic [2:0]         branch, status;
     logic signed [13:0] position, capture_position;
     logic [12:0]        used;
@@ -68,11 +69,12 @@ module lms_engine (
         .forget_shift(forget_shift), .ridge_shift(ridge_shift), .sweeps(sweeps),
         .relaxation_shift(relaxation_shift), .position_shift(position_shift),
         .min_samples(min_samples), .residual_shift(residual_shift), .limit_w0(limit_w0),
-        .limit_wk(limit_wk), .clear(clear), .fitting(fitting), .writing(writing),
-        .fit_branch(branch), .result_write(result_write), .result_empty(empty), .result_branch(branch),
+        .limit_wk(limit_wk), .track_length(track_length), .clear(clear), .fitting(fitting),
+        .writing(writing), .fit_branch(branch), .result_write(result_write), .result_empty(empty),
+        .result_branch(branch),
         .result_status(status), .result_position(position),
         .result_capture_position(capture_position), .result_used(used), .result_error(error),
-        .result_target_energy(target_energy), .result_cycles(cycles));
+        .result_target_energy(target_energy), .result_cycles(cycles), .result_busy(result_busy));
 
     // Settings of the fit in flight
     // Every setting is taken when the engine takes a buffer, so a register
@@ -86,6 +88,7 @@ module lms_engine (
     logic [2:0]  fit_position_shift;
     logic [11:0] fit_min_samples;
     logic [16:0] fit_limit_w0, fit_limit_wk;
+    logic [12:0] fit_track_length;
     logic        take;
 
     always_ff @(posedge clk_lms) begin
@@ -102,6 +105,7 @@ module lms_engine (
             fit_min_samples      <= min_samples;
             fit_limit_w0         <= limit_w0;
             fit_limit_wk         <= limit_wk;
+            fit_track_length     <= track_length;
         end
     end
 
@@ -120,9 +124,9 @@ module lms_engine (
         .target_gain(fit_target_gain), .power_threshold(fit_power_threshold),
         .decimation(fit_decimation), .position_shift(fit_position_shift),
         .min_samples(fit_min_samples), .residual_shift(fit_residual_shift),
-        .clear(clear), .start(front_start), .abort(front_abort), .busy(front_busy),
-        .done(front_done), .status(front_status), .branch(front_branch), .used(front_used),
-        .error(front_error), .target_energy(front_target_energy), .peak(front_peak),
+        .track_length(fit_track_length), .clear(clear), .start(front_start), .abort(front_abort),
+        .busy(front_busy), .done(front_done), .status(front_status), .branch(front_branch),
+        .used(front_used), .error(front_error), .target_energy(front_target_energy), .peak(front_peak),
         .coarse(front_coarse), .capture_position(front_capture_position),
         .position(front_position), .fit_address(front_fit_address),
         .fit_meta_address(front_meta_address), .fit_reference(fit_reference),
@@ -416,9 +420,14 @@ module lms_engine (
                     end
                 end
 
+                // Hold the report while the register file stores the one
+                // before. A waiting buffer that is dropped just after a fit
+                // ends is reported three cycles later.
                 REPORT: begin
-                    result_write <= 1'b1;
-                    phase        <= IDLE;
+                    if (!result_busy) begin
+                        result_write <= 1'b1;
+                        phase        <= IDLE;
+                    end
                 end
 
                 default: phase <= IDLE;
@@ -441,7 +450,7 @@ module lms_engine (
     /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk_lms) begin
-        if (phase == REPORT) begin
+        if (phase == REPORT && !result_busy) begin
             report_toggle <= !report_toggle;
             report_branch <= branch;
             report_status <= status;

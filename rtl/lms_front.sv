@@ -10,6 +10,7 @@ module lms_front (
     input  logic [2:0]         position_shift,
     input  logic [11:0]        min_samples,
     input  logic [3:0]         residual_shift,
+    input  logic [12:0]        track_length,
     input  logic [7:0]         clear,
     input  logic               start,
     /* verilator lint_off SYMRSVDWORD */
@@ -50,8 +51,6 @@ module lms_front (
 
     localparam int LENGTH      = 4096;
     localparam int TERMS       = 1008;
-    localparam int FINE_TERMS  = 1005;
-    localparam int FINE_READS  = 4 * (FINE_TERMS - 1) + 12;
     localparam int LAST_STORED = 4 * (TERMS - 1);
     localparam int LANES       = 4;
     localparam int SUMS_START  = 10;
@@ -88,6 +87,7 @@ module lms_front (
     logic [2:0]  shift_setting;
     logic [11:0] min_setting;
     logic [3:0]  residual_setting;
+    logic [12:0] track_setting;
 
     always_ff @(posedge clk_lms) begin
         if (start && !busy) begin
@@ -97,7 +97,27 @@ module lms_front (
             shift_setting      <= position_shift;
             min_setting        <= min_samples;
             residual_setting   <= residual_shift;
+            if (track_length == 13'd0)        track_setting <= '0;
+            else if (track_length < 13'd512)  track_setting <= 13'd512;
+            else if (track_length > 13'd4096) track_setting <= 13'd4096;
+            else                              track_setting <= track_length;
         end
+    end
+
+    // Words that the fit replays and checks, and the end of its refinement.
+    // The last refinement term is n = fit_length - 72 rounded down to a
+    // multiple of four, and its tag is one more than the term count.
+    logic        tracking, retrying;
+    logic [12:0] fit_length;
+    logic [10:0] fine_quarters;
+    logic [9:0]  fine_end;
+    logic [11:0] fine_last;
+
+    assign fine_quarters = 11'((fit_length - 13'd80) >> 2);
+
+    always_ff @(posedge clk_lms) begin
+        fine_end  <= 10'(fine_quarters) + 10'd2;
+        fine_last <= 12'({fine_quarters, 2'b00}) + 12'd11;
     end
 
     // A clear of the fitted branch drops the fit, because its capture was
@@ -116,13 +136,15 @@ module lms_front (
     // so a clear or a reset only marks the branch unlocated.
     (* ram_style = "distributed" *) logic signed [13:0] branch_position [8];
     logic [7:0]         located;
-    logic               update_position;
+    logic               update_position, unlocate;
+    logic signed [13:0] located_position;
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) begin
             located <= '0;
         end else begin
             if (update_position && !cleared[branch]) located[branch] <= 1'b1;
+            if (unlocate)                            located[branch] <= 1'b0;
             for (int b = 0; b < 8; b++) begin
                 if (clear[b]) located[b] <= 1'b0;
             end
@@ -155,7 +177,7 @@ module lms_front (
     logic               replay_ready;
     logic               replay_taken;
     logic               replay_empty;
-    logic [12:0]        replay_tag;
+    logic [13:0]        replay_tag;
     logic [9*17-1:0]    replay_basis;
     logic signed [17:0] replay_gain_i, replay_gain_q;
     logic signed [15:0] replay_sent_i, replay_sent_q;
@@ -168,12 +190,13 @@ module lms_front (
     logic [6*18-1:0]    borrow_a, borrow_b;
     logic [6*36-1:0]    borrow_product;
     logic [12:0] step_count;
+    logic        sums_wanted, store_take;
 
     lms_replay replay (
         .clk_lms(clk_lms), .rst_lms(rst_lms), .flush(drop),
         .param_write(replay_param_write), .param_address(meta_tag[3][5:0]), .param_data(fit_meta[17:0]),
         .state_write(replay_state_write), .state_address(4'(meta_tag[3] - 7'd64)), .state_data(fit_meta),
-        .step(replay_step), .tag(step_count), .need(replay_need),
+        .step(replay_step), .tag({sums_wanted, step_count}), .need(replay_need),
         .sample_i(word[15:0]), .sample_q(word[31:16]), .on(word[32]), .permit(word[33]),
         .accept(replay_accept),
         .ready(replay_ready), .taken(replay_taken), .ready_tag(replay_tag), .basis(replay_basis),
@@ -206,36 +229,48 @@ module lms_front (
     logic signed [6:0]  lag;
     logic [6:0]         lag_phase;
     logic signed [6:0]  lag_of_position;
+    logic signed [13:0] accumulate_position;
     logic               peak_ready;
     logic               power_back, taps_back;
     logic [31:0]        sent_power;
     logic               vertex_start, vertex_done;
     logic signed [7:0]  vertex_offset;
-    logic [31:0]        best;
+    logic [31:0]        best, lower, upper;
+    logic signed [13:0] centre;
+    logic [4:0]         clear_count;
+    logic               reloaded;
+    logic [1:0]         verdict_wait;
     logic [12:0]        tap_base;
     logic [47:0]        allowed, error_sum, target_sum;
     logic [3:0]         allowed_shift;
 
-    assign sample          = replay_tag;
+    assign sample          = replay_tag[12:0];
+    assign accumulate_position = tracking ? centre : position;
     assign candidate       = (step_count & ((13'd1 << decimation_setting) - 13'd1)) == 13'd0
                              && step_count >= 13'(first_sample) && step_count <= last_sample;
-    assign replay_need     = phase == ALIGN_REPLAY ? step_count[1:0] == 2'd0 : candidate && word[32];
+    assign sums_wanted     = phase == ACCUMULATE && candidate && word[32];
+    // A tracked replay also forms t[n] of every fourth permitted sample for
+    // the refinement. Without permit t[n] is zero, so the corrector is left out.
+    assign replay_need     = phase == ALIGN_REPLAY ? step_count[1:0] == 2'd0
+                             : sums_wanted || (tracking && step_count[1:0] == 2'd0 && word[33]);
     assign replay_step     = queue_count != 3'd0 && !drop && (phase == ALIGN_REPLAY || phase == ACCUMULATE);
-    assign take            = phase == ACCUMULATE && !drop && replay_ready && sample_phase == SAMPLE_IDLE;
+    assign take            = phase == ACCUMULATE && !drop && replay_ready && replay_tag[13]
+                             && sample_phase == SAMPLE_IDLE;
+    assign store_take      = phase == ACCUMULATE && !drop && replay_ready && !replay_tag[13];
     // Hand a sample to the sums as soon as the last sweep cycle of the one
     // before is issued. Its products and writes finish on their own stage
     // registers, so the two samples can overlap by three cycles.
     assign hand_over       = phase == ACCUMULATE && !drop
                              && ((sample_phase == SAMPLE_ALIGNED && taps_back) || sample_phase == SAMPLE_READY)
                              && (!sums_busy || sums_count >= 7'(SUMS_START + SWEEP - 1));
-    assign replay_taken    = take || (phase == ALIGN_REPLAY && replay_ready);
+    assign replay_taken    = take || store_take || (phase == ALIGN_REPLAY && replay_ready);
     assign stepped_all     = step_count > last_sample;
     assign word_issue      = queue_credit < 3'd4
                              && ((phase == ALIGN_REPLAY && next_read <= 13'(LAST_STORED))
                                  || (phase == ACCUMULATE && next_read <= last_sample && sample_phase != SAMPLE_TAPS));
     assign lag             = 7'(fine_position >>> 7);
     assign lag_phase       = fine_position[6:0];
-    assign lag_of_position = 7'(position >>> 7);
+    assign lag_of_position = 7'(accumulate_position >>> 7);
     assign tap_base        = taken_sample + 13'($signed(lag)) - 13'd5;
     assign pass_base       = {pass_count[3:2], 2'b00, pass_count[1:0]};
 
@@ -263,12 +298,16 @@ module lms_front (
             queue_credit    <= '0;
             vertex_start    <= 1'b0;
             update_position <= 1'b0;
+            unlocate        <= 1'b0;
             bank_seen       <= 1'b0;
             mixed           <= 1'b0;
+            tracking        <= 1'b0;
+            retrying        <= 1'b0;
         end else begin
             done            <= 1'b0;
             vertex_start    <= 1'b0;
             update_position <= 1'b0;
+            unlocate        <= 1'b0;
 
             // Shift the read tags
             read_kind[1]       <= READ_NONE;
@@ -296,7 +335,7 @@ module lms_front (
                 branch_known <= 1'b1;
             end
             if (read_kind[3] == READ_WORD) begin
-                if (phase == ALIGN_REPLAY || phase == BANK_TAIL) begin
+                if (phase == ALIGN_REPLAY || phase == BANK_TAIL || (phase == ACCUMULATE && tracking)) begin
                     bank_seen <= 1'b1;
                     if (!bank_seen)                          bank_first <= fit_reference[35];
                     else if (fit_reference[35] != bank_first) mixed      <= 1'b1;
@@ -323,6 +362,8 @@ module lms_front (
                             status           <= STATUS_OK;
                             bank_seen        <= 1'b0;
                             mixed            <= 1'b0;
+                            tracking         <= 1'b0;
+                            retrying         <= 1'b0;
                             fit_meta_address <= '0;
                             meta_valid[1]    <= 1'b1;
                             meta_tag[1]      <= '0;
@@ -337,9 +378,22 @@ module lms_front (
                             meta_tag[1]      <= meta_tag[1] + 7'd1;
                         end
                         if (meta_valid[3] && meta_tag[3] == 7'd75) begin
-                            phase       <= ALIGN_REPLAY;
                             next_read   <= '0;
                             step_count  <= '0;
+
+                            // Track a located branch at its position
+                            if (track_setting != 13'd0 && located[fit_meta[2:0]]) begin
+                                tracking         <= 1'b1;
+                                centre           <= branch_position[fit_meta[2:0]];
+                                fit_length       <= track_setting;
+                                phase            <= RELOAD;
+                                fit_meta_address <= 7'd64;
+                                meta_valid[1]    <= 1'b1;
+                                meta_tag[1]      <= 7'd64;
+                            end else begin
+                                fit_length <= 13'(LENGTH);
+                                phase      <= ALIGN_REPLAY;
+                            end
                         end
                     end
 
@@ -354,9 +408,9 @@ module lms_front (
                         if (replay_ready && sample == 13'(LAST_STORED)) phase <= BANK_TAIL;
                     end
 
-                    // Check the bank of the words that the correlation does not need
+                    // Check the bank of the words that the replay did not read
                     BANK_TAIL: begin
-                        if (next_read < 13'(LENGTH)) begin
+                        if (next_read < fit_length) begin
                             fit_address  <= next_read[11:0];
                             read_kind[1] <= READ_WORD;
                             next_read    <= next_read + 13'd1;
@@ -365,6 +419,13 @@ module lms_front (
                             if (mixed) begin
                                 status <= STATUS_BANK_MIXED;
                                 phase  <= FINISH;
+                            end else if (tracking) begin
+                                fine_position <= centre - 14'sd16;
+                                phase         <= REFINE;
+                                fine_count    <= '0;
+                                fine_loaded   <= 1'b0;
+                                read_count    <= '0;
+                                tap_count     <= '0;
                             end else begin
                                 phase      <= CORRELATE;
                                 pass_count <= '0;
@@ -425,7 +486,7 @@ module lms_front (
                             read_term[1]  <= read_count[11:2];
                             read_phase[1] <= read_count[1:0];
                             read_count    <= read_count + 12'd1;
-                            if (read_count == 12'(FINE_READS - 1)) begin
+                            if (read_count == fine_last) begin
                                 read_count    <= '0;
                                 tap_count     <= '0;
                                 fine_loaded   <= 1'b0;
@@ -446,29 +507,37 @@ module lms_front (
                     LOCATE: begin
                         if (vertex_done) begin
                             capture_position <= coarse + 14'(vertex_offset);
-                            phase            <= RELOAD;
-                            fit_meta_address <= 7'd64;
-                            meta_valid[1]    <= 1'b1;
-                            meta_tag[1]      <= 7'd64;
+                            if (tracking) begin
+                                phase <= VERDICT;
+                            end else begin
+                                phase            <= RELOAD;
+                                fit_meta_address <= 7'd64;
+                                meta_valid[1]    <= 1'b1;
+                                meta_tag[1]      <= 7'd64;
+                            end
                         end
                     end
 
-                    // Load the snapshot again for the accumulation replay
+                    // Load the snapshot again for the accumulation replay.
+                    // A tracked pass also clears the capture sums here, 19
+                    // words in each bank, so it waits for the last of them.
                     RELOAD: begin
                         if (meta_valid[1] && meta_tag[1] != 7'd74) begin
                             fit_meta_address <= meta_tag[1] + 7'd1;
                             meta_valid[1]    <= 1'b1;
                             meta_tag[1]      <= meta_tag[1] + 7'd1;
                         end
-                        if (meta_valid[3] && meta_tag[3] == 7'd74) begin
+                        if (tracking) coarse <= centre;
+                        if ((reloaded || (meta_valid[3] && meta_tag[3] == 7'd74))
+                            && (!tracking || clear_count == 5'(SWEEP - 1))) begin
                             phase         <= ACCUMULATE;
                             sample_phase  <= SAMPLE_IDLE;
                             sums_busy     <= 1'b0;
                             next_read     <= '0;
                             step_count    <= '0;
-                            fine_position <= position;
+                            fine_position <= accumulate_position;
                             first_sample  <= 3'(lag_of_position < 7'sd5 ? 7'sd5 - lag_of_position : 7'sd0);
-                            last_sample   <= 13'(13'sd4089 - 13'(lag_of_position));
+                            last_sample   <= 13'(fit_length - 13'd7 - 13'(lag_of_position));
                         end
                     end
 
@@ -505,8 +574,9 @@ module lms_front (
                                 if (hand_over) sample_phase <= SAMPLE_IDLE;
                             end
                             default: begin
-                                if (take) sample_phase <= SAMPLE_POWER;
-                                else if (stepped_all && replay_empty && !sums_busy) phase <= VERDICT;
+                                if (take)                                                       sample_phase <= SAMPLE_POWER;
+                                else if (stepped_all && replay_empty && !sums_busy && tracking) phase        <= BANK_TAIL;
+                                else if (stepped_all && replay_empty && !sums_busy)             phase        <= VERDICT;
                             end
                         endcase
 
@@ -522,12 +592,25 @@ module lms_front (
 
                     // Check the sample count and the error of the weights in use
                     VERDICT: begin
-                        if (allowed_shift == 4'd0) begin
+                        if (allowed_shift == 4'd0 && verdict_wait == 2'd0) begin
                             phase <= FINISH;
-                            if (used < 13'(min_setting)) begin
+                            if (tracking && best == 32'd0) begin
+                                status <= STATUS_NO_LAG;
+                            end else if (used < 13'(min_setting)) begin
                                 status <= STATUS_FEW_SAMPLES;
+                            end else if (error_sum > allowed && tracking && !retrying) begin
+                                // Track once more a sample towards the larger
+                                // side magnitude, because the window can open
+                                // a sample early or late
+                                retrying         <= 1'b1;
+                                centre           <= lower > upper ? centre - 14'sd128 : centre + 14'sd128;
+                                phase            <= RELOAD;
+                                fit_meta_address <= 7'd64;
+                                meta_valid[1]    <= 1'b1;
+                                meta_tag[1]      <= 7'd64;
                             end else if (error_sum > allowed) begin
-                                status <= STATUS_POOR_FIT;
+                                status   <= STATUS_POOR_FIT;
+                                unlocate <= tracking;
                             end else begin
                                 status          <= STATUS_OK;
                                 update_position <= 1'b1;
@@ -542,6 +625,17 @@ module lms_front (
                     end
                 endcase
             end
+        end
+    end
+
+    // Count the sum words cleared and note the snapshot reloaded
+    always_ff @(posedge clk_lms) begin
+        if (phase != RELOAD) begin
+            clear_count <= '0;
+            reloaded    <= 1'b0;
+        end else begin
+            clear_count <= clear_count + 5'd1;
+            if (meta_valid[3] && meta_tag[3] == 7'd74) reloaded <= 1'b1;
         end
     end
 
@@ -574,13 +668,15 @@ module lms_front (
     end
 
     // Carry whole-sample jumps into the branch position, then average. Every
-    // step is registered, because RELOAD lasts longer than the chain.
+    // step is registered, because RELOAD, or the wait at the start of a
+    // tracked VERDICT, lasts longer than the chain.
     logic signed [15:0] base, difference, carried, move;
     logic               base_located;
     logic [15:0]        distance, whole;
 
     assign distance = difference[15] ? 16'(-difference) : 16'(difference);
     assign whole    = (distance + 16'd64) & ~16'd127;
+    assign located_position = 14'(carried + (move >>> shift_setting));
 
     always_ff @(posedge clk_lms) begin
         base         <= 16'(branch_position[branch]);
@@ -588,21 +684,42 @@ module lms_front (
         difference   <= 16'(capture_position) - base;
         carried      <= base + (difference[15] ? -16'(whole) : 16'(whole));
         move         <= 16'(capture_position) - carried + 16'((16'd1 << shift_setting) >> 1);
-        if (phase == RELOAD) position <= base_located ? 14'(carried + (move >>> shift_setting)) : capture_position;
+        if (phase == RELOAD && !tracking) position <= base_located ? located_position : capture_position;
+        if (phase == VERDICT && tracking) position <= located_position;
     end
 
-    // Corrector output store, every fourth sample of the alignment replay
+    // Corrector output store, every fourth sample of a replay
     logic [31:0] sent_store [1024];
     logic [9:0]  store_read_address;
     logic [31:0] store_data, store_delayed, store_aligned;
     logic signed [17:0] store_sum, store_difference;
-    logic        store_write;
+    logic        store_write, store_result, zero_pending;
+    logic [9:0]  store_write_address, zero_address;
 
-    assign store_write        = phase == ALIGN_REPLAY && replay_ready;
-    assign store_read_address = phase == CORRELATE ? term_count : read_count[11:2];
+    // Write a zero for a fourth sample that the tracked replay passed by.
+    // Accepted samples are four cycles apart and results at least 16, so a
+    // zero waits at most one cycle for the port.
+    assign store_result        = replay_taken && sample[1:0] == 2'd0
+                                 && (phase == ALIGN_REPLAY || (phase == ACCUMULATE && tracking));
+    assign store_write         = store_result || zero_pending;
+    assign store_write_address = store_result ? sample[11:2] : zero_address;
+    assign store_read_address  = phase == CORRELATE ? term_count : read_count[11:2];
+
+    always_ff @(posedge clk_lms or posedge rst_lms) begin
+        if (rst_lms)
+            zero_pending <= 1'b0;
+        else if (phase == ACCUMULATE && tracking && replay_accept && !replay_need && step_count[1:0] == 2'd0)
+            zero_pending <= 1'b1;
+        else if (!store_result)
+            zero_pending <= 1'b0;
+    end
 
     always_ff @(posedge clk_lms) begin
-        if (store_write) sent_store[sample[11:2]] <= {replay_sent_q, replay_sent_i};
+        if (replay_accept) zero_address <= step_count[11:2];
+    end
+
+    always_ff @(posedge clk_lms) begin
+        if (store_write) sent_store[store_write_address] <= store_result ? {replay_sent_q, replay_sent_i} : 32'd0;
         store_data    <= sent_store[store_read_address];
         store_delayed <= store_data;
         store_aligned <= store_delayed;
@@ -879,7 +996,7 @@ module lms_front (
         product_phase      <= read_phase[3];
         back_phase         <= product_phase;
         back_last          <= product_last;
-        fine_last_a   <= back_term == 10'(FINE_TERMS + 1);
+        fine_last_a   <= back_term == fine_end;
         fine_last_b   <= fine_last_a;
         fine_last_b1  <= fine_last_b;
         fine_last_b2  <= fine_last_b1;
@@ -945,7 +1062,7 @@ module lms_front (
     // the sums move up by one at every fourth sample. The interpolated
     // observation stays below 2^14, so 28 bits hold every sum.
     assign fine_back      = back_kind == READ_TAP && phase != ACCUMULATE;
-    assign fine_term_valid = back_term >= 10'd2 && back_term <= 10'(FINE_TERMS + 1);
+    assign fine_term_valid = back_term >= 10'd2 && back_term <= fine_end;
     assign fine_top_i     = 20'((fine_sum_i[2] + 28'(product[10])) >>> 12);
     assign fine_top_q     = 20'((fine_sum_q[2] + 28'(product[11])) >>> 12);
     assign fine_term_done = fine_back && fine_term_valid && back_phase == 2'd3;
@@ -982,7 +1099,7 @@ module lms_front (
 
     // Clear them once the magnitude has taken them
     always_ff @(posedge clk_lms) begin
-        if (fine_done || phase == COARSE) begin
+        if (fine_done || phase == COARSE || phase == RELOAD) begin
             sum_i <= '0;
             sum_q <= '0;
         end else begin
@@ -1105,7 +1222,7 @@ module lms_front (
     assign magnitude      = scan_valid ? scan_data : root;
 
     // Magnitudes, in the order of the lags and positions
-    logic [31:0] previous, lower, upper;
+    logic [31:0] previous;
     logic        want_after;
 
     lms_front_magnitude magnitude_unit (
@@ -1141,6 +1258,7 @@ module lms_front (
                 want_after <= 1'b0;
             end
         end
+        if (phase == RELOAD && tracking) peak <= 6'(centre >>> 7);
         if (magnitude_done && (phase == REFINE || phase == FINE_WAIT)) begin
             case (magnitude_count[1:0])
                 2'd0:    lower <= magnitude;
@@ -1455,7 +1573,7 @@ module lms_front (
     assign target_energy = 64'(target_sum);
 
     always_ff @(posedge clk_lms) begin
-        if (phase == LOCATE) begin
+        if (tracking ? phase == RELOAD : phase == LOCATE) begin
             used       <= '0;
             error_sum  <= '0;
             target_sum <= '0;
@@ -1478,6 +1596,12 @@ module lms_front (
             allowed       <= allowed >> 1;
             allowed_shift <= allowed_shift - 4'd1;
         end
+    end
+
+    // Give the position chain three more cycles after a tracked refinement
+    always_ff @(posedge clk_lms) begin
+        if (phase != VERDICT)         verdict_wait <= tracking ? 2'd3 : 2'd0;
+        else if (verdict_wait != 2'd0) verdict_wait <= verdict_wait - 2'd1;
     end
 
     // Sum words in four banks of distributed RAM, one for each lane, with
@@ -1519,12 +1643,12 @@ module lms_front (
         logic [47:0] write_data;
 
         // Add each term to the word read in the same cycle, and clear the
-        // words during LOAD
+        // words during LOAD and before each tracked pass
         assign write        = (phase == LOAD && meta_valid[1] && meta_tag[1][1:0] == 2'(m))
-                              || (stream_write && lane_valid_c[m]);
-        assign write_index  = phase == LOAD ? meta_tag[1][6:2] : sweep_c;
+                              || (phase == RELOAD && tracking) || (stream_write && lane_valid_c[m]);
+        assign write_index  = phase == LOAD ? meta_tag[1][6:2] : phase == RELOAD ? clear_count : sweep_c;
         assign bank_word[m] = words[bank_read_index];
-        assign write_data   = phase == LOAD ? 48'd0 : bank_word[m] + term_held[m];
+        assign write_data   = phase == LOAD || phase == RELOAD ? 48'd0 : bank_word[m] + term_held[m];
 
         always_ff @(posedge clk_lms) begin
             if (write) words[write_index] <= write_data;

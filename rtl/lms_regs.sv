@@ -23,6 +23,7 @@ module lms_regs (
     output logic [3:0]         residual_shift,
     output logic [16:0]        limit_w0,
     output logic [16:0]        limit_wk,
+    output logic [12:0]        track_length,
     output logic [7:0]         clear,
 
     input  logic               fitting,
@@ -38,7 +39,8 @@ module lms_regs (
     input  logic [12:0]        result_used,
     input  logic [63:0]        result_error,
     input  logic [63:0]        result_target_energy,
-    input  logic [31:0]        result_cycles
+    input  logic [31:0]        result_cycles,
+    output logic               result_busy
 );
 
     localparam logic [31:0] IDENTITY = 32'h6C6D_0002;
@@ -52,8 +54,8 @@ module lms_regs (
     assign in_results = reg_address >= 12'h100 && reg_address <= 12'h17F;
 
     always_comb begin
-        listed    = in_results || reg_address <= 12'h010;
-        read_only = in_results || reg_address == 12'h000 || reg_address >= 12'h00E;
+        listed    = in_results || reg_address <= 12'h011;
+        read_only = in_results || reg_address == 12'h000 || (reg_address >= 12'h00E && reg_address <= 12'h010);
     end
 
     // Hold the settings
@@ -75,6 +77,7 @@ module lms_regs (
             residual_shift   <= 4'd2;
             limit_w0         <= 17'd98304;
             limit_wk         <= 17'd98304;
+            track_length     <= 13'd2048;
             clear            <= '0;
         end else begin
             clear <= '0;
@@ -93,6 +96,7 @@ module lms_regs (
                     12'h00B: limit_w0         <= reg_write_data[16:0];
                     12'h00C: limit_wk         <= reg_write_data[16:0];
                     12'h00D: clear            <= reg_write_data[7:0];
+                    12'h011: track_length     <= reg_write_data[12:0];
                     default: ;
                 endcase
             end
@@ -141,6 +145,8 @@ module lms_regs (
 
     phase_t             phase;
     logic [3:0]         word;
+
+    assign result_busy = phase != IDLE;
     logic [2:0]         branch, status;
     logic [31:0]        cycles;
     logic               empty, first, fetched;
@@ -258,6 +264,7 @@ module lms_regs (
             5'h0E: answer = {17'd0, last_status, 1'b0, last_branch, 3'd0, writing, fit_branch, fitting};
             5'h0F: answer = last_cycles;
             5'h10: answer = {16'd0, fits};
+            5'h11: answer = {19'd0, track_length};
             default: ;
         endcase
     end

@@ -13,7 +13,7 @@ module lms_replay (
     input  logic [39:0]        state_data,
 
     input  logic               step,
-    input  logic [12:0]        tag,
+    input  logic [13:0]        tag,
     input  logic               need,
     input  logic signed [15:0] sample_i,
     input  logic signed [15:0] sample_q,
@@ -23,7 +23,7 @@ module lms_replay (
 
     output logic               ready,
     input  logic               taken,
-    output logic [12:0]        ready_tag,
+    output logic [13:0]        ready_tag,
     output logic [9*17-1:0]    basis,
     output logic signed [17:0] gain_i,
     output logic signed [17:0] gain_q,
@@ -70,7 +70,7 @@ module lms_replay (
     logic       corrector_free;
 
     logic               power_valid, heating_valid, states_valid;
-    logic [12:0]        power_tag, heating_tag, states_tag;
+    logic [13:0]        power_tag, heating_tag, states_tag;
     logic               power_need, heating_need, states_need;
     logic signed [15:0] power_x_i, power_x_q, heating_x_i, heating_x_q, states_x_i, states_x_q;
     logic               power_on, heating_on, states_on;
@@ -248,7 +248,7 @@ module lms_replay (
     // Corrector, one needed sample at a time on two multipliers
     logic [4:0]         slot;
     logic               finish;
-    logic [12:0]        job_tag;
+    logic [13:0]        job_tag;
     logic signed [15:0] job_x_i, job_x_q;
     logic               job_permit;
     logic [16:0]        job_basis [9];

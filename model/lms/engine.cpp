@@ -137,9 +137,11 @@ int64_t LmsEngine::cycles(bool tracked, bool retried) const
     front -= 3 * (Capture::kLength - length);
 
     // Accumulation, fitted to the measured 23,892, 42,603 and 79,029 cycles
-    // at dec 2, 1 and 0 (within 1.3 percent)
+    // at dec 2, 1 and 0 (within 1.3 percent), with its fixed part scaled by
+    // the replayed length, which puts tracked fits of 2,048 samples within 2
+    // percent of the RTL
     int64_t slots = length >> config_.decimation;
-    int64_t accumulate = 5183 + slots * 1827 / 100;
+    int64_t accumulate = 5183 * length / Capture::kLength + slots * 1827 / 100;
 
     // Fold, solve and bank write as measured on the RTL, 26 cycles a sweep row
     int64_t back = 1616 + int64_t(config_.sweeps) * (kWeights - 1) * 26;
@@ -316,6 +318,7 @@ FitResult LmsEngine::fit(const Capture& capture)
             return result;
         }
         alignment.position = locate(sums, result.alignment.position);
+        result.position = alignment.position;
     } else {
         result.alignment = align(replayed.sent, capture.observation);
         if (!result.alignment.valid) {

@@ -25,8 +25,8 @@ struct LmsConfig {
     int32_t limit_wk = 98304;   // largest |part| of w[1] to w[9]
     int residual_shift = 2;     // capture error must be under target energy / 2^residual_shift
     int position_shift = 2;     // a new position moves the branch position by 2^-position_shift
-    bool track_located = false; // a located branch is accumulated at its position in one replay
-    int tracked_length = 4096;  // reference samples that a tracked fit replays, held to 512 to 4096
+    bool track_located = true;  // a located branch is accumulated at its position in one replay
+    int tracked_length = 2048;  // reference samples that a tracked fit replays, held to 512 to 4096
 };
 
 enum class FitStatus { Ok, BankMixed, NoLag, FewSamples, OutOfRange, PoorFit, WriteRefused, Dropped };

@@ -278,6 +278,7 @@ TEST(lms_sums_forget_and_position_averages)
     LmsConfig config;
     config.target_gain = uint32_t(std::lround(0.85 * 0.072 * 1048576.0));
     config.forget_shift = 3;
+    config.track_located = false;
     CaptureSetup first, second;
     first.offset = 100;
     second.offset = 2500;
@@ -391,10 +392,12 @@ Capture flat_capture(const ObservationConfig& observation, int offset, uint64_t 
     return run(thermal_params(), AmplifierConfig(), observation, setup, seed).capture;
 }
 
+// Full fits only, so that every capture searches every lag
 LmsConfig flat_config()
 {
     LmsConfig config;
     config.target_gain = uint32_t(std::lround(0.85 * 0.072 * 1048576.0));
+    config.track_located = false;
     return config;
 }
 
@@ -583,47 +586,79 @@ TEST(lms_weight_limits_below_full_scale)
 
 TEST(lms_tracked_fit_time)
 {
-    // Load, bank check, refinement, locate and checks leave 12,375 of the
-    // front; each sample less in a tracked fit saves three refinement reads
+    // Tracked fits of 2,048 samples are the reset setting of TRACK_LENGTH
     LmsConfig config;
-    CHECK(!config.track_located);
-    CHECK_EQ(LmsEngine(config).cycles(true), 78047);
-    config.track_located = true;
+    CHECK(config.track_located);
+    CHECK_EQ(config.tracked_length, 2048);
     CHECK_EQ(LmsEngine(config).cycles(), 78047);
+    CHECK_EQ(LmsEngine(config).cycles(true), 27280);
+    CHECK_EQ(LmsEngine(config).cycles(true, true), 45277);
+
+    // Load, bank check, refinement, locate and checks leave 12,375 of the
+    // front; each sample less in a tracked fit saves three refinement reads,
+    // and the fixed part of the accumulation scales with the length
+    CHECK_EQ(LmsEngine(config).cycles(true),
+             12375 - 3 * 2048 + 5183 * 2048 / 4096 + 512 * 1827 / 100 + 9104);
+    config.tracked_length = 4096;
     CHECK_EQ(LmsEngine(config).cycles(true), 12375 + 23891 + 9104);
-    config.tracked_length = 2048;
-    CHECK_EQ(LmsEngine(config).cycles(true), 12375 - 3 * 2048 + 5183 + 512 * 1827 / 100 + 9104);
+    CHECK_EQ(LmsEngine(config).cycles(true), 45370);
+    CHECK_EQ(LmsEngine(config).cycles(true, true), 81457);
+
+    // Full fits only
+    config.track_located = false;
+    CHECK_EQ(LmsEngine(config).cycles(true), 78047);
+    CHECK_EQ(LmsEngine(config).cycles(true, true), 78047);
+}
+
+TEST(lms_track_length_limits)
+{
+    // A length from 1 to 511 acts as 512, one above 4,096 as 4,096
+    const int lengths[][2] = {{1, 512}, {511, 512}, {512, 512}, {2048, 2048}, {4095, 4095},
+                              {4096, 4096}, {4097, 4096}, {8191, 4096}};
+    for (const auto& length : lengths) {
+        LmsConfig config;
+        config.tracked_length = length[0];
+        CHECK_EQ(LmsEngine(config).tracked_length(), length[1]);
+    }
 }
 
 TEST(lms_tracked_fit_follows_branch_position)
 {
-    // The first fit of a branch searches every lag, whatever the setting
-    LmsConfig config = flat_config();
-    LmsEngine full(config);
-    config.track_located = true;
-    LmsEngine tracked(config);
-    Capture first = flat_capture(flat_observation(), 300, 46);
-    Capture second = flat_capture(flat_observation(), 2300, 47);
-    FitResult full_first = full.fit(first);
-    FitResult tracked_first = tracked.fit(first);
-    CHECK(tracked_first.status == FitStatus::Ok);
-    CHECK_EQ(tracked_first.position, full_first.position);
-    CHECK(tracked_first.params == full_first.params);
+    // A refinement over 2,048 samples scatters more than one over the whole
+    // capture, so its capture position is held to the search more loosely
+    const int lengths[][2] = {{4096, 4}, {2048, 8}};
+    for (const auto& length : lengths) {
+        // The first fit of a branch searches every lag, whatever the setting
+        LmsConfig config = flat_config();
+        LmsEngine full(config);
+        config.track_located = true;
+        config.tracked_length = length[0];
+        LmsEngine tracked(config);
+        Capture first = flat_capture(flat_observation(), 300, 46);
+        Capture second = flat_capture(flat_observation(), 2300, 47);
+        FitResult full_first = full.fit(first);
+        FitResult tracked_first = tracked.fit(first);
+        CHECK(tracked_first.status == FitStatus::Ok);
+        CHECK(!tracked_first.tracked);
+        CHECK_EQ(tracked_first.position, full_first.position);
+        CHECK(tracked_first.params == full_first.params);
 
-    // The second one accumulates at the branch position and refines around it
-    int branch_position = tracked.sums(0).position;
-    FitResult full_second = full.fit(second);
-    FitResult tracked_second = tracked.fit(second);
-    std::cout << " [branch " << branch_position << ", capture " << tracked_second.alignment.position
-              << " tracked, " << full_second.alignment.position << " searched, "
-              << tracked_second.used << " used]";
-    CHECK(tracked_second.status == FitStatus::Ok);
-    CHECK_EQ(tracked_second.position, branch_position);
-    CHECK(std::abs(tracked_second.alignment.position - full_second.alignment.position) <= 4);
-    int expected = branch_position +
-                   int(shift_right_floor(tracked_second.alignment.position - branch_position + 2, 2));
-    CHECK_EQ(tracked.sums(0).position, expected);
-    CHECK_EQ(tracked.sums(0).captures, 2);
+        // The second one accumulates at the branch position and refines around it
+        int branch_position = tracked.sums(0).position;
+        FitResult full_second = full.fit(second);
+        FitResult tracked_second = tracked.fit(second);
+        std::cout << " [L " << length[0] << ": branch " << branch_position << ", capture "
+                  << tracked_second.alignment.position << " tracked, " << full_second.alignment.position
+                  << " searched, " << tracked_second.used << " used]";
+        CHECK(tracked_second.status == FitStatus::Ok);
+        CHECK(tracked_second.tracked && !tracked_second.retried);
+        CHECK(std::abs(tracked_second.alignment.position - full_second.alignment.position) <= length[1]);
+        int expected = branch_position +
+                       int(shift_right_floor(tracked_second.alignment.position - branch_position + 2, 2));
+        CHECK_EQ(tracked_second.position, expected);
+        CHECK_EQ(tracked.sums(0).position, expected);
+        CHECK_EQ(tracked.sums(0).captures, 2);
+    }
 }
 
 TEST(lms_tracked_fit_retries_after_jump)
@@ -644,11 +679,24 @@ TEST(lms_tracked_fit_retries_after_jump)
               << " at " << jumped.position << ", branch " << engine.sums(0).position << "]";
     CHECK(jumped.status == FitStatus::Ok);
     CHECK(jumped.tracked && jumped.retried);
-    CHECK_EQ(jumped.position, branch_position - 128);
+    CHECK(std::abs(jumped.position - (branch_position - 128)) <= 2);
     CHECK(engine.sums(0).located);
-    CHECK(std::abs(engine.sums(0).position - (branch_position - 128)) <= 2);
+    CHECK_EQ(engine.sums(0).position, jumped.position);
     CHECK_EQ(engine.sums(0).captures, 2);
-    CHECK_EQ(engine.cycles(true, true) - engine.cycles(true), 23891 + 12196);
+    CHECK_EQ(engine.cycles(true, true) - engine.cycles(true), 17997);
+
+    // One sample early, and the retry goes one sample later
+    LmsEngine other(config);
+    CHECK(other.fit(flat_capture(flat_observation(), 300, 48)).status == FitStatus::Ok);
+    Capture early = flat_capture(flat_observation(), 2300, 49);
+    early.observation.insert(early.observation.begin(), Sample());
+    early.observation.pop_back();
+    FitResult ahead = other.fit(early);
+    std::cout << " [early window: " << fit_status_name(ahead.status) << (ahead.retried ? ", retried" : "")
+              << " at " << ahead.position << "]";
+    CHECK(ahead.status == FitStatus::Ok);
+    CHECK(ahead.tracked && ahead.retried);
+    CHECK(std::abs(ahead.position - (branch_position + 128)) <= 2);
 
     // A capture that fits at neither position is not added, and the branch
     // searches every lag again

@@ -55,6 +55,15 @@ SourceConfig good_source(int branch, uint64_t seed)
     return source;
 }
 
+SourceConfig same_path(const SourceConfig& earlier, uint64_t seed, int shift)
+{
+    SourceConfig source = good_source(earlier.branch, seed);
+    source.params = earlier.params;
+    source.observation = earlier.observation;
+    source.observation.delay += shift;
+    return source;
+}
+
 Capture make_capture(const SourceConfig& source)
 {
     BranchModel model;

@@ -34,6 +34,10 @@ uint32_t nominal_target_gain();
 // A source that passes every check of the engine at the reset settings
 SourceConfig good_source(int branch, uint64_t seed);
 
+// A later capture through the same observation path, with the window moved
+// by shift whole samples
+SourceConfig same_path(const SourceConfig& earlier, uint64_t seed, int shift = 0);
+
 // Runs the branch model, a synthetic amplifier and the observation path until
 // the capture is full
 txc::Capture make_capture(const SourceConfig& source);

@@ -1,10 +1,12 @@
 // LMS engine testbench
 #include <algorithm>
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
 #include <functional>
+#include <map>
 #include <memory>
 #include <string>
 #include <vector>
@@ -46,7 +48,36 @@ constexpr int kLimitW0 = 0x00B;
 constexpr int kLimitWk = 0x00C;
 constexpr int kClear = 0x00D;
 constexpr int kEngineStatus = 0x00E;
+constexpr int kFitCycles = 0x00F;
 constexpr int kFits = 0x010;
+constexpr int kTrackLength = 0x011;
+
+// Cycles by which fits of one kind differ between captures, as the used
+// sample count changes (77,631 to 78,410 for full fits at the reset settings)
+constexpr long kTimingSpread = 800;
+
+// Kind of fit that a case is built for, checked on the model side
+enum Kind { kAnyKind, kFull, kTracked, kRetriedLater, kRetriedEarlier, kRetried };
+const char* const kKindNames[] = {"any", "full", "tracked", "retried later", "retried earlier", "retried"};
+
+// Fits timed alike: by kind, whole or shorter capture, and decimation
+std::string timing_group(const std::string& prefix, const LmsEngine& engine, const FitResult& fit)
+{
+    std::string group = prefix + (!fit.tracked ? "_full" : fit.retried ? "_retried" : "_tracked");
+    if (fit.tracked)
+        group += engine.tracked_length() == Capture::kLength                     ? "_L4096"
+                 : engine.tracked_length() == 2048 || engine.tracked_length() == 512 ? "_short"
+                                                                                       : "_other";
+    if (engine.config().decimation != 2)
+        group += "_dec" + std::to_string(engine.config().decimation);
+    return group;
+}
+
+// TRACK_LENGTH field of a model setting
+uint32_t track_length_field(const LmsConfig& config)
+{
+    return config.track_located ? uint32_t(config.tracked_length) & 0x1FFF : 0;
+}
 
 int result_register(int branch, int word)
 {
@@ -372,6 +403,7 @@ struct Plan {
     bool dropped = false;              // cleared during the fit
     bool either = false;               // a late clear may come after the write started
     bool host_acts = false;            // the host writes the branch during the fit, or a reset ends a write
+    int kind = kAnyKind;               // full, tracked or retried in the model
     std::vector<Capture> behind;       // buffers that fill while this one is fitted
 };
 
@@ -431,6 +463,7 @@ public:
             {kResidualShift, uint32_t(config_.residual_shift)},
             {kLimitW0, uint32_t(config_.limit_w0)},
             {kLimitWk, uint32_t(config_.limit_wk)},
+            {kTrackLength, track_length_field(config_)},
         };
         for (const auto& setting : settings) {
             int response = bench_->write_register(setting.address, setting.value);
@@ -520,9 +553,20 @@ public:
         compare("fit status", event.status, wanted);
         compare("FIT_STATUS", bench_->read_register(result_register(branch, 0)) & 7, wanted);
 
+        // A case that the model does not fit as intended tests something else
+        int kind = !result.tracked ? kFull
+                   : !result.retried ? kTracked
+                   : result.position > saved.sums(branch).position ? kRetriedLater
+                                                                   : kRetriedEarlier;
+        bool retried = kind == kRetriedLater || kind == kRetriedEarlier;
+        if (plan.kind != kAnyKind && wanted != kStatusDropped)
+            check(kind == plan.kind || (plan.kind == kRetried && retried), "model fit kind",
+                  kKindNames[plan.kind], kKindNames[kind]);
+
         if (wanted != kStatusDropped && wanted != 1 && wanted != 2) {
             uint32_t position = bench_->read_register(result_register(branch, 1));
-            compare("FIT_POSITION P", int(position << 18) >> 18, result.position);
+            int expected_position = saved.locate(saved.sums(branch), result.alignment.position);
+            compare("FIT_POSITION P", int(position << 18) >> 18, expected_position);
             compare("FIT_POSITION Pc", int(position << 2) >> 18, result.alignment.position);
             compare("FIT_USED", bench_->read_register(result_register(branch, 2)), result.used);
             uint64_t error = bench_->read_register(result_register(branch, 3)) |
@@ -531,6 +575,21 @@ public:
                               uint64_t(bench_->read_register(result_register(branch, 6))) << 32;
             compare("FIT_ERROR", int64_t(error), result.error);
             compare("FIT_TARGET", int64_t(target), result.target_energy);
+        }
+
+        // Fit time against the bench and against the model's count, which
+        // the closed-loop study uses. A buffer behind this one ends later
+        // and owns the registers by then.
+        long fit_cycles = long(bench_->read_register(kFitCycles));
+        if (plan.behind.empty()) {
+            compare("FIT_BRANCH_CYCLES", long(bench_->read_register(result_register(branch, 7))), fit_cycles);
+            check(std::labs(fit_cycles - event.cycle) <= 8, "FIT_CYCLES",
+                  "within 8 of the " + std::to_string(event.cycle) + " cycles seen", std::to_string(fit_cycles));
+            bool full_length = result.status == FitStatus::Ok || result.status == FitStatus::OutOfRange;
+            if (full_length && wanted != kStatusDropped) {
+                std::string group = timing_group("fit_time", *model_, result);
+                timings_[group].push_back({name, fit_cycles, long(model_->cycles(result.tracked, result.retried))});
+            }
         }
 
         // The committed set, or no write by the engine
@@ -559,9 +618,11 @@ public:
                             start.words[start.active ^ 1][w]);
         }
 
-        char detail[160];
-        std::snprintf(detail, sizeof detail, "status %d (%s), used %d, P %d, %ld cycles", event.status,
-                      fit_status_name(FitStatus(wanted)), result.used, result.position, event.cycle);
+        char detail[200];
+        std::snprintf(detail, sizeof detail, "status %d (%s, %s), used %d, P %d, %ld cycles, FIT_CYCLES %ld",
+                      event.status, fit_status_name(FitStatus(wanted)),
+                      wanted == kStatusDropped ? "dropped" : kKindNames[kind], result.used, result.position,
+                      event.cycle, fit_cycles);
         report(name, before, detail);
         return event;
     }
@@ -615,6 +676,28 @@ public:
         ++(failed ? cases_failed_ : cases_passed_);
     }
 
+    // FIT_CYCLES of every fit that ran to its end, by kind and length,
+    // within 2 percent of the model's count or within kTimingSpread
+    void timing_cases()
+    {
+        for (const auto& [group, fits] : timings_) {
+            start_case(group);
+            double worst = 0.0;
+            for (const Timing& fit : fits) {
+                double off = 100.0 * double(fit.seen - fit.wanted) / double(fit.wanted);
+                if (std::abs(off) > std::abs(worst))
+                    worst = off;
+                check(std::labs(fit.seen - fit.wanted) <= std::max(fit.wanted / 50, kTimingSpread),
+                      "FIT_CYCLES of " + fit.name, std::to_string(fit.wanted) + " within 2 percent or 800",
+                      std::to_string(fit.seen));
+            }
+            char detail[120];
+            std::snprintf(detail, sizeof detail, "%zu fits, model %ld cycles, worst %+.1f percent", fits.size(),
+                          fits.front().wanted, worst);
+            end_case(detail);
+        }
+    }
+
     void start_case(const std::string& name)
     {
         current_ = name;
@@ -638,6 +721,12 @@ private:
     int cases_passed_ = 0, cases_failed_ = 0;
     size_t last_index_ = 0;
     long clears_ = 0;
+
+    struct Timing {
+        std::string name;
+        long seen, wanted;
+    };
+    std::map<std::string, std::vector<Timing>> timings_;
 };
 
 LmsConfig nominal_config()
@@ -685,59 +774,136 @@ int main(int argc, char** argv)
         runner.compare("ID", bench->read_register(0x000), 0x6C6D0002);
         const int addresses[] = {kTargetGain, kPowerThreshold, kDecimation, kForgetShift, kRidgeShift, kSweeps,
                                  kRelaxationShift, kPositionShift, kMinSamples, kResidualShift, kLimitW0, kLimitWk,
-                                 kEngineStatus, kFits};
-        const uint32_t values[] = {0, 1u << 22, 2, 4, 12, 32, 0, 2, 128, 2, 98304, 98304, 0, 0};
-        for (int k = 0; k < 14; ++k)
+                                 kEngineStatus, kFits, kTrackLength};
+        const uint32_t values[] = {0, 1u << 22, 2, 4, 12, 32, 0, 2, 128, 2, 98304, 98304, 0, 0, 2048};
+        for (int k = 0; k < 15; ++k)
             runner.compare("reset value of register " + std::to_string(addresses[k]),
                            bench->read_register(addresses[k]), values[k]);
         int response = -1;
-        bench->access(false, 0x011, 0, &response);
+        bench->access(false, 0x012, 0, &response);
         runner.compare("missing word response", response, 2);
         runner.compare("ID write response", bench->write_register(0x000, 1), 1);
+        runner.end_case("");
+
+        // TRACK_LENGTH holds any 13-bit value, and the front limits it
+        runner.start_case("track_length_register");
+        for (uint32_t value : {0u, 1u, 511u, 512u, 2048u, 4096u, 4097u, 8191u}) {
+            runner.compare("TRACK_LENGTH write response", bench->write_register(kTrackLength, value), 0);
+            runner.compare("TRACK_LENGTH read back", bench->read_register(kTrackLength), value);
+        }
         runner.end_case("");
         runner.lms_was_reset();
     }
 
-    // Fits that commit, then one of every status that does not
-    std::vector<Capture> kept;
+    // Fits that commit, then one of every status that does not. Later
+    // captures of a branch come through the same observation path, so they
+    // are tracked at its position.
+    auto plan_of = [](int kind) {
+        Plan plan;
+        plan.kind = kind;
+        return plan;
+    };
+    SourceConfig path_2 = source(2, 1);
+    auto near = [&](uint64_t offset, int shift) {
+        return runner.capture(bench::same_path(path_2, seed * 1000 + offset, shift));
+    };
     if (wanted("statuses")) {
-        Capture first = runner.capture(source(2, 1));
-        kept.push_back(first);
-        runner.fit("ok_first", first);
-        runner.fit("ok_second", runner.capture(source(2, 2)));
-        runner.fit("ok_branch_5", runner.capture(source(5, 3)));
-        SourceConfig dirty = source(5, 15);
+        runner.fit("ok_first", runner.capture(path_2), plan_of(kFull));
+        runner.fit("ok_second", near(2, 0), plan_of(kTracked));
+        SourceConfig path_5 = source(5, 3);
+        runner.fit("ok_branch_5", runner.capture(path_5), plan_of(kFull));
+        SourceConfig dirty = bench::same_path(path_5, seed * 1000 + 15);
         dirty.dirty_copy = true;
-        runner.fit("ok_dirty_copy", runner.capture(dirty));
+        runner.fit("ok_dirty_copy", runner.capture(dirty), plan_of(kTracked));
 
-        Capture mixed = runner.capture(source(2, 4));
-        mixed.reference[3000].bank ^= 1;
+        Capture mixed = near(4, 0);
+        mixed.reference[1000].bank ^= 1;
         runner.fit("bank_mixed", mixed);
+        Capture tail = near(16, 0);
+        for (size_t n = 2048; n < tail.reference.size(); ++n)
+            tail.reference[n].bank ^= 1;
+        runner.fit("tracked_bank_from_word_2048", tail, plan_of(kTracked));
+
+        // Checks of a full fit, on the unlocated branch
+        runner.clear(2);
+        Capture late_mixed = near(17, 0);
+        late_mixed.reference[3000].bank ^= 1;
+        runner.fit("bank_mixed_full", late_mixed);
 
         SourceConfig flat = source(2, 5);
         flat.observation = bench::nominal_observation(flat.setup.pre_delay, 0.0);
-        runner.fit("no_lag", runner.capture(flat));
+        runner.fit("no_lag", runner.capture(flat), plan_of(kFull));
 
-        Capture short_capture = runner.capture(source(2, 6));
+        Capture short_capture = near(6, 0);
         for (size_t n = 200; n < short_capture.reference.size(); ++n)
             short_capture.reference[n].on = false;
-        runner.fit("few_samples", short_capture);
+        runner.fit("few_samples", short_capture, plan_of(kFull));
 
-        Capture rotated = runner.capture(source(2, 7));
+        Capture rotated = near(7, 0);
         for (Sample& y : rotated.observation)
             y = Sample{int16_t(-y.q), y.i};
-        runner.fit("poor_fit", rotated);
+        runner.fit("poor_fit", rotated, plan_of(kFull));
 
         LmsConfig tight = runner.config();
         tight.limit_w0 = 1000;
         runner.set(tight);
-        runner.fit("out_of_range_w0", runner.capture(source(2, 8)));
+        runner.fit("out_of_range_w0", near(8, 0), plan_of(kFull));
         tight.limit_w0 = 98304;
         tight.limit_wk = 10;
         runner.set(tight);
-        runner.fit("out_of_range_wk", runner.capture(source(2, 14)));
+        runner.fit("out_of_range_wk", near(14, 0), plan_of(kTracked));
         runner.set(nominal_config());
-        runner.fit("ok_after_out_of_range", runner.capture(source(2, 9)));
+        runner.fit("ok_after_out_of_range", near(9, 0), plan_of(kTracked));
+    }
+
+    // Tracked fits on branch 2: at the branch position, retried a sample
+    // later and earlier, a retry that fails and unlocates the branch, and
+    // every TRACK_LENGTH range
+    if (wanted("tracked")) {
+        runner.clear(2);
+        runner.fit("locate_for_tracked", runner.capture(path_2), plan_of(kFull));
+        runner.fit("tracked_ok", near(30, 0), plan_of(kTracked));
+        runner.fit("tracked_retry_later", near(31, 1), plan_of(kRetriedLater));
+        runner.fit("tracked_retry_earlier", near(32, 0), plan_of(kRetriedEarlier));
+
+        Capture silent = near(33, 0);
+        for (Sample& y : silent.observation)
+            y = Sample();
+        runner.fit("tracked_no_lag", silent, plan_of(kTracked));
+        Capture short_capture = near(34, 0);
+        for (size_t n = 200; n < short_capture.reference.size(); ++n)
+            short_capture.reference[n].on = false;
+        runner.fit("tracked_few_samples", short_capture, plan_of(kTracked));
+
+        Capture rotated = near(35, 0);
+        for (Sample& y : rotated.observation)
+            y = Sample{int16_t(-y.q), y.i};
+        runner.fit("tracked_retry_fails", rotated, plan_of(kRetried));
+        runner.fit("after_retry_fails", near(36, 0), plan_of(kFull));
+
+        runner.fit("tracked_before_clear", near(37, 0), plan_of(kTracked));
+        runner.clear(2);
+        runner.fit("after_clear_idle", near(38, 0), plan_of(kFull));
+
+        std::vector<int> lengths = {0, 1, 511, 512, 4096, 4097, 8191};
+        if (full)
+            for (int length : {513, 1000, 2047, 3001, 4095})
+                lengths.push_back(length);
+        uint64_t offset = 40;
+        for (int length : lengths) {
+            LmsConfig config = nominal_config();
+            config.track_located = length != 0;
+            config.tracked_length = length;
+            config.min_samples = length != 0 && length <= 1000 ? 32 : 128;
+            runner.set(config);
+            runner.fit("track_length_" + std::to_string(length), near(offset++, 0),
+                       plan_of(length == 0 ? kFull : kTracked));
+        }
+        LmsConfig longest = nominal_config();
+        longest.tracked_length = 4096;
+        runner.set(longest);
+        runner.fit("track_length_4096_retry", near(offset, 1), plan_of(kRetriedLater));
+        runner.set(nominal_config());
     }
 
     // Write refused: the other bank ready, the host owning the writable
@@ -751,12 +917,15 @@ int main(int argc, char** argv)
         bench->run_lms(200);
         Plan plan;
         plan.refused = true;
-        runner.fit("refused_bank_ready", runner.capture(source(3, 10)), plan);
+        SourceConfig path_3 = source(3, 10);
+        plan.kind = kFull;
+        runner.fit("refused_bank_ready", runner.capture(path_3), plan);
+        plan.kind = kTracked;
         bench->symbol_start(3);
 
         bench->host({3, false, 40, 65536});
         bench->run_lms(50);
-        runner.fit("refused_host_owns", runner.capture(source(3, 11)), plan);
+        runner.fit("refused_host_owns", runner.capture(bench::same_path(path_3, seed * 1000 + 11)), plan);
         for (int w = 0; w < ParamBanks::kWords; ++w)
             bench->host({3, false, w, words[w]});
         bench->host({3, true, 0, 0});
@@ -764,9 +933,10 @@ int main(int argc, char** argv)
         bench->symbol_start(3);
 
         // Finding C1: a host commit after the capture was taken
-        Capture old = runner.capture(source(3, 12));
+        Capture old = runner.capture(bench::same_path(path_3, seed * 1000 + 12));
         Plan commit_plan;
         commit_plan.host_acts = true;
+        commit_plan.kind = kTracked;
         commit_plan.during = [&](long since) {
             if (since != 2000)
                 return;
@@ -778,7 +948,8 @@ int main(int argc, char** argv)
         runner.fit("refused_host_commit_c1", old, commit_plan);
         runner.compare("host commit count moved", bench->commit_count(3), (before + 1) & 0xFF);
         bench->symbol_start(3);
-        runner.fit("ok_after_host_commit", runner.capture(source(3, 13)));
+        runner.fit("ok_after_host_commit", runner.capture(bench::same_path(path_3, seed * 1000 + 13)),
+                   plan_of(kTracked));
     }
 
     // Finding C1 with a clear: the host commits new poles and clears while
@@ -790,7 +961,7 @@ int main(int argc, char** argv)
         ParamBanks::params_to_words(changed, words);
         Capture first = runner.capture(source(4, 20));
         Capture second = runner.capture(source(4, 21));
-        runner.fit("locate_branch_4", runner.capture(source(4, 22)));
+        runner.fit("locate_branch_4", runner.capture(source(4, 22)), plan_of(kFull));
         Plan plan;
         plan.dropped = true;
         plan.host_acts = true;
@@ -809,7 +980,7 @@ int main(int argc, char** argv)
         runner.fit("clear_c1_fit_dropped", first, plan);
         runner.expect_dropped_report("clear_c1_waiting_dropped", 4);
         runner.compare("host set active", bench->bank(4).words[bench->bank(4).active][2], words[2]);
-        runner.fit("after_clear_c1", runner.capture(source(4, 23)));
+        runner.fit("after_clear_c1", runner.capture(source(4, 23)), plan_of(kFull));
     }
 
     // Finding C3: a clear in every step of a fit. The undisturbed fit gives
@@ -820,7 +991,7 @@ int main(int argc, char** argv)
     if (wanted("clear_c3")) {
         Capture probe = runner.capture(source(6, 30));
         runner.clear(6);
-        FitEvent undisturbed = runner.fit("c3_undisturbed", probe);
+        FitEvent undisturbed = runner.fit("c3_undisturbed", probe, plan_of(kFull));
         long length = undisturbed.cycle > 0 ? undisturbed.cycle : 300000;
         long release = undisturbed.release > 0 ? undisturbed.release : length - 12000;
         long back_part = length - release;
@@ -869,7 +1040,40 @@ int main(int argc, char** argv)
         };
         runner.fit("clear_c1_late", probe, late);
         runner.compare("host set active", bench->bank(6).words[bench->bank(6).active][4], words[4]);
-        runner.fit("after_clear_c3", runner.capture(source(6, 200)));
+        runner.fit("after_clear_c3", runner.capture(source(6, 200)), plan_of(kFull));
+    }
+
+    // Finding C3 in a tracked fit. Each clear unlocates the branch, so a full
+    // fit of the same capture locates it again, always at the same position.
+    if (wanted("clear_tracked")) {
+        SourceConfig path_6 = source(6, 30);
+        Capture locating = runner.capture(path_6);
+        Capture tracked = runner.capture(bench::same_path(path_6, seed * 1000 + 31));
+        runner.clear(6);
+        runner.fit("locate_for_tracked_c3", locating, plan_of(kFull));
+        FitEvent undisturbed = runner.fit("tracked_c3_undisturbed", tracked, plan_of(kTracked));
+        long length = undisturbed.cycle > 0 ? undisturbed.cycle : 100000;
+        long release = undisturbed.release > 0 ? undisturbed.release : length - 9000;
+        std::printf("clear_tracked: fit of %ld cycles, buffer released at cycle %ld\n", length, release);
+        std::vector<long> points = {500, release / 2, release - 40, release + 40, length - 2000, length - 200,
+                                    length - 60, length - 4};
+        if (full)
+            for (long at = 1000; at < length; at += length / 30)
+                points.push_back(at);
+        for (long at : points) {
+            runner.clear(6);
+            runner.fit("locate_for_tracked_at_" + std::to_string(at), locating, plan_of(kFull));
+            Plan plan;
+            plan.dropped = true;
+            plan.either = length - at <= 110;
+            plan.during = [&, at](long since) {
+                if (since == at)
+                    runner.clear(6);
+            };
+            runner.fit("clear_tracked_at_" + std::to_string(at) + "_of_" + std::to_string(length), tracked, plan);
+        }
+        runner.clear(6);
+        runner.fit("after_clear_tracked", tracked, plan_of(kFull));
     }
 
     // Longer runs: fits on every branch with noise, gain and phase errors,
@@ -888,8 +1092,12 @@ int main(int argc, char** argv)
 
     // A clk_bb reset during the bank write, and a clk_lms reset during a fit
     if (wanted("resets")) {
-        Capture probe = runner.capture(source(1, 400));
-        FitEvent undisturbed = runner.fit("resets_undisturbed", probe);
+        // Both resets are timed from a full fit, so the branch is cleared
+        // before each
+        SourceConfig path_1 = source(1, 400);
+        Capture probe = runner.capture(path_1);
+        runner.clear(1);
+        FitEvent undisturbed = runner.fit("resets_undisturbed", probe, plan_of(kFull));
         long length = undisturbed.cycle > 0 ? undisturbed.cycle : 300000;
 
         Plan write_reset;
@@ -901,13 +1109,16 @@ int main(int argc, char** argv)
             if (since == length - 55)
                 bench->reset_bb(false);
         };
+        write_reset.kind = kFull;
+        runner.clear(1);
         runner.fit("bb_reset_in_write", probe, write_reset);
         runner.compare("bank ready after the bb reset", bench->bank(1).ready, 0);
-        runner.fit("after_bb_reset", runner.capture(source(1, 402)));
+        runner.fit("after_bb_reset", runner.capture(bench::same_path(path_1, seed * 1000 + 402)), plan_of(kTracked));
 
         // An odd number of fits leaves fit_toggle high before the reset
         if (!bench->fit_toggle())
             runner.fit("to_odd_toggle", runner.capture(source(3, 403)));
+        runner.clear(1);
         runner.start_case("lms_reset_in_fit");
         size_t fits = bench->fits().size();
         BankModel before = bench->bank(1);
@@ -923,7 +1134,7 @@ int main(int argc, char** argv)
         runner.compare("engine commits", bench->bank(1).lms_commits - before.lms_commits, 0);
         runner.end_case("");
         runner.lms_was_reset();
-        runner.fit("after_lms_reset", runner.capture(source(1, 405)));
+        runner.fit("after_lms_reset", runner.capture(source(1, 405)), plan_of(kFull));
     }
 
     // Finding C5: clk_lms held in reset across a bb reset, then a host write
@@ -950,8 +1161,10 @@ int main(int argc, char** argv)
         bench->run_lms(100);
         runner.end_case("");
         runner.lms_was_reset();
-        runner.fit("after_reset_c5", runner.capture(source(7, 70)));
+        runner.fit("after_reset_c5", runner.capture(source(7, 70)), plan_of(kFull));
     }
+
+    runner.timing_cases();
 
     std::printf("%ld checks, %ld failed\n", runner.tally().checks, runner.tally().failed);
     std::printf("%d passed, %d failed\n", runner.cases_passed(), runner.cases_failed());

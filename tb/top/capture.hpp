@@ -45,6 +45,7 @@ constexpr uint16_t kTargetGainAddress = kLms | 0x001;
 constexpr uint16_t kPowerThreshold = kLms | 0x002;
 constexpr uint16_t kLimitW0 = kLms | 0x00B;
 constexpr uint16_t kLimitWk = kLms | 0x00C;
+constexpr uint16_t kTrackLength = kLms | 0x011;
 constexpr uint16_t kClear = kLms | 0x00D;
 constexpr uint16_t kFitCycles = kLms | 0x00F;
 constexpr uint16_t kEventFill = kHk | 0x050;

@@ -746,6 +746,10 @@ void review_c3(Fixture& top)
     long_wakes(top);
     ready(top);
     top.write(kPowerThreshold, 0, "every woken sample used");
+
+    // Keep both fits full, because the clear of the second fit is aimed
+    // from the phases of the first, and a located branch would be tracked
+    top.write(kTrackLength, 0, "full fits only");
     Probe& phase = top.bench.probe("txcomp_top.engine.phase");
     Probe& clear = top.bench.probe("txcomp_top.engine.clear");
     tally.check(phase.found() && clear.found(), "engine phase and clear are not visible in this build");

@@ -882,6 +882,7 @@ void ClosedLoop::set_engine()
     top_.write(kLms | 0x00A, uint32_t(c.residual_shift), "residual shift");
     top_.write(kLms | 0x00B, uint32_t(c.limit_w0), "w[0] limit");
     top_.write(kLms | 0x00C, uint32_t(c.limit_wk), "w[1] to w[9] limit");
+    top_.write(kLms | 0x011, c.track_located ? uint32_t(c.tracked_length) : 0u, "track length");
     tally.note("engine settings of the study written, target gain %u", c.target_gain);
 }
 
