@@ -548,13 +548,17 @@ how fast it drifts.
 Not met and not checked
 -----------------------
 
-The tracked fit is in the model only. The RTL engine still makes full fits,
-so the RTL's figure is still run F's. The tracked fit time is derived from
-the measured steps of the full fit, not measured. The study times every fit
+When these runs were made the tracked fit was in the model only, and its
+fit time was derived from the measured steps of the full fit. The RTL engine
+has since been given tracked fits (``runs/tracked_fit.rst``), which take
+26,933 to 27,271 cycles at 2,048 samples, and ``LmsEngine::cycles`` now
+gives 27,280. Runs G and H were not repeated with that count, so their fits
+were about 10 percent longer than the RTL's. The full-fit runs B to F are
+repeated with ``--track 0``, because tracked fits are now the default. The study times every fit
 of a kind alike, although a capture with more used samples takes longer in
 the accumulation (the measured count fits about 12 cycles a used sample), and
 a fit that ends with ``no lag`` or ``bank mixed`` is timed as a whole fit.
 Runs G and H have no window jitter, and run H meets the bar with jitter up
 to 0.02 only. The return from a retried ``poor fit`` to a full search was
 checked only by the model's unit test. The bound fit was run for run H on
-seeds 1 to 8 only. Nothing here was compared with the RTL of the engine.
+seeds 1 to 8 only. The RTL closed loop through the pins is recorded in ``runs/closed_loop_rtl.rst``.
