@@ -293,6 +293,20 @@ ended with few samples (18 used samples in one), did not commit, and matched
 the model in every field and every word read. The engine read 76 meta words
 of those captures.
 
+Repeat on the smaller engine
+----------------------------
+
+The long run was made again with ``make top_closed_loop`` on commit 6e82154,
+whose engine, protection file and capture had been reworked for area and
+timing since cdb76f0, with full fits as before. It simulated the same
+118.358 ms and gave the same table to the last digit, the same 94 captures
+and the same 92 fits (87 ok, 1 no lag, 4 few samples), with 21,580,372
+checks passed and the bar the only failure::
+
+   branch  pins dB  pins deg  model dB  model deg  static dB  static deg  wakes  fits  writes
+        1    0.153      1.50     0.153       1.50      0.764        4.73    407    12      12
+   3615762 converter groups against the model path, 0 differ
+
 Not run or not checked
 ----------------------
 
