@@ -294,12 +294,15 @@ testbench's list of known misses.
      - Low
      - Measured. The front takes 68,944 cycles at the reset settings against
        the estimate of 36,780, and a whole fit with its bank write 78,048
-       cycles (1.27 ms, specification, section Timing). The model takes
-       this fit time, and at it the closed-loop study misses the accuracy
-       bar on five of eight seeds (closed-loop study over eight seeds,
-       run F).
-     - Measured in ``front_tb`` and ``engine_tb``. ``FIT_CYCLES`` reports
-       the count of every fit. No check holds it.
+       cycles (1.27 ms, specification, section Timing). At that fit time the
+       closed-loop study misses the accuracy bar on five of eight seeds
+       (closed-loop study over eight seeds, run F). A located branch is
+       therefore fitted on 2,048 samples at its position (specification,
+       section Tracked fits), which takes about 27,000 cycles (0.44 ms),
+       and with it the study meets the bar on 24 of 24 seeds (run H).
+     - Measured in ``front_tb`` and ``engine_tb``, whose timing cases hold
+       ``FIT_CYCLES`` to ``LmsEngine::cycles`` within 2 percent or 800
+       cycles.
    * - L2
      - The Murphi ownership model merged the ``clk_bb`` and ``clk_obs``
        writers of a buffer into one side with one reset.
