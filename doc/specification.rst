@@ -1463,7 +1463,8 @@ the same cycle count in every step (``runs/engine_area.rst``).
      - 1.27 ms at 61.44 MHz, 68,944 in the front and 9,104 after it
 
 ``LmsEngine::cycles`` in ``model/lms/engine.cpp`` gives 78,047 cycles for
-the reset settings, and the closed-loop study uses that fit time. Its
+a full fit at the reset settings, and the closed-loop study times full fits
+with it (tracked fits in section `Timing of a tracked fit`_). Its
 accumulation term is fitted to the measured counts at ``dec`` = 2, 1 and 0.
 In the engine testbench (``make lms_tb`` on commit b23ece2, seed 1) every
 fit that ended with ``ok`` took 77,631 to 78,410 cycles, on captures with
