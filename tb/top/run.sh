@@ -2,7 +2,9 @@
 # Top-level testbench runs
 set -uo pipefail
 
-binary=$1
+# Take the binary by its absolute path, so that the fail-fast stop below
+# matches only the tests of this checkout
+binary=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
 out=$2
 shift 2
 here=$(cd "$(dirname "$0")" && pwd)
