@@ -448,6 +448,73 @@ upper right.
 
 .. image:: placement.png
 
+Run U, pipelined paths of run T
+-------------------------------
+
+Run U placed and routed commit b8de13e, which adds to run T the pipelined
+paths that run T listed: the bb register file's held write and read decode,
+a copy of the arm synchronizer's last stage for each consumer, the snapshot
+word decode (commit c82892c), and the capture's fill step, meta select and
+register decode, the prot file's store enables and the range flag mask
+(commit b8de13e). Synthesis gave 52,457 LUT4 (62.7 percent) and 41,416 FF.
+Because the four seeds of run T had routed only once, seeds 5 to 8 were run
+as well. None of the eight routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_bb`` placer estimate (MHz)
+     - Fewest overused wires
+     - Overused wires when stopped (router iteration)
+   * - 1
+     - 83.89
+     - 5,411
+     - 6,805 (23)
+   * - 2
+     - 80.22
+     - 6,506
+     - 8,638 (23)
+   * - 3
+     - 72.24
+     - 1,317
+     - 6,133 (43)
+   * - 4
+     - 84.77
+     - 10,790
+     - 11,811 (18)
+   * - 5
+     - 83.53
+     - 5,770
+     - 5,770 (18)
+   * - 6
+     - 90.99
+     - 4,614
+     - 5,581 (23)
+   * - 7
+     - 84.45
+     - 4,985
+     - 6,221 (20)
+   * - 8
+     - 86.26
+     - 3,197
+     - 6,460 (32)
+
+On every seed the router's overused wires fell for 13 to 30 iterations and
+then rose again, as in runs P, Q and T, so the runs were stopped. The
+placements had 498,000 to 535,000 units of wire after the first refinement
+iterations, against 425,673 for seed 4 of run T, the one placement that
+routed. Whether the pipelined paths close in the routed device is therefore
+not known, and the figure of record stays that of run T, seed 4. The placer
+estimates are no guide: seed 4 of run T was estimated at 74.26 MHz and routed
+at 91.74 MHz.
+
+Routing convergence, not the logic depth of the listed paths, is now the
+first limit. The next attempts are a floorplan that keeps the engine and the
+capture in a region of their own and leaves the branches room around their
+multiplier columns, and a fabric register on both sides of each branch's
+state-lane multiplier, the largest late group of run T.
+
 What was not checked
 --------------------
 
@@ -455,3 +522,7 @@ The edge-clock side of the I/O gearing is not timed by nextpnr or by the
 post-route check. Only seed 1 was run for each change, so the release rule of
 two seeds is not shown for runs L to O. ``clk_bb`` is not met in any run
 after I, and the crossing check fails in runs L to O as described above.
+The release rule of two routed seeds is not met in runs P, Q, T or U, and
+the committed seed (1) routed in none of them. The corrected crossing check
+has not run on a routed design in flow, because run U did not route; on run
+T it was checked only against the design read back offline.
