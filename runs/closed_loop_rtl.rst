@@ -307,6 +307,102 @@ checks passed and the bar the only failure::
         1    0.153      1.50     0.153       1.50      0.764        4.73    407    12      12
    3615762 converter groups against the model path, 0 differ
 
+Tracked fits
+------------
+
+With tracked fits in the RTL engine (commit 1441214, ``TRACK_LENGTH`` at its
+reset value of 2,048) the long run was made again, on the tree of commit
+c82892c with the tracked-fit change applied, which is the RTL of commit
+1441214 without the capture and protection timing changes of commit b8de13e.
+It simulated 118.373 ms in 5,623 s. The capture schedule started and filled
+227 captures, and the engine ended 225 fits (210 ok, 11 no lag, 4 few
+samples) and committed 210 sets. Of the captures it read, 216 were tracked
+(2,048 reference words read) and 8 were the first full fit of a branch; no
+fit was retried, because the observation window never moved. Every fit
+report, every capture word read, every committed set and all 3,615,897
+converter groups equalled the model, 21,598,394 checks passed and none
+failed, and the loop meets the bar on every branch:
+
+.. list-table:: Worst error from 1 us after each wake edge, wakes 200 to 400,
+   traffic seed 1, tracked fits
+   :header-rows: 1
+
+   * - Branch
+     - Pins dB, deg
+     - Model dB, deg
+     - Static dB, deg
+     - Wakes
+     - Fits
+     - Writes
+   * - 0
+     - 0.107, 1.04
+     - 0.107, 1.04
+     - 0.741, 5.73
+     - 412
+     - 29
+     - 27
+   * - 1
+     - 0.101, 0.87
+     - 0.101, 0.87
+     - 0.764, 4.73
+     - 407
+     - 28
+     - 26
+   * - 2
+     - 0.101, 1.23
+     - 0.101, 1.23
+     - 0.822, 5.09
+     - 410
+     - 28
+     - 27
+   * - 3
+     - 0.057, 0.46
+     - 0.057, 0.46
+     - 0.508, 3.55
+     - 417
+     - 28
+     - 26
+   * - 4
+     - 0.040, 0.46
+     - 0.040, 0.46
+     - 0.352, 2.39
+     - 406
+     - 28
+     - 25
+   * - 5
+     - 0.085, 0.52
+     - 0.085, 0.52
+     - 0.330, 2.27
+     - 421
+     - 28
+     - 26
+   * - 6
+     - 0.076, 1.04
+     - 0.076, 1.04
+     - 0.711, 4.59
+     - 428
+     - 28
+     - 27
+   * - 7
+     - 0.089, 0.93
+     - 0.089, 0.93
+     - 0.722, 6.12
+     - 402
+     - 28
+     - 26
+
+.. code-block:: text
+
+   3615897 converter groups against the model path, 0 differ
+   engine meets the bar of 0.15 dB and 1.5 deg
+   21598394 passed, 0 failed
+
+Each branch got 28 or 29 fits instead of 11 or 12 with full fits, and the
+worst branch went from 0.153 dB to 0.107 dB. ``closed_loop`` is no longer a
+listed miss. The model study's figures for this capture timeline were not
+printed beside the table; the model path of the testbench, which runs the
+bit-exact model engine on the same captures, gives the model columns.
+
 Not run or not checked
 ----------------------
 
