@@ -35,9 +35,10 @@ Verilator 5.046, Icarus 13, g++ and python3 with numpy.
 | `make pnr SEED=n` | Place and route one seed, with the hold and crossing checks (`PNR_REGIONS=flow/regions.py` turns the branch regions on) |
 | `make pnr-seeds` | Seeds 1 to 4 side by side |
 | `make ooc UNIT=branch_unit FREQ=163.84` | Out-of-context timing of one unit |
-| `make full` | Release runs: four seeds, placement picture, full-length simulations, the capture case through the pins, the netlist smoke run |
+| `make full` | Release runs: four seeds, placement picture, full-length simulations, the capture case and the directed capture and fit cases through the pins, the closed loop in RTL, the merged line coverage, the netlist smoke run |
 | `make model`, commit 3bddf76 | Murphi models of the handshakes and of buffer and bank ownership (needs the Debian package rumur) |
 | `make -C model study` | Builds the closed-loop study; `model/study/seeds.sh` runs it on seeds 1 to 8 |
+| `make top_capture_cases`, `make top_closed_loop`, `make top_coverage` | Directed capture and fit cases, the 400-wake closed loop in RTL, and the line coverage of all top-level runs merged (outside CI) |
 
 ## Status
 
@@ -46,90 +47,101 @@ names its record under `runs/`.
 
 | Result | Target | Figure | Source |
 |---|---|---|---|
-| Branch unit against the bit-exact model | every sample | 14.7 M checks, 0 failed, 96.0 % line coverage | `make branch_tb`, commit a203ba4 |
-| Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 12 cases (645 checks), 11 pass and 1 listed miss; LMS front 37 cases (1,163 checks) and engine 50 cases (3,271 checks), all pass; every planted fault caught (9, 19 and 24) | `make obs_rx_tb capture_tb lms_tb`, commits e1221f6 and ecc05e8 |
-| Closed-loop accuracy from 1 us after each wake, wakes 200 to 400 (model) | 0.15 dB, 1.5 degrees | Not met at the RTL's fit time: 3 of 8 seeds meet, worst 0.264 dB and 3.11 degrees (78,047 cycles a fit). At the earlier 45,884-cycle estimate 7 of 8 seeds met. Static table 0.76 to 0.82 dB, 6.1 to 6.2 degrees | `runs/closed_loop_seeds.rst`, run F, commit 314dfaa |
-| Closed loop in RTL through the pins, 400 wakes on all branches | equals the model, meets the bar | Not built. One capture and one fit through the pins only (`make top_capture`, passes) | `tb/top/capture.cpp`, commit e4a97ad |
-| Units out of context, a third above their clock | branch, capture writer 163.84; obs side 122.88; engine 81.92 MHz | Branch 178.7 to 184.8; capture writer 166.8, whole capture 159.1 (`clk_bb`, missed); observation receiver 135.5 to 147.7 (input cells stubbed); protection file 171.2 to 171.9; bank claim 215.8 to 225.7; LMS front 94.1 and 96.7; LMS engine 85.7 (before the faster front) | `runs/unit_ooc.rst` (commits per unit), `runs/branch_ooc.rst`, `runs/obs_ooc.rst` |
-| Whole design, every clock | `clk_bb` and `clk_conv` 122.88 MHz, committed seed and one other | Not met. Run P (commit 55a3b03, seed 4, the only seed that routed): `clk_bb` 76.63, `clk_conv` 158.53, `clk_obs` 107.47, `clk_lms` 72.28 MHz. Seeds 1 to 3 of P and all four seeds of run Q (commit e21e026) were placed but did not finish routing (congestion at 70 to 76 % of the LUTs) | `runs/full_pnr.rst`, runs P and Q |
-| Hold | met | Run P, seed 4: worst slack 0.059 ns in every domain with an assumed 0.3 ns global skew (own check on routed delays); the crossing check then failed on four bundle-reset faults, since fixed in the RTL (checked on a packed netlist only) | `runs/full_pnr.rst`, run P, commit 55a3b03 |
-| Utilization | fits | 63,664 LUT4 (76.1 %), 45,869 FF, 88 DP16KD, 92 MULT18X18D, 56 I/O | `make synth`, commit e21e026 |
-| Pin plan | every port with pin and standard | 330 checks pass | `scripts/check_pins.py`, commit 92e440f |
+| Branch unit against the bit-exact model | every sample | 14.7 M checks, 0 failed, 96.0 % line coverage | `make branch_tb`, commit 399ec4c (CI) |
+| Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 12 cases, 11 pass and 1 listed miss; LMS front 96 cases (4,317 checks) and engine 96 cases (6,656 checks) with tracked fits, all pass; every planted fault caught (9, 19 and 41); the full scope passes every bit-exact check and misses timing cases (known issue 12) | `make obs_rx_tb capture_tb lms_tb lms_tb_planted lms_tb_full`, commit 1441214 (CI) and `runs/tracked_fit.rst` |
+| Closed-loop accuracy from 1 us after each wake, wakes 200 to 400 (model) | 0.15 dB, 1.5 degrees | Met in the model with tracked fits, the reset setting: 24 of 24 seeds, worst 0.140 dB and 1.37 degrees (run H, with a fit time about 10 % longer than the RTL's). With full fits only 5 of 8 seeds miss, worst 0.264 dB and 3.11 degrees (run F). Static table 0.76 to 0.84 dB, 5.97 to 6.36 degrees | `runs/closed_loop_seeds.rst`, runs F and H, commit 5c8a12c |
+| Closed loop in RTL through the pins, 400 wakes on all branches | equals the model, meets the bar | Met with tracked fits: over 118 ms the RTL equals the model on all 225 fits, every capture word read, all 210 committed sets and 3.6 M converter groups, and every branch meets the bar (worst 0.107 dB and 1.23 degrees; static table 0.33 to 0.82 dB and 2.3 to 6.1 degrees). With full fits only (`TRACK_LENGTH` 0) the same run misses on branch 1 (0.153 dB, 1.50 degrees), on commits cdb76f0 and 6e82154 | `make top_closed_loop`, `runs/closed_loop_rtl.rst`, engine of commit 1441214 on the tree of c82892c |
+| Units out of context, a third above their clock | branch, capture writer 163.84; obs side 122.88; engine 81.92 MHz | Branch 178.7 to 184.8 (170.4 after the snapshot change of c82892c); capture writer 167.3 and 174.7, whole capture 183.2; observation receiver 135.5 to 147.7 (input cells stubbed); protection file 173.9 to 178.3; bb register file 214.9; bank claim 215.8 to 225.7; LMS front 101.6 and 100.3 (with tracked fits); LMS solve 95.4, sums 97.4, engine 92.5 (with the front before its area change) | `runs/unit_ooc.rst`, `runs/engine_area.rst`, `runs/tracked_fit.rst` (commits per unit) |
+| Whole design, every clock | `clk_bb` and `clk_conv` 122.88 MHz, committed seed and one other | Not met. Run T (commit 399ec4c, seed 4, the one seed of four that routed): `clk_bb` 91.74, `clk_conv` 132.28, `clk_obs` 106.53, `clk_lms` 70.37 MHz, 379 late `clk_bb` endpoints (2,546 in run P at 76.63 MHz). Run U (commit b8de13e) placed on eight seeds, none converged in routing | `runs/full_pnr.rst`, runs T and U |
+| Hold | met | Run T, seed 4: worst slack 0.059 ns in every domain (57,760 `clk_bb` endpoints) with an assumed 0.3 ns global skew (own check on routed delays); its crossing check reported 501 endpoints, all faults of the check, which now reads each multiplier's clock from its register parameters (commit 965effe) | `runs/full_pnr.rst`, run T, commit 399ec4c |
+| Utilization | fits | 52,707 LUT4 (63.0 %), 41,173 FF, 88 DP16KD, 100 MULT18X18D, 56 I/O; 58,891 TRELLIS_COMB placed | `make synth`, commit 399ec4c, run T |
+| Pin plan | every port with pin and standard | 330 checks pass | `scripts/check_pins.py`, commit 399ec4c (CI) |
 | Handshakes and ownership under one- and two-sided resets | no transfer created or lost | 13 Murphi runs pass, the plan's rules and the bad variants shown failing | `make model`, commit 3bddf76 |
-| Top-level testbench, every converter sample, enable edge, bias frame and trip against the model and the pin rules | every case | 31 cases pass, with the latency and coverage checks 33 passed, 0 failed; 75.2 % line coverage of `rtl/`; the release sweep `trip_bb_reset_sweep` is a listed miss | `make top_tb`, commits e4a97ad and 89380ca |
+| Top-level testbench, every converter sample, enable edge, bias frame and trip against the model and the pin rules | every case | 31 cases pass, with the latency and coverage checks 33 passed, 0 failed; the release sweep `trip_bb_reset_sweep` is a listed miss | `make top_tb`, commits 399ec4c (CI) and 241fe93 |
+| Capture and fit cases at the top level: each domain reset in mid-capture and mid-fit, obs_clk lost, trip and re-arm, wake and offset limits, no wakes, bb/obs drift, findings C1 to C5 and 14 | every case | 22 cases pass on commit 241fe93; with the tracked-fit engine 21 passed on its working tree and `cap_review_c3`, which now keeps full fits, passes | `make top_capture_cases` (within `make top_coverage`), commit 241fe93, `runs/tracked_fit.rst` |
+| Line coverage of `rtl/` | 90 % | 96.4 % (6,234 of 6,467 lines) over the CI cases, the capture and fit cases and the short closed loop; 75.6 % from the CI cases alone | `make top_coverage`, commit 241fe93 |
 | Every trip source at the pins | enables low and outputs zero within 2 us, nothing restarts before a re-arm | 13 sources timed, enables low 0 to 747 ns; both frequency monitors fast together 33.5 us (second sources, 50.2 us budget) | `make top_tb` (`trip_link`, `trip_clocks`, `trip_bb_reset`, `trip_protect`), `runs/top_level.rst`, commit 89380ca |
-| Full-length run | 20 ms, no lost or repeated sample, constant latency | 20.0 ms, 621,072 groups, 0 failed, one latency of 1,434.226 ns on every branch | `make top_full`, commit e21e026 |
+| Full-length run | 20 ms, no lost or repeated sample, constant latency | 20.0 ms, 621,072 groups (612,079 with data), 0 failed, one latency of 1,434.226 ns on every branch | `make top_full`, commit 67a6428 |
 | Pin-to-pin latency | fixed, at most 1.5 us, 7 cycles kept for grade 7 | 1,434.0 to 1,434.6 ns over every case, start and PLL lock (spread 0.58 ns) | `make top_tb`, commit e4a97ad |
-| No unknown control output after reset (Icarus) | none | 414 passed, 0 failed | `make icarus_x`, commit e4a97ad |
-| Netlist smoke run | passes | Passes on the synthesized netlist (latency 1,434.057 ns) | `make netlist_smoke`, commit e21e026 |
-| Planted faults caught by the checks | every row | 6 rows in `tests/mutations.tsv`, all caught | `make ci`, commit ecc05e8 |
+| No unknown control output after reset (Icarus) | none | 414 passed, 0 failed | `make icarus_x`, commit 399ec4c (CI) |
+| Netlist smoke run | passes | Passes on the synthesized netlist (30,044 checks, latency 1,434.057 ns) | `make netlist_smoke`, netlist of commit 399ec4c (run T) |
+| Planted faults caught by the checks | every row | 6 rows in `tests/mutations.tsv`, all caught | `make ci`, commit 1441214 |
 
 The test command is `make ci`. On a clean clone with an empty HOME,
-`bash .ci/run` ended with 16 passed, 0 failed in 24.5 minutes (commit
-ecc05e8), all six planted faults caught. The commits after it add a model
-test and documents; `make -C model test` passed on them (67 passed). The
-release runs are `make full` (four seeds of place and route, the placement
-picture, the full-length runs, the capture case through the pins and the
-netlist smoke run) and `make model`.
+`bash .ci/run` ended with 16 passed, 0 failed in 18.0 minutes (commit
+1441214), all six planted faults caught. The commits after it change run
+records, documents, the list of top-level misses and the top-level run
+script's fail-fast stop.
+The release runs are `make full` (four seeds of place and route, the
+placement picture, the full-length runs, the capture and fit cases, the
+closed loop in RTL, the merged coverage and the netlist smoke run) and
+`make model`.
 
 ## Known issues
 
 Every missed target, failing or missing test, part not yet built and
 weakness found is listed here with its reason.
 
-1. **`clk_bb` is not met in the whole design, and the design no longer
-   routes easily.** In run P only seed 4 routed, at 76.63 MHz (`clk_conv` 158.53, `clk_obs` 107.47, `clk_lms` 72.28 MHz); its other seeds and every seed of run Q were placed but the router did not converge (`runs/full_pnr.rst`).
-   The worst `clk_bb` path of run P (seed 4) was the protection file's
-   write decode into the monitors (13.05 ns, 11 ns of it route); the file
-   now registers its bus. With 70 to 76 percent of the LUTs in use the
-   router did not converge on seven of the eight runs. The LMS engine
-   alone takes about 23,000 logic cells (TRELLIS_COMB, 15,400 in the front
-   half and 8,000 in the back) against an estimate of 6,000 LUTs, and is
-   the first place to save area. The branch units reach 178.7 to 184.8 MHz out of context;
-   placement regions (`flow/regions.py`) did not help on the final branch
-   netlist and are off by default.
-2. **Closed-loop accuracy is not met at the RTL's fit time.** A fit takes
-   78,047 `clk_lms` cycles (1.27 ms) in the RTL, and at that time five of
-   eight seeds miss 0.15 dB or 1.5 degrees (worst 0.264 dB and 3.11
-   degrees, run F). Three schedule changes (runs B to D) and a 3.85 times
-   faster front half were tried. What limits it is the number of fits a
-   branch gets before wake 200, so the next step is a faster replay,
-   refinement and accumulation (each still above the estimate's per-step
-   figure) or a schedule that fits the branches that lag more often.
-3. **The RTL closed loop is not built as a run.** The top-level testbench
-   takes one capture and one fit through the pins (`make top_capture`, not
-   in CI): the capture fills and the fit ends with a status, but the fit is
-   not yet compared with the model engine, no fit writes a bank (the
-   reference cannot yet follow an engine write), and the 400-wake run with
-   its gain and phase table does not exist.
-4. **Top-level line coverage is 75.2 percent** against 90 percent. The
-   observation receiver, capture and engine are exercised at the top level
-   only by `top_capture`; their unit testbenches are separate runs and their
-   coverage is not merged.
-5. **Area above the requirement's estimates.** LMS engine about 23,000
-   logic cells (estimate 6,000 LUTs), capture 2,545 LUT and 30 EBR, protection file and
-   monitors 4,436 LUT4 and 4 MULT18X18D with the event log and hk registers
-   over the 2,500-LUT estimate. The whole design is 63,664 LUT4 against the
-   estimated 54,200. The estimates are not targets, but the area costs
-   routability (item 1).
-6. **`trip_bb_reset_sweep` is a listed miss.** At a `clk_bb` reset four
+1. **`clk_bb` is not met in the whole design.** The best routed figure
+   is 91.74 MHz (run T, commit 399ec4c, seed 4, 63 percent of the LUTs)
+   against 122.88 MHz; `clk_conv` 132.28, `clk_obs` 106.53 and `clk_lms`
+   70.37 MHz meet their targets in that run. Three attempts each removed
+   what the routed reports showed: the area of the engine and the protection
+   file (run P at 76.63 MHz with 2,546 late endpoints to run T at 91.74 MHz
+   with 379), the register-bus, arm and capture paths of run T (commits
+   c82892c and b8de13e, run U), and branch placement regions (run T, worse).
+   What limits it: inside the branch units the state-lane multiplier is
+   placed up to a multiplier row away from its lane logic, so its operand and
+   product paths carry 6 to 7 ns of route (177 of the 379 late endpoints of
+   run T), and only one placement seed in four routed at all in runs P and
+   T. Run U (commit b8de13e, the pipelined paths) was placed on eight seeds
+   and none converged in routing, so whether those paths close in the device
+   is not known. The next fix is a fabric register on both sides of the
+   state-lane multiplier (which moves the branch pipeline and its model by a
+   cycle) and a floorplan that leaves room around each branch's multiplier
+   column.
+2. **Closed-loop accuracy rests on tracked fits.** The study meets 0.15
+   dB and 1.5 degrees on 24 of 24 seeds with tracked fits (run H), the reset
+   setting of `TRACK_LENGTH`, but run H used a fit time about 10 percent
+   longer than the RTL's and was not repeated with the corrected count. With
+   full fits only, 5 of 8 seeds miss (run F). The margin is lost if the
+   observation window moves by a sample on about one capture in ten (run H
+   with window jitter); the RTL loops saw no move in 94 and 227 captures.
+3. **The RTL closed loop was run on a tree next to the final commit.** The
+   tracked-fit run that meets the bar used the engine of commit 1441214 on
+   the tree of commit c82892c, without the capture and protection timing
+   changes of commit b8de13e, and one traffic seed. No window jump, retry,
+   bank mixed, poor fit or out-of-range report occurred in it, and the
+   study's own figures for that capture timeline were not printed beside it.
+   With full fits the same run misses 0.15 dB on branch 1 (0.153 dB).
+4. **Area above the requirement's estimates.** LMS engine about 10,700 LUT4
+   and 2,140 CCU2C when synthesized alone (estimate 6,000 LUTs), capture
+   about 2,000 LUT4 and 30 EBR, protection file 1,628 LUT4 and 414 CCU2C with
+   the event log and hk registers beside it. The whole design is 52,946 LUT4
+   at commit 1441214 (CI synthesis) against the estimated 54,200 (the
+   estimates are not targets). A cut of 40
+   percent was sought in both engine halves and reached 29 and 35 percent;
+   the rest follows from the fit schedule.
+5. **`trip_bb_reset_sweep` is a listed miss.** At a `clk_bb` reset four
    cycles before an enable rise the enables fall 66.6 ns after the reset,
    beyond the 65 ns that the specification derives (the derivation leaves
-   out the output register and pad delay). The 2 us requirement is met.
-7. **Speed grade 7 is not started.**
-8. **Hold rests on an assumed skew** of 0.3 ns (own check on routed delays
+   out the output register and pad delay). A `clk_bb` reset in a steady
+   burst also left the enables high 65.1 ns after it (capture case work).
+   The 2 us requirement is met.
+6. **Speed grade 7 is not started.**
+7. **Hold rests on an assumed skew** of 0.3 ns (own check on routed delays
    with the Trellis tables). The edge-clock side of the I/O gearing is timed
    by neither nextpnr nor the check.
-9. **PLL lock-detect delay is assumed** (1 us), and the clock-stop monitors
+8. **PLL lock-detect delay is assumed** (1 us), and the clock-stop monitors
    are not timed on their own at the top level, because in the primitive
    models the PLL lock path always trips first.
-10. **Device figures not read in a vendor source:** the DELAYF tap delay
-    (25 ps, on which the observation centring with one edge and the 36-tap
-    output delay rest), the settle time after a PLL phase step, the
-    PHASELOADREG behaviour, the LVDS25E output delay, and the gearing start
-    order (taken from a published open-source ECP5 DDR3 interface, with a
-    160 ns step chosen as margin).
-11. **Observation receiver limits:** a moved word boundary is found only at
+9. **Device figures not read in a vendor source:** the DELAYF tap delay
+   (25 ps, on which the observation centring with one edge and the 36-tap
+   output delay rest), the settle time after a PLL phase step, the
+   PHASELOADREG behaviour, the LVDS25E output delay, and the gearing start
+   order (taken from a published open-source ECP5 DDR3 interface, with a
+   160 ns step chosen as margin).
+10. **Observation receiver limits:** a moved word boundary is found only at
     the next training; four errored training samples in a row end training
     early; lane skew outside -6 to +5 bits pairs the wrong samples and
     cannot be detected with a constant training word; the latency can move
@@ -137,74 +149,116 @@ weakness found is listed here with its reason.
     lag on every capture); the first seven training samples after the
     converter trains again pass as valid; its out-of-context runs stub the
     input cells.
-12. **Capture limits:** the observation window opens 1.05 to 1.99 samples
-    after the pre-delay, so the usable lag range is 3 to 62; the capture's
-    own harness has no mid-traffic domain reset (the Murphi ownership model
-    covers them); the schedule's counts stand still while the lookahead
-    sends no strobes; meta words 80 to 127 are not written; the settle time
-    before a trigger (128 samples) is assumed for the converter's
-    observation switch; the whole capture misses 163.84 MHz out of context
-    in `clk_bb` (schedule state machine).
-13. **Engine limits:** a capture that is filling when its branch is cleared
+11. **Capture limits:** the observation window opens 1.05 to 1.99 samples
+    after the pre-delay, so the usable lag range is 3 to 62; the schedule's
+    counts stand still while the lookahead sends no strobes; meta words 80
+    to 127 are not written; the settle time before a trigger (128 samples) is
+    assumed for the converter's observation switch. A stop that lands on a
+    trigger strobe leaves that buffer filling until a `clk_bb` reset, and a
+    second such stop stalls the schedule (found by a lockstep comparison
+    outside the repository, on the RTL before and after the schedule change;
+    not fixed, no test in the repository). A trip that arrives in the strobe
+    cycle of a trigger now starts that capture and cancels it at the next
+    strobe. `copy_address` reaches the eight parameter RAMs without a
+    register next to them. The unit testbench runs the cap file with the
+    answer in the cycle after the strobe, not the two-cycle answer of the
+    image (the top-level runs use the image's). The schedule's step numbers in
+    the specification differ from the `CAPTURE_STATUS` step codes, and the
+    specification does not say whether the trigger timeout covers the offset
+    count.
+12. **Engine limits:** a capture that is filling when its branch is cleared
     can still be fitted into the cleared sums; the 8-bit host commit count
     wraps after 256 host commits during one fit; a `clk_lms` reset after
     `clk_bb` has taken the bank write lets the write complete (stated in the
     reset table); finding C5 has no C++ model test (the model has no reset
-    handshake) and is covered by the engine testbench only; the bank write
-    reaches the bank in exactly the four cycles that the bb register file
-    holds a write, with no spare cycle.
-14. **Protection limits:** range limits are applied when a word is written,
+    handshake); the bank write reaches the bank in exactly the four cycles
+    that the bb register file holds a write, with no spare cycle. The
+    engine's fit time follows `LmsEngine::cycles` within 2 percent at the
+    reset settings, but not at every setting: `make lms_tb_full` lists the
+    timing cases of `dec` 0 and 3 and of lengths other than 512 and 2,048
+    as misses, and on seed 2 a retried fit 2.2 percent under the model fails
+    the bar while a listed case passes, so that run ends with 6 passed and 2
+    failed (the list cannot name a miss per seed). The zero that a tracked
+    replay writes to the `t[n]` store for a fourth sample without `permit` is
+    reached by no test. A tracked fit's `peak` is 6 bits and wraps for a
+    tracked lag of -1 or 64. After `no lag` the engine still reports a
+    position, used count and `E` and `D`, which neither the specification
+    nor the model defines. The DSP-block register settings of the front are
+    exercised only by the netlist smoke run, because the unit testbenches use
+    the behavioural multiplier. The lockstep and equivalence comparisons of
+    the area changes (solve, sums, protection file, capture, sequencer) need
+    a copy of the old RTL and are not in the repository.
+13. **Protection limits:** range limits are applied when a word is written,
     so a changed limit does not re-check words already in a bank; overdrive
     windows are fixed, so a burst across two windows can hold up to twice
     the threshold; a source that fires after the latch is set may or may not
     add its cause bit; the monitors use the strobe of branch 0 for all eight
-    branches; log time stamps are up to 760 ns after the event and one
-    burst is logged in a fixed priority order; a `clk_hk` reset sends no off
-    codes, so the converter keeps its on codes while the enables are low;
-    the bias frame's command value is generic, not taken from a named
-    converter part.
-15. **A bb PLL lock loss also sets the bb-frequency cause**, because the
+    branches and assume one branch written a cycle; log time stamps are up
+    to 760 ns after the event and one burst is logged in a fixed priority
+    order; a `clk_hk` reset sends no off codes, so the converter keeps its on
+    codes while the enables are low; the bias frame's command value is
+    generic, not taken from a named converter part; `SATURATED` saturating at
+    0xFFFFFFFF was not simulated; `protect_smoke` does not reach the restart
+    and clear edge cases that only the lockstep comparison covered.
+14. **A bb PLL lock loss also sets the bb-frequency cause**, because the
     gearing start holds `clk_bb` and the monitor counts `clk_bb`. The
     testbench accepts the extra bit.
-16. **Converter link training during a burst** brings the enables back with
+15. **Converter link training during a burst** brings the enables back with
     the data and no lead. The host must train the converter link only while
     disarmed; nothing enforces it.
-17. **An empty symbol whose first group carries F, 4, 0 on any data lane**
+16. **An empty symbol whose first group carries F, 4, 0 on any data lane**
     loses its start flag, and after a frame lock that moves the group
     boundary one group time can be skipped, which the reference cannot
     model exactly. D7 (a write that timed out landing later) is settled by
     argument only: no arm, trip or protection setting lives in a domain that
     can lose its clock, but a PLL whose output stops while LOCK stays high
     is not covered.
-18. **The settle correction starts one sample late** when the lead is 0 to 3
+17. **The settle correction starts one sample late** when the lead is 0 to 3
     cycles, and register bank reads use the bank state of the address
     cycle.
+18. **Converter crossing margin under clock wander.** The crossing fill
+    starts at the top of its window. In the capture case work a `bb_clk`
+    wander of about +25 ns tripped the crossing, and about 2 ns the other
+    way lost one converter group without a crossing fault (a lost sample the
+    fault does not report). A drift of a whole sample between `clk_bb` and
+    `clk_obs` therefore cannot pass without a trip, and the specification
+    states no wander budget. With a wander of 24 ns over 9.6 ms the
+    converter clock alignment at power-up failed for three of four baseband
+    start times (not investigated).
 19. **Testbench limits:** the top-level reference does not model the strobe
     that the RTL skips at a frame lock; the lead check ignores rises more
     than 5 ps early; host commits are applied at the latest moment of the
     access time; the scoreboard's merge of references does not compare
-    lookahead contents.
+    lookahead contents and cannot hold a bank swap during a capture of the
+    same branch (safe only because the schedule rotates over all branches);
+    the closed loop picks the observation window among candidates by the
+    RTL's report and does not exercise a window jump, bank mixed, poor fit,
+    out of range, resets or trips; the capture cases read two engine signals
+    to time the clear of finding C3, infer the open window from the fill
+    step, and place the drift of `cap_phase_drift` by a baseband start found
+    by trial; event log time stamps, `IRQ_CAUSE` and `FIT_COUNT` are not
+    checked in every case; an internal signal missing from a testbench
+    binary reads as 0 without a warning.
 20. **Repeated code:** the four-phase level logic of `rtl/toggle_req.sv` and
-    `rtl/toggle_ack.sv`, and the lane input cells of the two links, are near
-    copies.
+    `rtl/toggle_ack.sv`, the lane input cells of the two links, and the
+    DSP-block wrappers `rtl/lms_front_multiplier.sv` and
+    `rtl/branch_multiplier.sv` are near copies.
 21. **The post-route crossing check has gaps:** block RAM contents (the
     capture buffers, crossing row 26) are not followed, signals on the
-    global network through a DCCA are not followed, a destination whose
+    global network through a DCCA are not followed, and a destination whose
     name synthesis lost is accepted if its block assigns any listed bundle
-    register, and the bank-write request bundle reaches 7.1 ns against its
-    8.1 ns bound. The four bundle-reset faults it found are fixed, but the
-    fix was checked on a packed netlist only, not on a routed one.
-22. **After a `clk_bb` reset and a new offer, the engine can still be in a
-    fit on a buffer that `clk_bb` marks free** and may refill; keeping the
-    offer bundle out of the reset narrows this but does not close it. A
-    `clk_bb` reset while a select is in flight can leave the converter's
-    observation select wrong until the schedule sends it again.
+    register. Read back into nextpnr offline, a routed design loses the
+    bundle names, so only in-flow results count. The crossing check's corrected multiplier clocks and renamed bundles (commit 965effe) were shown against the routed run T read back offline, where bundle names are lost, so the corrected check has not yet passed in a routed run (run U did not route).
+22. **A `clk_bb` reset while a select is in flight** can leave the
+    converter's observation select wrong until the schedule sends it again.
+    A fit whose buffer a `clk_bb` reset frees is now dropped
+    (`cap_reset_bb_fit`), but the engine sees the reset a few `clk_lms`
+    cycles late through the offer handshake.
 23. **A unit test is a listed miss:** `capture_tb restart_in_window` (a
     start while a stopped observation window still runs waits until the
     window ends, where the model schedule goes on and skips its entries;
     the specification does not yet say which is meant).
-24. **CI takes longer than its 20-minute aim** (24.5 minutes, see above):
-    the planted-fault rows rerun the unit testbenches and the top-level
-    testbench in copies of the tree. The top-level rows now stop at the
-    first failing case.
-
+24. **Placement varies widely by seed.** With the static placer only one seed
+    in four routed in runs P and T; the others kept 6,800 to 13,000 overused
+    wires. A placement with branch regions did not legalize within
+    25 minutes on one seed and lowered the placer's estimate on the other (run T).
