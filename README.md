@@ -68,10 +68,9 @@ names its record under `runs/`.
 | Planted faults caught by the checks | every row | 6 rows in `tests/mutations.tsv`, all caught | `make ci`, commit 1441214 |
 
 The test command is `make ci`. On a clean clone with an empty HOME,
-`bash .ci/run` ended with 16 passed, 0 failed in 18.0 minutes (commit
-1441214), all six planted faults caught. The commits after it change run
-records, documents, the list of top-level misses and the top-level run
-script's fail-fast stop.
+`bash .ci/run` ended with 16 passed, 0 failed in 16.8 minutes (commit
+b4c12c1), all six planted faults caught. The commits after it change the
+README only.
 The release runs are `make full` (four seeds of place and route, the
 placement picture, the full-length runs, the capture and fit cases, the
 closed loop in RTL, the merged coverage and the netlist smoke run) and
