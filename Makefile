@@ -34,11 +34,11 @@ ifneq ($(wildcard model/murphi/murphi.mk),)
 include model/murphi/murphi.mk
 endif
 
-.PHONY: help lint synth pack pnr pnr-seeds ooc png ci full model clean \
+.PHONY: help lint synth pack pnr pnr-seeds pnr-checks ooc png ci full model clean \
 	check-lint check-unit check-top check-synth check-pack check-pins mutate
 
 help:
-	@echo "targets: lint synth pack pnr SEED=n pnr-seeds ooc UNIT=m FREQ=f png ci full model clean"
+	@echo "targets: lint synth pack pnr SEED=n pnr-seeds pnr-checks ooc UNIT=m FREQ=f png ci full model clean"
 
 lint:
 	flow/stage.sh $(BUILD)/lint/lint.stamp "" $(RTL) $(PRIMS) flow/lint.sh flow/lint_waivers.vlt \
@@ -63,9 +63,13 @@ pnr: $(if $(NOSYNTH),,synth)
 		-- flow/pnr.sh $(NETLIST) $(BUILD)/pnr/seed$(SEED) $(SEED) $(LPF_FLAGS) || status=$$?; \
 	python3 scripts/pnr_report.py --report $(BUILD)/pnr/seed$(SEED)/report.json \
 		--log $(BUILD)/pnr/seed$(SEED)/pnr.log --clocks $(CLOCKS) \
-		--timing $(BUILD)/pnr/seed$(SEED)/post_route.json \
+		--timing $(BUILD)/pnr/seed$(SEED)/post_route.json --routed $(BUILD)/pnr/seed$(SEED)/routed.json \
 		| tee $(BUILD)/pnr/seed$(SEED)/summary.txt || status=1; \
 	exit $$status
+
+# planted crossing delays and enable placements against the report check
+pnr-checks:
+	BUILD=$(BUILD) python3 tests/run_pnr_checks.py
 
 pnr-seed-%:
 	$(MAKE) --no-print-directory pnr SEED=$* NOSYNTH=1 > $(BUILD)/pnr/seed$*.out 2>&1

@@ -598,9 +598,13 @@ The rules bound each kind of crossing as follows:
      - Assertion is asynchronous and its routed delay enters the trip budget
        only through the kill path. Release is synchronized, and the paths
        after the second flop are timed by nextpnr in the destination clock.
-       When a domain reset ends near a ``clk_hk`` edge, its flag in the
-       event log can fall a cycle late. Only ``sync_reset`` reads the flag,
-       so the end of the reset is logged a cycle later at most.
+       The routed delay into each synchronizer flop and event log flag must
+       be less than one destination period, as for a level. The assertion
+       then reaches the domain within one destination cycle, and the release
+       is taken on the first or second destination edge after it leaves its
+       source. When a domain reset ends near a ``clk_hk`` edge, its flag in
+       the event log can fall a cycle late. Only ``sync_reset`` reads the
+       flag, so the end of the reset is logged a cycle later at most.
    * - Start sequence
      - The release must reach every gearing cell while the edge clock is
        stopped, which lasts four ``clk_hk`` cycles (160 ns). The check
@@ -609,7 +613,14 @@ The rules bound each kind of crossing as follows:
      - After alignment the sampling edge is at least 2 ns from the marker
        edge (``PHASE_OFFSET`` 12 to 36). The spread of the marker delay over
        voltage and temperature must stay inside that distance. Its absolute
-       value is absorbed by the search.
+       value is absorbed by the search. The Trellis tables give the delays
+       of one speed grade and no fast corner, so the spread cannot be read
+       from the routed design. Taking their largest figure as the slow
+       corner, the spread is less than the delay itself, because the delay
+       at the fast corner is positive. The check therefore requires the
+       routed delay into ``alignment.capture``, clock-to-output included, to
+       be less than 2 ns. The drift of the two clock networks against each
+       other is not covered.
    * - Gray pointer
      - The routed delays of the four pointer bits must differ by less than
        one ``clk_bb`` period (8.14 ns) and each be less than one ``clk_conv``
@@ -641,10 +652,12 @@ quiet ``clk_hk`` cycles take that.
 
 The routed delays are checked after routing by
 ``scripts/timing_post_route.py``, which nextpnr runs as its post-route step in
-``make pnr``, and ``scripts/pnr_report.py`` fails the run on any crossing the
-check cannot place. The check follows every routed path from a register of
-one clock to a register of another and keeps the launching registers of each
-path. It places a crossing as follows:
+``make pnr``. ``scripts/pnr_report.py`` then fails the run on any crossing that
+the check cannot place and on any crossing whose worst routed delay is not
+below the bound of its rule. Its summary gives one line for each destination
+register with the rule, the worst delay and the bound. The check follows every
+routed path from a register of one clock to a register of another and keeps
+the launching registers of each path. It places a crossing as follows:
 
 * A synchronizer flop (``stage[0]``, ``gray_capture``, ``alignment.capture``)
   must be fed from exactly one register of one other clock, at most through

@@ -405,8 +405,9 @@ testbench's list of known misses.
      - Medium
      - The enable registers are placed in the output registers of their I/O
        cells (timing budget, section PA enables).
-     - Runs L and O of the whole-design place-and-route record (all eight
-       enables in their I/O cells). No automatic check.
+     - ``make pnr`` fails unless all eight enables are in the output
+       registers of their I/O cells in the routed design.
+       ``make pnr-checks`` shows it failing on an enable left in the fabric.
    * - D4
      - The LVDS25E frame lane leaves about 0.8 ns after the true LVDS lanes,
        so sampled half a bit after the clock edge its margin was -0.15 ns.

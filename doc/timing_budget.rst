@@ -425,13 +425,14 @@ start, because it depends only on placement and routing.
 
 For branches 0 and 1, whose samples are in cycle 0 of the group, the largest
 ``lead`` of 123 cycles gives 1000.97 ns plus the offset, so the lead of 1 us
-holds at the pins with 4.18 ns to spare in the worst assumed case. Before the
-enables moved into the I/O registers, a fabric route of up to 4 ns from the
-enable flop to its pad left a margin of -0.72 ns. In runs L and O of the
-whole-design place-and-route record (seed 1) all eight enable registers were
-packed into the output registers of their I/O cells, so the route term is
-gone, and the 36-tap delay was set in the I/O cells of the 17 true LVDS
-outputs.
+holds at the pins with 4.18 ns to spare in the worst assumed case. A fabric
+route of up to 4 ns from an enable flop to its pad would leave -0.72 ns, so
+the lead holds only with every enable in the output register of its I/O cell.
+``make pnr`` reads the routed design and fails unless each of the eight
+enables is driven by the output register of its own I/O cell, clocked by
+``clk_conv``. In runs L and O of the whole-design place-and-route record
+(seed 1) the bitstream also showed the 36-tap delay set in the I/O cells of
+the 17 true LVDS outputs.
 
 Protection
 ----------

@@ -74,6 +74,9 @@ else
     step pins missing "scripts/check_pins.py is absent"
 fi
 
+# place-and-route report check on planted inputs
+step pnr-checks make --no-print-directory pnr-checks
+
 # planted faults
 step mutations python3 scripts/mutate.py run
 

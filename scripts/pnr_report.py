@@ -18,6 +18,31 @@ DEVICE_CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B",
                 "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB",
                 "CLKDIVF", "DCCA", "DELAYF"]
 
+# Crossing rules of the clock and reset plan
+# The post-route check gives each crossing a kind. The marker and the FIFO
+# words share a kind with other crossings and are told apart by name. A FIFO
+# word register that synthesis renamed is known by the crossing memory that
+# launches it.
+KIND_RULES = {"sync": "Level", "bundle": "Bundle", "gray": "Gray pointer", "reset": "Reset",
+              "start": "Start sequence"}
+NAMED_RULES = [("sync", "to_register", re.compile(r"(^|\.)alignment\.capture$"), "Marker"),
+               ("bundle", "to_register", re.compile(r"(^|\.)crossing\.read_word$"), "FIFO word"),
+               ("bundle", "from_cell", re.compile(r"(^|\.)crossing\.memory\."), "FIFO word")]
+RULE_NAMES = set(KIND_RULES.values()) | {rule for _, _, _, rule in NAMED_RULES}
+
+# The sampling edge is placed at least 12 phase steps (2.03 ns) from the marker edge
+MARKER_LIMIT_NS = 2.0
+
+CELL_SUFFIX = re.compile(r"(_TRELLIS_FF_Q(_\d+)?|\$tr_io\$IOL)$")
+MADE_UP_NAME = re.compile(r"\$|_(TRELLIS_FF|TRELLIS_DPR16X4|TRELLIS_RAMW|LUT4|CCU2C|PFUMX|L6MUX21|"
+                          r"MULT18X18D|DP16KD)_")
+
+# PA enables and the I/O cells that must hold their last register
+ENABLE_PORT = "pa_en"
+ENABLE_COUNT = 8
+ENABLE_CLOCK = "clk_conv"
+IO_LOGIC = {"IOLOGIC", "SIOLOGIC"}
+
 
 def normalize(net):
     net = re.sub(r"^(posedge|negedge) ", "", net)
@@ -85,25 +110,47 @@ def check_hold(timing, clocks, verdict):
                             f"{domain['hold_endpoints']} endpoints ({path['from']} -> {path['to']}.{path['pin']})")
 
 
+def base_name(name):
+    return re.sub(r"(\[\d+\])+$", "", CELL_SUFFIX.sub("", name))
+
+
+def crossing_rule(row):
+    for kind, field, pattern, rule in NAMED_RULES:
+        if row["kind"] == kind and pattern.search(base_name(row[field])):
+            return rule
+    return KIND_RULES.get(row["kind"])
+
+
+def destination(row):
+    """Destination register without bit index or synchronizer stage."""
+    name = base_name(row["to_register"])
+    if MADE_UP_NAME.search(name):
+        return f"renamed, found by {row['rule']}"
+    return re.sub(r"\.stage$", "", name)
+
+
+def crossing_limit(rule, source, target, periods):
+    """Bound in ns of one crossing rule, or the domain that has no period."""
+    if rule == "Marker":
+        return MARKER_LIMIT_NS, None
+    domain = source if rule == "Start sequence" else target
+    if domain not in periods:
+        return None, domain
+    return periods[domain], None
+
+
 def check_crossings(timing, periods, table_path, verdict):
+    verdict("crossings" in timing, "post-route check has a crossing section")
     crossings = timing.get("crossings", [])
     with open(table_path, "w") as table:
-        table.write(f"{'from':<12} {'to':<12} {'kind':<15} {'rule':<12} {'max ns':>7} {'min ns':>7}  "
-                    f"register.pin  (launching cell)\n")
+        table.write(f"{'from':<12} {'to':<12} {'kind':<15} {'found by':<12} {'rule':<14} {'max ns':>7} "
+                    f"{'min ns':>7}  register.pin  (launching cell)\n")
         for row in crossings:
             table.write(f"{row['from_domain']:<12} {row['to_domain']:<12} {row['kind']:<15} "
-                        f"{row['rule']:<12} {row['max_delay_ns']:7.3f} {row['min_delay_ns']:7.3f}  "
-                        f"{row['to_register']}.{row['to_pin']}  ({row['from_cell']})\n")
+                        f"{row['rule']:<12} {crossing_rule(row) or 'none':<14} {row['max_delay_ns']:7.3f} "
+                        f"{row['min_delay_ns']:7.3f}  {row['to_register']}.{row['to_pin']}  "
+                        f"({row['from_cell']})\n")
     print(f"  {len(crossings)} crossing endpoints, listed in {table_path}")
-
-    # summarize by domain pair and kind
-    groups = {}
-    for row in crossings:
-        key = (row["from_domain"], row["to_domain"], row["kind"])
-        groups.setdefault(key, []).append(row)
-    for (source, target, kind), rows in sorted(groups.items()):
-        worst = max(row["max_delay_ns"] for row in rows)
-        print(f"  {source:<12} -> {target:<12} {kind:<15} {len(rows):>5}  worst {worst:7.3f} ns")
 
     # every crossing must land in a synchronizer or a bundle
     unsafe = [row for row in crossings if row["kind"] == "unsynchronized"]
@@ -112,20 +159,96 @@ def check_crossings(timing, periods, table_path, verdict):
         print(f"      {row['from_domain']} -> {row['to_domain']}  {row['to_register']}.{row['to_pin']}  "
               f"from {row['from_cell']}")
 
-    # bound bundles by the destination period and Gray pointers by the shorter period
-    for (source, target, kind), rows in sorted(groups.items()):
-        if kind not in ("bundle", "gray"):
+    # hold every synchronized crossing to the bound of its rule
+    print("  worst routed delay into each destination register (endpoints) against the bound of its rule")
+    bounded = {}
+    for row in crossings:
+        if row["kind"] == "unsynchronized":
             continue
-        needed = [target] if kind == "bundle" else [source, target]
-        missing = [domain for domain in needed if domain not in periods]
-        if missing:
-            verdict(False, f"{kind} {source} -> {target}: no clock target for {', '.join(missing)}")
-            continue
-        limit = min(periods[domain] for domain in needed)
+        rule = crossing_rule(row)
+        key = (rule or row["kind"], row["from_domain"], row["to_domain"], destination(row))
+        bounded.setdefault(key, []).append(row)
+    for (rule, source, target, register), rows in sorted(bounded.items()):
         worst = max(rows, key=lambda row: row["max_delay_ns"])
+        label = f"{rule:<14} {source} -> {target}  {register} ({len(rows)})"
+        if rule not in RULE_NAMES:
+            verdict(False, f"{label}: kind {rule} has no rule in the clock and reset plan")
+            continue
+        limit, missing = crossing_limit(rule, source, target, periods)
+        if missing:
+            verdict(False, f"{label}: no clock target for {missing}")
+            continue
         verdict(worst["max_delay_ns"] < limit,
-                f"{kind} {source} -> {target}: worst routed delay {worst['max_delay_ns']:.3f} ns "
-                f"against {limit:.3f} ns ({worst['to_register']})")
+                f"{label}  worst {worst['max_delay_ns']:.3f} ns, bound {limit:.3f} ns")
+
+        # Gray pointer bits must also arrive within one write-clock period of each other
+        if rule == "Gray pointer":
+            spread = worst["max_delay_ns"] - min(row["min_delay_ns"] for row in rows)
+            spread_limit = periods.get(source, 0.0)
+            verdict(spread < spread_limit,
+                    f"{label}  spread {spread:.3f} ns, bound {spread_limit:.3f} ns")
+
+
+def check_enables(path, clocks, verdict):
+    """Each PA enable must leave from the output register of its own I/O cell."""
+    try:
+        design = json.load(open(path))
+    except (OSError, ValueError) as error:
+        verdict(False, f"routed design {path} unreadable: {error}")
+        return
+    modules = [module for module in design.get("modules", {}).values()
+               if ENABLE_PORT in module.get("ports", {})]
+    if len(modules) != 1:
+        verdict(False, f"port {ENABLE_PORT} found in {len(modules)} modules of {path}, expected 1")
+        return
+    module = modules[0]
+    cells = module.get("cells", {})
+    bits = module["ports"][ENABLE_PORT]["bits"]
+    verdict(len(bits) == ENABLE_COUNT, f"{ENABLE_PORT} has {len(bits)} bits (expected {ENABLE_COUNT})")
+
+    # index net drivers, pads and net names by bit
+    drivers, pads, names = {}, {}, {}
+    for name, cell in cells.items():
+        directions = cell.get("port_directions", {})
+        for port, net in cell.get("connections", {}).items():
+            if directions.get(port) == "output":
+                for bit in net:
+                    drivers[bit] = (name, port)
+            if cell["type"] == "TRELLIS_IO" and port == "B" and net:
+                pads[net[0]] = name
+    for name, net in module.get("netnames", {}).items():
+        for bit in net.get("bits", []):
+            names.setdefault(bit, []).append(normalize(name))
+    clock_nets = next((clock["nets"] for clock in clocks if clock["name"] == ENABLE_CLOCK), [ENABLE_CLOCK])
+
+    for index, bit in enumerate(bits):
+        label = f"{ENABLE_PORT}[{index}]"
+        pad_name = pads.get(bit)
+        if pad_name is None:
+            verdict(False, f"{label} has no I/O cell")
+            continue
+        pad = cells[pad_name]
+        data = pad["connections"].get("IOLDO") or pad["connections"].get("I") or []
+        driver_name, driver_port = drivers.get(data[0], (None, None)) if data else (None, None)
+        driver = cells.get(driver_name, {})
+        where = driver.get("attributes", {}).get("NEXTPNR_BEL", "no location")
+        if driver.get("type") not in IO_LOGIC or driver_port != "IOLDO":
+            verdict(False, f"{label} driven by {driver_name} ({driver.get('type')} at {where}), "
+                           f"not by the output register of its I/O cell")
+            continue
+        parameters = {key: str(value).strip() for key, value in driver.get("parameters", {}).items()}
+        registered = (parameters.get("MODE") == "IREG_OREG"
+                      and parameters.get("OUTREG.OUTREGMODE") == "FF"
+                      and str(pad.get("parameters", {}).get("DATAMUX_OREG", "")).strip() == "IOLDO")
+        clock = driver["connections"].get("CLK") or []
+        clock_names = names.get(clock[0], []) if clock else []
+        clocked = any(net in clock_nets for net in clock_names)
+        verdict(registered and clocked,
+                f"{label} in the output register of {driver_name} at {where}"
+                + ("" if registered else f" (mode {parameters.get('MODE')}, "
+                                         f"OUTREGMODE {parameters.get('OUTREG.OUTREGMODE')})")
+                + f", clock {clock_names[0] if clock_names else 'none'}"
+                + ("" if clocked else f" (expected {ENABLE_CLOCK})"))
 
 
 def main():
@@ -137,6 +260,7 @@ def main():
     parser.add_argument("--constraints-only", action="store_true",
                         help="check the clock constraints of a pack log")
     parser.add_argument("--timing", help="hold and crossing JSON written by timing_post_route.py")
+    parser.add_argument("--routed", help="routed design written by nextpnr, for the PA enable check")
     parser.add_argument("--paths", type=int, default=3)
     args = parser.parse_args()
     if not args.clocks and args.freq is None:
@@ -267,6 +391,14 @@ def main():
         verdict(False, f"hold {HOLD_NOTE}")
     else:
         verdict(violations == 0, f"hold violations listed ({violations}); hold itself is {HOLD_NOTE}")
+
+    # PA enables in their I/O cells
+    if args.freq is None:
+        print("\nPA enables")
+        if args.routed:
+            check_enables(args.routed, clocks, verdict)
+        else:
+            verdict(False, "PA enables not checked: no routed design given (--routed)")
 
     # worst paths
     print("\nWorst paths")

@@ -90,12 +90,12 @@ PAIRS = [
 
 # Start sequence and reset catch
 # The gearing reset is released while ECLKSYNCB STOP holds the edge clock, so
-# its release only has to arrive within the stopped time, which is bounded
-# here by one clk_hk period. The event log catches each domain reset in a
-# flag set through LSR, which must come straight from a reset synchronizer.
+# its release only has to arrive within the stopped time. The report check
+# bounds it with the other crossings. The event log catches each domain reset
+# in a flag set through LSR, which must come straight from a reset
+# synchronizer.
 GEARING_RESET = re.compile(r"(^|\.)start_(bb|conv|obs)\.gearing_rst(_TRELLIS_FF_Q)?$")
 GEARING_CELLS = {"IOLOGIC", "SIOLOGIC"}
-START_LIMIT_NS = 40.0
 RESET_CATCH = ("event_log.sv", {"flag"})
 
 # Launching registers kept per net and clock before a crossing counts as undecided
@@ -410,7 +410,7 @@ class Register:
         self.type = info["cell"].type
 
 
-def classify(target, pin, launchers, depth, high, clocks, blocks):
+def classify(target, pin, launchers, depth, clocks, blocks):
     """Return (kind, rule) for a crossing into one register pin.
 
     launchers holds the registers of the other clock that reach the pin, or
@@ -449,7 +449,7 @@ def classify(target, pin, launchers, depth, high, clocks, blocks):
     # gearing resets of the start sequence
     if pin == "LSR" and target.type in GEARING_CELLS and launchers and \
             all(any(GEARING_RESET.search(name) for name in source.names) for source in launchers):
-        return ("start", "start") if high < START_LIMIT_NS else ("unsynchronized", "start late")
+        return "start", "start"
 
     # reset flags of the event log
     if pin == "LSR" and block_match(target.names, target.source, blocks, *RESET_CATCH) and launchers and \
@@ -686,7 +686,7 @@ def analyse(context, model, skew):
                         if launchers is not None:
                             launchers = [Register(cells[name], name, aliases) for name in sorted(launchers)]
                         clocks = sum(1 for other in at_pin if other != domain)
-                        kind, rule = classify(target, pin, launchers, depth, high, clocks, blocks)
+                        kind, rule = classify(target, pin, launchers, depth, clocks, blocks)
                         crossings[key] = {"from_domain": source, "to_domain": domain,
                                           "from_cell": high_source, "to_register": register,
                                           "to_cell": cell_name, "to_pin": pin,
