@@ -1,6 +1,7 @@
 // Top-level bench core
 #include "bench.hpp"
 
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 
@@ -22,15 +23,23 @@ constexpr long kPrintedFailures = 40;
 
 bool Tally::check(bool ok, const char* format, ...)
 {
-    if (ok) {
-        ++passed_;
-        return true;
-    }
     va_list args;
     va_start(args, format);
-    vfail(format, args);
+    if (ok && !planted_.empty() && format[0] == '[') {
+        std::string id;
+        tagged(format, args, id);
+        ok = id != planted_;
+        if (!ok)
+            std::printf("%12.3f ns  check %s planted to fail\n", time_ / 1000.0, id.c_str());
+        va_end(args);
+        va_start(args, format);
+    }
+    if (ok)
+        ++passed_;
+    else
+        vfail(format, args);
     va_end(args);
-    return false;
+    return ok;
 }
 
 void Tally::fail(const char* format, ...)
@@ -41,18 +50,47 @@ void Tally::fail(const char* format, ...)
     va_end(args);
 }
 
+// The message, and its tag with the moment added, or "-" without a tag
+std::string Tally::tagged(const char* format, va_list args, std::string& id) const
+{
+    va_list copy;
+    va_copy(copy, args);
+    int length = std::vsnprintf(nullptr, 0, format, copy);
+    va_end(copy);
+    std::string message(size_t(std::max(length, 0)) + 1, '\0');
+    std::vsnprintf(&message[0], message.size(), format, args);
+    message.resize(size_t(std::max(length, 0)));
+
+    size_t end = message[0] == '[' ? message.find(']') : std::string::npos;
+    if (end == std::string::npos) {
+        id = "-";
+        return message;
+    }
+    id = message.substr(1, end - 1);
+    if (!moment_.empty() && id.find('@') == std::string::npos)
+        id += "@" + moment_;
+    return "[" + id + "]" + message.substr(end + 1);
+}
+
 void Tally::vfail(const char* format, va_list args)
 {
+    std::string id;
+    std::string message = tagged(format, args, id);
     ++failed_;
+    ++failed_by_id_[id];
     if (failed_ > kPrintedFailures) {
         if (failed_ == kPrintedFailures + 1)
             std::printf("%12.3f ns  FAIL  further failures are counted only\n", time_ / 1000.0);
         return;
     }
-    std::printf("%12.3f ns  FAIL  ", time_ / 1000.0);
-    std::vprintf(format, args);
-    std::printf("\n");
+    std::printf("%12.3f ns  FAIL  %s\n", time_ / 1000.0, message.c_str());
     std::fflush(stdout);
+}
+
+void Tally::print_failures() const
+{
+    for (const auto& entry : failed_by_id_)
+        std::printf("check failed: %s %ld\n", entry.first.c_str(), entry.second);
 }
 
 void Tally::note(const char* format, ...)
@@ -107,6 +145,7 @@ Bench::Bench(int argc, char** argv) : context_(new VerilatedContext)
 {
     context_->commandArgs(argc, argv);
     plusarg_context = context_.get();
+    tally.plant(plusarg_string("plant_check", ""));
     top_.reset(new Vtop(context_.get()));
     top_->host_cs_n = 1;
     top_->host_sclk = 0;

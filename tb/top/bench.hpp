@@ -31,18 +31,29 @@ constexpr uint64_t kUs = 1000 * kNs;
 class Tally {
 public:
     void pass(int count = 1) { passed_ += count; }
+    // A message that begins with a tag in brackets names its check, so that
+    // a listed miss can name it. The moment, when one is set, is added to
+    // the tag after an @, and +plant_check=ID fails the check ID on purpose.
     bool check(bool ok, const char* format, ...) __attribute__((format(printf, 3, 4)));
     void fail(const char* format, ...) __attribute__((format(printf, 2, 3)));
+    void set_moment(const std::string& moment) { moment_ = moment; }
+    void plant(const std::string& id) { planted_ = id; }
+    // One line for every check that failed, "-" for the failures without a tag
+    void print_failures() const;
     void note(const char* format, ...) __attribute__((format(printf, 2, 3)));
     long passed() const { return passed_; }
     long failed() const { return failed_; }
     void set_time(uint64_t ps) { time_ = ps; }
 
 private:
+    std::string tagged(const char* format, va_list args, std::string& id) const;
     void vfail(const char* format, va_list args);
     long passed_ = 0;
     long failed_ = 0;
     uint64_t time_ = 0;
+    std::string moment_;
+    std::string planted_;
+    std::map<std::string, long> failed_by_id_;
 };
 
 extern Tally tally;

@@ -82,8 +82,8 @@ void Fixture::expect_reset(uint64_t from, uint64_t to, bool exact)
     guard.lead_cleared();
     if (exact)
         bench.at(std::max(low, bench.now()), [this, from] {
-            tally.check(bench.pins().pa_en == 0, "pa_en is 0x%02x %.1f ns after a clk_bb reset", bench.pins().pa_en,
-                        (bench.now() - from) / 1000.0);
+            tally.check(bench.pins().pa_en == 0, "[enables_low_after_bb_reset] pa_en is 0x%02x %.1f ns after a "
+                        "clk_bb reset", bench.pins().pa_en, (bench.now() - from) / 1000.0);
         });
 }
 
@@ -391,6 +391,7 @@ int Fixture::finish()
     board.report();
     std::printf("%s: %.3f us simulated, %lu evaluations\n", name.c_str(), bench.now() / 1e6,
                 (unsigned long)bench.evaluations());
+    tally.print_failures();
     std::printf("%ld passed, %ld failed\n", tally.passed(), tally.failed());
     return tally.failed() == 0 ? 0 : 1;
 }

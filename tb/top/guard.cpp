@@ -22,6 +22,12 @@ constexpr uint64_t kEdgeTolerance = 2;
 
 constexpr uint16_t kArmAddress = kHk | 0x012;
 constexpr uint16_t kLeadAddress = kBb | 0x080;
+constexpr uint16_t kConvControlAddress = kConv | 0x004;
+
+// A CONV_CONTROL write is done 9 clk_hk cycles after its issue at the
+// latest. It is taken at the next group and leaves after the output stage
+// of 5.5 clk_conv cycles, so four groups cover both.
+constexpr uint64_t kTrainingReach = 9 * 40 * kNs + uint64_t(4 * kGroupPs);
 
 }  // namespace
 
@@ -155,6 +161,15 @@ void KillGuard::rise(uint64_t time, uint8_t bits)
 
 void KillGuard::frame_started(const SpiHost::Frame& frame)
 {
+    if (!frame.read && frame.address == kConvControlAddress) {
+        if (frame.data & 0x10) {
+            if (training_until_ != UINT64_MAX)
+                training_from_ = frame.result.issue;
+            training_until_ = UINT64_MAX;
+        } else if (training_until_ == UINT64_MAX) {
+            training_until_ = frame.result.issue + kTrainingReach;
+        }
+    }
     if (!frame.read && frame.address == kArmAddress && (frame.data & 1)) {
         arm_in_flight_ = true;
         arm_issue_ = frame.result.issue;
@@ -210,6 +225,11 @@ void KillGuard::frame_ended(const SpiHost::Frame& frame)
 void KillGuard::bit(uint64_t launch, uint16_t data)
 {
     if (!blocked_ || data == 0 || launch < low_since_ + kDataGrace)
+        return;
+
+    // Link training puts the training word on every lane while tripped, so
+    // each bit of it is 1 or 0 on all 16 data lanes at once
+    if (data == 0xFFFF && launch >= training_from_ && launch <= training_until_)
         return;
     if (arm_in_flight_ && launch >= arm_issue_) {
         ++pending_data_;

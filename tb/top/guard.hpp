@@ -92,6 +92,10 @@ private:
     std::deque<Edge> history_[txc::kBranches];
     uint64_t lead_checks_ = 0;
     uint64_t last_training_ = 0;
+
+    // Converter link training requested through CONV_CONTROL [4]
+    uint64_t training_from_ = UINT64_MAX;
+    uint64_t training_until_ = 0;
 };
 
 }  // namespace tb

@@ -142,7 +142,7 @@ constexpr int kResetOffset = 24;
 
 double Scoreboard::expected_latency() const
 {
-    return kLatencyAtResetPs + (offset_ - kResetOffset) * kStepPs;
+    return kLatencyAtResetPs + (offset_ - kResetOffset) * kStepPs + input_delay_;
 }
 
 // Latency used to pair converter groups with baseband groups: the one found
@@ -794,7 +794,7 @@ void Scoreboard::record_latency(uint64_t slot, const Receiver::Group& group)
     // The specification's constant, measured from the start of the first bit
     // at bb_data. Where inside the bit the count starts is not specified, so
     // the whole bit is allowed, with one phase step and the wander on top.
-    double limit = kBitPs + kStepPs + baseband_.wander_amplitude() + 10;
+    double limit = kBitPs + kStepPs + baseband_.wander_amplitude() + 10 + latency_slack_;
     if (std::fabs(latency - expected_latency()) > limit && !latency_reported_) {
         latency_reported_ = true;
         tally.fail("pin-to-pin latency %.3f ns, the specification's is %.3f ns (offset %d steps)",
@@ -922,8 +922,12 @@ void Scoreboard::report()
         double limit = kStepPs + 2 * baseband_.wander_amplitude() + 10;
         tally.check(high - low <= limit, "latency differs by %.3f ns between epochs (limit %.3f ns)",
                     (high - low) / 1000.0, limit / 1000.0);
-        std::printf("latency_ns %.3f %.3f expected %.3f epochs %zu\n", low / 1000.0, high / 1000.0,
-                    expected_latency() / 1000.0, epochs_.size());
+        if (shared_latency_)
+            std::printf("latency_ns %.3f %.3f expected %.3f epochs %zu\n", low / 1000.0, high / 1000.0,
+                        expected_latency() / 1000.0, epochs_.size());
+        else
+            tally.note("latency %.3f to %.3f ns without wander, the input delay of %.3f ns included, not compared "
+                       "with other runs", low / 1000.0, high / 1000.0, input_delay_ / 1000.0);
     }
 }
 

@@ -69,6 +69,15 @@ public:
     enum Setting { kParamWord, kCommit, kLead, kHold };
     void host_write(Setting setting, int branch, int word, uint32_t value, uint8_t status, uint64_t at);
     void set_offset(int steps) { offset_ = steps; }
+    // A lane delay on bb_frame adds to the latency, and slack widens the
+    // limit against the specification's constant. Such a run keeps its
+    // latency out of the comparison between runs.
+    void set_input_delay(double delay_ps, double slack_ps)
+    {
+        input_delay_ = delay_ps;
+        latency_slack_ = slack_ps;
+        shared_latency_ = false;
+    }
     int offset() const { return offset_; }
     // The converter control register, written in the window given
     void set_converter_control(bool link_training, bool obs_training, int branch, uint64_t from, uint64_t to);
@@ -207,6 +216,9 @@ private:
     std::deque<ControlChange> control_changes_;
 
     int offset_ = 24;
+    double input_delay_ = 0;
+    double latency_slack_ = 0;
+    bool shared_latency_ = true;
     bool conv_training_ = false;
     uint16_t conv_payload_ = 0;
     uint64_t last_slot_ = UINT64_MAX;

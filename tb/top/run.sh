@@ -10,7 +10,7 @@ shift 2
 here=$(cd "$(dirname "$0")" && pwd)
 jobs=${JOBS:-$(nproc)}
 mkdir -p "$out"
-rm -f "$out"/*.log "$out"/*.dat "$out"/*.result "$out/stop"
+rm -f "$out"/*.log "$out"/*.dat "$out"/*.result "$out"/*.reason "$out/stop"
 
 # Every named test unless some are given; the release runs stay out
 tests=("$@")
@@ -25,15 +25,17 @@ if [ ${#tests[@]} -eq 0 ]; then
 fi
 echo "run: ${#tests[@]} tests, $jobs at a time, logs in $out"
 
-# Run one test and print its verdict as soon as it ends
+# Run one test and print its verdict as soon as it ends. A listed test is
+# a listed miss only if the checks that fail are exactly its listed ones.
 # With FAIL_FAST set, as the planted-fault checks set it, the first failure
 # that is not a listed miss stops the tests still running, because a fault
 # can make every case run to its longest time-out.
 run_one() {
     local binary=$1 out=$2 test=$3
-    local start end verdict
+    local start end verdict result
     if [ -n "${FAIL_FAST:-}" ] && [ -e "$out/stop" ]; then
         echo "FAIL" > "$out/$test.result"
+        echo "not run, an earlier test failed" > "$out/$test.reason"
         printf 'FAIL  %-20s %-32s\n' "$test" "not run, an earlier test failed"
         return
     fi
@@ -42,14 +44,18 @@ run_one() {
     local status=$?
     end=$(date +%s)
     verdict=$(tail -n 1 "$out/$test.log")
-    if [ $status -eq 0 ] && [[ "$verdict" =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
-        echo "PASS" > "$out/$test.result"
-        printf 'PASS  %-20s %-32s %4d s\n' "$test" "$verdict" $((end - start))
-    else
-        echo "FAIL" > "$out/$test.result"
-        printf 'FAIL  %-20s %-32s %4d s (exit %d)\n' "$test" "$verdict" $((end - start)) $status
-        if [ -n "${FAIL_FAST:-}" ] && [ ! -e "$out/stop" ] &&
-            ! awk -F '\t' -v name="$test" '$1 == name { found = 1 } END { exit !found }' "$KNOWN_MISSES"; then
+    python3 "$HERE/misses.py" --misses "$KNOWN_MISSES" --status $status "$test" "$out/$test.log" \
+        > "$out/$test.reason"
+    case $? in
+        0) result=PASS ;;
+        2) result=MISS ;;
+        *) result=FAIL ;;
+    esac
+    echo "$result" > "$out/$test.result"
+    printf '%-4s  %-20s %-32s %4d s (exit %d)\n' "$result" "$test" "$verdict" $((end - start)) $status
+    if [ "$result" = FAIL ]; then
+        sed 's/^FAIL /      /' "$out/$test.reason"
+        if [ -n "${FAIL_FAST:-}" ] && [ ! -e "$out/stop" ]; then
             touch "$out/stop"
             pkill -f "^$binary [+]test=" || true
         fi
@@ -57,30 +63,29 @@ run_one() {
 }
 export -f run_one
 export TEST_ARGS FAIL_FAST
+export HERE="$here"
 export KNOWN_MISSES="$here/known_misses.txt"
 
 started=$(date +%s)
 printf '%s\n' "${tests[@]}" | xargs -P "$jobs" -I {} bash -c 'run_one "$@"' _ "$binary" "$out" {}
 echo "run: tests took $(( $(date +%s) - started )) s of wall time"
 
-# Count the verdicts, with the listed misses of known_misses.txt apart
+# Count the verdicts, with the listed misses apart
 passed=0
 failed=0
 misses=0
 for test in "${tests[@]}"; do
-    listed=$(awk -F '\t' -v name="$test" '$1 == name { print $2 }' "$here/known_misses.txt")
     result=$(cat "$out/$test.result" 2>/dev/null)
-    if [ -n "$listed" ] && [ "$result" = PASS ]; then
-        echo "run: $test passes but is a listed miss, remove it from known_misses.txt"
-        failed=$((failed + 1))
-    elif [ -n "$listed" ]; then
-        echo "run: listed miss $test ($listed)"
-        misses=$((misses + 1))
-    elif [ "$result" = PASS ]; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-    fi
+    reason=$(cat "$out/$test.reason" 2>/dev/null)
+    case $result in
+        PASS) passed=$((passed + 1)) ;;
+        MISS)
+            echo "run: listed miss $test (${reason#MISS })"
+            misses=$((misses + 1)) ;;
+        *)
+            echo "run: $test failed: ${reason#FAIL }"
+            failed=$((failed + 1)) ;;
+    esac
 done
 echo "run: $misses listed misses"
 

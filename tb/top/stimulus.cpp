@@ -149,11 +149,12 @@ void Baseband::next_group()
 {
     Sent sent{};
     sent.index = next_index_++;
+    double frame = skew_[txc::kFrameLane];
     double centre = edge_time(bit_);
-    sent.time = uint64_t(std::llround(centre - bit_ps_ / 2));
-    sent.nominal = nominal_time(bit_) - bit_ps_ / 2;
+    sent.time = uint64_t(std::llround(centre - bit_ps_ / 2 + frame));
+    sent.nominal = nominal_time(bit_) - bit_ps_ / 2 + frame;
     for (int c = 0; c < 4; ++c)
-        sent.cycle_time[c] = uint64_t(std::llround(edge_time(bit_ + 4 * c) - bit_ps_ / 2));
+        sent.cycle_time[c] = uint64_t(std::llround(edge_time(bit_ + 4 * c) - bit_ps_ / 2 + frame));
 
     // Take the next item, or train when nothing is planned
     if (!queue_.empty()) {

@@ -48,7 +48,7 @@ class Baseband {
 public:
     struct Sent {
         uint64_t index;
-        uint64_t time;       // start of the first bit on the frame lane
+        uint64_t time;       // start of the first bit at the bb_frame pin
         double nominal;      // the same without wander
         uint64_t cycle_time[4];
         uint16_t control;    // control word as sent

@@ -5,6 +5,7 @@
 #include <cmath>
 #include <cstdio>
 #include <set>
+#include <string>
 
 #include "Vtop.h"
 
@@ -298,6 +299,137 @@ void rearm_refused(Fixture& top)
     top.run_groups(400);
 }
 
+// Every lane launched a fixed time after its bb_clk edge, with the first bit
+// of each frame-lane nibble after a rising edge. The data lanes spread over
+// 800 ps around the frame lane, lane 9 one bit late and lane 12 one bit
+// early. Up to 1.017 ns the centred tap of the frame lane samples it on
+// falling edges, which is the odd frame offset.
+struct LinkPhase {
+    const char* test;
+    int launch_ps;
+};
+
+const LinkPhase link_phases[] = {
+    {"link_phase_200", 200}, {"link_phase_600", 600}, {"link_phase_1017", 1017},
+    {"link_phase_1400", 1400}, {"link_phase_1800", 1800},
+};
+
+// The link must lock on this many training groups, the least that the
+// reference takes as a lock
+constexpr int kLockTraining = 64;
+
+// The edge clock of the models has no insertion delay, so a lane is sampled
+// on the bb_clk edges and the centre of its eye is its launch plus half a bit
+int centred_tap(double centre_after_edge, double tap_ps)
+{
+    double delay = std::fmod(std::fmod(-centre_after_edge, kBitPs) + kBitPs, kBitPs);
+    return int(std::lround(delay / tap_ps));
+}
+
+// Write the centred taps if asked, then retrain on the least training
+bool lock_at_centred_taps(Fixture& top, const char* name, const char* moment, const std::string& taps,
+                          bool write_taps)
+{
+    double tap_ps = double(plusarg_int("delay_tap_ps", 25));
+    for (int lane = 0; lane < txc::kLanes && write_taps; ++lane) {
+        uint16_t address = uint16_t(reg::kLaneTap + (lane == txc::kFrameLane ? 0x10 : lane));
+        top.write(address, uint32_t(centred_tap(top.baseband.skew(lane), tap_ps)), "centred lane tap");
+    }
+    top.board.disturbed_from(top.bench.now(), true);
+    top.start_traffic();
+    top.retrain(kLockTraining);
+    top.bench.run_for(uint64_t(kLockTraining * kGroupPs) + 1 * kUs);
+
+    uint32_t status = top.read(reg::kLinkStatus, "link status after training");
+    bool locked = (status & 0xFFFFF) == 0xFFFF3;
+    tally.check(locked,
+                "[link_lock@%s] %s: LINK_STATUS 0x%08x after %d training groups at taps %s, expected frame, lane "
+                "and link lock (0x000FFFF3)",
+                moment, name, status, kLockTraining, taps.c_str());
+
+    // Let the off codes of the trip leave before the case ends
+    if (!locked)
+        top.bench.run_for(30 * kUs);
+    return locked;
+}
+
+void link_phase(Fixture& top)
+{
+    const LinkPhase* phase = nullptr;
+    for (const LinkPhase& entry : link_phases)
+        if (top.name == entry.test)
+            phase = &entry;
+    const char* name = phase->test;
+    double tap_ps = double(plusarg_int("delay_tap_ps", 25));
+
+    // Launch times and the centred taps
+    double frame = phase->launch_ps + kBitPs / 2;
+    top.baseband.set_skew(txc::kFrameLane, int(std::lround(frame)));
+    for (int lane = 0; lane < txc::kDataLanes; ++lane) {
+        double whole = lane == 9 ? kBitPs : lane == 12 ? -kBitPs : 0.0;
+        top.baseband.set_skew(lane, int(std::lround(frame + ((lane % 5) - 2) * 200 + whole)));
+    }
+    std::string taps;
+    int frame_tap = 0;
+    for (int lane = 0; lane < txc::kLanes; ++lane) {
+        int tap = centred_tap(top.baseband.skew(lane), tap_ps);
+        taps += (lane ? " " : "") + std::to_string(tap);
+        if (lane == txc::kFrameLane)
+            frame_tap = tap;
+    }
+    tally.note("%s: bits launched %.3f ns after their bb_clk edge, frame lane at tap %d, lane taps %s", name,
+               phase->launch_ps / 1000.0, frame_tap, taps.c_str());
+    top.board.set_input_delay(frame_tap * tap_ps, kBitPs);
+
+    top.power_up();
+    if (!lock_at_centred_taps(top, name, "first_retrain", taps, true))
+        return;
+    top.wait_running();
+    top.arm("first lock");
+    top.run_groups(600);
+    size_t before = top.board.epochs().size();
+
+    // clk_bb reset, which also returns the taps, LEAD and HOLD to zero
+    uint64_t from = top.bench.now();
+    top.pulse_reset(kDomainBb, from, from + 200 * kNs);
+    top.expect_reset(from, from + 2 * kUs);
+    top.bench.run_for(1 * kUs);
+    if (!lock_at_centred_taps(top, name, "after_bb_reset", taps, true))
+        return;
+    top.set_lead_hold(top.settings.lead, top.settings.hold);
+    top.wait_running();
+    top.arm("after the clk_bb reset");
+    top.run_groups(600);
+    size_t after_reset = top.board.epochs().size();
+
+    // Host retrain with the taps as they are
+    if (!lock_at_centred_taps(top, name, "after_retrain", taps, false))
+        return;
+    top.wait_running();
+    top.arm("after the retrain");
+    top.run_groups(600);
+
+    // The same latency after every relock
+    const auto& epochs = top.board.epochs();
+    tally.check(before >= 1 && after_reset > before && epochs.size() > after_reset,
+                "[latency_epochs] %s: %zu latency epochs, expected one before the clk_bb reset, one after it "
+                "and one after the retrain", name, epochs.size());
+    if (before < 1 || after_reset <= before || epochs.size() <= after_reset)
+        return;
+    double limit = kStepPs + 2 * top.baseband.wander_amplitude() + 10;
+    double first = epochs[before - 1].nominal_low;
+    const std::pair<size_t, const char*> moments[] = {{after_reset - 1, "after_bb_reset"},
+                                                      {epochs.size() - 1, "after_retrain"}};
+    for (const auto& moment : moments) {
+        double latency = epochs[moment.first].nominal_low;
+        tally.note("%s: latency %.3f ns %s, %.3f ns before the reset", name, latency / 1000.0, moment.second,
+                   first / 1000.0);
+        tally.check(std::fabs(latency - first) <= limit,
+                    "[latency@%s] %s: latency %.3f ns, %.3f ns before the clk_bb reset (limit %.3f ns)",
+                    moment.second, name, latency / 1000.0, first / 1000.0, limit / 1000.0);
+    }
+}
+
 // Registers used for the access pattern of each slice. In the bb slice it
 // is an unused word of the writable parameter bank, which keeps its content
 // through a reset and has no effect on the traffic. The cap and prot slices
@@ -493,6 +625,142 @@ void reset_obs_lms(Fixture& top)
         top.expect_read(reg::kLmsIdentity, domain_identity(kDomainLms), "lms identity after the reset");
         top.run_groups(200);
     }
+}
+
+// Writes issued at every clk_hk cycle across the end of a reset of their
+// slice. The obs slice is reset by a stop of obs_clk, which takes the lock of
+// its PLL, and the times count from the restart of the clock. Every other
+// slice is held in reset for 1.5 us by its reset synchronizer. An hk reset
+// also resets the port, so its frames start across the end of the reset.
+struct WriteSweep {
+    const char* test;
+    const char* register_name;
+    Domain domain;
+    uint16_t address;
+    uint32_t reset_value;
+    uint32_t first_value;
+    uint32_t values;
+    int64_t from_ns;
+    int64_t to_ns;
+};
+
+const WriteSweep write_sweeps[] = {
+    {"write_reset_obs", "HALF_BIT", kDomainObs, reg::kHalfBit, 54, 60, 60, 1000, 2500},
+    {"write_reset_bb", "HOLD", kDomainBb, reg::kHold, 0, 100, 100, -1300, 200},
+    {"write_reset_conv", "PHASE_OFFSET", kDomainConv, reg::kPhaseOffset, 24, 25, 12, -1300, 200},
+    {"write_reset_lms", "SWEEPS", kDomainLms, reg::kSweeps, 32, 40, 100, -1300, 200},
+    {"write_reset_hk", "COOL_DOWN", kDomainHk, reg::kCoolDown, 200, 300, 100, 7200, 8200},
+};
+
+constexpr uint64_t kHkCycle = 40 * kNs;
+constexpr uint64_t kResetHold = 1500 * kNs;
+constexpr uint64_t kObsStop = 200 * kNs;
+
+// Frame select time whose write is issued at the first clk_hk edge at or after a moment
+uint64_t select_for_issue(Fixture& top, uint64_t issue)
+{
+    uint64_t lead = top.host.plan(false, top.bench.now()).issue - top.bench.now();
+    uint64_t select = issue > lead + 2 * kHkCycle ? issue - lead - 2 * kHkCycle : 0;
+    while (top.host.plan(false, select).issue < issue)
+        select += 5 * kNs;
+    return select;
+}
+
+void write_reset(Fixture& top)
+{
+    const WriteSweep* sweep = nullptr;
+    for (const WriteSweep& entry : write_sweeps)
+        if (top.name == entry.test)
+            sweep = &entry;
+    const char* name = sweep->test;
+    const char* moment = sweep->domain == kDomainObs ? "the obs_clk restart" : "the reset end";
+    int64_t from_ns = plusarg_int("sweep_from_ns", sweep->from_ns);
+    int64_t to_ns = plusarg_int("sweep_to_ns", sweep->to_ns);
+    top.power_up();
+    top.start_traffic();
+    top.wait_running(200 * kUs, false);
+
+    // Every reset here restarts the converter crossing or the link
+    size_t quiet = top.board.disturb(top.bench.now(), UINT64_MAX, true);
+
+    long timeouts = 0, done = 0, lost = 0;
+    int64_t last_timeout = INT64_MIN, first_done = INT64_MAX;
+    int trial = 0;
+    for (int64_t offset = from_ns; offset <= to_ns; offset += int64_t(kHkCycle / kNs), ++trial) {
+        uint32_t value = sweep->first_value + uint32_t(trial) % sweep->values;
+
+        // Place the reset so that both the reset and the frame start after now
+        int64_t lead = int64_t(top.host.plan(false, top.bench.now()).issue - top.bench.now());
+        int64_t margin = std::max(lead - offset * int64_t(kNs), int64_t(kResetHold));
+        uint64_t release = top.bench.now() + uint64_t(margin) + 2 * kHkCycle;
+        uint64_t select = select_for_issue(top, uint64_t(int64_t(release) + offset * int64_t(kNs)));
+        if (sweep->domain == kDomainObs) {
+            top.bench.at(release - kObsStop, [&top] { top.obs.stop(); });
+            top.bench.at(release, [&top, release] { top.obs.resume(release); });
+        } else {
+            top.pulse_reset(sweep->domain, release - kResetHold, release);
+            if (sweep->domain == kDomainHk)
+                top.bias.power_on_reset(release - kResetHold, release + 2 * kUs);
+        }
+
+        // Write, then read back once the slice is up
+        top.host.start_no_earlier(select);
+        top.host.start(false, sweep->address, value);
+        uint64_t issue = top.host.planned().issue;
+        top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
+        uint8_t status = top.host.last().status;
+        double after_us = (double(issue) - double(release)) / 1e6;
+        SpiHost::Result back;
+        for (int attempt = 0; attempt < 10; ++attempt) {
+            back = top.access(true, sweep->address);
+            if (back.status != kTimeout)
+                break;
+            top.bench.run_for(2 * kUs);
+        }
+        tally.note("%s: %s = %u issued %.3f us after %s: status 0x%02x, reads %u", name, sweep->register_name, value,
+                   after_us, moment, status, back.data);
+        tally.check(back.status == kDone, "[read_back] %s: read of %s after the reset gave 0x%02x", name,
+                    sweep->register_name, back.status);
+
+        // Done means written, and any other answer means never written
+        if (status == kDone) {
+            ++done;
+            first_done = std::min(first_done, offset);
+            tally.check(back.data == value,
+                        "[done_write_lost] %s: %s = %u issued %.3f us after %s was answered 0x80 but reads %u", name,
+                        sweep->register_name, value, after_us, moment, back.data);
+        } else {
+            if (status == kTimeout)
+                ++timeouts;
+            else
+                ++lost;
+            last_timeout = std::max(last_timeout, offset);
+            tally.check(back.data == sweep->reset_value,
+                        "[refused_write_took_effect] %s: %s = %u issued %.3f us after %s was answered 0x%02x but "
+                        "took effect (reads %u, reset value %u)",
+                        name, sweep->register_name, value, after_us, moment, status, back.data, sweep->reset_value);
+            if (sweep->domain != kDomainHk)
+                tally.check(status == kTimeout, "[timeout_answer] %s: write issued %.3f us after %s was "
+                            "answered 0x%02x", name, after_us, moment, status);
+        }
+    }
+
+    // The sweep must cross the change of answer
+    tally.note("%s: %d writes, %ld answered 0x80, %ld answered 0x81, %ld lost with their frame", name, trial, done,
+               timeouts, lost);
+    tally.check(done > 0 && timeouts + lost > 0,
+                "[sweep_window] %s: the sweep from %.3f to %.3f us after %s does not cross the change of answer", name,
+                from_ns / 1e3, to_ns / 1e3, moment);
+    if (done > 0 && timeouts + lost > 0)
+        tally.note("%s: last refused write at %.3f us, first done write at %.3f us after %s", name,
+                   last_timeout / 1e3, first_done / 1e3, moment);
+
+    // Bring the link and the crossing back and leave the register at its reset value
+    top.relink(300);
+    top.wait_running(300 * kUs, false);
+    top.board.end_disturbance(quiet, top.bench.now() + 2 * kUs);
+    top.write(sweep->address, sweep->reset_value, "restore");
+    top.run_groups(100);
 }
 
 void conv_phase(Fixture& top)
@@ -744,6 +1012,138 @@ void bias_sequence(Fixture& top)
     top.run_groups(300);
 }
 
+// A CONV_CONTROL write is done 9 clk_hk cycles after its issue at the
+// latest. It is taken at the next group and leaves after the output stage
+// of 5.5 clk_conv cycles, so four groups cover both.
+constexpr uint64_t kConvControlReach = 9 * 40 * kNs + 4 * kGroup;
+
+// Converter groups at the pins, kept for checks over a window of time
+struct ConverterLog {
+    struct Entry {
+        uint64_t time;
+        uint16_t control;
+        bool training;
+        bool cleared;
+        uint16_t lane0;
+        uint8_t enables;
+    };
+    std::vector<Entry> entries;
+
+    explicit ConverterLog(Fixture& top)
+    {
+        top.receiver.on_group.push_back([this](const Receiver::Group& group) {
+            uint8_t enables = uint8_t(group.en[0] | group.en[1] | group.en[2] | group.en[3]);
+            bool training = group.control == txc::kTrainingWord && enables == 0;
+            for (int b = 0; b < txc::kBranches && training; ++b) {
+                uint16_t word = uint16_t(((txc::kTrainingWord >> (12 - 4 * (b / 2))) & 0xF) * 0x1111);
+                training = uint16_t(group.group.s[b].i) == word && uint16_t(group.group.s[b].q) == word;
+            }
+            entries.push_back(Entry{group.time, group.control, training, group.data_zero && enables == 0,
+                                    uint16_t(group.group.s[0].i), enables});
+        });
+    }
+};
+
+// Set CONV_CONTROL [4], hold it for 5 us after its frame and clear it. Every
+// group in between must be a training group, and while tripped every group
+// after it must be cleared.
+void converter_training(Fixture& top, ConverterLog& log, const char* state, const char* moment, bool tripped)
+{
+    tally.note("conv_training: link training %s", state);
+    log.entries.clear();
+    top.host.start(false, reg::kConvControl, 0x10);
+    uint64_t set = top.host.planned().issue;
+
+    // The scoreboard follows the training only while armed. While tripped
+    // the groups are left to the checks below, which report them once.
+    size_t quiet = top.board.disturb(set, UINT64_MAX, true);
+    if (!tripped)
+        top.board.set_converter_control(true, false, 0, set, set + kConvControlReach);
+    top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
+    tally.check(top.host.last().status == kDone, "[conv_control@%s] conv_training (%s): CONV_CONTROL = 0x10 gave "
+                "0x%02x", moment, state, top.host.last().status);
+
+    top.host.start_no_earlier(top.host.last().end + 5 * kUs);
+    top.host.start(false, reg::kConvControl, 0);
+    uint64_t clear = top.host.planned().issue;
+    top.board.end_disturbance(quiet, tripped ? clear + kConvControlReach : set);
+    if (!tripped)
+        top.board.set_converter_control(false, false, 0, clear, clear + kConvControlReach);
+    top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
+    tally.check(top.host.last().status == kDone, "[conv_control@%s] conv_training (%s): CONV_CONTROL = 0 gave "
+                "0x%02x", moment, state, top.host.last().status);
+    uint64_t after = clear + kConvControlReach + 20 * kUs;
+    top.bench.run_until(after);
+
+    // Training groups while the request is set
+    long groups = 0, wrong = 0;
+    const ConverterLog::Entry* first = nullptr;
+    for (const ConverterLog::Entry& entry : log.entries) {
+        if (entry.time < set + kConvControlReach || entry.time > clear)
+            continue;
+        ++groups;
+        if (!entry.training && ++wrong == 1)
+            first = &entry;
+    }
+    long expected = long((clear - set - kConvControlReach) / kGroup) - 1;
+    tally.note("conv_training (%s): %ld groups with the request set, %ld of them not training groups", state,
+               groups, wrong);
+    tally.check(groups >= expected, "[training_groups@%s] conv_training (%s): %ld converter groups with "
+                "CONV_CONTROL [4] set, expected %ld", moment, state, groups, expected);
+    if (first)
+        tally.fail("[training_word@%s] conv_training (%s): %ld of %ld groups with CONV_CONTROL [4] set are not the "
+                   "training word on every lane with the enables low, first at %.3f us: control 0x%04x, lanes 0 to 3 "
+                   "0x%04x in cycle 0, pa_en 0x%02x",
+                   moment, state, wrong, groups, first->time / 1e6, first->control, first->lane0, first->enables);
+    else
+        tally.pass();
+
+    // Cleared outputs once the request is withdrawn
+    if (!tripped)
+        return;
+    groups = 0;
+    wrong = 0;
+    first = nullptr;
+    for (const ConverterLog::Entry& entry : log.entries) {
+        if (entry.time < clear + kConvControlReach || entry.time > after)
+            continue;
+        ++groups;
+        if (!entry.cleared && ++wrong == 1)
+            first = &entry;
+    }
+    tally.check(groups > 100, "[cleared_groups@%s] conv_training (%s): only %ld converter groups after the request",
+                moment, state, groups);
+    if (first)
+        tally.fail("[cleared@%s] conv_training (%s): %ld of %ld groups after training carry data or an enable while "
+                   "tripped, first at %.3f us: lanes 0 to 3 0x%04x in cycle 0, pa_en 0x%02x",
+                   moment, state, wrong, groups, first->time / 1e6, first->lane0, first->enables);
+    else
+        tally.pass();
+}
+
+void conv_training(Fixture& top)
+{
+    ConverterLog log(top);
+    top.power_up();
+    top.start_traffic();
+    top.wait_running();
+    top.run_groups(200);
+    converter_training(top, log, "tripped from power-up", "tripped_from_power_up", true);
+
+    top.arm("power-up");
+    top.wait_burst();
+    top.run_groups(200);
+    converter_training(top, log, "armed", "armed", false);
+    top.run_groups(300);
+
+    top.wait_burst();
+    top.host.start(false, reg::kHostTrip, 1);
+    top.expect_trip(top.host.planned().issue, top.host.planned().issue + kHkReach);
+    top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
+    check_kill(top, top.host.last().issue, "host trip");
+    converter_training(top, log, "tripped by the host", "tripped_by_the_host", true);
+}
+
 void set_gaps_short(Settings& s)
 {
     s.traffic.one_symbol_gaps = true;
@@ -790,6 +1190,16 @@ const std::vector<TestCase>& test_cases()
             {"link_error", "one bad word, two bad words, relock mid-symbol, host retrain", "", nullptr, link_error},
             {"relock_mid_symbol", "training, then the baseband resumes in the middle of a symbol", "", nullptr,
              relock_mid_symbol},
+            {"link_phase_200", "bits launched 0.2 ns after bb_clk, centred taps, lock, bb reset, retrain", "", nullptr,
+             link_phase},
+            {"link_phase_600", "bits launched 0.6 ns after bb_clk, centred taps, lock, bb reset, retrain", "", nullptr,
+             link_phase},
+            {"link_phase_1017", "bits launched 1.017 ns after bb_clk, centred taps, lock, bb reset, retrain", "",
+             nullptr, link_phase},
+            {"link_phase_1400", "bits launched 1.4 ns after bb_clk, centred taps, lock, bb reset, retrain", "", nullptr,
+             link_phase},
+            {"link_phase_1800", "bits launched 1.8 ns after bb_clk, centred taps, lock, bb reset, retrain", "", nullptr,
+             link_phase},
             {"framing_rearm", "framing-loss trip in a burst and re-arm in mid-symbol", "", set_max_lead,
              framing_rearm},
             {"rearm_refused", "re-arm refused with a live source and in the cool-down, host trip", "", nullptr,
@@ -802,6 +1212,13 @@ const std::vector<TestCase>& test_cases()
             {"reset_lms", "clk_lms reset alone after odd and even accesses", "", nullptr, reset_lms},
             {"reset_hk", "clk_hk reset alone after odd and even accesses", "", nullptr, reset_hk},
             {"reset_obs_lms", "clk_obs and clk_lms reset together", "", nullptr, reset_obs_lms},
+            {"write_reset_obs", "HALF_BIT writes swept across an obs PLL relock, 0x81 never takes effect", "", nullptr,
+             write_reset},
+            {"write_reset_bb", "HOLD writes swept across a clk_bb reset end, 0x81 never takes effect", "", nullptr,
+             write_reset},
+            {"write_reset_conv", "PHASE_OFFSET writes swept across a clk_conv reset end", "", nullptr, write_reset},
+            {"write_reset_lms", "SWEEPS writes swept across a clk_lms reset end", "", nullptr, write_reset},
+            {"write_reset_hk", "COOL_DOWN frames started across a clk_hk reset end", "", nullptr, write_reset},
             {"conv_phase_00", "converter clock start phase 0, divider edge 0", PHASE(0, 0), nullptr, conv_phase},
             {"conv_phase_01", "converter clock start phase 0, divider edge 1", PHASE(0, 1), nullptr, conv_phase},
             {"conv_phase_10", "converter clock start phase 1, divider edge 0", PHASE(1, 0), nullptr, conv_phase},
@@ -815,6 +1232,8 @@ const std::vector<TestCase>& test_cases()
             {"param_bank", "host parameter load, commit, refusals and swap", "", nullptr, param_bank},
             {"bias_sequence", "gate-bias on codes before the enables and off codes after a trip", "", set_bias,
              bias_sequence},
+            {"conv_training", "converter link training tripped and armed, training word on every lane", "", nullptr,
+             conv_training},
             {"netlist_smoke", "unit gain through the synthesized netlist", "", set_unity, netlist_smoke},
             {"full_length", "20 ms of continuous random traffic (release)", "", set_full, full_length},
         };

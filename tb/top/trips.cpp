@@ -1,5 +1,6 @@
 // Trip sources at the pins
 #include <algorithm>
+#include <cctype>
 #include <cstdio>
 #include <string>
 #include <vector>
@@ -400,9 +401,25 @@ struct Measured {
     bool passed;
 };
 
+// Row name as the moment of its checks, "clk_bb reset, rise +4" as clk_bb_reset_rise_4
+std::string moment_of(const char* name)
+{
+    std::string moment;
+    for (const char* p = name; *p; ++p) {
+        if (std::isalnum(static_cast<unsigned char>(*p)))
+            moment += char(std::tolower(static_cast<unsigned char>(*p)));
+        else if (!moment.empty() && moment.back() != '_')
+            moment += '_';
+    }
+    while (!moment.empty() && moment.back() == '_')
+        moment.pop_back();
+    return moment;
+}
+
 Measured run_source(Fixture& top, const TripSource& source)
 {
     tally.note("trip source %s: stimulus", source.name);
+    tally.set_moment(moment_of(source.name));
     long failed_before = tally.failed();
     uint64_t limit = uint64_t(source.limit_us * kUs);
 
@@ -415,29 +432,32 @@ Measured run_source(Fixture& top, const TripSource& source)
                     data > cause ? (data - cause) / 1000.0 : 0.0, 0, false};
     tally.note("%s: enables low %.1f ns and every output zero %.1f ns after the cause", source.name,
                result.enables_ns, result.outputs_ns);
-    tally.check(result.outputs_ns <= source.limit_us * 1000.0, "%s: outputs zero only %.1f ns after the cause",
-                source.name, result.outputs_ns);
-    tally.check(top.bench.pins().pa_en == 0, "%s: pa_en is 0x%02x", source.name, top.bench.pins().pa_en);
+    tally.check(result.outputs_ns <= source.limit_us * 1000.0, "[outputs_zero] %s: outputs zero only %.1f ns "
+                "after the cause", source.name, result.outputs_ns);
+    tally.check(top.bench.pins().pa_en == 0, "[enables_low] %s: pa_en is 0x%02x", source.name,
+                top.bench.pins().pa_en);
 
     // Bring the clocks and link back and send wakes, which must stay off
     uint64_t woken = top.baseband.woken_sent();
     source.recover(top);
     top.run_groups(150);
-    tally.check(top.guard.blocked(), "%s: the guard saw no kill", source.name);
-    tally.check(top.baseband.woken_sent() > woken, "%s: no woken group was sent while tripped", source.name);
+    tally.check(top.guard.blocked(), "[guard_kill] %s: the guard saw no kill", source.name);
+    tally.check(top.baseband.woken_sent() > woken, "[wakes_sent] %s: no woken group was sent while tripped",
+                source.name);
 
     // Cause bits
     result.cause_read = top.read(reg::kCause, "trip cause");
-    tally.check((result.cause_read & source.bits) == source.bits, "%s: cause 0x%04x lacks 0x%04x", source.name,
-                result.cause_read, source.bits);
+    tally.check((result.cause_read & source.bits) == source.bits, "[cause_bits] %s: cause 0x%04x lacks 0x%04x",
+                source.name, result.cause_read, source.bits);
     tally.check((result.cause_read & ~(source.bits | source.allowed)) == 0,
-                "%s: cause 0x%04x has bits beyond 0x%04x", source.name, result.cause_read,
+                "[cause_extra] %s: cause 0x%04x has bits beyond 0x%04x", source.name, result.cause_read,
                 source.bits | source.allowed);
 
     // Re-arm, and the enables come back
     top.arm(source.name);
     top.wait_burst();
     top.run_groups(100);
+    tally.set_moment("");
     result.passed = tally.failed() == failed_before;
     return result;
 }
