@@ -122,7 +122,8 @@ section PA enables, and is positive in every assumed case.
 
 When the protection trips, the enable and data output registers are cleared
 at once, without waiting for ``clk_conv``. The enables then stay low and the
-data lanes carry zero until the host arms again (see `Protection registers`_).
+data lanes carry zero until the host arms again (see `Protection registers`_),
+except for the training word while ``CONV_CONTROL`` [4] is set.
 The frame lane and ``conv_clk`` keep running so that the converter stays
 framed.
 
@@ -243,9 +244,9 @@ ignored after the access is issued.
      - No such register, or no such slice
 
 Bit 7 of the status is always set, so a MISO line stuck low never reads as
-done. Read data is zero unless the status is 0x80. A write that returns 0x81
-has not taken effect and will not take effect later (see `Resets and stopped
-clocks`_).
+done. Read data is zero unless the status is 0x80. With SCLK at 6.25 MHz or
+below, a write that returns 0x81 has not taken effect and will not take
+effect later (see `Resets and stopped clocks`_).
 
 A frame that ends (``host_cs_n`` high) before cycle 64 is abandoned. A write
 whose cycle 48 was not sampled is never issued. An access that was issued
@@ -390,6 +391,12 @@ which leaves 3 cycles against the 31-cycle deadline. If SCLK runs faster than
 6.25 MHz, a result can miss its first bit. The frame then reads 0x81 and zero
 data, while the access itself still completes.
 
+The master changes the request toggle only in the first 16 of those 25
+cycles. An access whose slice port is not up by then is never sent, and it
+ends with 0x81 at the timeout. A request that has been sent is therefore
+always answered before the timeout unless a reset of its domain withdraws
+it. The specification derives this limit in section Resets.
+
 Crossing to the slices
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -435,7 +442,9 @@ Resets and stopped clocks
        otherwise 0x81, and the access is not performed
    * - Access issued as the reset of its slice domain ends
      - The master waits for the pair to come back up and then makes the
-       access, which normally completes. 0x81 if the timeout runs out first.
+       access, which completes. If the pair is not up within the first 16
+       cycles of the timeout, 0x81 at the timeout, and the access is never
+       performed.
    * - Slice clock stopped
      - 0x81 after the timeout. A slice clock stops only with a loss of lock
        of its PLL or during a gearing start, and both hold the domain in
@@ -446,8 +455,9 @@ Resets and stopped clocks
        reset value.
    * - Access to a slice whose earlier access is still pending
      - The new access waits for the earlier one to finish. If it has not
-       finished by the timeout, 0x81, and the new access is not performed.
-       Accesses to other slices go ahead.
+       finished within the first 16 cycles of the timeout, 0x81 at the
+       timeout, and the new access is not performed. Accesses to other
+       slices go ahead.
    * - Reset of ``clk_hk``
      - The frame in progress is lost. The port ignores SCLK until it has seen
        ``host_cs_n`` high, so you must end the frame and start again. An
@@ -1028,7 +1038,9 @@ and trips the protection, so realign only while the amplifiers are off.
 
 The payload in ``CONV_CONTROL`` is taken at cycle 0 of each group, so a change
 never splits a control word. In link training every lane, the frame lane
-included, carries the training word 0xF400 and the enables are held low.
+included, carries the training word 0xF400 and the enables are held low. This
+holds while the protection is tripped as well, so you can train the converter
+link while disarmed.
 
 Observation registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1604,16 +1616,20 @@ Requests that meet
    * - ``OVERDRIVE_WINDOW`` or ``OVERDRIVE_THRESHOLD`` write during a window
      - The window and its count restart from the next sample.
    * - Register access against a reset of its domain
-     - An access made while the domain is in reset returns 0x81 as soon as
-       the master sees the in-reset level of the slice, and has no effect. An
-       access that the slice committed before its reset returns its
-       status. A write is either fully done (0x80) or not done at all. A
-       domain without a clock answers 0x81 after the 1 us timeout, and the
-       write is withdrawn by the reset that comes with the stopped clock.
+     - An access issued while the domain is in reset is sent only once the
+       port is up again (next row). Otherwise it returns 0x81 at the 1 us
+       timeout and has no effect. An access that has been sent when the
+       reset comes returns 0x81 as soon as the master sees the in-reset level
+       of the slice, and has no effect, unless the slice committed it before
+       its reset, in which case it returns its status. A write is either
+       fully done (0x80) or not done at all. A domain without a clock answers
+       0x81 after the 1 us timeout, and the write is withdrawn by the reset
+       that comes with the stopped clock.
    * - Access in the first cycle after a reset ends
      - Accepted once the port is up again, which takes the level handshake
        and a few cycles of each clock after the release. Until then the
-       master waits, and it returns 0x81 if the timeout runs out first.
+       master waits. If the port is not up within the first 16 cycles of the
+       timeout, the access is not sent and returns 0x81 at the timeout.
    * - ``LEAD`` or ``HOLD`` write while armed
      - Refused (0x82).
    * - Baseband ``LANE_TAP`` write while the delay line is still stepping

@@ -223,7 +223,11 @@ training word on ``conv_data[15:0]`` and ``conv_frame``. Its payload is:
      - Zero
 
 The output data are zero for every sample that is not permitted (see
-`Sequencer`_) and whenever the protection has tripped.
+`Sequencer`_) and whenever the protection has tripped. Link training is the
+exception. While ``P[8]`` is set, every data lane carries the training word and
+every enable is low, also while the protection is tripped. The training
+nibbles come from a register that only the ``clk_conv`` reset clears, and they
+are ORed into the data lanes, whose registers stay cleared by the kill.
 
 Observation link
 ----------------
@@ -2023,6 +2027,64 @@ is up. A requester that sees the acknowledge completes the transfer, and one
 that sees the partner's level first ends it with an error, after which the
 transfer never takes place. A register access that overlaps a reset of its
 slice's domain therefore returns status 0x81 and has no effect.
+
+The register master also ends an access with 0x81 when its timeout runs out,
+and a request toggle that had already changed then would still be taken by
+the slice once its port came up. The master therefore changes a request
+toggle only while the slowest answer still fits before the timeout. It counts
+the cycles of an access from 0, in the first ``clk_hk`` cycle after the access
+reaches it. An answer that the master takes at the edge that ends cycle 24
+still counts, and at that edge an unanswered access ends with 0x81. The
+toggle changes at the edge that ends cycle 15 at the latest, and the answer
+follows within these ``clk_hk`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Acknowledge after the toggle edge
+     - First ``clk_hk`` edge that samples it
+     - Edge that takes the answer
+   * - hk (same clock)
+     - 4 edges
+     - 5
+     - 8
+   * - lms (16.28 ns)
+     - 5 cycles, 81.4 ns
+     - 3
+     - 7
+   * - obs (10.85 ns)
+     - 5 cycles, 54.3 ns
+     - 2
+     - 6
+   * - bb, conv, cap, prot (8.14 ns)
+     - 5 cycles, 40.7 ns
+     - 2
+     - 6
+
+In the slice the 5 cycles are the first sampling edge, up to one cycle after
+the change, one more edge if that stage goes metastable, the second stage,
+the strobe and the acknowledge. After its first sampling edge the master
+needs up to four more edges: one if that stage goes metastable, the second
+stage, the done flag and the state. In the hk slice, which shares the
+master's clock, neither stage can go metastable, so it needs one edge less on
+each side. The slice's port is never the later term. The master drops its
+echo at least one ``clk_hk`` cycle before it changes the toggle, and the
+slice's port is up at most 4 slice cycles after that echo, which is no later
+than 3 slice cycles after the toggle edge while a slice cycle is no longer
+than a ``clk_hk`` cycle.
+
+The table leaves out the routed delay of the two toggle routes. The clock
+and reset plan holds each of them below one period of its destination clock
+(rule Level), so together they add less than one slice cycle and one
+``clk_hk`` cycle, and move the answer by at most one edge. A ``CLKDIVF``
+word-alignment slip, which lengthens one ``clk_bb`` or ``clk_conv`` cycle by
+4.07 ns, fits in the same edge. Every slice is therefore answered by the edge
+that ends cycle 23, one cycle (40 ns) before the last edge that counts. The
+hk slice shares the master's clock and has no routed delay in its count. A
+request that has been sent is answered before the timeout unless a reset of
+the slice's domain withdraws it, and an access that ends with 0x81 at the
+timeout was either never sent or withdrawn.
 
 A register write that a slice answers with 0x80 always takes effect. The bb
 register file takes five ``clk_bb`` cycles to carry out a write. A ``PARAM``

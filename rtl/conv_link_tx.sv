@@ -79,13 +79,26 @@ module conv_link_tx #(
             en_stage  <= '0;
             en_pin    <= '0;
         end else begin
-            lane_word <= group_training ? {16{training_nibble}} : read_word[63:0];
+            lane_word <= group_training ? 64'd0 : read_word[63:0];
             en_stage  <= group_training ? 8'd0 : read_word[71:64];
             en_pin    <= en_stage;
         end
     end
 
     assign pa_en = en_pin;
+
+    // Send the training word past the kill
+    // The host trains the link while disarmed, when the kill holds the data
+    // registers clear. The training nibble therefore has a register of its
+    // own on rst_conv only, which holds nothing but the training word or zero.
+    /* verilator lint_off PROCASSINIT */
+    logic [3:0] training_out = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk_conv or posedge rst_conv) begin
+        if (rst_conv) training_out <= '0;
+        else          training_out <= group_training ? training_nibble : 4'd0;
+    end
 
     // The frame lane keeps running through a kill so the converter stays framed
     always_ff @(posedge clk_conv or posedge rst_conv) begin
@@ -105,10 +118,10 @@ module conv_link_tx #(
             .SCLK(clk_conv),
             .ECLK(eclk_conv),
             .RST (rst_gearing),
-            .D0  (lane_word[4*lane + 3]),
-            .D1  (lane_word[4*lane + 2]),
-            .D2  (lane_word[4*lane + 1]),
-            .D3  (lane_word[4*lane]),
+            .D0  (lane_word[4*lane + 3] | training_out[3]),
+            .D1  (lane_word[4*lane + 2] | training_out[2]),
+            .D2  (lane_word[4*lane + 1] | training_out[1]),
+            .D3  (lane_word[4*lane]     | training_out[0]),
             .Q   (data_serial[lane])
         );
 

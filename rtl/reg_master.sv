@@ -1,8 +1,9 @@
 // Register master
 
 module reg_master #(
-    parameter int SLICES  = 5,
-    parameter int TIMEOUT = 25
+    parameter int SLICES     = 5,
+    parameter int TIMEOUT    = 25,
+    parameter int ROUND_TRIP = 8
 ) (
     input  logic                     clk,
     input  logic                     rst,
@@ -73,8 +74,18 @@ module reg_master #(
     // Start the selected pair
     always_comb begin
         slice_start = '0;
-        if (state == START && !timed_out) slice_start[select] = slice_ready[select];
+        if (state == START) slice_start[select] = slice_ready[select];
     end
+
+    // Start a request only while the slowest slice can still answer it
+    // A request that the timeout overtakes would be reported 0x81 and still
+    // be performed once its slice took it. ROUND_TRIP is the longest answer
+    // in master cycles from the toggle edge, and one cycle is kept spare.
+    localparam int LAST_START = TIMEOUT - 2 - ROUND_TRIP;
+
+    logic in_time;
+
+    assign in_time = timer < TIMER_WIDTH'(LAST_START);
 
     // Load the bundle only while the pair is idle, one cycle ahead of the toggle
     // The bundle has no reset, because a slice can still be taking it while
@@ -124,7 +135,7 @@ module reg_master #(
                     end
                 end
 
-                WAIT_READY: if (slice_ready[select]) state <= START;
+                WAIT_READY: if (slice_ready[select] && in_time) state <= START;
 
                 START: if (slice_ready[select]) state <= OPEN;
                        else                     state <= WAIT_READY;
