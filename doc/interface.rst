@@ -827,8 +827,8 @@ parameter words themselves are in block RAM and keep their content through a
      - R
    * - 0x001
      - ``LINK_STATUS``
-     - [0] frame lock, [1] link lock, [2] odd frame offset, [3] framing
-       lost, [19:4] lock of data lanes 0 to 15, [20] frame lock again
+     - [0] frame lock, [1] link lock, [3] framing lost, [19:4] lock of data
+       lanes 0 to 15, [20] frame lock again
      - 0
      - R
    * - 0x002
@@ -896,9 +896,7 @@ parameter words themselves are in block RAM and keep their content through a
      - R, W1
 
 Framing lost rises on the second bad control word in a row and stays high
-until link lock returns. The odd frame offset bit is set when the frame lane
-keeps an odd bit position, which no ALIGNWD slip can correct, and clears on a
-retrain or a frame lock. A lane offset lies between -6 and 6 and is positive
+until link lock returns. A lane offset lies between -6 and 6 and is positive
 when the lane arrives late. ``RETRAINS`` counts every relock, whether it
 follows a framing loss, a host retrain or training from the baseband, but
 not the first lock after a ``clk_bb`` reset.
@@ -908,6 +906,38 @@ search again. The group in progress is not passed on. Ask the baseband for
 training at the same time. A written ``LANE_TAP`` is reached by one tap step
 every four ``clk_bb`` cycles, and each step moves the sampling point, so set
 the taps before you retrain.
+
+Baseband link bring-up
+~~~~~~~~~~~~~~~~~~~~~~
+
+The taps that centre the lanes depend on the board, and the frame-lane tap
+also fixes the frame parity and with it the latency. Centre the lanes once
+for a board, keep the taps, and write the same taps after every ``clk_bb``
+reset. The bring-up runs as follows:
+
+#. Ask the baseband for training, and keep it training until step 5.
+#. Centre the frame lane first, because its tap moves every data-lane offset.
+   Sweep its ``LANE_TAP`` from 0 upwards, retrain after each setting and
+   read ``LINK_STATUS`` and ``LANE_OFFSET``. Note the taps at which frame
+   lock ([0]) is lost or every data-lane offset changes by one bit. The
+   middle of two such taps one bit period apart is a centre. Take the lowest
+   centre, so that every bring-up of the board picks the same one.
+#. Centre each data lane the same way, noting the taps at which
+   ``LANE_OFFSET`` [16] is lost or the offset changes by one bit.
+#. Write every centre tap, write ``LINK_CONTROL`` [0] and wait until
+   ``LINK_STATUS`` [20:0] shows frame lock and every lane locked. Keep the
+   taps and the lane offsets for the board.
+#. Let the baseband end training. Link lock ([1]) follows with the first
+   group that is not a training group.
+#. Clear ``TRIP_CAUSE`` and arm.
+
+A tap that moves while the link is up can give bad control words and a
+framing loss, which trips the protection, so arm only after the last tap
+has been written and the link has locked again. ``LANE_TAP`` returns to 0
+with a ``clk_bb`` reset, which also follows a lock loss of the upper-left
+PLL. After one, write the kept taps and repeat steps 4 to 6 with training
+from the baseband. If an offset then differs from the kept one, a lane has
+moved by a bit, so centre the lanes again.
 
 ``LEAD`` and ``HOLD`` take effect at once and are common to all branches. The
 enable stays high through a run of ``G`` empty cycles between two woken ones

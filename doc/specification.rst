@@ -174,12 +174,14 @@ retrain that the host requests from it.
 The receiver locks in three steps:
 
 1. Frame lock: the frame lane's ``11110`` pattern is found at the same
-   position in four consecutive groups. The divided clock is moved with
-   CLKDIVF ALIGNWD until that position falls on a cycle boundary, so
-   ``clk_bb`` keeps the same phase to the pin data after every retrain. One
-   ALIGNWD pulse moves the boundary by two bits, so the baseband must launch
-   the first bit of every frame-lane nibble after a rising edge of ``bb_clk``.
-   An odd frame offset never locks and is reported.
+   position in four consecutive groups. The position is then moved to a
+   cycle boundary, so ``clk_bb`` keeps the same phase to the pin data after
+   every retrain and every start of the gearing. An ALIGNWD pulse to the
+   CLKDIVF moves the boundary by two bits. An odd position means that the
+   first bit of each frame-lane nibble is sampled on a falling edge of
+   ``eclk_bb`` (odd frame parity). The receiver then takes every lane, the
+   frame lane included, one bit earlier in the fabric, which leaves an even
+   position, and searches again.
 2. Lane lock: each data lane finds the same pattern while training words are
    on the frame lane, and its offset from the frame lane, in whole bits, must
    be equal in eight consecutive groups. Each lane is then delayed so that
@@ -194,6 +196,33 @@ carries the training word keeps the receiver in training, so a lane whose tap
 is being moved, or whose offset has gone stale, does not end it. The per-lane
 DELAYF taps are set by the host and centre each lane in its bit window, and
 the bit offsets are reported.
+
+The baseband launches one bit per ``bb_clk`` edge on every lane, at any fixed
+phase to ``bb_clk``, and the first bit of a nibble may follow either edge.
+Which ``eclk_bb`` edge samples the first bit of a frame-lane nibble depends on
+that phase, on the unknown edge-clock insertion and on the frame-lane tap, so
+the frame parity is a property of the board and its taps. It does not change
+between resets, gearing starts and retrains while the taps stay the same, and
+neither does the latency.
+
+The parity moves the latency. At odd parity a nibble reaches the receiver
+logic one bit period sooner after the ``eclk_bb`` edge that sampled its first
+bit than at even parity. For the same delay from the pin to the sampling
+edge, odd parity therefore gives a pin-to-pin latency one bit period
+(2.034 ns) shorter than even parity. Two boards, or one board at two centred
+frame-lane taps, can differ in this way. A frame-lane tap one bit period
+later than an even-parity centre gives odd parity and the same latency, and
+a tap one bit period later than an odd-parity centre gives even parity and a
+latency two bit periods (4.069 ns) longer. The host therefore keeps one
+frame-lane tap for a board (see the interface guide, section Baseband link
+bring-up).
+
+In the testbench the edge clock has no insertion delay. Lanes launched half
+a bit after their ``bb_clk`` edge and taken at tap 0 are sampled at odd
+parity, and ``clk_bb`` then has the same phase to ``bb_clk`` as with every
+bit centred on a ``bb_clk`` edge at even parity. The bits reach the pins one
+bit period later, so the latency is one bit period below the constant of
+`Fixed latency`_.
 
 While the link is up, a training group is passed on as the start of an empty
 symbol, and so is every training group after it. The receiver does not drop
@@ -1586,7 +1615,9 @@ tap), while the frame lane leaves at tap 0, so ``conv_frame`` changes 0.9 ns
 ahead of that edge. At tap 0 the constant is 1,433.3 ns (176.1 ``clk_bb``
 cycles) at the reset value of the stored converter-clock offset (24 steps),
 as the full-length run of commit e688be0 measured it before the output delay
-was added. Every further step of offset adds 169.5 ps.
+was added. Every further step of offset adds 169.5 ps. These figures are for
+even frame parity with every bit centred on a ``bb_clk`` edge. How the frame
+parity moves the constant is given in `Training`_.
 
 The top-level testbench on commit e4a97ad measured 1,434.0 to 1,434.6 ns to
 the ``conv_clk`` edge over every case, start and PLL lock, which is 176.2 to

@@ -169,19 +169,18 @@ Skew, training and deskew range
      - 2.034 + 0.688 = 2.72 ns, against 128 x 25 ps = 3.2 ns (assumed),
        which leaves 0.48 ns
    * - Frame-lane word boundary
-     - Even bit positions only. The first bit of every frame-lane nibble
-       must follow a rising edge of ``bb_clk``.
+     - Any bit position. The first bit of a frame-lane nibble may be sampled
+       on either edge of ``eclk_bb``.
    * - Training length
-     - At least 256 groups (8.3 us). Frame lock takes 4 groups, or 12 with
-       a slip, and lane lock 8 more.
+     - At least 256 groups (8.3 us). Frame lock takes 4 groups, or up to 13
+       when the receiver moves the frame position, and lane lock 8 more.
 
-You centre a lane by sweeping its ``LANE_TAP`` during training, retraining
-after each setting, and noting the taps at which ``LANE_OFFSET`` bit 16 is
-lost or the offset changes by one bit. The middle of those two taps is the
-centre. The RTL has no eye monitor, so the drift term above is covered only
-until the next retrain. Note that a tap step of less than 21 ps would leave
-the delay line shorter than 2.72 ns, and some clock phases could then not be
-centred.
+Because either parity locks, every centred tap of the frame lane is usable.
+The host procedure that finds the centres is in the interface guide, section
+Baseband link bring-up. The RTL has no eye monitor, so the drift term above
+is covered only until the next retrain. Note that a tap step of less than
+21 ps would leave the delay line shorter than 2.72 ns, and some clock phases
+could then not be centred.
 
 Converter link output
 ---------------------

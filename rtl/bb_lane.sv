@@ -8,6 +8,7 @@ module bb_lane (
     input  logic       pad,
 
     input  logic [6:0] tap,
+    input  logic       bit_step,
 
     input  logic [1:0] frame_phase,
     input  logic       lock_enable,
@@ -74,16 +75,24 @@ module bb_lane (
         else        history <= {history[15:0], bits};
     end
 
+    // Take the lane one bit earlier at odd frame parity
+    // The bit added at the bottom is the first one of the nibble that the
+    // gearing presents in this cycle, so a match at position 3 reads the
+    // gearing output directly.
+    logic [19:0] stream;
+
+    assign stream = bit_step ? {history[18:0], bits[3]} : history;
+
     // Find the 11110 pattern, position k of its zero counted from the first bit
     always_comb begin
         for (int k = 0; k < 4; k++)
-            match[k] = history[7-k -: 5] == 5'b11110;
+            match[k] = stream[7-k -: 5] == 5'b11110;
     end
 
     // Select the nibble delayed by delay_bits
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) aligned <= '0;
-        else        aligned <= history[{1'b0, delay_bits} +: 4];
+        else        aligned <= stream[{1'b0, delay_bits} +: 4];
     end
 
     // Measure the offset from the frame lane, whose zero falls on phase 1 bit 0

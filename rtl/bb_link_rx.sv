@@ -37,6 +37,7 @@ module bb_link_rx (
     logic [1:0] raw_phase;
     logic [1:0] aligned_phase;
     logic       training;
+    logic       odd_parity;
 
     logic [LANES-1:0]      lane_pad;
     wire  [LANES-1:0]      lane_locked;
@@ -58,6 +59,7 @@ module bb_link_rx (
             .rst_gearing(rst_gearing),
             .pad        (lane_pad[n]),
             .tap        (lane_tap[7*n +: 7]),
+            .bit_step   (odd_parity),
             .frame_phase(raw_phase),
             .lock_enable(DATA_LANE && state == FRAMED && training),
             .lock_clear (state == SEARCH || state == SLIP),
@@ -79,15 +81,18 @@ module bb_link_rx (
         end
     end
 
-    // Find the frame position, slip the divided clock until it is zero, then
-    // hold the phase. One ALIGNWD slip moves the boundary by two bits.
+    // Find the frame position and move it to zero, then hold the phase
+    // ALIGNWD slips the divided clock by two bits, so an odd position first
+    // takes the one-bit step of every lane, which moves it one bit earlier.
+    // Each parity then ends at one phase of clk_bb to the pins, whatever the
+    // CLKDIVF start.
     logic [3:0] frame_match;
     logic [1:0] frame_position;
+    logic       slip_needed;
     logic [2:0] frame_since;
     logic [1:0] frame_count;
     logic [1:0] last_position;
     logic [3:0] slip_wait;
-    logic       odd_frame;
     logic       frame_consistent;
     logic       lose_framing;
     logic       leave_training;
@@ -100,6 +105,9 @@ module bb_link_rx (
             if (frame_match[k]) frame_position = 2'(k);
     end
 
+    // Slip at position two, also where the step toggle lands an odd one there
+    assign slip_needed = frame_position == 2'd2 || frame_position == (odd_parity ? 2'd1 : 2'd3);
+
     assign frame_consistent = frame_since == 3'd3 && frame_position == last_position;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -110,7 +118,7 @@ module bb_link_rx (
             frame_since    <= '1;
             frame_count    <= '0;
             slip_wait      <= '0;
-            odd_frame      <= 1'b0;
+            odd_parity     <= 1'b0;
             clkdiv_alignwd <= 1'b0;
         end else begin
             raw_phase      <= raw_phase + 2'd1;
@@ -121,7 +129,6 @@ module bb_link_rx (
                 state       <= SEARCH;
                 frame_since <= '1;
                 frame_count <= '0;
-                odd_frame   <= 1'b0;
             end else begin
                 case (state)
                     SEARCH: if (frame_match != 4'b0000) begin
@@ -132,14 +139,12 @@ module bb_link_rx (
                             frame_count <= '0;
                             if (frame_position == 2'd0) begin
                                 state     <= FRAMED;
-                                odd_frame <= 1'b0;
                                 raw_phase <= 2'd2;
-                            end else if (frame_position == 2'd2) begin
-                                state          <= SLIP;
-                                clkdiv_alignwd <= 1'b1;
-                                slip_wait      <= '1;
                             end else begin
-                                odd_frame <= 1'b1;
+                                state          <= SLIP;
+                                odd_parity     <= odd_parity ^ frame_position[0];
+                                clkdiv_alignwd <= slip_needed;
+                                slip_wait      <= '1;
                             end
                         end
                     end
@@ -310,7 +315,6 @@ module bb_link_rx (
         status       = '0;
         status[0]    = state == FRAMED || state == LINKED;
         status[1]    = state == LINKED;
-        status[2]    = odd_frame;
         status[3]    = framing_lost;
         status[20:4] = {state == FRAMED || state == LINKED, lane_locked[15:0]};
         for (int l = 0; l < 16; l++)
