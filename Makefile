@@ -41,7 +41,7 @@ help:
 	@echo "targets: lint synth pack pnr SEED=n pnr-seeds pnr-checks ooc UNIT=m FREQ=f png ci full model clean"
 
 lint:
-	flow/stage.sh $(BUILD)/lint/lint.stamp "" $(RTL) $(PRIMS) flow/lint.sh flow/lint_waivers.vlt \
+	flow/stage.sh $(BUILD)/lint/lint.stamp "" $(RTL) $(PRIMS) flow/lint.sh flow/lint_waivers.vlt scripts/check_start.py \
 		-- flow/lint.sh $(BUILD)/lint
 
 synth:

@@ -80,7 +80,8 @@ Ports
      - out
      - 1 each
      - LVCMOS33
-     - Gate-bias converter port, SPI at 12.5 MHz. Idle levels 1, 0 and 1.
+     - Gate-bias converter port, SPI at 12.5 MHz. Idle levels 1, 0 and 1,
+       which are also the levels from configuration.
    * - ``host_sclk``, ``host_cs_n``, ``host_mosi``
      - in
      - 1 each
@@ -126,6 +127,9 @@ data lanes carry zero until the host arms again (see `Protection registers`_),
 except for the training word while ``CONV_CONTROL`` [4] is set.
 The frame lane and ``conv_clk`` keep running so that the converter stays
 framed.
+
+From configuration the enables are low and the data lanes carry zero, also
+while ``clk_conv`` has not yet started, and they stay so until the host arms.
 
 Converter receiver
 ------------------
@@ -533,7 +537,8 @@ All registers are 32 bits wide. These rules hold in all slices:
 * Bits that are not listed are ignored on a write, except where the table
   says that a value out of range is refused. There the whole 32-bit value is
   compared.
-* A register takes its reset value on each reset of its domain.
+* A register holds its reset value from configuration, before its clock
+  first runs, and takes it again on each reset of its domain.
 
 In the Access column, R is read-only, RW read and write, W write-only and
 W1 means that a write acts only on the bits written as 1.

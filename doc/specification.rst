@@ -1998,6 +1998,22 @@ domain leaves reset.
 Resets
 ------
 
+Every flip-flop starts at configuration at its reset value. A flip-flop
+without a reset starts at the value declared with it, which is zero except for
+a few reset synchronizers and handshake flags that must start asserted.
+The image is therefore in its reset state before any clock runs: the PA
+enables and the converter data are low, the bias port is idle, no bank holds
+a word or a commit that the host did not write, and no log entry or interrupt
+cause is pending. Note that the power-on reset is asserted from
+configuration, so it has no edge, and a flip-flop on it holds its start value
+until its clock first runs. The start value is declared with each register in
+the RTL, so a simulation from time 0, four-state or from a random start,
+starts every flip-flop where the device does. The lint stage fails on any flip-flop
+whose start value is missing or differs from its reset value. Only a net
+named ``rst`` or ``rst_<domain>`` counts as a reset there, because a
+synchronous load of a constant is otherwise ordinary logic. Memories are not
+covered by that check.
+
 A reset of one clock domain alone does this to the others:
 
 .. list-table::

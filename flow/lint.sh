@@ -23,4 +23,7 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 set -x
 yosys -q -l "$out/slang.log" -p "read_slang -v $cells --top txcomp_top ${rtl[*]}; hierarchy -check -top txcomp_top"
 { set +x; } 2>/dev/null
-echo "lint: verilator and read_slang clean"
+
+# check the start value of every flip-flop
+python3 scripts/check_start.py --out "$out"
+echo "lint: verilator, read_slang and start values clean"

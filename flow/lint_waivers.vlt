@@ -11,3 +11,7 @@ lint_off -rule PINCONNECTEMPTY
 // transfer is accepted in reset. The reset is released synchronously, so the
 // synchronous use of the same net is safe.
 lint_off -rule SYNCASYNCNET
+
+// Every flip-flop in rtl/ is declared with its start value, which equals its
+// reset value, so an initialised variable written by a process is intended
+lint_off -rule PROCASSINIT -file "*rtl/*"

@@ -20,36 +20,36 @@ module bank_claim #(
     input  logic [7:0]     bank_ready,
     input  logic [7:0]     bank_active,
 
-    output logic [7:0]     param_write,
-    output logic [7:0]     param_commit,
-    output logic [5:0]     param_address,
-    output logic [17:0]    param_data,
+    output logic [7:0]     param_write = '0,
+    output logic [7:0]     param_commit = '0,
+    output logic [5:0]     param_address = '0,
+    output logic [17:0]    param_data = '0,
 
-    output logic [7:0]     host_blocked,
-    output logic [7:0]     lms_refused,
-    output logic [8*8-1:0] host_commit_count
+    output logic [7:0]     host_blocked = 8'hFF,
+    output logic [7:0]     lms_refused = '0,
+    output logic [8*8-1:0] host_commit_count = '0
 );
 
     typedef enum logic [1:0] {FREE, HOST, WAIT, LMS} owner_t;
 
-    owner_t [7:0] owner;
+    owner_t [7:0] owner = {8{FREE}};
 
     // Take one engine request into a slot
     // The host has the bus in a cycle with a host request, and the slot
     // then waits a cycle. The engine writer leaves a cycle between words and
     // host requests come many cycles apart, so a legal word never finds the
     // slot full.
-    logic        slot_valid, slot_commit;
-    logic [7:0]  slot_branch;
-    logic [5:0]  slot_address;
-    logic [17:0] slot_data;
+    logic        slot_valid = 1'b0, slot_commit = 1'b0;
+    logic [7:0]  slot_branch = '0;
+    logic [5:0]  slot_address = '0;
+    logic [17:0] slot_data = '0;
     logic [7:0]  lms_hit, host_hit;
-    logic        lms_request, host_request;
+    logic        lms_request, host_request = 1'b0;
 
     // Register the host requests next to the claim
-    logic [7:0]  host_write, host_commit;
-    logic [5:0]  host_address;
-    logic [17:0] host_data;
+    logic [7:0]  host_write = '0, host_commit = '0;
+    logic [5:0]  host_address = '0;
+    logic [17:0] host_data = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -76,8 +76,8 @@ module bank_claim #(
     // here up to five cycles after the engine's first word, and it must
     // still land, so the engine owns the bank only once the wait has passed
     // without a host request to that branch.
-    logic [3:0] wait_count;
-    logic       holding, slot_ready;
+    logic [3:0] wait_count = '0;
+    logic       holding = 1'b0, slot_ready;
 
     assign slot_ready = slot_valid && !host_request && !holding;
 

@@ -13,18 +13,18 @@ module bb_lane (
     input  logic [1:0] frame_phase,
     input  logic       lock_enable,
     input  logic       lock_clear,
-    output logic       locked,
-    output logic [3:0] offset,
+    output logic       locked = 1'b0,
+    output logic [3:0] offset = '0,
 
     input  logic [3:0] delay_bits,
     output logic [3:0] match,
-    output logic [3:0] aligned
+    output logic [3:0] aligned = '0
 );
 
     // Step the DELAYF towards the tap register
-    logic       delay_loadn, delay_move, delay_direction;
-    logic [6:0] tap_now;
-    logic [1:0] tap_step;
+    logic       delay_loadn = 1'b0, delay_move = 1'b0, delay_direction = 1'b0;
+    logic [6:0] tap_now = '0;
+    logic [1:0] tap_step = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -68,7 +68,7 @@ module bb_lane (
     );
 
     // Keep the last five nibbles, newest bit in history[0]
-    logic [19:0] history;
+    logic [19:0] history = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) history <= '0;
@@ -98,8 +98,8 @@ module bb_lane (
     // Measure the offset from the frame lane, whose zero falls on phase 1 bit 0
     logic [3:0] offset_now;
     logic       offset_legal;
-    logic [2:0] since;
-    logic [2:0] count;
+    logic [2:0] since = '1;
+    logic [2:0] count = '0;
 
     always_comb begin
         offset_now = {frame_phase - 2'd1, 2'b00};

@@ -11,16 +11,16 @@ module bb_link_rx (
     input  logic [17*7-1:0] lane_tap,
     input  logic            retrain,
     input  logic            clear_counts,
-    output logic            clkdiv_alignwd,
+    output logic            clkdiv_alignwd = 1'b0,
 
-    output logic            rx_valid,
-    output logic [63:0]     rx_word,
-    output logic [1:0]      rx_phase,
-    output logic            rx_start,
-    output logic [7:0]      rx_mask,
+    output logic            rx_valid = 1'b0,
+    output logic [63:0]     rx_word = '0,
+    output logic [1:0]      rx_phase = '0,
+    output logic            rx_start = 1'b0,
+    output logic [7:0]      rx_mask = '0,
 
     output logic [116:0]    status,
-    output logic            framing_lost
+    output logic            framing_lost = 1'b0
 );
 
     localparam int          LANES         = 17;
@@ -33,16 +33,16 @@ module bb_link_rx (
 
     typedef enum logic [1:0] {SEARCH, SLIP, FRAMED, LINKED} state_t;
 
-    state_t state;
-    logic [1:0] raw_phase;
+    state_t state = SEARCH;
+    logic [1:0] raw_phase = '0;
     logic [1:0] aligned_phase;
-    logic       training;
-    logic       odd_parity;
+    logic       training = 1'b0;
+    logic       odd_parity = 1'b0;
 
     logic [LANES-1:0]      lane_pad;
     wire  [LANES-1:0]      lane_locked;
     wire  [LANES-1:0][3:0] lane_offset;
-    logic [LANES-1:0][3:0] lane_delay;
+    logic [LANES-1:0][3:0] lane_delay = {LANES{FRAME_DELAY}};
     wire  [LANES-1:0][3:0] lane_match;
     wire  [LANES-1:0][3:0] lane_aligned;
 
@@ -89,10 +89,10 @@ module bb_link_rx (
     logic [3:0] frame_match;
     logic [1:0] frame_position;
     logic       slip_needed;
-    logic [2:0] frame_since;
-    logic [1:0] frame_count;
-    logic [1:0] last_position;
-    logic [3:0] slip_wait;
+    logic [2:0] frame_since = '1;
+    logic [1:0] frame_count = '0;
+    logic [1:0] last_position = '0;
+    logic [3:0] slip_wait = '0;
     logic       frame_consistent;
     logic       lose_framing;
     logic       leave_training;
@@ -166,7 +166,7 @@ module bb_link_rx (
 
     // Gather the aligned cycle word and the control word
     logic [63:0] aligned_word;
-    logic [11:0] frame_history;
+    logic [11:0] frame_history = '0;
     logic [15:0] control;
     logic        decode;
 
@@ -192,10 +192,10 @@ module bb_link_rx (
     // that a tap step or a stale lane offset has moved do not end training.
     // The data lanes count only once every lane has been locked for two whole
     // groups, so that their delays have settled.
-    logic [1:0][15:0] lane_training_run;
+    logic [1:0][15:0] lane_training_run = '0;
     logic [15:0]      lane_training_now;
-    logic             lanes_in_training, frame_training, group_training;
-    logic [1:0]       locked_groups;
+    logic             lanes_in_training = 1'b0, frame_training, group_training;
+    logic [1:0]       locked_groups = '0;
     logic             lanes_settled;
 
     always_comb begin
@@ -226,9 +226,9 @@ module bb_link_rx (
     // Check the control word
     logic       fixed_ok, good;
     logic [8:0] payload;
-    logic [7:0] mask_in_force;
-    logic       mask_known;
-    logic       bad_before;
+    logic [7:0] mask_in_force = '0;
+    logic       mask_known = 1'b0;
+    logic       bad_before = 1'b0;
 
     assign fixed_ok = control[15:12] == 4'hF && !control[11] && !control[7] && !control[3];
     assign payload  = {control[10:8], control[6:4], control[2:0]};
@@ -246,7 +246,7 @@ module bb_link_rx (
     assign group_mask     = decode && good ? payload[7:0] : mask_in_force;
 
     // Track the mask in force, training and the counters
-    logic [15:0] bad_words, framing_losses;
+    logic [15:0] bad_words = '0, framing_losses = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -288,7 +288,7 @@ module bb_link_rx (
     end
 
     // Hold the words back until their control word is decoded
-    logic [2:0][63:0] word_delay;
+    logic [2:0][63:0] word_delay = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin

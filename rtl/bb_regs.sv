@@ -8,24 +8,24 @@ module bb_regs (
     input  logic            reg_write,
     input  logic [11:0]     reg_address,
     input  logic [31:0]     reg_write_data,
-    output logic [31:0]     reg_read_data,
-    output logic [1:0]      reg_response,
+    output logic [31:0]     reg_read_data = '0,
+    output logic [1:0]      reg_response = '0,
 
     input  logic [116:0]    link_status,
-    output logic [17*7-1:0] lane_tap,
-    output logic            retrain,
-    output logic            clear_counts,
+    output logic [17*7-1:0] lane_tap = '0,
+    output logic            retrain = 1'b0,
+    output logic            clear_counts = 1'b0,
 
     input  logic            armed,
     input  logic [7:0]      en,
     input  logic [7:0]      permit,
-    output logic [6:0]      lead,
-    output logic [15:0]     hold,
+    output logic [6:0]      lead = '0,
+    output logic [15:0]     hold = '0,
 
-    output logic [7:0]      param_write,
-    output logic [5:0]      param_address,
-    output logic [17:0]     param_data,
-    output logic [7:0]      param_commit,
+    output logic [7:0]      param_write = '0,
+    output logic [5:0]      param_address = '0,
+    output logic [17:0]     param_data = '0,
+    output logic [7:0]      param_commit = '0,
     output logic [6:0]      param_read_address,
     input  logic [8*18-1:0] param_read_data,
     input  logic [7:0]      bank_active,
@@ -55,8 +55,8 @@ module bb_regs (
     assign status_framing_losses = link_status[116:101];
 
     // Count relocks of the link since the reset or the last clear
-    logic        link_lock_before, link_locked_once;
-    logic [15:0] retrains;
+    logic        link_lock_before = 1'b0, link_locked_once = 1'b0;
+    logic [15:0] retrains = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -77,12 +77,10 @@ module bb_regs (
     // The request flops have no reset, like the slice's answer flops, so an
     // access that the slice has committed is carried out. The strobes start
     // low from configuration.
-    /* verilator lint_off PROCASSINIT */
     logic        request_read  = 1'b0;
     logic        request_write = 1'b0;
-    /* verilator lint_on PROCASSINIT */
-    logic [11:0] request_address;
-    logic [31:0] request_data;
+    logic [11:0] request_address = '0;
+    logic [31:0] request_data = '0;
 
     always_ff @(posedge clk_bb) begin
         request_read    <= reg_read;
@@ -95,18 +93,18 @@ module bb_regs (
     // Every register gets a flag of its own here, so that the read value and
     // the response of the select stage are AND-OR terms of flops.
     logic        access;
-    logic        in_lane_tap, in_lane_offset, in_parameter, in_bank;
-    logic        in_identity, in_link, in_control, in_bad_words, in_framing_losses;
-    logic        in_retrains, in_lead, in_hold, in_sequencer;
-    logic        above_lead;
-    logic [4:0]  lane;
-    logic [2:0]  branch;
-    logic        active_word;
-    logic        decode_read, decode_write;
-    logic [11:0] decode_address;
-    logic [17:0] decode_data;
-    logic [3:0][6:0] tap_group;
-    logic [6:0]  tap_frame;
+    logic        in_lane_tap = 1'b0, in_lane_offset = 1'b0, in_parameter = 1'b0, in_bank = 1'b0;
+    logic        in_identity = 1'b0, in_link = 1'b0, in_control = 1'b0, in_bad_words = 1'b0, in_framing_losses = 1'b0;
+    logic        in_retrains = 1'b0, in_lead = 1'b0, in_hold = 1'b0, in_sequencer = 1'b0;
+    logic        above_lead = 1'b0;
+    logic [4:0]  lane = '0;
+    logic [2:0]  branch = '0;
+    logic        active_word = 1'b0;
+    logic        decode_read = 1'b0, decode_write = 1'b0;
+    logic [11:0] decode_address = '0;
+    logic [17:0] decode_data = '0;
+    logic [3:0][6:0] tap_group = '0;
+    logic [6:0]  tap_frame = '0;
 
     always_ff @(posedge clk_bb) begin
         decode_read       <= request_read;
@@ -151,9 +149,7 @@ module bb_regs (
     // The branch RAM takes the read address on the edge that ends the decode
     // cycle of a PARAM read. The flag is a flop, because it reaches the read
     // port of every branch.
-    /* verilator lint_off PROCASSINIT */
     logic port_free = 1'b1;
-    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk_bb)
         port_free <= !(request_read && request_address >= 12'h100 && request_address <= 12'h4FF);
@@ -163,13 +159,13 @@ module bb_regs (
     // Select the indexed fields into flops
     // The lane status sits in the receiver at the device edge, so the lane
     // and branch selects get a cycle of their own before the read mux.
-    logic        select_read, select_write, select_access;
-    logic [11:0] select_address;
-    logic [17:0] select_data;
-    logic        select_lane_tap, select_parameter, select_bank;
-    logic [6:0]  select_tap;
-    logic        select_locked, select_bank_ready, select_bank_active, select_blocked;
-    logic [3:0]  select_offset;
+    logic        select_read = 1'b0, select_write = 1'b0, select_access = 1'b0;
+    logic [11:0] select_address = '0;
+    logic [17:0] select_data = '0;
+    logic        select_lane_tap = 1'b0, select_parameter = 1'b0, select_bank = 1'b0;
+    logic [6:0]  select_tap = '0;
+    logic        select_locked = 1'b0, select_bank_ready = 1'b0, select_bank_active = 1'b0, select_blocked = 1'b0;
+    logic [3:0]  select_offset = '0;
 
     always_ff @(posedge clk_bb) begin
         select_read        <= decode_read;
@@ -189,9 +185,9 @@ module bb_regs (
     end
 
     // Classify the access by what can refuse it
-    logic show_identity, show_link, show_bad_words, show_framing_losses, show_retrains;
-    logic show_lead, show_hold, show_sequencer, show_tap, show_locked, show_offset, show_bank;
-    logic known, refuse_always, refuse_armed, refuse_claimed, param_candidate;
+    logic show_identity = 1'b0, show_link = 1'b0, show_bad_words = 1'b0, show_framing_losses = 1'b0, show_retrains = 1'b0;
+    logic show_lead = 1'b0, show_hold = 1'b0, show_sequencer = 1'b0, show_tap = 1'b0, show_locked = 1'b0, show_offset = 1'b0, show_bank = 1'b0;
+    logic known = 1'b0, refuse_always = 1'b0, refuse_armed = 1'b0, refuse_claimed = 1'b0, param_candidate = 1'b0;
 
     always_ff @(posedge clk_bb) begin
         show_identity       <= decode_read && in_identity;
@@ -252,11 +248,11 @@ module bb_regs (
     // and the slice sit far apart on the device. These flops have no reset,
     // so an access that the slice committed always returns the answer it
     // was given.
-    logic        parameter_read, answer_parameter;
-    logic [2:0]  read_branch, answer_branch;
-    logic [31:0] read_data, answer_data;
-    logic [1:0]  read_response, answer_response;
-    logic [17:0] parameter_word;
+    logic        parameter_read = 1'b0, answer_parameter = 1'b0;
+    logic [2:0]  read_branch = '0, answer_branch = '0;
+    logic [31:0] read_data = '0, answer_data = '0;
+    logic [1:0]  read_response = '0, answer_response = '0;
+    logic [17:0] parameter_word = '0;
 
     always_ff @(posedge clk_bb) begin
         if (access)
@@ -279,19 +275,19 @@ module bb_regs (
     // A register that a clk_bb reset clears reads its reset value after the
     // reset, even when the write was answered before it, as if it had landed
     // just before the reset.
-    logic        commit;
-    logic [11:0] commit_address;
-    logic [15:0] commit_data;
-    logic        commit_lane_tap;
-    logic [4:0]  commit_lane;
+    logic        commit = 1'b0;
+    logic [11:0] commit_address = '0;
+    logic [15:0] commit_data = '0;
+    logic        commit_lane_tap = 1'b0;
+    logic [4:0]  commit_lane = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) commit <= 1'b0;
         else        commit <= write_accepted;
     end
 
-    logic [4:0] select_lane;
-    logic [2:0] select_branch;
+    logic [4:0] select_lane = '0;
+    logic [2:0] select_branch = '0;
 
     always_ff @(posedge clk_bb) begin
         select_lane      <= lane;
@@ -328,16 +324,14 @@ module bb_regs (
     // kept in flops without a reset and sent again after a reset that
     // overtook it, so a write answered 0x80 always lands. Sending it twice
     // is harmless, because no swap can come between the two.
-    /* verilator lint_off PROCASSINIT */
     logic        held_valid = 1'b0;
     logic        held_new   = 1'b0;
-    /* verilator lint_on PROCASSINIT */
-    logic        held_commit;
-    logic [2:0]  held_branch;
-    logic [5:0]  held_address;
-    logic [17:0] held_data;
-    logic        sent, delivered;
-    logic [1:0]  sent_age;
+    logic        held_commit = 1'b0;
+    logic [2:0]  held_branch = '0;
+    logic [5:0]  held_address = '0;
+    logic [17:0] held_data = '0;
+    logic        sent = 1'b0, delivered;
+    logic [1:0]  sent_age = '0;
 
     assign delivered   = sent && sent_age == 2'(DELIVERY - 1) && !held_new;
 

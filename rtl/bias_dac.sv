@@ -19,11 +19,11 @@ module bias_dac #(
     output logic          sending_off,
     output logic          off_done,
     output logic [2:0]    channel,
-    output logic [15:0]   frames_sent,
+    output logic [15:0]   frames_sent = '0,
 
-    output logic          bias_sclk,
-    output logic          bias_sdi,
-    output logic          bias_sync_n
+    output logic          bias_sclk = 1'b1,
+    output logic          bias_sdi = 1'b0,
+    output logic          bias_sync_n = 1'b1
 );
 
     localparam int FRAME_LOW  = 48;
@@ -32,13 +32,13 @@ module bias_dac #(
 
     typedef enum logic [2:0] {IDLE, SEND_ON, SETTLE, READY, SEND_OFF} mode_t;
 
-    mode_t       mode;
-    logic [3:0]  next_channel;
-    logic        frame_active;
-    logic [5:0]  phase;
-    logic [1:0]  gap_left;
-    logic [23:0] shift;
-    logic [2:0]  frame_channel;
+    mode_t       mode = IDLE;
+    logic [3:0]  next_channel = '0;
+    logic        frame_active = 1'b0;
+    logic [5:0]  phase = '0;
+    logic [1:0]  gap_left = '0;
+    logic [23:0] shift = '0;
+    logic [2:0]  frame_channel = '0;
 
     // Pick the word of the next frame
     logic        sequence_running;
@@ -99,8 +99,8 @@ module bias_dac #(
     // A trip during the on codes lets the frame in progress finish, because a
     // frame cut short leaves the converter in a state of its own, and then
     // sends every off code from channel 0.
-    logic [TICK_WIDTH-1:0] tick;
-    logic [15:0]           settle_left;
+    logic [TICK_WIDTH-1:0] tick = '0;
+    logic [15:0]           settle_left = '0;
 
     always_ff @(posedge clk_hk or posedge rst_hk) begin
         if (rst_hk) begin

@@ -13,25 +13,25 @@ module branch_banks (
     input  logic [5:0]  param_address,
     input  logic [17:0] param_data,
     input  logic        param_commit,
-    output logic        param_refused,
+    output logic        param_refused = 1'b0,
     input  logic [6:0]  param_read_address,
-    output logic [17:0] param_read_data,
+    output logic [17:0] param_read_data = '0,
     output logic        bank_active,
     output logic        bank_ready,
 
-    output logic [21:0] settle_pole,
-    output logic [21:0] offtime_pole,
-    output logic [17:0] start_weight_i,
-    output logic [17:0] start_weight_q,
-    output logic [17:0] settle_weight_i,
-    output logic [17:0] settle_weight_q,
-    output logic [47:0] quiescent_shifted,
-    output logic [4:0]  power_shift,
+    output logic [21:0] settle_pole = '0,
+    output logic [21:0] offtime_pole = '0,
+    output logic [17:0] start_weight_i = '0,
+    output logic [17:0] start_weight_q = '0,
+    output logic [17:0] settle_weight_i = '0,
+    output logic [17:0] settle_weight_q = '0,
+    output logic [47:0] quiescent_shifted = '0,
+    output logic [4:0]  power_shift = '0,
 
-    output logic [21:0] pole_a,
-    output logic [21:0] pole_b,
-    output logic [35:0] weight_pair_a,
-    output logic [35:0] weight_pair_b
+    output logic [21:0] pole_a = '0,
+    output logic [21:0] pole_b = '0,
+    output logic [35:0] weight_pair_a = '0,
+    output logic [35:0] weight_pair_b = '0
 );
 
     // Bank states
@@ -65,7 +65,7 @@ module branch_banks (
     end
 
     // Carry each sample's bank along its read offsets
-    logic [5:1] bank_line;
+    logic [5:1] bank_line = '0;
 
     always_ff @(posedge clk_bb) begin
         bank_line <= {bank_line[4:1], swap ? !bank_active : bank_active};
@@ -93,7 +93,7 @@ module branch_banks (
     logic [1:0][16:0] settle_mantissa, offtime_mantissa, quiescent;
     logic [1:0][4:0]  settle_shift, offtime_shift, shift_of_power;
     logic [1:0][17:0] start_i, start_q, settle_i, settle_q;
-    logic [1:0][47:0] shifted_quiescent;
+    logic [1:0][47:0] shifted_quiescent = '0;
     logic             write_bank_now;
 
     assign write_bank_now = !bank_active;
@@ -140,8 +140,8 @@ module branch_banks (
     // Each group of words has its own copy of the load and of the bank,
     // because one copy of each drove about 170 flops and its route across a
     // spread-out branch set the clock rate of the image.
-    logic [3:0] word_load;
-    logic [3:0] word_bank;
+    logic [3:0] word_load = '0;
+    logic [3:0] word_bank = '0;
 
     (* keep *)
     always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -173,9 +173,9 @@ module branch_banks (
 
     // Register accepted writes for the block RAM copies
     logic        write_pending;
-    logic        write_bank;
-    logic [5:0]  write_address;
-    logic [17:0] write_word;
+    logic        write_bank = 1'b0;
+    logic [5:0]  write_address = '0;
+    logic [17:0] write_word = '0;
 
     initial write_pending = 1'b0;
 

@@ -18,10 +18,10 @@ module branch_corrector (
     input  logic signed [15:0] sample_q,
     input  logic               permit,
 
-    output logic               out_strobe,
-    output logic signed [15:0] y_i,
-    output logic signed [15:0] y_q,
-    output logic               saturated
+    output logic               out_strobe = 1'b0,
+    output logic signed [15:0] y_i = '0,
+    output logic signed [15:0] y_q = '0,
+    output logic               saturated = 1'b0
 );
 
     // Start a weight sum at w[0] * 2^17 plus the rounding half of the gain
@@ -67,7 +67,7 @@ module branch_corrector (
 
     // Register the weight products next to their multipliers, because the
     // route from the DSP output into the adders limited the clock rate
-    logic signed [35:0] held_ai, held_aq, held_bi, held_bq;
+    logic signed [35:0] held_ai = '0, held_aq = '0, held_bi = '0, held_bq = '0;
 
     always_ff @(posedge clk_bb) begin
         held_ai <= product_ai;
@@ -78,16 +78,16 @@ module branch_corrector (
 
     // Sum the pre-gain. The settle products come from the power multiplier,
     // and lane B accumulates on top of them.
-    logic signed [38:0] start_sum_i, start_sum_q;
-    logic signed [38:0] sum_ai, sum_aq, sum_bi, sum_bq;
-    logic [21:0]        gain_next, gain_after;
-    logic               gain_clip;
-    logic               gain_clip_held;
+    logic signed [38:0] start_sum_i = '0, start_sum_q = '0;
+    logic signed [38:0] sum_ai = '0, sum_aq = '0, sum_bi = '0, sum_bq = '0;
+    logic [21:0]        gain_next = '0, gain_after = '0;
+    logic               gain_clip = 1'b0;
+    logic               gain_clip_held = 1'b0;
 
     // Give each sum its own load and accumulate enables, because the shared
     // enable drove 156 flops and its route set the clock rate of the image
-    logic [3:0] sum_load;
-    logic [3:0] sum_add;
+    logic [3:0] sum_load = '0;
+    logic [3:0] sum_add = '0;
 
     (* keep *)
     always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -148,10 +148,10 @@ module branch_corrector (
     // Round and saturate
     localparam logic signed [35:0] HALF = 36'sd32768;
 
-    logic signed [35:0] rounded_i, rounded_q;
-    logic [19:0]        total_i, total_q;
-    logic [15:0]        held_i;
-    logic               held_clip;
+    logic signed [35:0] rounded_i = '0, rounded_q = '0;
+    logic [19:0]        total_i = '0, total_q = '0;
+    logic [15:0]        held_i = '0;
+    logic               held_clip = 1'b0;
 
     always_ff @(posedge clk_bb) begin
         if (step[15]) rounded_i <= gain_product + HALF;

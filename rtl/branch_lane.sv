@@ -31,13 +31,17 @@ module branch_lane #(
 
     logic [41:0] state [STATES];
 
+    initial begin
+        for (int j = 0; j < STATES; j++) state[j] = RESET_FULL[j] ? {2'b00, 40'hff_ffff_ffff} : '0;
+    end
+
     // Give every lane its own slot registers, one cycle ahead of the select.
     // The keep sits on the process, because on the variable it does not stop
     // Yosys from merging the copies back into the strobe line.
-    logic [STATES-1:0] slot_load;
-    logic [STATES-1:0] slot;
-    logic [STATES-1:0] slot_b, slot_c, slot_d;
-    logic              forward;
+    logic [STATES-1:0] slot_load = '0;
+    logic [STATES-1:0] slot = '0;
+    logic [STATES-1:0] slot_b = '0, slot_c = '0, slot_d = '0;
+    logic              forward = 1'b0;
 
     (* keep *)
     always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -68,7 +72,7 @@ module branch_lane #(
     // in that same cycle is taken from the adder, because with strobes four
     // cycles apart the select follows its own write with no gap.
     logic [41:0] stored;
-    logic [41:0] selected_raw;
+    logic [41:0] selected_raw = '0;
     logic [39:0] selected;
     logic [41:0] sum;
 
@@ -98,9 +102,9 @@ module branch_lane #(
     );
 
     // Carry the state and shift along the multiplier
-    logic [39:0]        state_b, state_c, state_d;
-    logic [4:0]         shift_b, shift_c;
-    logic signed [40:0] delta;
+    logic [39:0]        state_b = '0, state_c = '0, state_d = '0;
+    logic [4:0]         shift_b = '0, shift_c = '0;
+    logic signed [40:0] delta = '0;
 
     always_ff @(posedge clk_bb) begin
         state_b <= selected;

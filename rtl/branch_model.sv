@@ -36,6 +36,8 @@ module branch_model (
 
     localparam logic [16:0] FULL_SCALE = 17'h1ffff;
 
+    initial basis = {17'd0, FULL_SCALE, 136'd0};
+
     logic [33:0] settle_bases;
     logic [16:0] settle_basis;
 
@@ -54,10 +56,10 @@ module branch_model (
     );
 
     // Add the squares to q << ps, so the power shift is the last operation
-    logic [48:0] power_partial;
-    logic [48:0] power_total;
-    logic [48:0] power_limit;
-    logic [16:0] heating;
+    logic [48:0] power_partial = '0;
+    logic [48:0] power_total = '0;
+    logic [48:0] power_limit = '0;
+    logic [16:0] heating = '0;
 
     always_ff @(posedge clk_bb) begin
         if (step[2]) power_partial <= 49'(quiescent_shifted) + 49'(power_product[30:0]);
@@ -130,7 +132,7 @@ module branch_model (
     assign snapshot_state = snapshot_address[3] ? settle_snapshot : snapshot_address[2] ? snapshot_b : snapshot_a;
 
     // Gather the basis of one sample
-    logic [33:0] settle_capture;
+    logic [33:0] settle_capture = {FULL_SCALE, 17'd0};
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin

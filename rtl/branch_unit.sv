@@ -31,7 +31,7 @@ module branch_unit (
 
     input  logic               snapshot_take,
     input  logic [3:0]         snapshot_address,
-    output logic [39:0]        snapshot_data
+    output logic [39:0]        snapshot_data = '0
 );
 
     localparam int LATENCY = 20;
@@ -41,6 +41,7 @@ module branch_unit (
     logic [LATENCY-1:0] step;
 
     assign step[0] = strobe && !rst_bb;
+    initial step[LATENCY-1:1] = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) step[LATENCY-1:1] <= '0;
@@ -48,8 +49,8 @@ module branch_unit (
     end
 
     // Hold each sample for four offsets at a time
-    logic        on_previous;
-    logic        on_before;
+    logic        on_previous = 1'b0;
+    logic        on_before = 1'b0;
     logic [34:0] record [5];
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -102,7 +103,7 @@ module branch_unit (
     logic signed [35:0] power_product;
     logic [16:0]        basis_a;
     logic [16:0]        basis_b;
-    logic [6:0]         snapshot_line;
+    logic [6:0]         snapshot_line = '0;
     logic [39:0]        snapshot_state;
 
     // Give the model's data path the strobe before its reset gate, which sat
@@ -125,7 +126,7 @@ module branch_unit (
     // The take comes one cycle after the strobe, and each lane keeps its
     // states in the cycle it selects them: S10 and S9 two and three cycles
     // after the strobe, S1 to S8 from five to eight.
-    logic snapshot_on;
+    logic snapshot_on = 1'b0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) snapshot_line <= '0;

@@ -26,28 +26,28 @@ module capture_bb #(
     input  logic [8*8-1:0]  host_commit_count,
     input  logic            obs_locked,
 
-    output logic [7:0]      swap_hold,
-    output logic [7:0]      snapshot_take,
-    output logic [3:0]      snapshot_address,
+    output logic [7:0]      swap_hold = '0,
+    output logic [7:0]      snapshot_take = '0,
+    output logic [3:0]      snapshot_address = '0,
     input  logic [8*40-1:0] snapshot_data,
-    output logic            copy_request,
+    output logic            copy_request = 1'b0,
     output logic [6:0]      copy_address,
     input  logic            copy_grant,
     input  logic [8*18-1:0] param_read_data,
 
-    output logic [2:0]      obs_select,
-    output logic            obs_select_toggle,
+    output logic [2:0]      obs_select = '0,
+    output logic            obs_select_toggle = 1'b0,
     input  logic            obs_select_seen,
 
-    output logic            capture_toggle,
-    output logic [2:0]      capture_last_branch,
+    output logic            capture_toggle = 1'b0,
+    output logic [2:0]      capture_last_branch = '0,
 
-    output logic            reference_write,
-    output logic [12:0]     reference_address,
-    output logic [35:0]     reference_data,
-    output logic            meta_write,
-    output logic [7:0]      meta_address,
-    output logic [39:0]     meta_data,
+    output logic            reference_write = 1'b0,
+    output logic [12:0]     reference_address = '0,
+    output logic [35:0]     reference_data = '0,
+    output logic            meta_write = 1'b0,
+    output logic [7:0]      meta_address = '0,
+    output logic [39:0]     meta_data = '0,
 
     output logic            window_toggle,
     output logic            window_in_reset,
@@ -55,8 +55,8 @@ module capture_bb #(
     input  logic            window_ack_toggle,
     input  logic            window_ack_in_reset,
     input  logic            window_ack_echo,
-    output logic            window_buffer,
-    output logic [7:0]      window_pre_delay,
+    output logic            window_buffer = 1'b0,
+    output logic [7:0]      window_pre_delay = '0,
     input  logic            window_failed,
 
     output logic            offer_toggle,
@@ -65,8 +65,8 @@ module capture_bb #(
     input  logic            offer_ack_toggle,
     input  logic            offer_ack_in_reset,
     input  logic            offer_ack_echo,
-    output logic            offer_buffer,
-    output logic [2:0]      offer_branch
+    output logic            offer_buffer = 1'b0,
+    output logic [2:0]      offer_branch = '0
 );
 
     localparam int LENGTH       = 4096;
@@ -96,7 +96,7 @@ module capture_bb #(
     logic [3:0]      offset_count;
     logic [8*16-1:0] offsets;
     logic [31:0]     status;
-    logic [15:0]     started, filled, cancelled, skipped;
+    logic [15:0]     started = '0, filled = '0, cancelled = '0, skipped = '0;
 
     capture_regs #(.ANSWER_DELAY(ANSWER_DELAY)) registers (
         .clk_bb(clk_bb), .rst_bb(rst_bb),
@@ -109,18 +109,18 @@ module capture_bb #(
     );
 
     // Register the lookahead outputs once, in step with the branch feed
-    state_t     state;
-    logic [2:0] branch;
-    logic       strobe, sample_start;
-    logic [7:0] on, permit, on_previous;
-    logic [15:0] x_i, x_q;
+    state_t     state = STOPPED;
+    logic [2:0] branch = '0;
+    logic       strobe = 1'b0, sample_start = 1'b0;
+    logic [7:0] on = '0, permit = '0, on_previous = '0;
+    logic [15:0] x_i = '0, x_q = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) strobe <= 1'b0;
         else        strobe <= la_strobe;
     end
 
-    logic wake;
+    logic wake = 1'b0;
 
     always_ff @(posedge clk_bb) begin
         x_i          <= la_x_i[16*branch +: 16];
@@ -137,9 +137,9 @@ module capture_bb #(
     end
 
     // Register the branch outputs next to the capture
-    logic [7:0]      bank_seen;
-    logic [8*40-1:0] snapshot_seen;
-    logic [8*18-1:0] param_seen;
+    logic [7:0]      bank_seen = '0;
+    logic [8*40-1:0] snapshot_seen = '0;
+    logic [8*18-1:0] param_seen = '0;
 
     always_ff @(posedge clk_bb) begin
         bank_seen     <= bank_active;
@@ -173,16 +173,16 @@ module capture_bb #(
     );
 
     // Entry in progress
-    logic [2:0]  cursor [8];
-    logic [15:0] entry_offset;
-    logic [2:0]  first_branch, next_branch;
+    logic [2:0]  cursor [8] = '{'0, '0, '0, '0, '0, '0, '0, '0};
+    logic [15:0] entry_offset = '0;
+    logic [2:0]  first_branch, next_branch = '0;
 
     // Look the offset up in two steps
     // The branch and cursor change only at a strobe, and the zero flag and
     // the advanced cursor are ready three cycles later, in time for the
     // decision and the step of the next one.
-    logic [2:0] entry_cursor, cursor_advance;
-    logic       offset_zero;
+    logic [2:0] entry_cursor = '0, cursor_advance = '0;
+    logic       offset_zero = 1'b0;
 
     always_ff @(posedge clk_bb) begin
         entry_cursor   <= cursor[branch];
@@ -205,11 +205,11 @@ module capture_bb #(
     end
 
     // Buffer owners
-    logic [1:0] buffer_state [2];
-    logic       window_busy, window_owner, offer_busy;
+    logic [1:0] buffer_state [2] = '{FREE, FREE};
+    logic       window_busy = 1'b0, window_owner = 1'b0, offer_busy = 1'b0;
     logic [1:0] free;
-    logic       free_buffer, first_full;
-    logic [2:0] buffer_branch [2];
+    logic       free_buffer, first_full = 1'b0;
+    logic [2:0] buffer_branch [2] = '{'0, '0};
 
     for (genvar k = 0; k < 2; k++) begin : owner
         assign free[k] = buffer_state[k] == FREE && !(window_busy && window_owner == k[0]);
@@ -220,13 +220,13 @@ module capture_bb #(
     // Conditions seen at each strobe
     // The counters change only at strobes, which come four or more cycles
     // apart, so their comparisons are registered in between.
-    logic select_seen, ports_up, wake_due, remaining_zero;
-    logic timer_due, fill_full, fill_expired, meta_done, window_over, window_lost;
-    logic [15:0] remaining, wakes;
-    logic [9:0]  timer_low;
-    logic [15:0] timer_high;
-    logic [13:0] fill_count;
-    logic        select_valid, select_flip;
+    logic select_seen, ports_up, wake_due = 1'b0, remaining_zero = 1'b0;
+    logic timer_due = 1'b0, fill_full = 1'b0, fill_expired = 1'b0, meta_done, window_over, window_lost;
+    logic [15:0] remaining = '0, wakes = '0;
+    logic [9:0]  timer_low = '0;
+    logic [15:0] timer_high = '0;
+    logic [13:0] fill_count = '0;
+    logic        select_valid = 1'b0, select_flip = 1'b0;
 
     assign select_seen = obs_select_seen == obs_select_toggle && !select_flip;
     assign ports_up    = window_ready && (offer_ready || offer_busy);
@@ -261,7 +261,7 @@ module capture_bb #(
     // Mark the branch whose next wake completes the count
     // The decision is worked out for both values of the wake flag, and the
     // flag of the sample only picks one, because it arrives with the strobe.
-    logic [7:0] wake_mask;
+    logic [7:0] wake_mask = '0;
     logic       wake_hit;
 
     always_ff @(posedge clk_bb) begin
@@ -338,10 +338,10 @@ module capture_bb #(
     end
 
     // Hold the decision for the strobe
-    state_t     next_state;
-    logic       trigger, finish, cancel, skip, go, move, disarmed, load_offset;
-    logic       stepping, ending;
-    logic [2:0] reason;
+    state_t     next_state = STOPPED;
+    logic       trigger = 1'b0, finish = 1'b0, cancel = 1'b0, skip = 1'b0, go = 1'b0, move = 1'b0, disarmed = 1'b0, load_offset = 1'b0;
+    logic       stepping = 1'b0, ending = 1'b0;
+    logic [2:0] reason = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -374,7 +374,7 @@ module capture_bb #(
     end
 
     // Schedule state
-    logic [2:0] last_reason, last_cancel_branch;
+    logic [2:0] last_reason = '0, last_cancel_branch = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -481,12 +481,12 @@ module capture_bb #(
     assign running = state != STOPPED;
 
     // Capture in progress
-    logic        filling, fill_step, referencing, window_pending;
-    logic        fill_buffer;
-    logic [11:0] reference_count;
-    logic [7:0]  commits;
-    logic [15:0] sequence_number, capture_wake, capture_offset;
-    logic [2:0]  capture_branch;
+    logic        filling = 1'b0, fill_step = 1'b0, referencing = 1'b0, window_pending = 1'b0;
+    logic        fill_buffer = 1'b0;
+    logic [11:0] reference_count = '0;
+    logic [7:0]  commits = '0;
+    logic [15:0] sequence_number = '0, capture_wake = '0, capture_offset = '0;
+    logic [2:0]  capture_branch = '0;
 
     // Mirror the fill step in a flop of its own for the swap hold
     // A second copy serves the window and meta logic here, because the swap
@@ -540,7 +540,7 @@ module capture_bb #(
     // Note the end of the observation window of this capture
     // The decision also sees an end that arrives in the cycle before the
     // strobe, as it would in the strobe cycle itself.
-    logic window_arrival, window_over_held, window_lost_held;
+    logic window_arrival, window_over_held = 1'b0, window_lost_held = 1'b0;
 
     assign window_arrival = window_done && window_pending && fill_step;
     assign window_over    = window_over_held || window_arrival;
@@ -605,7 +605,7 @@ module capture_bb #(
     // Write each reference word once its bank is known
     // The bank flag of the sample is the one shown two cycles after the
     // strobe. It passes the input register, so the word waits one cycle more.
-    logic        stage_valid [4];
+    logic        stage_valid [4] = '{'0, '0, '0, '0};
     logic [34:0] stage_word [4];
     logic [11:0] stage_index [4];
 
@@ -627,7 +627,7 @@ module capture_bb #(
         end
     end
 
-    logic stage_bank;
+    logic stage_bank = 1'b0;
 
     always_ff @(posedge clk_bb) begin
         stage_bank <= bank_seen[branch];
@@ -646,14 +646,15 @@ module capture_bb #(
     // Copy the parameter set, then the snapshot, then the fixed words
     typedef enum logic [2:0] {META_IDLE, META_COPY, META_DRAIN, META_SNAP, META_FIXED, META_DONE} meta_t;
 
-    meta_t       meta_state;
-    logic [5:0]  copy_word;
-    logic [4:0]  meta_count;
+    meta_t       meta_state = META_IDLE;
+    logic [5:0]  copy_word = '0;
+    logic [4:0]  meta_count = '0;
     logic [COPY_DELAY:0] copy_line;
-    logic [5:0]  copy_granted;
+    logic [5:0]  copy_granted = '0;
     logic [5:0]  copy_index [0:COPY_LATENCY];
 
     assign copy_line[0] = copy_request && copy_grant;
+    initial copy_line[COPY_DELAY:1] = '0;
 
     // Count the last fixed word as done, so the decision before the strobe
     // sees what the strobe cycle would
@@ -730,9 +731,9 @@ module capture_bb #(
     // Pick the words of the captured branch
     // Each select has its own copy of the branch number, so that the copies
     // can be placed apart next to their multiplexers.
-    logic [2:0]  param_branch, snapshot_branch;
-    logic [17:0] param_selected;
-    logic [39:0] snapshot_selected;
+    logic [2:0]  param_branch = '0, snapshot_branch = '0;
+    logic [17:0] param_selected = '0;
+    logic [39:0] snapshot_selected = '0;
 
     (* keep *)
     always_ff @(posedge clk_bb) begin

@@ -17,9 +17,9 @@ module capture_memory (
     input  logic        clk_lms,
     input  logic [12:0] read_address,
     input  logic [7:0]  read_meta_address,
-    output logic [35:0] read_reference,
-    output logic [23:0] read_observation,
-    output logic [39:0] read_meta
+    output logic [35:0] read_reference = '0,
+    output logic [23:0] read_observation = '0,
+    output logic [39:0] read_meta = '0
 );
 
     // Each RAM is written in its own clock and read in clk_lms. Reads and
@@ -32,9 +32,9 @@ module capture_memory (
     (* ram_style = "block", no_rw_check *)
     logic [39:0] meta_words [0:255];
 
-    logic [35:0] reference_read;
-    logic [23:0] observation_read;
-    logic [39:0] meta_read;
+    logic [35:0] reference_read = '0;
+    logic [23:0] observation_read = '0;
+    logic [39:0] meta_read = '0;
 
     always_ff @(posedge clk_bb) begin
         if (reference_write) reference_words[reference_address] <= reference_data;

@@ -16,17 +16,17 @@ module capture_obs (
     output logic        window_ack_echo,
     input  logic        window_buffer,
     input  logic [7:0]  window_pre_delay,
-    output logic        window_failed,
+    output logic        window_failed = 1'b0,
 
-    output logic        observation_write,
-    output logic [12:0] observation_address,
-    output logic [23:0] observation_data
+    output logic        observation_write = 1'b0,
+    output logic [12:0] observation_address = '0,
+    output logic [23:0] observation_data = '0
 );
 
     localparam int LENGTH = 4096;
 
     // Window request from clk_bb
-    logic pending, finish;
+    logic pending, finish = 1'b0;
 
     toggle_ack window_pair (
         .clk(clk_obs), .rst(rst_obs),
@@ -41,9 +41,9 @@ module capture_obs (
     // The failed flag is set with finish, a cycle before the acknowledge
     // toggles, and is held until the next window ends, so clk_bb reads it as
     // part of the answer.
-    logic        active, buffer;
-    logic [7:0]  skip;
-    logic [11:0] index;
+    logic        active = 1'b0, buffer = 1'b0;
+    logic [7:0]  skip = '0;
+    logic [11:0] index = '0;
 
     always_ff @(posedge clk_obs or posedge rst_obs) begin
         if (rst_obs) begin

@@ -10,18 +10,18 @@ module capture_regs #(
     input  logic         reg_write,
     input  logic [11:0]  reg_address,
     input  logic [31:0]  reg_write_data,
-    output logic [31:0]  reg_read_data,
-    output logic [1:0]   reg_response,
+    output logic [31:0]  reg_read_data = '0,
+    output logic [1:0]   reg_response = '0,
 
-    output logic         start,
-    output logic         stop,
-    output logic [7:0]   branches,
-    output logic [15:0]  wake_number,
-    output logic [7:0]   pre_delay,
-    output logic [15:0]  settle,
-    output logic [15:0]  timeout,
-    output logic [3:0]   offset_count,
-    output logic [8*16-1:0] offsets,
+    output logic         start = 1'b0,
+    output logic         stop = 1'b0,
+    output logic [7:0]   branches = 8'hFF,
+    output logic [15:0]  wake_number = 16'd1,
+    output logic [7:0]   pre_delay = 8'd8,
+    output logic [15:0]  settle = 16'd128,
+    output logic [15:0]  timeout = 16'd256,
+    output logic [3:0]   offset_count = 4'd1,
+    output logic [8*16-1:0] offsets = '0,
 
     input  logic         running,
     input  logic [31:0]  status,
@@ -39,10 +39,10 @@ module capture_regs #(
     // Register the bus when the slice takes the answer later
     // The slice is placed near the host side and the decode drives every
     // schedule register, so the bus is not decoded in the cycle it arrives.
-    logic        bus_read, bus_write;
-    logic [11:0] bus_address;
-    logic [15:0] bus_write_data;
-    logic        above_byte, above_half, data_zero, above_eight;
+    logic        bus_read = 1'b0, bus_write = 1'b0;
+    logic [11:0] bus_address = '0;
+    logic [15:0] bus_write_data = '0;
+    logic        above_byte = 1'b0, above_half = 1'b0, data_zero = 1'b0, above_eight = 1'b0;
 
     if (ANSWER_DELAY < 1 || ANSWER_DELAY > 3) begin : bad_delay
         $error("capture_regs: ANSWER_DELAY must be 1, 2 or 3");
@@ -125,7 +125,7 @@ module capture_regs #(
 
     logic [SOURCES-1:0]       select;
     logic [SOURCES-1:0][31:0] source;
-    logic [15:0]              offset_word, answer_offset;
+    logic [15:0]              offset_word, answer_offset = '0;
 
     assign offset_word = offsets[16*offset_index +: 16];
 
@@ -169,9 +169,9 @@ module capture_regs #(
     // address decode out of the 32 answer flops. The offset word is picked
     // in the decode cycle, because a store cannot change it before the
     // answer is taken.
-    logic               answer_strobe;
-    logic [1:0]         answer_response;
-    logic [SOURCES-1:0] answer_select;
+    logic               answer_strobe = 1'b0;
+    logic [1:0]         answer_response = '0;
+    logic [SOURCES-1:0] answer_select = '0;
 
     if (ANSWER_DELAY == 3) begin : select_stage
         always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -209,9 +209,9 @@ module capture_regs #(
     // stored that way is refused while the schedule runs, and the next
     // access comes two or more cycles later, so the extra cycle cannot be
     // seen.
-    logic [7:0]  store_offset;
-    logic        store_branches, store_wake, store_pre_delay, store_settle, store_timeout, store_count;
-    logic [15:0] store_data;
+    logic [7:0]  store_offset = '0;
+    logic        store_branches = 1'b0, store_wake = 1'b0, store_pre_delay = 1'b0, store_settle = 1'b0, store_timeout = 1'b0, store_count = 1'b0;
+    logic [15:0] store_data = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin

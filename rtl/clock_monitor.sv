@@ -14,19 +14,17 @@ module clock_monitor #(
     input  logic        clk_bb,
 
     output logic        obs_stopped,
-    output logic        obs_frequency_bad,
-    output logic        bb_frequency_bad,
-    output logic [15:0] obs_count,
-    output logic [15:0] bb_count
+    output logic        obs_frequency_bad = 1'b1,
+    output logic        bb_frequency_bad = 1'b1,
+    output logic [15:0] obs_count = '0,
+    output logic [15:0] bb_count = '0
 );
 
     // Divide the observation pin clock by 16 in its own flops
     // These flops and the bb divider have no reset, so the monitors keep
     // watching a clock whose domain is held in reset.
-    /* verilator lint_off PROCASSINIT */
     logic [3:0] obs_divider = '0;
     logic [4:0] bb_divider  = '0;
-    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge obs_clk) obs_divider <= obs_divider + 4'd1;
 
@@ -34,8 +32,8 @@ module clock_monitor #(
     always_ff @(posedge clk_bb) bb_divider <= bb_divider + 5'd1;
 
     // Bring both into clk_hk and find their edges
-    logic obs_level, obs_last, obs_edge;
-    logic bb_level, bb_last, bb_edge;
+    logic obs_level, obs_last = 1'b0, obs_edge;
+    logic bb_level, bb_last = 1'b0, bb_edge;
 
     sync_bit #(.STAGES(2)) sync_obs (.clk(clk_hk), .rst(rst_hk), .d(obs_divider[3]), .q(obs_level));
     sync_bit #(.STAGES(2)) sync_bb  (.clk(clk_hk), .rst(rst_hk), .d(bb_divider[4]),  .q(bb_level));
@@ -54,7 +52,7 @@ module clock_monitor #(
     assign bb_edge  = bb_level != bb_last;
 
     // Count cycles since the last observation edge
-    logic [2:0] quiet;
+    logic [2:0] quiet = 3'(QUIET_LIMIT);
 
     always_ff @(posedge clk_hk or posedge rst_hk) begin
         if (rst_hk)                        quiet <= 3'(QUIET_LIMIT);
@@ -65,8 +63,8 @@ module clock_monitor #(
     assign obs_stopped = quiet == 3'(QUIET_LIMIT);
 
     // Count edges over a fixed window and check both rates
-    logic [9:0]  window_count;
-    logic [15:0] obs_edges, bb_edges;
+    logic [9:0]  window_count = '0;
+    logic [15:0] obs_edges = '0, bb_edges = '0;
     logic        window_end;
 
     assign window_end = window_count == 10'(WINDOW - 1);

@@ -209,9 +209,9 @@ module gearing_start #(
     input  logic clk_hk,
     input  logic rst_hk,
     input  logic pll_lock,
-    output logic eclk_stop,
-    output logic gearing_rst,
-    output logic ready
+    output logic eclk_stop = 1'b0,
+    output logic gearing_rst = 1'b1,
+    output logic ready = 1'b0
 );
 
     // Bring the PLL lock in
@@ -226,7 +226,7 @@ module gearing_start #(
     // STEP_CYCLES clk_hk cycles is a margin chosen here.
     localparam int STEPS = 4;
 
-    logic [$clog2(STEPS * STEP_CYCLES + 1)-1:0] count;
+    logic [$clog2(STEPS * STEP_CYCLES + 1)-1:0] count = '0;
 
     always_ff @(posedge clk_hk or posedge rst_hk) begin
         if (rst_hk) begin

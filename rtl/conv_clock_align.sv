@@ -22,20 +22,20 @@ module conv_clock_align #(
 
     output logic [1:0] pll_phasesel,
     output logic       pll_phasedir,
-    output logic       pll_phasestep,
+    output logic       pll_phasestep = 1'b0,
     output logic       pll_phaseloadreg,
 
-    output logic       aligned,
+    output logic       aligned = 1'b0,
     output logic       marker_sample,
-    output logic       marker_present,
+    output logic       marker_present = 1'b0,
     output logic       align_busy,
-    output logic       align_failed,
-    output logic [6:0] edge_step
+    output logic       align_failed = 1'b0,
+    output logic [6:0] edge_step = '0
 );
 
     // Count groups in clk_bb so the address carries the group phase
-    logic [3:0] group_count;
-    logic       marker;
+    logic [3:0] group_count = '0;
+    logic       marker = 1'b0;
 
     assign write_address = group_valid ? {group_count[3:2], group_phase} : group_count;
 
@@ -53,7 +53,7 @@ module conv_clock_align #(
     end
 
     // Sample the marker, the first flop being the one the search places
-    logic capture, settled, previous;
+    logic capture = 1'b0, settled = 1'b0, previous = 1'b0;
 
     always_ff @(posedge clk_conv or posedge rst_conv) begin
         if (rst_conv) begin
@@ -73,8 +73,8 @@ module conv_clock_align #(
     assign marker_edge = settled ^ previous;
 
     // Track where in an 8-cycle frame the sampled marker changes
-    logic [2:0] frame_count;
-    logic [4:0] quiet;
+    logic [2:0] frame_count = '0;
+    logic [4:0] quiet = '0;
 
     always_ff @(posedge clk_conv or posedge rst_conv) begin
         if (rst_conv) begin
@@ -104,7 +104,7 @@ module conv_clock_align #(
     );
 
     // Restart on a host request, a new crossing fault, lock loss or marker loss
-    logic fault_previous, restart;
+    logic fault_previous = 1'b0, restart;
 
     always_ff @(posedge clk_conv or posedge rst_conv) begin
         if (rst_conv) fault_previous <= 1'b0;
@@ -128,15 +128,15 @@ module conv_clock_align #(
         FAILED
     } state_t;
 
-    state_t     state;
-    logic [6:0] settle_count;
-    logic [3:0] edges_seen;
-    logic [2:0] first_position, reference;
-    logic       reference_valid, unsteady, moved;
-    logic [6:0] step_count, steps_since_reference;
-    logic [5:0] offset_left;
-    logic       moving;
-    logic [1:0] step_high;
+    state_t     state = IDLE;
+    logic [6:0] settle_count = '0;
+    logic [3:0] edges_seen = '0;
+    logic [2:0] first_position = '0, reference = '0;
+    logic       reference_valid = 1'b0, unsteady = 1'b0, moved = 1'b0;
+    logic [6:0] step_count = '0, steps_since_reference = '0;
+    logic [5:0] offset_left = '0;
+    logic       moving = 1'b0;
+    logic [1:0] step_high = '0;
 
     // A step lengthens one clk_conv period by a VCO eighth (169.5 ps). The PLL
     // needs PHASESTEP high for 5 ns and PHASESEL and PHASEDIR steady for 5 ns

@@ -13,13 +13,13 @@ module conv_crossing #(
     input  logic        rst_conv,
     input  logic        aligned,
     input  logic        marker_sample,
-    output logic [71:0] read_word,
-    output logic [1:0]  read_cycle,
-    output logic        running,
-    output logic        fault,
-    output logic [3:0]  fill,
-    output logic [3:0]  fill_lowest,
-    output logic [3:0]  fill_highest
+    output logic [71:0] read_word = '0,
+    output logic [1:0]  read_cycle = '0,
+    output logic        running = 1'b0,
+    output logic        fault = 1'b0,
+    output logic [3:0]  fill = '0,
+    output logic [3:0]  fill_lowest = '0,
+    output logic [3:0]  fill_highest = '0
 );
 
     localparam int FILL_NOMINAL = START + 1;
@@ -40,7 +40,7 @@ module conv_crossing #(
         if (!rst_bb) memory[write_address] <= write_word;
 
     // Publish the write pointer in Gray code
-    logic [3:0] write_gray;
+    logic [3:0] write_gray = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) write_gray <= '0;
@@ -48,7 +48,7 @@ module conv_crossing #(
     end
 
     // Bring the write pointer into clk_conv
-    logic [3:0] gray_capture, gray_settled;
+    logic [3:0] gray_capture = '0, gray_settled = '0;
 
     always_ff @(posedge clk_conv or posedge rst_conv) begin
         if (rst_conv) begin
@@ -69,7 +69,7 @@ module conv_crossing #(
     // lands inside it, and the read would then run on into old entries. The
     // synchronizer stretches a short reset until clk_conv has seen it.
     logic       read_stop;
-    logic [1:0] stop_stage;
+    logic [1:0] stop_stage = 2'b11;
     logic       stop_level;
 
     reset_sync stop_sync (
@@ -86,7 +86,7 @@ module conv_crossing #(
     assign stop_level = stop_stage[1];
 
     // Check the pointer distance against its window
-    logic [3:0] read_address;
+    logic [3:0] read_address = '0;
     logic       out_of_window;
 
     always_ff @(posedge clk_conv or posedge rst_conv) begin
@@ -100,7 +100,7 @@ module conv_crossing #(
     // A clk_bb reset ends the run at the next group boundary. The words up
     // to there were written before the reset, because the read trails the
     // write by seven entries and the stop is seen two cycles after the reset.
-    logic marker_previous, marker_fall, starting, stop_now;
+    logic marker_previous = 1'b0, marker_fall, starting = 1'b0, stop_now;
 
     assign marker_fall = marker_previous && !marker_sample;
     assign stop_now    = !aligned

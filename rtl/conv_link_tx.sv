@@ -38,8 +38,8 @@ module conv_link_tx #(
     );
 
     // Hold the payload and the training choice for a whole group
-    logic [8:0] held_payload;
-    logic       held_training;
+    logic [8:0] held_payload = '0;
+    logic       held_training = 1'b0;
     logic [8:0] group_payload;
     logic       group_training;
 
@@ -68,10 +68,10 @@ module conv_link_tx #(
     // Output registers, the enables one stage longer
     // The last enable stage is the output register of each pin's I/O cell, so
     // no fabric route lies between it and the pad to eat into the lead.
-    logic [63:0] lane_word;
-    logic [3:0]  frame_out;
-    logic [7:0]  en_stage;
-    (* syn_useioff *) logic [7:0] en_pin;
+    logic [63:0] lane_word = '0;
+    logic [3:0]  frame_out = '0;
+    logic [7:0]  en_stage = '0;
+    (* syn_useioff *) logic [7:0] en_pin = '0;
 
     always_ff @(posedge clk_conv or posedge output_clear) begin
         if (output_clear) begin
@@ -91,9 +91,7 @@ module conv_link_tx #(
     // The host trains the link while disarmed, when the kill holds the data
     // registers clear. The training nibble therefore has a register of its
     // own on rst_conv only, which holds nothing but the training word or zero.
-    /* verilator lint_off PROCASSINIT */
     logic [3:0] training_out = '0;
-    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk_conv or posedge rst_conv) begin
         if (rst_conv) training_out <= '0;

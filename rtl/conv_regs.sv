@@ -10,8 +10,8 @@ module conv_regs #(
     input  logic        reg_write,
     input  logic [11:0] reg_address,
     input  logic [31:0] reg_write_data,
-    output logic [31:0] reg_read_data,
-    output logic [1:0]  reg_response,
+    output logic [31:0] reg_read_data = '0,
+    output logic [1:0]  reg_response = '0,
 
     input  logic        aligned,
     input  logic        align_failed,
@@ -19,7 +19,7 @@ module conv_regs #(
     input  logic        marker_present,
     input  logic [6:0]  edge_step,
     output logic [5:0]  phase_offset,
-    output logic        realign,
+    output logic        realign = 1'b0,
 
     input  logic        running,
     input  logic        fault,
@@ -28,8 +28,8 @@ module conv_regs #(
     input  logic [3:0]  fill_highest,
 
     input  logic [2:0]  obs_branch,
-    output logic        obs_training,
-    output logic        link_training
+    output logic        obs_training = 1'b0,
+    output logic        link_training = 1'b0
 );
 
     localparam logic [31:0] IDENTITY       = 32'h6376_0001;
@@ -39,9 +39,11 @@ module conv_regs #(
     localparam logic [5:0]  OFFSET_RESET   = 6'd24;
     localparam int          OFFSET_MAX     = 47;
 
+    initial phase_offset = OFFSET_RESET;
+
     // Count completed alignments and crossing faults
-    logic        aligned_previous, fault_previous;
-    logic [15:0] align_count, fault_count;
+    logic        aligned_previous = 1'b0, fault_previous = 1'b0;
+    logic [15:0] align_count = '0, fault_count = '0;
 
     always_ff @(posedge clk_conv or posedge rst_conv) begin
         if (rst_conv) begin

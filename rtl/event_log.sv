@@ -28,16 +28,16 @@ module event_log #(
     input  logic        pop,
     input  logic        clear,
     input  logic        lost_clear,
-    output logic [63:0] head,
-    output logic [$clog2(DEPTH):0] fill,
-    output logic [15:0] lost,
+    output logic [63:0] head = '0,
+    output logic [$clog2(DEPTH):0] fill = '0,
+    output logic [15:0] lost = '0,
     output logic [31:0] time_low,
 
     input  logic [6:1]  irq_clear,
     input  logic [6:0]  irq_mask,
     input  logic [$clog2(DEPTH):0] irq_level,
-    output logic [6:0]  irq_cause,
-    output logic        host_irq_n
+    output logic [6:0]  irq_cause = '0,
+    output logic        host_irq_n = 1'b1
 );
 
     localparam int ADDRESS_WIDTH = $clog2(DEPTH);
@@ -75,9 +75,7 @@ module event_log #(
     assign domain_rst = {rst_lms, rst_obs, rst_conv, rst_bb};
 
     for (genvar d = 0; d < 4; d++) begin : reset_catch
-        /* verilator lint_off PROCASSINIT */
         logic flag = 1'b1;
-        /* verilator lint_on PROCASSINIT */
 
         always_ff @(posedge clk_hk or posedge domain_rst[d]) begin
             if (domain_rst[d]) flag <= 1'b1;
@@ -89,9 +87,9 @@ module event_log #(
     end
 
     // Find the events of this cycle
-    logic [12:0] cause_last;
+    logic [12:0] cause_last = '0;
     logic [12:0] cause_new;
-    logic        armed_last, fit_last, capture_last, link_last;
+    logic        armed_last = 1'b0, fit_last = 1'b0, capture_last = 1'b0, link_last = 1'b0;
     logic        fit_event, capture_event, armed_event, link_lost_event;
 
     always_ff @(posedge clk_hk or posedge rst_hk) begin
@@ -127,14 +125,14 @@ module event_log #(
     logic [SLOTS-1:0][3:0]  source;
     logic [SLOTS-1:0]       served;
 
-    logic [12:0] causes_held;
-    logic [3:0]  blockers_held;
-    logic [2:0]  fit_branch_held, fit_status_held, capture_branch_held;
-    logic [4:0]  pulses_pending;
+    logic [12:0] causes_held = '0;
+    logic [3:0]  blockers_held = '0;
+    logic [2:0]  fit_branch_held = '0, fit_status_held = '0, capture_branch_held = '0;
+    logic [4:0]  pulses_pending = '0;
     logic [4:0]  pulses_now;
-    logic [7:0]  bank_logged;
-    logic        link_logged;
-    logic [3:0]  reset_logged;
+    logic [7:0]  bank_logged = '0;
+    logic        link_logged = 1'b0;
+    logic [3:0]  reset_logged = '1;
 
     assign pulses_now = {capture_event, fit_event, bias_off_done, armed_event, arm_accepted};
 
@@ -261,7 +259,7 @@ module event_log #(
     end
 
     // Keep the time base
-    logic [39:0] now;
+    logic [39:0] now = '0;
 
     always_ff @(posedge clk_hk or posedge rst_hk) begin
         if (rst_hk) now <= '0;
@@ -276,10 +274,10 @@ module event_log #(
     (* ram_style = "block" *)
     logic [63:0] memory [0:DEPTH-1];
 
-    logic [ADDRESS_WIDTH:0] write_pointer, read_pointer, read_next;
+    logic [ADDRESS_WIDTH:0] write_pointer = '0, read_pointer = '0, read_next;
     logic [ADDRESS_WIDTH:0] stored;
     logic                   full, write, dropped;
-    logic                   write_delay;
+    logic                   write_delay = 1'b0;
 
     assign stored  = write_pointer - read_pointer;
     assign full    = stored == (ADDRESS_WIDTH + 1)'(DEPTH);

@@ -13,8 +13,8 @@ module hk_regs #(
     input  logic        reg_write,
     input  logic [11:0] reg_address,
     input  logic [31:0] reg_write_data,
-    output logic [31:0] reg_read_data,
-    output logic [1:0]  reg_response,
+    output logic [31:0] reg_read_data = '0,
+    output logic [1:0]  reg_response = '0,
 
     input  logic [12:0] trip_cause,
     input  logic [12:0] trip_live,
@@ -27,15 +27,15 @@ module hk_regs #(
     output logic        arm,
     output logic        arm_refused,
     output logic        host_trip,
-    output logic [15:0] cool_down_ms,
-    output logic [3:0]  domain_reset,
+    output logic [15:0] cool_down_ms = 16'(COOL_DOWN_RESET),
+    output logic [3:0]  domain_reset = '0,
 
     input  logic [15:0] bb_count,
     input  logic [15:0] obs_count,
 
-    output logic          bias_enable,
+    output logic          bias_enable = 1'b1,
     output logic          bias_send_off,
-    output logic [15:0]   bias_settle_us,
+    output logic [15:0]   bias_settle_us = 16'(SETTLE_RESET),
     output logic [8*16-1:0] bias_on_codes,
     output logic [8*16-1:0] bias_off_codes,
     input  logic          bias_ready,
@@ -54,8 +54,8 @@ module hk_regs #(
     output logic          event_lost_clear,
     input  logic [6:0]    irq_cause,
     output logic [6:1]    irq_clear,
-    output logic [6:0]    irq_mask,
-    output logic [10:0]   irq_level
+    output logic [6:0]    irq_mask = '0,
+    output logic [10:0]   irq_level = 11'd1
 );
 
     localparam logic [31:0] IDENTITY = 32'h686B_0001;
@@ -63,8 +63,8 @@ module hk_regs #(
     localparam logic [1:0]  REFUSED  = 2'd1;
     localparam logic [1:0]  NO_REG   = 2'd2;
 
-    logic [7:0][15:0] on_code, off_code;
-    logic [31:0]      event_high_held;
+    logic [7:0][15:0] on_code = '0, off_code = '0;
+    logic [31:0]      event_high_held = '0;
 
     // Form the read value
     logic [31:0] local_data;

@@ -7,12 +7,12 @@ module host_spi (
     input  logic        host_sclk,
     input  logic        host_cs_n,
     input  logic        host_mosi,
-    output logic        host_miso,
+    output logic        host_miso = 1'b0,
 
-    output logic        access_start,
-    output logic        access_write,
-    output logic [14:0] access_address,
-    output logic [31:0] access_write_data,
+    output logic        access_start = 1'b0,
+    output logic        access_write = 1'b0,
+    output logic [14:0] access_address = '0,
+    output logic [31:0] access_write_data = '0,
     input  logic        access_ready,
     input  logic        access_done,
     input  logic [7:0]  access_status,
@@ -31,9 +31,9 @@ module host_spi (
     // Detect rising SCLK inside a frame
     // A frame counts only after cs_n has been seen high, so a reset that ends
     // in the middle of a frame never picks up its tail as a new frame.
-    logic sclk_last;
+    logic sclk_last = 1'b0;
     logic sclk_rise;
-    logic frame_armed;
+    logic frame_armed = 1'b0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -48,11 +48,11 @@ module host_spi (
     assign sclk_rise = sclk_sync && !sclk_last && !cs_n_sync && frame_armed;
 
     // Count edges and shift MOSI in
-    logic [6:0]  edge_count;
+    logic [6:0]  edge_count = '0;
     logic [6:0]  edge_next;
-    logic [45:0] shift_in;
+    logic [45:0] shift_in = '0;
     logic [46:0] word_in;
-    logic        frame_read;
+    logic        frame_read = 1'b0;
 
     assign edge_next = edge_count + 7'd1;
     assign word_in   = {shift_in, mosi_sync};
@@ -99,10 +99,10 @@ module host_spi (
     end
 
     // Collect the result
-    logic        result_waiting;
-    logic        result_valid;
-    logic [7:0]  result_status;
-    logic [31:0] result_data;
+    logic        result_waiting = 1'b0;
+    logic        result_valid = 1'b0;
+    logic [7:0]  result_status = '0;
+    logic [31:0] result_data = '0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -129,7 +129,7 @@ module host_spi (
     logic [7:0]  reply_status;
     logic [31:0] reply_data;
     logic [39:0] reply;
-    logic [38:0] shift_out;
+    logic [38:0] shift_out = '0;
     logic        reply_load, reply_shift;
 
     assign reply_status = result_valid ? result_status : STATUS_TIMEOUT;

@@ -13,33 +13,33 @@ module lms_bank_writer #(
     input  logic           start,
     input  logic [2:0]     branch,
     input  logic [7:0]     commits,
-    output logic           busy,
-    output logic           done,
-    output logic           refused,
+    output logic           busy = 1'b0,
+    output logic           done = 1'b0,
+    output logic           refused = 1'b0,
 
     input  logic           clk_bb,
     input  logic           rst_bb,
 
-    output logic [7:0]     lms_param_write,
-    output logic [7:0]     lms_param_commit,
-    output logic [5:0]     lms_param_address,
-    output logic [17:0]    lms_param_data,
+    output logic [7:0]     lms_param_write = '0,
+    output logic [7:0]     lms_param_commit = '0,
+    output logic [5:0]     lms_param_address = '0,
+    output logic [17:0]    lms_param_data = '0,
     input  logic [7:0]     lms_refused,
     input  logic [8*8-1:0] host_commit_count,
-    output logic           writer_up
+    output logic           writer_up = 1'b0
 );
 
     // Hold the request bundle in clk_lms
-    logic [2:0] request_branch;
-    logic [7:0] request_commits;
+    logic [2:0] request_branch = '0;
+    logic [7:0] request_commits = '0;
     logic       request_ready, request_done, request_error;
     logic       request_toggle, request_in_reset, request_echo;
     logic       acknowledge_toggle, acknowledge_in_reset, acknowledge_echo;
-    logic       bb_refused;
+    logic       bb_refused = 1'b0;
 
     // The toggle changes a cycle after the bundle, and a port that is down
     // then refuses the write at once
-    logic sent;
+    logic sent = 1'b0;
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) begin
@@ -92,8 +92,8 @@ module lms_bank_writer #(
     // while it is pending, so the clk_bb read never meets a write.
     (* ram_style = "distributed" *)
     logic [17:0] words [0:63];
-    logic [5:0]  read_address;
-    logic [17:0] read_word;
+    logic [5:0]  read_address = '0;
+    logic [17:0] read_word = '0;
 
     always_ff @(posedge clk_lms) begin
         if (word_write && !busy) words[word_address] <= word_data;
@@ -104,7 +104,7 @@ module lms_bank_writer #(
     end
 
     // Serve the request in clk_bb
-    logic pending, finish;
+    logic pending, finish = 1'b0;
 
     toggle_ack acknowledge (
         .clk(clk_bb), .rst(rst_bb), .pending(pending), .finish(finish),
@@ -114,7 +114,7 @@ module lms_bank_writer #(
 
     // Count the writer up once clk_lms has echoed the bb reset, or is itself
     // seen in reset, which counts as having seen it
-    logic partner_level_seen, echo_seen, reset_unseen;
+    logic partner_level_seen, echo_seen, reset_unseen = 1'b1;
 
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) sync_partner_level (
         .clk(clk_bb), .rst(1'b0), .d(request_in_reset), .q(partner_level_seen));
@@ -135,11 +135,11 @@ module lms_bank_writer #(
     // Write word 0, wait for the claim, then the other words a cycle apart
     typedef enum logic [2:0] {IDLE, FIRST, CLAIM, WORDS, COMMIT, ANSWER, FINISH} phase_t;
 
-    phase_t     phase;
-    logic [2:0] bb_branch;
-    logic [6:0] word;
-    logic [4:0] count;
-    logic       gap;
+    phase_t     phase = IDLE;
+    logic [2:0] bb_branch = '0;
+    logic [6:0] word = '0;
+    logic [4:0] count = '0;
+    logic       gap = 1'b0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin

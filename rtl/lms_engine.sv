@@ -13,7 +13,7 @@ module lms_engine (
 
     input  logic           fit_ready,
     input  logic           fit_buffer,
-    output logic           fit_release,
+    output logic           fit_release = 1'b0,
     output logic [11:0]    fit_address,
     input  logic [35:0]    fit_reference,
     input  logic [23:0]    fit_observation,
@@ -54,12 +54,12 @@ module lms_engine (
     logic [16:0] limit_w0, limit_wk;
     logic [12:0] track_length;
 
-    logic               fitting, writing, result_write, result_busy, empty;
-    logic [2:0]         branch, status;
-    logic signed [13:0] position, capture_position;
-    logic [12:0]        used;
-    logic [63:0]        error, target_energy;
-    logic [31:0]        cycles;
+    logic               fitting, writing, result_write = 1'b0, result_busy, empty = 1'b0;
+    logic [2:0]         branch = '0, status = '0;
+    logic signed [13:0] position = '0, capture_position = '0;
+    logic [12:0]        used = '0;
+    logic [63:0]        error = '0, target_energy = '0;
+    logic [31:0]        cycles = '0;
 
     lms_regs registers (
         .clk(clk_lms), .rst(rst_lms),
@@ -79,16 +79,16 @@ module lms_engine (
     // Settings of the fit in flight
     // Every setting is taken when the engine takes a buffer, so a register
     // write during a fit applies from the next one.
-    logic [17:0] fit_target_gain;
-    logic [31:0] fit_power_threshold;
-    logic [1:0]  fit_decimation, fit_relaxation_shift;
-    logic [3:0]  fit_forget_shift, fit_residual_shift;
-    logic [5:0]  fit_ridge_shift;
-    logic [7:0]  fit_sweeps;
-    logic [2:0]  fit_position_shift;
-    logic [11:0] fit_min_samples;
-    logic [16:0] fit_limit_w0, fit_limit_wk;
-    logic [12:0] fit_track_length;
+    logic [17:0] fit_target_gain = '0;
+    logic [31:0] fit_power_threshold = '0;
+    logic [1:0]  fit_decimation = '0, fit_relaxation_shift = '0;
+    logic [3:0]  fit_forget_shift = '0, fit_residual_shift = '0;
+    logic [5:0]  fit_ridge_shift = '0;
+    logic [7:0]  fit_sweeps = '0;
+    logic [2:0]  fit_position_shift = '0;
+    logic [11:0] fit_min_samples = '0;
+    logic [16:0] fit_limit_w0 = '0, fit_limit_wk = '0;
+    logic [12:0] fit_track_length = '0;
     logic        take;
 
     always_ff @(posedge clk_lms) begin
@@ -110,7 +110,7 @@ module lms_engine (
     end
 
     // Replay, alignment and accumulation
-    logic               front_start, front_abort, front_busy, front_done;
+    logic               front_start = 1'b0, front_abort = 1'b0, front_busy, front_done;
     logic [2:0]         front_status, front_branch;
     logic [12:0]        front_used;
     logic [63:0]        front_error, front_target_energy, acc_data;
@@ -134,11 +134,11 @@ module lms_engine (
         .acc_data(acc_data));
 
     // Sums and solve
-    logic        fold_start, fold_busy, fold_done;
-    logic        solve_start, solve_stop, solve_busy, solve_done, no_fit, out_of_range;
-    logic        weight_load;
-    logic [4:0]  weight_index, result_index;
-    logic [17:0] weight_value, result_weight;
+    logic        fold_start = 1'b0, fold_busy, fold_done;
+    logic        solve_start = 1'b0, solve_stop = 1'b0, solve_busy, solve_done, no_fit, out_of_range;
+    logic        weight_load = 1'b0;
+    logic [4:0]  weight_index = '0, result_index = '0;
+    logic [17:0] weight_value = '0, result_weight;
     logic [9:0]  solve_read_address, solve_write_address;
     logic [63:0] solve_read_data, solve_write_data;
     logic        solve_write;
@@ -162,10 +162,10 @@ module lms_engine (
         .write_address(solve_write_address), .write_data(solve_write_data));
 
     // Bank writer
-    logic        word_write, write_start, write_busy, write_done, write_refused;
-    logic [5:0]  word_address;
-    logic [17:0] word_data;
-    logic [7:0]  commits;
+    logic        word_write = 1'b0, write_start = 1'b0, write_busy, write_done, write_refused;
+    logic [5:0]  word_address = '0;
+    logic [17:0] word_data = '0;
+    logic [7:0]  commits = '0;
 
     lms_bank_writer writer (
         .clk_lms(clk_lms), .rst_lms(rst_lms), .word_write(word_write),
@@ -188,7 +188,7 @@ module lms_engine (
     endfunction
 
     // Remember the end of the fold, which may come while the copy runs
-    logic fold_done_seen;
+    logic fold_done_seen = 1'b0;
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms)         fold_done_seen <= 1'b0;
@@ -201,12 +201,12 @@ module lms_engine (
         IDLE, DROP, FRONT, COPY, FOLD, SOLVE, WEIGHTS, WRITE, REPORT
     } phase_t;
 
-    phase_t     phase;
-    logic [6:0] copy_count;
-    logic [7:0] drop_pending;
-    logic       dropped;
-    logic [3:0] settle;
-    logic [2:0] front_result;
+    phase_t     phase = IDLE;
+    logic [6:0] copy_count = '0;
+    logic [7:0] drop_pending = '0;
+    logic       dropped = 1'b0;
+    logic [3:0] settle = '0;
+    logic [2:0] front_result = '0;
 
     assign fitting = phase != IDLE && phase != DROP;
     assign writing = write_busy;
@@ -443,11 +443,9 @@ module lms_engine (
     // Report every fit to the event log
     // The report stays out of the clk_lms reset, because a toggle that the
     // reset cleared would read as one more fit.
-    /* verilator lint_off PROCASSINIT */
     logic       report_toggle = 1'b0;
     logic [2:0] report_branch = '0;
     logic [2:0] report_status = '0;
-    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk_lms) begin
         if (phase == REPORT && !result_busy) begin

@@ -17,20 +17,20 @@ module lms_front (
     input  logic               abort,
     /* verilator lint_on SYMRSVDWORD */
 
-    output logic               busy,
-    output logic               done,
-    output logic [2:0]         status,
-    output logic [2:0]         branch,
-    output logic [12:0]        used,
+    output logic               busy = 1'b0,
+    output logic               done = 1'b0,
+    output logic [2:0]         status = '0,
+    output logic [2:0]         branch = '0,
+    output logic [12:0]        used = '0,
     output logic [63:0]        error,
     output logic [63:0]        target_energy,
-    output logic [5:0]         peak,
-    output logic signed [13:0] coarse,
-    output logic signed [13:0] capture_position,
-    output logic signed [13:0] position,
+    output logic [5:0]         peak = '0,
+    output logic signed [13:0] coarse = '0,
+    output logic signed [13:0] capture_position = '0,
+    output logic signed [13:0] position = '0,
 
-    output logic [11:0]        fit_address,
-    output logic [6:0]         fit_meta_address,
+    output logic [11:0]        fit_address = '0,
+    output logic [6:0]         fit_meta_address = '0,
     // The symbol-start bit of the reference word is not needed for a fit
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [35:0]        fit_reference,
@@ -77,17 +77,17 @@ module lms_front (
     localparam logic [1:0] READ_LAG  = 2'd2;
     localparam logic [1:0] READ_TAP  = 2'd3;
 
-    phase_t  phase;
-    sample_t sample_phase;
+    phase_t  phase = IDLE;
+    sample_t sample_phase = SAMPLE_IDLE;
 
     // Hold the settings for the whole fit
-    logic [17:0] gain_setting;
-    logic [31:0] threshold_setting;
-    logic [1:0]  decimation_setting;
-    logic [2:0]  shift_setting;
-    logic [11:0] min_setting;
-    logic [3:0]  residual_setting;
-    logic [12:0] track_setting;
+    logic [17:0] gain_setting = '0;
+    logic [31:0] threshold_setting = '0;
+    logic [1:0]  decimation_setting = '0;
+    logic [2:0]  shift_setting = '0;
+    logic [11:0] min_setting = '0;
+    logic [3:0]  residual_setting = '0;
+    logic [12:0] track_setting = '0;
 
     always_ff @(posedge clk_lms) begin
         if (start && !busy) begin
@@ -107,11 +107,11 @@ module lms_front (
     // Words that the fit replays and checks, and the end of its refinement.
     // The last refinement term is n = fit_length - 72 rounded down to a
     // multiple of four, and its tag is one more than the term count.
-    logic        tracking, retrying;
-    logic [12:0] fit_length;
+    logic        tracking = 1'b0, retrying = 1'b0;
+    logic [12:0] fit_length = '0;
     logic [10:0] fine_quarters;
-    logic [9:0]  fine_end;
-    logic [11:0] fine_last;
+    logic [9:0]  fine_end = '0;
+    logic [11:0] fine_last = '0;
 
     assign fine_quarters = 11'((fit_length - 13'd80) >> 2);
 
@@ -122,9 +122,9 @@ module lms_front (
 
     // A clear of the fitted branch drops the fit, because its capture was
     // taken before the clear
-    logic [7:0] cleared;
-    logic       branch_known;
-    logic       drop;
+    logic [7:0] cleared = '0;
+    logic       branch_known = 1'b0;
+    logic       drop = 1'b0;
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) drop <= 1'b0;
@@ -135,8 +135,8 @@ module lms_front (
     // Branch positions. The position of an unlocated branch is never read,
     // so a clear or a reset only marks the branch unlocated.
     (* ram_style = "distributed" *) logic signed [13:0] branch_position [8];
-    logic [7:0]         located;
-    logic               update_position, unlocate;
+    logic [7:0]         located = '0;
+    logic               update_position = 1'b0, unlocate = 1'b0;
     logic signed [13:0] located_position;
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
@@ -156,17 +156,17 @@ module lms_front (
     end
 
     // Read tags, one stage for each cycle of the capture read latency
-    logic [1:0] read_kind [1:3];
-    logic       read_first [1:3];
-    logic       read_last [1:3];
+    logic [1:0] read_kind [1:3] = '{READ_NONE, READ_NONE, READ_NONE};
+    logic       read_first [1:3] = '{'0, '0, '0};
+    logic       read_last [1:3] = '{'0, '0, '0};
     logic [9:0] read_term [1:3];
     logic [1:0] read_phase [1:3];
-    logic [9:0] product_term, back_term;
-    logic [1:0] product_phase, back_phase;
-    logic [1:0] product_kind, back_kind;
-    logic       product_last, back_last;
-    logic       meta_valid [1:3];
-    logic [6:0] meta_tag [1:3];
+    logic [9:0] product_term = '0, back_term = '0;
+    logic [1:0] product_phase = '0, back_phase = '0;
+    logic [1:0] product_kind = READ_NONE, back_kind = READ_NONE;
+    logic       product_last = 1'b0, back_last = 1'b0;
+    logic       meta_valid [1:3] = '{'0, '0, '0};
+    logic [6:0] meta_tag [1:3] = '{'0, '0, '0};
 
     // Replay
     logic               replay_param_write;
@@ -189,7 +189,7 @@ module lms_front (
     logic               borrow;
     logic [6*18-1:0]    borrow_a, borrow_b;
     logic [6*36-1:0]    borrow_product;
-    logic [12:0] step_count;
+    logic [12:0] step_count = '0;
     logic        sums_wanted, store_take;
 
     lms_replay replay (
@@ -206,43 +206,43 @@ module lms_front (
     );
 
     // Counters of the sequence
-    logic [12:0]        next_read;
+    logic [12:0]        next_read = '0;
     logic [12:0]        sample;
-    logic [12:0]        last_sample;
-    logic [2:0]         first_sample;
+    logic [12:0]        last_sample = '0;
+    logic [2:0]         first_sample = '0;
     logic               take, stepped_all, candidate;
-    logic               sums_busy, hand_over;
-    logic [2:0]         queue_count, queue_credit;
+    logic               sums_busy = 1'b0, hand_over;
+    logic [2:0]         queue_count = '0, queue_credit = '0;
     logic               word_issue;
-    logic [12:0]        taken_sample;
-    logic               bank_seen, bank_first, mixed;
-    logic [3:0]         pass_count;
+    logic [12:0]        taken_sample = '0;
+    logic               bank_seen = 1'b0, bank_first = 1'b0, mixed = 1'b0;
+    logic [3:0]         pass_count = '0;
     logic [5:0]         pass_base;
-    logic [9:0]         term_count;
-    logic [3:0]         tap_count;
-    logic [1:0]         fine_count;
-    logic               fine_loaded;
-    logic [11:0]        read_count;
-    logic [6:0]         sums_count;
-    logic [5:0]         magnitude_count;
-    logic signed [13:0] fine_position;
+    logic [9:0]         term_count = '0;
+    logic [3:0]         tap_count = '0;
+    logic [1:0]         fine_count = '0;
+    logic               fine_loaded = 1'b0;
+    logic [11:0]        read_count = '0;
+    logic [6:0]         sums_count = '0;
+    logic [5:0]         magnitude_count = '0;
+    logic signed [13:0] fine_position = '0;
     logic signed [6:0]  lag;
     logic [6:0]         lag_phase;
     logic signed [6:0]  lag_of_position;
     logic signed [13:0] accumulate_position;
-    logic               peak_ready;
-    logic               power_back, taps_back;
+    logic               peak_ready = 1'b0;
+    logic               power_back = 1'b0, taps_back = 1'b0;
     logic [31:0]        sent_power;
-    logic               vertex_start, vertex_done;
+    logic               vertex_start = 1'b0, vertex_done;
     logic signed [7:0]  vertex_offset;
-    logic [31:0]        best, lower, upper;
-    logic signed [13:0] centre;
-    logic [4:0]         clear_count;
-    logic               reloaded;
-    logic [1:0]         verdict_wait;
+    logic [31:0]        best = '0, lower = '0, upper = '0;
+    logic signed [13:0] centre = '0;
+    logic [4:0]         clear_count = '0;
+    logic               reloaded = 1'b0;
+    logic [1:0]         verdict_wait = '0;
     logic [12:0]        tap_base;
-    logic [47:0]        allowed, error_sum, target_sum;
-    logic [3:0]         allowed_shift;
+    logic [47:0]        allowed = '0, error_sum = '0, target_sum = '0;
+    logic [3:0]         allowed_shift = '0;
 
     assign sample          = replay_tag[12:0];
     assign accumulate_position = tracking ? centre : position;
@@ -641,7 +641,7 @@ module lms_front (
 
     // Queue the reference words of the replay
     logic [33:0] queue [4];
-    logic [1:0]  queue_head, queue_tail;
+    logic [1:0]  queue_head = '0, queue_tail = '0;
     logic        queue_push;
 
     assign queue_push = read_kind[3] == READ_WORD && read_first[3];
@@ -670,8 +670,8 @@ module lms_front (
     // Carry whole-sample jumps into the branch position, then average. Every
     // step is registered, because RELOAD, or the wait at the start of a
     // tracked VERDICT, lasts longer than the chain.
-    logic signed [15:0] base, difference, carried, move;
-    logic               base_located;
+    logic signed [15:0] base = '0, difference = '0, carried = '0, move = '0;
+    logic               base_located = 1'b0;
     logic [15:0]        distance, whole;
 
     assign distance = difference[15] ? 16'(-difference) : 16'(difference);
@@ -691,10 +691,10 @@ module lms_front (
     // Corrector output store, every fourth sample of a replay
     logic [31:0] sent_store [1024];
     logic [9:0]  store_read_address;
-    logic [31:0] store_data, store_delayed, store_aligned;
-    logic signed [17:0] store_sum, store_difference;
-    logic        store_write, store_result, zero_pending;
-    logic [9:0]  store_write_address, zero_address;
+    logic [31:0] store_data = '0, store_delayed = '0, store_aligned = '0;
+    logic signed [17:0] store_sum = '0, store_difference = '0;
+    logic        store_write, store_result, zero_pending = 1'b0;
+    logic [9:0]  store_write_address, zero_address = '0;
 
     // Write a zero for a fourth sample that the tracked replay passed by.
     // Accepted samples are four cycles apart and results at least 16, so a
@@ -731,12 +731,12 @@ module lms_front (
 
     // Interpolator taps, aligned with the capture data
     logic [10:0] tap_address;
-    logic [15:0] tap_data, tap_delayed, tap_aligned;
+    logic [15:0] tap_data, tap_delayed = '0, tap_aligned = '0;
 
     // Taps of the refinement position and the sums of its open terms
     logic signed [15:0] fine_tap [12];
-    logic               tap_load_valid;
-    logic [3:0]         tap_load_index;
+    logic               tap_load_valid = 1'b0;
+    logic [3:0]         tap_load_index = '0;
     logic signed [27:0] fine_sum_i [3];
     logic signed [27:0] fine_sum_q [3];
     logic signed [19:0] fine_top_i, fine_top_q;
@@ -759,12 +759,12 @@ module lms_front (
     logic signed [35:0] product [12];
     logic signed [11:0] observed_i, observed_q;
     logic signed [15:0] stored_i, stored_q;
-    logic signed [15:0] held_sent_i, held_sent_q;
-    logic signed [15:0] aligned_i, aligned_q;
-    logic signed [15:0] target_i, target_q;
-    logic signed [17:0] residual_i, residual_q;
-    logic signed [17:0] vector_i, vector_q;
-    logic [17:0]        power_term;
+    logic signed [15:0] held_sent_i = '0, held_sent_q = '0;
+    logic signed [15:0] aligned_i = '0, aligned_q = '0;
+    logic signed [15:0] target_i = '0, target_q = '0;
+    logic signed [17:0] residual_i = '0, residual_q = '0;
+    logic signed [17:0] vector_i = '0, vector_q = '0;
+    logic [17:0]        power_term = '0;
     logic [17:0]        weighted [10];
     logic [16:0]        phi [10];
     logic [4:0]         sweep;
@@ -775,7 +775,7 @@ module lms_front (
     logic [16:0]        lane_phi [4];
     logic [17:0]        lane_factor [4];
     logic signed [18:0] lane_addend [4];
-    logic               fine_a, fine_b;
+    logic               fine_a = 1'b0, fine_b = 1'b0;
     logic               power_issue, sums_issue;
 
     assign observed_i  = fit_observation[23:12];
@@ -814,9 +814,9 @@ module lms_front (
 
     // Take the replayed values of a candidate, so the replay can go on, and
     // pass them to the sums with the interpolated observation
-    logic signed [17:0] taken_gain_i, taken_gain_q, next_gain_i, next_gain_q;
-    logic signed [15:0] taken_sent_i, taken_sent_q, next_sent_i, next_sent_q;
-    logic signed [15:0] next_aligned_i, next_aligned_q;
+    logic signed [17:0] taken_gain_i = '0, taken_gain_q = '0, next_gain_i = '0, next_gain_q = '0;
+    logic signed [15:0] taken_sent_i = '0, taken_sent_q = '0, next_sent_i = '0, next_sent_q = '0;
+    logic signed [15:0] next_aligned_i = '0, next_aligned_q = '0;
     logic [16:0]        next_phi [1:9];
 
     always_ff @(posedge clk_lms) begin
@@ -942,16 +942,16 @@ module lms_front (
     end
 
     // Delay the tags to the products
-    logic [6:0] sums_count_a, sums_count_b;
-    logic       sums_a, sums_b;
-    logic       power_a;
-    logic [4:0] sweep_a, sweep_b;
+    logic [6:0] sums_count_a = '0, sums_count_b = '0;
+    logic       sums_a = 1'b0, sums_b = 1'b0;
+    logic       power_a = 1'b0;
+    logic [4:0] sweep_a = '0, sweep_b = '0;
     logic       lane_valid_a [4], lane_valid_b [4];
     logic signed [18:0] lane_addend_a [4], lane_addend_b [4];
-    logic       fine_a1, fine_a2, fine_b1, fine_b2;
-    logic       fine_last_a, fine_last_b, fine_last_b1, fine_last_b2;
-    logic       taps_done, fine_term_done;
-    logic       fine_done;
+    logic       fine_a1 = 1'b0, fine_a2 = 1'b0, fine_b1 = 1'b0, fine_b2 = 1'b0;
+    logic       fine_last_a = 1'b0, fine_last_b = 1'b0, fine_last_b1 = 1'b0, fine_last_b2 = 1'b0;
+    logic       taps_done = 1'b0, fine_term_done;
+    logic       fine_done = 1'b0;
 
     always_ff @(posedge clk_lms or posedge rst_lms) begin
         if (rst_lms) begin
@@ -1013,7 +1013,7 @@ module lms_front (
     end
 
     // Interpolate the observation
-    logic signed [27:0] tap_sum_i, tap_sum_q;
+    logic signed [27:0] tap_sum_i = '0, tap_sum_q = '0;
     logic signed [19:0] tap_top_i, tap_top_q;
 
     assign tap_top_i = 20'(tap_sum_i >>> 12);
@@ -1095,7 +1095,7 @@ module lms_front (
     end
 
     // Sum the correlation terms
-    logic signed [41:0] sum_i, sum_q;
+    logic signed [41:0] sum_i = '0, sum_q = '0;
 
     // Clear them once the magnitude has taken them
     always_ff @(posedge clk_lms) begin
@@ -1108,7 +1108,7 @@ module lms_front (
         end
     end
 
-    logic        magnitude_done, root_done, root_start;
+    logic        magnitude_done, root_done, root_start = 1'b0;
     logic [31:0] magnitude, root;
     logic signed [40:0] root_sum_i, root_sum_q;
 
@@ -1122,8 +1122,8 @@ module lms_front (
     logic signed [40:0] held_sum_q [LANES];
     logic signed [28:0] lag_term_i [LANES];
     logic signed [28:0] lag_term_q [LANES];
-    logic [LANES-1:0]   lag_term_valid, lag_term_last, lane_end;
-    logic               lanes_done;
+    logic [LANES-1:0]   lag_term_valid = '0, lag_term_last = '0, lane_end = '0;
+    logic               lanes_done = 1'b0;
     logic [3:0]         done_pass;
 
     assign done_pass = pass_count - 4'd1;
@@ -1153,13 +1153,13 @@ module lms_front (
     end
 
     // Take the magnitudes of the four lanes of a pass one after another
-    logic [2:0]  root_lane;
-    logic [1:0]  root_select;
-    logic        root_busy;
-    logic [5:0]  root_base, root_lag;
-    logic [6:0]  stored_count, scan_count;
-    logic        correlating, scan_read, scan_valid;
-    logic [31:0] scan_word, scan_data;
+    logic [2:0]  root_lane = 3'(LANES);
+    logic [1:0]  root_select = '0;
+    logic        root_busy = 1'b0;
+    logic [5:0]  root_base = '0, root_lag = '0;
+    logic [6:0]  stored_count = '0, scan_count = '0;
+    logic        correlating, scan_read = 1'b0, scan_valid = 1'b0;
+    logic [31:0] scan_word = '0, scan_data = '0;
     logic [31:0] lag_magnitude [64];
 
     assign correlating = phase == CORRELATE || phase == PEAK_WAIT;
@@ -1222,8 +1222,8 @@ module lms_front (
     assign magnitude      = scan_valid ? scan_data : root;
 
     // Magnitudes, in the order of the lags and positions
-    logic [31:0] previous;
-    logic        want_after;
+    logic [31:0] previous = '0;
+    logic        want_after = 1'b0;
 
     lms_front_magnitude magnitude_unit (
         .clk_lms(clk_lms), .rst_lms(rst_lms), .flush(drop),
@@ -1487,7 +1487,7 @@ module lms_front (
     logic signed [21:0] gain_by_sent_i, gain_by_sent_q;
     logic signed [15:0] target_next_i, target_next_q;
     logic signed [37:0] pair_i, pair_q;
-    logic               pair_i_difference, pair_q_difference;
+    logic               pair_i_difference = 1'b0, pair_q_difference = 1'b0;
     logic signed [37:0] corrected_i, corrected_q;
     logic signed [37:0] vector_wide_i, vector_wide_q;
     logic [17:0]        weighted_next [4];
@@ -1610,12 +1610,12 @@ module lms_front (
     // samples.
     logic [47:0] term_held [4];
     logic [47:0] bank_word [4];
-    logic [47:0] acc_word;
+    logic [47:0] acc_word = '0;
     logic        lane_valid_c [4];
-    logic [4:0]  sweep_c;
+    logic [4:0]  sweep_c = '0;
     logic [4:0]  bank_read_index;
     logic [6:0]  acc_place;
-    logic        stream_back, stream_write;
+    logic        stream_back, stream_write = 1'b0;
 
     assign stream_back     = sums_b && sums_count_b >= 7'(SUMS_START) && sums_count_b < 7'(SUMS_START + SWEEP);
     assign acc_place       = place_table[7*int'(acc_address) +: 7];

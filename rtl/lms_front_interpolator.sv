@@ -5,7 +5,7 @@
 module lms_front_interpolator (
     input  logic        clk_lms,
     input  logic [10:0] address,
-    output logic [15:0] tap
+    output logic [15:0] tap = '0
 );
 
     // Word 12 phase + m holds tap m of the phase, 14 fraction bits

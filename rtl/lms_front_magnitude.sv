@@ -9,7 +9,7 @@ module lms_front_magnitude (
     input  logic signed [40:0] sum_i,
     input  logic signed [40:0] sum_q,
 
-    output logic               done,
+    output logic               done = 1'b0,
     output logic [31:0]        magnitude
 );
 
@@ -24,10 +24,10 @@ module lms_front_magnitude (
 
     // Square both parts in one shift-and-add register. The low half holds
     // the bits of the I size still to be used, the Q bits shift on their own.
-    logic [5:0]  count;
-    logic        squaring, rooting;
-    logic [30:0] multiplicand_i, multiplicand_q, bits_q;
-    logic [63:0] square;
+    logic [5:0]  count = '0;
+    logic        squaring = 1'b0, rooting = 1'b0;
+    logic [30:0] multiplicand_i = '0, multiplicand_q = '0, bits_q = '0;
+    logic [63:0] square = '0;
     logic [32:0] partial;
 
     assign partial = 33'(square[63:32]) + (square[0] ? 33'(multiplicand_i) : 33'd0)
@@ -36,8 +36,8 @@ module lms_front_magnitude (
     // Take the root two radicand bits a step, picked by the count so that the
     // square register only shifts while squaring. The compare comes from the
     // borrow of the subtraction.
-    logic [33:0] remainder;
-    logic [31:0] root;
+    logic [33:0] remainder = '0;
+    logic [31:0] root = '0;
     logic [1:0]  radicand_bits;
     logic [35:0] widened, trial;
 

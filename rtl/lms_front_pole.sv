@@ -18,8 +18,8 @@ module lms_front_pole (
     input  logic signed [17:0] borrow_b,
     output logic signed [35:0] product,
 
-    output logic        write,
-    output logic [3:0]  write_index,
+    output logic        write = 1'b0,
+    output logic [3:0]  write_index = '0,
     output logic [39:0] next_state
 );
 
@@ -27,12 +27,12 @@ module lms_front_pole (
     localparam logic [1:0] MODE_LOAD = 2'd2;
 
     logic signed [17:0] error;
-    logic [39:0]        state_a, state_b, state_c, state_d;
-    logic [3:0]         index_a, index_b;
-    logic [1:0]         mode_a, mode_b, mode_c;
-    logic [4:0]         shift_a, shift_b;
-    logic               valid_a, valid_b;
-    logic signed [40:0] delta;
+    logic [39:0]        state_a = '0, state_b = '0, state_c = '0, state_d = '0;
+    logic [3:0]         index_a = '0, index_b = '0;
+    logic [1:0]         mode_a = '0, mode_b = '0, mode_c = '0;
+    logic [4:0]         shift_a = '0, shift_b = '0;
+    logic               valid_a = 1'b0, valid_b = 1'b0;
+    logic signed [40:0] delta = '0;
 
     assign error = $signed({1'b0, target}) - $signed({1'b0, state[39:23]});
 

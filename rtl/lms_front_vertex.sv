@@ -11,27 +11,27 @@ module lms_front_vertex (
     input  logic [31:0]       centre,
     input  logic [31:0]       upper,
 
-    output logic              done,
-    output logic signed [7:0] offset
+    output logic              done = 1'b0,
+    output logic signed [7:0] offset = '0
 );
 
     // Form the rounded quotient (2 |v| + d) / (2 d). The size 2 |v| and the
     // upper part of the denominator are taken a cycle after the start, while
     // the inputs still hold, so every step has one two-input carry chain.
-    logic signed [32:0] spread;
-    logic signed [34:0] denominator;
-    logic [39:0]        size;
-    logic [7:0]         limit;
-    logic               held_fine;
-    logic [1:0]         setup, finishing;
+    logic signed [32:0] spread = '0;
+    logic signed [34:0] denominator = '0;
+    logic [39:0]        size = '0;
+    logic [7:0]         limit = '0;
+    logic               held_fine = 1'b0;
+    logic [1:0]         setup = '0, finishing = '0;
 
     // Divide by restoring with seven quotient bits, because the result is
     // clamped at 64 and a larger quotient then comes out as 127
-    logic [2:0]  count;
-    logic        dividing, negative, flat;
-    logic [39:0] remainder, divisor;
+    logic [2:0]  count = '0;
+    logic        dividing = 1'b0, negative = 1'b0, flat = 1'b0;
+    logic [39:0] remainder = '0, divisor = '0;
     logic [40:0] trial;
-    logic [6:0]  quotient;
+    logic [6:0]  quotient = '0;
 
     // Take the compare from the borrow of the subtraction, so a step has one carry chain
     assign trial = {1'b0, remainder} - {1'b0, divisor};

@@ -9,22 +9,22 @@ module lms_regs (
     input  logic [11:0]        reg_address,
     input  logic [31:0]        reg_write_data,
     output logic [31:0]        reg_read_data,
-    output logic [1:0]         reg_response,
+    output logic [1:0]         reg_response = '0,
 
-    output logic [17:0]        target_gain,
-    output logic [31:0]        power_threshold,
-    output logic [1:0]         decimation,
-    output logic [3:0]         forget_shift,
-    output logic [5:0]         ridge_shift,
-    output logic [7:0]         sweeps,
-    output logic [1:0]         relaxation_shift,
-    output logic [2:0]         position_shift,
-    output logic [11:0]        min_samples,
-    output logic [3:0]         residual_shift,
-    output logic [16:0]        limit_w0,
-    output logic [16:0]        limit_wk,
-    output logic [12:0]        track_length,
-    output logic [7:0]         clear,
+    output logic [17:0]        target_gain = '0,
+    output logic [31:0]        power_threshold = 32'h0040_0000,
+    output logic [1:0]         decimation = 2'd2,
+    output logic [3:0]         forget_shift = 4'd4,
+    output logic [5:0]         ridge_shift = 6'd12,
+    output logic [7:0]         sweeps = 8'd32,
+    output logic [1:0]         relaxation_shift = '0,
+    output logic [2:0]         position_shift = 3'd2,
+    output logic [11:0]        min_samples = 12'd128,
+    output logic [3:0]         residual_shift = 4'd2,
+    output logic [16:0]        limit_w0 = 17'd98304,
+    output logic [16:0]        limit_wk = 17'd98304,
+    output logic [12:0]        track_length = 13'd2048,
+    output logic [7:0]         clear = '0,
 
     input  logic               fitting,
     input  logic               writing,
@@ -59,9 +59,9 @@ module lms_regs (
     end
 
     // Hold the settings
-    logic [2:0]  last_branch, last_status;
-    logic [31:0] last_cycles;
-    logic [15:0] fits;
+    logic [2:0]  last_branch = '0, last_status = '0;
+    logic [31:0] last_cycles = '0;
+    logic [15:0] fits = '0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -127,10 +127,10 @@ module lms_regs (
     // changes them only when its front ends, thousands of cycles later.
     (* ram_style = "block" *)
     logic [31:0] results [0:127];
-    logic [7:0]  valid;
-    logic [6:0]  store_address, fetch_address, read_address;
-    logic [31:0] store_data, ram_data;
-    logic        store, store_count, fetch;
+    logic [7:0]  valid = '0;
+    logic [6:0]  store_address = '0, fetch_address = '0, read_address;
+    logic [31:0] store_data, ram_data = '0;
+    logic        store = 1'b0, store_count = 1'b0, fetch = 1'b0;
 
     assign read_address = reg_read ? reg_address[6:0] : fetch_address;
 
@@ -143,14 +143,14 @@ module lms_regs (
     // Write one result word a cycle, then the count of the status
     typedef enum logic [1:0] {IDLE, WORDS, COUNT, BUMP} phase_t;
 
-    phase_t             phase;
-    logic [3:0]         word;
+    phase_t             phase = IDLE;
+    logic [3:0]         word = '0;
 
     assign result_busy = phase != IDLE;
-    logic [2:0]         branch, status;
-    logic [31:0]        cycles;
-    logic               empty, first, fetched;
-    logic [15:0]        count;
+    logic [2:0]         branch = '0, status = '0;
+    logic [31:0]        cycles = '0;
+    logic               empty = 1'b0, first = 1'b0, fetched = 1'b0;
+    logic [15:0]        count = '0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -242,8 +242,8 @@ module lms_regs (
     end
 
     // Answer in the cycle after the strobe
-    logic [31:0] answer, answer_word;
-    logic        answer_results, answer_valid;
+    logic [31:0] answer, answer_word = '0;
+    logic        answer_results = 1'b0, answer_valid = 1'b0;
 
     always_comb begin
         answer = '0;

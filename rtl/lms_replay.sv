@@ -21,14 +21,14 @@ module lms_replay (
     input  logic               permit,
     output logic               accept,
 
-    output logic               ready,
+    output logic               ready = 1'b0,
     input  logic               taken,
-    output logic [13:0]        ready_tag,
-    output logic [9*17-1:0]    basis,
-    output logic signed [17:0] gain_i,
-    output logic signed [17:0] gain_q,
-    output logic signed [15:0] sent_i,
-    output logic signed [15:0] sent_q,
+    output logic [13:0]        ready_tag = '0,
+    output logic [9*17-1:0]    basis = '0,
+    output logic signed [17:0] gain_i = '0,
+    output logic signed [17:0] gain_q = '0,
+    output logic signed [15:0] sent_i = '0,
+    output logic signed [15:0] sent_q = '0,
     output logic               empty,
 
     input  logic               borrow,
@@ -47,8 +47,8 @@ module lms_replay (
     logic [4:0]         shift [16];
     logic signed [17:0] weight_i [16];
     logic signed [17:0] weight_q [16];
-    logic [16:0]        quiescent;
-    logic [4:0]         power_shift;
+    logic [16:0]        quiescent = '0;
+    logic [4:0]         power_shift = '0;
 
     always_ff @(posedge clk_lms) begin
         if (param_write && param_address[5:4] == 2'd0) mantissa[param_address[3:0]] <= param_data[16:0];
@@ -65,17 +65,17 @@ module lms_replay (
     // beat 3, or later from beat 4 while the corrector cannot take it. An
     // empty replay waits in beat 4, so that a fit takes the same number of
     // cycles whenever it starts.
-    logic [2:0] beat;
+    logic [2:0] beat = 3'd4;
     logic       hold, advance;
     logic       corrector_free;
 
-    logic               power_valid, heating_valid, states_valid;
-    logic [13:0]        power_tag, heating_tag, states_tag;
-    logic               power_need, heating_need, states_need;
-    logic signed [15:0] power_x_i, power_x_q, heating_x_i, heating_x_q, states_x_i, states_x_q;
-    logic               power_on, heating_on, states_on;
-    logic               power_permit, heating_permit, states_permit;
-    logic               states_wake, last_on;
+    logic               power_valid = 1'b0, heating_valid = 1'b0, states_valid = 1'b0;
+    logic [13:0]        power_tag = '0, heating_tag = '0, states_tag = '0;
+    logic               power_need = 1'b0, heating_need = 1'b0, states_need = 1'b0;
+    logic signed [15:0] power_x_i = '0, power_x_q = '0, heating_x_i = '0, heating_x_q = '0, states_x_i = '0, states_x_q = '0;
+    logic               power_on = 1'b0, heating_on = 1'b0, states_on = 1'b0;
+    logic               power_permit = 1'b0, heating_permit = 1'b0, states_permit = 1'b0;
+    logic               states_wake = 1'b0, last_on = 1'b0;
 
     assign hold    = states_valid && states_need && !corrector_free;
     assign advance = (beat == 3'd3 || beat == 3'd4) && !hold
@@ -135,10 +135,10 @@ module lms_replay (
     // Square the sample on beats 0 and 1
     logic signed [17:0] power_operand;
     logic signed [35:0] power_product;
-    logic [30:0]        square_i;
-    logic [31:0]        power, power_now, heating_power;
+    logic [30:0]        square_i = '0;
+    logic [31:0]        power = '0, power_now, heating_power = '0;
     logic [32:0]        heating_wide;
-    logic [16:0]        heating, states_heating;
+    logic [16:0]        heating = '0, states_heating = '0;
 
     assign power_operand = beat == 3'd0 ? 18'(power_x_i) : 18'(power_x_q);
 
@@ -246,15 +246,15 @@ module lms_replay (
     end
 
     // Corrector, one needed sample at a time on two multipliers
-    logic [4:0]         slot;
+    logic [4:0]         slot = '0;
     logic               finish;
-    logic [13:0]        job_tag;
-    logic signed [15:0] job_x_i, job_x_q;
-    logic               job_permit;
+    logic [13:0]        job_tag = '0;
+    logic signed [15:0] job_x_i = '0, job_x_q = '0;
+    logic               job_permit = 1'b0;
     logic [16:0]        job_basis [9];
-    logic signed [17:0] job_gain_i, job_gain_q;
+    logic signed [17:0] job_gain_i = '0, job_gain_q = '0;
     logic signed [15:0] job_sent_i, job_sent_q;
-    logic signed [15:0] done_sent_i, done_sent_q;
+    logic signed [15:0] done_sent_i = '0, done_sent_q = '0;
     logic               start_job;
 
     assign finish         = (slot == 5'd16 || slot == 5'd17) && (!ready || taken);
@@ -329,7 +329,7 @@ module lms_replay (
     assign borrow_product[5*36 +: 36] = product_q;
 
     // Sum the pre-gain, with the rounding half added at the start
-    logic signed [38:0] sum_i, sum_q;
+    logic signed [38:0] sum_i = '0, sum_q = '0;
     logic signed [21:0] high_i, high_q;
 
     assign high_i = sum_i[38:17];
@@ -356,7 +356,7 @@ module lms_replay (
     end
 
     // Multiply the sample by the pre-gain, round and saturate
-    logic signed [36:0] first_i, first_q;
+    logic signed [36:0] first_i = '0, first_q = '0;
     logic signed [20:0] top_i, top_q;
 
     assign top_i = 21'((first_i - 37'(product_i)) >>> 16);

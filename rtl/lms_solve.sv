@@ -17,17 +17,17 @@ module lms_solve (
     input  logic [4:0]         weight_index,
     input  logic [17:0]        weight_value,
 
-    output logic               busy,
-    output logic               done,
-    output logic               no_fit,
-    output logic               out_of_range,
+    output logic               busy = 1'b0,
+    output logic               done = 1'b0,
+    output logic               no_fit = 1'b0,
+    output logic               out_of_range = 1'b0,
     input  logic [4:0]         result_index,
     output logic [17:0]        result_weight,
 
-    output logic [9:0]         read_address,
+    output logic [9:0]         read_address = '0,
     input  logic [63:0]        read_data,
-    output logic               write,
-    output logic [9:0]         write_address,
+    output logic               write = 1'b0,
+    output logic [9:0]         write_address = '0,
     output logic [63:0]        write_data
 );
 
@@ -115,12 +115,12 @@ module lms_solve (
         FINISH
     } step_t;
 
-    step_t      step;
-    logic [5:0] tick;
-    logic [3:0] j, k;
-    logic       part;
-    logic [7:0] sweep;
-    logic [9:0] base;
+    step_t      step = IDLE;
+    logic [5:0] tick = '0;
+    logic [3:0] j = '0, k = '0;
+    logic       part = 1'b0;
+    logic [7:0] sweep = '0;
+    logic [9:0] base = '0;
 
     // Small tables, one write and one read port each
     logic [31:0]        ratio [0:15];
@@ -140,21 +140,21 @@ module lms_solve (
     assign row_read  = first_row[row_index];
 
     // Datapath registers
-    logic signed [63:0] word, shifted, acc;
-    logic signed [35:0] multiply_a, multiply_b;
-    logic signed [71:0] product;
-    logic signed [7:0]  exponent;
-    logic [33:0]        pivot;
-    logic signed [63:0] residual_head, residual_tail;
-    logic signed [20:0] step_i, step_q;
-    logic               negative, saturated;
+    logic signed [63:0] word = '0, shifted = '0, acc = '0;
+    logic signed [35:0] multiply_a = '0, multiply_b = '0;
+    logic signed [71:0] product = '0;
+    logic signed [7:0]  exponent = '0;
+    logic [33:0]        pivot = '0;
+    logic signed [63:0] residual_head = '0, residual_tail = '0;
+    logic signed [20:0] step_i = '0, step_q = '0;
+    logic               negative = 1'b0, saturated = 1'b0;
 
     // Step of a finished row, which runs beside the next row's stream
-    logic               updating;
-    logic [3:0]         update_tick, update_row;
-    logic signed [27:0] held_i, held_q;
-    logic [3:0]         stream_k0;
-    logic [5:0]         update_shift, reciprocal_shift;
+    logic               updating = 1'b0;
+    logic [3:0]         update_tick = '0, update_row = '0;
+    logic signed [27:0] held_i = '0, held_q = '0;
+    logic [3:0]         stream_k0 = '0;
+    logic [5:0]         update_shift = '0, reciprocal_shift = '0;
 
     // The ratio table holds g[j] through the elimination and r[j] after it
     logic [3:0]         table_index;
@@ -174,8 +174,8 @@ module lms_solve (
     logic [63:0] sign_diff;
     logic [3:0]  chunk_any;
     logic [3:0]  chunk_top [0:3];
-    logic [5:0]  word_top;
-    logic        word_has_top;
+    logic [5:0]  word_top = '0;
+    logic        word_has_top = 1'b0;
 
     assign sign_diff = {1'b0, word[62:0] ^ {63{word[63]}}};
 
@@ -240,10 +240,10 @@ module lms_solve (
     // multipliers in the second
     // A left shift saturates when the top bit that differs from the sign
     // would reach bit 62. A right shift past bit 62 of S[0][0] leaves zero.
-    logic               shift_left, left_held, low_held, saturate;
-    logic [5:0]         shift_count, amount_held;
-    logic [16:0]        fine_factor, factor_held;
-    logic signed [63:0] coarse;
+    logic               shift_left, left_held = 1'b0, low_held = 1'b0, saturate;
+    logic [5:0]         shift_count, amount_held = '0;
+    logic [16:0]        fine_factor, factor_held = '0;
+    logic signed [63:0] coarse = '0;
 
     assign shift_left  = shift_scale && !amount[7];
     assign shift_count = !shift_scale ? shift_right
@@ -350,7 +350,7 @@ module lms_solve (
     // Round the quotient half away from zero a cycle after the divider ends
     // After the 26 steps of W[0] the next dividend bit is zero, so the
     // divider's trial compares twice the remainder with p.
-    logic [26:0] quotient_rounded;
+    logic [26:0] quotient_rounded = '0;
 
     always_ff @(posedge clk) begin
         quotient_rounded <= 27'(divide_quotient[25:0]) + 27'(divide_fits);
@@ -428,16 +428,16 @@ module lms_solve (
     end
 
     // Sweep stream: both parts of a row from one read of each Q word
-    logic [4:0] stream;
+    logic [4:0] stream = '0;
     logic [3:0] stream_k [0:2];
-    logic [4:0] stream_valid;
-    logic [2:0] stream_part;
+    logic [4:0] stream_valid = '0;
+    logic [2:0] stream_part = '0;
 
     // Pick the weight part under the range check, held and rounded in two
     // cycles ahead of the compare
     logic [4:0]         check_index;
-    logic signed [27:0] held_weight;
-    logic signed [17:0] check_rounded;
+    logic signed [27:0] held_weight = '0;
+    logic signed [17:0] check_rounded = '0;
 
     assign check_index = 5'(tick - 6'd1);
 

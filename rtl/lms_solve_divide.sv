@@ -10,9 +10,9 @@ module lms_solve_divide (
     input  logic [32:0] dividend_low,
     input  logic [5:0]  steps,
 
-    output logic        busy,
-    output logic        done,
-    output logic [32:0] quotient,
+    output logic        busy = 1'b0,
+    output logic        done = 1'b0,
+    output logic [32:0] quotient = '0,
     output logic        remainder_fits
 );
 
@@ -21,9 +21,9 @@ module lms_solve_divide (
     // remainder_start must be below the divisor, so that the quotient fits
     // in the given number of steps. The dividend bits leave the top of
     // quotient as the quotient bits enter at the bottom.
-    logic [35:0] held_divisor, remainder;
-    logic [5:0]  left;
-    logic        armed;
+    logic [35:0] held_divisor = '0, remainder = '0;
+    logic [5:0]  left = '0;
+    logic        armed = 1'b0;
     logic [36:0] trial;
 
     assign trial          = {remainder, quotient[32]} - {1'b0, held_divisor};

@@ -9,8 +9,8 @@ module lms_sums (
     input  logic               fold_abort,
     input  logic [2:0]         fold_branch,
     input  logic [3:0]         forget_shift,
-    output logic               fold_busy,
-    output logic               fold_done,
+    output logic               fold_busy = 1'b0,
+    output logic               fold_done = 1'b0,
 
     output logic [6:0]         acc_address,
     input  logic [63:0]        acc_data,
@@ -43,7 +43,7 @@ module lms_sums (
     // Mark cleared branches
     // A cleared branch reads as zero until its next fold has rewritten all
     // of its words, so a clear takes effect at once without a RAM sweep.
-    logic [7:0] cleared;
+    logic [7:0] cleared = 8'hFF;
     logic       fold_finish, stop;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -55,9 +55,9 @@ module lms_sums (
     assign stop = fold_abort || clear[fold_branch];
 
     // Step the fold, one word a cycle
-    logic [6:0] word;
-    logic       read_valid, add_valid;
-    logic [6:0] read_word, add_word;
+    logic [6:0] word = '0;
+    logic       read_valid = 1'b0, add_valid = 1'b0;
+    logic [6:0] read_word = '0, add_word = '0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -98,10 +98,10 @@ module lms_sums (
     // write bypass is left out.
     (* ram_style = "block", no_rw_check *)
     logic [63:0] words [0:1023];
-    logic [9:0]  read_address, write_address;
-    logic        write_enable;
-    logic [63:0] write_data, ram_data;
-    logic        masked;
+    logic [9:0]  read_address, write_address = '0;
+    logic        write_enable = 1'b0;
+    logic [63:0] write_data = '0, ram_data = '0;
+    logic        masked = 1'b0;
 
     assign read_address = fold_busy ? base_of(fold_branch) + 10'(word) : solve_read_address;
 
@@ -114,7 +114,7 @@ module lms_sums (
     end
 
     // Add the capture a cycle after the read, then take off S >>> f
-    logic signed [63:0] old_sum, held_sum, added_sum;
+    logic signed [63:0] old_sum, held_sum = '0, added_sum = '0;
 
     assign old_sum = masked ? 64'sd0 : $signed(ram_data);
 

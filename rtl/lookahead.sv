@@ -10,17 +10,17 @@ module lookahead (
     input  logic            rx_start,
     input  logic [7:0]      rx_mask,
 
-    output logic            la_strobe,
-    output logic [8*16-1:0] la_x_i,
-    output logic [8*16-1:0] la_x_q,
-    output logic            la_start,
-    output logic [7:0]      la_mask
+    output logic            la_strobe = 1'b0,
+    output logic [8*16-1:0] la_x_i = '0,
+    output logic [8*16-1:0] la_x_q = '0,
+    output logic            la_start = 1'b0,
+    output logic [7:0]      la_mask = '0
 );
 
     // A write is read back 126 cycles later, and two read registers make it 128
     localparam int READ_AHEAD = 2;
 
-    logic [6:0] write_address, read_address;
+    logic [6:0] write_address = '0, read_address;
 
     (* ram_style = "block" *)
     logic [71:0] word_memory [0:127];
@@ -28,8 +28,8 @@ module lookahead (
     (* ram_style = "distributed" *)
     logic [3:0] control_memory [0:127];
 
-    logic [71:0] word_read;
-    logic [3:0]  control_read;
+    logic [71:0] word_read = '0;
+    logic [3:0]  control_read = '0;
 
     assign read_address = write_address + 7'(READ_AHEAD);
 
@@ -41,8 +41,8 @@ module lookahead (
     end
 
     // Ignore entries not yet written since reset
-    logic [7:0] age;
-    logic       read_written;
+    logic [7:0] age = '0;
+    logic       read_written = 1'b0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -57,11 +57,11 @@ module lookahead (
     end
 
     // Delayed cycle word
-    logic        delayed_valid;
-    logic [1:0]  delayed_phase;
-    logic        delayed_start;
-    logic [7:0]  delayed_mask;
-    logic [63:0] delayed_word;
+    logic        delayed_valid = 1'b0;
+    logic [1:0]  delayed_phase = '0;
+    logic        delayed_start = 1'b0;
+    logic [7:0]  delayed_mask = '0;
+    logic [63:0] delayed_word = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -80,8 +80,8 @@ module lookahead (
     end
 
     // Collect the first three cycles of the group
-    logic [2:0][63:0] part;
-    logic [2:0]       run;
+    logic [2:0][63:0] part = '0;
+    logic [2:0]       run = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -102,7 +102,7 @@ module lookahead (
     // boundary moves at a frame lock, which skips at most one group time.
     logic [255:0] group;
     logic         group_whole, group_due;
-    logic [1:0]   since_strobe;
+    logic [1:0]   since_strobe = 2'd3;
 
     assign group       = {delayed_word, part[2], part[1], part[0]};
     assign group_whole = run[2] && delayed_valid && delayed_phase == 2'd3;

@@ -11,21 +11,21 @@ module obs_lane #(
 
     input  logic [6:0]  tap,
     input  logic        reload,
-    output logic [6:0]  tap_now,
+    output logic [6:0]  tap_now = '0,
     output logic        tap_busy,
 
     input  logic [1:0]  cycle,
     input  logic        track_clear,
-    output logic [3:0]  lateness,
-    output logic [5:0]  run,
+    output logic [3:0]  lateness = '0,
+    output logic [5:0]  run = '0,
 
     input  logic [4:0]  word_position,
-    output logic [11:0] word
+    output logic [11:0] word = '0
 );
 
     // Step the DELAYF towards the tap, or reload tap 0
-    logic       delay_loadn, delay_move, delay_direction;
-    logic [1:0] tap_step;
+    logic       delay_loadn = 1'b0, delay_move = 1'b0, delay_direction = 1'b0;
+    logic [1:0] tap_step = '0;
 
     always_ff @(posedge clk_obs or posedge rst_obs) begin
         if (rst_obs) begin
@@ -76,7 +76,7 @@ module obs_lane #(
     );
 
     // Keep eleven nibbles, newest bit in history[0]
-    logic [43:0] history;
+    logic [43:0] history = '0;
 
     always_ff @(posedge clk_obs or posedge rst_obs) begin
         if (rst_obs) history <= '0;
@@ -100,7 +100,7 @@ module obs_lane #(
     end
 
     // Count matches at one lateness in consecutive samples
-    logic [1:0] since;
+    logic [1:0] since = '1;
 
     always_ff @(posedge clk_obs or posedge rst_obs) begin
         if (rst_obs) begin

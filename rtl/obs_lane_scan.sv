@@ -12,25 +12,25 @@ module obs_lane_scan (
     input  logic       finish,
     input  logic [6:0] half_bit,
 
-    output logic [6:0] chosen,
-    output logic       found,
-    output logic [7:0] passing,
-    output logic [1:0] edges,
-    output logic [7:0] edge_first,
-    output logic [7:0] edge_last
+    output logic [6:0] chosen = '0,
+    output logic       found = 1'b0,
+    output logic [7:0] passing = '0,
+    output logic [1:0] edges = '0,
+    output logic [7:0] edge_first = '0,
+    output logic [7:0] edge_last = '0
 );
 
-    logic       have_pass, broken;
-    logic [6:0] first_pass, last_pass;
-    logic [3:0] last_lateness;
-    logic [7:0] first_edge, previous_edge, best_gap;
-    logic [6:0] best_centre;
-    logic [1:0] edge_count;
+    logic       have_pass = 1'b0, broken = 1'b0;
+    logic [6:0] first_pass = '0, last_pass = '0;
+    logic [3:0] last_lateness = '0;
+    logic [7:0] first_edge = '0, previous_edge = '0, best_gap = '0;
+    logic [6:0] best_centre = '0;
+    logic [1:0] edge_count = '0;
 
     // Register the tap result
-    logic       taken, taken_pass;
-    logic [6:0] taken_tap;
-    logic [3:0] taken_lateness;
+    logic       taken = 1'b0, taken_pass = 1'b0;
+    logic [6:0] taken_tap = '0;
+    logic [3:0] taken_lateness = '0;
 
     always_ff @(posedge clk_obs or posedge rst_obs) begin
         if (rst_obs) begin
@@ -109,7 +109,7 @@ module obs_lane_scan (
     // range allows, because a shorter delay drifts less.
     logic signed [10:0] edge_signed, half_signed, from_edge;
     logic        [6:0]  window_centre, from_limited;
-    logic        [6:0]  choice;
+    logic        [6:0]  choice = '0;
 
     assign edge_signed = $signed({3'b000, first_edge});
     assign half_signed = $signed({3'b000, half_bit, 1'b0});

@@ -17,9 +17,9 @@ module obs_link_rx #(
     output logic [31:0] reg_read_data,
     output logic [1:0]  reg_response,
 
-    output logic        obs_valid,
-    output logic [23:0] obs_sample,
-    output logic        obs_locked
+    output logic        obs_valid = 1'b0,
+    output logic [23:0] obs_sample = '0,
+    output logic        obs_locked = 1'b0
 );
 
     localparam logic [23:0] TRAINING_SAMPLE = 24'hF0A50F;
@@ -38,19 +38,19 @@ module obs_link_rx #(
 
     typedef enum logic [2:0] {SCAN, CENTRE, ALIGN, TRAINING, LOCKED} state_t;
 
-    state_t state;
+    state_t state = SCAN;
 
     // Register file fields and counters
     logic        retrain, clear_counts, tap_override;
     logic [6:0]  half_bit;
     logic [13:0] lane_tap;
-    logic [6:0]  scan_tap;
-    logic [1:0][3:0] aligned_lateness;
-    logic signed [3:0] lane_skew;
-    logic [15:0] errors, losses, scans, scan_misses;
+    logic [6:0]  scan_tap = '0;
+    logic [1:0][3:0] aligned_lateness = '0;
+    logic signed [3:0] lane_skew = '0;
+    logic [15:0] errors = '0, losses = '0, scans = '0, scan_misses = '0;
 
     // Count frames of three cycles, one sample each
-    logic [1:0] cycle;
+    logic [1:0] cycle = '0;
 
     always_ff @(posedge clk_obs or posedge rst_obs) begin
         if (rst_obs)            cycle <= '0;
@@ -59,13 +59,13 @@ module obs_link_rx #(
     end
 
     // Lanes
-    logic        reload, track_clear, scan_start, scan_result, scan_last, scan_finish;
-    logic [2:0]  finish_delay;
+    logic        reload = 1'b1, track_clear, scan_start = 1'b1, scan_result, scan_last, scan_finish;
+    logic [2:0]  finish_delay = '0;
     logic [1:0]  tap_busy, steady, moved, found;
     logic [1:0][6:0]  tap_now, chosen;
     logic [1:0][3:0]  lateness;
     logic [1:0][5:0]  run;
-    logic [1:0][4:0]  word_position;
+    logic [1:0][4:0]  word_position = {5'd23, 5'd23};
     logic [1:0][11:0] word;
     logic [1:0][7:0]  passing;
     logic [1:0][1:0]  edges;
@@ -139,9 +139,9 @@ module obs_link_rx #(
     assign is_training = sample_now == TRAINING_SAMPLE;
 
     // Step through scan, centring, alignment, training and lock
-    logic [11:0] timer;
-    logic [2:0]  sample_run;
-    logic [1:0]  pending_errors;
+    logic [11:0] timer = '0;
+    logic [2:0]  sample_run = '0;
+    logic [1:0]  pending_errors = '0;
     logic        tap_ready, aligning, restart;
 
     assign tap_ready   = tap_busy == 2'b00;

@@ -8,8 +8,8 @@ module obs_regs (
     input  logic            reg_write,
     input  logic [11:0]     reg_address,
     input  logic [31:0]     reg_write_data,
-    output logic [31:0]     reg_read_data,
-    output logic [1:0]      reg_response,
+    output logic [31:0]     reg_read_data = '0,
+    output logic [1:0]      reg_response = '0,
 
     input  logic [2:0]      state,
     input  logic            locked,
@@ -27,11 +27,11 @@ module obs_regs (
     input  logic [15:0]     scans,
     input  logic [15:0]     scan_misses,
 
-    output logic            retrain,
-    output logic            clear_counts,
-    output logic            tap_override,
+    output logic            retrain = 1'b0,
+    output logic            clear_counts = 1'b0,
+    output logic            tap_override = 1'b0,
     output logic [6:0]      half_bit,
-    output logic [13:0]     lane_tap
+    output logic [13:0]     lane_tap = '0
 );
 
     localparam logic [31:0] IDENTITY   = 32'h6F62_0002;
@@ -39,6 +39,8 @@ module obs_regs (
     localparam logic [1:0]  REFUSED    = 2'd1;
     localparam logic [1:0]  NO_REG     = 2'd2;
     localparam logic [6:0]  HALF_RESET = 7'd54;
+
+    initial half_bit = HALF_RESET;
 
     // Form the local read value
     logic [31:0] local_data;

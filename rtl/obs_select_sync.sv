@@ -6,8 +6,8 @@ module obs_select_sync (
 
     input  logic [2:0] obs_select,
     input  logic       obs_select_toggle,
-    output logic [2:0] obs_select_conv,
-    output logic       obs_select_acknowledge
+    output logic [2:0] obs_select_conv = '0,
+    output logic       obs_select_acknowledge = 1'b0
 );
 
     // Bring the toggle in. The select itself is held in clk_bb from before
@@ -19,7 +19,7 @@ module obs_select_sync (
     // Take a new select, and the current one again after a reset
     // A select that changes in the cycle of the retake can be taken wrongly,
     // but its toggle then arrives two cycles later and is taken again.
-    logic retake;
+    logic retake = 1'b1;
 
     always_ff @(posedge clk_conv or posedge rst_conv) begin
         if (rst_conv) begin

@@ -16,10 +16,10 @@ module pa_sequencer #(
     input  logic [6:0]  lead,
     input  logic [15:0] hold,
 
-    output logic [7:0]  en,
-    output logic [7:0]  permit,
-    output logic [7:0]  seq_on,
-    output logic [7:0]  seq_permit
+    output logic [7:0]  en = '0,
+    output logic [7:0]  permit = '0,
+    output logic [7:0]  seq_on = '0,
+    output logic [7:0]  seq_permit = '0
 );
 
     // Every value below that names cycle t is computed during cycle t-1 and
@@ -28,7 +28,7 @@ module pa_sequencer #(
     localparam int OUTPUT_DISTANCE = LATENCY - READ_AHEAD;
 
     // Control delay line, one copy for the lead tap and one for the output
-    logic [7:0] write_address;
+    logic [7:0] write_address = '0;
     logic [7:0] tap_address, output_address;
 
     (* ram_style = "block" *)
@@ -37,8 +37,8 @@ module pa_sequencer #(
     (* ram_style = "block" *)
     logic [11:0] output_memory [0:255];
 
-    logic [11:0] tap_read, output_read;
-    logic [11:0] tap_control, output_control;
+    logic [11:0] tap_read = '0, output_read = '0;
+    logic [11:0] tap_control = '0, output_control = '0;
 
     assign output_address = write_address - 8'(OUTPUT_DISTANCE);
     assign tap_address    = write_address - 8'(OUTPUT_DISTANCE) + 8'(lead);
@@ -51,9 +51,9 @@ module pa_sequencer #(
     end
 
     // Ignore entries not yet written since reset
-    logic [8:0] age;
-    logic [8:0] tap_distance;
-    logic       tap_written, output_written;
+    logic [8:0] age = '0;
+    logic [8:0] tap_distance = 9'(OUTPUT_DISTANCE);
+    logic       tap_written = 1'b0, output_written = 1'b0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -94,8 +94,8 @@ module pa_sequencer #(
     // The lead test compares the registered count with lead, and the arm
     // level only selects between that and the test of a zero count. This
     // keeps the arm, which comes from far away, off the carry chains.
-    logic       armed_before;
-    logic [6:0] armed_run;
+    logic       armed_before = 1'b0;
+    logic [6:0] armed_run = '0;
     logic [6:0] armed_run_next;
     logic       run_reaches_lead;
 
@@ -114,7 +114,7 @@ module pa_sequencer #(
     end
 
     // Decide eligibility at the lead tap, where a symbol start is lead cycles ahead
-    logic       tap_eligible, tap_eligible_next;
+    logic       tap_eligible = 1'b0, tap_eligible_next;
     logic [7:0] tap_woken;
 
     // A gap in the link forgets the symbol, so one whose start was never
@@ -133,7 +133,7 @@ module pa_sequencer #(
     // Decide it again at the output. A symbol is eligible when the arm took
     // effect at least lead cycles before its first cycle and has held since,
     // which is the same test the tap made lead cycles earlier.
-    logic       output_eligible, output_eligible_next;
+    logic       output_eligible = 1'b0, output_eligible_next;
     logic [7:0] output_woken;
 
     assign output_eligible_next = !armed        ? 1'b0 :
@@ -153,8 +153,8 @@ module pa_sequencer #(
 
     // Track the lead window and the hold per branch
     logic [7:0]       ahead, behind;
-    logic [7:0][6:0]  since_ahead;
-    logic [7:0][15:0] since_behind;
+    logic [7:0][6:0]  since_ahead = '1;
+    logic [7:0][15:0] since_behind = '1;
 
     always_comb begin
         for (int b = 0; b < 8; b++) begin

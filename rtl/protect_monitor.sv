@@ -15,14 +15,14 @@ module protect_monitor (
     output logic              read_shown,
     output logic [31:0]       read_power,
     output logic [31:0]       read_peak,
-    output logic [31:0]       windows
+    output logic [31:0]       windows = '0
 );
 
     // Track the cycles after each strobe
     // Every branch unit has the same latency from the shared feed strobe, so
     // the strobe of branch 0 marks the output of all eight. The outputs hold
     // until the next strobe, which comes four or more cycles later.
-    logic [14:1] after;
+    logic [14:1] after = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) after <= '0;
@@ -33,7 +33,7 @@ module protect_monitor (
     // Lane low squares branches 0 to 3 in cycles 4 to 7 after the strobe and
     // lane high squares branches 4 to 7 in cycles 8 to 11, so the upper half
     // is held twice. Each lane shifts its branches down to the multipliers.
-    logic [4*16-1:0] low_i, low_q, high_i, high_q, early_i, early_q;
+    logic [4*16-1:0] low_i = '0, low_q = '0, high_i = '0, high_q = '0, early_i = '0, early_q = '0;
 
     always_ff @(posedge clk_bb) begin
         if (after[3]) begin
@@ -59,7 +59,7 @@ module protect_monitor (
     // A 16-bit part squares to at most 2^30, so the sum of the two fits 32
     // bits.
     logic [3:0][35:0] square;
-    logic [31:0]      low_power, high_power;
+    logic [31:0]      low_power = '0, high_power = '0;
 
     branch_multiplier square_low_i (
         .clk(clk_bb), .a(18'($signed(low_i[15:0]))), .b(18'($signed(low_i[15:0]))), .product(square[0]));
@@ -84,8 +84,8 @@ module protect_monitor (
     // Count samples over each window of 2^n
     // The compare is registered, because samples moves only with
     // power_valid, which comes four or more cycles apart.
-    logic [19:0] samples, samples_last;
-    logic        samples_at_last, window_end, window_done;
+    logic [19:0] samples = '0, samples_last = '0;
+    logic        samples_at_last = 1'b0, window_end, window_done = 1'b0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -101,7 +101,7 @@ module protect_monitor (
 
     // Restart the count one cycle after the restart, so that a sample in
     // flight is dropped by the sums as well
-    logic restart_late;
+    logic restart_late = 1'b0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -124,7 +124,7 @@ module protect_monitor (
     // sample, and its peak compare and peak hold follow the clears of one
     // cycle later, exactly as if every branch kept its own sum and peak in
     // flops that the clear reset.
-    logic clear_sums, sum_cleared, peak_cleared;
+    logic clear_sums = 1'b1, sum_cleared = 1'b1, peak_cleared = 1'b1;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -142,7 +142,7 @@ module protect_monitor (
     // Each set is {sum restarts, peak compare restarts, peak restarts, last},
     // taken from the next state of the flags in the cycle before the sample
     // counts, so that both lanes see flop outputs only.
-    logic [3:0] flags_next, low_flags, high_flags;
+    logic [3:0] flags_next, low_flags = '0, high_flags = '0;
     logic [3:1] low_fetch_flags, high_fetch_flags;
     logic       peak_cleared_next;
 
@@ -168,8 +168,8 @@ module protect_monitor (
     (* ram_style = "distributed" *) logic [31:0] low_peaks  [0:3];
     (* ram_style = "distributed" *) logic [31:0] high_peaks [0:3];
 
-    logic       low_active, high_active, low_peak_write, high_peak_write;
-    logic [1:0] low_slot, high_slot, low_peak_slot, high_peak_slot;
+    logic       low_active, high_active, low_peak_write = 1'b0, high_peak_write = 1'b0;
+    logic [1:0] low_slot, high_slot, low_peak_slot = '0, high_peak_slot = '0;
 
     assign low_active  = |after[10:7];
     assign high_active = |after[14:11];
@@ -182,9 +182,9 @@ module protect_monitor (
     // compare restart implies a peak restart, so one flag and the compare
     // base give both.
     logic [1:0]  low_fetch, high_fetch;
-    logic [51:0] low_sum, high_sum;
-    logic [31:0] low_peak, high_peak;
-    logic        low_peak_drop, high_peak_drop;
+    logic [51:0] low_sum = '0, high_sum = '0;
+    logic [31:0] low_peak = '0, high_peak = '0;
+    logic        low_peak_drop = 1'b0, high_peak_drop = 1'b0;
 
     assign low_fetch  = {after[8] || after[9], after[7] || after[9]};
     assign high_fetch = {after[12] || after[13], after[11] || after[13]};
@@ -212,7 +212,7 @@ module protect_monitor (
     /* verilator lint_on UNUSEDSIGNAL */
 
     logic [51:0] low_sum_new, high_sum_new;
-    logic [31:0] low_peak_new, high_peak_new;
+    logic [31:0] low_peak_new = '0, high_peak_new = '0;
 
     assign low_sum_new  = low_sum + 52'(low_power);
     assign high_sum_new = high_sum + 52'(high_power);
@@ -244,10 +244,10 @@ module protect_monitor (
     // finals arrive one a cycle in branch order, each peak a cycle after its
     // sum. The next sample's low lane overlaps the high lane, but it never
     // ends a window as well.
-    logic        high_final, high_final_late, final_valid;
-    logic [2:0]  final_branch;
-    logic [47:0] final_sum;
-    logic [31:0] final_peak;
+    logic        high_final, high_final_late = 1'b0, final_valid = 1'b0;
+    logic [2:0]  final_branch = '0;
+    logic [47:0] final_sum = '0;
+    logic [31:0] final_peak = '0;
 
     assign high_final = high_active && high_flags[0];
 
@@ -267,12 +267,12 @@ module protect_monitor (
     // The window is at least 2^4, so the shift past the first four bits
     // runs from 0 to 16. The shift is taken one cycle late, which matters
     // only for results that the restart after a window change never shows.
-    logic [4:0]  extra;
-    logic        coarse_valid, fine_valid;
-    logic [2:0]  coarse_branch, fine_branch;
-    logic [38:0] coarse_sum;
-    logic [34:0] fine_sum;
-    logic [31:0] fine_peak;
+    logic [4:0]  extra = 5'd8;
+    logic        coarse_valid = 1'b0, fine_valid = 1'b0;
+    logic [2:0]  coarse_branch = '0, fine_branch = '0;
+    logic [38:0] coarse_sum = '0;
+    logic [34:0] fine_sum = '0;
+    logic [31:0] fine_peak = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -299,7 +299,7 @@ module protect_monitor (
     // in cycle 10 + b, and the branch shows them when its select flips in
     // cycle 11 + b. A restart stops the flips that are still to come, so the
     // shown results stay those of the last published window.
-    logic [7:0] shown, select;
+    logic [7:0] shown = '0, select = '0;
 
     (* ram_style = "distributed" *) logic [63:0] results [0:15];
 
@@ -311,9 +311,9 @@ module protect_monitor (
     // Publish the results of the finished window
     // The results of a window appear over eight cycles and MONITOR_COUNT
     // steps after the last. The results are kept over a restart.
-    logic [3:0] publish;
-    logic       select_valid, shift_valid;
-    logic [2:0] select_branch, shift_branch;
+    logic [3:0] publish = 4'd8;
+    logic       select_valid = 1'b0, shift_valid = 1'b0;
+    logic [2:0] select_branch = '0, shift_branch = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin

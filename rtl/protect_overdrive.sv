@@ -13,16 +13,16 @@ module protect_overdrive (
     input  logic             restart,
     input  logic [7:0]       total_clear,
 
-    output logic [7:0]       tripped,
-    output logic [7:0][15:0] last_window,
+    output logic [7:0]       tripped = '0,
+    output logic [7:0][15:0] last_window = '0,
 
     input  logic [2:0]       read_branch,
     output logic [31:0]      read_total
 );
 
     // Keep the limits one below their values to shorten the compares
-    logic [15:0] window_last, threshold_less;
-    logic        enabled;
+    logic [15:0] window_last = '0, threshold_less = '0;
+    logic        enabled = 1'b0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -41,14 +41,14 @@ module protect_overdrive (
     // branches. The counts clear on the clk_bb reset synchronously, so that
     // every clear uses the flop's own reset input. The reset is held for two
     // clk_bb edges after its release, so the clear always acts.
-    logic [15:0] samples;
+    logic [15:0] samples = '0;
     logic        window_end;
 
     // Compare a cycle ahead, because the window end fans out to every count
     // The early compare is stale only in the two cycles after a reset and
     // in the cycle after a restart, and the count is zero then, so the end
     // is the window of one sample.
-    logic at_last, last_zero, stale, stale_reset;
+    logic at_last = 1'b1, last_zero = 1'b1, stale = 1'b1, stale_reset = 1'b1;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -73,7 +73,7 @@ module protect_overdrive (
 
     for (genvar b = 0; b < 8; b++) begin : branch
         logic        hit;
-        logic [15:0] count, count_next;
+        logic [15:0] count = '0, count_next;
 
         assign hit        = strobe[b] && saturated[b];
         assign count_next = count + 16'(hit && count != 16'hFFFF);
@@ -118,9 +118,9 @@ module protect_overdrive (
     (* ram_style = "distributed" *) logic [31:0] totals      [0:7];
     (* ram_style = "distributed" *) logic [31:0] totals_view [0:7];
 
-    logic [2:0]      visit, visit_next;
-    logic [7:0][1:0] waiting, waiting_next;
-    logic [7:0]      cleared, cleared_next;
+    logic [2:0]      visit = '0, visit_next;
+    logic [7:0][1:0] waiting = '0, waiting_next;
+    logic [7:0]      cleared = '1, cleared_next;
 
     assign visit_next = visit + 3'd1;
 
@@ -153,9 +153,9 @@ module protect_overdrive (
     // Fold the waiting hits of one branch a cycle
     // The next branch is read a cycle ahead, seven cycles after its last
     // write, together with the hits and clear it will have then.
-    logic [31:0] fold_base, folded;
-    logic [1:0]  fold_hits;
-    logic        fold_cleared;
+    logic [31:0] fold_base = '0, folded;
+    logic [1:0]  fold_hits = '0;
+    logic        fold_cleared = 1'b0;
 
     assign folded = add_hits(fold_cleared ? 32'd0 : fold_base, fold_hits);
 
@@ -170,9 +170,9 @@ module protect_overdrive (
     // Look up a total in the cycle before its read
     // The register address is held a cycle before the registered bus sees
     // it, so the lookup takes the state that the read cycle will have.
-    logic [31:0] read_base;
-    logic [1:0]  read_hits;
-    logic        read_cleared;
+    logic [31:0] read_base = '0;
+    logic [1:0]  read_hits = '0;
+    logic        read_cleared = 1'b0;
 
     always_ff @(posedge clk_bb) begin
         read_base    <= visit == read_branch ? folded : totals_view[read_branch];

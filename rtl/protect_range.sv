@@ -15,13 +15,13 @@ module protect_range (
 
     input  logic [3:0]        view_address,
     output logic [19:0]       view_flags,
-    output logic [7:0]        active_bad,
-    output logic [7:0]        other_bad,
-    output logic              fault
+    output logic [7:0]        active_bad = '0,
+    output logic [7:0]        other_bad = '0,
+    output logic              fault = 1'b0
 );
 
     // Prepare both limits as signed bounds
-    logic signed [17:0] start_high, start_low, thermal_high, thermal_low;
+    logic signed [17:0] start_high = '0, start_low = '0, thermal_high = '0, thermal_low = '0;
 
     always_ff @(posedge clk_bb) begin
         start_high   <= 18'(limit_start);
@@ -36,10 +36,10 @@ module protect_range (
     // here reads the same state in the same cycle. The word is compared with
     // both limits on the way in. The claim passes one writer at a time, so
     // at most one branch writes in a cycle.
-    logic       write_seen;
-    logic [2:0] branch_seen;
-    logic [5:0] address_seen;
-    logic       above_start, below_start, above_thermal, below_thermal;
+    logic       write_seen = 1'b0;
+    logic [2:0] branch_seen = '0;
+    logic [5:0] address_seen = '0;
+    logic       above_start = 1'b0, below_start = 1'b0, above_thermal = 1'b0, below_thermal = 1'b0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) write_seen <= 1'b0;
@@ -74,9 +74,9 @@ module protect_range (
     // bank cannot swap before then, since a commit makes it ready one cycle
     // after the last write at the earliest.
     logic        flag_write;
-    logic [3:0]  flag_word;
-    logic [19:0] flag_mask;
-    logic        flag_value;
+    logic [3:0]  flag_word = '0;
+    logic [19:0] flag_mask = '0;
+    logic        flag_value = 1'b0;
 
     // A write taken just before a clk_bb reset still lands in the branch, so
     // its flag is kept off the reset as well.
@@ -122,8 +122,8 @@ module protect_range (
     // the commit reaches the branch a cycle after the last write, so the
     // active flags below still see the new summary.
     logic        summary_write;
-    logic [3:0]  summary_word;
-    logic [19:0] summary_flags;
+    logic [3:0]  summary_word = '0;
+    logic [19:0] summary_flags = '0;
     logic [15:0] word_bad;
 
     initial begin

@@ -8,8 +8,8 @@ module protect_regs (
     input  logic            reg_write,
     input  logic [11:0]     reg_address,
     input  logic [31:0]     reg_write_data,
-    output logic [31:0]     reg_read_data,
-    output logic [1:0]      reg_response,
+    output logic [31:0]     reg_read_data = '0,
+    output logic [1:0]      reg_response = '0,
 
     input  logic            armed,
     input  logic [7:0]      out_strobe,
@@ -23,7 +23,7 @@ module protect_regs (
     input  logic [7:0]      bank_active,
     input  logic [7:0]      bank_ready,
 
-    output logic            overdrive,
+    output logic            overdrive = 1'b0,
     output logic            range_fault
 );
 
@@ -39,10 +39,10 @@ module protect_regs (
 
     // Register the bus, because the decode fans out to the monitors of every
     // branch. The slice therefore sees the answer a cycle later.
-    logic        bus_read, bus_write, bus_seen_clear, bus_total_clear;
-    logic [11:0] bus_address;
-    logic [16:0] bus_write_data;
-    logic        data_zero, data_above_16, data_above_17, data_below_4, data_above_20;
+    logic        bus_read = 1'b0, bus_write = 1'b0, bus_seen_clear = 1'b0, bus_total_clear = 1'b0;
+    logic [11:0] bus_address = '0;
+    logic [16:0] bus_write_data = '0;
+    logic        data_zero = 1'b0, data_above_16 = 1'b0, data_above_17 = 1'b0, data_below_4 = 1'b0, data_above_20 = 1'b0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -70,13 +70,13 @@ module protect_regs (
         data_above_20  <= reg_write_data > 32'd20;
     end
 
-    logic [15:0] overdrive_window, overdrive_threshold;
-    logic [16:0] limit_start, limit_thermal;
-    logic [4:0]  monitor_shift;
-    logic [7:0]  overdrive_seen;
+    logic [15:0] overdrive_window = WINDOW_RESET, overdrive_threshold = THRESHOLD_RESET;
+    logic [16:0] limit_start = LIMIT_RESET, limit_thermal = LIMIT_RESET;
+    logic [4:0]  monitor_shift = SHIFT_RESET;
+    logic [7:0]  overdrive_seen = '0;
 
     // Decode the strobe
-    logic       overdrive_restart, monitor_restart;
+    logic       overdrive_restart = 1'b0, monitor_restart = 1'b0;
     logic [7:0] seen_clear, total_clear;
 
     // Overdrive of each branch
@@ -158,7 +158,7 @@ module protect_regs (
     // Each kind of branch register is taken from the addressed branch in the
     // strobe cycle, and the kind is chosen in the next one. Both range kinds
     // come through one read port, addressed by the bank they name.
-    logic [4:0][31:0] branch_kind, branch_kind_held;
+    logic [4:0][31:0] branch_kind, branch_kind_held = '0;
     logic [31:0]      local_data;
 
     assign branch_kind[0] = power_read;
@@ -210,10 +210,10 @@ module protect_regs (
     // Answer two cycles after the registered strobe
     // With the bus register the slice must be built with ANSWER_DELAY = 3,
     // because one multiplexer over all 60 registers misses 163.84 MHz.
-    logic        answer_pending, read_held, branch_held;
-    logic [2:0]  kind_held;
-    logic [1:0]  response_held;
-    logic [31:0] local_held;
+    logic        answer_pending = 1'b0, read_held = 1'b0, branch_held = 1'b0;
+    logic [2:0]  kind_held = '0;
+    logic [1:0]  response_held = OK;
+    logic [31:0] local_held = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -258,8 +258,8 @@ module protect_regs (
     // The writable registers and their restarts take the write one cycle
     // after the decode, so that every register enable is a single flop.
     // The next access comes many cycles later, so the delay cannot be read.
-    logic        store_window, store_threshold, store_start, store_thermal, store_shift;
-    logic [16:0] store_data;
+    logic        store_window = 1'b0, store_threshold = 1'b0, store_start = 1'b0, store_thermal = 1'b0, store_shift = 1'b0;
+    logic [16:0] store_data = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin

@@ -13,16 +13,16 @@ module reg_master #(
     input  logic [14:0]              access_address,
     input  logic [31:0]              access_write_data,
     output logic                     access_ready,
-    output logic                     access_done,
-    output logic [7:0]               access_status,
-    output logic [31:0]              access_read_data,
+    output logic                     access_done = 1'b0,
+    output logic [7:0]               access_status = '0,
+    output logic [31:0]              access_read_data = '0,
 
     output logic [SLICES-1:0]        request_toggle,
     output logic [SLICES-1:0]        request_in_reset,
     output logic [SLICES-1:0]        request_echo,
-    output logic [SLICES-1:0]        request_write,
-    output logic [SLICES-1:0][11:0]  request_address,
-    output logic [SLICES-1:0][31:0]  request_write_data,
+    output logic [SLICES-1:0]        request_write = '0,
+    output logic [SLICES-1:0][11:0]  request_address = '0,
+    output logic [SLICES-1:0][31:0]  request_write_data = '0,
     input  logic [SLICES-1:0]        acknowledge_toggle,
     input  logic [SLICES-1:0]        acknowledge_in_reset,
     input  logic [SLICES-1:0]        acknowledge_echo,
@@ -39,9 +39,9 @@ module reg_master #(
 
     typedef enum logic [1:0] {IDLE, WAIT_READY, START, OPEN} state_t;
 
-    state_t                  state;
-    logic [SELECT_WIDTH-1:0] select;
-    logic [TIMER_WIDTH-1:0]  timer;
+    state_t                  state = IDLE;
+    logic [SELECT_WIDTH-1:0] select = '0;
+    logic [TIMER_WIDTH-1:0]  timer = '0;
     logic                    timed_out;
 
     logic [SLICES-1:0] slice_start, slice_ready, slice_done, slice_error;

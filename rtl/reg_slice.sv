@@ -15,13 +15,13 @@ module reg_slice #(
     output logic        acknowledge_toggle,
     output logic        acknowledge_in_reset,
     output logic        acknowledge_echo,
-    output logic [31:0] acknowledge_read_data,
-    output logic [1:0]  acknowledge_response,
+    output logic [31:0] acknowledge_read_data = '0,
+    output logic [1:0]  acknowledge_response = '0,
 
     output logic        reg_read,
     output logic        reg_write,
-    output logic [11:0] reg_address,
-    output logic [31:0] reg_write_data,
+    output logic [11:0] reg_address = '0,
+    output logic [31:0] reg_write_data = '0,
     input  logic [31:0] reg_read_data,
     input  logic [1:0]  reg_response
 );
@@ -43,7 +43,7 @@ module reg_slice #(
     );
 
     // Take the request bundle, which the master holds until the acknowledge
-    logic strobe, write;
+    logic strobe = 1'b0, write = 1'b0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -74,9 +74,7 @@ module reg_slice #(
     // the acknowledge toggle changes, so ANSWER_DELAY slice cycles plus one
     // must stay well inside that. These flops have no reset, so a committed
     // access always returns its answer.
-    /* verilator lint_off PROCASSINIT */
     logic [ANSWER_DELAY-1:0] answer = '0;
-    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk) begin
         answer <= ANSWER_DELAY'({answer, finish});

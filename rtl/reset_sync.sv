@@ -7,9 +7,7 @@ module reset_sync (
 );
 
     // Power up in reset, so a domain whose clock never starts stays there
-    /* verilator lint_off PROCASSINIT */
     logic [1:0] stage = 2'b11;
-    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk or posedge rst_async_in) begin
         if (rst_async_in) stage <= 2'b11;

@@ -12,9 +12,7 @@ module sync_bit #(
 );
 
     // Start at the reset value, because most instances have no reset
-    /* verilator lint_off PROCASSINIT */
     logic [STAGES-1:0] stage = {STAGES{RESET_VALUE}};
-    /* verilator lint_on PROCASSINIT */
 
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
@@ -29,9 +27,7 @@ module sync_bit #(
     // in the same cycle while each can be placed next to its own logic. The
     // keep stops yosys merging them back into one flop.
     for (genvar c = 1; c < COPIES; c++) begin : copy
-        /* verilator lint_off PROCASSINIT */
         logic last = RESET_VALUE;
-        /* verilator lint_on PROCASSINIT */
 
         (* keep *)
         always_ff @(posedge clk or posedge rst) begin

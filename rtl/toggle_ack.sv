@@ -31,7 +31,7 @@ module toggle_ack #(
     // Sample the own reset
     // The flag stays up until the first edge after release, and by then the
     // sampled copy is up, so even a short reset leaves no cycle uncovered.
-    logic reset_flag, reset_seen;
+    logic reset_flag = 1'b1, reset_seen;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) reset_flag <= 1'b1;
@@ -44,12 +44,10 @@ module toggle_ack #(
     // Run the in-reset level as a four-phase handshake
     typedef enum logic [1:0] {UP, RAISE, HELD, DROP} phase_t;
 
-    /* verilator lint_off PROCASSINIT */
     phase_t phase   = UP;
     logic   toggle  = 1'b0;
     logic   level   = 1'b0;
     logic   echo    = 1'b0;
-    /* verilator lint_on PROCASSINIT */
 
     logic target;
 

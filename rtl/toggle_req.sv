@@ -9,8 +9,8 @@ module toggle_req #(
 
     input  logic start,
     output logic ready,
-    output logic done,
-    output logic error,
+    output logic done = 1'b0,
+    output logic error = 1'b0,
 
     output logic request_toggle,
     output logic request_in_reset,
@@ -33,7 +33,7 @@ module toggle_req #(
     // Sample the own reset
     // The flag stays up until the first edge after release, and by then the
     // sampled copy is up, so even a short reset leaves no cycle uncovered.
-    logic reset_flag, reset_seen;
+    logic reset_flag = 1'b1, reset_seen;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) reset_flag <= 1'b1;
@@ -48,12 +48,10 @@ module toggle_req #(
     // the level is dropping must wait for the echo to fall first.
     typedef enum logic [1:0] {UP, RAISE, HELD, DROP} phase_t;
 
-    /* verilator lint_off PROCASSINIT */
     phase_t phase   = UP;
     logic   toggle  = 1'b0;
     logic   level   = 1'b0;
     logic   echo    = 1'b0;
-    /* verilator lint_on PROCASSINIT */
 
     logic target;
 
@@ -81,7 +79,7 @@ module toggle_req #(
     end
 
     // Drive the toggle
-    logic port_up, busy, answered;
+    logic port_up, busy = 1'b0, answered;
 
     assign answered = toggle == toggle_seen;
 

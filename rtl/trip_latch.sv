@@ -32,15 +32,17 @@ module trip_latch #(
 
     output logic [12:0] cause,
     output logic [12:0] live,
-    output logic        kill,
+    output logic        kill = 1'b1,
     output logic        armed,
-    output logic        arming,
+    output logic        arming = 1'b0,
     output logic        arm_allowed,
     output logic [3:0]  arm_blockers,
-    output logic [15:0] cool_down_remaining
+    output logic [15:0] cool_down_remaining = 16'(COOL_DOWN_RESET)
 );
 
     localparam int HK_RESET = 10;
+
+    initial cause = 13'(1) << HK_RESET;
     localparam int COUNT_WIDTH = $clog2(CYCLES_PER_MS);
 
     // Bring the other domains in
@@ -104,8 +106,8 @@ module trip_latch #(
 
     // Start the cool-down on a clk_bb reset or a bb PLL lock loss
     logic                   cool_down_start;
-    logic                   rst_bb_last, bb_unlock_last;
-    logic [COUNT_WIDTH-1:0] millisecond;
+    logic                   rst_bb_last = 1'b1, bb_unlock_last = 1'b1;
+    logic [COUNT_WIDTH-1:0] millisecond = '0;
 
     assign cool_down_start = (rst_bb_synced && !rst_bb_last) || (bb_unlock_synced && !bb_unlock_last);
 

@@ -11,13 +11,13 @@ module tx_regroup #(
     input  logic [8*16-1:0] y_q,
     input  logic [7:0]      en,
 
-    output logic            tx_valid,
-    output logic [1:0]      tx_cycle,
-    output logic [71:0]     tx_word
+    output logic            tx_valid = 1'b0,
+    output logic [1:0]      tx_cycle = '0,
+    output logic [71:0]     tx_word = '0
 );
 
     // Delay the enables by the branch pipeline
-    logic [LATENCY-1:0][7:0] en_delay;
+    logic [LATENCY-1:0][7:0] en_delay = '0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) en_delay <= '0;
@@ -30,9 +30,9 @@ module tx_regroup #(
     // them. The word select rests at zero between groups, so the strobe does
     // not steer it.
     logic [255:0] group;
-    logic [1:0]   cycle;
-    logic [1:0]   word_select;
-    logic [2:0]   remaining;
+    logic [1:0]   cycle = '0;
+    logic [1:0]   word_select = '0;
+    logic [2:0]   remaining = '0;
     logic         strobe;
 
     assign strobe = &out_strobe;

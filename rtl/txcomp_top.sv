@@ -259,7 +259,7 @@ module txcomp_top #(
     logic [6:0]      host_read_address, param_read_address;
     logic [7:0]      param_blocked;
     logic            param_port_free;
-    logic [8*18-1:0] param_read_data;
+    logic [8*18-1:0] param_read_data = '0;
 
     bb_regs bb_registers (
         .clk_bb            (clk_bb),
@@ -340,15 +340,15 @@ module txcomp_top #(
     // each process stops yosys merging the eight identical copies back into
     // one. The reset comes from the global network, which reaches every
     // branch in about the same time.
-    logic [7:0]      feed_strobe, feed_on, feed_permit, feed_start;
-    logic [8*16-1:0] feed_x_i, feed_x_q;
-    logic [7:0]      feed_param_write, feed_param_commit;
+    logic [7:0]      feed_strobe = '0, feed_on = '0, feed_permit = '0, feed_start = '0;
+    logic [8*16-1:0] feed_x_i = '0, feed_x_q = '0;
+    logic [7:0]      feed_param_write = '0, feed_param_commit = '0;
     logic [8*18-1:0] branch_read_data;
-    logic [8*6-1:0]  feed_param_address;
-    logic [8*18-1:0] feed_param_data;
+    logic [8*6-1:0]  feed_param_address = '0;
+    logic [8*18-1:0] feed_param_data = '0;
     logic [7:0]      snapshot_take, swap_hold;
     logic [3:0]      snapshot_address;
-    logic [8*4-1:0]  feed_snapshot_address;
+    logic [8*4-1:0]  feed_snapshot_address = '0;
     logic [8*40-1:0] snapshot_data;
 
     for (genvar b = 0; b < 8; b++) begin : feed
@@ -441,7 +441,7 @@ module txcomp_top #(
     );
 
     // Link lock for the event log, registered so that no decode glitch crosses
-    logic link_locked_bb;
+    logic link_locked_bb = 1'b0;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) link_locked_bb <= 1'b0;

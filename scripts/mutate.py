@@ -137,12 +137,32 @@ def drop_reset(line):
     return None
 
 
+def drop_start(line):
+    if not re.match(r"\s*(?:\(\*.*\*\)\s*)?(?:output\s+)?(?:logic|\w+_t)\b", line):
+        return None
+    code = line.split("//")[0]
+    equals = code.find(" = ")
+    if equals < 0:
+        return None
+    depth = 0
+    for index in range(equals + 3, len(code)):
+        character = code[index]
+        if character in "([{":
+            depth += 1
+        elif character in ")]}":
+            depth -= 1
+        elif character in ",;" and depth == 0:
+            return line[:equals] + line[index:]
+    return line[:equals] + line[len(code.rstrip()):]
+
+
 RTL_OPERATORS = {
     "invert-condition": invert_condition,
     "swap-ternary": swap_ternary,
     "constant-by-one": constant_by_one,
     "plus-to-minus": plus_to_minus,
     "drop-reset": drop_reset,
+    "drop-start": drop_start,
 }
 
 
@@ -243,7 +263,9 @@ def draw(args):
         unit_prefixes = ("branch_", "obs_", "capture", "lms_")
         check = "unit" if os.path.basename(path).startswith(unit_prefixes) else "top"
         for number, text, name, mutated in candidates(path, RTL_OPERATORS):
-            logic_pool.append((path, number, text, name, mutated, check, ""))
+            # a missing start value is caught by the lint stage, not by a simulation
+            row_check = "lint" if name == "drop-start" else check
+            logic_pool.append((path, number, text, name, mutated, row_check, ""))
 
     # draw, starting with a setting fault if the table has none
     # One draw in three goes to constraints and flow, the rest to RTL.

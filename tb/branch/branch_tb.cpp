@@ -144,6 +144,9 @@ public:
         dut_.clk_bb = 0;
         dut_.rst_bb = 0;
         dut_.eval();
+
+        // Start the model in its reset state, as every register of the unit starts
+        apply_reset();
     }
 
     void begin_test(const std::string& name)

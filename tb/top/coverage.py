@@ -3,7 +3,12 @@
 
 import argparse
 import os
+import re
 import sys
+
+# A declaration's start value runs at time 0 in every simulation, so its line
+# is left out of the count.
+DECLARATION = re.compile(r"^\s*(\(\*.*\*\)\s*)?((input|output)\s+)?(logic|[A-Za-z_]\w*_t)\b[^;(]*=")
 
 
 def main():
@@ -13,6 +18,7 @@ def main():
     args = parser.parse_args()
 
     files = {}
+    sources = {}
     current = None
     with open(args.info) as handle:
         for line in handle:
@@ -21,10 +27,16 @@ def main():
                 path = os.path.normpath(line[3:])
                 parts = path.split(os.sep)
                 current = path if args.under in parts[:-1] else None
-                if current is not None:
-                    files.setdefault(current, {})
+                if current is not None and current not in files:
+                    if not os.path.isfile(current):
+                        print(f"coverage: {current} is missing")
+                        return 1
+                    files[current] = {}
+                    sources[current] = open(current).read().split("\n")
             elif line.startswith("DA:") and current is not None:
                 number, count = line[3:].split(",")[:2]
+                if DECLARATION.match(sources[current][int(number) - 1]):
+                    continue
                 lines = files[current]
                 lines[number] = max(lines.get(number, 0), int(count))
 
