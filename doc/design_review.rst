@@ -7,7 +7,8 @@ resources and pins. A second review of the plan added cases 9 to 14, and the
 closed-loop study added case 15 and reopened case 2. A review of the
 capture-to-commit design, made before its RTL, added findings C1 to C5 and
 the lesser doubts L1 to L8. A review of the link, output and register work
-that had landed added D1 to D8. Each row gives the failing case, its
+that had landed added D1 to D8, and defects found in the placed and routed
+design and its release checks added E1 to E8. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. A row whose test does not exist yet says so, and the same row is listed
 under known issues in the README. Tests are named by their testbench: the
@@ -457,3 +458,76 @@ testbench's list of known misses.
      - Every figure in the README names the commit or run that made it.
      - The README's status table names a commit for every figure. No
        automatic check.
+   * - E1
+     - A frame lane whose nibble starts on the odd edge of the edge clock
+       (positions 1 and 3) never locked, and with 128 taps of 25 ps some
+       launch phases had no even-parity centre inside the eye margin.
+     - High
+     - Every lane has a one-bit step, and an odd position takes it before
+       the CLKDIVF slip, so either parity locks and keeps one latency per
+       board (specification, Training; interface guide, Baseband link
+       bring-up).
+     - Top-level cases ``link_phase_200``, ``link_phase_600``,
+       ``link_phase_1017``, ``link_phase_1400`` and ``link_phase_1800``,
+       each with a ``clk_bb`` reset and a retrain at the same latency.
+   * - E2
+     - A write issued as its slice left reset was answered 0x81 and then
+       performed, because the master could start the request in the last
+       cycles of its timeout.
+     - High
+     - The master starts a request only while the slowest slice can still
+       answer before the timeout (specification, Resets).
+     - Top-level cases ``write_reset_obs``, ``write_reset_bb``,
+       ``write_reset_conv``, ``write_reset_lms`` and ``write_reset_hk``
+       (a write at every 40 ns across the end of the reset).
+   * - E3
+     - Converter link training while tripped sent zero on every data lane,
+       because the kill held the data registers clear.
+     - Medium
+     - The training nibble has its own register on ``rst_conv`` alone,
+       while data and enables keep their asynchronous clear.
+     - Top-level case ``conv_training`` (tripped from power-up, armed, and
+       after a host trip).
+   * - E4
+     - The start state was left to the simulator. From a random start a
+       branch read ``BANK`` 0x2 with no write, the event log held events
+       that never happened, and ``pa_en`` was random until ``clk_conv``
+       ran. A four-state run of the generic netlist showed ``pa_en``, the
+       converter data and the bias port unknown after reset.
+     - High
+     - Every flip-flop is declared with a start value equal to its reset
+       value, which configuration gives the device.
+     - ``scripts/check_start.py`` in ``make lint`` (a mutation row shows it
+       failing), the top-level ``start_*`` cases from random starts, and the
+       four-state run ``make icarus_x``.
+   * - E5
+     - The post-route check bounded only bundle and Gray crossings, so
+       synchronized levels, the converter marker and reset crossings passed
+       with any routed delay.
+     - Medium
+     - Each crossing is held to the bound of its rule in the clock and
+       reset plan, and the run fails when one is exceeded.
+     - ``make pnr``, and ``make pnr-checks`` on planted late crossings.
+   * - E6
+     - Nothing checked that the PA enable registers sit in their I/O output
+       registers (row D3).
+     - Medium
+     - ``make pnr`` follows each ``pa_en`` pad to its driver in the routed
+       design.
+     - ``make pnr``, and ``make pnr-checks`` on an enable left in the fabric.
+   * - E7
+     - The four-state run ended before any register write or arm, so the
+       enables, the bias port and the converter data never left the state
+       the trip latch holds them in.
+     - Medium
+     - The run takes the image through bring-up, a bank load and commit, an
+       arm, traffic on every branch and a trip.
+     - ``make icarus_x``.
+   * - E8
+     - The listed miss of ``trip_bb_reset_sweep`` waived every check of the
+       sweep for one check at one moment.
+     - Medium
+     - A listed miss names a test, a check and its moment, and any other
+       failing check fails the run.
+     - ``make top_trips``; a planted failure of ``cause_bits`` at another
+       moment (``+plant_check``) fails it.

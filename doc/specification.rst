@@ -1912,8 +1912,12 @@ for each of these events:
        after 12.2 hours)
 
 Source 0 is never written, so an entry that reads all zero means that the log
-is empty. The first entry after power-up is a trip entry with cause bit 10
-set.
+is empty. After power-up the log holds a trip entry with cause bit 10 set,
+then in the next ``clk_hk`` cycle a trip entry with the causes of the sources
+whose synchronizers start at their active level (``TRIP_LIVE`` 0x19FF), then
+one domain reset release entry for each of ``clk_bb``, ``clk_conv``,
+``clk_obs`` and ``clk_lms`` as its clock starts. No other entry is written
+until an event happens. The trip entries set ``IRQ_CAUSE`` bit 2.
 
 Sources in other clock domains reach the log as levels or toggles through
 two-stage synchronizers. A domain reset sets a flag asynchronously, so a

@@ -1239,6 +1239,7 @@ const std::vector<TestCase>& test_cases()
         };
         add_trip_cases(list);
         add_capture_cases(list);
+        add_start_cases(list);
         return list;
     }();
     return cases;

@@ -23,4 +23,7 @@ void add_trip_cases(std::vector<TestCase>& cases);
 // Capture and fit through the observation link
 void add_capture_cases(std::vector<TestCase>& cases);
 
+// Outputs, banks and event log from a random start state
+void add_start_cases(std::vector<TestCase>& cases);
+
 }  // namespace tb

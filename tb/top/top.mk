@@ -6,7 +6,7 @@ TOP_TB_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_TB_PRIMS := $(sort $(wildcard tb/prims/*.sv))
 TOP_TB_HARNESS := $(addprefix $(TOP_TB)/,bench.cpp stimulus.cpp host.cpp receiver.cpp reference.cpp)
 TOP_TB_TESTS := $(addprefix $(TOP_TB)/,fixture.cpp guard.cpp bias.cpp obs_board.cpp tests.cpp trips.cpp capture.cpp \
-	entry.cpp main.cpp)
+	start.cpp entry.cpp main.cpp)
 TOP_TB_HEADERS := $(wildcard $(TOP_TB)/*.hpp)
 TOP_TB_MODEL := $(BUILD)/model/libtxc.a
 TOP_TB_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5
@@ -134,14 +134,15 @@ top_coverage: $(TOP_TB_BUILD)/cov/Vtop $(TOP_TB_BUILD)/cases_cov/Vtop $(TOP_TB_B
 		> $(TOP_TB_COVERAGE)/merge.log 2>&1 || { cat $(TOP_TB_COVERAGE)/merge.log; exit 1; }
 	python3 $(TOP_TB)/coverage.py $(TOP_TB_COVERAGE)/all.info | tee $(TOP_TB_COVERAGE)/coverage.txt
 
-# Four-state start-up in Icarus
+# Four-state bring-up in Icarus
 $(TOP_TB_BUILD)/icarus/icarus_x.vvp: $(TOP_TB)/icarus_x.sv $(TOP_TB_RTL) $(TOP_TB_PRIMS)
 	@mkdir -p $(dir $@)
 	iverilog -g2012 -Itb/prims -s icarus_x -o $@ $(TOP_TB)/icarus_x.sv $(TOP_TB_RTL) $(TOP_TB_PRIMS) \
 		> $(TOP_TB_BUILD)/icarus/build.log 2>&1 || { cat $(TOP_TB_BUILD)/icarus/build.log; exit 1; }
 
 icarus_x: $(TOP_TB_BUILD)/icarus/icarus_x.vvp
-	vvp -n $< +pll_lock_ns=2000 | tee $(TOP_TB_BUILD)/icarus/icarus_x.log
+	start=$$(date +%s); vvp -n $< +pll_lock_ns=2000 | tee $(TOP_TB_BUILD)/icarus/icarus_x.log; \
+		echo "icarus_x: $$(( $$(date +%s) - start )) s of wall time"
 	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(TOP_TB_BUILD)/icarus/icarus_x.log
 
 # Smoke run of the synthesized netlist. The installed cell library declares
