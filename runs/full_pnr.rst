@@ -192,7 +192,7 @@ registers and the 17 output delays were in their I/O cells, as in run L.
 
 In run I, seed 1, the eight branches filled the middle rows, the receiver
 and the bb register file sat at the left, the crossing and the transmitter at
-the right. ``runs/placement.png`` now shows a later run (see run T).
+the right. ``runs/placement.png`` now shows a later run (see run W).
 
 Hold
 ----
@@ -440,13 +440,10 @@ then rose to 17,000 by iteration 23, where it was stopped. At 63 percent of the
 LUTs the eight rectangles leave too little room around each branch, so the
 flow keeps the regions off.
 
-``scripts/placement_png.py`` (``make png SEED=4``) draws the placement of
-seed 4 into ``runs/placement.png``. The engine (24,093 cells) fills the right
-half of the device, the eight branches (6,128 to 6,162 cells each) the left
-and the middle, the protection file the upper middle and the event log the
-upper right.
-
-.. image:: placement.png
+``scripts/placement_png.py`` (``make png SEED=4``) drew the placement of
+seed 4. The engine (24,093 cells) filled the right half of the device, the
+eight branches (6,128 to 6,162 cells each) the left and the middle, the
+protection file the upper middle and the event log the upper right.
 
 Run U, pipelined paths of run T
 -------------------------------
@@ -515,6 +512,116 @@ capture in a region of their own and leaves the branches room around their
 multiplier columns, and a fabric register on both sides of each branch's
 state-lane multiplier, the largest late group of run T.
 
+Run V, commit cc1686c on a new build machine
+--------------------------------------------
+
+The build machine was replaced, so commit cc1686c (the tracked-fit engine and
+the pipelined paths of run U) was placed and routed again from an empty build
+folder on seeds 1 to 3. Synthesis gave 52,946 LUT4 (63.3 percent) and 41,524
+FF. Seed 1 routed in 170 s of router2: ``clk_bb`` 96.60 MHz, ``clk_conv``
+136.56, ``clk_obs`` 95.60, ``clk_lms`` 70.54 MHz, hold met. Seeds 2 and 3
+did not converge (4,640 overused wires and rising at iteration 23, and 5,280
+at iteration 17) and were stopped. Seed 3 ran with the router's congestion
+map, which put nearly all overused wires in the middle third of the device
+(columns 50 to 70 of 97), mostly on the length-2 wires. Read by the crossing
+and enable checks of the next section, seed 1 has 955 crossing endpoints,
+none unsynchronized and all within their bounds, and all eight enables in
+their I/O cells.
+
+Run W, the link, register, training and start-state fixes
+---------------------------------------------------------
+
+Run W placed and routed commit 197c305 from a clean clone on seeds 1 to 8
+side by side (``make pnr-seed-N``). Against cc1686c it carries the frame lock
+at either parity, the register master's last start, the converter training
+register and a start value on every flip-flop. Synthesis gave 53,346 LUT4
+(63.8 percent), 41,681 FF, 88 DP16KD and 100 MULT18X18D. This is the first
+run in which ``make pnr`` holds every crossing to the bound of its rule and
+reads the PA enable placement from the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Wire after refinement
+     - ``clk_bb``
+     - ``clk_conv``
+     - ``clk_obs``
+     - ``clk_lms``
+     - Outcome
+   * - 4
+     - 409,949
+     - 99.00
+     - 163.48
+     - 101.30
+     - 70.74
+     - Routed. Hold met (worst slack 0.059 ns at the assumed 0.3 ns skew).
+       956 crossing endpoints, none unsynchronized, all within their bounds
+       (marker 0.999 ns against 2 ns). All eight enables in their I/O
+       output registers. 196 passed, 2 failed (``clk_bb`` and its log line)
+   * - 8
+     - 448,812
+     - 85.51
+     - 130.84
+     - 98.64
+     - 68.93
+     - Routed. Hold met. The bank write bundle of crossing row 32
+       (``request_branch`` into the ``clk_bb`` writer) arrives in 8.503 ns
+       against the bundle bound of one ``clk_bb`` period (8.138 ns), so the
+       crossing check fails. 195 passed, 3 failed
+   * - 2, 7
+     - 452,158, 445,571
+     - 
+     - 
+     - 
+     - 
+     - Not converged. Overused wires fell to 307 and 7, then rose again to
+       7,884 and 5,624, and the runs were stopped 38 minutes after their
+       start
+   * - 1, 3, 5, 6
+     - 506,566, 500,634, 516,446, 531,738
+     - 
+     - 
+     - 
+     - 
+     - Not converged (overused wires 4,354 to 12,910 and rising), stopped
+       33 minutes after their start
+
+The committed seed (1) did not route, and the two seeds that routed do not
+meet ``clk_bb``, so the release rule is not met. The wire left by the placer
+predicts the outcome: the two routed placements and the two that came within
+a few wires of routing had 410,000 to 452,000 units, the four others more
+than 500,000.
+
+The late ``clk_bb`` endpoints of seed 4 (``scripts/setup_groups.py``)::
+
+   clk_bb: period 8.14 ns, 281 endpoints arrive after 8.14 ns
+     160   10.10 ns  rtl/txcomp_top.sv:369 -> rtl/branch_banks.sv:114
+      33    9.03 ns  rtl/branch_multiplier.sv:21 -> rtl/branch_lane.sv:129
+      29    9.23 ns  rtl/bb_link_rx.sv:113 -> rtl/bb_lane.sv:114
+      17    8.64 ns  rtl/branch_lane.sv:86 -> rtl/branch_multiplier.sv:21
+      12    9.37 ns  rtl/bb_lane.sv:73 -> rtl/bb_link_rx.sv:113
+      12    8.56 ns  rtl/bb_regs.sv:302 -> rtl/pa_sequencer.sv:190
+
+The largest group is now the lookahead's sample feed into the parameter
+banks of all eight branches, a register of the top level that one placement
+spreads across the device. The branch multiplier paths that led run T are
+smaller (50 endpoints against 177). Two groups are new and come from the
+frame lock at odd parity: the frame search state into the lock counters of
+the 17 lanes (9.23 ns), and the lane history through the one-bit step into
+the frame search (9.37 ns). Both are below the worst path.
+
+``runs/placement.png`` shows seed 4 of run W (``make png SEED=4``). The
+engine (24,784 cells) fills the right half of the device, the eight branches
+(6,149 to 6,195 cells each) the left and the middle, and the protection file
+(5,216 cells) the upper middle, as in run T.
+
+.. image:: placement.png
+
+Against run V, seed 1, seed 4 of run W is 2.4 MHz faster in ``clk_bb``, but
+with one routed seed each the difference is within the spread between
+placements.
+
 What was not checked
 --------------------
 
@@ -522,7 +629,8 @@ The edge-clock side of the I/O gearing is not timed by nextpnr or by the
 post-route check. Only seed 1 was run for each change, so the release rule of
 two seeds is not shown for runs L to O. ``clk_bb`` is not met in any run
 after I, and the crossing check fails in runs L to O as described above.
-The release rule of two routed seeds is not met in runs P, Q, T or U, and
-the committed seed (1) routed in none of them. The corrected crossing check
-has not run on a routed design in flow, because run U did not route; on run
-T it was checked only against the design read back offline.
+The release rule of two routed seeds is not met in runs P, Q, T, U or W, and
+the committed seed (1) routed in none of them. The crossing bounds do not
+cover the resets that reach their domain over the global network through a
+DCCA (crossing rows 19 and 36), the block RAM contents of row 26, or the
+drift of the ``clk_bb`` and ``clk_conv`` networks against each other.

@@ -117,3 +117,85 @@ line coverage of ``rtl/``. The 20 ms ``full_length`` run on commit e21e026
 compared 621,072 groups with 0 failures and one latency of 1,434.226 ns on
 every branch, and ``netlist_smoke`` passed on the synthesized netlist of the
 same commit.
+
+Frame parity, register timeout, converter training and start state
+-------------------------------------------------------------------
+
+Four defects were each given a top-level case written from the interface
+guide and the specification before the RTL was changed. Every case failed on
+commit cc1686c and passes on commit 197c305.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - On cc1686c
+     - On 197c305
+   * - ``link_phase_200``, ``link_phase_600``, ``link_phase_1017``
+     - No frame lock, ``LINK_STATUS`` 0x00000004 after 64 training groups
+       at centred taps
+     - Lock, traffic equal to the reference, same latency after a ``clk_bb``
+       reset and a retrain (1,432.19 to 1,433.35 ns at odd parity)
+   * - ``link_phase_1400``, ``link_phase_1800``
+     - Pass (even parity)
+     - Pass, 1,435.31 to 1,436.05 ns
+   * - ``write_reset_obs``, ``write_reset_bb``, ``write_reset_conv``,
+       ``write_reset_lms``
+     - 3 to 4 writes answered 0x81 took effect once the slice was up
+     - Every 0x81 leaves the reset value, every 0x80 the new one
+   * - ``write_reset_hk``
+     - Pass (a ``clk_hk`` reset also resets the master, so it cannot show
+       the fault)
+     - Pass
+   * - ``conv_training``
+     - 456 of 456 training groups with zero data lanes while tripped
+     - Training word on all 17 lanes, enables low, data zero afterwards
+   * - ``start_banks_4``, ``_22``, ``_38``
+     - ``BANK`` 0x2 before any write (seeds 22, 38), sample mismatches,
+       ``pa_en`` 0x80 at time 0 (seed 4)
+     - Pass
+   * - ``start_no_conv_clock_2``, ``_4``, ``_7``
+     - ``pa_en`` 0xE8 or 0x80 for 40 us with ``clk_conv`` never running,
+       ``bias_sync_n`` low for 2.8 ns at time 0
+     - Pass
+   * - ``start_event_log_4``, ``_6``, ``_8``
+     - Capture-filled and link entries that never happened (seeds 4, 6),
+       seed 8 passes
+     - Pass
+
+The link cases read the latency from the frame-lane pin, so a frame lane
+launched later than its clock edge moves the reference point with it. The
+start cases run with ``+verilator+rand+reset+2`` on the seed in their name;
+in a sweep of seeds 1 to 40 only 22, 24, 26 and 38 gave ``BANK`` 0x2, so the
+seeds were chosen to show each failure.
+
+``make icarus_x`` now takes the image through training, the converter link,
+a bank load and commit on two branches, an arm, bursts on every branch and a
+host trip, 326 us in 164 s of wall time, and checks every control output
+from the release of the ``clk_hk`` power-on reset (60 ns). It gives 52
+passed, 0 failed on commit 4436f14, and it also passed on cc1686c, so in
+behavioural Icarus it does not show the start-state defect, which was seen in
+a four-state run of a synthesized generic netlist. A generic netlist of
+cc1686c built here (flattened and mapped to gates, no ABC) also passed the
+new run, in about 40 minutes. The run is seen to fail on an enable register
+whose reset was removed (50 passed, 2 failed).
+
+The sweep ``trip_bb_reset_sweep`` now names its checks, and its listed miss
+names only the enable check at a ``clk_bb`` reset four cycles before an
+enable rise. With ``TEST_ARGS=+plant_check=cause_bits@clk_bb_reset_rise_7``
+a planted failure of the cause check at another moment fails ``make
+top_trips`` (1 passed, 1 failed); without it the run ends with the one listed
+miss.
+
+.. code-block:: text
+
+   make top_tb (4436f14)
+   run: tests took 140 s of wall time
+   run: 0 listed misses
+   53 passed, 0 failed
+
+On the RTL of commit 197c305 the release runs gave: ``full_length`` 20.0 ms,
+621,072 groups compared, 0 failed, one latency of 1,434.226 ns;
+``netlist_smoke`` on the synthesized netlist 30,044 passed, 0 failed, latency
+1,434.057 ns; the capture and fit cases 22 passed; the merged line coverage
+96.5 percent (6,352 of 6,581 lines).
