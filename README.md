@@ -29,14 +29,14 @@ Verilator 5.046, Icarus 13, g++ and python3 with numpy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, model unit tests, unit and top-level testbenches, generated-table check, synthesis, pack, pin check, place-and-route report check on planted inputs, planted faults |
+| `make ci` | The test command: lint with the start-value check, model unit tests, unit and top-level testbenches, generated-table check, synthesis, pack, pin check, place-and-route report check on planted inputs, planted faults |
 | `bash .ci/run` | Installs what is missing and runs `make ci` |
 | `make synth`, `make pack` | Whole-design synthesis and pack for the device |
 | `make pnr SEED=n` | Place and route one seed, with the hold check, the crossing bounds and the PA enable placement check (`PNR_REGIONS=flow/regions.py` turns the branch regions on) |
 | `make pnr-checks` | The place-and-route report check on planted crossing delays and a PA enable left in the fabric (`tests/cases/pnr_checks/`) |
 | `make pnr-seeds` | Seeds 1 to 4 side by side |
 | `make ooc UNIT=branch_unit FREQ=163.84` | Out-of-context timing of one unit |
-| `make full` | Release runs: four seeds, placement picture, full-length simulations, the capture case and the directed capture and fit cases through the pins, the closed loop in RTL, the merged line coverage, the netlist smoke run |
+| `make full` | Release runs: four seeds, placement picture, the sweep of `clk_bb` resets, full-length simulations, the capture case and the directed capture and fit cases through the pins, the closed loop in RTL, the merged line coverage, the netlist smoke run |
 | `make model`, commit 3bddf76 | Murphi models of the handshakes and of buffer and bank ownership (needs the Debian package rumur) |
 | `make -C model study` | Builds the closed-loop study; `model/study/seeds.sh` runs it on seeds 1 to 8 |
 | `make top_capture_cases`, `make top_closed_loop`, `make top_coverage` | Directed capture and fit cases, the 400-wake closed loop in RTL, and the line coverage of all top-level runs merged (outside CI) |
@@ -48,34 +48,39 @@ names its record under `runs/`.
 
 | Result | Target | Figure | Source |
 |---|---|---|---|
-| Branch unit against the bit-exact model | every sample | 14.7 M checks, 0 failed, 96.0 % line coverage | `make branch_tb`, commit 399ec4c (CI) |
-| Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 12 cases, 11 pass and 1 listed miss; LMS front 96 cases (4,317 checks) and engine 96 cases (6,656 checks) with tracked fits, all pass; every planted fault caught (9, 19 and 41); the full scope passes every bit-exact check and misses timing cases (known issue 12) | `make obs_rx_tb capture_tb lms_tb lms_tb_planted lms_tb_full`, commit 1441214 (CI) and `runs/tracked_fit.rst` |
+| Branch unit against the bit-exact model | every sample | 14.7 M checks, 0 failed (CI scope); 925 M checks on each of four seeds, 0 failed (full scope) | `make branch_tb`, commit 5502487 (CI); `make branch_tb_full`, commit 197c305 |
+| Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 12 cases, 11 pass and 1 listed miss; LMS front 96 cases (4,317 checks) and engine 96 cases (6,656 checks) with tracked fits, all pass; every planted fault caught (9, 19 and 41); the full scope passes every bit-exact check and misses timing cases (known issue 12) | `make obs_rx_tb capture_tb lms_tb lms_tb_planted lms_tb_full`, commit 5502487 (CI), full scope commit 197c305, and `runs/tracked_fit.rst` |
 | Closed-loop accuracy from 1 us after each wake, wakes 200 to 400 (model) | 0.15 dB, 1.5 degrees | Met in the model with tracked fits, the reset setting: 24 of 24 seeds, worst 0.140 dB and 1.37 degrees (run H, with a fit time about 10 % longer than the RTL's). With full fits only 5 of 8 seeds miss, worst 0.264 dB and 3.11 degrees (run F). Static table 0.76 to 0.84 dB, 5.97 to 6.36 degrees | `runs/closed_loop_seeds.rst`, runs F and H, commit 5c8a12c |
 | Closed loop in RTL through the pins, 400 wakes on all branches | equals the model, meets the bar | Met with tracked fits: over 118 ms the RTL equals the model on all 225 fits, every capture word read, all 210 committed sets and 3.6 M converter groups, and every branch meets the bar (worst 0.107 dB and 1.23 degrees; static table 0.33 to 0.82 dB and 2.3 to 6.1 degrees). With full fits only (`TRACK_LENGTH` 0) the same run misses on branch 1 (0.153 dB, 1.50 degrees), on commits cdb76f0 and 6e82154 | `make top_closed_loop`, `runs/closed_loop_rtl.rst`, engine of commit 1441214 on the tree of c82892c |
 | Units out of context, a third above their clock | branch, capture writer 163.84; obs side 122.88; engine 81.92 MHz | Branch 178.7 to 184.8 (170.4 after the snapshot change of c82892c); capture writer 167.3 and 174.7, whole capture 183.2; observation receiver 135.5 to 147.7 (input cells stubbed); protection file 173.9 to 178.3; bb register file 214.9; bank claim 215.8 to 225.7; LMS front 101.6 and 100.3 (with tracked fits); LMS solve 95.4, sums 97.4, engine 92.5 (with the front before its area change) | `runs/unit_ooc.rst`, `runs/engine_area.rst`, `runs/tracked_fit.rst` (commits per unit) |
-| Whole design, every clock | `clk_bb` and `clk_conv` 122.88 MHz, committed seed and one other | Not met. Run T (commit 399ec4c, seed 4, the one seed of four that routed): `clk_bb` 91.74, `clk_conv` 132.28, `clk_obs` 106.53, `clk_lms` 70.37 MHz, 379 late `clk_bb` endpoints (2,546 in run P at 76.63 MHz). Run U (commit b8de13e) placed on eight seeds, none converged in routing | `runs/full_pnr.rst`, runs T and U |
-| Hold | met | Run T, seed 4: worst slack 0.059 ns in every domain (57,760 `clk_bb` endpoints) with an assumed 0.3 ns global skew (own check on routed delays); its crossing check reported 501 endpoints, all faults of the check, which now reads each multiplier's clock from its register parameters (commit 965effe) | `runs/full_pnr.rst`, run T, commit 399ec4c |
-| Utilization | fits | 52,707 LUT4 (63.0 %), 41,173 FF, 88 DP16KD, 100 MULT18X18D, 56 I/O; 58,891 TRELLIS_COMB placed | `make synth`, commit 399ec4c, run T |
-| Pin plan | every port with pin and standard | 330 checks pass | `scripts/check_pins.py`, commit 399ec4c (CI) |
+| Whole design, every clock | `clk_bb` and `clk_conv` 122.88 MHz, committed seed and one other | Not met. Run W (commit 197c305, eight seeds): seed 4 routed with `clk_bb` 99.00, `clk_conv` 163.48, `clk_obs` 101.30, `clk_lms` 70.74 MHz (281 late `clk_bb` endpoints); seed 8 routed at 85.51 MHz `clk_bb`; the committed seed 1 and five others did not converge in routing. Run V (commit cc1686c, this build machine): seed 1 at 96.60 MHz | `runs/full_pnr.rst`, runs V and W |
+| Hold | met | Run W, seed 4: worst slack 0.059 ns in every domain (58,171 `clk_bb` endpoints) with an assumed 0.3 ns global skew (own check on routed delays) | `runs/full_pnr.rst`, run W, commit 197c305 |
+| Clock crossings in the routed delays | every crossing synchronized and within the bound of its rule | Run W, seed 4: 956 endpoints, none unsynchronized, all within their bounds (marker 0.999 ns against 2 ns). Seed 8: the bank write bundle of crossing row 32 arrives in 8.503 ns against 8.138 ns, so its run fails. Planted late crossings fail `make pnr-checks` | `make pnr`, `runs/full_pnr.rst`, run W, commit 197c305 |
+| PA enables in their I/O output registers | all eight | All eight in run W, seeds 4 and 8; an enable left in the fabric fails `make pnr-checks` | `make pnr`, run W, commit 197c305 |
+| Utilization | fits | 53,346 LUT4 (63.8 %), 41,681 FF, 88 DP16KD, 100 MULT18X18D, 56 I/O | `make synth`, commit 197c305, run W |
+| Pin plan | every port with pin and standard | 330 checks pass | `scripts/check_pins.py`, commit 5502487 (CI) |
 | Handshakes and ownership under one- and two-sided resets | no transfer created or lost | 13 Murphi runs pass, the plan's rules and the bad variants shown failing | `make model`, commit 3bddf76 |
-| Top-level testbench, every converter sample, enable edge, bias frame and trip against the model and the pin rules | every case | 31 cases pass, with the latency and coverage checks 33 passed, 0 failed; the release sweep `trip_bb_reset_sweep` is a listed miss | `make top_tb`, commits 399ec4c (CI) and 241fe93 |
-| Capture and fit cases at the top level: each domain reset in mid-capture and mid-fit, obs_clk lost, trip and re-arm, wake and offset limits, no wakes, bb/obs drift, findings C1 to C5 and 14 | every case | 22 cases pass on commit 241fe93; with the tracked-fit engine 21 passed on its working tree and `cap_review_c3`, which now keeps full fits, passes | `make top_capture_cases` (within `make top_coverage`), commit 241fe93, `runs/tracked_fit.rst` |
-| Line coverage of `rtl/` | 90 % | 96.4 % (6,234 of 6,467 lines) over the CI cases, the capture and fit cases and the short closed loop; 75.6 % from the CI cases alone | `make top_coverage`, commit 241fe93 |
-| Every trip source at the pins | enables low and outputs zero within 2 us, nothing restarts before a re-arm | 13 sources timed, enables low 0 to 747 ns; both frequency monitors fast together 33.5 us (second sources, 50.2 us budget) | `make top_tb` (`trip_link`, `trip_clocks`, `trip_bb_reset`, `trip_protect`), `runs/top_level.rst`, commit 89380ca |
-| Full-length run | 20 ms, no lost or repeated sample, constant latency | 20.0 ms, 621,072 groups (612,079 with data), 0 failed, one latency of 1,434.226 ns on every branch | `make top_full`, commit 67a6428 |
-| Pin-to-pin latency | fixed, at most 1.5 us, 7 cycles kept for grade 7 | 1,434.0 to 1,434.6 ns over every case, start and PLL lock (spread 0.58 ns) | `make top_tb`, commit e4a97ad |
-| No unknown control output after reset (Icarus) | none | 414 passed, 0 failed | `make icarus_x`, commit 399ec4c (CI) |
-| Netlist smoke run | passes | Passes on the synthesized netlist (30,044 checks, latency 1,434.057 ns) | `make netlist_smoke`, netlist of commit 399ec4c (run T) |
-| Planted faults caught by the checks | every row | 6 rows in `tests/mutations.tsv`, all caught | `make ci`, commit 1441214 |
+| Top-level testbench, every converter sample, enable edge, bias frame and trip against the model and the pin rules | every case | 51 cases pass, with the latency and coverage checks 53 passed, 0 failed, no listed miss. Among them the frame lock at five launch phases of both parities, writes against each slice leaving reset, converter training while tripped and nine random-start cases, all written before their fixes and failing on commit cc1686c | `make top_tb`, commit 4436f14, `runs/top_level.rst` |
+| Capture and fit cases at the top level: each domain reset in mid-capture and mid-fit, obs_clk lost, trip and re-arm, wake and offset limits, no wakes, bb/obs drift, findings C1 to C5 and 14 | every case | 22 cases pass | `make top_capture_cases` (within `make top_coverage`), commit 197c305 |
+| Line coverage of `rtl/` | 90 % | 96.5 % (6,352 of 6,581 lines, declarations not counted) over the CI cases, the capture and fit cases and the short closed loop; 75.6 % from the CI cases alone | `make top_coverage`, commit 197c305 |
+| Every trip source at the pins | enables low and outputs zero within 2 us, nothing restarts before a re-arm | 13 sources timed, enables low 0 to 747 ns; both frequency monitors fast together 33.5 us (second sources, 50.2 us budget) | `make top_tb` (`trip_link`, `trip_clocks`, `trip_bb_reset`, `trip_protect`), `runs/top_level.rst`, timings of commit 89380ca, all cases pass on 5502487 (CI) |
+| A `clk_bb` reset at twelve moments before an enable rise | enables low within 2 us, outputs zero, nothing woken before the re-arm, cause bits | Every check met at all twelve moments except one listed miss: at a reset four cycles before an enable rise the enables fall 66.6 ns after it against the 65.1 ns the specification derives (known issue 5) | `make top_trips`, commit 197c305 |
+| Full-length run | 20 ms, no lost or repeated sample, constant latency | 20.0 ms, 621,072 groups (612,079 with data), 0 failed, one latency of 1,434.226 ns on every branch | `make top_full`, commit 197c305 |
+| Pin-to-pin latency | fixed, at most 1.5 us, 7 cycles kept for grade 7 | 1,434.0 to 1,434.6 ns over every case, start and PLL lock with the frame lane centred on its clock edge (spread 0.58 ns); one bit period (2.03 ns) shorter at odd frame-lane parity for the same pin-to-edge delay, the same after every reset and retrain of a board (1,432.19 to 1,436.05 ns over the five launch phases) | `make top_tb`, commits 4436f14 and 197c305 |
+| No unknown control output after reset (Icarus) | none | Every control output known from the release of the power-on reset through bring-up, a bank commit, an arm, traffic on every branch and a trip: 52 passed, 0 failed (326 us in 164 s). Every flip-flop has a start value equal to its reset value (40,282 bits, `make lint`). The run also passes on commit cc1686c (known issue 25) | `make icarus_x`, commit 4436f14 |
+| Netlist smoke run | passes | Passes on the synthesized netlist (30,044 checks, latency 1,434.057 ns) | `make netlist_smoke`, netlist of commit 197c305 (run W) |
+| Planted faults caught by the checks | every row | 7 rows in `tests/mutations.tsv` (one a flip-flop without its start value); `make pnr-checks` 6 planted report inputs; a planted failure of another check of the sweep fails `make top_trips` | `make ci` and `runs/top_level.rst`, commit 5502487 |
 
 The test command is `make ci`. On a clean clone with an empty HOME,
-`bash .ci/run` ended with 16 passed, 0 failed in 16.8 minutes (commit
-b4c12c1), all six planted faults caught. The commits after it change the
-README only.
+`bash .ci/run` ended with 17 passed, 0 failed in 12 minutes (commit
+5502487), all seven planted faults and all six planted report inputs
+caught. The commits after it change the README only.
 The release runs are `make full` (four seeds of place and route, the
-placement picture, the full-length runs, the capture and fit cases, the
-closed loop in RTL, the merged coverage and the netlist smoke run) and
-`make model`.
+placement picture, the full-length runs, the sweep of `clk_bb` resets, the
+capture and fit cases, the closed loop in RTL, the merged coverage and the
+netlist smoke run) and `make model`. Run W ran the place and route on seeds
+1 to 8 and `make full-sim` from a clean clone of commit 197c305; `make
+model` was not run again.
 
 ## Known issues
 
@@ -83,23 +88,24 @@ Every missed target, failing or missing test, part not yet built and
 weakness found is listed here with its reason.
 
 1. **`clk_bb` is not met in the whole design.** The best routed figure
-   is 91.74 MHz (run T, commit 399ec4c, seed 4, 63 percent of the LUTs)
-   against 122.88 MHz; `clk_conv` 132.28, `clk_obs` 106.53 and `clk_lms`
-   70.37 MHz meet their targets in that run. Three attempts each removed
+   is 99.00 MHz (run W, commit 197c305, seed 4, 64 percent of the LUTs)
+   against 122.88 MHz; `clk_conv` 163.48, `clk_obs` 101.30 and `clk_lms`
+   70.74 MHz meet their targets in that run. Three attempts each removed
    what the routed reports showed: the area of the engine and the protection
    file (run P at 76.63 MHz with 2,546 late endpoints to run T at 91.74 MHz
    with 379), the register-bus, arm and capture paths of run T (commits
-   c82892c and b8de13e, run U), and branch placement regions (run T, worse).
-   What limits it: inside the branch units the state-lane multiplier is
-   placed up to a multiplier row away from its lane logic, so its operand and
-   product paths carry 6 to 7 ns of route (177 of the 379 late endpoints of
-   run T), and only one placement seed in four routed at all in runs P and
-   T. Run U (commit b8de13e, the pipelined paths) was placed on eight seeds
-   and none converged in routing, so whether those paths close in the device
-   is not known. The next fix is a fabric register on both sides of the
-   state-lane multiplier (which moves the branch pipeline and its model by a
-   cycle) and a floorplan that leaves room around each branch's multiplier
-   column.
+   c82892c and b8de13e), and branch placement regions (run T, worse). What
+   limits it in run W: the lookahead's sample feed into the parameter banks
+   of all eight branches (160 of 281 late endpoints, 10.10 ns), the branch
+   state-lane multiplier placed away from its lane logic (50 endpoints, 9.03
+   ns), and two groups that the frame lock at odd parity added (the frame
+   search into the lock counters of the 17 lanes and the lane history
+   through the one-bit step, 9.23 and 9.37 ns). Only two of eight seeds
+   routed in run W and one of three in run V, and the committed seed 1 did
+   not. The next fixes are a register stage on the bank feed next to each
+   branch, a fabric register on both sides of the state-lane multiplier, and
+   a floorplan that leaves the branches room around their multiplier
+   columns.
 2. **Closed-loop accuracy rests on tracked fits.** The study meets 0.15
    dB and 1.5 degrees on 24 of 24 seeds with tracked fits (run H), the reset
    setting of `TRACK_LENGTH`, but run H used a fit time about 10 percent
@@ -117,15 +123,19 @@ weakness found is listed here with its reason.
 4. **Area above the requirement's estimates.** LMS engine about 10,700 LUT4
    and 2,140 CCU2C when synthesized alone (estimate 6,000 LUTs), capture
    about 2,000 LUT4 and 30 EBR, protection file 1,628 LUT4 and 414 CCU2C with
-   the event log and hk registers beside it. The whole design is 52,946 LUT4
-   at commit 1441214 (CI synthesis) against the estimated 54,200 (the
-   estimates are not targets). A cut of 40
+   the event log and hk registers beside it. The whole design is 53,346 LUT4
+   at commit 197c305 (run W) against the estimated 54,200 (the estimates
+   are not targets); the start values added 301 LUT4 and 155 FF, because
+   yosys no longer moves a read register that has a start value into a
+   LUT-RAM read port. A cut of 40
    percent was sought in both engine halves and reached 29 and 35 percent;
    the rest follows from the fit schedule.
-5. **`trip_bb_reset_sweep` is a listed miss.** At a `clk_bb` reset four
-   cycles before an enable rise the enables fall 66.6 ns after the reset,
-   beyond the 65 ns that the specification derives (the derivation leaves
-   out the output register and pad delay). A `clk_bb` reset in a steady
+5. **One check of `trip_bb_reset_sweep` is a listed miss.** At a `clk_bb`
+   reset four cycles before an enable rise the enables fall 66.6 ns after
+   the reset, beyond the 65 ns that the specification derives (the
+   derivation leaves out the output register and pad delay). The listed
+   miss names only that check at that moment; every other check of the
+   sweep passes and fails the run if it fails. A `clk_bb` reset in a steady
    burst also left the enables high 65.1 ns after it (capture case work).
    The 2 us requirement is met.
 6. **Speed grade 7 is not started.**
@@ -205,7 +215,8 @@ weakness found is listed here with its reason.
     testbench accepts the extra bit.
 15. **Converter link training during a burst** brings the enables back with
     the data and no lead. The host must train the converter link only while
-    disarmed; nothing enforces it.
+    disarmed, and the training word now reaches every lane while tripped;
+    nothing enforces the rule.
 16. **An empty symbol whose first group carries F, 4, 0 on any data lane**
     loses its start flag, and after a frame lock that moves the group
     boundary one group time can be skipped, which the reference cannot
@@ -243,12 +254,20 @@ weakness found is listed here with its reason.
     `rtl/toggle_ack.sv`, the lane input cells of the two links, and the
     DSP-block wrappers `rtl/lms_front_multiplier.sv` and
     `rtl/branch_multiplier.sv` are near copies.
-21. **The post-route crossing check has gaps:** block RAM contents (the
-    capture buffers, crossing row 26) are not followed, signals on the
-    global network through a DCCA are not followed, and a destination whose
-    name synthesis lost is accepted if its block assigns any listed bundle
-    register. Read back into nextpnr offline, a routed design loses the
-    bundle names, so only in-flow results count. The crossing check's corrected multiplier clocks and renamed bundles (commit 965effe) were shown against the routed run T read back offline, where bundle names are lost, so the corrected check has not yet passed in a routed run (run U did not route).
+21. **The post-route crossing bounds have gaps:** block RAM contents (the
+    capture buffers, crossing row 26) are not followed; resets that reach
+    their domain over the global network through a DCCA (rows 19 and 36)
+    are not followed, so they have no bound; the marker bound (2 ns routed
+    delay, derived in the clocking plan because the Trellis tables have no
+    fast corner) covers the data path only, not the drift of the two clock
+    networks; a destination whose name synthesis lost is accepted if its
+    block assigns any listed bundle register; the PA enable check depends on
+    the port name `pa_en` and on nextpnr's I/O cell port names. In run W,
+    seed 8, the bank write bundle of row 32 exceeds the bundle bound of one
+    `clk_bb` period by 0.37 ns (the toggle takes two `clk_bb` edges, but the
+    clock plan's bound is one period, and the run fails). Read back into
+    nextpnr offline, a routed design loses the bundle names, so only in-flow
+    results count.
 22. **A `clk_bb` reset while a select is in flight** can leave the
     converter's observation select wrong until the schedule sends it again.
     A fit whose buffer a `clk_bb` reset frees is now dropped
@@ -258,7 +277,40 @@ weakness found is listed here with its reason.
     start while a stopped observation window still runs waits until the
     window ends, where the model schedule goes on and skips its entries;
     the specification does not yet say which is meant).
-24. **Placement varies widely by seed.** With the static placer only one seed
-    in four routed in runs P and T; the others kept 6,800 to 13,000 overused
-    wires. A placement with branch regions did not legalize within
-    25 minutes on one seed and lowered the placer's estimate on the other (run T).
+24. **Routing converges on few seeds.** With the static placer two of eight
+    seeds routed in run W, one of three in run V and one of four in runs P
+    and T. The wire left after placement separates them: 410,000 to 452,000
+    units on the seeds that routed or came within a few wires, more than
+    500,000 on the others, whose overused wires stay in the thousands
+    (congestion in the middle third of the device, run V). A placement with
+    branch regions did not legalize within 25 minutes. The release rule
+    (committed seed and one other) cannot be met while this holds.
+25. **The four-state run does not show the start-state defect it guards.**
+    `make icarus_x` passes on commit cc1686c as well, in behavioural Icarus
+    and on a generic netlist built here, while the defect was seen in a
+    four-state run of a synthesized generic netlist in a form not
+    reproduced. The random-start cases (`start_*`) and the start-value check
+    of `make lint` fail on that commit. The four-state run does not check
+    `conv_clk`, runs no capture or fit, and loads weights on two branches.
+26. **Start values:** memories (about 70, among them the lookahead, the
+    crossing, the sequencer and the capture memories) have no declared
+    contents, and only the fit results were checked to be read as zero
+    before their first write; the start-value check recognises a
+    synchronous reset only by the net names `rst` and `rst_<domain>`.
+27. **Frame lock at odd parity:** `LINK_STATUS` bit 2 was removed, so the
+    host cannot read which parity a board has; the latency differs by one
+    bit period between boards of different parity (the same on one board);
+    the frame lock time at a moved position (up to 13 groups) was inferred
+    from relock times, not measured directly; the primitive models have no
+    setup or hold times, so the eye edges that the host's tap sweep relies
+    on are not simulated.
+28. **Register timeout:** `write_reset_hk` cannot show a write answered
+    0x81 that takes effect later, because a `clk_hk` reset also resets the
+    master. The master's last start leaves one spare `clk_hk` cycle against
+    the slowest slice (`clk_lms`) at its nominal rate. With SCLK above 6.25
+    MHz a frame can read 0x81 while its access still completes (outside the
+    port's limits).
+29. **Random-start seeds were picked.** The `start_banks_` cases use seeds
+    22 and 38, two of the four seeds of 1 to 40 that gave `BANK` 0x2 on
+    commit cc1686c; no seed gave a held parameter word that changed the
+    samples, only held commits.
