@@ -403,6 +403,25 @@ listed miss. The model study's figures for this capture timeline were not
 printed beside the table; the model path of the testbench, which runs the
 bit-exact model engine on the same captures, gives the model columns.
 
+Repeat on the released RTL
+--------------------------
+
+The long run was repeated with ``make full-sim`` from a clean clone of
+commit 197c305, which carries the timing changes of b8de13e, the frame lock
+at either parity, the register master's last start, the converter training
+register and a start value on every flip-flop. It gave the same result as
+the run above in every figure it prints: 225 fits (210 ok, 11 no lag, 4 few samples),
+3,615,897 converter groups against the model path with 0 differences, every
+capture word equal to the model, one latency of 1,434.226 ns, and the same
+worst figures per branch (0.107 dB and 1.04 degrees on branch 0, 1.23
+degrees on branch 2). The run took 118.4 ms of simulated time.
+
+.. code-block:: text
+
+   closed_loop: 118373.305 us simulated, 852206931 evaluations
+   engine meets the bar of 0.15 dB and 1.5 deg
+   21598394 passed, 0 failed
+
 Not run or not checked
 ----------------------
 
