@@ -74,7 +74,7 @@ names its record under `runs/`.
 The test command is `make ci`. On a clean clone with an empty HOME,
 `bash .ci/run` ended with 17 passed, 0 failed in 12 minutes (commit
 5502487), all seven planted faults and all six planted report inputs
-caught. The commits after it change the README only.
+caught. The commits after it change only the README and the run records.
 The release runs are `make full` (four seeds of place and route, the
 placement picture, the full-length runs, the sweep of `clk_bb` resets, the
 capture and fit cases, the closed loop in RTL, the merged coverage and the
