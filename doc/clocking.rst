@@ -175,15 +175,16 @@ relock can slip ``clk_bb`` against the pins or move the group boundary.
 After alignment the sampling edge lies ``PHASE_OFFSET`` steps after the
 marker edge (24 steps, half a cycle, at reset), far from the sampling window.
 The crossing waits for the next falling edge of the sampled marker and starts
-reading at address 0 ``START`` cycles later (4 by default). The ``clk_conv``
+reading at address 0 ``START`` cycles later (6 in this build). The ``clk_conv``
 cycle in which that edge is first seen is fixed by the ``clk_bb`` cycle that
 wrote address 0, so the cycle count of the crossing is the same after each
 start. From the ``clk_bb`` edge that writes a word to the first bit of that
 word at the pins, the RTL counts ``START`` + 5.5 ``clk_conv`` cycles plus the
-offset, 10 cycles (81.38 ns) with the reset values. The half cycle comes from
-the output gearing and is assumed. Drift after the start only changes the
-fill, which must stay between 3 and 7 words. Outside that window the crossing
-stops, raises its fault and trips the protection.
+offset, 12 cycles (97.66 ns) with ``START`` 6 and the reset offset. The half
+cycle comes from the output gearing and is assumed. Drift after the start only
+changes the fill, which runs at ``START`` + 1 (7) words and must stay between 5
+and 9. Outside that window the crossing stops, raises its fault and trips the
+protection.
 
 A ``clk_bb`` reset also stops the crossing. ``rst_bb`` is brought into
 ``clk_conv`` by a synchronizer of its own, which asserts at once and holds
@@ -626,8 +627,8 @@ The rules bound each kind of crossing as follows:
        one ``clk_bb`` period (8.14 ns) and each be less than one ``clk_conv``
        period.
    * - FIFO word
-     - A word is read at least three ``clk_conv`` cycles after it was
-       written, because the fill is kept at 3 or more. The check uses the
+     - A word is read at least five ``clk_conv`` cycles after it was
+       written, because the fill is kept at 5 or more. The check uses the
        stricter bound of one ``clk_conv`` period from the write clock to
        ``read_word``.
    * - Bundle

@@ -271,9 +271,11 @@ testbench's list of known misses.
        times. Top-level cases ``cap_review_c4_framing`` (a framing loss with
        2 ms of training before the re-arm) and ``cap_review_c4_bb_reset`` (a
        ``clk_bb`` reset and 2 ms without a link) compare every converter
-       sample of the first bursts with the model. The late-link case cannot
-       arise, because the crossing source stays live while the link is down
-       and an arm is then refused (0x82), which the second case checks.
+       sample of the first bursts with the model. After a ``clk_bb`` reset
+       the late-link case cannot arise, because the crossing source stays
+       live until the crossing runs again and an arm is refused (0x82),
+       which the second case checks. At power-up an arm is accepted before
+       the link is up, with every state at its reset value.
    * - C5
      - The host holds ``clk_lms`` in reset, then a ``clk_bb`` reset follows.
        The lms-to-bb port never comes up, so every parameter write returns

@@ -228,7 +228,9 @@ it. The trailing status byte therefore always reports the access of its
 frame, a write included.
 
 MISO is driven low in all cycles outside the data and status fields, and
-while ``host_cs_n`` is high. The pin is a plain LVCMOS33 output without a
+from 125 ns after ``host_cs_n`` rises until the next frame. ``host_cs_n``
+passes the same two-stage synchronizer as SCLK, so MISO falls 80 to 125 ns
+after the rise. The pin is a plain LVCMOS33 output without a
 high-impedance state, so no other device can share the MISO line. MOSI is
 ignored after the access is issued.
 
@@ -255,8 +257,7 @@ effect later (see `Resets and stopped clocks`_).
 A frame that ends (``host_cs_n`` high) before cycle 64 is abandoned. A write
 whose cycle 48 was not sampled is never issued. An access that was issued
 before the frame ended runs to completion in its slice, and its status is
-lost. SCLK cycles after the 64th are ignored and MISO stays low until
-``host_cs_n`` rises.
+lost. SCLK cycles after the 64th are ignored and MISO stays low.
 
 Address map
 ~~~~~~~~~~~
@@ -574,7 +575,7 @@ the specification, sections Gate bias, Event log and Interrupt.
    * - 0x010
      - ``TRIP_CAUSE``
      - [12:0] latched trip causes, see `Trip sources`_
-     - 0x400
+     - 0x1DFF after power-up, see below
      - R, W1 to clear
    * - 0x011
      - ``TRIP_LIVE``
@@ -717,7 +718,9 @@ the specification, sections Gate bias, Event log and Interrupt.
 ``TRIP_LIVE`` reads 0x19FF for the first two ``clk_hk`` cycles after
 power-up, because the synchronizers of the trip sources start at their
 active level. Bits 1 and 3 stay set until the first 25 us window has been
-counted.
+counted. ``TRIP_CAUSE`` holds 0x400 (bit 10, hk reset) at configuration and
+takes every source that starts live in the first ``clk_hk`` cycle, so it
+reads 0x1DFF after power-up until the host clears it.
 
 Protection registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -747,9 +750,15 @@ value, so you can shorten a running cool-down. Note that the cool-down counts
 from the start of the event, not from its end.
 
 Note also that the framing source (bit 0) is inactive while the baseband
-link has not locked since the last ``clk_bb`` reset. An arm can therefore be
-accepted before the link is up. No enable rises until the sequencer has seen
-the start of a woken symbol on a locked link.
+link has not locked since the last ``clk_bb`` reset, and that the crossing
+fault (bit 6) rises only when a running crossing stops. At power-up and
+after a ``clk_conv`` reset the crossing fault is clear, so an arm can be
+accepted before the link is up (``CROSSING`` bit 17 and ``TRIP_LIVE`` 0).
+After a ``clk_bb`` reset, a realignment or a link loss that stopped the
+running crossing, the crossing fault stays live until the crossing runs
+again, so an arm is refused until the link is up and the crossing has
+started. No enable rises until the sequencer has seen the start of a woken
+symbol on a locked link.
 
 Trip sources
 ~~~~~~~~~~~~
@@ -974,7 +983,9 @@ once it has been committed. ``PARAM`` reaches word ``w`` of branch ``b`` at
      - Read only. A write is refused.
 
 The words have this layout. Words that are not listed are stored and read
-back but not used. The meaning and widths of each field are given in the
+back but not used. In a word whose field is narrower than 18 bits, the bits
+above the field are stored and read back, and the image and the model use
+the field bits alone. The meaning and widths of each field are given in the
 specification, sections Thermal-memory model and Corrector.
 
 .. list-table::
@@ -1043,8 +1054,11 @@ and the crossing are described in the clock and reset plan.
    * - 0x003
      - ``CROSSING``
      - [3:0] fill, [7:4] lowest and [11:8] highest fill since the start,
-       [16] running, [17] fault, [31:24] ``START``
-     - 0x04000000
+       [16] running, [17] fault, [31:24] ``START`` (6). Running, it reads
+       0x06010777 (fill 7, fault outside 5 to 9). Stopped, and before the
+       first start, the three fill fields hold the distance of the
+       free-running pointers, set by when the two resets ended.
+     - 0x06000000
      - R
    * - 0x004
      - ``CONV_CONTROL``
@@ -1445,7 +1459,9 @@ its answer, and its windows restart in the next cycle.
      - R
    * - 0x001
      - ``PROTECT_STATUS``
-     - [7:0] overdrive fired per branch, [15:8] active bank out of range,
+     - [7:0] branches whose overdrive source is live. A bit clears when
+       the sequencer, as seen in ``clk_bb``, is disarmed, and
+       ``OVERDRIVE_SEEN`` keeps it. [15:8] active bank out of range,
        [23:16] other bank out of range, [24] overdrive source, [25] range
        source, [26] armed as seen in ``clk_bb``
      - 0

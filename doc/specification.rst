@@ -1509,7 +1509,11 @@ reads one sample a cycle through the single capture port, so a position
 takes at least 4,028 cycles.
 
 The accumulation depends on the capture. With ``N`` samples replayed and
-``U`` used, it takes at least ``max(4 N, 29 U)`` cycles. The same capture
+``U`` used, it takes between ``max(4 N, 29 U)`` and ``4 N + 29 U`` cycles: a
+replayed sample takes four cycles, a used sample 29 cycles of the products,
+and how far the two overlap depends on where the used samples lie. The fit
+of the table (``N`` = 4,075, ``U`` = 634) took 23,892, between 18,386 and
+34,686. The same capture
 takes the front 87,655 cycles with ``dec`` = 1 and 124,081 with ``dec`` = 0,
 against 68,944 at the reset value. A fit that ends with ``bank mixed`` takes
 the front 16,296 cycles and one with ``no lag`` 32,814. With
@@ -1676,14 +1680,28 @@ a reset, a relock or a realignment.
 Protection
 ----------
 
-The trip latch is in ``clk_hk``, which never loses its clock. When any source
-fires, the latch sets, clears the ``clk_conv`` PA enable and data output
-registers asynchronously, and holds ``armed`` low. Nothing restarts until the
-host has cleared the cause and written the arm register. A re-arm while a
-source is still active is refused with status 0x82 and the latch stays set.
-While the baseband link is down the converter crossing does not run, so its
-fault source (``TRIP_LIVE`` bit 6) stays active and an arm is refused until
-the link is up and the crossing has started.
+The trip latch is in ``clk_hk``, the board oscillator ``osc_25m``. When any
+source fires, the latch sets, clears the ``clk_conv`` PA enable and data
+output registers asynchronously, and holds ``armed`` low. Nothing restarts
+until the host has cleared the cause and written the arm register. A re-arm
+while a source is still active is refused with status 0x82 and the latch
+stays set.
+
+The crossing fault source (``TRIP_LIVE`` bit 6) rises only when a running
+crossing stops, and stays active until the crossing runs again. After a
+``clk_bb`` reset, a realignment or a baseband link loss that stopped the
+crossing, an arm is therefore refused until the link is up and the crossing
+has started. At power-up and after a ``clk_conv`` reset the source is clear
+(``CROSSING`` bit 17 and ``TRIP_LIVE`` 0), so an arm is accepted before the
+link is up. No enable rises before the sequencer has seen a woken symbol on
+a locked link.
+
+The protection needs ``osc_25m``. If it stops, the host port, the trip latch
+and the sources that act only through the latch stop with it: framing loss,
+both frequency monitors, the obs clock monitor, the host trip, overdrive and
+pre-gain range. The enables then follow the symbol masks and the hold. The
+board must keep ``osc_25m`` running, or supervise it and remove the PA supply
+when it stops.
 
 After a trip caused by ``clk_bb`` reset or loss of the baseband clock the
 model states are lost, so re-arm is refused until the amplifiers have been

@@ -515,7 +515,7 @@ These terms are common to most sources:
      - 1.01 us
      - only on the assumption
    * - Crossing fault (6)
-     - Crossing fill outside 3 to 7
+     - Crossing fill outside 5 to 9 (7 nominal)
      - 2 ``clk_conv`` cycles (16.3 ns). The crossing also stops and sends
        zero words.
      - 186 ns

@@ -596,10 +596,11 @@ void phase_drift(Fixture& top)
     top.run_groups(200);
 }
 
-// The crossing fill starts at the top of its window, so the wander stays on
-// the side that empties it and below 25 ns, where the fill leaves the
-// window. A baseband start of 26 ns puts a window boundary inside the
-// wander, found by trial.
+// The crossing fill runs at 7 and leaves its window of 5 to 9 after a drift
+// of 2 to 3 clk_conv cycles (16.3 to 24.4 ns) either way, depending on the
+// phase at its start, so the wander stays on one side and below 25 ns. A
+// baseband start of 26 ns puts a window boundary inside the wander, found by
+// trial.
 void set_phase_drift(Settings& settings)
 {
     settings.wander_ps = 24000;
@@ -853,8 +854,8 @@ void review_c4_framing(Fixture& top)
 }
 
 // C4: a clk_bb reset with a late link. The crossing source stays live
-// while the link is down, so the arm is refused until the link is up, and
-// the models step on every group time of the wait.
+// until the crossing runs again, so the arm is refused until the link is
+// up, and the models step on every group time of the wait.
 void review_c4_bb_reset(Fixture& top)
 {
     ready(top);

@@ -117,7 +117,7 @@ void random_masks(Fixture& top)
     top.expect_read(reg::kSeqStatus, 1, "sequencer armed", 1);
     uint32_t crossing = top.read(reg::kCrossing, "crossing");
     tally.check((crossing & 0xF) == 7, "crossing fill %u, expected 7", crossing & 0xF);
-    tally.check(((crossing >> 4) & 0xF) >= 3 && ((crossing >> 8) & 0xF) <= 7,
+    tally.check(((crossing >> 4) & 0xF) >= 5 && ((crossing >> 8) & 0xF) <= 9,
                 "crossing fill went from %u to %u", (crossing >> 4) & 0xF, (crossing >> 8) & 0xF);
     tally.check(((crossing >> 16) & 3) == 1, "crossing not running or faulted (0x%08x)", crossing);
     top.expect_read(reg::kConvCounts, 1, "one alignment and no crossing fault");

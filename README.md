@@ -209,7 +209,10 @@ weakness found is listed here with its reason.
     codes while the enables are low; the bias frame's command value is
     generic, not taken from a named converter part; `SATURATED` saturating at
     0xFFFFFFFF was not simulated; `protect_smoke` does not reach the restart
-    and clear edge cases that only the lockstep comparison covered.
+    and clear edge cases that only the lockstep comparison covered. The
+    trip latch and the sources that act only through it stop with
+    `osc_25m`, so the board must keep that oscillator running or remove the
+    PA supply when it stops (specification, Protection).
 14. **A bb PLL lock loss also sets the bb-frequency cause**, because the
     gearing start holds `clk_bb` and the monitor counts `clk_bb`. The
     testbench accepts the extra bit.
@@ -228,14 +231,15 @@ weakness found is listed here with its reason.
     cycles, and register bank reads use the bank state of the address
     cycle.
 18. **Converter crossing margin under clock wander.** The crossing fill
-    starts at the top of its window. In the capture case work a `bb_clk`
-    wander of about +25 ns tripped the crossing, and about 2 ns the other
-    way lost one converter group without a crossing fault (a lost sample the
-    fault does not report). A drift of a whole sample between `clk_bb` and
-    `clk_obs` therefore cannot pass without a trip, and the specification
-    states no wander budget. With a wander of 24 ns over 9.6 ms the
-    converter clock alignment at power-up failed for three of four baseband
-    start times (not investigated).
+    runs at 7 words, in the middle of its window of 5 to 9, so a drift of 2
+    to 3 `clk_conv` cycles (16.3 to 24.4 ns, depending on the phase at the
+    start) either way between `clk_bb` and `clk_conv` trips the crossing.
+    In the capture case work a `bb_clk` wander of about +25 ns tripped the
+    crossing, and about 2 ns the other way lost one converter group without
+    a crossing fault (a lost sample the fault does not report, not
+    investigated). The specification states no wander budget. With a wander
+    of 24 ns over 9.6 ms the converter clock alignment at power-up failed
+    for three of four baseband start times (not investigated).
 19. **Testbench limits:** the top-level reference does not model the strobe
     that the RTL skips at a frame lock; the lead check ignores rises more
     than 5 ps early; host commits are applied at the latest moment of the
