@@ -58,7 +58,7 @@ module branch_model (
     // Add the squares to q << ps, so the power shift is the last operation
     logic [48:0] power_partial = '0;
     logic [48:0] power_total = '0;
-    logic [48:0] power_limit = '0;
+    logic [47:0] power_limit = '0;
     logic [16:0] heating = '0;
 
     always_ff @(posedge clk_bb) begin
@@ -68,9 +68,10 @@ module branch_model (
 
     // Mark the bits that reach 2^17 after the shift. Each bit compares the
     // shift with a constant, because a shift and subtract here is a 49-bit
-    // carry chain.
+    // carry chain. Bit 48 reaches it at every shift, so it has no register:
+    // one that is the same in every branch was shared by all eight.
     always_ff @(posedge clk_bb) begin
-        for (int i = 0; i < 49; i++) begin
+        for (int i = 0; i < 48; i++) begin
             if (i < 17) power_limit[i] <= 1'b0;
             else        power_limit[i] <= power_shift <= 5'(i - 17);
         end
@@ -80,7 +81,7 @@ module branch_model (
     always_ff @(posedge clk_bb) begin
         if (step[4]) begin
             if (!on_early)                         heating <= '0;
-            else if (|(power_total & power_limit)) heating <= FULL_SCALE;
+            else if (power_total[48] || |(power_total[47:0] & power_limit)) heating <= FULL_SCALE;
             else                                   heating <= 17'(power_total >> power_shift);
         end
     end

@@ -109,12 +109,16 @@ module capture_bb #(
     );
 
     // Register the lookahead outputs once, in step with the branch feed
+    // The keep holds these registers apart from the branch feed registers,
+    // which have the same inputs. Merged, the capture read its controls from
+    // the feeds of all eight branches across the device.
     state_t     state = STOPPED;
     logic [2:0] branch = '0;
     logic       strobe = 1'b0, sample_start = 1'b0;
     logic [7:0] on = '0, permit = '0, on_previous = '0;
     logic [15:0] x_i = '0, x_q = '0;
 
+    (* keep *)
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) strobe <= 1'b0;
         else        strobe <= la_strobe;
@@ -122,6 +126,7 @@ module capture_bb #(
 
     logic wake = 1'b0;
 
+    (* keep *)
     always_ff @(posedge clk_bb) begin
         x_i          <= la_x_i[16*branch +: 16];
         x_q          <= la_x_q[16*branch +: 16];

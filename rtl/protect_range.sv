@@ -35,7 +35,10 @@ module protect_range (
     // their bank state of that cycle decides where it lands, so the copy
     // here reads the same state in the same cycle. The word is compared with
     // both limits on the way in. The claim passes one writer at a time, so
-    // at most one branch writes in a cycle.
+    // at most one branch writes in a cycle. The keep holds this copy apart
+    // from the feed register of a branch, which has the same input. Merged,
+    // the two shared the address decoding, and that branch's bank writes
+    // went through logic placed at the protection file.
     logic       write_seen = 1'b0;
     logic [2:0] branch_seen = '0;
     logic [5:0] address_seen = '0;
@@ -52,6 +55,7 @@ module protect_range (
             if (param_write[b]) branch_seen <= 3'(b);
     end
 
+    (* keep *)
     always_ff @(posedge clk_bb) begin
         address_seen  <= param_address;
         above_start   <= $signed(param_data) > start_high;
