@@ -34,11 +34,11 @@ ifneq ($(wildcard model/murphi/murphi.mk),)
 include model/murphi/murphi.mk
 endif
 
-.PHONY: help lint synth pack pnr pnr-seeds pnr-checks ooc png ci full model clean \
+.PHONY: help lint synth pack pnr pnr-seeds pnr-checks feed-checks ooc png ci full model clean \
 	check-lint check-unit check-top check-synth check-pack check-pins mutate
 
 help:
-	@echo "targets: lint synth pack pnr SEED=n pnr-seeds pnr-checks ooc UNIT=m FREQ=f png ci full model clean"
+	@echo "targets: lint synth pack pnr SEED=n pnr-seeds pnr-checks feed-checks ooc UNIT=m FREQ=f png ci full model clean"
 
 lint:
 	flow/stage.sh $(BUILD)/lint/lint.stamp "" $(RTL) $(PRIMS) flow/lint.sh flow/lint_waivers.vlt scripts/check_start.py \
@@ -49,6 +49,7 @@ synth:
 		-- flow/synth.sh $(TOP) $(NETLIST) $(SYNTH_FLAGS)
 	python3 scripts/synth_report.py --json $(NETLIST) --log $(BUILD)/synth/synth.log --top $(TOP) \
 		| tee $(BUILD)/synth/utilization.txt
+	python3 scripts/check_feed.py --json $(NETLIST) --top $(TOP) | tee $(BUILD)/synth/feed.txt
 
 pack: synth
 	flow/stage.sh $(BUILD)/pack/pack.stamp "$(LPF_FLAGS)" $(NETLIST) $(LPF) flow/pack.sh \
@@ -66,6 +67,10 @@ pnr: $(if $(NOSYNTH),,synth)
 		--timing $(BUILD)/pnr/seed$(SEED)/post_route.json --routed $(BUILD)/pnr/seed$(SEED)/routed.json \
 		| tee $(BUILD)/pnr/seed$(SEED)/summary.txt || status=1; \
 	exit $$status
+
+# a planted register merge into a branch feed copy against the feed check
+feed-checks:
+	BUILD=$(BUILD) python3 tests/run_feed_check.py
 
 # planted crossing delays and enable placements against the report check
 pnr-checks:

@@ -74,6 +74,9 @@ else
     step pins missing "scripts/check_pins.py is absent"
 fi
 
+# feed check on a planted register merge
+step feed-checks make --no-print-directory feed-checks
+
 # place-and-route report check on planted inputs
 step pnr-checks make --no-print-directory pnr-checks
 
