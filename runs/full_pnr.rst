@@ -192,7 +192,7 @@ registers and the 17 output delays were in their I/O cells, as in run L.
 
 In run I, seed 1, the eight branches filled the middle rows, the receiver
 and the bb register file sat at the left, the crossing and the transmitter at
-the right. ``runs/placement.png`` now shows a later run (see run W).
+the right. ``runs/placement.png`` now shows a later run (see run X).
 
 Hold
 ----
@@ -611,16 +611,124 @@ frame lock at odd parity: the frame search state into the lock counters of
 the 17 lanes (9.23 ns), and the lane history through the one-bit step into
 the frame search (9.37 ns). Both are below the worst path.
 
-``runs/placement.png`` shows seed 4 of run W (``make png SEED=4``). The
-engine (24,784 cells) fills the right half of the device, the eight branches
-(6,149 to 6,195 cells each) the left and the middle, and the protection file
-(5,216 cells) the upper middle, as in run T.
-
-.. image:: placement.png
+In the placement of seed 4 (``make png SEED=4``) the engine (24,784 cells)
+fills the right half of the device, the eight branches (6,149 to 6,195 cells
+each) the left and the middle, and the protection file (5,216 cells) the
+upper middle, as in run T.
 
 Against run V, seed 1, seed 4 of run W is 2.4 MHz faster in ``clk_bb``, but
 with one routed seed each the difference is within the spread between
 placements.
+
+Run X, the register merges into the branch feed
+-----------------------------------------------
+
+The worst ``clk_bb`` path of run W, seed 4, ran from the feed register of
+branch 7's parameter address through logic placed at the protection file
+(84,21) and back to branch 7's banks (70,72). Reading the netlist and the
+merge log of ``debug synth_ecp5`` showed why: synthesis had merged the
+protection file's registered copy of the parameter address into branch 7's
+feed copy, which has the same input, and then shared the address decoding of
+both. The capture's copies of the strobe, symbol start, ``on`` and
+``permit`` had been merged into the feed copies the same way, and one bit of
+the power limit that is the same in every branch into a single register
+fanning out to all eight. Commit d73d8b5 keeps the protection file's and the
+capture's registers apart and drops that bit, and commit 56cdd6c adds the
+feed check to ``make synth``, which fails on the 197c305 netlist in five of
+the nine feed buses and passes on d73d8b5.
+
+Run X placed and routed commit d73d8b5 from a clean clone on seeds 1 to 8
+side by side. Synthesis gave 53,445 LUT4 (63.9 percent), 41,704 FF, 88
+DP16KD and 100 MULT18X18D. The same netlist had been placed and routed from
+the working tree just before the commit, with the same outcome on every
+seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Wire after refinement
+     - ``clk_bb``
+     - ``clk_conv``
+     - ``clk_obs``
+     - ``clk_lms``
+     - Outcome
+   * - 3
+     - 417,541
+     - 109.05
+     - 142.94
+     - 95.23
+     - 66.50
+     - Routed in 219 s of router2. Hold met (worst slack 0.059 ns at the
+       assumed 0.3 ns skew). 955 crossing endpoints, none unsynchronized,
+       all within their bounds (marker 1.382 ns against 2 ns). All eight
+       enables in their I/O output registers. 196 passed, 2 failed
+       (``clk_bb`` and its log line)
+   * - 8
+     - 422,449
+     - 100.98
+     - 129.87
+     - 98.63
+     - 71.82
+     - Routed in 323 s. Hold met (0.058 ns). 955 crossing endpoints, all
+       within their bounds (marker 1.126 ns). All eight enables in their
+       I/O cells. 196 passed, 2 failed
+   * - 1, 2, 4, 5, 6, 7
+     - 501,796, 497,755, 495,876, 522,555, 514,828, 521,661
+     - 
+     - 
+     - 
+     - 
+     - Not converged. The overused wires fell to 3,049 to 7,945 and rose
+       again to 6,544 to 14,069; the runs were stopped 38 minutes after
+       their start
+
+The committed seed (1) did not route, so the release rule is not met, and
+no seed meets ``clk_bb``. Against run W the best seed gained 10 MHz, and the
+late ``clk_bb`` endpoints of the best seed fell from 281 to 52. The placer's
+wire again separates the seeds that route (below 423,000) from those that do
+not (above 495,000).
+
+The late ``clk_bb`` endpoints (``scripts/setup_groups.py``), seed 3::
+
+   clk_bb: period 8.14 ns, 52 endpoints arrive after 8.14 ns
+     30    9.10 ns  rtl/branch_multiplier.sv:21 -> rtl/branch_lane.sv:129
+     12    9.17 ns  rtl/bb_lane.sv:73 -> rtl/bb_link_rx.sv:113
+      4    8.51 ns  rtl/bb_link_rx.sv:113 -> rtl/bb_lane.sv:114
+      3    8.76 ns  rtl/capture_bb.sv:384 -> rtl/capture_bb.sv:351
+      1    8.59 ns  rtl/branch_model.sv:64 -> rtl/branch_model.sv:81
+      1    8.57 ns  rtl/branch_lane.sv:86 -> rtl/branch_multiplier.sv:21
+      1    8.45 ns  rtl/bb_link_rx.sv:113 -> rtl/bb_link_rx.sv:212
+
+and seed 8::
+
+   clk_bb: period 8.14 ns, 290 endpoints arrive after 8.14 ns
+    145    9.90 ns  rtl/branch_multiplier.sv:21 -> rtl/branch_lane.sv:129
+     42    9.61 ns  rtl/bb_link_rx.sv:113 -> rtl/bb_lane.sv:114
+     26    8.53 ns  rtl/branch_multiplier.sv:21 -> rtl/branch_model.sv:64
+     17    9.20 ns  rtl/branch_lane.sv:86 -> rtl/branch_multiplier.sv:21
+     13    9.86 ns  rtl/branch_banks.sv:147 -> rtl/branch_multiplier.sv:21
+      9    9.00 ns  rtl/capture_bb.sv:749 -> rtl/capture_bb.sv:753
+      7    8.55 ns  rtl/branch_lane.sv:47 -> rtl/branch_multiplier.sv:21
+      6    9.27 ns  rtl/branch_lane.sv:109 -> rtl/branch_lane.sv:129
+
+The bank feed group of run W is gone. What is left is the state-lane
+multiplier against its lane logic, from the multiplier output register
+through the step's shift into ``delta`` and from the selected state through
+the error into the multiplier input, and the frame lane's history into the
+frame search of the receiver (the worst path of seed 3, 2.04 ns of routing
+from the frame lane's cell and nine LUT levels). The lane's update loop is
+four registers long and the strobes of a branch come four cycles apart, so a
+register cannot be added to it as it stands. On seed 8 the branches are
+spread more widely: its worst path carries branch 2's step into the power
+multiplier's operands with 9.11 ns of routing across 36 columns.
+
+``runs/placement.png`` now shows seed 3 of run X (``make png SEED=3``): the
+engine (24,954 cells) in the right half, the eight branches (6,163 to 6,203
+cells) on the left and in the middle, the protection file (5,210 cells) in
+the upper middle.
+
+.. image:: placement.png
 
 What was not checked
 --------------------
@@ -629,8 +737,8 @@ The edge-clock side of the I/O gearing is not timed by nextpnr or by the
 post-route check. Only seed 1 was run for each change, so the release rule of
 two seeds is not shown for runs L to O. ``clk_bb`` is not met in any run
 after I, and the crossing check fails in runs L to O as described above.
-The release rule of two routed seeds is not met in runs P, Q, T, U or W, and
-the committed seed (1) routed in none of them. The crossing bounds do not
+The release rule of two routed seeds is not met in runs P, Q, T, U, W or X,
+and the committed seed (1) routed in none of them. The crossing bounds do not
 cover the resets that reach their domain over the global network through a
 DCCA (crossing rows 19 and 36), the block RAM contents of row 26, or the
 drift of the ``clk_bb`` and ``clk_conv`` networks against each other.
