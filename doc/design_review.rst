@@ -8,7 +8,7 @@ closed-loop study added case 15 and reopened case 2. A review of the
 capture-to-commit design, made before its RTL, added findings C1 to C5 and
 the lesser doubts L1 to L8. A review of the link, output and register work
 that had landed added D1 to D8, and defects found in the placed and routed
-design and its release checks added E1 to E8. Each row gives the failing case, its
+design and its release checks added E1 to E9. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. A row whose test does not exist yet says so, and the same row is listed
 under known issues in the README. Tests are named by their testbench: the
@@ -533,3 +533,16 @@ testbench's list of known misses.
        failing check fails the run.
      - ``make top_trips``; a planted failure of ``cause_bits`` at another
        moment (``+plant_check``) fails it.
+   * - E9
+     - Synthesis merged registers of the protection file and the capture
+       into the branch feed copies that have the same inputs, and shared
+       one power-limit register among all eight branches, so branch 7's
+       bank writes ran through logic placed at the protection file (160 of
+       281 late ``clk_bb`` endpoints in run W, seed 4).
+     - Medium
+     - Those registers are kept apart, and the power-limit bit that is the
+       same in every branch has no register.
+     - ``make synth`` runs the feed check, which fails on the netlist of
+       the old RTL; ``make feed-checks`` shows it failing on a planted
+       merge. Run X: the group is gone and ``clk_bb`` reaches 109.05 MHz.
+       The branch unit and top-level testbenches pass on the changed RTL.
