@@ -422,6 +422,15 @@ degrees on branch 2). The run took 118.4 ms of simulated time.
    engine meets the bar of 0.15 dB and 1.5 deg
    21598394 passed, 0 failed
 
+It was repeated once more with ``make full-sim`` from a clean clone of
+commit d73d8b5, which keeps the protection file's and the capture's copies
+of the branch feed apart and drops the power-limit bit that was the same in
+every branch (run X in ``runs/full_pnr.rst``). Every printed figure is the
+same as on 197c305: 225 fits (210 ok, 11 no lag, 4 few samples), 3,615,897
+converter groups with 0 differences, 21,598,394 checks passed, one latency
+of 1,434.226 ns, and the same worst figures per branch (0.107 dB and 1.04
+degrees on branch 0, 1.23 degrees on branch 2).
+
 Not run or not checked
 ----------------------
 
