@@ -73,6 +73,7 @@ struct SampleRecord {
 
 struct Strobe {
     long time;  // ps of the branch strobe
+    long cycle;  // clk_bb cycle of the branch strobe
     long obs_index;  // observation samples presented before it
     std::array<SampleRecord, kBranches> branch;
 };
@@ -81,6 +82,7 @@ struct Take {
     long sample;
     int branch;
     long time;
+    long cycle;
 };
 
 struct Read {
@@ -239,6 +241,8 @@ public:
     int active_bank(int branch) const { return banks_[branch].active(); }
     uint32_t active_word(int branch, int word) const { return banks_[branch].read(banks_[branch].active(), word); }
     long now() const { return now_; }
+    long cycle() const { return bb_cycle_; }
+    long access_cycle() const { return access_cycle_; }
     bool obs_reset() const { return top_->rst_obs; }
     bool locked() const { return top_->obs_locked; }
     long reads_done() const { return long(reads_.size()) + reads_dropped_; }
@@ -296,6 +300,7 @@ private:
             feed_pending_ = false;
             Strobe strobe;
             strobe.time = now_;
+            strobe.cycle = bb_cycle_;
             strobe.obs_index = obs_count_;
             for (int b = 0; b < kBranches; ++b) {
                 SampleRecord& record = strobe.branch[size_t(b)];
@@ -331,7 +336,7 @@ private:
                     ++count;
                     snapshot_branch_[b] = strobes_.size() - 1;
                     snapshot_from_[b] = bb_cycle_ + kSnapshotValid;
-                    takes_.push_back({long(strobes_.size()) - 1, b, now_});
+                    takes_.push_back({long(strobes_.size()) - 1, b, now_, bb_cycle_});
                 }
             if (count != 1 || last_strobe_cycle_ != bb_cycle_ - 1)
                 ++stray_takes_;
@@ -412,6 +417,7 @@ private:
             top_->reg_read = !register_op_.write;
             top_->reg_address = uint16_t(register_op_.address);
             top_->reg_write_data = register_op_.data;
+            access_cycle_ = bb_cycle_;
             register_state_ = 2;
         }
     }
@@ -593,6 +599,7 @@ private:
     int register_state_ = 0;
     uint32_t register_data_ = 0;
     int register_response_ = 0;
+    long access_cycle_ = -1;  // cycle of the last register strobe
 };
 
 }  // namespace
@@ -603,6 +610,13 @@ struct Expect {
     long sample;  // trigger sample of the model
     CaptureSetup setup;
     bool near_wait_start;
+};
+
+// A host stop and the schedule step that it replaced
+struct StopRecord {
+    long write_cycle;
+    long sample = -1;            // first strobe after the stop
+    bool would_trigger = false;  // that step triggers without the stop
 };
 
 // One schedule run: the bench, the model schedule in step with it, and the checks
@@ -632,14 +646,24 @@ public:
             check_response("OFFSET", bench_.write_register(kOffsets + k, uint32_t(config.offsets[k])), 0);
         starts_.push_back(bench_.takes().size());
         check_response("CONTROL start", bench_.write_register(kControl, 1), 0);
+        command_cycle_ = bench_.access_cycle() + 1;
         model_.start(config);
     }
 
     void stop()
     {
         check_response("CONTROL stop", bench_.write_register(kControl, 2), 0);
+        stops_.push_back({bench_.access_cycle()});
+        command_cycle_ = bench_.access_cycle() + 1;
+        unstopped_ = model_;
+        stop_pending_ = true;
         model_.stop();
     }
+
+    const std::vector<StopRecord>& stops() const { return stops_; }
+
+    // Trigger sample of the model's entry while it counts the offset, else -1
+    long trigger_due() const { return trigger_due_; }
 
     // Lets the engine side read every full buffer
     void drain()
@@ -768,7 +792,24 @@ private:
         in.observation_ready = !bench_.obs_reset() && long(bench_.obs_times().size()) >= window_end_;
         in.observation_done = bench_.fills().size() > model_fills_.size() || observation_failed;
         in.observation_failed = observation_failed;
+
+        // Step a copy without the stop as well, to see what the stop replaced
+        if (stop_pending_) {
+            stop_pending_ = false;
+            stops_.back().sample = sample;
+            stops_.back().would_trigger = unstopped_.step(in).trigger;
+        }
+
+        // A start or stop acts in the cycle after its write, and in a strobe
+        // cycle it replaces the step of that strobe
+        in.command = strobe.cycle == command_cycle_;
+
+        bool counting = model_.state() == CaptureSchedule::State::Offset;
         CaptureSchedule::Outputs out = model_.step(in);
+        if (model_.state() != CaptureSchedule::State::Offset)
+            trigger_due_ = -1;
+        else if (!counting)
+            trigger_due_ = sample + out.setup.offset;
 
         if (out.select_change)
             model_selects_.push_back({sample, out.select});
@@ -955,6 +996,11 @@ private:
     bool observation_offset_known_ = false;
     long observation_offset_ = 0;
     std::vector<Held> held_;
+    std::vector<StopRecord> stops_;
+    CaptureSchedule unstopped_;
+    bool stop_pending_ = false;
+    long command_cycle_ = -1;
+    long trigger_due_ = -1;
     bool passed_ = false;
 };
 
@@ -1222,6 +1268,109 @@ int main(int argc, char** argv)
         bench.run_samples(100);
         run.start(config);
         bench.run_samples(9000);
+        run.stop();
+        run.finish();
+        tally_case(run);
+    }
+
+    // Stops swept across the strobe in which a capture would trigger, each
+    // followed by a start and two rounds of fills
+    if (wanted("stop_at_trigger")) {
+        Run run(context.get(), seed + 11, tally, "stop_at_trigger");
+        ScheduleConfig config = round_config();
+        config.branches = 0x21;
+        config.wake_number = 1;
+        config.offset_count = 1;
+        config.offsets[0] = 40;
+        const int enabled[] = {0, 5};
+        Bench& bench = run.bench();
+        run.start(config);
+
+        // Shift 0 puts the stop in the trigger strobe cycle. It comes twice,
+        // because a buffer left behind by the first one hides behind the other.
+        const int shifts[] = {-3, -2, -1, 0, 1, 2, 3, 0};
+        int landed = 0;
+        for (int shift : shifts) {
+            std::string tag = "shift " + std::to_string(shift);
+
+            // Find the wake that starts the offset count. The step in the status
+            // word turns to offset (4) within the sample of that wake.
+            long wake = -1;
+            long limit = bench.cycle() + 4 * 20000;
+            while (wake < 0 && bench.cycle() < limit) {
+                if (((bench.read_register(kStatus) >> 1) & 7) != 4)
+                    continue;
+                wake = long(bench.strobes().size()) - 1;
+                while (bench.strobes()[size_t(wake)].cycle >= bench.access_cycle())
+                    --wake;
+            }
+            run.check(wake >= 0, tag, "the schedule never reached its offset count");
+            if (wake < 0)
+                break;
+
+            // Strobes come every four cycles, so the trigger strobe is known
+            long sample = wake + config.offsets[0];
+            long strobe_cycle = bench.strobes()[size_t(wake)].cycle + 4 * config.offsets[0];
+            run.compare(tag + " trigger sample from the status word", sample, run.trigger_due());
+
+            // Write the stop so that it acts shift cycles after that strobe,
+            // because it acts in the cycle after its write
+            long write_cycle = strobe_cycle + shift - 1;
+            run.check(write_cycle - 1 > bench.cycle(), tag, "trigger too close to place the stop");
+            bench.run_bb(std::max(0L, write_cycle - 1 - bench.cycle()));
+            run.stop();
+            run.compare(tag + " stop write cycle", bench.access_cycle(), write_cycle);
+
+            // Let the stopped window end and the engine read every full buffer
+            bench.run_until([&] { return long(bench.strobes().size()) > sample + config.pre_delay + kLength + 16; },
+                            6000);
+            run.drain();
+            const StopRecord& stop = run.stops().back();
+            bool strobe_seen = stop.sample >= 0 && stop.sample < long(bench.strobes().size());
+            run.check(strobe_seen, tag, "no strobe after the stop");
+            if (!strobe_seen)
+                break;
+            long acted = stop.write_cycle + 1;
+            long trigger_cycle = bench.strobes()[size_t(sample)].cycle;
+            bool in_strobe = acted == trigger_cycle;
+            landed += in_strobe;
+            run.check(in_strobe == (shift == 0), tag + " stop in the trigger strobe cycle",
+                      "stop acted in cycle " + std::to_string(acted) + ", trigger strobe in cycle " +
+                          std::to_string(trigger_cycle));
+            run.check(stop.sample == sample + (shift > 0) && stop.would_trigger == (shift <= 0),
+                      tag + " model step replaced by the stop",
+                      "sample " + std::to_string(stop.sample) + (stop.would_trigger ? " (a trigger)" : "") +
+                          ", trigger sample " + std::to_string(sample));
+            run.compare(tag + " trigger strobe cycle", trigger_cycle, strobe_cycle);
+            for (const Take& take : bench.takes())
+                if (take.sample == sample)
+                    run.compare(tag + " snapshot take cycle", take.cycle, strobe_cycle + 1);
+
+            // Check that the stopped schedule left no buffer behind
+            uint32_t status = bench.read_register(kStatus);
+            run.compare(tag + " running after the stop", status & 1, 0);
+            run.compare(tag + " buffer 0 state", (status >> 12) & 3, 0);
+            run.compare(tag + " buffer 1 state", (status >> 14) & 3, 0);
+            run.check_last_reason("after the stop at " + tag);
+
+            // Start again and wait for two rounds of fills
+            size_t from = bench.fills().size();
+            run.start(config);
+            bool refilled = bench.run_until([&] { return bench.fills().size() >= from + 4; }, 30000);
+            run.check(refilled, tag, "the restarted schedule filled " + std::to_string(bench.fills().size() - from) +
+                                         " of 4 captures in 30000 samples");
+            for (int b : enabled) {
+                long count = 0;
+                for (size_t k = from; k < bench.fills().size(); ++k)
+                    count += bench.fills()[k].second == b;
+                run.compare(tag + " fills of branch " + std::to_string(b) + " after the start", count, 2);
+            }
+            std::printf("stop_at_trigger: %s, trigger sample %ld, stop %s, %zu fills after the start\n", tag.c_str(),
+                        sample, in_strobe ? "in the trigger strobe cycle" : "outside it", bench.fills().size() - from);
+            std::fflush(stdout);
+        }
+        run.compare("stops in the trigger strobe cycle", landed, 2);
+        bench.run_samples(100);
         run.stop();
         run.finish();
         tally_case(run);
