@@ -827,6 +827,10 @@ is cancelled when:
   (status fill timeout),
 * you stop the schedule (status stop).
 
+A start or stop that reaches the schedule in a strobe cycle replaces the step
+of that strobe. A stop in the strobe cycle of a trigger therefore starts no
+capture and takes no buffer, and counts no cancel.
+
 A trip while the schedule waits sends it back to step 1, and the select is
 sent again after the next arm, because a ``clk_conv`` reset (which trips the
 protection) returns the converter side to branch 0 until it takes the select

@@ -378,6 +378,12 @@ module capture_bb #(
         end
     end
 
+    // Start a capture at its trigger strobe
+    // A stop in the strobe cycle replaces the step, so no capture starts.
+    logic capture_start;
+
+    assign capture_start = strobe && trigger && !stop;
+
     // Schedule state
     logic [2:0] last_reason = '0, last_cancel_branch = '0;
 
@@ -517,7 +523,7 @@ module capture_bb #(
             fill_buffer     <= 1'b0;
             window_pending  <= 1'b0;
         end else begin
-            if (strobe && trigger) begin
+            if (capture_start) begin
                 referencing     <= 1'b1;
                 reference_count <= 12'd1;
                 fill_buffer     <= free_buffer;
@@ -533,7 +539,7 @@ module capture_bb #(
     end
 
     always_ff @(posedge clk_bb) begin
-        if (strobe && trigger) begin
+        if (capture_start) begin
             commits         <= host_commit_count[8*branch +: 8];
             sequence_number <= started;
             capture_wake    <= wake_number;
@@ -555,7 +561,7 @@ module capture_bb #(
         if (rst_bb) begin
             window_over_held <= 1'b0;
             window_lost_held <= 1'b0;
-        end else if (strobe && trigger) begin
+        end else if (capture_start) begin
             window_over_held <= 1'b0;
             window_lost_held <= 1'b0;
         end else if (window_arrival) begin
@@ -565,7 +571,7 @@ module capture_bb #(
     end
 
     // Open the observation window with the first reference sample
-    assign window_start = strobe && trigger;
+    assign window_start = capture_start;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
@@ -604,7 +610,7 @@ module capture_bb #(
     (* keep *)
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) snapshot_take <= '0;
-        else        snapshot_take <= strobe && trigger ? 8'(1) << branch : 8'd0;
+        else        snapshot_take <= capture_start ? 8'(1) << branch : 8'd0;
     end
 
     // Write each reference word once its bank is known
@@ -673,13 +679,13 @@ module capture_bb #(
             meta_count       <= '0;
             snapshot_address <= '0;
         end else begin
-            if (!fill_step && meta_state != META_IDLE && !(strobe && trigger)) begin
+            if (!fill_step && meta_state != META_IDLE && !capture_start) begin
                 meta_state   <= META_IDLE;
                 copy_request <= 1'b0;
             end else begin
                 case (meta_state)
                     META_IDLE:
-                        if (strobe && trigger) begin
+                        if (capture_start) begin
                             meta_state   <= META_COPY;
                             copy_request <= 1'b1;
                             copy_word    <= '0;
@@ -742,12 +748,12 @@ module capture_bb #(
 
     (* keep *)
     always_ff @(posedge clk_bb) begin
-        if (strobe && trigger) param_branch <= branch;
+        if (capture_start) param_branch <= branch;
     end
 
     (* keep *)
     always_ff @(posedge clk_bb) begin
-        if (strobe && trigger) snapshot_branch <= branch;
+        if (capture_start) snapshot_branch <= branch;
     end
 
     always_ff @(posedge clk_bb) begin
@@ -797,7 +803,7 @@ module capture_bb #(
             buffer_branch[0] <= '0;
             buffer_branch[1] <= '0;
         end else begin
-            if (strobe && trigger) begin
+            if (capture_start) begin
                 buffer_state[free_buffer]  <= FILLING;
                 buffer_branch[free_buffer] <= branch;
             end
