@@ -8,7 +8,7 @@ closed-loop study added case 15 and reopened case 2. A review of the
 capture-to-commit design, made before its RTL, added findings C1 to C5 and
 the lesser doubts L1 to L8. A review of the link, output and register work
 that had landed added D1 to D8, and defects found in the placed and routed
-design and its release checks added E1 to E9. Each row gives the failing case, its
+design and its release checks added E1 to E10. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. A row whose test does not exist yet says so, and the same row is listed
 under known issues in the README. Tests are named by their testbench: the
@@ -546,3 +546,14 @@ testbench's list of known misses.
        the old RTL; ``make feed-checks`` shows it failing on a planted
        merge. Run X: the group is gone and ``clk_bb`` reaches 109.05 MHz.
        The branch unit and top-level testbenches pass on the changed RTL.
+   * - E10
+     - A stop that reached the capture schedule in the strobe cycle of a
+       trigger stopped the schedule but still started the capture, so its
+       buffer stayed filling until a ``clk_bb`` reset, and a second such
+       stop left no free buffer and stalled every later start.
+     - High
+     - A start or stop in a strobe cycle replaces the step of that strobe,
+       so no capture starts and no buffer is taken (specification,
+       Schedule).
+     - ``capture_tb`` case ``stop_at_trigger`` (fails on the old RTL with a
+       buffer left filling and no fill after the second landing).

@@ -50,7 +50,7 @@ names its record under `runs/`.
 | Result | Target | Figure | Source |
 |---|---|---|---|
 | Branch unit against the bit-exact model | every sample | 14.7 M checks, 0 failed (CI scope); 925 M checks on each of four seeds, 0 failed (full scope) | `make branch_tb`, commit 9c66579 (CI); `make branch_tb_full`, commit d73d8b5 |
-| Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 12 cases, 11 pass and 1 listed miss; LMS front 96 cases (4,317 checks) and engine 96 cases (6,656 checks) with tracked fits, all pass; every planted fault caught (9, 19 and 41); the full scope passes every bit-exact check and misses timing cases (known issue 12) | `make obs_rx_tb capture_tb lms_tb lms_tb_planted lms_tb_full`, commit 9c66579 (CI), full scope commit d73d8b5, and `runs/tracked_fit.rst` |
+| Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 13 cases, 12 pass and 1 listed miss (a stop in a trigger strobe fails on commit 90c8c58 and passes now); LMS front 96 cases (4,317 checks) and engine 96 cases (6,656 checks) with tracked fits, all pass; every planted fault caught (9, 19 and 41); the full scope passes every bit-exact check and misses timing cases (known issue 12) | `make obs_rx_tb capture_tb lms_tb lms_tb_planted lms_tb_full`, commit 9c66579 (CI), full scope commit d73d8b5, and `runs/tracked_fit.rst` |
 | Closed-loop accuracy from 1 us after each wake, wakes 200 to 400 (model) | 0.15 dB, 1.5 degrees | Met in the model with tracked fits, the reset setting: 24 of 24 seeds, worst 0.140 dB and 1.37 degrees (run H, with a fit time about 10 % longer than the RTL's). With full fits only 5 of 8 seeds miss, worst 0.264 dB and 3.11 degrees (run F). Static table 0.76 to 0.84 dB, 5.97 to 6.36 degrees | `runs/closed_loop_seeds.rst`, runs F and H, commit 5c8a12c |
 | Closed loop in RTL through the pins, 400 wakes on all branches | equals the model, meets the bar | Met with tracked fits: over 118 ms the RTL equals the model on all 225 fits, every capture word read, all 210 committed sets and 3.6 M converter groups, and every branch meets the bar (worst 0.107 dB and 1.23 degrees; static table 0.33 to 0.82 dB and 2.3 to 6.1 degrees). With full fits only (`TRACK_LENGTH` 0) the same run misses on branch 1 (0.153 dB, 1.50 degrees), on commits cdb76f0 and 6e82154 | `make top_closed_loop`, `runs/closed_loop_rtl.rst`, commit d73d8b5 (the same result as on 197c305 and on the engine of 1441214 with the tree of c82892c) |
 | Units out of context, a third above their clock | branch, capture writer 163.84; obs side 122.88; engine 81.92 MHz | Branch 178.7 to 184.8 (170.4 after the snapshot change of c82892c); capture writer 167.3 and 174.7, whole capture 183.2; observation receiver 135.5 to 147.7 (input cells stubbed); protection file 173.9 to 178.3; bb register file 214.9; bank claim 215.8 to 225.7; LMS front 101.6 and 100.3 (with tracked fits); LMS solve 95.4, sums 97.4, engine 92.5 (with the front before its area change) | `runs/unit_ooc.rst`, `runs/engine_area.rst`, `runs/tracked_fit.rst` (commits per unit) |
@@ -169,13 +169,13 @@ weakness found is listed here with its reason.
     after the pre-delay, so the usable lag range is 3 to 62; the schedule's
     counts stand still while the lookahead sends no strobes; meta words 80
     to 127 are not written; the settle time before a trigger (128 samples) is
-    assumed for the converter's observation switch. A stop that lands on a
-    trigger strobe leaves that buffer filling until a `clk_bb` reset, and a
-    second such stop stalls the schedule (found by a lockstep comparison
-    outside the repository, on the RTL before and after the schedule change;
-    not fixed, no test in the repository). A trip that arrives in the strobe
-    cycle of a trigger now starts that capture and cancels it at the next
-    strobe. `copy_address` reaches the eight parameter RAMs without a
+    assumed for the converter's observation switch. A trip that arrives in
+    the strobe cycle of a trigger starts that capture and cancels it at the
+    next strobe, while a stop in that cycle starts none (`stop_at_trigger`).
+    That case places the stop from the unit port's one-cycle delay and the
+    status word's step field; the register path of the whole image is not
+    covered, and the case also makes the model take a start in a strobe
+    cycle as its command, which the other cases now share. `copy_address` reaches the eight parameter RAMs without a
     register next to them. The unit testbench runs the cap file with the
     answer in the cycle after the strobe, not the two-cycle answer of the
     image (the top-level runs use the image's). The schedule's step numbers in
