@@ -429,7 +429,9 @@ every branch (run X in ``runs/full_pnr.rst``). Every printed figure is the
 same as on 197c305: 225 fits (210 ok, 11 no lag, 4 few samples), 3,615,897
 converter groups with 0 differences, 21,598,394 checks passed, one latency
 of 1,434.226 ns, and the same worst figures per branch (0.107 dB and 1.04
-degrees on branch 0, 1.23 degrees on branch 2).
+degrees on branch 0, 1.23 degrees on branch 2). The run on commit d063f5a,
+which adds the capture's rule for a stop in a trigger strobe, printed the
+same figures again. No stop is written during the loop.
 
 Not run or not checked
 ----------------------

@@ -730,6 +730,48 @@ the upper middle.
 
 .. image:: placement.png
 
+Run Y, the capture stop fix
+---------------------------
+
+Run Y placed and routed commit d063f5a, which adds to run X the capture's
+rule for a stop in a trigger strobe (43 more LUT4), from a clean clone on
+seeds 1 to 8. The small change moved every placement, so the seeds that
+route are not those of run X.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Wire after refinement
+     - Outcome
+   * - 7
+     - 426,987
+     - Routed in 381 s. ``clk_bb`` 101.44, ``clk_conv`` 164.55, ``clk_obs``
+       99.87, ``clk_lms`` 68.55 MHz. Hold met (0.058 ns). 955 crossing
+       endpoints within their bounds (marker 1.169 ns). All eight enables in
+       their I/O cells. 196 passed, 2 failed
+   * - 1
+     - 441,225
+     - Not converged. The overused wires fell to 157 at iteration 60 and
+       rose again to 2,396 at iteration 119
+   * - 4, 8, 6, 5, 2, 3
+     - 479,890 to 543,963
+     - Not converged. The lowest overuse was 712 to 6,321 wires, rising
+       again to 5,766 to 13,413
+
+All runs not routed were stopped 40 minutes after their start. The late
+``clk_bb`` endpoints of seed 7 are the same groups as in run X::
+
+   clk_bb: period 8.14 ns, 144 endpoints arrive after 8.14 ns
+     99    9.86 ns  rtl/branch_multiplier.sv:21 -> rtl/branch_lane.sv:129
+     29    9.70 ns  rtl/bb_link_rx.sv:113 -> rtl/bb_lane.sv:114
+      5    9.17 ns  rtl/bb_lane.sv:73 -> rtl/bb_link_rx.sv:113
+      2    9.13 ns  rtl/capture_bb.sv:519 -> rtl/capture_bb.sv:351
+
+With one routed seed in each of runs X and Y, the 8 MHz between the best
+seeds of the two runs is the spread between placements, not an effect of the
+capture change.
+
 What was not checked
 --------------------
 
@@ -737,8 +779,8 @@ The edge-clock side of the I/O gearing is not timed by nextpnr or by the
 post-route check. Only seed 1 was run for each change, so the release rule of
 two seeds is not shown for runs L to O. ``clk_bb`` is not met in any run
 after I, and the crossing check fails in runs L to O as described above.
-The release rule of two routed seeds is not met in runs P, Q, T, U, W or X,
-and the committed seed (1) routed in none of them. The crossing bounds do not
+The release rule of two routed seeds is not met in runs P, Q, T, U, W, X or
+Y, and the committed seed (1) routed in none of them. The crossing bounds do not
 cover the resets that reach their domain over the global network through a
 DCCA (crossing rows 19 and 36), the block RAM contents of row 26, or the
 drift of the ``clk_bb`` and ``clk_conv`` networks against each other.
