@@ -96,8 +96,7 @@ weakness found is listed here with its reason.
    66.50 MHz meet their targets in that run. Run Y (commit d063f5a, the
    capture stop fix) routed one seed, at 101.44 MHz, with the same late
    groups; the difference is the spread between placements. Four attempts
-   each removed
-   what the routed reports showed: the area of the engine and the protection
+   each removed what the routed reports showed: the area of the engine and the protection
    file (run P at 76.63 MHz with 2,546 late endpoints to run T at 91.74 MHz
    with 379), the register-bus, arm and capture paths of run T (commits
    c82892c and b8de13e), branch placement regions (run T, worse), and the
