@@ -25,7 +25,7 @@ module bank_claim #(
     output logic [5:0]     param_address = '0,
     output logic [17:0]    param_data = '0,
 
-    output logic [7:0]     host_blocked = 8'hFF,
+    output logic [7:0]     host_blocked = '0,
     output logic [7:0]     lms_refused = '0,
     output logic [8*8-1:0] host_commit_count = '0
 );
@@ -167,9 +167,14 @@ module bank_claim #(
 
     // Block the host while the engine claims or owns a bank, and until the
     // engine writer has seen a bb reset
+    // The block is clear during the reset, because an access that the bb
+    // slice committed just before it is still being decided and must not be
+    // refused for a claim that the reset has ended. The first edge after the
+    // release sets it again while the writer is down, long before the slice
+    // can commit a new access.
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
-            host_blocked <= 8'hFF;
+            host_blocked <= '0;
         end else begin
             for (int b = 0; b < 8; b++)
                 host_blocked[b] <= owner[b] == WAIT || owner[b] == LMS || !lms_writer_up;

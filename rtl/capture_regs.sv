@@ -48,20 +48,15 @@ module capture_regs #(
         $error("capture_regs: ANSWER_DELAY must be 1, 2 or 3");
     end
 
+    // The bus and answer flops have no reset, so that an access the slice
+    // committed before a clk_bb reset still returns its own answer. The
+    // stores and commands after them are on the reset.
     if (ANSWER_DELAY >= 2) begin : bus_stage
-        always_ff @(posedge clk_bb or posedge rst_bb) begin
-            if (rst_bb) begin
-                bus_read  <= 1'b0;
-                bus_write <= 1'b0;
-            end else begin
-                bus_read  <= reg_read;
-                bus_write <= reg_write;
-            end
-        end
-
         // Compare the write value on the way in, so that each refusal is
         // a single flop in the decode cycle
         always_ff @(posedge clk_bb) begin
+            bus_read       <= reg_read;
+            bus_write      <= reg_write;
             bus_address    <= reg_address;
             bus_write_data <= reg_write_data[15:0];
             above_byte     <= reg_write_data[31:8] != '0;
@@ -174,20 +169,11 @@ module capture_regs #(
     logic [SOURCES-1:0] answer_select = '0;
 
     if (ANSWER_DELAY == 3) begin : select_stage
-        always_ff @(posedge clk_bb or posedge rst_bb) begin
-            if (rst_bb) begin
-                answer_strobe   <= 1'b0;
-                answer_response <= OK;
-                answer_select   <= '0;
-            end else begin
-                answer_strobe   <= bus_read || bus_write;
-                answer_response <= response;
-                answer_select   <= select;
-            end
-        end
-
         always_ff @(posedge clk_bb) begin
-            answer_offset <= offset_word;
+            answer_strobe   <= bus_read || bus_write;
+            answer_response <= response;
+            answer_select   <= select;
+            answer_offset   <= offset_word;
         end
     end else begin : select_direct
         assign answer_strobe   = bus_read || bus_write;
@@ -238,11 +224,17 @@ module capture_regs #(
         store_data <= bus_write_data;
     end
 
-    // Write and answer
+    // Answer
+    always_ff @(posedge clk_bb) begin
+        if (answer_strobe) begin
+            reg_response  <= answer_response;
+            reg_read_data <= read_value;
+        end
+    end
+
+    // Write
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
-            reg_response  <= OK;
-            reg_read_data <= '0;
             start         <= 1'b0;
             stop          <= 1'b0;
             branches      <= 8'hFF;
@@ -255,10 +247,6 @@ module capture_regs #(
         end else begin
             start <= bus_write && bus_address == 12'h001 && !control_bad && bus_write_data[0];
             stop  <= bus_write && bus_address == 12'h001 && !control_bad && bus_write_data[1];
-            if (answer_strobe) begin
-                reg_response  <= answer_response;
-                reg_read_data <= read_value;
-            end
             for (int k = 0; k < 8; k++)
                 if (store_offset[k]) offsets[16*k +: 16] <= store_data;
             if (store_branches)  branches     <= store_data[7:0];

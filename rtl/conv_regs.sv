@@ -96,11 +96,10 @@ module conv_regs #(
     assign write_accepted = reg_write && response == OK;
 
     // Answer on the next cycle
-    always_ff @(posedge clk_conv or posedge rst_conv) begin
-        if (rst_conv) begin
-            reg_response  <= OK;
-            reg_read_data <= '0;
-        end else if (reg_read || reg_write) begin
+    // The answer flops have no reset, so that an access the slice committed
+    // before a reset still returns its own answer.
+    always_ff @(posedge clk_conv) begin
+        if (reg_read || reg_write) begin
             reg_response  <= response;
             reg_read_data <= reg_read ? local_data : 32'd0;
         end

@@ -269,19 +269,14 @@ module lms_regs (
         endcase
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            reg_response   <= OK;
-            answer_results <= 1'b0;
-            answer_valid   <= 1'b0;
-            answer_word    <= '0;
-        end else begin
-            answer_results <= reg_read && in_results;
-            answer_valid   <= valid[reg_address[6:4]];
-            answer_word    <= reg_read && reg_address[11:5] == 7'd0 ? answer : '0;
-            if (reg_read || reg_write)
-                reg_response <= !listed ? NO_REG : reg_write && read_only ? REFUSED : OK;
-        end
+    // The answer flops have no reset, so that an access the slice committed
+    // before a clk_lms reset still returns its own answer
+    always_ff @(posedge clk) begin
+        answer_results <= reg_read && in_results;
+        answer_valid   <= valid[reg_address[6:4]];
+        answer_word    <= reg_read && reg_address[11:5] == 7'd0 ? answer : '0;
+        if (reg_read || reg_write)
+            reg_response <= !listed ? NO_REG : reg_write && read_only ? REFUSED : OK;
     end
 
     // Take results from the RAM output

@@ -87,11 +87,10 @@ module obs_regs (
     assign write_accepted = reg_write && response == OK;
 
     // Answer on the next cycle
-    always_ff @(posedge clk_obs or posedge rst_obs) begin
-        if (rst_obs) begin
-            reg_response  <= OK;
-            reg_read_data <= '0;
-        end else if (reg_read || reg_write) begin
+    // The answer flops have no reset, so that an access the slice committed
+    // before a reset still returns its own answer.
+    always_ff @(posedge clk_obs) begin
+        if (reg_read || reg_write) begin
             reg_response  <= response;
             reg_read_data <= reg_read ? local_data : 32'd0;
         end

@@ -39,6 +39,9 @@ module protect_regs (
 
     // Register the bus, because the decode fans out to the monitors of every
     // branch. The slice therefore sees the answer a cycle later.
+    // The bus and answer flops have no reset, so that an access the slice
+    // committed before a clk_bb reset still returns its own answer. The
+    // clears and stores after them are on the reset.
     logic        bus_read = 1'b0, bus_write = 1'b0, bus_seen_clear = 1'b0, bus_total_clear = 1'b0;
     logic [11:0] bus_address = '0;
     logic [16:0] bus_write_data = '0;
@@ -46,13 +49,9 @@ module protect_regs (
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
-            bus_read        <= 1'b0;
-            bus_write       <= 1'b0;
             bus_seen_clear  <= 1'b0;
             bus_total_clear <= 1'b0;
         end else begin
-            bus_read        <= reg_read;
-            bus_write       <= reg_write;
             bus_seen_clear  <= reg_write && reg_address == 12'h002;
             bus_total_clear <= reg_write && reg_address == 12'h003;
         end
@@ -61,6 +60,8 @@ module protect_regs (
     // Compare the write value on the way in, so that the refusals of the
     // decode cycle are single flops
     always_ff @(posedge clk_bb) begin
+        bus_read       <= reg_read;
+        bus_write      <= reg_write;
         bus_address    <= reg_address;
         bus_write_data <= reg_write_data[16:0];
         data_zero      <= reg_write_data == 32'd0;
@@ -215,28 +216,18 @@ module protect_regs (
     logic [1:0]  response_held = OK;
     logic [31:0] local_held = '0;
 
-    always_ff @(posedge clk_bb or posedge rst_bb) begin
-        if (rst_bb) begin
-            answer_pending <= 1'b0;
-            read_held      <= 1'b0;
-            branch_held    <= 1'b0;
-            kind_held      <= '0;
-            response_held  <= OK;
-            reg_response   <= OK;
-            reg_read_data  <= '0;
-        end else begin
-            answer_pending <= bus_read || bus_write;
-            if (bus_read || bus_write) begin
-                read_held     <= bus_read;
-                branch_held   <= branch_register;
-                kind_held     <= bus_address[2:0];
-                response_held <= response;
-            end
-            if (answer_pending) begin
-                reg_response  <= response_held;
-                reg_read_data <= !read_held  ? 32'd0 :
-                                 branch_held ? branch_kind_held[kind_held[2] ? 3'd4 : kind_held] : local_held;
-            end
+    always_ff @(posedge clk_bb) begin
+        answer_pending <= bus_read || bus_write;
+        if (bus_read || bus_write) begin
+            read_held     <= bus_read;
+            branch_held   <= branch_register;
+            kind_held     <= bus_address[2:0];
+            response_held <= response;
+        end
+        if (answer_pending) begin
+            reg_response  <= response_held;
+            reg_read_data <= !read_held  ? 32'd0 :
+                             branch_held ? branch_kind_held[kind_held[2] ? 3'd4 : kind_held] : local_held;
         end
     end
 

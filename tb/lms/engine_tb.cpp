@@ -1144,7 +1144,10 @@ int main(int argc, char** argv)
         bench->run_lms(20);
         bench->reset_bb(true);
         bench->run_lms(5);
+        runner.check(!bench->host_blocked(7), "host_blocked of branch 7", "low during the bb reset", "high");
         bench->reset_bb(false);
+        bool blocked = bench->run_until([&] { return bench->host_blocked(7); }, 4);
+        runner.check(blocked, "host_blocked of branch 7", "high after the bb reset while the writer is down", "low");
         bool free = bench->run_until([&] { return !bench->host_blocked(7); }, 64);
         runner.check(free, "host_blocked of branch 7", "low within 64 clk_lms cycles of the bb reset", "high");
         int commits = bench->bank(7).commits;
