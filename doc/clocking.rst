@@ -257,7 +257,8 @@ specification, section Resets.
 
 These flops have no reset on purpose: the synchronizers and state of the
 toggle pairs, the request bundles of the register master, the answer
-registers of the slices, the dividers of the clock monitor (so it keeps
+registers of the slices and the bus, decode and answer registers of the
+register files (so a committed access returns its own answer), the dividers of the clock monitor (so it keeps
 watching a clock whose domain is held in reset), the crossing memory, the
 parameter memories and the parameter bank states, the held write of the bb
 register file (so a write answered 0x80 is sent again after a ``clk_bb``

@@ -8,7 +8,7 @@ closed-loop study added case 15 and reopened case 2. A review of the
 capture-to-commit design, made before its RTL, added findings C1 to C5 and
 the lesser doubts L1 to L8. A review of the link, output and register work
 that had landed added D1 to D8, and defects found in the placed and routed
-design and its release checks added E1 to E10. Each row gives the failing case, its
+design and its release checks added E1 to E11. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. A row whose test does not exist yet says so, and the same row is listed
 under known issues in the README. Tests are named by their testbench: the
@@ -557,3 +557,24 @@ testbench's list of known misses.
        Schedule).
      - ``capture_tb`` case ``stop_at_trigger`` (fails on the old RTL with a
        buffer left filling and no fill after the second landing).
+   * - E11
+     - A ``PARAM`` word or ``BANK`` commit that the bb slice committed just
+       before a ``clk_bb`` reset was decided during the reset with
+       ``param_blocked`` high, because the bank claim set ``host_blocked``
+       on the reset. It was answered 0x82 and not sent again after the
+       reset. In the capture, protection, obs, conv and lms register files
+       the flops between the commit and the slice's answer had a reset, so
+       a reset in that window answered a read 0x80 with zero data and a
+       refused write 0x80.
+     - High
+     - ``host_blocked`` is low during the reset and high from the first
+       cycle after it while the engine writer is down, and the bus and
+       answer flops of every register file have no reset (specification,
+       Claim and Resets; interface guide, Outcomes).
+     - Top-level cases ``param_reset_bb`` and ``commit_reset_bb`` (0x82 at
+       resets in the two cycles after the commit and at ``bb_clk`` stops
+       242 to 263 ns after the issue on the old RTL) and the
+       ``answer_reset_`` cases (0x80 with zero data and 0x80 for a write to
+       an identity in the prot, cap, obs, conv and lms slices on the old
+       RTL). All pass on the changed RTL. ``engine_tb``
+       ``reset_c5_host_write`` checks the block during and after the reset.

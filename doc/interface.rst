@@ -977,7 +977,9 @@ once it has been committed. ``PARAM`` reaches word ``w`` of branch ``b`` at
      - The bank that is not active
      - Read, and write while that bank is writable. A write is refused once
        the bank has been committed, and while the LMS engine holds the bank
-       (see the specification, section Claim).
+       (see the specification, section Claim). A ``clk_bb`` reset ends the
+       engine's hold, so a write committed by the slice just before the
+       reset is refused only by a committed bank.
    * - 64 to 127
      - The active bank, word ``w`` - 64
      - Read only. A write is refused.
@@ -1673,7 +1675,10 @@ Requests that meet
        reset comes returns 0x81 as soon as the master sees the in-reset level
        of the slice, and has no effect, unless the slice committed it before
        its reset, in which case it returns its status. A write is either
-       fully done (0x80) or not done at all. A domain without a clock answers
+       fully done (0x80) or not done at all. A committed write is refused
+       only for what refuses it without the reset, and a committed read
+       returns the register as the file read it, which can be its reset
+       value. A domain without a clock answers
        0x81 after the 1 us timeout, and the write is withdrawn by the reset
        that comes with the stopped clock.
    * - Access in the first cycle after a reset ends

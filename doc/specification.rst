@@ -586,8 +586,12 @@ The claim also counts the accepted host commits of each branch, in 8 bits
 that wrap. The capture stores the count with each capture, and the engine
 uses it to refuse a stale write (see `Write`_).
 
-After a ``clk_bb`` reset the claims are dropped, and ``host_blocked`` stays
-high until the engine's bank writer counts as up. It counts as up once
+During a ``clk_bb`` reset ``host_blocked`` is low and the claims are
+dropped. A ``PARAM`` word or ``BANK`` commit that the bb slice committed just
+before the reset is still being decided then, and it is refused only by a
+ready bank, because no claim survives the reset. From the first cycle after
+the release ``host_blocked`` is high until the engine's bank writer counts as
+up, long before the slice can commit a new access. It counts as up once
 ``clk_lms`` has echoed the ``clk_bb`` in-reset level, or once the in-reset
 level of ``clk_lms`` itself is seen high, because a writer held in reset has
 dropped its write and cannot start another until it has seen the ``clk_bb``
@@ -2166,6 +2170,12 @@ bank is kept in flops without a reset and sent to the bank again when the
 reset ends, before any strobe can swap a bank. Sending it twice has the same
 effect as once. A register that the reset clears reads its reset value
 afterwards, as if the write had landed just before the reset.
+
+An access that a slice has committed keeps its own answer through a reset of
+the slice's domain. The register files decide and answer it in flops without
+a reset, so a refused write still returns 0x82 and a read returns the value
+that the file read after the commit (the reset value of a register that the
+reset has already cleared). No refusal is forced by the reset itself.
 
 A slice whose clock has stopped never raises its level, so the 1 us access
 timeout also returns 0x81. In this image a slice clock stops only together

@@ -177,9 +177,10 @@ void Fixture::set_lead_hold(int lead, int hold)
     board.host_write(Scoreboard::kHold, 0, 0, uint32_t(hold), host.last().status, host.last().issue + kBbReach);
 }
 
-void Fixture::wait_bb_edge()
+void Fixture::wait_bb_edge() { wait_rise(bench.probe("txcomp_top.clk_bb")); }
+
+void Fixture::wait_rise(Probe& clock)
 {
-    Probe& clock = bench.probe("txcomp_top.clk_bb");
     uint64_t last = clock.get();
     bench.wait_for(
         [&] {

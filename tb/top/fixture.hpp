@@ -194,6 +194,9 @@ public:
     std::string name;
     int finish();
 
+    // Wait for the next rising edge of a clock
+    void wait_rise(Probe& clock);
+
 private:
     void wait_bb_edge();
     std::string domain_stage(Domain domain) const;

@@ -763,6 +763,397 @@ void write_reset(Fixture& top)
     top.run_groups(100);
 }
 
+// Accesses overtaken by a reset of their slice's domain. Each reset is
+// placed on the slice clock, counted from its first edge after the master
+// changes the request toggle, because the slice commits a fixed number of
+// cycles after that edge. A sweep from the issue would drift against the
+// commit as the clk_hk phase moves between frames, and skip cycles.
+constexpr uint64_t kToggleDelay = 240 * kNs;
+constexpr uint64_t kOvertakeHold = 100 * kNs;
+constexpr int kTrialsPerCycle = 4;
+
+Probe& slice_clock(Fixture& top, Domain domain)
+{
+    static const char* names[] = {"txcomp_top.clk_bb", "txcomp_top.clk_conv", "txcomp_top.clk_obs",
+                                  "txcomp_top.clk_lms"};
+    return top.bench.probe(names[domain]);
+}
+
+double slice_period_ps(Domain domain)
+{
+    static const double periods[] = {kCyclePs, kCyclePs, 2 * kObsClockPs, 2 * kCyclePs};
+    return periods[domain];
+}
+
+// Cycles swept from the edge after the reference edge, which +sweep_cycles can replace
+int sweep_cycles(int chosen) { return int(plusarg_int("sweep_cycles", chosen)); }
+
+// Offset of trial n from the reference edge, in the middle of its quarter
+// of a cycle. The sweep starts a cycle after the reference edge, two cycles
+// before the commit.
+uint64_t trial_offset(Domain domain, int n)
+{
+    return uint64_t(std::llround((n + 0.5 + kTrialsPerCycle) * slice_period_ps(domain) / kTrialsPerCycle));
+}
+
+// Start an access and reset the domain at an offset from the reference edge.
+// Returns the answer and the reset time after the issue.
+SpiHost::Result overtaken_access(Fixture& top, Domain domain, bool read, uint16_t address, uint32_t data,
+                                 uint64_t offset, double& after_ns)
+{
+    top.host.start(read, address, data);
+    uint64_t issue = top.host.planned().issue;
+
+    // Take the sixth clk_hk edge after the issue, on which the master changes the toggle
+    top.bench.run_until(top.osc.next_rise(issue + kToggleDelay - 20 * kNs) + 1);
+    Probe& clock = slice_clock(top, domain);
+    tally.check(clock.found(), "[slice_clock] %s is not visible in this build", domain_name(domain));
+    top.wait_rise(clock);
+    uint64_t reset = top.bench.now() + offset;
+    after_ns = double(reset - issue) / 1000.0;
+    top.pulse_reset(domain, reset, reset + kOvertakeHold);
+    top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
+    tally.check(!top.host.last().stray_miso, "host_miso high outside its fields in the frame for 0x%04x", address);
+    return top.host.last();
+}
+
+// A write with bb_clk stopped a set time after its issue instead, started
+// again once the frame ends
+SpiHost::Result stopped_access(Fixture& top, uint16_t address, uint32_t data, uint64_t delay)
+{
+    top.host.start(false, address, data);
+    top.bench.at(top.host.planned().issue + delay, [&top] { top.baseband.stop(); });
+    top.bench.wait_for([&] { return !top.host.busy(); }, 100 * kUs);
+    tally.check(!top.host.last().stray_miso, "host_miso high outside its fields in the frame for 0x%04x", address);
+    top.relink(200);
+    top.use_traffic(true);
+    top.baseband.start(top.bench.now() + 10 * kNs);
+    return top.host.last();
+}
+
+// Read once the slice is up again
+SpiHost::Result read_when_up(Fixture& top, uint16_t address)
+{
+    SpiHost::Result back;
+    for (int attempt = 0; attempt < 10; ++attempt) {
+        back = top.access(true, address);
+        if (back.status != kTimeout)
+            break;
+        top.bench.run_for(2 * kUs);
+    }
+    return back;
+}
+
+// Answers of one sweep
+struct Answers {
+    long done = 0;
+    long timeouts = 0;
+    long refused = 0;
+    long other = 0;
+
+    void count(uint8_t status)
+    {
+        if (status == kDone)
+            ++done;
+        else if (status == kTimeout)
+            ++timeouts;
+        else if (status == kRefused)
+            ++refused;
+        else
+            ++other;
+    }
+};
+
+// Check that the sweep crosses the commit
+void check_crossed(const char* name, const char* sweep, const Answers& answers, long committed, const char* answer)
+{
+    tally.note("%s: %s sweep, %ld answered 0x80, %ld 0x81, %ld 0x82, %ld other", name, sweep, answers.done,
+               answers.timeouts, answers.refused, answers.other);
+    tally.check(committed > 0 && answers.timeouts > 0,
+                "[sweep_window@%s] %s: the %s sweep gave %ld answers of 0x81 and %ld of %s, so it does not cross "
+                "the commit", sweep, name, sweep, answers.timeouts, committed, answer);
+}
+
+// PARAM word 60 (0x2BC) and the BANK commit of branch 3
+constexpr int kOvertakeBranch = 3;
+constexpr int kOvertakeWord = 60;
+constexpr uint32_t kOvertakeFirst = 0x06DF1;
+
+// Training after each clk_bb reset, which brings the link up again, so that
+// a committed bank swaps in at the next symbol start
+constexpr int kRelockTraining = 64;
+
+// From two cycles before the commit to a cycle after the answer, which the
+// bb slice takes six cycles after the commit. The bb_clk stops count from
+// the issue.
+constexpr int kOvertakeCycles = 9;
+const uint64_t kClockStops[] = {160 * kNs, 235 * kNs, 242 * kNs, 249 * kNs, 256 * kNs, 263 * kNs, 320 * kNs};
+
+// A PARAM write answered 0x80 reads its value after the reset, one answered
+// 0x81 leaves the old word, and 0x82 is wrong while the bank is writable
+void check_param(const char* moment, const char* cause, uint32_t value, uint32_t old, const SpiHost::Result& result,
+                 const SpiHost::Result& back, double after_ns)
+{
+    tally.note("param_reset_bb: PARAM 0x%03x = 0x%05x, %s %.1f ns after the issue: status 0x%02x, reads 0x%05x",
+               reg::kParam + 0x80 * kOvertakeBranch + kOvertakeWord - kBb, value, cause, after_ns, result.status,
+               back.data);
+    tally.check(back.status == kDone, "[read_back@%s] param_reset_bb: read of PARAM after the %s gave 0x%02x",
+                moment, cause, back.status);
+    if (result.status == kDone)
+        tally.check(back.data == value,
+                    "[done_write_lost@%s] param_reset_bb: PARAM write of 0x%05x with a %s %.1f ns after the issue "
+                    "was answered 0x80 but reads 0x%05x", moment, value, cause, after_ns, back.data);
+    else if (result.status == kTimeout)
+        tally.check(back.data == old,
+                    "[timeout_write_took_effect@%s] param_reset_bb: PARAM write of 0x%05x with a %s %.1f ns after "
+                    "the issue was answered 0x81 but reads 0x%05x, not the old word 0x%05x", moment, value, cause,
+                    after_ns, back.data, old);
+    else
+        tally.fail("[param_answer@%s] param_reset_bb: PARAM write of 0x%05x with a %s %.1f ns after the issue was "
+                   "answered 0x%02x with the bank writable, and reads 0x%05x (old word 0x%05x)", moment, value, cause,
+                   after_ns, result.status, back.data, old);
+}
+
+// A commit answered 0x80 swaps the bank in at the next symbol start once the
+// link is up, and one answered 0x81 leaves it as it was. Returns BANK as read
+// afterwards, or a ready bank, which would refuse the next commit.
+uint32_t check_commit(Fixture& top, const char* moment, const char* cause, uint32_t before,
+                      const SpiHost::Result& result, double after_ns)
+{
+    uint16_t bank = uint16_t(reg::kBank + kOvertakeBranch);
+    top.bench.run_for(2 * kUs);
+    SpiHost::Result back = read_when_up(top, bank);
+    for (int attempt = 0; attempt < 4 && back.status == kDone && (back.data & 2); ++attempt) {
+        top.bench.run_for(5 * kUs);
+        back = read_when_up(top, bank);
+    }
+    tally.note("commit_reset_bb: BANK 0x%03x = 1 with bank %c active, %s %.1f ns after the issue: status 0x%02x, "
+               "then reads 0x%x", bank - kBb, (before & 1) ? 'B' : 'A', cause, after_ns, result.status, back.data);
+    tally.check(back.status == kDone, "[read_back@%s] commit_reset_bb: read of BANK after the %s gave 0x%02x",
+                moment, cause, back.status);
+    bool swapped = back.status == kDone && (back.data & 3) == ((before & 1) ^ 1);
+    bool kept = back.status == kDone && (back.data & 3) == (before & 1);
+    if (result.status == kDone)
+        tally.check(swapped,
+                    "[done_commit_lost@%s] commit_reset_bb: commit with a %s %.1f ns after the issue was answered "
+                    "0x80, but BANK reads 0x%x after the link is up, with 0x%x before", moment, cause, after_ns,
+                    back.data, before);
+    else if (result.status == kTimeout)
+        tally.check(kept,
+                    "[timeout_commit_took_effect@%s] commit_reset_bb: commit with a %s %.1f ns after the issue was "
+                    "answered 0x81, but BANK reads 0x%x, with 0x%x before", moment, cause, after_ns, back.data,
+                    before);
+    else
+        tally.fail("[commit_answer@%s] commit_reset_bb: commit with a %s %.1f ns after the issue was answered 0x%02x "
+                   "with the bank writable, and BANK reads 0x%x (0x%x before)", moment, cause, after_ns,
+                   result.status, back.data, before);
+    return back.status == kDone ? back.data : 2;
+}
+
+// Bring the link up with bank B of the branch writable, as BANK 0 shows.
+// Bank A takes the set of bank B first, so that a swap keeps the output.
+// Every trial resets clk_bb, which restarts the link and the crossing, so
+// the scoreboard is disturbed from then on.
+size_t bank_b_writable(Fixture& top)
+{
+    top.power_up();
+    top.start_traffic();
+    top.wait_running(200 * kUs);
+    top.run_groups(100);
+    uint32_t words[txc::ParamBanks::kWords];
+    txc::ParamBanks::params_to_words(txc::default_params(kOvertakeBranch), words);
+    for (int w = 0; w < txc::ParamBanks::kWords; ++w)
+        if (words[w] != 0)
+            top.backdoor_write(kOvertakeBranch, w, words[w]);
+    top.backdoor_commit(kOvertakeBranch);
+    top.run_groups(150);
+    top.expect_read(uint16_t(reg::kBank + kOvertakeBranch), 0, "bank A active and bank B writable");
+    return top.board.disturb(top.bench.now(), UINT64_MAX, true);
+}
+
+// Bring the link and the crossing back
+void relink_after_sweep(Fixture& top, size_t quiet)
+{
+    top.relink(300);
+    top.wait_running(300 * kUs, false);
+    top.board.end_disturbance(quiet, top.bench.now() + 2 * kUs);
+    top.run_groups(100);
+}
+
+void param_reset_bb(Fixture& top)
+{
+    const char* name = "param_reset_bb";
+    size_t quiet = bank_b_writable(top);
+    uint16_t word = uint16_t(reg::kParam + 0x80 * kOvertakeBranch + kOvertakeWord);
+    uint32_t old = top.read(word, "PARAM word before the sweep");
+    int trial = 0;
+    auto fresh = [&] {
+        uint32_t value = (kOvertakeFirst + 0x1111u * uint32_t(trial++)) & 0x3FFFF;
+        return value == old ? value ^ 0x20000 : value;
+    };
+
+    // Sweep a clk_bb reset over the writes
+    int trials = kTrialsPerCycle * sweep_cycles(kOvertakeCycles);
+    Answers swept;
+    for (int n = 0; n < trials; ++n) {
+        uint32_t value = fresh();
+        double after_ns = 0;
+        SpiHost::Result result =
+            overtaken_access(top, kDomainBb, false, word, value, trial_offset(kDomainBb, n), after_ns);
+        top.relink(kRelockTraining);
+        top.use_traffic(true);
+        SpiHost::Result back = read_when_up(top, word);
+        check_param("param_reset", "clk_bb reset", value, old, result, back, after_ns);
+        swept.count(result.status);
+        if (back.status == kDone)
+            old = back.data;
+    }
+    check_crossed(name, "param_reset", swept, swept.done, "0x80");
+
+    // Stop bb_clk at a few moments instead
+    Answers stopped;
+    for (uint64_t delay : kClockStops) {
+        uint32_t value = fresh();
+        SpiHost::Result result = stopped_access(top, word, value, delay);
+        SpiHost::Result back = read_when_up(top, word);
+        check_param("param_clock_stop", "bb_clk stop", value, old, result, back, delay / 1000.0);
+        stopped.count(result.status);
+        if (back.status == kDone)
+            old = back.data;
+    }
+    check_crossed(name, "param_clock_stop", stopped, stopped.done, "0x80");
+    relink_after_sweep(top, quiet);
+}
+
+void commit_reset_bb(Fixture& top)
+{
+    const char* name = "commit_reset_bb";
+    size_t quiet = bank_b_writable(top);
+    uint16_t bank = uint16_t(reg::kBank + kOvertakeBranch);
+    uint32_t before = top.read(bank, "BANK before the sweep");
+
+    // Sweep a clk_bb reset over the commits, as long as no bank stays ready
+    int trials = kTrialsPerCycle * sweep_cycles(kOvertakeCycles);
+    Answers swept;
+    for (int n = 0; n < trials && !(before & 2); ++n) {
+        double after_ns = 0;
+        SpiHost::Result result =
+            overtaken_access(top, kDomainBb, false, bank, 1, trial_offset(kDomainBb, n), after_ns);
+        top.relink(kRelockTraining);
+        top.use_traffic(true);
+        before = check_commit(top, "commit_reset", "clk_bb reset", before, result, after_ns);
+        swept.count(result.status);
+    }
+    check_crossed(name, "commit_reset", swept, swept.done, "0x80");
+
+    // Stop bb_clk at a few moments instead
+    Answers stopped;
+    for (uint64_t delay : kClockStops) {
+        if (before & 2)
+            break;
+        SpiHost::Result result = stopped_access(top, bank, 1, delay);
+        before = check_commit(top, "commit_clock_stop", "bb_clk stop", before, result, delay / 1000.0);
+        stopped.count(result.status);
+    }
+    check_crossed(name, "commit_clock_stop", stopped, stopped.done, "0x80");
+    relink_after_sweep(top, quiet);
+}
+
+// Reads of a fixed identity and writes to it, with a reset of the slice's
+// domain swept over the time from the slice's commit to its answer. The
+// sweep runs from two cycles before the commit to a cycle after the answer,
+// which the slice takes its ANSWER_DELAY after the commit.
+struct AnswerSweep {
+    const char* test;
+    const char* slice;
+    Domain domain;
+    uint16_t identity;
+    uint32_t value;
+    int cycles;
+};
+
+const AnswerSweep answer_sweeps[] = {
+    {"answer_reset_bb", "bb", kDomainBb, reg::kBbIdentity, 0x62620001, 9},
+    {"answer_reset_prot", "prot", kDomainBb, reg::kProtIdentity, 0x70720001, 6},
+    {"answer_reset_cap", "cap", kDomainBb, reg::kCapIdentity, 0x63610001, 6},
+    {"answer_reset_obs", "obs", kDomainObs, reg::kObsIdentity, 0x6F620002, 4},
+    {"answer_reset_conv", "conv", kDomainConv, reg::kConvIdentity, 0x63760001, 4},
+    {"answer_reset_lms", "lms", kDomainLms, reg::kLmsIdentity, 0x6C6D0002, 4},
+};
+
+void answer_reset(Fixture& top)
+{
+    const AnswerSweep* sweep = nullptr;
+    for (const AnswerSweep& entry : answer_sweeps)
+        if (top.name == entry.test)
+            sweep = &entry;
+    const char* name = sweep->test;
+    const char* domain = domain_name(sweep->domain);
+    int trials = kTrialsPerCycle * sweep_cycles(sweep->cycles);
+    top.power_up();
+    top.start_traffic();
+    top.wait_running(200 * kUs);
+    top.run_groups(100);
+
+    // A clk_bb or clk_conv reset restarts the crossing, and clk_bb the link too
+    bool restarts = sweep->domain == kDomainBb || sweep->domain == kDomainConv;
+    size_t quiet = restarts ? top.board.disturb(top.bench.now(), UINT64_MAX, true) : 0;
+
+    // A read answered 0x80 returns the identity, and read data are zero otherwise
+    Answers reads;
+    for (int n = 0; n < trials; ++n) {
+        double after_ns = 0;
+        SpiHost::Result result = overtaken_access(top, sweep->domain, true, sweep->identity, 0,
+                                                  trial_offset(sweep->domain, n), after_ns);
+        tally.note("%s: read of the %s identity, %s reset %.1f ns after the issue: status 0x%02x, data 0x%08x", name,
+                   sweep->slice, domain, after_ns, result.status, result.data);
+        reads.count(result.status);
+        if (result.status == kDone)
+            tally.check(result.data == sweep->value,
+                        "[done_read_data] %s: read of the %s identity with a %s reset %.1f ns after the issue was "
+                        "answered 0x80 with 0x%08x, expected 0x%08x", name, sweep->slice, domain, after_ns,
+                        result.data, sweep->value);
+        else if (result.status == kTimeout)
+            tally.check(result.data == 0,
+                        "[timeout_read_data] %s: read of the %s identity with a %s reset %.1f ns after the issue was "
+                        "answered 0x81 with data 0x%08x", name, sweep->slice, domain, after_ns, result.data);
+        else
+            tally.fail("[read_answer] %s: read of the %s identity with a %s reset %.1f ns after the issue was "
+                       "answered 0x%02x", name, sweep->slice, domain, after_ns, result.status);
+    }
+    check_crossed(name, "read", reads, reads.done, "0x80");
+
+    // The identity is read-only, so a write is refused or times out
+    Answers writes;
+    for (int n = 0; n < trials; ++n) {
+        uint32_t value = 0x100u + uint32_t(n);
+        double after_ns = 0;
+        SpiHost::Result result = overtaken_access(top, sweep->domain, false, sweep->identity, value,
+                                                  trial_offset(sweep->domain, n), after_ns);
+        tally.note("%s: write of 0x%08x to the %s identity, %s reset %.1f ns after the issue: status 0x%02x", name,
+                   value, sweep->slice, domain, after_ns, result.status);
+        writes.count(result.status);
+        tally.check(result.status == kRefused || result.status == kTimeout,
+                    "[read_only_answer] %s: write of 0x%08x to the %s identity with a %s reset %.1f ns after the "
+                    "issue was answered 0x%02x, expected 0x82 or 0x81", name, value, sweep->slice, domain, after_ns,
+                    result.status);
+    }
+    check_crossed(name, "write", writes, writes.refused, "0x82");
+
+    // The slice answers normally afterwards
+    SpiHost::Result back = read_when_up(top, sweep->identity);
+    tally.check(back.status == kDone && back.data == sweep->value,
+                "[identity_after] %s: the %s identity reads 0x%08x with status 0x%02x after the sweep", name,
+                sweep->slice, back.data, back.status);
+    if (restarts) {
+        if (sweep->domain == kDomainBb)
+            top.relink(300);
+        top.wait_running(300 * kUs, false);
+        top.board.end_disturbance(quiet, top.bench.now() + 2 * kUs);
+    }
+    top.run_groups(100);
+}
+
 void conv_phase(Fixture& top)
 {
     bring_up(top);
@@ -1219,6 +1610,22 @@ const std::vector<TestCase>& test_cases()
             {"write_reset_conv", "PHASE_OFFSET writes swept across a clk_conv reset end", "", nullptr, write_reset},
             {"write_reset_lms", "SWEEPS writes swept across a clk_lms reset end", "", nullptr, write_reset},
             {"write_reset_hk", "COOL_DOWN frames started across a clk_hk reset end", "", nullptr, write_reset},
+            {"param_reset_bb", "PARAM writes overtaken by a clk_bb reset or a bb_clk stop, 0x82 never", "", nullptr,
+             param_reset_bb},
+            {"commit_reset_bb", "BANK commits overtaken by a clk_bb reset or a bb_clk stop, 0x82 never", "", nullptr,
+             commit_reset_bb},
+            {"answer_reset_bb", "bb identity read and written under a clk_bb reset after the commit", "", nullptr,
+             answer_reset},
+            {"answer_reset_prot", "prot identity read and written under a clk_bb reset after the commit", "", nullptr,
+             answer_reset},
+            {"answer_reset_cap", "cap identity read and written under a clk_bb reset after the commit", "", nullptr,
+             answer_reset},
+            {"answer_reset_obs", "obs identity read and written under a clk_obs reset after the commit", "", nullptr,
+             answer_reset},
+            {"answer_reset_conv", "conv identity read and written under a clk_conv reset after the commit", "",
+             nullptr, answer_reset},
+            {"answer_reset_lms", "lms identity read and written under a clk_lms reset after the commit", "", nullptr,
+             answer_reset},
             {"conv_phase_00", "converter clock start phase 0, divider edge 0", PHASE(0, 0), nullptr, conv_phase},
             {"conv_phase_01", "converter clock start phase 0, divider edge 1", PHASE(0, 1), nullptr, conv_phase},
             {"conv_phase_10", "converter clock start phase 1, divider edge 0", PHASE(1, 0), nullptr, conv_phase},

@@ -20,3 +20,6 @@ forceable -module "clocks" -var "clk_obs"
 forceable -module "clocks" -var "clk_conv"
 public_flat_rd -module "txcomp_top" -var "clk_obs"
 public_flat_rd -module "txcomp_top" -var "clk_conv"
+
+// Slice clocks, on which the register reset cases place their resets
+public_flat_rd -module "txcomp_top" -var "clk_lms"
