@@ -772,6 +772,77 @@ With one routed seed in each of runs X and Y, the 8 MHz between the best
 seeds of the two runs is the spread between placements, not an effect of the
 capture change.
 
+Run Z, committed accesses through a domain reset
+------------------------------------------------
+
+Run Z placed and routed commit 1bbe13e, which takes the reset off the bank
+claim's ``host_blocked`` during a ``clk_bb`` reset and off the bus and answer
+flops of the register files (design review row E11), from a clean clone on
+seeds 1 to 8. Synthesis gave 53,558 LUT4 (64.0 percent, 70 more than run Y),
+41,704 FF, 88 DP16KD and 100 MULT18X18D, and the feed check passed on all
+nine buses. Synthesis took 4 minutes and the seeds started together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Wire after refinement
+     - Outcome
+   * - 1
+     - 418,880
+     - Routed, 182 s of router2. ``clk_bb`` 94.35, ``clk_conv`` 146.20,
+       ``clk_obs`` 104.72, ``clk_lms`` 69.45 MHz. Hold met (0.058 ns). 956
+       crossing endpoints, none unsynchronized, all within their bounds
+       (marker 1.251 ns against 2 ns). All eight enables in their I/O cells.
+       196 passed, 2 failed (``clk_bb`` and its log line)
+   * - 2
+     - 418,951
+     - Routed, 241 s. ``clk_bb`` 98.90, ``clk_conv`` 150.97, ``clk_obs``
+       98.49, ``clk_lms`` 72.52 MHz. Hold met (0.059 ns). 956 crossing
+       endpoints within their bounds (marker 1.165 ns). All eight enables in
+       their I/O cells. 196 passed, 2 failed
+   * - 7
+     - 450,505
+     - Routed, 265 s. ``clk_bb`` 92.64, ``clk_conv`` 144.43, ``clk_obs``
+       98.36, ``clk_lms`` 73.24 MHz. Hold met (0.058 ns). 956 crossing
+       endpoints within their bounds (marker 1.107 ns). All eight enables in
+       their I/O cells. 196 passed, 2 failed
+   * - 3, 5, 6, 4, 8
+     - 500,386, 499,748, 503,984, 517,724, 524,690
+     - Not converged. The lowest overuse was 8,532, 4,880, 3,795, 4,442 and
+       5,092 wires, rising again to 8,247 to 10,446; the runs were stopped
+       28 minutes after their start, with the overuse doubled
+
+The committed seed routed for the first time, so the release rule of the
+committed seed and one other is met for routing. ``clk_bb`` is not met on any
+seed. The wire after placement again separates the seeds that route (below
+451,000) from those that do not (above 499,000). The crossing check
+found one endpoint more than in run Y, in the capture's ``clk_obs`` to
+``clk_bb`` bundle (row 38, 10 endpoints against 9), and every endpoint of the
+row is within its bound.
+
+The late ``clk_bb`` endpoints are the groups of runs X and Y, seed 1::
+
+   clk_bb: period 8.14 ns, 124 endpoints arrive after 8.14 ns
+     76   10.60 ns  rtl/branch_multiplier.sv:21 -> rtl/branch_lane.sv:129
+     16    8.31 ns  rtl/branch_banks.sv:153 -> .../cells_map_trellis.v:16
+     12    9.14 ns  rtl/bb_lane.sv:73 -> rtl/bb_link_rx.sv:113
+      7    8.88 ns  rtl/capture_bb.sv:755 -> rtl/capture_bb.sv:759
+      5    8.79 ns  rtl/branch_lane.sv:86 -> rtl/branch_multiplier.sv:21
+      5    8.26 ns  rtl/bb_link_rx.sv:113 -> rtl/bb_lane.sv:114
+
+and seed 2::
+
+   clk_bb: period 8.14 ns, 108 endpoints arrive after 8.14 ns
+     29    8.99 ns  rtl/bb_link_rx.sv:113 -> rtl/bb_lane.sv:114
+     26    9.77 ns  rtl/branch_multiplier.sv:21 -> rtl/branch_lane.sv:129
+     17   10.11 ns  rtl/bb_link_rx.sv:113 -> rtl/bb_link_rx.sv:113
+     15    8.84 ns  rtl/capture_bb.sv:122 -> rtl/capture_bb.sv:674
+
+The register-file change is not on these paths. Against run X (109.05 MHz)
+the best seed lost 10 MHz, within the spread between placements that runs X
+and Y showed.
+
 What was not checked
 --------------------
 
@@ -780,7 +851,8 @@ post-route check. Only seed 1 was run for each change, so the release rule of
 two seeds is not shown for runs L to O. ``clk_bb`` is not met in any run
 after I, and the crossing check fails in runs L to O as described above.
 The release rule of two routed seeds is not met in runs P, Q, T, U, W, X or
-Y, and the committed seed (1) routed in none of them. The crossing bounds do not
+Y, and the committed seed (1) routed in none of them; in run Z it routed with
+two others. The crossing bounds do not
 cover the resets that reach their domain over the global network through a
 DCCA (crossing rows 19 and 36), the block RAM contents of row 26, or the
 drift of the ``clk_bb`` and ``clk_conv`` networks against each other.

@@ -343,3 +343,85 @@ run: ``make ci``, the whole-design synthesis and place and route, and the
 release runs. The saturation of ``SATURATED`` at 0xFFFFFFFF needs 2^32
 saturated samples and was not simulated.
 
+
+State lane and frame search
+---------------------------
+
+The two largest late ``clk_bb`` groups of runs X, Y and Z are the branch
+state lane (multiplier output through the step's shift into ``delta``) and
+the frame lane's history into the receiver's frame search. Both units were
+changed without moving an output by a cycle and timed out of context at
+163.84 MHz with the static placer, against commit 1d7e5c6 on the same seeds.
+A copy of ``scripts/timing_post_route.py`` that keeps the worst path of every
+RTL line pair gave the stage figures below (not in the repository).
+
+The lane now applies shift bits 4 to 1 between the multiplier output and
+``delta`` and the lowest bit in front of the adder, carried in a flop of its
+own (24 flops in the whole design). ``branch_unit``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Fmax before, after (MHz)
+     - Product to ``delta`` (ns)
+     - Select to multiplier input (ns)
+     - Add stage to the select (ns)
+   * - 1
+     - 176.68, 175.44
+     - 5.66, 4.92
+     - 5.02, 4.80
+     - 4.73, 5.19
+   * - 2
+     - 175.72, 189.32
+     - 5.69, 4.93
+     - 5.15, 4.79
+     - 4.54, 4.96
+   * - 3
+     - 175.99, 190.29
+     - 5.62, 4.99
+     - 5.07, 4.84
+     - 4.68, 5.12
+
+Seed 1 is now limited by the power limit into the heating term of
+``branch_model``, outside the lane. Two other splits were rejected: all three
+fine bits in the add stage (158 to 159 MHz, four LUT levels before the carry
+chain) and bits 1 and 0 there (182 to 186 MHz, but the add stage 5.4 to 5.5
+ns). The old and new shift were proved equal as combinational modules with
+yosys ``miter -equiv`` and ``sat -prove-asserts``.
+
+The frame search now takes the lane's pattern compares from flops computed a
+cycle early from the history and the gearing output, for both parities, and
+uses them one-hot (two zeros of 11110 never fall within four bits, so at most
+one position matches). ``bb_link_rx``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Fmax before, after (MHz)
+     - Frame lane to search (ns, LUT levels)
+     - Search to lane lock (ns)
+   * - 1
+     - 173.55, 185.67
+     - 4.93 (8), 4.81 (4)
+     - 5.76, 5.01
+   * - 2
+     - 183.18, 186.08
+     - 4.87 (4), 4.57 (4)
+     - 5.46, 5.04
+   * - 3
+     - 169.18, 178.35
+     - 4.70 (8), 4.62 (4)
+     - 5.91, 5.18
+
+Out of context the layout is compact, so the 2 ns of routing from the frame
+lane seen in the whole design does not show here. The receiver was also
+compared cycle by cycle with the old one in a lockstep simulation outside the
+repository (three seeds of 200,000 cycles with slips, parity toggles, resets,
+retrains and bad words, 0 differences; planted faults gave 3,868 to 27,770).
+
+What was run: ``make lint``, ``make branch_tb``, ``branch_tb_planted`` and the
+full branch scope on seeds 1 to 4 (0 failed), ``make top_tb`` and
+``make icarus_x`` with the receiver change, and the seeds above. The whole
+design is timed in run Z2 (``runs/full_pnr.rst``).
