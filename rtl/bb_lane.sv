@@ -69,13 +69,10 @@ module bb_lane (
 
     // Keep the last five nibbles, newest bit in history[0]
     logic [19:0] history = '0;
-    logic [19:0] history_next;
-
-    assign history_next = {history[15:0], bits};
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) history <= '0;
-        else        history <= history_next;
+        else        history <= {history[15:0], bits};
     end
 
     // Take the lane one bit earlier at odd frame parity
@@ -86,28 +83,11 @@ module bb_lane (
 
     assign stream = bit_step ? {history[18:0], bits[3]} : history;
 
-    // Compare the 11110 pattern a cycle early
-    // Position k of its zero is counted from the first bit. At odd parity the
-    // stream moves by one bit, so its positions 0 to 2 are the even compares
-    // of positions 1 to 3, and position 3 has its zero in the gearing output
-    // of its own cycle, which is checked at the select. A parity change
-    // between the two cycles therefore still selects the right compare.
-    logic [3:0] early_match = '0;
-    logic       early_ones  = 1'b0;
-
-    always_ff @(posedge clk_bb or posedge rst_bb) begin
-        if (rst_bb) begin
-            early_match <= '0;
-            early_ones  <= 1'b0;
-        end else begin
-            for (int k = 0; k < 4; k++)
-                early_match[k] <= history_next[7-k -: 5] == 5'b11110;
-            early_ones <= history_next[3:0] == 4'b1111;
-        end
+    // Find the 11110 pattern, position k of its zero counted from the first bit
+    always_comb begin
+        for (int k = 0; k < 4; k++)
+            match[k] = stream[7-k -: 5] == 5'b11110;
     end
-
-    // Select the compares of this cycle's parity
-    assign match = bit_step ? {early_ones && !bits[3], early_match[3:1]} : early_match;
 
     // Select the nibble delayed by delay_bits
     always_ff @(posedge clk_bb or posedge rst_bb) begin
@@ -121,10 +101,11 @@ module bb_lane (
     logic [2:0] since = '1;
     logic [2:0] count = '0;
 
-    // Encode the position without priority
-    // Two zeros of 11110 never fall within four bits of each other, so at
-    // most one position matches.
-    assign offset_now = {frame_phase - 2'd1, match[3] || match[2], match[3] || match[1]};
+    always_comb begin
+        offset_now = {frame_phase - 2'd1, 2'b00};
+        for (int k = 0; k < 4; k++)
+            if (match[k]) offset_now = {frame_phase - 2'd1, 2'(k)};
+    end
 
     // Accept offsets from -6 to 6 bits
     assign offset_legal = offset_now != 4'd7 && offset_now != 4'd8 && offset_now != 4'd9;

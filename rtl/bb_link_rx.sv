@@ -87,32 +87,34 @@ module bb_link_rx (
     // Each parity then ends at one phase of clk_bb to the pins, whatever the
     // CLKDIVF start.
     logic [3:0] frame_match;
-    logic       frame_found;
+    logic [1:0] frame_position;
     logic       slip_needed;
     logic [2:0] frame_since = '1;
     logic [1:0] frame_count = '0;
-    logic [3:0] last_match = 4'b0001;
+    logic [1:0] last_position = '0;
     logic [3:0] slip_wait = '0;
     logic       frame_consistent;
     logic       lose_framing;
     logic       leave_training;
 
-    // Use the compares as a one-hot position
-    // The pattern never matches at two positions at once, so the search
-    // needs no priority encoder, and the last position is kept one-hot too.
     assign frame_match = lane_match[FRAME];
-    assign frame_found = frame_match != 4'b0000;
+
+    always_comb begin
+        frame_position = 2'd0;
+        for (int k = 0; k < 4; k++)
+            if (frame_match[k]) frame_position = 2'(k);
+    end
 
     // Slip at position two, also where the step toggle lands an odd one there
-    assign slip_needed = frame_match[2] || (odd_parity ? frame_match[1] : frame_match[3]);
+    assign slip_needed = frame_position == 2'd2 || frame_position == (odd_parity ? 2'd1 : 2'd3);
 
-    assign frame_consistent = frame_since == 3'd3 && (frame_match & last_match) != 4'b0000;
+    assign frame_consistent = frame_since == 3'd3 && frame_position == last_position;
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin
             state          <= SEARCH;
             raw_phase      <= '0;
-            last_match     <= 4'b0001;
+            last_position  <= '0;
             frame_since    <= '1;
             frame_count    <= '0;
             slip_wait      <= '0;
@@ -129,18 +131,18 @@ module bb_link_rx (
                 frame_count <= '0;
             end else begin
                 case (state)
-                    SEARCH: if (frame_found) begin
-                        frame_since <= '0;
-                        last_match  <= frame_match;
-                        frame_count <= frame_consistent ? frame_count + 2'd1 : 2'd0;
+                    SEARCH: if (frame_match != 4'b0000) begin
+                        frame_since   <= '0;
+                        last_position <= frame_position;
+                        frame_count   <= frame_consistent ? frame_count + 2'd1 : 2'd0;
                         if (frame_consistent && frame_count == 2'd2) begin
                             frame_count <= '0;
-                            if (frame_match[0]) begin
+                            if (frame_position == 2'd0) begin
                                 state     <= FRAMED;
                                 raw_phase <= 2'd2;
                             end else begin
                                 state          <= SLIP;
-                                odd_parity     <= odd_parity ^ (frame_match[1] || frame_match[3]);
+                                odd_parity     <= odd_parity ^ frame_position[0];
                                 clkdiv_alignwd <= slip_needed;
                                 slip_wait      <= '1;
                             end

@@ -105,7 +105,6 @@ module branch_lane #(
     logic [39:0]        state_b = '0, state_c = '0, state_d = '0;
     logic [4:0]         shift_b = '0, shift_c = '0;
     logic signed [40:0] delta = '0;
-    logic               halve = 1'b0;
 
     always_ff @(posedge clk_bb) begin
         state_b <= selected;
@@ -114,21 +113,19 @@ module branch_lane #(
         shift_c <= shift_b;
     end
 
-    // Shift the step right by all but the lowest bit of the pole shift, in
-    // groups of eight and then in pairs. The lowest bit is applied in the add
-    // stage, because in the full device the route from the multiplier output
-    // takes most of this cycle.
+    // Shift the step right by the pole shift, first by whole groups of eight
+    // and then by the rest. Written as one shift, the shifter mapped to five
+    // or six LUT levels and set the clock rate out of context.
     logic signed [40:0] widened, coarse, shifted;
 
     assign widened = 41'($signed({product, 6'b0}));
     assign coarse  = shift_c[4] ? (shift_c[3] ? widened >>> 24 : widened >>> 16)
                                 : (shift_c[3] ? widened >>> 8 : widened);
-    assign shifted = shift_c[2] ? (shift_c[1] ? coarse >>> 6 : coarse >>> 4)
-                                : (shift_c[1] ? coarse >>> 2 : coarse);
+    assign shifted = coarse >>> shift_c[2:0];
 
-    // Apply the forced values one stage early, so the last stage only shifts
-    // by one and adds. A forced load copies the second state of the lane,
-    // which is still the value from before this sample's update.
+    // Apply the forced values one stage early, so the last stage only adds.
+    // A forced load copies the second state of the lane, which is still the
+    // value from before this sample's update.
     always_ff @(posedge clk_bb) begin
         if (force_load)      state_d <= clamp(state[1]);
         else if (force_zero) state_d <= '0;
@@ -136,14 +133,10 @@ module branch_lane #(
 
         if (force_load || force_zero) delta <= '0;
         else                          delta <= shifted;
-        halve <= shift_c[0];
     end
 
-    // Apply the last shift bit and add the step
-    logic signed [40:0] step;
-
-    assign step = halve ? delta >>> 1 : delta;
-    assign sum  = 42'($signed({2'b00, state_d}) + $signed({step[40], step}));
+    // Add the step
+    assign sum = 42'($signed({2'b00, state_d}) + $signed({delta[40], delta}));
 
     always_ff @(posedge clk_bb or posedge rst_bb) begin
         if (rst_bb) begin

@@ -843,6 +843,61 @@ The register-file change is not on these paths. Against run X (109.05 MHz)
 the best seed lost 10 MHz, within the spread between placements that runs X
 and Y showed.
 
+Run Z2, the state lane and frame search changes
+-----------------------------------------------
+
+Run Z2 placed and routed commit d11c965, which adds to run Z the state lane's
+split shift (commit bce00ba) and the frame search's registered compares
+(commit d9f36f8, ``runs/unit_ooc.rst``), from a clean clone on seeds 1 to 8.
+Synthesis gave 53,509 LUT4, 41,815 FF, 88 DP16KD and 100 MULT18X18D, and the
+feed check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Wire after refinement
+     - Outcome
+   * - 2
+     - 435,513
+     - Routed, 172 s of router2. ``clk_bb`` 108.03, ``clk_conv`` 141.84,
+       ``clk_obs`` 85.47 (target 92.16), ``clk_lms`` 72.10 MHz. Hold met,
+       955 crossing endpoints within their bounds (marker 1.515 ns), all
+       eight enables in their I/O cells. 195 passed, 3 failed
+   * - 3
+     - 497,299
+     - Routed, 206 s. ``clk_bb`` 73.57, ``clk_lms`` 50.18 MHz (target
+       61.44), ``clk_conv`` 138.99, ``clk_obs`` 101.71 MHz. Hold, crossings
+       (marker 0.913 ns) and enables met. 195 passed, 3 failed
+   * - 8, 6, 5, 4, 7, 1
+     - 481,675 to 515,167
+     - Not converged. The lowest overuse was 253 (seed 5), 1,673, 2,710,
+       3,339, 5,531 (seed 1) and 8,222 wires, rising again to 23,245 to
+       30,035; the runs were stopped 30 minutes after their start
+
+On seed 2 the two changed groups are no longer the worst. The lane's product
+stage fell to 8.74 ns (11 endpoints, 10.60 ns on seed 1 of run Z) and the
+frame lane into the search is gone from the list::
+
+   clk_bb: period 8.14 ns, 57 endpoints arrive after 8.14 ns
+     16    8.83 ns  rtl/branch_lane.sv:47 -> rtl/branch_multiplier.sv:21
+     11    8.74 ns  rtl/branch_multiplier.sv:21 -> rtl/branch_lane.sv:132
+      6    9.17 ns  rtl/txcomp_top.sv:356 -> rtl/branch_multiplier.sv:21
+      5    9.02 ns  rtl/bb_link_rx.sv:111 -> rtl/bb_lane.sv:133
+      3    9.26 ns  rtl/capture_bb.sv:674 -> rtl/capture_bb.sv:351
+   clk_obs: period 10.85 ns, 31 endpoints arrive after 10.85 ns
+     31   11.70 ns  rtl/obs_link_rx.sv:168 -> rtl/obs_lane.sv:105
+
+The ``clk_obs`` group is the observation receiver's scan state machine
+(``track_clear``) into the lock counters of its lanes, which no earlier run
+showed late (95 to 107 MHz in runs X to Z). Seed 3 spread its branches, and
+the lane's select reached 13.55 ns. The committed seed did not converge, so
+the release rule is not met at this commit, while run Z met it for routing
+with every clock but ``clk_bb``. The two changes were therefore taken out
+again (commit after d11c965), so that the release RTL is the one of run Z.
+They remain the next step for ``clk_bb``, together with a registered
+``track_clear`` and a placement that converges on more seeds.
+
 What was not checked
 --------------------
 

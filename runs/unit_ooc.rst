@@ -424,4 +424,6 @@ retrains and bad words, 0 differences; planted faults gave 3,868 to 27,770).
 What was run: ``make lint``, ``make branch_tb``, ``branch_tb_planted`` and the
 full branch scope on seeds 1 to 4 (0 failed), ``make top_tb`` and
 ``make icarus_x`` with the receiver change, and the seeds above. The whole
-design is timed in run Z2 (``runs/full_pnr.rst``).
+design is timed in run Z2 (``runs/full_pnr.rst``). Both changes were taken
+out again after that run (commits bce00ba and d9f36f8 hold them), because the
+committed seed did not converge there.
