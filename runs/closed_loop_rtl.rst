@@ -431,7 +431,10 @@ converter groups with 0 differences, 21,598,394 checks passed, one latency
 of 1,434.226 ns, and the same worst figures per branch (0.107 dB and 1.04
 degrees on branch 0, 1.23 degrees on branch 2). The run on commit d063f5a,
 which adds the capture's rule for a stop in a trigger strobe, printed the
-same figures again. No stop is written during the loop.
+same figures again. No stop is written during the loop. The run on commit
+6991d39, whose register files keep a committed access's answer through a
+domain reset (design review row E11), printed the same figures once more
+(21,598,394 checks passed, 0 failed).
 
 Not run or not checked
 ----------------------

@@ -192,7 +192,7 @@ registers and the 17 output delays were in their I/O cells, as in run L.
 
 In run I, seed 1, the eight branches filled the middle rows, the receiver
 and the bb register file sat at the left, the crossing and the transmitter at
-the right. ``runs/placement.png`` now shows a later run (see run X).
+the right. ``runs/placement.png`` now shows a later run (see run Z).
 
 Hold
 ----
@@ -723,12 +723,9 @@ register cannot be added to it as it stands. On seed 8 the branches are
 spread more widely: its worst path carries branch 2's step into the power
 multiplier's operands with 9.11 ns of routing across 36 columns.
 
-``runs/placement.png`` now shows seed 3 of run X (``make png SEED=3``): the
-engine (24,954 cells) in the right half, the eight branches (6,163 to 6,203
-cells) on the left and in the middle, the protection file (5,210 cells) in
-the upper middle.
-
-.. image:: placement.png
+The placement picture of seed 3 showed the engine (24,954 cells) in the
+right half, the eight branches (6,163 to 6,203 cells) on the left and in the
+middle, and the protection file (5,210 cells) in the upper middle.
 
 Run Y, the capture stop fix
 ---------------------------
@@ -838,6 +835,13 @@ and seed 2::
      26    9.77 ns  rtl/branch_multiplier.sv:21 -> rtl/branch_lane.sv:129
      17   10.11 ns  rtl/bb_link_rx.sv:113 -> rtl/bb_link_rx.sv:113
      15    8.84 ns  rtl/capture_bb.sv:122 -> rtl/capture_bb.sv:674
+
+``runs/placement.png`` now shows seed 1 of run Z (``make png SEED=1``), the
+committed seed: the engine (24,587 cells) in the right half, the eight
+branches (6,162 to 6,419 cells) on the left and in the middle, the
+protection file (4,826 cells) above the middle on the right.
+
+.. image:: placement.png
 
 The register-file change is not on these paths. Against run X (109.05 MHz)
 the best seed lost 10 MHz, within the spread between placements that runs X

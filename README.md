@@ -49,28 +49,28 @@ names its record under `runs/`.
 
 | Result | Target | Figure | Source |
 |---|---|---|---|
-| Branch unit against the bit-exact model | every sample | 14.7 M checks, 0 failed (CI scope); 925 M checks on each of four seeds, 0 failed (full scope) | `make branch_tb`, commit 3aca636 (CI); `make branch_tb_full`, commit d063f5a |
-| Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 13 cases, 12 pass and 1 listed miss (a stop in a trigger strobe fails on commit 90c8c58 and passes now); LMS front 96 cases (4,317 checks) and engine 96 cases (6,656 checks) with tracked fits, all pass; every planted fault caught (9, 19 and 41); the full scope passes every bit-exact check and misses timing cases (known issue 12) | `make obs_rx_tb capture_tb lms_tb lms_tb_planted lms_tb_full`, commit 3aca636 (CI), full scope commit d063f5a, and `runs/tracked_fit.rst` |
+| Branch unit against the bit-exact model | every sample | 14.7 M checks, 0 failed (CI scope); 925 M checks on each of four seeds, 0 failed (full scope) | `make branch_tb`, commit 3aca636 (CI); `make branch_tb_full`, commit 6991d39 |
+| Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 13 cases, 12 pass and 1 listed miss (a stop in a trigger strobe fails on commit 90c8c58 and passes now); LMS front 96 cases (4,317 checks) and engine 96 cases (6,658 checks) with tracked fits, all pass; every planted fault caught (9, 19 and 41); the full scope passes every bit-exact check and misses timing cases (known issue 12) | `make obs_rx_tb capture_tb lms_tb lms_tb_planted lms_tb_full`, commit 3aca636 (CI, engine on 1bbe13e), full scope commit 6991d39, and `runs/tracked_fit.rst` |
 | Closed-loop accuracy from 1 us after each wake, wakes 200 to 400 (model) | 0.15 dB, 1.5 degrees | Met in the model with tracked fits, the reset setting: 24 of 24 seeds, worst 0.140 dB and 1.37 degrees (run H, with a fit time about 10 % longer than the RTL's). With full fits only 5 of 8 seeds miss, worst 0.264 dB and 3.11 degrees (run F). Static table 0.76 to 0.84 dB, 5.97 to 6.36 degrees | `runs/closed_loop_seeds.rst`, runs F and H, commit 5c8a12c |
-| Closed loop in RTL through the pins, 400 wakes on all branches | equals the model, meets the bar | Met with tracked fits: over 118 ms the RTL equals the model on all 225 fits, every capture word read, all 210 committed sets and 3.6 M converter groups, and every branch meets the bar (worst 0.107 dB and 1.23 degrees; static table 0.33 to 0.82 dB and 2.3 to 6.1 degrees). With full fits only (`TRACK_LENGTH` 0) the same run misses on branch 1 (0.153 dB, 1.50 degrees), on commits cdb76f0 and 6e82154 | `make top_closed_loop`, `runs/closed_loop_rtl.rst`, commit d063f5a (the same result as on d73d8b5, 197c305 and the engine of 1441214 with the tree of c82892c) |
+| Closed loop in RTL through the pins, 400 wakes on all branches | equals the model, meets the bar | Met with tracked fits: over 118 ms the RTL equals the model on all 225 fits, every capture word read, all 210 committed sets and 3.6 M converter groups, and every branch meets the bar (worst 0.107 dB and 1.23 degrees; static table 0.33 to 0.82 dB and 2.3 to 6.1 degrees). With full fits only (`TRACK_LENGTH` 0) the same run misses on branch 1 (0.153 dB, 1.50 degrees), on commits cdb76f0 and 6e82154 | `make top_closed_loop`, `runs/closed_loop_rtl.rst`, commit 6991d39 (the same result as on d063f5a, d73d8b5, 197c305 and the engine of 1441214 with the tree of c82892c) |
 | Units out of context, a third above their clock | branch, capture writer 163.84; obs side 122.88; engine 81.92 MHz | Branch 178.7 to 184.8 (170.4 after the snapshot change of c82892c); capture writer 167.3 and 174.7, whole capture 183.2; observation receiver 135.5 to 147.7 (input cells stubbed); protection file 173.9 to 178.3; bb register file 214.9; bank claim 215.8 to 225.7; LMS front 101.6 and 100.3 (with tracked fits); LMS solve 95.4, sums 97.4, engine 92.5 (with the front before its area change) | `runs/unit_ooc.rst`, `runs/engine_area.rst`, `runs/tracked_fit.rst` (commits per unit) |
-| Whole design, every clock | `clk_bb` and `clk_conv` 122.88 MHz, committed seed and one other | Not met. Run Y (commit d063f5a, eight seeds): seed 7 routed with `clk_bb` 101.44, `clk_conv` 164.55, `clk_obs` 99.87, `clk_lms` 68.55 MHz (144 late `clk_bb` endpoints); the committed seed 1 and six others did not converge in routing. Best so far run X (commit d73d8b5): seed 3 at 109.05 MHz `clk_bb`, `clk_conv` 142.94, `clk_obs` 95.23, `clk_lms` 66.50 (52 late endpoints), seed 8 at 100.98. Run W (commit 197c305): best 99.00 MHz | `runs/full_pnr.rst`, runs W, X and Y |
-| Hold | met | Run Y, seed 7, and run X, seeds 3 and 8: worst slack 0.058 ns or more in every domain (58,195 `clk_bb` endpoints) with an assumed 0.3 ns global skew (own check on routed delays) | `runs/full_pnr.rst`, runs X and Y, commits d73d8b5 and d063f5a |
-| Clock crossings in the routed delays | every crossing synchronized and within the bound of its rule | Run Y, seed 7, and run X, seeds 3 and 8: 955 endpoints each, none unsynchronized, all within their bounds (marker 1.169, 1.382 and 1.126 ns against 2 ns). In run W, seed 8, the bank write bundle of crossing row 32 arrived in 8.503 ns against 8.138 ns. Planted late crossings fail `make pnr-checks` | `make pnr`, `runs/full_pnr.rst`, runs X and Y |
-| PA enables in their I/O output registers | all eight | All eight in run Y, seed 7, and run X, seeds 3 and 8; an enable left in the fabric fails `make pnr-checks` | `make pnr`, runs X and Y |
+| Whole design, every clock | `clk_bb` and `clk_conv` 122.88 MHz, committed seed and one other | Not met. Run Z (commit 1bbe13e, the RTL of this tree, eight seeds): the committed seed 1 and seeds 2 and 7 routed with `clk_bb` 94.35, 98.90 and 92.64 MHz; every other clock met (`clk_conv` 144.43 to 150.97, `clk_obs` 98.36 to 104.72, `clk_lms` 69.45 to 73.24 MHz); five seeds did not converge. Run Z2 (commit d11c965, the state lane and frame search changes since taken out): seed 2 at 108.03 MHz `clk_bb` but `clk_obs` 85.47, seed 3 at 73.57, the committed seed not converged. Best so far run X (commit d73d8b5): seed 3 at 109.05 MHz `clk_bb`, `clk_conv` 142.94, `clk_obs` 95.23, `clk_lms` 66.50 (52 late endpoints), seed 8 at 100.98. Run W (commit 197c305): best 99.00 MHz | `runs/full_pnr.rst`, runs W to Z2 |
+| Hold | met | Run Z, seeds 1, 2 and 7: worst slack 0.058 ns or more in every domain (58,240 `clk_bb` endpoints) with an assumed 0.3 ns global skew (own check on routed delays) | `runs/full_pnr.rst`, run Z, commit 1bbe13e |
+| Clock crossings in the routed delays | every crossing synchronized and within the bound of its rule | Run Z, seeds 1, 2 and 7: 956 endpoints each, none unsynchronized, all within their bounds (marker 1.251, 1.165 and 1.107 ns against 2 ns). In run W, seed 8, the bank write bundle of crossing row 32 arrived in 8.503 ns against 8.138 ns. Planted late crossings fail `make pnr-checks` | `make pnr`, `runs/full_pnr.rst`, run Z |
+| PA enables in their I/O output registers | all eight | All eight in run Z, seeds 1, 2 and 7; an enable left in the fabric fails `make pnr-checks` | `make pnr`, run Z |
 | Branch feed copies | each feed register drives only its branch | All nine feed buses (512 bits); the 197c305 netlist fails in five of them and a planted merge fails `make feed-checks` | `make synth`, commit 56cdd6c |
-| Utilization | fits | 53,488 LUT4 (64.0 %), 41,704 FF, 88 DP16KD, 100 MULT18X18D, 56 I/O | `make synth`, commit d063f5a, run Y |
+| Utilization | fits | 53,558 LUT4 (64.0 %), 41,704 FF, 88 DP16KD, 100 MULT18X18D, 56 I/O | `make synth`, commit 1bbe13e, run Z |
 | Pin plan | every port with pin and standard | 330 checks pass | `scripts/check_pins.py`, commit 3aca636 (CI) |
 | Handshakes and ownership under one- and two-sided resets | no transfer created or lost | 13 Murphi runs pass, the plan's rules and the bad variants shown failing | `make model`, commit 3bddf76 |
-| Top-level testbench, every converter sample, enable edge, bias frame and trip against the model and the pin rules | every case | 51 cases pass, with the latency and coverage checks 53 passed, 0 failed, no listed miss. Among them the frame lock at five launch phases of both parities, writes against each slice leaving reset, converter training while tripped and nine random-start cases, all written before their fixes and failing on commit cc1686c | `make top_tb`, commit 3aca636 (CI), `runs/top_level.rst` |
-| Capture and fit cases at the top level: each domain reset in mid-capture and mid-fit, obs_clk lost, trip and re-arm, wake and offset limits, no wakes, bb/obs drift, findings C1 to C5 and 14 | every case | 22 cases pass | `make top_capture_cases` (within `make top_coverage`), commit d063f5a |
-| Line coverage of `rtl/` | 90 % | 96.6 % (6,354 of 6,581 lines, declarations not counted) over the CI cases, the capture and fit cases and the short closed loop; 75.8 % from the CI cases alone | `make top_coverage`, commit d063f5a |
+| Top-level testbench, every converter sample, enable edge, bias frame and trip against the model and the pin rules | every case | 59 cases pass, with the latency and coverage checks 61 passed, 0 failed, no listed miss. Among them the register accesses that a reset of their slice's domain overtakes after the commit (`param_reset_bb`, `commit_reset_bb` and six `answer_reset_` cases, seven of which fail on commit 1d7e5c6), the frame lock at five launch phases of both parities, writes against each slice leaving reset, converter training while tripped and nine random-start cases, all written before their fixes and failing on commit cc1686c | `make top_tb`, commit 6991d39 (the CI figure is below), `runs/top_level.rst` |
+| Capture and fit cases at the top level: each domain reset in mid-capture and mid-fit, obs_clk lost, trip and re-arm, wake and offset limits, no wakes, bb/obs drift, findings C1 to C5 and 14 | every case | 22 cases pass | `make top_capture_cases` (within `make top_coverage`), commit 6991d39 |
+| Line coverage of `rtl/` | 90 % | 96.5 % (6,317 of 6,543 lines, declarations not counted) over the CI cases, the capture and fit cases and the short closed loop; 75.7 % from the CI cases alone | `make top_coverage`, commit 6991d39 |
 | Every trip source at the pins | enables low and outputs zero within 2 us, nothing restarts before a re-arm | 13 sources timed, enables low 0 to 747 ns; both frequency monitors fast together 33.5 us (second sources, 50.2 us budget) | `make top_tb` (`trip_link`, `trip_clocks`, `trip_bb_reset`, `trip_protect`), `runs/top_level.rst`, timings of commit 89380ca, all cases pass on 3aca636 (CI) |
-| A `clk_bb` reset at twelve moments before an enable rise | enables low within 2 us, outputs zero, nothing woken before the re-arm, cause bits | Every check met at all twelve moments except one listed miss: at a reset four cycles before an enable rise the enables fall 66.6 ns after it against the 65.1 ns the specification derives (known issue 5) | `make top_trips`, commit d063f5a |
-| Full-length run | 20 ms, no lost or repeated sample, constant latency | 20.0 ms, 621,072 groups (612,079 with data), 0 failed, one latency of 1,434.226 ns on every branch | `make top_full`, commit d063f5a |
+| A `clk_bb` reset at twelve moments before an enable rise | enables low within 2 us, outputs zero, nothing woken before the re-arm, cause bits | Every check met at all twelve moments except one listed miss: at a reset four cycles before an enable rise the enables fall 66.6 ns after it against the 65.1 ns the specification derives (known issue 5) | `make top_trips`, commit 6991d39 |
+| Full-length run | 20 ms, no lost or repeated sample, constant latency | 20.0 ms, 621,072 groups (612,079 with data), 0 failed, one latency of 1,434.226 ns on every branch | `make top_full`, commit 6991d39 |
 | Pin-to-pin latency | fixed, at most 1.5 us, 7 cycles kept for grade 7 | 1,434.0 to 1,434.6 ns over every case, start and PLL lock with the frame lane centred on its clock edge (spread 0.58 ns); one bit period (2.03 ns) shorter at odd frame-lane parity for the same pin-to-edge delay, the same after every reset and retrain of a board (1,432.19 to 1,436.05 ns over the five launch phases) | `make top_tb`, commits 4436f14 and 197c305 |
 | No unknown control output after reset (Icarus) | none | Every control output known from the release of the power-on reset through bring-up, a bank commit, an arm, traffic on every branch and a trip: 52 passed, 0 failed (326 us in 117 s). Every flip-flop has a start value equal to its reset value (40,274 bits, `make lint`). The run also passes on commit cc1686c (known issue 25) | `make icarus_x`, commit 3aca636 (CI) |
-| Netlist smoke run | passes | Passes on the synthesized netlist (30,044 checks, latency 1,434.057 ns) | `make netlist_smoke`, netlist of commit d063f5a (run Y) |
+| Netlist smoke run | passes | Passes on the synthesized netlist (30,044 checks, latency 1,434.057 ns) | `make netlist_smoke`, netlist of commit 1bbe13e (run Z) |
 | Planted faults caught by the checks | every row | 7 rows in `tests/mutations.tsv` (one a flip-flop without its start value); `make pnr-checks` 6 planted report inputs; `make feed-checks` a planted register merge and its kept variant; a planted failure of another check of the sweep fails `make top_trips` | `make ci` and `runs/top_level.rst`, commit 3aca636 |
 
 The test command is `make ci`. On a clean clone with an empty HOME,
@@ -81,9 +81,11 @@ the run records.
 The release runs are `make full` (four seeds of place and route, the
 placement picture, the full-length runs, the sweep of `clk_bb` resets, the
 capture and fit cases, the closed loop in RTL, the merged coverage and the
-netlist smoke run) and `make model`. Run Y ran the place and route on seeds
-1 to 8 and `make full-sim` from a clean clone of commit d063f5a; the RTL has
-not changed since. `make model` was not run again.
+netlist smoke run) and `make model`. Run Z ran the place and route on seeds
+1 to 8 from a clean clone of commit 1bbe13e, and `make full-sim` ran from a
+clean clone of commit 6991d39, whose RTL is the same. The RTL of this tree is
+that of 1bbe13e: the state lane and frame search changes laid out in run Z2
+were taken out again. `make model` was not run again.
 
 ## Known issues
 
@@ -94,8 +96,9 @@ weakness found is listed here with its reason.
    is 109.05 MHz (run X, commit d73d8b5, seed 3, 64 percent of the LUTs)
    against 122.88 MHz; `clk_conv` 142.94, `clk_obs` 95.23 and `clk_lms`
    66.50 MHz meet their targets in that run. Run Y (commit d063f5a, the
-   capture stop fix) routed one seed, at 101.44 MHz, with the same late
-   groups; the difference is the spread between placements. Four attempts
+   capture stop fix) routed one seed, at 101.44 MHz, and run Z (commit
+   1bbe13e, the RTL of this tree) three, at 92.64 to 98.90 MHz, with the
+   same late groups; the difference is the spread between placements. Four attempts
    each removed what the routed reports showed: the area of the engine and the protection
    file (run P at 76.63 MHz with 2,546 late endpoints to run T at 91.74 MHz
    with 379), the register-bus, arm and capture paths of run T (commits
@@ -109,10 +112,16 @@ weakness found is listed here with its reason.
    operands of branch 2, 9.11 ns of routing). The lane's update loop is four
    registers long (select, multiplier input, multiplier output, step) and
    the strobes of a branch come four cycles apart, so no register can be
-   added to it as it stands. The next fixes are a lane that splits the
-   step's shift between the multiplier output and the add, a registered
-   frame-lane match with the frame search one cycle later, and a floorplan
-   that keeps each branch together.
+   added to it as it stands. A fifth attempt (commits bce00ba and d9f36f8,
+   run Z2) moved the lowest bit of the lane's shift into the add stage and
+   gave the frame search registered compares, both without moving an output
+   by a cycle. On its best seed the lane's product stage fell to 8.74 ns and
+   the frame lane left the list, at 108.03 MHz, but `clk_obs` missed there
+   (85.47 MHz, the observation scan state machine into its lane lock
+   counters) and the committed seed did not converge, so the changes were
+   taken out again to keep the layout of run Z. They remain the next step,
+   with a registered `track_clear` in the observation receiver and a
+   floorplan that keeps each branch together.
 2. **Closed-loop accuracy rests on tracked fits.** The study meets 0.15
    dB and 1.5 degrees on 24 of 24 seeds with tracked fits (run H), the reset
    setting of `TRACK_LENGTH`, but run H used a fit time about 10 percent
@@ -290,14 +299,17 @@ weakness found is listed here with its reason.
     start while a stopped observation window still runs waits until the
     window ends, where the model schedule goes on and skips its entries;
     the specification does not yet say which is meant).
-24. **Routing converges on few seeds.** With the static placer two of eight
-    seeds routed in runs W and X, one of eight in run Y, one of three in run
-    V and one of four in runs P and T. The wire left after placement separates them: 410,000 to
+24. **Routing converges on few seeds.** With the static placer three of
+    eight seeds routed in run Z (the committed seed among them, for the first
+    time), two of eight in runs W, X and Z2, one of eight in run Y, one of
+    three in run V and one of four in runs P and T. The wire left after placement separates them: 410,000 to
     452,000 units on the seeds that routed or came within a few hundred
     wires, more than 479,000 on the others, whose overused wires stay in the thousands
     (congestion in the middle third of the device, run V). A placement with
     branch regions did not legalize within 25 minutes. The release rule
-    (committed seed and one other) cannot be met while this holds.
+    (committed seed and one other) is met for routing in run Z only, and
+    cannot be relied on while this holds. Run Z2 routed a seed at 497,299
+    units, so the wire is a guide, not a bound.
 25. **The four-state run does not show the start-state defect it guards.**
     `make icarus_x` passes on commit cc1686c as well, in behavioural Icarus
     and on a generic netlist built here, while the defect was seen in a
@@ -336,3 +348,17 @@ weakness found is listed here with its reason.
     log of one synthesis of the RTL before d73d8b5 (`debug synth_ecp5`). The
     sharing of logic between units that keep their own registers is not
     checked either.
+31. **Accesses overtaken by a reset:** the cases `param_reset_bb`,
+    `commit_reset_bb` and `answer_reset_` place the reset at four points of
+    every slice cycle, but the RTL has no setup or hold times, so a reset
+    that asserts within the setup window of the commit edge or of a decision
+    flop is not simulated. There the asynchronous assertion reaches flops
+    without a reset through logic, and which answer results is not shown.
+    The bank claim's `host_blocked` is low during a `clk_bb` reset, and the
+    rule that no new access commits before it is high again rests on the
+    handshake that brings the slice port up after the release, checked in
+    `engine_tb` (`reset_c5_host_write`) but not timed at the top level. A
+    `PARAM` word committed while the engine held the bank and decided during
+    the reset is accepted and lands after it. The hk slice is not swept,
+    and the cases rely on the master changing its toggle on the sixth
+    `clk_hk` edge after the issue (a change fails their window check).
