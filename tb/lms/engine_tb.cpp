@@ -1,5 +1,6 @@
 // LMS engine testbench
 #include <algorithm>
+#include <chrono>
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
@@ -32,6 +33,7 @@ constexpr int kStatusOk = 0;
 constexpr int kStatusOutOfRange = 4;
 constexpr int kStatusRefused = 6;
 constexpr int kStatusDropped = 7;
+constexpr long kFitsStop = 65535;
 
 // lms slice registers
 constexpr int kTargetGain = 0x001;
@@ -213,7 +215,11 @@ public:
 
     void present(const Capture& capture)
     {
-        buffers_.push_back({bench::buffer_image(capture), capture.branch & 7});
+        present(std::make_shared<const BufferImage>(bench::buffer_image(capture)), capture.branch & 7);
+    }
+    void present(const std::shared_ptr<const BufferImage>& image, int branch)
+    {
+        buffers_.push_back({image, branch});
     }
     size_t buffers_waiting() const { return buffers_.size(); }
 
@@ -242,7 +248,7 @@ public:
 
 private:
     struct Buffer {
-        BufferImage image;
+        std::shared_ptr<const BufferImage> image;
         int branch;
     };
     struct RegisterOp {
@@ -256,7 +262,7 @@ private:
         ++lms_cycle_;
 
         // Capture memory, two cycles from address to word
-        const BufferImage* image = buffers_.empty() || gap_ ? nullptr : &buffers_.front().image;
+        const BufferImage* image = buffers_.empty() || gap_ ? nullptr : buffers_.front().image.get();
         if (image) {
             top_->fit_reference = image->reference[size_t(pipe_[1].word)];
             top_->fit_observation = image->observation[size_t(pipe_[1].word)];
@@ -422,6 +428,7 @@ public:
         config_ = config;
         bench_ = std::make_unique<EngineBench>(context_);
         model_ = std::make_unique<LmsEngine>(config);
+        reports_ = 0;
         write_settings();
     }
 
@@ -438,11 +445,22 @@ public:
     }
     const LmsConfig& config() const { return config_; }
 
-    // After a clk_lms reset the sums are empty and the settings back at reset
+    // After a clk_lms reset the sums are empty, the settings back at reset
+    // and the fit count at zero
     void lms_was_reset()
     {
         model_ = std::make_unique<LmsEngine>(config_);
+        reports_ = 0;
+        check_fits("FITS after the clk_lms reset");
         write_settings();
+    }
+
+    // Compare FITS with the reports since the last clk_lms reset
+    uint32_t check_fits(const std::string& what)
+    {
+        uint32_t fits = bench_->read_register(kFits);
+        compare(what, fits, std::min(reports_, kFitsStop));
+        return fits;
     }
 
     void write_settings()
@@ -519,6 +537,7 @@ public:
             report(name, before, "no fit");
             return {-1, -1, -1, -1};
         }
+        ++reports_;
 
         // Let the bank write settle in clk_bb before looking at the bank
         FitEvent event = bench_->fits()[seen];
@@ -552,6 +571,11 @@ public:
         compare("fit branch", event.branch, branch);
         compare("fit status", event.status, wanted);
         compare("FIT_STATUS", bench_->read_register(result_register(branch, 0)) & 7, wanted);
+
+        // A buffer behind this one has reported too by now, so the count is
+        // checked after its own report
+        if (plan.behind.empty())
+            check_fits("FITS");
 
         // A case that the model does not fit as intended tests something else
         int kind = !result.tracked ? kFull
@@ -636,11 +660,68 @@ public:
         bool ended = bench_->run_until([&] { return bench_->fits().size() > seen; }, 200000);
         check(ended, "fit toggle", "a report", "none");
         if (ended) {
+            ++reports_;
             compare("fit branch", bench_->fits()[seen].branch, branch);
             compare("fit status", bench_->fits()[seen].status, kStatusDropped);
             compare("buffers left", long(bench_->buffers_waiting()), 0);
+            bench_->run_lms(8);
+            check_fits("FITS");
         }
         report(name, before, "");
+    }
+
+    // Reports of one branch dropped by clears, two a round. A clear drops
+    // the fit in flight and marks the branch, so the buffer waiting behind
+    // it is dropped too. The round then waits until the engine has found no
+    // buffer waiting, which ends the mark. The checks of all rounds are
+    // summed, so that the stream adds a few checks, not thousands.
+    long drop_stream(const std::shared_ptr<const BufferImage>& image, int branch, long count)
+    {
+        size_t seen = bench_->fits().size();
+        long reports = 0, not_fitting = 0, refused_clears = 0, late = 0, fits_off = 0;
+        std::string first_off;
+        while (reports < count) {
+            long round = std::min(2L, count - reports);
+            for (long k = 0; k < round; ++k)
+                bench_->present(image, branch);
+
+            // Clear once the engine has taken the first buffer
+            int polls = 0;
+            while ((bench_->read_register(kEngineStatus) & 1) == 0 && ++polls < 20) {
+            }
+            not_fitting += polls >= 20;
+            refused_clears += bench_->write_register(kClear, 1u << branch) != 0;
+            model_->clear(branch);
+            ++clears_;
+
+            // Wait for both reports, then read the count
+            size_t wanted = seen + size_t(reports + round);
+            bool ended = bench_->run_until(
+                [&] { return bench_->fits().size() >= wanted && bench_->buffers_waiting() == 0; }, 5000);
+            late += !ended;
+            bench_->run_lms(20);
+            reports = long(bench_->fits().size() - seen);
+            long expected = std::min(reports_ + reports, kFitsStop);
+            uint32_t fits = bench_->read_register(kFits);
+            if (long(fits) != expected && fits_off++ == 0)
+                first_off = std::to_string(fits) + " against " + std::to_string(expected);
+            if (!ended || polls >= 20)
+                break;
+        }
+
+        long other = 0;
+        for (size_t k = seen; k < bench_->fits().size(); ++k)
+            other += bench_->fits()[k].branch != branch || bench_->fits()[k].status != kStatusDropped;
+        compare("rounds without ENGINE_STATUS fitting before the clear", not_fitting, 0);
+        compare("CLEAR responses other than 0", refused_clears, 0);
+        compare("rounds without their reports within 5,000 cycles", late, 0);
+        compare("reports of the stream", reports, count);
+        compare("reports other than dropped on the branch", other, 0);
+        compare("releases without a buffer shown", bench_->early_releases(), 0);
+        check(fits_off == 0, "FITS after every round", "the reports since the reset",
+              std::to_string(fits_off) + " rounds off, the first FITS " + first_off);
+        reports_ += reports;
+        return reports;
     }
 
     void clear(int branch)
@@ -721,6 +802,7 @@ private:
     int cases_passed_ = 0, cases_failed_ = 0;
     size_t last_index_ = 0;
     long clears_ = 0;
+    long reports_ = 0;  // fit reports since the last clk_lms reset
 
     struct Timing {
         std::string name;
@@ -791,8 +873,8 @@ int main(int argc, char** argv)
             runner.compare("TRACK_LENGTH write response", bench->write_register(kTrackLength, value), 0);
             runner.compare("TRACK_LENGTH read back", bench->read_register(kTrackLength), value);
         }
-        runner.end_case("");
         runner.lms_was_reset();
+        runner.end_case("");
     }
 
     // Fits that commit, then one of every status that does not. Later
@@ -1132,8 +1214,8 @@ int main(int argc, char** argv)
         runner.compare("fit_toggle changes at the reset", bench->reset_toggles(), 0);
         runner.compare("engine words", bench->bank(1).lms_writes - before.lms_writes, 0);
         runner.compare("engine commits", bench->bank(1).lms_commits - before.lms_commits, 0);
-        runner.end_case("");
         runner.lms_was_reset();
+        runner.end_case("");
         runner.fit("after_lms_reset", runner.capture(source(1, 405)), plan_of(kFull));
     }
 
@@ -1162,9 +1244,49 @@ int main(int argc, char** argv)
         bench->symbol_start(7);
         bench->reset_lms(false);
         bench->run_lms(100);
-        runner.end_case("");
         runner.lms_was_reset();
+        runner.end_case("");
         runner.fit("after_reset_c5", runner.capture(source(7, 70)), plan_of(kFull));
+    }
+
+    // FITS stops at 65,535. Buffers dropped by a clear are the quickest
+    // reports, and they count, because a dropped buffer is reported as a fit
+    // with status dropped (specification, Clear and dropped fits).
+    if (wanted("fits_stop")) {
+        runner.start_case("fits_stop");
+        auto started = std::chrono::steady_clock::now();
+        long cycles = bench->lms_cycle();
+        bench->reset_lms(true);
+        bench->run_lms(10);
+        bench->reset_lms(false);
+        bench->run_lms(100);
+        runner.lms_was_reset();
+        auto image = std::make_shared<const BufferImage>(bench::buffer_image(runner.capture(source(0, 500))));
+
+        // Run up to one below the stop, onto it, then past it
+        long total = 0;
+        for (long count : {kFitsStop - 1, 1L, 3L}) {
+            total += runner.drop_stream(image, 0, count);
+            uint32_t fits = runner.check_fits("FITS");
+            std::printf("fits_stop: %ld reports since the reset, FITS %u\n", total, fits);
+            std::fflush(stdout);
+        }
+
+        // Count again from zero after a clk_lms reset
+        bench->reset_lms(true);
+        bench->run_lms(10);
+        bench->reset_lms(false);
+        bench->run_lms(100);
+        runner.lms_was_reset();
+        runner.drop_stream(image, 0, 2);
+        uint32_t fits = runner.check_fits("FITS after the reset");
+        std::printf("fits_stop: 2 reports after the clk_lms reset, FITS %u\n", fits);
+
+        double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+        char detail[120];
+        std::snprintf(detail, sizeof detail, "%ld reports, %ld clk_lms cycles, %.1f s", total + 2,
+                      bench->lms_cycle() - cycles, seconds);
+        runner.end_case(detail);
     }
 
     runner.timing_cases();
