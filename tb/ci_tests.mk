@@ -25,8 +25,9 @@ branch_tb_planted:
 	$(BRANCH_TB_RUN) planted
 
 # top level
-# The netlist smoke run and the capture case take longer than CI allows,
-# so they run with the full-length runs.
+# The netlist smoke run takes longer than CI allows, so it runs with the
+# full-length runs. top_capture repeats capture_fit of top_tb on the binary
+# without line coverage.
 include $(dir $(lastword $(MAKEFILE_LIST)))top/top.mk
 CI_TESTS += top_tb icarus_x
 TOP_TESTS += top_tb

@@ -14,6 +14,9 @@ namespace {
 
 constexpr double kTargetGain = 0.85;
 
+// Shortest fit in ps, the front of a bank mixed fit (16,296 clk_lms cycles at 61.44 MHz)
+constexpr uint64_t kShortestFit = 16296ull * 1000000000ull / 61440ull;
+
 // Observation select as the converter control word shows it
 struct SelectFollower {
     bool attached = false;
@@ -278,22 +281,50 @@ void capture_fit(Fixture& top)
     Schedule schedule;
     write_schedule(top, schedule);
     top.expect_read(reg::kCaptureOffsets, 1, "one offset in the table");
+
+    // Check that no fit has ended yet
+    uint32_t fits = top.read(reg::kFits, "fits before the start") & 0xFFFF;
+    tally.check(fits == 0, "[fits_before_start] FITS reads %u before the schedule starts, expected 0", fits);
+
     start_schedule(top);
     poll(top, reg::kCaptureStatus, 1u << 8, 1u << 8, 50 * kUs, "observation select acknowledged");
     top.bench.run_for(3 * kUs);
     tally.check(top.obs_board.branch() == kBranch, "the converter board observes branch %d, not %d",
                 top.obs_board.branch(), kBranch);
 
-    // Wait for a capture and its fit
+    // Wait for a capture
+    uint64_t before_end = top.bench.now();
     uint32_t counts = poll(top, reg::kCaptureCounts, 0xFFFF0000, 1u << 16, 600 * kUs, "capture filled");
     tally.note("capture filled, counts 0x%08x, status 0x%08x", counts, status(top));
     tally.check(top.obs_board.underruns() == underruns, "%lu observation slots without a converter group in the capture",
                 (unsigned long)(top.obs_board.underruns() - underruns));
-    uint32_t engine = wait_fits(top, 1, 2000 * kUs);
+
+    // Wait for its fit by FIT_CYCLES, which leaves 0 at the end of the first
+    // fit, so that a FITS stuck at 0 fails at once and not at the time-out.
+    // The issue of the last read of 0 is kept as the earliest end of the fit.
+    uint64_t deadline = top.bench.now() + 2000 * kUs;
+    uint32_t cycles = 0;
+    while (true) {
+        uint64_t issue = top.bench.now();
+        cycles = top.read(kFitCycles, "fit cycles");
+        if (cycles != 0 || issue >= deadline)
+            break;
+        before_end = issue;
+        top.bench.run_for(10 * kUs);
+    }
+    tally.check(cycles != 0, "no fit ended within 2000 us of the capture");
+    fits = top.read(reg::kFits, "fits after the first fit") & 0xFFFF;
+    tally.check(fits == 1, "[fits_after_fit] FITS reads %u once the first fit has ended, expected 1", fits);
+    uint32_t engine = top.read(reg::kEngineStatus, "engine status");
+    tally.note("%u fits ended, last of branch %u with status %u, %u clk_lms cycles", fits, (engine >> 8) & 7,
+               (engine >> 12) & 7, cycles);
+
+    // Check the results
     FitResult fit = fit_result(top, kBranch);
     tally.check(((engine >> 8) & 7) == uint32_t(kBranch), "last fit of branch %u", (engine >> 8) & 7);
     tally.check(fit.status == kOutOfRange, "fit of branch %d ended with status %u, expected out of range", kBranch,
                 fit.status);
+    top.expect_read(fit_register(kBranch, 8 + int(kOutOfRange)), 1, "out of range fits of branch 2", 0xFFFF);
 
     // Stop the schedule and look at the interrupt causes
     stop_schedule(top);
@@ -303,6 +334,21 @@ void capture_fit(Fixture& top)
                (unsigned long)top.obs_board.samples_sent(), (unsigned long)top.obs_board.nonzero_sent(),
                (unsigned long)top.obs_board.underruns());
     top.run_groups(200);
+
+    // Read the count once more. The schedule goes on after the first
+    // capture, so later captures fill and the engine fits the next one as
+    // soon as it is free. It takes one buffer at a time, and its shortest
+    // fit without a clear or a reset (bank mixed) takes longer than the
+    // rest of the case, so the count must still be 1.
+    fits = top.read(reg::kFits, "fits at the end") & 0xFFFF;
+    uint64_t since = top.bench.now() - before_end;
+    counts = top.read(reg::kCaptureCounts, "capture counts");
+    tally.check(since < kShortestFit, "last FITS read %.1f us after the earliest end of the fit, a second fit can end "
+                "from %.1f us", since / 1e6, kShortestFit / 1e6);
+    tally.check(fits == 1, "[fits_at_end] FITS reads %u at the end, %.1f us after the earliest end of the fit, "
+                "expected 1", fits, since / 1e6);
+    tally.note("end of the case: %u captures filled, %u fits ended, %.1f us after the earliest end of the fit",
+               counts >> 16, fits, since / 1e6);
 }
 
 }  // namespace

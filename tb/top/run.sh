@@ -16,8 +16,17 @@ rm -f "$out"/*.log "$out"/*.dat "$out"/*.result "$out"/*.reason "$out/stop"
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
     mapfile -t tests < <("$binary" +test=list | awk 'NR > 1 { print $1 }' |
-        grep -v -x -e full_length -e netlist_smoke -e trip_bb_reset_sweep -e capture_fit)
+        grep -v -x -e full_length -e netlist_smoke -e trip_bb_reset_sweep)
 fi
+
+# Start capture_fit first, because it runs longer than any other test and
+# would set the wall time if it started late
+for k in "${!tests[@]}"; do
+    if [ "${tests[k]}" = capture_fit ]; then
+        tests=(capture_fit "${tests[@]:0:k}" "${tests[@]:k+1}")
+        break
+    fi
+done
 if [ ${#tests[@]} -eq 0 ]; then
     echo "run: $binary lists no tests"
     echo "0 passed, 1 failed"
