@@ -50,7 +50,7 @@ names its record under `runs/`.
 | Result | Target | Figure | Source |
 |---|---|---|---|
 | Branch unit against the bit-exact model | every sample | 14.7 M checks, 0 failed (CI scope); 925 M checks on each of four seeds, 0 failed (full scope) | `make branch_tb`, commit d2c2252 (CI); `make branch_tb_full`, commit 6991d39 |
-| Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 13 cases, 12 pass and 1 listed miss (a stop in a trigger strobe fails on commit 90c8c58 and passes now); LMS front 96 cases (4,317 checks) and engine 96 cases (6,658 checks) with tracked fits, all pass; every planted fault caught (9, 19 and 41); the full scope passes every bit-exact check and misses timing cases (known issue 12) | `make obs_rx_tb capture_tb lms_tb lms_tb_planted lms_tb_full`, commit d2c2252 (CI), full scope commit 6991d39, and `runs/tracked_fit.rst` |
+| Observation receiver, capture and LMS engine against the model | every word, every result | Observation receiver 91 checks, 0 failed; capture 13 cases, 12 pass and 1 listed miss (a stop in a trigger strobe fails on commit 90c8c58 and passes now); LMS front 96 cases (4,317 checks) and engine 97 cases (6,781 checks) with tracked fits, all pass, among them `FITS` after every fit report and every `clk_lms` reset and at its stop of 65,535 (`fits_stop`, 65,538 reports); every planted fault caught (9, 19 and 43, two of them in the fit count); the full scope passes every bit-exact check and misses timing cases (known issue 12) | `make obs_rx_tb capture_tb lms_tb`, commit dec4093 (CI); `make lms_tb_planted lms_tb_full`, commit 67e2d33; full scope bit-exact figures commit 6991d39; and `runs/tracked_fit.rst` |
 | Closed-loop accuracy from 1 us after each wake, wakes 200 to 400 (model) | 0.15 dB, 1.5 degrees | Met in the model with tracked fits, the reset setting: 24 of 24 seeds, worst 0.140 dB and 1.37 degrees (run H, with a fit time about 10 % longer than the RTL's). With full fits only 5 of 8 seeds miss, worst 0.264 dB and 3.11 degrees (run F). Static table 0.76 to 0.84 dB, 5.97 to 6.36 degrees | `runs/closed_loop_seeds.rst`, runs F and H, commit 5c8a12c |
 | Closed loop in RTL through the pins, 400 wakes on all branches | equals the model, meets the bar | Met with tracked fits: over 118 ms the RTL equals the model on all 225 fits, every capture word read, all 210 committed sets and 3.6 M converter groups, and every branch meets the bar (worst 0.107 dB and 1.23 degrees; static table 0.33 to 0.82 dB and 2.3 to 6.1 degrees). With full fits only (`TRACK_LENGTH` 0) the same run misses on branch 1 (0.153 dB, 1.50 degrees), on commits cdb76f0 and 6e82154 | `make top_closed_loop`, `runs/closed_loop_rtl.rst`, commit 6991d39 (the same result as on d063f5a, d73d8b5, 197c305 and the engine of 1441214 with the tree of c82892c) |
 | Units out of context, a third above their clock | branch, capture writer 163.84; obs side 122.88; engine 81.92 MHz | Branch 178.7 to 184.8 (170.4 after the snapshot change of c82892c); capture writer 167.3 and 174.7, whole capture 183.2; observation receiver 135.5 to 147.7 (input cells stubbed); protection file 173.9 to 178.3; bb register file 214.9; bank claim 215.8 to 225.7; LMS front 101.6 and 100.3 (with tracked fits); LMS solve 95.4, sums 97.4, engine 92.5 (with the front before its area change) | `runs/unit_ooc.rst`, `runs/engine_area.rst`, `runs/tracked_fit.rst` (commits per unit) |
@@ -62,21 +62,24 @@ names its record under `runs/`.
 | Utilization | fits | 53,558 LUT4 (64.0 %), 41,704 FF, 88 DP16KD, 100 MULT18X18D, 56 I/O | `make synth`, commit 1bbe13e, run Z |
 | Pin plan | every port with pin and standard | 330 checks pass | `scripts/check_pins.py`, commit d2c2252 (CI) |
 | Handshakes and ownership under one- and two-sided resets | no transfer created or lost | 13 Murphi runs pass, the plan's rules and the bad variants shown failing | `make model`, commit 3bddf76 |
-| Top-level testbench, every converter sample, enable edge, bias frame and trip against the model and the pin rules | every case | 59 cases pass, with the latency and coverage checks 61 passed, 0 failed, no listed miss. Among them the register accesses that a reset of their slice's domain overtakes after the commit (`param_reset_bb`, `commit_reset_bb` and six `answer_reset_` cases, seven of which fail on commit 1d7e5c6), the frame lock at five launch phases of both parities, writes against each slice leaving reset, converter training while tripped and nine random-start cases, all written before their fixes and failing on commit cc1686c | `make top_tb`, commit d2c2252 (CI), `runs/top_level.rst` |
+| Top-level testbench, every converter sample, enable edge, bias frame and trip against the model and the pin rules | every case | 60 cases pass, with the latency and coverage checks 62 passed, 0 failed, no listed miss. Among them `capture_fit`, which trains the observation link, fits one capture of branch 2 and reads `FITS` through the host port before the schedule starts, after the fit and at the end (it fails on a count that never counts), the register accesses that a reset of their slice's domain overtakes after the commit (`param_reset_bb`, `commit_reset_bb` and six `answer_reset_` cases, seven of which fail on commit 1d7e5c6), the frame lock at five launch phases of both parities, writes against each slice leaving reset, converter training while tripped and nine random-start cases, all written before their fixes and failing on commit cc1686c | `make top_tb`, commit dec4093 (CI), `runs/top_level.rst` |
 | Capture and fit cases at the top level: each domain reset in mid-capture and mid-fit, obs_clk lost, trip and re-arm, wake and offset limits, no wakes, bb/obs drift, findings C1 to C5 and 14 | every case | 22 cases pass | `make top_capture_cases` (within `make top_coverage`), commit 6991d39 |
-| Line coverage of `rtl/` | 90 % | 96.5 % (6,317 of 6,543 lines, declarations not counted) over the CI cases, the capture and fit cases and the short closed loop; 75.7 % from the CI cases alone | `make top_coverage`, commit 6991d39 |
+| Line coverage of `rtl/` | 90 % | 96.5 % (6,317 of 6,543 lines, declarations not counted) over the CI cases, the capture and fit cases and the short closed loop; 93.6 % (6,125 lines) from the CI cases alone, which now include `capture_fit` (75.7 % without it, commit d2c2252) | `make top_coverage`, commit 6991d39; `make top_tb`, commit dec4093 (CI) |
 | Every trip source at the pins | enables low and outputs zero within 2 us, nothing restarts before a re-arm | 13 sources timed, enables low 0 to 747 ns; both frequency monitors fast together 33.5 us (second sources, 50.2 us budget) | `make top_tb` (`trip_link`, `trip_clocks`, `trip_bb_reset`, `trip_protect`), `runs/top_level.rst`, timings of commit 89380ca, all cases pass on d2c2252 (CI) |
 | A `clk_bb` reset at twelve moments before an enable rise | enables low within 2 us, outputs zero, nothing woken before the re-arm, cause bits | Every check met at all twelve moments except one listed miss: at a reset four cycles before an enable rise the enables fall 66.6 ns after it against the 65.1 ns the specification derives (known issue 5) | `make top_trips`, commit 6991d39 |
 | Full-length run | 20 ms, no lost or repeated sample, constant latency | 20.0 ms, 621,072 groups (612,079 with data), 0 failed, one latency of 1,434.226 ns on every branch | `make top_full`, commit 6991d39 |
 | Pin-to-pin latency | fixed, at most 1.5 us, 7 cycles kept for grade 7 | 1,434.0 to 1,434.6 ns over every case, start and PLL lock with the frame lane centred on its clock edge (spread 0.58 ns); one bit period (2.03 ns) shorter at odd frame-lane parity for the same pin-to-edge delay, the same after every reset and retrain of a board (1,432.19 to 1,436.05 ns over the five launch phases) | `make top_tb`, commits 4436f14 and 197c305 |
 | No unknown control output after reset (Icarus) | none | Every control output known from the release of the power-on reset through bring-up, a bank commit, an arm, traffic on every branch and a trip: 52 passed, 0 failed (326 us in 91 s). Every flip-flop has a start value equal to its reset value (40,274 bits, `make lint`). The run also passes on commit cc1686c (known issue 25) | `make icarus_x`, commit d2c2252 (CI) |
 | Netlist smoke run | passes | Passes on the synthesized netlist (30,044 checks, latency 1,434.057 ns) | `make netlist_smoke`, netlist of commit 1bbe13e (run Z) |
-| Planted faults caught by the checks | every row | 7 rows in `tests/mutations.tsv` (one a flip-flop without its start value); `make pnr-checks` 6 planted report inputs; `make feed-checks` a planted register merge and its kept variant; a planted failure of another check of the sweep fails `make top_trips` | `make ci` and `runs/top_level.rst`, commit d2c2252 |
+| Planted faults caught by the checks | every row | 9 rows in `tests/mutations.tsv` (one a flip-flop without its start value, two a fit count that never counts, caught by `make lms_tb` and by `make top_tb`); `make pnr-checks` 6 planted report inputs; `make feed-checks` a planted register merge and its kept variant; a planted failure of another check of the sweep fails `make top_trips` | `make ci` and `runs/top_level.rst`, commit dec4093 |
 
 The test command is `make ci`. On a clean clone with an empty HOME,
-`bash .ci/run` ended with 18 passed, 0 failed in 9 minutes (commit
-d2c2252), all seven planted faults, all six planted report inputs and the
+`bash .ci/run` ended with 18 passed, 0 failed in 14 minutes (commit
+dec4093), all nine planted faults, all six planted report inputs and the
 planted feed merge caught. The commits after it change only the README.
+Since commit 6991d39 only testbenches, the planted-fault table and documents
+have changed, and the release simulations were not repeated on them, so
+`make top_coverage` has not yet merged `capture_fit` from its CI set.
 The release runs are `make full` (four seeds of place and route, the
 placement picture, the full-length runs, the sweep of `clk_bb` resets, the
 capture and fit cases, the closed loop in RTL, the merged coverage and the
@@ -361,3 +364,26 @@ weakness found is listed here with its reason.
     the reset is accepted and lands after it. The hk slice is not swept,
     and the cases rely on the master changing its toggle on the sixth
     `clk_hk` edge after the issue (a change fails their window check).
+32. **Fit count checks:** `FITS` is checked after every fit report and
+    every `clk_lms` reset of the engine unit testbench, at its stop of
+    65,535 in `fits_stop`, and at the host port in `capture_fit`. The stop
+    is reached only with reports dropped by a clear, the moment at which a
+    report reaches `FITS` is not checked (it is read 8 to 64 cycles later),
+    and in `clear_c1_fit_dropped` it is read only after both reports. The
+    stop is not checked at the top level. `FIT_COUNT` is read only in the
+    top-level capture cases and `capture_fit`, and its own stop at 65,535 is
+    checked nowhere. `capture_fit` expects a count of 1 at its end because
+    its last read comes within 265.2 us (the front of a `bank mixed` fit at
+    the nominal `clk_lms`) of the earliest end of the first fit, and it
+    fails when the case grows past that bound.
+33. **A clear with more than two buffers queued:** in the engine unit
+    testbench, a clear with a fit in flight and seven buffers queued behind
+    it dropped the fit and the first waiting buffer and fitted the third,
+    where the specification (Clear and dropped fits) keeps the mark until the
+    engine finds no buffer waiting. The capture has two buffers, so a third
+    cannot wait in the image, but the difference between the document and
+    the RTL was not looked into further.
+34. **Engine testbench failures between cases:** a failed settings
+    read-back in `Runner::set` between two cases adds to the check count of
+    `engine_tb` but to no test line, and `tb/lms/run.sh` judges a run by its
+    test lines, so such a failure does not fail the run.
